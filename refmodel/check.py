@@ -11,11 +11,10 @@ if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from refmodel import formats as f  # noqa: E402
-from refmodel.model import DEPARTURE_DRIFT, PAYLOAD_KEY, Model, ScenarioError  # noqa: E402
+from refmodel.model import DEPARTURE_DRIFT, PAYLOAD_KEY, SYNC_NS, Model, ScenarioError  # noqa: E402
 from refmodel.stimulus import FormatError, parse_log_line, parse_stimulus  # noqa: E402
 
 MAX_SHOWN = 40
-SYNC_NS = 1000
 SPI_READ_NS = 6800
 
 
@@ -144,8 +143,17 @@ class Checker:
         self._copies([(kind, record) for kind, record in records if kind in ("packet", "partial")])
         self._reads([record for kind, record in records if kind == "read"])
         self._latencies([record for kind, record in records if kind == "latency"])
+        self._injections([record for kind, record in records if kind == "inject"])
         self._occupancy([record for kind, record in records if kind == "sample"])
         return self
+
+    # Every write that the log shows taking an ECC_INJECT flip belongs to an injection the model took
+    def _injections(self, records):
+        used = self.expectation.get("injections_used", 0)
+        self.stats["injections"] = len(records)
+        if len(records) != used:
+            self.error("the log shows %d writes that took an ECC_INJECT flip, the stimulus armed %d"
+                       % (len(records), used))
 
     # A sampled FREE_PAGES, FREE_DESCRIPTORS or POOL_FREE must lie between the counts that the
     # holdings allow at some instant of its SPI read: pages are held from the frame's start
@@ -426,21 +434,36 @@ def example_log(expectation):
     return "\n".join(lines) + "\n"
 
 
-def expectation_for(stimulus_text, departures=None):
-    return Model(departures=departures).run(parse_stimulus(stimulus_text)).expectation()
+def expectation_for(stimulus_text, departures=None, injections=None):
+    return Model(departures=departures, injections=injections).run(
+        parse_stimulus(stimulus_text)).expectation()
 
 
-# Time of the first packet line of every copy, keyed by queue and leading payload bytes.
-# Lines that do not parse are left to the checker, which reports them.
-def departures_from_log(text):
-    departures = {}
+# The log's records of one kind, in order. Lines that do not parse are left to the checker, which
+# reports them.
+def _log_records(text, kind):
     for line in text.split("\n"):
-        if not line.startswith("packet "):
+        if not line.startswith(kind + " "):
             continue
         try:
             _, record = parse_log_line(line)
         except FormatError:
             continue
+        yield record
+
+
+# The inject lines of the log by memory, in order: which write took each ECC_INJECT flip
+def injections_from_log(text):
+    injections = {}
+    for record in _log_records(text, "inject"):
+        injections.setdefault(record["memory"], []).append(record)
+    return injections
+
+
+# Time of the first packet line of every copy, keyed by queue and leading payload bytes.
+def departures_from_log(text):
+    departures = {}
+    for record in _log_records(text, "packet"):
         departures.setdefault((record["queue"], record["payload"][:PAYLOAD_KEY]), record["time"])
     return departures
 
@@ -459,16 +482,20 @@ def main(argv=None):
 
     name = os.path.basename(args.stimulus)
     departures = None
-    if args.from_log:
+    injections = None
+    if not args.example:
         try:
             with open(args.log) as handle:
-                departures = departures_from_log(handle.read())
+                text = handle.read()
         except OSError as error:
             print("%s: FAIL, log not readable: %s" % (name, error))
             return 1
+        injections = injections_from_log(text)
+        if args.from_log:
+            departures = departures_from_log(text)
     try:
         with open(args.stimulus) as handle:
-            expectation = expectation_for(handle.read(), departures)
+            expectation = expectation_for(handle.read(), departures, injections)
     except (OSError, FormatError, ScenarioError) as error:
         print("%s: FAIL, no prediction: %s" % (name, error))
         return 1
@@ -479,13 +506,6 @@ def main(argv=None):
         with open(args.log, "w") as handle:
             handle.write(example_log(expectation))
         return 0
-    try:
-        with open(args.log) as handle:
-            text = handle.read()
-    except OSError as error:
-        print("%s: FAIL, log not readable: %s" % (name, error))
-        return 1
-
     checker = Checker(expectation, synchronous=args.from_log).run(text)
     stats = checker.stats
     verdict = "FAIL" if checker.errors else "PASS"

@@ -38,6 +38,7 @@ DRAIN_WINDOW = 128           # smallest window with which a drain empties a queu
 REALIGN_MAX = 3              # realign counts that one loss event may add
 DEPARTURE_MARGIN_NS = 5000   # last-cell pick to its log line, plus commit and split after a frame
 DEPARTURE_DRIFT = 1e-4       # the frame-time lower bound may fall behind by this fraction
+SYNC_NS = 1000               # and by this much more, where a stream follows the model's time
 PAYLOAD_KEY = 64             # leading payload bytes that tell copies of one queue apart
 
 REGISTERS = {
@@ -86,6 +87,9 @@ ACTIVE = "active"         # any number of its cells may have left
 DELIVERED = "delivered"   # every cell has left
 DROPPED = "dropped"       # dropped by a core reset before any cell left
 MAYBE = "maybe"           # dropped by a core reset after an unknown number of cells
+STUCK = "stuck"           # at or behind the bad entry of a frozen queue: never leaves
+OPEN = "open"             # enqueued behind the bad entry of a frozen queue, or refused by it
+CUT = "cut"               # its chain broke at a bad link: the cells before it left, the rest never
 
 
 class Packet:
@@ -105,6 +109,7 @@ class Packet:
         self.page_count = 0
         self.transient = 0
         self.flips = {}
+        self.quarantined = False
         self.window = None
         self.cut_words = 0
         self.released = False
@@ -149,7 +154,7 @@ class Model:
     generating long stimuli whose predictions are made later from the log."""
 
     def __init__(self, page_count=f.PAGE_COUNT, descriptor_count=f.DESCRIPTOR_COUNT,
-                 pool_entries=f.POOL_ENTRIES, departures=None, open_admission=False):
+                 pool_entries=f.POOL_ENTRIES, departures=None, open_admission=False, injections=None):
         self.page_count = page_count
         self.descriptor_count = descriptor_count
         # one entry per queue is its tail sentinel, so it never shows as free
@@ -201,12 +206,26 @@ class Model:
         self.link_ready = [0] * f.LINKS
         self.background = None
 
-        # allocator: page numbers are known until the first page may have been freed
+        # allocator: page numbers are known until the first page may have been freed, and
+        # also while every page take since the core reset had a known size and no page has
+        # been handed out twice (the allocator's first pass over the buffer)
         self.exact = True
+        self.counted = True
         self.high_water = 0
         self.pages_taken = 0
         self.pages_lost = 0
         self.link_error = None
+
+        # ECC_INJECT under load: the log's inject lines by memory, the armed injections whose
+        # victim frame has not come yet, and the counts that are known only after a drain
+        self.injections = injections
+        self.injections_used = 0
+        self.injections_armed = 0
+        self.pending_injections = []
+        self.ecc_waiting = []
+        self.quarantined = [0, 0]
+        self.bad_links = False
+        self.frozen = {}
 
         # expectation
         self.reads = []
@@ -281,16 +300,31 @@ class Model:
         self._settle_background()
         for queue in self.queues:
             if queue.pending and self._deliverable(queue):
+                frozen = self.frozen.get(queue.number)
+                if frozen is not None:
+                    # what is ahead of the victim leaves, and the victim's first cells
+                    index = queue.pending.index(frozen["victim"])
+                    for copy in queue.pending[:index]:
+                        self._set_state(copy, DELIVERED)
+                    queue.pending = queue.pending[index:]
+                    frozen["victim"].drained = True
+                    frozen["victim"].terms = None
+                    continue
                 for copy in queue.pending:
                     self._set_state(copy, DELIVERED)
                 queue.pending = []
                 queue.untouched = False
         self._release_packets()
+        if not any(queue.pending for queue in self.queues if queue.number not in self.frozen):
+            self._resolve_ecc()
         self.deadline = None
         self.now += DRAIN_QUIET_NS
 
     def _do_end(self):
         self._settle_background()
+        if self.pending_injections:
+            raise ScenarioError("ECC_INJECT of memory %d: no frame after the arm met its logged write"
+                                % self.pending_injections[0]["memory"])
         self.ended = True
 
     # SPI
@@ -315,9 +349,12 @@ class Model:
                 raise ScenarioError("an ingress reset released in the background is not modelled")
             self.background = {"kind": "control", "start": self.now, "released": released}
             self._write(address, data, background=True)
+        elif address == R["ECC_INJECT"]:
+            self.background = {"kind": "inject", "start": self.now}
+            self._write(address, data, background=True)
         else:
-            raise ScenarioError("background writes are modelled for GROUP_COMMAND 1 and "
-                                "CONTROL releases only")
+            raise ScenarioError("background writes are modelled for GROUP_COMMAND 1, CONTROL "
+                                "releases and ECC_INJECT only")
 
     def _settle_background(self):
         pending = self.background
@@ -327,6 +364,8 @@ class Model:
         self.now = max(self.now, pending["start"] + SPI_WRITE_NS)
         if pending["kind"] == "group":
             self.table[pending["group"]] = pending["new"]
+        elif pending["kind"] == "inject":
+            pass
         else:
             released = pending["released"]
             if released & 3:
@@ -386,23 +425,27 @@ class Model:
         elif address == R["INTERRUPT_ENABLE"]:
             self.interrupt_enable = data & 0x1F
         elif address == R["ECC_INJECT"]:
-            if background:
-                raise ScenarioError("ECC_INJECT is written in the foreground only")
-            self._inject(data)
+            self._inject(data, background)
 
     # Only one kind of on-chip injection is modelled: a double-bit error in the next page
     # link written, when that write is the splice of a one-page fanout-zero frame taken just
     # as the allocator starts popping its recycled chain.  The next frame's pop then meets
     # the error and every recycled page behind it is written off.
-    def _inject(self, data):
+    def _inject(self, data, background=False):
         if not data >> 31 & 1:
             if self.link_error is not None and self.link_error["stage"] == "armed":
                 raise ScenarioError("a disarmed page-link injection is not modelled")
+            if self.pending_injections:
+                raise ScenarioError("a disarmed injection under load is not modelled")
             return
         memory, double = data & 0xF, data >> 4 & 1
         bits = (data >> 5 & 0x7F, data >> 12 & 0x7F)
+        if background:
+            self._inject_under_load(memory, double, bits)
+            return
         if memory != 4 or not double:
-            raise ScenarioError("only a double-bit page-link injection (memory 4) is modelled")
+            raise ScenarioError("in the foreground only a double-bit page-link injection (memory 4) "
+                                "is modelled; an injection under load is written in the background")
         if bits[0] == bits[1] or max(bits) >= f.LINK_CODEWORD_BITS:
             raise ScenarioError("a page-link injection needs two different bits of the codeword")
         if self.link_error is not None:
@@ -412,6 +455,207 @@ class Model:
             raise ScenarioError("a page-link injection needs an idle buffer whose every page but the "
                                 "prefetched ones has been handed out once since the core reset")
         self.link_error = {"stage": "armed", "recycled": self.pages_taken}
+        self._take_injection(4)
+
+    # The log's next inject line of a memory, or None when there is no log (stimulus generation)
+    def _take_injection(self, memory):
+        if self.injections is None:
+            return None
+        records = self.injections.get(memory, [])
+        self.injections_armed += 1
+        if not records:
+            raise ScenarioError("ECC_INJECT of memory %d armed, but the log shows no write that took it"
+                                % memory)
+        self.injections_used += 1
+        return records.pop(0)
+
+    # An injection under load flips the next write of its memory, whose owner the model takes from
+    # the log's inject line: the SRAM word, or the packet whose first page the on-chip write names.
+    # The victim must be a good frame that comes after the arm, with known pages, and for the
+    # on-chip memories the write must be the packet's own (its body, its INIT, a link of its chain,
+    # the pool entry of one of its copies), which holding every queue without credit around the
+    # arm assures: nothing is freed then, so no free list is written.
+    def _inject_under_load(self, memory, double, bits):
+        widths = {0: 72, 2: f.BODY_CODEWORD_BITS, 3: f.COUNT_CODEWORD_BITS, 4: f.LINK_CODEWORD_BITS,
+                  5: f.POOL_CODEWORD_BITS}
+        if memory not in widths:
+            raise ScenarioError("an injection under load into memory %d is not modelled" % memory)
+        if double and bits[0] == bits[1] or max(bits[:1 + double]) >= widths[memory]:
+            raise ScenarioError("memory %d takes %s of its %d codeword bits"
+                                % (memory, "two different bits" if double else "one", widths[memory]))
+        if any(pending["memory"] == memory for pending in self.pending_injections):
+            raise ScenarioError("a second injection into memory %d before the first met its frame"
+                                % memory)
+        record = self._take_injection(memory)
+        if record is None:
+            return
+        mask = 1 << bits[0] | (1 << bits[1] if double else 0)
+        self.pending_injections.append({"memory": memory, "double": bool(double), "mask": mask,
+                                        "record": record, "armed": self.now})
+
+    def _match_injections(self, packet):
+        for pending in list(self.pending_injections):
+            record = pending["record"]
+            memory = pending["memory"]
+            page = record["address"] >> 6 if memory == 0 else record["page"]
+            if packet.pages is None or page not in packet.pages:
+                continue
+            self.pending_injections.remove(pending)
+            if packet.alternatives != ["only"] or packet.fates["only"] != "committed":
+                raise ScenarioError("ECC_INJECT of memory %d hit frame %d, which is not a good frame "
+                                    "with copies" % (memory, packet.serial))
+            self._apply_injection(packet, pending)
+        if self.pending_injections and not self.counted:
+            raise ScenarioError("ECC_INJECT pending while the page numbers are not known")
+
+    def _apply_injection(self, packet, pending):
+        memory, record, double = pending["memory"], pending["record"], pending["double"]
+        copies = len(packet.copies)
+        if memory == 0:
+            location = f.word_location(packet.pages, record["address"])
+            if location is None or location[0] >= packet.cells \
+                    or location[1] >= f.words_in_cell(packet.length, location[0]):
+                raise ScenarioError("SRAM injection at %05x is no word of frame %d"
+                                    % (record["address"], packet.serial))
+            packet.flips[location] = packet.flips.get(location, 0) ^ pending["mask"]
+            packet.terms = None
+            for copy in packet.copies:
+                copy.terms = None
+            self._read_errors(packet)
+            return
+        if memory == 2:
+            if record["push"] or record["page"] != packet.pages[0]:
+                raise ScenarioError("descriptor body injection hit a free-list write, not the body of "
+                                    "frame %d" % packet.serial)
+            if not double:
+                # each copy's load reads the body, and so does the free
+                self._ecc_event("ECC_CORRECTED", copies + 1)
+                return
+            # every copy is skipped at its load, and the first load quarantines the descriptor
+            self._ecc_event("ECC_UNCORRECTABLE", copies)
+            self._quarantine(packet)
+            for copy in packet.copies:
+                queue = self.queues[copy.queue]
+                queue.pending = [other for other in queue.pending if other is not copy]
+                self._set_state(copy, DROPPED)
+            return
+        if memory == 3:
+            fanout = copies + len(packet.refused["only"])
+            if record["page"] != packet.pages[0] or record["count"] != fanout or packet.refused["only"]:
+                raise ScenarioError("reference-count injection hit a write other than the INIT of frame "
+                                    "%d without refused copies" % packet.serial)
+            if any(not self._blocked(self.queues[copy.queue]) for copy in packet.copies):
+                raise ScenarioError("reference-count injection into frame %d, whose queues are not all "
+                                    "held" % packet.serial)
+            # the first decrement reads the word from the RAM, long after the INIT
+            if not double:
+                self._ecc_event("ECC_CORRECTED", 1)
+            else:
+                self._ecc_event("ECC_UNCORRECTABLE", 1)
+                self._quarantine(packet)
+            return
+        if memory == 4:
+            index = packet.pages.index(record["page"])
+            if record["splice"] or index + 1 >= len(packet.pages) \
+                    or packet.pages[index + 1] != record["next"]:
+                raise ScenarioError("page-link injection hit a write other than a link of the chain of "
+                                    "frame %d" % packet.serial)
+            if not double:
+                # each copy reads the link once; a freed chain keeps it, which a pop would read
+                self._ecc_event("ECC_CORRECTED", copies)
+                self.bad_links = True
+                return
+            # each copy reads the first page's link at its load, so every queue of the packet
+            # freezes there: the copy sends the cells of its first page and no more
+            if index != 0:
+                raise ScenarioError("a double error in a link after a packet's first page is not "
+                                    "modelled")
+            self._ecc_event("ECC_UNCORRECTABLE", copies)
+            self._uncorrectable()
+            for copy in packet.copies:
+                copy.cut_cells = min(packet.cells, f.CELLS_PER_PAGE)
+                self._freeze(copy, CUT)
+            return
+        queues = [copy.queue for copy in packet.copies]
+        if record["push"] or record["page"] != packet.pages[0] or record["queue"] not in queues:
+            raise ScenarioError("queue pool injection hit a write other than the enqueue of a copy of "
+                                "frame %d" % packet.serial)
+        if not double:
+            self._ecc_event("ECC_CORRECTED", 1)
+            return
+        # the copy's load meets the error and the queue freezes in front of the copy
+        self._ecc_event("ECC_UNCORRECTABLE", 1)
+        self._uncorrectable()
+        self._freeze(packet.copies[queues.index(record["queue"])], STUCK)
+
+    # A frozen queue sends nothing from its victim on and refuses every later copy. The victim's
+    # load, which freezes it, comes after the victim's enqueue, after the queue's credit returns
+    # when a held copy is ahead of it, and before the packet line of the last copy ahead of it.
+    def _freeze(self, copy, state):
+        queue = self.queues[copy.queue]
+        if queue.number in self.frozen:
+            raise ScenarioError("queue %d frozen twice" % queue.number)
+        if queue.pending[-1] is not copy or copy.alternatives is not None:
+            raise ScenarioError("the victim of a frozen queue must be its last copy, with one outcome")
+        ahead = queue.pending[:-1]
+        held = queue.window == 0 and any(other.state == UNTOUCHED and other.alternatives is None
+                                         for other in ahead)
+        self._set_state(copy, state)
+        self.frozen[queue.number] = {"victim": copy, "ahead": ahead, "held": held,
+                                     "enqueued": copy.packet.end}
+
+    def _frozen_admission(self, number, packet):
+        info = self.frozen[number]
+        queue = self.queues[number]
+        if info["held"]:
+            earliest = queue.window_time if queue.window > 0 else float("inf")
+        else:
+            earliest = info["enqueued"]
+        times = [copy.departure for copy in info["ahead"]]
+        if not times:
+            latest = info["enqueued"] + DEPARTURE_MARGIN_NS
+        elif None in times:
+            latest = float("inf")
+        else:
+            latest = max(times) + DEPARTURE_MARGIN_NS
+        if packet.end * (1 + DEPARTURE_DRIFT) + SYNC_NS + DEPARTURE_MARGIN_NS < earliest:
+            return STUCK
+        if packet.end > latest:
+            return "refused"
+        return OPEN
+
+    def _uncorrectable(self):
+        if self.interrupts[0] != "set":
+            self.interrupts[0] = "unknown"
+        self.ecc_waiting.append(("interrupt", 0))
+
+    def _quarantine(self, packet):
+        packet.quarantined = True
+        self.quarantined[1] += 1
+        for bit in (0, 3):
+            if self.interrupts[bit] != "set":
+                self.interrupts[bit] = "unknown"
+        self.ecc_waiting.append(("quarantine", packet))
+
+    # A count that an injection adds when the victim's copies load or leave, which only a drain
+    # makes certain
+    def _ecc_event(self, name, count):
+        event = {"address": R[name], "lo": 0, "hi": count, "final": float("inf"),
+                 "key": ("event", len(self.events))}
+        self.events.append(event)
+        self.ecc_waiting.append(("event", event))
+
+    def _resolve_ecc(self):
+        for kind, item in self.ecc_waiting:
+            if kind == "event":
+                item["lo"] = item["hi"]
+                item["final"] = self.now
+            elif kind == "interrupt":
+                self.interrupts[item] = "set"
+            else:
+                self.quarantined[0] += 1
+                self.interrupts[0] = self.interrupts[3] = "set"
+        self.ecc_waiting = []
 
     def _link_error_frame(self, packet, start):
         error = self.link_error
@@ -499,9 +743,12 @@ class Model:
             packet.released = True
         self.live = {}
         self.exact = True
+        self.counted = True
         self.high_water = 0
         self.pages_taken = 0
         self.pages_lost = 0
+        if self.pending_injections or self.bad_links:
+            raise ScenarioError("a core reset with an ECC injection under load pending")
         if self.link_error is not None and self.link_error["stage"] == "armed":
             raise ScenarioError("a core reset with a page-link injection still armed")
         self.link_error = None
@@ -801,6 +1048,8 @@ class Model:
     def _live(self, packet):
         if packet.released:
             return "free"
+        if packet.quarantined or any(copy.state in (STUCK, CUT) for copy in packet.copies):
+            return "held"
         states = {copy.state for copy in packet.copies}
         if not states or states <= {DELIVERED, DROPPED, MAYBE}:
             return "free"
@@ -830,7 +1079,7 @@ class Model:
         for queue in self.queues:
             for copy in queue.pending:
                 entries[1] += 1
-                if copy.state == UNTOUCHED and copy.alternatives is None:
+                if copy.state in (UNTOUCHED, STUCK, CUT) and copy.alternatives is None:
                     entries[0] += 1
         return pages, descriptors, entries
 
@@ -882,6 +1131,7 @@ class Model:
             packet.cut_words = cut
             self._fate(packet, "truncated")
             self.exact = False
+            self.counted = False
         elif bad_crc:
             self._take_pages(packet, keep=False)
             self._fate(packet, "crc")
@@ -894,6 +1144,8 @@ class Model:
         if latency is not None:
             self._check_latency(packet, latency)
         self._link_error_frame(packet, start)
+        if self.pending_injections:
+            self._match_injections(packet)
 
     # After a length error the receiver reads the rest of the frame as gap words, so a
     # delimiter in it would start a frame.  Any other word unlocks the receiver.
@@ -917,12 +1169,18 @@ class Model:
                 raise ScenarioError("whether the buffer has %d free pages depends on timing" % needed)
             # the frame holds what is left until it is dropped
             packet.transient = max(0, usable - pages[0])
+            self.counted = False
             return False
+        start = self.pages_taken
         self.pages_taken += needed
         packet.transient = needed
         if self.exact:
             packet.pages = list(range(self.high_water, self.high_water + needed))
             self.high_water += needed
+        elif self.counted and self.pages_taken <= self.page_count:
+            packet.pages = list(range(start, start + needed))
+        if self.bad_links and self.pages_taken > self.page_count:
+            raise ScenarioError("the allocator may pop a freed chain whose link took an injected error")
         packet.page_count = needed if keep else 0
         if not keep:
             self.exact = False
@@ -956,6 +1214,7 @@ class Model:
         certain, possible = self._occupancy() if not self.open_admission else ([0] * f.QUEUE_COUNT,
                                                                                 [0] * f.QUEUE_COUNT)
         queued = {}
+        frozen_states = {}
         for alternative, bitmap in bitmaps.items():
             packet.refused[alternative] = []
             if bitmap == 0:
@@ -968,6 +1227,17 @@ class Model:
                 number = 4 * destination + packet.klass
                 if number in queued:
                     queued[number].add(alternative)
+                    continue
+                if number in self.frozen:
+                    if len(bitmaps) > 1:
+                        raise ScenarioError("a frame with two bitmaps meets frozen queue %d" % number)
+                    state = self._frozen_admission(number, packet)
+                    if state == "refused":
+                        packet.refused[alternative].append(number)
+                    else:
+                        queued[number] = {alternative}
+                        frozen_states[number] = state
+                        possible[number] += 1
                     continue
                 admit = self._admit(number, certain, possible)
                 if admit is None:
@@ -982,7 +1252,9 @@ class Model:
                 else:
                     packet.refused[alternative].append(number)
         for number, alternatives in sorted(queued.items()):
-            self._enqueue(packet, number, alternatives)
+            copy = self._enqueue(packet, number, alternatives)
+            if number in frozen_states:
+                self._set_state(copy, frozen_states[number])
 
         if all(fate == "fanout_zero" for fate in packet.fates.values()):
             packet.page_count = 0
@@ -1018,6 +1290,7 @@ class Model:
         queue.pending.append(copy)
         if self.deadline is not None:
             self._give_deadline(copy)
+        return copy
 
     # A frame that may be dropped as a whole gets a second alternative in which it is.
     # Frames of one reset or clock return share a window, so the checker can ask that
@@ -1045,6 +1318,7 @@ class Model:
             copy.alternatives = {old}
         if packet.page_count:
             self.exact = False
+        self.counted = False
 
     def _check_latency(self, packet, bound):
         if packet.alternatives != ["only"] or packet.fates["only"] != "committed" \
@@ -1131,8 +1405,20 @@ class Model:
             R["LINK_CELLS_SENT0"] + self.queues[copy.queue].link: cells,
             QUEUE_COUNTERS + 4 * copy.queue + 2: cells,
         }
-        if copy.state in (UNTOUCHED, DROPPED):
-            return {address: (0, 0) for address in full}, copy.state == DROPPED
+        if copy.state in (UNTOUCHED, DROPPED, STUCK, OPEN):
+            return {address: (0, 0) for address in full}, copy.state in (DROPPED, STUCK, OPEN)
+        if copy.state == CUT:
+            # the cells of the first page, all of them whole, once a drain has let them go
+            cells = copy.cut_cells
+            sent = {R["CELLS_PICKED"]: cells, R["SRAM_WORDS_READ"]: cells * f.WORDS_PER_CELL,
+                    R["LINK_CELLS_SENT0"] + self.queues[copy.queue].link: cells,
+                    QUEUE_COUNTERS + 4 * copy.queue + 2: cells}
+            if any(cell < cells for cell, _ in packet.flips):
+                raise ScenarioError("SRAM flips in a copy cut by a bad link are not modelled")
+            drained = getattr(copy, "drained", False)
+            values = {address: (0, 0) for address in full}
+            values.update({address: (value if drained else 0, value) for address, value in sent.items()})
+            return values, drained
         if copy.state == DELIVERED and copy.alternatives is None:
             return {address: (value, value) for address, value in full.items()}, True
         final = copy.state in (DELIVERED, MAYBE)
@@ -1181,7 +1467,13 @@ class Model:
                 add(R["SRAM_WORDS_WRITTEN"], 0, words)
             if fate == "committed":
                 for copy in packet.copies:
-                    if copy.alternatives is None or alternative in copy.alternatives:
+                    if copy.state == OPEN:
+                        # enqueued behind a frozen queue's victim, or refused by it
+                        add(R["COPIES_ENQUEUED"], 0, 1)
+                        add(QUEUE_COUNTERS + 4 * copy.queue, 0, 1)
+                        add(R["COPIES_REFUSED"], 0, 1)
+                        add(QUEUE_COUNTERS + 4 * copy.queue + 1, 0, 1)
+                    elif copy.alternatives is None or alternative in copy.alternatives:
                         add(R["COPIES_ENQUEUED"], 1)
                         add(QUEUE_COUNTERS + 4 * copy.queue, 1)
                 for number in packet.refused[alternative]:
@@ -1296,7 +1588,7 @@ class Model:
         if address == R["POOL_FREE"]:
             return (self.usable_entries - entries[1], self.usable_entries - entries[0])
         if address == R["QUARANTINED"]:
-            return 0
+            return tuple(self.quarantined)
         if address == R["INTERRUPT_STATUS"]:
             mask = 0xFFFFFFE0
             value = 0
@@ -1384,7 +1676,7 @@ class Model:
     def expectation(self):
         queues = {}
         for copy in self.copies:
-            if copy.state in (DROPPED, UNTOUCHED):
+            if copy.state in (DROPPED, UNTOUCHED, STUCK, OPEN):
                 continue
             payload, error, _, _ = self._read_errors(copy.packet)
             required = (copy.state == DELIVERED and copy.alternatives is None
@@ -1392,7 +1684,7 @@ class Model:
             entry = {
                 "copy": copy.ident, "frame": copy.packet.serial, "length": copy.packet.length,
                 "payload": payload.hex(), "error": error, "required": required,
-                "damage": copy.damage or copy.state == MAYBE,
+                "damage": copy.damage or copy.state in (MAYBE, CUT),
                 "alternatives": sorted(copy.alternatives) if copy.alternatives else None,
                 "deadline": copy.deadline,
             }
@@ -1418,6 +1710,7 @@ class Model:
             "holdings": self.holdings(),
             "marks": self.marks,
             "tolerances": self.tolerances,
+            "injections_used": self.injections_used,
         }
 
 

@@ -21,7 +21,7 @@ COUNTER_SET = ["FRAMES_GOOD", "DROP_CRC", "DROP_LENGTH", "DROP_TRUNCATED", "DROP
                "SRAM_WORDS_WRITTEN", "SRAM_WORDS_READ"]
 STATE_SET = ["FREE_PAGES", "FREE_DESCRIPTORS", "POOL_FREE", "QUARANTINED"]
 DEFAULT_WINDOW = 1024
-EXACT_TIMES = ("frame ", "sram_flip ", "credit_window ", "#")
+EXACT_TIMES = ("frame ", "sram_flip ", "credit_window ", "spi_write_background 0008 ", "#")
 START_NS = 100000
 
 
@@ -144,13 +144,14 @@ class Builder:
 
         # The model's SPI times are lower bounds, so the stream starts at an absolute time with
         # room for the testbench to catch up; the checker holds the mark to the model's time.
-        # A stream that follows another with only frames, flips and window changes between them
-        # goes on at once, because frame times are exact.
+        # A stream that follows another with only frames, flips, window changes and background
+        # ECC_INJECT writes between them goes on at once, because frame times are exact.
         if follow:
             if self.stream_end is None or any(not line.startswith(EXACT_TIMES)
                                               for line in self.lines[self.stream_end:]):
-                raise ScenarioError("%s: a following stream must come after a stream, with only "
-                                    "frames, flips and window changes between" % self.name)
+                raise ScenarioError("%s: a following stream must come after a stream, with only frames, "
+                                    "flips, window changes and background ECC_INJECT writes between"
+                                    % self.name)
         else:
             self.emit("at", -(-int(self.model.now * 1.1 + 20000) // 1000) * 1000)
         self.emit("mark", "stream")

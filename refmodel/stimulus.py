@@ -216,6 +216,19 @@ def parse_log_line(text):
         if len(rest) != 5:
             raise FormatError("cells takes 5 fields")
         return kind, {"time": _time(rest[0]), "cells": [_dec(field) for field in rest[1:]]}
+    if kind == "inject":
+        # the write that took an ECC_INJECT flip: time, memory, then the fields of that memory
+        fields = {0: ("address",), 2: ("index", "push", "page"), 3: ("index", "count", "page"),
+                  4: ("page", "next", "splice"), 5: ("entry", "push", "queue", "page")}
+        if len(rest) < 2:
+            raise FormatError("inject takes a time and a memory")
+        memory = _dec(rest[1])
+        if memory not in fields or len(rest) != 2 + len(fields[memory]):
+            raise FormatError("inject of memory %s takes %d fields" % (rest[1], len(fields.get(memory, ()))))
+        record = {"time": _time(rest[0]), "memory": memory}
+        for name, text in zip(fields[memory], rest[2:]):
+            record[name] = _hex(text) if name == "address" else _dec(text)
+        return kind, record
     if kind == "tb_error":
         return kind, {"text": " ".join(rest)}
     if kind == "done":

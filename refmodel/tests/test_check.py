@@ -134,6 +134,29 @@ class BadLogTest(unittest.TestCase):
     def test_empty_log(self):
         self.assertFails("", "log is empty")
 
+    def test_injected_write_that_nothing_armed(self):
+        rows = lines()
+        rows.insert(2, "inject 150000 0 00040")
+        self.assertFails(rows, "writes that took an ECC_INJECT flip")
+        rows = lines()
+        rows.insert(2, "inject 150000 2 1 0")
+        self.assertFails(rows, "not understood")
+
+    def test_main_takes_the_victim_from_the_log(self):
+        stim = stimulus(group(1, [0]), "spi_write_background 0008 80001010", frame(1, 0, 100, 0),
+                        "drain 100000", "spi_read_log 0201")
+        expectation = expectation_for(stim, injections={0: [{"memory": 0, "address": 3, "time": 0.0}]})
+        log = example_log(expectation).splitlines()
+        with tempfile.TemporaryDirectory() as folder:
+            paths = [os.path.join(folder, name) for name in ("case.stim", "case.log")]
+            with open(paths[0], "w") as handle:
+                handle.write(stim)
+            for rows, status in ((log, 1), (log[:1] + ["inject 150000 0 00003"] + log[1:], 0)):
+                with open(paths[1], "w") as handle:
+                    handle.write(join(rows))
+                with redirect_stdout(io.StringIO()):
+                    self.assertEqual(check.main(paths), status)
+
     def test_counter_mismatch(self):
         rows = lines()
         index = next(i for i, row in enumerate(rows) if row.startswith("read 0118"))

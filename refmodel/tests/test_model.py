@@ -92,9 +92,18 @@ class PageTest(unittest.TestCase):
         self.assertEqual(pages, [[0], [1, 2], list(range(3, 22))])
         self.assertEqual(reads(model), [("FREE_PAGES", 16384 - 22, 16384 - 22)])
 
-    def test_pages_unknown_after_a_free(self):
+    # the allocator hands out every page once from its high-water index before it pops a freed one
+    def test_pages_known_after_a_free_until_every_page_was_handed_out(self):
         model = run(stimulus(group(1, [0]), frame(1, 0, 100, 0), frame(1, 0, 100, 1, bad_crc=1),
-                             frame(1, 0, 100, 2), window=0))
+                             frame(1, 0, 100, 2), frame(1, 0, 600, 3), frame(1, 0, 100, 4), window=0),
+                    page_count=5)
+        self.assertEqual([packet.pages for packet in model.packets[:4]], [[0], [1], [2], [3, 4]])
+        self.assertIsNone(model.packets[4].pages)
+
+    def test_pages_unknown_after_a_take_of_unknown_size(self):
+        model = run(stimulus(group(1, [0]), frame(1, 0, 100, 0), "frame_cut 1 0 100 20 2 " + payload(100, 1).hex(),
+                             "ingress_clock 1", "ingress_train 40000", "wait 60000", frame(1, 0, 100, 2),
+                             window=0))
         self.assertEqual(model.packets[0].pages, [0])
         self.assertIsNone(model.packets[2].pages)
 
@@ -195,9 +204,9 @@ class SramErrorTest(unittest.TestCase):
 
     def test_flip_needs_a_known_page(self):
         parts = [group(1, [0]), frame(1, 0, 100, 0), "drain 100000", frame(1, 0, 100, 1),
-                 "wait 5000", "sram_flip 00000 3"]
+                 frame(1, 0, 100, 2), "wait 5000", "sram_flip 00000 3"]
         with self.assertRaises(ScenarioError):
-            run(stimulus(*parts))
+            run(stimulus(*parts), page_count=2)
 
 
 class ResetTest(unittest.TestCase):
@@ -306,3 +315,151 @@ class SlipTest(unittest.TestCase):
                 run(stimulus(group(1, [0]), frame(1, 0, 100, 0), command))
         with self.assertRaises(ScenarioError):
             run(stimulus(group(1, [0]), frame(1, 0, 100, 0), "ingress_slip 3 5 0", "ingress_slip all 4 0"))
+
+
+class InjectionUnderLoadTest(unittest.TestCase):
+    # ECC_INJECT written in the background; the victim comes from the log's inject line
+    def build(self, value, record, frames=3, extra=(), window=1024, page_count=f.PAGE_COUNT, after=()):
+        parts = [group(1, [0, 1, 2])]
+        if window == 0:
+            parts += ["credit_window all 0", "wait 30000"]
+        parts.append("spi_write_background 0008 %08x" % value)
+        for serial in range(frames):
+            parts.append(frame(1, 0, 1500 if serial == 1 else 100, serial))
+        parts += list(extra)
+        if window == 0:
+            parts.append("credit_window all 1024")
+        parts += ["wait 20000", "drain 200000"] + list(after) + [
+            "spi_read_log 011c", "spi_read_log 011d", "spi_read_log 0200", "spi_read_log 0201",
+            "spi_read_log 010a", "spi_read_log 0108", "spi_read_log 0109", "spi_read_log 0119",
+            "spi_read_log 010b", "spi_read_log 011b", "spi_read_log 0411"]
+        injections = {record["memory"]: [dict(record, time=0.0)]}
+        return run(stimulus(*parts), injections=injections, page_count=page_count)
+
+    def values(self, model):
+        return {name: (lo, hi) for name, lo, hi in reads(model)}
+
+    def test_sram_double_error_in_the_logged_word(self):
+        # frame 1 takes pages 1 to 3; address 1*64 + 7 is word 0 of its second cell
+        model = self.build(0x80001010, {"memory": 0, "address": 64 + 7})
+        values = self.values(model)
+        self.assertEqual(values["SRAM_UNCORRECTABLE"], (3, 3))
+        self.assertEqual(values["SRAM_CORRECTED"], (0, 0))
+        entry = [e for e in model.expectation()["queues"]["0"] if e["frame"] == 1][0]
+        expected = bytearray(payload(1500, 1))
+        expected[56] ^= 3
+        self.assertEqual((entry["payload"], entry["error"]), (bytes(expected).hex(), 1))
+
+    def test_body_single_error_counts_each_load_and_the_free(self):
+        model = self.build(0x80000142, {"memory": 2, "index": 1, "push": 0, "page": 1}, window=0)
+        values = self.values(model)
+        self.assertEqual(values["ECC_CORRECTED"], (4, 4))
+        self.assertEqual(values["QUARANTINED"], (0, 0))
+        self.assertEqual(len(model.expectation()["queues"]["0"]), 3)
+
+    def test_body_double_error_skips_every_copy_and_keeps_the_descriptor(self):
+        model = self.build(0x80028072, {"memory": 2, "index": 1, "push": 0, "page": 1}, window=0)
+        values = self.values(model)
+        self.assertEqual(values["ECC_UNCORRECTABLE"], (3, 3))
+        self.assertEqual(values["QUARANTINED"], (1, 1))
+        self.assertEqual(values["FREE_PAGES"], (f.PAGE_COUNT - 3, f.PAGE_COUNT - 3))
+        self.assertEqual(values["FREE_DESCRIPTORS"], (f.DESCRIPTOR_COUNT - 1, f.DESCRIPTOR_COUNT - 1))
+        for queue in ("0", "4", "8"):
+            self.assertEqual([e["frame"] for e in model.expectation()["queues"][queue]], [0, 2])
+
+    def test_count_double_error_quarantines_but_delivers(self):
+        model = self.build(0x80009013, {"memory": 3, "index": 0, "count": 3, "page": 0}, window=0)
+        values = self.values(model)
+        self.assertEqual(values["ECC_UNCORRECTABLE"], (1, 1))
+        self.assertEqual(values["QUARANTINED"], (1, 1))
+        self.assertEqual(values["FREE_PAGES"], (f.PAGE_COUNT - 1, f.PAGE_COUNT - 1))
+        self.assertEqual([e["frame"] for e in model.expectation()["queues"]["0"]], [0, 1, 2])
+
+    def test_count_injection_must_hit_an_init(self):
+        with self.assertRaises(ScenarioError):
+            self.build(0x80000043, {"memory": 3, "index": 0, "count": 2, "page": 0}, window=0)
+
+    def test_count_injection_needs_held_queues(self):
+        with self.assertRaises(ScenarioError):
+            self.build(0x80000043, {"memory": 3, "index": 0, "count": 3, "page": 0})
+
+    def test_link_single_error_counts_each_copy(self):
+        model = self.build(0x800000E4, {"memory": 4, "page": 2, "next": 3, "splice": 0}, window=0)
+        self.assertEqual(self.values(model)["ECC_CORRECTED"], (3, 3))
+
+    def test_link_injection_into_a_splice_is_refused(self):
+        with self.assertRaises(ScenarioError):
+            self.build(0x800000E4, {"memory": 4, "page": 2, "next": 3, "splice": 1}, window=0)
+
+    def test_freed_bad_link_must_not_reach_the_second_pass(self):
+        self.build(0x800000E4, {"memory": 4, "page": 2, "next": 3, "splice": 0}, window=0, page_count=6,
+                   after=[frame(1, 0, 100, 3)])
+        with self.assertRaises(ScenarioError):
+            self.build(0x800000E4, {"memory": 4, "page": 2, "next": 3, "splice": 0}, window=0,
+                       page_count=5, after=[frame(1, 0, 100, 3)])
+
+    def test_pool_single_error(self):
+        model = self.build(0x80000285, {"memory": 5, "entry": 7, "push": 0, "queue": 4, "page": 0},
+                           window=0)
+        self.assertEqual(self.values(model)["ECC_CORRECTED"], (1, 1))
+
+    def test_pool_injection_into_another_queue_is_refused(self):
+        with self.assertRaises(ScenarioError):
+            self.build(0x80000285, {"memory": 5, "entry": 7, "push": 0, "queue": 5, "page": 0}, window=0)
+
+    def test_arm_without_a_logged_write(self):
+        with self.assertRaises(ScenarioError):
+            self.build(0x80000142, {"memory": 3, "index": 0, "count": 3, "page": 0}, window=0)
+
+    def test_logged_write_that_no_frame_meets(self):
+        with self.assertRaises(ScenarioError):
+            self.build(0x80000060, {"memory": 0, "address": 64 * 100})
+
+    def test_before_the_drain_counts_are_ranges(self):
+        parts = [group(1, [0]), "credit_window all 0", "wait 30000", "spi_write_background 0008 80000142",
+                 frame(1, 0, 100, 0), "wait 10000", "spi_read_log 011c"]
+        model = run(stimulus(*parts), injections={2: [{"memory": 2, "index": 0, "push": 0, "page": 0,
+                                                        "time": 0.0}]})
+        self.assertEqual(reads(model), [("ECC_CORRECTED", 0, 2)])
+
+    def test_pool_double_error_freezes_the_queue(self):
+        # queue 4 was empty, so its victim loads at once and the later frames are refused there
+        model = self.build(0x8001E095, {"memory": 5, "entry": 7, "push": 0, "queue": 4, "page": 0},
+                           window=0)
+        values = self.values(model)
+        self.assertEqual(values["ECC_UNCORRECTABLE"], (1, 1))
+        self.assertEqual(values["COPIES_REFUSED"], (2, 2))
+        self.assertEqual(values["QUEUE4_REFUSED"], (2, 2))
+        self.assertEqual(values["FREE_PAGES"], (f.PAGE_COUNT - 1, f.PAGE_COUNT - 1))
+        self.assertEqual(values["POOL_FREE"], (f.POOL_ENTRIES - 128 - 1, f.POOL_ENTRIES - 128 - 1))
+        queues = model.expectation()["queues"]
+        self.assertNotIn("4", queues)
+        self.assertEqual([e["frame"] for e in queues["0"]], [0, 1, 2])
+
+    def test_link_double_error_cuts_every_copy_and_freezes_their_queues(self):
+        # frame 0 is held ahead in every queue, so frame 2 is enqueued behind the victims for certain
+        model = self.build(0x8000F054, {"memory": 4, "page": 1, "next": 2, "splice": 0}, window=0)
+        values = self.values(model)
+        self.assertEqual(values["ECC_UNCORRECTABLE"], (3, 3))
+        self.assertEqual(values["COPIES_REFUSED"], (0, 0))
+        self.assertEqual(values["CELLS_PICKED"], (3 * 2 + 3 * 9, 3 * 2 + 3 * 9))
+        self.assertEqual(values["FREE_PAGES"], (f.PAGE_COUNT - 4, f.PAGE_COUNT - 4))
+        self.assertEqual(values["FREE_DESCRIPTORS"], (f.DESCRIPTOR_COUNT - 2, f.DESCRIPTOR_COUNT - 2))
+        entries = model.expectation()["queues"]["4"]
+        self.assertEqual([(e["frame"], e["required"], e["damage"]) for e in entries],
+                         [(0, True, False), (1, False, True)])
+
+    def test_link_double_error_after_the_first_page_is_refused(self):
+        with self.assertRaises(ScenarioError):
+            self.build(0x8000F054, {"memory": 4, "page": 2, "next": 3, "splice": 0}, window=0)
+
+    def test_copies_near_the_freeze_are_open(self):
+        # queue 4 empty: the victim loads at once, so a frame ending within the margin may meet
+        # the queue before or after its freeze
+        parts = [group(1, [1]), "credit_window all 0", "wait 30000", "spi_write_background 0008 8001E095",
+                 frame(1, 0, 100, 0), frame(1, 0, 100, 1), "wait 20000", frame(1, 0, 100, 2),
+                 "credit_window all 1024", "wait 20000", "drain 200000", "spi_read_log 0118",
+                 "spi_read_log 0119"]
+        injections = {5: [{"memory": 5, "entry": 7, "push": 0, "queue": 4, "page": 0, "time": 0.0}]}
+        model = run(stimulus(*parts), injections=injections)
+        self.assertEqual(reads(model), [("COPIES_ENQUEUED", 1, 2), ("COPIES_REFUSED", 1, 2)])

@@ -126,6 +126,45 @@ module tb_top;
   fabric_receiver #(.LINK(2)) u_fabric2 (.clock(fabric_clock[2]), .data(fabric_data[11:8]));
   fabric_receiver #(.LINK(3)) u_fabric3 (.clock(fabric_clock[3]), .data(fabric_data[15:12]));
 
+  // The write that took each ECC_INJECT flip, read by hierarchical name so that the reference model can
+  // tell which packet or copy it hit: one `inject` line per flipped write (see the log format). The
+  // descriptor shadow gives the first page of a descriptor from its last body write.
+`ifndef NETLIST
+  logic [19:0] inject_sram_address;
+  logic [13:0] descriptor_first_page[8192];
+
+  // The SRAM address goes out two cycles before its write data, so the one registered a cycle before
+  // the flipped data word belongs to it
+  always @(posedge u_dut.sram.clock) begin
+    inject_sram_address <= u_dut.sram.sram_address;
+    if (u_dut.sram.inject_now)
+      log_line($sformatf("inject %s 0 %05x", time_text($realtime), inject_sram_address));
+  end
+
+  always @(posedge u_dut.core.clock) begin
+    if (u_dut.core.descriptors.take)
+      descriptor_first_page[u_dut.core.descriptors.ready_index_0] = u_dut.core.descriptors.descriptor_first_page;
+    // descriptor body: index, 0 a packet's body or 1 a free-list push, first page written
+    if (u_dut.core.descriptors.bodies.body_encode.inject_apply)
+      log_line($sformatf("inject %s 2 %0d %0d %0d", time_text($realtime), u_dut.core.descriptors.bodies.write_index,
+                         !u_dut.core.descriptors.take, u_dut.core.descriptors.bodies.write_data[13:0]));
+    // reference count: index, count written, first page of that descriptor
+    if (u_dut.core.descriptors.counts.count_encode.inject_apply)
+      log_line($sformatf("inject %s 3 %0d %0d %0d", time_text($realtime), u_dut.core.descriptors.counts.index_5,
+                         u_dut.core.descriptors.counts.count_5,
+                         descriptor_first_page[u_dut.core.descriptors.counts.index_5]));
+    // page link: page, next page written, 0 a chain link or 1 a splice of the free chain
+    if (u_dut.core.pages.links.link_encode.inject_apply)
+      log_line($sformatf("inject %s 4 %0d %0d %0d", time_text($realtime), u_dut.core.pages.links.write_index,
+                         u_dut.core.pages.links.write_data, u_dut.core.pages.splice));
+    // queue pool: entry, 0 an enqueue or 1 a free-list push, queue, first page of the copy's descriptor
+    if (u_dut.core.queues.inject_pending && u_dut.core.queues.pool_write)
+      log_line($sformatf("inject %s 5 %0d %0d %0d %0d", time_text($realtime), u_dut.core.queues.pool_write_address,
+                         !u_dut.core.queues.e3_accept, u_dut.core.queues.e3_queue,
+                         descriptor_first_page[u_dut.core.queues.e3_descriptor]));
+  end
+`endif
+
   spi_host u_spi (
     .spi_clock   (spi_clock),
     .spi_select_n(spi_select_n),

@@ -60,7 +60,8 @@ checked across every later phase. Counters are 32 bits and wrap, and differences
 | COPIES_COMPLETED, CELLS_PICKED, SRAM_WORDS_READ, LINK_CELLS_SENT, per-queue cells picked | exact once the copies are known to have left (after a `drain` with credit), otherwise a range |
 | SRAM_WORDS_WRITTEN | exact, a range for a frame cut by a clock loss |
 | SRAM_CORRECTED, SRAM_UNCORRECTABLE | reads of flipped words, counted once per copy read |
-| FREE_PAGES, FREE_DESCRIPTORS, POOL_FREE, QUARANTINED | from the packets and copies still held, a range while copies may be leaving |
+| ECC_CORRECTED, ECC_UNCORRECTABLE | 0, except the reads of words that an injection flipped (see Injections under load) |
+| FREE_PAGES, FREE_DESCRIPTORS, POOL_FREE, QUARANTINED | from the packets and copies still held, a range while copies may be leaving; quarantined descriptors and copies in frozen queues are held for good |
 | STATUS, INTERRUPT_STATUS | the bits the model knows, under a mask |
 | INGRESS_REALIGNS, CREDIT_REALIGNS, CREDIT_BAD | unknown at start, then by difference: 0 in clean phases, 1 to 3 realigns per loss, 0 or 1 per ingress slip (exactly 1 for a slip that is not a multiple of four bits, far from any other) and per frame with a length error |
 | INGRESS_RETRAINS | unknown at start, then by difference: 1 per `ingress_train`, 0 to 3 per ingress reset or clock loss, 0 otherwise |
@@ -113,8 +114,9 @@ or into a packet that may have been read, a frame with a length error whose payl
 delimiter (two IDLE words, SOF0, SOF1), an ingress slip while the link is down, of 0 or more than 8 bits,
 or that takes a lane more than 8 bits from where it started, a frame while the ingress clock is stopped or
 after an ingress reset before `ingress_train`, a change of QUEUE_RESERVE or QUEUE_LIMIT with any queue not empty,
-`expect_latency` before anything but a good fanout-one frame into an empty queue with credit, and any
-ECC_INJECT write but one.
+`expect_latency` before anything but a good fanout-one frame into an empty queue with credit, an
+ECC_INJECT written in the foreground other than the page-link case below, and an injection under load
+whose logged write the model does not model.
 
 ## Page-link injection
 
@@ -129,6 +131,45 @@ also one page, pops that head, and the allocator writes off the rest of the chai
 pages taken before the injection less one to LOST_PAGES, one to ECC_UNCORRECTABLE, sets interrupt bit 0
 and keeps those pages out of FREE_PAGES until the next core reset. Any other order raises
 `ScenarioError`.
+
+## Injections under load
+
+An ECC_INJECT written with `spi_write_background` flips the next write of its memory while traffic goes
+on, and which write that is depends on timing the model does not know. The testbench therefore logs
+every write that took a flip (an `inject` line, see the log format), and the checker hands those lines to
+the model, which pairs each injection with the next line of its memory and applies it to the first later
+frame whose known pages hold the written page. Page numbers are known in the allocator's first pass over
+the buffer (see Page allocation), so the victim must come before 16,384 pages have been handed out since
+the last core reset. The model then predicts the consequence that the specification's table of memories
+gives:
+
+| memory | single error | double error |
+|---|---|---|
+| 0 SRAM | corrected on every copy read, counted in SRAM_CORRECTED once per copy | the word reaches the fabric as stored, `data_error` set, SRAM_UNCORRECTABLE once per copy, interrupt bit 4 |
+| 2 descriptor body (the packet's body) | ECC_CORRECTED once per copy load and once at the free | every copy skipped at its load, ECC_UNCORRECTABLE once per copy, QUARANTINED +1, descriptor and pages never freed, interrupt bits 0 and 3 |
+| 3 reference count (the packet's INIT) | ECC_CORRECTED +1 at the first decrement | the first decrement quarantines: ECC_UNCORRECTABLE +1, QUARANTINED +1, copies delivered, descriptor and pages never freed, interrupt bits 0 and 3 |
+| 4 page link (a link of the packet's chain) | ECC_CORRECTED once per copy | first link only: every copy sends its first page's cells and stops, its queue freezes; ECC_UNCORRECTABLE once per copy, interrupt bit 0 |
+| 5 queue pool (the entry of one copy) | ECC_CORRECTED +1 at the copy's load | the queue freezes in front of the copy; ECC_UNCORRECTABLE +1, interrupt bit 0 |
+
+A frozen queue sends nothing more and refuses every later copy, and the copies stuck in it hold their
+packets' pages and descriptors until a core reset. A later copy for it is certainly stuck if its frame
+ends, with the 5 us margin of Runs without drains, before the freeze can have happened (the victim's
+enqueue, or, with a held copy ahead of it, the return of the queue's credit), certainly refused if its
+frame ends after the freeze must have happened (the victim's enqueue plus the margin, or the packet line
+of the last copy ahead of it plus the margin), and in between either, which widens COPIES_ENQUEUED,
+COPIES_REFUSED, the queue's counters and the free counts by one each.
+
+The counts that the victim's copies add are certain only once a drain has let every queue but the frozen
+ones empty; a read before that gives a range from zero. The model raises `ScenarioError` when the log
+shows a write it does not model: a free-list write (a descriptor pushed, a chain spliced, a pool entry
+freed), a count write other than the INIT of a packet without refused copies, an injection into a packet
+whose queues are not all held (memory 3), a double error in a later link, a victim frame that is not a
+good frame with copies, or pages not known. `full_errors` holds every queue without credit for 30 us
+before each on-chip injection and 20 us after it, so that no copy leaves and nothing is freed while the
+flip waits for its write. The checker fails a log with an `inject` line that no injection of the stimulus
+explains, and the model fails an injection without its line. A single page-link error stays in the freed
+chain, which the allocator pops only in its next pass, so the model also raises `ScenarioError` if a
+frame would start that pass after such an injection.
 
 ## Runs without drains
 
@@ -167,9 +208,11 @@ pages are then not predicted at all, and the prediction is made later from the l
 ## Page allocation
 
 After reset the page allocator hands out pages 0, 1, 2 and so on from its high-water mark, and freed
-chains are spliced onto a recycled list. Whether a new packet takes its pages from that list or from the
-high-water mark is not specified, so the model knows page numbers only until the first page may have
-been freed since the last core reset. A page may have been freed as soon as any copy can leave, or a
+chains are spliced onto a recycled list. The allocator hands out every page once from its
+high-water mark before it pops the recycled list (interfaces document, LOST_PAGES), so the model knows
+page numbers until 16,384 pages have been taken since the last core reset, as long as every take had a
+known size: a frame cut by a clock loss, one dropped for want of a page, and a frame that may or may
+not have arrived (after a reset or a slip) make them unknown until the next core reset. A page may have been freed as soon as any copy can leave, or a
 frame is dropped after taking pages (bad CRC, fanout zero, clock loss). `sram_errors` therefore holds
 every queue at a window of zero, sends its packets, flips bits in them and only then opens the windows.
 A core reset restarts the allocator at page 0, which the second half of `sram_errors` relies on. The
