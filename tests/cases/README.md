@@ -64,11 +64,12 @@ figures of `scripts/full_summary.py` to `build/full/<name>.summary`. `tb/top/run
 | full_starvation | the traffic of full_rate with a queue limit of 256: 3 ms with credit everywhere, 8 ms with destinations 3, 10, 17 and 24 (one per link, every class) held at a window of zero until their queues reach the limit, then 4 ms with their credit back |
 | full_exhaust_descriptors | 8,292 back-to-back 40-byte frames to 28 queues without credit: every descriptor taken, the last 100 frames dropped for want of one, then the drain and 140 frames with credit |
 | full_exhaust_pool | 40-byte frames of fanout 31 and 32 to queues without credit until the reserves and the shared part of the pool are all taken, then whole packets refused, the drain and traffic with credit |
+| full_errors | the traffic of full_rate for 6.5 ms, within the allocator's first pass over the buffer, with ECC_INJECT written in the background 12 times: SRAM single and double errors in data and check bits, then single and double errors in the descriptor bodies, the reference counts, the page links and the queue pool, each armed while every queue is held without credit for 50 us |
 | full_exhaust_pages | 7,800 back-to-back frames of 505 bytes (two pages) and 361 of 1,009 bytes (three pages) to queues without credit: every page taken, the last 100 frames dropped at their second page, then the drain and traffic with credit |
 
 A stream step with `"follow": true` goes on right after the previous stream, without the pause in
-which the testbench would catch up with the model's time, and only frames, flips and window changes may
-stand between the two. A scenario's `"summary"` list is passed to `scripts/full_summary.py` as options.
+which the testbench would catch up with the model's time, and only frames, flips, window changes and
+background writes of ECC_INJECT may stand between the two. A scenario's `"summary"` list is passed to `scripts/full_summary.py` as options.
 
 The checker runs with `--from-log` for these cases, which the reference model's README describes: a
 run without drains needs the times at which copies left their queues, and the log gives them.
@@ -107,7 +108,7 @@ table of cases needs them.
 | `frame_cut <group> <class> <length> <words> <gap_words> <payload_hex>` | sends the first `words` words of the frame (counted from SOF0), then stops the ingress forwarded clock as `ingress_clock 0` does | clock_loss |
 | `ingress_train <ns>` | the packet processor sends the training sequence for ns, as after a restart of its link, then IDLE | resets |
 | `credit_corrupt <n>` | the next n credit messages go out with their CRC byte inverted | credit_retrain |
-| `spi_write_background <addr> <data>` | starts an SPI write and goes on with the next command at once; the next SPI command waits for it | first_cycle |
+| `spi_write_background <addr> <data>` | starts an SPI write and goes on with the next command at once; the next SPI command waits for it | first_cycle, full_errors |
 | `frame_repeat <count> <group> <class> <length> <bad_crc> <gap_words> <payload_hex>` | the same frame count times, each as `frame` sends it | full_lost_pages |
 | `ingress_slip <lane or all> <bits> <ns>` | ns after this command, while the next commands go on, the bits of lane 0 to 3, or of every lane, start to reach the receiver `bits` bit times later (positive, the last bit is repeated) or earlier (negative, bits are dropped), with the forwarded clock running; `bits` is -8 to 8 and not 0, and a lane's total slip stays within -8 to 8 | ingress_slip, ingress_slip_all, ingress_slip_worst |
 
@@ -161,6 +162,18 @@ Sampling writes two more:
 | `sample <time_ns> <addr> <data>` | one register read of a sampling round, both hex |
 | `latency <ns> open` | a probe measurement closed by the next probe before its first cell came; the time is a lower bound |
 
+Every write that takes an ECC_INJECT flip writes one more line, from a monitor that reads the write
+ports of the memories by hierarchical name (so not in the netlist smoke test). The reference model
+takes the victim of each injection from it, as it takes departures from `packet` lines:
+
+| line | meaning |
+|---|---|
+| `inject <time_ns> 0 <address>` | the SRAM word written with the flip, hex |
+| `inject <time_ns> 2 <index> <push> <page>` | a descriptor body: push 0 for a packet's body, whose first page follows, 1 for a free-list push |
+| `inject <time_ns> 3 <index> <count> <page>` | a reference count: the count written, and the first page of the descriptor's last body |
+| `inject <time_ns> 4 <page> <next> <splice>` | a page link: splice 0 for a link of a packet's chain, 1 for a splice of the free chain |
+| `inject <time_ns> 5 <entry> <push> <queue> <page>` | a queue pool entry: push 0 for an enqueue into the queue, with the first page of the copy's descriptor, 1 for a free-list push |
+
 A reset that cuts a copy on the wire produces a `partial` line, and the checker accepts it only where
 the model predicts such a cut. A fabric link reset with cells on the wire may also produce cells with a
 bad CRC or without a first cell; the checker accepts `cell_error` lines on that link from the mark
@@ -202,8 +215,12 @@ bytes, which read as IDLE words while the receiver hunts for the next frame. Eve
 ## Not covered
 
 A reset of the management domain alone cannot be driven from the stimulus: CONTROL has no bit for it
-and the board reset resets every domain. Of the on-chip ECC injections (ECC_INJECT) the model knows only
-the one that `full_lost_pages` makes, and DROP_PARITY, DROP_NO_PAGE and DROP_NO_DESCRIPTOR are only
+and the board reset resets every domain. Of the on-chip ECC injections (ECC_INJECT) the model knows the
+one that `full_lost_pages` makes and, with the victim taken from the log, injections written in the
+background into the SRAM and memories 2 to 5 whose write is the victim packet's own (its body, its
+INIT, a link of its chain, the pool entry of one of its copies) while its pages are known; a double
+link error only in a packet's first link. The group table (memory 1), free-list writes and injections
+after the allocator's first pass are not modelled. DROP_PARITY, DROP_NO_PAGE and DROP_NO_DESCRIPTOR are only
 read as zero. A count underflow cannot be caused from the pins, so COUNT_UNDERFLOWS is only read as
 zero here and is tested in the unit tests. `full_lost_pages` takes about 7 minutes of simulation, so
 `--ci` leaves it out like every `full_` case and it runs by name. A transfer in the
