@@ -606,9 +606,8 @@ class Model:
 
     def _frozen_admission(self, number, packet):
         info = self.frozen[number]
-        queue = self.queues[number]
         if info["held"]:
-            earliest = queue.window_time if queue.window > 0 else float("inf")
+            earliest = info.get("reopened", float("inf"))
         else:
             earliest = info["enqueued"]
         times = [copy.departure for copy in info["ahead"]]
@@ -826,6 +825,9 @@ class Model:
                 queue.wide_time = self.now + CREDIT_REFRESH_NS
             if cells < DRAIN_WINDOW:
                 queue.wide_time = None
+            frozen = self.frozen.get(queue.number)
+            if frozen is not None and cells > 0 and queue.window == 0 and "reopened" not in frozen:
+                frozen["reopened"] = self.now
             queue.window = cells
         self.window_set = True
 

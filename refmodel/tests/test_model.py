@@ -463,3 +463,17 @@ class InjectionUnderLoadTest(unittest.TestCase):
         injections = {5: [{"memory": 5, "entry": 7, "push": 0, "queue": 4, "page": 0, "time": 0.0}]}
         model = run(stimulus(*parts), injections=injections)
         self.assertEqual(reads(model), [("COPIES_ENQUEUED", 1, 2), ("COPIES_REFUSED", 1, 2)])
+
+    def test_a_frozen_queue_held_again_still_refuses(self):
+        # frame 0 is held ahead of the victim in queue 4; after the reopen and its packet line the
+        # queue is frozen for certain, also while every queue is held again
+        parts = [group(1, [1]), "credit_window all 0", "wait 30000", frame(1, 0, 100, 0),
+                 "spi_write_background 0008 8001E095", frame(1, 0, 100, 1), frame(1, 0, 100, 2),
+                 "wait 10000", "credit_window all 1024", "wait 60000", "credit_window all 0", "wait 30000",
+                 frame(1, 0, 100, 3), "credit_window all 1024", "wait 20000", "drain 200000",
+                 "spi_read_log 0118", "spi_read_log 0119"]
+        injections = {5: [{"memory": 5, "entry": 7, "push": 0, "queue": 4, "page": 1, "time": 0.0}]}
+        departures = {(4, payload(100, 0)[:64]): 200000.0}
+        model = run(stimulus(*parts), injections=injections, departures=departures)
+        self.assertEqual(reads(model), [("COPIES_ENQUEUED", 3, 3), ("COPIES_REFUSED", 1, 1)])
+        self.assertEqual([copy.state for copy in model.copies], ["delivered", "stuck", "stuck"])
