@@ -295,6 +295,16 @@ A flipped pointer would corrupt the buffer silently, which is why the quarantine
 from a bad word. The host can flip one or two chosen bits of the next word written to any of these memories
 through ECC_INJECT.
 
+Every read of a bad on-chip word is counted, in ECC_CORRECTED or ECC_UNCORRECTABLE, so one error counts
+as often as its word is read before it is rewritten: a packet's body once for each copy's load and once at
+its free, a reference count at the next request that takes it from the RAM, a chain link once for each copy
+that walks it, a pool entry at its copy's load. A copy whose body is uncorrectable is skipped at its load
+and sends nothing. A copy that meets an uncorrectable link of its chain sends the cells before that link
+and stops, and its queue freezes like a queue at a bad pool entry. A frozen queue is counted only by its
+error and by the copies it refuses (COPIES_REFUSED and its queue statistics); no register names it, and
+it stays frozen until a core reset clears the queue manager. The copies stuck in it hold their pages and
+descriptors until then.
+
 Reference counts
 ----------------
 

@@ -216,7 +216,17 @@ and show no trend.
      - FREE_PAGES 1 and 100 frames counted in DROP_NO_PAGE at exhaustion, every count back to idle after
        the drain (full-final.md, full-exhaust-pages.md)
 
-The runs on the final RTL are listed in full-final.md. Errors under load (single and double errors in the
-SRAM and the on-chip memories during saturated traffic) are not built yet, because the reference model
-cannot predict ECC_INJECT under load (full-errors.md). A window of 1,024 cells never lets a credit bind in
-the rate runs, and in the exhaustion runs the sampled free counts are not checked.
+   * - full_errors
+     - the traffic of full_rate for 6.5 ms with 12 background ECC_INJECT writes: single and double errors in
+       the SRAM, then in the descriptor bodies, reference counts, page links and queue pool, each on-chip
+       one armed while every queue is held without credit for 50 µs
+     - singles corrected with the traffic unchanged and every count exact; doubles as the specification's
+       table of memories gives them (data_error on the fabric, copies skipped and descriptors quarantined,
+       a chain cut after its first page and three queues frozen, a queue frozen at its pool entry); counts
+       read over SPI equal the model's from the injections (full-errors.md)
+
+The runs on the final RTL are listed in full-final.md. The victim of each injection in full_errors comes
+from the testbench's log of the write that took it, so the run checks what each injection does, not which
+write it lands on. Free-list writes, the group table and injections after the allocator's first pass are
+not in it (full-errors.md). A window of 1,024 cells never lets a credit bind in the rate runs, and in the
+exhaustion runs the sampled free counts are not checked.
