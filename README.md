@@ -20,7 +20,7 @@ library only); `make model` also needs rumur (`apt-get install rumur`). Results 
 |---|---|---|
 | `make test` | the CI checks: lint, unit tests, reference-model tests, pin and flow checks, planted faults, the top-level cases with line coverage, and, beside them, synthesis and packing of the whole design and the four-state run under Icarus | see Status |
 | `tb/top/run.sh CASE...` | one or more top-level cases under Verilator, checked against the reference model | 25 to 120 s a case |
-| `make full` | the full-length runs (`tests/cases/full_*.json`), stimulus generated at run time, checked against the reference model, figures from the logs (outside CI; `FULL=...`, `FULL_JOBS=...`) | 15 to 60 min a run |
+| `make full` | the full-length runs (`tests/cases/full_*.json`), stimulus generated at run time, checked against the reference model, figures from the logs (outside CI; `FULL=...`, `FULL_JOBS=...`) | 10 to 85 min a run |
 | `make netlist-smoke` | the case `four_state` on the synthesized netlist (outside CI) | 13 min after synthesis |
 | `make model` | both Murphi models and their bug variants (outside CI) | 14 min |
 | `make pnr-seeds` | synthesis, then place and route on seeds 1 to 4 side by side, ecppack, per-clock summary, hold and crossing checks, per-unit utilization and a placement picture in `build/pnr/seedN/` (outside CI) | about 35 min |
@@ -52,7 +52,8 @@ changes (`flow/stage.sh` keeps a hash), not their dates.
 ## Status
 
 Figures name the commit and the run they come from. Run records are in `runs/`. The RTL was last changed in
-commit 9d15294; the commits after it change documents and records only.
+commit 9d15294; the commits after it change documents, records, the reference model and the top-level
+testbench (a monitor of the injected memory writes) only.
 
 | Item | Target | Result | Met | Commit, run |
 |---|---|---|---|---|
@@ -67,11 +68,11 @@ commit 9d15294; the commits after it change documents and records only.
 | Clock-domain crossings bounded in the routed design | every crossing | all 48 bounded crossing rows met on every seed, the tightest 3.83 to 4.19 ns against 6.67 ns; 9 reset and start-up crossings listed without a bound | yes | 9d15294, `runs/pnr-final.md`, `runs/crossing-check.md` |
 | Bitstream | packs | ecppack on all four seeds | yes | 9d15294, `runs/pnr-final.md` |
 | Every unit alone, a third above its clock | 120 / 200 / 167 / 133 / 67 MHz | met on seeds 1 to 3 for all 14 units, each at its last change | yes | `runs/ooc-*.md` |
-| Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | pass: 308,423 copies once and in order, no drop, links 72.5 to 74.2%, SRAM efficiency 94.4% | yes, on an earlier commit | 016d13f, `runs/full-rate.md` |
-| Small packets, fanout three (R5, R9) | the rate table's rows | 56, 61, 64 and 1,500 bytes sustained (links 53.3, 98.5, 96.0 and 68.4%); 57 and 60 bytes not sustained, refused copies counted exactly, as specified | yes | ec64373 and 95160ed, `runs/full-length-*.md`; 57 and 64 bytes repeated on 12d256c (RTL of 9d15294), `runs/full-final.md` |
-| Fanout-one latency under load (R4), 1,266 samples | 2 us | median 1,200 ns, 99th percentile 1,460 ns, largest 1,764 ns; the derived worst case is 1.92 us | yes | 36eebfc, `runs/full-latency.md` |
+| Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | pass: 308,423 copies once and in order, no drop, links 72.5 to 74.2%, SRAM efficiency 94.4%, 723 sampled free counts within the model's bounds | yes | 68433b8 (RTL of 9d15294), `runs/full-final.md`; first on 016d13f, `runs/full-rate.md` |
+| Small packets, fanout three (R5, R9) | the rate table's rows | 56, 61, 64 and 1,500 bytes sustained (links 53.3, 98.5, 96.0 and 68.4%); 57 and 60 bytes not sustained, refused copies counted exactly, as specified | yes | ec64373 and 95160ed, `runs/full-length-*.md`; all six repeated on the RTL of 9d15294 with the same figures (57 and 64 bytes on 12d256c, the others on 822f4c1), `runs/full-final.md` |
+| Fanout-one latency under load (R4), 1,266 samples | 2 us | median 1,200 ns, 99th percentile 1,460 ns, largest 1,764 ns; the derived worst case is 1.92 us | yes | 36eebfc, `runs/full-latency.md`; the same on 822f4c1, `runs/full-final.md` |
 | Credit starvation at full load, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | starvation, descriptor and pool exhaustion pass against the reference model, refusals and drops counted as specified, every free count back to idle; page exhaustion (the whole 8 MB buffer) too: FREE_PAGES 1 and 100 frames counted in DROP_NO_PAGE at exhaustion, back to idle after the drain | yes | 12d256c (RTL of 9d15294), `runs/full-final.md`, `runs/full-starvation.md`, `runs/full-exhaust-*.md` |
-| Errors under load | singles corrected, doubles handled, counts match | not built | no | |
+| Errors under load (full_errors), 12 injections in 6.5 ms of full_rate traffic | singles corrected, doubles handled, counts match | pass: SRAM singles corrected and doubles delivered with data_error; on-chip singles corrected with the traffic unchanged; body and count doubles quarantine their descriptor (the bad body's copy skipped), a bad first link cuts three copies after their first page and freezes their queues, a bad pool entry freezes its queue; every copy and all 30 reads as the model predicts from the logged writes (ECC_CORRECTED 9, ECC_UNCORRECTABLE 6, SRAM_CORRECTED 4, SRAM_UNCORRECTABLE 4, QUARANTINED 2) | yes, within the limits of known issue 6 | 822f4c1 (RTL of 9d15294), `runs/full-errors.md` |
 | Ingress slip with the clock running | resume within 100 us, no retrain from the peer | slips of one lane and of all lanes followed at the next frame delimiter; worst case 92.3 us by arithmetic | yes | 731a0cc, `runs/ingress-slip.md` |
 | Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | closest 657 ps (ingress) and 604 ps (credit) over every case | yes | 88c8f75, `runs/eye-training.md` |
 | Unit tests written from the documents | descriptor count pipeline, queue manager, scheduler, SRAM controller | all four pass with their listed known misses; every planted bug caught | yes | `runs/unit-tests-from-spec.md` |
@@ -112,13 +113,16 @@ commit 9d15294; the commits after it change documents and records only.
    bounded (three uniform draws), each case uses one seed, and the credit lanes are sampled 0.975 ns early in
    simulation because the models have no clock insertion delay. Training takes up to 20.3 us of the 40 us
    training sequence, and only about 30 us remain after a clock loss's 10 us clock check.
-6. **Full-length runs not built or not repeated.** Errors under load (single and double errors in the SRAM and
-   in the descriptor, page-link and queue-pool memories during saturated traffic) are not built: the reference
-   model cannot yet predict ECC_INJECT under load (runs/full-errors.md). The 60 ms full_rate run was
-   made on 016d13f, before the last RTL changes; its repeat on the final RTL did not finish in time, and of
-   the length runs only 57 and 64 bytes were repeated (runs/full-final.md). In the exhaustion runs the sampled
-   free counts are not checked, because the model's time runs ahead of the testbench's after SPI commands and
-   drains, and the model counts shared pool entries by occupancy where the RTL tags each entry when it is
+6. **Full-length run limits.** In the errors run (runs/full-errors.md) every on-chip injection is armed while
+   all queues are held without credit for 50 us, so that its write is a new packet's own, and the victim is
+   taken from the testbench's log of the write that took the flip; the run checks what an injection does, not
+   which write it lands on. Double errors in a free list (a pushed descriptor, a spliced page chain, a freed
+   pool entry), the group table, a bad link after a packet's first page and injections after the allocator's
+   first pass over the buffer are not run under load. By the RTL, a pop that meets a bad descriptor free-list
+   entry writes off the rest of that list into QUARANTINED, which under load can leave few descriptors until a
+   core reset. Every full-length run has been made on the RTL of 9d15294 (runs/full-final.md). In the
+   exhaustion runs the sampled free counts are not checked, because the model's time runs ahead of the
+   testbench's after SPI commands and drains, and the model counts shared pool entries by occupancy where the RTL tags each entry when it is
    taken, which no run makes differ. The default queue limit of 4,096 lets the descriptors run out before held
    queues fill, so the starvation run lowers it to 256. The 1,024-cell credit window never binds in the rate
    runs. The steady state is judged from the printed figures, not by an automatic pass or fail.
@@ -156,7 +160,8 @@ commit 9d15294; the commits after it change documents and records only.
     hold copies and an idle engine reports POOL_FREE = 16,256.
 15. **Counts.** Reference-count underflows cannot be caused from the pins in a working design, so
     COUNT_UNDERFLOWS is tested in unit tests only, and LOST_PAGES at top level only in `full_lost_pages`, which
-    runs outside CI (5.4 ms). The reference model accepts one order of page-link injection. The data_error flag of
+    runs outside CI (5.4 ms). The reference model accepts ECC_INJECT in the foreground only in the page-link order
+    of that case, and under load only with the limits of known issue 6. The data_error flag of
     a completion reflects only the copy's last cell (the cell header carries each cell's own flag).
 16. **Packet writer waits.** It waits up to 16 core cycles for a free page or descriptor before dropping a packet,
     rather than dropping at once.
@@ -175,7 +180,9 @@ commit 9d15294; the commits after it change documents and records only.
     is never sent as an ordinary cell instead; a busy slot therefore delays it by up to one cell time.
 22. **Frozen queues.** An uncorrectable queue-pool entry or page-link read freezes its queue, which keeps its pool
     entries and descriptors and refuses new copies until a core reset; the fabric then sees a copy without its
-    last cell.
+    last cell. No register names a frozen queue or counts skipped copies: the queue manager's frozen-queue and
+    skipped-copy events are not connected to a counter, so the host sees ECC_UNCORRECTABLE, interrupt bit 0 and
+    the refused count of that queue.
 23. **One waiting SPI request.** The SPI target holds one request at a time; this is safe only because every
     access is answered within about 1.4 us, well inside a transaction.
 24. **Netlist smoke test limits.** The DP16KD pin mapping of the project's block RAM model follows Yosys's memory
