@@ -261,4 +261,5 @@ while that queue's expedited first cell is between pick and wire, because the tw
 FIFOs. The full place and route of R2 and R10 is recorded in runs/pnr-final.md. The full-length Verilator
 runs of R5 and R9 were made on commits ec64373 and 95160ed (runs/full-length-*.md) and that of R4 on
 36eebfc (runs/full-latency.md); R4 failed on 95160ed with 2,010 ns and passes since the queue manager fix,
-with 1,764 ns at most. The rows L1 to L12 were checked on 731a0cc (runs/ingress-slip.md).
+with 1,764 ns at most. All of them were repeated on the RTL of 9d15294 and pass with the same link
+utilizations and latencies (runs/full-final.md). The rows L1 to L12 were checked on 731a0cc (runs/ingress-slip.md).

@@ -69,7 +69,7 @@ testbench (a monitor of the injected memory writes) only.
 | Bitstream | packs | ecppack on all four seeds | yes | 9d15294, `runs/pnr-final.md` |
 | Every unit alone, a third above its clock | 120 / 200 / 167 / 133 / 67 MHz | met on seeds 1 to 3 for all 14 units, each at its last change | yes | `runs/ooc-*.md` |
 | Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | pass: 308,423 copies once and in order, no drop, links 72.5 to 74.2%, SRAM efficiency 94.4%, 723 sampled free counts within the model's bounds | yes | 68433b8 (RTL of 9d15294), `runs/full-final.md`; first on 016d13f, `runs/full-rate.md` |
-| Small packets, fanout three (R5, R9) | the rate table's rows | 56, 61, 64 and 1,500 bytes sustained (links 53.3, 98.5, 96.0 and 68.4%); 57 and 60 bytes not sustained, refused copies counted exactly, as specified | yes | ec64373 and 95160ed, `runs/full-length-*.md`; all six repeated on the RTL of 9d15294 with the same figures (57 and 64 bytes on 12d256c, the others on 822f4c1), `runs/full-final.md` |
+| Small packets, fanout three (R5, R9) | the rate table's rows | 56, 61, 64 and 1,500 bytes sustained (links 53.3, 98.5, 96.0 and 68.4%); 57 and 60 bytes not sustained, refused copies counted exactly, as specified | yes | ec64373 and 95160ed, `runs/full-length-*.md`; all six repeated on the RTL of 9d15294 with the same link utilizations (57 and 64 bytes on 12d256c, the others on 822f4c1), `runs/full-final.md` |
 | Fanout-one latency under load (R4), 1,266 samples | 2 us | median 1,200 ns, 99th percentile 1,460 ns, largest 1,764 ns; the derived worst case is 1.92 us | yes | 36eebfc, `runs/full-latency.md`; the same on 822f4c1, `runs/full-final.md` |
 | Credit starvation at full load, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | starvation, descriptor and pool exhaustion pass against the reference model, refusals and drops counted as specified, every free count back to idle; page exhaustion (the whole 8 MB buffer) too: FREE_PAGES 1 and 100 frames counted in DROP_NO_PAGE at exhaustion, back to idle after the drain | yes | 12d256c (RTL of 9d15294), `runs/full-final.md`, `runs/full-starvation.md`, `runs/full-exhaust-*.md` |
 | Errors under load (full_errors), 12 injections in 6.5 ms of full_rate traffic | singles corrected, doubles handled, counts match | pass: SRAM singles corrected and doubles delivered with data_error; on-chip singles corrected with the traffic unchanged; body and count doubles quarantine their descriptor (the bad body's copy skipped), a bad first link cuts three copies after their first page and freezes their queues, a bad pool entry freezes its queue; every copy and all 30 reads as the model predicts from the logged writes (ECC_CORRECTED 9, ECC_UNCORRECTABLE 6, SRAM_CORRECTED 4, SRAM_UNCORRECTABLE 4, QUARANTINED 2) | yes, within the limits of known issue 6 | 822f4c1 (RTL of 9d15294), `runs/full-errors.md` |

@@ -35,7 +35,7 @@ These ran side by side with each other and with up to two more simulations.
 | full_exhaust_pool | 4,237 us, 321 s | PASS, 16,396 copies | COPIES_REFUSED per queue as predicted, back to idle |
 | full_lost_pages | 5,376 us, 372 s | PASS | LOST_PAGES and recovery after a core reset as on 5a24c3a |
 | full_exhaust_pages | 30,436 us, 2,122 s | PASS, 8,201 copies, 39 reads | at exhaustion FREE_PAGES 1, DROP_NO_PAGE 100, FRAMES_GOOD 8,061, FREE_DESCRIPTORS 131, POOL_FREE 8,195, as predicted; traffic after the drain flows and every free count is back to idle (the run on b341a44 stopped in the drain) |
-| full_rate (68433b8) | 62,281 us, 5,035 s | PASS, 308,423 copies, 723 sampled free counts | over the steady window (22 to 62 ms) links 72.5, 74.0, 72.9 and 74.2%, SRAM efficiency 94.4%, 1.714 M frames/s, no drop and nothing refused, at most 1,574 copies waiting (POOL_FREE 14,682); the same figures as on 016d13f |
+| full_rate (68433b8) | 62,281 us, 5,035 s | PASS, 308,423 copies, 723 sampled free counts | over the steady window (22 to 62 ms) links 72.5, 74.0, 72.9 and 74.2%, SRAM efficiency 94.4%, 1.714 M frames/s, no drop and nothing refused, at most 1,574 copies waiting (POOL_FREE 14,682); the link and efficiency figures of 016d13f |
 | full_length_56 (822f4c1) | 10,972 us, 836 s | PASS, 83,343 copies, 123 sampled free counts | links 53.3%, SRAM efficiency 96.6%, nothing refused or dropped |
 | full_length_60 (822f4c1) | 17,848 us, 1,340 s | PASS, 125,328 copies, 375 admissions accepted and 432 refused as the log shows, 195 sampled free counts | links 100.0%, 1,002 copies refused (839 in the steady window), no drop at the ingress, SRAM efficiency 91.8% |
 | full_length_61 (822f4c1) | 10,972 us, 837 s | PASS, 76,932 copies, 123 sampled free counts | links 98.5%, SRAM efficiency 91.7%, nothing refused or dropped |
