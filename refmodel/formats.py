@@ -10,6 +10,7 @@ WORDS_PER_PAGE = 64
 PAGE_COUNT = 1 << 14
 PAGE_PREFETCH = 4            # pages the allocator keeps ready
 LINK_CODEWORD_BITS = 20      # page link and its SECDED check bits
+GROUP_CODEWORD_BITS = 39     # group table bitmap (32) and its check bits
 BODY_CODEWORD_BITS = 51      # descriptor body (44) and its check bits
 COUNT_CODEWORD_BITS = 11     # reference count (6) and its check bits
 POOL_CODEWORD_BITS = 36      # queue pool entry (29) and its check bits

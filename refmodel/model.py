@@ -226,6 +226,9 @@ class Model:
         self.quarantined = [0, 0]
         self.bad_links = False
         self.frozen = {}
+        # group table entries written with an injected error, and the kind armed for the next write
+        self.table_flips = {}
+        self.group_injection = None
 
         # expectation
         self.reads = []
@@ -340,7 +343,14 @@ class Model:
             self.windows.append([])
             self.background = {"kind": "group", "start": self.now, "group": self.group_index,
                                "old": self.table.get(self.group_index, 0),
-                               "new": self.group_bitmap, "window": len(self.windows) - 1}
+                               "new": self.group_bitmap, "window": len(self.windows) - 1,
+                               "flip": self.group_injection}
+            self.group_injection = None
+            if self.background["flip"] == "double" and self.group_bitmap != self.background["old"]:
+                raise ScenarioError("a background group write with a double error must keep the bitmap")
+        elif address in (R["GROUP_INDEX"], R["GROUP_BITMAP"]):
+            self.background = {"kind": "register", "start": self.now}
+            self._write(address, data, background=True)
         elif address == R["CONTROL"]:
             released = self.control & ~data
             if data & ~self.control:
@@ -353,7 +363,7 @@ class Model:
             self.background = {"kind": "inject", "start": self.now}
             self._write(address, data, background=True)
         else:
-            raise ScenarioError("background writes are modelled for GROUP_COMMAND 1, CONTROL "
+            raise ScenarioError("background writes are modelled for the group registers, CONTROL "
                                 "releases and ECC_INJECT only")
 
     def _settle_background(self):
@@ -364,7 +374,8 @@ class Model:
         self.now = max(self.now, pending["start"] + SPI_WRITE_NS)
         if pending["kind"] == "group":
             self.table[pending["group"]] = pending["new"]
-        elif pending["kind"] == "inject":
+            self._table_flip(pending["group"], pending["flip"])
+        elif pending["kind"] in ("inject", "register"):
             pass
         else:
             released = pending["released"]
@@ -405,7 +416,12 @@ class Model:
         elif address == R["GROUP_COMMAND"]:
             if data == 1:
                 self.table[self.group_index] = self.group_bitmap
+                self._table_flip(self.group_index, self.group_injection)
+                self.group_injection = None
             elif data == 2:
+                if self.table_flips.get(self.group_index):
+                    raise ScenarioError("a read-back of a group entry with an injected error is not "
+                                        "modelled")
                 self.group_bitmap = self.table.get(self.group_index, 0)
         elif address == R["WEIGHTS"]:
             self.weights = data & 0xFFF
@@ -440,12 +456,12 @@ class Model:
             return
         memory, double = data & 0xF, data >> 4 & 1
         bits = (data >> 5 & 0x7F, data >> 12 & 0x7F)
-        if background:
+        if background or memory == 1:
             self._inject_under_load(memory, double, bits)
             return
         if memory != 4 or not double:
-            raise ScenarioError("in the foreground only a double-bit page-link injection (memory 4) "
-                                "is modelled; an injection under load is written in the background")
+            raise ScenarioError("in the foreground only group table and double-bit page-link injections "
+                                "are modelled; an injection under load is written in the background")
         if bits[0] == bits[1] or max(bits) >= f.LINK_CODEWORD_BITS:
             raise ScenarioError("a page-link injection needs two different bits of the codeword")
         if self.link_error is not None:
@@ -476,7 +492,7 @@ class Model:
     # the pool entry of one of its copies), which holding every queue without credit around the
     # arm assures: nothing is freed then, so no free list is written.
     def _inject_under_load(self, memory, double, bits):
-        widths = {0: 72, 2: f.BODY_CODEWORD_BITS, 3: f.COUNT_CODEWORD_BITS, 4: f.LINK_CODEWORD_BITS,
+        widths = {0: 72, 1: f.GROUP_CODEWORD_BITS, 2: f.BODY_CODEWORD_BITS, 3: f.COUNT_CODEWORD_BITS, 4: f.LINK_CODEWORD_BITS,
                   5: f.POOL_CODEWORD_BITS}
         if memory not in widths:
             raise ScenarioError("an injection under load into memory %d is not modelled" % memory)
@@ -486,6 +502,12 @@ class Model:
         if any(pending["memory"] == memory for pending in self.pending_injections):
             raise ScenarioError("a second injection into memory %d before the first met its frame"
                                 % memory)
+        if memory == 1:
+            # the next write of the group table is the host's own GROUP_COMMAND 1
+            if self.group_injection is not None:
+                raise ScenarioError("a second group table injection before a group write took the first")
+            self.group_injection = "double" if double else "single"
+            return
         record = self._take_injection(memory)
         if record is None:
             return
@@ -627,6 +649,14 @@ class Model:
         if self.interrupts[0] != "set":
             self.interrupts[0] = "unknown"
         self.ecc_waiting.append(("interrupt", 0))
+
+    # Every lookup of a group entry with an injected error counts it, and a double error drops the
+    # frame as fanout zero, until the host writes the entry again.
+    def _table_flip(self, group, flip):
+        if flip is None:
+            self.table_flips.pop(group, None)
+        else:
+            self.table_flips[group] = flip
 
     def _quarantine(self, packet):
         packet.quarantined = True
@@ -1207,8 +1237,19 @@ class Model:
         if pending is not None and pending["kind"] == "group" and pending["group"] == packet.group:
             bitmaps = {"old": pending["old"], "new": pending["new"]}
             packet.window = pending["window"]
+            # a lookup in the cycle of the write is forwarded the new bitmap as written, unflipped
+            flips = {"old": (self.table_flips.get(packet.group), 1), "new": (pending["flip"], 0)}
         else:
             bitmaps = {"only": self.table.get(packet.group, 0)}
+            flips = {"only": (self.table_flips.get(packet.group), 1)}
+        packet.table_errors = {alternative: flip for alternative, flip in flips.items() if flip[0]}
+        for alternative, (flip, _) in packet.table_errors.items():
+            if flip == "double":
+                bitmaps[alternative] = 0
+                if len(bitmaps) == 1:
+                    self.interrupts[0] = "set"
+                elif self.interrupts[0] != "set":
+                    self.interrupts[0] = "unknown"
         packet.alternatives = list(bitmaps)
         if packet.window is not None:
             self.windows[packet.window].append(packet.serial)
@@ -1442,6 +1483,9 @@ class Model:
                 add(R["SRAM_WORDS_WRITTEN"], words)
             if fate == "fanout_zero":
                 add(R["DROP_FANOUT_ZERO"], 1)
+            flip = getattr(packet, "table_errors", {}).get(alternative)
+            if flip is not None:
+                add(R["ECC_CORRECTED" if flip[0] == "single" else "ECC_UNCORRECTABLE"], flip[1], 1)
             if fate == "crc":
                 add(R["DROP_CRC"], 1)
                 add(R["SRAM_WORDS_WRITTEN"], words)

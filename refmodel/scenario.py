@@ -21,7 +21,8 @@ COUNTER_SET = ["FRAMES_GOOD", "DROP_CRC", "DROP_LENGTH", "DROP_TRUNCATED", "DROP
                "SRAM_WORDS_WRITTEN", "SRAM_WORDS_READ"]
 STATE_SET = ["FREE_PAGES", "FREE_DESCRIPTORS", "POOL_FREE", "QUARANTINED"]
 DEFAULT_WINDOW = 1024
-EXACT_TIMES = ("frame ", "sram_flip ", "credit_window ", "spi_write_background 0008 ", "#")
+EXACT_TIMES = ("frame ", "sram_flip ", "credit_window ", "spi_write_background 0008 ",
+               "spi_write_background 0100 ", "spi_write_background 0101 ", "spi_write_background 0102 ", "#")
 START_NS = 100000
 
 
@@ -145,13 +146,14 @@ class Builder:
         # The model's SPI times are lower bounds, so the stream starts at an absolute time with
         # room for the testbench to catch up; the checker holds the mark to the model's time.
         # A stream that follows another with only frames, flips, window changes and background
-        # ECC_INJECT writes between them goes on at once, because frame times are exact.
+        # writes of ECC_INJECT and the group registers between them goes on at once, because frame
+        # times are exact.
         if follow:
             if self.stream_end is None or any(not line.startswith(EXACT_TIMES)
                                               for line in self.lines[self.stream_end:]):
                 raise ScenarioError("%s: a following stream must come after a stream, with only frames, "
-                                    "flips, window changes and background ECC_INJECT writes between"
-                                    % self.name)
+                                    "flips, window changes and background writes of ECC_INJECT and the "
+                                    "group registers between" % self.name)
         else:
             self.emit("at", -(-int(self.model.now * 1.1 + 20000) // 1000) * 1000)
         self.emit("mark", "stream")

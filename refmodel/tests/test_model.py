@@ -477,3 +477,52 @@ class InjectionUnderLoadTest(unittest.TestCase):
         model = run(stimulus(*parts), injections=injections, departures=departures)
         self.assertEqual(reads(model), [("COPIES_ENQUEUED", 3, 3), ("COPIES_REFUSED", 1, 1)])
         self.assertEqual([copy.state for copy in model.copies], ["delivered", "stuck", "stuck"])
+
+
+class GroupTableInjectionTest(unittest.TestCase):
+    # the next group table write after an ECC_INJECT of memory 1 is the host's GROUP_COMMAND 1
+    def frames(self, first, count):
+        return [frame(5, 0, 100, serial) for serial in range(first, first + count)]
+
+    def test_single_error_counts_every_lookup(self):
+        parts = ["spi_write 0008 80000181"] + group(5, [0, 1]) + self.frames(0, 3) + [
+            "drain 100000", "spi_read_log 011c", "spi_read_log 011d", "spi_read_log 0117"]
+        model = run(stimulus(*parts))
+        self.assertEqual(reads(model), [("ECC_CORRECTED", 3, 3), ("ECC_UNCORRECTABLE", 0, 0),
+                                        ("DROP_FANOUT_ZERO", 0, 0)])
+        self.assertEqual(len(model.expectation()["queues"]["0"]), 3)
+
+    def test_double_error_drops_until_the_entry_is_written_again(self):
+        parts = ["spi_write 0008 80023031"] + group(5, [0, 1]) + self.frames(0, 2) + group(5, [0, 1]) + \
+            self.frames(2, 1) + ["drain 100000", "spi_read_log 011d", "spi_read_log 0117",
+                                 "spi_read_log 0110", "spi_read_log 0004", "spi_read_log 0108"]
+        model = run(stimulus(*parts))
+        values = {name: (lo, hi) for name, lo, hi in reads(model)}
+        self.assertEqual(values["ECC_UNCORRECTABLE"], (2, 2))
+        self.assertEqual(values["DROP_FANOUT_ZERO"], (2, 2))
+        self.assertEqual(values["FRAMES_GOOD"], (3, 3))
+        self.assertEqual(values["FREE_PAGES"], (f.PAGE_COUNT, f.PAGE_COUNT))
+        self.assertEqual([e["frame"] for e in model.expectation()["queues"]["0"]], [2])
+        status = [read for read in model.expectation()["reads"] if read["name"] == "INTERRUPT_STATUS"][0]
+        self.assertEqual((status["lo"] & status["mask"]) & 1, 1)
+
+    def test_background_write_gives_a_range_in_its_window(self):
+        parts = group(5, [0, 1]) + ["credit_window all 0", "wait 30000", "spi_write_background 0008 80000181",
+                                    "spi_write_background 0100 00000005", "spi_write_background 0101 00000003",
+                                    "spi_write_background 0102 00000001"] + self.frames(0, 2) + \
+            ["spi_read_log 011c"] + self.frames(2, 1) + ["credit_window all 1024", "wait 20000",
+                                                         "drain 100000", "spi_read_log 011c"]
+        model = run(stimulus(*parts))
+        # the two frames of the write's window may or may not see the new entry, the one after it does
+        self.assertEqual(reads(model), [("ECC_CORRECTED", 0, 2), ("ECC_CORRECTED", 1, 3)])
+
+    def test_background_double_error_must_keep_the_bitmap(self):
+        parts = group(5, [0, 1]) + ["spi_write_background 0008 80023031", "spi_write_background 0100 00000005",
+                                    "spi_write_background 0101 00000001", "spi_write_background 0102 00000001"]
+        with self.assertRaises(ScenarioError):
+            run(stimulus(*parts))
+
+    def test_read_back_of_a_bad_entry_is_not_modelled(self):
+        parts = ["spi_write 0008 80000181"] + group(5, [0]) + ["spi_write 0102 00000002"]
+        with self.assertRaises(ScenarioError):
+            run(stimulus(*parts))

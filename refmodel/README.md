@@ -135,7 +135,13 @@ and keeps those pages out of FREE_PAGES until the next core reset. Any other ord
 ## Injections under load
 
 An ECC_INJECT written with `spi_write_background` flips the next write of its memory while traffic goes
-on, and which write that is depends on timing the model does not know. The testbench therefore logs
+on, and which write that is depends on timing the model does not know, except for the group table
+(memory 1), whose only writer is the host's GROUP_COMMAND 1: the model flags the entry that the next one
+writes, in the foreground or the background, and needs no log line for it. During a background group
+write a frame of that group may see the old entry or the new one, and a lookup in the cycle of the write
+is forwarded the new bitmap unflipped, so such a frame may count the error or not; a background write
+with a double error must keep the group's bitmap, so that the two outcomes stay two. A read-back of a
+flipped entry is not modelled. The testbench therefore logs
 every write that took a flip (an `inject` line, see the log format), and the checker hands those lines to
 the model, which pairs each injection with the next line of its memory and applies it to the first later
 frame whose known pages hold the written page. Page numbers are known in the allocator's first pass over
@@ -146,6 +152,7 @@ gives:
 | memory | single error | double error |
 |---|---|---|
 | 0 SRAM | corrected on every copy read, counted in SRAM_CORRECTED once per copy | the word reaches the fabric as stored, `data_error` set, SRAM_UNCORRECTABLE once per copy, interrupt bit 4 |
+| 1 group table (the host's next GROUP_COMMAND 1) | ECC_CORRECTED once per lookup of the entry until it is written again | every frame of the group dropped as fanout zero (DROP_FANOUT_ZERO) and ECC_UNCORRECTABLE once per lookup until the entry is written again, interrupt bit 0 |
 | 2 descriptor body (the packet's body) | ECC_CORRECTED once per copy load and once at the free | every copy skipped at its load, ECC_UNCORRECTABLE once per copy, QUARANTINED +1, descriptor and pages never freed, interrupt bits 0 and 3 |
 | 3 reference count (the packet's INIT) | ECC_CORRECTED +1 at the first decrement | the first decrement quarantines: ECC_UNCORRECTABLE +1, QUARANTINED +1, copies delivered, descriptor and pages never freed, interrupt bits 0 and 3 |
 | 4 page link (a link of the packet's chain) | ECC_CORRECTED once per copy | first link only: every copy sends its first page's cells and stops, its queue freezes; ECC_UNCORRECTABLE once per copy, interrupt bit 0 |
