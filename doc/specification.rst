@@ -298,7 +298,9 @@ through ECC_INJECT.
 Every read of a bad on-chip word is counted, in ECC_CORRECTED or ECC_UNCORRECTABLE, so one error counts
 as often as its word is read before it is rewritten: a packet's body once for each copy's load and once at
 its free, a reference count at the next request that takes it from the RAM, a chain link once for each copy
-that walks it, a pool entry at its copy's load. A copy whose body is uncorrectable is skipped at its load
+that walks it, a pool entry at its copy's load. A copy's load reads its pool entry, its body and, for a
+packet of more than one page, the link of its first page; the link of each later page but the last is read
+when the copy's first cell in that page is picked. A copy whose body is uncorrectable is skipped at its load
 and sends nothing. A copy that meets an uncorrectable link of its chain sends the cells before that link
 and stops, and its queue freezes like a queue at a bad pool entry. A frozen queue is counted only by its
 error and by the copies it refuses (COPIES_REFUSED and its queue statistics); no register names it, and
@@ -400,7 +402,8 @@ fourth keeps an expedited first cell from overtaking the previous copy's last ce
 would corrupt both packets at the fabric.
 
 The queue manager must not hold an expedited copy behind the wake-ups of other queues. A copy enqueued into an
-empty queue wakes the dequeue side, which loads the copy's cursor (a pool read and a descriptor body read),
+empty queue wakes the dequeue side, which loads the copy's cursor (a pool read and a descriptor body read,
+and the first page's link for a longer packet),
 and picks normally wait while any load result or wake-up waits. A 40-byte packet to 22 empty queues thus kept
 an expedited pick waiting 0.67 µs in the full_latency run (95160ed, run record full-latency). The wake-up of
 an expedited copy therefore goes into a queue of its own that is served before the ordinary wake-ups, and

@@ -131,6 +131,7 @@ class Copy:
         self.deadline = None
         self.departure = None
         self.departed = False
+        self.skipped = False
         self.terms = None
 
 
@@ -308,20 +309,29 @@ class Model:
                     # what is ahead of the victim leaves, and the victim's first cells
                     index = queue.pending.index(frozen["victim"])
                     for copy in queue.pending[:index]:
-                        self._set_state(copy, DELIVERED)
+                        if copy.state != DROPPED:
+                            self._set_state(copy, DELIVERED)
                     queue.pending = queue.pending[index:]
                     frozen["victim"].drained = True
                     frozen["victim"].terms = None
+                    frozen["drained"] = True
                     continue
                 for copy in queue.pending:
-                    self._set_state(copy, DELIVERED)
+                    if copy.state != DROPPED:
+                        self._set_state(copy, DELIVERED)
                 queue.pending = []
                 queue.untouched = False
         self._release_packets()
-        if not any(queue.pending for queue in self.queues if queue.number not in self.frozen):
-            self._resolve_ecc()
         self.deadline = None
         self.now += DRAIN_QUIET_NS
+        for frozen in self.frozen.values():
+            if frozen.pop("drained", False):
+                frozen["frozen_by"] = min(frozen.get("frozen_by", self.now), self.now)
+        # every victim has been read once nothing but frozen queues' victims is left queued
+        if all(not queue.pending or (queue.number in self.frozen
+                                     and queue.pending[0] is self.frozen[queue.number]["victim"])
+               for queue in self.queues):
+            self._resolve_ecc()
 
     def _do_end(self):
         self._settle_background()
@@ -556,10 +566,10 @@ class Model:
             # every copy is skipped at its load, and the first load quarantines the descriptor
             self._ecc_event("ECC_UNCORRECTABLE", copies)
             self._quarantine(packet)
+            # a skipped copy keeps its pool entry until it reaches the head of its queue
             for copy in packet.copies:
-                queue = self.queues[copy.queue]
-                queue.pending = [other for other in queue.pending if other is not copy]
                 self._set_state(copy, DROPPED)
+                copy.skipped = True
             return
         if memory == 3:
             fanout = copies + len(packet.refused["only"])
@@ -639,6 +649,8 @@ class Model:
             latest = float("inf")
         else:
             latest = max(times) + DEPARTURE_MARGIN_NS
+        # a drain that let every copy ahead of the victim go has made the freeze certain
+        latest = min(latest, info.get("frozen_by", latest))
         if packet.end * (1 + DEPARTURE_DRIFT) + SYNC_NS + DEPARTURE_MARGIN_NS < earliest:
             return STUCK
         if packet.end > latest:
@@ -765,7 +777,7 @@ class Model:
         self.core_reset = True
         for queue in self.queues:
             for copy in queue.pending:
-                self._set_state(copy, DROPPED if copy.state == UNTOUCHED else MAYBE)
+                self._set_state(copy, DROPPED if copy.state in (UNTOUCHED, STUCK, OPEN) else MAYBE)
             queue.pending = []
             queue.untouched = False
         for packet in self.packets:
@@ -776,8 +788,14 @@ class Model:
         self.high_water = 0
         self.pages_taken = 0
         self.pages_lost = 0
-        if self.pending_injections or self.bad_links:
+        if self.pending_injections:
             raise ScenarioError("a core reset with an ECC injection under load pending")
+        # the reset clears the queue manager and the free lists, and rewrites every link before it
+        # is read again; counts that the victims' loads would have made stay open
+        self.frozen = {}
+        self.bad_links = False
+        self.quarantined = [0, 0]
+        self.ecc_waiting = [item for item in self.ecc_waiting if item[0] == "interrupt"]
         if self.link_error is not None and self.link_error["stage"] == "armed":
             raise ScenarioError("a core reset with a page-link injection still armed")
         self.link_error = None
@@ -1010,7 +1028,7 @@ class Model:
             _, _, copy = heapq.heappop(self.departing)
             copy.departed = True
             queue = self.queues[copy.queue]
-            while queue.pending and queue.pending[0].departed:
+            while queue.pending and (queue.pending[0].departed or queue.pending[0].skipped):
                 gone = queue.pending.pop(0)
                 if gone.state == ACTIVE:
                     self._set_state(gone, DELIVERED)
@@ -1051,6 +1069,9 @@ class Model:
             possible[queue.number] = len(pending)
             gone = 0
             for copy in pending:
+                if copy.skipped:
+                    gone += 1
+                    continue
                 if copy.departure is None or copy.departure > horizon or copy.alternatives is not None:
                     break
                 gone += 1

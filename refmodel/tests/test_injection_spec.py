@@ -265,7 +265,6 @@ class BodyInjectionTest(InjectionCase):
 
     # Memories and error protection: a skipped copy leaves its queue at its load, and a copy
     # behind a held one cannot load, so its pool entry stays taken until the credit returns
-    @unittest.expectedFailure
     def test_skipped_copies_keep_their_entries_until_their_load(self):
         result = three_frames(2, 30, 50).run(self.record())
         low, high = result["held", "POOL_FREE"]
@@ -378,16 +377,18 @@ class LinkInjectionTest(InjectionCase):
         for queue in (0, 4, 8):
             self.assertEqual(result.frames(queue), [0])
 
-    # Memories and error protection: a link is read by the copy that walks it, and a load is a
-    # pool read and a body read (Expedited first cells), so a held copy has not met its bad link
-    # and a frame that comes while its queue is still held may be enqueued behind it
-    @unittest.expectedFailure
-    def test_a_held_copy_has_not_yet_met_its_link(self):
+    # Memories and error protection: the first link of a chain is read at the copy's load, and a
+    # copy enqueued into an empty queue is loaded at once, with or without credit (Expedited first
+    # cells), so a held copy alone in its queue has met its bad first link, and a frame that comes
+    # 20 us later is refused by every queue of it. (Before the documents said when the first link
+    # is read, this test allowed the frame to be enqueued behind the victim, and the model, which
+    # refuses it, failed that.)
+    def test_a_held_copy_alone_in_its_queue_has_met_its_first_link(self):
         case = Case().arm(4, 7, 15).frame(LONG).add("wait 20000").frame(SHORT)
         case.open().drain().read("after", "COPIES_REFUSED", "COPIES_ENQUEUED")
         result = case.run(self.record(page=0, next_page=1))
-        self.assertEqual(result["after", "COPIES_REFUSED"][0], 0)
-        self.assertEqual(result["after", "COPIES_ENQUEUED"][1], 6)
+        self.assertEqual(result["after", "COPIES_REFUSED"], exact(3))
+        self.assertEqual(result["after", "COPIES_ENQUEUED"], exact(3))
 
     def test_splice_and_later_links_are_refused(self):
         for record, second in ((self.record(splice=1), None), (self.record(splice=1), 15),
@@ -480,7 +481,6 @@ class PoolInjectionTest(InjectionCase):
 
     # Memories and error protection: the queue froze at its copy's load, which the drain made
     # certain once frame 0 had left ahead of it, so a frame long after the drain is refused
-    @unittest.expectedFailure
     def test_queue_frozen_behind_a_copy_refuses_after_the_drain(self):
         case = three_frames(5, 11, 30).add("wait 100000").frame(SHORT).drain()
         result = case.read("later", "COPIES_REFUSED", "QUEUE4_REFUSED").run(self.record())
@@ -489,7 +489,6 @@ class PoolInjectionTest(InjectionCase):
 
     # Memories and error protection: a pool entry is counted at its copy's load, and a copy
     # behind a held one cannot load, whatever the other queues do
-    @unittest.expectedFailure
     def test_error_behind_a_copy_that_is_still_held_is_not_counted(self):
         case = Case().frame(SHORT).arm(5, 11, 30).frame(LONG)
         case.open(0).open(8).drain().read("after", "ECC_UNCORRECTABLE", "INTERRUPT_STATUS")
@@ -499,7 +498,6 @@ class PoolInjectionTest(InjectionCase):
 
     # Memories and error protection: a frozen queue stays frozen until a core reset clears the
     # queue manager, so after one it takes copies again
-    @unittest.expectedFailure
     def test_core_reset_clears_the_frozen_queue(self):
         case = Case().arm(5, 11, 30).frame(SHORT).open().drain()
         case.add("spi_write 0003 00000001", "wait 2000", "spi_write 0003 00000000", "wait 60000")
@@ -592,7 +590,6 @@ class ArmAndLogTest(InjectionCase):
 
     # Resets and loss of a clock: a core reset restarts the free lists, which makes the
     # quarantined descriptor free again, and no descriptor can be free and quarantined at once
-    @unittest.expectedFailure
     def test_core_reset_leaves_no_descriptor_both_free_and_quarantined(self):
         case = three_frames(2, 30, 50)
         case.add("spi_write 0003 00000001", "wait 2000", "spi_write 0003 00000000", "wait 60000")
