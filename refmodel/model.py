@@ -17,6 +17,7 @@ class ScenarioError(Exception):
 WORD_NS = 10
 SPI_WRITE_NS = 5600
 SPI_READ_NS = 6400
+BACKGROUND_LANDED_NS = 20000  # a background write has landed this long after it starts (one before it too)
 DRAIN_QUIET_NS = 5000
 CELL_NS = 256
 CREDIT_MESSAGE_NS = 120
@@ -1253,8 +1254,12 @@ class Model:
             self.exact = False
             return
 
-        # bitmaps by alternative
+        # bitmaps by alternative; a frame that starts well after a background group write sees it
         pending = self.background
+        if pending is not None and pending["kind"] == "group" \
+                and packet.start > pending["start"] + BACKGROUND_LANDED_NS:
+            self._settle_background()
+            pending = None
         if pending is not None and pending["kind"] == "group" and pending["group"] == packet.group:
             bitmaps = {"old": pending["old"], "new": pending["new"]}
             packet.window = pending["window"]

@@ -526,3 +526,11 @@ class GroupTableInjectionTest(unittest.TestCase):
         parts = ["spi_write 0008 80000181"] + group(5, [0]) + ["spi_write 0102 00000002"]
         with self.assertRaises(ScenarioError):
             run(stimulus(*parts))
+
+    def test_a_frame_well_after_a_background_group_write_sees_the_new_entry(self):
+        parts = group(5, [0]) + ["spi_write_background 0101 00000002", "spi_write_background 0102 00000001",
+                                 frame(5, 0, 100, 0)[0], "wait 30000", frame(5, 0, 100, 1)[0], "drain 100000"]
+        model = run(stimulus(*parts))
+        self.assertEqual(model.packets[0].alternatives, ["old", "new"])
+        self.assertEqual(model.packets[1].alternatives, ["only"])
+        self.assertEqual([e["frame"] for e in model.expectation()["queues"]["4"]], [0, 1])

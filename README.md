@@ -117,10 +117,15 @@ testbench (a monitor of the injected memory writes) only.
    all queues are held without credit for 50 us, so that its write is a new packet's own, and the victim is
    taken from the testbench's log of the write that took the flip; the run checks what an injection does, not
    which write it lands on. Double errors in a free list (a pushed descriptor, a spliced page chain, a freed
-   pool entry), the group table, a bad link after a packet's first page and injections after the allocator's
-   first pass over the buffer are not run under load. By the RTL, a pop that meets a bad descriptor free-list
+   pool entry), a bad link after a packet's first page, a read-back of a bad group entry and injections after
+   the allocator's first pass over the buffer are not run under load. By the RTL, a pop that meets a bad descriptor free-list
    entry writes off the rest of that list into QUARANTINED, which under load can leave few descriptors until a
-   core reset. Every full-length run has been made on the RTL of 9d15294 (runs/full-final.md). In the
+   core reset. Unit tests of the model's injections written from the documents keep four listed misses
+   (refmodel/tests/test_injection_spec.py): while a victim waits behind a held copy, and for a load into an
+   empty queue, the model gives counts as ranges where the documents fix them; it never predicts the
+   read-back of ECC_INJECT; and a copy cut by a bad link is predicted as damaged and optional, so only the
+   cell counters, which full_errors reads, would show it arriving whole. Every full-length run has been made
+   on the RTL of 9d15294 (runs/full-final.md). In the
    exhaustion runs the sampled free counts are not checked, because the model's time runs ahead of the
    testbench's after SPI commands and drains, and the model counts shared pool entries by occupancy where the RTL tags each entry when it is
    taken, which no run makes differ. The default queue limit of 4,096 lets the descriptors run out before held
