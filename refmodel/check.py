@@ -237,6 +237,13 @@ class Checker:
         self._alternatives(present)
 
     def _match(self, kind, record, entry):
+        cut = entry.get("cut")
+        if cut is not None:
+            # exactly the cells before the bad link, and the copy never ends
+            if kind == "partial" and record["cells"] == cut \
+                    and record["payload"] == entry["bytes"][:cut * f.CELL_PAYLOAD]:
+                return "damaged"
+            return None
         if kind == "packet":
             if record["payload"] == entry["bytes"] and record["error"] == entry["error"]:
                 return "exact"

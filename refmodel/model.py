@@ -482,7 +482,10 @@ class Model:
             raise ScenarioError("a page-link injection needs an idle buffer whose every page but the "
                                 "prefetched ones has been handed out once since the core reset")
         self.link_error = {"stage": "armed", "recycled": self.pages_taken}
-        self._take_injection(4)
+        record = self._take_injection(4)
+        if record is not None and not record["splice"]:
+            raise ScenarioError("the page-link injection took a chain link, not the splice of the frame "
+                                "after it")
 
     # The log's next inject line of a memory, or None when there is no log (stimulus generation)
     def _take_injection(self, memory):
@@ -1753,6 +1756,10 @@ class Model:
             payload, error, _, _ = self._read_errors(copy.packet)
             required = (copy.state == DELIVERED and copy.alternatives is None
                         and not copy.damage)
+            # a copy cut by a bad link sends its first page's cells, certainly so once drained
+            cut = copy.cut_cells if copy.state == CUT else None
+            if cut is not None and getattr(copy, "drained", False):
+                required = True
             entry = {
                 "copy": copy.ident, "frame": copy.packet.serial, "length": copy.packet.length,
                 "payload": payload.hex(), "error": error, "required": required,
@@ -1760,6 +1767,8 @@ class Model:
                 "alternatives": sorted(copy.alternatives) if copy.alternatives else None,
                 "deadline": copy.deadline,
             }
+            if cut is not None:
+                entry["cut"] = cut
             queues.setdefault(str(copy.queue), []).append(entry)
         frames = {}
         for packet in self.packets:

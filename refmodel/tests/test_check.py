@@ -287,3 +287,26 @@ class SubsequenceTest(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class CutCopyTest(unittest.TestCase):
+    # a copy cut by a bad first link must arrive as a partial copy of exactly its first page's cells
+    def setUp(self):
+        stim = stimulus(group(1, [0]), "credit_window all 0", "wait 30000", "spi_write_background 0008 8000F054",
+                        frame(1, 0, 1500, 0), "credit_window all 1024", "wait 20000", "drain 200000")
+        self.expectation = expectation_for(stim, injections={4: [{"memory": 4, "page": 0, "next": 1,
+                                                                  "splice": 0, "time": 0.0}]})
+        self.data = payload(1500, 0)
+
+    def errors(self, line):
+        return Checker(self.expectation).run(join(["inject 150000 4 0 1 0", line, "done"])).errors
+
+    def test_first_page_only(self):
+        self.assertEqual(self.errors("partial 900000 0 0 9 %s" % self.data[:9 * 56].hex()), [])
+
+    def test_more_or_fewer_cells_or_whole_fail(self):
+        self.assertTrue(self.errors("partial 900000 0 0 10 %s" % self.data[:10 * 56].hex()))
+        self.assertTrue(self.errors("partial 900000 0 0 8 %s" % self.data[:8 * 56].hex()))
+        self.assertTrue(self.errors("packet 900000 0 0 1500 0 %s" % self.data.hex()))
+        missing = Checker(self.expectation).run(join(["inject 150000 4 0 1 0", "done"])).errors
+        self.assertTrue(any("missing" in text for text in missing), missing)

@@ -580,7 +580,6 @@ class ArmAndLogTest(InjectionCase):
 
     # Memories and error protection: the cut copy sends the cells before the bad link and no
     # more, so a log that shows it whole must fail even without a counter read
-    @unittest.expectedFailure
     def test_cut_copy_that_arrives_whole_fails_the_check(self):
         case = Case().frame(SHORT).arm(4, 7, 15).frame(LONG).open().drain()
         result = case.run({"memory": 4, "page": 1, "next": 2, "splice": 0})

@@ -447,7 +447,8 @@ class InjectionUnderLoadTest(unittest.TestCase):
         self.assertEqual(values["FREE_DESCRIPTORS"], (f.DESCRIPTOR_COUNT - 2, f.DESCRIPTOR_COUNT - 2))
         entries = model.expectation()["queues"]["4"]
         self.assertEqual([(e["frame"], e["required"], e["damage"]) for e in entries],
-                         [(0, True, False), (1, False, True)])
+                         [(0, True, False), (1, True, True)])
+        self.assertEqual(entries[1]["cut"], 9)
 
     def test_link_double_error_after_the_first_page_is_refused(self):
         with self.assertRaises(ScenarioError):
