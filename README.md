@@ -72,7 +72,7 @@ testbench (a monitor of the injected memory writes) only.
 | Small packets, fanout three (R5, R9) | the rate table's rows | 56, 61, 64 and 1,500 bytes sustained (links 53.3, 98.5, 96.0 and 68.4%); 57 and 60 bytes not sustained, refused copies counted exactly, as specified | yes | ec64373 and 95160ed, `runs/full-length-*.md`; all six repeated on the RTL of 9d15294 with the same link utilizations (57 and 64 bytes on 12d256c, the others on 822f4c1), `runs/full-final.md` |
 | Fanout-one latency under load (R4), 1,266 samples | 2 us | median 1,200 ns, 99th percentile 1,460 ns, largest 1,764 ns; the derived worst case is 1.92 us | yes | 36eebfc, `runs/full-latency.md`; the same on 822f4c1, `runs/full-final.md` |
 | Credit starvation at full load, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | starvation, descriptor and pool exhaustion pass against the reference model, refusals and drops counted as specified, every free count back to idle; page exhaustion (the whole 8 MB buffer) too: FREE_PAGES 1 and 100 frames counted in DROP_NO_PAGE at exhaustion, back to idle after the drain | yes | 12d256c (RTL of 9d15294), `runs/full-final.md`, `runs/full-starvation.md`, `runs/full-exhaust-*.md` |
-| Errors under load (full_errors), 12 injections in 6.5 ms of full_rate traffic | singles corrected, doubles handled, counts match | pass: SRAM singles corrected and doubles delivered with data_error; on-chip singles corrected with the traffic unchanged; body and count doubles quarantine their descriptor (the bad body's copy skipped), a bad first link cuts three copies after their first page and freezes their queues, a bad pool entry freezes its queue; every copy and all 30 reads as the model predicts from the logged writes (ECC_CORRECTED 9, ECC_UNCORRECTABLE 6, SRAM_CORRECTED 4, SRAM_UNCORRECTABLE 4, QUARANTINED 2) | yes, within the limits of known issue 6 | 822f4c1 (RTL of 9d15294), `runs/full-errors.md` |
+| Errors under load (full_errors), 14 injections in 7.5 ms of full_rate traffic | singles corrected, doubles handled, counts match | pass: SRAM singles corrected and doubles delivered with data_error; on-chip singles corrected with the traffic unchanged; body and count doubles quarantine their descriptor (the bad body's copy skipped), a bad first link cuts three copies after their first page and freezes their queues, a bad pool entry freezes its queue, a bad group entry drops its frames as fanout zero until rewritten; 38,438 copies and all 30 reads within the model's prediction from the logged writes (ECC_CORRECTED 75, ECC_UNCORRECTABLE 13, SRAM_CORRECTED 4, SRAM_UNCORRECTABLE 4, QUARANTINED 2); a planted queue-manager fault fails it | yes, within the limits of known issue 6 | 75da9f2 (RTL of 9d15294), `runs/full-errors.md` |
 | Ingress slip with the clock running | resume within 100 us, no retrain from the peer | slips of one lane and of all lanes followed at the next frame delimiter; worst case 92.3 us by arithmetic | yes | 731a0cc, `runs/ingress-slip.md` |
 | Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | closest 657 ps (ingress) and 604 ps (credit) over every case | yes | 88c8f75, `runs/eye-training.md` |
 | Unit tests written from the documents | descriptor count pipeline, queue manager, scheduler, SRAM controller | all four pass with their listed known misses; every planted bug caught | yes | `runs/unit-tests-from-spec.md` |
@@ -120,12 +120,10 @@ testbench (a monitor of the injected memory writes) only.
    pool entry), a bad link after a packet's first page, a read-back of a bad group entry and injections after
    the allocator's first pass over the buffer are not run under load. By the RTL, a pop that meets a bad descriptor free-list
    entry writes off the rest of that list into QUARANTINED, which under load can leave few descriptors until a
-   core reset. Unit tests of the model's injections written from the documents keep four listed misses
+   core reset. Unit tests of the model's injections written from the documents keep three listed misses
    (refmodel/tests/test_injection_spec.py): while a victim waits behind a held copy, and for a load into an
-   empty queue, the model gives counts as ranges where the documents fix them; it never predicts the
-   read-back of ECC_INJECT; and a copy cut by a bad link is predicted as damaged and optional, so only the
-   cell counters, which full_errors reads, would show it arriving whole. Every full-length run has been made
-   on the RTL of 9d15294 (runs/full-final.md). In the
+   empty queue, the model gives counts as ranges where the documents fix them, and it never predicts the
+   read-back of ECC_INJECT. Every full-length run has been made on the RTL of 9d15294 (runs/full-final.md). In the
    exhaustion runs the sampled free counts are not checked, because the model's time runs ahead of the
    testbench's after SPI commands and drains, and the model counts shared pool entries by occupancy where the RTL tags each entry when it is
    taken, which no run makes differ. The default queue limit of 4,096 lets the descriptors run out before held

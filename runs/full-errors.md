@@ -1,14 +1,14 @@
 # Full-length run: errors under load
 
-Commit 822f4c1 (RTL of 9d15294), clean clone, `make full FULL=full_errors FULL_JOBS=1`. Simulated
-9,019 us in 691 s of simulation (19 min 12 s for the whole command, with the optimized build, beside
-eight other simulations). Scenario `tests/cases/full_errors.json`. The same log was checked again with the
-model of 810c465, which corrects one frozen-queue bound (below); both checks pass.
+Commit 75da9f2 (RTL of 9d15294), clean clone, `make full FULL="full_errors full_lost_pages"
+FULL_JOBS=2`. full_errors simulated 9,976 us in 722 s (16 min 3 s for the whole command with the optimized
+build, full_lost_pages beside it). Scenario `tests/cases/full_errors.json`. The same log passes again with
+the checker of 9d3dd97, which requires a cut copy to arrive as exactly its first page's cells.
 
 ## What it drives
 
 The traffic of full_rate (1.6 Gb/s back to back, every class, fanouts 1 to 32 at a mean of three) for
-6.5 ms, with twelve background writes of ECC_INJECT, 300 us apart:
+7.5 ms, with fourteen background writes of ECC_INJECT, about 300 us apart:
 - SRAM (memory 0): single errors in data bit 3 and check bit 66, double errors in data bits 0 and 1 and in
   data bit 5 with check bit 70, into whatever word is written next.
 - Descriptor body, reference count, page link and queue pool (memories 2 to 5): a single and a double
@@ -17,11 +17,15 @@ The traffic of full_rate (1.6 Gb/s back to back, every class, fanouts 1 to 32 at
   new packet's body, its INIT, a link of its chain, or the pool entry of one of its copies, and not a
   free-list write. The page-link injections are followed after 10 us by a 1,500-byte frame, so that a
   chain link is written while the queues are held.
+- Group table (memory 1): a single error in bit 12 and a double error in bits 1 and 35, each taken by the
+  host's rewrite of a group of the traffic with its own bitmap (GROUP_INDEX, GROUP_BITMAP and GROUP_COMMAND
+  written in the background 10 us apart), then the bad entry written again without an error.
 
-11,350 frames, 11,830 pages: the whole run stays within the page allocator's first pass over the buffer,
-where the reference model knows every page number. The testbench logs each write that took a flip
-(`inject` lines); the model takes the victim from that line and predicts what the specification's table
-of memories makes of it (refmodel/README.md, Injections under load). The checker then compares every copy
+13,096 frames, about 13,650 pages: the whole run stays within the page allocator's first pass over the
+buffer, where the reference model knows every page number. The testbench logs each write that took a flip
+(`inject` lines; not for the group table, whose only writer is the host); the model takes the victim
+from that line and predicts what the specification's table of memories makes of it (refmodel/README.md,
+Injections under load). The checker then compares every copy
 at the fabric links and every register read with that prediction, as in the other full-length runs.
 
 ## Victims and outcome
@@ -40,33 +44,40 @@ at the fabric links and every register read with that prediction, as in the othe
 | pool single | the entry of a fanout-one copy | traffic unchanged, ECC_CORRECTED +1 |
 | link double | the first link of the inserted 1,500-byte frame, fanout 3 | each copy sends the 9 cells of its first page and stops (three `partial` lines), queues 6, 10 and 14 frozen, later copies there refused, ECC_UNCORRECTABLE +3 |
 | pool double | the entry of a fanout-one copy in queue 22 | that copy and any behind it never sent, queue 22 frozen, ECC_UNCORRECTABLE +1 |
+| group single | the rewrite of group 203 (destinations 6 and 7) | every frame of the group delivered, ECC_CORRECTED +1 for each lookup after the write; a frame during the write may see the old entry |
+| group double | the rewrite of group 204 (destinations 8 and 9) | every frame of the group dropped as fanout zero and counted in DROP_FANOUT_ZERO and ECC_UNCORRECTABLE until the entry is written again; frames during either write may see the old entry |
 
-Result: PASS, 33,542 copies compared (3 of them cut, as predicted), 30 reads, 0 errors. At the end,
-after the drain (model of 810c465):
+Result: PASS, 38,438 copies compared (3 of them cut, as predicted; 4 frames of the group writes' windows
+that could have met either entry), 30 reads, 0 errors. At the end, after the drain:
 
 | read over SPI | value | model |
 |---|---|---|
-| FRAMES_GOOD, DROP_CRC, DROP_LENGTH, DROP_TRUNCATED, DROP_FANOUT_ZERO | 11,350, 0, 0, 0, 0 | the same |
-| COPIES_ENQUEUED | 33,550 | 33,547 to 33,551 |
-| COPIES_REFUSED | 316 | 315 to 319 |
-| COPIES_COMPLETED | 33,539 | 33,539 |
-| CELLS_PICKED | 78,440 | 78,440 |
-| SRAM_WORDS_WRITTEN, SRAM_WORDS_READ | 145,403, 442,676 | the same |
-| ECC_CORRECTED | 9 | 9 |
-| ECC_UNCORRECTABLE | 6 | 6 |
+| FRAMES_GOOD, DROP_CRC, DROP_LENGTH, DROP_TRUNCATED | 13,096, 0, 0, 0 | the same |
+| DROP_FANOUT_ZERO | 7 | 7 to 9 |
+| COPIES_ENQUEUED | 38,446 | 38,439 to 38,447 |
+| COPIES_REFUSED | 594 | 593 to 597 |
+| COPIES_COMPLETED | 38,435 | 38,431 to 38,435 |
+| CELLS_PICKED | 87,475 | 87,469 to 87,475 |
+| SRAM_WORDS_WRITTEN, SRAM_WORDS_READ | 166,642, 490,328 | 166,642; 490,302 to 490,328 |
+| ECC_CORRECTED | 75 | 74 to 76 |
+| ECC_UNCORRECTABLE | 13 | 13 to 15 |
 | SRAM_CORRECTED | 4 | 4 |
 | SRAM_UNCORRECTABLE | 4 | 4 |
 | QUARANTINED | 2 | 2 |
 | INTERRUPT_STATUS | 0x19 | 0x19 |
 | LOST_PAGES, COUNT_UNDERFLOWS | 0, 0 | 0, 0 |
 | DROP_NO_PAGE, DROP_NO_DESCRIPTOR, DROP_PARITY | 0, 0, 0 | 0, 0, 0 |
-| LINK_CELLS_SENT0 to 3 | 19,765, 20,412, 18,743, 19,520 | the same |
+| LINK_CELLS_SENT0 to 3 | 22,179, 22,033, 21,198, 22,065 | 22,176 to 22,179; 22,030 to 22,033; the same; the same |
 | FREE_PAGES | 16,374 | 16,373 to 16,377 |
 | FREE_DESCRIPTORS | 8,184 | 8,183 to 8,187 |
 | POOL_FREE | 16,246 | 16,245 to 16,249 |
 
 Where the model gives a range, a copy for a frozen queue arrived around the freeze and may have been
-stuck behind the bad entry or refused; four such copies give the width of four. The free counts show the
+stuck behind the bad entry or refused (four such copies give the width of four in the admission and free
+counts), or a frame of group 203 or 204 arrived while the host's write landed and may have met the old
+entry or the new one (the group counts, and the cells of the two links of group 204's destinations). The
+ECC counts are those of the memories 2 to 5 (9 corrected, 6 uncorrectable, as in the run on 822f4c1) plus
+one per lookup of the two bad group entries: 66 corrected and 7 uncorrectable. The free counts show the
 packets held for good: the two quarantined ones (one page each), the cut 1,500-byte packet (three pages),
 and the one-page packets of the copies stuck behind the victims: the next frame of the three queues
 frozen by the link, the victim of queue 22, and three of the four open copies, which the counts show to
@@ -81,7 +92,7 @@ ingress.
   length and first page of the corrupted body (an unexpected copy of 4,152 bytes in queue 2), the SRAM
   models report 394 reads of words never written, and COPIES_COMPLETED, CELLS_PICKED, SRAM_WORDS_READ and
   LINK_CELLS_SENT0 differ from the model.
-- The log of the passing run, altered: the SRAM double moved to the next word (the two flipped bits
+- The log of the passing run on 822f4c1, altered: the SRAM double moved to the next word (the two flipped bits
   then show in the wrong bytes of a 64-byte copy: 4 errors), a count injection's written value changed
   (no prediction: the write is not the packet's INIT), an inject line removed (no prediction: the next
   injection of that memory finds no frame), ECC_CORRECTED read as 8 (1 error). Each fails.
@@ -95,13 +106,25 @@ ingress.
 - Free-list writes: a double error in a pushed descriptor, a spliced chain or a freed pool entry was not
   run. By the RTL, a pop that meets it writes off the rest of that free list (counted in QUARANTINED for
   descriptors, in LOST_PAGES for pages, which `full_lost_pages` shows at idle).
-- The group table (memory 1) under load, and injections after the allocator's first pass.
+- Injections after the allocator's first pass, and a read-back of a group entry with an error.
 - A double link error after a packet's first page (the model raises on it).
 - The held windows make each on-chip injection's 50 us different from full_rate's traffic.
 - No register names a frozen queue; the run shows it by the refusals of its queue.
 
 ## Earlier attempts and fixes
 
+- On 822f4c1 the scenario had twelve injections (no group table, 6.5 ms, 11,350 frames) and passed from
+  a clean clone: 33,542 copies, 3 cut, every read within the model's prediction (ECC_CORRECTED 9,
+  ECC_UNCORRECTABLE 6, QUARANTINED 2, FREE_PAGES 16,374), 9,019 us in 691 s. The planted fault above was
+  run on that scenario.
+- With the group table added (311dc2d) the run passed on its first try, but the model kept both outcomes
+  of a background group write for every frame until the next SPI command, 300 us later, and so predicted
+  DROP_FANOUT_ZERO as 0 to 51. Commit 75da9f2 takes a background write as landed 20 us after it starts,
+  and the range became 7 to 9.
+- Unit tests of the injections written from the documents by someone other than the model's writer
+  (refmodel/tests/test_injection_spec.py) found ten places where the model departed from the documents.
+  Seven were fixed in the model, the checker or the documents (4844af0, 9d3dd97); three stay listed
+  misses where the model is looser than the documents (README, known issues).
 - The model of 822f4c1 took the earliest freeze of a queue with a held copy ahead of its victim from the
   queue's current window, so a copy for queue 14 that came while every queue was held for the pool
   injection, long after queue 14 froze, was predicted stuck instead of refused. The counts still fell in
