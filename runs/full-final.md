@@ -24,7 +24,9 @@ make full FULL="full_length_56 full_length_60 full_length_61 full_length_1500 fu
 make full FULL=full_errors FULL_JOBS=1
 ```
 
-These ran side by side with each other and with up to two more simulations.
+These ran side by side with each other and with up to two more simulations. full_errors was made again
+with its final scenario on 75da9f2, with full_lost_pages beside it:
+`make full FULL="full_errors full_lost_pages" FULL_JOBS=2`.
 
 | Run | Simulated, wall time | Check against the reference model | Figures (earlier record) |
 |---|---|---|---|
@@ -42,7 +44,9 @@ These ran side by side with each other and with up to two more simulations.
 | full_length_1500 (822f4c1) | 10,972 us, 851 s | PASS, 3,960 copies, 123 sampled free counts | links 68.2 to 68.5%, SRAM efficiency 96.5%, nothing refused or dropped |
 | full_latency (822f4c1) | 14,402 us, 1,093 s | PASS, 58,714 copies, 1,297 latency lines | 1,266 bounded: median 1,200 ns, 99th percentile 1,460 ns, largest 1,764 ns, as on 36eebfc; 31 probes into a queue not known to be empty |
 | full_latency_burst (822f4c1) | 274 us, 21 s | PASS, 159 copies | 8 latencies, largest 1,238 ns, as on 36eebfc |
-| full_errors (822f4c1) | 9,019 us, 691 s | PASS, 33,542 copies, 30 reads | see runs/full-errors.md |
+| full_errors (822f4c1) | 9,019 us, 691 s | PASS, 33,542 copies, 30 reads | twelve injections; see runs/full-errors.md |
+| full_errors (75da9f2) | 9,976 us, 722 s | PASS, 38,438 copies, 30 reads | fourteen injections, the group table among them; see runs/full-errors.md |
+| full_lost_pages (75da9f2) | 5,376 us, 324 s | PASS, 23 reads | repeated with the testbench's inject line, which the model now requires to be the splice it expects |
 
 Each check was seen to fail once on a planted wrong input in the earlier records (a deleted frame or copy, a
 moved free-count sample). In the exhaustion runs the sampled free counts are not checked, because the model's
