@@ -17,6 +17,7 @@ class ScenarioError(Exception):
 WORD_NS = 10
 SPI_WRITE_NS = 5600
 SPI_READ_NS = 6400
+INJECT_CLEAR_NS = 1000       # ECC_INJECT reads disarmed this long after the write that took the flip
 BACKGROUND_LANDED_NS = 20000  # a background write has landed this long after it starts (one before it too)
 DRAIN_QUIET_NS = 5000
 CELL_NS = 256
@@ -231,6 +232,9 @@ class Model:
         # group table entries written with an injected error, and the kind armed for the next write
         self.table_flips = {}
         self.group_injection = None
+        # ECC_INJECT as last written, and when its arm is known to have cleared (never: not known)
+        self.inject_register = 0
+        self.inject_cleared = 0
 
         # expectation
         self.reads = []
@@ -459,6 +463,9 @@ class Model:
     # as the allocator starts popping its recycled chain.  The next frame's pop then meets
     # the error and every recycled page behind it is written off.
     def _inject(self, data, background=False):
+        self.inject_register = data
+        # the arm stays set for memory values 6 to 15, and clears once the flip is applied
+        self.inject_cleared = 0 if not data >> 31 & 1 or data & 0xF > 5 else None
         if not data >> 31 & 1:
             if self.link_error is not None and self.link_error["stage"] == "armed":
                 raise ScenarioError("a disarmed page-link injection is not modelled")
@@ -497,7 +504,9 @@ class Model:
             raise ScenarioError("ECC_INJECT of memory %d armed, but the log shows no write that took it"
                                 % memory)
         self.injections_used += 1
-        return records.pop(0)
+        record = records.pop(0)
+        self.inject_cleared = record["time"] + INJECT_CLEAR_NS
+        return record
 
     # An injection under load flips the next write of its memory, whose owner the model takes from
     # the log's inject line: the SRAM word, or the packet whose first page the on-chip write names.
@@ -669,6 +678,8 @@ class Model:
     # Every lookup of a group entry with an injected error counts it, and a double error drops the
     # frame as fanout zero, until the host writes the entry again.
     def _table_flip(self, group, flip):
+        if flip is not None and self.inject_cleared is None:
+            self.inject_cleared = self.now + INJECT_CLEAR_NS
         if flip is None:
             self.table_flips.pop(group, None)
         else:
@@ -712,6 +723,8 @@ class Model:
                 raise ScenarioError("the frame after a page-link injection must be a good one-page "
                                     "frame to an empty group")
             error["stage"] = "spliced"
+            if self.inject_cleared is None:
+                self.inject_cleared = self.now + LINK_SETTLE_NS + INJECT_CLEAR_NS
             error["freed"] = self.now + LINK_SETTLE_NS
             return
         if start < error["freed"] or packet.alternatives != ["only"] \
@@ -1675,7 +1688,13 @@ class Model:
             return ("masked", (mask, value))
         if address == R["STATUS"]:
             return ("masked", self._status())
-        if address in (R["GROUP_COMMAND"], R["ECC_INJECT"]):
+        if address == R["ECC_INJECT"]:
+            # bits 31 and 18 to 0 as written, bit 31 clear once the flip is known to be applied
+            value = self.inject_register & 0x8007FFFF
+            if self.inject_cleared is not None and self.now >= self.inject_cleared:
+                return value & 0x7FFFFFFF if self.inject_register & 0xF <= 5 else value
+            return ("masked", (0x7FFFFFFF if value >> 31 else 0x8007FFFF, value & 0x7FFFFFFF))
+        if address == R["GROUP_COMMAND"]:
             return None
         if address in NAMES:
             return None

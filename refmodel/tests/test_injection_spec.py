@@ -102,7 +102,7 @@ class Result:
         self.expectation = model.expectation()
         self.values = {}
         for label, read in zip(labels, self.expectation["reads"]):
-            if label[1] == "INTERRUPT_STATUS":
+            if label[1] in ("INTERRUPT_STATUS", "ECC_INJECT"):
                 self.values[label] = (read["mask"], read["lo"])
             else:
                 self.values[label] = (read["lo"], read["hi"])
@@ -570,7 +570,6 @@ class ArmAndLogTest(InjectionCase):
     # ECC_INJECT: the arm bit clears once the flip has been applied, and a read while the memory
     # field holds 1 to 5 returns the core copy, so a read after the logged write shows the
     # setting without bit 31
-    @unittest.expectedFailure
     def test_ecc_inject_reads_back_disarmed(self):
         case = three_frames(2, 30).read("after", "ECC_INJECT")
         result = case.run({"memory": 2, "index": 1, "push": 0, "page": 1})

@@ -535,3 +535,12 @@ class GroupTableInjectionTest(unittest.TestCase):
         self.assertEqual(model.packets[0].alternatives, ["old", "new"])
         self.assertEqual(model.packets[1].alternatives, ["only"])
         self.assertEqual([e["frame"] for e in model.expectation()["queues"]["4"]], [0, 1])
+
+    def test_ecc_inject_reads_armed_until_the_logged_write(self):
+        parts = [group(1, [0]), "credit_window all 0", "wait 30000", "spi_write_background 0008 80000142",
+                 "spi_read_log 0008", frame(1, 0, 100, 0)[0], "wait 30000", "spi_read_log 0008",
+                 "spi_write 0008 0000000e", "spi_read_log 0008"]
+        injections = {2: [{"memory": 2, "index": 0, "push": 0, "page": 0, "time": 160000.0}]}
+        reads = Model(injections=injections).run(parse_stimulus(stimulus(*parts))).expectation()["reads"]
+        self.assertEqual([(read["mask"], read["lo"]) for read in reads],
+                         [(0x7FFFFFFF, 0x142), (0xFFFFFFFF, 0x142), (0xFFFFFFFF, 0x0E)])

@@ -120,10 +120,9 @@ testbench (a monitor of the injected memory writes) only.
    pool entry), a bad link after a packet's first page, a read-back of a bad group entry and injections after
    the allocator's first pass over the buffer are not run under load. By the RTL, a pop that meets a bad descriptor free-list
    entry writes off the rest of that list into QUARANTINED, which under load can leave few descriptors until a
-   core reset. Unit tests of the model's injections written from the documents keep three listed misses
+   core reset. Unit tests of the model's injections written from the documents keep two listed misses
    (refmodel/tests/test_injection_spec.py): while a victim waits behind a held copy, and for a load into an
-   empty queue, the model gives counts as ranges where the documents fix them, and it never predicts the
-   read-back of ECC_INJECT. Every full-length run has been made on the RTL of 9d15294 (runs/full-final.md). In the
+   empty queue, the model gives counts as ranges where the documents fix them. Every full-length run has been made on the RTL of 9d15294 (runs/full-final.md). In the
    exhaustion runs the sampled free counts are not checked, because the model's time runs ahead of the
    testbench's after SPI commands and drains, and the model counts shared pool entries by occupancy where the RTL tags each entry when it is
    taken, which no run makes differ. The default queue limit of 4,096 lets the descriptors run out before held

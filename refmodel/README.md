@@ -69,6 +69,7 @@ checked across every later phase. Counters are 32 bits and wrap, and differences
 | LOST_PAGES, COUNT_UNDERFLOWS | 0, except the pages a modelled page-link injection writes off |
 | CREDIT_GOOD, RESYNCS, SRAM_TURNAROUNDS, SRAM_CYCLES_BUSY | not predicted |
 | configuration registers | the value last written |
+| ECC_INJECT | bits 31 and 18 to 0 as written; bit 31 clear from 1 us after the write that took the flip (the log's `inject` line, the settle of a flipped group write, or the splice of the page-link case), unknown before that, and set for good for memory values 6 to 15 |
 
 ## Timing the model does not know
 
