@@ -515,8 +515,8 @@ class Model:
     # the pool entry of one of its copies), which holding every queue without credit around the
     # arm assures: nothing is freed then, so no free list is written.
     def _inject_under_load(self, memory, double, bits):
-        widths = {0: 72, 1: f.GROUP_CODEWORD_BITS, 2: f.BODY_CODEWORD_BITS, 3: f.COUNT_CODEWORD_BITS, 4: f.LINK_CODEWORD_BITS,
-                  5: f.POOL_CODEWORD_BITS}
+        widths = {0: 72, 1: f.GROUP_CODEWORD_BITS, 2: f.BODY_CODEWORD_BITS, 3: f.COUNT_CODEWORD_BITS,
+                  4: f.LINK_CODEWORD_BITS, 5: f.POOL_CODEWORD_BITS}
         if memory not in widths:
             raise ScenarioError("an injection under load into memory %d is not modelled" % memory)
         if double and bits[0] == bits[1] or max(bits[:1 + double]) >= widths[memory]:
