@@ -72,7 +72,7 @@ testbench (a monitor of the injected memory writes) only.
 | Small packets, fanout three (R5, R9) | the rate table's rows | 56, 61, 64 and 1,500 bytes sustained (links 53.3, 98.5, 96.0 and 68.4%); 57 and 60 bytes not sustained, refused copies counted exactly, as specified | yes | ec64373 and 95160ed, `runs/full-length-*.md`; all six repeated on the RTL of 9d15294 with the same link utilizations (57 and 64 bytes on 12d256c, the others on 822f4c1), `runs/full-final.md` |
 | Fanout-one latency under load (R4), 1,266 samples | 2 us | median 1,200 ns, 99th percentile 1,460 ns, largest 1,764 ns; the derived worst case is 1.92 us | yes | 36eebfc, `runs/full-latency.md`; the same on 822f4c1, `runs/full-final.md` |
 | Credit starvation at full load, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | starvation, descriptor and pool exhaustion pass against the reference model, refusals and drops counted as specified, every free count back to idle; page exhaustion (the whole 8 MB buffer) too: FREE_PAGES 1 and 100 frames counted in DROP_NO_PAGE at exhaustion, back to idle after the drain | yes | 12d256c (RTL of 9d15294), `runs/full-final.md`, `runs/full-starvation.md`, `runs/full-exhaust-*.md` |
-| Errors under load (full_errors), 14 injections in 7.5 ms of full_rate traffic | singles corrected, doubles handled, counts match | pass: SRAM singles corrected and doubles delivered with data_error; on-chip singles corrected with the traffic unchanged; body and count doubles quarantine their descriptor (the bad body's copy skipped), a bad first link cuts three copies after their first page and freezes their queues, a bad pool entry freezes its queue, a bad group entry drops its frames as fanout zero until rewritten; 38,438 copies and all 30 reads within the model's prediction from the logged writes (ECC_CORRECTED 75, ECC_UNCORRECTABLE 13, SRAM_CORRECTED 4, SRAM_UNCORRECTABLE 4, QUARANTINED 2); a planted queue-manager fault fails it | yes, within the limits of known issue 6 | 75da9f2 (RTL of 9d15294), `runs/full-errors.md` |
+| Errors under load (full_errors), 14 injections in 7.5 ms of full_rate traffic | singles corrected, doubles handled, counts match | pass: SRAM singles corrected and doubles delivered with data_error; on-chip singles corrected with the traffic unchanged; body and count doubles quarantine their descriptor (the bad body's copy skipped), a bad first link cuts three copies after their first page and freezes their queues, a bad pool entry freezes its queue, a bad group entry drops its frames as fanout zero until rewritten; 38,438 copies and all 31 reads within the model's prediction from the logged writes (ECC_CORRECTED 75, ECC_UNCORRECTABLE 13, SRAM_CORRECTED 4, SRAM_UNCORRECTABLE 4, QUARANTINED 2); a planted queue-manager fault fails it | yes, within the limits of known issue 6 | 9ed8de0 (RTL of 9d15294), `runs/full-errors.md` |
 | Ingress slip with the clock running | resume within 100 us, no retrain from the peer | slips of one lane and of all lanes followed at the next frame delimiter; worst case 92.3 us by arithmetic | yes | 731a0cc, `runs/ingress-slip.md` |
 | Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | closest 657 ps (ingress) and 604 ps (credit) over every case | yes | 88c8f75, `runs/eye-training.md` |
 | Unit tests written from the documents | descriptor count pipeline, queue manager, scheduler, SRAM controller | all four pass with their listed known misses; every planted bug caught | yes | `runs/unit-tests-from-spec.md` |

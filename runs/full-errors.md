@@ -1,9 +1,10 @@
 # Full-length run: errors under load
 
-Commit 75da9f2 (RTL of 9d15294), clean clone, `make full FULL="full_errors full_lost_pages"
-FULL_JOBS=2`. full_errors simulated 9,976 us in 722 s (16 min 3 s for the whole command with the optimized
-build, full_lost_pages beside it). Scenario `tests/cases/full_errors.json`. The same log passes again with
-the checker of 9d3dd97, which requires a cut copy to arrive as exactly its first page's cells.
+Commit 9ed8de0 (RTL of 9d15294), clean clone, `make full FULL=full_errors FULL_JOBS=1`. Simulated
+9,983 us in 637 s (17 min 11 s for the whole command with the optimized build, beside a CI run and a
+netlist smoke test). Scenario `tests/cases/full_errors.json`. The same log passes with the model of
+8c75841. The run on 75da9f2 before it, without the final read of ECC_INJECT, gave the same log up to that
+read and passed too (with full_lost_pages beside it, 9,976 us in 722 s).
 
 ## What it drives
 
@@ -47,8 +48,9 @@ at the fabric links and every register read with that prediction, as in the othe
 | group single | the rewrite of group 203 (destinations 6 and 7) | every frame of the group delivered, ECC_CORRECTED +1 for each lookup after the write; a frame during the write may see the old entry |
 | group double | the rewrite of group 204 (destinations 8 and 9) | every frame of the group dropped as fanout zero and counted in DROP_FANOUT_ZERO and ECC_UNCORRECTABLE until the entry is written again; frames during either write may see the old entry |
 
-Result: PASS, 38,438 copies compared (3 of them cut, as predicted; 4 frames of the group writes' windows
-that could have met either entry), 30 reads, 0 errors. At the end, after the drain:
+Result: PASS, 38,438 copies compared (3 of them cut, each as exactly its first page's 9 cells; 4 frames
+of the group writes' windows that could have met either entry), 31 reads, 0 errors. At the end, after the
+drain:
 
 | read over SPI | value | model |
 |---|---|---|
@@ -59,6 +61,7 @@ that could have met either entry), 30 reads, 0 errors. At the end, after the dra
 | COPIES_COMPLETED | 38,435 | 38,431 to 38,435 |
 | CELLS_PICKED | 87,475 | 87,469 to 87,475 |
 | SRAM_WORDS_WRITTEN, SRAM_WORDS_READ | 166,642, 490,328 | 166,642; 490,302 to 490,328 |
+| ECC_INJECT | 0x00023031 | 0x00023031 (the last setting, the group double, with bit 31 clear) |
 | ECC_CORRECTED | 75 | 74 to 76 |
 | ECC_UNCORRECTABLE | 13 | 13 to 15 |
 | SRAM_CORRECTED | 4 | 4 |
