@@ -151,8 +151,16 @@ part. The run therefore stays a release target (`make netlist-smoke`) outside `m
 ## Not checked
 
 - The eye monitors read the delay taps and link states by hierarchical name, which the flat netlist does
-  not have, so they are left out under `NETLIST` and the eye margin is not checked on the netlist.
-  Nothing else in tb_top reaches into the design.
+  not have, so they are left out under `NETLIST` and the eye margin is not checked on the netlist. The
+  monitor of ECC-injected writes, added later, reads the memories' write ports the same way and is left
+  out too; nothing else in tb_top reaches into the design.
+
+## Repeated with the injection monitor
+
+`make netlist-smoke` on a clean clone of 6532b3e (RTL of 9d15294, the testbench with the monitor of
+ECC-injected writes): the ECP5 model self-test and the group splitter's netlist unit test (22 of 22)
+pass, and four_state passes on the netlist (272 us in 48 s; 19 min 45 s for the whole command, beside a
+CI run and a full-length run).
 - The netlist is simulated without delays, so this is a functional check only, not a timing check.
 - The DP16KD pin mapping rests on Yosys's mapping, not on Lattice's documents or simulation library. The
   netlist never uses the clock enables, output resets, chip selects or a port B write, so those paths of
