@@ -61,7 +61,7 @@ testbench (a monitor of the injected memory writes) only.
 | Top-level cases at the pins against the reference model | all pass | 20 of 20 short cases, no known misses | yes | 2601d29, CI run |
 | Line coverage of the RTL by the top-level cases | 90% | 2,845 of 3,107 lines, 91.6% | yes | 2601d29, CI run, `runs/coverage.md` |
 | Four-state run after reset (Icarus), no unknown output | pass | `four_state` passes, no unknown output after 20 us | yes | 2601d29, CI run, `runs/four-state.md` |
-| Smoke test on the synthesized netlist | pass | `four_state` passes on the netlist, and the other 16 short cases by hand; the eye check does not run there | yes | 83918aa (RTL of 654b458), `runs/netlist-smoke.md` |
+| Smoke test on the synthesized netlist | pass | `four_state` passes on the netlist of the final RTL; the other 16 short cases passed by hand on an earlier RTL; the eye check and the injection monitor do not run there | yes | 6532b3e (RTL of 9d15294); the 16 cases on 83918aa (RTL of 654b458); `runs/netlist-smoke.md` |
 | Whole-design synthesis and packing | packs | 32,942 LUT/carry cells, 17,376 FF, 112 EBR, 142 I/O | yes | 2601d29, CI run |
 | Full place and route, committed seed and three others | every clock met, hold too | every clock met on all four seeds, the committed seed 1 among them; smallest margin the core clock, 93.20 MHz on seed 1 and 93.01 on seed 4; no hold violation reported | yes, hold aside (next row) | 9d15294, `runs/pnr-final.md` (earlier: `runs/pnr-fourth-full.md` and before) |
 | Hold | no violation | nextpnr checks hold on every routed run and fails on a violation; none reported. Its model gives no clock skew inside a clock and no hold at the I/O registers, so this does not show hold is met | no, not shown | `runs/hold-analysis.md` |
