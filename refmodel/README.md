@@ -92,6 +92,8 @@ the scenario must be changed. The generator stops on that error, so no committed
 | slip recovery | frames whose delimiter ends less than 92.3 us after the last slip, and frames ending less than 1 us before it | they have a dropped outcome |
 | last SRAM write of a frame | 3 us after its last word | earliest `sram_flip` into it |
 | drain window | at least 128 cells | smaller windows can stall a queue longer than the 5 us a drain waits |
+| background write landed | 20 us after it starts (an SPI write takes about 6 us, and one still in progress before it may delay it) | a frame that starts later sees a background group write |
+| ECC_INJECT disarmed | 1 us after the logged write that took the flip | bit 31 of a later read is clear |
 
 Outcomes that are accepted as a set:
 - Copies that may have cells on the wire when a core or SRAM reset hits are optional and may be cut.
