@@ -115,8 +115,8 @@ testbench (a monitor of the injected memory writes) only.
    training sequence, and only about 30 us remain after a clock loss's 10 us clock check.
 6. **Full-length run limits.** In the errors run (runs/full-errors.md) every on-chip injection is armed while
    all queues are held without credit for 50 us, so that its write is a new packet's own, and the victim is
-   taken from the testbench's log of the write that took the flip; the run checks what an injection does, not
-   which write it lands on. Double errors in a free list (a pushed descriptor, a spliced page chain, a freed
+   taken from the testbench's log of the write that took the flip, which a monitor writes from the design's
+   own write ports and apply flags; the run checks what an injection does, not which write it lands on. Double errors in a free list (a pushed descriptor, a spliced page chain, a freed
    pool entry), a bad link after a packet's first page, a read-back of a bad group entry and injections after
    the allocator's first pass over the buffer are not run under load. By the RTL, a pop that meets a bad descriptor free-list
    entry writes off the rest of that list into QUARANTINED, which under load can leave few descriptors until a
