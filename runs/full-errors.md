@@ -126,8 +126,8 @@ ingress.
   and the range became 7 to 9.
 - Unit tests of the injections written from the documents by someone other than the model's writer
   (refmodel/tests/test_injection_spec.py) found ten places where the model departed from the documents.
-  Seven were fixed in the model, the checker or the documents (4844af0, 9d3dd97); three stay listed
-  misses where the model is looser than the documents (README, known issues).
+  Eight were fixed in the model, the checker or the documents (4844af0, 9d3dd97, 9ed8de0); two stay
+  listed misses where the model is looser than the documents (README, known issues).
 - The model of 822f4c1 took the earliest freeze of a queue with a held copy ahead of its victim from the
   queue's current window, so a copy for queue 14 that came while every queue was held for the pool
   injection, long after queue 14 froze, was predicted stuck instead of refused. The counts still fell in
