@@ -84,3 +84,10 @@ pins 75 s, mutants 354 s with every live row caught, sim 339 s with 20 of 20 cas
 On commit 2601d29, where the CI script reports its two background checks through one function, with nothing
 else on the machine: `10 passed, 0 failed` in 14 min 59 s, 20 of 20 cases, coverage 91.6%, every live
 planted fault caught.
+
+On commit 7300af0, after the monitor of ECC-injected writes joined the top-level testbench and the
+reference model took injections under load (the unit, reference-model and four-state checks compile and
+run the new code), with nothing else on the machine: `10 passed, 0 failed` in 15 min 10 s (unit 125 s,
+pins 75 s, mutants 351 s with every live row caught, sim 349 s with 20 of 20 cases, coverage 91.6%,
+four-state 300 s). Two runs on the way, on b15f9ee and 6532b3e beside full-length runs, passed the same
+way in 16 min 8 s and 14 min 53 s.
