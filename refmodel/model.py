@@ -534,9 +534,26 @@ class Model:
         record = self._take_injection(memory)
         if record is None:
             return
+        if record.get("push") or record.get("splice"):
+            self._free_list_injection(memory, double)
+            return
         mask = 1 << bits[0] | (1 << bits[1] if double else 0)
         self.pending_injections.append({"memory": memory, "double": bool(double), "mask": mask,
                                         "record": record, "armed": self.now})
+
+    # A single error in a free list is read, corrected and counted when its entry is popped: a pushed
+    # descriptor when the allocator next takes it, a pool entry when the pool next takes it, either of
+    # which may come after the run's last read; a spliced page link only in the allocator's next pass.
+    # A double error there writes off the rest of the list, which is not modelled.
+    def _free_list_injection(self, memory, double):
+        if double:
+            raise ScenarioError("a double error in a free list of memory %d is not modelled" % memory)
+        if memory == 4:
+            self.bad_links = True
+            return
+        event = {"address": R["ECC_CORRECTED"], "lo": 0, "hi": 1, "final": float("inf"),
+                 "key": ("event", len(self.events))}
+        self.events.append(event)
 
     def _match_injections(self, packet):
         for pending in list(self.pending_injections):

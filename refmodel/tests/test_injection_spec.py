@@ -280,9 +280,14 @@ class BodyInjectionTest(InjectionCase):
         result = case.read("held", "ECC_CORRECTED").run(self.record(page=0))
         self.assertEqual(result["held", "ECC_CORRECTED"], exact(1))
 
-    def test_free_list_push_is_refused(self):
+    # The model's README (Injections under load): a single error in a pushed descriptor may or may
+    # not be popped and counted before the last read; a double error there is not modelled. (Before
+    # the model took single errors in free lists, this test required a refusal for both.)
+    def test_free_list_push_single_is_open_and_double_refused(self):
+        result = three_frames(2, 30).run(self.record(push=1))
+        self.assertEqual(result["after", "ECC_CORRECTED"], (0, 1))
         with self.assertRaises(ScenarioError):
-            three_frames(2, 30).run(self.record(push=1))
+            three_frames(2, 30, 50).run(self.record(push=1))
         with self.assertRaises(ScenarioError):
             three_frames(2, 30).run(self.record(page=2))
 
@@ -390,9 +395,12 @@ class LinkInjectionTest(InjectionCase):
         self.assertEqual(result["after", "COPIES_REFUSED"], exact(3))
         self.assertEqual(result["after", "COPIES_ENQUEUED"], exact(3))
 
+    # A single error in a splice is read only in the allocator's next pass (the model's README,
+    # Injections under load); a double one there, or in a later link, is not modelled. (Before the
+    # model took single errors in free lists, this test required a refusal of the single splice too.)
     def test_splice_and_later_links_are_refused(self):
-        for record, second in ((self.record(splice=1), None), (self.record(splice=1), 15),
-                               (self.record(2, 3), 15), (self.record(1, 3), None)):
+        self.assertEqual(three_frames(4, 7).run(self.record(splice=1))["after", "ECC_CORRECTED"], (0, 0))
+        for record, second in ((self.record(splice=1), 15), (self.record(2, 3), 15), (self.record(1, 3), None)):
             with self.assertRaises(ScenarioError, msg=(record, second)):
                 three_frames(4, 7, second).run(record)
 

@@ -387,9 +387,9 @@ class InjectionUnderLoadTest(unittest.TestCase):
         model = self.build(0x800000E4, {"memory": 4, "page": 2, "next": 3, "splice": 0}, window=0)
         self.assertEqual(self.values(model)["ECC_CORRECTED"], (3, 3))
 
-    def test_link_injection_into_a_splice_is_refused(self):
+    def test_link_double_error_in_a_splice_is_refused(self):
         with self.assertRaises(ScenarioError):
-            self.build(0x800000E4, {"memory": 4, "page": 2, "next": 3, "splice": 1}, window=0)
+            self.build(0x8000F054, {"memory": 4, "page": 2, "next": 3, "splice": 1}, window=0)
 
     def test_freed_bad_link_must_not_reach_the_second_pass(self):
         self.build(0x800000E4, {"memory": 4, "page": 2, "next": 3, "splice": 0}, window=0, page_count=6,
@@ -544,3 +544,34 @@ class GroupTableInjectionTest(unittest.TestCase):
         reads = Model(injections=injections).run(parse_stimulus(stimulus(*parts))).expectation()["reads"]
         self.assertEqual([(read["mask"], read["lo"]) for read in reads],
                          [(0x7FFFFFFF, 0x142), (0xFFFFFFFF, 0x142), (0xFFFFFFFF, 0x0E)])
+
+
+class FreeListInjectionTest(unittest.TestCase):
+    def run_with(self, value, record):
+        parts = [group(1, [0]), "spi_write_background 0008 %08x" % value, frame(1, 0, 100, 0)[0],
+                 "drain 100000", "spi_read_log 011c", "spi_read_log 011d"]
+        return run(stimulus(*parts), injections={record["memory"]: [dict(record, time=0.0)]})
+
+    def test_single_errors_in_free_lists(self):
+        cases = ((0x80000142, {"memory": 2, "index": 5, "push": 1, "page": 3}, (0, 1)),
+                 (0x800000E4, {"memory": 4, "page": 9, "next": 2, "splice": 1}, (0, 0)),
+                 (0x80000285, {"memory": 5, "entry": 7, "push": 1, "queue": 0, "page": 0}, (0, 1)))
+        for value, record, corrected in cases:
+            with self.subTest(memory=record["memory"]):
+                self.assertEqual(reads(self.run_with(value, record)),
+                                 [("ECC_CORRECTED", *corrected), ("ECC_UNCORRECTABLE", 0, 0)])
+
+    def test_double_errors_in_free_lists_are_not_modelled(self):
+        for value, record in ((0x80028072, {"memory": 2, "index": 5, "push": 1, "page": 3}),
+                              (0x8000F054, {"memory": 4, "page": 9, "next": 2, "splice": 1}),
+                              (0x8001E095, {"memory": 5, "entry": 7, "push": 1, "queue": 0, "page": 0})):
+            with self.subTest(memory=record["memory"]), self.assertRaises(ScenarioError):
+                self.run_with(value, record)
+
+    def test_a_spliced_bad_link_must_not_reach_the_next_pass(self):
+        parts = [group(1, [0]), "spi_write_background 0008 800000E4", frame(1, 0, 100, 0)[0], "drain 100000",
+                 frame(1, 0, 100, 1)[0], frame(1, 0, 100, 2)[0]]
+        injections = {4: [{"memory": 4, "page": 0, "next": 0, "splice": 1, "time": 0.0}]}
+        run(stimulus(*parts), injections=injections, page_count=3)
+        with self.assertRaises(ScenarioError):
+            run(stimulus(*parts, frame(1, 0, 100, 3)[0]), injections=injections, page_count=3)

@@ -169,14 +169,19 @@ frame ends after the freeze must have happened (the victim's enqueue plus the ma
 of the last copy ahead of it plus the margin), and in between either, which widens COPIES_ENQUEUED,
 COPIES_REFUSED, the queue's counters and the free counts by one each.
 
+A single error in a free-list write (a descriptor pushed, a chain spliced, a pool entry freed) has no
+victim frame: it is corrected and counted when the allocator or the pool pops that entry, which may come
+after the last read, so ECC_CORRECTED gets 0 or 1; a spliced link is read only in the allocator's next
+pass, so it counts nothing in the first pass and the model raises `ScenarioError` if a frame would start
+the next one.
+
 The counts that the victim's copies add are certain only once a drain has let every queue but the frozen
 ones empty; a read before that gives a range from zero. The model raises `ScenarioError` when the log
-shows a write it does not model: a free-list write (a descriptor pushed, a chain spliced, a pool entry
-freed), a count write other than the INIT of a packet without refused copies, an injection into a packet
+shows a write it does not model: a double error in a free-list write, a count write other than the INIT of a packet without refused copies, an injection into a packet
 whose queues are not all held (memory 3), a double error in a later link, a victim frame that is not a
 good frame with copies, or pages not known. `full_errors` holds every queue without credit for 30 us
-before each on-chip injection and 20 us after it, so that no copy leaves and nothing is freed while the
-flip waits for its write. The checker fails a log with an `inject` line that no injection of the stimulus
+before each on-chip injection but its last three singles and 20 us after it, so that no copy leaves and
+nothing is freed while the flip waits for its write. The checker fails a log with an `inject` line that no injection of the stimulus
 explains, and the model fails an injection without its line. A single page-link error stays in the freed
 chain, which the allocator pops only in its next pass, so the model also raises `ScenarioError` if a
 frame would start that pass after such an injection.

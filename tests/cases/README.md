@@ -64,7 +64,7 @@ figures of `scripts/full_summary.py` to `build/full/<name>.summary`. `tb/top/run
 | full_starvation | the traffic of full_rate with a queue limit of 256: 3 ms with credit everywhere, 8 ms with destinations 3, 10, 17 and 24 (one per link, every class) held at a window of zero until their queues reach the limit, then 4 ms with their credit back |
 | full_exhaust_descriptors | 8,292 back-to-back 40-byte frames to 28 queues without credit: every descriptor taken, the last 100 frames dropped for want of one, then the drain and 140 frames with credit |
 | full_exhaust_pool | 40-byte frames of fanout 31 and 32 to queues without credit until the reserves and the shared part of the pool are all taken, then whole packets refused, the drain and traffic with credit |
-| full_errors | the traffic of full_rate for 7.5 ms, within the allocator's first pass over the buffer, with ECC_INJECT written in the background 14 times: SRAM single and double errors in data and check bits; single and double errors in the descriptor bodies, the reference counts, the page links and the queue pool, each armed while every queue is held without credit for 50 us; single and double errors in a group entry that the host rewrites in the background, and the bad entry written again |
+| full_errors | the traffic of full_rate for 8.4 ms, within the allocator's first pass over the buffer, with ECC_INJECT written in the background 17 times: SRAM single and double errors in data and check bits; single and double errors in the descriptor bodies, the reference counts, the page links and the queue pool, each armed while every queue is held without credit for 50 us; single and double errors in a group entry that the host rewrites in the background, and the bad entry written again; single errors in the descriptor bodies, page links and queue pool with every queue running, whose write may be a free-list write |
 | full_exhaust_pages | 7,800 back-to-back frames of 505 bytes (two pages) and 361 of 1,009 bytes (three pages) to queues without credit: every page taken, the last 100 frames dropped at their second page, then the drain and traffic with credit |
 
 A stream step with `"follow": true` goes on right after the previous stream, without the pause in
@@ -219,8 +219,9 @@ and the board reset resets every domain. Of the on-chip ECC injections (ECC_INJE
 one that `full_lost_pages` makes and, with the victim taken from the log, injections written in the
 background into the SRAM and memories 2 to 5 whose write is the victim packet's own (its body, its
 INIT, a link of its chain, the pool entry of one of its copies) while its pages are known, and group
-table injections; a double link error only in a packet's first link. Free-list writes, a read-back of a
-flipped group entry and injections after the allocator's first pass are not modelled. DROP_PARITY, DROP_NO_PAGE and DROP_NO_DESCRIPTOR are only
+table injections; single errors in free-list writes; a double link error only in a packet's first link.
+Double errors in free-list writes, a read-back of a flipped group entry and injections after the
+allocator's first pass are not modelled. DROP_PARITY, DROP_NO_PAGE and DROP_NO_DESCRIPTOR are only
 read as zero. A count underflow cannot be caused from the pins, so COUNT_UNDERFLOWS is only read as
 zero here and is tested in the unit tests. `full_lost_pages` takes about 7 minutes of simulation, so
 `--ci` leaves it out like every `full_` case and it runs by name. A transfer in the
