@@ -217,10 +217,11 @@ and show no trend.
        the drain (full-final.md, full-exhaust-pages.md)
 
    * - full_errors
-     - the traffic of full_rate for 7.5 ms with 14 background ECC_INJECT writes: single and double errors in
+     - the traffic of full_rate for 8.4 ms with 17 background ECC_INJECT writes: single and double errors in
        the SRAM; in the descriptor bodies, reference counts, page links and queue pool, each armed while
-       every queue is held without credit for 50 µs; and in two group entries that the host rewrites in
-       the background
+       every queue is held without credit for 50 µs; in two group entries that the host rewrites in the
+       background; and single errors in the descriptor bodies, page links and queue pool with every queue
+       running
      - singles corrected with the traffic unchanged; doubles as the specification's table of memories
        gives them (data_error on the fabric, copies skipped and descriptors quarantined, a chain cut after
        its first page and three queues frozen, a queue frozen at its pool entry, a group's frames dropped
@@ -229,6 +230,6 @@ and show no trend.
 
 The runs on the final RTL are listed in full-final.md. The victim of each injection in full_errors comes
 from the testbench's log of the write that took it, so the run checks what each injection does, not which
-write it lands on. Free-list writes and injections after the allocator's first pass are not in it
-(full-errors.md). A window of 1,024 cells never lets a credit bind in the rate runs, and in the
+write it lands on. Double errors in free-list writes and injections after the allocator's first pass are
+not in it (full-errors.md). A window of 1,024 cells never lets a credit bind in the rate runs, and in the
 exhaustion runs the sampled free counts are not checked.

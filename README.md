@@ -72,7 +72,7 @@ testbench (a monitor of the injected memory writes) only.
 | Small packets, fanout three (R5, R9) | the rate table's rows | 56, 61, 64 and 1,500 bytes sustained (links 53.3, 98.5, 96.0 and 68.4%); 57 and 60 bytes not sustained, refused copies counted exactly, as specified | yes | ec64373 and 95160ed, `runs/full-length-*.md`; all six repeated on the RTL of 9d15294 with the same link utilizations (57 and 64 bytes on 12d256c, the others on 822f4c1), `runs/full-final.md` |
 | Fanout-one latency under load (R4), 1,266 samples | 2 us | median 1,200 ns, 99th percentile 1,460 ns, largest 1,764 ns; the derived worst case is 1.92 us | yes | 36eebfc, `runs/full-latency.md`; the same on 822f4c1, `runs/full-final.md` |
 | Credit starvation at full load, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | starvation, descriptor and pool exhaustion pass against the reference model, refusals and drops counted as specified, every free count back to idle; page exhaustion (the whole 8 MB buffer) too: FREE_PAGES 1 and 100 frames counted in DROP_NO_PAGE at exhaustion, back to idle after the drain | yes | 12d256c (RTL of 9d15294), `runs/full-final.md`, `runs/full-starvation.md`, `runs/full-exhaust-*.md` |
-| Errors under load (full_errors), 14 injections in 7.5 ms of full_rate traffic | singles corrected, doubles handled, counts match | pass: SRAM singles corrected and doubles delivered with data_error; on-chip singles corrected with the traffic unchanged; body and count doubles quarantine their descriptor (the bad body's copy skipped), a bad first link cuts three copies after their first page and freezes their queues, a bad pool entry freezes its queue, a bad group entry drops its frames as fanout zero until rewritten; 38,438 copies and all 31 reads within the model's prediction from the logged writes (ECC_CORRECTED 75, ECC_UNCORRECTABLE 13, SRAM_CORRECTED 4, SRAM_UNCORRECTABLE 4, QUARANTINED 2); a planted queue-manager fault fails it | yes, within the limits of known issue 6 | 9ed8de0 (RTL of 9d15294), `runs/full-errors.md` |
+| Errors under load (full_errors), 17 injections in 8.4 ms of full_rate traffic | singles corrected, doubles handled, counts match | pass: SRAM singles corrected and doubles delivered with data_error; on-chip singles corrected with the traffic unchanged; body and count doubles quarantine their descriptor (the bad body's copy skipped), a bad first link cuts three copies after their first page and freezes their queues, a bad pool entry freezes its queue, a bad group entry drops its frames as fanout zero until rewritten; 42,590 copies and all 31 reads within the model's prediction from the logged writes (ECC_CORRECTED 99, ECC_UNCORRECTABLE 13, SRAM_CORRECTED 4, SRAM_UNCORRECTABLE 4, QUARANTINED 2, ECC_INJECT disarmed); a planted queue-manager fault fails it | yes, within the limits of known issue 6 | 9b2fa7e (RTL of 9d15294), `runs/full-errors.md` |
 | Ingress slip with the clock running | resume within 100 us, no retrain from the peer | slips of one lane and of all lanes followed at the next frame delimiter; worst case 92.3 us by arithmetic | yes | 731a0cc, `runs/ingress-slip.md` |
 | Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | closest 657 ps (ingress) and 604 ps (credit) over every case | yes | 88c8f75, `runs/eye-training.md` |
 | Unit tests written from the documents | descriptor count pipeline, queue manager, scheduler, SRAM controller | all four pass with their listed known misses; every planted bug caught | yes | `runs/unit-tests-from-spec.md` |
@@ -113,21 +113,25 @@ testbench (a monitor of the injected memory writes) only.
    bounded (three uniform draws), each case uses one seed, and the credit lanes are sampled 0.975 ns early in
    simulation because the models have no clock insertion delay. Training takes up to 20.3 us of the 40 us
    training sequence, and only about 30 us remain after a clock loss's 10 us clock check.
-6. **Full-length run limits.** In the errors run (runs/full-errors.md) every on-chip injection is armed while
-   all queues are held without credit for 50 us, so that its write is a new packet's own, and the victim is
-   taken from the testbench's log of the write that took the flip, which a monitor writes from the design's
-   own write ports and apply flags; the run checks what an injection does, not which write it lands on. Double errors in a free list (a pushed descriptor, a spliced page chain, a freed
-   pool entry), a bad link after a packet's first page, a read-back of a bad group entry and injections after
-   the allocator's first pass over the buffer are not run under load. By the RTL, a pop that meets a bad descriptor free-list
-   entry writes off the rest of that list into QUARANTINED, which under load can leave few descriptors until a
-   core reset. Unit tests of the model's injections written from the documents keep two listed misses
-   (refmodel/tests/test_injection_spec.py): while a victim waits behind a held copy, and for a load into an
-   empty queue, the model gives counts as ranges where the documents fix them. Every full-length run has been made on the RTL of 9d15294 (runs/full-final.md). In the
-   exhaustion runs the sampled free counts are not checked, because the model's time runs ahead of the
-   testbench's after SPI commands and drains, and the model counts shared pool entries by occupancy where the RTL tags each entry when it is
-   taken, which no run makes differ. The default queue limit of 4,096 lets the descriptors run out before held
-   queues fill, so the starvation run lowers it to 256. The 1,024-cell credit window never binds in the rate
-   runs. The steady state is judged from the printed figures, not by an automatic pass or fail.
+6. **Full-length run limits.** In the errors run (runs/full-errors.md) every on-chip injection but the last
+   three singles is armed while all queues are held without credit for 50 us, so that its write is a new
+   packet's own; the last three are armed with every queue running, so their write may be a free-list write,
+   which the model counts as 0 or 1 correction. The victim is taken from the testbench's log of the write
+   that took the flip, which a monitor writes from the design's own write ports and apply flags; the run
+   checks what an injection does, not which write it lands on. Double errors in a free list (a pushed
+   descriptor, a spliced page chain, a freed pool entry), a bad link after a packet's first page, a read-back
+   of a bad group entry and injections after the allocator's first pass over the buffer are not run under
+   load. By the RTL, a pop that meets a bad descriptor free-list entry writes off the rest of that list into
+   QUARANTINED, which under load can leave few descriptors until a core reset. Unit tests of the model's
+   injections written from the documents keep two listed misses (refmodel/tests/test_injection_spec.py):
+   while a victim waits behind a held copy, and for a load into an empty queue, the model gives counts as
+   ranges where the documents fix them. Every full-length run has been made on the RTL of 9d15294
+   (runs/full-final.md). In the exhaustion runs the sampled free counts are not checked, because the model's
+   time runs ahead of the testbench's after SPI commands and drains, and the model counts shared pool entries
+   by occupancy where the RTL tags each entry when it is taken, which no run makes differ. The default queue
+   limit of 4,096 lets the descriptors run out before held queues fill, so the starvation run lowers it to
+   256. The 1,024-cell credit window never binds in the rate runs. The steady state is judged from the
+   printed figures, not by an automatic pass or fail.
 7. **Fanout-one latency margin.** The largest of 1,266 samples is 1,764 ns and the derived worst case 1.92 us,
    so a longer run may come closer to 2 us. A backlog in the group splitter is not in the worst case: runs of
    small packets of large fanout (more than about 25 copies per 40-byte frame) make a probe wait for their

@@ -1,15 +1,13 @@
 # Full-length run: errors under load
 
-Commit 9ed8de0 (RTL of 9d15294), clean clone, `make full FULL=full_errors FULL_JOBS=1`. Simulated
-9,983 us in 637 s (17 min 11 s for the whole command with the optimized build, beside a CI run and a
-netlist smoke test). Scenario `tests/cases/full_errors.json`. The same log passes with the model of
-8c75841. The run on 75da9f2 before it, without the final read of ECC_INJECT, gave the same log up to that
-read and passed too (with full_lost_pages beside it, 9,976 us in 722 s).
+Commit 9b2fa7e (RTL of 9d15294), clean clone, `make full FULL=full_errors FULL_JOBS=1`. Simulated
+10,908 us in 767 s (20 min 22 s for the whole command with the optimized build). Scenario
+`tests/cases/full_errors.json`. Earlier runs of shorter versions of the scenario are listed at the end.
 
 ## What it drives
 
 The traffic of full_rate (1.6 Gb/s back to back, every class, fanouts 1 to 32 at a mean of three) for
-7.5 ms, with fourteen background writes of ECC_INJECT, about 300 us apart:
+8.4 ms, with seventeen background writes of ECC_INJECT, about 300 us apart:
 - SRAM (memory 0): single errors in data bit 3 and check bit 66, double errors in data bits 0 and 1 and in
   data bit 5 with check bit 70, into whatever word is written next.
 - Descriptor body, reference count, page link and queue pool (memories 2 to 5): a single and a double
@@ -21,8 +19,11 @@ The traffic of full_rate (1.6 Gb/s back to back, every class, fanouts 1 to 32 at
 - Group table (memory 1): a single error in bit 12 and a double error in bits 1 and 35, each taken by the
   host's rewrite of a group of the traffic with its own bitmap (GROUP_INDEX, GROUP_BITMAP and GROUP_COMMAND
   written in the background 10 us apart), then the bad entry written again without an error.
+- Descriptor body, page link and queue pool again: a single error each with every queue running, so that
+  the next write may be a packet's own or a free-list write (a pushed descriptor, a splice of the free
+  page chain, a freed pool entry).
 
-13,096 frames, about 13,650 pages: the whole run stays within the page allocator's first pass over the
+14,522 frames, 15,158 pages: the whole run stays within the page allocator's first pass over the
 buffer, where the reference model knows every page number. The testbench logs each write that took a flip
 (`inject` lines; not for the group table, whose only writer is the host); the model takes the victim
 from that line and predicts what the specification's table of memories makes of it (refmodel/README.md,
@@ -47,22 +48,25 @@ at the fabric links and every register read with that prediction, as in the othe
 | pool double | the entry of a fanout-one copy in queue 22 | that copy and any behind it never sent, queue 22 frozen, ECC_UNCORRECTABLE +1 |
 | group single | the rewrite of group 203 (destinations 6 and 7) | every frame of the group delivered, ECC_CORRECTED +1 for each lookup after the write; a frame during the write may see the old entry |
 | group double | the rewrite of group 204 (destinations 8 and 9) | every frame of the group dropped as fanout zero and counted in DROP_FANOUT_ZERO and ECC_UNCORRECTABLE until the entry is written again; frames during either write may see the old entry |
+| body single, queues running | the body of a 1,500-byte frame, fanout 3 | traffic unchanged, ECC_CORRECTED +4 |
+| link single, queues running | a splice of the free page chain | nothing counted: the allocator reads that link only in its next pass, which the run does not reach |
+| pool single, queues running | the entry of a copy of a 64-byte frame, fanout 3 | traffic unchanged, ECC_CORRECTED +1 |
 
-Result: PASS, 38,438 copies compared (3 of them cut, each as exactly its first page's 9 cells; 4 frames
+Result: PASS, 42,590 copies compared (3 of them cut, each as exactly its first page's 9 cells; 4 frames
 of the group writes' windows that could have met either entry), 31 reads, 0 errors. At the end, after the
 drain:
 
 | read over SPI | value | model |
 |---|---|---|
-| FRAMES_GOOD, DROP_CRC, DROP_LENGTH, DROP_TRUNCATED | 13,096, 0, 0, 0 | the same |
+| FRAMES_GOOD, DROP_CRC, DROP_LENGTH, DROP_TRUNCATED | 14,522, 0, 0, 0 | the same |
 | DROP_FANOUT_ZERO | 7 | 7 to 9 |
-| COPIES_ENQUEUED | 38,446 | 38,439 to 38,447 |
-| COPIES_REFUSED | 594 | 593 to 597 |
-| COPIES_COMPLETED | 38,435 | 38,431 to 38,435 |
-| CELLS_PICKED | 87,475 | 87,469 to 87,475 |
-| SRAM_WORDS_WRITTEN, SRAM_WORDS_READ | 166,642, 490,328 | 166,642; 490,302 to 490,328 |
-| ECC_INJECT | 0x00023031 | 0x00023031 (the last setting, the group double, with bit 31 clear) |
-| ECC_CORRECTED | 75 | 74 to 76 |
+| COPIES_ENQUEUED | 42,598 | 42,591 to 42,599 |
+| COPIES_REFUSED | 685 | 684 to 688 |
+| COPIES_COMPLETED | 42,587 | 42,583 to 42,587 |
+| CELLS_PICKED | 97,977 | 97,971 to 97,977 |
+| SRAM_WORDS_WRITTEN, SRAM_WORDS_READ | 186,491, 550,596 | 186,491; 550,570 to 550,596 |
+| ECC_INJECT | 0x00000425 | 0x00000425 (the last setting, the pool single, with bit 31 clear) |
+| ECC_CORRECTED | 99 | 98 to 100 |
 | ECC_UNCORRECTABLE | 13 | 13 to 15 |
 | SRAM_CORRECTED | 4 | 4 |
 | SRAM_UNCORRECTABLE | 4 | 4 |
@@ -70,7 +74,7 @@ drain:
 | INTERRUPT_STATUS | 0x19 | 0x19 |
 | LOST_PAGES, COUNT_UNDERFLOWS | 0, 0 | 0, 0 |
 | DROP_NO_PAGE, DROP_NO_DESCRIPTOR, DROP_PARITY | 0, 0, 0 | 0, 0, 0 |
-| LINK_CELLS_SENT0 to 3 | 22,179, 22,033, 21,198, 22,065 | 22,176 to 22,179; 22,030 to 22,033; the same; the same |
+| LINK_CELLS_SENT0 to 3 | 24,635, 24,713, 24,026, 24,603 | 24,632 to 24,635; 24,710 to 24,713; the same; the same |
 | FREE_PAGES | 16,374 | 16,373 to 16,377 |
 | FREE_DESCRIPTORS | 8,184 | 8,183 to 8,187 |
 | POOL_FREE | 16,246 | 16,245 to 16,249 |
@@ -79,8 +83,9 @@ Where the model gives a range, a copy for a frozen queue arrived around the free
 stuck behind the bad entry or refused (four such copies give the width of four in the admission and free
 counts), or a frame of group 203 or 204 arrived while the host's write landed and may have met the old
 entry or the new one (the group counts, and the cells of the two links of group 204's destinations). The
-ECC counts are those of the memories 2 to 5 (9 corrected, 6 uncorrectable, as in the run on 822f4c1) plus
-one per lookup of the two bad group entries: 66 corrected and 7 uncorrectable. The free counts show the
+ECC counts are those of the held injections into memories 2 to 5 (9 corrected, 6 uncorrectable, as in
+the run on 822f4c1), 5 corrected by the three running ones, and one per lookup of the two bad group
+entries: 85 corrected (group 203 keeps its bad entry to the end) and 7 uncorrectable. The free counts show the
 packets held for good: the two quarantined ones (one page each), the cut 1,500-byte packet (three pages),
 and the one-page packets of the copies stuck behind the victims: the next frame of the three queues
 frozen by the link, the victim of queue 22, and three of the four open copies, which the counts show to
@@ -115,6 +120,11 @@ ingress.
 - No register names a frozen queue; the run shows it by the refusals of its queue.
 
 ## Earlier attempts and fixes
+
+- On 75da9f2 and 9ed8de0 the scenario had fourteen injections (no running ones; 7.5 ms, 13,096 frames)
+  and passed from clean clones: 38,438 copies, every read within the prediction (ECC_CORRECTED 75,
+  ECC_UNCORRECTABLE 13, DROP_FANOUT_ZERO 7), 9,976 us in 722 s and 9,983 us in 637 s; the second read
+  ECC_INJECT at the end, 0x00023031 as predicted.
 
 - On 822f4c1 the scenario had twelve injections (no group table, 6.5 ms, 11,350 frames) and passed from
   a clean clone: 33,542 copies, 3 cut, every read within the model's prediction (ECC_CORRECTED 9,

@@ -47,6 +47,7 @@ with its final scenario on 75da9f2, with full_lost_pages beside it:
 | full_errors (822f4c1) | 9,019 us, 691 s | PASS, 33,542 copies, 30 reads | twelve injections; see runs/full-errors.md |
 | full_errors (75da9f2) | 9,976 us, 722 s | PASS, 38,438 copies, 30 reads | fourteen injections, the group table among them; see runs/full-errors.md |
 | full_errors (9ed8de0) | 9,983 us, 637 s | PASS, 38,438 copies, 31 reads | the same with ECC_INJECT read at the end, bit 31 clear as predicted |
+| full_errors (9b2fa7e) | 10,908 us, 767 s | PASS, 42,590 copies, 31 reads | seventeen injections, three of them with every queue running; see runs/full-errors.md |
 | full_lost_pages (75da9f2) | 5,376 us, 324 s | PASS, 23 reads | repeated with the testbench's inject line, which the model now requires to be the splice it expects |
 
 Each check was seen to fail once on a planted wrong input in the earlier records (a deleted frame or copy, a
