@@ -138,19 +138,20 @@ and keeps those pages out of FREE_PAGES until the next core reset. Any other ord
 ## Injections under load
 
 An ECC_INJECT written with `spi_write_background` flips the next write of its memory while traffic goes
-on, and which write that is depends on timing the model does not know, except for the group table
-(memory 1), whose only writer is the host's GROUP_COMMAND 1: the model flags the entry that the next one
-writes, in the foreground or the background, and needs no log line for it. During a background group
-write a frame of that group may see the old entry or the new one, and a lookup in the cycle of the write
-is forwarded the new bitmap unflipped, so such a frame may count the error or not; a background write
-with a double error must keep the group's bitmap, so that the two outcomes stay two. A read-back of a
-flipped entry is not modelled. The testbench therefore logs
+on, and which write that is depends on timing the model does not know. The testbench therefore logs
 every write that took a flip (an `inject` line, see the log format), and the checker hands those lines to
 the model, which pairs each injection with the next line of its memory and applies it to the first later
 frame whose known pages hold the written page. Page numbers are known in the allocator's first pass over
 the buffer (see Page allocation), so the victim must come before 16,384 pages have been handed out since
 the last core reset. The model then predicts the consequence that the specification's table of memories
-gives:
+gives.
+
+The group table (memory 1) needs no log line: its only writer is the host's GROUP_COMMAND 1, so the model
+flags the entry that the next one writes, in the foreground or the background. During a background group
+write a frame of that group may see the old entry or the new one, and a lookup in the cycle of the write
+is forwarded the new bitmap unflipped, so such a frame may count the error or not; a background write
+with a double error must keep the group's bitmap, so that the two outcomes stay two. A read-back of a
+flipped entry is not modelled.
 
 | memory | single error | double error |
 |---|---|---|
@@ -175,16 +176,19 @@ after the last read, so ECC_CORRECTED gets 0 or 1; a spliced link is read only i
 pass, so it counts nothing in the first pass and the model raises `ScenarioError` if a frame would start
 the next one.
 
-The counts that the victim's copies add are certain only once a drain has let every queue but the frozen
-ones empty; a read before that gives a range from zero. The model raises `ScenarioError` when the log
-shows a write it does not model: a double error in a free-list write, a count write other than the INIT of a packet without refused copies, an injection into a packet
-whose queues are not all held (memory 3), a double error in a later link, a victim frame that is not a
-good frame with copies, or pages not known. `full_errors` holds every queue without credit for 30 us
-before each on-chip injection but its last three singles and 20 us after it, so that no copy leaves and
-nothing is freed while the flip waits for its write. The checker fails a log with an `inject` line that no injection of the stimulus
-explains, and the model fails an injection without its line. A single page-link error stays in the freed
-chain, which the allocator pops only in its next pass, so the model also raises `ScenarioError` if a
-frame would start that pass after such an injection.
+The counts that the victim's copies add are certain only once a drain has emptied every queue but for
+the victims of frozen queues; a read before that gives a range from zero. The model raises
+`ScenarioError` when the log shows a write it does not model: a double error in a free-list write, a
+count write other than the INIT of a packet without refused copies, an injection into a packet whose
+queues are not all held (memory 3), a double error in a later link, a victim frame that is not a good
+frame with copies, or pages not known. `full_errors` holds every queue without credit for 30 us before
+each on-chip injection but its last three singles and 20 us after it, so that no copy leaves and nothing
+is freed while the flip waits for its write. The checker fails a log with an `inject` line that no
+injection of the stimulus explains, and the model fails an injection without its line. A single
+page-link error stays in the freed chain, which the allocator pops only in its next pass, so the model
+also raises `ScenarioError` if a frame would start that pass after such an injection. A core reset clears
+frozen queues, the quarantined count and a pending link error, and leaves open any count that a victim's
+load would have made.
 
 ## Runs without drains
 
