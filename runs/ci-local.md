@@ -91,3 +91,7 @@ run the new code), with nothing else on the machine: `10 passed, 0 failed` in 15
 pins 75 s, mutants 351 s with every live row caught, sim 349 s with 20 of 20 cases, coverage 91.6%,
 four-state 300 s). Two runs on the way, on b15f9ee and 6532b3e beside full-length runs, passed the same
 way in 16 min 8 s and 14 min 53 s.
+
+On commit 1ab0601, with the reference model's free-list and ECC_INJECT predictions, nothing else on the
+machine: `10 passed, 0 failed` in 15 min 34 s (unit 152 s, pins 74 s, mutants 347 s with every live row
+caught, sim 345 s with 20 of 20 cases, coverage 91.6%). The commits after it change documents only.
