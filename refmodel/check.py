@@ -150,7 +150,6 @@ class Checker:
     # Every write that the log shows taking an ECC_INJECT flip belongs to an injection the model took
     def _injections(self, records):
         used = self.expectation.get("injections_used", 0)
-        self.stats["injections"] = len(records)
         if len(records) != used:
             self.error("the log shows %d writes that took an ECC_INJECT flip, the stimulus armed %d"
                        % (len(records), used))

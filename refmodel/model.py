@@ -112,6 +112,7 @@ class Packet:
         self.transient = 0
         self.flips = {}
         self.quarantined = False
+        self.table_errors = {}
         self.window = None
         self.cut_words = 0
         self.released = False
@@ -134,6 +135,8 @@ class Copy:
         self.departure = None
         self.departed = False
         self.skipped = False
+        self.cut_cells = None
+        self.drained = False
         self.terms = None
 
 
@@ -223,7 +226,6 @@ class Model:
         # victim frame has not come yet, and the counts that are known only after a drain
         self.injections = injections
         self.injections_used = 0
-        self.injections_armed = 0
         self.pending_injections = []
         self.ecc_waiting = []
         self.quarantined = [0, 0]
@@ -319,7 +321,9 @@ class Model:
                     queue.pending = queue.pending[index:]
                     frozen["victim"].drained = True
                     frozen["victim"].terms = None
-                    frozen["drained"] = True
+                    # once the drain is over, the freeze has certainly happened
+                    frozen["frozen_by"] = min(frozen.get("frozen_by", float("inf")),
+                                              self.now + DRAIN_QUIET_NS)
                     continue
                 for copy in queue.pending:
                     if copy.state != DROPPED:
@@ -329,9 +333,6 @@ class Model:
         self._release_packets()
         self.deadline = None
         self.now += DRAIN_QUIET_NS
-        for frozen in self.frozen.values():
-            if frozen.pop("drained", False):
-                frozen["frozen_by"] = min(frozen.get("frozen_by", self.now), self.now)
         # every victim has been read once nothing but frozen queues' victims is left queued
         if all(not queue.pending or (queue.number in self.frozen
                                      and queue.pending[0] is self.frozen[queue.number]["victim"])
@@ -458,10 +459,11 @@ class Model:
         elif address == R["ECC_INJECT"]:
             self._inject(data, background)
 
-    # Only one kind of on-chip injection is modelled: a double-bit error in the next page
-    # link written, when that write is the splice of a one-page fanout-zero frame taken just
-    # as the allocator starts popping its recycled chain.  The next frame's pop then meets
-    # the error and every recycled page behind it is written off.
+    # A write of ECC_INJECT. Group table injections and those written in the background go to
+    # _inject_under_load. In the foreground only one other kind is modelled: a double-bit error
+    # in the next page link written, when that write is the splice of a one-page fanout-zero
+    # frame taken just as the allocator starts popping its recycled chain.  The next frame's pop
+    # then meets the error and every recycled page behind it is written off.
     def _inject(self, data, background=False):
         self.inject_register = data
         # the arm stays set for memory values 6 to 15, and clears once the flip is applied
@@ -499,7 +501,6 @@ class Model:
         if self.injections is None:
             return None
         records = self.injections.get(memory, [])
-        self.injections_armed += 1
         if not records:
             raise ScenarioError("ECC_INJECT of memory %d armed, but the log shows no write that took it"
                                 % memory)
@@ -539,7 +540,7 @@ class Model:
             return
         mask = 1 << bits[0] | (1 << bits[1] if double else 0)
         self.pending_injections.append({"memory": memory, "double": bool(double), "mask": mask,
-                                        "record": record, "armed": self.now})
+                                        "record": record})
 
     # A single error in a free list is read, corrected and counted when its entry is popped: a pushed
     # descriptor when the allocator next takes it, a pool entry when the pool next takes it, either of
@@ -551,9 +552,7 @@ class Model:
         if memory == 4:
             self.bad_links = True
             return
-        event = {"address": R["ECC_CORRECTED"], "lo": 0, "hi": 1, "final": float("inf"),
-                 "key": ("event", len(self.events))}
-        self.events.append(event)
+        self._event("ECC_CORRECTED", 0, 1, settle=float("inf"))
 
     def _match_injections(self, packet):
         for pending in list(self.pending_injections):
@@ -713,10 +712,7 @@ class Model:
     # A count that an injection adds when the victim's copies load or leave, which only a drain
     # makes certain
     def _ecc_event(self, name, count):
-        event = {"address": R[name], "lo": 0, "hi": count, "final": float("inf"),
-                 "key": ("event", len(self.events))}
-        self.events.append(event)
-        self.ecc_waiting.append(("event", event))
+        self.ecc_waiting.append(("event", self._event(name, 0, count, settle=float("inf"))))
 
     def _resolve_ecc(self):
         for kind, item in self.ecc_waiting:
@@ -878,6 +874,7 @@ class Model:
             event["final"] = float("inf")
             self.outage_events[outage].append(event)
         self.events.append(event)
+        return event
 
     def _outage_over(self, outage, ready):
         if self.background is not None:
@@ -1517,10 +1514,9 @@ class Model:
                     QUEUE_COUNTERS + 4 * copy.queue + 2: cells}
             if any(cell < cells for cell, _ in packet.flips):
                 raise ScenarioError("SRAM flips in a copy cut by a bad link are not modelled")
-            drained = getattr(copy, "drained", False)
             values = {address: (0, 0) for address in full}
-            values.update({address: (value if drained else 0, value) for address, value in sent.items()})
-            return values, drained
+            values.update({address: (value if copy.drained else 0, value) for address, value in sent.items()})
+            return values, copy.drained
         if copy.state == DELIVERED and copy.alternatives is None:
             return {address: (value, value) for address, value in full.items()}, True
         final = copy.state in (DELIVERED, MAYBE)
@@ -1542,7 +1538,7 @@ class Model:
                 add(R["SRAM_WORDS_WRITTEN"], words)
             if fate == "fanout_zero":
                 add(R["DROP_FANOUT_ZERO"], 1)
-            flip = getattr(packet, "table_errors", {}).get(alternative)
+            flip = packet.table_errors.get(alternative)
             if flip is not None:
                 add(R["ECC_CORRECTED" if flip[0] == "single" else "ECC_UNCORRECTABLE"], flip[1], 1)
             if fate == "crc":
@@ -1794,7 +1790,7 @@ class Model:
                         and not copy.damage)
             # a copy cut by a bad link sends its first page's cells, certainly so once drained
             cut = copy.cut_cells if copy.state == CUT else None
-            if cut is not None and getattr(copy, "drained", False):
+            if cut is not None and copy.drained:
                 required = True
             entry = {
                 "copy": copy.ident, "frame": copy.packet.serial, "length": copy.packet.length,
