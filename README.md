@@ -57,12 +57,12 @@ testbench (a monitor of the injected memory writes) only.
 
 | Item | Target | Result | Met | Commit, run |
 |---|---|---|---|---|
-| CI (`make test` through `.ci/run`, clean clone, empty HOME) | green in about 20 min | 10 checks pass in 15 min 34 s | yes | 1ab0601, `runs/ci-local.md` |
-| Top-level cases at the pins against the reference model | all pass | 20 of 20 short cases, no known misses | yes | 1ab0601, CI run |
-| Line coverage of the RTL by the top-level cases | 90% | 2,845 of 3,107 lines, 91.6% | yes | 1ab0601, CI run, `runs/coverage.md` |
-| Four-state run after reset (Icarus), no unknown output | pass | `four_state` passes, no unknown output after 20 us | yes | 1ab0601, CI run, `runs/four-state.md` |
+| CI (`make test` through `.ci/run`, clean clone, empty HOME) | green in about 20 min | 10 checks pass in 17 min 2 s | yes | 8cf5545, `runs/ci-local.md` |
+| Top-level cases at the pins against the reference model | all pass | 20 of 20 short cases, no known misses | yes | 8cf5545, CI run |
+| Line coverage of the RTL by the top-level cases | 90% | 2,845 of 3,107 lines, 91.6% | yes | 8cf5545, CI run, `runs/coverage.md` |
+| Four-state run after reset (Icarus), no unknown output | pass | `four_state` passes, no unknown output after 20 us | yes | 8cf5545, CI run, `runs/four-state.md` |
 | Smoke test on the synthesized netlist | pass | `four_state` passes on the netlist of the final RTL; the other 16 short cases passed by hand on an earlier RTL; the eye check and the injection monitor do not run there | yes | 6532b3e (RTL of 9d15294); the 16 cases on 83918aa (RTL of 654b458); `runs/netlist-smoke.md` |
-| Whole-design synthesis and packing | packs | 32,942 LUT/carry cells, 17,376 FF, 112 EBR, 142 I/O | yes | 1ab0601, CI run |
+| Whole-design synthesis and packing | packs | 32,942 LUT/carry cells, 17,376 FF, 112 EBR, 142 I/O | yes | 8cf5545, CI run |
 | Full place and route, committed seed and three others | every clock met, hold too | every clock met on all four seeds, the committed seed 1 among them; smallest margin the core clock, 93.20 MHz on seed 1 and 93.01 on seed 4; no hold violation reported | yes, hold aside (next row) | 9d15294, `runs/pnr-final.md` (earlier: `runs/pnr-fourth-full.md` and before) |
 | Hold | no violation | nextpnr checks hold on every routed run and fails on a violation; none reported. Its model gives no clock skew inside a clock and no hold at the I/O registers, so this does not show hold is met | no, not shown | `runs/hold-analysis.md` |
 | Clock-domain crossings bounded in the routed design | every crossing | all 48 bounded crossing rows met on every seed, the tightest 3.83 to 4.19 ns against 6.67 ns; 9 reset and start-up crossings listed without a bound | yes | 9d15294, `runs/pnr-final.md`, `runs/crossing-check.md` |
@@ -79,7 +79,7 @@ testbench (a monitor of the injected memory writes) only.
 | Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | 4b8d7db, `runs/pins-and-clocks-feasibility.md` |
 | Clock plan places (review R2) | 3 PLLs, shared edge clocks, 3 CLKDIVF | places and routes on four seeds | yes | `runs/pins-and-clocks-feasibility.md` |
 | Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass; both bug variants caught; longest run 139 s | yes | ee55b6c, `runs/model-*.md` |
-| Planted faults caught by CI | at least 3, one in constraints or flow | 13 live rows caught and one marked equivalent, rows from rtl/common, core, sram, fabric, ingress, host, constraints and flow | yes | 1ab0601, CI run, `runs/mutants.md` |
+| Planted faults caught by CI | at least 3, one in constraints or flow | 13 live rows caught and one marked equivalent, rows from rtl/common, core, sram, fabric, ingress, host, constraints and flow | yes | 8cf5545, CI run, `runs/mutants.md` |
 | External interface timing | budgets with assumed figures | budgets written (doc/clocks.rst, doc/interface.rst), SRAM from 36 Mbit pipelined data sheets, not checked by a tool | partly | `runs/sram-read-latency.md` |
 
 ## Known issues

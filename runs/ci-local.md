@@ -95,3 +95,8 @@ way in 16 min 8 s and 14 min 53 s.
 On commit 1ab0601, with the reference model's free-list and ECC_INJECT predictions, nothing else on the
 machine: `10 passed, 0 failed` in 15 min 34 s (unit 152 s, pins 74 s, mutants 347 s with every live row
 caught, sim 345 s with 20 of 20 cases, coverage 91.6%). The commits after it change documents only.
+
+On commit 8cf5545, after the reference model's injection bookkeeping went through its existing event
+helper (the prediction for the final full_errors log is identical before and after): `10 passed, 0
+failed` in 17 min 2 s (unit 166 s, pins 99 s, mutants 361 s with every live row caught, 20 of 20 cases,
+coverage 91.6%).
