@@ -30,7 +30,7 @@ pins: $(BUILD)/synth/ports.json
 
 flow:
 	python3 scripts/check_flow.py
-	python3 -m unittest tests.test_pnr_summary tests.test_check_crossings tests.test_check_io -v
+	python3 -m unittest tests.test_pnr_summary tests.test_check_crossings tests.test_check_io tests.test_full_summary -v
 
 mutants:
 	python3 -m unittest tests.test_mutants tests.test_check_flow

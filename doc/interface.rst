@@ -701,7 +701,7 @@ read-back returns the corrected bitmap, and an uncorrectable entry is returned a
      - Copies ended at an uncorrectable page link, each with its reference released.
    * - 0x012A
      - DROP_BACKLOG
-     - Packets refused whole by the group splitter because one packet was being split and three were
+     - Packets refused whole by the group splitter because one packet was being split and twelve were
        waiting (counted in FRAMES_GOOD too, in neither COPIES_ENQUEUED nor COPIES_REFUSED).
 
 Every event counter and per-queue statistic is a 32-bit wrapping count that never loses an event,
@@ -843,7 +843,7 @@ Fanout-one packet and held packets in the splitter
    A packet of one copy is enqueued ahead of the remaining copies of the packet being split and of the
    packets waiting behind it, unless one of them still has a copy for the same queue. It then waits behind
    them, so copies of one queue are always enqueued in commit order. A packet that cannot pass while one
-   packet is being split and three wait is refused whole (Expedited first cells in the specification).
+   packet is being split and twelve wait is refused whole (Expedited first cells in the specification).
 
 Per-queue statistics
    Events of one queue on consecutive cycles, or a few cycles apart, are never lost: the update takes its

@@ -605,15 +605,26 @@ decides on it in the last of the six cycles that the lookup takes:
   enqueue, which goes first on the enqueue port. The packet being split pauses while that INIT is on its
   way, so that the queue manager's request FIFO drains ahead of the copy.
 * A packet with an empty or unreadable bitmap gets INIT 0 and is counted in DROP_FANOUT_ZERO, as before.
-* Any other packet waits behind the packet being split, in commit order. If three are already waiting, it
-  is refused whole: the splitter sends INIT 0, which frees its pages and descriptor at once, and reports the refusal on its
-  event_backlog_refused output. FRAMES_GOOD counts the packet, and neither COPIES_ENQUEUED nor
-  COPIES_REFUSED counts its copies. The register block has no counter for the event yet.
+* Any other packet waits behind the packet being split, in commit order. If twelve are already waiting, it
+  is refused whole: the splitter sends INIT 0, which frees its pages and descriptor at once, and reports the
+  refusal on its event_backlog_refused output. FRAMES_GOOD counts the packet, DROP_BACKLOG counts the
+  refusal, and neither COPIES_ENQUEUED nor COPIES_REFUSED counts its copies.
 
-The splitter thus holds at most four packets (128 copies) besides the one in its front stage, and the
-writer and the ingress FIFO never back up behind it. Three places rather than one keep the refusals to a
-real backlog: mixed traffic can bring two or three large fanouts close together, and they drain within
-a few hundred cycles. Passing keeps every queue in order, because a copy never
+The splitter thus holds at most 13 packets (416 copies) besides the one in its front stage, and the
+writer and the ingress FIFO never back up behind it. The number of places is set by the traffic of the
+rate target, which must lose nothing. A packet's time in the splitter is its INIT (2 cycles), one cycle
+per copy and about 5 cycles for the last answers while the queue manager keeps up. After a large fanout
+into empty queues the queue manager's request FIFO fills, and then a packet takes longer: in the release
+full_rate run a packet of fanout 31 took 84 cycles to enqueue its copies and 43 more for their answers
+(run record full-rate-backlog). With three places that run refused 6 of its 102,796 packets whole.
+``scripts/splitter_backlog.py`` replays the full_rate mix through a splitter that always takes that long
+for a fanout of 16 or more (2.7 cycles a copy and 47 a packet) and one cycle a copy and 8 a packet below
+that. Over 3 million packets it refuses 2,831 with three places, 13 with six and none with eight, and
+with any number of places at most eight wait. We give it twelve places, half as many again as that
+pessimistic replay needs, for about 640 flip-flops. The refusal stays for traffic that overloads the
+splitter for longer, such as back-to-back 64-byte packets of fanout 32.
+
+Passing keeps every queue in order, because a copy never
 passes a packet that still has a copy for its queue. The front stage finds that conflict a cycle before it
 decides, and since the held packets' copies can only leave meanwhile, it errs only towards holding a copy
 back. A single copy that finds its queue in a held packet waits like a large fanout, and since its queue is

@@ -5,6 +5,7 @@ import argparse
 import bisect
 import json
 import os
+import signal
 import sys
 
 if __package__ in (None, ""):
@@ -450,9 +451,29 @@ def example_log(expectation):
     return "\n".join(lines) + "\n"
 
 
-def expectation_for(stimulus_text, departures=None, injections=None):
-    return Model(departures=departures, injections=injections).run(
-        parse_stimulus(stimulus_text)).expectation()
+def expectation_for(stimulus_text, departures=None, injections=None, model=None):
+    model = model or Model(departures=departures, injections=injections)
+    return model.run(parse_stimulus(stimulus_text)).expectation()
+
+
+class TimeLimit(Exception):
+    pass
+
+
+def _time_limit(signum, frame):
+    raise TimeLimit()
+
+
+# A copy that the log never shows blocks its queue in the model, which then runs slower and slower,
+# so a check past its time limit names the oldest copies still at a queue's head.
+def stuck_heads(model, count=5):
+    heads = [queue.pending[0] for queue in model.queues if queue.pending]
+    heads.sort(key=lambda copy: copy.packet.start)
+    return ["frame %d (group %d, class %d, %d bytes, ended at %.0f ns) to queue %d, %s"
+            % (copy.packet.serial, copy.packet.group, copy.packet.klass, copy.packet.length, copy.packet.end,
+               copy.queue, "no packet line in the log" if copy.departure is None
+               else "packet line at %.0f ns" % copy.departure)
+            for copy in heads[:count]]
 
 
 # The log's records of one kind, in order. Lines that do not parse are left to the checker, which
@@ -502,6 +523,8 @@ def main(argv=None):
     parser.add_argument("--from-log", action="store_true",
                         help="take each copy as gone from its queue once its packet line is in the "
                              "log (runs without drains)")
+    parser.add_argument("--time-limit", type=int, default=0,
+                        help="fail a check that runs longer than this (seconds, default none)")
     args = parser.parse_args(argv)
 
     name = os.path.basename(args.stimulus)
@@ -517,10 +540,22 @@ def main(argv=None):
         injections = injections_from_log(text)
         if args.from_log:
             departures = departures_from_log(text)
+    model = Model(departures=departures, injections=injections)
+    if args.time_limit:
+        signal.signal(signal.SIGALRM, _time_limit)
+        signal.alarm(args.time_limit)
     try:
         with open(args.stimulus) as handle:
-            expectation = expectation_for(handle.read(), departures, injections)
+            expectation = expectation_for(handle.read(), model=model)
+        signal.alarm(0)
+    except TimeLimit:
+        print("%s: FAIL, the model ran past the time limit of %d s at %.0f ns of %d frames; "
+              "the oldest queue heads:" % (name, args.time_limit, model.now, len(model.packets)))
+        for text in stuck_heads(model):
+            print("  " + text)
+        return 1
     except (OSError, FormatError, ScenarioError) as error:
+        signal.alarm(0)
         print("%s: FAIL, no prediction: %s" % (name, error))
         return 1
     if args.expectation:

@@ -49,7 +49,7 @@ CORE_CYCLE_NS = 1000 / 90
 SPLIT_COPY_CYCLES = 1.1      # the splitter's cycles per copy, stalls included
 SPLIT_PACKET_CYCLES = 12     # and per packet: its INIT, the last answers and the SUBTRACT
 SPLIT_SKEW_NS = 300          # spread of the time from a frame's end to the splitter's decision on it
-SPLIT_HELD = 4               # packets the splitter holds that a frame cannot pass: one split, three waiting
+SPLIT_HELD = 13              # packets the splitter holds that a frame cannot pass: one split, twelve waiting
 
 REGISTERS = {
     "ID": 0x0000, "VERSION": 0x0001, "STATUS": 0x0002, "CONTROL": 0x0003,
@@ -1580,10 +1580,10 @@ class Model:
                 raise ScenarioError("a frame with two outcomes may also be refused by the splitter's backlog")
             self._make_optional(packet, "backlog", key=("backlog", packet.serial))
 
-    # The splitter holds the packet it is splitting and up to three waiting behind it, and refuses one
+    # The splitter holds the packet it is splitting and up to twelve waiting behind it, and refuses one
     # more that cannot pass them (specification, Expedited first cells). The model runs the packets
     # that cannot pass through a splitter that starts each at its frame's end and takes its bound
-    # time on it. A frame may be refused only if the fourth last of them would not have finished
+    # time on it. A frame may be refused only if the thirteenth last of them would not have finished
     # within the skew of its end.
     def _splitter_backlog(self, packet, bitmaps):
         union = 0

@@ -51,7 +51,7 @@ def main(argv=None):
 
     # simulate and check against the reference model, taking departures from each log
     environment = dict(os.environ, TB_FAST="1", TB_JOBS=str(args.jobs), TB_TIMEOUT=str(args.timeout),
-                       TB_CHECK_ARGS="--from-log", BUILD=build)
+                       TB_CHECK_ARGS="--from-log --time-limit 1800", BUILD=build)
     status = subprocess.call([os.path.join(ROOT, "tb", "top", "run.sh")]
                              + [os.path.join(stimuli, name + ".stim") for name in names],
                              cwd=ROOT, env=environment)

@@ -15,7 +15,7 @@ CELL_NS = 256.0
 SRAM_HZ = 150e6
 SIZES = {"FREE_PAGES": 16384, "FREE_DESCRIPTORS": 8192, "POOL_FREE": 16256}
 DROPS = ["DROP_CRC", "DROP_LENGTH", "DROP_TRUNCATED", "DROP_PARITY", "DROP_NO_PAGE",
-         "DROP_NO_DESCRIPTOR", "DROP_FANOUT_ZERO", "COPIES_REFUSED"]
+         "DROP_NO_DESCRIPTOR", "DROP_FANOUT_ZERO", "DROP_BACKLOG", "COPIES_REFUSED"]
 PARTS = 4
 
 
@@ -118,6 +118,8 @@ def main(argv=None):
                         help="start of the steady window (default: a third into the sampled span)")
     parser.add_argument("--destinations", action="store_true",
                         help="also the share of a link that each destination's copies took in every stream")
+    parser.add_argument("--lossless", action="store_true",
+                        help="fail unless every drop and refusal counter is read at the end and is zero")
     args = parser.parse_args(argv)
 
     copies = [] if args.destinations else None
@@ -128,6 +130,9 @@ def main(argv=None):
     if not cells:
         print("%s: no sampling in this run, so no steady-state figures" % args.log)
         report_latencies(latencies)
+        if args.lossless:
+            print("Loss: FAIL, a lossless run must sample")
+            return 1
         return report_errors(errors)
     if len(cells) < 2 * PARTS:
         print("%s: too few samples (%d cells lines) to judge a steady state" % (args.log, len(cells)))
@@ -211,9 +216,16 @@ def main(argv=None):
             parts.append("%d at the end" % final[name])
         if parts:
             print("%s: %s" % (name, ", ".join(parts)))
+    lost = []
+    if args.lossless:
+        lost = ["%s %s" % (name, "not read" if name not in final else final[name])
+                for name in DROPS if final.get(name) != 0]
+        print()
+        print("Loss: %s" % ("none, every drop and refusal counter reads 0 at the end" if not lost
+                            else "FAIL, " + ", ".join(lost)))
 
     report_latencies(latencies)
-    return report_errors(errors)
+    return report_errors(errors) or (1 if lost else 0)
 
 
 def report_latencies(latencies):

@@ -11,7 +11,7 @@ module group_splitter #(
     parameter GROUP_BITS      = 12,
     parameter DESCRIPTOR_BITS = 13,
     parameter QUEUE_BITS      = 7,
-    parameter WAITING         = 3
+    parameter WAITING         = 12
 ) (
     input  wire                       clock,
     input  wire                       reset,
@@ -195,7 +195,10 @@ module group_splitter #(
     end
 
     // packets waiting to be split, oldest first
-    reg [2:0]                 wait_count;
+    localparam COUNT_BITS = $clog2(WAITING + 1);
+    localparam [COUNT_BITS-1:0] ONE = 1;
+
+    reg [COUNT_BITS-1:0]      wait_count;
     reg [DESCRIPTOR_BITS-1:0] wait_descriptor [0:WAITING-1];
     reg [1:0]                 wait_class      [0:WAITING-1];
     reg [31:0]                wait_bitmap     [0:WAITING-1];
@@ -210,9 +213,9 @@ module group_splitter #(
     reg [5:0]                 outstanding;
     reg [5:0]                 refused;
 
-    wire       waiting_full  = wait_count == WAITING;
-    wire       waiting_taken = main_state == M_IDLE && wait_count != 3'd0;
-    wire [2:0] waiting_tail  = wait_count - (waiting_taken ? 3'd1 : 3'd0);
+    wire                  waiting_full  = wait_count == WAITING;
+    wire                  waiting_taken = main_state == M_IDLE && wait_count != 0;
+    wire [COUNT_BITS-1:0] waiting_tail  = wait_count - (waiting_taken ? ONE : 0);
 
     // Copies that went straight through, until their answer and any SUBTRACT. Two records, so that a
     // passing copy never waits for the answer to the one before it.
@@ -289,7 +292,7 @@ module group_splitter #(
     always @(*) begin
         waiting_hit = 1'b0;
         for (entry = 0; entry < WAITING; entry = entry + 1)
-            if (entry[2:0] < wait_count && wait_class[entry] == front_class
+            if (entry < wait_count && wait_class[entry] == front_class
                     && (conflict_bitmap & wait_bitmap[entry]) != 32'd0)
                 waiting_hit = 1'b1;
     end
@@ -347,7 +350,7 @@ module group_splitter #(
         if (reset) begin
             front_state             <= F_IDLE;
             issue_state             <= I_IDLE;
-            wait_count              <= 3'd0;
+            wait_count              <= 0;
             main_state              <= M_IDLE;
             passer_pending          <= 2'b00;
             passer_subtract         <= 2'b00;
@@ -450,7 +453,7 @@ module group_splitter #(
             end
 
             // waiting packets: the oldest goes to main, a new one joins behind the rest
-            wait_count <= wait_count + (front_next ? 3'd1 : 3'd0) - (waiting_taken ? 3'd1 : 3'd0);
+            wait_count <= wait_count + (front_next ? ONE : 0) - (waiting_taken ? ONE : 0);
             for (slot = 0; slot < WAITING; slot = slot + 1) begin
                 if (waiting_taken && slot < WAITING - 1) begin
                     wait_descriptor[slot] <= wait_descriptor[slot + 1];
@@ -458,7 +461,7 @@ module group_splitter #(
                     wait_bitmap[slot]     <= wait_bitmap[slot + 1];
                     wait_fanout[slot]     <= wait_fanout[slot + 1];
                 end
-                if (front_next && slot[2:0] == waiting_tail) begin
+                if (front_next && slot[COUNT_BITS-1:0] == waiting_tail) begin
                     wait_descriptor[slot] <= front_descriptor;
                     wait_class[slot]      <= front_class;
                     wait_bitmap[slot]     <= decided_bitmap;

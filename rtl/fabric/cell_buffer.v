@@ -146,6 +146,8 @@ module cell_buffer (
     reg       current_valid;
     reg       current_expedite;
     reg [3:0] current_slot;
+    reg       ordinary_start;
+    reg       expedite_start;
 
     initial begin
         start_pointer    = 4'd0;
@@ -155,6 +157,8 @@ module cell_buffer (
         release_toggle   = 1'b0;
         ordinary_started = 8'd0;
         expedite_started = 8'd0;
+        ordinary_start   = 1'b0;
+        expedite_start   = 1'b0;
     end
 
     assign ordinary_available = write_pointer != start_pointer;
@@ -166,18 +170,14 @@ module cell_buffer (
     always @(posedge read_clock) begin
         if (read_reset) begin
             current_valid <= 1'b0;
-            if (ordinary_available) begin
-                start_pointer    <= start_pointer + 4'd1;
-                ordinary_started <= ordinary_started + 8'd1;
-            end
+            if (ordinary_available)
+                start_pointer <= start_pointer + 4'd1;
             if (release_pointer != start_pointer) begin
                 release_pointer <= release_pointer + 4'd1;
                 release_gray    <= binary_to_gray(release_pointer + 4'd1);
             end
-            if (expedite_available) begin
-                start_toggle     <= !start_toggle;
-                expedite_started <= expedite_started + 8'd1;
-            end
+            if (expedite_available)
+                start_toggle <= !start_toggle;
             release_toggle <= start_toggle;
         end else if (advance) begin
             if (current_valid && !current_expedite) begin
@@ -189,15 +189,22 @@ module cell_buffer (
             current_valid    <= take_o || take_e;
             current_expedite <= take_e;
             if (take_e) begin
-                current_slot     <= EXPEDITE_SLOT;
-                start_toggle     <= !start_toggle;
-                expedite_started <= expedite_started + 8'd1;
+                current_slot <= EXPEDITE_SLOT;
+                start_toggle <= !start_toggle;
             end else if (take_o) begin
-                current_slot     <= {1'b0, start_pointer[2:0]};
-                start_pointer    <= start_pointer + 4'd1;
-                ordinary_started <= ordinary_started + 8'd1;
+                current_slot  <= {1'b0, start_pointer[2:0]};
+                start_pointer <= start_pointer + 4'd1;
             end
         end
+    end
+
+    // Started counts, a cycle late. The counters are placed by their crossings into the core clock, far
+    // from the take logic, so the take logic ends in a flip-flop here and the long route gets a cycle.
+    always @(posedge read_clock) begin
+        ordinary_start   <= read_reset ? ordinary_available : take_o && !take_e;
+        expedite_start   <= read_reset ? expedite_available : take_e;
+        ordinary_started <= ordinary_started + {7'd0, ordinary_start};
+        expedite_started <= expedite_started + {7'd0, expedite_start};
     end
 
     // Word reads, three cycles from read_word to read_data. The block RAM output goes

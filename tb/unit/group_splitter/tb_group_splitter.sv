@@ -384,21 +384,34 @@ module tb_group_splitter;
                   && log_enqueue_cycle[first_enqueue(13'd36)] - accepted <= alone);
         end
 
-        // backlog: one packet splitting, three waiting, the next refused whole and counted
+        // backlog: one packet splitting, every place taken, the next refused whole and counted
         begin
             integer accepted, events_before, zero_before;
+            logic in_order;
             events_before = backlog_events;
             zero_before = zero_events;
             clear_log();
+            // the queue manager holds its port while the places fill
+            enqueue_ready = 0;
             commit_now(13'd40, 12'd3, 2'd0, accepted);
             commit_now(13'd41, 12'd4, 2'd3, accepted);
             commit_now(13'd42, 12'd3, 2'd2, accepted);
             commit_now(13'd44, 12'd3, 2'd1, accepted);
+            for (int extra = 3; extra < splitter.WAITING; extra++)
+                commit_now(13'd100 + 13'(extra), 12'd3, 2'(extra % 3), accepted);
             commit_now(13'd45, 12'd3, 2'd3, accepted);
             // destination 8 of class 3: not among the copies of the class-3 packet waiting
             commit_now(13'd43, 12'd8, 2'd3, accepted);
-            repeat (250) @(posedge clock);
-            check("the packet being split and the three waiting are split whole, in order",
+            @(negedge clock);
+            enqueue_ready = 1;
+            repeat (100 + 50 * splitter.WAITING) @(posedge clock);
+            in_order = 1;
+            for (int extra = 3; extra < splitter.WAITING; extra++)
+                in_order = in_order && enqueues_of(13'd100 + 13'(extra)) == expected_enqueues(32'hFFFF_FFFF, 2'(extra % 3))
+                           && counts_of(13'd100 + 13'(extra)) == " i32"
+                           && first_enqueue(extra == 3 ? 13'd44 : 13'd99 + 13'(extra))
+                              < first_enqueue(13'd100 + 13'(extra));
+            check("the packet being split and every waiting one are split whole, in order",
                   enqueues_of(13'd40) == expected_enqueues(32'hFFFF_FFFF, 2'd0)
                   && enqueues_of(13'd41) == expected_enqueues(32'h5555_AAAA, 2'd3)
                   && enqueues_of(13'd42) == expected_enqueues(32'hFFFF_FFFF, 2'd2)
@@ -406,7 +419,7 @@ module tb_group_splitter;
                   && counts_of(13'd40) == " i32" && counts_of(13'd41) == " i16"
                   && counts_of(13'd42) == " i32" && counts_of(13'd44) == " i32"
                   && first_enqueue(13'd41) < first_enqueue(13'd42)
-                  && first_enqueue(13'd42) < first_enqueue(13'd44));
+                  && first_enqueue(13'd42) < first_enqueue(13'd44) && in_order);
             check("the next one refused whole: INIT 0 and no enqueue",
                   enqueues_of(13'd45) == "" && counts_of(13'd45) == " i0");
             check("backlog refusal counted once", backlog_events == events_before + 1);
@@ -474,14 +487,19 @@ module tb_group_splitter;
             repeat (60) @(posedge clock);
             wait_next = log_enqueue_cycle[first_enqueue(13'd68)] - offered;
             clear_log();
+            enqueue_ready = 0;
             commit_now(13'd69, 12'd3, 2'd0, accepted);
             commit_now(13'd70, 12'd4, 2'd3, accepted);
             commit_now(13'd73, 12'd4, 2'd1, accepted);
             commit_now(13'd74, 12'd4, 2'd0, accepted);
+            for (int extra = 3; extra < splitter.WAITING; extra++)
+                commit_now(13'd120 + 13'(extra), 12'd4, 2'(extra % 4), accepted);
+            @(negedge clock);
+            enqueue_ready = 1;
             repeat (3) @(posedge clock);
             commit_now(13'd71, 12'd3, 2'd1, accepted);
             commit_now(13'd72, 12'd8, 2'd2, accepted);
-            repeat (200) @(posedge clock);
+            repeat (200 + 40 * splitter.WAITING) @(posedge clock);
             wait_refuse = log_enqueue_cycle[first_enqueue(13'd72)] - offered;
             $display("fanout one offered behind a passer %0d, a fanout-zero packet %0d, a packet sent to wait %0d, a refused packet %0d cycles",
                      wait_pass, wait_zero, wait_next, wait_refuse);

@@ -1,0 +1,55 @@
+"""Loss verdict of the full-length summary: zero counters pass, a refusal or a counter not read fails."""
+
+import contextlib
+import io
+import os
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+import full_summary  # noqa: E402
+from refmodel.model import REGISTERS  # noqa: E402
+
+
+def write_log(folder, finals):
+    lines = ["cells %d %d %d %d %d" % (1000 * step, 3 * step, 3 * step, 3 * step, 3 * step) for step in range(12)]
+    lines += ["read %04x %08x" % (REGISTERS[name], value) for name, value in finals.items()]
+    lines.append("done")
+    path = os.path.join(folder, "run.log")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return path
+
+
+class LosslessTest(unittest.TestCase):
+
+    def run_summary(self, finals):
+        with tempfile.TemporaryDirectory() as folder:
+            output = io.StringIO()
+            with contextlib.redirect_stdout(output):
+                status = full_summary.main([write_log(folder, finals), "--lossless"])
+        return status, output.getvalue()
+
+    def test_zero_counters_pass(self):
+        status, output = self.run_summary({name: 0 for name in full_summary.DROPS})
+        self.assertEqual(status, 0, output)
+        self.assertIn("Loss: none", output)
+
+    def test_backlog_refusal_fails(self):
+        finals = {name: 0 for name in full_summary.DROPS}
+        finals["DROP_BACKLOG"] = 6
+        status, output = self.run_summary(finals)
+        self.assertEqual(status, 1)
+        self.assertIn("DROP_BACKLOG 6", output)
+
+    def test_counter_not_read_fails(self):
+        finals = {name: 0 for name in full_summary.DROPS if name != "DROP_PARITY"}
+        status, output = self.run_summary(finals)
+        self.assertEqual(status, 1)
+        self.assertIn("DROP_PARITY not read", output)
+
+
+if __name__ == "__main__":
+    unittest.main()
