@@ -283,23 +283,32 @@ module group_splitter #(
 
     // The conflict is found a cycle ahead, from the decoded bitmap and then from the held one. The held
     // packets' copies can only go meanwhile, so a conflict found a cycle early is at worst one too many.
+    // The waiting packets are compared through a registered union of their bitmaps by class, a cycle
+    // late. A packet joins the places at the front's decision, at least four cycles before the next
+    // packet's compare, and one that leaves them for the main stage is compared there at once, so the
+    // late union only ever holds a copy back one cycle more.
     wire        main_busy       = main_state != M_IDLE;
     wire [31:0] conflict_bitmap = decoding && decode_wait == 2'd2 ? decoded_bitmap : decided_bitmap;
 
-    reg     waiting_hit;
-    integer entry;
+    reg [31:0] waiting_union [0:3];
+    reg [31:0] union_next    [0:3];
+    integer    entry, union_class;
 
-    always @(*) begin
-        waiting_hit = 1'b0;
-        for (entry = 0; entry < WAITING; entry = entry + 1)
-            if (entry < wait_count && wait_class[entry] == front_class
-                    && (conflict_bitmap & wait_bitmap[entry]) != 32'd0)
-                waiting_hit = 1'b1;
-    end
+    always @(*)
+        for (union_class = 0; union_class < 4; union_class = union_class + 1) begin
+            union_next[union_class] = 32'd0;
+            for (entry = 0; entry < WAITING; entry = entry + 1)
+                if (entry < wait_count && wait_class[entry] == union_class[1:0])
+                    union_next[union_class] = union_next[union_class] | wait_bitmap[entry];
+        end
+
+    always @(posedge clock)
+        for (union_class = 0; union_class < 4; union_class = union_class + 1)
+            waiting_union[union_class] <= union_next[union_class];
 
     always @(posedge clock)
         conflict <= (main_busy && main_class == front_class && (conflict_bitmap & remaining) != 32'd0)
-                 || waiting_hit;
+                 || (conflict_bitmap & waiting_union[front_class]) != 32'd0;
 
     // Count requests share one registered port. The issue stage goes first and is loaded in its decision
     // cycle when the port is free, so a passing copy's INIT waits for nothing but the request already on it.
