@@ -99,7 +99,7 @@ the scenario must be changed. The generator stops on that error, so no committed
 | ECC_INJECT disarmed | 1 us after the logged write that took the flip | bit 31 of a later read is clear |
 | flipped free-structure word counted | 1 us after the log's `inject_pop` line | its counts and write-offs are certain in a later read |
 | queue flush ended | 10 us after the QUEUE_FLUSH write | the flushed queue's counts, FROZEN_QUEUES bit and QUEUE_FLUSH bit 31 are certain |
-| splitter time per packet that cannot pass | 1.1 core cycles per copy plus 12, frames taking their decision up to 0.3 us apart | a frame may be refused by the splitter's backlog (see below) |
+| splitter time per packet that cannot pass | 1.1 core cycles per copy plus 12, frames taking their decision up to 0.3 us apart; an estimate, not a bound, since a fanout-31 packet took 2.7 a copy and 47 after a large fanout in full_rate | a frame may be refused by the splitter's backlog (see below) |
 
 Outcomes that are accepted as a set:
 - Copies that may have cells on the wire when a core or SRAM reset hits are optional and may be cut.
@@ -117,7 +117,7 @@ Outcomes that are accepted as a set:
 - Frames sent while a background group write lands see the old or the new bitmap.
 - A frame that cannot pass the splitter's held packets (more than one copy, or one copy for a queue that
   an earlier packet of its class also goes to) may be refused whole when the model's splitter, starting
-  each such packet at its frame's end and taking the bound time on it, would still hold four of them
+  each such packet at its frame's end and taking the time above on it, would still hold 13 of them
   0.3 us before the frame's end. With a log, such a frame that shows a copy was not refused, and one that
   shows none leaves nothing queued: it was refused whole, or every queue refused its copy, and a queue
   that must have admitted rules out the second. Without a log, or where both remain, the frame keeps both
