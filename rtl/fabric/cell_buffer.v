@@ -200,11 +200,20 @@ module cell_buffer (
 
     // Started counts, a cycle late. The counters are placed by their crossings into the core clock, far
     // from the take logic, so the take logic ends in a flip-flop here and the long route gets a cycle.
+    // The counters have no reset, so each counts only under an if: an unknown pulse in a four-state
+    // simulation before the first reset then leaves it unchanged, where an adder would keep the unknown.
     always @(posedge read_clock) begin
-        ordinary_start   <= read_reset ? ordinary_available : take_o && !take_e;
-        expedite_start   <= read_reset ? expedite_available : take_e;
-        ordinary_started <= ordinary_started + {7'd0, ordinary_start};
-        expedite_started <= expedite_started + {7'd0, expedite_start};
+        if (read_reset) begin
+            ordinary_start <= ordinary_available;
+            expedite_start <= expedite_available;
+        end else begin
+            ordinary_start <= take_o && !take_e;
+            expedite_start <= take_e;
+        end
+        if (ordinary_start)
+            ordinary_started <= ordinary_started + 8'd1;
+        if (expedite_start)
+            expedite_started <= expedite_started + 8'd1;
     end
 
     // Word reads, three cycles from read_word to read_data. The block RAM output goes
