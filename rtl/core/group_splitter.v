@@ -292,8 +292,9 @@ module group_splitter #(
 
     reg [31:0] waiting_union [0:3];
     reg [31:0] union_next    [0:3];
-    integer    entry, union_class;
+    integer    entry, union_class, union_store;
 
+    // each process has loop variables of its own, so that no variable has two drivers
     always @(*)
         for (union_class = 0; union_class < 4; union_class = union_class + 1) begin
             union_next[union_class] = 32'd0;
@@ -303,8 +304,8 @@ module group_splitter #(
         end
 
     always @(posedge clock)
-        for (union_class = 0; union_class < 4; union_class = union_class + 1)
-            waiting_union[union_class] <= union_next[union_class];
+        for (union_store = 0; union_store < 4; union_store = union_store + 1)
+            waiting_union[union_store] <= union_next[union_store];
 
     always @(posedge clock)
         conflict <= (main_busy && main_class == front_class && (conflict_bitmap & remaining) != 32'd0)

@@ -38,7 +38,14 @@ module tb_group_splitter;
     wire         event_fanout_zero, event_copy_refused, event_ecc_corrected, event_ecc_uncorrectable;
     wire         event_backlog_refused;
 
+    // Places for waiting packets. The synthesized netlist keeps no parameters, so the netlist run takes the
+    // unit's default and fails here if that default is not this number.
+    localparam int WAITING = 12;
+`ifdef NO_INCLUDES
     group_splitter splitter (.*);
+`else
+    group_splitter #(.WAITING(WAITING)) splitter (.*);
+`endif
 
     integer passed = 0, failed = 0;
     integer refuse_every = 0;
@@ -397,16 +404,16 @@ module tb_group_splitter;
             commit_now(13'd41, 12'd4, 2'd3, accepted);
             commit_now(13'd42, 12'd3, 2'd2, accepted);
             commit_now(13'd44, 12'd3, 2'd1, accepted);
-            for (int extra = 3; extra < splitter.WAITING; extra++)
+            for (int extra = 3; extra < WAITING; extra++)
                 commit_now(13'd100 + 13'(extra), 12'd3, 2'(extra % 3), accepted);
             commit_now(13'd45, 12'd3, 2'd3, accepted);
             // destination 8 of class 3: not among the copies of the class-3 packet waiting
             commit_now(13'd43, 12'd8, 2'd3, accepted);
             @(negedge clock);
             enqueue_ready = 1;
-            repeat (100 + 50 * splitter.WAITING) @(posedge clock);
+            repeat (100 + 50 * WAITING) @(posedge clock);
             in_order = 1;
-            for (int extra = 3; extra < splitter.WAITING; extra++)
+            for (int extra = 3; extra < WAITING; extra++)
                 in_order = in_order && enqueues_of(13'd100 + 13'(extra)) == expected_enqueues(32'hFFFF_FFFF, 2'(extra % 3))
                            && counts_of(13'd100 + 13'(extra)) == " i32"
                            && first_enqueue(extra == 3 ? 13'd44 : 13'd99 + 13'(extra))
@@ -492,14 +499,14 @@ module tb_group_splitter;
             commit_now(13'd70, 12'd4, 2'd3, accepted);
             commit_now(13'd73, 12'd4, 2'd1, accepted);
             commit_now(13'd74, 12'd4, 2'd0, accepted);
-            for (int extra = 3; extra < splitter.WAITING; extra++)
+            for (int extra = 3; extra < WAITING; extra++)
                 commit_now(13'd120 + 13'(extra), 12'd4, 2'(extra % 4), accepted);
             @(negedge clock);
             enqueue_ready = 1;
             repeat (3) @(posedge clock);
             commit_now(13'd71, 12'd3, 2'd1, accepted);
             commit_now(13'd72, 12'd8, 2'd2, accepted);
-            repeat (200 + 40 * splitter.WAITING) @(posedge clock);
+            repeat (200 + 40 * WAITING) @(posedge clock);
             wait_refuse = log_enqueue_cycle[first_enqueue(13'd72)] - offered;
             $display("fanout one offered behind a passer %0d, a fanout-zero packet %0d, a packet sent to wait %0d, a refused packet %0d cycles",
                      wait_pass, wait_zero, wait_next, wait_refuse);
