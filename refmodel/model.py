@@ -50,6 +50,7 @@ SPLIT_COPY_CYCLES = 1.1      # the splitter's cycles per copy, stalls included
 SPLIT_PACKET_CYCLES = 12     # and per packet: its INIT, the last answers and the SUBTRACT
 SPLIT_SKEW_NS = 300          # spread of the time from a frame's end to the splitter's decision on it
 SPLIT_HELD = 13              # packets the splitter holds that a frame cannot pass: one split, twelve waiting
+SPLIT_WAIT_SCALE = 3         # a packet's wait in the splitter, as a multiple of its wait in the model's splitter
 
 REGISTERS = {
     "ID": 0x0000, "VERSION": 0x0001, "STATUS": 0x0002, "CONTROL": 0x0003,
@@ -1283,11 +1284,11 @@ class Model:
             elif state in (ACTIVE, MAYBE) and self.interrupts[4] != "set":
                 self.interrupts[4] = "unknown"
 
-    def _occupancy(self):
+    def _occupancy(self, wait=0.0):
         certain = [0] * f.QUEUE_COUNT
         possible = [0] * f.QUEUE_COUNT
         if self.departures is not None:
-            return self._occupancy_from_log(certain, possible)
+            return self._occupancy_from_log(certain, possible, wait)
         for queue in self.queues:
             for copy in queue.pending:
                 possible[queue.number] += 1
@@ -1295,10 +1296,11 @@ class Model:
                     certain[queue.number] += 1
         return certain, possible
 
-    # A copy still certainly queued has its packet line later than the margin after now,
-    # or none at all.  The heads that may have gone form a prefix of the queue.
-    def _occupancy_from_log(self, certain, possible):
-        horizon = self.now * (1 + DEPARTURE_DRIFT) + DEPARTURE_MARGIN_NS
+    # A copy still certainly queued has its packet line later than the margin after now, or none at
+    # all; a frame that waits in the splitter behind others is enqueued later by up to that wait.  The
+    # heads that may have gone form a prefix of the queue.
+    def _occupancy_from_log(self, certain, possible, wait):
+        horizon = self.now * (1 + DEPARTURE_DRIFT) + DEPARTURE_MARGIN_NS + SPLIT_WAIT_SCALE * wait
         for queue in self.queues:
             pending = queue.pending
             possible[queue.number] = len(pending)
@@ -1514,9 +1516,9 @@ class Model:
         if packet.window is not None:
             self.windows[packet.window].append(packet.serial)
 
-        certain, possible = self._occupancy() if not self.open_admission else ([0] * f.QUEUE_COUNT,
-                                                                                [0] * f.QUEUE_COUNT)
-        refusable = self._splitter_backlog(packet, bitmaps)
+        refusable, wait = self._splitter_backlog(packet, bitmaps)
+        certain, possible = self._occupancy(wait) if not self.open_admission else ([0] * f.QUEUE_COUNT,
+                                                                                    [0] * f.QUEUE_COUNT)
         if refusable and self._refused_whole(packet, bitmaps, certain, possible):
             return
         queued = {}
@@ -1584,13 +1586,13 @@ class Model:
     # more that cannot pass them (specification, Expedited first cells). The model runs the packets
     # that cannot pass through a splitter that starts each at its frame's end and takes its bound
     # time on it. A frame may be refused only if the thirteenth last of them would not have finished
-    # within the skew of its end.
+    # within the skew of its end. Returns that and the frame's wait in this splitter before its split.
     def _splitter_backlog(self, packet, bitmaps):
         union = 0
         for bitmap in bitmaps.values():
             union |= bitmap
         if union == 0:
-            return False
+            return False, 0.0
         recent = [entry for entry in self.split_recent if entry[0] > packet.end - SPLIT_SKEW_NS]
         held = 0
         for _, klass, bitmap in recent:
@@ -1598,11 +1600,11 @@ class Model:
                 held |= bitmap
         single = all(bin(bitmap).count("1") == 1 for bitmap in bitmaps.values())
         if single and not held & union:
-            return False
+            return False, 0.0
         start = max(packet.end, self.split_recent[-1][0] if self.split_recent else 0)
         work = (SPLIT_COPY_CYCLES * bin(union).count("1") + SPLIT_PACKET_CYCLES) * CORE_CYCLE_NS
         self.split_recent = recent + [(start + work, packet.klass, union)]
-        return len(recent) >= SPLIT_HELD and not self.open_admission
+        return len(recent) >= SPLIT_HELD and not self.open_admission, start - packet.end
 
     # With a log, a frame that may have been refused and shows no copy was either refused whole or
     # had every copy refused by its queue, and leaves nothing queued either way. A queue that must

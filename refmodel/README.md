@@ -221,8 +221,11 @@ later than that line sees the copy gone.
 A copy is still certainly queued when its line comes more than 5 us (plus 0.01% of the elapsed time, for
 the model's frame times) after the frame end. That margin covers the pick of the last cell until its line
 (at most four cells of link room and its own serialization, about 1.5 us) and the commit and split after
-the frame's last word (about 0.5 us). Admission is then decided as before from the certain and the possible
-occupancy. Where the two disagree, the rule of the specification allows either outcome, and the model takes
+the frame's last word (about 0.5 us). A frame that waits in the splitter behind packets it cannot pass is
+enqueued later, so its margin grows by three times its wait in the model's splitter (the time in the table
+below is an estimate, and a packet took up to 2.8 times it in full_rate); with twelve waiting places that
+wait reaches about 7 us behind packets of fanout 32. Admission is then decided as before from the certain
+and the possible occupancy. Where the two disagree, the rule of the specification allows either outcome, and the model takes
 the one that the log shows, a copy present being admitted and a copy absent refused. Everything else stays
 exact: a copy that the rule must admit and that never arrives is missing, one that it must refuse and that
 arrives is unexpected, and COPIES_ENQUEUED, COPIES_REFUSED and the per-queue counters are predicted from the
