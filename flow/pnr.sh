@@ -22,6 +22,10 @@ if [ -f "$out/placed.json" ]; then
   python3 scripts/placement_png.py "$out/placed.json" "$out/placement.png" > "$out/placement_key.txt"
 fi
 python3 scripts/unit_utilization.py "$build/synth/mcast_top.json" > "$out/unit_utilization.md"
+if [ -f "$out/placed.json" ]; then
+  python3 scripts/unit_placement.py "$out/placed.json" > "$out/unit_placement.md"
+  python3 scripts/interface_paths.py "$out" > "$out/interface_paths.md"
+fi
 
 # interface registers in their I/O cells, pins as planned
 io_rc=0
