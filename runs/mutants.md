@@ -168,3 +168,19 @@ M024 rtl/common/secded_fifo.v:142 compare_flip [unit:common]: caught by tb/unit/
 
 The scratch table's overall FAIL line only says that it held no constraint or flow row. The whole table runs
 in CI.
+
+## Rows from the units changed for release 1.0
+
+The release changed the cell buffer (started counters from a registered pulse) and the group splitter
+(twelve waiting places and the registered union of their bitmaps). One row was drawn from each:
+`draw --seed 26 --files rtl/fabric/cell_buffer.v` and `draw --seed 27 --files rtl/core/group_splitter.v`.
+A random draw from the file does not aim at the changed lines, and neither row falls on them. They were
+run alone on a scratch table of the two rows (`run --uncommitted --jobs 2`) on the tree of 85b2fd1:
+
+```
+M025 rtl/fabric/cell_buffer.v:123 nba_negate [unit:fabric_transmitter]: caught by tb/unit/fabric_transmitter/run.sh in 4 s
+M026 rtl/core/group_splitter.v:455 logic_swap [unit:group_splitter]: caught by tb/unit/group_splitter/run.sh in 29 s
+```
+
+The scratch table's two FAIL lines only say that it held fewer than three rows and no constraint or flow
+row. The whole table of 24 rows runs in CI (runs/ci-local.md).
