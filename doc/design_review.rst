@@ -360,7 +360,7 @@ alone. The cases B1 to B13 fail on the change as first proposed.
 Status
 ------
 
-On commit 703e352, the release run (runs/release-1.0.md) ran every named test and run from a clean checkout:
+On commit 85b2fd1, the release run (runs/release-1.0.md) ran every named test and run from a clean checkout:
 the two models with their bug variants caught, the flush among the copy-lifecycle runs; the unit tests,
 among them the seven written from the documents; every top-level case; the full place and route on four
 seeds; and every full-length run. The copy-lifecycle model also found a case beyond the R and S rows, fixed
@@ -372,5 +372,6 @@ written from the documents), the top-level case queue_flush and the full-length 
 full_lost_pages; the copy-lifecycle model shows that a flush or a cut copy can release a copy while an
 earlier cell of it still waits for its SRAM read, which the free-page FIFO's reuse distance covers (B7,
 specification, Free pages).
-Every full-length run of that release run passes against the reference model, except full_rate, whose
-check had not finished when the release was landed.
+Every full-length run of that release run passes against the reference model. The earlier release run of
+703e352 had lost six packets whole at the group splitter's three waiting places in full_rate, which its
+unfinished check did not show (runs/full-rate-backlog.md); the splitter now has twelve.

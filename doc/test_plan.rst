@@ -184,14 +184,15 @@ and show no trend.
    * - full_rate
      - 60 ms, every class, fanouts 1 to 32 at a mean of exactly three, the rate table's sustained lengths
        with equal ingress time each
-     - every copy once and in order, no drop, links 72.5 to 74.2% over the last 40 ms, SRAM efficiency
-       94.4%, at most 1,571 copies waiting; the model's check of the release log did not finish in time
-       (release-1.0.md, full-rate.md)
+     - every copy once and in order, no drop or refusal (DROP_BACKLOG read), links 72.5 to 74.2% over the
+       last 40 ms, SRAM efficiency 94.4%, at most 1,570 copies waiting (release-1.0.md, full-rate.md); with
+       three waiting places in the splitter the run of 703e352 lost six packets whole
+       (full-rate-backlog.md)
    * - full_latency
      - the traffic of full_rate for 12 ms, a fanout-one probe of every class 7 µs after the previous one
        into its own destination
-     - of 1,267 bounded latencies the median is 1,198 ns, the 99th percentile 1,438 ns and the largest
-       1,632 ns; before the queue manager fix one was 2,010 ns (release-1.0.md, full-latency.md, R4)
+     - of 1,267 bounded latencies the median is 1,198 ns, the 99th percentile 1,430 ns and the largest
+       1,740 ns; before the queue manager fix one was 2,010 ns (release-1.0.md, full-latency.md, R4)
    * - full_latency_burst
      - an idle engine, a fanout-one probe, then 40-byte packets to 32 empty queues right behind it
      - 1,238 ns at most; 2,478 ns before the queue manager fix, when picks paused while the queues woke
@@ -249,8 +250,9 @@ and show no trend.
    * - full_latency_backlog
      - 64-byte packets of fanout 32 at the full ingress rate for 6.5 ms, with fanout-one probes into empty
        queues of three other classes every 5 µs
-     - every probe within 2 µs (1,109 probes), the packets refused whole at the splitter's bound counted
-       in DROP_BACKLOG (full-latency-backlog.md)
+     - every probe within 2 µs (1,109 probes, largest 1,410 ns), the packets refused whole at the
+       splitter's twelve places counted in DROP_BACKLOG, 544 of them (release-1.0.md,
+       full-latency-backlog.md)
 
 The runs on the release RTL are listed in release-1.0.md. The victim of each injection in full_errors comes from
 the testbench's log of the write that took it, so the run checks what each injection does, not which write it

@@ -86,3 +86,13 @@ others, an RTL change that was not made here.
 The block list was seen to fail once: with a planted fault that did not close a block at a hit line, the script's
 unit test (`python3 -m unittest tests.test_coverage`, now run by `make coverage` before the figure) failed two
 of its five tests. The merged figure was not checked against a second tool.
+
+## Release 1.0 (85b2fd1)
+
+The release run's `make test` on a clean checkout of 85b2fd1: the 21 CI cases pass and hit 3,257 of 3,483 RTL
+lines, 93.5%, in 87 uncovered blocks. The group splitter's twelve waiting places and the registered union of
+their bitmaps add 13 lines, all hit. The largest blocks are those of the table above, with the line numbers
+of the group splitter (329-333, the count write that waits at the issue stage) and of the queue manager
+(1677-1681, the pop from the pool's free list) moved by the changes. Two blocks enter the largest twenty:
+group_splitter.v 106-108, the injection mask of the group table, which only full_errors arms, and
+host_registers.v 415-418, reads of registers no case reads (see 412-418).

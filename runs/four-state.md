@@ -67,7 +67,15 @@ with no unknown output.
 | 1b4b1ca with `flush_target` reset (scratch) | `tb/top/run.sh --icarus four_state` | 272 us | 6 min 33 s | pass, no unknown output, 18 copies |
 | 7a9af58 | `make four-state` | | under 1 s | fail, the testbench does not build under Icarus |
 | e50d1ac | `make four-state` | 272 us | 6 min 2 s | pass, no unknown output, 18 copies checked against the reference model |
+| d84a29c (release attempt) | `make four-state` in `make test` | 263 us | 100 s | fail, 4 of 18 copies delivered, free counts short at the end |
+| bb6c744 (working tree) | `tb/top/run.sh --icarus four_state` | 272 us | 148 s | pass, 18 copies |
+| 85b2fd1 (release run) | `make four-state` in `make test` | 272 us | 188 s | pass, 18 copies |
 
 The run was not repeated on the RTL before the splitter's backlog. The flush arrived before it, so that RTL
 should fail the same way. As before, only the outputs are watched, so an unknown register that reaches no
 output, or reaches one only through a path the case does not use, is not found.
+
+On d84a29c the cell buffer's started counters had just been changed to add a registered pulse with an adder.
+They have no reset, so under Icarus an unknown pulse before the first reset would keep them unknown; the
+fix in bb6c744 counts under an `if` again, as the counters did before, and the run passes. The mechanism was
+reasoned from the change and confirmed by the fix, not traced in a waveform.

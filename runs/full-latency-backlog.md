@@ -109,3 +109,18 @@ same run on 476bbb0, with one waiting place, gave exactly these figures.
   check, so a bound that is too tight shows as a failure, not a pass.
 - The derived worst case counts the commit skew, the count port and the request FIFO at their bounds, which
   this run cannot force; its largest latency, 1,370 ns, is well inside them.
+
+## Twelve waiting places (release 1.0)
+
+The splitter now holds twelve packets behind the one being split instead of three (run record
+full-rate-backlog). On the release run of 85b2fd1 the probes' latencies were: 1,109 probes, median 1,174 ns,
+99th percentile 1,318 ns, largest 1,410 ns; the links ran at 100% and DROP_BACKLOG read 544 (664 with three
+places), each refused frame among the 3,026 that the model allows to be refused.
+
+The check of the same stimulus on 48749e5 failed with 12,975 errors, copies that the model held to be
+refused by a full queue arriving in it. The model had counted a queue's head copies as certainly still
+there when their packet lines came more than 5 us after the frame's end, but a frame that waits behind
+twelve packets of fanout 32 is enqueued up to about 7 us after its end, when more of them have left. The
+model's margin now grows by three times the frame's wait in its own splitter (f2c51ac), and the log of
+that run then passes; so do the 16 other full-length logs of that run. More admissions are therefore taken
+from the log (49,153 accepted and 313,312 refused, against 36,121 and 155,716 before).

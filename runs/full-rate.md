@@ -57,3 +57,16 @@ part, so the scenario was lengthened to 60 ms:
     POOL_FREE: lowest 14686, highest 16256 of 16256
 
 Nothing failed.
+
+## Release 1.0
+
+On 703e352 this run lost every copy of six packets at the splitter's three waiting places, which neither
+its summary nor its unfinished check showed (run record full-rate-backlog). On the release run of 85b2fd1,
+with twelve places:
+
+    full_rate.stim: PASS, 308423 copies (0 optional present, 0 optional absent, 0 damaged), 23 reads, 0 latencies, 0 errors
+    Link utilization over the steady window: link 0 72.5%, link 1 74.0%, link 2 72.9%, link 3 74.2%
+    SRAM efficiency: 94.4% data over busy cycles, 94.4% data over data plus turnarounds, 57.1% of the clock carries data
+    POOL_FREE: lowest 14686, highest 16256 of 16256
+    DROP_BACKLOG: 0 at the end
+    Loss: none, every drop and refusal counter reads 0 at the end

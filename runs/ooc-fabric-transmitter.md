@@ -38,6 +38,18 @@ the gray-coded commit and release pointers into their first synchronizer flop.
 
 No change was needed after the first run.
 
+## Cell buffer with the registered started pulse
+
+The cell buffer's started counters now count a registered pulse, and count under an `if` so that an
+unknown before the first reset leaves them unchanged (48749e5). The release run of 85b2fd1 (`make ooc`
+from a clean checkout, runs/release-1.0.md) routed it at `--freq 167`:
+
+| seed | transmitter, fabric clock | cell buffer, fabric clock (target 167) | cell buffer, SRAM clock (target 200) |
+|---|---|---|---|
+| 1 | 295.25 MHz | 197.01 MHz | 347.34 MHz |
+| 2 | 295.51 MHz | 189.57 MHz | 407.00 MHz |
+| 3 | 277.24 MHz | 195.85 MHz | 392.16 MHz |
+
 ## Not covered
 
 The payload block RAM and the header LUT RAM are written in clock_sram and read in the fabric clock

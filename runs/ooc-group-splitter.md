@@ -51,3 +51,24 @@ Info: 	        TRELLIS_COMB:    1230/  83640     1%
 The routed margin over 120 MHz fell from 15 to 26% to 7 to 12%, and the unit grew by 286 flip-flops and
 494 LUTs (the three waiting packets, the issue stage and the two records of passing copies). Hold timing
 was not checked, and the whole design was not placed and routed again with this version.
+
+## Twelve waiting places
+
+The splitter now holds up to twelve packets behind the one being split (specification, Expedited first
+cells; run record full-rate-backlog). With the front packet compared directly against twelve bitmaps, a
+working-tree run before 8919c53 met 120 MHz on one seed of three (111.7, 120.9 and 113.8 MHz). The
+waiting packets are now compared through a registered union of their bitmaps by class, and on the working
+tree of 8919c53 the unit routed at 128.88, 127.57 and 126.15 MHz.
+
+The release run of 85b2fd1 (`make ooc` from a clean checkout, runs/release-1.0.md), whose only change to
+the unit since 8919c53 gives the union's store loop a variable of its own, routed it at 123.59, 122.17
+and 110.69 MHz. Seed 3 misses 120 MHz on the count stage's lowest-set-bit encoder, a chain of twelve LUTs
+from `decoded_bitmap` to `counted_destination` (2.38 ns of logic, 6.66 ns of routing).
+
+A trial on a scratch copy of 48749e5, not committed, computed the encoder as an OR tree over the isolated
+lowest bit and the one-copy flag as a power-of-two test instead of a population count. The count stage
+then left the worst paths, but the unit routed at 124.42, 118.26 and 119.09 MHz, with the worst paths now
+in the main stage (`remaining` to `in_flight` and to `main_state`) and in the load enables of the twelve
+places (`decoding` to `wait_bitmap`). The unit's margin at 120 MHz is therefore thin across several paths,
+not one; in the whole design the core clock's 90 MHz is met on all four seeds of the release run.
+Hold timing was not checked.

@@ -1,4 +1,9 @@
-# Release 1.0: the full-size results of commit 703e352
+# Release candidate 703e352: the full-size results of an earlier release run
+
+This run was first landed as release 1.0. Its full_rate run lost every copy of six packets at the group
+splitter's backlog, which neither its summary nor its unfinished check showed (runs/full-rate-backlog.md).
+The splitter was changed after it, so release 1.0 is now the run recorded in runs/release-1.0.md, and the
+figures below stand only for 703e352.
 
 The release run was made from a clean checkout of 703e352 (`git clone`, build/ an empty folder under
 /var/cache) on the 15-core machine, with a CI run and helper jobs beside it for part of the time. The RTL of
