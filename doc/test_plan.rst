@@ -161,8 +161,8 @@ log against the reference model, as the top-level cases do. ``make full`` genera
 its scenario (``tests/cases/full_*.json``) into ``build/full/`` at run time, runs them side by side on an
 optimized Verilator build (at most ``FULL_JOBS`` at a time, or the runs named in ``FULL``) and writes the
 figures of ``scripts/full_summary.py`` next to them. On the shared 15-core machine a run simulates 9 to
-20 µs per second, depending on how many run beside it, so the 60 ms of full_rate take about an hour and
-the others 15 to 35 minutes each.
+25 µs per second, depending on how many run beside it, so the 60 ms of full_rate take 45 minutes to an
+hour and the others up to 35 minutes each (the release run's times are in release-1.0.md).
 
 These runs never drain until their end, so the checker takes the moment each copy left its queue from
 the log (``check.py --from-log``, described in the reference model's README). Copies, their order, every

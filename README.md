@@ -21,13 +21,13 @@ library only); `make model` also needs rumur (`apt-get install rumur`). Results 
 |---|---|---|
 | `make test` | the CI checks: lint, unit tests, reference-model tests, pin and flow checks, planted faults, the top-level cases with line coverage, and, beside them, synthesis and packing of the whole design and the four-state run under Icarus | see Status |
 | `tb/top/run.sh CASE...` | one or more top-level cases under Verilator, checked against the reference model | 25 to 120 s a case |
-| `make full` | the full-length runs (`tests/cases/full_*.json`), stimulus generated at run time, checked against the reference model, figures from the logs (outside CI; `FULL=...`, `FULL_JOBS=...`) | 10 to 85 min a run |
-| `make netlist-smoke` | every short case that the netlist can run, on the synthesized netlist (outside CI; `NETLIST_CASES=...` for others) | see Status |
-| `make model` | both Murphi models and their bug variants (outside CI) | 19 min |
-| `make pnr-seeds` | synthesis, then place and route on seeds 1 to 4 side by side, ecppack, per-clock summary, hold, crossing and I/O cell checks, per-unit utilization and a placement picture in `build/pnr/seedN/` (outside CI) | about 40 min |
+| `make full` | the full-length runs (`tests/cases/full_*.json`), stimulus generated at run time, checked against the reference model, figures from the logs (outside CI; `FULL=...`, `FULL_JOBS=...`) | 10 s to 45 min a run, 6 at a time |
+| `make netlist-smoke` | every short case that the netlist can run, on the synthesized netlist (outside CI; `NETLIST_CASES=...` for others) | about 18 min |
+| `make model` | both Murphi models and their bug variants (outside CI) | about 10 min |
+| `make pnr-seeds` | synthesis, then place and route on seeds 1 to 4 side by side, ecppack, per-clock summary, hold, crossing and I/O cell checks, per-unit utilization and placement, the routed delays of the interface paths and a placement picture in `build/pnr/seedN/` (outside CI) | about 13 min |
 | `make pnr SEED=N` | the same on one seed | |
 | `make ooc` | every unit alone, out of context, about a third above its clock, three seeds each (outside CI) | |
-| `make release` | every full-size result from a clean checkout: `test`, then `pnr-seeds`, `full`, `netlist-smoke`, `model` and `ooc` side by side | see Status |
+| `make release` | every full-size result from a clean checkout: `test`, then `pnr-seeds`, `full`, `netlist-smoke`, `model` and `ooc` side by side | 1 h 1 min (release run) |
 
 `.ci/run` installs what is missing and runs `make test`. A stage reruns when the content of its inputs
 changes (`flow/stage.sh` keeps a hash), not their dates.
@@ -52,36 +52,36 @@ changes (`flow/stage.sh` keeps a hash), not their dates.
 
 ## Status
 
-Release 1.0 is commit 703e352. Every figure below comes from its release run (`runs/release-1.0.md`), made
-from a clean checkout of that commit with build/ empty, unless the row names another run. The commits after
-703e352 change records, documents, the planted-fault table, the order of the full-length runs and the
-pass rule of `make pnr-seeds`, not the RTL.
+Release 1.0 is commit 85b2fd1. Every figure below comes from its release run (`runs/release-1.0.md`), made
+from a clean checkout of that commit with build/ empty, unless the row names another run. The release run
+of the earlier commit 703e352 lost copies in full_rate without showing it (`runs/full-rate-backlog.md`), and
+its record is kept as `runs/release-candidate-703e352.md`.
 
 | Item | Target | Result | Met | Commit, run |
 |---|---|---|---|---|
-| CI (`make test`) | green in about 20 min | 10 checks pass in 19 min 41 s on the release checkout, with other jobs on the machine; `.ci/run` on a clean clone with an empty HOME passes in 21 min 58 s beside the full-length runs (`runs/ci-local.md`) | yes | 703e352, release run; 9030893, `runs/ci-local.md` |
-| Top-level cases at the pins against the reference model | all pass | 21 of 21 short cases (queue_flush among them), no known misses | yes | 703e352, release run |
-| Line coverage of the RTL by the top-level cases | 90% | 3,243 of 3,470 lines, 93.5%; the largest uncovered blocks and why each is not reached are in `runs/coverage.md` | yes | 703e352, release run |
-| Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes, no unknown output after reset | yes | 703e352, release run, `runs/four-state.md` |
-| Smoke test on the synthesized netlist | `smoke` and every short case the netlist can run | all 20 short cases that the netlist can run pass, smoke among them, after the ECP5 model self-test and the group splitter's netlist unit test; queue_flush is left out because it arms an on-chip ECC injection, whose check needs the testbench's monitor | yes | 703e352, release run, `runs/netlist-smoke.md` |
-| Whole-design synthesis and packing | packs | 35,736 LUT4 (25,796 logic, 4,582 carry, 3,572 RAM), 19,074 FF, 163 of 208 EBR, 142 I/O | yes | 703e352, release run |
-| Full place and route, committed seed and three others | every clock met on the committed seed and at least one other, all four reported | every clock met on seeds 1, 3 and 4; seed 2 misses the right fabric clock (114.69 MHz against 125); core clock 101.27, 96.88, 104.73 and 91.95 MHz; right fabric clock 125.36 MHz on the committed seed 1 (known issue 3); no hold violation reported | yes, hold aside (next row) | 703e352, release run |
+| CI (`make test`) | green in about 20 min | 10 checks pass in 13 min 18 s on the release checkout; `.ci/run` on a clean clone with an empty HOME passes in 13 min 18 s (`runs/ci-local.md`) | yes | 85b2fd1, release run; d6228cc, `runs/ci-local.md` |
+| Top-level cases at the pins against the reference model | all pass | 21 of 21 short cases (queue_flush among them), no known misses | yes | 85b2fd1, release run |
+| Line coverage of the RTL by the top-level cases | 90% | 3,257 of 3,483 lines, 93.5%; the largest uncovered blocks and why each is not reached are in `runs/coverage.md` | yes | 85b2fd1, release run |
+| Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes, no unknown output after reset; it failed on the first release attempt (d84a29c), whose new link counters kept an unknown from before the first reset, and the fix followed (`runs/release-1.0.md`) | yes | 85b2fd1, release run, `runs/four-state.md` |
+| Smoke test on the synthesized netlist | `smoke` and every short case the netlist can run | all 20 short cases that the netlist can run pass, smoke among them, after the ECP5 model self-test and the group splitter's netlist unit test (41 of 41); queue_flush is left out because it arms an on-chip ECC injection, whose check needs the testbench's monitor | yes | 85b2fd1, release run, `runs/netlist-smoke.md` |
+| Whole-design synthesis and packing | packs | 39,055 of 83,640 LUT4 slots (logic, carry and LUT RAM), 19,439 FF, 163 of 208 EBR, 142 I/O; Yosys: 27,557 LUT4, 2,287 CCU2C, 893 TRELLIS_DPR16X4 | yes | 85b2fd1, release run |
+| Full place and route, committed seed and three others | every clock met on the committed seed and at least one other, all four reported | every clock met on all four seeds; core clock 103.81, 96.80, 96.97 and 98.53 MHz against 90; right fabric clock 186.36, 169.15, 183.08 and 171.29 MHz against 125; nextpnr 565 to 661 s a seed; no hold violation reported | yes, hold aside (next row) | 85b2fd1, release run |
 | Hold | no violation | nextpnr checks hold on every routed run and fails on a violation; none reported. Its model gives no clock skew inside a clock and no hold at the I/O registers, so this does not show hold is met | no, not shown | `runs/hold-analysis.md` |
-| Clock-domain crossings | every crossing listed, synchronized and bounded in the routed delays | every bounded row met on all four seeds; a synchronizer fed through logic fails the check on the netlist (CI) and on every seed | yes | 703e352, release run, `runs/crossing-check.md` |
-| I/O cells and pins on the routed design | every port on its pin with its standard, every interface register in its I/O cell as the budgets assume | 142 port bits and 133 I/O logic cells as planned on all four seeds | yes | 703e352, release run, `runs/io-check.md` |
-| Bitstream | packs | ecppack on all four seeds | yes | 703e352, release run |
-| Every unit alone, a third above its clock | 120 / 200 / 167 / 133 / 67 MHz | 13 of the 14 units meet their target on all three seeds (the queue manager at 124.10 to 127.53 MHz, the group splitter at 126.31 to 132.59); the ingress receiver, unchanged since it met on all three, meets 133 MHz on seed 1 only (136.44, 127.83 and 121.91 MHz) | yes on at least one seed each, partly on all three | 703e352, release run |
-| Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | simulated to the end: 308,423 copies in the log, no drop and nothing refused, links 72.5, 74.0, 72.9 and 74.2% over the steady window (22 to 62 ms), SRAM efficiency 94.4%, 1.714 M frames/s, at most 1,571 copies waiting (POOL_FREE 14,685); the reference-model check of this log had not finished after 20 minutes when this release was landed (it took 2 minutes on the earlier model), so the copies, their order and the counts of this run are not yet checked (known issue 6) | figures yes, check not finished | 703e352, release run |
-| Small packets, fanout three (R5, R9) | the rate table's rows | 56, 61, 64 and 1,500 bytes sustained (links 53.3, 98.5, 96.0 and 68.2 to 68.5%, nothing refused or dropped); 57 and 60 bytes not sustained, as the rate table says: links at 100%, 2,526 and 999 copies refused and counted, no drop at the ingress; every run checked against the reference model | yes | 703e352, release run |
-| Fanout-one latency under load (R4) | 2 us | full_latency (mixed traffic): 1,267 bounded samples, median 1,198 ns, 99th percentile 1,438 ns, largest 1,632 ns; full_latency_backlog (64-byte packets of fanout 32 at the full ingress rate): 1,109 probes, median 1,174 ns, largest 1,370 ns, 664 packets refused whole at the splitter's bound and counted in DROP_BACKLOG; full_latency_burst largest 1,238 ns; derived worst case 1.94 us | yes | 703e352, release run |
-| Credit starvation at full load, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | starvation: 1,992 copies refused, only in the held queues, no drop; descriptor exhaustion: 100 frames in DROP_NO_DESCRIPTOR; pool exhaustion: refusals per queue as predicted; page exhaustion: FREE_PAGES 1 and 100 frames in DROP_NO_PAGE; every free count back to idle after the drain, all against the reference model | yes | 703e352, release run |
-| Errors under load: full_errors (17 injections) and full_errors_free (14 injections in every free structure) | singles corrected, doubles cost at most their page, descriptor, copy or the rest of one chain, counts match | both pass against the model's prediction from the logged writes. full_errors: 43,281 copies, 35 reads, ECC_CORRECTED 102, ECC_UNCORRECTABLE 14, SRAM_CORRECTED 4, SRAM_UNCORRECTABLE 5, QUARANTINED 2, COPIES_SKIPPED 2, three copies cut at a bad link (COPIES_TRUNCATED 3) with their queues going on, LOST_PAGES 2, no queue frozen. full_errors_free: 32,860 copies, 39 reads, LOST_PAGES 17 (one free-page FIFO word and the rest of one chain), QUARANTINED 1 (one free-descriptor FIFO word), COPIES_SKIPPED 1, COPIES_TRUNCATED 3, one queue frozen by a pool word and its mirror both bad, FREE_PAGES 16,365, FREE_DESCRIPTORS 8,189, POOL_FREE 16,255. full_lost_pages: LOST_PAGES 16 from one chain, given back by a core reset | yes, within known issues 6 and 11 | 703e352, release run |
-| Resume after clock loss and slips | resume within 100 us, no device reset | clock_loss, credit_retrain, resets and the three slip cases pass in CI against the model; worst case after a slip 92.3 us by arithmetic (known issue 4) | yes | 703e352, release run; `runs/ingress-slip.md` |
-| Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | eye_skew and every CI case pass the eye monitor; closest 657 ps (ingress) and 604 ps (credit) | yes | 703e352, release run (pass); figures 88c8f75, `runs/eye-training.md` |
-| Unit tests written from the documents | every unit the documents changed | count pipeline, queue manager, scheduler, SRAM controller, page allocator, descriptor manager and queue flush pass; the flush test keeps three listed misses (known issue 8) | partly | 703e352, release run, `runs/unit-tests-from-spec.md` |
-| Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | 703e352, release run; `runs/pins-and-clocks-feasibility.md` |
-| Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass, the flush among the copy-lifecycle runs; all three bug variants caught; longest run 183 s | yes | 703e352, release run, `runs/model-*.md` |
-| Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 22 rows: 21 live rows caught (3 by time-out) and one marked equivalent, with a row from every unit the change touched (page allocator, descriptor manager, register block, queue manager, group splitter, SPI target, SRAM controller, SECDED FIFO) and rows in the constraints and the flow | yes | 9030893, CI run, `runs/mutants.md` |
+| Clock-domain crossings | every crossing listed, synchronized and bounded in the routed delays | every bounded row met on all four seeds; a synchronizer fed through logic fails the check on the netlist (CI) and on every seed | yes | 85b2fd1, release run, `runs/crossing-check.md` |
+| I/O cells and pins on the routed design | every port on its pin with its standard, every interface register in its I/O cell as the budgets assume | 142 port bits and 133 I/O logic cells as planned on all four seeds; the routed delays of the interface paths are in doc/floorplan.rst | yes | 85b2fd1, release run, `runs/io-check.md` |
+| Bitstream | packs | ecppack on all four seeds | yes | 85b2fd1, release run |
+| Every unit alone, a third above its clock | 120 / 200 / 167 / 133 / 67 MHz | 12 of the 14 units meet their target on all three seeds. The group splitter, with twelve waiting places now, meets 120 MHz on two (123.59, 122.17 and 110.69 MHz), and the ingress receiver, unchanged, 133 MHz on one (136.44, 127.83 and 121.91 MHz); the queue manager is at 126.84, 127.53 and 124.10 MHz | yes on at least one seed each, partly on all three (known issue 3) | 85b2fd1, release run |
+| Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | PASS against the reference model: 308,423 copies, each once and in order; loss none (every drop and refusal counter, DROP_BACKLOG among them, reads 0); links 72.5, 74.0, 72.9 and 74.2% over the steady window (22 to 62 ms), SRAM efficiency 94.4%, 1.714 M frames/s, at most 1,570 copies waiting (POOL_FREE 14,686) | yes | 85b2fd1, release run |
+| Small packets, fanout three (R5, R9) | the rate table's rows | 56, 61, 64 and 1,500 bytes sustained (links 53.3, 98.5, 96.0 and 68.2 to 68.5%, loss none); 57 and 60 bytes not sustained, as the rate table says: links at 100%, 2,526 and 1,000 copies refused and counted, no drop at the ingress; every run checked against the reference model | yes | 85b2fd1, release run |
+| Fanout-one latency under load (R4) | 2 us | full_latency (mixed traffic): 1,267 bounded samples, median 1,198 ns, 99th percentile 1,430 ns, largest 1,740 ns; full_latency_backlog (64-byte packets of fanout 32 at the full ingress rate): 1,109 probes, median 1,174 ns, largest 1,410 ns, 544 packets refused whole at the splitter's twelve places and counted in DROP_BACKLOG; full_latency_burst largest 1,238 ns; derived worst case 1.94 us | yes | 85b2fd1, release run |
+| Credit starvation at full load, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | starvation: 1,992 copies refused, only in the held queues, no drop; descriptor exhaustion: 100 frames in DROP_NO_DESCRIPTOR; pool exhaustion: 1,500 copies refused, in the queues the model predicts; page exhaustion: FREE_PAGES 1 and 100 frames in DROP_NO_PAGE; every free count back to idle after the drain, all against the reference model | yes | 85b2fd1, release run |
+| Errors under load: full_errors (17 injections) and full_errors_free (14 injections in every free structure) | singles corrected, doubles cost at most their page, descriptor, copy or the rest of one chain, counts match | both pass against the model's prediction from the logged writes. full_errors: 43,281 copies, 36 reads, ECC_CORRECTED 102, ECC_UNCORRECTABLE 14, SRAM_CORRECTED 4, SRAM_UNCORRECTABLE 5, QUARANTINED 2, COPIES_SKIPPED 2, three copies cut at a bad link (COPIES_TRUNCATED 3) with their queues going on, LOST_PAGES 2, no queue frozen. full_errors_free: 32,860 copies, 40 reads, LOST_PAGES 17 (one free-page FIFO word and the rest of one chain), QUARANTINED 1 (one free-descriptor FIFO word), COPIES_SKIPPED 1, COPIES_TRUNCATED 3, one queue frozen by a pool word and its mirror both bad, FREE_PAGES 16,365, FREE_DESCRIPTORS 8,189, POOL_FREE 16,255. full_lost_pages: LOST_PAGES 16 from one chain, given back by a core reset | yes, within known issues 6 and 11 | 85b2fd1, release run |
+| Resume after clock loss and slips | resume within 100 us, no device reset | clock_loss, credit_retrain, resets and the three slip cases pass in CI against the model; worst case after a slip 92.3 us by arithmetic (known issue 4) | yes | 85b2fd1, release run; `runs/ingress-slip.md` |
+| Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | eye_skew and every CI case pass the eye monitor; closest 657 ps (ingress) and 604 ps (credit) | yes | 85b2fd1, release run (pass); figures 88c8f75, `runs/eye-training.md` |
+| Unit tests written from the documents | every unit the documents changed | count pipeline, queue manager, scheduler, SRAM controller, page allocator, descriptor manager and queue flush pass among the 20 unit testbenches; the flush test keeps three listed misses (known issue 8) | partly | 85b2fd1, release run, `runs/unit-tests-from-spec.md` |
+| Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | 85b2fd1, release run; `runs/pins-and-clocks-feasibility.md` |
+| Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass, the flush among the copy-lifecycle runs; all three bug variants caught; longest run 113 s | yes | 85b2fd1, release run, `runs/model-*.md` |
+| Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 24 rows: 23 live rows caught (3 by time-out) and one marked equivalent, with rows in the constraints and the flow and a row from every unit the release changed (cell buffer M025, group splitter M026) | yes | d6228cc, CI run, `runs/mutants.md` |
 | External interface timing | a budget for every interface, assumed figures marked | budgets for the SRAM, ingress, credit, fabric, SPI, oscillator and reset in doc/clocks.rst; not checked by a tool (known issue 2) | partly | `runs/io-check.md`, `runs/spi-read-timing.md` |
 
 ## Known issues
@@ -93,16 +93,25 @@ pass rule of `make pnr-seeds`, not the RTL.
    designs; no clock of this design is related to another.
 2. **I/O timing rests on assumed figures.** nextpnr does not time paths to and from pins. Every budget is in
    doc/clocks.rst (Interface budgets), and every routed seed is checked for the I/O cells the budgets assume
-   (runs/io-check.md), but the check covers nextpnr's configuration, not silicon. The SRAM figures come from
-   two data sheets and the SRAM input hold of 0.5 ns is still a typical figure (the budget tolerates up to
-   2.83 ns). The PLL limits come from ecppll and secondary sources, not the data sheet itself, and lock was seen
-   only in the behavioural model. The LVDS receivers on the true pins of C/D pairs are allowed by the Trellis
-   database with the x2 gearing and edge clocks, but no Lattice document found gives their performance at
-   400 Mb/s. The oscillator's jitter limit and the credit link's DELAYG-to-clock mismatch (1.19 ns of room)
-   are not measured. spi_miso and host_interrupt_n leave from fabric flip-flops about 6.5 ns before the pin.
-   The SRAM data pins have no pull and float in idle and turnaround cycles, and a glitch on board_reset_n
-   resets the whole engine, so the board must filter it.
-3. **Timing margins.** On the release run the core clock has 12.5% margin on the committed seed 1 and 2.2% on seed 4 (91.95 MHz), its worst paths in the queue manager; the page allocator's free-page count, registered now, is off that list (146 to 159 MHz out of context). The right fabric clock is met on seed 1 by 0.3% and missed on seed 2 (114.69 MHz): a link's counter of ordinary cells started is placed near its reader in the core, far from the link logic that enables it. Registering the enable at the link is the fix (doc/floorplan.rst); it was not made after the release. Out of context the queue manager has 3 to 6% margin at 120 MHz, and the ingress receiver meets 133 MHz on one seed of three.
+   (runs/io-check.md), but the check covers nextpnr's configuration, not silicon. The SRAM figures come from two
+   data sheets and the SRAM input hold of 0.5 ns is still a typical figure (the budget tolerates up to 2.83 ns).
+   The PLL limits come from ecppll and secondary sources, not the data sheet itself, and lock was seen only in
+   the behavioural model. The LVDS receivers on the true pins of C/D pairs are allowed by the Trellis database
+   with the x2 gearing and edge clocks, but no Lattice document found gives their performance at 400 Mb/s. The
+   oscillator's jitter limit and the credit link's DELAYG-to-clock mismatch (1.19 ns of room) are not measured.
+   spi_miso and host_interrupt_n leave from fabric flip-flops, whose routes to the pad take 4.9 to 6.3 ns on the
+   four release seeds; with the assumed 2.0 ns output buffer MISO then leaves the pin up to 8.6 ns after its
+   edge (seed 3), beyond the 2 to 8 ns that the SPI read budget allows, which its 24.5 ns of setup margin covers
+   (doc/floorplan.rst). The SRAM data pins have no pull and float in idle and turnaround cycles, and a glitch on
+   board_reset_n resets the whole engine, so the board must filter it.
+3. **Timing margins.** On the release run every clock is met on all four seeds. The core clock has the
+   thinnest margin: 15.3% on the committed seed 1 and 7.6% on seed 2 (96.80 MHz), its worst paths in the
+   queue manager or from the count port through the group splitter, which now sits at the left edge, into the
+   queue manager's enqueue ready (doc/floorplan.rst). The fabric clocks have 35% or more since the link's
+   started counters count from a registered pulse. Out of context the queue manager has 3 to 6% margin at
+   120 MHz; the group splitter meets 120 MHz on two seeds of three, its margin thin across its count stage,
+   its main stage and the load enables of its twelve places (a trial of a faster encoder did not fix it,
+   runs/ooc-group-splitter.md); and the ingress receiver meets 133 MHz on one seed of three.
 4. **Slip recovery limits.** The receiver follows slips that leave the lanes within 20 bits of each other; larger
    slips and eye drift without a slip still need the packet processor to retrain. A payload that carries a
    whole valid frame with its delimiter and CRC can be delivered as a packet if the search meets it while
@@ -132,19 +141,26 @@ pass rule of `make pnr-seeds`, not the RTL.
    occupancy where the specification and the RTL tag each entry when it is taken. The default queue limit of
    4,096 lets the descriptors run out before held queues fill, so the starvation run lowers it to 256. The
    1,024-cell credit window never binds in the rate runs. The steady state is judged from the printed figures,
-   not by an automatic pass or fail. The reference model's check of full_rate has become slow: for every frame it counts the held pages,
-   descriptors and entries over every live packet (`_resources`), and its check of the release log had not
-   finished after 20 minutes, where the check of the same run on the earlier model took 2 minutes; the
-   release's full_rate figures therefore come from the log without the model's verdict.
-7. **Fanout-one latency.** The derived worst case is now 1.94 us, with the group splitter's backlog bounded at
-   one packet being split and three waiting; the largest measured latency is 1,632 ns over 1,267 samples of mixed traffic and 1,370 ns over 1,109 probes behind back-to-back 64-byte packets of fanout 32 (release run). No run forces the
-   derived case, and the 0.44 and 0.34 us items (enqueue to read request, wait for the slot boundary) come from
-   earlier measurements. A fanout-one packet that cannot pass because a waiting packet has a copy for its queue
-   waits behind it; only the splitter's unit test covers that. The reference model's bound on when the splitter
-   may refuse a packet is taken from the unit test with margin, not derived. Under overload the ingress FIFO
-   drops frames that no counter records (853 in the run on the earlier RTL). While some queue's head copy
-   stays expedited (its link down, for example), picks are never held, so wake-ups and loads get only the
-   cycles without a pick; link room should bound this, but no test forces it.
+   not by an automatic pass or fail. For every frame the model counts the held pages, descriptors and entries
+   over every live packet, so a copy that never leaves its queue makes the check of a long run slow; the check
+   of a full-length run therefore fails after 30 minutes and names the oldest copies still at a queue's head.
+   The rate runs fail their summary on any drop or refusal counter that is not zero or was not read.
+7. **Fanout-one latency.** The derived worst case is 1.94 us; a fanout-one copy that passes does not wait for
+   the group splitter's backlog (one packet being split and up to twelve waiting). The largest measured latency
+   is 1,740 ns over 1,267 samples of mixed traffic and 1,410 ns over 1,109 probes behind back-to-back 64-byte
+   packets of fanout 32 (release run). No run forces the derived case, and the 0.44 and 0.34 us items (enqueue
+   to read request, wait for the slot boundary) come from earlier measurements. A fanout-one packet that cannot
+   pass because a waiting packet has a copy for its queue waits behind it; only the splitter's unit test covers
+   that. The reference model's time for a packet in the splitter, and so its bound on when the splitter may
+   refuse a packet, is an estimate from the unit test and full_rate, not derived: a packet of fanout 31 took 2.7
+   cycles a copy there against the model's 1.1. The twelve places are sized by a replay of the full_rate mix
+   (scripts/splitter_backlog.py, at most 8 waiting with that slow time for every large fanout), not by a bound
+   on the queue manager's rate. The model's margin for copies that may have left their queue before a waiting
+   frame's copies arrive grows with that estimated wait (three times it), which makes more admissions in
+   full_latency_backlog taken from the log. Under overload the ingress FIFO drops frames that no counter records
+   (853 in the run on the earlier RTL). While some queue's head copy stays expedited (its link down, for
+   example), picks are never held, so wake-ups and loads get only the cycles without a pick; link room should
+   bound this, but no test forces it.
 8. **Findings of the unit tests written from the documents.** The earlier listed misses are settled
    (runs/unit-tests-from-spec.md, Settled). The queue flush test keeps three listed misses: after a flush and a
    copy sent through the flushed queue, POOL_FREE reads one low with no copy held although every entry can be
@@ -202,8 +218,10 @@ pass rule of `make pnr-seeds`, not the RTL.
 21. **Expedited head and the slot.** A queue whose head copy is expedited waits for its link's expedite slot and
     is never sent as an ordinary cell instead; a busy slot therefore delays it by up to one cell time.
 22. **Resources above the estimate.** The design uses 163 of 208 block RAMs (78%) against the requirements'
-    estimate of 142, because of the free FIFOs (30) and the pool mirror (21), and the queue manager about
-    10,900 LUTs against 7,000.
+    estimate of 142, because of the free FIFOs (30) and the pool mirror (21). Its logic, 39,055 LUT4 cells
+    after packing (47%), stays below the estimate of 52,000 LUTs, but by `scripts/unit_utilization.py` on the
+    release netlist the scheduler takes 8,757 LUT4 (a carry cell counted as two) against its 6,000; the queue
+    manager takes 6,526 LUT4 and 524 LUT RAM cells against 7,000.
 23. **One waiting SPI request.** The SPI target holds one request at a time; this is safe only because every
     access is answered within about 1.4 us, well inside a transaction.
 24. **Netlist smoke test limits.** The DP16KD pin mapping of the project's block RAM model follows Yosys's memory

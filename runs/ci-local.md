@@ -118,3 +118,9 @@ one of them. The outputs of every case of the release run (the 21 CI cases with 
 full-length runs of 703e352) hold none. The new rule was seen to fail once: with the stage-overlap check made
 to fire on every write-stage operation in a scratch copy, `four_state` fails with "an RTL simulation check
 fired"; on 24366df plus the change, four_state and queue_flush pass.
+
+Release 1.0. On a clean clone of d6228cc (the release commit 85b2fd1 with its records and the two new
+planted-fault rows), `env -i PATH=$PATH HOME=/tmp/emptyhome CI=true TMPDIR=/tmp .ci/run` with nothing else
+running: `10 passed, 0 failed` in 13 min 18 s (unit 123 s with 20 units, pins 55 s, mutants 411 s with 24
+rows, 23 live rows caught, 3 of them by time-out, sim 194 s with 21 of 21 cases, coverage 93.5%). The
+commits after it change the README and the release record only.
