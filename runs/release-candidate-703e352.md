@@ -6,7 +6,7 @@ The splitter was changed after it, so release 1.0 is now the run recorded in run
 figures below stand only for 703e352.
 
 The release run was made from a clean checkout of 703e352 (`git clone`, build/ an empty folder under
-/var/cache) on the 15-core machine, with a CI run and helper jobs beside it for part of the time. The RTL of
+/var/cache) on the 15-core machine, with a CI run and other jobs beside it for part of the time. The RTL of
 703e352 is the final RTL; the later commits change records, documents, the planted-fault table, the order in
 which `make full` starts its runs and the pass rule of `make pnr-seeds`.
 
