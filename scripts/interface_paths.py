@@ -8,9 +8,13 @@ nextpnr does not time paths to and from pins, so these are the net delays of its
 the tile distance (X plus Y) between the two ends of the longest connection of each group. It prints a Markdown
 table and fails on a missing or unparsable file or when a group finds no connection."""
 import json
+import os
 import pathlib
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_io import CheckError, load_routed  # noqa: E402
 
 # group, port name pattern, the side of the I/O cell (to: fabric drives it, from: it drives the fabric), the
 # cell ports of that side
@@ -41,24 +45,15 @@ def location(cell):
 def main(folder):
     folder = pathlib.Path(folder)
     try:
-        design = json.loads((folder / "placed.json").read_text())
+        top, _, port_bits = load_routed(str(folder / "placed.json"))
         report = json.loads((folder / "report.json").read_text())
-    except (OSError, ValueError) as error:
+    except (CheckError, OSError, ValueError) as error:
         fail(str(error))
-    tops = [module for module in design.get("modules", {}).values() if module.get("attributes", {}).get("top")]
-    if len(tops) != 1:
-        fail("placed.json has no single top module")
-    cells = tops[0].get("cells", {})
+    cells = top["cells"]
     if "detailed_net_timings" not in report:
         fail("report.json has no detailed_net_timings (nextpnr needs --detailed-timing-report)")
 
     # each pad's B pin is a bit of a top-level port; its I/O logic cell shares the pad's tile and letter
-    port_bits = {}
-    for name, port in tops[0].get("ports", {}).items():
-        bits = port.get("bits", [])
-        for index, bit in enumerate(bits):
-            number = port.get("offset", 0) + (len(bits) - 1 - index if port.get("upto") else index)
-            port_bits[bit] = f"{name}[{number}]" if len(bits) > 1 or "offset" in port else name
     pads, port_name = {}, {}
     for name, cell in cells.items():
         if cell.get("type") == "TRELLIS_IO":
