@@ -55,7 +55,9 @@ changes (`flow/stage.sh` keeps a hash), not their dates.
 Release 1.0 is commit 85b2fd1. Every figure below comes from its release run (`runs/release-1.0.md`), made
 from a clean checkout of that commit with build/ empty, unless the row names another run. The release run
 of the earlier commit 703e352 lost copies in full_rate without showing it (`runs/full-rate-backlog.md`), and
-its record is kept as `runs/release-candidate-703e352.md`.
+its record is kept as `runs/release-candidate-703e352.md`. The commits after 85b2fd1 change records,
+documents, two planted-fault rows (run in CI on d6228cc) and the loader of the interface-path report (the same
+tables on the four release seeds), not the RTL, the testbenches or the flow's settings.
 
 | Item | Target | Result | Met | Commit, run |
 |---|---|---|---|---|
