@@ -740,7 +740,9 @@ ingress gearbox start-up   clock_management      management reset, release after
 
 The board reset is the one asynchronous signal that ``board_reset_n`` and the system PLL's lock make
 together (Oscillator and board reset above). reset_configuration keeps the core configuration, the
-counters and the group table through a core reset, so only the board reset clears them.
+counters and the group table through a core reset, and only the board reset clears the configuration
+and the counters. The group table keeps its entries through every reset. After configuration every
+entry is an empty bitmap.
 
 A reset that the management domain asserts for another domain reaches it asynchronously and is
 released by that domain's own reset_sync. No reset of one link touches the shared clock cells of
@@ -767,7 +769,8 @@ receivers ignore what they sample while in reset.
 =================================  ====================  ================================================
 Ports                              Reset                 While in reset
 =================================  ====================  ================================================
-sram_chip_enable_n, sram_write_n   reset_sram            high: deselected, no write. High from
+sram_chip_enable_n, sram_write_n   reset_sram            high from the second clock_sram edge of the
+                                                         reset: deselected, no write. High from
                                                          configuration (preset I/O registers)
 sram_data                          reset_sram            released: the lane enables are high from the
                                                          second clock_sram edge of the reset and from
@@ -785,11 +788,7 @@ fabric_data, fabric_clock          fabric side start-up  the side's gearboxes ar
                                                          stopped for 0.64 us. What an ODDRX2F drives in
                                                          reset was not found in a data sheet
 spi_miso                           reset_management      low
-host_interrupt_n                   reset_management      high (no interrupt). From configuration until the
-                                                         first clock_management edge, which may not come
-                                                         before the system PLL locks, it is low, because
-                                                         its flip-flop has no initial value and starts at
-                                                         zero
+host_interrupt_n                   reset_management      high (no interrupt), from configuration too
 =================================  ====================  ================================================
 
 Models

@@ -405,9 +405,11 @@ that the host had set.
        link, free-page FIFO, free-descriptor FIFO, queue pool or pool mirror).
    * - 1
      - Loss of the ingress word clock, or the ingress receiver leaving the locked state (STATUS bit 0
-       falling on a framing error or a retrain).
+       falling on a framing error or a retrain), or a host reset of the domain (CONTROL[2]) while the
+       receiver was locked.
    * - 2
-     - Loss of the credit word clock, or the credit link going down.
+     - Loss of the credit word clock, or the credit link going down, or a host reset of the domain
+       (CONTROL[3]) while the link was up.
    * - 3
      - A descriptor was quarantined (the QUARANTINED count rose).
    * - 4
@@ -434,7 +436,8 @@ set again.
    * - 4
      - Double: flip bit1 as well as bit0.
    * - 11:5
-     - bit0, the first codeword bit to flip.
+     - bit0, the first codeword bit to flip. Codeword bits are numbered from the data bits up: bit n is
+       data bit n, and the check bits follow the data. For the SRAM, bit n is sram_data bit n.
    * - 18:12
      - bit1, the second codeword bit to flip.
    * - 31
@@ -457,10 +460,9 @@ FIFO's 19.
 Counters of other domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These 32-bit counters wrap, and neither their own units nor the management domain resets them. They
-are counted in their own domains and crossed to the
-management domain as gray code, so a read returns a value that the counter held no more than four
-management cycles earlier. INGRESS_REALIGNS and CREDIT_REALIGNS also add the clock losses in a register of
+These 32-bit counters wrap. No reset clears them, the board reset included, and they start at zero at
+configuration. They are counted in their own domains and crossed to the management domain as gray code,
+so a read returns a value that the counter held no more than four management cycles earlier. INGRESS_REALIGNS and CREDIT_REALIGNS also add the clock losses in a register of
 their own, which makes their bound five cycles.
 
 .. list-table::
@@ -506,21 +508,27 @@ their own, which makes their bound five cycles.
    * - 0x0300 + l
      - LINK_CELLS_SENT
      - fabric
-     - Cells sent on link l (0 to 3).
+     - Cells begun on link l (0 to 3), a cell cut by a link reset included. Cells that a link reset
+       flushes from the buffer are not counted.
    * - 0x0308
      - INGRESS_REALIGNS
      - ingress
      - Framing errors of the locked ingress receiver (a word outside a frame, at the current lane delays,
-       that is not IDLE, SOF0, SOF1 or a training word), and losses of the ingress word clock.
+       that is not IDLE, SOF0, SOF1 or a training word), and losses of the ingress word clock. A host
+       reset of the domain counts no realignment.
    * - 0x0309
      - CREDIT_REALIGNS
      - credit
-     - Realignments of the credit receiver.
+     - Realignments of the credit receiver. A host reset of the domain counts no realignment.
    * - 0x030A
      - INGRESS_RETRAINS
      - ingress
      - Training sequences seen by the ingress receiver, each of which starts a training, including those
        given up when the sequence stops early.
+
+CREDIT_GOOD and CREDIT_BAD count messages only while the credit receiver is locked. After a loss or a
+reset it counts none until four good messages in a row confirm an alignment, and the fourth is counted in
+CREDIT_GOOD.
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -558,7 +566,7 @@ by the configuration reset, which follows the board reset. A core reset alone ke
      - WEIGHTS
      - RW
      - 0x124
-     - [3:0] class 1, [7:4] class 2, [11:8] class 3 round-robin weights.
+     - [3:0] class 1, [7:4] class 2, [11:8] class 3 round-robin weights. A weight of 0 counts as 1.
    * - 0x0105
      - QUEUE_RESERVE
      - RW
@@ -568,7 +576,7 @@ by the configuration reset, which follows the board reset. A core reset alone ke
      - QUEUE_LIMIT
      - RW
      - 4096
-     - [14:0] occupancy limit of every queue above its reserve.
+     - [14:0] limit on the copies each queue holds, applied above its reserve.
    * - 0x0107
      - QUEUE_FLUSH
      - RW
@@ -635,7 +643,9 @@ read-back returns the corrected bitmap, and an uncorrectable entry is returned a
      - Frames dropped for a length outside 40 to 9216 bytes.
    * - 0x0113
      - DROP_TRUNCATED
-     - Frames cut by a FIFO overflow, by a retrain, or by a delimiter found inside a trial frame.
+     - Frames cut by a FIFO overflow, by a retrain, or by a delimiter found inside a trial frame, or by a
+       reset of the ingress domain (CONTROL[2] or a loss of the ingress clock) while the frame was being
+       written.
    * - 0x0114
      - DROP_PARITY
      - Frames dropped for an ingress FIFO parity error.
@@ -668,7 +678,8 @@ read-back returns the corrected bitmap, and an uncorrectable entry is returned a
      - Uncorrectable errors in the on-chip memories, one per word read.
    * - 0x0120
      - RESYNCS
-     - Queue credit resynchronizations.
+     - Queues released at the end of a credit resynchronization. An event that comes while a queue
+       resynchronizes starts it again and counts once.
    * - 0x0121
      - STALE_COMPLETIONS
      - Completions dropped for an old epoch.
@@ -752,7 +763,8 @@ Resets
    * - Reset
      - Effect on the register bus
    * - Board reset
-     - Clears everything listed as reset above, in both domains.
+     - Clears everything listed as reset above, in both domains. The group table keeps its entries
+       through every reset. After configuration every entry is an empty bitmap.
    * - Management reset alone
      - The SPI transaction in progress is dropped and the port waits for the next fall of chip select.
        CONTROL, INTERRUPT_STATUS, INTERRUPT_ENABLE, the management copy of ECC_INJECT and LATE_READS,

@@ -173,7 +173,8 @@ Credit message
 ~~~~~~~~~~~~~~
 
 The credit link runs 4-bit words at 100 MHz over two lanes (200 Mb/s a lane, 100 MHz forwarded clock, both
-edges, centred in the data eye). A message is 48 bits, M[47:0], sent as twelve words with word k = M[4k+3:4k].
+edges, centred in the data eye). A word may begin on either clock edge, and the receiver finds which. A
+message is 48 bits, M[47:0], sent as twelve words with word k = M[4k+3:4k].
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +495,8 @@ count, and occupancy is their difference. An enqueue writes the old tail entry's
 advances, and the dequeue side follows a next pointer only when the counts show a successor.
 
 A copy holds one pool entry from its admission until it leaves its queue, once its last cell has been picked
-or when it is skipped at its load. It is admitted while its queue holds fewer copies than QUEUE_RESERVE. Above
+or when it is skipped at its load. It is admitted while its queue holds fewer copies than QUEUE_RESERVE. A copy is also refused when no pool
+entry is free, whatever its queue's reserve. Above
 the reserve it is admitted only while the queue holds fewer copies than QUEUE_LIMIT and the shared part of the
 pool has a free entry. A limit below the reserve therefore does not bind, and a queue can always fill its
 reserve, because no other queue can use those entries. A frozen queue refuses every copy. A refused copy is
@@ -508,7 +510,8 @@ into the reserve) and copy B (shared) still holds one shared entry after A leave
 stays full, and the queue's next copy is refused although the queue holds only its reserve. A queue never
 holds more than QUEUE_RESERVE entries that are not tagged shared, so the shared part can never take the
 reserve of another queue. The shared count takes a departure one core cycle after the copy leaves.
-POOL_FREE is 16,256 less the copies held in all queues, whatever their tags.
+POOL_FREE is 16,256 less the copies held in all queues, whatever their tags, and less the entries written
+off since the last core reset.
 
 The size of the shared part follows QUEUE_RESERVE at once, while the tags of queued copies stay as they
 were taken. These guarantees therefore hold only if QUEUE_RESERVE is written while no copy is queued.

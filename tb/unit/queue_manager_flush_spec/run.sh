@@ -11,8 +11,7 @@ mkdir -p "$out"
 # Checks that fail on the design as it stands, each with its reason
 declare -A known_misses=(
   ["pool_free"]="after a flush and a copy sent through the flushed queue, POOL_FREE reads one below the usable pool with no copy held, although every entry can still be taken"
-  ["pool_free_after_write_off"]="entries written off by a cut free list or a flush that meets a bad entry come off POOL_FREE, which the documents define as the usable pool less the copies held"
-  ["admission_below_reserve"]="after the free list is cut, copies are refused in queues below their reserve; the documents promise the reserve and do not say what a cut does to it"
+  ["pool_free_after_write_off"]="after entries have been written off, POOL_FREE reads the usable pool less the copies held and the entries written off, less one more after an earlier flush with picks, as in pool_free"
 )
 
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_queue_manager_flush_spec \

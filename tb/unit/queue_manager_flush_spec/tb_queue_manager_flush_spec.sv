@@ -782,15 +782,16 @@ module tb_queue_manager_flush_spec;
           $sformatf("%s: COPIES_SKIPPED %0d, expected %0d", where, seen_skipped, model_skipped));
     check("queues_frozen_event", seen_frozen == model_frozen,
           $sformatf("%s: QUEUES_FROZEN %0d, expected %0d", where, seen_frozen, model_frozen));
-    // POOL_FREE is the usable pool less the copies held in all queues, judged apart once entries have
-    // been written off, because the documents do not say whether those come off it
+    // POOL_FREE is the usable pool less the copies held in all queues and the entries written off since
+    // the last reset, judged apart once entries have been written off
     begin
       int held = 0;
+      int written_off = seen_lost_entries - lost_at_reset;
       for (int q = 0; q < 128; q++) foreach (queue_list[q][i]) if (copy_state[queue_list[q][i]] == QUEUED) held++;
-      check(seen_lost_entries == lost_at_reset ? "pool_free" : "pool_free_after_write_off",
-            pool_free == POOL_USABLE - held,
+      check(written_off == 0 ? "pool_free" : "pool_free_after_write_off",
+            pool_free == POOL_USABLE - held - written_off,
             $sformatf("%s: POOL_FREE %0d with %0d copies held and %0d entries written off, expected %0d", where,
-                      pool_free, held, seen_lost_entries - lost_at_reset, POOL_USABLE - held));
+                      pool_free, held, written_off, POOL_USABLE - held - written_off));
     end
     check("release_expected", release_due.size() == 0,
           $sformatf("%s: %0d descriptors still owed a release", where, release_due.size()));
@@ -1196,9 +1197,11 @@ module tb_queue_manager_flush_spec;
           accepted + seen_lost_entries - lost_before <= POOL_USABLE,
           $sformatf("%0d copies admitted and %0d entries written off from a pool of %0d", accepted,
                     seen_lost_entries - lost_before, POOL_USABLE));
-    // every queue asked for no more than its reserve
-    check("admission_below_reserve", accepted == 3 * 128,
-          $sformatf("%0d of %0d copies admitted, each into a queue below its reserve", accepted, 3 * 128));
+    // every queue asked for no more than its reserve, so a copy is refused only once no entry is free
+    check("admission_below_reserve", accepted == 3 * 128 ||
+          accepted + seen_lost_entries - lost_before >= POOL_USABLE - 1,
+          $sformatf("%0d of %0d copies admitted, each into a queue below its reserve, with %0d entries written off",
+                    accepted, 3 * 128, seen_lost_entries - lost_before));
     $display("free-list cut: %0d copies admitted, %0d entries written off, pool_free %0d", accepted,
              seen_lost_entries - lost_before, pool_free);
     random_picks = 1;

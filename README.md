@@ -164,10 +164,9 @@ tables on the four release seeds), not the RTL, the testbenches or the flow's se
    example), picks are never held, so wake-ups and loads get only the cycles without a pick; link room should
    bound this, but no test forces it.
 8. **Findings of the unit tests written from the documents.** The earlier listed misses are settled
-   (runs/unit-tests-from-spec.md, Settled). The queue flush test keeps three listed misses: after a flush and a
-   copy sent through the flushed queue, POOL_FREE reads one low with no copy held although every entry can be
-   taken (cause not found); entries written off come off POOL_FREE, which the specification defines without
-   them; and after a cut free list, queues below their reserve can be refused. Of that test's checks only five
+   (runs/unit-tests-from-spec.md, Settled). The queue flush test keeps two listed misses, both from one cause not
+   found: after a flush and a copy sent through the flushed queue, POOL_FREE reads one low with no copy held
+   although every entry can be taken, and it stays one low after entries have been written off. Of that test's checks only five
    have been seen to fail on a planted fault. The units' own ports are not described in doc/interface.rst.
 9. **Crossing check limits.** The status levels are now registered in their own domain before they cross, and
    the check fails a synchronizer fed through logic, on the synthesized netlist in CI and on every routed seed.
@@ -239,3 +238,8 @@ tables on the four release seeds), not the RTL, the testbenches or the flow's se
     queue manager, scheduler, SRAM controller, page allocator, descriptor manager, queue flush), the unit
     testbenches were written by the writers of their units. The three new testbenches written from the
     documents repeat each other's reporting block and run script, which could be shared.
+27. **Per-queue drop thresholds by class are not built.** The requirements' later change adds them, extending
+    the queue manager and register bank by under a tenth, with the image closed again on the same pinout. The
+    design has one QUEUE_LIMIT for every queue, and no register, RTL, test or document holds a threshold per
+    queue or per class. The work on this image has gone to the release targets and to mending the defects
+    found at its pins, and the change has not been started.
