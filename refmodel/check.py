@@ -12,11 +12,24 @@ if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from refmodel import formats as f  # noqa: E402
-from refmodel.model import DEPARTURE_DRIFT, PAYLOAD_KEY, SYNC_NS, Model, ScenarioError  # noqa: E402
+from refmodel.model import DEPARTURE_DRIFT, PAYLOAD_KEY, SYNC_NS, WORD_NS, Model, ScenarioError  # noqa: E402
 from refmodel.stimulus import FormatError, parse_log_line, parse_stimulus  # noqa: E402
 
 MAX_SHOWN = 40
 SPI_READ_NS = 6800
+
+# A latency is timed from the packet's last byte. The frame's two CRC words follow that byte, and the lanes
+# of a working link end their bits within 20 bit times (50 ns) of each other, so the frame ends 20 to 70 ns
+# after it.
+FRAME_END_AFTER_BYTE_NS = (2 * WORD_NS, 2 * WORD_NS + 20 * WORD_NS / 4)
+
+
+def latency_start_error(record):
+    low, high = FRAME_END_AFTER_BYTE_NS
+    if low <= record["frame_end"] <= high:
+        return None
+    return ("latency timed from %.0f ns before the frame's end, where the packet's last byte ends %d to %d ns "
+            "before it" % (record["frame_end"], low, high))
 
 
 def _cells(payload):
@@ -395,6 +408,10 @@ class Checker:
         if len(records) != len(bounds):
             self.error("%d latency lines, the stimulus asks for %d" % (len(records), len(bounds)))
         self.bounded = []
+        for record in records:
+            error = latency_start_error(record)
+            if error:
+                self.error("line %d: %s" % (record["line"], error))
         for record, bound in zip(records, bounds):
             self.stats["latencies"] += 1
             if bound is not None:
@@ -446,7 +463,7 @@ def example_log(expectation):
         values.append(value)
         lines.append("read %04x %08x" % (entry["address"], value))
     for bound in expectation["latencies"]:
-        lines.append("latency %d" % ((bound or 2000) // 2))
+        lines.append("latency %d %d" % ((bound or 2000) // 2, FRAME_END_AFTER_BYTE_NS[0]))
     lines.append("done")
     return "\n".join(lines) + "\n"
 
@@ -584,7 +601,8 @@ def main(argv=None):
         bounded = sorted(getattr(checker, "bounded", []))
         if bounded:
             count = len(bounded)
-            print("%s: bounded latencies %d: min %.0f, median %.0f, 99th percentile %.0f, max %.0f ns"
+            print("%s: bounded latencies %d, from the packet's last byte: min %.0f, median %.0f, "
+                  "99th percentile %.0f, max %.0f ns"
                   % (name, count, bounded[0], bounded[count // 2],
                      bounded[min(count - 1, 99 * count // 100)], bounded[-1]))
             bins = {}

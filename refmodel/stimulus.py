@@ -201,9 +201,9 @@ def parse_log_line(text):
             raise FormatError("read takes 2 fields")
         return kind, {"address": _hex(rest[0]), "data": _hex(rest[1])}
     if kind == "latency":
-        if len(rest) not in (1, 2) or rest[1:] not in ([], ["open"]):
-            raise FormatError("latency takes a time and an optional open")
-        return kind, {"ns": _time(rest[0]), "open": rest[1:] == ["open"]}
+        if len(rest) not in (2, 3) or rest[2:] not in ([], ["open"]):
+            raise FormatError("latency takes a time, the frame's end after the last byte and an optional open")
+        return kind, {"ns": _time(rest[0]), "frame_end": _time(rest[1]), "open": rest[2:] == ["open"]}
     if kind == "mark":
         if len(rest) != 2:
             raise FormatError("mark takes 2 fields")

@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
+from refmodel.check import latency_start_error  # noqa: E402
 from refmodel.model import NAMES, REGISTERS  # noqa: E402
 from refmodel.stimulus import FormatError, parse_log_line  # noqa: E402
 
@@ -45,7 +46,10 @@ def read_log(path, copies=None, marks=None):
                 reads.append((NAMES.get(record["address"], "%04x" % record["address"]),
                               record["data"]))
             elif kind == "latency":
-                latencies.append(record["ns"])
+                error = latency_start_error(record)
+                if error:
+                    errors.append("line %d: %s" % (number, error))
+                latencies.append((record["ns"], record["frame_end"]))
             elif kind == "mark" and marks is not None:
                 marks.append((record["time"], record["name"]))
             elif kind in ("tb_error", "cell_error"):
@@ -230,13 +234,17 @@ def main(argv=None):
 
 def report_latencies(latencies):
     if latencies:
-        ordered = sorted(latencies)
+        ordered = sorted(ns for ns, _ in latencies)
+        ends = [frame_end for _, frame_end in latencies]
         count = len(ordered)
         print()
-        print("Latency lines %d, open and unbounded probes included (the checker bounds the rest): "
+        print("Latency lines %d, from the packet's last byte to the first bit of its first cell, open and "
+              "unbounded probes included (the checker bounds the rest): "
               "min %.0f, median %.0f, 99th percentile %.0f, max %.0f ns"
               % (count, ordered[0], ordered[count // 2], ordered[min(count - 1, (99 * count) // 100)],
                  ordered[-1]))
+        print("The frame ended %s ns after its last byte" % ("%.0f" % ends[0] if min(ends) == max(ends)
+                                                            else "%.0f to %.0f" % (min(ends), max(ends))))
         print()
         print("| latency (ns) | samples |")
         print("|---|---|")

@@ -1,4 +1,4 @@
-"""Loss verdict of the full-length summary: zero counters pass, a refusal or a counter not read fails."""
+"""Full-length summary: the loss verdict, and latency figures timed from the packet's last byte."""
 
 import contextlib
 import io
@@ -13,9 +13,10 @@ import full_summary  # noqa: E402
 from refmodel.model import REGISTERS  # noqa: E402
 
 
-def write_log(folder, finals):
+def write_log(folder, finals, latencies=()):
     lines = ["cells %d %d %d %d %d" % (1000 * step, 3 * step, 3 * step, 3 * step, 3 * step) for step in range(12)]
     lines += ["read %04x %08x" % (REGISTERS[name], value) for name, value in finals.items()]
+    lines += ["latency %s" % fields for fields in latencies]
     lines.append("done")
     path = os.path.join(folder, "run.log")
     with open(path, "w") as handle:
@@ -49,6 +50,34 @@ class LosslessTest(unittest.TestCase):
         status, output = self.run_summary(finals)
         self.assertEqual(status, 1)
         self.assertIn("DROP_PARITY not read", output)
+
+
+class LatencyTest(unittest.TestCase):
+
+    def run_summary(self, latencies):
+        with tempfile.TemporaryDirectory() as folder:
+            output = io.StringIO()
+            with contextlib.redirect_stdout(output):
+                status = full_summary.main([write_log(folder, {}, latencies)])
+        return status, output.getvalue()
+
+    def test_figures_from_the_last_byte(self):
+        latencies = ["%d 20" % (1400 + 10 * index) for index in range(100)] + ["2600 25 open"]
+        status, output = self.run_summary(latencies)
+        self.assertEqual(status, 0, output)
+        self.assertIn("Latency lines 101, from the packet's last byte", output)
+        self.assertIn("min 1400, median 1900, 99th percentile 2390, max 2600 ns", output)
+        self.assertIn("The frame ended 20 to 25 ns after its last byte", output)
+
+    def test_frame_end_start_fails(self):
+        status, output = self.run_summary(["1400 20", "1380 0"])
+        self.assertEqual(status, 1)
+        self.assertIn("line 14: latency timed from 0 ns before the frame's end", output)
+
+    def test_line_without_the_frame_end_fails(self):
+        status, output = self.run_summary(["1400 20", "1380"])
+        self.assertEqual(status, 1)
+        self.assertIn("line 14: latency takes a time, the frame's end", output)
 
 
 if __name__ == "__main__":

@@ -121,7 +121,7 @@ class BadLogTest(unittest.TestCase):
 
     def test_missing_done(self):
         self.assertFails(lines()[:-1], "no done line")
-        self.assertFails(lines() + ["latency 10"], "done must be the last line")
+        self.assertFails(lines() + ["latency 10 20"], "done must be the last line")
 
     def test_unparsed_line(self):
         rows = lines()
@@ -178,8 +178,18 @@ class BadLogTest(unittest.TestCase):
     def test_latency(self):
         rows = [row for row in lines() if not row.startswith("latency")]
         self.assertFails(rows, "latency lines")
-        rows = [("latency 2500" if row.startswith("latency") else row) for row in lines()]
+        rows = [("latency 2500 20" if row.startswith("latency") else row) for row in lines()]
         self.assertFails(rows, "above 2000")
+
+    def test_latency_from_the_last_byte(self):
+        for frame_end in (20, 25, 70):
+            rows = [("latency 1980 %d" % frame_end if row.startswith("latency") else row) for row in lines()]
+            self.assertEqual(errors(join(rows)), [], frame_end)
+        for frame_end in (0, 19, 71):
+            rows = [("latency 1980 %d" % frame_end if row.startswith("latency") else row) for row in lines()]
+            self.assertFails(rows, "latency timed from %d ns before the frame's end" % frame_end)
+        rows = [("latency 1980" if row.startswith("latency") else row) for row in lines()]
+        self.assertFails(rows, "not understood")
 
     def test_marks(self):
         rows = [row for row in lines() if not row.startswith("mark")]

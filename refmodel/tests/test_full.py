@@ -156,7 +156,7 @@ class ProbeTest(unittest.TestCase):
         text = stimulus(group(7, [0]), frame(7, 1, 1500, 0), "wait 20000", "probe 2000", frame(7, 1, 64, 1))
         ends = frame_ends(text)
         times = {0: ends[0] + 5000, 1: ends[1] + 1500}
-        log = leave(text, times) + ["latency 2500", "done"]
+        log = leave(text, times) + ["latency 2500 20", "done"]
         expectation = Model(departures=departures_from_log("\n".join(log))).run(
             parse_stimulus(text)).expectation()
         self.assertEqual(expectation["latencies"], [2000])
@@ -207,9 +207,11 @@ class LogLineTest(unittest.TestCase):
         self.assertEqual(parse_log_line("sample 1200 010b 00003f80"),
                          ("sample", {"time": 1200.0, "address": 0x10B, "data": 0x3F80}))
         self.assertEqual(parse_log_line("cells 1200 1 2 3 4")[1]["cells"], [1, 2, 3, 4])
-        self.assertEqual(parse_log_line("latency 9000 open")[1], {"ns": 9000.0, "open": True})
+        self.assertEqual(parse_log_line("latency 9000 25 open")[1], {"ns": 9000.0, "frame_end": 25.0, "open": True})
         with self.assertRaises(Exception):
-            parse_log_line("latency 9000 closed")
+            parse_log_line("latency 9000 25 closed")
+        with self.assertRaises(Exception):
+            parse_log_line("latency 9000 open")
         with self.assertRaises(Exception):
             parse_log_line("cells 1200 1 2 3")
 
@@ -230,7 +232,7 @@ class SummaryTest(unittest.TestCase):
                                         ("turnarounds", 0x204, 600), ("busy", 0x205, 30000)):
                 lines.append("sample %d %04x %08x" % (time + 100, address, index * step))
             lines.append("sample %d 010b %08x" % (time + 200, 16000 - index % 2))
-        lines += ["latency 1100", "latency 1300", "done"]
+        lines += ["latency 1100 20", "latency 1300 25", "done"]
         return "\n".join(lines) + "\n"
 
     def summary(self, text):

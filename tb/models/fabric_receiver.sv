@@ -181,8 +181,9 @@ module fabric_receiver #(
         match = 1'b0;
     if (!match)
       return;
-    latency = start_ns - latency_frame_end_ns;
-    log_line($sformatf("latency %0d", longint'(latency)));
+    latency = start_ns - latency_byte_end_ns;
+    log_line($sformatf("latency %0d %0d", longint'(latency),
+                       longint'(latency_frame_end_ns - latency_byte_end_ns)));
     if (latency > latency_max_ns)
       report_tb_error($sformatf("latency %0d ns on link %0d exceeds %0d ns", longint'(latency), LINK,
                                 longint'(latency_max_ns)));

@@ -55,6 +55,9 @@ module ingress_source #(
   int unsigned frames_truncated = 0;
   real wire_quiet_ns = 0.0;
 
+  // Lateness of each lane's bits behind the undelayed bit boundaries, set at every link start
+  real lane_late_ns[4] = '{0.0, 0.0, 0.0, 0.0};
+
   // Word generator state
   typedef enum int {TRAIN, IDLE, FRAME, STOPPING} generator_state_t;
   generator_state_t state = TRAIN;
@@ -151,6 +154,15 @@ module ingress_source #(
   endtask
 
   // Word generator
+  function automatic real latest_of(input int first_lane, input int last_lane);
+    real late;
+    late = lane_late_ns[first_lane];
+    for (int lane = first_lane + 1; lane <= last_lane; lane++)
+      if (lane_late_ns[lane] > late)
+        late = lane_late_ns[lane];
+    return late;
+  endfunction
+
   function automatic int words_of(input int length);
     return 4 + (length + 1) / 2 + 2;
   endfunction
@@ -181,9 +193,11 @@ module ingress_source #(
     frames_pending--;
   endtask
 
-  // Called when a word starts on the undelayed lanes; end_ns is when it has left every lane
-  task automatic generate_word(input real end_ns, output logic [15:0] word, output bit stop);
+  // Called when a word starts on the undelayed lanes; word_end_ns is when it ends there
+  task automatic generate_word(input real word_end_ns, output logic [15:0] word, output bit stop);
+    real end_ns;
     int slot;
+    end_ns = word_end_ns + latest_of(0, 3);
     stop = 1'b0;
     word = 16'h0000;
     case (state)
@@ -215,6 +229,13 @@ module ingress_source #(
       slot = frame_head % FRAME_SLOTS;
       word = frame_word_value(slot, frame_word);
       frame_word++;
+
+      // The packet's last byte is the high byte of its last payload word (lanes 2 and 3), or the low
+      // byte (lanes 0 and 1) when a pad byte follows an odd length.
+      if (frame_word == 4 + (frame_length[slot] + 1) / 2 && frame_measure[slot] && latency_state == 2)
+        latency_byte_end_ns = word_end_ns + ((frame_length[slot] % 2 != 0) ? latest_of(0, 1)
+                                                                           : latest_of(2, 3));
+
       if (frame_word == frame_words) begin
         wire_quiet_ns = end_ns;
         if (frame_cut[slot] > 0) begin
@@ -267,7 +288,7 @@ module ingress_source #(
   logic [15:0] word_ring[64];
 
   initial begin
-    real bit_ns, boundary_ns, lane_offset[4], last_lane_ns, skew;
+    real bit_ns, boundary_ns, lane_offset[4], skew;
     int lane_delay[4], order[4], last_lane_bits, ring_index;
     longint bit_index, stop_bit;
     logic [15:0] word;
@@ -291,15 +312,13 @@ module ingress_source #(
     forever begin
       // link (re)start with a training sequence
       wait (running);
-      last_lane_ns = 0.0;
       last_lane_bits = 0;
       for (int lane = 0; lane < 4; lane++) begin
         lane_delay[lane] = int'($floor(lane_skew_ns[lane] / BIT_NS));
         lane_offset[lane] = lane_skew_ns[lane] - lane_delay[lane] * BIT_NS;
         lane_delay[lane] += SLIP_ROOM_BITS;
         order[lane] = lane;
-        if (lane_skew_ns[lane] + SLIP_ROOM_BITS * BIT_NS > last_lane_ns)
-          last_lane_ns = lane_skew_ns[lane] + SLIP_ROOM_BITS * BIT_NS;
+        lane_late_ns[lane] = lane_skew_ns[lane] + SLIP_ROOM_BITS * BIT_NS;
         if (lane_delay[lane] + 1 > last_lane_bits)
           last_lane_bits = lane_delay[lane] + 1;
       end
@@ -327,7 +346,7 @@ module ingress_source #(
           if (state == STOPPING) begin
             word = 16'h0000;
           end else begin
-            generate_word(boundary_ns + 4.0 * bit_ns + last_lane_ns, word, stop);
+            generate_word(boundary_ns + 4.0 * bit_ns, word, stop);
             if (stop)
               stop_bit = bit_index + 4 + longint'(last_lane_bits);
           end

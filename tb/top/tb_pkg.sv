@@ -19,6 +19,7 @@ package tb_pkg;
   // Latency measurement of one fanout-one frame (state 0 idle, 1 armed, 2 frame on the wire, 3 frame sent)
   int latency_state = 0;
   real latency_max_ns = 0.0;
+  real latency_byte_end_ns = 0.0;
   real latency_frame_end_ns = 0.0;
   int latency_length = 0;
   logic [7:0] latency_prefix[56];

@@ -767,7 +767,8 @@ module tb_top;
         // A measurement still open is closed with the time so far, a lower bound, so that the
         // frame stream never stops. The checker bounds a probe once it knows the queue was empty.
         if (latency_state == 3) begin
-          log_line($sformatf("latency %0d open", longint'($realtime - latency_frame_end_ns)));
+          log_line($sformatf("latency %0d %0d open", longint'($realtime - latency_byte_end_ns),
+                             longint'(latency_frame_end_ns - latency_byte_end_ns)));
           probes_open++;
         end else if (latency_state != 0) begin
           report_tb_error("probe: the previous probe frame is still on the wire");

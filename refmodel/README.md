@@ -34,6 +34,12 @@ difference, on a log it cannot read or parse, and on a stimulus it cannot predic
 `cell_error` or `tb_error` line, a missing or misplaced `done` line, any line it does not understand
 (blank lines included) and an empty log.
 
+A `latency` line fails above the bound of its `expect_latency`. It also fails when its frame ends less
+than 20 ns or more than 70 ns after the byte that it is timed from, because such a line is not timed
+from the packet's last byte. The frame's two CRC words follow that byte, and the four lanes of a working
+link end their bits within 20 bit times (50 ns) of each other. The full-length summary applies the same
+rule.
+
 ## How copies are compared
 
 Copies are compared queue by queue. Within a queue the copies must arrive in the predicted order, with

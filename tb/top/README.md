@@ -38,8 +38,12 @@ specifies, and the receivers check each cell against the largest grant that the 
 finished sending when the cell's first bit arrived. A cell's place in its queue's count is taken from
 its sequence number, so a lost cell does not hide a later cell that exceeds its grant.
 
-The latency of `expect_latency` runs from the end of the frame's last bit on the latest ingress lane to
-the start of the first bit of the first cell whose payload matches the frame.
+The latency of `expect_latency` runs from the end of the last bit of the packet's last byte to the start
+of the first bit of the first cell whose payload matches the frame. The last byte is the last payload
+byte, never the pad byte. For an even length it is the high byte of the last payload word, on lanes 2 and
+3, and for an odd length the low byte, on lanes 0 and 1. It ends with the later of its two lanes. The
+two CRC words follow it, so the frame ends 20 ns later on the same lane, and later still where another
+lane lags (24.8 ns for an odd length at the default skews). Each `latency` line gives that interval too.
 
 A copy that ends without its last cell is written as a `partial` line when the next first cell of its
 queue arrives, when its link starts training again, and at `end`. A link that restarts begins its
@@ -95,6 +99,7 @@ Verilator is a two-state simulator, so the checks for unknown values (outputs af
 SRAM control and write data, MISO) only bite under Icarus, and a fight on the SRAM data bus shows in
 Verilator only where the two drivers disagree. The fabric receiver expects the four lanes of a link to
 arrive aligned, as they leave one ODDRX2F edge clock; it does not deskew them. The latency match uses the
-first 56 payload bytes, which the generated payloads make unique. The grant check accepts a grant as
+first 56 payload bytes, which the generated payloads make unique. The latency's start takes every lane at
+its static skew and does not follow an `ingress_slip`. The grant check accepts a grant as
 soon as its message has ended, without the engine's receive and crossing time, so it is a little
 lenient.

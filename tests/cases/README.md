@@ -97,7 +97,7 @@ command has raised its chip select, and `at` waits for an absolute time.
 | `ingress_clock <0 or 1>` | stops or starts the ingress forwarded clock; the link retrains on return |
 | `ingress_ppm <ppm>`, `credit_ppm <ppm>` | clock offset from nominal |
 | `sram_flip <address> <bit> [<bit2>]` | flips stored bits of one 72-bit SRAM word |
-| `expect_latency <max_ns>` | the next frame is fanout-one, its first cell must leave within max_ns of its last bit |
+| `expect_latency <max_ns>` | the next frame is fanout-one, its first cell must leave within max_ns of the packet's last byte (its last payload byte) |
 | `drain <max_ns>` | waits until no cell has left for 5 us, fails after max_ns |
 | `end` | finish |
 
@@ -143,7 +143,7 @@ quiet, so they can sit inside a stream of back-to-back frames.
 | `packet <time_ns> <link> <queue> <length> <error> <payload_hex>` | one reassembled copy; error is 1 if any of its cells had `data_error` set |
 | `cell_error <time_ns> <link> <text>` | a cell with a bad CRC, a bad sequence number, or beyond its grant |
 | `read <addr> <data>` | result of a `spi_read_log`, both hex |
-| `latency <ns>` | measured for an `expect_latency` |
+| `latency <ns> <frame_end_ns>` | measured for an `expect_latency`, from the end of the packet's last byte to the first bit of its first cell; the frame ended frame_end_ns after that byte |
 | `tb_error <text>` | any other testbench check that failed |
 | `done` | the last line when the testbench finished normally |
 
@@ -163,7 +163,7 @@ Sampling writes two more:
 |---|---|
 | `cells <time_ns> <c0> <c1> <c2> <c3>` | cells received so far on each fabric link, at the start of a sampling round |
 | `sample <time_ns> <addr> <data>` | one register read of a sampling round, both hex |
-| `latency <ns> open` | a probe measurement closed by the next probe before its first cell came; the time is a lower bound |
+| `latency <ns> <frame_end_ns> open` | a probe measurement closed by the next probe before its first cell came; the time is a lower bound |
 
 Every write that takes an ECC_INJECT flip writes one more line, from a monitor that reads the write
 ports of the memories by hierarchical name (so not in the netlist smoke test). The reference model
