@@ -141,7 +141,8 @@ class Checker:
 
         self._marks([record for kind, record in records if kind == "mark"])
         self._cell_errors([record for kind, record in records if kind == "cell_error"])
-        self._copies([(kind, record) for kind, record in records if kind in ("packet", "partial")])
+        self._copies([(kind, record) for kind, record in records
+                      if kind in ("packet", "partial", "resumed")])
         self._reads([record for kind, record in records if kind == "read"])
         self._latencies([record for kind, record in records if kind == "latency"])
         self._injections([record for kind, record in records if kind == "inject"],
@@ -211,10 +212,13 @@ class Checker:
                     self.error("line %d: mark %s at %.0f ns, the model has it at %.0f ns"
                                % (record["line"], record["name"], record["time"], model_time))
 
+    # A link reset may cut the cell on the wire, which then fails its checks. A cell without a first
+    # cell belongs to a copy that went on after losing its first cells, which no reset allows.
     def _cell_errors(self, records):
         for record in records:
             tolerated = False
-            for window in self.expectation["tolerances"]:
+            windows = [] if "without a first cell" in record["text"] else self.expectation["tolerances"]
+            for window in windows:
                 start = self.mark_times.get(window["from"])
                 stop = float("inf") if window["to"] is None else self.mark_times.get(window["to"])
                 if window["link"] == record["link"] and start is not None and stop is not None \
@@ -226,15 +230,30 @@ class Checker:
 
     # copies
 
+    # A resumed line takes back the partial line that the queue's link restart wrote, and the
+    # queue's next line holds the whole copy, the cells before the restart and after it.
     def _copies(self, records):
         observed = {}
+        resumed = set()
         for kind, record in records:
             queue = record["queue"]
             if not 0 <= queue < f.QUEUE_COUNT or record["link"] != (queue >> 2) & 3:
                 self.error("line %d: queue %d does not belong to link %d"
                            % (record["line"], queue, record["link"]))
                 continue
-            observed.setdefault(queue, []).append((kind, record))
+            rows = observed.setdefault(queue, [])
+            if kind == "resumed":
+                if not rows or rows[-1][0] != "partial" or queue in resumed:
+                    self.error("line %d: queue %d resumed without a partial copy before it"
+                               % (record["line"], queue))
+                else:
+                    rows.pop()
+                    resumed.add(queue)
+                continue
+            if queue in resumed:
+                record["resumed"] = True
+                resumed.discard(queue)
+            rows.append((kind, record))
         present = set()
         for queue in sorted(set(observed) | {int(q) for q in self.expectation["queues"]}):
             expected = self.expectation["queues"].get(str(queue), [])
@@ -252,7 +271,15 @@ class Checker:
         if kind == "packet":
             if record["payload"] == entry["bytes"] and record["error"] == entry["error"]:
                 return "exact"
-            if entry["damage"] and cell_subsequence(record["payload"], entry["bytes"], True):
+            if entry["damage"] and not entry.get("prefix") \
+                    and cell_subsequence(record["payload"], entry["bytes"], True):
+                return "damaged"
+            return None
+        if entry.get("prefix"):
+            # cut by a link reset: the copy's first cells and nothing after them
+            cells = record["cells"]
+            if 0 < cells < len(_cells(entry["bytes"])) \
+                    and record["payload"] == entry["bytes"][:cells * f.CELL_PAYLOAD]:
                 return "damaged"
             return None
         if entry["damage"] and cell_subsequence(record["payload"], entry["bytes"], False) \
@@ -313,6 +340,8 @@ class Checker:
     def _unexpected(self, queue, kind, record, expected, matched, position):
         line = record["line"]
         what = "partial copy" if kind == "partial" else "copy"
+        if record.get("resumed"):
+            what += " resumed after a link restart"
         for index, entry in enumerate(expected):
             if entry["bytes"] == record["payload"]:
                 if kind == "packet" and record["error"] != entry["error"]:

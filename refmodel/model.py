@@ -1037,8 +1037,8 @@ class Model:
                 self._unknown(address, "core")
 
     # Cells in the link's buffer are lost, so a copy of the link that may be on the wire
-    # can arrive with cells missing, and cell errors on the link are accepted until the
-    # next mark.  Queued copies only wait.
+    # may end early, and cell errors on the link are accepted until the next mark.  Queued
+    # copies only wait.
     def _reset_link(self, link):
         self.link_reset[link] = True
         busy = False
@@ -2079,6 +2079,7 @@ class Model:
                 "copy": copy.ident, "frame": copy.packet.serial, "length": copy.packet.length,
                 "payload": payload.hex(), "error": error, "required": required,
                 "damage": copy.damage or copy.state == MAYBE or cut is not None,
+                "prefix": copy.damage and copy.state != MAYBE,
                 "alternatives": sorted(copy.alternatives) if copy.alternatives else None,
                 "deadline": copy.deadline,
             }

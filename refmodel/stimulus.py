@@ -192,6 +192,10 @@ def parse_log_line(text):
             raise FormatError("partial takes 5 fields")
         return kind, {"time": _time(rest[0]), "link": _dec(rest[1]), "queue": _dec(rest[2]),
                       "cells": _dec(rest[3]), "payload": _payload(rest[4])}
+    if kind == "resumed":
+        if len(rest) != 3:
+            raise FormatError("resumed takes 3 fields")
+        return kind, {"time": _time(rest[0]), "link": _dec(rest[1]), "queue": _dec(rest[2])}
     if kind == "cell_error":
         if len(rest) < 2:
             raise FormatError("cell_error takes a time, a link and a text")

@@ -244,6 +244,53 @@ class ToleranceTest(unittest.TestCase):
         self.assertTrue(any("after mark back" in error for error in found), found)
 
 
+LINK_RESET = stimulus(group(1, [1]), frame(1, 0, 1500, 0), "mark busy", "spi_write 0003 00000020",
+                      "spi_write 0003 00000000", "wait 40000", "mark back", frame(1, 0, 80, 1),
+                      "drain 100000", "mark after")
+
+
+class LinkRestartTest(unittest.TestCase):
+    def setUp(self):
+        self.rows = lines(LINK_RESET)
+        self.index = next(i for i, row in enumerate(self.rows) if row.startswith("packet") and row.split()[4] == "1500")
+        self.time = self.rows[self.index].split()[1]
+        self.data = payload(1500, 0)
+
+    def errors(self, replacement):
+        return errors(join(self.rows[:self.index] + replacement + self.rows[self.index + 1:]), LINK_RESET)
+
+    def test_cut_copy_ends_with_its_first_cells(self):
+        self.assertEqual(self.errors(["partial %s 1 4 3 %s" % (self.time, self.data[:168].hex())]), [])
+        self.assertEqual(self.errors([]), [])
+
+    def test_copy_with_cells_missing_fails(self):
+        found = self.errors(["packet %s 1 4 1388 0 %s" % (self.time, (self.data[:56] + self.data[168:]).hex())])
+        self.assertTrue(any("wrong content" in error for error in found), found)
+        found = self.errors(["partial %s 1 4 2 %s" % (self.time, (self.data[:56] + self.data[112:168]).hex())])
+        self.assertTrue(found)
+
+    def test_copy_resumed_whole_after_the_restart(self):
+        partial = "partial %s 1 4 3 %s" % (self.time, self.data[:168].hex())
+        self.assertEqual(self.errors([partial, "resumed %s 1 4" % self.time, self.rows[self.index]]), [])
+        joined = "packet %s 1 4 1388 0 %s" % (self.time, (self.data[:56] + self.data[168:]).hex())
+        found = self.errors([partial, "resumed %s 1 4" % self.time, joined])
+        self.assertTrue(any("copy resumed after a link restart of frame 0 has wrong content" in error
+                            for error in found), found)
+
+    def test_resumed_without_a_partial_copy_fails(self):
+        found = self.errors(["resumed %s 1 4" % self.time, self.rows[self.index]])
+        self.assertTrue(any("resumed without a partial copy" in error for error in found), found)
+
+    def test_cell_without_a_first_cell_fails_inside_the_window(self):
+        self.rows.insert(1, "cell_error 1500 1 bad CRC 0000, expected e0c0")
+        self.index += 1
+        self.assertEqual(self.errors([]), [])
+        self.rows.insert(2, "cell_error 1600 1 queue 4 sequence 27 without a first cell")
+        self.index += 1
+        found = self.errors([])
+        self.assertTrue(any("without a first cell" in error for error in found), found)
+
+
 WINDOW = stimulus(group(9, [0, 5]), "spi_write 0100 00000009", "spi_write 0101 00000000",
                   "spi_write_background 0102 00000001",
                   frame(9, 0, 60, 0), frame(9, 0, 60, 1), frame(9, 0, 60, 2),

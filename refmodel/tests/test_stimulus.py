@@ -29,7 +29,9 @@ class StimulusTest(unittest.TestCase):
     def test_log_lines(self):
         kind, record = parse_log_line("packet 1234.5 1 5 2 0 abcd")
         self.assertEqual((kind, record["queue"], record["payload"]), ("packet", 5, b"\xab\xcd"))
-        for text in ("packet 1 1 5 3 0 abcd", "read 0108", "done now", "latency", "hello", ""):
+        kind, record = parse_log_line("resumed 2500 2 26")
+        self.assertEqual((kind, record["time"], record["link"], record["queue"]), ("resumed", 2500.0, 2, 26))
+        for text in ("packet 1 1 5 3 0 abcd", "read 0108", "done now", "latency", "hello", "", "resumed 2500 2"):
             with self.assertRaises(FormatError, msg=text):
                 parse_log_line(text)
 

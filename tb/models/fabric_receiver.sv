@@ -30,6 +30,8 @@ module fabric_receiver #(
   int unsigned received[32];
   int next_index[32];
   bit open_copy[32];
+  bit restarted[32];
+  bit resumable[32];
   bit copy_error[32];
   int copy_length[32];
   int copy_cells[32];
@@ -48,6 +50,8 @@ module fabric_receiver #(
     foreach (received[i]) received[i] = 0;
     foreach (next_index[i]) next_index[i] = 0;
     foreach (open_copy[i]) open_copy[i] = 1'b0;
+    foreach (restarted[i]) restarted[i] = 1'b0;
+    foreach (resumable[i]) resumable[i] = 1'b0;
   end
 
   function automatic int local_index(input int queue);
@@ -89,6 +93,18 @@ module fabric_receiver #(
     for (int i = 0; i < 32; i++)
       if (open_copy[i])
         write_partial(i);
+  endtask
+
+  // The far end learns that a copy was cut only from the next first cell of its queue, so a copy open at a
+  // link restart is written as partial but kept, in case the queue's next cell goes on with it
+  task automatic restart_copies();
+    for (int i = 0; i < 32; i++) begin
+      if (open_copy[i]) begin
+        write_partial(i);
+        resumable[i] = 1'b1;
+      end
+      restarted[i] = 1'b1;
+    end
   endtask
 
   function automatic logic [7:0] slot_byte(input int index);
@@ -253,6 +269,14 @@ module fabric_receiver #(
       check_latency(bytes, slot_start_ns);
 
     // reassembly
+    if (restarted[index]) begin
+      if (!first && resumable[index]) begin
+        open_copy[index] = 1'b1;
+        log_line($sformatf("resumed %s %0d %0d", now_text(), LINK, queue));
+      end
+      restarted[index] = 1'b0;
+      resumable[index] = 1'b0;
+    end
     if (first && open_copy[index])
       write_partial(index);
     if (!first && !open_copy[index]) begin
@@ -284,7 +308,7 @@ module fabric_receiver #(
   task automatic receive_slot(input real end_ns);
     if (is_training()) begin
       if (state == RUN) begin
-        flush_copies();
+        restart_copies();
         state = TRAIN;
         training_slots = 0;
       end
@@ -293,7 +317,7 @@ module fabric_receiver #(
     end
 
     if (!is_idle() && is_shifted_training()) begin
-      flush_copies();
+      restart_copies();
       restart_slots++;
       return;
     end
@@ -364,7 +388,7 @@ module fabric_receiver #(
 
     if (training_end && (state == HUNT || slot_bit != 127)) begin
       if (state == RUN)
-        flush_copies();
+        restart_copies();
       state = TRAIN;
       training_slots = 1;
       slot_bit = 0;

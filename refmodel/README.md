@@ -40,8 +40,11 @@ Copies are compared queue by queue. Within a queue the copies must arrive in the
 the exact payload and error flag; across queues any interleaving is accepted. Each predicted copy is
 either required or optional. An optional copy may be missing, and where the prediction says a copy may
 have been cut, it may also arrive as a `partial` line or as a `packet` whose payload is its first cell
-followed by some of its other cells in order. A copy that is not predicted at all is an error, and the
-checker names it as duplicated, out of order, in the wrong queue or with wrong content where it can.
+followed by some of its other cells in order. A copy that only a fabric link reset may have cut ends at
+the reset, so its `partial` line must hold its first cells and nothing after them, and a `packet` must
+be whole. A `resumed` line takes back the queue's `partial` line written at the link's restart, and the
+queue's next line is then judged as the whole copy. A copy that is not predicted at all is an error, and
+the checker names it as duplicated, out of order, in the wrong queue or with wrong content where it can.
 
 A frame that may have been dropped as a whole, or that may have met either of two group bitmaps, has two
 outcomes. The copies that arrive must match exactly one of them, and within one reset or group write the
@@ -105,9 +108,9 @@ Outcomes that are accepted as a set:
 - Copies that may have cells on the wire when a core or SRAM reset hits are optional and may be cut.
   Copies that cannot have started (their queue had a window of zero, or the credit link was down) are
   dropped for certain and must not appear.
-- Copies that may be on the wire when a fabric link resets are optional and may lose cells, and
+- Copies that may be on the wire when a fabric link resets are optional and may be cut, and
   `cell_error` lines on that link are accepted from the mark before the reset to the first mark after
-  a drain has let those copies leave.
+  a drain has let those copies leave, except a cell without a first cell.
 - Frames soon after a core reset, frames before the ingress link has recovered, and frames in the
   recovery window of an ingress slip are delivered whole or dropped whole. A frame lost to a slip may be
   counted in DROP_CRC, DROP_LENGTH or DROP_TRUNCATED, or in none (it was swallowed by a false frame), and

@@ -42,7 +42,10 @@ The latency of `expect_latency` runs from the end of the frame's last bit on the
 the start of the first bit of the first cell whose payload matches the frame.
 
 A copy that ends without its last cell is written as a `partial` line when the next first cell of its
-queue arrives, when its link starts training again, and at `end`. A link that restarts begins its
+queue arrives, when its link starts training again, and at `end`. The far end learns that a copy was cut
+only from the next first cell of its queue, so the receiver keeps the copy that was open at a restart. If
+the queue's first cell after the restart has no first flag, the receiver writes a `resumed` line and goes
+on with that copy, and the copy's next line holds all of its cells. A link that restarts begins its
 training at a new slot phase, so its first training slot arrives shifted; the receiver takes a slot in
 which every lane carries the same bits with at most two transitions as such a restart, not as a bad
 slot, and realigns on the training that follows.

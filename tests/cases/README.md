@@ -150,12 +150,13 @@ quiet, so they can sit inside a stream of back-to-back frames.
 Time, link, queue, length and error are decimal. A queue that resynchronizes takes its sent count from
 the fabric's count of cells received, so the cells that reach the fabric carry consecutive sequence
 numbers per queue even across resets and losses, and the testbench can check that without exception.
-Two lines extend the set:
+Three lines extend the set:
 
 | line | meaning |
 |---|---|
 | `mark <time_ns> <name>` | written for every `mark` command |
-| `partial <time_ns> <link> <queue> <cells> <payload_hex>` | a copy whose last cell never came: written when a first cell of the same queue arrives while the copy is open, and at `end` for every copy still open |
+| `partial <time_ns> <link> <queue> <cells> <payload_hex>` | a copy whose last cell never came: written when a first cell of the same queue arrives while the copy is open, when its link restarts, and at `end` for every copy still open |
+| `resumed <time_ns> <link> <queue>` | the queue's first cell after its link restarted has no first flag and goes on with the copy written as `partial` at the restart; that `partial` line is taken back, and the copy's next line holds all of it |
 
 Sampling writes two more:
 
@@ -184,10 +185,13 @@ A take is the number of the packet writer's page takes since the last core reset
 page, counted from 0, or -1 for a page not taken since then.
 
 A reset that cuts a copy on the wire produces a `partial` line, and the checker accepts it only where
-the model predicts such a cut. A fabric link reset with cells on the wire may also produce cells with a
-bad CRC or without a first cell; the checker accepts `cell_error` lines on that link from the mark
-before the reset to the first mark after the following drain, so a case that resets a busy link must
-mark both.
+the model predicts such a cut. A copy that a fabric link reset cuts ends at the reset, and the queue's
+next copy starts with a first cell (specification, Memories and error protection), so its `partial`
+line must hold the copy's first cells and nothing after them, and a copy that goes on after the restart
+(a `resumed` line) must arrive whole. A fabric link reset with cells on the wire may also produce a cell
+with a bad CRC; the checker accepts `cell_error` lines on that link from the mark before the reset to the
+first mark after the following drain, so a case that resets a busy link must mark both. A cell without a
+first cell is never accepted.
 
 ## Scenario files
 
