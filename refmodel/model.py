@@ -100,7 +100,7 @@ UNTOUCHED = "untouched"   # no cell picked yet, and none can be until the queue 
 ACTIVE = "active"         # any number of its cells may have left
 DELIVERED = "delivered"   # every cell has left
 DROPPED = "dropped"       # dropped by a core reset before any cell left
-MAYBE = "maybe"           # dropped by a core reset after an unknown number of cells
+MAYBE = "maybe"           # dropped by a core reset or a flush after an unknown number of cells
 STUCK = "stuck"           # at or behind the bad entry of a frozen queue: never leaves
 OPEN = "open"             # enqueued behind the bad entry of a frozen queue, or refused by it
 FLUSHED = "flushed"       # dropped by a queue flush before any cell left, its reference released
@@ -442,15 +442,31 @@ class Model:
 
     def _do_spi_read(self, address, expect, mask):
         self._settle_background()
+        self._expect("spi_read", address, expect, mask, self._predict(address))
+        self.now += SPI_READ_NS
+
+    # A poll reads until the register matches, and a read that starts after the limit must match,
+    # so the value is predicted at the limit. A counter's prediction keeps a snapshot for the next
+    # read, which a look ahead must not take, so counters are not polled.
+    def _do_spi_poll(self, address, expect, mask, limit):
+        self._settle_background()
+        if address in COUNTERS:
+            raise ScenarioError("spi_poll of the counter %s is not modelled" % NAMES[address])
+        now = self.now
+        self.now += limit
         prediction = self._predict(address)
+        self.now = now
+        self._expect("spi_poll", address, expect, mask, prediction)
+        self.now += SPI_READ_NS
+
+    def _expect(self, command, address, expect, mask, prediction):
+        name = NAMES.get(address, "%04x" % address)
         if prediction["lo"] is None or prediction["hi"] is None \
                 or prediction["lo"] != prediction["hi"] or mask & ~prediction["mask"]:
-            raise ScenarioError("spi_read of %s checks bits the model cannot predict"
-                                % NAMES.get(address, "%04x" % address))
+            raise ScenarioError("%s of %s checks bits the model cannot predict" % (command, name))
         if (expect ^ prediction["lo"]) & mask:
-            raise ScenarioError("spi_read of %s expects %08x, the model predicts %08x"
-                                % (NAMES.get(address, "%04x" % address), expect, prediction["lo"]))
-        self.now += SPI_READ_NS
+            raise ScenarioError("%s of %s expects %08x, the model predicts %08x"
+                                % (command, name, expect, prediction["lo"]))
 
     def _do_spi_read_log(self, address):
         self._settle_background()
@@ -497,8 +513,8 @@ class Model:
             self._flush(data & 0x7F)
 
     # A flush of queue q drops its copies from the head. The model takes it only where the outcome
-    # is certain: every copy of q is held without credit (none can be on the wire), or q is frozen
-    # and a drain has let the copies ahead of its victim go. The write is taken when it ends, and
+    # is certain: every copy of q is held without credit (none can be on the wire) or by its link's
+    # reset, or q is frozen and a drain has let the copies ahead of its victim go. The write is taken when it ends, and
     # the flush has ended FLUSH_SETTLE_NS later. A frozen queue's walk reads the bad entry again,
     # so every copy from the victim on is unreached and its entry written off.
     def _flush(self, number):
@@ -533,14 +549,25 @@ class Model:
                     copy.unsure_flush = True
         else:
             flushed = 0
+            started = 0
             for copy in queue.pending:
-                if copy.state != UNTOUCHED or copy.alternatives is not None or copy.skipped \
-                        or copy.cut_cells is not None or not self._blocked(queue):
+                if copy.alternatives is not None or copy.skipped or copy.cut_cells is not None \
+                        or not self._blocked(queue):
                     raise ScenarioError("flush of queue %d, whose copy %d may be on the wire or has an "
                                         "injected error" % (number, copy.ident))
-                self._set_state(copy, FLUSHED)
-                flushed += 1
+                if copy.state == ACTIVE and self.link_reset[queue.link]:
+                    # its link is held in reset, so it left before the reset or the flush drops it
+                    self._set_state(copy, MAYBE)
+                    started += 1
+                elif copy.state == UNTOUCHED:
+                    self._set_state(copy, FLUSHED)
+                    flushed += 1
+                else:
+                    raise ScenarioError("flush of queue %d, whose copy %d may be on the wire"
+                                        % (number, copy.ident))
             effects.append(("event", "COPIES_FLUSHED", flushed))
+            if started:
+                self._event("COPIES_FLUSHED", 0, started)
         queue.pending = []
         queue.untouched = False
         self.unfrozen = {"queue": number, "at": self.flush_done} if frozen is not None else None

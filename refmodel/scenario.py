@@ -280,6 +280,9 @@ class Builder:
     def op_check(self, register, value, mask=0xFFFFFFFF):
         self.emit("spi_read", self._address(register), self._value(value), self._value(mask))
 
+    def op_poll(self, register, value, limit_ns, mask=0xFFFFFFFF):
+        self.emit("spi_poll", self._address(register), self._value(value), self._value(mask), limit_ns)
+
     def op_read(self, registers):
         names = []
         for register in registers:

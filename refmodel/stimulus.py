@@ -60,6 +60,7 @@ COMMANDS = {
     "spi_write_background": ([_hex, _hex], []),
     "spi_read": ([_hex, _hex, _hex], []),
     "spi_read_log": ([_hex], []),
+    "spi_poll": ([_hex, _hex, _hex, _dec], []),
     "frame": ([_dec, _dec, _dec, _bit, _dec, _payload], []),
     "frame_cut": ([_dec, _dec, _dec, _dec, _dec, _payload], []),
     "frame_repeat": ([_dec, _dec, _dec, _dec, _bit, _dec, _payload], []),
@@ -83,7 +84,8 @@ COMMANDS = {
 
 # commands outside the base format of the verification formats section
 EXTENSIONS = ("wait", "mark", "spi_write_background", "frame_cut", "credit_corrupt",
-              "ingress_train", "frame_repeat", "probe", "sample", "sample_stop", "ingress_slip")
+              "ingress_train", "frame_repeat", "probe", "sample", "sample_stop", "ingress_slip",
+              "spi_poll")
 
 
 class Command:
@@ -145,9 +147,10 @@ def parse_stimulus(text):
 
 HEX_FIELDS = {
     "spi_write": (0, 1), "spi_write_background": (0, 1), "spi_read": (0, 1, 2),
-    "spi_read_log": (0,), "sram_flip": (0,), "sample": tuple(range(1, 33)),
+    "spi_read_log": (0,), "spi_poll": (0, 1, 2), "sram_flip": (0,), "sample": tuple(range(1, 33)),
 }
 HEX_WIDTH = {"spi_write": (4, 8), "spi_write_background": (4, 8), "spi_read": (4, 8, 8),
+             "spi_poll": (4, 8, 8),
              "spi_read_log": (4,), "sram_flip": (5,), "sample": (0,) + (4,) * 32}
 
 

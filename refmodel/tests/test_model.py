@@ -778,5 +778,53 @@ class QueueFlushTest(unittest.TestCase):
             run(stimulus(*parts))
 
 
+
+class FlushWithLinkResetTest(unittest.TestCase):
+    # queue 5 (destination 1, class 1) on link 1, its copies free to leave until the link's reset
+    PARTS = [group(1, [1]), frame(1, 1, 1500, 0), frame(1, 1, 2000, 1), "mark busy", "spi_write 0003 00000020",
+             "wait 2000", "spi_write 0107 80000005"]
+
+    def test_copies_on_the_wire_left_before_the_reset_or_are_flushed(self):
+        parts = self.PARTS + ["spi_poll 0107 00000005 ffffffff 10000", "spi_read_log 0126", "spi_read_log 0108",
+                              "spi_write 0003 00000000", "wait 40000", "mark back", frame(1, 1, 100, 2),
+                              "drain 100000", "mark after", "spi_read_log 0126"]
+        expectation = run(stimulus(*parts)).expectation()
+        entries = expectation["queues"]["5"]
+        self.assertEqual([(e["frame"], e["required"], e["damage"], e["prefix"]) for e in entries],
+                         [(0, False, True, False), (1, False, True, False), (2, True, False, False)])
+        found = {}
+        for read in expectation["reads"]:
+            found.setdefault(read["name"], []).append((read["lo"], read["hi"]))
+        self.assertEqual(found["COPIES_FLUSHED"], [(0, 2), (0, 2)])
+        self.assertEqual(found["FREE_PAGES"], [(f.PAGE_COUNT, f.PAGE_COUNT)])
+
+    def test_a_flush_without_the_reset_is_still_not_modelled(self):
+        parts = [part for part in self.PARTS if part != "spi_write 0003 00000020"]
+        with self.assertRaises(ScenarioError):
+            run(stimulus(*parts))
+
+
+class PollTest(unittest.TestCase):
+    PARTS = [group(1, [5]), "credit_window 21 0", "wait 30000", frame(1, 1, 100, 0), "spi_write 0107 80000015"]
+
+    def test_the_flush_bound(self):
+        run(stimulus(*self.PARTS, "spi_poll 0107 00000015 ffffffff 10000"))
+        run(stimulus(*self.PARTS, "spi_poll 0107 00000015 80000000 10000"))
+        with self.assertRaises(ScenarioError):
+            run(stimulus(*self.PARTS, "spi_poll 0107 00000015 ffffffff 9000"))
+        with self.assertRaises(ScenarioError):
+            run(stimulus(*self.PARTS, "spi_poll 0107 00000016 ffffffff 10000"))
+
+    def test_one_read_of_time(self):
+        model = run(stimulus(*self.PARTS))
+        before = model.now
+        model.step(parse_stimulus("spi_poll 0107 00000015 ffffffff 10000\nend\n")[0])
+        self.assertEqual(model.now - before, 6400)
+
+    def test_counters_are_not_polled(self):
+        with self.assertRaises(ScenarioError):
+            run(stimulus(*self.PARTS, "spi_poll 0126 00000001 ffffffff 10000"))
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -10,14 +10,16 @@ from refmodel.stimulus import FormatError, format_command, parse_command, parse_
 class StimulusTest(unittest.TestCase):
     def test_round_trip(self):
         for text in ("spi_write 0101 0000ffff", "frame 12 3 2 0 2 abcd", "credit_window all 16",
-                     "credit_window 17 0", "sram_flip 0003f 64 71", "mark back 100000", "frame_repeat 3 12 1 2 0 2 abcd", "end"):
+                     "credit_window 17 0", "sram_flip 0003f 64 71", "mark back 100000", "frame_repeat 3 12 1 2 0 2 abcd",
+                     "spi_poll 0107 00000014 80000000 10000", "end"):
             command = parse_command(text)
             self.assertEqual(format_command(command.name, command.args), text)
 
     def test_rejects(self):
         for text in ("frame 1 0 3 0 2 abcd", "frame 1 0 2 2 2 abcd", "spi_write 01g0 1",
                      "sram_flip 00000 72", "credit_pause", "bogus 1", "mark bad/name",
-                     "frame_repeat 0 12 1 2 0 2 abcd", "frame_repeat 2 12 1 3 0 2 abcd"):
+                     "frame_repeat 0 12 1 2 0 2 abcd", "frame_repeat 2 12 1 3 0 2 abcd",
+                     "spi_poll 0107 00000014 80000000"):
             with self.assertRaises(FormatError, msg=text):
                 parse_command(text)
 

@@ -697,6 +697,28 @@ module tb_top;
         if (((value ^ expected) & mask) != 0)
           report_tb_error($sformatf("spi_read %04x returned %08x, expected %08x under mask %08x",
                                     address, value, expected, mask));
+      end else if (command == "spi_poll") begin
+        // reads until the value matches, and the first read to start at the limit or later is the last
+        logic [31:0] address, value, expected, mask;
+        real start_ns, limit_ns;
+        bit last_read;
+        address = hex_value(next_token());
+        expected = hex_value(next_token());
+        mask = hex_value(next_token());
+        limit_ns = next_real();
+        start_ns = $realtime;
+        forever begin
+          last_read = $realtime - start_ns >= limit_ns;
+          u_spi.read(address[15:0], value);
+          if (((value ^ expected) & mask) == 0)
+            break;
+          if (last_read) begin
+            report_tb_error($sformatf("spi_poll %04x still %08x after %0d ns, expected %08x under %08x by %0d ns",
+                                      address[15:0], value, longint'($realtime - start_ns), expected, mask,
+                                      longint'(limit_ns)));
+            break;
+          end
+        end
       end else if (command == "spi_read_log") begin
         logic [31:0] address, value;
         address = hex_value(next_token());

@@ -77,6 +77,10 @@ checked across every later phase. Counters are 32 bits and wrap, and differences
 | configuration registers | the value last written |
 | ECC_INJECT | bits 31 and 18 to 0 as written; bit 31 clear from 1 us after the write that took the flip (the log's `inject` line or the settle of a flipped group write), unknown before that, and set for good for memory values 10 to 15 |
 
+An `spi_poll` must match the value that the model predicts at its limit, which must be exact under its
+mask there. A counter's prediction is taken by difference from the previous read, so counters are not
+polled.
+
 ## Timing the model does not know
 
 The model does not simulate the engine cycle by cycle. It keeps a lower bound of the simulation time
@@ -137,8 +141,8 @@ after an ingress reset before `ingress_train`, a change of QUEUE_RESERVE or QUEU
 `expect_latency` before anything but a good fanout-one frame into an empty queue with credit, an
 ECC_INJECT written in the foreground other than a group table injection, an injection under load
 whose logged write the model does not model, a QUEUE_FLUSH write while the last flush may still run or
-of a queue whose copies may be on the wire or carry an injected error, and a copy for a queue within
-the time its flush may run.
+of a queue whose copies may be on the wire while its link is up or carry an injected error, and a copy
+for a queue within the time its flush may run.
 
 ## Injections under load
 
@@ -189,10 +193,12 @@ COPIES_REFUSED, the queue's counters and the free counts by one each.
 
 A QUEUE_FLUSH write drops the queue's copies from the head. The model takes it where the outcome is
 certain: every copy of the queue is held without credit, so each is dropped whole and released
-(COPIES_FLUSHED), or the queue is frozen and a drain has let the copies ahead of its victim go, so the
-walk reads the bad entry again (ECC_UNCORRECTABLE +2) and every copy from the victim on is unreached
-(COPIES_UNREACHED and LOST_POOL_ENTRIES, their packets held until a core reset). The queue's frozen bit
-clears and it takes copies again once the flush has ended.
+(COPIES_FLUSHED), or the queue's link has been held in reset since before the write, so each copy that
+may have started either left before the reset or is dropped by the flush, perhaps cut (COPIES_FLUSHED
+grows by up to their number), or the queue is frozen and a drain has let the copies ahead of its victim
+go, so the walk reads the bad entry again (ECC_UNCORRECTABLE +2) and every copy from the victim on is
+unreached (COPIES_UNREACHED and LOST_POOL_ENTRIES, their packets held until a core reset). The queue's
+frozen bit clears and it takes copies again once the flush has ended.
 
 A victim copy enqueued into an empty queue is loaded at once, with or without credit, so the counts of its
 load (a body, a first page's link or a pool entry read) are certain from its frame on. A victim that waits

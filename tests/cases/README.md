@@ -114,6 +114,7 @@ table of cases needs them.
 | `spi_write_background <addr> <data>` | starts an SPI write and goes on with the next command at once; the next SPI command waits for it | first_cycle, full_errors |
 | `frame_repeat <count> <group> <class> <length> <bad_crc> <gap_words> <payload_hex>` | the same frame count times, each as `frame` sends it | full_lost_pages |
 | `ingress_slip <lane or all> <bits> <ns>` | ns after this command, while the next commands go on, the bits of lane 0 to 3, or of every lane, start to reach the receiver `bits` bit times later (positive, the last bit is repeated) or earlier (negative, bits are dropped), with the forwarded clock running; `bits` is -8 to 8 and not 0, and a lane's total slip stays within -8 to 8 | ingress_slip, ingress_slip_all, ingress_slip_worst |
+| `spi_poll <addr> <expect> <mask> <limit_ns>` | reads the register until it matches under the mask; the first read that starts limit_ns or more after the command is the last, and the testbench reports a mismatch there | flush_link_down |
 
 After an `ingress_slip` the receiver follows the slip at the next frame delimiter without training
 (specification, Resets and loss of a clock). The checker accepts the loss of every frame whose delimiter
@@ -219,6 +220,7 @@ bytes, which read as IDLE words while the receiver hunts for the next frame. Eve
 | `wait`, `mark`, `drain` | `ns`; `name`, `deadline_ns`; `ns` (default from the backlog) | the command |
 | `write`, `check` | `register` (name or hex), `value`, `mask`, `background` | `spi_write` or `spi_write_background`, `spi_read` |
 | `read` | `registers`: names, `counters`, `state` | `spi_read_log` of each |
+| `poll` | `register`, `value`, `limit_ns`, `mask` (default every bit) | `spi_poll` |
 | `reset` | `domain` (core, sram, ingress, credit, fabric0 to fabric3), `hold_ns`, `background`, `mark` | CONTROL bit set, wait, bit cleared |
 | `flip` | `label`, `cell`, `word`, `bits`, or `address` and `bits` | `sram_flip` at the address the model predicts |
 | `finish` | `registers` | every window to 1024, a drain, reads of the free counts and the given registers, `end` |
@@ -234,12 +236,12 @@ with the victim taken from the log, injections written in the background into th
 mirror of one of its copies) while its page takes are counted, writes into the free structures (a page
 or descriptor pushed into its FIFO, a push onto the pool's free list), and group table injections. A
 read-back of a flipped group entry is not modelled. A flush is modelled only for a queue whose copies
-are all held without credit or that is frozen with only its victim and the copies behind it left, and
-no copy may reach the queue while its flush may run, so copies refused by a running flush, and a head
-copy cut by a flush, are not checked at the pins. DROP_PARITY, DROP_NO_PAGE and DROP_NO_DESCRIPTOR are
-only read as zero. A count underflow cannot be caused from the pins, so COUNT_UNDERFLOWS is only read as
-zero here and is tested in the unit tests. `full_lost_pages` is short now but keeps its name and runs by
-name outside `--ci`, like every `full_` case. A transfer in the
+are all held without credit or by its link's reset, or that is frozen with only its victim and the copies
+behind it left, and no copy may reach the queue while its flush may run, so copies refused by a running
+flush, and a head copy cut by a flush, are not checked at the pins. DROP_PARITY, DROP_NO_PAGE and
+DROP_NO_DESCRIPTOR are only read as zero. A count underflow cannot be caused from the pins, so
+COUNT_UNDERFLOWS is only read as zero here and is tested in the unit tests. `full_lost_pages` is short now
+but keeps its name and runs by name outside `--ci`, like every `full_` case. A transfer in the
 exact first cycle after a reset release can only be made likely, not forced: the credit and ingress
 links carry a word every cycle, and `first_cycle` releases resets in the background while frames
 stream in.
