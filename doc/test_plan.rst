@@ -99,6 +99,14 @@ a data edge at the pins.
        grants nothing; a flush of an empty queue
      - B1, B3, B4, B9: the other queues deliver every copy in order, the unreached and flushed copies are
        counted, and every free count comes back less the counted loss
+   * - link_reset_cut
+     - fabric links reset in turn while copies of fanout four fill the link's buffer; a copy that lost
+       cells ends at the reset, and each queue goes on with a first cell
+     -
+   * - flush_link_down
+     - a flush of a streaming queue written while its link is held in reset, which must end before the
+       link is released
+     -
 
 A case that fails on the design as it stands is listed in ``tests/cases/known_failures.txt`` with its
 reason. It still runs in CI and its failure is printed; the run fails if a listed case starts to pass, so

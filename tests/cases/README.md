@@ -28,6 +28,8 @@ tests fail on a stale one).
 | first_cycle | register writes that land inside a stream of frames: a group cleared, and core, credit and fabric link resets released in the background | 609 us |
 | eye_skew | every ingress lane's transition band near the middle of the DELAYF range (board skews 0.95, 2.7, 0.1 and 0.4 ns on top of the source's), credit lanes at +0.5 and -0.5 ns, 34 frames on four groups, the ingress clock stopped and returned so the link trains twice | 453 us |
 | queue_flush | a pool word and its mirror both flipped (ECC_INJECT memory 9) on the enqueue of a copy for queue 20 behind a held copy: the queue freezes, FROZEN_QUEUES_0, interrupt bit 5 and QUEUES_FROZEN show it, later copies for it are refused while every other queue delivers; its flush writes off the two copies from the bad entry on (COPIES_UNREACHED, LOST_POOL_ENTRIES) and returns it to service; a flush of queue 36, whose destination grants nothing, releases its eight copies (COPIES_FLUSHED) and the free counts come back; a flush of an empty queue changes nothing; a core reset gives back the held packets | 1,017 us |
+| link_reset_cut | fabric links 1, 2 and 3 reset in turn while copies of fanout four on the link (40 to 2,000 bytes, four queues of one link) fill its buffer: a copy that lost cells arrives as a partial line of its first cells, one that lost none may go on after the restart and must then arrive whole, and each queue goes on with a first cell | 591 us |
+| flush_link_down | queue 53 flushed 2 us after its link is put in reset with its cells streaming: QUEUE_FLUSH bit 31 must read clear by 10 us after the write (the model's flush bound) while the link is still in reset (STATUS bit 3 clear), the free counts are back before the release, and the queue takes copies again once the link is back | 458 us |
 | full_lost_pages | a double-bit page-link injection written in the background as a 9,216-byte frame of fanout two arrives, so a link after its first page takes it: both copies arrive as the cells before the bad link, COPIES_TRUNCATED 2, and the free walk adds the rest of that one chain (at most 18 pages) to LOST_PAGES; traffic of every length goes on, and a core reset gives the pages back and keeps LOST_PAGES (outside `--ci`) | 989 us |
 
 Every case runs with the board impairments of the top-level testbench: lane skew, bounded jitter and
