@@ -46,8 +46,11 @@ Copies are compared queue by queue. Within a queue the copies must arrive in the
 the exact payload and error flag; across queues any interleaving is accepted. Each predicted copy is
 either required or optional. An optional copy may be missing, and where the prediction says a copy may
 have been cut, it may also arrive as a `partial` line or as a `packet` whose payload is its first cell
-followed by some of its other cells in order. A copy that is not predicted at all is an error, and the
-checker names it as duplicated, out of order, in the wrong queue or with wrong content where it can.
+followed by some of its other cells in order. A copy that only a fabric link reset may have cut ends at
+the reset, so its `partial` line must hold its first cells and nothing after them, and a `packet` must
+be whole. A `resumed` line takes back the queue's `partial` line written at the link's restart, and the
+queue's next line is then judged as the whole copy. A copy that is not predicted at all is an error, and
+the checker names it as duplicated, out of order, in the wrong queue or with wrong content where it can.
 
 A frame that may have been dropped as a whole, or that may have met either of two group bitmaps, has two
 outcomes. The copies that arrive must match exactly one of them, and within one reset or group write the
@@ -80,6 +83,10 @@ checked across every later phase. Counters are 32 bits and wrap, and differences
 | configuration registers | the value last written |
 | ECC_INJECT | bits 31 and 18 to 0 as written; bit 31 clear from 1 us after the write that took the flip (the log's `inject` line or the settle of a flipped group write), unknown before that, and set for good for memory values 10 to 15 |
 
+An `spi_poll` must match the value that the model predicts at its limit, which must be exact under its
+mask there. A counter's prediction is taken by difference from the previous read, so counters are not
+polled.
+
 ## Timing the model does not know
 
 The model does not simulate the engine cycle by cycle. It keeps a lower bound of the simulation time
@@ -111,9 +118,9 @@ Outcomes that are accepted as a set:
 - Copies that may have cells on the wire when a core or SRAM reset hits are optional and may be cut.
   Copies that cannot have started (their queue had a window of zero, or the credit link was down) are
   dropped for certain and must not appear.
-- Copies that may be on the wire when a fabric link resets are optional and may lose cells, and
+- Copies that may be on the wire when a fabric link resets are optional and may be cut, and
   `cell_error` lines on that link are accepted from the mark before the reset to the first mark after
-  a drain has let those copies leave.
+  a drain has let those copies leave, except a cell without a first cell.
 - Frames soon after a core reset, frames before the ingress link has recovered, and frames in the
   recovery window of an ingress slip are delivered whole or dropped whole. A frame lost to a slip may be
   counted in DROP_CRC, DROP_LENGTH or DROP_TRUNCATED, or in none (it was swallowed by a false frame), and
@@ -140,8 +147,8 @@ after an ingress reset before `ingress_train`, a change of QUEUE_RESERVE or QUEU
 `expect_latency` before anything but a good fanout-one frame into an empty queue with credit, an
 ECC_INJECT written in the foreground other than a group table injection, an injection under load
 whose logged write the model does not model, a QUEUE_FLUSH write while the last flush may still run or
-of a queue whose copies may be on the wire or carry an injected error, and a copy for a queue within
-the time its flush may run.
+of a queue whose copies may be on the wire while its link is up or carry an injected error, and a copy
+for a queue within the time its flush may run.
 
 ## Injections under load
 
@@ -192,10 +199,12 @@ COPIES_REFUSED, the queue's counters and the free counts by one each.
 
 A QUEUE_FLUSH write drops the queue's copies from the head. The model takes it where the outcome is
 certain: every copy of the queue is held without credit, so each is dropped whole and released
-(COPIES_FLUSHED), or the queue is frozen and a drain has let the copies ahead of its victim go, so the
-walk reads the bad entry again (ECC_UNCORRECTABLE +2) and every copy from the victim on is unreached
-(COPIES_UNREACHED and LOST_POOL_ENTRIES, their packets held until a core reset). The queue's frozen bit
-clears and it takes copies again once the flush has ended.
+(COPIES_FLUSHED), or the queue's link has been held in reset since before the write, so each copy that
+may have started either left before the reset or is dropped by the flush, perhaps cut (COPIES_FLUSHED
+grows by up to their number), or the queue is frozen and a drain has let the copies ahead of its victim
+go, so the walk reads the bad entry again (ECC_UNCORRECTABLE +2) and every copy from the victim on is
+unreached (COPIES_UNREACHED and LOST_POOL_ENTRIES, their packets held until a core reset). The queue's
+frozen bit clears and it takes copies again once the flush has ended.
 
 A victim copy enqueued into an empty queue is loaded at once, with or without credit, so the counts of its
 load (a body, a first page's link or a pool entry read) are certain from its frame on. A victim that waits

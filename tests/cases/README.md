@@ -28,6 +28,8 @@ tests fail on a stale one).
 | first_cycle | register writes that land inside a stream of frames: a group cleared, and core, credit and fabric link resets released in the background | 609 us |
 | eye_skew | every ingress lane's transition band near the middle of the DELAYF range (board skews 0.95, 2.7, 0.1 and 0.4 ns on top of the source's), credit lanes at +0.5 and -0.5 ns, 34 frames on four groups, the ingress clock stopped and returned so the link trains twice | 453 us |
 | queue_flush | a pool word and its mirror both flipped (ECC_INJECT memory 9) on the enqueue of a copy for queue 20 behind a held copy: the queue freezes, FROZEN_QUEUES_0, interrupt bit 5 and QUEUES_FROZEN show it, later copies for it are refused while every other queue delivers; its flush writes off the two copies from the bad entry on (COPIES_UNREACHED, LOST_POOL_ENTRIES) and returns it to service; a flush of queue 36, whose destination grants nothing, releases its eight copies (COPIES_FLUSHED) and the free counts come back; a flush of an empty queue changes nothing; a core reset gives back the held packets | 1,017 us |
+| link_reset_cut | fabric links 1, 2 and 3 reset in turn while copies of fanout four on the link (40 to 2,000 bytes, four queues of one link) fill its buffer: a copy that lost cells arrives as a partial line of its first cells, one that lost none may go on after the restart and must then arrive whole, and each queue goes on with a first cell | 591 us |
+| flush_link_down | queue 53 flushed 2 us after its link is put in reset with its cells streaming: QUEUE_FLUSH bit 31 must read clear by 10 us after the write (the model's flush bound) while the link is still in reset (STATUS bit 3 clear), the free counts are back before the release, and the queue takes copies again once the link is back | 458 us |
 | full_lost_pages | a double-bit page-link injection written in the background as a 9,216-byte frame of fanout two arrives, so a link after its first page takes it: both copies arrive as the cells before the bad link, COPIES_TRUNCATED 2, and the free walk adds the rest of that one chain (at most 18 pages) to LOST_PAGES; traffic of every length goes on, and a core reset gives the pages back and keeps LOST_PAGES (outside `--ci`) | 989 us |
 
 Every case runs with the board impairments of the top-level testbench: lane skew, bounded jitter and
@@ -114,6 +116,7 @@ table of cases needs them.
 | `spi_write_background <addr> <data>` | starts an SPI write and goes on with the next command at once; the next SPI command waits for it | first_cycle, full_errors |
 | `frame_repeat <count> <group> <class> <length> <bad_crc> <gap_words> <payload_hex>` | the same frame count times, each as `frame` sends it | full_lost_pages |
 | `ingress_slip <lane or all> <bits> <ns>` | ns after this command, while the next commands go on, the bits of lane 0 to 3, or of every lane, start to reach the receiver `bits` bit times later (positive, the last bit is repeated) or earlier (negative, bits are dropped), with the forwarded clock running; `bits` is -8 to 8 and not 0, and a lane's total slip stays within -8 to 8 | ingress_slip, ingress_slip_all, ingress_slip_worst |
+| `spi_poll <addr> <expect> <mask> <limit_ns>` | reads the register until it matches under the mask; the first read that starts limit_ns or more after the command is the last, and the testbench reports a mismatch there | flush_link_down |
 
 After an `ingress_slip` the receiver follows the slip at the next frame delimiter without training
 (specification, Resets and loss of a clock). The checker accepts the loss of every frame whose delimiter
@@ -150,12 +153,13 @@ quiet, so they can sit inside a stream of back-to-back frames.
 Time, link, queue, length and error are decimal. A queue that resynchronizes takes its sent count from
 the fabric's count of cells received, so the cells that reach the fabric carry consecutive sequence
 numbers per queue even across resets and losses, and the testbench can check that without exception.
-Two lines extend the set:
+Three lines extend the set:
 
 | line | meaning |
 |---|---|
 | `mark <time_ns> <name>` | written for every `mark` command |
-| `partial <time_ns> <link> <queue> <cells> <payload_hex>` | a copy whose last cell never came: written when a first cell of the same queue arrives while the copy is open, and at `end` for every copy still open |
+| `partial <time_ns> <link> <queue> <cells> <payload_hex>` | a copy whose last cell never came: written when a first cell of the same queue arrives while the copy is open, when its link restarts, and at `end` for every copy still open |
+| `resumed <time_ns> <link> <queue>` | the queue's first cell after its link restarted has no first flag and goes on with the copy written as `partial` at the restart; that `partial` line is taken back, and the copy's next line holds all of it |
 
 Sampling writes two more:
 
@@ -184,10 +188,13 @@ A take is the number of the packet writer's page takes since the last core reset
 page, counted from 0, or -1 for a page not taken since then.
 
 A reset that cuts a copy on the wire produces a `partial` line, and the checker accepts it only where
-the model predicts such a cut. A fabric link reset with cells on the wire may also produce cells with a
-bad CRC or without a first cell; the checker accepts `cell_error` lines on that link from the mark
-before the reset to the first mark after the following drain, so a case that resets a busy link must
-mark both.
+the model predicts such a cut. A copy that a fabric link reset cuts ends at the reset, and the queue's
+next copy starts with a first cell (specification, Memories and error protection), so its `partial`
+line must hold the copy's first cells and nothing after them, and a copy that goes on after the restart
+(a `resumed` line) must arrive whole. A fabric link reset with cells on the wire may also produce a cell
+with a bad CRC; the checker accepts `cell_error` lines on that link from the mark before the reset to the
+first mark after the following drain, so a case that resets a busy link must mark both. A cell without a
+first cell is never accepted.
 
 ## Scenario files
 
@@ -215,6 +222,7 @@ bytes, which read as IDLE words while the receiver hunts for the next frame. Eve
 | `wait`, `mark`, `drain` | `ns`; `name`, `deadline_ns`; `ns` (default from the backlog) | the command |
 | `write`, `check` | `register` (name or hex), `value`, `mask`, `background` | `spi_write` or `spi_write_background`, `spi_read` |
 | `read` | `registers`: names, `counters`, `state` | `spi_read_log` of each |
+| `poll` | `register`, `value`, `limit_ns`, `mask` (default every bit) | `spi_poll` |
 | `reset` | `domain` (core, sram, ingress, credit, fabric0 to fabric3), `hold_ns`, `background`, `mark` | CONTROL bit set, wait, bit cleared |
 | `flip` | `label`, `cell`, `word`, `bits`, or `address` and `bits` | `sram_flip` at the address the model predicts |
 | `finish` | `registers` | every window to 1024, a drain, reads of the free counts and the given registers, `end` |
@@ -230,12 +238,12 @@ with the victim taken from the log, injections written in the background into th
 mirror of one of its copies) while its page takes are counted, writes into the free structures (a page
 or descriptor pushed into its FIFO, a push onto the pool's free list), and group table injections. A
 read-back of a flipped group entry is not modelled. A flush is modelled only for a queue whose copies
-are all held without credit or that is frozen with only its victim and the copies behind it left, and
-no copy may reach the queue while its flush may run, so copies refused by a running flush, and a head
-copy cut by a flush, are not checked at the pins. DROP_PARITY, DROP_NO_PAGE and DROP_NO_DESCRIPTOR are
-only read as zero. A count underflow cannot be caused from the pins, so COUNT_UNDERFLOWS is only read as
-zero here and is tested in the unit tests. `full_lost_pages` is short now but keeps its name and runs by
-name outside `--ci`, like every `full_` case. A transfer in the
+are all held without credit or by its link's reset, or that is frozen with only its victim and the copies
+behind it left, and no copy may reach the queue while its flush may run, so copies refused by a running
+flush, and a head copy cut by a flush, are not checked at the pins. DROP_PARITY, DROP_NO_PAGE and
+DROP_NO_DESCRIPTOR are only read as zero. A count underflow cannot be caused from the pins, so
+COUNT_UNDERFLOWS is only read as zero here and is tested in the unit tests. `full_lost_pages` is short now
+but keeps its name and runs by name outside `--ci`, like every `full_` case. A transfer in the
 exact first cycle after a reset release can only be made likely, not forced: the credit and ingress
 links carry a word every cycle, and `first_cycle` releases resets in the background while frames
 stream in.
