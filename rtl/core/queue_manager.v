@@ -440,7 +440,7 @@ module queue_manager #(
     reg                   e2_under_limit;
     reg                   e2_empty;
     reg                   e2_frozen;
-    reg                   e2_credit_clear;
+    reg                   e2_credit;
 
     reg                   e3_valid;
     reg                   e3_accept;
@@ -543,7 +543,7 @@ module queue_manager #(
         e2_under_limit   <= {{(16-COUNT_BITS){1'b0}}, e1_occupancy} < queue_limit;
         e2_empty         <= e1_occupancy == {COUNT_BITS{1'b0}};
         e2_frozen        <= e1_held;
-        e2_credit_clear  <= queue_credit_ok[e1_queue] && queue_clear[e1_queue];
+        e2_credit        <= queue_credit_ok[e1_queue];
     end
 
     // stage 2: admission and expedite mark
@@ -552,7 +552,7 @@ module queue_manager #(
     wire e2_accept   = e2_valid && !e2_frozen && !(flush_take && flush_queue == e2_queue) && !alloc_empty &&
                        (e2_under_reserve || (shared_room && e2_under_limit));
     wire e2_shared   = !e2_under_reserve;
-    wire e2_expedite = e2_fanout_one && e2_empty && e2_credit_clear;
+    wire e2_expedite = e2_fanout_one && e2_empty && e2_credit;
 
     assign alloc_pop = e2_accept;
 
@@ -1436,9 +1436,12 @@ module queue_manager #(
     // Ordinary wake-ups stop four loads earlier, so that a burst of them leaves the load room
     // that picks need.
     // Picks pause while any side operation is waiting, so load results and wake-ups get their
-    // turn, except while an expedited head copy waits. Its pick may be queued in the scheduler
-    // behind a few ordinary ones, so every pick goes then. Side operations cannot starve, because
-    // link room limits picks to the rate at which cells leave.
+    // turn, except while an expedited head copy can be picked (credit in hand and none of its
+    // queue's cells between pick and start). Its pick may be queued in the scheduler behind a few
+    // ordinary ones, so every pick goes then. A head that still waits for its queue's previous
+    // cell, a credit or its link does not lift the pause, which would otherwise be off for as long
+    // as that wait. Side operations cannot starve, because link room limits picks to the rate at
+    // which cells leave.
     wire side_pending = load_waiting || event_waiting || !result_empty || !event_empty ||
                         !expedite_event_empty || body_read_done || event_push || expedite_event_push ||
                         cut_waiting;
@@ -1472,7 +1475,7 @@ module queue_manager #(
             room_cut         <= load_room && free_room && release_room;
             room_event       <= load_room;
             room_wake        <= wake_room;
-            expedite_waiting <= |head_expedited;
+            expedite_waiting <= |(head_expedited & queue_credit_ok & queue_clear);
             pick_ready       <= !clearing && out_room && load_room && link_room && free_room &&
                                 (!side_pending || expedite_waiting);
             enqueue_ready    <= request_count <= 3'd2;

@@ -140,7 +140,10 @@ module scheduler #(
                                             queue_normal[q] && !pick_mask[q] && !hold_all_now &&
                                             link_up_now[q/4%4] && link_room[q/4%4] &&
                                             !link_expedite_queue[32*(q/4%4) + (q/16)*4 + q%4];
+                    // An expedited first cell waits until none of its queue's cells is between
+                    // pick and start, so that it cannot pass the previous copy's last cell.
                     eligible_expedite[q] <= queue_ready[q] && queue_expedite[q] && credit_ok[q] &&
+                                            !in_flight[q] &&
                                             queue_normal[q] && !pick_mask[q] && !hold_all_now &&
                                             link_up_now[q/4%4] && link_expedite_free[q/4%4];
                 end

@@ -348,7 +348,7 @@ module tb_queue_manager;
     reg     sent_request_fanout_one [0:63];
     integer sent_request_head = 0, sent_request_tail = 0;
     integer enqueue_percent = 100;
-    reg [127:0] credit_before, clear_before, credit_before2, clear_before2;
+    reg [127:0] credit_before, credit_before2;
 
     task automatic add_enqueue(input integer queue, input integer descriptor, input fanout_one);
         begin
@@ -392,12 +392,12 @@ module tb_queue_manager;
                         model_descriptor[slot] = sent_request_descriptor[sent_request_head % 64];
                         model_cells[slot] = cells_sent(model_descriptor[slot]);
                         descriptor_references[model_descriptor[slot]] = descriptor_references[model_descriptor[slot]] + 1;
-                        // expedite allowed: fanout one, nothing ahead, credit and clear at admission
+                        // expedite allowed: fanout one, nothing ahead and a credit at admission
                         model_may_expedite[slot] = sent_request_fanout_one[sent_request_head % 64] &&
-                            picked_copy[q] == model_count[q] && credit_before[q] && clear_before[q];
+                            picked_copy[q] == model_count[q] && credit_before[q];
                         robust = sent_request_fanout_one[sent_request_head % 64] && picked_copy[q] == model_count[q] &&
-                                 empty_since[q] <= now - 8 && credit_before[q] && clear_before[q] &&
-                                 credit_before2[q] && clear_before2[q] && queue_credit_ok[q] && queue_clear[q];
+                                 empty_since[q] <= now - 8 && credit_before[q] && credit_before2[q] &&
+                                 queue_credit_ok[q];
                         model_must_expedite[slot] = robust;
                         model_done_time[slot] = now;
                         model_empty_at_done[slot] = empty_since[q];
@@ -418,9 +418,7 @@ module tb_queue_manager;
             end
         end
         credit_before2 = credit_before;
-        clear_before2  = clear_before;
         credit_before  = queue_credit_ok;
-        clear_before   = queue_clear;
     end
 
     // ------------------------------------------------------------------
@@ -1099,7 +1097,7 @@ module tb_queue_manager;
 
     // expedite rules at enqueue
     task automatic test_expedite;
-        integer errors_start, d, d2, exp_before;
+        integer errors_start, d, d2, exp_before, k, paused;
         begin
             errors_start = errors;
             do_reset;
@@ -1120,13 +1118,40 @@ module tb_queue_manager;
             wait_cycles(40);
             if (queue_expedite[18])
                 error("expedited without a credit");
-            // cell_number in flight: not expedited
+            // a cell in flight: expedited all the same, but while it waits, picks pause for a
+            // wake-up as they do without an expedited head
+            pick_mode = 0;
             queue_clear[19] = 1'b0;
             make_descriptor(100, d);
             add_enqueue(19, d, 1'b1);
             wait_cycles(40);
-            if (queue_expedite[19])
-                error("expedited with a cell_number in flight");
+            if (!queue_expedite[19])
+                error("not expedited with a cell in flight");
+            paused = 0;
+            make_descriptor(100, d);
+            add_enqueue(22, d, 1'b0);
+            for (k = 0; k < 40; k = k + 1) begin
+                @(posedge clock);
+                paused = paused + !pick_ready;
+            end
+            if (paused == 0)
+                error("picks not paused for a wake-up while the expedited head waits for its queue");
+            // once its queue is clear, the expedited head keeps picks going
+            queue_clear[19] = 1'b1;
+            wait_cycles(4);
+            paused = 0;
+            make_descriptor(100, d);
+            add_enqueue(23, d, 1'b0);
+            for (k = 0; k < 40; k = k + 1) begin
+                @(posedge clock);
+                paused = paused + !pick_ready;
+            end
+            if (paused != 0)
+                error("picks paused while an expedited head can be picked");
+            exp_before = expedited_requests;
+            drain(2000);
+            if (expedited_requests - exp_before != 1)
+                error("the expedited copy behind a cell in flight did not give one expedited cell_number");
             // fanout above one: not expedited
             make_descriptor(100, d);
             add_enqueue(20, d, 1'b0);

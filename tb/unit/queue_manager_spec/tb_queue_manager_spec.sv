@@ -202,7 +202,7 @@ module tb_queue_manager_spec;
     bit     copy_ahead_waiting[MAX_COPIES];
 
     // Expedite conditions, tracked for how long they have held
-    integer credit_changed[128], clear_changed[128];
+    integer credit_changed[128];
 
     function automatic bit queue_empty_now(input integer q, input integer id);
         foreach (queue_list[q][i]) begin
@@ -350,20 +350,20 @@ module tb_queue_manager_spec;
                     copy_state[id] = 1;
                     if (copy_in_list[id]) count_accepted[q]++;
                     model_enqueued[q]++;
-                    // expedite when all four conditions held over the whole enqueue
+                    // expedite when all three conditions held over the whole enqueue; a cell of the
+                    // queue in flight does not matter here
                     if (!copy_fanout_one[id]) copy_expedite[id] = 0;
                     else begin
                         automatic bit empty = queue_empty_now(q, id);
                         automatic bit stable = credit_changed[q] < copy_accept_cycle[id] - 8 &&
-                                     clear_changed[q] < copy_accept_cycle[id] - 8 &&
                                      last_pick_cycle[q] < copy_accept_cycle[id] - 8 &&
                                      !copy_ahead_waiting[id] && empty == (copy_ahead[id] == 0);
-                        automatic bit conditions = queue_credit_ok[q] && queue_clear[q] && empty;
+                        automatic bit conditions = queue_credit_ok[q] && empty;
                         copy_expedite[id] = stable ? conditions : 2;
                         if (stable && conditions) note("expedite marked");
+                        if (stable && conditions && !queue_clear[q]) note("fanout one with a cell in flight, expedited");
                         if (stable && !conditions) begin
                             if (!queue_credit_ok[q]) note("fanout one without credit, not expedited");
-                            else if (!queue_clear[q]) note("fanout one with a cell in flight, not expedited");
                             else note("fanout one into a busy queue, not expedited");
                         end
                     end
@@ -506,7 +506,7 @@ module tb_queue_manager_spec;
 
             for (integer q = 0; q < 128; q++) begin
                 automatic bit clear = inflight_until[q] <= cycle;
-                if (clear != queue_clear[q]) begin queue_clear[q] <= clear; clear_changed[q] = cycle; end
+                if (clear != queue_clear[q]) queue_clear[q] <= clear;
                 if (random_traffic && credit_flip_at[q] <= cycle) begin
                     queue_credit_ok[q] <= ~queue_credit_ok[q];
                     credit_changed[q] = cycle;
@@ -788,7 +788,7 @@ module tb_queue_manager_spec;
         free_descriptors.shuffle();
         for (integer q = 0; q < 128; q++) begin
             masked_until[q] = 0; inflight_until[q] = 0; credit_flip_at[q] = 0;
-            credit_changed[q] = -100; clear_changed[q] = -100; last_pick_cycle[q] = -100;
+            credit_changed[q] = -100; last_pick_cycle[q] = -100;
             sequence_next[q] = $urandom_range(4095, 0);
         end
 
@@ -808,7 +808,7 @@ module tb_queue_manager_spec;
             check_quiet("length edges");
         end
 
-        // Expedite rules: fanout one into an empty queue with credit and nothing in flight
+        // Expedite rules: fanout one into an empty queue with credit, whatever is in flight
         begin
             integer id;
             id = one_copy(8, 200, 1);
@@ -832,7 +832,7 @@ module tb_queue_manager_spec;
             wait_cycles(20);
             id = one_copy(11, 200, 1);
             wait_cycles(60);
-            check(!queue_expedite[11], "expedite", "fanout-one copy with a cell in flight is expedited");
+            check(queue_expedite[11], "expedite", "fanout-one copy with a cell in flight is not expedited");
 
             id = one_copy(12, 200, 0);
             wait_cycles(40);
@@ -1093,7 +1093,7 @@ module tb_queue_manager_spec;
                 "enqueue and a last pick in one cycle", "last pick with a successor",
                 "pick waiting at a load result", "pick waiting at a link result", "pick right after a wake-up",
                 "pick held off by pick_ready", "expedite marked", "expedited read",
-                "fanout one without credit, not expedited", "fanout one with a cell in flight, not expedited",
+                "fanout one without credit, not expedited", "fanout one with a cell in flight, expedited",
                 "fanout one into a busy queue, not expedited", "refused by admission", "queue limit reached",
                 "queue limit below the reserve", "steady turnover near a full pool", "whole pool taken by one queue",
                 "shared part spread over many queues", "shared entries released by many queues",

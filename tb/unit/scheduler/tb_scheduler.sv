@@ -584,9 +584,12 @@ module tb_scheduler;
     // expedited first cells go ahead of everything on their link, one at a time
     task automatic test_expedite;
         integer errors_start, k, q, picks_before, start, waited, worst, expedite_attempts;
+        integer expedite_behind, cleared, worst_after_clear;
         begin
             errors_start = errors;
             expedite_attempts = 0;
+            expedite_behind = 0;
+            worst_after_clear = 0;
             for (k = 0; k < 128; k = k + 1) begin
                 window[k] = 64;
                 backlog[k] = k % 4 == 0 ? 0 : 1000000;
@@ -620,12 +623,46 @@ module tb_scheduler;
                     backlog[16 * k] = 0;
                 end
             wait_cycles(2000);
-            // copies arrive right behind the last cell of an earlier copy; the queue manager's
-            // rule marks one expedited only when the queue has nothing in flight
+            // a copy right behind the last cell of its queue's earlier copy: the expedited cell is
+            // picked only once that cell has started, and then within a few cycles
+            for (k = 0; k < 40; k = k + 1) begin
+                q = 4 * random_below(4) + 16 * random_below(8);
+                if (backlog[q] == 0 && !expedite_head[q] && queue_clear[q] && queue_credit_ok[q]) begin
+                    backlog[q] = 1;
+                    waited = 0;
+                    while (backlog[q] != 0 && waited < 2000) begin
+                        @(posedge clock);
+                        waited = waited + 1;
+                    end
+                    if (!queue_clear[q]) begin
+                        expedite_head[q] = 1'b1;
+                        expedite_behind = expedite_behind + 1;
+                        cleared = -1;
+                        waited = 0;
+                        while (expedite_head[q] && waited < 2000) begin
+                            if (queue_clear[q] && cleared < 0)
+                                cleared = now;
+                            @(posedge clock);
+                            waited = waited + 1;
+                        end
+                        if (expedite_head[q])
+                            error("expedited first cell behind a cell in flight not picked");
+                        else if (cleared < 0)
+                            error("expedited first cell picked before its queue's cell started");
+                        else if (now - cleared > worst_after_clear)
+                            worst_after_clear = now - cleared;
+                    end
+                end
+                wait_cycles(random_below(100));
+            end
+            // copies arrive right behind the last cell of an earlier copy and are marked expedited
+            // whenever their queue is empty with a credit; the fabric checks the order
             for (k = 0; k < 400; k = k + 1) begin
                 q = 4 * random_below(4) + 16 * random_below(8);
                 if (backlog[q] == 0 && !expedite_head[q]) begin
-                    if (queue_clear[q] && queue_credit_ok[q]) begin
+                    if (queue_credit_ok[q]) begin
+                        if (!queue_clear[q])
+                            expedite_behind = expedite_behind + 1;
                         expedite_head[q] = 1'b1;
                         backlog[q] = random_below(2);
                         expedite_attempts = expedite_attempts + 1;
@@ -636,8 +673,17 @@ module tb_scheduler;
                 wait_cycles(1 + random_below(12));
             end
             wait_cycles(3000);
-            $display("     %0d copies marked expedited behind earlier copies", expedite_attempts);
-            $display("     longest wait for an expedited pick: %0d cycles", worst);
+            for (q = 0; q < 128; q = q + 1)
+                if (expedite_head[q])
+                    error("an expedited first cell was never picked");
+            $display("     %0d copies marked expedited right behind earlier copies, %0d of them with a cell in flight",
+                     expedite_attempts, expedite_behind);
+            $display("     longest wait for an expedited pick: %0d cycles, after its queue's cell started: %0d cycles",
+                     worst, worst_after_clear);
+            if (worst_after_clear > 16)
+                error("expedited cell picked late after its queue's cell started");
+            if (expedite_behind < 20)
+                error("too few expedited copies behind a cell in flight");
             if (worst > 4 * SLOT_CYCLES)
                 error("expedited cell waited more than a few cell times");
             if (expedite_picks < 30)

@@ -209,6 +209,8 @@ module tb_scheduler_spec;
               $sformatf("queue %0d picked under hold_all, %0d cycles after it rose", q, cycle - hold_all_since));
         if (expedited) begin
             check(slot_queue[n].size() == 0, "expedite slot", $sformatf("link %0d: second expedited cell before the first started", n));
+            check(ordinary_waiting[q] + expedite_waiting[q] == 0, "expedite order",
+                  $sformatf("queue %0d: expedited first cell picked while a cell of its queue waits to start", q));
             note("expedited pick");
         end else begin
             check(fifo_queue[n].size() < ROOM, "room", $sformatf("link %0d: ordinary pick with %0d cells already waiting", n, fifo_queue[n].size()));
@@ -383,7 +385,8 @@ module tb_scheduler_spec;
             automatic integer in_hand = modulo(grant[q] - sent[q]);
             automatic bit credit_now = in_hand >= 1 && in_hand <= 2047;
             automatic bit eligible = cells[q] > 0 && credit_now && !held[q] && !maybe_held[q] && !hold_all &&
-                                     link_up[n] && credit_link_up && expedite_waiting[q] == 0;
+                                     link_up[n] && credit_link_up && expedite_waiting[q] == 0 &&
+                                     !(expedite_flag[q] && ordinary_waiting[q] != 0);
             if (!eligible) eligible_since[q] = cycle + 1;
             else if (eligible_since[q] > cycle) eligible_since[q] = cycle;
             if (credit_now || before_end[q] != 0 || held[q]) starving_since[q] = cycle;
@@ -465,9 +468,10 @@ module tb_scheduler_spec;
         if (random_cells && !reset && $urandom_range(3, 0) == 0) begin
             automatic integer q = active_queues[$urandom_range(active_queues.size() - 1, 0)];
             if (cells[q] < 40) begin
-                if (cells[q] == 0 && $urandom_range(99, 0) < fanout_one_percent && queue_credit_ok[q] && queue_clear[q]) begin
+                if (cells[q] == 0 && $urandom_range(99, 0) < fanout_one_percent && queue_credit_ok[q]) begin
                     expedite_flag[q] = 1;
                     note("expedited copy enqueued");
+                    if (ordinary_waiting[q] + expedite_waiting[q] != 0) note("expedited copy enqueued behind a cell in flight");
                 end
                 cells[q] += $urandom_range(cells_max, 1);
             end
@@ -598,7 +602,7 @@ module tb_scheduler_spec;
             for (integer round = 0; round < 40; round++) begin
                 automatic integer k = round % 8, c = 2 + round % 2;
                 automatic integer q = queue_of(3, c, k);
-                if (cells[q] == 0 && queue_credit_ok[q] && queue_clear[q]) begin
+                if (cells[q] == 0 && queue_credit_ok[q]) begin
                     expedite_flag[q] = 1;
                     cells[q] = 2;
                     note("expedited copy enqueued");
@@ -900,7 +904,7 @@ module tb_scheduler_spec;
         begin
             automatic string required[$] = '{
                 "release after reset", "pick after a resynchronization", "message during the guard", "link room filled",
-                "expedited copy enqueued", "expedited pick", "weighted round robin measured", "hold_all",
+                "expedited copy enqueued", "expedited copy enqueued behind a cell in flight", "expedited pick", "weighted round robin measured", "hold_all",
                 "core reset with cells in flight", "credit edges", "expedited head waits for credit", "message and pick of one queue in one cycle",
                 "starvation resynchronization", "queue clear with one cell in flight", "link reset with cells in flight", "hold and release in one cycle",
                 "message just after a new hold", "candidate left at the start of a hold", "credit-link loss"};
