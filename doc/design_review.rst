@@ -97,8 +97,8 @@ it stands; a case whose test does not exist yet says so.
        empty queue and is expedited, so B's first cell leaves before A's last cell and the fabric corrupts
        both.
      - high
-     - A copy is expedited only when none of its queue's cells is between pick and the start of
-       serialization.
+     - An expedited first cell is picked only when none of its queue's cells is between pick and the start
+       of serialization.
      - scheduler and queue manager unit tests; model/copy_lifecycle.m; top-level case expedite_order.
    * - S2
      - Four fanout-one packets wait for credit in four empty queues of one link; credits return together and

@@ -958,9 +958,10 @@ Enqueue and the last pick of one queue
 
 Pick against a queue load or wake-up
    A pick is taken only while pick_ready is high. pick_ready is low while a load result or wake-up waits,
-   unless the head copy of some queue is expedited. Then picks go first and the side operations take the
-   cycles without a pick. Either order gives the same result for one queue, because a queue is ready for a
-   pick only once its load is written, and a wake-up that meets a loaded queue changes nothing. The wake-up
+   unless the head copy of some queue is expedited and can be picked (queue_credit_ok and queue_clear of
+   its queue high). Then picks go first and the side operations take the cycles without a pick. Either
+   order gives the same result for one queue, because a queue is ready for a pick only once its load is
+   written, and a wake-up that meets a loaded queue changes nothing. The wake-up
    of an expedited copy is taken before every waiting ordinary wake-up. On the pool's write port an enqueue
    goes before a free-list push, and on its read port a load goes before a free-list pop. A flush's pool
    reads wait in line with the loads.
@@ -1009,7 +1010,9 @@ Credit message and pick in one cycle
 
 Expedited and ordinary cells of one queue
    An ordinary cell of a queue is not picked while that queue's expedited first cell is between its pick
-   and the start of its serialization.
+   and the start of its serialization. An expedited first cell is not picked while any cell of its queue is
+   between its pick and the start of its serialization, so it never leaves ahead of the previous copy's
+   last cell.
 
 Two SRAM requests for one address
    Two writes run in acceptance order, so the later one wins. A read can be served ahead of a write still

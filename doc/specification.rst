@@ -560,24 +560,27 @@ when the link's started counters have been still for 64 core cycles with the lin
 Expedited first cells
 ~~~~~~~~~~~~~~~~~~~~~
 
-The customer's control traffic is fanout one, and its first cell must leave within 2 µs of its last byte
-under any load. A copy is marked expedited when it is enqueued if all of these hold:
+The customer's control traffic is fanout one, and its first cell must leave within 2 µs of the packet's
+last byte under any load. A copy is marked expedited when it is enqueued if all of these hold:
 
 * the packet's fanout is one,
 * the queue is empty,
-* the queue has a credit in hand,
-* none of the queue's cells is between the pick and the start of serialization.
+* the queue has a credit in hand.
 
-Its first cell is picked ahead of every other cell of its link, its read goes ahead of queued ordinary reads
-and writes, and the transmitter sends it from a one-cell expedite slot at the next slot boundary. At most one
-expedited cell per link may be between its pick and its start. The later cells of the copy are ordinary, and
-none of them is picked while the expedited first cell is still between its pick and its start. The two
-reads travel in separate FIFOs, so the second cell could otherwise be read, sent and even retire the copy
-before the first.
+Its first cell is picked ahead of every other cell of its link as soon as none of its queue's cells is
+between the pick and the start of serialization. Its read goes ahead of queued ordinary reads and writes,
+and the transmitter sends it from a one-cell expedite slot at the next slot boundary. At most one expedited
+cell per link may be between its pick and its start. The later cells of the copy are ordinary, and none of
+them is picked while the expedited first cell is still between its pick and its start. The two reads travel
+in separate FIFOs, so the second cell could otherwise be read, sent and even retire the copy before the
+first.
 
 The third rule keeps credits that return together from releasing several expedited cells into one slot. The
-fourth keeps an expedited first cell from overtaking the previous copy's last cells in the same queue, which
-would corrupt both packets at the fabric.
+wait at the pick keeps an expedited first cell from overtaking the previous copy's last cell in the same
+queue, which would corrupt both packets at the fabric. A queue is empty as soon as its last copy's last cell
+has been picked, while that cell may still wait up to four cell times for the wire. The expedited cell then
+goes out two or three slots after it (see the worst case below), where an ordinary cell would wait for its
+turn among the class's busy queues and for link room.
 
 The queue manager must not hold an expedited copy behind the wake-ups of other queues. A copy enqueued into an
 empty queue wakes the dequeue side, which loads the copy's cursor (a pool read and a descriptor body read,
@@ -585,9 +588,12 @@ and the first page's link for a longer packet),
 and picks normally wait while any load result or wake-up waits. A 40-byte packet to 22 empty queues thus kept
 an expedited pick waiting 0.67 µs in the full_latency run (95160ed, run record full-latency). The wake-up of
 an expedited copy therefore goes into a queue of its own that is served before the ordinary wake-ups, and
-picks are not held while an expedited head copy waits. The ordinary wake-up queue holds 64, so the wake-ups of
-a large fanout do not hold back the enqueues behind them either, and ordinary wake-ups stop at 7 outstanding
-loads, which leaves the load room that a pick needs.
+picks are not held while an expedited head copy can be picked, that is while its queue has a credit in hand
+and none of its cells between pick and start. A head that still waits for its queue's previous cell, for a
+credit or for its link leaves the loads and wake-ups their turn, because that wait can last a microsecond
+and more. The ordinary wake-up queue holds 64, so the wake-ups of a large fanout do not hold back the
+enqueues behind them either, and ordinary wake-ups stop at 7 outstanding loads, which leaves the load room
+that a pick needs.
 
 The splitter must not hold an expedited copy behind the copies of a large fanout either. It enqueues one
 copy per core cycle, and a packet of fanout 32 keeps it busy for 41 cycles or more (its INIT, 32 enqueues,
@@ -677,6 +683,84 @@ in a row, because frames end at least 27 cycles apart (a 40-byte frame and its g
 frame's end to its commit varies by at most the 23 cycles allowed for the last SRAM write and its count, so
 the packet before those two was committed at least 31 cycles earlier and its answer is back.
 
+The budget runs from the packet's last payload byte to the first bit of its first cell. The frame's CRC
+follows that byte, so the frame ends two word cycles (0.02 µs) after it. Into a queue that has none of its
+cells between pick and start when the copy is loaded, the worst case adds up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step, idle queue
+     - Time
+   * - CRC words after the last payload byte
+     - 0.02 µs
+   * - CRC check and ingress FIFO
+     - 0.15 µs
+   * - last SRAM write and its count
+     - 0.25 µs
+   * - commit, split, enqueue, body read and read request
+     - 0.44 µs
+   * - expedited read
+     - 0.15 µs
+   * - wait for the slot boundary (one cell time, the seven words from the choice at word 25 to the slot,
+       and the crossing of the commit)
+     - up to 0.34 µs
+   * - serializer
+     - 0.05 µs
+   * - on an idle engine
+     - 1.40 µs
+   * - waits under load in the splitter, and in the queue manager and scheduler (table above)
+     - 0.10 and 0.46 µs
+   * - worst case
+     - 1.96 µs
+
+When the previous copy's last cell was picked before the packet's last byte and still waits for the wire,
+the copy's own steps run while that cell waits, and its first cell is picked once that cell has started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step, previous cell waiting
+     - Time
+   * - previous cell from its pick to its start: at most three ordinary cells listed ahead of it and the
+       cell on the wire (link room)
+     - up to 1.02 µs
+   * - from that start until the copy's first cell is chosen for a slot: the second choice after that start
+       or, with the longest waits, the third
+     - up to 0.77 µs
+   * - from the choice at word 25 to the slot, and the serializer
+     - 0.06 and 0.05 µs
+   * - worst case
+     - 1.90 µs
+
+A cell starts when the transmitter chooses it at word 25 of the slot before its own. The first cell reaches
+the expedite slot about 0.5 µs after the previous cell's start: the scheduler sees the start after 0.11 µs
+(the started count takes 3 fabric cycles, its crossing 3 to 4 core cycles, the list pop and the in-flight
+flag 4 more), the pick follows after 5 core cycles or, behind five ordinary picks committed ahead, after up
+to 14 (0.16 µs), the read request 4 cycles later, and the expedited read with its crossings takes about
+0.2 µs. That is close to the 0.51 µs from the previous cell's start to the second choice after it, so the
+cell can be taken at that choice or at the next.
+
+If the copy's own steps end after the scheduler has seen the previous cell start, the copy is picked when
+they end, and the rest is the path of the first table. The worst case is therefore 1.96 µs in both cases.
+A previous cell picked after the packet's last byte leaves the queue not empty at that byte, and the budget
+does not apply. The copy is then ordinary if its enqueue still finds the queue holding the previous copy.
+
+These derivations leave out some things, which are not bounded here:
+
+* Other expedited cells of the same link. The link has one expedite slot, and its next expedited cell is
+  picked only once the one before has started, and then reaches the slot about 0.5 µs later. The slot
+  therefore sends at most one expedited cell every two cell times (0.51 µs). Each expedited cell of
+  another queue of the link that is picked ahead of the copy adds up to 0.51 µs, and each one that starts
+  ahead of the previous copy's last cell adds 0.26 µs. Frames of 40 bytes can end every 0.28 µs, so in a
+  run of fanout-one packets into empty queues of one link each packet waits about 0.23 µs longer than the
+  one before it, and the fifth of such a run misses the budget.
+* The reads of the link's ordinary cells. The previous cell's 1.02 µs assumes that the SRAM controller
+  reads the cells ahead of it before their slots come, as link room is sized for.
+* The 0.44 µs and 0.34 µs steps come from earlier measurements, not from a count of cycles.
+
 SRAM controller
 ---------------
 
@@ -718,14 +802,10 @@ Budgets
      - Limit
      - How it is met
    * - Fanout-one first cell, empty queue, credit in hand, any class, any load
-     - 2 µs from the frame's last byte to the cell's first bit
-     - CRC and FIFO 0.15 µs, last SRAM write and its count 0.25 µs, commit, split, enqueue, body read and read
-       request 0.44 µs, expedited read 0.15 µs, wait for the slot boundary up to 0.34 µs, serializer 0.05 µs:
-       1.38 µs at worst on an idle engine. Load adds at most 0.10 µs in the splitter and 0.46 µs in the queue
-       manager and scheduler (Expedited first cells), 1.94 µs in all. The full_latency run measured 1.02 to
-       1.76 µs over 1,266 probes (36eebfc, run record full-latency), and full_latency_backlog 1.01 to
-       1.37 µs over 1,109 probes behind back-to-back 64-byte packets of fanout 32 (296e94e, run record
-       full-latency-backlog)
+     - 2 µs from the packet's last byte (its last payload byte) to the cell's first bit
+     - 1.40 µs at worst on an idle engine and 1.96 µs under load, 1.90 µs when the queue's previous cell still
+       waits for the wire, derived step by step in Expedited first cells. Other expedited cells of the same
+       link are not bounded there
    * - Resume after the ingress or credit clock returns
      - 100 µs
      - 10 µs of clock check, then training (ingress) or alignment and a full refresh (credit), within 60 µs

@@ -124,8 +124,8 @@ the next to write.
    * - A two-cell fanout-one packet into an empty queue with credit, with the SRAM idle and in a write
        burst: cell order, one free after both reads
      - expedite_order covers the queue order; the write-burst variant is not built yet
-   * - A fanout-one copy arriving while the previous copy's last cell waits in the link buffer is not
-       expedited
+   * - A fanout-one copy arriving while the previous copy's last cell waits in the link buffer is expedited,
+       and its first cell is picked only once that cell has started
      - scheduler and queue manager unit tests, expedite_order
    * - Core reset and fabric link reset with cells on the wire and credits flowing; a message that starts
        before the guard ends
