@@ -40,7 +40,7 @@ const
 
   -- protocol choices
   NEXT_BEFORE_COUNT: true; -- an enqueue links the old tail before its count advances
-  EXPEDITE_AFTER_START: true; -- expedite only if no cell of the queue waits to start
+  EXPEDITE_AFTER_START: true; -- pick an expedited first cell only if no cell of its queue waits to start
   HOLD_AFTER_EXPEDITE: true; -- no ordinary pick of a queue while its expedited cell waits to start
   GUARD: true;             -- resynchronization waits out the fabric counting delay
   FLUSH_WAITS_FOR_READS: true; -- a flush drops copies only once every picked cell of its queue is read
@@ -638,10 +638,12 @@ ruleset n: entry_t do
     entries[n].descriptor := d;
     entries[n].has_next := false;
     undefine entries[n].next;
-    entries[n].expedite := fanout_of(splitter.bitmap) = 1 & queue_empty(q) & in_hand(q)
-                           & !(EXPEDITE_AFTER_START & waiting_to_start(q));
+    entries[n].expedite := fanout_of(splitter.bitmap) = 1 & queue_empty(q) & in_hand(q);
     if entries[n].expedite then
       cover "copy marked expedited" true;
+      if waiting_to_start(q) then
+        cover "copy marked expedited while a cell of its queue waits to start" true;
+      end;
     end;
     splitter.previous := queues[q].tail;
     if NEXT_BEFORE_COUNT then
@@ -813,6 +815,7 @@ ruleset q: queue_t do
   rule "expedited first cell picked"
     queues[q].loaded & entries[queues[q].head].expedite & queues[q].cursor = 0
     & in_hand(q) & !expedited.valid & !flushing(q)
+    & !(EXPEDITE_AFTER_START & waiting_to_start(q))
   ==>
   begin
     cover "expedited first cell picked" true;
