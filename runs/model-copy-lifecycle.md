@@ -11,10 +11,10 @@ one or two cells. Credit counters and sequence numbers are taken modulo 8 and st
 An enqueue writes its entry and links the old tail in one step, and advances the tail and its count in
 a later one. Every queue keeps one parked entry, the entry of its last finished copy, and the dequeue
 side follows that entry's next pointer only when the counts show a successor; the parked entry returns
-to the pool at that moment. A copy is expedited when its packet has fanout one, its queue is empty and
-has a credit in hand, and no cell of the queue waits between pick and start of serialization. Its first
-cell goes through the expedite slot, and the queue takes no ordinary pick while that cell waits to
-start.
+to the pool at that moment. A copy is expedited when its packet has fanout one and its queue is empty
+with a credit in hand. Its first cell is picked only while no cell of the queue waits between pick and
+start of serialization, it goes through the expedite slot, and the queue takes no ordinary pick while
+that cell waits to start.
 
 The host flush of a queue is one of the disruptive events. From the step that takes it, the queue
 refuses new copies (the splitter counts them into its SUBTRACT) and is not picked, while cells already
@@ -37,8 +37,8 @@ left, a SUBTRACT below zero, a next pointer followed before it was written). No 
 (the checker's stuck detection, with the finished state as the only allowed end), and from every state a
 state is reachable in which every copy has left, every descriptor and page is free and every queue is
 running with its credits resynchronized (rumur liveness). Covers confirm the interesting cases, among
-them a last cell picked between the two steps of an enqueue, an expedited first cell behind a cell of its
-queue on the wire, an expedited read passing an ordinary read, a copy refused, every copy of a packet
+them a last cell picked between the two steps of an enqueue, a copy marked expedited while a cell of its
+queue waits to start, an expedited first cell behind a cell of its queue on the wire, an expedited read passing an ordinary read, a copy refused, every copy of a packet
 refused, fanout zero, a completion of an old epoch, and one cover per kind of disruptive event. The flush
 run has nine covers of its own. They see the flush taken with a copy queued behind the head, with the
 head loaded and no cell sent, with a last cell requested and not read, and during an enqueue of its
@@ -112,7 +112,7 @@ of its holders (2).
 | Variant | Change | First counterexample | States |
 |---|---|---|---|
 | no-guard | resynchronization takes the first message after the drain, no guard (core-reset run) | sent count passes the grant | 98,298 |
-| expedite-before-start | a copy may be expedited while a cell of its queue waits to start | cell overtook an older cell of its queue | 13,053 |
+| expedite-before-start | an expedited first cell may be picked while a cell of its queue waits to start | cell overtook an older cell of its queue | 13,053 |
 | no-expedite-hold | ordinary picks of a queue allowed while its expedited first cell waits | descriptor freed while a copy still needs it | 254 |
 | flush-before-reads | the flush drops copies as soon as its enqueue in flight has landed, without waiting for the queue's reads (flush run) | descriptor freed while a copy still needs it | 1,861 |
 
@@ -124,7 +124,8 @@ cells more than the buffer holds.
 
 Without the condition that no cell of the queue waits to start, the first packet's copy for destination 0
 is picked and waits for its read when the second packet, fanout one, arrives at the now empty
-queue. Its first cell is expedited, read and started, and reaches the fabric ahead of the older cell.
+queue. Its first cell is picked into the expedite slot, read and started, and reaches the fabric ahead of
+the older cell.
 
 Without waiting for the reads, a flush can release a copy while an earlier cell of it is still queued
 for the SRAM. In the shortest case a two-cell fanout-one packet has its first cell picked through the
@@ -138,6 +139,31 @@ Without the hold, a two-cell fanout-one copy into an empty queue has its first c
 expedite FIFO and its second, last cell into the ordinary FIFO. The two requests cross separately, so the
 ordinary one can be read first. Its completion frees the descriptor and the page while the first cell
 has still to be read, and the second cell can reach the wire ahead of the first.
+
+## The expedite rule at the pick
+
+The fourth expedite rule moved from the mark to the pick: a copy is marked on fanout one, an empty queue
+and a credit in hand, and its first cell is picked only while no cell of its queue waits to start. The
+model's mark dropped the condition and the expedited pick took it, and a cover now sees a copy marked
+while a cell of its queue waits to start. Command: `make model` on 93d5189 (12 min 51 s) and
+`make -C model variants` (1 min 22 s), on the shared machine with 3 threads.
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| base | 863,631 | 3,691,578 | 54 s | no error |
+| core-reset | 1,849,148 | 8,654,845 | 113 s | no error |
+| credit-loss | 1,112,347 | 4,730,644 | 61 s | no error |
+| fabric-restart | 1,347,830 | 5,491,774 | 67 s | no error |
+| wire-loss | 652,437 | 3,049,622 | 38 s | no error |
+| link-reset | 2,071,855 | 8,796,580 | 115 s | no error |
+| flush | 1,784,567 | 7,953,351 | 105 s | no error |
+| bug next-after-count | 38 | 65 | 0 s | next pointer followed before it was written |
+| bug flush-releases-requested | 538 | 1,218 | 0 s | reference count equals the copies that hold it |
+| variant expedite-before-start | 13,053 | 33,625 | 0 s | cell overtook an older cell of its queue |
+
+The copy-lifecycle runs grow by 0.2 to 3.1 % in states against the earlier table, because an expedited
+copy can now wait behind a cell of its queue. The reference-count runs, the no-history bug and the other
+five variants pass or are caught as before.
 
 ## How the model was cut
 
