@@ -985,8 +985,9 @@ Queue flush and a credit message or a hold
    A credit message for q in the flush cycle, or during the flush, is applied by the scheduler as usual;
    the flush reads and writes no credit state. queue_clear[q] is low while a cell of q is between its pick
    and the start of its serialization, which includes the drain of a resynchronization hold, and the walk
-   waits until it is high. A hold that starts in the flush cycle stops the scheduler's picks of q and
-   changes nothing for the flush.
+   waits until it is high. A cell flushed by a link reset counts as started, so a flush of a queue whose
+   link is held in reset ends once the reads of its picks in flight are done. A hold that starts in the
+   flush cycle stops the scheduler's picks of q and changes nothing for the flush.
 
 Queue flush and a copy cut at a bad link
    A copy whose next page has a bad link but which has not yet reached that page is released by the flush

@@ -538,7 +538,7 @@ resynchronizes:
 
 1. The queue holds (it is not picked).
 2. It waits until none of its cells has been between the pick and the start of serialization for four core
-   cycles in a row, with its link up and settled.
+   cycles in a row, with its link settled.
 3. A guard starts and ends at the fourth tick of a free-running 1 µs timer, so it lasts 3 to 4 µs. It covers
    the last cell's serialization (0.26 µs) and flight, the fabric's 1 µs counting delay and one message time.
 4. The first good message for the queue that ends after the guard sets sent = received and grant = grant, and
@@ -554,8 +554,10 @@ three bits.
 
 Taking the received count only after the guard matters. A message that the fabric started before the last
 cell arrived would miss that cell, and the queue would then hold one credit too many for good. After a core
-reset the core no longer knows which queue each cell in flight belongs to, so it treats a link as drained
-when the link's started counters have been still for 64 core cycles with the link up.
+reset the core no longer knows which queue each cell in flight belongs to, so a link settles only when its
+started counters have been still for 64 core cycles with the link up. A link reset leaves the link settled,
+because the cell buffer counts every cell it flushes as started. The queues of a link in reset therefore
+drain and resynchronize while the link is down, and they are picked again once the link has trained.
 
 Expedited first cells
 ~~~~~~~~~~~~~~~~~~~~~

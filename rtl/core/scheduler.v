@@ -163,7 +163,6 @@ module scheduler #(
     // in-flight bookkeeping per link, towards the per-queue flags
     wire [3:0]  clear_valid;
     wire [19:0] clear_index;
-    wire [3:0]  settle_now;
 
     genvar l;
     generate
@@ -364,7 +363,10 @@ module scheduler #(
             assign clear_valid[l]         = clear_late;
             assign clear_index[5*l+4:5*l] = clear_late_index;
 
-            assign settle_now[l] = !settled && link_up_now[l] && !hold_all_now && quiet == QUIET_CYCLES;
+            // After a core reset the core cannot tell whose cells are still in flight, so the link
+            // settles once it is up and its started counts have been still for QUIET_CYCLES. A link
+            // reset keeps it settled: the buffer counts every cell it flushes as started.
+            wire       settle_now = !settled && link_up_now[l] && !hold_all_now && quiet == QUIET_CYCLES;
 
             always @(posedge clock) begin
                 if (reset) begin
@@ -380,9 +382,7 @@ module scheduler #(
                     else if (quiet != QUIET_CYCLES)
                         quiet <= quiet + 7'd1;
 
-                    if (!link_up_now[l])
-                        settled <= 1'b0;
-                    else if (settle_now[l])
+                    if (settle_now)
                         settled <= 1'b1;
 
                     // Until the link settles nothing that was picked is trusted: the counts follow
@@ -610,7 +610,7 @@ module scheduler #(
         accepted_late_queue <= p2_queue;
     end
 
-    integer n, k;
+    integer n;
     always @(posedge clock) begin
         if (reset) begin
             credit_ok <= 128'd0;
@@ -625,13 +625,9 @@ module scheduler #(
             if (accepted_late)
                 pick_mask[accepted_late_queue] <= 1'b0;
 
-            for (n = 0; n < 4; n = n + 1) begin
-                if (settle_now[n])
-                    for (k = 0; k < 32; k = k + 1)
-                        in_flight[{k[4:2], n[1:0], k[1:0]}] <= 1'b0;
+            for (n = 0; n < 4; n = n + 1)
                 if (clear_valid[n])
                     in_flight[{clear_index[5*n+4 -: 3], n[1:0], clear_index[5*n+1 -: 2]}] <= 1'b0;
-            end
             for (n = 0; n < 4; n = n + 1)
                 if (candidate_fresh[n]) begin
                     pick_mask[{candidate_index[5*n+4 -: 3], n[1:0], candidate_index[5*n+1 -: 2]}] <= 1'b1;

@@ -118,7 +118,6 @@ module tb_scheduler;
     integer started_true [0:7];        // link*2 + kind
     integer picked_kind  [0:7];
     integer started_history [0:7][0:3];
-    reg     count_flushed = 1'b1;      // flushed cells advance the started counters
     integer flush_pending [0:7];
 
     // ------------------------------------------------------------------
@@ -285,14 +284,13 @@ module tb_scheduler;
             for (kind = 0; kind < 2; kind = kind + 1) begin
                 index = l * 2 + kind;
                 flushed = flush_pending[index] > 2 ? 2 : flush_pending[index];
-                if (count_flushed)
-                    started_true[index] = started_true[index] + flushed;
+                started_true[index] = started_true[index] + flushed;
                 flush_pending[index] = flush_pending[index] - flushed;
             end
             // between pick and start: at most four ordinary cells and one expedited cell
-            if (picked_kind[l*2] - started_true[l*2] > 4 && count_flushed)
+            if (picked_kind[l*2] - started_true[l*2] > 4)
                 error("more than four ordinary cells between pick and start");
-            if (picked_kind[l*2+1] - started_true[l*2+1] > 1 && count_flushed)
+            if (picked_kind[l*2+1] - started_true[l*2+1] > 1)
                 error("more than one expedited cell between pick and start");
         end
 
@@ -686,12 +684,13 @@ module tb_scheduler;
         end
     endtask
 
-    // link 2 goes down with cells in its buffer and comes back after training
-    task automatic test_link_reset(input reg counted_flush);
-        integer errors_start, k, picks_before;
+    // Link 2 goes down with cells in flight. Its buffer counts every flushed cell as started, so
+    // its queues drain and resynchronize while it is down, none of them is picked until it is back,
+    // and all of them resume then.
+    task automatic test_link_reset;
+        integer errors_start, k, picks_before, link_picks;
         begin
             errors_start = errors;
-            count_flushed = counted_flush;
             for (k = 0; k < 128; k = k + 1) begin
                 window[k] = k % 4 == 0 ? 2 : 12;
                 backlog[k] = 1000000;
@@ -699,27 +698,36 @@ module tb_scheduler;
             fresh_start;
             wait_cycles(5000);
             link_up[2] = 1'b0;
-            wait_cycles(8);
-            for (k = 0; k < 128; k = k + 1)
-                if (k / 4 % 4 == 2)
-                    release_after[k] = 1000000000;
-            wait_cycles(1500);
-            link_up[2] = 1'b1;
             for (k = 0; k < 128; k = k + 1)
                 if (k / 4 % 4 == 2)
                     release_after[k] = now + 180;
+            wait_cycles(20);
+            picks_before = 0;
+            for (k = 0; k < 128; k = k + 1)
+                if (k / 4 % 4 == 2)
+                    picks_before = picks_before + picks_per_queue[k];
+            wait_cycles(300);
+            for (k = 0; k < 128; k = k + 1)
+                if (k / 4 % 4 == 2 && !queue_clear[k])
+                    error("a queue of a link in reset still shows a cell in flight");
+            wait_cycles(2600);
+            link_picks = 0;
+            for (k = 0; k < 128; k = k + 1)
+                if (k / 4 % 4 == 2) begin
+                    link_picks = link_picks + picks_per_queue[k];
+                    if (!queue_credit_ok[k])
+                        error("a queue of a link in reset did not resynchronize");
+                end
+            if (link_picks != picks_before)
+                error("a queue picked while its link was down");
+            link_up[2] = 1'b1;
             wait_cycles(30000);
             clear_pick_counts;
             wait_cycles(20000);
             for (k = 0; k < 128; k = k + 1)
                 if (picks_per_queue[k] == 0)
                     error("a queue did not resume after the link reset");
-            count_flushed = 1'b1;
-            // the per-link room check is meaningless while flushed cells are not counted
-            for (k = 0; k < 8; k = k + 1)
-                picked_kind[k] = started_true[k] + path_tail[k] - path_head[k] + buffer_tail[k] - buffer_head[k];
-            finish_test(counted_flush ? "link reset, flushed cells counted" : "link reset, flushed cells not counted",
-                        errors_start);
+            finish_test("link reset", errors_start);
         end
     endtask
 
@@ -867,8 +875,7 @@ module tb_scheduler;
         test_priorities;
         test_expedite;
         test_core_reset;
-        test_link_reset(1'b1);
-        test_link_reset(1'b0);
+        test_link_reset;
         test_credit_loss;
         test_starving_queue;
         test_pick_as_last_cell_starts;

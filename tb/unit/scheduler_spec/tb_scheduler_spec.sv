@@ -404,13 +404,17 @@ module tb_scheduler_spec;
                 automatic integer in_hand = modulo(grant[q] - sent[q]);
                 automatic bit quiet = cycle - last_pick[q] > LATENCY && cycle - last_message[q] > LATENCY &&
                                       cycle - last_start[q] > LATENCY && !held[q] && !maybe_held[q] && !hold_all;
+                // queue_clear follows the cells between pick and start through every hold but that of
+                // a core reset, after which the unit cannot know them
+                automatic bit clear_quiet = cycle - last_pick[q] > LATENCY && cycle - last_start[q] > LATENCY &&
+                                            !hold_by_reset[q];
                 automatic bit credit_wrong = queue_credit_ok[q] != (in_hand >= 1 && in_hand <= 2047);
                 automatic bit clear_wrong = queue_clear[q] != (ordinary_waiting[q] + expedite_waiting[q] == 0);
                 // A queue chosen on its link may show busy while it waits its turn; that is allowed
                 // if the pick follows, so a busy flag without a cell fails only after a longer wait.
                 credit_wrong_for[q] = (quiet && credit_wrong) ? credit_wrong_for[q] + 1 : 0;
-                clear_wrong_for[q] = (quiet && clear_wrong && queue_clear[q]) ? clear_wrong_for[q] + 1 : 0;
-                if (!(quiet && clear_wrong && !queue_clear[q])) busy_without_cell_for[q] = 0;
+                clear_wrong_for[q] = (clear_quiet && clear_wrong && queue_clear[q]) ? clear_wrong_for[q] + 1 : 0;
+                if (!(clear_quiet && clear_wrong && !queue_clear[q])) busy_without_cell_for[q] = 0;
                 else busy_without_cell_for[q]++;
                 if (busy_without_cell_for[q] == CHOSEN_WAIT)
                     check(0, "clear, busy without a cell",

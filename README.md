@@ -189,12 +189,12 @@ tables on the four release seeds), not the RTL, the testbenches or the flow's se
     earlier cell of it may still wait for its SRAM read, because only a last cell has a completion. The
     free-page FIFO's reuse distance of 1,024 pages covers this except when the buffer is nearly full; the
     copy-lifecycle model shows the case. The flush waits for picks in flight by a contract read from the
-    scheduler's RTL (a pick is in flight within 4 cycles of queue_ready and until its cell serializes), which
-    the queue manager checks in simulation and every top-level case now fails on; a link that never serializes
-    makes a flush wait until a core reset. A copy written off by a flush keeps its place in the shared part of
-    the pool until a core reset. A release waits while completions take every cycle of the decrement port,
-    which the cell rate bounds; the core's merge has no unit test of its own. The fabric must discard a copy
-    that ends without its last cell when the queue's next copy starts.
+    scheduler's RTL (a pick is in flight within 4 cycles of queue_ready and until its cell serializes or is
+    flushed), which the queue manager checks in simulation and every top-level case now fails on. A copy
+    written off by a flush keeps its place in the shared part of the pool until a core reset. A release
+    waits while completions take every cycle of the decrement port, which the cell rate bounds; the core's
+    merge has no unit test of its own. The fabric must discard a copy that ends without its last cell when
+    the queue's next copy starts.
 13. **Credit loss by message time.** With eight bad messages taking 0.96 us, the 2 us no-good-message rule can
     never fire first; it is tested in the credit receiver's unit test with the limit raised to 32.
 14. **Queue pool sentinels.** Each queue keeps one pool entry as its tail sentinel, so 16,256 of the 16,384 entries
