@@ -698,7 +698,8 @@ read-back returns the corrected bitmap, and an uncorrectable entry is returned a
      - Queue-pool entries written off.
    * - 0x0129
      - COPIES_TRUNCATED
-     - Copies ended at an uncorrectable page link, each with its reference released.
+     - Copies ended at an uncorrectable page link, and head copies with cells picked ended by a reset of
+       their fabric link, each with its reference released.
    * - 0x012A
      - DROP_BACKLOG
      - Packets refused whole by the group splitter because one packet was being split and twelve were
@@ -717,7 +718,9 @@ allocator keeps its own count, which the core reset clears, and the register blo
 that count two core cycles after they happen, so LOST_PAGES is kept across a core reset like the other
 counters. Written-off pages stay out of FREE_PAGES until the next core reset. A copy that meets an
 uncorrectable link of its chain ends there and is counted in COPIES_TRUNCATED. The free of its packet
-then meets the same link and adds the rest of that chain to LOST_PAGES.
+then meets the same link and adds the rest of that chain to LOST_PAGES. A reset of fabric link n ends each
+head copy of the link's queues that has had cells picked in the same way and counts it in COPIES_TRUNCATED
+(specification, Resets and loss of a clock).
 
 The next field of every queue-pool entry is kept twice, in the pool word and in its mirror, so one bad
 pool word costs only the copy it describes. That copy is skipped and counted in COPIES_SKIPPED, and its
@@ -992,6 +995,14 @@ Queue flush and a credit message or a hold
 Queue flush and a copy cut at a bad link
    A copy whose next page has a bad link but which has not yet reached that page is released by the flush
    and not cut. A cut already waiting for q is done before the walk starts, so the copy is released once.
+   This holds for the cut that a reset of q's link asks for as well.
+
+Link reset and a pick of its queues
+   A pick of a queue of link n that the queue manager takes after the link went down runs to its cell, if
+   the scheduler committed it before. queue_ready is low for the link's queues from two core cycles after
+   link_up[n] falls at the queue manager until each queue's cut is done, in any order over the queues, so
+   a queue is not picked again before its cut. A head copy whose last cell was picked before the cut has left
+   the queue, and the cut leaves the next copy whole.
 
 Two flush commands
    flush_valid while flush_busy is high is ignored, also in the cycle the flush ends. The next command is

@@ -772,8 +772,24 @@ the other side's level when their own side leaves reset, so a reset neither make
    * - Credit
      - every queue holds and resynchronizes
    * - Fabric link n
-     - cells in its buffer are lost (their copies were already retired), its queues hold until the link has
-       trained, its room is recomputed and its queues resynchronize
+     - cells in its buffer are lost, each of its queues whose head copy has had cells picked ends that copy
+       (below), its room comes back, its queues resynchronize and they are picked again once the link has
+       trained
+
+A fabric link reset flushes the link's cell buffer, which holds cells of copies that are still queued as
+well as last cells. Such a copy cannot go on from its next cell. The far end would join the cells of two
+copies into one packet, and the sequence numbers show no gap, because the resynchronization takes the sent
+count from the fabric's received count. The queue manager therefore ends every head copy of the link's 32
+queues whose cursor has passed its first cell (an expedited first cell included), as it ends a copy cut at
+a bad page link: it returns the copy's reference on its release port, frees its entry, moves the head on and
+counts COPIES_TRUNCATED. The queue's next cell is then a first cell, which tells the far end that the cut
+copy has ended. A copy all of whose cells were picked before the reset has left its queue and may be lost
+whole. From the core cycle in which the queue manager sees the link go down, its queues are not offered to
+the scheduler until their cuts are done. Each cut waits 8 core cycles for the picks that the scheduler had
+chosen, then until queue_clear is high and no pick or page-link read of the queue is in flight, so no cell
+of the cut copy starts after the cut. This relies on the reset outlasting the reads of the cells picked
+before it. A reset through CONTROL lasts at least one SPI write (5.6 µs), against about 0.4 µs from a pick
+to the cell buffer (Link room), and the link then trains for 16.4 µs before it takes a cell.
 
 After a core reset the core asks the SRAM controller to flush. The controller discards every queued request,
 lets its pipeline empty, moves to the next of four epochs and acknowledges. The core allocates nothing before

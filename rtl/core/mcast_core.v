@@ -359,7 +359,7 @@ module mcast_core #(
         .enqueue_done(enqueue_done), .enqueue_accepted(enqueue_accepted),
         .queue_reserve({1'b0, queue_reserve}), .queue_limit({1'b0, queue_limit}),
         .queue_ready(queue_ready), .queue_expedite(queue_expedite),
-        .queue_credit_ok(queue_credit_ok), .queue_clear(queue_clear),
+        .queue_credit_ok(queue_credit_ok), .queue_clear(queue_clear), .link_up(link_up),
         .pick_valid(pick_valid), .pick_queue(pick_queue), .pick_sequence(pick_sequence),
         .pick_ready(pick_ready),
         .read_valid(read_valid), .read_ready(read_ready), .read_request(read_request),

@@ -27,6 +27,7 @@ module queue_manager #(
     output wire [127:0]       queue_expedite,
     input  wire [127:0]       queue_credit_ok,
     input  wire [127:0]       queue_clear,
+    input  wire [3:0]         link_up,
 
     input  wire               pick_valid,
     input  wire [6:0]         pick_queue,
@@ -148,6 +149,7 @@ module queue_manager #(
     reg [127:0] head_expedited;
     reg [127:0] link_pending;
     reg [127:0] cut_pending;
+    reg [127:0] reset_cut_pending;
     reg [127:0] frozen_flags;
 
     (* ram_style = "distributed" *)
@@ -186,7 +188,7 @@ module queue_manager #(
     wire [127:0] flush_hold = ({127'd0, flush_active} << flush_target) | ({127'd0, flush_take} << flush_queue);
     wire [127:0] queue_serviceable = cursor_loaded & ~pick_busy & (~page_needed | page_fetched);
 
-    assign queue_ready    = queue_serviceable & ~flush_hold;
+    assign queue_ready    = queue_serviceable & ~flush_hold & ~reset_cut_pending;
     assign queue_expedite = head_expedited;
     assign frozen_queues  = frozen_flags;
 
@@ -1051,7 +1053,8 @@ module queue_manager #(
     wire r_body_error = r_result[28];
     wire r_next_lost  = r_result[29];
     wire r_pool_error = r_result[30];
-    reg  w_pick, w_load, w_event, w_cut;
+    wire r_truncate   = r_valid && r_op == OP_CUT && r_loaded && !r_cursor[45];
+    reg  w_pick, w_load, w_event, w_cut, w_truncate;
     reg w_load_frozen, w_load_drop, w_load_good;
 
     always @(posedge clock)
@@ -1060,6 +1063,7 @@ module queue_manager #(
             w_load        <= 1'b0;
             w_event       <= 1'b0;
             w_cut         <= 1'b0;
+            w_truncate    <= 1'b0;
             w_load_frozen <= 1'b0;
             w_load_drop   <= 1'b0;
             w_load_good   <= 1'b0;
@@ -1068,6 +1072,7 @@ module queue_manager #(
             w_load        <= r_valid && r_op == OP_LOAD;
             w_event       <= r_valid && r_op == OP_EVENT;
             w_cut         <= r_valid && r_op == OP_CUT;
+            w_truncate    <= r_truncate;
             w_load_frozen <= r_valid && r_op == OP_LOAD && r_next_lost;
             w_load_drop   <= r_valid && r_op == OP_LOAD && !r_next_lost && (r_pool_error || r_body_error);
             w_load_good   <= r_valid && r_op == OP_LOAD && !r_pool_error && !r_body_error;
@@ -1158,7 +1163,8 @@ module queue_manager #(
     // wake-up: an idle queue with a copy behind its head
     wire w_wake  = w_event && !w_loaded && !w_loading && !w_frozen && w_nonempty && !w_flushing;
 
-    // cut: the head copy has reached a page whose link is bad, so it ends after the cells sent
+    // cut: the head copy ends after the cells picked, because it has reached a page whose link is
+    // bad or its link reset lost cells; a copy with no cell picked is left as it is
 
     // flush: one step per operation, once nothing of the queue is in flight. The step is chosen
     // in the read stage; nothing it depends on changes before the write, because the flush has one
@@ -1199,7 +1205,7 @@ module queue_manager #(
             w_flush_end    <= r_flush_act && !r_nonempty && flush_backlog_empty;
             w_finish_early <= (r_valid && r_op == OP_PICK && r_loaded && r_cursor[13:0] <= 14'd56) ||
                               (r_valid && r_op == OP_LOAD && !r_next_lost && (r_pool_error || r_body_error)) ||
-                              (r_valid && r_op == OP_CUT) || (r_flush_act && r_loaded) || r_flush_drop ||
+                              r_truncate || (r_flush_act && r_loaded) || r_flush_drop ||
                               r_flush_skip;
         end
 
@@ -1208,7 +1214,7 @@ module queue_manager #(
 
     // finishing a copy frees its entry and moves the head on; the next copy is loaded only
     // when the enqueue count shows one
-    wire w_release = w_cut || w_flush_head || w_flush_drop;
+    wire w_release = w_truncate || w_flush_head || w_flush_drop;
 
     assign                w_finish          = w_finish_early;
     assign                w_finish_next     = w_load ? result_next : w_flush_word ? flush_word_next : cursor_next;
@@ -1311,7 +1317,7 @@ module queue_manager #(
                 head_expedited[w_queue] <= result_expedite;
             end
 
-            if (w_cut || w_flush_head || w_flush_end) begin
+            if (w_truncate || w_flush_head || w_flush_end) begin
                 page_fetched[w_queue]   <= 1'b0;
                 page_broken[w_queue]    <= 1'b0;
                 head_expedited[w_queue] <= 1'b0;
@@ -1354,6 +1360,21 @@ module queue_manager #(
         lowest_of_four = bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
     endfunction
 
+    // A fabric link reset loses the cells in its link's buffer, so every queue of the link is cut
+    // too, which changes nothing for a head copy with no cell picked. The queue is not offered from
+    // the loss on. Its cut waits eight cycles, for the scheduler to commit the picks it chose before
+    // the loss, and then until none of its picks or page-link reads is in flight, so that no cell of
+    // the cut copy starts after the cut and no link read lands on the next copy.
+    reg  [3:0] link_up_now;
+    reg  [3:0] link_up_before;
+    reg  [3:0] reset_cut_wait;
+    wire [3:0] link_lost = link_up_before & ~link_up_now;
+
+    wire [127:0] pick_presented  = {127'd0, pick_valid} << pick_queue;
+    wire [127:0] reset_cut_ready = queue_clear & ~pick_presented & ~pick_busy & ~link_pending &
+                                   {128{reset_cut_wait[3]}};
+    wire [127:0] cut_claimable   = cut_pending | (reset_cut_pending & reset_cut_ready);
+
     reg  [7:0]  cut_group_any;
     reg  [31:0] cut_group_lowest;
 
@@ -1364,8 +1385,8 @@ module queue_manager #(
             reg [7:0] quad_lowest;
             integer quad;
             for (quad = 0; quad < 4; quad = quad + 1) begin
-                quad_any[quad]           = |cut_pending[16*group + 4*quad +: 4];
-                quad_lowest[2*quad +: 2] = lowest_of_four(cut_pending[16*group + 4*quad +: 3]);
+                quad_any[quad]           = |cut_claimable[16*group + 4*quad +: 4];
+                quad_lowest[2*quad +: 2] = lowest_of_four(cut_claimable[16*group + 4*quad +: 3]);
             end
             cut_group_any[group]          <= |quad_any;
             cut_group_lowest[4*group +: 4] <= {lowest_of_four(quad_any[2:0]),
@@ -1379,16 +1400,21 @@ module queue_manager #(
 
     wire cut_claim = !cut_busy && !cut_written_late && |cut_group_any;
 
+    integer cut_queue;
     always @(posedge clock) begin
         if (reset) begin
-            link_pending     <= 128'd0;
-            cut_pending      <= 128'd0;
-            cut_link_late    <= 1'b0;
-            cut_pick_late    <= 1'b0;
-            cut_waiting      <= 1'b0;
-            cut_busy         <= 1'b0;
-            cut_written_late <= 1'b0;
-            frozen_flags     <= 128'd0;
+            link_pending      <= 128'd0;
+            cut_pending       <= 128'd0;
+            cut_link_late     <= 1'b0;
+            cut_pick_late     <= 1'b0;
+            cut_waiting       <= 1'b0;
+            cut_busy          <= 1'b0;
+            cut_written_late  <= 1'b0;
+            frozen_flags      <= 128'd0;
+            link_up_now       <= 4'd0;
+            link_up_before    <= 4'd0;
+            reset_cut_wait    <= 4'd0;
+            reset_cut_pending <= 128'd0;
         end else begin
             if (link_done_late)
                 link_pending[link_queue_late] <= 1'b0;
@@ -1419,6 +1445,19 @@ module queue_manager #(
                 frozen_flags[w_queue] <= 1'b1;
             if (w_flush_end)
                 frozen_flags[w_queue] <= 1'b0;
+
+            // cuts after a link reset
+            link_up_now    <= link_up;
+            link_up_before <= link_up_now;
+            if (|link_lost)
+                reset_cut_wait <= 4'd0;
+            else if (!reset_cut_wait[3])
+                reset_cut_wait <= reset_cut_wait + 4'd1;
+            if (w_cut)
+                reset_cut_pending[w_queue] <= 1'b0;
+            for (cut_queue = 0; cut_queue < 128; cut_queue = cut_queue + 1)
+                if (link_lost[cut_queue / 4 % 4])
+                    reset_cut_pending[cut_queue] <= 1'b1;
         end
         cut_link_queue <= link_queue_late;
         cut_pick_queue <= w_queue;
@@ -1522,6 +1561,7 @@ module queue_manager #(
             flush_quiet <= flush_active && !flush_take && flush_wait[3] && queue_clear[flush_target] &&
                            !pick_busy[flush_target] && !(pick_valid && pick_queue == flush_target) &&
                            !link_pending[flush_target] && !cut_pending[flush_target] &&
+                           !reset_cut_pending[flush_target] &&
                            !(cut_link_late && cut_link_queue == flush_target) &&
                            !(cut_pick_late && cut_pick_queue == flush_target);
             flush_issue <= flush_quiet && !flush_op_busy && !side_flush && !flush_reading && !w_flush_read &&
@@ -1688,7 +1728,7 @@ module queue_manager #(
             event_ecc_uncorrectable <= {b3_valid && mirror_double_error, b3_valid && pool_double_error};
             event_queue_frozen      <= w_load_frozen;
             event_copy_dropped      <= w_load_drop;
-            event_copy_truncated    <= w_cut;
+            event_copy_truncated    <= w_truncate;
             event_copy_flushed      <= w_flush_head || w_flush_drop;
 
             // Written-off copies and entries leave one event each, a cycle apart.
@@ -1722,7 +1762,7 @@ module queue_manager #(
                 $display("%t queue_manager: pick of queue %0d that is not ready", $time, pick_queue);
             if (pick_accept && flush_active && flush_target == pick_queue && flush_quiet)
                 $display("%t queue_manager: pick of queue %0d during its flush walk", $time, pick_queue);
-            if (w_finish_early != ((w_pick_live && w_last) || w_load_drop || w_cut || w_flush_head ||
+            if (w_finish_early != ((w_pick_live && w_last) || w_load_drop || w_truncate || w_flush_head ||
                                    w_flush_drop || w_flush_skip))
                 $display("%t queue_manager: early finish decode differs for queue %0d", $time, w_queue);
             if (r_valid && w_valid && r_queue == w_queue)

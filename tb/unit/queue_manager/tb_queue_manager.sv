@@ -33,6 +33,7 @@ module tb_queue_manager;
     wire [127:0] queue_expedite;
     reg  [127:0] queue_credit_ok = {128{1'b1}};
     reg  [127:0] queue_clear = {128{1'b1}};
+    reg  [3:0]   link_up = 4'hf;
     reg          pick_valid = 1'b0;
     reg  [6:0]   pick_queue = 7'd0;
     reg  [11:0]  pick_sequence = 12'd0;
@@ -95,7 +96,7 @@ module tb_queue_manager;
         .enqueue_done (enqueue_done), .enqueue_accepted (enqueue_accepted),
         .queue_reserve (queue_reserve), .queue_limit (queue_limit),
         .queue_ready (queue_ready), .queue_expedite (queue_expedite),
-        .queue_credit_ok (queue_credit_ok), .queue_clear (queue_clear),
+        .queue_credit_ok (queue_credit_ok), .queue_clear (queue_clear), .link_up (link_up),
         .pick_valid (pick_valid), .pick_queue (pick_queue), .pick_sequence (pick_sequence),
         .pick_ready (pick_ready),
         .read_valid (read_valid), .read_ready (read_ready), .read_request (read_request),
@@ -478,8 +479,9 @@ module tb_queue_manager;
             accepted_before = accepted;
             accepted_queue_before = pick_queue;
             if (accepted) begin
-                // a pick chosen before a flush hid the queue still runs to its cell
-                if (!queue_ready[pick_queue] && !(dut.flush_hold[pick_queue] && dut.queue_serviceable[pick_queue]))
+                // a pick chosen before a flush or a link reset hid the queue still runs to its cell
+                if (!queue_ready[pick_queue] && !((dut.flush_hold[pick_queue] || dut.reset_cut_pending[pick_queue]) &&
+                                                  dut.queue_serviceable[pick_queue]))
                     error("pick accepted while the queue was not ready");
                 pick_record_sequence[pick_queue * 64 + pick_record_count[pick_queue] % 64] = pick_sequence;
                 pick_record_expedite[pick_queue * 64 + pick_record_count[pick_queue] % 64] = queue_expedite[pick_queue];
@@ -496,7 +498,8 @@ module tb_queue_manager;
                     start = random_below(128);
                     for (k = 0; k < 128; k = k + 1) begin
                         q = (start + k) % 128;
-                        if (choice < 0 && ready_history[pick_delay-1][q] && now - (pick_delay - 1) >= mask_until[q])
+                        if (choice < 0 && ready_history[pick_delay-1][q] && now - (pick_delay - 1) >= mask_until[q] &&
+                            link_up[q / 4 % 4])
                             choice = q;
                     end
                 end else if (force_go) begin
@@ -673,6 +676,70 @@ module tb_queue_manager;
         end
     endtask
 
+    // A head copy cut after a link reset keeps the cells already picked. A copy cut at a bad link
+    // has already ended in the model, because its cells were counted up to that link.
+    integer reset_cuts = 0;
+    reg [3:0] link_down_seen = 4'd0;
+
+    task automatic model_reset_cut(input integer q);
+        integer slot;
+        begin
+            if (picked_copy[q] < model_count[q] && picked_cell[q] > 0) begin
+                if (!link_down_seen[q / 4 % 4])
+                    error("a copy with cells picked was cut without a link reset");
+                slot = slot_of(q, picked_copy[q]);
+                model_cells[slot] = picked_cell[q];
+                picked_copy[q] = picked_copy[q] + 1;
+                picked_cell[q] = 0;
+                if (picked_copy[q] == model_count[q])
+                    empty_since[q] = now;
+                if (read_copy[q] == picked_copy[q] - 1 && read_cell[q] == model_cells[slot]) begin
+                    read_copy[q] = read_copy[q] + 1;
+                    read_cell[q] = 0;
+                end
+                reset_cuts = reset_cuts + 1;
+            end
+        end
+    endtask
+
+    // a link counts as reset from its fall until it is back
+    always @(posedge clock) begin
+        if (reset)
+            link_down_seen = 4'd0;
+        else begin
+            link_down_seen = link_down_seen | ~link_up;
+            if (dut.w_truncate)
+                model_reset_cut(dut.w_queue);
+        end
+    end
+
+    // The link comes back once its cuts are done, which takes a few cycles a queue. No queue of it
+    // may then hold a head copy with cells picked, but for a queue whose flush is still walking.
+    integer longest_cuts = 0;
+
+    task automatic link_back(input integer link);
+        integer k, waited;
+        reg [127:0] link_queues;
+        begin
+            for (k = 0; k < 128; k = k + 1)
+                link_queues[k] = k / 4 % 4 == link;
+            waited = 0;
+            while ((dut.reset_cut_pending & link_queues) != 128'd0 && waited < 2000) begin
+                @(posedge clock);
+                waited = waited + 1;
+            end
+            if (waited > longest_cuts)
+                longest_cuts = waited;
+            wait_cycles(4);
+            for (k = 0; k < 128; k = k + 1)
+                if (link_queues[k] && picked_copy[k] < model_count[k] && picked_cell[k] > 0 &&
+                    !(flush_busy && dut.flush_target == k))
+                    error("a head copy with cells picked was not cut at its link reset");
+            link_up[link] = 1'b1;
+            link_down_seen[link] = 1'b0;
+        end
+    endtask
+
     // flush_valid for one cycle, placed just after a clock edge so it can meet a handshake of the
     // same cycle
     task automatic flush_now(input integer q);
@@ -751,11 +818,13 @@ module tb_queue_manager;
             queue_limit = 16'd4096;
             queue_credit_ok = {128{1'b1}};
             queue_clear = {128{1'b1}};
+            link_up = 4'hf;
             release_ready_percent = 100;
             flush_valid = 1'b0;
             force_go = 1'b0;
             releases_total = 0;
             truncated_events = 0;
+            reset_cuts = 0;
             flushed_events = 0;
             unreached_events = 0;
             lost_events = 0;
@@ -945,8 +1014,8 @@ module tb_queue_manager;
 
     // random traffic with stalls on every port
     task automatic test_random(input integer copies, input integer delay, input integer backlog,
-                               input flushes);
-        integer errors_start, k, d, q, length, fanout, j;
+                               input flushes, input link_resets);
+        integer errors_start, k, d, q, length, fanout, j, link, resets_done;
         begin
             errors_start = errors;
             do_reset;
@@ -960,6 +1029,7 @@ module tb_queue_manager;
             link_latency = 8;
             enqueue_percent = 80;
             queue_reserve = 16'd1;
+            resets_done = 0;
             k = 0;
             while (k < copies) begin
                 length = random_below(10) == 0 ? 40 + random_below(3000) : 40 + random_below(300);
@@ -974,6 +1044,13 @@ module tb_queue_manager;
                     wait_cycles(10);
                 if (flushes && !flush_busy && random_below(100) < 3)
                     flush_now(random_below(100) < 50 ? random_below(8) : random_below(128));
+                if (link_resets && random_below(100) < 2) begin
+                    link = random_below(4);
+                    link_up[link] = 1'b0;
+                    wait_cycles(300 + random_below(200));
+                    link_back(link);
+                    resets_done = resets_done + 1;
+                end
             end
             drain(400000);
             wait_flush(5000);
@@ -982,10 +1059,18 @@ module tb_queue_manager;
                 error("a descriptor reference or an accepted pick was lost");
             check_pool_restored(0);
             bad_link_per_mille = 0;
-            if (flushes)
+            if (link_resets) begin
+                $display("     %0d flushes, %0d copies flushed, %0d link resets, %0d head copies cut by them, %0d by bad links",
+                         flush_ends, flushed_events, resets_done, reset_cuts, truncated_events - reset_cuts);
+                $display("     longest wait for the cuts of a link: %0d cycles after the link was down 300 to 500", longest_cuts);
+                if (reset_cuts == 0)
+                    error("no link reset met a head copy with cells picked");
+            end else if (flushes) begin
                 $display("     %0d flushes, %0d copies flushed, %0d cut at a bad link", flush_ends, flushed_events,
                          truncated_events);
-            finish_test(flushes ? "random traffic, flushes and bad links" : "random traffic", errors_start);
+            end
+            finish_test(link_resets ? "random traffic with link resets" :
+                        flushes ? "random traffic, flushes and bad links" : "random traffic", errors_start);
         end
     endtask
 
@@ -1728,6 +1813,94 @@ module tb_queue_manager;
         end
     endtask
 
+    // A fabric link reset ends each head copy of the link that has had cells picked, the expedited
+    // first cell included, once none of its picks is in flight, and the queue is not offered until
+    // then. A head copy with no cell picked, a copy picked whole and the queues of other links go
+    // on. A flush of a queue of the link, with the link still down, ends.
+    task automatic test_link_reset;
+        integer errors_start, k, d, released_before, flushed_before;
+        integer cut_queue, fresh_queue, busy_queue, expedite_queue, whole_queue, other_queue;
+        begin
+            errors_start = errors;
+            do_reset;
+            cut_queue = 4;
+            fresh_queue = 5;
+            busy_queue = 6;
+            expedite_queue = 20;
+            whole_queue = 21;
+            other_queue = 8;
+            make_descriptor(56 * 12, d);
+            add_enqueue(cut_queue, d, 1'b0);
+            add_enqueue(fresh_queue, d, 1'b0);
+            add_enqueue(busy_queue, d, 1'b0);
+            add_enqueue(other_queue, d, 1'b0);
+            make_descriptor(56 * 3, d);
+            add_enqueue(expedite_queue, d, 1'b1);
+            make_descriptor(40, d);
+            add_enqueue(whole_queue, d, 1'b0);
+            for (k = 0; k < 2; k = k + 1) begin
+                make_descriptor(100 + 200 * k, d);
+                add_enqueue(cut_queue, d, 1'b0);
+                add_enqueue(fresh_queue, d, 1'b0);
+                add_enqueue(busy_queue, d, 1'b0);
+                add_enqueue(expedite_queue, d, 1'b0);
+                add_enqueue(whole_queue, d, 1'b0);
+                add_enqueue(other_queue, d, 1'b0);
+            end
+            wait_cycles(80);
+            if (!queue_expedite[expedite_queue])
+                error("link reset setup: head copy not expedited");
+            pick_mode = 2;
+            for (k = 0; k < 3; k = k + 1) begin
+                directed_pick(cut_queue);
+                wait_cycles(8);
+                directed_pick(other_queue);
+                wait_cycles(8);
+            end
+            directed_pick(expedite_queue);
+            wait_cycles(8);
+            directed_pick(whole_queue);
+            wait_cycles(8);
+            directed_pick(busy_queue);
+            wait_cycles(8);
+            queue_clear[busy_queue] = 1'b0;
+            pick_mode = 0;
+            wait_cycles(20);
+
+            released_before = releases_total;
+            link_up[1] = 1'b0;
+            wait_cycles(60);
+            if (truncated_events != 2 || releases_total - released_before != 2)
+                error("link reset did not cut exactly the two head copies with cells picked and none in flight");
+            if (queue_ready[busy_queue])
+                error("a queue waiting for its cut after a link reset is offered");
+            if (!queue_ready[fresh_queue] || !queue_ready[whole_queue])
+                error("a queue whose head copy had no cell picked is not offered after a link reset");
+            queue_clear[busy_queue] = 1'b1;
+            wait_cycles(40);
+            if (truncated_events != 3 || releases_total - released_before != 3)
+                error("the cut of a queue with a cell in flight did not follow its queue_clear");
+            if (!queue_ready[cut_queue] || !queue_ready[busy_queue] || !queue_ready[expedite_queue])
+                error("a cut queue is not offered with its next copy");
+
+            // a flush of a queue of the link ends while the link is still down
+            flushed_before = flushed_events;
+            link_up[1] = 1'b0;
+            flush_now(fresh_queue);
+            wait_flush(500);
+            if (flushed_events - flushed_before != 3)
+                error("a flush with its link down did not release the queue's three copies");
+            link_back(1);
+            drain(5000);
+            if (truncated_events != 3 || reset_cuts != 3)
+                error("a queue of another link, or a copy with no cell picked, was cut");
+            if (references_held() != 0 || picks_unserved() != 0)
+                error("a descriptor reference or an accepted pick was lost");
+            check_pool_restored(0);
+            finish_test("link reset cuts its head copies", errors_start);
+        end
+    endtask
+
     // a core reset in mid-traffic drops every queue and the pool restarts
     task automatic test_reset;
         integer errors_start, k, d, q;
@@ -1790,11 +1963,14 @@ module tb_queue_manager;
         test_flush_collisions;
         if (POOL_BITS == 9)
             test_list_ecc;
-        test_random(20000, 1, 250, 1'b0);
-        test_random(20000, 4, 60, 1'b0);
-        test_random(5000, 2, 1000, 1'b0);
+        test_random(20000, 1, 250, 1'b0, 1'b0);
+        test_random(20000, 4, 60, 1'b0, 1'b0);
+        test_random(5000, 2, 1000, 1'b0, 1'b0);
         bad_link_per_mille = 20;
-        test_random(10000, 3, 250, 1'b1);
+        test_random(10000, 3, 250, 1'b1, 1'b0);
+        test_link_reset;
+        bad_link_per_mille = 20;
+        test_random(10000, 2, 250, 1'b1, 1'b1);
         test_reset;
         $display("%0d passed, %0d failed", tests_passed, tests_failed);
         $finish;

@@ -71,7 +71,7 @@ module tb_queue_manager_spec;
         .enqueue_done(enqueue_done), .enqueue_accepted(enqueue_accepted),
         .queue_reserve(queue_reserve), .queue_limit(queue_limit),
         .queue_ready(queue_ready), .queue_expedite(queue_expedite),
-        .queue_credit_ok(queue_credit_ok), .queue_clear(queue_clear),
+        .queue_credit_ok(queue_credit_ok), .queue_clear(queue_clear), .link_up(4'hf),
         .pick_valid(pick_valid), .pick_queue(pick_queue), .pick_sequence(pick_sequence),
         .pick_ready(pick_ready),
         .read_valid(read_valid), .read_ready(read_ready), .read_request(read_request),
