@@ -213,8 +213,13 @@ class Checker:
 
     def _cell_errors(self, records):
         for record in records:
+            # A link reset may cut the cell on the wire, but the queues go on with first cells.
             tolerated = False
-            for window in self.expectation["tolerances"]:
+            if "without a first cell" in record["text"]:
+                windows = []
+            else:
+                windows = self.expectation["tolerances"]
+            for window in windows:
                 start = self.mark_times.get(window["from"])
                 stop = float("inf") if window["to"] is None else self.mark_times.get(window["to"])
                 if window["link"] == record["link"] and start is not None and stop is not None \
@@ -252,7 +257,16 @@ class Checker:
         if kind == "packet":
             if record["payload"] == entry["bytes"] and record["error"] == entry["error"]:
                 return "exact"
+            if entry.get("prefix"):
+                return None
             if entry["damage"] and cell_subsequence(record["payload"], entry["bytes"], True):
+                return "damaged"
+            return None
+        if entry.get("prefix"):
+            # a copy cut after a link reset: its first cells in order, and not all of them
+            cells = len(_cells(record["payload"]))
+            if 0 < cells < len(_cells(entry["bytes"])) and record["cells"] == cells \
+                    and record["payload"] == entry["bytes"][:len(record["payload"])]:
                 return "damaged"
             return None
         if entry["damage"] and cell_subsequence(record["payload"], entry["bytes"], False) \

@@ -1037,8 +1037,8 @@ class Model:
                 self._unknown(address, "core")
 
     # Cells in the link's buffer are lost, so a copy of the link that may be on the wire
-    # can arrive with cells missing, and cell errors on the link are accepted until the
-    # next mark.  Queued copies only wait.
+    # can arrive cut after any of its cells, or not at all, and cell errors on the link are
+    # accepted until the next mark.  Queued copies only wait.
     def _reset_link(self, link):
         self.link_reset[link] = True
         busy = False
@@ -1779,6 +1779,13 @@ class Model:
                     R["LINK_CELLS_SENT0"] + self.queues[copy.queue].link: cells,
                     QUEUE_COUNTERS + 4 * copy.queue + 2: cells, R["COPIES_TRUNCATED"]: 1,
                     R["COPIES_COMPLETED"]: 0, R["SRAM_CORRECTED"]: 0, R["SRAM_UNCORRECTABLE"]: 0}
+        elif copy.damage:
+            # A link reset ends a head copy with cells picked after any of them, so the copy is
+            # completed or truncated, with at least one cell picked and read.
+            full[R["COPIES_TRUNCATED"]] = 1
+            lowest = {R["CELLS_PICKED"]: 1, R["SRAM_WORDS_READ"]: 1, QUEUE_COUNTERS + 4 * copy.queue + 2: 1}
+            if copy.state == DELIVERED and copy.alternatives is None:
+                return {address: (lowest.get(address, 0), value) for address, value in full.items()}, True
         if copy.state == DELIVERED and copy.alternatives is None:
             return {address: (value, value) for address, value in full.items()}, True
         final = copy.state in (DELIVERED, MAYBE)
@@ -2084,6 +2091,9 @@ class Model:
             }
             if cut is not None:
                 entry["cut"] = cut
+            elif copy.damage and copy.state != MAYBE:
+                # a copy that a link reset cut shows its cells up to the first one lost, then ends
+                entry["prefix"] = True
             queues.setdefault(str(copy.queue), []).append(entry)
         frames = {}
         for packet in self.packets:

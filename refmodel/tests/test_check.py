@@ -244,6 +244,39 @@ class ToleranceTest(unittest.TestCase):
         self.assertTrue(any("after mark back" in error for error in found), found)
 
 
+LINK_RESET = stimulus(group(1, [1]), frame(1, 0, 1500, 0), "mark busy", "spi_write 0003 00000020",
+                      "spi_write 0003 00000000", "wait 40000", "mark back", "drain 100000", "mark after")
+
+
+class LinkResetTest(unittest.TestCase):
+    # the head copy is cut after the cells that reached the fabric, and the queue goes on with a first cell
+    def rows(self, record):
+        rows = lines(LINK_RESET)
+        index = next(i for i, row in enumerate(rows) if row.startswith("packet"))
+        rows[index] = record
+        return rows
+
+    def test_prefix_whole_or_absent(self):
+        data = payload(1500, 0)
+        self.assertEqual(errors(join(self.rows("partial 200000 1 4 3 " + data[:168].hex())), LINK_RESET), [])
+        self.assertEqual(errors(join([row for row in lines(LINK_RESET) if not row.startswith("packet")]),
+                                LINK_RESET), [])
+
+    def test_copy_going_on_after_lost_cells_fails(self):
+        data = payload(1500, 0)
+        self.assertTrue(errors(join(self.rows("packet 200000 1 4 1388 0 " + (data[:56] + data[168:]).hex())),
+                               LINK_RESET))
+        self.assertTrue(errors(join(self.rows("partial 200000 1 4 2 " + (data[:56] + data[112:168]).hex())),
+                               LINK_RESET))
+
+    def test_cell_without_a_first_cell_fails_inside_the_window(self):
+        rows = lines(LINK_RESET)
+        rows.insert(1, "cell_error 1500 1 bad CRC 0000, expected e0c0")
+        self.assertEqual(errors(join(rows), LINK_RESET), [])
+        rows[1] = "cell_error 1500 1 queue 4 sequence 3 without a first cell"
+        self.assertTrue(errors(join(rows), LINK_RESET))
+
+
 WINDOW = stimulus(group(9, [0, 5]), "spi_write 0100 00000009", "spi_write 0101 00000000",
                   "spi_write_background 0102 00000001",
                   frame(9, 0, 60, 0), frame(9, 0, 60, 1), frame(9, 0, 60, 2),

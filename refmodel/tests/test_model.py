@@ -250,6 +250,16 @@ class ResetTest(unittest.TestCase):
         expectation = run(stimulus(*parts)).expectation()
         self.assertEqual(expectation["tolerances"], [{"link": 1, "from": 0, "to": 2}])
         self.assertTrue(expectation["queues"]["4"][0]["damage"])
+        self.assertTrue(expectation["queues"]["4"][0]["prefix"])
+
+    def test_fabric_reset_may_cut_the_head_copy(self):
+        parts = [group(1, [1]), frame(1, 0, 1500, 0), "mark busy", "spi_write 0003 00000020",
+                 "spi_write 0003 00000000", "wait 40000", "mark back", "drain 100000", "mark after",
+                 "spi_read_log 011a", "spi_read_log 0129", "spi_read_log 011b", "spi_read_log 0412"]
+        cells = f.cells_per_packet(1500)
+        self.assertEqual(reads(run(stimulus(*parts))), [
+            ("COPIES_COMPLETED", 0, 1), ("COPIES_TRUNCATED", 0, 1), ("CELLS_PICKED", 1, cells),
+            ("QUEUE4_PICKED", 1, cells)])
 
 
 class CreditTest(unittest.TestCase):

@@ -67,7 +67,7 @@ checked across every later phase. Counters are 32 bits and wrap, and differences
 | INGRESS_RETRAINS | unknown at start, then by difference: 1 per `ingress_train`, 0 to 3 per ingress reset or clock loss, 0 otherwise |
 | STALE_COMPLETIONS | 0 until the first core or SRAM reset, unknown after it |
 | LOST_PAGES, COUNT_UNDERFLOWS | 0, except the pages that a modelled injection writes off (see Injections under load) |
-| QUEUES_FROZEN, COPIES_SKIPPED, COPIES_TRUNCATED, COPIES_FLUSHED, COPIES_UNREACHED, LOST_POOL_ENTRIES | 0, except the consequences of a modelled injection or flush |
+| QUEUES_FROZEN, COPIES_SKIPPED, COPIES_TRUNCATED, COPIES_FLUSHED, COPIES_UNREACHED, LOST_POOL_ENTRIES | 0, except the consequences of a modelled injection or flush, and a range for copies that a fabric link reset may cut |
 | FROZEN_QUEUES_0 to _3 | the bit of a frozen queue once its freeze is certain, unknown before that and until its flush has ended |
 | QUEUE_FLUSH | the queue last written, bit 31 clear from 10 us after the write that started the flush, unknown before |
 | CREDIT_GOOD, RESYNCS, SRAM_TURNAROUNDS, SRAM_CYCLES_BUSY | not predicted |
@@ -105,9 +105,11 @@ Outcomes that are accepted as a set:
 - Copies that may have cells on the wire when a core or SRAM reset hits are optional and may be cut.
   Copies that cannot have started (their queue had a window of zero, or the credit link was down) are
   dropped for certain and must not appear.
-- Copies that may be on the wire when a fabric link resets are optional and may lose cells, and
-  `cell_error` lines on that link are accepted from the mark before the reset to the first mark after
-  a drain has let those copies leave.
+- Copies that may be on the wire when a fabric link resets are optional and may be cut: such a copy
+  arrives whole, as a `partial` line with its first cells in order, or not at all, and it counts as
+  completed or truncated with at least one cell picked. `cell_error` lines on that link are accepted
+  from the mark before the reset to the first mark after a drain has let those copies leave, except a
+  cell without a first cell, because a cut copy ends before its queue sends another cell.
 - Frames soon after a core reset, frames before the ingress link has recovered, and frames in the
   recovery window of an ingress slip are delivered whole or dropped whole. A frame lost to a slip may be
   counted in DROP_CRC, DROP_LENGTH or DROP_TRUNCATED, or in none (it was swallowed by a false frame), and

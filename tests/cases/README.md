@@ -184,10 +184,10 @@ A take is the number of the packet writer's page takes since the last core reset
 page, counted from 0, or -1 for a page not taken since then.
 
 A reset that cuts a copy on the wire produces a `partial` line, and the checker accepts it only where
-the model predicts such a cut. A fabric link reset with cells on the wire may also produce cells with a
-bad CRC or without a first cell; the checker accepts `cell_error` lines on that link from the mark
-before the reset to the first mark after the following drain, so a case that resets a busy link must
-mark both.
+the model predicts such a cut. A fabric link reset with cells on the wire may also produce a cell with a
+bad CRC; the checker accepts `cell_error` lines on that link, other than a cell without a first cell,
+from the mark before the reset to the first mark after the following drain, so a case that resets a busy
+link must mark both.
 
 ## Scenario files
 
