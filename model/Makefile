@@ -33,7 +33,8 @@ bug_model_flush-releases-requested = copy_lifecycle
 bug_expect_flush-releases-requested = reference count equals the copies that hold it
 
 # Further variants, each showing why a rule is needed
-VARIANTS = no-guard expedite-before-start no-expedite-hold history-two read-stage-zero flush-before-reads
+VARIANTS = no-guard expedite-before-start no-expedite-hold history-two read-stage-zero flush-before-reads \
+           no-reset-cut reset-cut-before-reads reset-cut-without-hold
 variant_model_no-guard = copy_lifecycle
 variant_set_no-guard = $(copy_core-reset) GUARD=false
 variant_expect_no-guard = sent count within the grant
@@ -46,6 +47,15 @@ variant_expect_no-expedite-hold = descriptor freed while a copy still needs it
 variant_model_flush-before-reads = copy_lifecycle
 variant_set_flush-before-reads = $(copy_flush) FLUSH_WAITS_FOR_READS=false
 variant_expect_flush-before-reads = descriptor freed while a copy still needs it
+variant_model_no-reset-cut = copy_lifecycle
+variant_set_no-reset-cut = $(copy_link-reset) LINK_RESET_CUTS=false
+variant_expect_no-reset-cut = copy goes on after cells it lost
+variant_model_reset-cut-before-reads = copy_lifecycle
+variant_set_reset-cut-before-reads = $(copy_link-reset) RESET_CUT_AFTER_READS=false
+variant_expect_reset-cut-before-reads = descriptor freed while a copy still needs it
+variant_model_reset-cut-without-hold = copy_lifecycle
+variant_set_reset-cut-without-hold = $(copy_link-reset) RESET_CUT_HOLDS_PICKS=false
+variant_expect_reset-cut-without-hold = copy goes on after cells it lost
 variant_model_history-two = refcount_pipeline
 variant_set_history-two = HISTORY_DEPTH=2
 variant_expect_history-two = RAM word read while the same word was written

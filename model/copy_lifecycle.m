@@ -3,14 +3,15 @@
 -- of the disruptive events.
 -- Left out: core cycle timing (a unit step is atomic, except the two writes of an enqueue), the
 -- scheduler's priorities (any eligible pick may fire), the SRAM pipeline, ECC errors (so every copy is
--- within a flush's reach and none is truncated), ingress and SRAM resets, classes and the other three
--- links, descriptor and page exhaustion, admission by reserve and limit (only a full pool or a flush
--- refuses), and partial forwarding by the fabric (it empties a queue's buffer just before a message for
--- it). Each run has at most one disruptive event, of one kind, and an outage ends in the step that
--- starts it, because an outage only delays actions that may be late anyway. The runs with an event cut
--- the second packet to one cell, and only the core-reset and flush runs delay completions. Time appears
--- once: the credit guard may expire only after the fabric has counted every cell that started before
--- the guard did.
+-- within a flush's reach and none is truncated at a page link), ingress and SRAM resets, classes and the
+-- other three links, descriptor and page exhaustion, admission by reserve and limit (only a full pool or
+-- a flush refuses), and partial forwarding by the fabric (it empties a queue's buffer just before a
+-- message for it). Each run has at most one disruptive event, of one kind, and an outage ends in the
+-- step that starts it, because an outage only delays actions that may be late anyway. A link reset is
+-- the exception: it lasts until the reads of the cells picked before it are done. The runs with an
+-- event cut the second packet to one cell, and only the core-reset and flush runs delay completions.
+-- Time appears once: the credit guard may expire only after the fabric has counted every cell that
+-- started before the guard did.
 
 const
   QUEUES: 2;               -- destinations 0 and 4, so both queues use fabric link 0
@@ -45,6 +46,9 @@ const
   GUARD: true;             -- resynchronization waits out the fabric counting delay
   FLUSH_WAITS_FOR_READS: true; -- a flush drops copies only once every picked cell of its queue is read
   FLUSH_RELEASES_REQUESTED: false; -- a flush also releases a copy whose last cell was requested
+  LINK_RESET_CUTS: true;   -- a link reset ends each head copy of the link that has had cells picked
+  RESET_CUT_AFTER_READS: true; -- that cut waits until no cell of its queue waits to start
+  RESET_CUT_HOLDS_PICKS: true; -- the queue is not picked until its cut is done
   RELEASES: 2;
   FLUSH_QUEUE_MAX: 1;      -- queues that a flush may take
 
@@ -137,6 +141,13 @@ type
 
   packet_phase_t: enum { WAITING, WRITTEN, SPLITTING, QUEUED, FINISHED, DROPPED };
 
+  -- the copy that the fabric is reassembling on a queue
+  assembly_t: record
+    open: boolean;
+    packet: packet_t;
+    next: cell_t;
+  end;
+
   -- a flush refuses copies and stops picks from the cycle it is taken, waits for its enqueue and its
   -- reads in flight, drops the copies from the head and returns the queue to service
   flush_phase_t: enum { FLUSH_IDLE, FLUSH_WAIT, FLUSH_WALK };
@@ -183,6 +194,9 @@ var
 
   received: array [queue_t] of sequence_t;
   occupancy: array [queue_t] of occupancy_t;
+  assembly: array [queue_t] of assembly_t;
+  link_down: boolean;
+  reset_cut: array [queue_t] of boolean;   -- head copy to be ended after a link reset
   message: message_t;
   faults: 0 .. FAULTS;
   flush: flush_t;
@@ -363,7 +377,7 @@ begin
        & (forall d: descriptor_t do !descriptors[d].used end)
        & (forall g: page_t do !pages[g].used end)
        & ordinary_count() = 0 & !expedited.valid & wire_count() = 0
-       & completion_count = 0
+       & completion_count = 0 & !link_down & (forall q: queue_t do !reset_cut[q] end)
        & (forall q: queue_t do credits[q].phase = RUN & queue_empty(q) end);
 end;
 
@@ -488,6 +502,23 @@ begin
   assert "copy carries data of another packet" c.data = c.packet;
   occupancy[c.queue] := occupancy[c.queue] + 1;
   received[c.queue] := (received[c.queue] + 1) % MODULUS;
+
+  -- A copy that lost cells must end before its queue sends another of its cells, so the fabric
+  -- can tell it from the next copy. A cell lost on the wire or a fabric restart breaks this.
+  if c.index != 0 then
+    assert "copy goes on after cells it lost"
+      WIRE_LOSS | FABRIC_RESTART
+      | (assembly[c.queue].open & assembly[c.queue].packet = c.packet & assembly[c.queue].next = c.index);
+  end;
+  if c.last then
+    assembly[c.queue].open := false;
+    undefine assembly[c.queue].packet;
+    undefine assembly[c.queue].next;
+  else
+    assembly[c.queue].open := true;
+    assembly[c.queue].packet := c.packet;
+    assembly[c.queue].next := c.index + 1;
+  end;
 end;
 
 procedure shift_wire();
@@ -504,6 +535,26 @@ procedure take_fault();
 begin
   assert "fault budget" faults < FAULTS;
   faults := faults + 1;
+end;
+
+-- Cells already read leave the link buffer and unread requests keep their order. The link comes back
+-- once nothing picked before the reset is left.
+procedure flush_link_buffer();
+var
+  kept: 0 .. ROOM;
+begin
+  if expedited.valid & expedited.cell.read then clear_slot(expedited); end;
+  kept := 0;
+  for i: 0 .. ROOM - 1 do
+    if ordinary[i].valid & !ordinary[i].cell.read then
+      ordinary[kept] := ordinary[i];
+      kept := kept + 1;
+    end;
+  end;
+  for i: 0 .. ROOM - 1 do
+    if i >= kept then clear_slot(ordinary[i]); end;
+  end;
+  link_down := kept > 0 | expedited.valid;
 end;
 
 startstate
@@ -533,7 +584,12 @@ begin
     credits[q].grant := (COUNT_START + WINDOW) % MODULUS;
     received[q] := COUNT_START;
     occupancy[q] := 0;
+    assembly[q].open := false;
+    undefine assembly[q].packet;
+    undefine assembly[q].next;
+    reset_cut[q] := false;
   end;
+  link_down := false;
   epoch := 0;
   for i: 0 .. ROOM - 1 do clear_slot(ordinary[i]); end;
   clear_slot(expedited);
@@ -812,7 +868,8 @@ end;
 ruleset q: queue_t do
   rule "expedited first cell picked"
     queues[q].loaded & entries[queues[q].head].expedite & queues[q].cursor = 0
-    & in_hand(q) & !expedited.valid & !flushing(q)
+    & in_hand(q) & !expedited.valid & !flushing(q) & !link_down
+    & !(RESET_CUT_HOLDS_PICKS & reset_cut[q])
   ==>
   begin
     cover "expedited first cell picked" true;
@@ -824,7 +881,8 @@ ruleset q: queue_t do
 
   rule "ordinary cell picked"
     queues[q].loaded & !(entries[queues[q].head].expedite & queues[q].cursor = 0)
-    & in_hand(q) & ordinary_count() < ROOM & !flushing(q)
+    & in_hand(q) & ordinary_count() < ROOM & !flushing(q) & !link_down
+    & !(RESET_CUT_HOLDS_PICKS & reset_cut[q])
     & !(HOLD_AFTER_EXPEDITE & expedited.valid & expedited.cell.queue = q)
   ==>
   begin
@@ -846,6 +904,9 @@ begin
       done := true;
     end;
   end;
+  if link_down then
+    flush_link_buffer();
+  end;
 end;
 
 rule "expedited cell read"
@@ -856,11 +917,14 @@ begin
     cover "expedited read passes an ordinary read" true;
   end;
   read_cell(expedited.cell);
+  if link_down then
+    flush_link_buffer();
+  end;
 end;
 
 -- transmitter: a started cell is on the wire until the fabric counts it
 rule "expedited cell starts"
-  wire_count() < WIRE & expedited.valid & expedited.cell.read
+  !link_down & wire_count() < WIRE & expedited.valid & expedited.cell.read
 ==>
 begin
   wire[wire_count()] := expedited;
@@ -868,7 +932,7 @@ begin
 end;
 
 rule "ordinary cell starts"
-  wire_count() < WIRE & ordinary[0].valid & ordinary[0].cell.read
+  !link_down & wire_count() < WIRE & ordinary[0].valid & ordinary[0].cell.read
 ==>
 begin
   wire[wire_count()] := ordinary[0];
@@ -1056,6 +1120,9 @@ begin
     hold(q);
     received[q] := 0;
     occupancy[q] := 0;
+    assembly[q].open := false;
+    undefine assembly[q].packet;
+    undefine assembly[q].next;
   end;
 end;
 
@@ -1067,30 +1134,40 @@ begin
   shift_wire();
 end;
 
--- the link buffer is flushed and the cell in serialization may be cut, queued read requests survive
+-- The link buffer is flushed, the cell in serialization may be cut and queued read requests
+-- survive. The link stays in reset until every cell picked before it has been read and flushed,
+-- because a reset lasts microseconds and a read well under one; a longer outage only delays picks.
+-- Each flushed cell counts as started.
 ruleset cut: boolean do
   rule "fabric link reset"
     LINK_RESET & faults < FAULTS & (cut -> wire_count() > 0)
   ==>
-  var
-    kept: 0 .. ROOM;
   begin
     take_fault();
     if cut then
       clear_slot(wire[wire_count() - 1]);
     end;
-    if expedited.valid & expedited.cell.read then clear_slot(expedited); end;
-    kept := 0;
-    for i: 0 .. ROOM - 1 do
-      if ordinary[i].valid & !ordinary[i].cell.read then
-        ordinary[kept] := ordinary[i];
-        kept := kept + 1;
-      end;
+    flush_link_buffer();
+    -- The RTL flags every queue of the link, and the cut changes nothing where no cell of the head
+    -- copy was picked, which no pick can change before the cut; so only the others are flagged.
+    for q: queue_t do
+      hold(q);
+      reset_cut[q] := LINK_RESET_CUTS & queues[q].loaded & queues[q].cursor > 0;
     end;
-    for i: 0 .. ROOM - 1 do
-      if i >= kept then clear_slot(ordinary[i]); end;
-    end;
-    for q: queue_t do hold(q); end;
+  end;
+end;
+
+-- After a link reset the head copy of each queue ends if it has had cells picked, as a copy cut at a
+-- bad page link does: its reference is released and the queue goes on with its next copy.
+ruleset q: queue_t do
+  rule "head copy cut after a link reset"
+    reset_cut[q] & (RESET_CUT_AFTER_READS -> !waiting_to_start(q))
+  ==>
+  begin
+    assert "the copy to cut has left its queue" queues[q].loaded & queues[q].cursor > 0;
+    push_release(entries[queues[q].head].descriptor);
+    leave(q);
+    reset_cut[q] := false;
   end;
 end;
 
@@ -1258,6 +1335,12 @@ cover "FLUSH: a flush release and a completion of one descriptor both waiting"
 cover "FLUSH: a flushed queue takes a new copy"
   !FLUSH | (faults = 1 & flush.phase = FLUSH_IDLE & splitter.busy & splitter.linking
             & splitter.destination = flush.queue);
+cover "LINK_RESET: a head copy with cells picked about to be cut, its first cell at the fabric"
+  !LINK_RESET | exists q: queue_t do
+    reset_cut[q] & queues[q].loaded & queues[q].cursor > 0 & !waiting_to_start(q) & assembly[q].open end;
+cover "LINK_RESET: a cut waits for a read of its own queue"
+  !LINK_RESET | exists q: queue_t do
+    reset_cut[q] & queues[q].loaded & queues[q].cursor > 0 & unread(q) end;
 cover "LINK_RESET: queues held with a read request of theirs waiting"
   !LINK_RESET | (faults = 1 & exists q: queue_t do credits[q].phase = DRAIN
                    & exists i: 0 .. ROOM - 1 do
