@@ -776,10 +776,10 @@ the other side's level when their own side leaves reset, so a reset neither make
        (below), its room comes back, its queues resynchronize and they are picked again once the link has
        trained
 
-A fabric link reset flushes the link's cell buffer, which holds cells of copies that are still queued as
-well as last cells. Such a copy cannot go on from its next cell. The far end would join the cells of two
-copies into one packet, and the sequence numbers show no gap, because the resynchronization takes the sent
-count from the fabric's received count. The queue manager therefore ends every head copy of the link's 32
+A fabric link reset flushes the link's cell buffer, and a flushed cell can belong to a copy that is still
+queued, not only to one whose last cell was picked. That copy cannot go on from its next cell, because the
+far end would join the cells of two copies into one packet, and the sequence numbers would show no gap,
+since the resynchronization takes the sent count from the fabric's received count. The queue manager therefore ends every head copy of the link's 32
 queues whose cursor has passed its first cell (an expedited first cell included), as it ends a copy cut at
 a bad page link: it returns the copy's reference on its release port, frees its entry, moves the head on and
 counts COPIES_TRUNCATED. The queue's next cell is then a first cell, which tells the far end that the cut
@@ -789,7 +789,10 @@ the scheduler until their cuts are done. Each cut waits 8 core cycles for the pi
 chosen, then until queue_clear is high and no pick or page-link read of the queue is in flight, so no cell
 of the cut copy starts after the cut. This relies on the reset outlasting the reads of the cells picked
 before it. A reset through CONTROL lasts at least one SPI write (5.6 µs), against about 0.4 µs from a pick
-to the cell buffer (Link room), and the link then trains for 16.4 µs before it takes a cell.
+to the cell buffer (Link room), and the link then trains for 16.4 µs before it takes a cell. The
+copy-lifecycle model checks that the fabric never receives a cell of a copy after cells of it were lost in a
+link reset. It fails at once if the cut is left out or if the queue can be picked before its cut, and with
+an early free, as for the flush, if the cut does not wait for the reads of its queue.
 
 After a core reset the core asks the SRAM controller to flush. The controller discards every queued request,
 lets its pipeline empty, moves to the next of four epochs and acknowledges. The core allocates nothing before

@@ -187,3 +187,38 @@ met at once, and only its wait for the enqueue between its two steps and for the
 one flush per run, a flush during a core reset or a link event, or two flushes in a row, are not
 checked. The merge of releases behind completions is modelled as any order, which covers the
 priority the core gives to completions but says nothing of how long a release waits.
+
+## Link reset cuts its head copies (167fd12)
+
+Until 167fd12 the link reset flushed the buffer and let every queue go on from its cursor, as the
+release RTL did, and the fabric did not look at first cells, so the model passed a copy that continued
+after cells it had lost in the buffer. The fabric now keeps the copy it is reassembling per queue and
+fails a cell that does not continue it ("copy goes on after cells it lost"). The check is off in the
+wire-loss and fabric-restart runs, whose losses the engine cannot see. A link reset now lasts until every
+cell picked before it has been read and flushed, and each queue whose head copy has had cells picked is
+cut once none of its cells waits to start, and is not picked before that. Queues whose head copy has no
+cell picked are not flagged, because their cut changes nothing. Flagging them too gave 4.47 million
+states and did not finish the liveness pass in 300 s.
+
+Command: `make model BUILD=...` and `make -C model variants` on 167fd12, rumur and C flags as above,
+3 threads, on the shared build machine.
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| base | 859,101 | 3,674,233 | 60 s | no error |
+| core-reset | 1,867,290 | 8,717,320 | 125 s | no error |
+| credit-loss | 1,102,819 | 4,694,530 | 63 s | no error |
+| fabric-restart | 1,306,814 | 5,325,226 | 67 s | no error |
+| wire-loss | 814,128 | 3,746,108 | 52 s | no error |
+| link-reset | 1,817,187 | 8,085,742 | 109 s | no error |
+| flush | 1,788,865 | 7,964,877 | 120 s | no error |
+| variant no-reset-cut | 48,893 | 166,814 | 2 s | copy goes on after cells it lost |
+| variant reset-cut-before-reads | 3,114 | 9,768 | 0 s | descriptor freed while a copy still needs it |
+| variant reset-cut-without-hold | 51,923 | 180,022 | 3 s | copy goes on after cells it lost |
+
+The three bug variants and the six older variants are caught as before. Without the cut, a two-cell
+fanout-one copy has its expedited first cell picked and read when the link resets. The cell is
+flushed, the queue resynchronizes, its second cell is picked and reaches the fabric with no copy open.
+If the cut does not wait for the reads, the same copy is cut while its first cell still waits for its
+read, and the release frees the descriptor and page under that read. If the queue may be picked before
+its cut, the second cell leaves ahead of the cut, as without it.
