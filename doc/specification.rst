@@ -541,7 +541,7 @@ resynchronizes:
 
 1. The queue holds (it is not picked).
 2. It waits until none of its cells has been between the pick and the start of serialization for four core
-   cycles in a row, with its link up and settled.
+   cycles in a row, with its link settled.
 3. A guard starts and ends at the fourth tick of a free-running 1 µs timer, so it lasts 3 to 4 µs. It covers
    the last cell's serialization (0.26 µs) and flight, the fabric's 1 µs counting delay and one message time.
 4. The first good message for the queue that ends after the guard sets sent = received and grant = grant, and
@@ -557,8 +557,10 @@ three bits.
 
 Taking the received count only after the guard matters. A message that the fabric started before the last
 cell arrived would miss that cell, and the queue would then hold one credit too many for good. After a core
-reset the core no longer knows which queue each cell in flight belongs to, so it treats a link as drained
-when the link's started counters have been still for 64 core cycles with the link up.
+reset the core no longer knows which queue each cell in flight belongs to, so a link settles only when its
+started counters have been still for 64 core cycles with the link up. A link reset leaves the link settled,
+because the cell buffer counts every cell it flushes as started. The queues of a link in reset therefore
+drain and resynchronize while the link is down, and they are picked again once the link has trained.
 
 Expedited first cells
 ~~~~~~~~~~~~~~~~~~~~~
@@ -853,8 +855,27 @@ the other side's level when their own side leaves reset, so a reset neither make
    * - Credit
      - every queue holds and resynchronizes
    * - Fabric link n
-     - cells in its buffer are lost (their copies were already retired), its queues hold until the link has
-       trained, its room is recomputed and its queues resynchronize
+     - cells in its buffer are lost, each of its queues whose head copy has had cells picked ends that copy
+       (below), its room comes back, its queues resynchronize and they are picked again once the link has
+       trained
+
+A fabric link reset flushes the link's cell buffer, and a flushed cell can belong to a copy that is still
+queued, not only to one whose last cell was picked. That copy cannot go on from its next cell, because the
+far end would join the cells of two copies into one packet, and the sequence numbers would show no gap,
+since the resynchronization takes the sent count from the fabric's received count. The queue manager therefore ends every head copy of the link's 32
+queues whose cursor has passed its first cell (an expedited first cell included), as it ends a copy cut at
+a bad page link: it returns the copy's reference on its release port, frees its entry, moves the head on and
+counts COPIES_TRUNCATED. The queue's next cell is then a first cell, which tells the far end that the cut
+copy has ended. A copy all of whose cells were picked before the reset has left its queue and may be lost
+whole. From the core cycle in which the queue manager sees the link go down, its queues are not offered to
+the scheduler until their cuts are done. Each cut waits 8 core cycles for the picks that the scheduler had
+chosen, then until queue_clear is high and no pick or page-link read of the queue is in flight, so no cell
+of the cut copy starts after the cut. This relies on the reset outlasting the reads of the cells picked
+before it. A reset through CONTROL lasts at least one SPI write (5.6 µs), against about 0.4 µs from a pick
+to the cell buffer (Link room), and the link then trains for 16.4 µs before it takes a cell. The
+copy-lifecycle model checks that the fabric never receives a cell of a copy after cells of it were lost in a
+link reset. It fails at once if the cut is left out or if the queue can be picked before its cut, and with
+an early free, as for the flush, if the cut does not wait for the reads of its queue.
 
 After a core reset the core asks the SRAM controller to flush. The controller discards every queued request,
 lets its pipeline empty, moves to the next of four epochs and acknowledges. The core allocates nothing before

@@ -188,12 +188,12 @@ tables on the four release seeds), not the RTL, the testbenches or the flow's se
     earlier cell of it may still wait for its SRAM read, because only a last cell has a completion. The
     free-page FIFO's reuse distance of 1,024 pages covers this except when the buffer is nearly full; the
     copy-lifecycle model shows the case. The flush waits for picks in flight by a contract read from the
-    scheduler's RTL (a pick is in flight within 4 cycles of queue_ready and until its cell serializes), which
-    the queue manager checks in simulation and every top-level case now fails on; a link that never serializes
-    makes a flush wait until a core reset. A copy written off by a flush keeps its place in the shared part of
-    the pool until a core reset. A release waits while completions take every cycle of the decrement port,
-    which the cell rate bounds; the core's merge has no unit test of its own. The fabric must discard a copy
-    that ends without its last cell when the queue's next copy starts.
+    scheduler's RTL (a pick is in flight within 4 cycles of queue_ready and until its cell serializes or is
+    flushed), which the queue manager checks in simulation and every top-level case now fails on. A copy
+    written off by a flush keeps its place in the shared part of the pool until a core reset. A release
+    waits while completions take every cycle of the decrement port, which the cell rate bounds; the core's
+    merge has no unit test of its own. The fabric must discard a copy that ends without its last cell when
+    the queue's next copy starts.
 13. **Credit loss by message time.** With eight bad messages taking 0.96 us, the 2 us no-good-message rule can
     never fire first; it is tested in the credit receiver's unit test with the limit raised to 32.
 14. **Queue pool sentinels.** Each queue keeps one pool entry as its tail sentinel, so 16,256 of the 16,384 entries
@@ -213,7 +213,8 @@ tables on the four release seeds), not the RTL, the testbenches or the flow's se
     measure it.
 19. **Model cuts.** The copy-lifecycle model allows one disruptive event per run (the flush among them), one link
     and class, two queues, and checks liveness as reachability, not under fairness; it does not model memory
-    errors, so unreached, skipped and cut copies are not in it (runs/model-copy-lifecycle.md).
+    errors, so unreached and skipped copies and copies cut at a bad page link are not in it, and a flush of a
+    queue whose link is in reset is tested only in the queue manager's unit test (runs/model-copy-lifecycle.md).
 20. **Clock monitor.** A present clock is watched only for absence, not for frequency; a word clock near three
     times nominal would alias into the release window.
 21. **Expedited head and the slot.** A queue whose head copy is expedited waits for its link's expedite slot and
