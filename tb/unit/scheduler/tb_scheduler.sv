@@ -743,11 +743,13 @@ module tb_scheduler;
             end
             fresh_start;
             wait_cycles(5000);
+            // picks already on their way when the scheduler sees the link go down still leave
             link_up[2] = 1'b0;
+            wait_cycles(8);
             for (k = 0; k < 128; k = k + 1)
                 if (k / 4 % 4 == 2)
                     release_after[k] = now + 180;
-            wait_cycles(20);
+            wait_cycles(12);
             picks_before = 0;
             for (k = 0; k < 128; k = k + 1)
                 if (k / 4 % 4 == 2)
