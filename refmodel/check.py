@@ -153,8 +153,8 @@ class Checker:
     def _injections(self, records, pops):
         used = self.expectation.get("injections_used", 0)
         if len(records) != used:
-            self.error("the log shows %d writes that took an ECC_INJECT flip, the stimulus armed %d"
-                       % (len(records), used))
+            self.error("the log shows %d writes that took an ECC_INJECT flip, the injections of the "
+                       "stimulus explain %d" % (len(records), used))
         used = self.expectation.get("pops_used", 0)
         if len(pops) != used:
             self.error("the log shows %d pops of flipped free-structure words, the injections explain %d"

@@ -265,7 +265,9 @@ class Model:
         self.unfrozen = None
         # group table entries written with an injected error, and the kind armed for the next write
         self.table_flips = {}
+        self.table_masks = {}
         self.group_injection = None
+        self.group_injection_mask = 0
         # ECC_INJECT as last written, and when its arm is known to have cleared (never: not known)
         self.inject_register = 0
         self.inject_cleared = 0
@@ -374,6 +376,9 @@ class Model:
 
     def _do_end(self):
         self._settle_background()
+        if self.injections is None:
+            self.pending_injections = [pending for pending in self.pending_injections
+                                       if pending["record"] is not None]
         if self.pending_injections:
             raise ScenarioError("ECC_INJECT of memory %d: no frame after the arm met its logged write"
                                 % self.pending_injections[0]["memory"])
@@ -393,7 +398,7 @@ class Model:
             self.background = {"kind": "group", "start": self.now, "group": self.group_index,
                                "old": self.table.get(self.group_index, 0),
                                "new": self.group_bitmap, "window": len(self.windows) - 1,
-                               "flip": self.group_injection}
+                               "flip": self.group_injection, "mask": self.group_injection_mask}
             self.group_injection = None
             if self.background["flip"] == "double" and self.group_bitmap != self.background["old"]:
                 raise ScenarioError("a background group write with a double error must keep the bitmap")
@@ -423,7 +428,7 @@ class Model:
         self.now = max(self.now, pending["start"] + SPI_WRITE_NS)
         if pending["kind"] == "group":
             self.table[pending["group"]] = pending["new"]
-            self._table_flip(pending["group"], pending["flip"])
+            self._table_flip(pending["group"], pending["flip"], pending["mask"])
         elif pending["kind"] in ("inject", "register"):
             pass
         else:
@@ -465,13 +470,10 @@ class Model:
         elif address == R["GROUP_COMMAND"]:
             if data == 1:
                 self.table[self.group_index] = self.group_bitmap
-                self._table_flip(self.group_index, self.group_injection)
+                self._table_flip(self.group_index, self.group_injection, self.group_injection_mask)
                 self.group_injection = None
             elif data == 2:
-                if self.table_flips.get(self.group_index):
-                    raise ScenarioError("a read-back of a group entry with an injected error is not "
-                                        "modelled")
-                self.group_bitmap = self.table.get(self.group_index, 0)
+                self.group_bitmap = self._group_readback(self.group_index)
         elif address == R["WEIGHTS"]:
             self.weights = data & 0xFFF
         elif address in (R["QUEUE_RESERVE"], R["QUEUE_LIMIT"]):
@@ -566,10 +568,12 @@ class Model:
                             "under load is written in the background")
 
     # The log's next inject line of a memory, or None when there is no log (stimulus generation)
-    def _take_injection(self, memory):
+    def _take_injection(self, memory, optional=False):
         if self.injections is None:
             return None
         records = self.injections.get(memory, [])
+        if not records and optional:
+            return None
         if not records:
             raise ScenarioError("ECC_INJECT of memory %d armed, but the log shows no write that took it"
                                 % memory)
@@ -597,14 +601,19 @@ class Model:
             if self.group_injection is not None:
                 raise ScenarioError("a second group table injection before a group write took the first")
             self.group_injection = "double" if double else "single"
+            self.group_injection_mask = 1 << bits[0] | (1 << bits[1] if double else 0)
             return
-        record = self._take_injection(memory)
+        mask = 1 << bits[0] | (1 << bits[1] if double else 0)
+        record = self._take_injection(memory, optional=memory == 0)
         if record is None:
+            # an SRAM injection may still be pending when the SRAM domain resets, which drops it
+            if memory == 0:
+                self.pending_injections.append({"memory": 0, "double": bool(double), "mask": mask,
+                                                "record": None})
             return
         if memory in (6, 7) or record.get("push"):
             self._free_structure_injection(memory, bool(double), record)
             return
-        mask = 1 << bits[0] | (1 << bits[1] if double else 0)
         self.pending_injections.append({"memory": memory, "double": bool(double), "mask": mask,
                                         "record": record})
 
@@ -683,6 +692,11 @@ class Model:
 
     def _match_injections(self, packet):
         for pending in list(self.pending_injections):
+            if pending["record"] is None:
+                # without a log the write that takes it is not known
+                if self.injections is None:
+                    self.pending_injections.remove(pending)
+                continue
             take = pending["record"]["take"]
             memory = pending["memory"]
             if packet.first_take is None or not packet.first_take <= take < packet.first_take + packet.transient:
@@ -908,13 +922,29 @@ class Model:
 
     # Every lookup of a group entry with an injected error counts it, and a double error drops the
     # frame as fanout zero, until the host writes the entry again.
-    def _table_flip(self, group, flip):
+    def _table_flip(self, group, flip, mask=0):
         if flip is not None and self.inject_cleared is None:
             self.inject_cleared = self.now + INJECT_CLEAR_NS
         if flip is None:
             self.table_flips.pop(group, None)
+            self.table_masks.pop(group, None)
         else:
             self.table_flips[group] = flip
+            self.table_masks[group] = mask
+
+    # A read-back reads the entry as a lookup does, and every read of a bad on-chip word is counted
+    # (specification, Memories and error protection): a single error is corrected, a double one is
+    # returned as read and raises interrupt bit 0. The bitmap is the codeword's low 32 bits.
+    def _group_readback(self, group):
+        bitmap = self.table.get(group, 0)
+        flip = self.table_flips.get(group)
+        if flip == "single":
+            self._event("ECC_CORRECTED", 1, 1)
+        elif flip == "double":
+            self._event("ECC_UNCORRECTABLE", 1, 1)
+            self.interrupts[0] = "set"
+            bitmap ^= self.table_masks[group] & 0xFFFFFFFF
+        return bitmap
 
     def _quarantine(self, packet):
         packet.quarantined = True
@@ -984,6 +1014,8 @@ class Model:
                 self.link_reset[link] = False
                 self.link_ready[link] = end + FABRIC_RECOVERY_NS
                 self._outage_over("link%d" % link, self.link_ready[link])
+        if asserted & 2:
+            self._drop_sram_injection(end)
         if asserted & 3:
             self._reset_core(sram=bool(asserted & 2))
         if released & 3 and not value & 3:
@@ -1005,6 +1037,17 @@ class Model:
             self._event("CREDIT_BAD", 0, None, outage="credit")
         if released & 8:
             self._credit_resume("reset", end)
+
+    # An SRAM injection still pending when the SRAM domain resets is acknowledged unused, and its
+    # arm bit clears (interfaces document, Where requests meet). A write that the log shows taking
+    # it after all is then explained by no injection.
+    def _drop_sram_injection(self, end):
+        for pending in [pending for pending in self.pending_injections if pending["memory"] == 0]:
+            self.pending_injections.remove(pending)
+            if pending["record"] is not None:
+                self.injections_used -= 1
+            if self.inject_register & 0xF == 0:
+                self.inject_cleared = end + INJECT_CLEAR_NS
 
     # Copies that cannot have started are dropped for certain.  Copies that may have
     # cells on the wire can arrive whole, cut or not at all, and the checker accepts each.

@@ -90,7 +90,7 @@ class Builder:
     def op_group_readback(self, group):
         self.emit("spi_write", R["GROUP_INDEX"], group)
         self.emit("spi_write", R["GROUP_COMMAND"], 2)
-        self.emit("spi_read", R["GROUP_BITMAP"], self.model.table.get(group, 0), 0xFFFFFFFF)
+        self.emit("spi_read", R["GROUP_BITMAP"], self.model.group_bitmap, 0xFFFFFFFF)
 
     def _payload(self, kind, length):
         serial = len(self.model.packets)

@@ -525,6 +525,39 @@ class HeldVictimTest(InjectionCase):
                 self.assertEqual([result.interrupt("held", bit) for bit in (0, 3)], [0, 0])
 
 
+# Where requests meet, ECC_INJECT for the SRAM: an injection pending when the SRAM domain resets is
+# acknowledged unused and its arm bit clears, so no write after the reset takes it
+class SramResetTest(InjectionCase):
+    def case(self, reset="00000002"):
+        case = Case(destinations=(0, 1), hold=False).arm(0, 51)
+        case.add("spi_write 0003 %s" % reset, "wait 4000", "spi_write 0003 00000000", "wait 50000")
+        case.read("reset", "ECC_INJECT", "SRAM_CORRECTED").frame(SHORT).drain()
+        return case.read("after", "ECC_INJECT", "SRAM_CORRECTED")
+
+    def test_pending_injection_is_dropped_and_disarmed(self):
+        case = self.case()
+        # with a log that shows no write taking it, and without a log as when generating
+        unlogged = Result(Model().run(parse_stimulus(stimulus(*case.parts))), case.labels)
+        for result in (unlogged, case.run()):
+            self.assertEqual(result["reset", "ECC_INJECT"], (0xFFFFFFFF, inject(0, 51) & 0x7FFFFFFF))
+            self.assertEqual(result["after", "ECC_INJECT"], (0xFFFFFFFF, inject(0, 51) & 0x7FFFFFFF))
+            self.assertEqual(result.entry(0, 0)["payload"], payload(SHORT, 0).hex())
+        read = result.expectation["reads"][3]
+        self.assertEqual((read["delta_from"], read["delta_lo"], read["delta_hi"]), (1, 0, 0))
+        self.assertEqual(Checker(result.expectation).run(logged(result.expectation)).errors, [])
+
+    def test_write_that_takes_it_after_the_reset_fails_the_check(self):
+        result = self.case().run({"memory": 0, "address": 0 << 6 | 3})
+        self.assertEqual(result.entry(4, 0)["payload"], payload(SHORT, 0).hex())
+        errors = Checker(result.expectation).run(logged(result.expectation, "inject 500 0 00003 0")).errors
+        self.assertEqual(len(errors), 1)
+        self.assertIn("ECC_INJECT", errors[0])
+
+    def test_core_reset_alone_is_not_modelled(self):
+        with self.assertRaises(ScenarioError):
+            self.case(reset="00000001").run({"memory": 0, "address": 0 << 6 | 3})
+
+
 class ArmAndLogTest(InjectionCase):
     def test_arm_without_a_logged_write_is_refused(self):
         with self.assertRaises(ScenarioError):

@@ -622,10 +622,42 @@ class GroupTableInjectionTest(unittest.TestCase):
         with self.assertRaises(ScenarioError):
             run(stimulus(*parts))
 
-    def test_read_back_of_a_bad_entry_is_not_modelled(self):
-        parts = ["spi_write 0008 80000181"] + group(5, [0]) + ["spi_write 0102 00000002"]
-        with self.assertRaises(ScenarioError):
-            run(stimulus(*parts))
+    # Memories and error protection: every read of a bad on-chip word is counted, a host read-back
+    # too; a single error is corrected, a double one returned as read with interrupt bit 0
+    def readbacks(self, inject, destinations, count=3):
+        parts = ["spi_write 0008 %08x" % inject] + group(5, destinations)
+        parts += ["spi_write 0102 00000002", "spi_read_log 0101"] * count
+        parts += ["spi_read_log 011c", "spi_read_log 011d", "spi_read_log 0004"]
+        model = run(stimulus(*parts))
+        bitmaps = [read["lo"] for read in model.expectation()["reads"][:count]]
+        status = model.expectation()["reads"][-1]
+        return bitmaps, reads(model)[count:count + 2], (status["mask"] & 1, status["lo"] & 1)
+
+    def test_read_back_of_a_single_error_is_corrected_and_counted(self):
+        # codeword bit 12, a bitmap bit
+        bitmaps, counts, interrupt = self.readbacks(0x80000181, [0, 12])
+        self.assertEqual(bitmaps, [0x1001] * 3)
+        self.assertEqual(counts, [("ECC_CORRECTED", 3, 3), ("ECC_UNCORRECTABLE", 0, 0)])
+        self.assertEqual(interrupt, (1, 0))
+
+    def test_read_back_of_a_double_error_returns_the_entry_as_read(self):
+        # codeword bits 12 and 0, both bitmap bits
+        bitmaps, counts, interrupt = self.readbacks(0x80000191, [0, 12, 20], count=2)
+        self.assertEqual(bitmaps, [1 << 20] * 2)
+        self.assertEqual(counts, [("ECC_CORRECTED", 0, 0), ("ECC_UNCORRECTABLE", 2, 2)])
+        self.assertEqual(interrupt, (1, 1))
+        # codeword bits 1 and 35, a bitmap bit and a check bit
+        bitmaps, counts, _ = self.readbacks(0x80023031, [0, 1], count=1)
+        self.assertEqual(bitmaps, [1])
+        self.assertEqual(counts, [("ECC_CORRECTED", 0, 0), ("ECC_UNCORRECTABLE", 1, 1)])
+
+    def test_read_backs_and_lookups_both_count_until_the_entry_is_written_again(self):
+        parts = ["spi_write 0008 80000181"] + group(5, [0, 12]) + self.frames(0, 2) + [
+            "spi_write 0102 00000002", "drain 100000", "spi_read_log 011c"] + group(5, [0, 12]) + [
+            "spi_write 0102 00000002", "spi_read_log 0101", "spi_read_log 011c"]
+        model = run(stimulus(*parts))
+        self.assertEqual(reads(model), [("ECC_CORRECTED", 3, 3), ("GROUP_BITMAP", 0x1001, 0x1001),
+                                        ("ECC_CORRECTED", 3, 3)])
 
     def test_a_frame_well_after_a_background_group_write_sees_the_new_entry(self):
         parts = group(5, [0]) + ["spi_write_background 0101 00000002", "spi_write_background 0102 00000001",
