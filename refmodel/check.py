@@ -96,7 +96,8 @@ class Checker:
         self.synchronous = synchronous
         self.errors = []
         self.stats = {"copies": 0, "optional_present": 0, "optional_absent": 0,
-                      "damaged": 0, "reads": 0, "latencies": 0, "occupancy": 0}
+                      "damaged": 0, "reads": 0, "latencies": 0, "occupancy": 0,
+                      "read_waits": 0, "read_bounded": []}
         self.mark_times = {}
         self.by_payload = {}
         for queue, entries in expectation["queues"].items():
@@ -143,7 +144,8 @@ class Checker:
         self._cell_errors([record for kind, record in records if kind == "cell_error"])
         self._copies([(kind, record) for kind, record in records if kind in ("packet", "partial")])
         self._reads([record for kind, record in records if kind == "read"])
-        self._latencies([record for kind, record in records if kind == "latency"])
+        self._latencies([record for kind, record in records if kind == "latency"],
+                        [record for kind, record in records if kind == "sram_read"])
         self._injections([record for kind, record in records if kind == "inject"],
                          [record for kind, record in records if kind == "inject_pop"])
         self._occupancy([record for kind, record in records if kind == "sample"])
@@ -390,17 +392,45 @@ class Checker:
                                % (record["line"], entry["name"], delta, entry["delta_from"] + 1,
                                   _range(low, high, None)))
 
-    def _latencies(self, records):
+    def _latencies(self, records, reads):
         bounds = self.expectation["latencies"]
         if len(records) != len(bounds):
             self.error("%d latency lines, the stimulus asks for %d" % (len(records), len(bounds)))
         self.bounded = []
+        conditional = [bound for bound in bounds if isinstance(bound, dict)]
+        if conditional and not reads:
+            self.error("probes wait on the SRAM reads of the copies ahead of them, and the log shows no "
+                       "sram_read line (+log_sram_reads=1)")
+        times = {}
+        for read in reads:
+            times.setdefault(read["address"], []).append(read["time"])
+        met = 0
         for record, bound in zip(records, bounds):
             self.stats["latencies"] += 1
+            if isinstance(bound, dict):
+                bound = bound["bound"] if _read_in_time(bound, times) else None
+                if bound is not None:
+                    met += 1
+                    self.stats["read_bounded"].append((record["ns"], bound))
             if bound is not None:
                 self.bounded.append(record["ns"])
             if bound is not None and record["ns"] > bound:
                 self.error("line %d: latency %.0f ns above %d ns" % (record["line"], record["ns"], bound))
+        # a case whose probes mostly find the copies ahead still unread no longer tests an empty queue
+        if reads and 2 * met < len(conditional):
+            self.error("only %d of %d probes behind copies of their queue found every word of those "
+                       "copies read by their last payload byte" % (met, len(conditional)))
+        self.stats["read_waits"] = len(conditional)
+
+
+# Every word of the copies ahead of a probe read at the SRAM since its frame began and by the
+# probe's last payload byte
+def _read_in_time(condition, times):
+    for start, words in condition["copies"]:
+        for address in words:
+            if not any(start <= time <= condition["read_by"] for time in times.get(address, ())):
+                return False
+    return True
 
 
 def _range(low, high, mask):
@@ -445,8 +475,14 @@ def example_log(expectation):
                 value = stepped
         values.append(value)
         lines.append("read %04x %08x" % (entry["address"], value))
+    reads = set()
     for bound in expectation["latencies"]:
+        if isinstance(bound, dict):
+            reads |= {(int(bound["read_by"]), address) for _, words in bound["copies"] for address in words}
+            bound = bound["bound"]
         lines.append("latency %d" % ((bound or 2000) // 2))
+    for time, address in sorted(reads):
+        lines.append("sram_read %d %05x" % (time, address))
     lines.append("done")
     return "\n".join(lines) + "\n"
 
@@ -592,6 +628,14 @@ def main(argv=None):
                 bins[int(value // 250) * 250] = bins.get(int(value // 250) * 250, 0) + 1
             print("%s: bounded latencies by 250 ns: %s" % (name, ", ".join(
                 "%d-%d %d" % (low, low + 250, number) for low, number in sorted(bins.items()))))
+    if stats["read_waits"]:
+        bounded = stats["read_bounded"]
+        print("%s: probes behind copies of their queue: %d of %d bounded, the copies ahead read by the "
+              "probe's last payload byte%s"
+              % (name, len(bounded), stats["read_waits"],
+                 ", latency %.0f to %.0f ns, %d above the bound"
+                 % (min(bounded)[0], max(bounded)[0], sum(1 for value, bound in bounded if value > bound))
+                 if bounded else ""))
     for text in checker.errors[:MAX_SHOWN]:
         print("  " + text)
     if len(checker.errors) > MAX_SHOWN:

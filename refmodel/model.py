@@ -190,6 +190,7 @@ class Model:
         self.usable_entries = pool_entries - f.QUEUE_COUNT
         self.now = 0
         self.behind = True
+        self.at_lead = 0
         self.unsynchronized = 0
         self.packets = []
         self.live = {}
@@ -277,6 +278,7 @@ class Model:
         self.snapshots = {}
         self.latencies = []
         self.latency_next = None
+        self.latency_probe = False
         self.marks = []
         self.mark_times = []
         self.deadline = None
@@ -310,9 +312,12 @@ class Model:
 
     # An `at` well past the model's time puts the two clocks in step again: the testbench's
     # SPI commands and drains take longer than the model's lower bounds, its frames do not.
+    # The testbench starts the first frame after such an `at` as soon as it is queued, and the model
+    # only after its gap, so from then on the model's frame times may lead by that gap.
     def _do_at(self, time):
         if time >= self.now * 1.1:
             self.behind = False
+            self.at_lead = None
         self.now = max(self.now, time)
 
     def _do_wait(self, ns):
@@ -1259,9 +1264,11 @@ class Model:
 
     def _do_expect_latency(self, bound):
         self.latency_next = bound
+        self.latency_probe = False
 
     def _do_probe(self, bound):
         self.latency_next = bound
+        self.latency_probe = True
 
     # background sampling reads over SPI and moves no counter the model predicts
     def _do_sample(self, period, *addresses):
@@ -1435,6 +1442,8 @@ class Model:
     def _frame(self, group, klass, length, bad_crc, gap, payload, cut):
         words = cut if cut is not None else 6 + (length + 1) // 2
         start = self.now + gap * WORD_NS
+        if self.at_lead is None:
+            self.at_lead = gap * WORD_NS
         self.now = start + words * WORD_NS * (1 - 1e-4)
         packet = Packet(len(self.packets), group, klass, length, payload, start, self.now)
         self.packets.append(packet)
@@ -1476,7 +1485,7 @@ class Model:
             self._make_optional(packet, "lost")
         self._slip_loss(packet)
         if latency is not None:
-            self._check_latency(packet, latency)
+            self._check_latency(packet, latency, self.latency_probe)
         if self.pending_injections:
             self._match_injections(packet)
 
@@ -1726,7 +1735,7 @@ class Model:
             self.exact = False
         self.counted = False
 
-    def _check_latency(self, packet, bound):
+    def _check_latency(self, packet, bound, probe=False):
         if packet.alternatives != ["only"] or packet.fates["only"] != "committed" \
                 or len(packet.copies) != 1:
             raise ScenarioError("expect_latency must precede a good fanout-one frame")
@@ -1740,10 +1749,38 @@ class Model:
             self.latencies.append(None)
             self.resolved["busy_probes"] += 1
             return
-        if len(queue.pending) != 1 or not self._deliverable(queue) or queue.window < 1:
+        if not self._deliverable(queue) or queue.window < 1:
+            raise ScenarioError("expect_latency needs an empty queue with credit (queue %d)"
+                                % queue.number)
+        if len(queue.pending) != 1 and probe:
+            self.latencies.append(self._read_condition(packet, queue.pending[:-1], bound))
+            return
+        if len(queue.pending) != 1:
             raise ScenarioError("expect_latency needs an empty queue with credit (queue %d)"
                                 % queue.number)
         self.latencies.append(bound)
+
+    # A copy has left its queue once its last cell has been picked (specification, Queues, scheduling
+    # and credits), and a word is read only after its cell's pick. So a probe behind fanout-one copies of its queue meets an empty queue if the
+    # log shows every word of those copies read at the SRAM by the probe's last payload byte; the
+    # checker bounds its latency only then. The model's frame times must be the testbench's here,
+    # less the lead after the `at`, and they are lower bounds, so the comparison errs towards leaving
+    # a probe unbounded.
+    def _read_condition(self, packet, ahead, bound):
+        if self.behind:
+            raise ScenarioError("a probe behind copies of its queue needs the testbench's time, so an "
+                                "at that catches up with it must come first")
+        copies = []
+        for copy in ahead:
+            earlier = copy.packet
+            if len(earlier.copies) != 1 or earlier.pages is None or copy.state != ACTIVE \
+                    or copy.alternatives is not None or copy.cut_cells is not None:
+                raise ScenarioError("a probe may wait only behind fanout-one copies with known pages "
+                                    "that are sure to be sent whole")
+            words = [f.cell_address(earlier.pages, cell) + word for cell in range(earlier.cells)
+                     for word in range(f.words_in_cell(earlier.length, cell))]
+            copies.append([earlier.start, words])
+        return {"bound": bound, "read_by": packet.end - 2 * WORD_NS - self.at_lead, "copies": copies}
 
     # SRAM errors
 

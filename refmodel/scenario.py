@@ -178,6 +178,30 @@ class Builder:
         self.emit("mark", "stream_end")
         self.stream_end = len(self.lines)
 
+    # Pairs of fanout-one frames for one queue: the first, then after a random gap of IDLE words the
+    # second as a probe, with `quiet` IDLE words before every pair. Filler frames of the same class keep
+    # the queue's link busy, `count` of them before the first pair and one more after every `every`
+    # pairs. The pairs start at an absolute time, as a stream does, so that the model's frame times
+    # are the testbench's.
+    def op_probe_pairs(self, count, group, klass, first_lengths, second_lengths, gaps, quiet, filler,
+                       bound=2000):
+        self.emit("at", -(-int(self.model.now * 1.1 + 20000) // 1000) * 1000)
+        self.emit("mark", "pairs")
+        for _ in range(filler["count"]):
+            self.emit("frame", filler["group"], klass, filler["length"], 0, 2,
+                      self._payload("random", filler["length"]))
+        for pair in range(count):
+            if pair and pair % filler["every"] == 0:
+                self.emit("frame", filler["group"], klass, filler["length"], 0, quiet,
+                          self._payload("random", filler["length"]))
+            size = self.rng.randint(*first_lengths)
+            self.emit("frame", group, klass, size, 0, quiet, self._payload("random", size))
+            size = self.rng.randint(*second_lengths)
+            gap = self.rng.randint(*gaps)
+            self.emit("probe", bound)
+            self.emit("frame", group, klass, size, 0, gap, self._payload("random", size))
+        self.emit("mark", "pairs_end")
+
     def _deck(self, counts):
         entries = [int(key) for key, count in counts.items() for _ in range(count)]
         while True:

@@ -241,6 +241,10 @@ def parse_log_line(text):
         if memory not in (5, 6, 7, 8, 9):
             raise FormatError("inject_pop of memory %s" % rest[1])
         return kind, {"time": _time(rest[0]), "memory": memory, "item": _dec(rest[2])}
+    if kind == "sram_read":
+        if len(rest) != 2:
+            raise FormatError("sram_read takes a time and an address")
+        return kind, {"time": _time(rest[0]), "address": _hex(rest[1])}
     if kind == "tb_error":
         return kind, {"text": " ".join(rest)}
     if kind == "done":

@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspa
 
 from refmodel import check  # noqa: E402
 from refmodel.check import Checker, cell_subsequence, example_log, expectation_for  # noqa: E402
+from refmodel.model import ScenarioError  # noqa: E402
 from refmodel.tests.builders import frame, group, payload, stimulus, with_takes  # noqa: E402
 
 BASIC = stimulus(group(1, [0, 1]), group(2, [2]),
@@ -285,10 +286,6 @@ class SubsequenceTest(unittest.TestCase):
         self.assertFalse(cell_subsequence(data[:60], data, False))
 
 
-if __name__ == "__main__":
-    unittest.main()
-
-
 class CutCopyTest(unittest.TestCase):
     # a copy cut by a bad first link must arrive as a partial copy of exactly its first page's cells
     def setUp(self):
@@ -310,3 +307,70 @@ class CutCopyTest(unittest.TestCase):
         self.assertTrue(self.errors("packet 900000 0 0 1500 0 %s" % self.data.hex()))
         missing = Checker(self.expectation).run(join(["inject 150000 4 0 1 0 1", "done"])).errors
         self.assertTrue(any("missing" in text for text in missing), missing)
+
+
+# Queues, scheduling and credits: a copy leaves its queue once its last cell has been picked, and
+# its words are read after that pick, so a probe behind copies of its queue is bounded only when
+# the log shows their words read by its last payload byte
+PAIRS = stimulus(group(1, [0]), "at 300000", frame(1, 0, 100, 0), "probe 2000", frame(1, 0, 40, 1, gap=300),
+                 frame(1, 0, 100, 2, gap=300), "probe 2000", frame(1, 0, 40, 3, gap=300), "drain 100000")
+
+
+class ProbeBehindCopiesTest(unittest.TestCase):
+    def rows(self, latencies, read_times):
+        expectation = expectation_for(PAIRS)
+        rows = [row for row in example_log(expectation).splitlines()
+                if not row.startswith(("latency", "sram_read"))]
+        rows = rows[:-1] + ["latency %d" % value for value in latencies]
+        # frames 0 to 3 take pages 0 to 3
+        words = {0: list(range(13)), 1: [64 + word for word in range(5)], 2: [128 + word for word in range(13)]}
+        reads = sorted((read_times[serial], address) for serial in read_times for address in words[serial])
+        rows += ["sram_read %d %05x" % read for read in reads] + ["done"]
+        return expectation, join(rows)
+
+    def errors(self, latencies, read_times):
+        expectation, text = self.rows(latencies, read_times)
+        return Checker(expectation).run(text).errors
+
+    def test_condition(self):
+        bounds = expectation_for(PAIRS)["latencies"]
+        self.assertEqual([len(bound["copies"]) for bound in bounds], [1, 3])
+        self.assertEqual(bounds[0]["copies"][0][1], list(range(13)))
+        # the first probe's last payload byte, 20 ns before its frame ends, less the first frame's gap,
+        # which the testbench does not wait for after a quiet wire
+        self.assertAlmostEqual(bounds[0]["read_by"], 300000 + 10 * (56 + 300 + 26) - 20, delta=1)
+
+    def test_example_passes(self):
+        expectation = expectation_for(PAIRS)
+        self.assertEqual(Checker(expectation).run(example_log(expectation)).errors, [])
+
+    def test_bounded_once_the_copies_ahead_are_read(self):
+        self.assertEqual(self.errors([1500, 1500], {0: 301000, 1: 305000, 2: 308000}), [])
+        errors = self.errors([2100, 1500], {0: 301000, 1: 305000, 2: 308000})
+        self.assertEqual(len(errors), 1)
+        self.assertIn("above 2000", errors[0])
+
+    def test_not_bounded_while_a_word_ahead_is_unread(self):
+        # frame 2's words are read after the second probe's last byte
+        self.assertEqual(self.errors([1500, 3000], {0: 301000, 1: 305000, 2: 312000}), [])
+        # a read before the frame began is no read of it
+        errors = self.errors([1500, 1500], {0: 299000, 1: 305000, 2: 308000})
+        self.assertTrue(any("only 0 of 2" in text for text in errors), errors)
+
+    def test_a_log_without_reads_fails(self):
+        errors = self.errors([1500, 1500], {})
+        self.assertTrue(any("sram_read" in text for text in errors), errors)
+
+    def test_stimuli_the_condition_cannot_judge(self):
+        behind = stimulus(group(1, [0]), frame(1, 0, 100, 0), "probe 2000", frame(1, 0, 40, 1, gap=300))
+        fanout_two = stimulus(group(1, [0, 1]), group(2, [0]), "at 300000", frame(1, 0, 100, 0), "probe 2000",
+                              frame(2, 0, 40, 1, gap=300))
+        waiting = stimulus(group(1, [0]), "at 300000", frame(1, 0, 100, 0), "expect_latency 2000",
+                           frame(1, 0, 40, 1, gap=300))
+        for text in (behind, fanout_two, waiting):
+            with self.assertRaises(ScenarioError):
+                expectation_for(text)
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -46,6 +46,13 @@ class StimulusTest(unittest.TestCase):
             with self.assertRaises(FormatError, msg=text):
                 parse_log_line(text)
 
+    def test_sram_read_lines(self):
+        kind, record = parse_log_line("sram_read 303791 0c03f")
+        self.assertEqual((kind, record["time"], record["address"]), ("sram_read", 303791.0, 0xC03F))
+        for text in ("sram_read 303791", "sram_read 303791 0c03g", "sram_read x 0c03f 1"):
+            with self.assertRaises(FormatError, msg=text):
+                parse_log_line(text)
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -153,6 +153,15 @@ module zbt_sram #(
     end
   end
 
+  // With +log_sram_reads=1 device 0 logs an `sram_read` line for every word read, at the edge that loads
+  // or advances its address
+  integer log_reads;
+
+  initial begin
+    if (!$value$plusargs("log_sram_reads=%d", log_reads))
+      log_reads = 0;
+  end
+
   // Clock edge
   reg [1:0]              new_op;
   reg [ADDRESS_BITS-1:0] new_address;
@@ -227,6 +236,8 @@ module zbt_sram #(
           report("write without every byte write asserted");
       end
       new_address = burst_address;
+      if (new_op == OP_READ && log_reads != 0 && DEVICE == 0)
+        $fdisplay(log_descriptor, "sram_read %0d %05x", $rtoi($realtime + 0.5), new_address);
 
       stage_op[3] = stage_op[2];
       stage_address[3] = stage_address[2];

@@ -131,7 +131,8 @@ or into a packet that may have been read, a frame with a length error whose payl
 delimiter (two IDLE words, SOF0, SOF1), an ingress slip while the link is down, of 0 or more than 8 bits,
 or that takes a lane more than 8 bits from where it started, a frame while the ingress clock is stopped or
 after an ingress reset before `ingress_train`, a change of QUEUE_RESERVE or QUEUE_LIMIT with any queue not empty,
-`expect_latency` before anything but a good fanout-one frame into an empty queue with credit, an
+`expect_latency` before anything but a good fanout-one frame into an empty queue with credit, a `probe`
+behind copies of its queue that break the rules of Probes behind copies of their queue, an
 ECC_INJECT written in the foreground other than a group table injection, an injection under load
 whose logged write the model does not model, a QUEUE_FLUSH write while the last flush may still run or
 of a queue whose copies may be on the wire or carry an injected error, and a copy for a queue within
@@ -247,6 +248,20 @@ is freed early or never. On saturated 64-byte traffic the range is about 28 page
 
 A `probe` into a queue that the model does not know to be empty (a copy of another packet may still be
 queued there) gives a latency line that is logged but not bounded, and the checker prints how many.
+
+## Probes behind copies of their queue
+
+In a run checked without `--from-log` a `probe` may follow copies of its own queue that the model still
+holds, if each is the only copy of a good frame whose pages are known and no SPI command or drain has come
+since an `at` that caught up with the model's time (as in `probe_pairs`). A copy leaves its queue once its
+last cell has been picked, and its words are read only after their cell's pick, so the queue is certainly
+empty when the log's `sram_read` lines show every word of those copies read since their frames began and
+by the probe's last payload byte, 20 ns before its frame ends. Only then does the checker bound the probe.
+The testbench sends the first frame after the `at` at once on a quiet wire, while the model waits its gap,
+so the model takes that gap off the time. Its frame times are otherwise lower bounds of the testbench's,
+and the comparison errs towards leaving a probe unbounded. The checker fails a log without `sram_read`
+lines, and one in which fewer than half of such probes could be bounded, because the case would then no
+longer test an empty queue. It prints how many were bounded and their range.
 
 Generating such a stimulus runs the model without a log (`scenario.py --out DIR`): admissions and free
 pages are then not predicted at all, and the prediction is made later from the log.

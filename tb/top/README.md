@@ -60,6 +60,7 @@ slot, and realigns on the training that follows.
 | `+timeout_ns=` | off | stop with a `tb_error` at this time |
 | `+sram_out_ns=`, `+sram_clock_out_ns=`, `+sram_in_ns=`, `+sram_overlap_ns=` | 3.37, 3.09, 1.45, 3.62 | board delays, see below |
 | `+sram_turnaround_check=` | 1 | 0 only counts SRAM output turn-ons into an FPGA drive instead of failing them, see below |
+| `+log_sram_reads=` | 0 | 1 logs every SRAM word read as an `sram_read` line, at the SRAM's clock edge that loads or advances the address |
 
 ## Board and assumed figures
 
