@@ -99,6 +99,17 @@ a data edge at the pins.
        grants nothing; a flush of an empty queue
      - B1, B3, B4, B9: the other queues deliver every copy in order, the unreached and flushed copies are
        counted, and every free count comes back less the counted loss
+   * - latency_after_last_pick
+     - fanout-one packets into a queue whose previous copy's last cell has been picked and waits behind
+       the link's room, on a link kept full by seven queues of the same class, each held to 2 µs where
+       the SRAM reads show the queue empty
+     -
+   * - sram_reset_injection
+     - an SRAM injection armed on an idle engine and pending at an SRAM reset, then traffic
+     -
+   * - group_readback_errors
+     - group read-backs of entries with a single and a double injected error
+     -
 
 A case that fails on the design as it stands is listed in ``tests/cases/known_failures.txt`` with its
 reason. It still runs in CI and its failure is printed; the run fails if a listed case starts to pass, so

@@ -28,6 +28,9 @@ tests fail on a stale one).
 | first_cycle | register writes that land inside a stream of frames: a group cleared, and core, credit and fabric link resets released in the background | 609 us |
 | eye_skew | every ingress lane's transition band near the middle of the DELAYF range (board skews 0.95, 2.7, 0.1 and 0.4 ns on top of the source's), credit lanes at +0.5 and -0.5 ns, 34 frames on four groups, the ingress clock stopped and returned so the link trains twice | 453 us |
 | queue_flush | a pool word and its mirror both flipped (ECC_INJECT memory 9) on the enqueue of a copy for queue 20 behind a held copy: the queue freezes, FROZEN_QUEUES_0, interrupt bit 5 and QUEUES_FROZEN show it, later copies for it are refused while every other queue delivers; its flush writes off the two copies from the bad entry on (COPIES_UNREACHED, LOST_POOL_ENTRIES) and returns it to service; a flush of queue 36, whose destination grants nothing, releases its eight copies (COPIES_FLUSHED) and the free counts come back; a flush of an empty queue changes nothing; a core reset gives back the held packets | 1,017 us |
+| latency_after_last_pick | 40 pairs of fanout-one packets for queue 54 on link 1, whose seven other class 2 queues hold about 400 cells of 1,500-byte copies: a two-cell copy, 2.2 to 3.6 us of IDLE, then a one-cell `probe`, with 3 us of IDLE before each pair; a probe is held to 2 us where the log's `sram_read` lines show every word of the copies ahead of it read by its last payload byte, so that its queue was empty, and the check fails if fewer than half of the probes are | 615 us |
+| sram_reset_injection | an SRAM injection (ECC_INJECT memory 0, data bit 51) armed on an idle engine, then an SRAM reset of 4 us: ECC_INJECT reads disarmed after it, and the traffic that follows takes no flip (no `inject` line, SRAM_CORRECTED unchanged) | 354 us |
+| group_readback_errors | three read-backs of a group entry written with a single error (codeword bit 14) and three of one written with a double error (bits 14 and 3): the corrected bitmap and the entry as read, ECC_CORRECTED and ECC_UNCORRECTABLE up by one per read-back, interrupt bit 0 after the double | 445 us |
 | full_lost_pages | a double-bit page-link injection written in the background as a 9,216-byte frame of fanout two arrives, so a link after its first page takes it: both copies arrive as the cells before the bad link, COPIES_TRUNCATED 2, and the free walk adds the rest of that one chain (at most 18 pages) to LOST_PAGES; traffic of every length goes on, and a core reset gives the pages back and keeps LOST_PAGES (outside `--ci`) | 989 us |
 
 Every case runs with the board impairments of the top-level testbench: lane skew, bounded jitter and
@@ -127,12 +130,12 @@ The stimulus assumes that the credit source sends its messages back to back in q
 so that a window change reaches any queue within one refresh of about 15.4 us. After an ingress reset
 the receiver has lost its alignment, and `resets` sends `ingress_train` before the next frame.
 
-Three commands serve the full-length cases. Neither `probe` nor `sample` waits for the ingress wire to go
-quiet, so they can sit inside a stream of back-to-back frames.
+Three commands serve the full-length cases, and `probe` serves latency_after_last_pick too. Neither `probe`
+nor `sample` waits for the ingress wire to go quiet, so they can sit inside a stream of back-to-back frames.
 
 | command | meaning |
 |---|---|
-| `probe <max_ns>` | as `expect_latency`, without a pause in the frame stream; the bound is the checker's, which applies it only to a queue the log shows empty; a previous measurement still open is closed with its time so far |
+| `probe <max_ns>` | as `expect_latency`, without a pause in the frame stream; the bound is the checker's, which applies it only to a queue the log shows empty (from the `packet` lines with `--from-log`, otherwise from the `sram_read` lines of the copies ahead of the probe); a previous measurement still open is closed with its time so far |
 | `sample <period_ns> <addr>...` | from now on, every period, logs the fabric receivers' cell counts and reads the listed registers over SPI in the background |
 | `sample_stop` | ends the sampling after the round in progress |
 
@@ -164,6 +167,12 @@ Sampling writes two more:
 | `cells <time_ns> <c0> <c1> <c2> <c3>` | cells received so far on each fabric link, at the start of a sampling round |
 | `sample <time_ns> <addr> <data>` | one register read of a sampling round, both hex |
 | `latency <ns> open` | a probe measurement closed by the next probe before its first cell came; the time is a lower bound |
+
+With `+log_sram_reads=1` (latency_after_last_pick) the SRAM model logs every word it reads:
+
+| line | meaning |
+|---|---|
+| `sram_read <time_ns> <address>` | one SRAM word read, at the SRAM's clock edge that loads or advances the address; the address in hex |
 
 Every write that takes an ECC_INJECT flip writes one more line, from a monitor that reads the write
 ports of the memories by hierarchical name (so not in the netlist smoke test). The reference model
@@ -220,6 +229,7 @@ bytes, which read as IDLE words while the receiver hunts for the next frame. Eve
 | `finish` | `registers` | every window to 1024, a drain, reads of the free counts and the given registers, `end` |
 | `stream` | `duration_us`, `groups` and `lengths` (each a deck: value to count), `classes`, `gap`, `probe` (`every_us`, `groups`, `classes`, `lengths`, `bound`) | back-to-back frames for the duration; each deck is shuffled afresh every round, so the mix is exact over a round; a probe frame, with `probe` before it, whenever the probe period has passed |
 | `sample`, `sample_stop` | `period_us`, `registers` | the command |
+| `probe_pairs` | `count`, `group`, `class`, `first_lengths` and `second_lengths` (ranges), `gaps` and `quiet` (IDLE words, `gaps` a range), `filler` (`group`, `length`, `count`, `every`), `bound` | an `at` that catches up with the model's time, a mark, `count` filler frames of the same class, then pairs of frames for the group, the second after a random gap and with `probe` before it, `quiet` IDLE words before each pair and one more filler frame after every `every` pairs |
 
 ## Not covered
 
@@ -229,13 +239,13 @@ with the victim taken from the log, injections written in the background into th
 9 whose write is the victim packet's own (its body, its INIT, a link of its chain, the pool word or
 mirror of one of its copies) while its page takes are counted, writes into the free structures (a page
 or descriptor pushed into its FIFO, a push onto the pool's free list), and group table injections. A
-read-back of a flipped group entry is not modelled. A flush is modelled only for a queue whose copies
-are all held without credit or that is frozen with only its victim and the copies behind it left, and
-no copy may reach the queue while its flush may run, so copies refused by a running flush, and a head
-copy cut by a flush, are not checked at the pins. DROP_PARITY, DROP_NO_PAGE and DROP_NO_DESCRIPTOR are
-only read as zero. A count underflow cannot be caused from the pins, so COUNT_UNDERFLOWS is only read as
-zero here and is tested in the unit tests. `full_lost_pages` is short now but keeps its name and runs by
-name outside `--ci`, like every `full_` case. A transfer in the
+flush is modelled only for a queue whose copies are all held without credit or that is frozen with only
+its victim and the copies behind it left, and no copy may reach the queue while its flush may run, so
+copies refused by a running flush, and a head copy cut by a flush, are not checked at the pins.
+DROP_PARITY, DROP_NO_PAGE and DROP_NO_DESCRIPTOR are only read as zero. A count underflow cannot be
+caused from the pins, so COUNT_UNDERFLOWS is only read as zero here and is tested in the unit tests.
+`full_lost_pages` is short now but keeps its name and runs by name outside `--ci`, like every `full_`
+case. A transfer in the
 exact first cycle after a reset release can only be made likely, not forced: the credit and ingress
 links carry a word every cycle, and `first_cycle` releases resets in the background while frames
 stream in.
