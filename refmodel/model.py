@@ -190,6 +190,7 @@ class Model:
         self.usable_entries = pool_entries - f.QUEUE_COUNT
         self.now = 0
         self.behind = True
+        self.at_lead = 0
         self.unsynchronized = 0
         self.packets = []
         self.live = {}
@@ -265,7 +266,9 @@ class Model:
         self.unfrozen = None
         # group table entries written with an injected error, and the kind armed for the next write
         self.table_flips = {}
+        self.table_masks = {}
         self.group_injection = None
+        self.group_injection_mask = 0
         # ECC_INJECT as last written, and when its arm is known to have cleared (never: not known)
         self.inject_register = 0
         self.inject_cleared = 0
@@ -275,6 +278,7 @@ class Model:
         self.snapshots = {}
         self.latencies = []
         self.latency_next = None
+        self.latency_probe = False
         self.marks = []
         self.mark_times = []
         self.deadline = None
@@ -308,9 +312,12 @@ class Model:
 
     # An `at` well past the model's time puts the two clocks in step again: the testbench's
     # SPI commands and drains take longer than the model's lower bounds, its frames do not.
+    # The testbench starts the first frame after such an `at` as soon as it is queued, and the model
+    # only after its gap, so from then on the model's frame times may lead by that gap.
     def _do_at(self, time):
         if time >= self.now * 1.1:
             self.behind = False
+            self.at_lead = None
         self.now = max(self.now, time)
 
     def _do_wait(self, ns):
@@ -374,6 +381,9 @@ class Model:
 
     def _do_end(self):
         self._settle_background()
+        if self.injections is None:
+            self.pending_injections = [pending for pending in self.pending_injections
+                                       if pending["record"] is not None]
         if self.pending_injections:
             raise ScenarioError("ECC_INJECT of memory %d: no frame after the arm met its logged write"
                                 % self.pending_injections[0]["memory"])
@@ -393,7 +403,7 @@ class Model:
             self.background = {"kind": "group", "start": self.now, "group": self.group_index,
                                "old": self.table.get(self.group_index, 0),
                                "new": self.group_bitmap, "window": len(self.windows) - 1,
-                               "flip": self.group_injection}
+                               "flip": self.group_injection, "mask": self.group_injection_mask}
             self.group_injection = None
             if self.background["flip"] == "double" and self.group_bitmap != self.background["old"]:
                 raise ScenarioError("a background group write with a double error must keep the bitmap")
@@ -423,7 +433,7 @@ class Model:
         self.now = max(self.now, pending["start"] + SPI_WRITE_NS)
         if pending["kind"] == "group":
             self.table[pending["group"]] = pending["new"]
-            self._table_flip(pending["group"], pending["flip"])
+            self._table_flip(pending["group"], pending["flip"], pending["mask"])
         elif pending["kind"] in ("inject", "register"):
             pass
         else:
@@ -481,13 +491,10 @@ class Model:
         elif address == R["GROUP_COMMAND"]:
             if data == 1:
                 self.table[self.group_index] = self.group_bitmap
-                self._table_flip(self.group_index, self.group_injection)
+                self._table_flip(self.group_index, self.group_injection, self.group_injection_mask)
                 self.group_injection = None
             elif data == 2:
-                if self.table_flips.get(self.group_index):
-                    raise ScenarioError("a read-back of a group entry with an injected error is not "
-                                        "modelled")
-                self.group_bitmap = self.table.get(self.group_index, 0)
+                self.group_bitmap = self._group_readback(self.group_index)
         elif address == R["WEIGHTS"]:
             self.weights = data & 0xFFF
         elif address in (R["QUEUE_RESERVE"], R["QUEUE_LIMIT"]):
@@ -593,10 +600,12 @@ class Model:
                             "under load is written in the background")
 
     # The log's next inject line of a memory, or None when there is no log (stimulus generation)
-    def _take_injection(self, memory):
+    def _take_injection(self, memory, optional=False):
         if self.injections is None:
             return None
         records = self.injections.get(memory, [])
+        if not records and optional:
+            return None
         if not records:
             raise ScenarioError("ECC_INJECT of memory %d armed, but the log shows no write that took it"
                                 % memory)
@@ -624,14 +633,19 @@ class Model:
             if self.group_injection is not None:
                 raise ScenarioError("a second group table injection before a group write took the first")
             self.group_injection = "double" if double else "single"
+            self.group_injection_mask = 1 << bits[0] | (1 << bits[1] if double else 0)
             return
-        record = self._take_injection(memory)
+        mask = 1 << bits[0] | (1 << bits[1] if double else 0)
+        record = self._take_injection(memory, optional=memory == 0)
         if record is None:
+            # an SRAM injection may still be pending when the SRAM domain resets, which drops it
+            if memory == 0:
+                self.pending_injections.append({"memory": 0, "double": bool(double), "mask": mask,
+                                                "record": None})
             return
         if memory in (6, 7) or record.get("push"):
             self._free_structure_injection(memory, bool(double), record)
             return
-        mask = 1 << bits[0] | (1 << bits[1] if double else 0)
         self.pending_injections.append({"memory": memory, "double": bool(double), "mask": mask,
                                         "record": record})
 
@@ -710,6 +724,11 @@ class Model:
 
     def _match_injections(self, packet):
         for pending in list(self.pending_injections):
+            if pending["record"] is None:
+                # without a log the write that takes it is not known
+                if self.injections is None:
+                    self.pending_injections.remove(pending)
+                continue
             take = pending["record"]["take"]
             memory = pending["memory"]
             if packet.first_take is None or not packet.first_take <= take < packet.first_take + packet.transient:
@@ -935,13 +954,29 @@ class Model:
 
     # Every lookup of a group entry with an injected error counts it, and a double error drops the
     # frame as fanout zero, until the host writes the entry again.
-    def _table_flip(self, group, flip):
+    def _table_flip(self, group, flip, mask=0):
         if flip is not None and self.inject_cleared is None:
             self.inject_cleared = self.now + INJECT_CLEAR_NS
         if flip is None:
             self.table_flips.pop(group, None)
+            self.table_masks.pop(group, None)
         else:
             self.table_flips[group] = flip
+            self.table_masks[group] = mask
+
+    # A read-back reads the entry as a lookup does, and every read of a bad on-chip word is counted
+    # (specification, Memories and error protection): a single error is corrected, a double one is
+    # returned as read and raises interrupt bit 0. The bitmap is the codeword's low 32 bits.
+    def _group_readback(self, group):
+        bitmap = self.table.get(group, 0)
+        flip = self.table_flips.get(group)
+        if flip == "single":
+            self._event("ECC_CORRECTED", 1, 1)
+        elif flip == "double":
+            self._event("ECC_UNCORRECTABLE", 1, 1)
+            self.interrupts[0] = "set"
+            bitmap ^= self.table_masks[group] & 0xFFFFFFFF
+        return bitmap
 
     def _quarantine(self, packet):
         packet.quarantined = True
@@ -1011,6 +1046,8 @@ class Model:
                 self.link_reset[link] = False
                 self.link_ready[link] = end + FABRIC_RECOVERY_NS
                 self._outage_over("link%d" % link, self.link_ready[link])
+        if asserted & 2:
+            self._drop_sram_injection(end)
         if asserted & 3:
             self._reset_core(sram=bool(asserted & 2))
         if released & 3 and not value & 3:
@@ -1032,6 +1069,17 @@ class Model:
             self._event("CREDIT_BAD", 0, None, outage="credit")
         if released & 8:
             self._credit_resume("reset", end)
+
+    # An SRAM injection still pending when the SRAM domain resets is acknowledged unused, and its
+    # arm bit clears (interfaces document, Where requests meet). A write that the log shows taking
+    # it after all is then explained by no injection.
+    def _drop_sram_injection(self, end):
+        for pending in [pending for pending in self.pending_injections if pending["memory"] == 0]:
+            self.pending_injections.remove(pending)
+            if pending["record"] is not None:
+                self.injections_used -= 1
+            if self.inject_register & 0xF == 0:
+                self.inject_cleared = end + INJECT_CLEAR_NS
 
     # Copies that cannot have started are dropped for certain.  Copies that may have
     # cells on the wire can arrive whole, cut or not at all, and the checker accepts each.
@@ -1243,9 +1291,11 @@ class Model:
 
     def _do_expect_latency(self, bound):
         self.latency_next = bound
+        self.latency_probe = False
 
     def _do_probe(self, bound):
         self.latency_next = bound
+        self.latency_probe = True
 
     # background sampling reads over SPI and moves no counter the model predicts
     def _do_sample(self, period, *addresses):
@@ -1419,6 +1469,8 @@ class Model:
     def _frame(self, group, klass, length, bad_crc, gap, payload, cut):
         words = cut if cut is not None else 6 + (length + 1) // 2
         start = self.now + gap * WORD_NS
+        if self.at_lead is None:
+            self.at_lead = gap * WORD_NS
         self.now = start + words * WORD_NS * (1 - 1e-4)
         packet = Packet(len(self.packets), group, klass, length, payload, start, self.now)
         self.packets.append(packet)
@@ -1460,7 +1512,7 @@ class Model:
             self._make_optional(packet, "lost")
         self._slip_loss(packet)
         if latency is not None:
-            self._check_latency(packet, latency)
+            self._check_latency(packet, latency, self.latency_probe)
         if self.pending_injections:
             self._match_injections(packet)
 
@@ -1710,7 +1762,7 @@ class Model:
             self.exact = False
         self.counted = False
 
-    def _check_latency(self, packet, bound):
+    def _check_latency(self, packet, bound, probe=False):
         if packet.alternatives != ["only"] or packet.fates["only"] != "committed" \
                 or len(packet.copies) != 1:
             raise ScenarioError("expect_latency must precede a good fanout-one frame")
@@ -1724,10 +1776,38 @@ class Model:
             self.latencies.append(None)
             self.resolved["busy_probes"] += 1
             return
-        if len(queue.pending) != 1 or not self._deliverable(queue) or queue.window < 1:
+        if not self._deliverable(queue) or queue.window < 1:
+            raise ScenarioError("expect_latency needs an empty queue with credit (queue %d)"
+                                % queue.number)
+        if len(queue.pending) != 1 and probe:
+            self.latencies.append(self._read_condition(packet, queue.pending[:-1], bound))
+            return
+        if len(queue.pending) != 1:
             raise ScenarioError("expect_latency needs an empty queue with credit (queue %d)"
                                 % queue.number)
         self.latencies.append(bound)
+
+    # A copy has left its queue once its last cell has been picked (specification, Queues, scheduling
+    # and credits), and a word is read only after its cell's pick. So a probe behind fanout-one copies of its queue meets an empty queue if the
+    # log shows every word of those copies read at the SRAM by the probe's last payload byte; the
+    # checker bounds its latency only then. The model's frame times must be the testbench's here,
+    # less the lead after the `at`, and they are lower bounds, so the comparison errs towards leaving
+    # a probe unbounded.
+    def _read_condition(self, packet, ahead, bound):
+        if self.behind:
+            raise ScenarioError("a probe behind copies of its queue needs the testbench's time, so an "
+                                "at that catches up with it must come first")
+        copies = []
+        for copy in ahead:
+            earlier = copy.packet
+            if len(earlier.copies) != 1 or earlier.pages is None or copy.state != ACTIVE \
+                    or copy.alternatives is not None or copy.cut_cells is not None:
+                raise ScenarioError("a probe may wait only behind fanout-one copies with known pages "
+                                    "that are sure to be sent whole")
+            words = [f.cell_address(earlier.pages, cell) + word for cell in range(earlier.cells)
+                     for word in range(f.words_in_cell(earlier.length, cell))]
+            copies.append([earlier.start, words])
+        return {"bound": bound, "read_by": packet.end - 2 * WORD_NS - self.at_lead, "copies": copies}
 
     # SRAM errors
 

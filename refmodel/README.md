@@ -81,7 +81,7 @@ checked across every later phase. Counters are 32 bits and wrap, and differences
 | QUEUE_FLUSH | the queue last written, bit 31 clear from 10 us after the write that started the flush, unknown before |
 | CREDIT_GOOD, RESYNCS, SRAM_TURNAROUNDS, SRAM_CYCLES_BUSY | not predicted |
 | configuration registers | the value last written |
-| ECC_INJECT | bits 31 and 18 to 0 as written; bit 31 clear from 1 us after the write that took the flip (the log's `inject` line or the settle of a flipped group write), unknown before that, and set for good for memory values 10 to 15 |
+| ECC_INJECT | bits 31 and 18 to 0 as written; bit 31 clear from 1 us after the write that took the flip (the log's `inject` line or the settle of a flipped group write) or after the start of an SRAM reset that dropped a pending SRAM injection, unknown before that, and set for good for memory values 10 to 15 |
 
 An `spi_poll` must match the value that the model predicts at its limit, which must be exact under its
 mask there. A counter's prediction is taken by difference from the previous read, so counters are not
@@ -146,7 +146,8 @@ or into a packet that may have been read, a frame with a length error whose payl
 delimiter (two IDLE words, SOF0, SOF1), an ingress slip while the link is down, of 0 or more than 8 bits,
 or that takes a lane more than 8 bits from where it started, a frame while the ingress clock is stopped or
 after an ingress reset before `ingress_train`, a change of QUEUE_RESERVE or QUEUE_LIMIT with any queue not empty,
-`expect_latency` before anything but a good fanout-one frame into an empty queue with credit, an
+`expect_latency` before anything but a good fanout-one frame into an empty queue with credit, a `probe`
+behind copies of its queue that break the rules of Probes behind copies of their queue, an
 ECC_INJECT written in the foreground other than a group table injection, an injection under load
 whose logged write the model does not model, a QUEUE_FLUSH write while the last flush may still run or
 of a queue whose copies may be on the wire while its link is up or carry an injected error, and a copy
@@ -167,13 +168,19 @@ The group table (memory 1) needs no log line: its only writer is the host's GROU
 flags the entry that the next one writes, in the foreground or the background. During a background group
 write a frame of that group may see the old entry or the new one, and a lookup in the cycle of the write
 is forwarded the new bitmap unflipped, so such a frame may count the error or not; a background write
-with a double error must keep the group's bitmap, so that the two outcomes stay two. A read-back of a
-flipped entry is not modelled.
+with a double error must keep the group's bitmap, so that the two outcomes stay two. A host read-back
+(GROUP_COMMAND 2) reads the entry as a lookup does and is counted the same way. It returns the corrected
+bitmap, or with a double error the entry as read, and then raises interrupt bit 0.
+
+An SRAM injection still pending when an SRAM reset starts is dropped, as the interfaces document gives
+(Where requests meet), so no write after the reset may take it. A logged `inject` line of memory 0 for it
+is then explained by no injection and fails the check, and ECC_INJECT reads disarmed from 1 us after the
+write of CONTROL that started the reset.
 
 | memory | single error | double error |
 |---|---|---|
 | 0 SRAM | corrected on every copy read, counted in SRAM_CORRECTED once per copy | the word reaches the fabric as stored, `data_error` set, SRAM_UNCORRECTABLE once per copy, interrupt bit 4 |
-| 1 group table (the host's next GROUP_COMMAND 1) | ECC_CORRECTED once per lookup of the entry until it is written again | every frame of the group dropped as fanout zero (DROP_FANOUT_ZERO) and ECC_UNCORRECTABLE once per lookup until the entry is written again, interrupt bit 0 |
+| 1 group table (the host's next GROUP_COMMAND 1) | ECC_CORRECTED once per lookup or read-back of the entry until it is written again | every frame of the group dropped as fanout zero (DROP_FANOUT_ZERO) and ECC_UNCORRECTABLE once per lookup or read-back until the entry is written again, interrupt bit 0 |
 | 2 descriptor body (the packet's body) | ECC_CORRECTED once per copy load and once at the free | every copy skipped at its load, ECC_UNCORRECTABLE and COPIES_SKIPPED once per copy, QUARANTINED +1, descriptor and pages never freed, interrupt bits 0 and 3 |
 | 3 reference count (the packet's INIT) | ECC_CORRECTED +1 at the first decrement | the first decrement quarantines: ECC_UNCORRECTABLE +1, QUARANTINED +1, copies delivered, descriptor and pages never freed, interrupt bits 0 and 3 |
 | 4 page link (a link of the packet's chain) | ECC_CORRECTED once per copy and once at the free walk | every copy sends the cells of the pages up to the bad link, 9 per page, and ends there (a `partial` line), COPIES_TRUNCATED once per copy; the queues go on; the free walk adds the pages behind the link to LOST_PAGES and keeps them out of FREE_PAGES; ECC_UNCORRECTABLE once per copy and once at the walk, interrupt bit 0 |
@@ -259,6 +266,20 @@ is freed early or never. On saturated 64-byte traffic the range is about 28 page
 A `probe` into a queue that the model does not know to be empty (a copy of another packet may still be
 queued there) gives a latency line that is logged but not bounded, and the checker prints how many.
 
+## Probes behind copies of their queue
+
+In a run checked without `--from-log` a `probe` may follow copies of its own queue that the model still
+holds, if each is the only copy of a good frame whose pages are known and no SPI command or drain has come
+since an `at` that caught up with the model's time (as in `probe_pairs`). A copy leaves its queue once its
+last cell has been picked, and its words are read only after their cell's pick, so the queue is certainly
+empty when the log's `sram_read` lines show every word of those copies read since their frames began and
+by the probe's last payload byte, 20 ns before its frame ends. Only then does the checker bound the probe.
+The testbench sends the first frame after the `at` at once on a quiet wire, while the model waits its gap,
+so the model takes that gap off the time. Its frame times are otherwise lower bounds of the testbench's,
+and the comparison errs towards leaving a probe unbounded. The checker fails a log without `sram_read`
+lines, and one in which fewer than half of such probes could be bounded, because the case would then no
+longer test an empty queue. It prints how many were bounded and their range.
+
 Generating such a stimulus runs the model without a log (`scenario.py --out DIR`): admissions and free
 pages are then not predicted at all, and the prediction is made later from the log.
 
@@ -294,3 +315,6 @@ on one of them is a question for the specification as much as for the RTL.
   within about 0.5 us of each other.
 - The `packet` line carries decimal time, link, queue and length, the error flag as 0 or 1 and the
   payload in hex.
+- An on-chip codeword holds its data in its low bits and its check bits above them, as the SRAM word
+  does, so a double group table injection into codeword bits below 32 inverts those bitmap bits in a
+  read-back.
