@@ -615,7 +615,9 @@ A GROUP_COMMAND 1 writes the whole entry in one core cycle. A GROUP_COMMAND 2 co
 group splitter has returned the entry (normally a few core cycles, since the packet lookup has priority on
 the table's read port), so a read of GROUP_BITMAP that follows it returns the entry. If the splitter does
 not answer within 64 core cycles the command completes anyway and GROUP_BITMAP keeps its old value. A
-read-back returns the corrected bitmap, and an uncorrectable entry is returned as read.
+read-back returns the corrected bitmap, and an uncorrectable entry is returned as read. Like a lookup, every
+read-back of a bad entry adds one to ECC_CORRECTED or ECC_UNCORRECTABLE, and an uncorrectable one sets
+interrupt bit 0.
 
 .. list-table:: Event counters
    :header-rows: 1
@@ -837,7 +839,8 @@ Group table write and lookup
 
 Group read-back and lookup
    They share the table's read port and the lookup goes first, so the read-back waits. The bus runs one
-   access at a time, so a read-back never meets a host write.
+   access at a time, so a read-back never meets a host write. Errors found by a read-back and by a lookup
+   are both counted, however close together the two read the table.
 
 Fanout-one packet and held packets in the splitter
    A packet of one copy is enqueued ahead of the remaining copies of the packet being split and of the

@@ -310,13 +310,13 @@ from a bad word. The host can flip one or two chosen bits of the next word writt
 through ECC_INJECT.
 
 Every read of a bad on-chip word is counted, in ECC_CORRECTED or ECC_UNCORRECTABLE, so one error counts as
-often as its word is read before it is rewritten: a packet's body once for each copy's load and once at its
-free, a reference count at the next request that takes it from the RAM, a chain link once for each copy that
-walks it, a pool entry and its mirror at each read (its copy's load, a free-list pop, a flush). A copy's load
-reads its pool entry, its body and, for a packet of more than one page, the link of its first page; the link
-of each later page but the last is read when the copy's first cell in that page is picked. A copy whose body
-is uncorrectable is skipped at its load and sends nothing. Its descriptor is quarantined by the body error, so
-the skip sends no decrement.
+often as its word is read before it is rewritten: a group entry at each lookup and each host read-back, a
+packet's body once for each copy's load and once at its free, a reference count at the next request that takes
+it from the RAM, a chain link once for each copy that walks it, a pool entry and its mirror at each read (its
+copy's load, a free-list pop, a flush). A copy's load reads its pool entry, its body and, for a packet of more
+than one page, the link of its first page; the link of each later page but the last is read when the copy's
+first cell in that page is picked. A copy whose body is uncorrectable is skipped at its load and sends
+nothing. Its descriptor is quarantined by the body error, so the skip sends no decrement.
 
 Every write of a pool word also writes its next entry and shared tag, with their own check bits, into a
 mirror RAM at the same address, and every read of a pool word reads the mirror too. We take the next entry

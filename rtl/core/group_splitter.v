@@ -172,13 +172,13 @@ module group_splitter #(
     end
 
     // host read-back, in step with the lookup pipeline so the two never collide
-    reg [2:0] host_read_stages;
+    reg [3:0] host_read_stages;
     wire      host_read_issue = host_read_pending && !lookup_read;
 
     always @(posedge clock) begin
         if (reset) begin
             host_read_pending <= 1'b0;
-            host_read_stages  <= 3'b000;
+            host_read_stages  <= 4'b0000;
             table_read_done   <= 1'b0;
         end else begin
             if (table_read_valid) begin
@@ -187,12 +187,16 @@ module group_splitter #(
             end else if (host_read_issue) begin
                 host_read_pending <= 1'b0;
             end
-            host_read_stages <= {host_read_stages[1:0], host_read_issue && !table_read_valid};
+            host_read_stages <= {host_read_stages[2:0], host_read_issue && !table_read_valid};
             table_read_done  <= host_read_stages[2];
             if (host_read_stages[2])
                 table_read_bitmap <= decoded_bitmap;
         end
     end
+
+    // Errors of a read-back are reported at the lookup's count stage, four cycles after the read. The
+    // two never read in one cycle, so they never report in one cycle either.
+    wire table_counted = (front_state == F_DECODE && decode_wait == 2'd3) || host_read_stages[3];
 
     // packets waiting to be split, oldest first
     localparam COUNT_BITS = $clog2(WAITING + 1);
@@ -375,8 +379,8 @@ module group_splitter #(
         end else begin
             event_fanout_zero       <= 1'b0;
             event_copy_refused      <= enqueue_done && !enqueue_accepted;
-            event_ecc_corrected     <= 1'b0;
-            event_ecc_uncorrectable <= 1'b0;
+            event_ecc_corrected     <= table_counted && counted_single;
+            event_ecc_uncorrectable <= table_counted && counted_double;
             event_backlog_refused   <= 1'b0;
 
             in_flight <= in_flight + (main_sent || passer_sent ? 4'd1 : 4'd0) - (enqueue_done ? 4'd1 : 4'd0);
@@ -407,8 +411,6 @@ module group_splitter #(
                 default: begin
                     decode_wait <= decode_wait + 2'd1;
                     if (front_state == F_DECODE && decode_wait == 2'd3) begin
-                        event_ecc_corrected     <= counted_single;
-                        event_ecc_uncorrectable <= counted_double;
                         front_bitmap      <= counted_bitmap;
                         front_fanout      <= counted_fanout;
                         front_one         <= counted_one;

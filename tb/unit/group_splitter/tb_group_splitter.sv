@@ -328,6 +328,66 @@ module tb_group_splitter;
         check("double-bit error: INIT 0 only", operations.size() == 1 && values[0] == 0 && queues.size() == 0);
         check("double-bit error counted", uncorrectable_events == 1);
 
+        // every read-back of a bad entry is counted, the corrected bitmap or the entry as read returned
+        begin
+            integer corrected_before, uncorrectable_before;
+            logic   values_ok;
+            corrected_before = corrected_events;
+            uncorrectable_before = uncorrectable_events;
+            values_ok = 1;
+            repeat (3) begin
+                read_back(12'd5, value);
+                values_ok = values_ok && value == 32'h0000_00F0;
+            end
+            repeat (3) begin
+                read_back(12'd6, value);
+                values_ok = values_ok && value == (32'h0000_0F00 ^ 32'h0010_0004);
+            end
+            repeat (8) @(posedge clock);
+            check("read-backs of bad entries: corrected bitmap, double error as read", values_ok);
+            check($sformatf("read-backs of bad entries counted: %0d corrected, %0d uncorrectable",
+                            corrected_events - corrected_before, uncorrectable_events - uncorrectable_before),
+                  corrected_events == corrected_before + 3 && uncorrectable_events == uncorrectable_before + 3);
+        end
+
+        // A read-back and a lookup of two bad entries, the read-back offered from 3 cycles before the
+        // commit to 6 after it. At offsets 0 and 1 the read-back reads the cycle after the lookup.
+        begin
+            integer accepted, corrected_before;
+            logic   values_ok, counts_ok;
+            @(negedge clock);
+            inject_arm = 1;
+            inject_bit0 = 6'd14;
+            write_group(12'd13, 32'h0000_A000);
+            inject_arm = 0;
+            repeat (10) @(posedge clock);
+            values_ok = 1;
+            counts_ok = 1;
+            for (int offset = -3; offset <= 6; offset++) begin
+                clear_log();
+                corrected_before = corrected_events;
+                fork
+                    begin
+                        repeat (offset < 0 ? -offset : 0) @(negedge clock);
+                        commit_now(13'd20, 12'd5, 2'd0, accepted);
+                    end
+                    begin
+                        repeat (offset > 0 ? offset : 0) @(negedge clock);
+                        read_back(12'd13, value);
+                    end
+                join
+                repeat (80) @(posedge clock);
+                values_ok = values_ok && value == 32'h0000_A000 && enqueues_of(13'd20) == expected_enqueues(32'h0000_00F0, 2'd0);
+                if (corrected_events != corrected_before + 2) begin
+                    counts_ok = 0;
+                    $display("offset %0d: %0d corrected events, 2 expected", offset, corrected_events - corrected_before);
+                end
+            end
+            check("read-back beside a lookup of a bad entry: both answers", values_ok);
+            check("read-back beside a lookup of a bad entry: both counted at every offset", counts_ok);
+            clear_log();
+        end
+
 
         // A fanout-one packet passes the copies of a fanout-32 packet still to be split. Alone it is
         // enqueued a fixed number of cycles after its commit; behind the fanout-32 packet it must be no later.
