@@ -876,7 +876,9 @@ QUEUE_FLUSH and FROZEN_QUEUES
 ECC_INJECT for the SRAM
    A write of ECC_INJECT while an SRAM injection is in flight lets that injection finish with its old bits,
    and the new one is then sent if it is armed for the SRAM. An injection pending when the SRAM domain
-   resets is acknowledged unused by the SRAM controller, and its arm bit clears.
+   resets, or written while it is held in reset, is acknowledged unused by the SRAM domain, and its arm
+   bit clears, so no write after the reset takes it. One that reaches the SRAM domain in the last few SRAM
+   cycles before the release may instead be applied to the first write after it.
 
 Register access across a core reset
    An access whose request reaches the core side while the core is in reset is answered 0xDEADBEEF at

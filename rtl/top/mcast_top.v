@@ -386,14 +386,16 @@ module mcast_top (
     reg        sram_inject_acknowledge;
 
     sync_bit inject_request_sync (
-        .clock(clock_sram), .reset(reset_sram), .data_in(sram_inject_request),
+        .clock(clock_sram), .reset(1'b0), .data_in(sram_inject_request),
         .data_out(sram_inject_request_sram)
     );
 
+    // In reset the acknowledge follows the request, so an injection pending at an SRAM reset is
+    // answered unused and never lands on a write after it.
     always @(posedge clock_sram) begin
         if (reset_sram) begin
             sram_inject_armed       <= 1'b0;
-            sram_inject_acknowledge <= 1'b0;
+            sram_inject_acknowledge <= sram_inject_request_sram;
         end else begin
             if (sram_inject_request_sram && !sram_inject_acknowledge && !sram_inject_armed)
                 sram_inject_armed <= 1'b1;
