@@ -263,9 +263,12 @@ class Model:
         self.flush_start = 0
         self.flush_done = 0
         self.unfrozen = None
-        # group table entries written with an injected error, and the kind armed for the next write
+        # group table entries written with an injected error and their flipped bits, and the kind and
+        # bits armed for the next write
         self.table_flips = {}
+        self.table_masks = {}
         self.group_injection = None
+        self.group_injection_mask = 0
         # ECC_INJECT as last written, and when its arm is known to have cleared (never: not known)
         self.inject_register = 0
         self.inject_cleared = 0
@@ -393,7 +396,7 @@ class Model:
             self.background = {"kind": "group", "start": self.now, "group": self.group_index,
                                "old": self.table.get(self.group_index, 0),
                                "new": self.group_bitmap, "window": len(self.windows) - 1,
-                               "flip": self.group_injection}
+                               "flip": self.group_injection, "mask": self.group_injection_mask}
             self.group_injection = None
             if self.background["flip"] == "double" and self.group_bitmap != self.background["old"]:
                 raise ScenarioError("a background group write with a double error must keep the bitmap")
@@ -423,7 +426,7 @@ class Model:
         self.now = max(self.now, pending["start"] + SPI_WRITE_NS)
         if pending["kind"] == "group":
             self.table[pending["group"]] = pending["new"]
-            self._table_flip(pending["group"], pending["flip"])
+            self._table_flip(pending["group"], pending["flip"], pending["mask"])
         elif pending["kind"] in ("inject", "register"):
             pass
         else:
@@ -465,13 +468,10 @@ class Model:
         elif address == R["GROUP_COMMAND"]:
             if data == 1:
                 self.table[self.group_index] = self.group_bitmap
-                self._table_flip(self.group_index, self.group_injection)
+                self._table_flip(self.group_index, self.group_injection, self.group_injection_mask)
                 self.group_injection = None
             elif data == 2:
-                if self.table_flips.get(self.group_index):
-                    raise ScenarioError("a read-back of a group entry with an injected error is not "
-                                        "modelled")
-                self.group_bitmap = self.table.get(self.group_index, 0)
+                self.group_bitmap = self._read_back(self.group_index)
         elif address == R["WEIGHTS"]:
             self.weights = data & 0xFFF
         elif address in (R["QUEUE_RESERVE"], R["QUEUE_LIMIT"]):
@@ -592,11 +592,22 @@ class Model:
         if any(pending["memory"] == memory for pending in self.pending_injections):
             raise ScenarioError("a second injection into memory %d before the first met its frame"
                                 % memory)
+        mask = 1 << bits[0] | (1 << bits[1] if double else 0)
         if memory == 1:
             # the next write of the group table is the host's own GROUP_COMMAND 1
             if self.group_injection is not None:
                 raise ScenarioError("a second group table injection before a group write took the first")
             self.group_injection = "double" if double else "single"
+            self.group_injection_mask = mask
+            return
+        if memory == 0:
+            # the SRAM domain drops an injection that is pending at its reset or written during it, so
+            # the log's line is taken at the next frame
+            if self.control >> CONTROL_BITS["sram"] & 1:
+                self.inject_cleared = self.now + SPI_WRITE_NS + INJECT_CLEAR_NS
+                return
+            self.pending_injections.append({"memory": memory, "double": bool(double), "mask": mask,
+                                            "record": None})
             return
         record = self._take_injection(memory)
         if record is None:
@@ -604,7 +615,6 @@ class Model:
         if memory in (6, 7) or record.get("push"):
             self._free_structure_injection(memory, bool(double), record)
             return
-        mask = 1 << bits[0] | (1 << bits[1] if double else 0)
         self.pending_injections.append({"memory": memory, "double": bool(double), "mask": mask,
                                         "record": record})
 
@@ -908,13 +918,28 @@ class Model:
 
     # Every lookup of a group entry with an injected error counts it, and a double error drops the
     # frame as fanout zero, until the host writes the entry again.
-    def _table_flip(self, group, flip):
+    def _table_flip(self, group, flip, mask):
         if flip is not None and self.inject_cleared is None:
             self.inject_cleared = self.now + INJECT_CLEAR_NS
         if flip is None:
             self.table_flips.pop(group, None)
+            self.table_masks.pop(group, None)
         else:
             self.table_flips[group] = flip
+            self.table_masks[group] = mask
+
+    # A read-back of an entry with an injected error counts it like a lookup. It returns the corrected
+    # bitmap, or with a double error the entry as read.
+    def _read_back(self, group):
+        bitmap = self.table.get(group, 0)
+        flip = self.table_flips.get(group)
+        if flip == "single":
+            self._event("ECC_CORRECTED", 1, 1)
+        elif flip == "double":
+            bitmap ^= self.table_masks[group] & 0xFFFFFFFF
+            self._event("ECC_UNCORRECTABLE", 1, 1)
+            self.interrupts[0] = "set"
+        return bitmap
 
     def _quarantine(self, packet):
         packet.quarantined = True
@@ -1021,6 +1046,10 @@ class Model:
         self.exact = True
         self.counted = True
         self.pages_taken = 0
+        if sram:
+            for pending in [pending for pending in self.pending_injections if pending["record"] is None]:
+                self.pending_injections.remove(pending)
+                self.inject_cleared = self.now + SPI_WRITE_NS + INJECT_CLEAR_NS
         if self.pending_injections or self.timed:
             raise ScenarioError("a core reset with an ECC injection under load pending")
         # the reset clears the queue manager, the free structures and every write-off; counts that
@@ -1434,6 +1463,11 @@ class Model:
         self._slip_loss(packet)
         if latency is not None:
             self._check_latency(packet, latency)
+        for pending in list(self.pending_injections):
+            if pending["record"] is None:
+                pending["record"] = self._take_injection(pending["memory"])
+                if pending["record"] is None:
+                    self.pending_injections.remove(pending)
         if self.pending_injections:
             self._match_injections(packet)
 

@@ -142,6 +142,24 @@ class BadLogTest(unittest.TestCase):
         rows.insert(2, "inject 150000 2 1 0 0")
         self.assertFails(rows, "not understood")
 
+    # an SRAM injection pending at an SRAM reset is dropped: a write that took it after the reset, or
+    # its arm bit still set, fails
+    def test_sram_injection_dropped_by_a_reset(self):
+        stim = stimulus(group(1, [0]), "spi_write_background 0008 80000660", "wait 10000",
+                        "spi_write 0003 00000002", "wait 2000", "spi_write 0003 00000000", "wait 60000",
+                        frame(1, 0, 100, 0), "drain 100000", "spi_read_log 0008")
+        expectation = expectation_for(stim, injections={})
+        rows = example_log(expectation).splitlines()
+        self.assertEqual(Checker(expectation).run(join(rows)).errors, [])
+        armed = [row.replace("read 0008 00000660", "read 0008 80000660") for row in rows]
+        self.assertNotEqual(armed, rows)
+        errors = Checker(expectation).run(join(armed)).errors
+        self.assertTrue(any("ECC_INJECT" in error for error in errors), errors)
+        late = rows[:1] + ["inject 150000 0 00003 0"] + rows[1:]
+        record = {"memory": 0, "address": 3, "take": 0, "time": 150000.0}
+        errors = Checker(expectation_for(stim, injections={0: [record]})).run(join(late)).errors
+        self.assertTrue(any("writes that took an ECC_INJECT flip" in error for error in errors), errors)
+
     def test_main_takes_the_victim_from_the_log(self):
         stim = stimulus(group(1, [0]), "spi_write_background 0008 80001010", frame(1, 0, 100, 0),
                         "drain 100000", "spi_read_log 0201")

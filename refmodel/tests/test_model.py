@@ -622,10 +622,27 @@ class GroupTableInjectionTest(unittest.TestCase):
         with self.assertRaises(ScenarioError):
             run(stimulus(*parts))
 
-    def test_read_back_of_a_bad_entry_is_not_modelled(self):
-        parts = ["spi_write 0008 80000181"] + group(5, [0]) + ["spi_write 0102 00000002"]
-        with self.assertRaises(ScenarioError):
-            run(stimulus(*parts))
+    # a read-back of a bad entry is counted like a lookup, each time
+    READ_BACKS = ["spi_write 0102 00000002", "spi_read_log 0101"] * 3 + [
+        "spi_read_log 011c", "spi_read_log 011d", "spi_read_log 0004"]
+
+    def test_read_back_of_a_corrected_entry_counts_each_read(self):
+        model = run(stimulus("spi_write 0008 80000181", group(5, [0, 1]), *self.READ_BACKS))
+        self.assertEqual(reads(model)[:5], [("GROUP_BITMAP", 3, 3)] * 3 + [("ECC_CORRECTED", 3, 3),
+                                                                            ("ECC_UNCORRECTABLE", 0, 0)])
+
+    def test_read_back_of_an_uncorrectable_entry_returns_it_as_read(self):
+        # codeword bits 1 and 35: data bit 1 and a check bit
+        model = run(stimulus("spi_write 0008 80023031", group(5, [0, 1]), *self.READ_BACKS))
+        self.assertEqual(reads(model)[:5], [("GROUP_BITMAP", 1, 1)] * 3 + [("ECC_CORRECTED", 0, 0),
+                                                                            ("ECC_UNCORRECTABLE", 3, 3)])
+        status = model.expectation()["reads"][5]
+        self.assertEqual(status["mask"] & status["lo"] & 1, 1)
+
+    def test_read_back_of_a_rewritten_entry_counts_nothing(self):
+        model = run(stimulus("spi_write 0008 80000181", group(5, [0, 1]), group(5, [0, 1]), *self.READ_BACKS))
+        self.assertEqual(reads(model)[:5], [("GROUP_BITMAP", 3, 3)] * 3 + [("ECC_CORRECTED", 0, 0),
+                                                                            ("ECC_UNCORRECTABLE", 0, 0)])
 
     def test_a_frame_well_after_a_background_group_write_sees_the_new_entry(self):
         parts = group(5, [0]) + ["spi_write_background 0101 00000002", "spi_write_background 0102 00000001",
@@ -643,6 +660,42 @@ class GroupTableInjectionTest(unittest.TestCase):
         reads = Model(injections=injections).run(parse_stimulus(stimulus(*parts))).expectation()["reads"]
         self.assertEqual([(read["mask"], read["lo"]) for read in reads],
                          [(0x7FFFFFFF, 0x142), (0xFFFFFFFF, 0x142), (0xFFFFFFFF, 0x0E)])
+
+
+class SramInjectionResetTest(unittest.TestCase):
+    # An SRAM injection that no write has taken is dropped by an SRAM reset, and so is one written
+    # during it: no later write takes it, and its arm bit clears.
+    def build(self, before, after=()):
+        return stimulus(group(1, [0]), *before, "spi_read_log 0008", "spi_write 0003 00000000", "wait 60000",
+                        "spi_read_log 0008", "spi_read_log 0200", *after, frame(1, 0, 100, 0), "drain 100000",
+                        "spi_read_log 0008", "spi_read_log 0200")
+
+    PENDING = ["spi_write_background 0008 80000660", "wait 10000", "spi_write 0003 00000002", "wait 2000"]
+    DURING = ["spi_write 0003 00000002", "wait 2000", "spi_write_background 0008 80000660", "wait 10000"]
+
+    def test_pending_or_written_during_the_reset(self):
+        for name, before in (("pending", self.PENDING), ("during", self.DURING)):
+            with self.subTest(name):
+                expectation = Model(injections={}).run(parse_stimulus(self.build(before))).expectation()
+                inject = [(read["mask"], read["lo"]) for read in expectation["reads"] if read["name"] == "ECC_INJECT"]
+                self.assertEqual(inject, [(0xFFFFFFFF, 0x660)] * 3)
+                corrected = [read for read in expectation["reads"] if read["name"] == "SRAM_CORRECTED"][1]
+                self.assertEqual((corrected["delta_lo"], corrected["delta_hi"]), (0, 0))
+                self.assertEqual(expectation["injections_used"], 0)
+
+    def test_a_write_that_took_it_after_the_reset_is_not_explained(self):
+        injections = {0: [with_takes({"memory": 0, "address": 3, "time": 200000.0})]}
+        expectation = Model(injections=injections).run(parse_stimulus(self.build(self.PENDING))).expectation()
+        self.assertEqual(expectation["injections_used"], 0)
+
+    def test_a_frame_before_the_reset_still_takes_it(self):
+        before = ["spi_write_background 0008 80000660", frame(1, 0, 100, 0)[0], "wait 10000", "drain 100000",
+                  "spi_write 0003 00000002", "wait 2000"]
+        injections = {0: [with_takes({"memory": 0, "address": 3, "time": 120000.0})]}
+        expectation = Model(injections=injections).run(parse_stimulus(self.build(before))).expectation()
+        self.assertEqual(expectation["injections_used"], 1)
+        with self.assertRaises(ScenarioError):
+            Model(injections={}).run(parse_stimulus(self.build(before)))
 
 
 class FreeListInjectionTest(unittest.TestCase):

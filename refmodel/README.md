@@ -72,7 +72,7 @@ checked across every later phase. Counters are 32 bits and wrap, and differences
 | QUEUE_FLUSH | the queue last written, bit 31 clear from 10 us after the write that started the flush, unknown before |
 | CREDIT_GOOD, RESYNCS, SRAM_TURNAROUNDS, SRAM_CYCLES_BUSY | not predicted |
 | configuration registers | the value last written |
-| ECC_INJECT | bits 31 and 18 to 0 as written; bit 31 clear from 1 us after the write that took the flip (the log's `inject` line or the settle of a flipped group write), unknown before that, and set for good for memory values 10 to 15 |
+| ECC_INJECT | bits 31 and 18 to 0 as written; bit 31 clear from 1 us after the write that took the flip (the log's `inject` line or the settle of a flipped group write) or after the CONTROL write whose SRAM reset dropped an SRAM injection, unknown before that, and set for good for memory values 10 to 15 |
 
 ## Timing the model does not know
 
@@ -148,17 +148,22 @@ page takes since the last core reset that handed it out, which the model counts 
 knowing page numbers (see Page allocation). The model then predicts the consequence that the
 specification's table of memories gives.
 
+An SRAM injection (memory 0) takes its line at the first frame after the arm. An SRAM reset (CONTROL
+bit 1) before that frame drops it, as does an SRAM domain already held in reset when the write lands, so
+no write takes it and the model expects no line for it.
+
 The group table (memory 1) needs no log line: its only writer is the host's GROUP_COMMAND 1, so the model
 flags the entry that the next one writes, in the foreground or the background. During a background group
 write a frame of that group may see the old entry or the new one, and a lookup in the cycle of the write
 is forwarded the new bitmap unflipped, so such a frame may count the error or not; a background write
-with a double error must keep the group's bitmap, so that the two outcomes stay two. A read-back of a
-flipped entry is not modelled.
+with a double error must keep the group's bitmap, so that the two outcomes stay two. A read-back
+(GROUP_COMMAND 2) of a flipped entry counts the error like a lookup and returns the corrected bitmap, or
+with a double error the entry as read.
 
 | memory | single error | double error |
 |---|---|---|
 | 0 SRAM | corrected on every copy read, counted in SRAM_CORRECTED once per copy | the word reaches the fabric as stored, `data_error` set, SRAM_UNCORRECTABLE once per copy, interrupt bit 4 |
-| 1 group table (the host's next GROUP_COMMAND 1) | ECC_CORRECTED once per lookup of the entry until it is written again | every frame of the group dropped as fanout zero (DROP_FANOUT_ZERO) and ECC_UNCORRECTABLE once per lookup until the entry is written again, interrupt bit 0 |
+| 1 group table (the host's next GROUP_COMMAND 1) | ECC_CORRECTED once per lookup or read-back of the entry until it is written again | every frame of the group dropped as fanout zero (DROP_FANOUT_ZERO) and ECC_UNCORRECTABLE once per lookup or read-back until the entry is written again, interrupt bit 0 |
 | 2 descriptor body (the packet's body) | ECC_CORRECTED once per copy load and once at the free | every copy skipped at its load, ECC_UNCORRECTABLE and COPIES_SKIPPED once per copy, QUARANTINED +1, descriptor and pages never freed, interrupt bits 0 and 3 |
 | 3 reference count (the packet's INIT) | ECC_CORRECTED +1 at the first decrement | the first decrement quarantines: ECC_UNCORRECTABLE +1, QUARANTINED +1, copies delivered, descriptor and pages never freed, interrupt bits 0 and 3 |
 | 4 page link (a link of the packet's chain) | ECC_CORRECTED once per copy and once at the free walk | every copy sends the cells of the pages up to the bad link, 9 per page, and ends there (a `partial` line), COPIES_TRUNCATED once per copy; the queues go on; the free walk adds the pages behind the link to LOST_PAGES and keeps them out of FREE_PAGES; ECC_UNCORRECTABLE once per copy and once at the walk, interrupt bit 0 |
