@@ -751,9 +751,18 @@ pointer ever jumps. A reader in reset takes the writer's pointer while the write
 writer in reset raises a flag that stops the reader within two or three reader cycles. Once its
 reset is released, the writer sends a request bit carrying the opposite of the last value the
 reader answered. The stopped reader takes the writer's pointer, which has not moved since the
-reset began, echoes the bit, and the writer runs again on the echo. Because every reset asks with
+writer stopped, echoes the bit, and the writer runs again on the echo. Because every reset asks with
 a value the reader has not yet answered, a second writer reset a few cycles after the first cannot
-mistake the echo of the first for its own (runs/async-fifo-resets.md).
+mistake the echo of the first for its own (runs/async-fifo-resets.md). Each side's flag rises with
+its reset, but the side's own pointers see the reset two edges of its clock later, so a side may
+still move a word in the first two cycles of its reset.
+
+A flip-flop that a reset does not clear, such as a pointer, a gray copy, a handshake level or a
+count that crosses, never takes its data or enable through logic from a reset that asserts
+asynchronously in its clock domain, nor from a flip-flop that such a reset clears asynchronously,
+because the reset can fall anywhere in the cycle and some bits would step while others hold. Such
+state takes the reset through two flip-flops of its own clock, or stops through state that the reset
+clears, and only the other side of a crossing sees the asynchronous flag.
 
 Ports in reset
 ~~~~~~~~~~~~~~

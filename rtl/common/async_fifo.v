@@ -1,8 +1,11 @@
 // Dual-clock first-word-fall-through FIFO with gray pointers and a reset per side.
 // Neither pointer is ever cleared, and only the reader ever jumps: it flushes by taking the writer's pointer.
-// A reader in reset does so at once while the writer holds off. A writer in reset raises a flag that stops the
+// A reader in reset does so while the writer holds off. A writer in reset raises a flag that stops the
 // reader, and once released it sends a request bit, which the stopped reader echoes when it has flushed. The
 // writer runs again only on that echo, so stale entries are never presented after a writer reset.
+// Each reset raises its side's flag for the other side at once, but steps this side's pointers only through two
+// flip-flops of its own clock, because the pointers and the request bits live through the reset.
+// The resets come from reset_sync, which holds them over at least two edges of their clock.
 `default_nettype none
 
 module async_fifo #(
@@ -24,7 +27,7 @@ module async_fifo #(
     output wire             read_writer_reset
 );
 
-    localparam SETTLE_CYCLES = 4;
+    localparam [2:0] SETTLE_CYCLES = 3'd4;
 
     reg [WIDTH-1:0] storage [0:(1 << DEPTH_BITS)-1];
 
@@ -37,6 +40,7 @@ module async_fifo #(
     reg  [DEPTH_BITS:0] write_gray;
     (* async_reg = "true" *) reg [DEPTH_BITS:0] read_gray_meta;
     (* async_reg = "true" *) reg [DEPTH_BITS:0] read_gray_sync;
+    (* async_reg = "true" *) reg [1:0] write_reset_stages;
     reg  [1:0]          write_state;
     reg                 writer_resetting;
     reg                 stop_request;
@@ -46,11 +50,13 @@ module async_fifo #(
 
     localparam WRITE_RUN = 2'd0, WRITE_HOLD = 2'd1, WRITE_REQUEST = 2'd2, WRITE_WAIT_FLUSH = 2'd3;
 
-    wire reader_flushed = write_state == WRITE_WAIT_FLUSH && stop_acknowledge_sync == stop_request;
+    wire write_reset_clocked = write_reset_stages[1];
+    wire writer_holding      = write_reset_clocked || write_state != WRITE_RUN;
+    wire reader_flushed      = write_state == WRITE_WAIT_FLUSH && stop_acknowledge_sync == stop_request;
 
     wire full = write_gray == {~read_gray_sync[DEPTH_BITS:DEPTH_BITS-1], read_gray_sync[DEPTH_BITS-2:0]};
 
-    assign write_ready = !full && !writer_resetting && !reader_resetting_sync;
+    assign write_ready = !full && !writer_holding && !reader_resetting_sync;
     assign write_reader_reset = reader_resetting_sync;
 
     always @(posedge write_clock) begin
@@ -62,24 +68,29 @@ module async_fifo #(
         if (write_valid && write_ready)
             storage[write_pointer[DEPTH_BITS-1:0]] <= write_data;
 
-    always @(posedge write_clock or posedge write_reset) begin
-        if (write_reset) begin
-            write_state      <= WRITE_HOLD;
-            writer_resetting <= 1'b1;
-        end else begin
+    always @(posedge write_clock) begin
+        write_reset_stages <= {write_reset_stages[0], write_reset};
+        if (write_reset_clocked)
+            write_state <= WRITE_HOLD;
+        else
             case (write_state)
                 WRITE_HOLD:
                     write_state <= WRITE_REQUEST;
                 WRITE_REQUEST:
                     write_state <= WRITE_WAIT_FLUSH;
                 WRITE_WAIT_FLUSH:
-                    if (reader_flushed) begin
-                        write_state      <= WRITE_RUN;
-                        writer_resetting <= 1'b0;
-                    end
+                    if (reader_flushed)
+                        write_state <= WRITE_RUN;
                 default: ;
             endcase
-        end
+    end
+
+    // The flag for the reader rises with the reset, even with this clock stopped, and falls with the echo.
+    always @(posedge write_clock or posedge write_reset) begin
+        if (write_reset)
+            writer_resetting <= 1'b1;
+        else if (reader_flushed && !write_reset_clocked)
+            writer_resetting <= 1'b0;
     end
 
     // A level left over from the previous reset could be taken for a new echo while the reader already runs
@@ -100,18 +111,21 @@ module async_fifo #(
     end
 
     // read side
+    (* async_reg = "true" *) reg [1:0] read_reset_stages;
     reg                 reader_resetting;
     reg  [2:0]          read_settle;
     reg                 stop_acknowledge;
     wire                writer_resetting_sync;
     wire                stop_request_sync;
 
-    wire empty = read_gray == write_gray_sync;
+    wire read_reset_clocked = read_reset_stages[1];
+    wire reader_flushing    = read_reset_clocked || read_settle != SETTLE_CYCLES;
+    wire empty              = read_gray == write_gray_sync;
 
     // the writer's pointer has stood still since its reset began, and its request came after that
-    wire flush = writer_resetting_sync && !reader_resetting && stop_request_sync != stop_acknowledge;
+    wire flush = writer_resetting_sync && !reader_flushing && stop_request_sync != stop_acknowledge;
 
-    assign read_valid = !empty && !reader_resetting && !writer_resetting_sync;
+    assign read_valid = !empty && !reader_flushing && !writer_resetting_sync;
     assign read_data = storage[read_pointer[DEPTH_BITS-1:0]];
     assign read_writer_reset = writer_resetting_sync;
 
@@ -120,21 +134,26 @@ module async_fifo #(
         write_gray_sync <= write_gray_meta;
     end
 
-    always @(posedge read_clock or posedge read_reset) begin
-        if (read_reset) begin
-            reader_resetting <= 1'b1;
-            read_settle      <= 3'd0;
-        end else if (reader_resetting) begin
+    always @(posedge read_clock) begin
+        read_reset_stages <= {read_reset_stages[0], read_reset};
+        if (read_reset_clocked)
+            read_settle <= 3'd0;
+        else if (read_settle != SETTLE_CYCLES)
             read_settle <= read_settle + 3'd1;
-            if (read_settle == SETTLE_CYCLES - 1)
-                reader_resetting <= 1'b0;
-        end
+    end
+
+    // The flag for the writer falls in the cycle the flush ends, so the writer runs again only after it.
+    always @(posedge read_clock or posedge read_reset) begin
+        if (read_reset)
+            reader_resetting <= 1'b1;
+        else if (!reader_flushing)
+            reader_resetting <= 1'b0;
     end
 
     always @(posedge read_clock) begin
         if (flush)
             stop_acknowledge <= stop_request_sync;
-        if (reader_resetting || flush) begin
+        if (reader_flushing || flush) begin
             read_pointer <= gray_to_binary(write_gray_sync);
             read_gray    <= write_gray_sync;
         end else if (read_valid && read_ready) begin
@@ -173,6 +192,10 @@ module async_fifo #(
     endfunction
 
     initial begin
+        write_reset_stages = 2'b11;
+        write_state = WRITE_HOLD;
+        read_reset_stages = 2'b11;
+        read_settle = 3'd0;
         stop_request = 0;
         request_answered = 0;
         stop_acknowledge = 0;

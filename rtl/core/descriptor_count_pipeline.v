@@ -33,6 +33,7 @@ module descriptor_count_pipeline #(
     // completions
     input  wire                   decrement_valid,
     output wire                   decrement_ready,
+    output wire                   decrement_open,
     input  wire [INDEX_BITS-1:0]  decrement_index,
 
     // results, from the write stage
@@ -66,6 +67,10 @@ module descriptor_count_pipeline #(
     assign quarantine_ready = open;
     assign count_ready      = open && !quarantine_valid && !(decrement_valid && prefer_decrement);
     assign decrement_ready  = open && !quarantine_valid && !(count_valid && !prefer_decrement);
+
+    // The completion FIFO's read pointer lives through a core reset, so it pops on the ready without the reset
+    // term. A completion popped at the edge a reset asserts is lost with everything else that reset drops.
+    assign decrement_open = accept_enable && !quarantine_valid && !(count_valid && !prefer_decrement);
 
     wire take_quarantine = quarantine_valid && quarantine_ready;
     wire take_count      = count_valid && count_ready;

@@ -45,6 +45,7 @@ module descriptor_manager #(
     // decrements, from the completion FIFO
     input  wire                       decrement_valid,
     output wire                       decrement_ready,
+    output wire                       decrement_open,
     input  wire [DESCRIPTOR_BITS-1:0] decrement_index,
 
     // page chain free, to the page allocator
@@ -193,6 +194,7 @@ module descriptor_manager #(
         .count_value(count_value),
         .decrement_valid(decrement_valid),
         .decrement_ready(decrement_ready),
+        .decrement_open(decrement_open),
         .decrement_index(decrement_index),
         .free_valid(pipeline_free),
         .free_index(pipeline_free_index),

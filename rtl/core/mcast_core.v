@@ -207,6 +207,7 @@ module mcast_core #(
     wire [5:0]                 count_value;
     wire                       decrement_valid;
     wire                       decrement_ready;
+    wire                       decrement_open;
     wire [DESCRIPTOR_BITS-1:0] decrement_index;
     wire [14:0]                free_pages;
     wire [13:0]                free_descriptors;
@@ -251,7 +252,7 @@ module mcast_core #(
 
     assign decrement_valid  = completion_decrement || (release_valid && core_ready);
     assign decrement_index  = completion_decrement ? completion_data[13:1] : release_index;
-    assign completion_ready = core_ready && (!completion_current || decrement_ready);
+    assign completion_ready = core_ready && (!completion_current || decrement_open);
     assign release_ready    = core_ready && !completion_decrement && decrement_ready;
 
     wire event_copy_completed = completion_decrement && decrement_ready;
@@ -269,7 +270,7 @@ module mcast_core #(
         .body_read_error(body_read_error),
         .count_valid(count_valid), .count_ready(count_ready), .count_operation(count_operation),
         .count_index(count_index), .count_value(count_value),
-        .decrement_valid(decrement_valid), .decrement_ready(decrement_ready),
+        .decrement_valid(decrement_valid), .decrement_ready(decrement_ready), .decrement_open(decrement_open),
         .decrement_index(decrement_index),
         .free_valid(descriptor_free_valid), .free_ready(descriptor_free_ready),
         .free_first(descriptor_free_first), .free_count(descriptor_free_count),

@@ -167,8 +167,17 @@ module cell_buffer (
     wire take_o = advance && take_ordinary && ordinary_available;
     wire take_e = advance && take_expedite && expedite_available;
 
+    // The read pointers live through a reset, so the reset steers them only after two flip-flops of this clock.
+    (* async_reg = "true" *) reg [1:0] read_reset_stages;
+    wire read_reset_clocked = read_reset_stages[1];
+
+    initial read_reset_stages = 2'b11;
+
+    always @(posedge read_clock)
+        read_reset_stages <= {read_reset_stages[0], read_reset};
+
     always @(posedge read_clock) begin
-        if (read_reset) begin
+        if (read_reset_clocked) begin
             current_valid <= 1'b0;
             if (ordinary_available)
                 start_pointer <= start_pointer + 4'd1;
@@ -203,7 +212,7 @@ module cell_buffer (
     // The counters have no reset, so each counts only under an if: an unknown pulse in a four-state
     // simulation before the first reset then leaves it unchanged, where an adder would keep the unknown.
     always @(posedge read_clock) begin
-        if (read_reset) begin
+        if (read_reset_clocked) begin
             ordinary_start <= ordinary_available;
             expedite_start <= expedite_available;
         end else begin

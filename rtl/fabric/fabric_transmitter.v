@@ -97,8 +97,9 @@ module fabric_transmitter #(
             link_word <= 16'h0000;
     end
 
+    // No reset term: the count lives through a reset, and position, which the reset clears, stops it.
     always @(posedge clock) begin
-        if (!reset && position == 5'd31 && kind_next == KIND_CELL)
+        if (position == 5'd31 && kind_next == KIND_CELL)
             cells_sent <= cells_sent + 32'd1;
     end
 

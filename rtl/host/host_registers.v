@@ -347,7 +347,8 @@ module host_registers #(
         end
     end
 
-    // ECC_INJECT. The SRAM injection leaves by a four-phase handshake whose request level survives a reset.
+    // ECC_INJECT. The SRAM injection leaves by a four-phase handshake whose request level survives a reset, so the
+    // reset stops a launch through inject_arm, which it clears, and never reaches the level within a cycle.
     wire sram_acknowledge_sync;
 
     sync_bit sram_acknowledge_synchronizer (
@@ -357,8 +358,7 @@ module host_registers #(
     reg  inject_rewritten;
     wire inject_write  = decode && access_write && access_address == ADDRESS_ECC_INJECT;
     wire sram_complete = sram_inject_request && sram_acknowledge_sync;
-    wire sram_launch   = !reset && inject_arm && inject_memory == 4'd0 && !sram_inject_request &&
-                         !sram_acknowledge_sync;
+    wire sram_launch   = inject_arm && inject_memory == 4'd0 && !sram_inject_request && !sram_acknowledge_sync;
 
     always @(posedge clock) begin
         if (sram_complete)

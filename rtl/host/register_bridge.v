@@ -3,7 +3,9 @@
 // the read data and raises acknowledge, and then request and acknowledge return to zero. Neither level is ever
 // cleared by a reset. A side in reset only completes the phase in progress (the core side follows request and
 // answers 0xDEADBEEF), and a side starts a new access only when both levels are low, so a reset of one side
-// alone neither makes an access nobody issued nor swallows the next one.
+// alone neither makes an access nobody issued nor swallows the next one. The levels and the fields they carry
+// live through a reset, so no reset reaches them within a cycle: the management side stops launching through
+// pending, which its reset clears, and the core side runs on its reset taken through two flip-flops.
 `default_nettype none
 
 module register_bridge #(
@@ -73,7 +75,7 @@ module register_bridge #(
     wire complete       = handshake_request && acknowledge_sync;
     wire answered       = launched && complete;
     wire expired        = pending && !answered && timer == TIMEOUT_CYCLES[TIMER_BITS-1:0] - 1'b1;
-    wire launch         = !management_reset && pending && !launched && !expired && handshake_idle;
+    wire launch         = pending && !launched && !expired && handshake_idle;
 
     // The request level is finished even in reset, so the core side is never left with a phase half done.
     always @(posedge management_clock) begin
@@ -129,10 +131,16 @@ module register_bridge #(
     end
 
     // core side
+    (* async_reg = "true" *) reg [1:0] core_reset_stages;
     reg busy;
 
+    wire core_reset_clocked = core_reset_stages[1];
+
+    always @(posedge core_clock)
+        core_reset_stages <= {core_reset_stages[0], core_reset};
+
     always @(posedge core_clock) begin
-        if (core_reset) begin
+        if (core_reset_clocked) begin
             busy      <= 1'b0;
             bus_valid <= 1'b0;
             // Follow the request level. Read data changes only with acknowledge, never under a high one.
@@ -162,6 +170,7 @@ module register_bridge #(
     end
 
     initial begin
+        core_reset_stages     = 2'b11;
         handshake_request     = 1'b0;
         handshake_acknowledge = 1'b0;
         bus_write             = 1'b0;

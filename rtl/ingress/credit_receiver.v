@@ -148,12 +148,13 @@ module credit_receiver #(
         bad_count     = {COUNT_BITS{1'b0}};
     end
 
+    // No reset term: the counts live through a reset, and state, which the reset clears, stops them.
     always @(posedge clock) begin
-        if (!reset && loss)
+        if (loss)
             realign_count <= realign_count + 1'b1;
-        if (!reset && deliver)
+        if (deliver)
             good_count <= good_count + 1'b1;
-        if (!reset && state == LOCKED && at_message && !good)
+        if (state == LOCKED && at_message && !good)
             bad_count <= bad_count + 1'b1;
     end
 

@@ -206,6 +206,16 @@ module ingress_training #(
         phase_counter    <= reset ? 3'd0 : phase_counter + 3'd1;
     end
 
+    // The taps count the DELAYF steps, which no reset touches, so the sequence takes the reset through two
+    // flip-flops: a reset that asserts within the cycle would tear a count from its delay line.
+    (* async_reg = "true" *) reg [1:0] reset_stages;
+    wire reset_clocked = reset_stages[1];
+
+    initial reset_stages = 2'b11;
+
+    always @(posedge clock)
+        reset_stages <= {reset_stages[0], reset};
+
     always @(posedge clock) begin
         retrain <= 1'b0;
         trained <= 1'b0;
@@ -215,7 +225,7 @@ module ingress_training #(
         if (sequence_stopped)
             armed <= 1'b1;
 
-        if (reset) begin
+        if (reset_clocked) begin
             state       <= S_ALIGNED;
             load_next   <= S_WAIT;
             wait_next   <= S_CHECK;

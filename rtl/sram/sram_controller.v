@@ -150,10 +150,11 @@ module sram_controller #(
     wire [67:0] expedite_head;
     wire        expedite_queue_ready;
 
-    // no request is taken while either side is in reset
-    assign write_request_ready    = write_queue_ready && !write_request_writer_reset && !reset;
-    assign read_request_ready     = ordinary_queue_ready && !read_request_writer_reset && !reset;
-    assign expedite_request_ready = expedite_queue_ready && !expedite_request_writer_reset && !reset;
+    // No request is taken while either side is in reset. The queues' ready flags, which the reset clears, stop
+    // the FIFO read pointers, because a reset term here would step them as it asserts.
+    assign write_request_ready    = write_queue_ready && !write_request_writer_reset;
+    assign read_request_ready     = ordinary_queue_ready && !read_request_writer_reset;
+    assign expedite_request_ready = expedite_queue_ready && !expedite_request_writer_reset;
 
     sram_request_queue #(
         .WIDTH       (84),
@@ -642,7 +643,7 @@ module sram_controller #(
             completion_hold <= completion_head;
     end
 
-    assign completion_valid = completion_held && !completion_drop && !reset;
+    assign completion_valid = completion_held && !completion_drop;
     assign completion_data  = completion_hold;
 
     // write data two cycles after the address, with injected errors
@@ -690,9 +691,18 @@ module sram_controller #(
             inject_mask[position] <= inject_bit0 == position[6:0] || (inject_double && inject_bit1 == position[6:0]);
     end
 
+    // The injection and flush handshake levels live through a reset, so they take it through two flip-flops.
+    (* async_reg = "true" *) reg [1:0] reset_stages;
+    wire reset_clocked = reset_stages[1];
+
+    initial reset_stages = 2'b11;
+
+    always @(posedge clock)
+        reset_stages <= {reset_stages[0], reset};
+
     // A reset adopts the arm level, so an arm pending over a reset is acknowledged unused.
     always @(posedge clock) begin
-        if (reset)
+        if (reset_clocked)
             inject_applied <= inject_arm_sync;
         else if (!inject_arm_sync)
             inject_applied <= 1'b0;
@@ -711,7 +721,6 @@ module sram_controller #(
             flushing           <= 1'b0;
             flush_done         <= 1'b0;
             flush_bumped       <= 1'b0;
-            flush_acknowledge  <= flush_request_sync;
             epoch              <= 2'd0;
             core_reset_request <= 1'b1;
         end else begin
@@ -724,13 +733,14 @@ module sram_controller #(
                 flush_done <= 1'b1;
                 epoch      <= epoch + 2'd1;
             end
-            if (flush_bumped)
-                flush_acknowledge <= flush_request_sync;
-            else if (!flush_request_sync)
-                flush_acknowledge <= 1'b0;
             if (flush_bumped || write_request_writer_reset)
                 core_reset_request <= 1'b0;
         end
+
+        if (reset_clocked || flush_bumped)
+            flush_acknowledge <= flush_request_sync;
+        else if (!flush_request_sync)
+            flush_acknowledge <= 1'b0;
     end
 
     // counts

@@ -26,13 +26,14 @@ for sizes in "14 5" "13 4" "14 14"; do
   if [[ "$line" =~ ,\ 0\ failed ]]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 done
 
-iverilog -g2012 -I"$rtl" -o "$out/fifo.vvp" "$here/tb_async_fifo.v" "$rtl/async_fifo.v" "$rtl/sync_bit.v"
+iverilog -g2012 -I"$rtl" -o "$out/fifo.vvp" "$here/tb_async_fifo.v" "$rtl/async_fifo.v" "$rtl/sync_bit.v" \
+  "$rtl/reset_sync.v"
 line=$(vvp -n "$out/fifo.vvp" | grep -E "passed, [0-9]+ failed" || true)
 echo "$line"
 if [[ "$line" =~ ,\ 0\ failed ]]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 
 iverilog -g2012 -I"$rtl" -o "$out/fifo_resets.vvp" "$here/tb_async_fifo_resets.v" "$rtl/async_fifo.v" \
-  "$rtl/sync_bit.v"
+  "$rtl/sync_bit.v" "$rtl/reset_sync.v"
 line=$(vvp -n "$out/fifo_resets.vvp" | grep -E "passed, [0-9]+ failed" || true)
 echo "${line:-async_fifo resets: no result line}"
 if [[ "$line" =~ ,\ 0\ failed ]]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi

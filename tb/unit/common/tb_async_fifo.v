@@ -12,10 +12,16 @@ module tb_async_fifo;
     integer passed = 0, failed = 0, reads = 0;
     real write_half = 5.0, read_half = 3.3;
 
+    // the resets reach the FIFO through reset_sync, as in the design
+    wire fifo_write_reset, fifo_read_reset;
+
+    reset_sync write_reset_sync (.clock(write_clock), .reset_in(write_reset), .reset_out(fifo_write_reset));
+    reset_sync read_reset_sync (.clock(read_clock), .reset_in(read_reset), .reset_out(fifo_read_reset));
+
     async_fifo #(.WIDTH(32), .DEPTH_BITS(3)) fifo (
-        .write_clock(write_clock), .write_reset(write_reset), .write_valid(write_valid),
+        .write_clock(write_clock), .write_reset(fifo_write_reset), .write_valid(write_valid),
         .write_ready(write_ready), .write_data(write_data), .write_reader_reset(write_reader_reset),
-        .read_clock(read_clock), .read_reset(read_reset), .read_valid(read_valid), .read_ready(read_ready),
+        .read_clock(read_clock), .read_reset(fifo_read_reset), .read_valid(read_valid), .read_ready(read_ready),
         .read_data(read_data), .read_writer_reset(read_writer_reset));
 
     always #(write_half) write_clock = !write_clock;
@@ -44,19 +50,20 @@ module tb_async_fifo;
     // a side in reset accepts nothing, and the other side hears of it within a few of its own cycles
     integer writer_reset_age = -1, reader_reset_age = -1;
 
-    // judged from the second edge of a reset, so a reset that lands on an edge is no race
-    reg write_reset_seen = 0;
+    // The writer steps its pointer only through two flip-flops of its clock, so it may take a word at the first two
+    // edges of its reset.
+    integer write_reset_edges = 0;
 
     always @(posedge write_clock) begin
-        if (write_reset && write_reset_seen && write_ready) begin
+        if (fifo_write_reset && write_reset_edges >= 2 && write_ready) begin
             failed = failed + 1;
             $display("FAIL at %0t: write_ready high during write reset", $time);
         end
-        write_reset_seen <= write_reset;
+        write_reset_edges <= fifo_write_reset ? write_reset_edges + 1 : 0;
     end
 
-    always @(posedge write_reset) writer_reset_age = 0;
-    always @(posedge read_reset) reader_reset_age = 0;
+    always @(posedge fifo_write_reset) writer_reset_age = 0;
+    always @(posedge fifo_read_reset) reader_reset_age = 0;
 
     always @(posedge read_clock)
         if (writer_reset_age >= 0) begin

@@ -1,4 +1,5 @@
-// async_fifo with a second reset 1 to 16 cycles after the release or the end of the first, either side, several clock ratios
+// async_fifo with a second reset 1 to 16 cycles after the release or the end of the first, either side, several clock
+// ratios, each reset through reset_sync as in the design
 `timescale 1ns/1ps
 module tb_async_fifo_resets;
     localparam WORDS = 4096;
@@ -12,10 +13,16 @@ module tb_async_fifo_resets;
     wire [31:0] read_data;
     real write_half = 5.0, read_half = 5.0;
 
+    // the resets reach the FIFO through reset_sync, as in the design
+    wire fifo_write_reset, fifo_read_reset;
+
+    reset_sync write_reset_sync (.clock(write_clock), .reset_in(write_reset), .reset_out(fifo_write_reset));
+    reset_sync read_reset_sync (.clock(read_clock), .reset_in(read_reset), .reset_out(fifo_read_reset));
+
     async_fifo #(.WIDTH(32), .DEPTH_BITS(3)) fifo (
-        .write_clock(write_clock), .write_reset(write_reset), .write_valid(write_valid),
+        .write_clock(write_clock), .write_reset(fifo_write_reset), .write_valid(write_valid),
         .write_ready(write_ready), .write_data(write_data), .write_reader_reset(write_reader_reset),
-        .read_clock(read_clock), .read_reset(read_reset), .read_valid(read_valid), .read_ready(read_ready),
+        .read_clock(read_clock), .read_reset(fifo_read_reset), .read_valid(read_valid), .read_ready(read_ready),
         .read_data(read_data), .read_writer_reset(read_writer_reset));
 
     always #(write_half) write_clock = !write_clock;
@@ -76,6 +83,22 @@ module tb_async_fifo_resets;
                 have_read = 1'b1;
             end
         end
+    end
+
+    // Each side takes its own reset through two flip-flops of its clock, so from the third edge of a reset the
+    // writer takes no word and the reader presents none.
+    integer write_reset_edges = 0, read_reset_edges = 0;
+
+    always @(posedge write_clock) begin
+        if (fifo_write_reset && write_reset_edges >= 2 && write_valid && write_ready)
+            fail("word taken from the third edge of a write reset");
+        write_reset_edges <= fifo_write_reset ? write_reset_edges + 1 : 0;
+    end
+
+    always @(posedge read_clock) begin
+        if (fifo_read_reset && read_reset_edges >= 2 && read_valid)
+            fail("word presented from the third edge of a read reset");
+        read_reset_edges <= fifo_read_reset ? read_reset_edges + 1 : 0;
     end
 
     // one reset pulse on a side, asserted between edges and released just after an edge

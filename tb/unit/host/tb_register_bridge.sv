@@ -8,6 +8,8 @@ module tb_register_bridge;
     localparam real MANAGEMENT_NS = 20.0;
     localparam real CORE_NS       = 11.111;
     localparam [31:0] NO_ANSWER   = 32'hDEADBEEF;
+    // the core side takes its reset through two flip-flops, so its first cycle after a release is the third
+    localparam int    FIRST_CORE_CYCLE = 3;
 
     reg management_clock = 1'b0;
     reg core_clock       = 1'b0;
@@ -312,7 +314,7 @@ module tb_register_bridge;
                     fail_now("answered access not executed once");
                 if (answer !== model_registers[address[7:0]])
                     fail_now("wrong answer after a core reset");
-                if (first_access_cycle == 1)
+                if (first_access_cycle == FIRST_CORE_CYCLE)
                     first_cycle_hits++;
             end
             follow_up();
