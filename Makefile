@@ -30,7 +30,8 @@ pins: $(BUILD)/synth/ports.json
 
 flow:
 	python3 scripts/check_flow.py
-	python3 -m unittest tests.test_pnr_summary tests.test_check_crossings tests.test_check_io tests.test_full_summary -v
+	python3 -m unittest tests.test_pnr_summary tests.test_check_crossings tests.test_check_resets tests.test_check_io \
+	  tests.test_full_summary -v
 
 mutants:
 	python3 -m unittest tests.test_mutants tests.test_check_flow
@@ -62,6 +63,7 @@ synth:
 
 pack: synth
 	python3 scripts/check_crossings.py --netlist $(BUILD)/synth/$(TOP).json
+	python3 scripts/check_resets.py --output $(BUILD)/synth/check_resets.md $(BUILD)/synth/$(TOP).json
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --pack-only \
 	  --log $(BUILD)/synth/pack.log
 	scripts/report_utilization.py $(BUILD)/synth/pack.log

@@ -764,6 +764,58 @@ because the reset can fall anywhere in the cycle and some bits would step while 
 state takes the reset through two flip-flops of its own clock, or stops through state that the reset
 clears, and only the other side of a crossing sees the asynchronous flag.
 
+State kept through a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_resets.py`` checks that rule on the synthesized netlist (test plan, Reset check of
+the netlist). It takes as kept every register whose own output reaches its next value and every
+register that launches a crossing of the crossing table. The registers below are kept by that
+measure and a reset steps them, but each is loaded again before anything reads it after a reset, so
+a reset that tears one is harmless.
+
+=================  ======================================  ==================================================
+Unit               Flip-flops                              Reason
+=================  ======================================  ==================================================
+SECDED FIFO heads  core.*.slot_single*                     a slot is written as its word arrives, and the
+                   core.*.slot_double*                     head count, which the reset clears, counts written
+                                                           slots only
+Core registers     core.registers.table_wait*              cleared in EXECUTE before a table read counts it
+Group splitter     core.splitter.count_owner*              loaded with each count request and read only
+                   core.splitter.count_passer*             while count_valid, which the reset clears, is high
+Group splitter     core.splitter.decode_wait*              cleared in F_LOOKUP before every decode
+Group splitter     core.splitter.issue_outcome*            loaded as a request enters I_COUNT, the only state
+                                                           that reads it
+Group splitter     core.splitter.passer_ahead*             loaded when a passer is sent and read only while
+                                                           passer_pending, which the reset clears, is high
+Group splitter     core.splitter.outstanding*              loaded when the main state takes a waiting packet
+                   core.splitter.refused*
+                   core.splitter.remaining*
+Packet writer      core.writer.page_word*                  loaded from the HEAD entry of every frame
+                   core.writer.page_full*
+                   core.writer.words_left*
+                   core.writer.words_done*
+                   core.writer.frame_pages*
+Packet writer      core.writer.writes_issued*              loaded from the SRAM controller's count of writes
+                                                           done in reset and whenever the writer is idle
+Packet writer      core.writer.commit_side.waited*         cleared on entering C_DESCRIPTOR, the only state
+                                                           that reads it
+Credit receiver    credit.bad_run* credit.silence*         loaded on entering CONFIRM or LOCKED, the states
+                   credit.confirmed*                       that read them
+Clock monitors     host.*_monitor.window*                  cleared when a measuring window opens and read
+                   host.*_monitor.transitions*             only while measuring, which the reset clears, is
+                                                           high
+Register bridge    host.bridge.timer*                      cleared by each request and read only while
+                                                           pending, which the reset clears, is high
+SPI target         spi.shift_in*                           every field is taken from bits shifted in within
+                                                           the same frame
+Ingress deframer   ingress.deframer.crc*                   loaded in the header of every frame
+                   ingress.deframer.words_left*
+                   ingress.deframer.pack_index*
+                   ingress.deframer.pack_buffer*
+Ingress entries    ingress.deframer.entry_kind*            read only with entry_valid or fifo_write_valid,
+                   ingress.fifo_writer.fifo_write_data*    which the reset clears
+=================  ======================================  ==================================================
+
 Ports in reset
 ~~~~~~~~~~~~~~
 

@@ -153,6 +153,31 @@ The eye monitors read delay taps by hierarchical name and are left out of a netl
 margin is not checked there. The run takes about 14 minutes after synthesis, so it stays outside CI and
 is a release check (``runs/netlist-smoke.md``).
 
+Reset check of the netlist
+--------------------------
+
+``scripts/check_resets.py`` reads the synthesized netlist and fails on every kept register that a reset
+steps as it asserts (clock and reset plan, Resets). A register counts as kept when its own output reaches
+its next value, as in a counter, pointer, toggle or shift register, or when it launches a crossing of the
+crossing table, as a gray copy, a status level or a handshake field does. The netlist cannot tell state
+that must live through a reset from state that is loaded again before use, and this measure takes every
+pointer, count and crossing level while leaving plain data registers out. A reset steps a kept register
+when the register's data, enable or synchronous reset depends, through LUTs, carry chains and wide
+multiplexers, on an input that resets a register asynchronously or on a register that such an input
+clears, and that reset does not give it a constant value. First flops of the crossing table are left to
+the crossing check. Registers that are kept by the measure but loaded again before use are listed with
+their reasons in the clock plan (State kept through a reset), and a row that matches no stepped register
+fails the check. It also fails on a netlist it cannot read, a cell or flip-flop mode it does not know, and
+a netlist without an asynchronous reset.
+
+``make pack``, and with it CI, runs the check after the crossing check, and ``flow/pnr.sh`` writes its
+table into every seed's folder. ``tests/test_check_resets.py`` synthesizes ``tests/cases/reset_case.v``, a
+pointer crossed as gray code, three ways: held by its reset taken through two flip-flops it passes, held
+by the reset itself or by a flag that the reset sets asynchronously it fails. Changed copies of the
+netlist fail on an unknown cell, an unknown flip-flop mode and a missing asynchronous reset, and an
+exception that matches nothing fails too. The results on the netlists before and after the mend of the
+kept state are in runs/reset-check.md.
+
 Full-length runs
 ----------------
 

@@ -32,6 +32,11 @@ io_rc=0
 python3 scripts/check_io.py check "$out/placed.json" > "$out/check_io.txt" || io_rc=$?
 cat "$out/check_io.txt"
 
+# kept state that a reset steps, on the netlist this seed placed
+reset_rc=0
+python3 scripts/check_resets.py --output "$out/check_resets.md" "$build/synth/mcast_top.json" | tail -n 2 || reset_rc=$?
+
 # the summary decides on timing: it fails on a missed clock or a nextpnr error
 python3 scripts/pnr_summary.py "$out"
-exit "$io_rc"
+[ "$io_rc" -eq 0 ] || exit "$io_rc"
+exit "$reset_rc"
