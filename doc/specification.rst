@@ -495,12 +495,12 @@ count, and occupancy is their difference. An enqueue writes the old tail entry's
 advances, and the dequeue side follows a next pointer only when the counts show a successor.
 
 A copy holds one pool entry from its admission until it leaves its queue, once its last cell has been picked
-or when it is skipped at its load. It is admitted while its queue holds fewer copies than QUEUE_RESERVE. A copy is also refused when no pool
-entry is free, whatever its queue's reserve. Above
-the reserve it is admitted only while the queue holds fewer copies than QUEUE_LIMIT and the shared part of the
-pool has a free entry. A limit below the reserve therefore does not bind, and a queue can always fill its
-reserve, because no other queue can use those entries. A frozen queue refuses every copy. A refused copy is
-counted in COPIES_REFUSED and in its queue's statistics.
+or when it is skipped at its load. It is admitted while its queue holds fewer copies than QUEUE_RESERVE. A
+copy is also refused when no pool entry is free, whatever its queue's reserve. Above the reserve it is
+admitted only while the queue holds fewer copies than QUEUE_LIMIT and the shared part of the pool has a free
+entry. A limit below the reserve therefore does not bind, and a queue can always fill its reserve, because no
+other queue can use those entries. A frozen queue refuses every copy. A refused copy is counted in
+COPIES_REFUSED and in its queue's statistics.
 
 The shared part holds 16,256 − 128 × QUEUE_RESERVE entries (12,160 at the default reserve of 32), and none
 when the reserves take the whole pool. An entry is tagged shared when it is taken by a copy whose queue
@@ -834,9 +834,11 @@ reset while their clocks are absent. No port accepts a transfer while the logic 
 
 A reset of one domain never clears state of a crossing that another domain still uses. The FIFOs keep both
 pointers through a reset. A reader in reset flushes by taking the writer's pointer, and the writer holds off
-meanwhile. A writer in reset stops the reader, waits until the reader confirms, then takes the reader's
-pointer, so no entry written before the reset is ever presented again. Register and control handshakes take
-the other side's level when their own side leaves reset, so a reset neither makes nor loses a transfer.
+meanwhile. A writer in reset stops the reader, which takes the writer's pointer and confirms, and the writer
+runs again only on that confirmation, so no entry written before the reset is ever presented again. Register
+and control handshakes take the other side's level when their own side leaves reset, so a reset neither makes
+nor loses a transfer. A pointer, count or handshake level that lives through a reset takes its own domain's
+reset through two flip-flops of its clock, so a reset that asserts between two edges never steps part of it.
 
 .. list-table::
    :header-rows: 1
@@ -860,22 +862,22 @@ the other side's level when their own side leaves reset, so a reset neither make
        trained
 
 A fabric link reset flushes the link's cell buffer, and a flushed cell can belong to a copy that is still
-queued, not only to one whose last cell was picked. That copy cannot go on from its next cell, because the
-far end would join the cells of two copies into one packet, and the sequence numbers would show no gap,
-since the resynchronization takes the sent count from the fabric's received count. The queue manager therefore ends every head copy of the link's 32
-queues whose cursor has passed its first cell (an expedited first cell included), as it ends a copy cut at
-a bad page link: it returns the copy's reference on its release port, frees its entry, moves the head on and
-counts COPIES_TRUNCATED. The queue's next cell is then a first cell, which tells the far end that the cut
-copy has ended. A copy all of whose cells were picked before the reset has left its queue and may be lost
-whole. From the core cycle in which the queue manager sees the link go down, its queues are not offered to
-the scheduler until their cuts are done. Each cut waits 8 core cycles for the picks that the scheduler had
-chosen, then until queue_clear is high and no pick or page-link read of the queue is in flight, so no cell
-of the cut copy starts after the cut. This relies on the reset outlasting the reads of the cells picked
-before it. A reset through CONTROL lasts at least one SPI write (5.6 µs), against about 0.4 µs from a pick
-to the cell buffer (Link room), and the link then trains for 16.4 µs before it takes a cell. The
-copy-lifecycle model checks that the fabric never receives a cell of a copy after cells of it were lost in a
-link reset. It fails at once if the cut is left out or if the queue can be picked before its cut, and with
-an early free, as for the flush, if the cut does not wait for the reads of its queue.
+queued, not only to one whose last cell was picked. That copy cannot go on from its next cell, because the far
+end would join the cells of two copies into one packet, and the sequence numbers would show no gap, since the
+resynchronization takes the sent count from the fabric's received count. The queue manager therefore ends
+every head copy of the link's 32 queues whose cursor has passed its first cell (an expedited first cell
+included), as it ends a copy cut at a bad page link: it returns the copy's reference on its release port,
+frees its entry, moves the head on and counts COPIES_TRUNCATED. The queue's next cell is then a first cell,
+which tells the far end that the cut copy has ended. A copy all of whose cells were picked before the reset
+has left its queue and may be lost whole. From the core cycle in which the queue manager sees the link go
+down, its queues are not offered to the scheduler until their cuts are done. Each cut waits 8 core cycles for
+the picks that the scheduler had chosen, then until queue_clear is high and no pick or page-link read of the
+queue is in flight, so no cell of the cut copy starts after the cut. This relies on the reset outlasting the
+reads of the cells picked before it. A reset through CONTROL lasts at least one SPI write (5.6 µs), against
+about 0.4 µs from a pick to the cell buffer (Link room), and the link then trains for 16.4 µs before it takes
+a cell. The copy-lifecycle model checks that the fabric never receives a cell of a copy after cells of it were
+lost in a link reset. It fails at once if the cut is left out or if the queue can be picked before its cut,
+and with an early free, as for the flush, if the cut does not wait for the reads of its queue.
 
 After a core reset the core asks the SRAM controller to flush. The controller discards every queued request,
 lets its pipeline empty, moves to the next of four epochs and acknowledges. The core allocates nothing before
