@@ -391,21 +391,30 @@ module mcast_top (
     );
 
     // In reset the acknowledge follows the request, so an injection pending at an SRAM reset is
-    // answered unused and never lands on a write after it.
+    // answered unused and never lands on a write after it. The acknowledge lives through the reset,
+    // so it takes the reset through two flip-flops.
+    (* async_reg = "true" *) reg [1:0] sram_inject_reset_stages;
+    wire sram_inject_reset = sram_inject_reset_stages[1];
+
+    initial sram_inject_reset_stages = 2'b11;
+
+    always @(posedge clock_sram)
+        sram_inject_reset_stages <= {sram_inject_reset_stages[0], reset_sram};
+
     always @(posedge clock_sram) begin
-        if (reset_sram) begin
-            sram_inject_armed       <= 1'b0;
+        if (reset_sram)
+            sram_inject_armed <= 1'b0;
+        else if (sram_inject_request_sram && !sram_inject_acknowledge && !sram_inject_armed)
+            sram_inject_armed <= 1'b1;
+        else if (sram_inject_applied)
+            sram_inject_armed <= 1'b0;
+
+        if (sram_inject_reset)
             sram_inject_acknowledge <= sram_inject_request_sram;
-        end else begin
-            if (sram_inject_request_sram && !sram_inject_acknowledge && !sram_inject_armed)
-                sram_inject_armed <= 1'b1;
-            else if (sram_inject_applied)
-                sram_inject_armed <= 1'b0;
-            if (sram_inject_applied)
-                sram_inject_acknowledge <= 1'b1;
-            else if (!sram_inject_request_sram)
-                sram_inject_acknowledge <= 1'b0;
-        end
+        else if (sram_inject_applied)
+            sram_inject_acknowledge <= 1'b1;
+        else if (!sram_inject_request_sram)
+            sram_inject_acknowledge <= 1'b0;
     end
 
     // SRAM controller
