@@ -263,6 +263,29 @@ module tb_credit_receiver;
         end
         finish_test("FIFO full loses messages and keeps the rest in order");
 
+        // reset released at every word phase while good messages keep coming
+        slip = 0;
+        filling = 1;
+        worst_up = 0;
+        for (int run = 0; run < 48; run++) begin
+            int ended;
+            slip = run / 24;
+            repeat (20) @(posedge clock);
+            ended = ended_cycle.size();
+            while (ended_cycle.size() == ended) @(posedge clock);
+            repeat (run % 24) @(posedge clock);
+            reset = 1;
+            repeat (3) @(posedge clock);
+            reset = 0;
+            up_cycles = 0;
+            while (!link_up && up_cycles < 500) begin @(posedge clock); up_cycles++; end
+            if (up_cycles > worst_up) worst_up = up_cycles;
+            check(link_up, $sformatf("run %0d: link not up after a reset released in mid-stream", run));
+        end
+        $display("  link up at most %0d cycles after a reset released in mid-stream", worst_up);
+        drain();
+        finish_test("reset released at every word phase with messages streaming");
+
         // reset in mid-traffic
         repeat (17) @(posedge clock);
         reset = 1;
