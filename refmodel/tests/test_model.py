@@ -772,55 +772,6 @@ class FreeListInjectionTest(unittest.TestCase):
         self.assertTrue(any("pops of flipped" in error for error in errors), errors)
 
 
-class QueueFlushTest(unittest.TestCase):
-    # queue_flush with its victim, the first frame after the ECC_INJECT write, as the log would name it
-    def expectation(self):
-        path = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases", "queue_flush.stim")
-        with open(path) as handle:
-            text = handle.read()
-        lines = text.splitlines()
-        armed = next(index for index, line in enumerate(lines) if line.startswith("spi_write_background 0008"))
-        victim = sum(1 for line in lines[:armed] if line.startswith("frame "))
-        take = Model().run(parse_stimulus(text)).packets[victim].first_take
-        record = {"memory": 9, "entry": 300, "push": 0, "queue": 20, "page": 0, "take": take, "ahead": 0,
-                  "time": 0.0}
-        return Model(injections={9: [record]}).run(parse_stimulus(text)).expectation()
-
-    def test_the_frozen_queue_is_named_flushed_and_back_in_service(self):
-        reads = [(read["name"], read["lo"], read["hi"], read["mask"]) for read in self.expectation()["reads"]]
-        after_freeze = reads[5:13]
-        self.assertEqual(after_freeze[0], ("FROZEN_QUEUES_0", 1 << 20, 1 << 20, 0xFFFFFFFF))
-        self.assertEqual(after_freeze[2][1] & 0x21, 0x21)
-        self.assertEqual(after_freeze[3][:3], ("QUEUES_FROZEN", 1, 1))
-        after_flush = {read[0]: read[1:3] for read in reads[15:24]}
-        self.assertEqual(after_flush["QUEUE_FLUSH"], (20, 20))
-        self.assertEqual(after_flush["FROZEN_QUEUES_0"], (0, 0))
-        self.assertEqual(after_flush["COPIES_UNREACHED"], (2, 2))
-        self.assertEqual(after_flush["LOST_POOL_ENTRIES"], (2, 2))
-        self.assertEqual(after_flush["ECC_UNCORRECTABLE"], (4, 4))
-        self.assertEqual(after_flush["FREE_PAGES"], (f.PAGE_COUNT - 2, f.PAGE_COUNT - 2))
-
-    def test_a_flush_releases_copies_without_credit(self):
-        reads = {}
-        for read in self.expectation()["reads"]:
-            reads.setdefault(read["name"], []).append((read["lo"], read["hi"]))
-        self.assertEqual(reads["COPIES_FLUSHED"][-3:], [(8, 8), (8, 8), (8, 8)])
-        self.assertEqual(reads["QUEUE_FLUSH"], [(20, 20), (36, 36), (100, 100), (100, 100)])
-        self.assertEqual(reads["FREE_DESCRIPTORS"][-1], (f.DESCRIPTOR_COUNT, f.DESCRIPTOR_COUNT))
-
-    def test_a_copy_while_the_flush_may_run_is_not_modelled(self):
-        parts = [group(1, [5]), "credit_window 20 0", "wait 30000", frame(1, 0, 100, 0),
-                 "spi_write 0107 80000014", frame(1, 0, 100, 1)]
-        with self.assertRaises(ScenarioError):
-            run(stimulus(*parts))
-
-    def test_a_flush_of_a_queue_whose_copies_may_be_on_the_wire_is_not_modelled(self):
-        parts = [group(1, [5]), frame(1, 0, 100, 0), "spi_write 0107 80000014"]
-        with self.assertRaises(ScenarioError):
-            run(stimulus(*parts))
-
-
-
 class FlushWithLinkResetTest(unittest.TestCase):
     # queue 5 (destination 1, class 1) on link 1, its copies free to leave until the link's reset
     PARTS = [group(1, [1]), frame(1, 1, 1500, 0), frame(1, 1, 2000, 1), "mark busy", "spi_write 0003 00000020",

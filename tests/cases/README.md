@@ -40,9 +40,9 @@ duty-cycle distortion on the ingress and credit links, and an eye monitor on eve
 can set its own testbench plusargs in a comment of its first step that starts with `tb_args:`, which
 `tb/top/run.sh` reads from the stimulus.
 
-The lower bounds add up to 9.3 ms of simulated time. Of that, 3.8 ms is SPI traffic at 10 MHz (280
-writes and 352 reads), 1.7 ms is explicit waits and 1.5 ms is link bring-up before the first command, so
-fewer counter reads are the cheapest way to shorten a run. `scenario.py` prints the figure for each case.
+The lower bounds of the 26 short cases add up to 15.1 ms of simulated time. Most of it is SPI traffic at
+10 MHz, explicit waits and link bring-up before the first command, so fewer counter reads are the cheapest
+way to shorten a run. `scenario.py` prints the figure for each case.
 
 `refcount_gaps` cannot force a given gap between two decrements of one descriptor: the gap depends on
 the SRAM read slots and the crossings. It sweeps the size of the last cell so that gaps of one to six
