@@ -461,9 +461,9 @@ Counters of other domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These 32-bit counters wrap. No reset clears them, the board reset included, and they start at zero at
-configuration. They are counted in their own domains and crossed to the management domain as gray code,
-so a read returns a value that the counter held no more than four management cycles earlier. INGRESS_REALIGNS and CREDIT_REALIGNS also add the clock losses in a register of
-their own, which makes their bound five cycles.
+configuration. They are counted in their own domains and crossed to the management domain as gray code, so a
+read returns a value that the counter held no more than four management cycles earlier. INGRESS_REALIGNS and
+CREDIT_REALIGNS also add the clock losses in a register of their own, which makes their bound five cycles.
 
 .. list-table::
    :header-rows: 1
@@ -978,13 +978,12 @@ Enqueue and the last pick of one queue
 
 Pick against a queue load or wake-up
    A pick is taken only while pick_ready is high. pick_ready is low while a load result or wake-up waits,
-   unless the head copy of some queue is expedited and can be picked (queue_credit_ok and queue_clear of
-   its queue high). Then picks go first and the side operations take the cycles without a pick. Either
-   order gives the same result for one queue, because a queue is ready for a pick only once its load is
-   written, and a wake-up that meets a loaded queue changes nothing. The wake-up
-   of an expedited copy is taken before every waiting ordinary wake-up. On the pool's write port an enqueue
-   goes before a free-list push, and on its read port a load goes before a free-list pop. A flush's pool
-   reads wait in line with the loads.
+   unless the head copy of some queue is expedited and can be picked (its queue offered, queue_credit_ok and
+   queue_clear high, its link up). Then picks go first and the side operations take the cycles without a pick.
+   Either order gives the same result for one queue, because a queue is ready for a pick only once its load is
+   written, and a wake-up that meets a loaded queue changes nothing. The wake-up of an expedited copy is taken
+   before every waiting ordinary wake-up. On the pool's write port an enqueue goes before a free-list push,
+   and on its read port a load goes before a free-list pop. A flush's pool reads wait in line with the loads.
 
 Queue flush and a pick of the queue
    A pick the queue manager takes before the flush cycle, in it or later runs to its cell, if the scheduler
