@@ -50,8 +50,10 @@ module async_fifo #(
 
     localparam WRITE_RUN = 2'd0, WRITE_HOLD = 2'd1, WRITE_REQUEST = 2'd2, WRITE_WAIT_FLUSH = 2'd3;
 
+    reg  [1:0]          write_state_next;
+    reg                 writer_holding;
+
     wire write_reset_clocked = write_reset_stages[1];
-    wire writer_holding      = write_reset_clocked || write_state != WRITE_RUN;
     wire reader_flushed      = write_state == WRITE_WAIT_FLUSH && stop_acknowledge_sync == stop_request;
 
     wire full = write_gray == {~read_gray_sync[DEPTH_BITS:DEPTH_BITS-1], read_gray_sync[DEPTH_BITS-2:0]};
@@ -68,21 +70,28 @@ module async_fifo #(
         if (write_valid && write_ready)
             storage[write_pointer[DEPTH_BITS-1:0]] <= write_data;
 
-    always @(posedge write_clock) begin
-        write_reset_stages <= {write_reset_stages[0], write_reset};
+    always @(*) begin
+        write_state_next = write_state;
         if (write_reset_clocked)
-            write_state <= WRITE_HOLD;
+            write_state_next = WRITE_HOLD;
         else
             case (write_state)
                 WRITE_HOLD:
-                    write_state <= WRITE_REQUEST;
+                    write_state_next = WRITE_REQUEST;
                 WRITE_REQUEST:
-                    write_state <= WRITE_WAIT_FLUSH;
+                    write_state_next = WRITE_WAIT_FLUSH;
                 WRITE_WAIT_FLUSH:
                     if (reader_flushed)
-                        write_state <= WRITE_RUN;
+                        write_state_next = WRITE_RUN;
                 default: ;
             endcase
+    end
+
+    // The hold that gates the pointers is a flip-flop of its own, because write_ready reaches far.
+    always @(posedge write_clock) begin
+        write_reset_stages <= {write_reset_stages[0], write_reset};
+        write_state        <= write_state_next;
+        writer_holding     <= write_reset_stages[0] || write_state_next != WRITE_RUN;
     end
 
     // The flag for the reader rises with the reset, even with this clock stopped, and falls with the echo.
@@ -118,9 +127,12 @@ module async_fifo #(
     wire                writer_resetting_sync;
     wire                stop_request_sync;
 
-    wire read_reset_clocked = read_reset_stages[1];
-    wire reader_flushing    = read_reset_clocked || read_settle != SETTLE_CYCLES;
-    wire empty              = read_gray == write_gray_sync;
+    reg                 reader_flushing;
+
+    wire       read_reset_clocked = read_reset_stages[1];
+    wire [2:0] read_settle_next   = read_reset_clocked ? 3'd0 :
+                                    read_settle != SETTLE_CYCLES ? read_settle + 3'd1 : read_settle;
+    wire       empty              = read_gray == write_gray_sync;
 
     // the writer's pointer has stood still since its reset began, and its request came after that
     wire flush = writer_resetting_sync && !reader_flushing && stop_request_sync != stop_acknowledge;
@@ -134,12 +146,11 @@ module async_fifo #(
         write_gray_sync <= write_gray_meta;
     end
 
+    // The flush flag is a flip-flop of its own, because read_valid reaches far.
     always @(posedge read_clock) begin
         read_reset_stages <= {read_reset_stages[0], read_reset};
-        if (read_reset_clocked)
-            read_settle <= 3'd0;
-        else if (read_settle != SETTLE_CYCLES)
-            read_settle <= read_settle + 3'd1;
+        read_settle       <= read_settle_next;
+        reader_flushing   <= read_reset_stages[0] || read_settle_next != SETTLE_CYCLES;
     end
 
     // The flag for the writer falls in the cycle the flush ends, so the writer runs again only after it.
@@ -194,8 +205,10 @@ module async_fifo #(
     initial begin
         write_reset_stages = 2'b11;
         write_state = WRITE_HOLD;
+        writer_holding = 1'b1;
         read_reset_stages = 2'b11;
         read_settle = 3'd0;
+        reader_flushing = 1'b1;
         stop_request = 0;
         request_answered = 0;
         stop_acknowledge = 0;

@@ -1485,6 +1485,7 @@ module queue_manager #(
                         !expedite_event_empty || body_read_done || event_push || expedite_event_push ||
                         cut_waiting;
     reg  expedite_waiting;
+    reg  [127:0] expedite_pickable;
     wire [127:0] queue_link_up;
 
     genvar link_queue;
@@ -1513,6 +1514,7 @@ module queue_manager #(
             room_event        <= 1'b0;
             room_wake         <= 1'b0;
             expedite_waiting  <= 1'b0;
+            expedite_pickable <= 128'd0;
             pick_ready        <= 1'b0;
             enqueue_ready     <= 1'b0;
             loads_outstanding <= 0;
@@ -1523,7 +1525,8 @@ module queue_manager #(
             room_cut         <= load_room && free_room && release_room;
             room_event       <= load_room;
             room_wake        <= wake_room;
-            expedite_waiting <= |(head_expedited & queue_ready & queue_credit_ok & queue_clear & queue_link_up);
+            expedite_pickable <= head_expedited & queue_ready & queue_credit_ok & queue_clear & queue_link_up;
+            expedite_waiting  <= |expedite_pickable;
             pick_ready       <= !clearing && out_room && load_room && link_room && free_room &&
                                 (!side_pending || expedite_waiting);
             enqueue_ready    <= request_count <= 3'd2;
