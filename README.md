@@ -27,7 +27,7 @@ library only); `make model` also needs rumur (`apt-get install rumur`). Results 
 | `make pnr-seeds` | synthesis, then place and route on seeds 1 to 4 side by side, ecppack, per-clock summary, hold, crossing, kept-state reset and I/O cell checks, per-unit utilization and placement, the routed delays of the interface paths and a placement picture in `build/pnr/seedN/` (outside CI) | about 13 min |
 | `make pnr SEED=N` | the same on one seed | |
 | `make ooc` | every unit alone, out of context, about a third above its clock, three seeds each (outside CI) | |
-| `make release` | every full-size result from a clean checkout: `test`, then `pnr-seeds`, `full`, `netlist-smoke`, `model` and `ooc` side by side | 1 h 1 min (release run) |
+| `make release` | every full-size result from a clean checkout: `test`, then `pnr-seeds`, `full`, `netlist-smoke`, `model` and `ooc` side by side | 1 h 20 min (release run) |
 
 `.ci/run` installs what is missing and runs `make test`. A stage reruns when the content of its inputs
 changes (`flow/stage.sh` keeps a hash), not their dates.
@@ -52,39 +52,40 @@ changes (`flow/stage.sh` keeps a hash), not their dates.
 
 ## Status
 
-Release 1.0 is commit 85b2fd1. Every figure below comes from its release run (`runs/release-1.0.md`), made
-from a clean checkout of that commit with build/ empty, unless the row names another run. The release run
-of the earlier commit 703e352 lost copies in full_rate without showing it (`runs/full-rate-backlog.md`), and
-its record is kept as `runs/release-candidate-703e352.md`. The commits after 85b2fd1 change records,
-documents, two planted-fault rows (run in CI on d6228cc) and the loader of the interface-path report (the same
-tables on the four release seeds), not the RTL, the testbenches or the flow's settings.
+Release 1.1 is commit 90c4a21. Every figure below comes from its release run (`runs/release-1.1.md`), made
+from a clean checkout of that commit with build/ empty, unless the row names another run. Release 1.1 mends six
+defects of release 1.0 (85b2fd1) found at the pins, each with a check that fails on the 1.0 RTL
+(`runs/pin-defects.md`); the release run of 3ba0304 before it missed the queue manager's target out of context
+and the core clock on one seed, and its fix followed. The commits after 90c4a21 change records and documents
+only.
 
 | Item | Target | Result | Met | Commit, run |
 |---|---|---|---|---|
-| CI (`make test`) | green in about 20 min | 10 checks pass in 13 min 18 s on the release checkout; `.ci/run` on a clean clone with an empty HOME passes in 13 min 18 s (`runs/ci-local.md`) | yes | 85b2fd1, release run; d6228cc, `runs/ci-local.md` |
-| Top-level cases at the pins against the reference model | all pass | 21 of 21 short cases (queue_flush among them), no known misses | yes | 85b2fd1, release run |
-| Line coverage of the RTL by the top-level cases | 90% | 3,257 of 3,483 lines, 93.5%; the largest uncovered blocks and why each is not reached are in `runs/coverage.md` | yes | 85b2fd1, release run |
-| Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes, no unknown output after reset; it failed on the first release attempt (d84a29c), whose new link counters kept an unknown from before the first reset, and the fix followed (`runs/release-1.0.md`) | yes | 85b2fd1, release run, `runs/four-state.md` |
-| Smoke test on the synthesized netlist | `smoke` and every short case the netlist can run | all 20 short cases that the netlist can run pass, smoke among them, after the ECP5 model self-test and the group splitter's netlist unit test (41 of 41); queue_flush is left out because it arms an on-chip ECC injection, whose check needs the testbench's monitor | yes | 85b2fd1, release run, `runs/netlist-smoke.md` |
-| Whole-design synthesis and packing | packs | 39,055 of 83,640 LUT4 slots (logic, carry and LUT RAM), 19,439 FF, 163 of 208 EBR, 142 I/O; Yosys: 27,557 LUT4, 2,287 CCU2C, 893 TRELLIS_DPR16X4 | yes | 85b2fd1, release run |
-| Full place and route, committed seed and three others | every clock met on the committed seed and at least one other, all four reported | every clock met on all four seeds; core clock 103.81, 96.80, 96.97 and 98.53 MHz against 90; right fabric clock 186.36, 169.15, 183.08 and 171.29 MHz against 125; nextpnr 565 to 661 s a seed; no hold violation reported | yes, hold aside (next row) | 85b2fd1, release run |
+| CI (`make test`) | green in about 20 min | 10 checks pass in about 25 min on the release checkout | yes, slower than the aim | 90c4a21, release run |
+| Top-level cases at the pins against the reference model | all pass | 26 of 26 short cases, among them link_reset_cut, flush_link_down, latency_after_last_pick, sram_reset_injection and group_readback_errors, which fail on the 1.0 RTL; no known misses | yes | 90c4a21, release run |
+| Line coverage of the RTL by the top-level cases | 90% | 3,318 of 3,525 lines, 94.1% | yes | 90c4a21, release run |
+| Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes | yes | 90c4a21, release run |
+| Smoke test on the synthesized netlist | `smoke` and every short case the netlist can run | ECP5 model self-test, the splitter's netlist unit test (45 of 45) and all 24 short cases that the netlist can run pass; queue_flush and group_readback_errors are left out because they arm an on-chip ECC injection, whose check needs the testbench's monitor | yes | 90c4a21, release run |
+| Whole-design synthesis and packing | packs | 40,050 of 83,640 LUT4 slots, 19,727 FF, 163 of 208 EBR, 142 I/O | yes | 90c4a21, release run |
+| Full place and route, committed seed and three others | every clock met on the committed seed and at least one other, all four reported | every clock met on all four seeds; core clock 95.90, 101.49, 99.56 and 96.16 MHz against 90; right fabric clock 144.05, 168.41, 140.25 and 176.27 MHz against 125; no hold violation reported | yes, hold aside (next row) | 90c4a21, release run |
 | Hold | no violation | nextpnr checks hold on every routed run and fails on a violation; none reported. Its model gives no clock skew inside a clock and no hold at the I/O registers, so this does not show hold is met | no, not shown | `runs/hold-analysis.md` |
-| Clock-domain crossings | every crossing listed, synchronized and bounded in the routed delays | every bounded row met on all four seeds; a synchronizer fed through logic fails the check on the netlist (CI) and on every seed | yes | 85b2fd1, release run, `runs/crossing-check.md` |
-| I/O cells and pins on the routed design | every port on its pin with its standard, every interface register in its I/O cell as the budgets assume | 142 port bits and 133 I/O logic cells as planned on all four seeds; the routed delays of the interface paths are in doc/floorplan.rst | yes | 85b2fd1, release run, `runs/io-check.md` |
-| Bitstream | packs | ecppack on all four seeds | yes | 85b2fd1, release run |
-| Every unit alone, a third above its clock | 120 / 200 / 167 / 133 / 67 MHz | 12 of the 14 units meet their target on all three seeds. The group splitter, with twelve waiting places now, meets 120 MHz on two (123.59, 122.17 and 110.69 MHz), and the ingress receiver, unchanged, 133 MHz on one (136.44, 127.83 and 121.91 MHz); the queue manager is at 126.84, 127.53 and 124.10 MHz | yes on at least one seed each, partly on all three (known issue 3) | 85b2fd1, release run |
-| Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | PASS against the reference model: 308,423 copies, each once and in order; loss none (every drop and refusal counter, DROP_BACKLOG among them, reads 0); links 72.5, 74.0, 72.9 and 74.2% over the steady window (22 to 62 ms), SRAM efficiency 94.4%, 1.714 M frames/s, at most 1,570 copies waiting (POOL_FREE 14,686) | yes | 85b2fd1, release run |
-| Small packets, fanout three (R5, R9) | the rate table's rows | 56, 61, 64 and 1,500 bytes sustained (links 53.3, 98.5, 96.0 and 68.2 to 68.5%, loss none); 57 and 60 bytes not sustained, as the rate table says: links at 100%, 2,526 and 1,000 copies refused and counted, no drop at the ingress; every run checked against the reference model | yes | 85b2fd1, release run |
-| Fanout-one latency under load (R4) | 2 us | full_latency (mixed traffic): 1,267 bounded samples, median 1,198 ns, 99th percentile 1,430 ns, largest 1,740 ns; full_latency_backlog (64-byte packets of fanout 32 at the full ingress rate): 1,109 probes, median 1,174 ns, largest 1,410 ns, 544 packets refused whole at the splitter's twelve places and counted in DROP_BACKLOG; full_latency_burst largest 1,238 ns; derived worst case 1.94 us | yes | 85b2fd1, release run |
-| Credit starvation at full load, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | starvation: 1,992 copies refused, only in the held queues, no drop; descriptor exhaustion: 100 frames in DROP_NO_DESCRIPTOR; pool exhaustion: 1,500 copies refused, in the queues the model predicts; page exhaustion: FREE_PAGES 1 and 100 frames in DROP_NO_PAGE; every free count back to idle after the drain, all against the reference model | yes | 85b2fd1, release run |
-| Errors under load: full_errors (17 injections) and full_errors_free (14 injections in every free structure) | singles corrected, doubles cost at most their page, descriptor, copy or the rest of one chain, counts match | both pass against the model's prediction from the logged writes. full_errors: 43,281 copies, 36 reads, ECC_CORRECTED 102, ECC_UNCORRECTABLE 14, SRAM_CORRECTED 4, SRAM_UNCORRECTABLE 5, QUARANTINED 2, COPIES_SKIPPED 2, three copies cut at a bad link (COPIES_TRUNCATED 3) with their queues going on, LOST_PAGES 2, no queue frozen. full_errors_free: 32,860 copies, 40 reads, LOST_PAGES 17 (one free-page FIFO word and the rest of one chain), QUARANTINED 1 (one free-descriptor FIFO word), COPIES_SKIPPED 1, COPIES_TRUNCATED 3, one queue frozen by a pool word and its mirror both bad, FREE_PAGES 16,365, FREE_DESCRIPTORS 8,189, POOL_FREE 16,255. full_lost_pages: LOST_PAGES 16 from one chain, given back by a core reset | yes, within known issues 6 and 11 | 85b2fd1, release run |
-| Resume after clock loss and slips | resume within 100 us, no device reset | clock_loss, credit_retrain, resets and the three slip cases pass in CI against the model; worst case after a slip 92.3 us by arithmetic (known issue 4) | yes | 85b2fd1, release run; `runs/ingress-slip.md` |
-| Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | eye_skew and every CI case pass the eye monitor; closest 657 ps (ingress) and 604 ps (credit) | yes | 85b2fd1, release run (pass); figures 88c8f75, `runs/eye-training.md` |
-| Unit tests written from the documents | every unit the documents changed | count pipeline, queue manager, scheduler, SRAM controller, page allocator, descriptor manager and queue flush pass among the 20 unit testbenches; the flush test keeps three listed misses (known issue 8) | partly | 85b2fd1, release run, `runs/unit-tests-from-spec.md` |
-| Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | 85b2fd1, release run; `runs/pins-and-clocks-feasibility.md` |
-| Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass, the flush among the copy-lifecycle runs; all three bug variants caught; longest run 113 s | yes | 85b2fd1, release run, `runs/model-*.md` |
-| Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 24 rows: 23 live rows caught (3 by time-out) and one marked equivalent, with rows in the constraints and the flow and a row from every unit the release changed (cell buffer M025, group splitter M026) | yes | d6228cc, CI run, `runs/mutants.md` |
+| Clock-domain crossings | every crossing listed, synchronized and bounded in the routed delays | every bounded row met on all four seeds; the reset check of the netlist finds no kept register stepped by an asynchronously asserted reset (it failed on the 1.0 RTL with 92 problems) | yes | 90c4a21, release run; `runs/reset-check.md` |
+| I/O cells and pins on the routed design | every port on its pin with its standard, every interface register in its I/O cell as the budgets assume | 142 port bits and 133 I/O logic cells as planned on all four seeds | yes | 90c4a21, release run |
+| Bitstream | packs | ecppack on all four seeds | yes | 90c4a21, release run |
+| Every unit alone, a third above its clock | 120 / 200 / 167 / 133 / 67 MHz | every unit meets its target on at least one seed; the queue manager on two of three (122.68, 117.79 and 121.60 MHz), the ingress receiver on one (131.84, 133.21 and 127.89 MHz), the other twelve on all three | yes on at least one seed each, partly on all three (known issue 3) | 90c4a21, release run |
+| Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | PASS against the reference model: 308,423 copies, each once and in order; loss none (DROP_BACKLOG and COPIES_REFUSED 0); links 72.5, 74.0, 72.9 and 74.2% over the steady window, SRAM efficiency 94.4% | yes | 90c4a21, release run |
+| Small packets, fanout three (R5, R9) | the rate table's rows | full_length_56, _57, _60, _61, _64 and _1500 pass against the reference model; 57 and 60 bytes are not sustained, as the rate table says, and their refusals are counted | yes | 90c4a21, release run |
+| Fanout-one latency under load (R4), from the packet's last byte | 2 us | full_latency: 1,267 bounded probes, median 1,218 ns, 99th percentile 1,482 ns, largest 1,760 ns; full_latency_backlog: 1,109 probes, largest 1,434 ns; full_latency_burst largest 1,258 ns; latency_after_last_pick (previous cell still waiting) 1,042 to 1,296 ns; derived worst case 1.96 us. A run of fanout-one packets into the empty queues of one link misses from about its fifth packet (known issue 7) | no, for such runs; yes otherwise | 90c4a21, release run |
+| Credit starvation, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | full_starvation and the three exhaustion runs pass against the reference model | yes | 90c4a21, release run |
+| Errors under load: full_errors and full_errors_free | singles corrected, doubles cost at most their page, descriptor, copy or the rest of one chain, counts match | both pass against the model's prediction from the logged writes, as does full_lost_pages | yes, within known issues 6 and 11 | 90c4a21, release run |
+| Resume after clock loss, slips and domain resets | resume within 100 us, no device reset | clock_loss, credit_retrain, resets, link_reset_cut, flush_link_down and the three slip cases pass against the model; worst case after a slip 92.3 us by arithmetic (known issue 4) | yes | 90c4a21, release run; `runs/ingress-slip.md` |
+| Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | eye_skew and every CI case pass the eye monitor | yes | 90c4a21, release run (pass); figures 88c8f75, `runs/eye-training.md` |
+| Unit tests written from the documents | every unit the documents changed | the seven testbenches written from the documents pass among the 20 unit testbenches; the flush test keeps two listed misses of one cause (known issue 8) | partly | 90c4a21, release run |
+| Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | 90c4a21, release run |
+| Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass, the flush and the link-reset cut among the copy-lifecycle runs; bug variants caught | yes | 90c4a21, release run, `runs/model-*.md` |
+| Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 29 rows: 28 live rows caught (3 by time-out), one marked equivalent, with rows in the constraints and the flow and rows drawn in the scheduler, queue manager, credit receiver, register bridge and group splitter | yes | 90c4a21, release run |
 | External interface timing | a budget for every interface, assumed figures marked | budgets for the SRAM, ingress, credit, fabric, SPI, oscillator and reset in doc/clocks.rst; not checked by a tool (known issue 2) | partly | `runs/io-check.md`, `runs/spi-read-timing.md` |
+| Per-queue drop thresholds by class (the requirements' later change) | built, image closed again on the same pinout | not built (known issue 27) | no | - |
 
 ## Known issues
 
@@ -107,13 +108,12 @@ tables on the four release seeds), not the RTL, the testbenches or the flow's se
    (doc/floorplan.rst). The SRAM data pins have no pull and float in idle and turnaround cycles, and a glitch on
    board_reset_n resets the whole engine, so the board must filter it.
 3. **Timing margins.** On the release run every clock is met on all four seeds. The core clock has the
-   thinnest margin: 15.3% on the committed seed 1 and 7.6% on seed 2 (96.80 MHz), its worst paths in the
-   queue manager or from the count port through the group splitter, which now sits at the left edge, into the
-   queue manager's enqueue ready (doc/floorplan.rst). The fabric clocks have 35% or more since the link's
-   started counters count from a registered pulse. Out of context the queue manager has 3 to 6% margin at
-   120 MHz; the group splitter meets 120 MHz on two seeds of three, its margin thin across its count stage,
-   its main stage and the load enables of its twelve places (a trial of a faster encoder did not fix it,
-   runs/ooc-group-splitter.md); and the ingress receiver meets 133 MHz on one seed of three.
+   thinnest margin: 6.6% on the committed seed 1 (95.90 MHz) and 6.8% on seed 4 (96.16 MHz), its worst paths
+   from the count port through the group splitter, in the core registers or in the scheduler (doc/floorplan.rst).
+   The right fabric clock is at 140.25 MHz on seed 3. Out of context the queue manager makes 122.68, 117.79 and
+   121.60 MHz against 120, its worst path from flush_target through queue_ready into the load request FIFO;
+   the group splitter meets 120 MHz on all three seeds with at most 5.8% margin; and the ingress receiver
+   meets 133 MHz on one seed of three.
 4. **Slip recovery limits.** The receiver follows slips that leave the lanes within 20 bits of each other; larger
    slips and eye drift without a slip still need the packet processor to retrain. A payload that carries a
    whole valid frame with its delimiter and CRC can be delivered as a packet if the search meets it while
@@ -147,22 +147,31 @@ tables on the four release seeds), not the RTL, the testbenches or the flow's se
    over every live packet, so a copy that never leaves its queue makes the check of a long run slow; the check
    of a full-length run therefore fails after 30 minutes and names the oldest copies still at a queue's head.
    The rate runs fail their summary on any drop or refusal counter that is not zero or was not read.
-7. **Fanout-one latency.** The derived worst case is 1.94 us; a fanout-one copy that passes does not wait for
-   the group splitter's backlog (one packet being split and up to twelve waiting). The largest measured latency
-   is 1,740 ns over 1,267 samples of mixed traffic and 1,410 ns over 1,109 probes behind back-to-back 64-byte
-   packets of fanout 32 (release run). No run forces the derived case, and the 0.44 and 0.34 us items (enqueue
-   to read request, wait for the slot boundary) come from earlier measurements. A fanout-one packet that cannot
-   pass because a waiting packet has a copy for its queue waits behind it; only the splitter's unit test covers
-   that. The reference model's time for a packet in the splitter, and so its bound on when the splitter may
-   refuse a packet, is an estimate from the unit test and full_rate, not derived: a packet of fanout 31 took 2.7
-   cycles a copy there against the model's 1.1. The twelve places are sized by a replay of the full_rate mix
-   (scripts/splitter_backlog.py, at most 8 waiting with that slow time for every large fanout), not by a bound
-   on the queue manager's rate. The model's margin for copies that may have left their queue before a waiting
-   frame's copies arrive grows with that estimated wait (three times it), which makes more admissions in
-   full_latency_backlog taken from the log. Under overload the ingress FIFO drops frames that no counter records
-   (853 in the run on the earlier RTL). While some queue's head copy stays expedited (its link down, for
-   example), picks are never held, so wake-ups and loads get only the cycles without a pick; link room should
-   bound this, but no test forces it.
+7. **Fanout-one latency.** **A run of fanout-one packets into empty queues of one link misses the 2 us
+   budget.** The link's expedite slot sends at most one expedited cell every two cell times (0.51 us), because
+   its next expedited cell is picked only once the one before has started, while 40-byte frames can end every
+   0.28 us. Each packet of such a run therefore waits about 0.23 us longer than the one before. In a trial of 32
+   back-to-back 40-byte packets to the 32 queues of link 1, outside the project's cases, the fifth took
+   2.09 us and 26 of 32 missed 2 us, up to 10.3 us, on the release 1.0 RTL and on the mended RTL alike. No
+   case of the testbench drives such a run, and the fix (more than one expedited cell in flight on a link)
+   has not been made. Otherwise the derived worst case is 1.96 us from the packet's last byte, and 1.90 us
+   when the queue's previous cell still waits for the wire (specification, Expedited first cells); the
+   0.44 and 0.34 us steps come from earlier measurements, and no run forces the derived case. The largest
+   measured latencies are in the status table.
+   A fanout-one packet that cannot pass the group splitter because a waiting packet has a copy for its queue
+   waits behind it; only the splitter's unit test covers that. The reference model's time for a packet in the
+   splitter, and so its bound on when the splitter may refuse a packet, is an estimate from the unit test and
+   full_rate, not derived: a packet of fanout 31 took 2.7 cycles a copy there against the model's 1.1. The
+   twelve places are sized by a replay of the full_rate mix (scripts/splitter_backlog.py, at most 8 waiting with
+   that slow time for every large fanout), not by a bound on the queue manager's rate. The model's margin for
+   copies that may have left their queue before a waiting frame's copies arrive grows with that estimated wait
+   (three times it), which makes more admissions in full_latency_backlog taken from the log. Under overload the
+   ingress FIFO drops frames that no counter records (853 in a run on an earlier RTL). The testbench takes the
+   packet's last byte at each lane's static skew, so it does not follow an ingress slip, and the checker knows
+   only that a frame ends 20 to 70 ns after its last byte, not the exact offset. The specification's argument
+   that two records of passing copies cover any two packets committed in a row takes frames to end at least 27
+   core cycles apart, but a 40-byte frame and its gap are 28 words, about 25 core cycles, so the margin it
+   derives is 4 cycles smaller than stated; the argument has not been rechecked with it.
 8. **Findings of the unit tests written from the documents.** The earlier listed misses are settled
    (runs/unit-tests-from-spec.md, Settled). The queue flush test keeps two listed misses, both from one cause not
    found: after a flush and a copy sent through the flushed queue, POOL_FREE reads one low with no copy held
@@ -172,6 +181,14 @@ tables on the four release seeds), not the RTL, the testbenches or the flow's se
    the check fails a synchronizer fed through logic, on the synthesized netlist in CI and on every routed seed.
    It looks only at a first flop's data input, not its clock enable or reset, and finds flops by cell name. The
    72 flops of the SRAM injection mask are fed through logic and allowed as data held still by a handshake.
+   The reset check of the netlist (runs/reset-check.md) follows combinational paths only. A flip-flop that
+   a reset clears synchronously still samples an asynchronously asserted reset and can go metastable at
+   that edge, and kept state behind such a flip-flop passes the check (cells_sent behind the transmitter's
+   position, the credit counts behind the receiver's state). Kept state spread over two registers that feed
+   each other is found only where one of them launches a crossing, and memory writes are not checked. It
+   counts a register as kept when its own output reaches its next value or it launches a crossing, and 36
+   kept registers that are loaded again before any read after a reset are listed as exceptions. The FIFOs
+   take their resets from reset_sync and may still move a word in the first two cycles of a side's reset.
 10. **SPI read margin.** MISO now changes 30 to 50 ns after each sampled SCK rising edge, from a register on the
     falling edge of the management clock, which leaves 24.5 ns of setup and 22.5 ns of hold at a 10 MHz SCK on
     assumed host and pad figures (runs/spi-read-timing.md). The top-level testbench's SPI host has no board
@@ -193,7 +210,12 @@ tables on the four release seeds), not the RTL, the testbenches or the flow's se
     written off by a flush keeps its place in the shared part of the pool until a core reset. A release
     waits while completions take every cycle of the decrement port, which the cell rate bounds; the core's
     merge has no unit test of its own. The fabric must discard a copy that ends without its last cell when
-    the queue's next copy starts.
+    the queue's next copy starts. A fabric link reset cuts the head copy of each of its queues that has had
+    cells picked, after that queue's picks have been read and flushed. No cell of the cut copy reaches the
+    wire after the link returns only because the reset outlasts those reads: a reset through CONTROL lasts at
+    least one SPI write (5.6 us) against about 0.4 us from a pick to the cell buffer, but the RTL does not
+    enforce it. The cuts take about 7 core cycles a queue and may end a few microseconds after the link is
+    back, which only delays its queues.
 13. **Credit loss by message time.** With eight bad messages taking 0.96 us, the 2 us no-good-message rule can
     never fire first; it is tested in the credit receiver's unit test with the limit raised to 32.
 14. **Queue pool sentinels.** Each queue keeps one pool entry as its tail sentinel, so 16,256 of the 16,384 entries
@@ -208,7 +230,11 @@ tables on the four release seeds), not the RTL, the testbenches or the flow's se
     128 core cycles; events in those cycles are not counted.
 18. **Reference model bounds.** The reference model does not know the engine's timing; it uses fixed bounds
     (refmodel/README.md) and accepts a documented set of outcomes around resets, clock losses and slips, so those
-    checks are looser than the ordinary ones. The full-length runs take each copy's departure from the log.
+    checks are looser than the ordinary ones. Around a fabric link reset every copy that may be on the wire
+    is optional, may arrive as a prefix of its cells, and counts as completed or truncated, so a whole copy
+    lost from deep in a queue would not be caught. The full-length runs take each copy's departure from the
+    log, and none of them resets a link. A `spi_poll` is one SPI read (about 6.75 us), so a bound it checks
+    can be passed by up to that much.
     Scheduling between queues (class 0 priority, weights) is not judged at top level; the scheduler's unit tests
     measure it.
 19. **Model cuts.** The copy-lifecycle model allows one disruptive event per run (the flush among them), one link
@@ -218,12 +244,13 @@ tables on the four release seeds), not the RTL, the testbenches or the flow's se
 20. **Clock monitor.** A present clock is watched only for absence, not for frequency; a word clock near three
     times nominal would alias into the release window.
 21. **Expedited head and the slot.** A queue whose head copy is expedited waits for its link's expedite slot and
-    is never sent as an ordinary cell instead; a busy slot therefore delays it by up to one cell time.
+    is never sent as an ordinary cell instead. The next expedited cell of a link is picked only once the one
+    before has started, so a busy slot delays it by up to two cell times (known issue 7).
 22. **Resources above the estimate.** The design uses 163 of 208 block RAMs (78%) against the requirements'
-    estimate of 142, because of the free FIFOs (30) and the pool mirror (21). Its logic, 39,055 LUT4 cells
-    after packing (47%), stays below the estimate of 52,000 LUTs, but by `scripts/unit_utilization.py` on the
-    release netlist the scheduler takes 8,757 LUT4 (a carry cell counted as two) against its 6,000; the queue
-    manager takes 6,526 LUT4 and 524 LUT RAM cells against 7,000.
+    estimate of 142, because of the free FIFOs (30) and the pool mirror (21). Its logic, 40,050 LUT4 cells
+    after packing (48%), stays below the estimate of 52,000 LUTs, but by `scripts/unit_utilization.py` on the
+    release 1.0 netlist the scheduler took 8,757 LUT4 (a carry cell counted as two) against its 6,000; the
+    per-unit figures of release 1.1 are in each seed's unit_utilization.md and have not been copied here.
 23. **One waiting SPI request.** The SPI target holds one request at a time; this is safe only because every
     access is answered within about 1.4 us, well inside a transaction.
 24. **Netlist smoke test limits.** The DP16KD pin mapping of the project's block RAM model follows Yosys's memory
@@ -244,3 +271,7 @@ tables on the four release seeds), not the RTL, the testbenches or the flow's se
     design has one QUEUE_LIMIT for every queue, and no register, RTL, test or document holds a threshold per
     queue or per class. The work on this image has gone to the release targets and to mending the defects
     found at its pins, and the change has not been started.
+28. **SRAM injection at the end of an SRAM reset.** An injection pending at an SRAM reset or written during it
+    is acknowledged unused and its arm bit clears. One that reaches the SRAM domain in its last few cycles
+    before the reset is released may still land on the first write after it (interfaces document, Where
+    requests meet).
