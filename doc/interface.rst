@@ -608,11 +608,16 @@ by the configuration reset, which follows the board reset. A core reset alone ke
      - RO
      - 0
      - n = 0 to 3. Bit b is set while queue 32n + b is frozen.
-   * - 0x0110 to 0x012A
+   * - 0x0110 to 0x012A, 0x0134 to 0x0137
      - event counters
      - RO
      - 0
      - See the next table.
+   * - 0x0130 + c
+     - DROP_THRESHOLD_c
+     - RW
+     - 4096
+     - c = 0 to 3. [14:0] limit on the copies each queue of class c holds, applied above its reserve.
    * - 0x0400 + 4q + k
      - per-queue statistics
      - RO
@@ -717,6 +722,10 @@ interrupt bit 0.
      - DROP_BACKLOG
      - Packets refused whole by the group splitter because one packet was being split and twelve were
        waiting (counted in FRAMES_GOOD too, in neither COPIES_ENQUEUED nor COPIES_REFUSED).
+   * - 0x0134 + c
+     - THRESHOLD_DROPS_c
+     - Copies of class c (0 to 3) refused while their queue, neither frozen nor being flushed, held at
+       least QUEUE_RESERVE and at least DROP_THRESHOLD_c copies. COPIES_REFUSED counts them too.
 
 Every event counter and per-queue statistic is a 32-bit wrapping count that never loses an event,
 including events of one queue on consecutive cycles. ECC_CORRECTED and ECC_UNCORRECTABLE add one for
@@ -975,6 +984,11 @@ Enqueue and the last pick of one queue
    copy. The enqueue side reads the dequeue count three cycles after writing its own and wakes the
    dequeue side if the queue was empty. Two enqueues for one queue back to back are taken one cycle
    apart with the same result as in series.
+
+Drop threshold write and an admission
+   A copy whose admission is decided within four core cycles after the register block executes a write of
+   DROP_THRESHOLD_c, QUEUE_LIMIT or QUEUE_RESERVE may be judged by the old value or the new one, and later
+   copies by the new one. The write never removes a queued copy.
 
 Pick against a queue load or wake-up
    A pick is taken only while pick_ready is high. pick_ready is low while a load result or wake-up waits,

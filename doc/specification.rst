@@ -497,10 +497,19 @@ advances, and the dequeue side follows a next pointer only when the counts show 
 A copy holds one pool entry from its admission until it leaves its queue, once its last cell has been picked
 or when it is skipped at its load. It is admitted while its queue holds fewer copies than QUEUE_RESERVE. A
 copy is also refused when no pool entry is free, whatever its queue's reserve. Above the reserve it is
-admitted only while the queue holds fewer copies than QUEUE_LIMIT and the shared part of the pool has a free
-entry. A limit below the reserve therefore does not bind, and a queue can always fill its reserve, because no
+admitted only while the queue holds fewer copies than QUEUE_LIMIT and fewer than the drop threshold of its
+class (DROP_THRESHOLD_c for queue 4d + c), and the shared part of the pool has a free entry. A limit or
+threshold below the reserve therefore does not bind, and a queue can always fill its reserve, because no
 other queue can use those entries. A frozen queue refuses every copy. A refused copy is counted in
-COPIES_REFUSED and in its queue's statistics.
+COPIES_REFUSED and in its queue's statistics, and also in THRESHOLD_DROPS_c if its queue was neither frozen
+nor being flushed and held at least QUEUE_RESERVE copies and at least DROP_THRESHOLD_c copies.
+
+The thresholds let the host keep room in the shared part for the classes that matter most. For example,
+with a reserve of 32, thresholds of 4,096, 1,024, 256 and 64 for classes 0 to 3 and a fabric that stops
+returning credits, a class-3 queue stops at 64 copies and leaves the rest of the shared part to the other
+classes. A threshold can be written at any time. A copy already queued stays queued when its queue is above
+a new threshold, so the queue refuses copies until it has drained below it. A copy whose admission is
+decided within four core cycles of the register write may be judged by either value.
 
 The shared part holds 16,256 − 128 × QUEUE_RESERVE entries (12,160 at the default reserve of 32), and none
 when the reserves take the whole pool. An entry is tagged shared when it is taken by a copy whose queue
