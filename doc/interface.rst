@@ -616,7 +616,7 @@ by the configuration reset, which follows the board reset. A core reset alone ke
    * - 0x0130 + c
      - DROP_THRESHOLD_c
      - RW
-     - 4096
+     - 0x7FFF
      - c = 0 to 3. [14:0] limit on the copies each queue of class c holds, applied above its reserve.
    * - 0x0400 + 4q + k
      - per-queue statistics
@@ -986,9 +986,11 @@ Enqueue and the last pick of one queue
    apart with the same result as in series.
 
 Drop threshold write and an admission
-   A copy whose admission is decided within four core cycles after the register block executes a write of
-   DROP_THRESHOLD_c, QUEUE_LIMIT or QUEUE_RESERVE may be judged by the old value or the new one, and later
-   copies by the new one. The write never removes a queued copy.
+   The register block executes a write before the bridge answers its SPI transaction, and the queue
+   manager applies it within four core cycles. A copy whose admission is decided in those four cycles may
+   be judged by the old value or the new one, and every later copy by the new one. One copy's admission,
+   shared tag and count are decided from one set of values. A copy decided in the cycle in which its queue
+   freezes may be counted in THRESHOLD_DROPS_c or not. The write never removes a queued copy.
 
 Pick against a queue load or wake-up
    A pick is taken only while pick_ready is high. pick_ready is low while a load result or wake-up waits,

@@ -504,12 +504,21 @@ other queue can use those entries. A frozen queue refuses every copy. A refused 
 COPIES_REFUSED and in its queue's statistics, and also in THRESHOLD_DROPS_c if its queue was neither frozen
 nor being flushed and held at least QUEUE_RESERVE copies and at least DROP_THRESHOLD_c copies.
 
-The thresholds let the host keep room in the shared part for the classes that matter most. For example,
-with a reserve of 32, thresholds of 4,096, 1,024, 256 and 64 for classes 0 to 3 and a fabric that stops
-returning credits, a class-3 queue stops at 64 copies and leaves the rest of the shared part to the other
-classes. A threshold can be written at any time. A copy already queued stays queued when its queue is above
-a new threshold, so the queue refuses copies until it has drained below it. A copy whose admission is
-decided within four core cycles of the register write may be judged by either value.
+The thresholds let the host keep room in the shared part for the classes that matter most. A threshold
+bounds each queue, not a class, so the shared entries left to class c are at least the shared part less
+32 × (DROP_THRESHOLD − QUEUE_RESERVE) summed over the other three classes. For example, with a reserve of
+32 and thresholds of 4,096, 128, 96 and 64 for classes 0 to 3, classes 1 to 3 can take at most 3,072,
+2,048 and 1,024 shared entries, so class 0 keeps at least 6,016 of the 12,160 when the fabric stops
+returning credits. Queues of one class are not protected from each other. The thresholds reset to 32,767,
+which is above the pool, so they bind only once the host writes them. The compares use all 15 bits.
+
+A threshold can be written at any time. A copy already queued stays queued when its queue is above a new
+threshold, so the queue refuses copies until it has drained below it. The queue manager reads the
+thresholds, QUEUE_LIMIT and QUEUE_RESERVE from the configuration registers every cycle through registers
+of its own that no reset clears, and it compares them with the same forwarded occupancy, so two copies for
+one queue in consecutive cycles see each other. Each copy's admission, shared tag and THRESHOLD_DROPS_c
+count come from one set of values. The refusal events reach their counters by one registered path, which
+the core reset does not step.
 
 The shared part holds 16,256 − 128 × QUEUE_RESERVE entries (12,160 at the default reserve of 32), and none
 when the reserves take the whole pool. An entry is tagged shared when it is taken by a copy whose queue
