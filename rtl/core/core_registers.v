@@ -37,6 +37,7 @@ module core_registers #(
     output reg  [11:0]           weights,
     output reg  [14:0]           queue_reserve,
     output reg  [14:0]           queue_limit,
+    output reg  [59:0]           drop_threshold,
     output reg  [3:0]            inject_memory,
     output reg                   inject_arm,
     output reg                   inject_double,
@@ -63,6 +64,7 @@ module core_registers #(
     input  wire                  enqueue_event,
     input  wire [QUEUE_BITS-1:0] enqueue_event_queue,
     input  wire                  refuse_event,
+    input  wire [3:0]            threshold_drop_event,
     input  wire [QUEUE_BITS-1:0] refuse_event_queue,
     input  wire                  pick_event,
     input  wire [QUEUE_BITS-1:0] pick_event_queue,
@@ -89,6 +91,8 @@ module core_registers #(
     localparam [15:0] ADDRESS_COUNTERS         = 16'h0110;
     localparam [15:0] ADDRESS_LOST_PAGES       = 16'h0123;
     localparam [15:0] ADDRESS_FAULT_COUNTERS   = 16'h0124;
+    localparam [15:0] ADDRESS_DROP_THRESHOLD   = 16'h0130;
+    localparam [15:0] ADDRESS_THRESHOLD_DROPS  = 16'h0134;
     localparam [31:0] NO_ANSWER                = 32'hDEADBEEF;
     localparam        COUNTERS                 = 19;
     localparam        FAULT_COUNTERS           = 7;
@@ -119,6 +123,9 @@ module core_registers #(
     wire group_write      = group_command && access_data == 32'd1;
     wire group_read       = group_command && access_data == 32'd2;
 
+    wire threshold_address = access_address[15:2] == ADDRESS_DROP_THRESHOLD[15:2];
+    wire drops_address     = access_address[15:2] == ADDRESS_THRESHOLD_DROPS[15:2];
+
     // configuration, kept across a core reset
     always @(posedge clock) begin
         if (reset_configuration) begin
@@ -127,6 +134,7 @@ module core_registers #(
             weights       <= 12'h124;
             queue_reserve <= 15'd32;
             queue_limit   <= 15'd4096;
+            drop_threshold <= {4{15'd4096}};
             inject_memory <= 4'd0;
             inject_arm    <= 1'b0;
             inject_double <= 1'b0;
@@ -142,6 +150,8 @@ module core_registers #(
                     ADDRESS_QUEUE_LIMIT:   queue_limit   <= access_data[14:0];
                     default: ;
                 endcase
+                if (threshold_address)
+                    drop_threshold[15*access_address[1:0] +: 15] <= access_data[14:0];
             end
             if (state == TABLE_WAIT && table_read_done)
                 group_bitmap <= table_read_bitmap;
@@ -236,6 +246,23 @@ module core_registers #(
         end
     endgenerate
 
+    // threshold drops per class
+    reg  [3:0]   threshold_drops;
+    reg  [127:0] threshold_counters;
+
+    always @(posedge clock)
+        threshold_drops <= threshold_drop_event;
+
+    generate
+        for (counter = 0; counter < 4; counter = counter + 1) begin : threshold_drop_counters
+            always @(posedge clock)
+                if (reset_configuration)
+                    threshold_counters[32*counter +: 32] <= 32'd0;
+                else if (threshold_drops[counter])
+                    threshold_counters[32*counter +: 32] <= threshold_counters[32*counter +: 32] + 32'd1;
+        end
+    endgenerate
+
     // The allocator's own count of pages written off restarts at every core reset, so we add up its steps
     // here and keep the sum until the configuration reset like the other counters.
     reg [14:0] lost_pages_previous;
@@ -309,6 +336,10 @@ module core_registers #(
             selected <= fault_counters[32*fault_index +: 32];
         else if (frozen_range)
             selected <= frozen_queues[32*access_address[QUEUE_BITS-6:0] +: 32];
+        else if (threshold_address)
+            selected <= {17'd0, drop_threshold[15*access_address[1:0] +: 15]};
+        else if (drops_address)
+            selected <= threshold_counters[32*access_address[1:0] +: 32];
         else
             case (access_address)
                 ADDRESS_ECC_INJECT:       selected <= {inject_arm, 12'd0, inject_bit1, inject_bit0, inject_double,

@@ -100,6 +100,7 @@ module mcast_core #(
     wire [11:0]            weights;
     wire [14:0]            queue_reserve;
     wire [14:0]            queue_limit;
+    wire [59:0]            drop_threshold;
     wire [3:0]             inject_memory;
     wire                   inject_arm;
     wire                   inject_double;
@@ -351,6 +352,7 @@ module mcast_core #(
     wire [1:0]   pool_ecc_corrected, pool_ecc_uncorrectable;
     wire         pool_inject_done, mirror_inject_done;
     wire         enqueue_event, refuse_event, pick_event;
+    wire [3:0]   threshold_drop_event;
     wire [6:0]   enqueue_event_queue, pick_event_queue;
 
     queue_manager queues (
@@ -359,6 +361,8 @@ module mcast_core #(
         .enqueue_descriptor(enqueue_descriptor), .enqueue_fanout_one(enqueue_fanout_one),
         .enqueue_done(enqueue_done), .enqueue_accepted(enqueue_accepted),
         .queue_reserve({1'b0, queue_reserve}), .queue_limit({1'b0, queue_limit}),
+        .drop_threshold({1'b0, drop_threshold[59:45], 1'b0, drop_threshold[44:30],
+                         1'b0, drop_threshold[29:15], 1'b0, drop_threshold[14:0]}),
         .queue_ready(queue_ready), .queue_expedite(queue_expedite),
         .queue_credit_ok(queue_credit_ok), .queue_clear(queue_clear), .link_up(link_up),
         .pick_valid(pick_valid), .pick_queue(pick_queue), .pick_sequence(pick_sequence),
@@ -389,7 +393,7 @@ module mcast_core #(
         .flush_valid(flush_valid), .flush_queue(flush_queue), .flush_busy(flush_busy),
         .release_valid(release_valid), .release_ready(release_ready), .release_index(release_index),
         .enqueue_event(enqueue_event), .enqueue_event_queue(enqueue_event_queue),
-        .refuse_event(refuse_event),
+        .refuse_event(refuse_event), .threshold_drop_event(threshold_drop_event),
         .pick_event(pick_event), .pick_event_queue(pick_event_queue)
     );
 
@@ -472,6 +476,7 @@ module mcast_core #(
         .table_read_valid(table_read_valid), .table_read_index(table_read_index),
         .table_read_done(table_read_done), .table_read_bitmap(table_read_bitmap),
         .weights(weights), .queue_reserve(queue_reserve), .queue_limit(queue_limit),
+        .drop_threshold(drop_threshold),
         .inject_memory(inject_memory), .inject_arm(inject_arm), .inject_double(inject_double),
         .inject_bit0(inject_bit0), .inject_bit1(inject_bit1), .inject_done(inject_done),
         .flush_valid(flush_valid), .flush_queue(flush_queue), .flush_busy(flush_busy),
@@ -482,6 +487,7 @@ module mcast_core #(
         .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable), .lost_pages(lost_pages),
         .enqueue_event(enqueue_event), .enqueue_event_queue(enqueue_event_queue),
         .refuse_event(refuse_event), .refuse_event_queue(enqueue_event_queue),
+        .threshold_drop_event(threshold_drop_event),
         .pick_event(pick_event), .pick_event_queue(pick_event_queue),
         .interrupt_quarantine(interrupt_quarantine), .interrupt_ecc(interrupt_ecc),
         .interrupt_frozen(interrupt_frozen)

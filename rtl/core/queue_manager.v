@@ -22,6 +22,7 @@ module queue_manager #(
 
     input  wire [15:0]        queue_reserve,
     input  wire [15:0]        queue_limit,
+    input  wire [63:0]        drop_threshold,
 
     output wire [127:0]       queue_ready,
     output wire [127:0]       queue_expedite,
@@ -90,6 +91,7 @@ module queue_manager #(
     output reg                event_pool_entry_lost,
     output reg                enqueue_event,
     output reg                refuse_event,
+    output reg  [3:0]         threshold_drop_event,
     output reg  [6:0]         enqueue_event_queue,
     output reg                pick_event,
     output reg  [6:0]         pick_event_queue
@@ -431,6 +433,8 @@ module queue_manager #(
     reg  [COUNT_BITS-1:0] e1_dequeued;
     reg                   e1_from_e3;
     reg                   e1_from_e4;
+    reg  [15:0]           e1_bound;
+    reg  [15:0]           e1_threshold;
 
     reg                   e2_valid;
     reg  [6:0]            e2_queue;
@@ -439,7 +443,8 @@ module queue_manager #(
     reg  [POOL_BITS-1:0]  e2_tail;
     reg  [COUNT_BITS-1:0] e2_count;
     reg                   e2_under_reserve;
-    reg                   e2_under_limit;
+    reg                   e2_under_bound;
+    reg                   e2_under_threshold;
     reg                   e2_empty;
     reg                   e2_frozen;
     reg                   e2_credit;
@@ -504,6 +509,23 @@ module queue_manager #(
     assign request_pop = !clearing && !request_empty && !(e1_valid && e1_queue == request_head[6:0]) &&
                          request_allowed;
 
+    // Above its reserve a queue is held to the lower of QUEUE_LIMIT and its class's drop threshold
+    // (class = queue[1:0]). The lower value is registered per class to keep the admission stage short,
+    // and the threshold is registered beside it so both follow a write in the same cycle.
+    reg [63:0] threshold_held;
+    reg [63:0] class_bound;
+
+    genvar queue_class;
+    generate
+        for (queue_class = 0; queue_class < 4; queue_class = queue_class + 1) begin : class_bounds
+            always @(posedge clock) begin
+                threshold_held[16*queue_class +: 16] <= drop_threshold[16*queue_class +: 16];
+                class_bound[16*queue_class +: 16]    <= queue_limit < drop_threshold[16*queue_class +: 16] ?
+                                                        queue_limit : drop_threshold[16*queue_class +: 16];
+            end
+        end
+    endgenerate
+
     // The queue's tail, counts and flags are read at the head of the request queue. Writes that
     // land from that cycle on belong to the two requests ahead in stages 3 and 4, whose registered
     // results are forwarded in stage 1; which of them matches is found at the same time.
@@ -527,6 +549,10 @@ module queue_manager #(
             e1_from_e3      <= e2_valid && e2_queue == head_queue;
             e1_from_e4      <= e3_valid && e3_queue == head_queue;
         end
+        // Taken every cycle rather than at request_pop, to keep that enable's load down. Stage 1 lasts
+        // one cycle, so it always sees the bound of the request that was popped.
+        e1_bound     <= class_bound[16*head_queue[1:0] +: 16];
+        e1_threshold <= threshold_held[16*head_queue[1:0] +: 16];
     end
 
     // stage 1: occupancy and the admission tests
@@ -536,25 +562,31 @@ module queue_manager #(
     wire [COUNT_BITS-1:0] e1_occupancy = e1_count - e1_dequeued;
 
     always @(posedge clock) begin
-        e2_queue         <= e1_queue;
-        e2_descriptor    <= e1_descriptor;
-        e2_fanout_one    <= e1_fanout_one;
-        e2_tail          <= e1_tail;
-        e2_count         <= e1_count;
-        e2_under_reserve <= {{(16-COUNT_BITS){1'b0}}, e1_occupancy} < queue_reserve;
-        e2_under_limit   <= {{(16-COUNT_BITS){1'b0}}, e1_occupancy} < queue_limit;
-        e2_empty         <= e1_occupancy == {COUNT_BITS{1'b0}};
-        e2_frozen        <= e1_held;
-        e2_credit        <= queue_credit_ok[e1_queue];
+        e2_queue           <= e1_queue;
+        e2_descriptor      <= e1_descriptor;
+        e2_fanout_one      <= e1_fanout_one;
+        e2_tail            <= e1_tail;
+        e2_count           <= e1_count;
+        e2_under_reserve   <= {{(16-COUNT_BITS){1'b0}}, e1_occupancy} < queue_reserve;
+        e2_under_bound     <= {{(16-COUNT_BITS){1'b0}}, e1_occupancy} < e1_bound;
+        e2_under_threshold <= {{(16-COUNT_BITS){1'b0}}, e1_occupancy} < e1_threshold;
+        e2_empty           <= e1_occupancy == {COUNT_BITS{1'b0}};
+        e2_frozen          <= e1_held;
+        e2_credit          <= queue_credit_ok[e1_queue];
     end
 
     // stage 2: admission and expedite mark
     reg  shared_room;
     // a frozen queue, and one being flushed from the cycle the flush is taken, refuses every copy
     wire e2_accept   = e2_valid && !e2_frozen && !(flush_take && flush_queue == e2_queue) && !alloc_empty &&
-                       (e2_under_reserve || (shared_room && e2_under_limit));
+                       (e2_under_reserve || (shared_room && e2_under_bound));
     wire e2_shared   = !e2_under_reserve;
     wire e2_expedite = e2_fanout_one && e2_empty && e2_credit;
+
+    // a refusal counted against the class threshold; the bound is never above the threshold, so such a
+    // copy is always refused
+    wire e2_threshold_drop = e2_valid && !e2_frozen && !(flush_take && flush_queue == e2_queue) &&
+                             !e2_under_reserve && !e2_under_threshold;
 
     assign alloc_pop = e2_accept;
 
@@ -566,6 +598,7 @@ module queue_manager #(
             enqueue_accepted <= 1'b0;
             enqueue_event    <= 1'b0;
             refuse_event     <= 1'b0;
+            threshold_drop_event <= 4'd0;
         end else begin
             e3_valid         <= e2_valid;
             e3_accept        <= e2_accept;
@@ -573,6 +606,7 @@ module queue_manager #(
             enqueue_accepted <= e2_accept;
             enqueue_event    <= e2_accept;
             refuse_event     <= e2_valid && !e2_accept;
+            threshold_drop_event <= {3'd0, e2_threshold_drop} << e2_queue[1:0];
         end
         enqueue_event_queue <= e2_queue;
         e3_queue        <= e2_queue;
