@@ -328,17 +328,29 @@ module core_registers #(
     reg [31:0] selected;
     reg        selected_statistics;
 
+    // The address holds from EXECUTE to ANSWER and the answer takes the select of the SELECT cycle, so the
+    // range decodes are registered a cycle ahead to keep their compares out of the select.
+    reg counter_read, fault_read, frozen_read, threshold_read, drops_read;
+
+    always @(posedge clock) begin
+        counter_read   <= counter_range;
+        fault_read     <= fault_range;
+        frozen_read    <= frozen_range;
+        threshold_read <= threshold_address;
+        drops_read     <= drops_address;
+    end
+
     always @(posedge clock) begin
         selected_statistics <= statistics_range;
-        if (counter_range)
+        if (counter_read)
             selected <= counters[32*counter_index +: 32];
-        else if (fault_range)
+        else if (fault_read)
             selected <= fault_counters[32*fault_index +: 32];
-        else if (frozen_range)
+        else if (frozen_read)
             selected <= frozen_queues[32*access_address[QUEUE_BITS-6:0] +: 32];
-        else if (threshold_address)
+        else if (threshold_read)
             selected <= {17'd0, drop_threshold[15*access_address[1:0] +: 15]};
-        else if (drops_address)
+        else if (drops_read)
             selected <= threshold_counters[32*access_address[1:0] +: 32];
         else
             case (access_address)
