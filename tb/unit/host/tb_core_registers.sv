@@ -29,6 +29,7 @@ module tb_core_registers;
 
     wire [11:0] weights;
     wire [14:0] queue_reserve, queue_limit;
+    wire [59:0] drop_threshold;
     wire [3:0]  inject_memory;
     wire        inject_arm, inject_double;
     wire [6:0]  inject_bit0, inject_bit1;
@@ -45,6 +46,7 @@ module tb_core_registers;
     reg  [14:0] lost_pages = 15'd0;
     reg         enqueue_event = 1'b0, refuse_event = 1'b0, pick_event = 1'b0;
     reg  [6:0]  enqueue_event_queue = 7'd0, refuse_event_queue = 7'd0, pick_event_queue = 7'd0;
+    reg  [3:0]  threshold_drop_event = 4'd0;
     wire        interrupt_quarantine, interrupt_ecc, interrupt_frozen;
     wire        flush_valid;
     wire [6:0]  flush_queue;
@@ -60,6 +62,7 @@ module tb_core_registers;
         .table_read_valid(table_read_valid), .table_read_index(table_read_index),
         .table_read_done(table_read_done), .table_read_bitmap(table_read_bitmap),
         .weights(weights), .queue_reserve(queue_reserve), .queue_limit(queue_limit),
+        .drop_threshold(drop_threshold),
         .inject_memory(inject_memory), .inject_arm(inject_arm), .inject_double(inject_double),
         .inject_bit0(inject_bit0), .inject_bit1(inject_bit1), .inject_done(inject_done),
         .flush_valid(flush_valid), .flush_queue(flush_queue), .flush_busy(flush_busy),
@@ -69,6 +72,7 @@ module tb_core_registers;
         .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable), .lost_pages(lost_pages),
         .enqueue_event(enqueue_event), .enqueue_event_queue(enqueue_event_queue),
         .refuse_event(refuse_event), .refuse_event_queue(refuse_event_queue),
+        .threshold_drop_event(threshold_drop_event),
         .pick_event(pick_event), .pick_event_queue(pick_event_queue),
         .interrupt_quarantine(interrupt_quarantine), .interrupt_ecc(interrupt_ecc),
         .interrupt_frozen(interrupt_frozen)
@@ -277,6 +281,20 @@ module tb_core_registers;
         pick_event    = 1'b0;
     endtask
 
+    // drop thresholds as written and the class drop counts
+    reg [14:0] threshold_model [0:3];
+    int        threshold_drops_model [0:3];
+
+    task automatic check_thresholds(input string when);
+        for (int c = 0; c < 4; c++) begin
+            expect_register(16'h0130 + c, {17'd0, threshold_model[c]});
+            expect_register(16'h0134 + c, threshold_drops_model[c]);
+            if (drop_threshold[15*c +: 15] !== threshold_model[c])
+                fail_now($sformatf("%s: drop_threshold output of class %0d is %0d, expected %0d", when, c,
+                                   drop_threshold[15*c +: 15], threshold_model[c]));
+        end
+    endtask
+
     task automatic gap_sweep();
         // for every pair of gaps g1, g2 in 1..6: three events on queue 33 at those spacings
         for (int g1 = 1; g1 <= 6; g1++)
@@ -338,7 +356,7 @@ module tb_core_registers;
         expect_register(16'h0108, 32'h1234);
         begin
             reg [15:0] unmapped [10];
-            unmapped = '{16'h0000, 16'h0103, 16'h012B, 16'h012F, 16'h0130, 16'h01FF, 16'h0200, 16'h03FF,
+            unmapped = '{16'h0000, 16'h0103, 16'h012B, 16'h012F, 16'h0138, 16'h01FF, 16'h0200, 16'h03FF,
                          16'h0403, 16'h05FF};
             for (int i = 0; i < 10; i++)
                 expect_register(unmapped[i], NO_ANSWER);
@@ -519,6 +537,41 @@ module tb_core_registers;
         settle(10);
         check_statistics("random queues");
         finish_test("per-queue statistics with back-to-back events");
+
+        // drop thresholds: reset value, read-back of 15 bits per class, and the class drop counts on
+        // every cycle, on consecutive cycles of one class, and in random mixes
+        for (int c = 0; c < 4; c++) begin
+            threshold_model[c] = 15'd4096;
+            threshold_drops_model[c] = 0;
+        end
+        check_thresholds("after the configuration reset");
+        for (int c = 0; c < 4; c++) begin
+            threshold_model[c] = 15'h7001 + 15'd257 * c;
+            write_register(16'h0130 + c, 32'hFFFF_8000 | threshold_model[c]);
+        end
+        check_thresholds("after four writes");
+        write_register(16'h0132, 32'd0);
+        threshold_model[2] = 15'd0;
+        check_thresholds("after a write of zero");
+        for (int i = 0; i < 2000; i++) begin
+            @(negedge clock);
+            case (i / 500)
+                0:       threshold_drop_event = 4'b1000;
+                1:       threshold_drop_event = 4'b0001 << (i % 4);
+                2:       threshold_drop_event = (i % 3 == 0) ? 4'b0010 : 4'b0000;
+                default: threshold_drop_event = $urandom;
+            endcase
+            for (int c = 0; c < 4; c++)
+                if (threshold_drop_event[c])
+                    threshold_drops_model[c]++;
+        end
+        @(negedge clock);
+        threshold_drop_event = 4'd0;
+        settle(3);
+        check_thresholds("after 2000 cycles of drop events");
+        $display("  THRESHOLD_DROPS_0 to _3: %0d %0d %0d %0d", threshold_drops_model[0], threshold_drops_model[1],
+                 threshold_drops_model[2], threshold_drops_model[3]);
+        finish_test("DROP_THRESHOLD_0 to _3 and THRESHOLD_DROPS_0 to _3");
 
         // host reads while events flow: never ahead of the model, never far behind it
         begin
@@ -813,6 +866,7 @@ module tb_core_registers;
             expect_register(16'h0124 + b, counts[19 + b]);
         expect_register(16'h0123, lost_pages_total);
         expect_register(16'h0107, 32'h19);
+        check_thresholds("after a core reset");
         check_statistics("after a core reset");
         finish_test("core reset alone keeps configuration, counters, statistics and the last flushed queue");
 
@@ -890,6 +944,11 @@ module tb_core_registers;
             expect_register(16'h0124 + b, 32'd0);
         expect_register(16'h0123, 32'd0);
         expect_register(16'h0107, 32'd0);
+        for (int c = 0; c < 4; c++) begin
+            threshold_model[c] = 15'd4096;
+            threshold_drops_model[c] = 0;
+        end
+        check_thresholds("after a configuration reset");
         check_statistics("after a configuration reset");
         finish_test("configuration reset clears configuration, counters and statistics");
 

@@ -105,6 +105,9 @@ module tb_host;
     reg  [31:0] table_read_bitmap = 32'd0;
     wire [11:0] weights;
     wire [14:0] queue_reserve, queue_limit;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [59:0] drop_threshold;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0]  inject_memory;
     wire        inject_arm, inject_double;
     wire [6:0]  inject_bit0, inject_bit1;
@@ -130,6 +133,7 @@ module tb_host;
         .table_read_valid(table_read_valid), .table_read_index(table_read_index),
         .table_read_done(table_read_done), .table_read_bitmap(table_read_bitmap),
         .weights(weights), .queue_reserve(queue_reserve), .queue_limit(queue_limit),
+        .drop_threshold(drop_threshold), .threshold_drop_event(4'd0),
         .inject_memory(inject_memory), .inject_arm(inject_arm), .inject_double(inject_double),
         .inject_bit0(inject_bit0), .inject_bit1(inject_bit1), .inject_done(inject_done),
         .flush_valid(flush_valid), .flush_queue(flush_queue), .flush_busy(flush_busy),

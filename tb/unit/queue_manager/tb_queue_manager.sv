@@ -29,6 +29,7 @@ module tb_queue_manager;
     wire         enqueue_accepted;
     reg  [15:0]  queue_reserve = 16'd2;
     reg  [15:0]  queue_limit = 16'd4096;
+    reg  [63:0]  drop_threshold = {4{16'd4096}};
     wire [127:0] queue_ready;
     wire [127:0] queue_expedite;
     reg  [127:0] queue_credit_ok = {128{1'b1}};
@@ -85,6 +86,7 @@ module tb_queue_manager;
     wire         event_copy_dropped;
     wire         enqueue_event;
     wire         refuse_event;
+    wire [3:0]   threshold_drop_event;
     wire [6:0]   enqueue_event_queue;
     wire         pick_event;
     wire [6:0]   pick_event_queue;
@@ -94,7 +96,7 @@ module tb_queue_manager;
         .enqueue_valid (enqueue_valid), .enqueue_ready (enqueue_ready), .enqueue_queue (enqueue_queue),
         .enqueue_descriptor (enqueue_descriptor), .enqueue_fanout_one (enqueue_fanout_one),
         .enqueue_done (enqueue_done), .enqueue_accepted (enqueue_accepted),
-        .queue_reserve (queue_reserve), .queue_limit (queue_limit),
+        .queue_reserve (queue_reserve), .queue_limit (queue_limit), .drop_threshold (drop_threshold),
         .queue_ready (queue_ready), .queue_expedite (queue_expedite),
         .queue_credit_ok (queue_credit_ok), .queue_clear (queue_clear), .link_up (link_up),
         .pick_valid (pick_valid), .pick_queue (pick_queue), .pick_sequence (pick_sequence),
@@ -123,6 +125,7 @@ module tb_queue_manager;
         .event_ecc_corrected (event_ecc_corrected), .event_ecc_uncorrectable (event_ecc_uncorrectable),
         .event_queue_frozen (event_queue_frozen), .event_copy_dropped (event_copy_dropped),
         .enqueue_event (enqueue_event), .refuse_event (refuse_event),
+        .threshold_drop_event (threshold_drop_event),
         .enqueue_event_queue (enqueue_event_queue),
         .pick_event (pick_event), .pick_event_queue (pick_event_queue)
     );
@@ -306,6 +309,7 @@ module tb_queue_manager;
     reg        model_frozen [0:127];
 
     integer picks_total = 0, requests_total = 0, accepted_total = 0, refused_total = 0;
+    integer threshold_drops [0:3];
     integer enqueue_events = 0, refuse_events = 0, pick_events = 0;
     integer corrected_events = 0, uncorrectable_events = 0, frozen_events = 0, dropped_events = 0;
     integer mirror_corrected_events = 0, mirror_uncorrectable_events = 0;
@@ -315,6 +319,8 @@ module tb_queue_manager;
     task automatic model_clear;
         integer k;
         begin
+            for (k = 0; k < 4; k = k + 1)
+                threshold_drops[k] = 0;
             for (k = 0; k < 8192; k = k + 1)
                 descriptor_references[k] = 0;
             for (k = 0; k < 128; k = k + 1) begin
@@ -383,6 +389,8 @@ module tb_queue_manager;
                 if (enqueue_event != enqueue_accepted || refuse_event != !enqueue_accepted ||
                     enqueue_event_queue != q)
                     error("enqueue event pulses disagree with enqueue_done");
+                if (threshold_drop_event != 4'd0 && threshold_drop_event != 4'd1 << q[1:0])
+                    error("threshold drop event not of the copy's class");
                 if (enqueue_accepted) begin
                     accepted_total = accepted_total + 1;
                     if (descriptor_bad[sent_request_descriptor[sent_request_head % 64]] ||
@@ -409,6 +417,8 @@ module tb_queue_manager;
                 end
                 sent_request_head = sent_request_head + 1;
             end
+            if (threshold_drop_event != 4'd0 && !(enqueue_done && !enqueue_accepted))
+                error("threshold drop event without a refusal");
             if (command_head != command_tail && random_below(100) < enqueue_percent) begin
                 enqueue_valid      <= 1'b1;
                 enqueue_queue      <= command_queue[command_head % 8192];
@@ -814,6 +824,7 @@ module tb_queue_manager;
             pick_delay = 1;
             queue_reserve = 16'd2;
             queue_limit = 16'd4096;
+            drop_threshold = {4{16'd4096}};
             queue_credit_ok = {128{1'b1}};
             queue_clear = {128{1'b1}};
             link_up = 4'hf;
@@ -1177,6 +1188,259 @@ module tb_queue_manager;
             drain(20000 + 100 * reserve);
             check_pool_restored(0);
             finish_test("admission reserve, limit, shared", errors_start);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // drop thresholds by class
+    // ------------------------------------------------------------------
+
+    // per-class drop counts, cycles with a drop right after one, and admissions seen around a write
+    integer edge_count = 0;
+    integer threshold_drop_runs = 0;
+    reg     threshold_drop_before = 1'b0;
+    reg     recording = 1'b0;
+    integer record_total = 0;
+    integer record_edge [0:255];
+    reg     record_accepted [0:255];
+
+    always @(posedge clock) begin : threshold_monitor
+        integer c;
+        edge_count = edge_count + 1;
+        if (!reset) begin
+            for (c = 0; c < 4; c = c + 1)
+                threshold_drops[c] = threshold_drops[c] + threshold_drop_event[c];
+            if (threshold_drop_event != 4'd0 && threshold_drop_before)
+                threshold_drop_runs = threshold_drop_runs + 1;
+            if (recording && enqueue_done && record_total < 256) begin
+                record_edge[record_total] = edge_count;
+                record_accepted[record_total] = enqueue_accepted;
+                record_total = record_total + 1;
+            end
+        end
+        threshold_drop_before = threshold_drop_event != 4'd0;
+    end
+
+    task automatic set_threshold(input integer class_index, input integer value);
+        drop_threshold[16*class_index +: 16] = value;
+    endtask
+
+    // offer single-cell copies to one queue and check what was taken and which class counted drops
+    task automatic offer(input integer q, input integer copies, input integer accepted_expected,
+                         input integer drops_expected, input [8*96-1:0] text);
+        integer k, d, c, accepted_before, refused_before;
+        integer drops_before [0:3];
+        begin
+            make_descriptor(40, d);
+            accepted_before = accepted_total;
+            refused_before = refused_total;
+            for (c = 0; c < 4; c = c + 1)
+                drops_before[c] = threshold_drops[c];
+            for (k = 0; k < copies; k = k + 1)
+                add_enqueue(q, d, 1'b0);
+            wait_cycles(3 * copies + 60);
+            if (accepted_total - accepted_before != accepted_expected ||
+                refused_total - refused_before != copies - accepted_expected) begin
+                $display("     queue %0d: %0d accepted and %0d refused, expected %0d and %0d", q,
+                         accepted_total - accepted_before, refused_total - refused_before, accepted_expected,
+                         copies - accepted_expected);
+                error(text);
+            end
+            for (c = 0; c < 4; c = c + 1)
+                if (threshold_drops[c] - drops_before[c] != (c == q % 4 ? drops_expected : 0)) begin
+                    $display("     queue %0d: %0d threshold drops of class %0d, expected %0d", q,
+                             threshold_drops[c] - drops_before[c], c, c == q % 4 ? drops_expected : 0);
+                    error(text);
+                end
+        end
+    endtask
+
+    // Every class at once with its own threshold, so a wrong class shows as a wrong count. The reserve
+    // leaves a shared part of 128 entries, as in test_admission.
+    task automatic test_thresholds;
+        integer errors_start, c, reserve;
+        begin
+            errors_start = errors;
+            do_reset;
+            reserve = (POOL_SIZE - 256) / 128;
+            queue_reserve = reserve;
+
+            // thresholds above the reserve bind, 16 shared entries used
+            for (c = 0; c < 4; c = c + 1)
+                set_threshold(c, reserve + 1 + 2 * c);
+            wait_cycles(5);
+            for (c = 0; c < 4; c = c + 1)
+                offer(20 + 13 * c, reserve + 10, reserve + 1 + 2 * c, 9 - 2 * c, "threshold above the reserve");
+
+            // thresholds below the reserve do not bind, and refusals above the reserve count
+            for (c = 0; c < 4; c = c + 1)
+                set_threshold(c, c % 2 ? 0 : reserve - 1);
+            wait_cycles(5);
+            for (c = 0; c < 4; c = c + 1)
+                offer(68 + 5 * c, reserve + 3, reserve, 3, "threshold below the reserve");
+
+            // a limit below the threshold refuses without a threshold drop, and one equal to it with one;
+            // 8 more shared entries used
+            queue_limit = reserve + 2;
+            for (c = 0; c < 4; c = c + 1)
+                set_threshold(c, reserve + 4);
+            wait_cycles(5);
+            for (c = 0; c < 4; c = c + 1)
+                offer(88 + 5 * c, reserve + 6, reserve + 2, 0, "limit below the threshold");
+            for (c = 0; c < 4; c = c + 1)
+                set_threshold(c, reserve + 2);
+            wait_cycles(5);
+            for (c = 0; c < 4; c = c + 1)
+                offer(88 + 5 * c, 2, 0, 2, "limit equal to the threshold");
+
+            // the shared part runs out: a queue at its threshold still counts, one below it does not
+            queue_limit = 16'd4096;
+            set_threshold(0, reserve + 1);
+            set_threshold(1, reserve + 200);
+            set_threshold(2, reserve + 5);
+            set_threshold(3, reserve + 7);
+            wait_cycles(5);
+            offer(109, reserve + 110, reserve + 104, 0, "shared part exhausted below the threshold");
+            offer(20, 3, 0, 3, "shared part exhausted at the threshold");
+            offer(33, 2, 0, 0, "shared part exhausted between reserve and threshold");
+            if (pool_free != POOL_SIZE - 128 - 13 * reserve - 128)
+                error("pool_free wrong with the shared part used up");
+
+            // a queue being flushed refuses without a threshold drop, while others go on counting
+            queue_clear[46] = 1'b0;
+            flush_now(46);
+            wait_cycles(20);
+            offer(46, 4, 0, 0, "queue being flushed above its threshold");
+            offer(59, 2, 0, 2, "threshold drop beside a flush");
+            queue_clear[46] = 1'b1;
+            wait_flush(50 * reserve + 5000);
+
+            drain(50000 + 200 * reserve);
+            check_pool_restored(0);
+            finish_test("drop thresholds by class", errors_start);
+        end
+    endtask
+
+    // A threshold lowered below a queue's occupancy removes nothing; the queue refuses until it has
+    // drained below the threshold. Then drops of two queues of one class, and of every class, in
+    // consecutive cycles.
+    task automatic test_threshold_lowered;
+        integer errors_start, k, c, d, reserve, free_before, runs_before, drops_before;
+        begin
+            errors_start = errors;
+            do_reset;
+            reserve = (POOL_SIZE - 256) / 128;
+            queue_reserve = reserve;
+            offer(39, reserve + 12, reserve + 12, 0, "filling the queue");
+            free_before = pool_free;
+            set_threshold(3, reserve + 4);
+            wait_cycles(50);
+            if (pool_free != free_before || model_count[39] != reserve + 12)
+                error("lowering the threshold removed a copy");
+            offer(39, 1, 0, 1, "queue above a lowered threshold");
+            pick_mode = 2;
+            for (k = 0; k < 8; k = k + 1)
+                directed_pick(39);
+            wait_cycles(30);
+            offer(39, 1, 0, 1, "queue drained to the lowered threshold");
+            directed_pick(39);
+            wait_cycles(30);
+            offer(39, 2, 1, 1, "queue drained below the lowered threshold");
+            pick_mode = 0;
+
+            // two queues of class 2 alternate, one decision a cycle
+            for (c = 0; c < 4; c = c + 1)
+                set_threshold(c, reserve);
+            offer(50, reserve, reserve, 0, "filling the first class 2 queue");
+            offer(54, reserve, reserve, 0, "filling the second class 2 queue");
+            offer(56, reserve, reserve, 0, "filling the class 0 queue");
+            offer(61, reserve, reserve, 0, "filling the class 1 queue");
+            make_descriptor(40, d);
+            runs_before = threshold_drop_runs;
+            drops_before = threshold_drops[2];
+            for (k = 0; k < 40; k = k + 1)
+                add_enqueue(k % 2 ? 54 : 50, d, 1'b0);
+            wait_cycles(200);
+            $display("     40 drops of class 2 on two queues, %0d of them right after another", threshold_drop_runs - runs_before);
+            if (threshold_drops[2] - drops_before != 40 || threshold_drop_runs - runs_before < 30)
+                error("class 2 drops on consecutive cycles lost or not back to back");
+            runs_before = threshold_drop_runs;
+            for (k = 0; k < 40; k = k + 1)
+                add_enqueue(k % 4 == 0 ? 56 : k % 4 == 1 ? 61 : k % 4 == 2 ? 50 : 39, d, 1'b0);
+            wait_cycles(200);
+            $display("     40 drops of all classes, %0d of them right after another", threshold_drop_runs - runs_before);
+            if (threshold_drops[0] != 10 || threshold_drops[1] != 10 || threshold_drops[2] - drops_before != 50 ||
+                threshold_drops[3] != 13 || threshold_drop_runs - runs_before < 30)
+                error("drops of every class on consecutive cycles lost or not back to back");
+            drain(50000 + 100 * reserve);
+            check_pool_restored(0);
+            finish_test("threshold lowered, drops back to back", errors_start);
+        end
+    endtask
+
+    // A write of DROP_THRESHOLD_1 or QUEUE_LIMIT against a stream of admissions, one a cycle. The
+    // register block drives both straight from the flip-flops it writes at the end of the cycle that
+    // executes the write, so that cycle ends at the edge before the queue manager samples the new value.
+    // A copy decided more than four cycles after it must be judged by the new value.
+    task automatic write_against_stream(input integer kind, input [8*40-1:0] name);
+        integer errors_start, k, d, reserve, write_edge, offset, last_old, first_new, before_write, after_bound;
+        reg judged_new;
+        begin
+            errors_start = errors;
+            do_reset;
+            reserve = (POOL_SIZE - 256) / 128;
+            queue_reserve = reserve;
+            if (kind == 1)
+                set_threshold(1, reserve);
+            offer(65, reserve, reserve, 0, "filling the first queue");
+            offer(69, reserve, reserve, 0, "filling the second queue");
+            make_descriptor(40, d);
+            record_total = 0;
+            recording = 1'b1;
+            for (k = 0; k < 80; k = k + 1)
+                add_enqueue(k % 2 ? 69 : 65, d, 1'b0);
+            while (record_total < 30)
+                @(posedge clock);
+            #1;
+            if (kind == 0)
+                set_threshold(1, reserve);
+            else if (kind == 1)
+                set_threshold(1, 4096);
+            else
+                queue_limit = reserve;
+            write_edge = edge_count;
+            wait_cycles(300);
+            recording = 1'b0;
+            last_old = -1000;
+            first_new = 1000;
+            before_write = 0;
+            after_bound = 0;
+            for (k = 0; k < record_total; k = k + 1) begin
+                // decided in the cycle before enqueue_done is seen
+                offset = record_edge[k] - 1 - write_edge;
+                judged_new = kind == 1 ? record_accepted[k] : !record_accepted[k];
+                if (judged_new && offset < first_new)
+                    first_new = offset;
+                if (!judged_new && offset > last_old)
+                    last_old = offset;
+                if (offset <= 0) begin
+                    before_write = before_write + 1;
+                    if (judged_new)
+                        error("a copy decided before the write was judged by the new value");
+                end
+                if (offset > 4) begin
+                    after_bound = after_bound + 1;
+                    if (!judged_new)
+                        error("a copy decided more than four cycles after the write was judged by the old value");
+                end
+            end
+            $display("     %0s: %0d admissions, the last by the old value %0d cycles after the write, the first by the new %0d",
+                     name, record_total, last_old, first_new);
+            if (record_total != 80 || before_write < 20 || after_bound < 20 || first_new <= last_old)
+                error("stream of admissions not dense around the write");
+            drain(50000 + 100 * reserve);
+            check_pool_restored(0);
+            finish_test(name, errors_start);
         end
     endtask
 
@@ -1979,6 +2243,11 @@ module tb_queue_manager;
         test_race(1);
         test_race(2);
         test_admission;
+        test_thresholds;
+        test_threshold_lowered;
+        write_against_stream(0, "threshold lowered against admissions");
+        write_against_stream(1, "threshold raised against admissions");
+        write_against_stream(2, "limit lowered against admissions");
         test_expedite;
         test_expedite_burst;
         test_ecc;

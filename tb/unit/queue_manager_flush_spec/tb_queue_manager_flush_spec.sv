@@ -81,6 +81,7 @@ module tb_queue_manager_flush_spec;
     .enqueue_descriptor(enqueue_descriptor), .enqueue_fanout_one(1'b0),
     .enqueue_done(enqueue_done), .enqueue_accepted(enqueue_accepted),
     .queue_reserve(queue_reserve), .queue_limit(queue_limit),
+    .drop_threshold({4{16'd4096}}), .threshold_drop_event(),
     .queue_ready(queue_ready), .queue_expedite(queue_expedite),
     .queue_credit_ok(queue_credit_ok), .queue_clear(queue_clear), .link_up(4'hf),
     .pick_valid(pick_valid), .pick_queue(pick_queue), .pick_sequence(pick_sequence), .pick_ready(pick_ready),
