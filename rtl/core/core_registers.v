@@ -330,7 +330,7 @@ module core_registers #(
 
     // The address holds from EXECUTE to ANSWER and the answer takes the select of the SELECT cycle, so the
     // range decodes are registered a cycle ahead to keep their compares out of the select.
-    reg counter_read, fault_read, frozen_read, threshold_read, drops_read;
+    reg counter_read, fault_read, frozen_read, threshold_read, drops_read, flush_read;
 
     always @(posedge clock) begin
         counter_read   <= counter_range;
@@ -338,7 +338,30 @@ module core_registers #(
         frozen_read    <= frozen_range;
         threshold_read <= threshold_address;
         drops_read     <= drops_address;
+        flush_read     <= access_address == ADDRESS_QUEUE_FLUSH;
     end
+
+    // The single registers are selected a cycle ahead as well, apart from QUEUE_FLUSH, whose busy bit must
+    // be sampled in the same cycle as FROZEN_QUEUES.
+    reg [31:0] register_selected;
+
+    always @(posedge clock)
+        case (access_address)
+            ADDRESS_ECC_INJECT:       register_selected <= {inject_arm, 12'd0, inject_bit1, inject_bit0, inject_double,
+                                                            inject_memory};
+            ADDRESS_GROUP_INDEX:      register_selected <= {20'd0, group_index};
+            ADDRESS_GROUP_BITMAP:     register_selected <= group_bitmap;
+            ADDRESS_GROUP_COMMAND:    register_selected <= 32'd0;
+            ADDRESS_WEIGHTS:          register_selected <= {20'd0, weights};
+            ADDRESS_QUEUE_RESERVE:    register_selected <= {17'd0, queue_reserve};
+            ADDRESS_QUEUE_LIMIT:      register_selected <= {17'd0, queue_limit};
+            ADDRESS_FREE_PAGES:       register_selected <= {17'd0, free_pages};
+            ADDRESS_FREE_DESCRIPTORS: register_selected <= {18'd0, free_descriptors};
+            ADDRESS_QUARANTINED:      register_selected <= {18'd0, quarantined};
+            ADDRESS_POOL_FREE:        register_selected <= {17'd0, pool_free};
+            ADDRESS_LOST_PAGES:       register_selected <= lost_pages_total;
+            default:                  register_selected <= NO_ANSWER;
+        endcase
 
     always @(posedge clock) begin
         selected_statistics <= statistics_range;
@@ -352,24 +375,10 @@ module core_registers #(
             selected <= {17'd0, drop_threshold[15*access_address[1:0] +: 15]};
         else if (drops_read)
             selected <= threshold_counters[32*access_address[1:0] +: 32];
+        else if (flush_read)
+            selected <= {flush_running, {31-QUEUE_BITS{1'b0}}, flush_queue};
         else
-            case (access_address)
-                ADDRESS_ECC_INJECT:       selected <= {inject_arm, 12'd0, inject_bit1, inject_bit0, inject_double,
-                                                       inject_memory};
-                ADDRESS_GROUP_INDEX:      selected <= {20'd0, group_index};
-                ADDRESS_GROUP_BITMAP:     selected <= group_bitmap;
-                ADDRESS_GROUP_COMMAND:    selected <= 32'd0;
-                ADDRESS_WEIGHTS:          selected <= {20'd0, weights};
-                ADDRESS_QUEUE_RESERVE:    selected <= {17'd0, queue_reserve};
-                ADDRESS_QUEUE_LIMIT:      selected <= {17'd0, queue_limit};
-                ADDRESS_QUEUE_FLUSH:      selected <= {flush_running, {31-QUEUE_BITS{1'b0}}, flush_queue};
-                ADDRESS_FREE_PAGES:       selected <= {17'd0, free_pages};
-                ADDRESS_FREE_DESCRIPTORS: selected <= {18'd0, free_descriptors};
-                ADDRESS_QUARANTINED:      selected <= {18'd0, quarantined};
-                ADDRESS_POOL_FREE:        selected <= {17'd0, pool_free};
-                ADDRESS_LOST_PAGES:       selected <= lost_pages_total;
-                default:                  selected <= NO_ANSWER;
-            endcase
+            selected <= register_selected;
     end
 
     reg [31:0] statistics_count;
