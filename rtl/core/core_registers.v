@@ -148,10 +148,12 @@ module core_registers #(
                     ADDRESS_WEIGHTS:       weights       <= access_data[11:0];
                     ADDRESS_QUEUE_RESERVE: queue_reserve <= access_data[14:0];
                     ADDRESS_QUEUE_LIMIT:   queue_limit   <= access_data[14:0];
+                    ADDRESS_DROP_THRESHOLD:         drop_threshold[14:0]  <= access_data[14:0];
+                    ADDRESS_DROP_THRESHOLD + 16'd1: drop_threshold[29:15] <= access_data[14:0];
+                    ADDRESS_DROP_THRESHOLD + 16'd2: drop_threshold[44:30] <= access_data[14:0];
+                    ADDRESS_DROP_THRESHOLD + 16'd3: drop_threshold[59:45] <= access_data[14:0];
                     default: ;
                 endcase
-                if (threshold_address)
-                    drop_threshold[15*access_address[1:0] +: 15] <= access_data[14:0];
             end
             if (state == TABLE_WAIT && table_read_done)
                 group_bitmap <= table_read_bitmap;
