@@ -37,6 +37,7 @@ module core_registers #(
     output reg  [11:0]           weights,
     output reg  [14:0]           queue_reserve,
     output reg  [14:0]           queue_limit,
+    output reg  [59:0]           drop_threshold,
     output reg  [3:0]            inject_memory,
     output reg                   inject_arm,
     output reg                   inject_double,
@@ -63,6 +64,7 @@ module core_registers #(
     input  wire                  enqueue_event,
     input  wire [QUEUE_BITS-1:0] enqueue_event_queue,
     input  wire                  refuse_event,
+    input  wire [3:0]            threshold_drop_event,
     input  wire [QUEUE_BITS-1:0] refuse_event_queue,
     input  wire                  pick_event,
     input  wire [QUEUE_BITS-1:0] pick_event_queue,
@@ -89,6 +91,8 @@ module core_registers #(
     localparam [15:0] ADDRESS_COUNTERS         = 16'h0110;
     localparam [15:0] ADDRESS_LOST_PAGES       = 16'h0123;
     localparam [15:0] ADDRESS_FAULT_COUNTERS   = 16'h0124;
+    localparam [15:0] ADDRESS_DROP_THRESHOLD   = 16'h0130;
+    localparam [15:0] ADDRESS_THRESHOLD_DROPS  = 16'h0134;
     localparam [31:0] NO_ANSWER                = 32'hDEADBEEF;
     localparam        COUNTERS                 = 19;
     localparam        FAULT_COUNTERS           = 7;
@@ -119,6 +123,9 @@ module core_registers #(
     wire group_write      = group_command && access_data == 32'd1;
     wire group_read       = group_command && access_data == 32'd2;
 
+    wire threshold_address = access_address[15:2] == ADDRESS_DROP_THRESHOLD[15:2];
+    wire drops_address     = access_address[15:2] == ADDRESS_THRESHOLD_DROPS[15:2];
+
     // configuration, kept across a core reset
     always @(posedge clock) begin
         if (reset_configuration) begin
@@ -127,6 +134,7 @@ module core_registers #(
             weights       <= 12'h124;
             queue_reserve <= 15'd32;
             queue_limit   <= 15'd4096;
+            drop_threshold <= {4{15'd4096}};
             inject_memory <= 4'd0;
             inject_arm    <= 1'b0;
             inject_double <= 1'b0;
@@ -140,6 +148,10 @@ module core_registers #(
                     ADDRESS_WEIGHTS:       weights       <= access_data[11:0];
                     ADDRESS_QUEUE_RESERVE: queue_reserve <= access_data[14:0];
                     ADDRESS_QUEUE_LIMIT:   queue_limit   <= access_data[14:0];
+                    ADDRESS_DROP_THRESHOLD:         drop_threshold[14:0]  <= access_data[14:0];
+                    ADDRESS_DROP_THRESHOLD + 16'd1: drop_threshold[29:15] <= access_data[14:0];
+                    ADDRESS_DROP_THRESHOLD + 16'd2: drop_threshold[44:30] <= access_data[14:0];
+                    ADDRESS_DROP_THRESHOLD + 16'd3: drop_threshold[59:45] <= access_data[14:0];
                     default: ;
                 endcase
             end
@@ -236,6 +248,23 @@ module core_registers #(
         end
     endgenerate
 
+    // threshold drops per class
+    reg  [3:0]   threshold_drops;
+    reg  [127:0] threshold_counters;
+
+    always @(posedge clock)
+        threshold_drops <= threshold_drop_event;
+
+    generate
+        for (counter = 0; counter < 4; counter = counter + 1) begin : threshold_drop_counters
+            always @(posedge clock)
+                if (reset_configuration)
+                    threshold_counters[32*counter +: 32] <= 32'd0;
+                else if (threshold_drops[counter])
+                    threshold_counters[32*counter +: 32] <= threshold_counters[32*counter +: 32] + 32'd1;
+        end
+    endgenerate
+
     // The allocator's own count of pages written off restarts at every core reset, so we add up its steps
     // here and keep the sum until the configuration reset like the other counters.
     reg [14:0] lost_pages_previous;
@@ -301,32 +330,57 @@ module core_registers #(
     reg [31:0] selected;
     reg        selected_statistics;
 
+    // The address holds from EXECUTE to ANSWER and the answer takes the select of the SELECT cycle, so the
+    // range decodes are registered a cycle ahead to keep their compares out of the select.
+    reg counter_read, fault_read, frozen_read, threshold_read, drops_read, flush_read;
+
+    always @(posedge clock) begin
+        counter_read   <= counter_range;
+        fault_read     <= fault_range;
+        frozen_read    <= frozen_range;
+        threshold_read <= threshold_address;
+        drops_read     <= drops_address;
+        flush_read     <= access_address == ADDRESS_QUEUE_FLUSH;
+    end
+
+    // The single registers are selected a cycle ahead as well, apart from QUEUE_FLUSH, whose busy bit must
+    // be sampled in the same cycle as FROZEN_QUEUES.
+    reg [31:0] register_selected;
+
+    always @(posedge clock)
+        case (access_address)
+            ADDRESS_ECC_INJECT:       register_selected <= {inject_arm, 12'd0, inject_bit1, inject_bit0, inject_double,
+                                                            inject_memory};
+            ADDRESS_GROUP_INDEX:      register_selected <= {20'd0, group_index};
+            ADDRESS_GROUP_BITMAP:     register_selected <= group_bitmap;
+            ADDRESS_GROUP_COMMAND:    register_selected <= 32'd0;
+            ADDRESS_WEIGHTS:          register_selected <= {20'd0, weights};
+            ADDRESS_QUEUE_RESERVE:    register_selected <= {17'd0, queue_reserve};
+            ADDRESS_QUEUE_LIMIT:      register_selected <= {17'd0, queue_limit};
+            ADDRESS_FREE_PAGES:       register_selected <= {17'd0, free_pages};
+            ADDRESS_FREE_DESCRIPTORS: register_selected <= {18'd0, free_descriptors};
+            ADDRESS_QUARANTINED:      register_selected <= {18'd0, quarantined};
+            ADDRESS_POOL_FREE:        register_selected <= {17'd0, pool_free};
+            ADDRESS_LOST_PAGES:       register_selected <= lost_pages_total;
+            default:                  register_selected <= NO_ANSWER;
+        endcase
+
     always @(posedge clock) begin
         selected_statistics <= statistics_range;
-        if (counter_range)
+        if (counter_read)
             selected <= counters[32*counter_index +: 32];
-        else if (fault_range)
+        else if (fault_read)
             selected <= fault_counters[32*fault_index +: 32];
-        else if (frozen_range)
+        else if (frozen_read)
             selected <= frozen_queues[32*access_address[QUEUE_BITS-6:0] +: 32];
+        else if (threshold_read)
+            selected <= {17'd0, drop_threshold[15*access_address[1:0] +: 15]};
+        else if (drops_read)
+            selected <= threshold_counters[32*access_address[1:0] +: 32];
+        else if (flush_read)
+            selected <= {flush_running, {31-QUEUE_BITS{1'b0}}, flush_queue};
         else
-            case (access_address)
-                ADDRESS_ECC_INJECT:       selected <= {inject_arm, 12'd0, inject_bit1, inject_bit0, inject_double,
-                                                       inject_memory};
-                ADDRESS_GROUP_INDEX:      selected <= {20'd0, group_index};
-                ADDRESS_GROUP_BITMAP:     selected <= group_bitmap;
-                ADDRESS_GROUP_COMMAND:    selected <= 32'd0;
-                ADDRESS_WEIGHTS:          selected <= {20'd0, weights};
-                ADDRESS_QUEUE_RESERVE:    selected <= {17'd0, queue_reserve};
-                ADDRESS_QUEUE_LIMIT:      selected <= {17'd0, queue_limit};
-                ADDRESS_QUEUE_FLUSH:      selected <= {flush_running, {31-QUEUE_BITS{1'b0}}, flush_queue};
-                ADDRESS_FREE_PAGES:       selected <= {17'd0, free_pages};
-                ADDRESS_FREE_DESCRIPTORS: selected <= {18'd0, free_descriptors};
-                ADDRESS_QUARANTINED:      selected <= {18'd0, quarantined};
-                ADDRESS_POOL_FREE:        selected <= {17'd0, pool_free};
-                ADDRESS_LOST_PAGES:       selected <= lost_pages_total;
-                default:                  selected <= NO_ANSWER;
-            endcase
+            selected <= register_selected;
     end
 
     reg [31:0] statistics_count;
