@@ -51,6 +51,10 @@ SPLIT_PACKET_CYCLES = 12     # and per packet: its INIT, the last answers and th
 SPLIT_SKEW_NS = 300          # spread of the time from a frame's end to the splitter's decision on it
 SPLIT_HELD = 13              # packets the splitter holds that a frame cannot pass: one split, twelve waiting
 SPLIT_WAIT_SCALE = 3         # a packet's wait in the splitter, as a multiple of its wait in the model's splitter
+THRESHOLD_SETTLE_NS = 1000   # a posted write has taken effect this long after its transaction (350 ns and four core cycles)
+ADMISSION_LATE_NS = 20000    # a frame's copies are decided by this long after its end, twelve packets of fanout 32 ahead
+THRESHOLD_RESET = 4096
+CLASSES = 4
 
 REGISTERS = {
     "ID": 0x0000, "VERSION": 0x0001, "STATUS": 0x0002, "CONTROL": 0x0003,
@@ -69,6 +73,9 @@ REGISTERS = {
     "COUNT_UNDERFLOWS": 0x0122, "LOST_PAGES": 0x0123, "QUEUES_FROZEN": 0x0124, "COPIES_SKIPPED": 0x0125,
     "COPIES_FLUSHED": 0x0126, "COPIES_UNREACHED": 0x0127, "LOST_POOL_ENTRIES": 0x0128,
     "COPIES_TRUNCATED": 0x0129, "DROP_BACKLOG": 0x012A,
+    "DROP_THRESHOLD_0": 0x0130, "DROP_THRESHOLD_1": 0x0131, "DROP_THRESHOLD_2": 0x0132,
+    "DROP_THRESHOLD_3": 0x0133, "THRESHOLD_DROPS_0": 0x0134, "THRESHOLD_DROPS_1": 0x0135,
+    "THRESHOLD_DROPS_2": 0x0136, "THRESHOLD_DROPS_3": 0x0137,
     "SRAM_CORRECTED": 0x0200, "SRAM_UNCORRECTABLE": 0x0201, "SRAM_WORDS_WRITTEN": 0x0202,
     "SRAM_WORDS_READ": 0x0203, "SRAM_TURNAROUNDS": 0x0204, "SRAM_CYCLES_BUSY": 0x0205,
     "LINK_CELLS_SENT0": 0x0300, "LINK_CELLS_SENT1": 0x0301, "LINK_CELLS_SENT2": 0x0302,
@@ -85,7 +92,7 @@ R = REGISTERS
 ID_VALUE = 0x4D435245
 VERSION_VALUE = 0x00010000
 UNMAPPED = 0xDEADBEEF
-COUNTERS = {address for address in NAMES if 0x0110 <= address <= 0x012A
+COUNTERS = {address for address in NAMES if 0x0110 <= address <= 0x012A or 0x0134 <= address <= 0x0137
             or 0x0200 <= address <= 0x0205 or 0x0300 <= address <= 0x030A
             or address >= QUEUE_COUNTERS}
 # counters that free-running traffic outside the scenario's control moves
@@ -125,6 +132,11 @@ class Packet:
         self.alternatives = ["only"]
         self.fates = {}
         self.refused = {}
+        # copies refused in a queue at or above its reserve and its class's threshold: (queue, lo, hi)
+        self.drops = {}
+        # every admission as it was judged, for a later threshold write to look back on
+        self.decisions = []
+        self.elapsed_end = 0
         self.copies = []
         self.pages = None
         self.first_take = None
@@ -210,6 +222,13 @@ class Model:
         self.weights = 0x124
         self.reserve = 32
         self.limit = 4096
+        self.thresholds = [THRESHOLD_RESET] * CLASSES
+        # per class the value before the last write, and the elapsed time at the end of that write
+        self.threshold_writes = [None] * CLASSES
+        # lower bound of the testbench time since the start, which unlike `now` an `at` never moves
+        self.elapsed = 0
+        self.step_start = 0
+        self.step_name = None
         self.control = 0
         self.interrupt_enable = 0
         self.interrupts = {bit: "unknown" for bit in range(INTERRUPT_BITS)}
@@ -300,15 +319,24 @@ class Model:
 
     def step(self, command):
         handler = getattr(self, "_do_" + command.name)
+        self.step_name = command.name
         if command.name.startswith("spi_") or command.name == "drain":
             self.behind = True
         self._advance_departures(self.now)
         self._advance_timed(self.now)
+        self.step_start = self.now
         try:
             handler(*command.args)
         except ScenarioError as error:
             raise ScenarioError("line %d (%s): %s" % (command.line, command.name, error)) from None
+        self.elapsed = self._elapsed_now()
+        self.step_start = self.now
         self._open_queues()
+
+    def _elapsed_now(self):
+        if self.step_name == "at":
+            return self.elapsed
+        return self.elapsed + max(0, self.now - self.step_start)
 
     # An `at` well past the model's time puts the two clocks in step again: the testbench's
     # SPI commands and drains take longer than the model's lower bounds, its frames do not.
@@ -504,6 +532,8 @@ class Model:
                 self.reserve = data
             else:
                 self.limit = data
+        elif R["DROP_THRESHOLD_0"] <= address <= R["DROP_THRESHOLD_3"]:
+            self._threshold_write(address - R["DROP_THRESHOLD_0"], data & 0x7FFF)
         elif address == R["CONTROL"]:
             self._control(data & 0xFF, background)
         elif address == R["INTERRUPT_STATUS"]:
@@ -518,6 +548,39 @@ class Model:
             if background:
                 raise ScenarioError("a QUEUE_FLUSH write in the background is not modelled")
             self._flush(data & 0x7F)
+
+    # A threshold can be written with copies queued. It removes none of them, and the admissions that
+    # may meet it are judged by both values: those of frames that end within the settle time after
+    # the write, and those of earlier frames that may still be decided once it has taken effect. An
+    # earlier frame was already judged by the old value alone, so the write must not change its result.
+    def _threshold_write(self, klass, value):
+        if self.core_reset:
+            raise ScenarioError("a DROP_THRESHOLD write during a core reset is not modelled")
+        old = self.thresholds[klass]
+        self.thresholds[klass] = value
+        effect = self._elapsed_now() + SPI_WRITE_NS
+        self.threshold_writes[klass] = (old, effect)
+        if old == value or self.open_admission:
+            return
+        for packet in reversed(self.packets):
+            if packet.elapsed_end + ADMISSION_LATE_NS <= effect:
+                break
+            if packet.klass != klass:
+                continue
+            for number, low, high, shared_low, shared_high, values, outcome, drop in packet.decisions:
+                both = values | {value}
+                if self._judge(number, low, high, shared_low, shared_high, both) != outcome \
+                        or self._drop_range(low, high, both) != drop:
+                    raise ScenarioError("the write of DROP_THRESHOLD_%d may meet the admission of frame %d "
+                                        "to queue %d" % (klass, packet.serial, number))
+
+    # thresholds by which a copy of this class may be judged now
+    def _threshold_values(self, klass):
+        values = {self.thresholds[klass]}
+        last = self.threshold_writes[klass]
+        if last is not None and self._elapsed_now() < last[1] + THRESHOLD_SETTLE_NS:
+            values.add(last[0])
+        return values
 
     # A flush of queue q drops its copies from the head. The model takes it only where the outcome
     # is certain: every copy of q is held without credit (none can be on the wire) or by its link's
@@ -1394,21 +1457,49 @@ class Model:
 
     # Only copies that cannot have left count as certainly queued, so an admission that
     # is neither sure nor impossible is timing the scenario must avoid.
-    def _admit(self, number, certain, possible):
-        shared = self.usable_entries - f.QUEUE_COUNT * self.reserve
+    def _admit(self, number, certain, possible, packet=None):
         shared_possible = sum(max(0, count - self.reserve) for count in possible)
         shared_certain = sum(max(0, count - self.reserve) for count in certain)
         low, high = certain[number], possible[number]
-        if high < self.reserve or (high < self.limit and shared_possible < shared):
-            return True
-        if low >= self.reserve and (low >= self.limit or shared_certain >= shared):
-            return False
+        values = self._threshold_values(number & 3)
+        outcome = self._judge(number, low, high, shared_certain, shared_possible, values)
+        if packet is not None:
+            packet.decisions.append((number, low, high, shared_certain, shared_possible, values, outcome,
+                                     self._drop_range(low, high, values)))
+        if outcome is not None:
+            return outcome
         if self.open_admission:
             return True
         if self.departures is not None:
             return None
         raise ScenarioError("admission to queue %d depends on timing (between %d and %d "
                             "copies queued)" % (number, low, high))
+
+    # Above the reserve a copy needs room under QUEUE_LIMIT and under its class's threshold, which may
+    # take any of `values`.
+    def _judge(self, number, low, high, shared_certain, shared_possible, values):
+        shared = self.usable_entries - f.QUEUE_COUNT * self.reserve
+        tightest = min(self.limit, min(values))
+        loosest = min(self.limit, max(values))
+        if high < self.reserve or (high < tightest and shared_possible < shared):
+            return True
+        if low >= self.reserve and (low >= loosest or shared_certain >= shared):
+            return False
+        return None
+
+    # A refused copy counts as a threshold drop when its queue held at least the reserve and at least
+    # the threshold, so the count is open while the occupancy or the threshold is.
+    def _drop_range(self, low, high, values):
+        certain = low >= max(self.reserve, max(values))
+        possible = high >= max(self.reserve, min(values))
+        return (1 if certain else 0, 1 if possible else 0)
+
+    def _refuse(self, packet, alternative, number, certain, possible):
+        packet.refused[alternative].append(number)
+        values = self._threshold_values(number & 3)
+        lo, hi = self._drop_range(certain[number], possible[number], values)
+        if hi:
+            packet.drops.setdefault(alternative, []).append((number, lo, hi))
 
     # pages and descriptors
 
@@ -1473,6 +1564,7 @@ class Model:
             self.at_lead = gap * WORD_NS
         self.now = start + words * WORD_NS * (1 - 1e-4)
         packet = Packet(len(self.packets), group, klass, length, payload, start, self.now)
+        packet.elapsed_end = self._elapsed_now()
         self.packets.append(packet)
         if self.behind:
             self.unsynchronized += 1
@@ -1629,7 +1721,7 @@ class Model:
                         frozen_states[number] = state
                         possible[number] += 1
                     continue
-                admit = self._admit(number, certain, possible)
+                admit = self._admit(number, certain, possible, packet)
                 if admit is None:
                     admit = self._departure_of(number, packet) is not None
                     self.resolved["admitted" if admit else "refused"] += 1
@@ -1640,7 +1732,7 @@ class Model:
                     if len(bitmaps) == 1:
                         certain[number] += 1
                 else:
-                    packet.refused[alternative].append(number)
+                    self._refuse(packet, alternative, number, certain, possible)
         for number, alternatives in sorted(queued.items()):
             copy = self._enqueue(packet, number, alternatives)
             if number in frozen_states:
@@ -1705,7 +1797,9 @@ class Model:
         if any(self._admit(number, certain, possible) is True for number in numbers):
             return True
         packet.fates["only"] = "committed"
-        packet.refused["only"] = numbers
+        packet.refused["only"] = []
+        for number in numbers:
+            self._refuse(packet, "only", number, certain, possible)
         self._make_optional(packet, "backlog", key=("backlog", packet.serial))
         return True
 
@@ -1756,6 +1850,7 @@ class Model:
         packet.alternatives = [fate, old]
         packet.fates = {fate: fate, old: packet.fates[old]}
         packet.refused = {fate: [], old: packet.refused[old]}
+        packet.drops = {old: packet.drops[old]} if old in packet.drops else {}
         for copy in packet.copies:
             copy.alternatives = {old}
         if packet.page_count:
@@ -1958,6 +2053,8 @@ class Model:
                 for number in packet.refused[alternative]:
                     add(R["COPIES_REFUSED"], 1)
                     add(QUEUE_COUNTERS + 4 * number + 1, 1)
+                for number, lo, hi in packet.drops.get(alternative, []):
+                    add(R["THRESHOLD_DROPS_0"] + (number & 3), lo, hi)
             options.append(terms)
         keys = set().union(*options)
         return {key: (min(option.get(key, (0, 0))[0] for option in options),
@@ -2059,6 +2156,8 @@ class Model:
             return self.reserve
         if address == R["QUEUE_LIMIT"]:
             return self.limit
+        if R["DROP_THRESHOLD_0"] <= address <= R["DROP_THRESHOLD_3"]:
+            return self.thresholds[address - R["DROP_THRESHOLD_0"]]
         if address == R["FREE_PAGES"]:
             lost = self._lost("pages")
             return (self.page_count - lost[1] - pages[1], self.page_count - lost[0] - pages[0])

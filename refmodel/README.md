@@ -80,7 +80,8 @@ checked across every later phase. Counters are 32 bits and wrap, and differences
 | FROZEN_QUEUES_0 to _3 | the bit of a frozen queue once its freeze is certain, unknown before that and until its flush has ended |
 | QUEUE_FLUSH | the queue last written, bit 31 clear from 10 us after the write that started the flush, unknown before |
 | CREDIT_GOOD, RESYNCS, SRAM_TURNAROUNDS, SRAM_CYCLES_BUSY | not predicted |
-| configuration registers | the value last written |
+| THRESHOLD_DROPS_0 to _3 | exact from the frames, a range where the occupancy or the threshold at a refusal is open |
+| configuration registers | the value last written (DROP_THRESHOLD_0 to _3 in bits 14 to 0, 4096 after reset) |
 | ECC_INJECT | bits 31 and 18 to 0 as written; bit 31 clear from 1 us after the write that took the flip (the log's `inject` line or the settle of a flipped group write) or after the start of an SRAM reset that dropped a pending SRAM injection, unknown before that, and set for good for memory values 10 to 15 |
 
 An `spi_poll` must match the value that the model predicts at its limit, which must be exact under its
@@ -145,13 +146,28 @@ left, page or descriptor exhaustion that depends on timing, a flip into a page w
 or into a packet that may have been read, a frame with a length error whose payload holds a frame
 delimiter (two IDLE words, SOF0, SOF1), an ingress slip while the link is down, of 0 or more than 8 bits,
 or that takes a lane more than 8 bits from where it started, a frame while the ingress clock is stopped or
-after an ingress reset before `ingress_train`, a change of QUEUE_RESERVE or QUEUE_LIMIT with any queue not empty,
+after an ingress reset before `ingress_train`, a change of QUEUE_RESERVE or QUEUE_LIMIT with any queue not empty, a DROP_THRESHOLD write
+that may meet an admission whose outcome it changes,
 `expect_latency` before anything but a good fanout-one frame into an empty queue with credit, a `probe`
 behind copies of its queue that break the rules of Probes behind copies of their queue, an
 ECC_INJECT written in the foreground other than a group table injection, an injection under load
 whose logged write the model does not model, a QUEUE_FLUSH write while the last flush may still run or
 of a queue whose copies may be on the wire while its link is up or carry an injected error, and a copy
 for a queue within the time its flush may run.
+
+## Drop thresholds
+
+Above its reserve a copy is admitted only below QUEUE_LIMIT and below its class's DROP_THRESHOLD, and a
+refused copy whose queue held at least the reserve and at least the threshold adds to THRESHOLD_DROPS of its
+class as well as to COPIES_REFUSED and the queue's refused statistic. A frozen queue's refusals never count
+there. Unlike QUEUE_RESERVE and QUEUE_LIMIT, a threshold may be written with copies queued, and the write
+removes none of them. A frame that ends less than 1 us after the write (the 350 ns of a posted write and
+four core cycles, with room) is judged by both values, and where they differ its admission depends on
+timing. A frame that ended less than 20 us before the write may still be decided after it (twelve waiting
+packets of fanout 32 ahead of it), so the model looks back at how its copies were judged and raises
+`ScenarioError` if the new value would change an outcome or a drop count. Both bounds are the model's,
+from the interfaces document's posted-write figure and the splitter's backlog, not from a measurement. A
+threshold write during a core reset, or in the background, is not modelled.
 
 ## Injections under load
 
