@@ -118,6 +118,11 @@ a data edge at the pins.
    * - group_readback_errors
      - group read-backs of entries with a single and a double injected error
      -
+   * - drop_thresholds
+     - per-class drop thresholds on held queues, each class stopping at its own depth, one threshold
+       below the reserve, a threshold lowered below a queue's occupancy, a core reset between two fills
+     - a threshold write that meets an admission is kept out of the case, because its outcome is open
+       (interfaces document, Where requests meet), and a frozen queue at its threshold is not driven
 
 A case that fails on the design as it stands is listed in ``tests/cases/known_failures.txt`` with its
 reason. It still runs in CI and its failure is printed; the run fails if a listed case starts to pass, so

@@ -33,6 +33,7 @@ tests fail on a stale one).
 | latency_after_last_pick | 40 pairs of fanout-one packets for queue 54 on link 1, whose seven other class 2 queues hold about 400 cells of 1,500-byte copies: a two-cell copy, 2.2 to 3.6 us of IDLE, then a one-cell `probe`, with 3 us of IDLE before each pair; a probe is held to 2 us where the log's `sram_read` lines show every word of the copies ahead of it read by its last payload byte, so that its queue was empty, and the check fails if fewer than half of the probes are | 615 us |
 | sram_reset_injection | an SRAM injection (ECC_INJECT memory 0, data bit 51) armed on an idle engine, then an SRAM reset of 4 us: ECC_INJECT reads disarmed after it, and the traffic that follows takes no flip (no `inject` line, SRAM_CORRECTED unchanged) | 354 us |
 | group_readback_errors | three read-backs of a group entry written with a single error (codeword bit 14) and three of one written with a double error (bits 14 and 3): the corrected bitmap and the entry as read, ECC_CORRECTED and ECC_UNCORRECTABLE up by one per read-back, interrupt bit 0 after the double | 445 us |
+| drop_thresholds | DROP_THRESHOLD_0 to _3 read after reset and after writes; a reserve of 4 and thresholds 4096, 12, 8 and 2 by class on destinations 5 and 9 held at a window of zero, so class 0 holds 14 copies, class 1 stops at 12, class 2 at 8 and class 3 at its reserve of 4 (a threshold below the reserve does not bind); THRESHOLD_DROPS_0 to _3, COPIES_REFUSED and the per-queue refused counts; class 0 lowered to 6 below its 14 queued copies, which all stay and are delivered while the next copies are dropped; a core reset keeps thresholds and counters, and class 2 still stops at 8 after it | 767 us |
 | full_lost_pages | a double-bit page-link injection written in the background as a 9,216-byte frame of fanout two arrives, so a link after its first page takes it: both copies arrive as the cells before the bad link, COPIES_TRUNCATED 2, and the free walk adds the rest of that one chain (at most 18 pages) to LOST_PAGES; traffic of every length goes on, and a core reset gives the pages back and keeps LOST_PAGES (outside `--ci`) | 989 us |
 
 Every case runs with the board impairments of the top-level testbench: lane skew, bounded jitter and
@@ -40,7 +41,7 @@ duty-cycle distortion on the ingress and credit links, and an eye monitor on eve
 can set its own testbench plusargs in a comment of its first step that starts with `tb_args:`, which
 `tb/top/run.sh` reads from the stimulus.
 
-The lower bounds of the 26 short cases add up to 15.1 ms of simulated time. Most of it is SPI traffic at
+The lower bounds of the 27 short cases add up to 15.9 ms of simulated time. Most of it is SPI traffic at
 10 MHz, explicit waits and link bring-up before the first command, so fewer counter reads are the cheapest
 way to shorten a run. `scenario.py` prints the figure for each case.
 
