@@ -36,4 +36,17 @@ for bits in 9 14; do
     tally_run "pool bits $bits, seed $seed" "$log"
   done
 done
+# The drop thresholds, with the ports that build assumes (see the testbench), on the small pool
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_queue_manager_spec \
+    -GPOOL_BITS=9 +define+DROP_THRESHOLDS -I"$root/rtl/common" -y "$root/rtl/core" -y "$root/rtl/common" \
+    --Mdir "$out/obj_thresholds" -o tb_queue_manager_spec "$here/tb_queue_manager_spec.sv" \
+    > "$out/build_thresholds.log" 2>&1; then
+  echo "drop thresholds: build failed, see $out/build_thresholds.log"
+  grep -m 3 '%Error' "$out/build_thresholds.log" || true
+  failed=$((failed + 1))
+else
+  log=$out/run_thresholds.log
+  "$out/obj_thresholds/tb_queue_manager_spec" +seed=1 > "$log" 2>&1 || true
+  tally_run "drop thresholds, pool bits 9" "$log"
+fi
 finish_runs

@@ -64,6 +64,16 @@ module tb_queue_manager_spec;
     wire         enqueue_event, refuse_event, pick_event;
     wire [6:0]   enqueue_event_queue, pick_event_queue;
 
+    // Drop thresholds by class. The documents name no ports, so this build assumes these: class c's
+    // threshold in drop_thresholds[15c+14:15c], and threshold_drop_event with threshold_drop_class
+    // pulsed beside refuse_event for every refusal that THRESHOLD_DROPS_c counts.
+    reg  [14:0]  drop_threshold[4] = '{15'd4096, 15'd4096, 15'd4096, 15'd4096};
+`ifdef DROP_THRESHOLDS
+    wire [59:0]  drop_thresholds = {drop_threshold[3], drop_threshold[2], drop_threshold[1], drop_threshold[0]};
+    wire         threshold_drop_event;
+    wire [1:0]   threshold_drop_class;
+`endif
+
     queue_manager #(.POOL_BITS(POOL_BITS)) dut (
         .clock(clock), .reset(reset),
         .enqueue_valid(enqueue_valid), .enqueue_ready(enqueue_ready), .enqueue_queue(enqueue_queue),
@@ -98,6 +108,10 @@ module tb_queue_manager_spec;
         .enqueue_event(enqueue_event), .refuse_event(refuse_event),
         .enqueue_event_queue(enqueue_event_queue),
         .pick_event(pick_event), .pick_event_queue(pick_event_queue)
+`ifdef DROP_THRESHOLDS
+        , .drop_thresholds(drop_thresholds), .threshold_drop_event(threshold_drop_event),
+        .threshold_drop_class(threshold_drop_class)
+`endif
     );
 
     // Results
@@ -153,6 +167,8 @@ module tb_queue_manager_spec;
 
     // Per-queue copy counters for the event outputs
     integer model_enqueued[128], model_refused[128], model_picked[128];
+    integer model_drops[4] = '{0, 0, 0, 0}, seen_drops[4] = '{0, 0, 0, 0};
+    integer model_drops_open = 0;
     integer seen_enqueued[128], seen_refused[128], seen_picked[128];
 
     function automatic integer cells_of(input integer length);
@@ -173,10 +189,10 @@ module tb_queue_manager_spec;
     // refused at the limit or when the bound already fills the shared part. The directed cases below
     // follow the tags exactly.
     // A queue below its reserve always admits, whatever the limit.
-    function automatic integer admit(input integer own, input integer shared_used);
+    function automatic integer admit(input integer q, input integer own, input integer shared_used);
         automatic integer shared_size = POOL_USABLE - 128 * queue_reserve;
         if (own < queue_reserve) return 1;
-        if (own >= queue_limit) return 0;
+        if (own >= queue_limit || own >= drop_threshold[q & 3]) return 0;
         return (shared_used >= shared_size) ? 0 : 2;
     endfunction
 
@@ -192,8 +208,8 @@ module tb_queue_manager_spec;
             if (low > queue_reserve) shared_low += low - queue_reserve;
             if (high > queue_reserve) shared_high += high - queue_reserve;
         end
-        a = admit(own_low, shared_low);
-        b = admit(own_high, shared_high);
+        a = admit(q, own_low, shared_low);
+        b = admit(q, own_high, shared_high);
         return (a == b) ? a : 2;
     endfunction
 
@@ -370,6 +386,11 @@ module tb_queue_manager_spec;
                 end else begin
                     copy_state[id] = 2;
                     model_refused[q]++;
+                    // a threshold drop needs the reserve and the threshold reached, in a queue not frozen
+                    if (!frozen[q] && count_accepted[q] >= queue_reserve && count_accepted[q] >= drop_threshold[q & 3]) begin
+                        if (expected == 2) model_drops_open++;
+                        else model_drops[q & 3]++;
+                    end
                     note(frozen[q] ? "refused by a frozen queue" : "refused by admission");
                     if (copy_next_cell[id] != 0) check(0, "admission", $sformatf("refused copy %0d of queue %0d had cells read", id, q));
                     foreach (queue_list[q][i]) if (queue_list[q][i] == id) begin queue_list[q].delete(i); break; end
@@ -558,6 +579,13 @@ module tb_queue_manager_spec;
             if (refuse_event) seen_refused[enqueue_event_queue]++;
             if (pick_event) seen_picked[pick_event_queue]++;
             check(!(enqueue_event && refuse_event), "events", "enqueue_event and refuse_event together");
+`ifdef DROP_THRESHOLDS
+            if (threshold_drop_event) begin
+                seen_drops[threshold_drop_class]++;
+                check(refuse_event && threshold_drop_class == enqueue_event_queue[1:0], "threshold drops",
+                      $sformatf("threshold_drop_event class %0d without a refusal of that class", threshold_drop_class));
+            end
+`endif
         end
     end
 
@@ -664,6 +692,12 @@ module tb_queue_manager_spec;
         end
         check(wrong_ready == 0, "idle", $sformatf("%s: queue_ready wrong on %0d queues", name, wrong_ready));
         check(wrong_events == 0, "events", $sformatf("%s: event outputs differ on %0d queues", name, wrong_events));
+`ifdef DROP_THRESHOLDS
+        for (integer c = 0; c < 4; c++)
+            check(seen_drops[c] >= model_drops[c] && seen_drops[c] - model_drops[c] <= model_drops_open,
+                  "threshold drops", $sformatf("%s: class %0d threshold drops %0d, expected %0d (and up to %0d near a departure)",
+                                               name, c, seen_drops[c], model_drops[c], model_drops_open));
+`endif
         check(pool_free == POOL_USABLE - held, "pool_free",
               $sformatf("%s: pool_free %0d, expected %0d", name, pool_free, POOL_USABLE - held));
     endtask
@@ -887,6 +921,51 @@ module tb_queue_manager_spec;
             queue_limit = 4096;
             check_quiet("limit");
         end
+
+`ifdef DROP_THRESHOLDS
+        // Drop thresholds by class on one held destination: reserve 2, limit 8, thresholds 4096, 6, 4
+        // and 1, so the queues stop at 8, 6, 4 and the reserve of 2
+        begin
+            automatic integer held[4] = '{8, 6, 4, 2};
+            automatic integer drops_before[4];
+            queue_reserve = 2;
+            queue_limit = 8;
+            drop_threshold = '{15'd4096, 15'd6, 15'd4, 15'd1};
+            for (integer q = 80; q < 84; q++) begin queue_credit_ok[q] = 0; credit_changed[q] = cycle; end
+            foreach (drops_before[c]) drops_before[c] = seen_drops[c];
+            for (integer q = 80; q < 84; q++)
+                for (integer k = 0; k < 10; k++) void'(one_copy(q, 60, 0));
+            wait_enqueues(4000, "thresholds");
+            wait_cycles(10);
+            for (integer c = 0; c < 4; c++) begin
+                check(queue_list[80 + c].size() == held[c], "threshold admission",
+                      $sformatf("class %0d: %0d copies held, expected %0d", c, queue_list[80 + c].size(), held[c]));
+                check(seen_drops[c] - drops_before[c] == ((c == 0) ? 0 : 10 - held[c]), "threshold drops",
+                      $sformatf("class %0d: %0d threshold drops, expected %0d", c, seen_drops[c] - drops_before[c],
+                                (c == 0) ? 0 : 10 - held[c]));
+            end
+            note("threshold reached");
+
+            // a threshold lowered below the occupancy removes nothing and drops the next copies
+            drop_threshold[1] = 15'd3;
+            wait_cycles(8);
+            check(queue_list[81].size() == 6 && pool_free == POOL_USABLE - 20, "threshold admission",
+                  $sformatf("lowered threshold: %0d copies held, pool_free %0d", queue_list[81].size(), pool_free));
+            drops_before[1] = seen_drops[1];
+            for (integer k = 0; k < 2; k++) void'(one_copy(81, 60, 0));
+            wait_enqueues(2000, "lowered threshold");
+            check(queue_list[81].size() == 6 && seen_drops[1] - drops_before[1] == 2, "threshold drops",
+                  $sformatf("lowered threshold: %0d held, %0d drops", queue_list[81].size(), seen_drops[1] - drops_before[1]));
+
+            for (integer q = 80; q < 84; q++) begin queue_credit_ok[q] = 1; credit_changed[q] = cycle; end
+            for (integer q = 80; q < 84; q++) drain_queue(q, 8000);
+            wait_idle(8000, "thresholds");
+            drop_threshold = '{15'd4096, 15'd4096, 15'd4096, 15'd4096};
+            queue_reserve = 32;
+            queue_limit = 4096;
+            check_quiet("thresholds");
+        end
+`endif
 
         // Shared part filled from four queues, then another queue still gets its whole reserve
         begin

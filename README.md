@@ -268,9 +268,13 @@ only.
     documents repeat each other's reporting block and run script, which could be shared.
 27. **Per-queue drop thresholds by class are not built.** The requirements' later change adds them, extending
     the queue manager and register bank by under a tenth, with the image closed again on the same pinout. The
-    design has one QUEUE_LIMIT for every queue, and no register, RTL, test or document holds a threshold per
-    queue or per class. The work on this image has gone to the release targets and to mending the defects
-    found at its pins, and the change has not been started.
+    specification and the interfaces document now give DROP_THRESHOLD_c and THRESHOLD_DROPS_c, the reference
+    model predicts them, and the top-level case drop_thresholds and the queue manager's threshold build
+    (DROP_THRESHOLDS, on ports that the testbench assumes) check them, but the RTL has none of it. The case is
+    therefore listed in tests/cases/known_failures.txt, and the threshold build of the queue manager's unit
+    test fails to compile, which fails `make unit`. A threshold write that may meet an admission whose outcome
+    it changes is refused by the model (ScenarioError), so no case drives one, and no case drives a frozen
+    queue held at its threshold.
 28. **SRAM injection at the end of an SRAM reset.** An injection pending at an SRAM reset or written during it
     is acknowledged unused and its arm bit clears. One that reaches the SRAM domain in its last few cycles
     before the reset is released may still land on the first write after it (interfaces document, Where
