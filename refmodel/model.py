@@ -53,7 +53,7 @@ SPLIT_HELD = 13              # packets the splitter holds that a frame cannot pa
 SPLIT_WAIT_SCALE = 3         # a packet's wait in the splitter, as a multiple of its wait in the model's splitter
 THRESHOLD_SETTLE_NS = 1000   # a posted write has taken effect this long after its transaction (350 ns and four core cycles)
 ADMISSION_LATE_NS = 20000    # a frame's copies are decided by this long after its end, twelve packets of fanout 32 ahead
-THRESHOLD_RESET = 4096
+THRESHOLD_RESET = 0x7FFF
 CLASSES = 4
 
 REGISTERS = {

@@ -17,7 +17,7 @@ def reads(model):
     return {read["name"]: (read["lo"], read["hi"]) for read in model.expectation()["reads"]}
 
 
-# destination 2 held without credit, reserve 2, thresholds 4096, 5, 3 and 1 by class
+# destination 2 held without credit, reserve 2, class 0 left at its reset threshold, 5, 3 and 1 for classes 1 to 3
 def held(*parts):
     setup = ["spi_write 0105 00000002", "spi_write 0131 00000005", "spi_write 0132 00000003",
              "spi_write 0133 00000001"] + group(1, [2])
@@ -38,7 +38,7 @@ class ThresholdTest(unittest.TestCase):
         model = run(stimulus("spi_read_log 0130", "spi_write 0132 00000040", "spi_read_log 0132",
                              "spi_write 0133 0000ffff", "spi_read_log 0133"))
         got = reads(model)
-        self.assertEqual(got["DROP_THRESHOLD_0"], (4096, 4096))
+        self.assertEqual(got["DROP_THRESHOLD_0"], (0x7FFF, 0x7FFF))
         self.assertEqual(got["DROP_THRESHOLD_2"], (64, 64))
         self.assertEqual(got["DROP_THRESHOLD_3"], (0x7FFF, 0x7FFF))
 

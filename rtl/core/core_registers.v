@@ -134,7 +134,7 @@ module core_registers #(
             weights       <= 12'h124;
             queue_reserve <= 15'd32;
             queue_limit   <= 15'd4096;
-            drop_threshold <= {4{15'd4096}};
+            drop_threshold <= {4{15'h7FFF}};
             inject_memory <= 4'd0;
             inject_arm    <= 1'b0;
             inject_double <= 1'b0;

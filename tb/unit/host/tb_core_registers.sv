@@ -541,7 +541,7 @@ module tb_core_registers;
         // drop thresholds: reset value, read-back of 15 bits per class, and the class drop counts on
         // every cycle, on consecutive cycles of one class, and in random mixes
         for (int c = 0; c < 4; c++) begin
-            threshold_model[c] = 15'd4096;
+            threshold_model[c] = 15'h7FFF;
             threshold_drops_model[c] = 0;
         end
         check_thresholds("after the configuration reset");
@@ -945,7 +945,7 @@ module tb_core_registers;
         expect_register(16'h0123, 32'd0);
         expect_register(16'h0107, 32'd0);
         for (int c = 0; c < 4; c++) begin
-            threshold_model[c] = 15'd4096;
+            threshold_model[c] = 15'h7FFF;
             threshold_drops_model[c] = 0;
         end
         check_thresholds("after a configuration reset");

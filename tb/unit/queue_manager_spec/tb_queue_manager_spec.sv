@@ -64,15 +64,15 @@ module tb_queue_manager_spec;
     wire         enqueue_event, refuse_event, pick_event;
     wire [6:0]   enqueue_event_queue, pick_event_queue;
 
-    // Drop thresholds by class. The documents name no ports, so this build assumes these: class c's
-    // threshold in drop_thresholds[15c+14:15c], and threshold_drop_event with threshold_drop_class
-    // pulsed beside refuse_event for every refusal that THRESHOLD_DROPS_c counts.
+    // Drop thresholds by class: class c's threshold in drop_threshold[16c+15:16c], and a one-hot
+    // threshold_drop_event pulsed beside refuse_event for every refusal that THRESHOLD_DROPS_c counts
     reg  [14:0]  drop_threshold[4] = '{15'd4096, 15'd4096, 15'd4096, 15'd4096};
-`ifdef DROP_THRESHOLDS
-    wire [59:0]  drop_thresholds = {drop_threshold[3], drop_threshold[2], drop_threshold[1], drop_threshold[0]};
-    wire         threshold_drop_event;
-    wire [1:0]   threshold_drop_class;
-`endif
+    wire [63:0]  drop_thresholds = {1'b0, drop_threshold[3], 1'b0, drop_threshold[2],
+                                    1'b0, drop_threshold[1], 1'b0, drop_threshold[0]};
+    wire [3:0]   threshold_drop_onehot;
+    wire         threshold_drop_event = |threshold_drop_onehot;
+    wire [1:0]   threshold_drop_class = {threshold_drop_onehot[3] | threshold_drop_onehot[2],
+                                         threshold_drop_onehot[3] | threshold_drop_onehot[1]};
 
     queue_manager #(.POOL_BITS(POOL_BITS)) dut (
         .clock(clock), .reset(reset),
@@ -80,7 +80,7 @@ module tb_queue_manager_spec;
         .enqueue_descriptor(enqueue_descriptor), .enqueue_fanout_one(enqueue_fanout_one),
         .enqueue_done(enqueue_done), .enqueue_accepted(enqueue_accepted),
         .queue_reserve(queue_reserve), .queue_limit(queue_limit),
-        .drop_threshold({4{16'd4096}}), .threshold_drop_event(),
+        .drop_threshold(drop_thresholds), .threshold_drop_event(threshold_drop_onehot),
         .queue_ready(queue_ready), .queue_expedite(queue_expedite),
         .queue_credit_ok(queue_credit_ok), .queue_clear(queue_clear), .link_up(4'hf),
         .pick_valid(pick_valid), .pick_queue(pick_queue), .pick_sequence(pick_sequence),
@@ -109,10 +109,6 @@ module tb_queue_manager_spec;
         .enqueue_event(enqueue_event), .refuse_event(refuse_event),
         .enqueue_event_queue(enqueue_event_queue),
         .pick_event(pick_event), .pick_event_queue(pick_event_queue)
-`ifdef DROP_THRESHOLDS
-        , .drop_thresholds(drop_thresholds), .threshold_drop_event(threshold_drop_event),
-        .threshold_drop_class(threshold_drop_class)
-`endif
     );
 
     // Results
@@ -929,6 +925,7 @@ module tb_queue_manager_spec;
         begin
             automatic integer held[4] = '{8, 6, 4, 2};
             automatic integer drops_before[4];
+            automatic integer saved_reserve = queue_reserve, saved_limit = queue_limit;
             queue_reserve = 2;
             queue_limit = 8;
             drop_threshold = '{15'd4096, 15'd6, 15'd4, 15'd1};
@@ -962,8 +959,8 @@ module tb_queue_manager_spec;
             for (integer q = 80; q < 84; q++) drain_queue(q, 8000);
             wait_idle(8000, "thresholds");
             drop_threshold = '{15'd4096, 15'd4096, 15'd4096, 15'd4096};
-            queue_reserve = 32;
-            queue_limit = 4096;
+            queue_reserve = saved_reserve;
+            queue_limit = saved_limit;
             check_quiet("thresholds");
         end
 `endif

@@ -81,7 +81,7 @@ checked across every later phase. Counters are 32 bits and wrap, and differences
 | QUEUE_FLUSH | the queue last written, bit 31 clear from 10 us after the write that started the flush, unknown before |
 | CREDIT_GOOD, RESYNCS, SRAM_TURNAROUNDS, SRAM_CYCLES_BUSY | not predicted |
 | THRESHOLD_DROPS_0 to _3 | exact from the frames, a range where the occupancy or the threshold at a refusal is open |
-| configuration registers | the value last written (DROP_THRESHOLD_0 to _3 in bits 14 to 0, 4096 after reset) |
+| configuration registers | the value last written (DROP_THRESHOLD_0 to _3 in bits 14 to 0, 32,767 after reset) |
 | ECC_INJECT | bits 31 and 18 to 0 as written; bit 31 clear from 1 us after the write that took the flip (the log's `inject` line or the settle of a flipped group write) or after the start of an SRAM reset that dropped a pending SRAM injection, unknown before that, and set for good for memory values 10 to 15 |
 
 An `spi_poll` must match the value that the model predicts at its limit, which must be exact under its
