@@ -357,6 +357,81 @@ alone. The cases B1 to B13 fail on the change as first proposed.
      - The field is already [3:0].
      - core register unit test.
 
+Drop thresholds by class
+------------------------
+
+The requirements' later change adds a drop threshold for the queues of each class (DROP_THRESHOLD_c,
+applied above the reserve beside QUEUE_LIMIT, with its refusals counted in THRESHOLD_DROPS_c). Its plan was
+broken the same way before its RTL was written, from the requirements and the change alone. The cases T1 to
+T8 fail on the plan as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A write of DROP_THRESHOLD_3 from 4,096 to 64 meets a stream of class-3 copies. The plan's window
+       ("within four core cycles") names no end that a test can see, and one copy could be refused by the
+       new value but counted against the old, so COPIES_REFUSED moves and THRESHOLD_DROPS_3 does not.
+     - medium
+     - The write is executed before the bridge answers and applied within four core cycles, and each copy's
+       admission, tag and count come from one set of values.
+     - queue manager unit test (threshold and limit written, raised and lowered, against one admission a
+       cycle; the write applied two cycles late and five cycles early both fail it); the reference model
+       judges copies near a write by both values.
+   * - T2
+     - At reset the thresholds equal QUEUE_LIMIT's default of 4,096, so a held queue's 4,097th copy counts
+       as a threshold drop with no threshold written, and a host that raises QUEUE_LIMIT is stopped at 4,096.
+     - medium
+     - The thresholds reset to 32,767, above the pool, so they bind only once written.
+     - drop_thresholds reads 32,767 after reset; core register unit test.
+   * - T3
+     - The plan has no test, no reference-model rule and no review rows, so a design that ignores the
+       thresholds passes every case.
+     - medium
+     - A top-level case, unit checks, the model's rule and these rows.
+     - drop_thresholds (fails on the RTL without thresholds with 93 differences); queue manager unit tests
+       (the writer's and the one from the documents); reference-model tests; planted-fault rows drawn from the
+       queue manager and the core registers.
+   * - T4
+     - A registered copy of the thresholds that the core reset clears would let a queue fill to 4,096 while
+       the register reads 64, and a counter enable taken through logic from a flip-flop that the core reset
+       clears asynchronously could step part of the 32-bit count.
+     - low
+     - The queue manager's copies are reloaded every cycle and have no reset; the refusal events reach the
+       counters by the registered path of COPIES_REFUSED.
+     - drop_thresholds (core reset in the middle, the class still stops at its threshold after it); the reset
+       check of the netlist, which failed on the first RTL of the change and passes now.
+   * - T5
+     - The example thresholds 4,096, 1,024, 256 and 64 leave class 0 nothing sure: 13 stalled class-1 queues
+       take the whole shared part.
+     - low
+     - The bound of a class's sure share is given with an example that meets it (4,096, 128, 96, 64).
+     - specification (Queues, scheduling and credits); arithmetic only.
+   * - T6
+     - A copy decided in the cycle in which its queue freezes is counted or not depending on the sampling.
+     - low
+     - The interfaces document allows either.
+     - not tested: no unit test or case freezes a queue that is at its threshold.
+   * - T7
+     - Two copies for a queue at threshold − 1 in consecutive cycles must see each other, or the queue ends
+       at threshold + 1.
+     - low
+     - The threshold compare uses the forwarded occupancy of the limit compare.
+     - queue manager unit test (drops on consecutive cycles, 39 of 40 copies back to back).
+   * - T8
+     - The requirement's size of the change (under a tenth of the queue manager and register bank) is neither
+       derived nor measured.
+     - low
+     - Measure each unit before and after.
+     - runs/drop-thresholds.md: the queue manager grows by 2.8% in LUT4 slots, the core register block by
+       12.3%, which is above a tenth.
+
 Status
 ------
 
