@@ -435,6 +435,11 @@ T8 fail on the plan as first written.
 Status
 ------
 
+On commit 9c372cf, the release run (runs/release-1.2.md) ran the tests named in rows T1 to T8 from a clean
+checkout: the case drop_thresholds, the unit tests of the queue manager (its writer's and the one from the
+documents) and of the core registers, the reference-model tests and the reset check of the netlist, with
+every full-length run and the place and route on four seeds. Row T6 has no test.
+
 On commit 85b2fd1, the release run (runs/release-1.0.md) ran every named test and run from a clean checkout:
 the two models with their bug variants caught, the flush among the copy-lifecycle runs; the unit tests,
 among them the seven written from the documents; every top-level case; the full place and route on four

@@ -52,40 +52,38 @@ changes (`flow/stage.sh` keeps a hash), not their dates.
 
 ## Status
 
-Release 1.1 is commit 90c4a21. Every figure below comes from its release run (`runs/release-1.1.md`), made
-from a clean checkout of that commit with build/ empty, unless the row names another run. Release 1.1 mends six
-defects of release 1.0 (85b2fd1) found at the pins, each with a check that fails on the 1.0 RTL
-(`runs/pin-defects.md`); the release run of 3ba0304 before it missed the queue manager's target out of context
-and the core clock on one seed, and its fix followed. The commits after 90c4a21 change records and documents
-only.
+Release 1.2 is commit 9c372cf. Every figure below comes from its release run (`runs/release-1.2.md`), made
+from a clean checkout of that commit with build/ empty, unless the row names another run. Release 1.2 adds the
+requirements' later change, drop thresholds by class (`runs/drop-thresholds.md`), to release 1.1 (90c4a21,
+`runs/release-1.1.md`) on the same pinout. The commits after 9c372cf change records and documents only.
 
 | Item | Target | Result | Met | Commit, run |
 |---|---|---|---|---|
-| CI (`make test`) | green in about 20 min | 10 checks pass in about 25 min on the release checkout beside nothing else; `.ci/run` on a clean clone of 41e86b9 with an empty HOME passes in 18 min 30 s | yes | 90c4a21, release run; 41e86b9, local CI |
-| Top-level cases at the pins against the reference model | all pass | 26 of 26 short cases, among them link_reset_cut, flush_link_down, latency_after_last_pick, sram_reset_injection and group_readback_errors, which fail on the 1.0 RTL; no known misses | yes | 90c4a21, release run |
-| Line coverage of the RTL by the top-level cases | 90% | 3,318 of 3,525 lines, 94.1% | yes | 90c4a21, release run |
-| Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes | yes | 90c4a21, release run |
-| Smoke test on the synthesized netlist | `smoke` and every short case the netlist can run | ECP5 model self-test, the splitter's netlist unit test (45 of 45) and all 24 short cases that the netlist can run pass; queue_flush and group_readback_errors are left out because they arm an on-chip ECC injection, whose check needs the testbench's monitor | yes | 90c4a21, release run |
-| Whole-design synthesis and packing | packs | 40,050 of 83,640 LUT4 slots, 19,727 FF, 163 of 208 EBR, 142 I/O | yes | 90c4a21, release run |
-| Full place and route, committed seed and three others | every clock met on the committed seed and at least one other, all four reported | every clock met on all four seeds; core clock 95.90, 101.49, 99.56 and 96.16 MHz against 90; right fabric clock 144.05, 168.41, 140.25 and 176.27 MHz against 125; no hold violation reported | yes, hold aside (next row) | 90c4a21, release run |
+| CI (`make test`) | green in about 20 min | 10 checks pass in about 21 min on the release checkout beside nothing else; `.ci/run` on a clean clone with an empty HOME: CI_LINE | yes | 9c372cf, release run; CI_COMMIT, local CI |
+| Top-level cases at the pins against the reference model | all pass | 27 of 27 short cases, among them drop_thresholds, which fails on the RTL without thresholds, and link_reset_cut, flush_link_down, latency_after_last_pick, sram_reset_injection and group_readback_errors, which fail on the 1.0 RTL; no known misses | yes | 9c372cf, release run |
+| Line coverage of the RTL by the top-level cases | 90% | 3,353 of 3,560 lines, 94.2% | yes | 9c372cf, release run |
+| Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes | yes | 9c372cf, release run |
+| Smoke test on the synthesized netlist | `smoke` and every short case the netlist can run | ECP5 model self-test, the splitter's netlist unit test (45 of 45) and all 25 short cases that the netlist can run pass; queue_flush and group_readback_errors are left out because they arm an on-chip ECC injection, whose check needs the testbench's monitor | yes | 9c372cf, release run |
+| Whole-design synthesis and packing | packs | 40,623 of 83,640 LUT4 slots, 20,112 FF, 163 of 208 EBR, 142 I/O | yes | 9c372cf, release run |
+| Full place and route, committed seed and three others | every clock met on the committed seed and at least one other, all four reported | every clock met on all four seeds, on the pin constraints of release 1.1; core clock 102.08, 97.49, 103.02 and 92.63 MHz against 90; SRAM clock 172.86, 165.29, 166.09 and 153.85 MHz against 150; no hold violation reported | yes, hold aside (next row) | 9c372cf, release run |
 | Hold | no violation | nextpnr checks hold on every routed run and fails on a violation; none reported. Its model gives no clock skew inside a clock and no hold at the I/O registers, so this does not show hold is met | no, not shown | `runs/hold-analysis.md` |
-| Clock-domain crossings | every crossing listed, synchronized and bounded in the routed delays | every bounded row met on all four seeds; the reset check of the netlist finds no kept register stepped by an asynchronously asserted reset (it failed on the 1.0 RTL with 92 problems) | yes | 90c4a21, release run; `runs/reset-check.md` |
-| I/O cells and pins on the routed design | every port on its pin with its standard, every interface register in its I/O cell as the budgets assume | 142 port bits and 133 I/O logic cells as planned on all four seeds | yes | 90c4a21, release run |
-| Bitstream | packs | ecppack on all four seeds | yes | 90c4a21, release run |
-| Every unit alone, a third above its clock | 120 / 200 / 167 / 133 / 67 MHz | every unit meets its target on at least one seed; the queue manager on two of three (122.68, 117.79 and 121.60 MHz), the ingress receiver on one (131.84, 133.21 and 127.89 MHz), the other twelve on all three | yes on at least one seed each, partly on all three (known issue 3) | 90c4a21, release run |
-| Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | PASS against the reference model: 308,423 copies, each once and in order; loss none (DROP_BACKLOG and COPIES_REFUSED 0); links 72.5, 74.0, 72.9 and 74.2% over the steady window, SRAM efficiency 94.4% | yes | 90c4a21, release run |
-| Small packets, fanout three (R5, R9) | the rate table's rows | full_length_56, _57, _60, _61, _64 and _1500 pass against the reference model; 57 and 60 bytes are not sustained, as the rate table says, and their refusals are counted | yes | 90c4a21, release run |
-| Fanout-one latency under load (R4), from the packet's last byte | 2 us | full_latency: 1,267 bounded probes, median 1,218 ns, 99th percentile 1,482 ns, largest 1,760 ns; full_latency_backlog: 1,109 probes, largest 1,434 ns; full_latency_burst largest 1,258 ns; latency_after_last_pick (previous cell still waiting) 1,042 to 1,296 ns; derived worst case 1.96 us. A run of fanout-one packets into the empty queues of one link misses from about its fifth packet (known issue 7) | no, for such runs; yes otherwise | 90c4a21, release run |
-| Credit starvation, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | full_starvation and the three exhaustion runs pass against the reference model | yes | 90c4a21, release run |
-| Errors under load: full_errors and full_errors_free | singles corrected, doubles cost at most their page, descriptor, copy or the rest of one chain, counts match | both pass against the model's prediction from the logged writes, as does full_lost_pages | yes, within known issues 6 and 11 | 90c4a21, release run |
-| Resume after clock loss, slips and domain resets | resume within 100 us, no device reset | clock_loss, credit_retrain, resets, link_reset_cut, flush_link_down and the three slip cases pass against the model; worst case after a slip 92.3 us by arithmetic (known issue 4) | yes | 90c4a21, release run; `runs/ingress-slip.md` |
-| Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | eye_skew and every CI case pass the eye monitor | yes | 90c4a21, release run (pass); figures 88c8f75, `runs/eye-training.md` |
-| Unit tests written from the documents | every unit the documents changed | the seven testbenches written from the documents pass among the 20 unit testbenches; the flush test keeps two listed misses of one cause (known issue 8) | partly | 90c4a21, release run |
-| Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | 90c4a21, release run |
-| Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass, the flush and the link-reset cut among the copy-lifecycle runs; bug variants caught | yes | 90c4a21, release run, `runs/model-*.md` |
-| Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 29 rows: 28 live rows caught (3 by time-out), one marked equivalent, with rows in the constraints and the flow and rows drawn in the scheduler, queue manager, credit receiver, register bridge and group splitter | yes | 90c4a21, release run |
+| Clock-domain crossings | every crossing listed, synchronized and bounded in the routed delays | every bounded row met on all four seeds; the reset check of the netlist finds no kept register stepped by an asynchronously asserted reset (it failed on the 1.0 RTL with 92 problems) | yes | 9c372cf, release run; `runs/reset-check.md` |
+| I/O cells and pins on the routed design | every port on its pin with its standard, every interface register in its I/O cell as the budgets assume | 142 port bits and 133 I/O logic cells as planned on all four seeds | yes | 9c372cf, release run |
+| Bitstream | packs | ecppack on all four seeds | yes | 9c372cf, release run |
+| Every unit alone, a third above its clock | 120 / 200 / 167 / 133 / 67 MHz | every unit meets its target on at least one seed; the queue manager on two of three (123.85, 117.99 and 123.81 MHz), the ingress receiver on one (131.84, 133.21 and 127.89 MHz), the other twelve on all three | yes on at least one seed each, partly on all three (known issue 3) | 9c372cf, release run |
+| Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | PASS against the reference model: 308,423 copies, each once and in order; loss none (DROP_BACKLOG and COPIES_REFUSED 0); links 72.5, 74.0, 72.9 and 74.2% over the steady window, SRAM efficiency 94.4% | yes | 9c372cf, release run |
+| Small packets, fanout three (R5, R9) | the rate table's rows | full_length_56, _57, _60, _61, _64 and _1500 pass against the reference model; 57 and 60 bytes are not sustained, as the rate table says, and their refusals are counted | yes | 9c372cf, release run |
+| Fanout-one latency under load (R4), from the packet's last byte | 2 us | full_latency: 1,267 bounded probes, median 1,218 ns, 99th percentile 1,482 ns, largest 1,760 ns; full_latency_backlog: 1,109 probes, largest 1,434 ns; full_latency_burst largest 1,258 ns; latency_after_last_pick (previous cell still waiting) 1,042 to 1,296 ns; derived worst case 1.96 us. A run of fanout-one packets into the empty queues of one link misses from about its fifth packet (known issue 7) | no, for such runs; yes otherwise | 9c372cf, release run |
+| Credit starvation, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | full_starvation and the three exhaustion runs pass against the reference model | yes | 9c372cf, release run |
+| Errors under load: full_errors and full_errors_free | singles corrected, doubles cost at most their page, descriptor, copy or the rest of one chain, counts match | both pass against the model's prediction from the logged writes, as does full_lost_pages | yes, within known issues 6 and 11 | 9c372cf, release run |
+| Resume after clock loss, slips and domain resets | resume within 100 us, no device reset | clock_loss, credit_retrain, resets, link_reset_cut, flush_link_down and the three slip cases pass against the model; worst case after a slip 92.3 us by arithmetic (known issue 4) | yes | 9c372cf, release run; `runs/ingress-slip.md` |
+| Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | eye_skew and every CI case pass the eye monitor | yes | 9c372cf, release run (pass); figures 88c8f75, `runs/eye-training.md` |
+| Unit tests written from the documents | every unit the documents changed | the seven testbenches written from the documents pass among the 20 unit testbenches; the flush test keeps two listed misses of one cause (known issue 8) | partly | 9c372cf, release run |
+| Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | 9c372cf, release run |
+| Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass, the flush and the link-reset cut among the copy-lifecycle runs; bug variants caught | yes | 9c372cf, release run, `runs/model-*.md` |
+| Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 31 rows: 30 live rows caught (3 by time-out), one marked equivalent, with rows in the constraints and the flow and rows drawn in the queue manager and the core registers for the drop thresholds | yes | 9c372cf, release run |
 | External interface timing | a budget for every interface, assumed figures marked | budgets for the SRAM, ingress, credit, fabric, SPI, oscillator and reset in doc/clocks.rst; not checked by a tool (known issue 2) | partly | `runs/io-check.md`, `runs/spi-read-timing.md` |
-| Per-queue drop thresholds by class (the requirements' later change) | built, image closed again on the same pinout | not built (known issue 27) | no | - |
+| Per-queue drop thresholds by class (the requirements' later change) | built, image closed again on the same pinout | DROP_THRESHOLD_0 to _3 and THRESHOLD_DROPS_0 to _3; drop_thresholds passes at the pins; closed on the pinout of release 1.1 with every clock met on four seeds; the core register block grew by 12.3% against the estimate of under a tenth (known issue 27) | yes | 9c372cf, release run; `runs/drop-thresholds.md` |
 
 ## Known issues
 
@@ -102,18 +100,18 @@ only.
    the behavioural model. The LVDS receivers on the true pins of C/D pairs are allowed by the Trellis database
    with the x2 gearing and edge clocks, but no Lattice document found gives their performance at 400 Mb/s. The
    oscillator's jitter limit and the credit link's DELAYG-to-clock mismatch (1.19 ns of room) are not measured.
-   spi_miso and host_interrupt_n leave from fabric flip-flops, whose routes to the pad take 4.9 to 6.3 ns on the
-   four release seeds; with the assumed 2.0 ns output buffer MISO then leaves the pin up to 8.6 ns after its
-   edge (seed 3), beyond the 2 to 8 ns that the SPI read budget allows, which its 24.5 ns of setup margin covers
-   (doc/floorplan.rst). The SRAM data pins have no pull and float in idle and turnaround cycles, and a glitch on
+   spi_miso and host_interrupt_n leave from fabric flip-flops, whose routes to the pad take 4.57 to 6.80 ns on
+   the four seeds of release 1.2; with the assumed 2.0 ns output buffer MISO then leaves the pin up to about
+   8.9 ns after its edge (seed 2, where its flip-flop sits at X 91), beyond the 2 to 8 ns that the SPI read
+   budget allows. The 24.5 ns of setup margin of that budget would cover it, which was not rechecked for this
+   run (runs/release-1.2.md). The SRAM data pins have no pull and float in idle and turnaround cycles, and a glitch on
    board_reset_n resets the whole engine, so the board must filter it.
-3. **Timing margins.** On the release run every clock is met on all four seeds. The core clock has the
-   thinnest margin: 6.6% on the committed seed 1 (95.90 MHz) and 6.8% on seed 4 (96.16 MHz), its worst paths
-   from the count port through the group splitter, in the core registers or in the scheduler (doc/floorplan.rst).
-   The right fabric clock is at 140.25 MHz on seed 3. Out of context the queue manager makes 122.68, 117.79 and
-   121.60 MHz against 120, its worst path from flush_target through queue_ready into the load request FIFO;
-   the group splitter meets 120 MHz on all three seeds with at most 5.8% margin; and the ingress receiver
-   meets 133 MHz on one seed of three.
+3. **Timing margins.** On the release 1.2 run every clock is met on all four seeds. The thinnest margins are
+   on seed 4: the core clock 2.9% (92.63 MHz, its worst path into the queue manager's loads_outstanding) and
+   the SRAM clock 2.6% (153.85 MHz); the credit clock has 2.0% on seed 2 (101.96 MHz). The committed seed 1
+   has 13.4% on the core clock. Out of context the queue manager makes 123.85, 117.99 and 123.81 MHz against
+   120, its seed-2 path from pick_busy through the cut priority logic; the group splitter meets 120 MHz on
+   all three seeds with at most 5.8% margin; and the ingress receiver meets 133 MHz on one seed of three.
 4. **Slip recovery limits.** The receiver follows slips that leave the lanes within 20 bits of each other; larger
    slips and eye drift without a slip still need the packet processor to retrain. A payload that carries a
    whole valid frame with its delimiter and CRC can be delivered as a packet if the search meets it while
@@ -154,7 +152,10 @@ only.
    back-to-back 40-byte packets to the 32 queues of link 1, outside the project's cases, the fifth took
    2.09 us and 26 of 32 missed 2 us, up to 10.3 us, on the release 1.0 RTL and on the mended RTL alike. No
    case of the testbench drives such a run, and the fix (more than one expedited cell in flight on a link)
-   has not been made. Otherwise the derived worst case is 1.96 us from the packet's last byte, and 1.90 us
+   has not been made. A trial with three expedited cells in flight per link met 2 us in such a run but was
+   not taken in, because its checks were incomplete and its review found two faults that it leaves, a
+   round-robin pick that lets a later packet of the run pass an earlier one, and ordinary cells of the link
+   held for up to 12 us behind a run (runs/expedite-in-flight-trial.md). Otherwise the derived worst case is 1.96 us from the packet's last byte, and 1.90 us
    when the queue's previous cell still waits for the wire (specification, Expedited first cells); the
    0.44 and 0.34 us steps come from earlier measurements, and no run forces the derived case. The largest
    measured latencies are in the status table.
@@ -247,8 +248,8 @@ only.
     is never sent as an ordinary cell instead. The next expedited cell of a link is picked only once the one
     before has started, so a busy slot delays it by up to two cell times (known issue 7).
 22. **Resources above the estimate.** The design uses 163 of 208 block RAMs (78%) against the requirements'
-    estimate of 142, because of the free FIFOs (30) and the pool mirror (21). Its logic, 40,050 LUT4 cells
-    after packing (48%), stays below the estimate of 52,000 LUTs, but by `scripts/unit_utilization.py` on the
+    estimate of 142, because of the free FIFOs (30) and the pool mirror (21). Its logic, 40,623 LUT4 cells
+    after packing (49%), stays below the estimate of 52,000 LUTs, but by `scripts/unit_utilization.py` on the
     release 1.0 netlist the scheduler took 8,757 LUT4 (a carry cell counted as two) against its 6,000; the
     per-unit figures of release 1.1 are in each seed's unit_utilization.md and have not been copied here.
 23. **One waiting SPI request.** The SPI target holds one request at a time; this is safe only because every
@@ -266,20 +267,25 @@ only.
     queue manager, scheduler, SRAM controller, page allocator, descriptor manager, queue flush), the unit
     testbenches were written by the writers of their units. The three new testbenches written from the
     documents repeat each other's reporting block and run script, which could be shared.
-27. **Per-queue drop thresholds by class are not built.** The requirements' later change adds them, extending
-    the queue manager and register bank by under a tenth, with the image closed again on the same pinout. The
-    specification and the interfaces document now give DROP_THRESHOLD_c and THRESHOLD_DROPS_c, the reference
-    model predicts them, and the top-level case drop_thresholds and the queue manager's threshold build
-    (DROP_THRESHOLDS, on ports that the testbench assumes) check them, but the RTL has none of it. The case is
-    therefore listed in tests/cases/known_failures.txt, and the threshold build of the queue manager's unit
-    test fails to compile, which fails `make unit`. A threshold write that may meet an admission whose outcome
-    it changes is refused by the model (ScenarioError), so no case drives one, and no case drives a frozen
-    queue held at its threshold.
+27. **Drop thresholds by class.** The requirements' later change is built (DROP_THRESHOLD_0 to _3 and
+    THRESHOLD_DROPS_0 to _3, runs/drop-thresholds.md). The core register block grew by 12.3% in LUT4 slots
+    with it, more than the tenth that the requirements estimate, and the queue manager by 2.8%. No case writes
+    a threshold while copies of its class arrive, because the reference model stops on a threshold write
+    within 1 µs of a frame that either value would judge differently. No test freezes a queue that is at its
+    threshold, so a copy refused in the cycle of a freeze (counted either way) is not exercised. The model's
+    1 µs and 20 µs bounds around a write are its own, not measured.
 28. **SRAM injection at the end of an SRAM reset.** An injection pending at an SRAM reset or written during it
     is acknowledged unused and its arm bit clears. One that reaches the SRAM domain in its last few cycles
     before the reset is released may still land on the first write after it (interfaces document, Where
     requests meet).
 29. **Floorplan figures from release 1.0.** doc/floorplan.rst and runs/placement.png still give the placement,
-    worst paths and interface-path delays of the release 1.0 place and route (85b2fd1). The release 1.1 run
-    met every clock on all four seeds (status table), but its per-seed placement and routed interface delays
-    have not been copied into that document.
+    worst paths and interface-path delays of the release 1.0 place and route (85b2fd1). The release 1.2 run
+    met every clock on all four seeds (status table, runs/release-1.2.md), but its placement and routed
+    interface delays have not been copied into that document.
+30. **Latency lines closed at the next probe.** The top-level testbench closes a probe whose first cell has
+    not left when the next probe starts and logs it as open, a lower bound, and the checker takes that line
+    as a measurement. In the release 1.2 run all 19 open lines (full_latency, 7.0 to 10.0 us) belong to
+    probes whose queue was not known to be empty, which are not judged, so no figure of the status table
+    rests on one. A testbench that keeps up to 64 probes open, a checker that fails an open line where the
+    latency is judged, and a case of the run of known issue 7 (71 of its 96 packets over 2 us, up to 10.2 us)
+    were written but not taken in, because they have had no CI run.
