@@ -59,7 +59,7 @@ requirements' later change, drop thresholds by class (`runs/drop-thresholds.md`)
 
 | Item | Target | Result | Met | Commit, run |
 |---|---|---|---|---|
-| CI (`make test`) | green in about 20 min | 10 checks pass in about 21 min on the release checkout beside nothing else; `.ci/run` on a clean clone with an empty HOME: CI_LINE | yes | 9c372cf, release run; CI_COMMIT, local CI |
+| CI (`make test`) | green in about 20 min | 10 checks pass as the first stage of the release run; `.ci/run` on a clean clone of 98cce94 with an empty HOME passes in 19 min 10 s | yes | 9c372cf, release run; 98cce94, local CI (`runs/ci-local.md`) |
 | Top-level cases at the pins against the reference model | all pass | 27 of 27 short cases, among them drop_thresholds, which fails on the RTL without thresholds, and link_reset_cut, flush_link_down, latency_after_last_pick, sram_reset_injection and group_readback_errors, which fail on the 1.0 RTL; no known misses | yes | 9c372cf, release run |
 | Line coverage of the RTL by the top-level cases | 90% | 3,353 of 3,560 lines, 94.2% | yes | 9c372cf, release run |
 | Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes | yes | 9c372cf, release run |

@@ -124,3 +124,12 @@ planted-fault rows), `env -i PATH=$PATH HOME=/tmp/emptyhome CI=true TMPDIR=/tmp 
 running: `10 passed, 0 failed` in 13 min 18 s (unit 123 s with 20 units, pins 55 s, mutants 411 s with 24
 rows, 23 live rows caught, 3 of them by time-out, sim 194 s with 21 of 21 cases, coverage 93.5%). The
 commits after it change the README and the release record only.
+
+Release 1.1. On a clean clone of 41e86b9, the same command with nothing else running: `10 passed, 0 failed`
+in 18 min 30 s. On the replacement machine (Debian 13), a clean clone of ca5736a passed in 19 min 38 s with
+four other builds running beside it.
+
+Release 1.2. On a clean clone of 98cce94 (the release commit 9c372cf with its records), the same command
+with nothing else running: `10 passed, 0 failed` in 19 min 10 s (unit 197 s, pins 65 s, mutants 568 s with 31
+rows, 30 live rows caught, 3 of them by time-out, sim 299 s with 27 of 27 cases, coverage 94.2%). The commits
+after it change this record and the README only.
