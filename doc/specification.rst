@@ -513,10 +513,10 @@ returning credits. Queues of one class are not protected from each other. The th
 which is above the pool, so they bind only once the host writes them. The compares use all 15 bits.
 
 A threshold can be written at any time. A copy already queued stays queued when its queue is above a new
-threshold, so the queue refuses copies until it has drained below it. The queue manager reads the
-thresholds, QUEUE_LIMIT and QUEUE_RESERVE from the configuration registers every cycle through registers
-of its own that no reset clears, and it compares them with the same forwarded occupancy, so two copies for
-one queue in consecutive cycles see each other. Each copy's admission, shared tag and THRESHOLD_DROPS_c
+threshold, so the queue refuses copies until it has drained below it. The queue manager reloads its
+own copies of the thresholds and of the lower of each threshold and QUEUE_LIMIT from the configuration
+registers every cycle, with no reset of their own, and reads QUEUE_RESERVE directly. It compares all of
+them with the same forwarded occupancy, so two copies for one queue in consecutive cycles see each other. Each copy's admission, shared tag and THRESHOLD_DROPS_c
 count come from one set of values. The refusal events reach their counters by one registered path, which
 the core reset does not step.
 
