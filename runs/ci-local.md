@@ -132,4 +132,4 @@ four other builds running beside it.
 Release 1.2. On a clean clone of 98cce94 (the release commit 9c372cf with its records), the same command
 with nothing else running: `10 passed, 0 failed` in 19 min 10 s (unit 197 s, pins 65 s, mutants 568 s with 31
 rows, 30 live rows caught, 3 of them by time-out, sim 299 s with 27 of 27 cases, coverage 94.2%). The commits
-after it change this record and the README only.
+after it change documents and records only.
