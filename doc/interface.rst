@@ -1053,10 +1053,15 @@ Credit message and pick in one cycle
    a hold starts still leaves and counts as in flight.
 
 Expedited and ordinary cells of one queue
-   An ordinary cell of a queue is not picked while that queue's expedited first cell is between its pick
-   and the start of its serialization. An expedited first cell is not picked while any cell of its queue is
-   between its pick and the start of its serialization, so it never leaves ahead of the previous copy's
-   last cell.
+   An ordinary cell of a queue is not picked while an expedited cell of that queue is between its pick
+   and the start of its serialization. An expedited first cell is not picked while an ordinary cell of its
+   queue is between its pick and the start of its serialization, so it never leaves ahead of the previous
+   copy's last cell. It may be picked behind an expedited cell of its queue, which leaves first because a
+   link sends its expedited cells in pick order.
+
+Two expedited heads of one link
+   The head loaded first is picked first when both can be picked. While it cannot, the others are picked in
+   round-robin order.
 
 Two SRAM requests for one address
    Two writes run in acceptance order, so the later one wins. A read can be served ahead of a write still
@@ -1065,7 +1070,8 @@ Two SRAM requests for one address
 Expedited and ordinary SRAM reads
    An expedited cell is read at the next batch boundary, after the cell being read or after the write batch
    in progress (at most nine writes). Each kind stays in its own order. A full link buffer holds back the
-   ordinary requests behind the waiting one, and a busy expedite slot holds back later expedited requests.
+   ordinary requests behind the waiting one, and a link whose four expedite slots are taken holds back the
+   expedited requests behind the waiting one.
 
 Requests across a flush
    Requests present at or during a flush, up to the rise of its acknowledge, are dropped without a read or a
@@ -1076,5 +1082,6 @@ Requests across a flush
 Cell buffer slots
    A slot is rewritten only after the fabric side has released it. A commit and a release in the same cycle
    both take effect. When an expedited and an ordinary cell are both ready at word 25 of a slot, the
-   expedited one goes first, and one committed after word 25 waits a slot. A link reset cuts the cell on
+   expedited one goes first, unless the scheduler asks the link for ordinary cells first because an
+   expedited copy waits for one of them. A cell committed after word 25 waits a slot. A link reset cuts the cell on
    the wire, and every cell committed before or during the reset is flushed and counted as started.

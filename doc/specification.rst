@@ -259,7 +259,7 @@ Internal formats
      - {queue[6:0], grant[11:0], received[11:0]}
    * - Cell buffer (SRAM to fabric, per link)
      - 64
-     - eight ordinary slots (0 to 7, taken in ring order) and one expedite slot (8). Payload word k (0 to
+     - eight ordinary slots (0 to 7) and four expedite slots (8 to 11), each kind taken in ring order. Payload word k (0 to
        6) of a cell is written at address {slot[3:0], k[2:0]}. The header goes into a memory of its own
        with the cell's word count, which commits the cell, and the fabric sends it as cell word 0 ahead of
        the payload.
@@ -590,20 +590,41 @@ last byte under any load. A copy is marked expedited when it is enqueued if all 
 * the queue is empty,
 * the queue has a credit in hand.
 
-Its first cell is picked ahead of every other cell of its link as soon as none of its queue's cells is
-between the pick and the start of serialization. Its read goes ahead of queued ordinary reads and writes,
-and the transmitter sends it from a one-cell expedite slot at the next slot boundary. At most one expedited
-cell per link may be between its pick and its start. The later cells of the copy are ordinary, and none of
-them is picked while the expedited first cell is still between its pick and its start. The two reads travel
-in separate FIFOs, so the second cell could otherwise be read, sent and even retire the copy before the
-first.
+Its first cell is picked ahead of every other cell of its link. Its read goes ahead of queued ordinary reads
+and writes, and the transmitter sends it from one of the link's four expedite slots at the next slot boundary.
+The rules that keep a queue's cells in order are these:
 
-The third rule keeps credits that return together from releasing several expedited cells into one slot. The
-wait at the pick keeps an expedited first cell from overtaking the previous copy's last cell in the same
-queue, which would corrupt both packets at the fabric. A queue is empty as soon as its last copy's last cell
-has been picked, while that cell may still wait up to four cell times for the wire. The expedited cell then
-goes out two or three slots after it (see the worst case below), where an ordinary cell would wait for its
-turn among the class's busy queues and for link room.
+* An expedited first cell is not picked while an ordinary cell of its queue is between its pick and the start
+  of its serialization. It may be picked while an expedited cell of its queue is, because expedited cells go
+  through the scheduler, the SRAM controller's expedite FIFO, the expedite slots and the transmitter in pick
+  order.
+* No ordinary cell of a queue is picked while an expedited cell of that queue is between its pick and its
+  start. The two reads travel in separate FIFOs, so the second cell could otherwise be read, sent and even
+  retire the copy before the first.
+
+A queue is empty as soon as its last copy's last cell has been picked, while that cell may still wait for the
+wire. The first rule keeps an expedited first cell from overtaking that cell, which would corrupt both packets
+at the fabric.
+
+Up to three expedited cells per link may be between their pick and their start. A place frees when the
+scheduler sees a start, and the next expedited cell then reaches the buffer about 0.51 µs later at most (the
+start seen after 0.11 µs, the pick after up to 0.16 µs, the read request 0.04 µs later and the expedited read
+with its crossings about 0.2 µs). The two cells already in flight fill the next two slots (0.51 µs), so three
+places keep the link sending one expedited cell every slot. The fourth slot holds the cell on the wire.
+
+Expedited heads of a link are picked in the order in which their queues' head copies were loaded, which is
+the order in which the packets were enqueued. The scheduler keeps that order in a FIFO of queue numbers per
+link and picks the oldest head whenever it can be picked. While the oldest waits for its queue's ordinary
+cell, its credit or a hold, the other expedited heads are picked in round-robin order. An entry whose queue is
+no longer expedited is dropped when it reaches the front. A FIFO holds 32 entries, and an arrival that finds
+it full is picked in round-robin order only.
+
+Expedited cells would otherwise starve the ordinary cells of their link, since a run of 40-byte packets can
+use 91% of its slots, and an expedited copy can wait for one of those ordinary cells under the first rule.
+The transmitter therefore sends ordinary cells first while its link has one whose queue also holds an
+expedited copy. The scheduler raises that request per link from the enqueue of the expedited copy, which the
+queue manager reports, until the queue's last ordinary cell in flight has started, and it reaches the
+transmitter through two flip-flops of the fabric clock.
 
 The queue manager must not hold an expedited copy behind the wake-ups of other queues. A copy enqueued into an
 empty queue wakes the dequeue side, which loads the copy's cursor (a pool read and a descriptor body read,
@@ -759,7 +780,7 @@ the copy's own steps run while that cell waits, and its first cell is picked onc
      - 1.90 µs
 
 A cell starts when the transmitter chooses it at word 25 of the slot before its own. The first cell reaches
-the expedite slot about 0.5 µs after the previous cell's start: the scheduler sees the start after 0.11 µs
+an expedite slot about 0.5 µs after the previous cell's start: the scheduler sees the start after 0.11 µs
 (the started count takes 3 fabric cycles, its crossing 3 to 4 core cycles, the list pop and the in-flight
 flag 4 more), the pick follows after 5 core cycles or, behind five ordinary picks committed ahead, after up
 to 14 (0.16 µs), the read request 4 cycles later, and the expedited read with its crossings takes about
@@ -771,15 +792,67 @@ they end, and the rest is the path of the first table. The worst case is therefo
 A previous cell picked after the packet's last byte leaves the queue not empty at that byte, and the budget
 does not apply. The copy is then ordinary if its enqueue still finds the queue holding the previous copy.
 
+Runs of fanout-one packets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Back-to-back fanout-one packets into empty queues of one link give that link a run of expedited cells. A
+frame takes at least 0.28 µs on the ingress link (a 40-byte frame of 26 words and two IDLE words), more than
+the 0.256 µs of a slot, so the link can send such a run as fast as it arrives. Let packet i of the run end at
+t(i) and let its cell be ready for the transmitter's choice at most R after that, where R is 1.57 µs (the
+worst case above less the wait for the slot boundary and the serializer). The link sends expedited cells in
+pick order, one per slot, and picks them in arrival order, so cell i is chosen at c(i) ≤ max(t(i) + R +
+0.256 µs, c(i − 1) + 0.256 µs). Since t(i − 1) ≤ t(i) − 0.28 µs, induction gives c(i) ≤ t(i) + R + 0.256 µs,
+the bound of a single packet, and every packet of a run meets the same 1.96 µs. The three places do not
+bind either, because a cell waiting for a place reaches the buffer at most 0.51 µs after the start that
+frees it, while the two cells ahead of it take the next two slots.
+
+A run can come back to a queue whose previous cell, an expedited cell of the same run, still waits. The copy
+is then picked at once and follows that cell through the expedite path, so it is a packet of the run like any
+other.
+
+A copy whose queue's previous cell is ordinary and still waits behind a run is held at the pick until that
+cell has started. Ordinary cells go first on the link from the copy's enqueue, so that cell is chosen at the
+next word 25, or one slot later for every ordinary cell listed ahead of it. On an idle engine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step, previous ordinary cell behind a run
+     - Time
+   * - CRC words, CRC check and ingress FIFO, last SRAM write and its count, commit
+     - 0.42 µs
+   * - lookup, INIT and enqueue, the report to the scheduler and the request through two flip-flops of the
+       fabric clock
+     - 0.17 µs
+   * - next choice at word 25, the previous cell first
+     - up to 0.26 µs
+   * - start seen by the scheduler, pick, read request, expedited read
+     - 0.36 µs
+   * - at most two cells of the run chosen ahead of the copy, its own choice, to the slot, serializer
+     - up to 0.77, 0.06 and 0.05 µs
+   * - worst case, previous cell at the front of the ordinary cells
+     - 2.09 µs
+
+The copy can only reach its choice at the second slot after its own read if the run still holds two
+expedited cells picked before it, and the run has slack for that only when its own cells were not delayed.
+With one cell of the run ahead of the copy, which is what a run of back-to-back 40-byte packets leaves in
+the buffer at most of its choices, the copy leaves at 1.83 µs. Each ordinary cell listed ahead of the
+previous cell adds 0.26 µs. Under load the copy's own steps take up to 0.56 µs longer. It is then picked as
+soon as they end if the previous cell has started by that time, but cells of the run held back by the
+ordinary cells can still stand ahead of it.
+
+Ordinary cells sent first also delay the run. Each one sent ahead of a cell of the run adds 0.256 µs to that
+cell and to the cells behind it, and the run wins back 0.024 µs with every packet. On an idle engine a run
+cell has about 0.6 µs of slack under the 2 µs, enough for two such cells, and under load it has none.
+
 These derivations leave out some things, which are not bounded here:
 
-* Other expedited cells of the same link. The link has one expedite slot, and its next expedited cell is
-  picked only once the one before has started, and then reaches the slot about 0.5 µs later. The slot
-  therefore sends at most one expedited cell every two cell times (0.51 µs). Each expedited cell of
-  another queue of the link that is picked ahead of the copy adds up to 0.51 µs, and each one that starts
-  ahead of the previous copy's last cell adds 0.26 µs. Frames of 40 bytes can end every 0.28 µs, so in a
-  run of fanout-one packets into empty queues of one link each packet waits about 0.23 µs longer than the
-  one before it, and the fifth of such a run misses the budget.
+* A previous ordinary cell behind a run. The budget is met on an idle engine with at most one cell of the
+  run ahead of the copy and no ordinary cell listed ahead of the previous cell (1.83 µs). Otherwise the copy
+  can take up to 2.09 µs plus 0.26 µs for each ordinary cell listed ahead, and more under load, and the
+  cells of the run behind the ordinary cells can miss too, because every one of those cells must leave
+  before the copy's first cell.
 * The reads of the link's ordinary cells. The previous cell's 1.02 µs assumes that the SRAM controller
   reads the cells ahead of it before their slots come, as link room is sized for.
 * The 0.44 µs and 0.34 µs steps come from earlier measurements, not from a count of cycles.
@@ -827,8 +900,9 @@ Budgets
    * - Fanout-one first cell, empty queue, credit in hand, any class, any load
      - 2 µs from the packet's last byte (its last payload byte) to the cell's first bit
      - 1.40 µs at worst on an idle engine and 1.96 µs under load, 1.90 µs when the queue's previous cell still
-       waits for the wire, derived step by step in Expedited first cells. Other expedited cells of the same
-       link are not bounded there
+       waits for the wire, and the same 1.96 µs for every packet of a run into empty queues of one link,
+       derived step by step in Expedited first cells. A previous ordinary cell that waits behind a run is
+       met only on an idle engine with little ahead of it (1.83 µs) and can take up to 2.09 µs
    * - Resume after the ingress or credit clock returns
      - 100 µs
      - 10 µs of clock check, then training (ingress) or alignment and a full refresh (credit), within 60 µs
