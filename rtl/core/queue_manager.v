@@ -93,6 +93,7 @@ module queue_manager #(
     output reg                refuse_event,
     output reg  [3:0]         threshold_drop_event,
     output reg  [6:0]         enqueue_event_queue,
+    output reg                enqueue_event_expedite,
     output reg                pick_event,
     output reg  [6:0]         pick_event_queue
 );
@@ -608,7 +609,8 @@ module queue_manager #(
             refuse_event     <= e2_valid && !e2_accept;
             threshold_drop_event <= {3'd0, e2_threshold_drop} << e2_queue[1:0];
         end
-        enqueue_event_queue <= e2_queue;
+        enqueue_event_queue    <= e2_queue;
+        enqueue_event_expedite <= e2_expedite;
         e3_queue        <= e2_queue;
         e3_descriptor   <= e2_descriptor;
         e3_expedite     <= e2_expedite;

@@ -1,7 +1,7 @@
 // Cell scheduler for the 128 queues, at most one pick per cycle. A queue is eligible when it has a
 // cell and a credit in hand, is neither held for resynchronization nor masked after its last pick,
-// and its link has room. Each link chooses in parallel (expedited first cells, class 0, weighted
-// round robin over classes 1 to 3, round robin inside a class) and a round robin over the links takes
+// and its link has room. Each link chooses in parallel (expedited first cells oldest first, class 0,
+// weighted round robin over classes 1 to 3, round robin inside a class) and a round robin over the links takes
 // one choice. Queues that may have lost cells are held, drained and resynchronized from the fabric's
 // received count.
 `default_nettype none
@@ -16,6 +16,8 @@ module scheduler #(
 
     input  wire [127:0] queue_ready,
     input  wire [127:0] queue_expedite,
+    input  wire         expedite_enqueue_valid,
+    input  wire [6:0]   expedite_enqueue_queue,
 
     output wire         pick_valid,
     output wire [6:0]   pick_queue,
@@ -38,12 +40,14 @@ module scheduler #(
 
     output wire [127:0] queue_credit_ok,
     output wire [127:0] queue_clear,
+    output reg  [3:0]   link_ordinary_first,
 
     output reg  [3:0]   event_pick,
     output reg          event_resync
 );
 
-    localparam ROOM = 4;
+    localparam ROOM          = 4;
+    localparam EXPEDITE_ROOM = 3;
 
     localparam NORMAL = 2'd0;
     localparam DRAIN  = 2'd1;
@@ -107,6 +111,49 @@ module scheduler #(
     end
 
     // ------------------------------------------------------------------
+    // expedited copies per queue
+    // ------------------------------------------------------------------
+
+    // A queue wants its ordinary cells out first from the enqueue of an expedited copy until that copy's
+    // head is loaded, and then while the head stays expedited. The enqueue mark is dropped by any ordinary
+    // pick of the queue, which shows that the copy has gone.
+    reg  [127:0] expedite_present;
+    reg  [127:0] expedite_pending;
+    reg          enqueue_mark_valid;
+    reg  [6:0]   enqueue_mark_queue;
+    wire [127:0] expedite_arrived = queue_expedite & ~expedite_present;
+    wire [127:0] expedite_wanted  = expedite_present | expedite_pending;
+    wire [3:0]   ordinary_fresh;
+    wire [19:0]  ordinary_fresh_index;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            expedite_present   <= 128'd0;
+            enqueue_mark_valid <= 1'b0;
+        end else begin
+            expedite_present   <= queue_expedite;
+            enqueue_mark_valid <= expedite_enqueue_valid;
+        end
+        enqueue_mark_queue <= expedite_enqueue_queue;
+    end
+
+    integer m;
+    always @(posedge clock) begin
+        if (reset) begin
+            expedite_pending <= 128'd0;
+        end else begin
+            for (m = 0; m < 128; m = m + 1) begin
+                if (enqueue_mark_valid && enqueue_mark_queue == m[6:0])
+                    expedite_pending[m] <= 1'b1;
+                else if (expedite_present[m] ||
+                         (ordinary_fresh[m/4%4] &&
+                          ordinary_fresh_index[5*(m/4%4) +: 5] == {m[6:4], m[1:0]}))
+                    expedite_pending[m] <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
     // per-queue flags
     // ------------------------------------------------------------------
 
@@ -125,6 +172,15 @@ module scheduler #(
     wire [3:0] link_room;
     wire [3:0] link_expedite_free;
     wire [127:0] link_expedite_queue;
+    wire [127:0] link_expedite_queue_by_queue;
+    wire [127:0] ordinary_in_flight = in_flight & ~link_expedite_queue_by_queue;
+
+    genvar r;
+    generate
+        for (r = 0; r < 128; r = r + 1) begin : by_queue
+            assign link_expedite_queue_by_queue[r] = link_expedite_queue[32*(r/4%4) + (r/16)*4 + r%4];
+        end
+    endgenerate
 
     genvar q;
     generate
@@ -140,10 +196,11 @@ module scheduler #(
                                             queue_normal[q] && !pick_mask[q] && !hold_all_now &&
                                             link_up_now[q/4%4] && link_room[q/4%4] &&
                                             !link_expedite_queue[32*(q/4%4) + (q/16)*4 + q%4];
-                    // An expedited first cell waits until none of its queue's cells is between
-                    // pick and start, so that it cannot pass the previous copy's last cell.
+                    // An expedited first cell waits until no ordinary cell of its queue is between
+                    // pick and start, so that it cannot pass the previous copy's last cell. Expedited
+                    // cells of the queue leave in pick order anyway.
                     eligible_expedite[q] <= queue_ready[q] && queue_expedite[q] && credit_ok[q] &&
-                                            !in_flight[q] &&
+                                            !ordinary_in_flight[q] &&
                                             queue_normal[q] && !pick_mask[q] && !hold_all_now &&
                                             link_up_now[q/4%4] && link_expedite_free[q/4%4];
                 end
@@ -172,10 +229,53 @@ module scheduler #(
         for (l = 0; l < 4; l = l + 1) begin : link
             wire [31:0] ordinary_requests;
             wire [31:0] expedite_requests;
+            wire [31:0] present;
+            wire [31:0] arrived;
+            wire [31:0] wanted;
             genvar i;
             for (i = 0; i < 32; i = i + 1) begin : slot
                 assign ordinary_requests[i] = eligible_ordinary[(i/4)*16 + l*4 + i%4];
                 assign expedite_requests[i] = eligible_expedite[(i/4)*16 + l*4 + i%4];
+                assign present[i]           = expedite_present[(i/4)*16 + l*4 + i%4];
+                assign arrived[i]           = expedite_arrived[(i/4)*16 + l*4 + i%4];
+                assign wanted[i]            = expedite_wanted[(i/4)*16 + l*4 + i%4];
+            end
+
+            // expedited heads in load order
+            reg  [4:0] arrival_memory [0:31];
+            reg  [4:0] arrival_read;
+            reg  [4:0] arrival_write;
+            reg  [5:0] arrival_count;
+            reg  [4:0] arrival_index;
+            integer    a;
+
+            always @(*) begin
+                arrival_index = 5'd0;
+                for (a = 31; a >= 0; a = a - 1)
+                    if (arrived[a])
+                        arrival_index = a[4:0];
+            end
+
+            wire [4:0] oldest       = arrival_memory[arrival_read];
+            wire       oldest_valid = arrival_count != 6'd0;
+            wire       arrival_push = |arrived && arrival_count != 6'd32;
+            wire       arrival_pop;
+            wire       oldest_ready = oldest_valid && !arrival_pop && expedite_requests[oldest];
+
+            always @(posedge clock) begin
+                if (reset) begin
+                    arrival_read  <= 5'd0;
+                    arrival_write <= 5'd0;
+                    arrival_count <= 6'd0;
+                end else begin
+                    if (arrival_push)
+                        arrival_write <= arrival_write + 5'd1;
+                    if (arrival_pop)
+                        arrival_read <= arrival_read + 5'd1;
+                    arrival_count <= arrival_count + {5'd0, arrival_push} - {5'd0, arrival_pop};
+                end
+                if (arrival_push)
+                    arrival_memory[arrival_write] <= arrival_index;
             end
 
             // expedited first cells
@@ -209,7 +309,8 @@ module scheduler #(
                 );
             end
 
-            // The round-robin choices are registered and the final choice is made a cycle later.
+            // The round-robin choices are registered and the final choice is made a cycle later. The
+            // oldest expedited head goes ahead of the round robin whenever it can be picked.
             reg        chosen_expedite_any;
             reg  [4:0] chosen_expedite_index;
             reg  [3:0] chosen_class_any;
@@ -223,7 +324,7 @@ module scheduler #(
                     chosen_expedite_any <= expedite_any;
                     chosen_class_any    <= class_any;
                 end
-                chosen_expedite_index <= expedite_index;
+                chosen_expedite_index <= oldest_ready ? oldest : expedite_index;
                 chosen_class_index    <= class_index;
             end
 
@@ -305,14 +406,21 @@ module scheduler #(
             assign candidate_valid[l]          = valid;
             assign candidate_index[5*l+4:5*l]  = index;
             assign candidate_fresh[l]          = fresh;
+            assign ordinary_fresh[l]           = fresh && !expedite;
+            assign ordinary_fresh_index[5*l+4:5*l] = index;
+
+            // the oldest entry leaves once picked, or once its queue is no longer expedited
+            assign arrival_pop = oldest_valid && (!present[oldest] || (fresh && expedite && index == oldest));
 
             // cells between pick and start of serialization, in pick order
             reg  [4:0] ordinary_entry [0:3];
             reg  [1:0] ordinary_read;
             reg  [1:0] ordinary_write;
             reg  [2:0] ordinary_count;
-            reg  [4:0] expedite_entry;
-            reg        expedite_count;
+            reg  [4:0] expedite_entry [0:3];
+            reg  [1:0] expedite_read;
+            reg  [1:0] expedite_write;
+            reg  [1:0] expedite_count;
             reg  [7:0] ordinary_popped;
             reg  [7:0] expedite_popped;
             reg  [6:0] quiet;
@@ -328,7 +436,7 @@ module scheduler #(
             reg        expedite_due;
             reg        popped_last;
 
-            wire       pop_expedite  = settled && !popped_last && expedite_due && expedite_count;
+            wire       pop_expedite  = settled && !popped_last && expedite_due && expedite_count != 2'd0;
             wire       pop_ordinary  = settled && !popped_last && !expedite_due && ordinary_due &&
                                        ordinary_count != 3'd0;
             wire [4:0] ordinary_head = ordinary_entry[ordinary_read];
@@ -337,17 +445,27 @@ module scheduler #(
             wire [4:0] ordinary_second = ordinary_entry[ordinary_read + 2'd1];
             wire [4:0] ordinary_third  = ordinary_entry[ordinary_read + 2'd2];
             wire [4:0] ordinary_fourth = ordinary_entry[ordinary_read + 2'd3];
+            wire [4:0] expedite_head   = expedite_entry[expedite_read];
+            wire [4:0] expedite_second = expedite_entry[expedite_read + 2'd1];
+            wire [4:0] expedite_third  = expedite_entry[expedite_read + 2'd2];
+            wire       expedite_listed_second = expedite_count > 2'd1;
+            wire       expedite_listed_third  = expedite_count > 2'd2;
+
             wire ordinary_head_again = (ordinary_count > 3'd1 && ordinary_second == ordinary_head) ||
                                        (ordinary_count > 3'd2 && ordinary_third == ordinary_head) ||
                                        (ordinary_count > 3'd3 && ordinary_fourth == ordinary_head) ||
-                                       (expedite_count && expedite_entry == ordinary_head);
-            wire expedite_again = (ordinary_count > 3'd0 && ordinary_head == expedite_entry) ||
-                                  (ordinary_count > 3'd1 && ordinary_second == expedite_entry) ||
-                                  (ordinary_count > 3'd2 && ordinary_third == expedite_entry) ||
-                                  (ordinary_count > 3'd3 && ordinary_fourth == expedite_entry);
+                                       (expedite_count != 2'd0 && expedite_head == ordinary_head) ||
+                                       (expedite_listed_second && expedite_second == ordinary_head) ||
+                                       (expedite_listed_third && expedite_third == ordinary_head);
+            wire expedite_again = (ordinary_count > 3'd0 && ordinary_head == expedite_head) ||
+                                  (ordinary_count > 3'd1 && ordinary_second == expedite_head) ||
+                                  (ordinary_count > 3'd2 && ordinary_third == expedite_head) ||
+                                  (ordinary_count > 3'd3 && ordinary_fourth == expedite_head) ||
+                                  (expedite_listed_second && expedite_second == expedite_head) ||
+                                  (expedite_listed_third && expedite_third == expedite_head);
 
             wire       pop_clear       = (pop_expedite && !expedite_again) || (pop_ordinary && !ordinary_head_again);
-            wire [4:0] pop_clear_index = pop_expedite ? expedite_entry : ordinary_head;
+            wire [4:0] pop_clear_index = pop_expedite ? expedite_head : ordinary_head;
 
             // The clear reaches the per-queue flags a cycle later, so the list compares stay inside
             // the link. A candidate of the same queue committed in the pop's cycle is not in the
@@ -376,7 +494,9 @@ module scheduler #(
                     ordinary_read  <= 2'd0;
                     ordinary_write <= 2'd0;
                     ordinary_count <= 3'd0;
-                    expedite_count <= 1'b0;
+                    expedite_read  <= 2'd0;
+                    expedite_write <= 2'd0;
+                    expedite_count <= 2'd0;
                     quiet          <= 7'd0;
                     settled        <= 1'b0;
                 end else begin
@@ -394,7 +514,9 @@ module scheduler #(
                         ordinary_read  <= 2'd0;
                         ordinary_write <= 2'd0;
                         ordinary_count <= 3'd0;
-                        expedite_count <= 1'b0;
+                        expedite_read  <= 2'd0;
+                        expedite_write <= 2'd0;
+                        expedite_count <= 2'd0;
                     end else begin
                         if (fresh && !expedite) begin
                             ordinary_entry[ordinary_write] <= index;
@@ -405,16 +527,17 @@ module scheduler #(
                         ordinary_count <= ordinary_count + {2'd0, fresh && !expedite} - {2'd0, pop_ordinary};
 
                         if (fresh && expedite) begin
-                            expedite_entry <= index;
-                            expedite_count <= 1'b1;
-                        end else if (pop_expedite) begin
-                            expedite_count <= 1'b0;
+                            expedite_entry[expedite_write] <= index;
+                            expedite_write <= expedite_write + 2'd1;
                         end
+                        if (pop_expedite)
+                            expedite_read <= expedite_read + 2'd1;
+                        expedite_count <= expedite_count + {1'b0, fresh && expedite} - {1'b0, pop_expedite};
                     end
                 end
 
                 // a started count with nothing listed belongs to cells this side never picked
-                if (!settled || (!popped_last && expedite_due && !expedite_count))
+                if (!settled || (!popped_last && expedite_due && expedite_count == 2'd0))
                     expedite_popped <= expedite_seen;
                 else if (pop_expedite)
                     expedite_popped <= expedite_popped + 8'd1;
@@ -429,8 +552,24 @@ module scheduler #(
 
             assign link_settled[l]       = settled;
             assign link_room[l]          = settled && ordinary_count < ROOM;
-            assign link_expedite_free[l] = settled && !expedite_count;
-            assign link_expedite_queue[32*l+31:32*l] = expedite_count ? 32'd1 << expedite_entry : 32'd0;
+            assign link_expedite_free[l] = settled && expedite_count < EXPEDITE_ROOM;
+            assign link_expedite_queue[32*l+31:32*l] =
+                (expedite_count != 2'd0 ? 32'd1 << expedite_head : 32'd0) |
+                (expedite_listed_second ? 32'd1 << expedite_second : 32'd0) |
+                (expedite_listed_third ? 32'd1 << expedite_third : 32'd0);
+
+            // Ordinary cells go first while one of them belongs to a queue with an expedited copy.
+            wire ordinary_wanted = (ordinary_count > 3'd0 && wanted[ordinary_head]) ||
+                                   (ordinary_count > 3'd1 && wanted[ordinary_second]) ||
+                                   (ordinary_count > 3'd2 && wanted[ordinary_third]) ||
+                                   (ordinary_count > 3'd3 && wanted[ordinary_fourth]);
+
+            always @(posedge clock) begin
+                if (reset)
+                    link_ordinary_first[l] <= 1'b0;
+                else
+                    link_ordinary_first[l] <= ordinary_wanted;
+            end
         end
     endgenerate
 

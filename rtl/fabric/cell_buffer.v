@@ -1,10 +1,10 @@
 // Link cell buffer: cells cross from the SRAM clock to the fabric word clock
 `default_nettype none
 
-// Eight ordinary slots and one expedite slot of 8 words hold whole cells. The SRAM side
-// writes payload words as they are read and commits a cell with its header; payload words
-// beyond the header's word count read back as zero. Commit and release pointers count cells
-// and cross as gray code. A fabric-side reset walks both read pointers up to the write
+// Eight ordinary slots and four expedite slots of 8 words hold whole cells, each kind used in
+// ring order. The SRAM side writes payload words as they are read and commits a cell with its
+// header; payload words beyond the header's word count read back as zero. Commit and release
+// pointers count cells and cross as gray code. A fabric-side reset walks both read pointers up to the write
 // pointer one cell per cycle, counting every flushed cell as started, so the started counts
 // stay gray-safe and the core's link room comes back.
 module cell_buffer (
@@ -20,8 +20,8 @@ module cell_buffer (
     input  wire [2:0]  header_words,
     output reg  [3:0]  ordinary_committed,
     output reg  [3:0]  ordinary_released,
-    output reg         expedite_committed,
-    output reg         expedite_released,
+    output reg  [2:0]  expedite_committed,
+    output reg  [2:0]  expedite_released,
 
     // fabric side
     input  wire        read_clock,
@@ -37,7 +37,7 @@ module cell_buffer (
     output reg  [7:0]  expedite_started
 );
 
-    localparam EXPEDITE_SLOT = 4'd8;
+    localparam EXPEDITE_BASE = 2'b10;
 
     function [3:0] binary_to_gray;
         input [3:0] value;
@@ -48,6 +48,16 @@ module cell_buffer (
         input [3:0] value;
         gray_to_binary = {value[3], value[3] ^ value[2], value[3] ^ value[2] ^ value[1],
                           value[3] ^ value[2] ^ value[1] ^ value[0]};
+    endfunction
+
+    function [2:0] binary_to_gray3;
+        input [2:0] value;
+        binary_to_gray3 = value ^ (value >> 1);
+    endfunction
+
+    function [2:0] gray3_to_binary;
+        input [2:0] value;
+        gray3_to_binary = {value[2], value[2] ^ value[1], value[2] ^ value[1] ^ value[0]};
     endfunction
 
     reg [63:0] payload_memory [0:127];
@@ -84,17 +94,17 @@ module cell_buffer (
 
     // commit, with pointers kept over a reset of either side
     reg [3:0] write_gray;
-    reg       write_toggle;
+    reg [2:0] expedite_write_gray;
 
     initial begin
-        ordinary_committed = 4'd0;
-        expedite_committed = 1'b0;
-        write_gray         = 4'd0;
-        write_toggle       = 1'b0;
+        ordinary_committed  = 4'd0;
+        expedite_committed  = 3'd0;
+        write_gray          = 4'd0;
+        expedite_write_gray = 3'd0;
     end
 
-    wire commit_expedite = stage_header_write && stage_header_slot == EXPEDITE_SLOT;
-    wire commit_ordinary = stage_header_write && stage_header_slot != EXPEDITE_SLOT;
+    wire commit_expedite = stage_header_write && stage_header_slot[3:2] == EXPEDITE_BASE;
+    wire commit_ordinary = stage_header_write && !stage_header_slot[3];
 
     always @(posedge write_clock) begin
         if (commit_ordinary) begin
@@ -102,47 +112,49 @@ module cell_buffer (
             write_gray         <= binary_to_gray(ordinary_committed + 4'd1);
         end
         if (commit_expedite) begin
-            expedite_committed <= !expedite_committed;
-            write_toggle       <= !write_toggle;
+            expedite_committed  <= expedite_committed + 3'd1;
+            expedite_write_gray <= binary_to_gray3(expedite_committed + 3'd1);
         end
     end
 
     // release pointers into the SRAM side
     reg [3:0] release_gray;
-    reg       release_toggle;
+    reg [2:0] expedite_release_gray;
     (* async_reg = "true" *) reg [3:0] release_gray_meta;
     (* async_reg = "true" *) reg [3:0] release_gray_sync;
-    (* async_reg = "true" *) reg       release_toggle_meta;
-    (* async_reg = "true" *) reg       release_toggle_sync;
+    (* async_reg = "true" *) reg [2:0] expedite_release_gray_meta;
+    (* async_reg = "true" *) reg [2:0] expedite_release_gray_sync;
 
     always @(posedge write_clock) begin
-        release_gray_meta   <= release_gray;
-        release_gray_sync   <= release_gray_meta;
-        release_toggle_meta <= release_toggle;
-        release_toggle_sync <= release_toggle_meta;
-        ordinary_released   <= gray_to_binary(release_gray_sync);
-        expedite_released   <= release_toggle_sync;
+        release_gray_meta          <= release_gray;
+        release_gray_sync          <= release_gray_meta;
+        expedite_release_gray_meta <= expedite_release_gray;
+        expedite_release_gray_sync <= expedite_release_gray_meta;
+        ordinary_released          <= gray_to_binary(release_gray_sync);
+        expedite_released          <= gray3_to_binary(expedite_release_gray_sync);
     end
 
     // commit pointers into the fabric side
     (* async_reg = "true" *) reg [3:0] write_gray_meta;
     (* async_reg = "true" *) reg [3:0] write_gray_sync;
-    (* async_reg = "true" *) reg       write_toggle_meta;
-    (* async_reg = "true" *) reg       write_toggle_sync;
+    (* async_reg = "true" *) reg [2:0] expedite_write_gray_meta;
+    (* async_reg = "true" *) reg [2:0] expedite_write_gray_sync;
 
     always @(posedge read_clock) begin
-        write_gray_meta   <= write_gray;
-        write_gray_sync   <= write_gray_meta;
-        write_toggle_meta <= write_toggle;
-        write_toggle_sync <= write_toggle_meta;
+        write_gray_meta          <= write_gray;
+        write_gray_sync          <= write_gray_meta;
+        expedite_write_gray_meta <= expedite_write_gray;
+        expedite_write_gray_sync <= expedite_write_gray_meta;
     end
 
-    wire [3:0] write_pointer = gray_to_binary(write_gray_sync);
+    wire [3:0] write_pointer          = gray_to_binary(write_gray_sync);
+    wire [2:0] expedite_write_pointer = gray3_to_binary(expedite_write_gray_sync);
 
     // fabric side pointers: start counts cells taken, release follows it by the cell on the wire
     reg [3:0] start_pointer;
     reg [3:0] release_pointer;
-    reg       start_toggle;
+    reg [2:0] expedite_start_pointer;
+    reg [2:0] expedite_release_pointer;
     reg       current_valid;
     reg       current_expedite;
     reg [3:0] current_slot;
@@ -150,11 +162,12 @@ module cell_buffer (
     reg       expedite_start;
 
     initial begin
-        start_pointer    = 4'd0;
-        release_pointer  = 4'd0;
-        release_gray     = 4'd0;
-        start_toggle     = 1'b0;
-        release_toggle   = 1'b0;
+        start_pointer            = 4'd0;
+        release_pointer          = 4'd0;
+        release_gray             = 4'd0;
+        expedite_start_pointer   = 3'd0;
+        expedite_release_pointer = 3'd0;
+        expedite_release_gray    = 3'd0;
         ordinary_started = 8'd0;
         expedite_started = 8'd0;
         ordinary_start   = 1'b0;
@@ -162,7 +175,7 @@ module cell_buffer (
     end
 
     assign ordinary_available = write_pointer != start_pointer;
-    assign expedite_available = write_toggle_sync != start_toggle;
+    assign expedite_available = expedite_write_pointer != expedite_start_pointer;
 
     wire take_o = advance && take_ordinary && ordinary_available;
     wire take_e = advance && take_expedite && expedite_available;
@@ -186,20 +199,25 @@ module cell_buffer (
                 release_gray    <= binary_to_gray(release_pointer + 4'd1);
             end
             if (expedite_available)
-                start_toggle <= !start_toggle;
-            release_toggle <= start_toggle;
+                expedite_start_pointer <= expedite_start_pointer + 3'd1;
+            if (expedite_release_pointer != expedite_start_pointer) begin
+                expedite_release_pointer <= expedite_release_pointer + 3'd1;
+                expedite_release_gray    <= binary_to_gray3(expedite_release_pointer + 3'd1);
+            end
         end else if (advance) begin
             if (current_valid && !current_expedite) begin
                 release_pointer <= release_pointer + 4'd1;
                 release_gray    <= binary_to_gray(release_pointer + 4'd1);
             end
-            if (current_valid && current_expedite)
-                release_toggle <= !release_toggle;
+            if (current_valid && current_expedite) begin
+                expedite_release_pointer <= expedite_release_pointer + 3'd1;
+                expedite_release_gray    <= binary_to_gray3(expedite_release_pointer + 3'd1);
+            end
             current_valid    <= take_o || take_e;
             current_expedite <= take_e;
             if (take_e) begin
-                current_slot <= EXPEDITE_SLOT;
-                start_toggle <= !start_toggle;
+                current_slot           <= {EXPEDITE_BASE, expedite_start_pointer[1:0]};
+                expedite_start_pointer <= expedite_start_pointer + 3'd1;
             end else if (take_o) begin
                 current_slot  <= {1'b0, start_pointer[2:0]};
                 start_pointer <= start_pointer + 4'd1;

@@ -76,8 +76,8 @@ module sram_controller #(
     output wire [2:0]            buffer_header_words,
     input  wire [15:0]           buffer_ordinary_committed,
     input  wire [15:0]           buffer_ordinary_released,
-    input  wire [3:0]            buffer_expedite_committed,
-    input  wire [3:0]            buffer_expedite_released,
+    input  wire [11:0]           buffer_expedite_committed,
+    input  wire [11:0]           buffer_expedite_released,
 
     // counts, never reset (they cross to other domains as gray code)
     output reg  [15:0]           writes_done,
@@ -100,7 +100,7 @@ module sram_controller #(
     localparam REQUEST_LAST       = 15;
     localparam REQUEST_DESCRIPTOR = 2;
 
-    localparam EXPEDITE_SLOT = 4'd8;
+    localparam EXPEDITE_BASE = 2'b10;
 
     // constant SRAM controls
     assign sram_advance_n       = 1'b0;
@@ -207,8 +207,8 @@ module sram_controller #(
     // link buffer room, registered on the way back across the die
     reg [15:0] ordinary_committed;
     reg [15:0] ordinary_released;
-    reg [3:0]  expedite_committed;
-    reg [3:0]  expedite_released;
+    reg [11:0] expedite_committed;
+    reg [11:0] expedite_released;
 
     always @(posedge clock) begin
         ordinary_committed <= buffer_ordinary_committed;
@@ -220,7 +220,7 @@ module sram_controller #(
     // Cells issued per link, as cell-buffer pointers. After a reset or a flush they adopt
     // the committed pointers, because cells in flight or waiting were dropped.
     reg [3:0] ordinary_issued [0:3];
-    reg [3:0] expedite_issued;
+    reg [2:0] expedite_issued [0:3];
     reg [3:0] ordinary_room;
     reg [3:0] expedite_room;
     reg [2:0] settle_count;
@@ -245,19 +245,19 @@ module sram_controller #(
         for (link = 0; link < 4; link = link + 1) begin
             if (!settled) begin
                 ordinary_issued[link] <= ordinary_committed[4*link +: 4];
-                expedite_issued[link] <= expedite_committed[link];
+                expedite_issued[link] <= expedite_committed[3*link +: 3];
             end else begin
                 if (select_ordinary && ordinary_head_link == link[1:0])
                     ordinary_issued[link] <= ordinary_issued[link] + 4'd1;
                 if (select_expedite && expedite_head_link == link[1:0])
-                    expedite_issued[link] <= !expedite_issued[link];
+                    expedite_issued[link] <= expedite_issued[link] + 3'd1;
             end
             ordinary_room[link] <= settled &&
                 (ordinary_issued[link] - ordinary_released[4*link +: 4] +
                  {3'd0, select_ordinary && ordinary_head_link == link[1:0]}) < 4'd8;
             expedite_room[link] <= settled &&
-                expedite_issued[link] == expedite_released[link] &&
-                !(select_expedite && expedite_head_link == link[1:0]);
+                (expedite_issued[link] - expedite_released[3*link +: 3] +
+                 {2'd0, select_expedite && expedite_head_link == link[1:0]}) < 3'd4;
         end
     end
 
@@ -301,6 +301,7 @@ module sram_controller #(
     reg [3:0]  ordinary_job_slot;
     reg        expedite_job_valid;
     reg [67:0] expedite_job;
+    reg [3:0]  expedite_job_slot;
 
     // Head checks are registered, and a head is checked again after every pop, so a queue
     // offers a cell at most every other cycle. That is enough, because a job register can
@@ -340,8 +341,10 @@ module sram_controller #(
             ordinary_job      <= ordinary_head;
             ordinary_job_slot <= {1'b0, ordinary_issued[ordinary_head_link][2:0]};
         end
-        if (select_expedite)
-            expedite_job <= expedite_head;
+        if (select_expedite) begin
+            expedite_job      <= expedite_head;
+            expedite_job_slot <= {EXPEDITE_BASE, expedite_issued[expedite_head_link][1:0]};
+        end
     end
 
     // Command scheduling. A read phase ends with one idle cycle even when the bus was idle
@@ -379,7 +382,7 @@ module sram_controller #(
     // the cell a take starts is the expedited job whenever there is one
     wire [67:0] take_job   = expedite_job_valid ? expedite_job : ordinary_job;
     wire [2:0]  take_words = take_job[REQUEST_WORDS +: 3];
-    wire [3:0]  take_slot  = expedite_job_valid ? EXPEDITE_SLOT : ordinary_job_slot;
+    wire [3:0]  take_slot  = expedite_job_valid ? expedite_job_slot : ordinary_job_slot;
 
     // words left in the cell, the only cell state that the decision needs
     reg [2:0] cell_words_left;
