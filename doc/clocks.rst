@@ -552,9 +552,10 @@ SRAM writes done                    SRAM, core          16-bit count           c
 Ordinary read request               core, SRAM          68-bit requests        async_fifo
 Expedited read request              core, SRAM          68-bit requests        async_fifo
 Completion                          SRAM, core          16-bit completions     async_fifo
-Cell buffer, links 0 and 1          SRAM, fabric right  cells, 8 + 1 slots     cell_buffer gray pointers
-Cell buffer, links 2 and 3          SRAM, fabric left   cells, 8 + 1 slots     cell_buffer gray pointers
+Cell buffer, links 0 and 1          SRAM, fabric right  cells, 8 + 4 slots     cell_buffer gray pointers
+Cell buffer, links 2 and 3          SRAM, fabric left   cells, 8 + 4 slots     cell_buffer gray pointers
 Cells started, links 0 to 3         fabric, core        2 x 8-bit per link     counter_sync
+Ordinary cells first, links 0 to 3  core, fabric        1 level per link       sync_bit
 Credit FIFO                         credit, core        credit messages        async_fifo
 Core flush request, acknowledge     core, SRAM          request, epoch         four-phase handshake
 SRAM reset escalation               SRAM, core          1 reset request        reset_sync of the core
@@ -660,6 +661,10 @@ Cells started, links 0 and 1        clock_fabric_right  clock_core          fabr
                                                                             fabric_link[1].*_crossing.meta_gray*
 Cells started, links 2 and 3        clock_fabric_left   clock_core          fabric_link[2].*_crossing.meta_gray*                gray   8.0
                                                                             fabric_link[3].*_crossing.meta_gray*
+Ordinary cells first, links 0, 1    clock_core          clock_fabric_right  fabric_link[0].transmitter.ordinary_first_*         bits   8.0
+                                                                            fabric_link[1].transmitter.ordinary_first_*
+Ordinary cells first, links 2, 3    clock_core          clock_fabric_left   fabric_link[2].transmitter.ordinary_first_*         bits   8.0
+                                                                            fabric_link[3].transmitter.ordinary_first_*
 Credit FIFO                         clock_credit        clock_core          credit_fifo.write_gray_meta*                        gray   10.0
                                                                             credit_fifo.writer_flag.*
                                                                             credit_fifo.request_flag.*

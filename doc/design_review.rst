@@ -432,6 +432,73 @@ T8 fail on the plan as first written.
      - runs/drop-thresholds.md: the queue manager grows by 2.8% in LUT4 slots, the core register block by
        12.3%, which is above a tenth.
 
+Runs of fanout-one packets
+--------------------------
+
+A run of back-to-back fanout-one packets into empty queues of one link missed the 2 µs budget from about its
+fifth packet, because the link had one expedite slot and picked its next expedited cell only after the one
+before had started. The plan to mend it was broken the same way before the RTL was changed. The cases X1 to
+X7 fail on that plan as first written, which only allowed several expedited cells in flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - 32 packets of 40 bytes, two IDLE words apart, to the 32 queues of link 1 on an idle engine. The link
+       sends one expedited cell every two slots while a frame ends every 0.28 µs, so each packet waits about
+       0.23 µs longer than the one before.
+     - high
+     - Three expedited cells per link between pick and start, four expedite slots, sent in pick order.
+     - case fanout_one_run; scheduler and transmitter unit tests; the run derivation in the specification
+       (Runs of fanout-one packets).
+   * - X2
+     - Expedited heads picked in round-robin order. With three places taken, a packet whose load waited
+       behind 15 others is passed by the next packet of the run and loses its slot (2.09 µs).
+     - high
+     - A FIFO of expedited heads per link in load order. The oldest goes first whenever it can be picked.
+     - scheduler unit test from the documents.
+   * - X3
+     - A run takes 91% of the link's slots, so the link's ordinary cells get one slot in eleven. A copy whose
+       queue's previous ordinary cell waits among them waits about 4.4 µs, and 12 µs with three ordinary
+       cells ahead.
+     - high
+     - The transmitter sends ordinary cells first while one of them belongs to a queue that holds an
+       expedited copy, from that copy's enqueue.
+     - case fanout_one_run (its second part); transmitter and scheduler unit tests. Met only on an idle
+       engine with little ahead of the previous cell, as the specification derives.
+   * - X4
+     - A run that comes back to a queue whose previous cell, an expedited cell of the same run, still waits.
+       The copy is held until that cell starts and then needs about 0.5 µs more.
+     - medium
+     - An expedited first cell may follow an expedited cell of its queue, since the expedite path keeps
+       pick order end to end.
+     - copy-lifecycle model and its bug variants; scheduler unit test from the documents.
+   * - X5
+     - The copy-lifecycle model has two queues, so a limit of several expedited cells in flight never binds.
+     - medium
+     - The model takes a place limit that its queues can reach.
+     - make model, runs/model-copy-lifecycle.md.
+   * - X6
+     - A link reset with four expedited cells committed. The flush must count each as started, or the
+       scheduler keeps them in flight and the link's queues never settle.
+     - medium
+     - The fabric side walks the expedite start pointer up to the commit pointer one cell per cycle, as for
+       ordinary cells.
+     - transmitter unit test; case link_reset_cut.
+   * - X7
+     - The SRAM controller's expedite FIFO serves all links in order, so a head waiting for an expedite slot
+       of its link holds back the others.
+     - low
+     - A slot is released at the choice of the next cell, before the scheduler sees that start, so the
+       scheduler's three places never ask for a fifth slot. The wait is kept as a safeguard.
+     - SRAM controller unit test from the documents.
+
 Status
 ------
 

@@ -247,6 +247,8 @@ module scheduler #(
             reg  [4:0] arrival_write;
             reg  [5:0] arrival_count;
             reg  [4:0] arrival_index;
+            reg  [4:0] oldest;
+            reg        oldest_valid;
             integer    a;
 
             always @(*) begin
@@ -256,26 +258,33 @@ module scheduler #(
                         arrival_index = a[4:0];
             end
 
-            wire [4:0] oldest       = arrival_memory[arrival_read];
-            wire       oldest_valid = arrival_count != 6'd0;
-            wire       arrival_push = |arrived && arrival_count != 6'd32;
-            wire       arrival_pop;
-            wire       oldest_ready = oldest_valid && !arrival_pop && expedite_requests[oldest];
+            // The oldest entry is held in a register, so that its checks start from a flop.
+            wire arrival_push = |arrived && arrival_count != 6'd32;
+            wire arrival_pop;
+            wire arrival_refill = (!oldest_valid || arrival_pop) && arrival_count != 6'd0;
+            wire oldest_ready   = oldest_valid && expedite_requests[oldest];
 
             always @(posedge clock) begin
                 if (reset) begin
                     arrival_read  <= 5'd0;
                     arrival_write <= 5'd0;
                     arrival_count <= 6'd0;
+                    oldest_valid  <= 1'b0;
                 end else begin
                     if (arrival_push)
                         arrival_write <= arrival_write + 5'd1;
-                    if (arrival_pop)
+                    if (arrival_refill)
                         arrival_read <= arrival_read + 5'd1;
-                    arrival_count <= arrival_count + {5'd0, arrival_push} - {5'd0, arrival_pop};
+                    arrival_count <= arrival_count + {5'd0, arrival_push} - {5'd0, arrival_refill};
+                    if (arrival_refill)
+                        oldest_valid <= 1'b1;
+                    else if (arrival_pop)
+                        oldest_valid <= 1'b0;
                 end
                 if (arrival_push)
                     arrival_memory[arrival_write] <= arrival_index;
+                if (arrival_refill)
+                    oldest <= arrival_memory[arrival_read];
             end
 
             // expedited first cells
@@ -313,6 +322,8 @@ module scheduler #(
             // oldest expedited head goes ahead of the round robin whenever it can be picked.
             reg        chosen_expedite_any;
             reg  [4:0] chosen_expedite_index;
+            reg        chosen_oldest_ready;
+            reg  [4:0] chosen_oldest;
             reg  [3:0] chosen_class_any;
             reg [11:0] chosen_class_index;
 
@@ -324,7 +335,9 @@ module scheduler #(
                     chosen_expedite_any <= expedite_any;
                     chosen_class_any    <= class_any;
                 end
-                chosen_expedite_index <= oldest_ready ? oldest : expedite_index;
+                chosen_expedite_index <= expedite_index;
+                chosen_oldest_ready   <= oldest_ready;
+                chosen_oldest         <= oldest;
                 chosen_class_index    <= class_index;
             end
 
@@ -352,7 +365,8 @@ module scheduler #(
 
             wire load = !valid && cooldown == 2'd0 && (chosen_expedite_any || chosen_class_any[0] || wrr_any);
             wire [1:0] load_class = chosen_expedite_any ? 2'd0 : chosen_class_any[0] ? 2'd0 : wrr_choice;
-            wire [4:0] load_index = chosen_expedite_any ? chosen_expedite_index :
+            wire [4:0] load_index = chosen_oldest_ready ? chosen_oldest :
+                                    chosen_expedite_any ? chosen_expedite_index :
                                     {chosen_class_index[3*load_class +: 3], load_class};
 
             integer b;

@@ -122,33 +122,33 @@ module cell_buffer (
     reg [2:0] expedite_release_gray;
     (* async_reg = "true" *) reg [3:0] release_gray_meta;
     (* async_reg = "true" *) reg [3:0] release_gray_sync;
-    (* async_reg = "true" *) reg [2:0] expedite_release_gray_meta;
-    (* async_reg = "true" *) reg [2:0] expedite_release_gray_sync;
+    (* async_reg = "true" *) reg [2:0] release_expedite_gray_meta;
+    (* async_reg = "true" *) reg [2:0] release_expedite_gray_sync;
 
     always @(posedge write_clock) begin
         release_gray_meta          <= release_gray;
         release_gray_sync          <= release_gray_meta;
-        expedite_release_gray_meta <= expedite_release_gray;
-        expedite_release_gray_sync <= expedite_release_gray_meta;
+        release_expedite_gray_meta <= expedite_release_gray;
+        release_expedite_gray_sync <= release_expedite_gray_meta;
         ordinary_released          <= gray_to_binary(release_gray_sync);
-        expedite_released          <= gray3_to_binary(expedite_release_gray_sync);
+        expedite_released          <= gray3_to_binary(release_expedite_gray_sync);
     end
 
     // commit pointers into the fabric side
     (* async_reg = "true" *) reg [3:0] write_gray_meta;
     (* async_reg = "true" *) reg [3:0] write_gray_sync;
-    (* async_reg = "true" *) reg [2:0] expedite_write_gray_meta;
-    (* async_reg = "true" *) reg [2:0] expedite_write_gray_sync;
+    (* async_reg = "true" *) reg [2:0] write_expedite_gray_meta;
+    (* async_reg = "true" *) reg [2:0] write_expedite_gray_sync;
 
     always @(posedge read_clock) begin
         write_gray_meta          <= write_gray;
         write_gray_sync          <= write_gray_meta;
-        expedite_write_gray_meta <= expedite_write_gray;
-        expedite_write_gray_sync <= expedite_write_gray_meta;
+        write_expedite_gray_meta <= expedite_write_gray;
+        write_expedite_gray_sync <= write_expedite_gray_meta;
     end
 
     wire [3:0] write_pointer          = gray_to_binary(write_gray_sync);
-    wire [2:0] expedite_write_pointer = gray3_to_binary(expedite_write_gray_sync);
+    wire [2:0] expedite_write_pointer = gray3_to_binary(write_expedite_gray_sync);
 
     // fabric side pointers: start counts cells taken, release follows it by the cell on the wire
     reg [3:0] start_pointer;
