@@ -434,16 +434,28 @@ class Checker:
                                % (record["line"], entry["name"], delta, entry["delta_from"] + 1,
                                   _range(low, high, None)))
 
+    # Every measurement of the stimulus has one latency line, found by its number. A line that is judged
+    # against a bound must time the first cell of the measured copy itself: in its queue, with the
+    # sequence number that the copies ahead of it in that queue leave it, and closed, not open at the
+    # end of the run.
     def _latencies(self, records, reads):
-        bounds = self.expectation["latencies"]
-        if len(records) != len(bounds):
-            self.error("%d latency lines, the stimulus asks for %d" % (len(records), len(bounds)))
+        expected = self.expectation["latencies"]
         self.bounded = []
+        self.judged = []
+        lines = {}
         for record in records:
             error = latency_start_error(record)
             if error:
                 self.error("line %d: %s" % (record["line"], error))
-        conditional = [bound for bound in bounds if isinstance(bound, dict)]
+            number = record["measurement"]
+            if not 0 <= number < len(expected):
+                self.error("line %d: latency of measurement %d, the stimulus makes %d"
+                           % (record["line"], number, len(expected)))
+            elif number in lines:
+                self.error("line %d: a second latency line for measurement %d" % (record["line"], number))
+            else:
+                lines[number] = record
+        conditional = [entry for entry in expected if "copies" in entry]
         if conditional and not reads:
             self.error("probes wait on the SRAM reads of the copies ahead of them, and the log shows no "
                        "sram_read line (+log_sram_reads=1)")
@@ -451,16 +463,40 @@ class Checker:
         for read in reads:
             times.setdefault(read["address"], []).append(read["time"])
         met = 0
-        for record, bound in zip(records, bounds):
-            self.stats["latencies"] += 1
-            if isinstance(bound, dict):
-                bound = bound["bound"] if _read_in_time(bound, times) else None
-                if bound is not None:
+        for number, entry in enumerate(expected):
+            bound = entry["bound"]
+            if "copies" in entry:
+                if _read_in_time(entry, times):
                     met += 1
-                    self.stats["read_bounded"].append((record["ns"], bound))
-            if bound is not None:
-                self.bounded.append(record["ns"])
-            if bound is not None and record["ns"] > bound:
+                else:
+                    bound = None
+            record = lines.get(number)
+            if record is None:
+                self.error("no latency line for measurement %d (frame %d, queue %d)"
+                           % (number, entry["frame"], entry["queue"]))
+                continue
+            self.stats["latencies"] += 1
+            if record["queue"] != entry["queue"]:
+                self.error("line %d: measurement %d timed a cell of queue %d, its copy goes to queue %d"
+                           % (record["line"], number, record["queue"], entry["queue"]))
+                continue
+            sequence = first_sequence(self.expectation, entry)
+            if record["sequence"] is not None and sequence is not None and record["sequence"] != sequence:
+                self.error("line %d: measurement %d timed the cell of sequence %d in queue %d, the copy's "
+                           "first cell has %d" % (record["line"], number, record["sequence"], entry["queue"],
+                                                  sequence))
+                continue
+            if bound is None:
+                continue
+            if record["open"]:
+                self.error("line %d: measurement %d is open, at least %.0f ns, where its latency is judged "
+                           "against %d ns" % (record["line"], number, record["ns"], bound))
+                continue
+            self.bounded.append(record["ns"])
+            self.judged.append((record["ns"], bound))
+            if "copies" in entry:
+                self.stats["read_bounded"].append((record["ns"], bound))
+            if record["ns"] > bound:
                 self.error("line %d: latency %.0f ns above %d ns" % (record["line"], record["ns"], bound))
         # a case whose probes mostly find the copies ahead still unread no longer tests an empty queue
         if reads and 2 * met < len(conditional):
@@ -469,14 +505,28 @@ class Checker:
         self.stats["read_waits"] = len(conditional)
 
 
-# Every word of the copies ahead of a probe read at the SRAM since its frame began and by the
-# probe's last payload byte
+# Every word of the packets ahead of a probe read at the SRAM once for each copy of the packet, since
+# its frame began and by the probe's last payload byte
 def _read_in_time(condition, times):
-    for start, words in condition["copies"]:
+    for start, words, *copies in condition["copies"]:
+        needed = copies[0] if copies else 1
         for address in words:
-            if not any(start <= time <= condition["read_by"] for time in times.get(address, ())):
+            if sum(1 for time in times.get(address, ()) if start <= time <= condition["read_by"]) < needed:
                 return False
     return True
+
+
+# The sequence number of a measured copy's first cell: the cells of the copies ahead of it in its queue,
+# modulo 4,096, where every one of them is certain to have been sent whole
+def first_sequence(expectation, entry):
+    cells = 0
+    for ahead in expectation["queues"].get(str(entry["queue"]), []):
+        if ahead["frame"] == entry["frame"]:
+            return cells % 4096
+        if not ahead["required"] or ahead["damage"]:
+            return None
+        cells += f.cells_per_packet(ahead["length"])
+    return None
 
 
 def _range(low, high, mask):
@@ -521,12 +571,12 @@ def example_log(expectation):
                 value = stepped
         values.append(value)
         lines.append("read %04x %08x" % (entry["address"], value))
-    reads = set()
-    for bound in expectation["latencies"]:
-        if isinstance(bound, dict):
-            reads |= {(int(bound["read_by"]), address) for _, words in bound["copies"] for address in words}
-            bound = bound["bound"]
-        lines.append("latency %d %d" % ((bound or 2000) // 2, FRAME_END_AFTER_BYTE_NS[0]))
+    reads = []
+    for number, entry in enumerate(expectation["latencies"]):
+        for _, words, *copies in entry.get("copies", ()):
+            reads += [(int(entry["read_by"]), address) for address in words] * (copies[0] if copies else 1)
+        lines.append("latency %d %d %d %d %d" % ((entry["bound"] or 2000) // 2, FRAME_END_AFTER_BYTE_NS[0],
+                                                 number, entry["queue"], first_sequence(expectation, entry) or 0))
     for time, address in sorted(reads):
         lines.append("sram_read %d %05x" % (time, address))
     lines.append("done")
@@ -675,6 +725,11 @@ def main(argv=None):
                 bins[int(value // 250) * 250] = bins.get(int(value // 250) * 250, 0) + 1
             print("%s: bounded latencies by 250 ns: %s" % (name, ", ".join(
                 "%d-%d %d" % (low, low + 250, number) for low, number in sorted(bins.items()))))
+    judged = getattr(checker, "judged", [])
+    if judged:
+        print("%s: latencies judged against their bound %d, above it %d, from %.0f to %.0f ns"
+              % (name, len(judged), sum(1 for value, bound in judged if value > bound), min(judged)[0],
+                 max(judged)[0]))
     if stats["read_waits"]:
         bounded = stats["read_bounded"]
         print("%s: probes behind copies of their queue: %d of %d bounded, the copies ahead read by the "

@@ -297,6 +297,7 @@ class Model:
         self.snapshots = {}
         self.latencies = []
         self.latency_next = None
+        self.latency_queue = None
         self.latency_probe = False
         self.marks = []
         self.mark_times = []
@@ -1352,13 +1353,20 @@ class Model:
         elif self.ingress_state != "up":
             raise ScenarioError("training while the ingress link is down")
 
-    def _do_expect_latency(self, bound):
-        self.latency_next = bound
-        self.latency_probe = False
+    def _do_expect_latency(self, bound, queue):
+        self._arm_latency(bound, queue, False)
 
-    def _do_probe(self, bound):
+    def _do_probe(self, bound, queue):
+        self._arm_latency(bound, queue, True)
+
+    def _arm_latency(self, bound, queue, probe):
+        if self.latency_next is not None:
+            raise ScenarioError("a latency measurement without its frame")
+        if not 0 <= queue < f.QUEUE_COUNT:
+            raise ScenarioError("latency measurement of queue %d" % queue)
         self.latency_next = bound
-        self.latency_probe = True
+        self.latency_queue = queue
+        self.latency_probe = probe
 
     # background sampling reads over SPI and moves no counter the model predicts
     def _do_sample(self, period, *addresses):
@@ -1604,7 +1612,7 @@ class Model:
             self._make_optional(packet, "lost")
         self._slip_loss(packet)
         if latency is not None:
-            self._check_latency(packet, latency, self.latency_probe)
+            self._check_latency(packet, latency, self.latency_queue, self.latency_probe)
         if self.pending_injections:
             self._match_injections(packet)
 
@@ -1857,52 +1865,58 @@ class Model:
             self.exact = False
         self.counted = False
 
-    def _check_latency(self, packet, bound, probe=False):
+    # Each measurement gives the checker its queue, its frame and the bound that applies, None where the
+    # queue was not known to be empty
+    def _check_latency(self, packet, bound, number, probe=False):
         if packet.alternatives != ["only"] or packet.fates["only"] != "committed" \
                 or len(packet.copies) != 1:
             raise ScenarioError("expect_latency must precede a good fanout-one frame")
         queue = self.queues[packet.copies[0].queue]
+        if number != queue.number:
+            raise ScenarioError("the measurement names queue %d, its frame's copy goes to queue %d"
+                                % (number, queue.number))
+        entry = {"bound": bound, "queue": queue.number, "frame": packet.serial}
+        self.latencies.append(entry)
         if self.open_admission:
-            self.latencies.append(bound)
             return
         # Under traffic without drains a probe may find a copy of another packet in its queue,
         # or one whose line the log shows only later; its latency is then not bounded.
         if self.departures is not None and len(queue.pending) != 1:
-            self.latencies.append(None)
+            entry["bound"] = None
             self.resolved["busy_probes"] += 1
             return
         if not self._deliverable(queue) or queue.window < 1:
             raise ScenarioError("expect_latency needs an empty queue with credit (queue %d)"
                                 % queue.number)
         if len(queue.pending) != 1 and probe:
-            self.latencies.append(self._read_condition(packet, queue.pending[:-1], bound))
+            entry.update(self._read_condition(packet, queue.pending[:-1]))
             return
         if len(queue.pending) != 1:
             raise ScenarioError("expect_latency needs an empty queue with credit (queue %d)"
                                 % queue.number)
-        self.latencies.append(bound)
 
     # A copy has left its queue once its last cell has been picked (specification, Queues, scheduling
-    # and credits), and a word is read only after its cell's pick. So a probe behind fanout-one copies of its queue meets an empty queue if the
-    # log shows every word of those copies read at the SRAM by the probe's last payload byte; the
-    # checker bounds its latency only then. The model's frame times must be the testbench's here,
-    # less the lead after the `at`, and they are lower bounds, so the comparison errs towards leaving
-    # a probe unbounded.
-    def _read_condition(self, packet, ahead, bound):
+    # and credits), and a word is read only after its cell's pick. A packet's words are read once for
+    # each of its copies, so a probe behind copies of its queue meets an empty queue if the log shows
+    # every word of those packets read at the SRAM as often as the packet has copies, since its frame
+    # began and by the probe's last payload byte; the checker bounds its latency only then. The model's
+    # frame times must be the testbench's here, less the lead after the `at`, and they are lower bounds,
+    # so the comparison errs towards leaving a probe unbounded.
+    def _read_condition(self, packet, ahead):
         if self.behind:
             raise ScenarioError("a probe behind copies of its queue needs the testbench's time, so an "
                                 "at that catches up with it must come first")
         copies = []
         for copy in ahead:
             earlier = copy.packet
-            if len(earlier.copies) != 1 or earlier.pages is None or copy.state != ACTIVE \
-                    or copy.alternatives is not None or copy.cut_cells is not None:
-                raise ScenarioError("a probe may wait only behind fanout-one copies with known pages "
-                                    "that are sure to be sent whole")
+            if earlier.pages is None or any(other.state != ACTIVE or other.alternatives is not None
+                                            or other.cut_cells is not None for other in earlier.copies):
+                raise ScenarioError("a probe may wait only behind copies with known pages of packets "
+                                    "whose every copy is sure to be sent whole")
             words = [f.cell_address(earlier.pages, cell) + word for cell in range(earlier.cells)
                      for word in range(f.words_in_cell(earlier.length, cell))]
-            copies.append([earlier.start, words])
-        return {"bound": bound, "read_by": packet.end - 2 * WORD_NS - self.at_lead, "copies": copies}
+            copies.append([earlier.start, words, len(earlier.copies)])
+        return {"read_by": packet.end - 2 * WORD_NS - self.at_lead, "copies": copies}
 
     # SRAM errors
 

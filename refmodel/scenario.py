@@ -120,7 +120,7 @@ class Builder:
             if label is not None:
                 self.labels[label if count == 1 else "%s%d" % (label, index)] = len(self.model.packets)
             if latency is not None:
-                self.emit("expect_latency", latency)
+                self.emit("expect_latency", latency, self._queue_of(this_group, this_class))
             if cut_words is not None:
                 self.emit("frame_cut", this_group, this_class, size, cut_words, gap, data)
             else:
@@ -163,11 +163,11 @@ class Builder:
         index = 0
         while self.model.now < end:
             if next_probe is not None and self.model.now >= next_probe:
-                self.emit("probe", probe.get("bound", 2000))
                 size = probe["lengths"][probes % len(probe["lengths"])]
-                self.emit("frame", probe["groups"][probes % len(probe["groups"])],
-                          probe["classes"][probes % len(probe["classes"])], size, 0, gap,
-                          self._stream_payload(size))
+                probe_group = probe["groups"][probes % len(probe["groups"])]
+                probe_class = probe["classes"][probes % len(probe["classes"])]
+                self.emit("probe", probe.get("bound", 2000), self._queue_of(probe_group, probe_class))
+                self.emit("frame", probe_group, probe_class, size, 0, gap, self._stream_payload(size))
                 probes += 1
                 next_probe = self.model.now + 1000 * probe["every_us"]
                 continue
@@ -198,9 +198,18 @@ class Builder:
             self.emit("frame", group, klass, size, 0, quiet, self._payload("random", size))
             size = self.rng.randint(*second_lengths)
             gap = self.rng.randint(*gaps)
-            self.emit("probe", bound)
+            self.emit("probe", bound, self._queue_of(group, klass))
             self.emit("frame", group, klass, size, 0, gap, self._payload("random", size))
         self.emit("mark", "pairs_end")
+
+    def _destination_of(self, group):
+        bitmap = self.model.table.get(group, 0)
+        if bin(bitmap).count("1") != 1:
+            raise ScenarioError("%s: group %d does not hold exactly one destination" % (self.name, group))
+        return bitmap.bit_length() - 1
+
+    def _queue_of(self, group, klass):
+        return 4 * self._destination_of(group) + klass
 
     def _deck(self, counts):
         entries = [int(key) for key, count in counts.items() for _ in range(count)]

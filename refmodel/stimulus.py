@@ -74,8 +74,8 @@ COMMANDS = {
     "ingress_ppm": ([_dec], []),
     "credit_ppm": ([_dec], []),
     "sram_flip": ([_hex, _dec], [_dec]),
-    "expect_latency": ([_dec], []),
-    "probe": ([_dec], []),
+    "expect_latency": ([_dec, _dec], []),
+    "probe": ([_dec, _dec], []),
     "sample": ([_dec, _hex], [_hex] * 31),
     "sample_stop": ([], []),
     "drain": ([_dec], []),
@@ -208,9 +208,14 @@ def parse_log_line(text):
             raise FormatError("read takes 2 fields")
         return kind, {"address": _hex(rest[0]), "data": _hex(rest[1])}
     if kind == "latency":
-        if len(rest) not in (2, 3) or rest[2:] not in ([], ["open"]):
-            raise FormatError("latency takes a time, the frame's end after the last byte and an optional open")
-        return kind, {"ns": _time(rest[0]), "frame_end": _time(rest[1]), "open": rest[2:] == ["open"]}
+        # a measurement whose first cell never came ends the run open, its time a lower bound
+        if len(rest) != 5:
+            raise FormatError("latency takes a time, the frame's end after the last byte, the measurement, "
+                              "the queue and the first cell's sequence number or open")
+        record = {"ns": _time(rest[0]), "frame_end": _time(rest[1]), "measurement": _dec(rest[2]),
+                  "queue": _dec(rest[3]), "open": rest[4] == "open"}
+        record["sequence"] = None if record["open"] else _dec(rest[4])
+        return kind, record
     if kind == "mark":
         if len(rest) != 2:
             raise FormatError("mark takes 2 fields")

@@ -62,7 +62,7 @@ class LatencyTest(unittest.TestCase):
         return status, output.getvalue()
 
     def test_figures_from_the_last_byte(self):
-        latencies = ["%d 20" % (1400 + 10 * index) for index in range(100)] + ["2600 25 open"]
+        latencies = ["%d 20 %d 4 %d" % (1400 + 10 * index, index, index) for index in range(100)] + ["2600 25 100 4 open"]
         status, output = self.run_summary(latencies)
         self.assertEqual(status, 0, output)
         self.assertIn("Latency lines 101, from the packet's last byte", output)
@@ -70,12 +70,12 @@ class LatencyTest(unittest.TestCase):
         self.assertIn("The frame ended 20 to 25 ns after its last byte", output)
 
     def test_frame_end_start_fails(self):
-        status, output = self.run_summary(["1400 20", "1380 0"])
+        status, output = self.run_summary(["1400 20 0 4 0", "1380 0 1 4 1"])
         self.assertEqual(status, 1)
         self.assertIn("line 14: latency timed from 0 ns before the frame's end", output)
 
     def test_line_without_the_frame_end_fails(self):
-        status, output = self.run_summary(["1400 20", "1380"])
+        status, output = self.run_summary(["1400 20 0 4 0", "1380 1 4 1"])
         self.assertEqual(status, 1)
         self.assertIn("line 14: latency takes a time, the frame's end", output)
 

@@ -14,7 +14,7 @@ from refmodel.tests.builders import frame, group, payload, stimulus, with_takes 
 
 BASIC = stimulus(group(1, [0, 1]), group(2, [2]),
                  frame(1, 0, 100, 0), frame(2, 1, 64, 1), frame(1, 0, 300, 2), frame(1, 0, 57, 3),
-                 frame(2, 1, 40, 4), "expect_latency 2000", frame(2, 3, 64, 5), "drain 100000",
+                 frame(2, 1, 40, 4), "expect_latency 2000 11", frame(2, 3, 64, 5), "drain 100000",
                  "spi_read_log 0118", "spi_read_log 0108", "mark tail")
 
 
@@ -122,7 +122,7 @@ class BadLogTest(unittest.TestCase):
 
     def test_missing_done(self):
         self.assertFails(lines()[:-1], "no done line")
-        self.assertFails(lines() + ["latency 10 20"], "done must be the last line")
+        self.assertFails(lines() + ["mark 999999 tail"], "done must be the last line")
 
     def test_unparsed_line(self):
         rows = lines()
@@ -178,19 +178,39 @@ class BadLogTest(unittest.TestCase):
 
     def test_latency(self):
         rows = [row for row in lines() if not row.startswith("latency")]
-        self.assertFails(rows, "latency lines")
-        rows = [("latency 2500 20" if row.startswith("latency") else row) for row in lines()]
+        self.assertFails(rows, "no latency line for measurement 0 (frame 5, queue 11)")
+        rows = [("latency 2500 20 0 11 0" if row.startswith("latency") else row) for row in lines()]
         self.assertFails(rows, "above 2000")
 
     def test_latency_from_the_last_byte(self):
         for frame_end in (20, 25, 70):
-            rows = [("latency 1980 %d" % frame_end if row.startswith("latency") else row) for row in lines()]
+            rows = [("latency 1980 %d 0 11 0" % frame_end if row.startswith("latency") else row)
+                    for row in lines()]
             self.assertEqual(errors(join(rows)), [], frame_end)
         for frame_end in (0, 19, 71):
-            rows = [("latency 1980 %d" % frame_end if row.startswith("latency") else row) for row in lines()]
+            rows = [("latency 1980 %d 0 11 0" % frame_end if row.startswith("latency") else row)
+                    for row in lines()]
             self.assertFails(rows, "latency timed from %d ns before the frame's end" % frame_end)
-        rows = [("latency 1980" if row.startswith("latency") else row) for row in lines()]
-        self.assertFails(rows, "not understood")
+        for text in ("latency 1980 20", "latency 1980 20 0 11", "latency 1980 20 0 11 closed"):
+            rows = [(text if row.startswith("latency") else row) for row in lines()]
+            self.assertFails(rows, "not understood")
+
+    # A judged measurement needs one closed line that times its own copy's first cell
+    def test_latency_line_of_the_measured_copy(self):
+        latency = [row for row in lines() if row.startswith("latency")]
+        self.assertEqual(latency, ["latency 1000 20 0 11 0"])
+        for text, failure in (("latency 1300 20 0 11 open", "measurement 0 is open, at least 1300 ns, where its "
+                                                            "latency is judged against 2000 ns"),
+                              ("latency 1300 20 0 10 0", "measurement 0 timed a cell of queue 10, its copy goes "
+                                                         "to queue 11"),
+                              ("latency 1300 20 0 11 1", "measurement 0 timed the cell of sequence 1 in queue 11, "
+                                                         "the copy's first cell has 0"),
+                              ("latency 1300 20 1 11 0", "latency of measurement 1, the stimulus makes 1")):
+            rows = [(text if row.startswith("latency") else row) for row in lines()]
+            self.assertFails(rows, failure)
+        rows = lines()
+        rows.insert(-1, "latency 1300 20 0 11 0")
+        self.assertFails(rows, "a second latency line for measurement 0")
 
     def test_marks(self):
         rows = [row for row in lines() if not row.startswith("mark")]
@@ -369,8 +389,8 @@ class CutCopyTest(unittest.TestCase):
 # Queues, scheduling and credits: a copy leaves its queue once its last cell has been picked, and
 # its words are read after that pick, so a probe behind copies of its queue is bounded only when
 # the log shows their words read by its last payload byte
-PAIRS = stimulus(group(1, [0]), "at 300000", frame(1, 0, 100, 0), "probe 2000", frame(1, 0, 40, 1, gap=300),
-                 frame(1, 0, 100, 2, gap=300), "probe 2000", frame(1, 0, 40, 3, gap=300), "drain 100000")
+PAIRS = stimulus(group(1, [0]), "at 300000", frame(1, 0, 100, 0), "probe 2000 0", frame(1, 0, 40, 1, gap=300),
+                 frame(1, 0, 100, 2, gap=300), "probe 2000 0", frame(1, 0, 40, 3, gap=300), "drain 100000")
 
 
 class ProbeBehindCopiesTest(unittest.TestCase):
@@ -378,7 +398,9 @@ class ProbeBehindCopiesTest(unittest.TestCase):
         expectation = expectation_for(PAIRS)
         rows = [row for row in example_log(expectation).splitlines()
                 if not row.startswith(("latency", "sram_read"))]
-        rows = rows[:-1] + ["latency %d 20" % value for value in latencies]
+        # the probes follow two and five cells of their queue
+        rows = rows[:-1] + ["latency %d 20 %d 0 %d" % (value, number, (2, 5)[number])
+                            for number, value in enumerate(latencies)]
         # frames 0 to 3 take pages 0 to 3
         words = {0: list(range(13)), 1: [64 + word for word in range(5)], 2: [128 + word for word in range(13)]}
         reads = sorted((read_times[serial], address) for serial in read_times for address in words[serial])
@@ -419,14 +441,30 @@ class ProbeBehindCopiesTest(unittest.TestCase):
         self.assertTrue(any("sram_read" in text for text in errors), errors)
 
     def test_stimuli_the_condition_cannot_judge(self):
-        behind = stimulus(group(1, [0]), frame(1, 0, 100, 0), "probe 2000", frame(1, 0, 40, 1, gap=300))
-        fanout_two = stimulus(group(1, [0, 1]), group(2, [0]), "at 300000", frame(1, 0, 100, 0), "probe 2000",
-                              frame(2, 0, 40, 1, gap=300))
-        waiting = stimulus(group(1, [0]), "at 300000", frame(1, 0, 100, 0), "expect_latency 2000",
+        behind = stimulus(group(1, [0]), frame(1, 0, 100, 0), "probe 2000 0", frame(1, 0, 40, 1, gap=300))
+        held = stimulus(group(1, [0, 5]), group(2, [0]), "credit_window 21 0", "at 300000", frame(1, 1, 100, 0),
+                        "probe 2000 1", frame(2, 1, 40, 1, gap=300))
+        waiting = stimulus(group(1, [0]), "at 300000", frame(1, 0, 100, 0), "expect_latency 2000 0",
                            frame(1, 0, 40, 1, gap=300))
-        for text in (behind, fanout_two, waiting):
+        for text in (behind, held, waiting):
             with self.assertRaises(ScenarioError):
                 expectation_for(text)
+
+    # A fanout-two packet's words are read once for each copy, so the probe behind one of its copies is
+    # bounded only after the second read of every word
+    def test_behind_a_fanout_two_copy(self):
+        text = stimulus(group(1, [0, 5]), group(2, [0]), "at 300000", frame(1, 0, 100, 0), "probe 2000 0",
+                        frame(2, 0, 40, 1, gap=300))
+        expectation = expectation_for(text)
+        self.assertEqual(expectation["latencies"][0]["copies"], [[300020, list(range(13)), 2]])
+        rows = [row for row in example_log(expectation).splitlines() if not row.startswith(("latency", "sram_read"))]
+        rows = rows[:-1] + ["latency 2100 20 0 0 2"]
+        once = ["sram_read 301000 %05x" % word for word in range(13)]
+        self.assertEqual(Checker(expectation).run(join(rows + once + ["done"])).errors,
+                         ["only 0 of 1 probes behind copies of their queue found every word of those copies read "
+                          "by their last payload byte"])
+        errors = Checker(expectation).run(join(rows + once + once + ["done"])).errors
+        self.assertEqual(errors, ["line %d: latency 2100 ns above 2000 ns" % len(rows)])
 
 
 if __name__ == "__main__":

@@ -144,22 +144,22 @@ class SyncTest(unittest.TestCase):
 
 class ProbeTest(unittest.TestCase):
     def test_busy_queue_leaves_latency_unbounded(self):
-        text = stimulus(group(7, [0]), frame(7, 1, 1500, 0), "probe 2000", frame(7, 1, 64, 1))
+        text = stimulus(group(7, [0]), frame(7, 1, 1500, 0), "probe 2000 1", frame(7, 1, 64, 1))
         ends = frame_ends(text)
         times = {0: ends[1] + 20000, 1: ends[1] + 21000}
         expectation = Model(departures=departures_from_log("\n".join(leave(text, times)))).run(
             parse_stimulus(text)).expectation()
-        self.assertEqual(expectation["latencies"], [None])
+        self.assertEqual(expectation["latencies"], [{"bound": None, "queue": 1, "frame": 1}])
         self.assertEqual(expectation["resolved"]["busy_probes"], 1)
 
     def test_empty_queue_keeps_the_bound(self):
-        text = stimulus(group(7, [0]), frame(7, 1, 1500, 0), "wait 20000", "probe 2000", frame(7, 1, 64, 1))
+        text = stimulus(group(7, [0]), frame(7, 1, 1500, 0), "wait 20000", "probe 2000 1", frame(7, 1, 64, 1))
         ends = frame_ends(text)
         times = {0: ends[0] + 5000, 1: ends[1] + 1500}
-        log = leave(text, times) + ["latency 2500 20", "done"]
+        log = leave(text, times) + ["latency 2500 20 0 1 27", "done"]
         expectation = Model(departures=departures_from_log("\n".join(log))).run(
             parse_stimulus(text)).expectation()
-        self.assertEqual(expectation["latencies"], [2000])
+        self.assertEqual(expectation["latencies"], [{"bound": 2000, "queue": 1, "frame": 1}])
         self.assertTrue(any("above" in error for error in Checker(expectation).run("\n".join(log) + "\n").errors))
 
 
@@ -207,11 +207,14 @@ class LogLineTest(unittest.TestCase):
         self.assertEqual(parse_log_line("sample 1200 010b 00003f80"),
                          ("sample", {"time": 1200.0, "address": 0x10B, "data": 0x3F80}))
         self.assertEqual(parse_log_line("cells 1200 1 2 3 4")[1]["cells"], [1, 2, 3, 4])
-        self.assertEqual(parse_log_line("latency 9000 25 open")[1], {"ns": 9000.0, "frame_end": 25.0, "open": True})
+        self.assertEqual(parse_log_line("latency 9000 25 3 17 open")[1],
+                         {"ns": 9000.0, "frame_end": 25.0, "measurement": 3, "queue": 17, "open": True,
+                          "sequence": None})
+        self.assertEqual(parse_log_line("latency 1200 20 4 17 12")[1]["sequence"], 12)
         with self.assertRaises(Exception):
-            parse_log_line("latency 9000 25 closed")
+            parse_log_line("latency 9000 25 3 17 closed")
         with self.assertRaises(Exception):
-            parse_log_line("latency 9000 open")
+            parse_log_line("latency 9000 25 open")
         with self.assertRaises(Exception):
             parse_log_line("cells 1200 1 2 3")
 
@@ -232,7 +235,7 @@ class SummaryTest(unittest.TestCase):
                                         ("turnarounds", 0x204, 600), ("busy", 0x205, 30000)):
                 lines.append("sample %d %04x %08x" % (time + 100, address, index * step))
             lines.append("sample %d 010b %08x" % (time + 200, 16000 - index % 2))
-        lines += ["latency 1100 20", "latency 1300 25", "done"]
+        lines += ["latency 1100 20 0 4 0", "latency 1300 25 1 4 1", "done"]
         return "\n".join(lines) + "\n"
 
     def summary(self, text):

@@ -283,9 +283,16 @@ class CreditTest(unittest.TestCase):
 
     def test_latency_needs_a_fanout_one_frame(self):
         with self.assertRaises(ScenarioError):
-            run(stimulus(group(1, [0, 1]), "wait 20000", "expect_latency 2000", frame(1, 0, 64, 0)))
-        model = run(stimulus(group(1, [0]), "wait 20000", "expect_latency 2000", frame(1, 0, 64, 0)))
-        self.assertEqual(model.expectation()["latencies"], [2000])
+            run(stimulus(group(1, [0, 1]), "wait 20000", "expect_latency 2000 0", frame(1, 0, 64, 0)))
+        model = run(stimulus(group(1, [0]), "wait 20000", "expect_latency 2000 0", frame(1, 0, 64, 0)))
+        self.assertEqual(model.expectation()["latencies"], [{"bound": 2000, "queue": 0, "frame": 0}])
+
+    # the queue a measurement names is its frame's, and every measurement has its frame
+    def test_latency_names_its_queue(self):
+        with self.assertRaisesRegex(ScenarioError, "names queue 4, its frame's copy goes to queue 0"):
+            run(stimulus(group(1, [0]), "wait 20000", "expect_latency 2000 4", frame(1, 0, 64, 0)))
+        with self.assertRaisesRegex(ScenarioError, "without its frame"):
+            run(stimulus(group(1, [0]), "probe 2000 0", "probe 2000 0", frame(1, 0, 64, 0)))
 
 
 class DeltaTest(unittest.TestCase):

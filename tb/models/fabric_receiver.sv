@@ -186,24 +186,35 @@ module fabric_receiver #(
     end
   end
 
-  task automatic check_latency(input int bytes, input real start_ns);
-    real latency;
-    bit match;
-    if (latency_state != 3 || bytes != ((latency_length < 56) ? latency_length : 56))
-      return;
-    match = 1'b1;
+  // A first cell belongs to the oldest measurement of its queue whose frame has ended and whose payload
+  // starts with the cell's bytes; copies ahead of the measured one in that queue carry other payloads
+  function automatic bit prefix_matches(input int slot, input int bytes);
+    if (bytes != ((measure_length[slot] < 56) ? measure_length[slot] : 56))
+      return 1'b0;
     for (int i = 0; i < bytes; i++)
-      if (slot_byte(8 + i) != latency_prefix[i])
-        match = 1'b0;
-    if (!match)
+      if (slot_byte(8 + i) != measure_prefix[slot][i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic check_latency(input int queue, input int sequence_number, input int bytes, input real start_ns);
+    real latency;
+    int found;
+    found = -1;
+    for (int slot = 0; slot < MEASUREMENT_SLOTS; slot++)
+      if (measure_state[slot] == MEASURE_SENT && measure_queue[slot] == queue && prefix_matches(slot, bytes) &&
+          (found < 0 || measure_number[slot] < measure_number[found]))
+        found = slot;
+    if (found < 0)
       return;
-    latency = start_ns - latency_byte_end_ns;
-    log_line($sformatf("latency %0d %0d", longint'(latency),
-                       longint'(latency_frame_end_ns - latency_byte_end_ns)));
-    if (latency > latency_max_ns)
-      report_tb_error($sformatf("latency %0d ns on link %0d exceeds %0d ns", longint'(latency), LINK,
-                                longint'(latency_max_ns)));
-    latency_state = 0;
+    latency = start_ns - measure_byte_end_ns[found];
+    log_line($sformatf("latency %0d %0d %0d %0d %0d", longint'(latency),
+                       longint'(measure_frame_end_ns[found] - measure_byte_end_ns[found]), measure_number[found],
+                       queue, sequence_number));
+    if (latency > measure_max_ns[found])
+      report_tb_error($sformatf("latency %0d ns of measurement %0d on link %0d exceeds %0d ns", longint'(latency),
+                                measure_number[found], LINK, longint'(measure_max_ns[found])));
+    measure_release(found);
   endtask
 
   task automatic receive_cell(input real end_ns);
@@ -267,7 +278,7 @@ module fabric_receiver #(
     count_later(queue);
 
     if (first)
-      check_latency(bytes, slot_start_ns);
+      check_latency(queue, sequence_number, bytes, slot_start_ns);
 
     // reassembly
     if (restarted[index]) begin

@@ -43,7 +43,7 @@ module ingress_source #(
   int frame_length[FRAME_SLOTS];
   int frame_gap[FRAME_SLOTS];
   int frame_cut[FRAME_SLOTS];
-  bit frame_measure[FRAME_SLOTS];
+  int frame_measurement[FRAME_SLOTS];
   int unsigned frame_start[FRAME_SLOTS];
   logic [31:0] frame_crc[FRAME_SLOTS];
   int unsigned frame_head = 0;
@@ -103,10 +103,11 @@ module ingress_source #(
   endfunction
 
   // A cut frame stops after cut_words words, and the clock stops with it. With restart_gap the gap is
-  // counted from now rather than from the end of the previous frame.
+  // counted from now rather than from the end of the previous frame. A measured frame names its latency
+  // measurement, any other -1.
   task automatic commit_frame(input int group, input int traffic_class, input int length, input bit bad_crc,
                               input int gap_words, input int cut_words, input bit restart_gap,
-                              input bit measure);
+                              input int measurement);
     logic [31:0] crc;
     logic [15:0] header0, header1;
     int padded, slot;
@@ -133,7 +134,7 @@ module ingress_source #(
     frame_length[slot] = length;
     frame_gap[slot] = (gap_words < 2) ? 2 : gap_words;
     frame_cut[slot] = cut_words;
-    frame_measure[slot] = measure;
+    frame_measurement[slot] = measurement;
     frame_start[slot] = store_tail;
     frame_crc[slot] = crc;
     if (restart_gap && state == IDLE && frame_head == frame_tail)
@@ -215,8 +216,8 @@ module ingress_source #(
           state = FRAME;
           frame_word = 0;
           frame_words = (frame_cut[slot] > 0) ? frame_cut[slot] : words_of(frame_length[slot]);
-          if (frame_measure[slot] && latency_state == 1)
-            latency_state = 2;
+          if (frame_measurement[slot] >= 0)
+            measure_state[measure_slot(frame_measurement[slot])] = MEASURE_ON_WIRE;
         end else begin
           word = IDLE_WORD;
           idle_count++;
@@ -232,22 +233,22 @@ module ingress_source #(
 
       // The packet's last byte is the high byte of its last payload word (lanes 2 and 3), or the low
       // byte (lanes 0 and 1) when a pad byte follows an odd length.
-      if (frame_word == 4 + (frame_length[slot] + 1) / 2 && frame_measure[slot] && latency_state == 2)
-        latency_byte_end_ns = word_end_ns + ((frame_length[slot] % 2 != 0) ? latest_of(0, 1)
-                                                                           : latest_of(2, 3));
+      if (frame_word == 4 + (frame_length[slot] + 1) / 2 && frame_measurement[slot] >= 0)
+        measure_byte_end_ns[measure_slot(frame_measurement[slot])] =
+            word_end_ns + ((frame_length[slot] % 2 != 0) ? latest_of(0, 1) : latest_of(2, 3));
 
       if (frame_word == frame_words) begin
         wire_quiet_ns = end_ns;
         if (frame_cut[slot] > 0) begin
           frames_truncated++;
-          if (frame_measure[slot])
-            latency_state = 0;
+          if (frame_measurement[slot] >= 0)
+            measure_release(measure_slot(frame_measurement[slot]));
           state = STOPPING;
           stop = 1'b1;
         end else begin
-          if (frame_measure[slot] && latency_state == 2) begin
-            latency_frame_end_ns = end_ns;
-            latency_state = 3;
+          if (frame_measurement[slot] >= 0) begin
+            measure_frame_end_ns[measure_slot(frame_measurement[slot])] = end_ns;
+            measure_state[measure_slot(frame_measurement[slot])] = MEASURE_SENT;
           end
           frames_sent++;
           state = IDLE;
@@ -265,8 +266,8 @@ module ingress_source #(
       slot = frame_head % FRAME_SLOTS;
       $display("ingress_source: frame cut at %0d ns after %0d of %0d words", longint'($realtime), frame_word,
                frame_words);
-      if (frame_measure[slot])
-        latency_state = 0;
+      if (frame_measurement[slot] >= 0)
+        measure_release(measure_slot(frame_measurement[slot]));
       frames_truncated++;
       retire_frame(slot);
     end

@@ -16,13 +16,33 @@ package tb_pkg;
   real last_cell_ns = 0.0;
   int unsigned frames_pending = 0;
 
-  // Latency measurement of one fanout-one frame (state 0 idle, 1 armed, 2 frame on the wire, 3 frame sent)
-  int latency_state = 0;
-  real latency_max_ns = 0.0;
-  real latency_byte_end_ns = 0.0;
-  real latency_frame_end_ns = 0.0;
-  int latency_length = 0;
-  logic [7:0] latency_prefix[56];
+  // Latency measurements of fanout-one frames, numbered in stimulus order; measurement m lives in slot
+  // m % MEASUREMENT_SLOTS until the first cell of its copy arrives
+  localparam int MEASUREMENT_SLOTS = 128;
+  localparam int MEASURE_FREE = 0;
+  localparam int MEASURE_QUEUED = 1;
+  localparam int MEASURE_ON_WIRE = 2;
+  localparam int MEASURE_SENT = 3;
+  int measure_state[MEASUREMENT_SLOTS];
+  int measure_number[MEASUREMENT_SLOTS];
+  int measure_queue[MEASUREMENT_SLOTS];
+  real measure_max_ns[MEASUREMENT_SLOTS];
+  real measure_byte_end_ns[MEASUREMENT_SLOTS];
+  real measure_frame_end_ns[MEASUREMENT_SLOTS];
+  int measure_length[MEASUREMENT_SLOTS];
+  logic [7:0] measure_prefix[MEASUREMENT_SLOTS][56];
+  int measurements = 0;
+  int measurements_outstanding = 0;
+  int measurements_most_outstanding = 0;
+
+  function automatic int measure_slot(input int number);
+    return number % MEASUREMENT_SLOTS;
+  endfunction
+
+  function automatic void measure_release(input int slot);
+    measure_state[slot] = MEASURE_FREE;
+    measurements_outstanding--;
+  endfunction
 
   function automatic string time_text(input real ns);
     return $sformatf("%0d", longint'(ns));

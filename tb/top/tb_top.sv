@@ -391,7 +391,6 @@ module tb_top;
   int unsigned unknown_count[OUTPUT_GROUPS];
   real unknown_last_ns[OUTPUT_GROUPS];
   int unsigned unknown_reports = 0;
-  int unsigned probes_open = 0;
 
   initial
     foreach (unknown_count[i]) unknown_count[i] = 0;
@@ -491,8 +490,10 @@ module tb_top;
   endtask
 
   // A frame command returns as soon as its last word is generated, so back-to-back frames keep their gap.
-  // Every other command first waits for the ingress wire to go quiet.
+  // Every other command but the latency measurements, sample and ingress_slip first waits for the
+  // ingress wire to go quiet.
   bit previous_frame = 1'b0;
+  int measurement_armed = -1;
 
   task automatic wait_ingress_quiet();
     wait (frames_pending == 0);
@@ -500,8 +501,8 @@ module tb_top;
   endtask
 
   task automatic command_frame(input int line_number, input bit cut);
-    int group, traffic_class, length, gap, cut_words, number;
-    bit bad_crc, measure;
+    int group, traffic_class, length, gap, cut_words, number, measurement;
+    bit bad_crc;
     string payload;
     group = next_integer();
     traffic_class = next_integer();
@@ -521,19 +522,20 @@ module tb_top;
       return;
     end
 
-    measure = (latency_state == 1);
+    measurement = measurement_armed;
+    measurement_armed = -1;
     u_ingress.reserve(length);
     for (int i = 0; i < length; i++) begin
       logic [7:0] value;
       value = {4'(hex_digit(payload[2 * i])), 4'(hex_digit(payload[2 * i + 1]))};
       u_ingress.put_byte(i, value);
-      if (measure && i < 56)
-        latency_prefix[i] = value;
+      if (measurement >= 0 && i < 56)
+        measure_prefix[measure_slot(measurement)][i] = value;
     end
-    if (measure)
-      latency_length = length;
+    if (measurement >= 0)
+      measure_length[measure_slot(measurement)] = length;
     number = u_ingress.frames_queued;
-    u_ingress.commit_frame(group, traffic_class, length, bad_crc, gap, cut_words, !previous_frame, measure);
+    u_ingress.commit_frame(group, traffic_class, length, bad_crc, gap, cut_words, !previous_frame, measurement);
     wait (u_ingress.frames_sent + u_ingress.frames_truncated > number || !u_ingress.running);
     if (cut) begin
       wait (!u_ingress.running);
@@ -587,10 +589,18 @@ module tb_top;
     u_fabric1.flush_copies();
     u_fabric2.flush_copies();
     u_fabric3.flush_copies();
-    if (latency_state == 1 || latency_state == 2)
-      report_tb_error("expect_latency: the measured frame was never sent");
-    else if (latency_state == 3)
-      report_tb_error("expect_latency: no cell of the measured frame left");
+    if (measurement_armed >= 0)
+      report_tb_error($sformatf("measurement %0d: no frame followed its command", measurement_armed));
+    for (int slot = 0; slot < MEASUREMENT_SLOTS; slot++)
+      if (measure_state[slot] == MEASURE_SENT) begin
+        log_line($sformatf("latency %0d %0d %0d %0d open", longint'($realtime - measure_byte_end_ns[slot]),
+                           longint'(measure_frame_end_ns[slot] - measure_byte_end_ns[slot]), measure_number[slot],
+                           measure_queue[slot]));
+        report_tb_error($sformatf("measurement %0d: no first cell of its copy left in queue %0d",
+                                  measure_number[slot], measure_queue[slot]));
+      end else if (measure_state[slot] != MEASURE_FREE) begin
+        report_tb_error($sformatf("measurement %0d: its frame was never sent", measure_number[slot]));
+      end
     if (u_sram0.errors > u_sram0.messages || u_sram1.errors > u_sram1.messages)
       report_tb_error($sformatf("sram: %0d and %0d protocol or timing errors in all", u_sram0.errors,
                                 u_sram1.errors));
@@ -605,8 +615,9 @@ module tb_top;
              u_sram0.writes, u_sram0.reads, u_spi.transactions, tb_errors, cell_errors);
     $display("tb_top: sram outputs turned on into an FPGA drive %0d and %0d times (+sram_turnaround_check=0 only counts them)",
              u_sram0.turnarounds_driven, u_sram1.turnarounds_driven);
-    if (probes_open != 0)
-      $display("tb_top: %0d probes still open at the next probe", probes_open);
+    if (measurements != 0)
+      $display("tb_top: %0d latency measurements, at most %0d outstanding at once", measurements,
+               measurements_most_outstanding);
     $display("tb_top: simulated %0d us", longint'($realtime / 1000.0));
   endtask
 
@@ -666,7 +677,8 @@ module tb_top;
       if (command == "")
         continue;
 
-      if (command != "frame" && command != "probe" && command != "sample" && command != "ingress_slip") begin
+      if (command != "frame" && command != "expect_latency" && command != "probe" && command != "sample" &&
+          command != "ingress_slip") begin
         wait_ingress_quiet();
         previous_frame = 1'b0;
       end else if (command == "frame") begin
@@ -774,29 +786,36 @@ module tb_top;
               u_sram1.flip(address[19:0], bit_index - 36);
           end
         end
-      end else if (command == "expect_latency") begin
-        real waited;
-        waited = 0.0;
-        while (latency_state != 0 && waited < 100000.0) begin
-          #100;
-          waited += 100.0;
+      end else if (command == "expect_latency" || command == "probe") begin
+        // The bound of a probe is the checker's, which applies it only where the queue was empty
+        real bound;
+        int slot;
+        bound = next_real();
+        if (command == "probe")
+          bound = 1.0e12;
+        slot = measure_slot(measurements);
+        if (measurement_armed >= 0) begin
+          report_tb_error($sformatf("stimulus line %0d: measurement %0d has no frame", line_number,
+                                    measurement_armed));
+          measure_release(measure_slot(measurement_armed));
         end
-        if (latency_state != 0)
-          report_tb_error("expect_latency: the previous measurement never finished");
-        latency_state = 1;
-        latency_max_ns = next_real();
-      end else if (command == "probe") begin
-        // A measurement still open is closed with the time so far, a lower bound, so that the
-        // frame stream never stops. The checker bounds a probe once it knows the queue was empty.
-        if (latency_state == 3) begin
-          log_line($sformatf("latency %0d %0d open", longint'($realtime - latency_byte_end_ns),
-                             longint'(latency_frame_end_ns - latency_byte_end_ns)));
-          probes_open++;
-        end else if (latency_state != 0) begin
-          report_tb_error("probe: the previous probe frame is still on the wire");
+        if (measure_state[slot] != MEASURE_FREE) begin
+          report_tb_error($sformatf("stimulus line %0d: more than %0d latency measurements outstanding",
+                                    line_number, MEASUREMENT_SLOTS));
+          measure_release(slot);
         end
-        latency_state = 1;
-        latency_max_ns = 1.0e12;
+        measure_state[slot] = MEASURE_QUEUED;
+        measure_number[slot] = measurements;
+        measure_max_ns[slot] = bound;
+        argument = next_token();
+        if (argument == "")
+          report_tb_error($sformatf("stimulus line %0d: %s takes a bound and a queue", line_number, command));
+        measure_queue[slot] = argument.atoi();
+        measurement_armed = measurements;
+        measurements++;
+        measurements_outstanding++;
+        if (measurements_outstanding > measurements_most_outstanding)
+          measurements_most_outstanding = measurements_outstanding;
       end else if (command == "sample") begin
         logic [31:0] address;
         sample_period_ns = next_real();

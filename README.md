@@ -282,10 +282,13 @@ requirements' later change, drop thresholds by class (`runs/drop-thresholds.md`)
     worst paths and interface-path delays of the release 1.0 place and route (85b2fd1). The release 1.2 run
     met every clock on all four seeds (status table, runs/release-1.2.md), but its placement and routed
     interface delays have not been copied into that document.
-30. **Latency lines closed at the next probe.** The top-level testbench closes a probe whose first cell has
-    not left when the next probe starts and logs it as open, a lower bound, and the checker takes that line
-    as a measurement. In the release 1.2 run all 19 open lines (full_latency, 7.0 to 10.0 us) belong to
-    probes whose queue was not known to be empty, which are not judged, so no figure of the status table
-    rests on one. A testbench that keeps up to 64 probes open, a checker that fails an open line where the
-    latency is judged, and a case of the run of known issue 7 (71 of its 96 packets over 2 us, up to 10.2 us)
-    were written but not taken in, because they have had no CI run.
+30. **Latency measurements.** The top-level testbench now times every measured frame, up to 128 at once,
+    to the first cell of its own copy, found by its queue and its first 56 payload bytes, and the checker
+    fails a judged measurement whose line is missing, open, in another queue or at another sequence
+    number than the copies ahead leave it. The full-length figures of the status table come from the
+    earlier testbench, which closed a probe still open when the next probe started and logged it as open,
+    a lower bound; in the release 1.2 run all 19 such lines (full_latency, 7.0 to 10.0 us) belonged to
+    probes whose queue was not known to be empty, which are not judged. No full-length run has been made
+    with the new testbench. A probe behind a copy of a larger fanout is bounded once each word of that
+    packet shows as many reads as it has copies, so a word read twice for one copy would let a probe be
+    judged before its queue was empty.

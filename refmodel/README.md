@@ -34,11 +34,17 @@ difference, on a log it cannot read or parse, and on a stimulus it cannot predic
 `cell_error` or `tb_error` line, a missing or misplaced `done` line, any line it does not understand
 (blank lines included) and an empty log.
 
-A `latency` line fails above the bound of its `expect_latency`. It also fails when its frame ends less
-than 20 ns or more than 70 ns after the byte that it is timed from, because such a line is not timed
-from the packet's last byte. The frame's two CRC words follow that byte, and the four lanes of a working
-link end their bits within 20 bit times (50 ns) of each other. The full-length summary applies the same
-rule.
+Every `expect_latency` and `probe` of the stimulus is a measurement, numbered from 0 in stimulus order,
+and must have exactly one `latency` line with its number. The line must name the queue of the measured
+copy, and where every copy ahead of it in that queue is required and undamaged, the cell's sequence number
+must be their cells modulo 4,096, so the line times the first cell of the measured copy itself. A line
+that is judged against a bound (every `expect_latency`, and a `probe` as below) fails above the bound,
+and fails if it is `open`: a measurement whose first cell never came gives only a lower bound. It also
+fails when its frame ends less than 20 ns or more than 70 ns after the byte that it is timed from,
+because such a line is not timed from the packet's last byte. The frame's two CRC words follow that byte,
+and the four lanes of a working link end their bits within 20 bit times (50 ns) of each other. The
+full-length summary applies the same rule. The checker prints how many lines were judged, how many of
+them are above their bound and their range.
 
 ## How copies are compared
 
@@ -148,7 +154,8 @@ delimiter (two IDLE words, SOF0, SOF1), an ingress slip while the link is down, 
 or that takes a lane more than 8 bits from where it started, a frame while the ingress clock is stopped or
 after an ingress reset before `ingress_train`, a change of QUEUE_RESERVE or QUEUE_LIMIT with any queue not empty, a DROP_THRESHOLD write
 that may meet an admission whose outcome it changes,
-`expect_latency` before anything but a good fanout-one frame into an empty queue with credit, a `probe`
+`expect_latency` before anything but a good fanout-one frame into an empty queue with credit, an
+`expect_latency` or `probe` that names another queue than its frame's copy or has no frame, a `probe`
 behind copies of its queue that break the rules of Probes behind copies of their queue, an
 ECC_INJECT written in the foreground other than a group table injection, an injection under load
 whose logged write the model does not model, a QUEUE_FLUSH write while the last flush may still run or
@@ -285,11 +292,14 @@ queued there) gives a latency line that is logged but not bounded, and the check
 ## Probes behind copies of their queue
 
 In a run checked without `--from-log` a `probe` may follow copies of its own queue that the model still
-holds, if each is the only copy of a good frame whose pages are known and no SPI command or drain has come
-since an `at` that caught up with the model's time (as in `probe_pairs`). A copy leaves its queue once its
-last cell has been picked, and its words are read only after their cell's pick, so the queue is certainly
-empty when the log's `sram_read` lines show every word of those copies read since their frames began and
-by the probe's last payload byte, 20 ns before its frame ends. Only then does the checker bound the probe.
+holds, if every copy of their packets is sure to be sent whole, their pages are known and no SPI command
+or drain has come since an `at` that caught up with the model's time (as in `probe_pairs` and
+`fanout_one_run`). A copy leaves its queue once its last cell has been picked, and its words are read only
+after their cell's pick. A packet's words are read once for each of its copies, so the queue is certainly
+empty when the log's `sram_read` lines show every word of those packets read as often as the packet has
+copies, since their frames began and by the probe's last payload byte, 20 ns before its frame ends. Only
+then does the checker bound the probe. For a fanout-two packet ahead, for example, each word must show
+two reads, because one read may be the copy of the other queue.
 The testbench sends the first frame after the `at` at once on a quiet wire, while the model waits its gap,
 so the model takes that gap off the time. Its frame times are otherwise lower bounds of the testbench's,
 and the comparison errs towards leaving a probe unbounded. The checker fails a log without `sram_read`

@@ -38,12 +38,22 @@ specifies, and the receivers check each cell against the largest grant that the 
 finished sending when the cell's first bit arrived. A cell's place in its queue's count is taken from
 its sequence number, so a lost cell does not hide a later cell that exceeds its grant.
 
-The latency of `expect_latency` runs from the end of the last bit of the packet's last byte to the start
-of the first bit of the first cell whose payload matches the frame. The last byte is the last payload
+The latency of `expect_latency` and `probe` runs from the end of the last bit of the packet's last byte to
+the start of the first bit of the first cell of the measured copy. The last byte is the last payload
 byte, never the pad byte. For an even length it is the high byte of the last payload word, on lanes 2 and
 3, and for an odd length the low byte, on lanes 0 and 1. It ends with the later of its two lanes. The
 two CRC words follow it, so the frame ends 20 ns later on the same lane, and later still where another
 lane lags (24.8 ns for an odd length at the default skews). Each `latency` line gives that interval too.
+
+Every measured frame is timed, and up to 128 measurements can be outstanding at once, so a run of
+back-to-back measured frames needs no pause. A measurement is numbered in stimulus order and names the
+queue of its copy. A cell with the first flag set closes the oldest outstanding measurement of its queue
+whose frame has ended and whose first 56 payload bytes (fewer for a shorter packet) the cell carries, so
+the first cells of copies ahead of it in that queue pass by. The `latency` line gives the measurement's
+number, the queue and the cell's sequence number, and the checker compares that sequence number with
+the cells that the copies ahead leave it. A measurement whose frame has ended and whose first cell has
+not come by `end` is written as an `open` line with the time so far, and is a `tb_error`, as are a
+129th outstanding measurement and a measurement without its frame.
 
 A copy that ends without its last cell is written as a `partial` line when the next first cell of its
 queue arrives, when its link starts training again, and at `end`. The far end learns that a copy was cut
@@ -103,7 +113,8 @@ Verilator is a two-state simulator, so the checks for unknown values (outputs af
 SRAM control and write data, MISO) only bite under Icarus, and a fight on the SRAM data bus shows in
 Verilator only where the two drivers disagree. The fabric receiver expects the four lanes of a link to
 arrive aligned, as they leave one ODDRX2F edge clock; it does not deskew them. The latency match uses the
-first 56 payload bytes, which the generated payloads make unique. The latency's start takes every lane at
-its static skew and does not follow an `ingress_slip`. The grant check accepts a grant as
-soon as its message has ended, without the engine's receive and crossing time, so it is a little
-lenient.
+first 56 payload bytes within the copy's queue, which the generated payloads make unique, and where the
+copies ahead are certain the checker's sequence number check would catch a cell of another copy of that
+queue. The latency's start takes every lane at its static skew and does not follow an `ingress_slip`. The
+grant check accepts a grant as soon as its message has ended, without the engine's receive and crossing
+time, so it is a little lenient.

@@ -103,7 +103,7 @@ command has raised its chip select, and `at` waits for an absolute time.
 | `ingress_clock <0 or 1>` | stops or starts the ingress forwarded clock; the link retrains on return |
 | `ingress_ppm <ppm>`, `credit_ppm <ppm>` | clock offset from nominal |
 | `sram_flip <address> <bit> [<bit2>]` | flips stored bits of one 72-bit SRAM word |
-| `expect_latency <max_ns>` | the next frame is fanout-one, its first cell must leave within max_ns of the packet's last byte (its last payload byte) |
+| `expect_latency <max_ns> <queue>` | the next frame is fanout-one into the queue given, and its first cell must leave within max_ns of the packet's last byte (its last payload byte); it does not wait for the ingress wire to go quiet, and measurements may overlap |
 | `drain <max_ns>` | waits until no cell has left for 5 us, fails after max_ns |
 | `end` | finish |
 
@@ -134,12 +134,12 @@ The stimulus assumes that the credit source sends its messages back to back in q
 so that a window change reaches any queue within one refresh of about 15.4 us. After an ingress reset
 the receiver has lost its alignment, and `resets` sends `ingress_train` before the next frame.
 
-Three commands serve the full-length cases, and `probe` serves latency_after_last_pick too. Neither `probe`
-nor `sample` waits for the ingress wire to go quiet, so they can sit inside a stream of back-to-back frames.
+Three commands serve the full-length cases, and `probe` serves latency_after_last_pick too. Neither `probe` nor `sample` waits for the ingress wire to go quiet, so they can sit inside a stream of
+back-to-back frames.
 
 | command | meaning |
 |---|---|
-| `probe <max_ns>` | as `expect_latency`, without a pause in the frame stream; the bound is the checker's, which applies it only to a queue the log shows empty (from the `packet` lines with `--from-log`, otherwise from the `sram_read` lines of the copies ahead of the probe); a previous measurement still open is closed with its time so far |
+| `probe <max_ns> <queue>` | as `expect_latency`, but the bound is the checker's, which applies it only to a queue the log shows empty (from the `packet` lines with `--from-log`, otherwise from the `sram_read` lines of the copies ahead of the probe) |
 | `sample <period_ns> <addr>...` | from now on, every period, logs the fabric receivers' cell counts and reads the listed registers over SPI in the background |
 | `sample_stop` | ends the sampling after the round in progress |
 
@@ -150,7 +150,7 @@ nor `sample` waits for the ingress wire to go quiet, so they can sit inside a st
 | `packet <time_ns> <link> <queue> <length> <error> <payload_hex>` | one reassembled copy; error is 1 if any of its cells had `data_error` set |
 | `cell_error <time_ns> <link> <text>` | a cell with a bad CRC, a bad sequence number, or beyond its grant |
 | `read <addr> <data>` | result of a `spi_read_log`, both hex |
-| `latency <ns> <frame_end_ns>` | measured for an `expect_latency`, from the end of the packet's last byte to the first bit of its first cell; the frame ended frame_end_ns after that byte |
+| `latency <ns> <frame_end_ns> <measurement> <queue> <sequence>` | measured for an `expect_latency` or `probe`, from the end of the packet's last byte to the first bit of its first cell; the frame ended frame_end_ns after that byte; measurement counts the two commands from 0 in stimulus order, and queue and sequence are those of the cell's header |
 | `tb_error <text>` | any other testbench check that failed |
 | `done` | the last line when the testbench finished normally |
 
@@ -171,7 +171,9 @@ Sampling writes two more:
 |---|---|
 | `cells <time_ns> <c0> <c1> <c2> <c3>` | cells received so far on each fabric link, at the start of a sampling round |
 | `sample <time_ns> <addr> <data>` | one register read of a sampling round, both hex |
-| `latency <ns> <frame_end_ns> open` | a probe measurement closed by the next probe before its first cell came; the time is a lower bound |
+
+A measurement whose first cell has not come by `end` is written as `latency <ns> <frame_end_ns>
+<measurement> <queue> open`, where ns is a lower bound, together with a `tb_error`.
 
 With `+log_sram_reads=1` (latency_after_last_pick) the SRAM model logs every word it reads:
 
@@ -238,6 +240,7 @@ bytes, which read as IDLE words while the receiver hunts for the next frame. Eve
 | `finish` | `registers` | every window to 1024, a drain, reads of the free counts and the given registers, `end` |
 | `stream` | `duration_us`, `groups` and `lengths` (each a deck: value to count), `classes`, `gap`, `probe` (`every_us`, `groups`, `classes`, `lengths`, `bound`) | back-to-back frames for the duration; each deck is shuffled afresh every round, so the mix is exact over a round; a probe frame, with `probe` before it, whenever the probe period has passed |
 | `sample`, `sample_stop` | `period_us`, `registers` | the command |
+| `fanout_one_run` | `groups` (each of one destination, all on one link), `count`, `lengths` (a range), `bound`, `behind` (a list of `group` of two destinations, one of them on the link, `class`, `lengths`, `position`, `after`) | an `at` that catches up with the model's time where `behind` is given, a mark, then `count` frames two IDLE words apart, each with `expect_latency` before it and each into its own queue of the link, drawn at random over the destinations and classes; for each `behind` item a frame of its group before run frame `position` and, `after` run frames later, a frame into the same queue of the link with `probe` before it; a closing mark |
 | `probe_pairs` | `count`, `group`, `class`, `first_lengths` and `second_lengths` (ranges), `gaps` and `quiet` (IDLE words, `gaps` a range), `filler` (`group`, `length`, `count`, `every`), `bound` | an `at` that catches up with the model's time, a mark, `count` filler frames of the same class, then pairs of frames for the group, the second after a random gap and with `probe` before it, `quiet` IDLE words before each pair and one more filler frame after every `every` pairs |
 
 ## Not covered
