@@ -123,6 +123,12 @@ a data edge at the pins.
        below the reserve, a threshold lowered below a queue's occupancy, a core reset between two fills
      - a threshold write that meets an admission is kept out of the case, because its outcome is open
        (interfaces document, Where requests meet), and a frozen queue at its threshold is not driven
+   * - fanout_one_run
+     - on every link, runs of 6 to 32 back-to-back fanout-one packets of 40 to 56 bytes, each into its own
+       empty queue of the link with credit and each held to 2 µs, and probes into a queue whose previous
+       copy (of a fanout-two packet) has had its last cell picked but may still wait behind the run, held
+       to 2 µs where the SRAM reads show the queue empty
+     - R4, for runs of such packets (README, known issue 7); a listed miss
 
 A case that fails on the design as it stands is listed in ``tests/cases/known_failures.txt`` with its
 reason. It still runs in CI and its failure is printed; the run fails if a listed case starts to pass, so

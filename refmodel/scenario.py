@@ -202,6 +202,65 @@ class Builder:
             self.emit("frame", group, klass, size, 0, gap, self._payload("random", size))
         self.emit("mark", "pairs_end")
 
+    # A run of back-to-back fanout-one frames, two IDLE words apart, each into its own queue of one link,
+    # drawn from every destination of `groups` and every class, and each timed against `bound`. A `behind`
+    # item puts a frame of a fanout-two group before frame `position` of the run and, `after` frames of the
+    # run later, a probe into the same queue, which the checker bounds only where the log shows that queue
+    # empty at its last payload byte. Such a run starts at an absolute time, as probe pairs do, so that
+    # the model's frame times are the testbench's.
+    def op_fanout_one_run(self, groups, count, lengths, bound=2000, behind=()):
+        destinations = {}
+        for number in groups:
+            destinations[self._destination_of(number)] = number
+        links = {destination % f.LINKS for destination in destinations}
+        if len(links) != 1:
+            raise ScenarioError("%s: a run takes the groups of one link" % self.name)
+        link = links.pop()
+
+        # queues of the run, less those that the probes behind take
+        places = []
+        for item in behind:
+            bitmap = self.model.table.get(item["group"], 0)
+            mine = [destination for destination in destinations if bitmap >> destination & 1]
+            if bin(bitmap).count("1") != 2 or len(mine) != 1:
+                raise ScenarioError("%s: group %d must hold two destinations, one of them on link %d"
+                                    % (self.name, item["group"], link))
+            places.append((mine[0], item["class"]))
+        queues = [(destination, klass) for destination in sorted(destinations) for klass in range(f.CLASSES)
+                  if (destination, klass) not in places]
+        if len(set(places)) != len(places) or count > len(queues):
+            raise ScenarioError("%s: a run of %d needs as many queues of its own" % (self.name, count))
+        self.rng.shuffle(queues)
+
+        # run order, each behind item's two frames in their places
+        inserts = [[] for _ in range(count + 1)]
+        for item, place in zip(behind, places):
+            if not 0 <= item["position"] < item["position"] + item["after"] <= count:
+                raise ScenarioError("%s: a fanout-two frame before frame %d and its probe %d frames later do "
+                                    "not fit a run of %d" % (self.name, item["position"], item["after"], count))
+            inserts[item["position"]].append(("behind", item["group"], item["class"], item["lengths"]))
+            inserts[item["position"] + item["after"]].append(("probe",) + place)
+        run = []
+        for index in range(count + 1):
+            run += inserts[index]
+            if index < count:
+                run.append(("run",) + queues[index])
+
+        if behind:
+            self.emit("at", -(-int(self.model.now * 1.1 + 20000) // 1000) * 1000)
+        self.emit("mark", "run")
+        for entry in run:
+            if entry[0] == "behind":
+                _, number, klass, sizes = entry
+                size = self.rng.randint(*sizes)
+                self.emit("frame", number, klass, size, 0, 2, self._payload("random", size))
+                continue
+            kind, destination, klass = entry
+            size = self.rng.randint(*lengths)
+            self.emit("expect_latency" if kind == "run" else "probe", bound, 4 * destination + klass)
+            self.emit("frame", destinations[destination], klass, size, 0, 2, self._payload("random", size))
+        self.emit("mark", "run_end")
+
     def _destination_of(self, group):
         bitmap = self.model.table.get(group, 0)
         if bin(bitmap).count("1") != 1:

@@ -150,9 +150,10 @@ requirements' later change, drop thresholds by class (`runs/drop-thresholds.md`)
    its next expedited cell is picked only once the one before has started, while 40-byte frames can end every
    0.28 us. Each packet of such a run therefore waits about 0.23 us longer than the one before. In a trial of 32
    back-to-back 40-byte packets to the 32 queues of link 1, outside the project's cases, the fifth took
-   2.09 us and 26 of 32 missed 2 us, up to 10.3 us, on the release 1.0 RTL and on the mended RTL alike. No
-   case of the testbench drives such a run, and the fix (more than one expedited cell in flight on a link)
-   has not been made. A trial with three expedited cells in flight per link met 2 us in such a run but was
+   2.09 us and 26 of 32 missed 2 us, up to 10.3 us, on the release 1.0 RTL and on the mended RTL alike. The
+   top-level case fanout_one_run drives such runs on all four links, with probes behind a queue's previous
+   cell among them, and is listed as a known miss; the fix (more than one expedited cell in flight on a
+   link) has not been made. A trial with three expedited cells in flight per link met 2 us in such a run but was
    not taken in, because its checks were incomplete and its review found two faults that it leaves, a
    round-robin pick that lets a later packet of the run pass an earlier one, and ordinary cells of the link
    held for up to 12 us behind a run (runs/expedite-in-flight-trial.md). Otherwise the derived worst case is 1.96 us from the packet's last byte, and 1.90 us

@@ -34,6 +34,7 @@ tests fail on a stale one).
 | sram_reset_injection | an SRAM injection (ECC_INJECT memory 0, data bit 51) armed on an idle engine, then an SRAM reset of 4 us: ECC_INJECT reads disarmed after it, and the traffic that follows takes no flip (no `inject` line, SRAM_CORRECTED unchanged) | 354 us |
 | group_readback_errors | three read-backs of a group entry written with a single error (codeword bit 14) and three of one written with a double error (bits 14 and 3): the corrected bitmap and the entry as read, ECC_CORRECTED and ECC_UNCORRECTABLE up by one per read-back, interrupt bit 0 after the double | 445 us |
 | drop_thresholds | DROP_THRESHOLD_0 to _3 read after reset and after writes; a reserve of 4 and thresholds 4096, 12, 8 and 2 by class on destinations 5 and 9 held at a window of zero, so class 0 holds 14 copies, class 1 stops at 12, class 2 at 8 and class 3 at its reserve of 4 (a threshold below the reserve does not bind); THRESHOLD_DROPS_0 to _3, COPIES_REFUSED and the per-queue refused counts; class 0 lowered to 6 below its 14 queued copies, which all stay and are delivered while the next copies are dropped; a core reset keeps thresholds and counters, and class 2 still stops at 8 after it | 767 us |
+| fanout_one_run | on each fabric link in turn, groups 1 to 8 set to its eight destinations, then four runs of 32, 6 to 27 packets of 40 to 56 bytes, two IDLE words apart, each into its own empty queue of the link with credit and each held to 2 us, with a drain and 20 us of quiet after every run; in some runs a fanout-two copy into a queue of the link and of another link, then 2 to 5 frames later a `probe` into that queue, held to 2 us where the log's `sram_read` lines show both copies of the packet ahead read by its last payload byte, so that its queue was empty | 2,069 us |
 | full_lost_pages | a double-bit page-link injection written in the background as a 9,216-byte frame of fanout two arrives, so a link after its first page takes it: both copies arrive as the cells before the bad link, COPIES_TRUNCATED 2, and the free walk adds the rest of that one chain (at most 18 pages) to LOST_PAGES; traffic of every length goes on, and a core reset gives the pages back and keeps LOST_PAGES (outside `--ci`) | 989 us |
 
 Every case runs with the board impairments of the top-level testbench: lane skew, bounded jitter and
@@ -41,7 +42,7 @@ duty-cycle distortion on the ingress and credit links, and an eye monitor on eve
 can set its own testbench plusargs in a comment of its first step that starts with `tb_args:`, which
 `tb/top/run.sh` reads from the stimulus.
 
-The lower bounds of the 27 short cases add up to 15.9 ms of simulated time. Most of it is SPI traffic at
+The lower bounds of the 28 short cases add up to 17.9 ms of simulated time. Most of it is SPI traffic at
 10 MHz, explicit waits and link bring-up before the first command, so fewer counter reads are the cheapest
 way to shorten a run. `scenario.py` prints the figure for each case.
 
@@ -134,7 +135,8 @@ The stimulus assumes that the credit source sends its messages back to back in q
 so that a window change reaches any queue within one refresh of about 15.4 us. After an ingress reset
 the receiver has lost its alignment, and `resets` sends `ingress_train` before the next frame.
 
-Three commands serve the full-length cases, and `probe` serves latency_after_last_pick too. Neither `probe` nor `sample` waits for the ingress wire to go quiet, so they can sit inside a stream of
+Three commands serve the full-length cases, and `probe` serves latency_after_last_pick and fanout_one_run
+too. Neither `probe` nor `sample` waits for the ingress wire to go quiet, so they can sit inside a stream of
 back-to-back frames.
 
 | command | meaning |
@@ -175,7 +177,7 @@ Sampling writes two more:
 A measurement whose first cell has not come by `end` is written as `latency <ns> <frame_end_ns>
 <measurement> <queue> open`, where ns is a lower bound, together with a `tb_error`.
 
-With `+log_sram_reads=1` (latency_after_last_pick) the SRAM model logs every word it reads:
+With `+log_sram_reads=1` (latency_after_last_pick, fanout_one_run) the SRAM model logs every word it reads:
 
 | line | meaning |
 |---|---|
