@@ -34,7 +34,7 @@ tests fail on a stale one).
 | sram_reset_injection | an SRAM injection (ECC_INJECT memory 0, data bit 51) armed on an idle engine, then an SRAM reset of 4 us: ECC_INJECT reads disarmed after it, and the traffic that follows takes no flip (no `inject` line, SRAM_CORRECTED unchanged) | 354 us |
 | group_readback_errors | three read-backs of a group entry written with a single error (codeword bit 14) and three of one written with a double error (bits 14 and 3): the corrected bitmap and the entry as read, ECC_CORRECTED and ECC_UNCORRECTABLE up by one per read-back, interrupt bit 0 after the double | 445 us |
 | drop_thresholds | DROP_THRESHOLD_0 to _3 read after reset and after writes; a reserve of 4 and thresholds 4096, 12, 8 and 2 by class on destinations 5 and 9 held at a window of zero, so class 0 holds 14 copies, class 1 stops at 12, class 2 at 8 and class 3 at its reserve of 4 (a threshold below the reserve does not bind); THRESHOLD_DROPS_0 to _3, COPIES_REFUSED and the per-queue refused counts; class 0 lowered to 6 below its 14 queued copies, which all stay and are delivered while the next copies are dropped; a core reset keeps thresholds and counters, and class 2 still stops at 8 after it | 767 us |
-| fanout_one_run | on each fabric link in turn, groups 1 to 8 set to its eight destinations, then four runs of 32, 6 to 27 packets of 40 to 56 bytes, two IDLE words apart, each into its own empty queue of the link with credit and each held to 2 us, with a drain and 20 us of quiet after every run; in some runs a fanout-two copy into a queue of the link and of another link, then 2 to 5 frames later a `probe` into that queue, held to 2 us where the log's `sram_read` lines show both copies of the packet ahead read by its last payload byte, so that its queue was empty | 2,069 us |
+| fanout_one_run | on each fabric link in turn, groups 1 to 8 set to its eight destinations, then four runs of fanout-one packets of 40 to 56 bytes (the first of 32, the others of 6 to 27), two IDLE words apart, each into its own empty queue of the link with credit and each held to 2 us, with a drain and 20 us of quiet after every run; in six of the runs, 17 times in all, a fanout-two copy into a queue of the link and of another link, then 2 to 5 frames later a `probe` into that queue, held to 2 us where the log's `sram_read` lines show both copies of the packet ahead read by its last payload byte, so that its queue was empty | 2,069 us |
 | full_lost_pages | a double-bit page-link injection written in the background as a 9,216-byte frame of fanout two arrives, so a link after its first page takes it: both copies arrive as the cells before the bad link, COPIES_TRUNCATED 2, and the free walk adds the rest of that one chain (at most 18 pages) to LOST_PAGES; traffic of every length goes on, and a core reset gives the pages back and keeps LOST_PAGES (outside `--ci`) | 989 us |
 
 Every case runs with the board impairments of the top-level testbench: lane skew, bounded jitter and
