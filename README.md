@@ -150,9 +150,10 @@ requirements' later change, drop thresholds by class (`runs/drop-thresholds.md`)
    its next expedited cell is picked only once the one before has started, while 40-byte frames can end every
    0.28 us. Each packet of such a run therefore waits about 0.23 us longer than the one before. In a trial of 32
    back-to-back 40-byte packets to the 32 queues of link 1, outside the project's cases, the fifth took
-   2.09 us and 26 of 32 missed 2 us, up to 10.3 us, on the release 1.0 RTL and on the mended RTL alike. No
-   case of the testbench drives such a run, and the fix (more than one expedited cell in flight on a link)
-   has not been made. A trial with three expedited cells in flight per link met 2 us in such a run but was
+   2.09 us and 26 of 32 missed 2 us, up to 10.3 us, on the release 1.0 RTL and on the mended RTL alike. The
+   top-level case fanout_one_run drives such runs on all four links, with probes behind a queue's previous
+   cell among them, and is listed as a known miss; the fix (more than one expedited cell in flight on a
+   link) has not been made. A trial with three expedited cells in flight per link met 2 us in such a run but was
    not taken in, because its checks were incomplete and its review found two faults that it leaves, a
    round-robin pick that lets a later packet of the run pass an earlier one, and ordinary cells of the link
    held for up to 12 us behind a run (runs/expedite-in-flight-trial.md). Otherwise the derived worst case is 1.96 us from the packet's last byte, and 1.90 us
@@ -282,10 +283,13 @@ requirements' later change, drop thresholds by class (`runs/drop-thresholds.md`)
     worst paths and interface-path delays of the release 1.0 place and route (85b2fd1). The release 1.2 run
     met every clock on all four seeds (status table, runs/release-1.2.md), but its placement and routed
     interface delays have not been copied into that document.
-30. **Latency lines closed at the next probe.** The top-level testbench closes a probe whose first cell has
-    not left when the next probe starts and logs it as open, a lower bound, and the checker takes that line
-    as a measurement. In the release 1.2 run all 19 open lines (full_latency, 7.0 to 10.0 us) belong to
-    probes whose queue was not known to be empty, which are not judged, so no figure of the status table
-    rests on one. A testbench that keeps up to 64 probes open, a checker that fails an open line where the
-    latency is judged, and a case of the run of known issue 7 (71 of its 96 packets over 2 us, up to 10.2 us)
-    were written but not taken in, because they have had no CI run.
+30. **Latency measurements.** The top-level testbench now times every measured frame, up to 128 at once,
+    to the first cell of its own copy, found by its queue and its first 56 payload bytes, and the checker
+    fails a judged measurement whose line is missing, open, in another queue or at another sequence
+    number than the copies ahead leave it. The full-length figures of the status table come from the
+    earlier testbench, which closed a probe still open when the next probe started and logged it as open,
+    a lower bound; in the release 1.2 run all 19 such lines (full_latency, 7.0 to 10.0 us) belonged to
+    probes whose queue was not known to be empty, which are not judged. No full-length run has been made
+    with the new testbench. A probe behind a copy of a larger fanout is bounded once each word of that
+    packet shows as many reads as it has copies, so a word read twice for one copy would let a probe be
+    judged before its queue was empty.
