@@ -46,7 +46,7 @@ it stands; a case whose test does not exist yet says so.
      - Expedited first cells: picked ahead of every class, read ahead of ordinary requests, sent from a
        one-cell slot at the next slot boundary, about 1.1 µs.
      - top-level cases fanout_one_latency (all four classes saturating one link) and fanout_one_run
-       (runs of back-to-back fanout-one packets into the empty queues of one link, a listed miss);
+       (runs of back-to-back fanout-one packets into the empty queues of one link, rows X1 to X3);
        full-length run full_latency, fanout-one probes of every class under the traffic of full_rate. It
        first failed, one of 1,267 probes taking 2,010 ns behind the wake-ups of a large-fanout packet;
        since expedited wake-ups and picks go ahead of side operations the largest of 1,266 is 1,764 ns

@@ -128,11 +128,11 @@ a data edge at the pins.
        empty queue of the link with credit and each held to 2 µs, and probes into a queue whose previous
        copy (of a fanout-two packet) has had its last cell picked but may still wait behind the run, held
        to 2 µs where the SRAM reads show the queue empty
-     - R4, for runs of such packets; a listed miss
+     - R4 and X1 to X3, for runs of such packets
 
 A case that fails on the design as it stands is listed in ``tests/cases/known_failures.txt`` with its
 reason. It still runs in CI and its failure is printed; the run fails if a listed case starts to pass, so
-the list cannot go stale.
+the list cannot go stale. No case is listed at present, so the file is absent.
 
 Cases from the models
 ---------------------
