@@ -173,7 +173,14 @@ module scheduler #(
     wire [3:0] link_expedite_free;
     wire [127:0] link_expedite_queue;
     wire [127:0] link_expedite_queue_by_queue;
-    wire [127:0] ordinary_in_flight = in_flight & ~link_expedite_queue_by_queue;
+    reg  [127:0] expedite_listed_before;
+
+    // A popped entry leaves the list a cycle before its in-flight flag clears, so the list of the cycle
+    // before still counts; otherwise the next expedited head of that queue would blink ineligible.
+    wire [127:0] ordinary_in_flight = in_flight & ~(link_expedite_queue_by_queue | expedite_listed_before);
+
+    always @(posedge clock)
+        expedite_listed_before <= link_expedite_queue_by_queue;
 
     genvar r;
     generate
