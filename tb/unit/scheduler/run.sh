@@ -3,13 +3,14 @@
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$here/../../..
+rtl=${RTL:-$root/rtl}
 out=${BUILD:-$root/build}/unit/scheduler
 mkdir -p "$out"
 passed=0; failed=0
 
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_scheduler \
       --Mdir "$out/obj" -o tb_scheduler \
-      "$here/tb_scheduler.sv" "$root/rtl/core/scheduler.v" "$root/rtl/core/scheduler_round_robin.v" \
+      "$here/tb_scheduler.sv" "$rtl/core/scheduler.v" "$rtl/core/scheduler_round_robin.v" \
       > "$out/build.log" 2>&1; then
   echo "build failed, see $out/build.log"
   echo "0 passed, 1 failed"

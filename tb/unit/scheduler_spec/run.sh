@@ -3,6 +3,7 @@
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$here/../../..
+rtl=${RTL:-$root/rtl}
 out=${BUILD:-$root/build}/unit/scheduler_spec
 mkdir -p "$out"
 
@@ -14,7 +15,7 @@ passed=0; failed=0; missed=0
 source "$here/../known_misses.sh"
 
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_scheduler_spec \
-      -I"$root/rtl/common" -y "$root/rtl/core" -y "$root/rtl/common" -j 2 \
+      -I"$rtl/common" -y "$rtl/core" -y "$rtl/common" -j 2 \
       --Mdir "$out/obj" -o tb_scheduler_spec "$here/tb_scheduler_spec.sv" > "$out/build.log" 2>&1; then
   echo "build failed, see $out/build.log"
   echo "0 passed, 1 failed"
@@ -23,7 +24,7 @@ fi
 for seed in 1 2 3; do
   log=$out/run_$seed.log
   "$out/obj/tb_scheduler_spec" +seed="$seed" > "$log" 2>&1 || true
-  grep -E "^weights|^starvation:|^longest" "$log" | sed "s/^/seed $seed: /" || true
+  grep -E "^weights|^starvation:|^longest|^link_ordinary_first:|^previous ordinary" "$log" | sed "s/^/seed $seed: /" || true
   tally_run "seed $seed" "$log"
 done
 finish_runs

@@ -21,6 +21,15 @@ module tb_scheduler_spec;
     localparam WINDOW      = 48;
     localparam CHOSEN_WAIT = 64;
 
+    // Expedited cells: three places per link. A head counts as passed over only once it could be picked
+    // for longer than the longest wait of a pick (14 cycles behind committed picks) and the pick mask
+    // after its own last pick. The ordinary-first request may follow its cause by a few cycles: the
+    // started count's register and the list pop and in-flight flag (4 cycles), then its own register.
+    localparam EXPEDITE_PLACES = 3;
+    localparam ORDER_SLACK     = 16;
+    localparam MASK_CYCLES     = 8;
+    localparam FIRST_LATENCY   = 8;
+
     // The documents give no time from a hold to the last pick that may still leave. We allow eight
     // cycles for any hold, and for hold_all, which they do not describe at all.
     localparam HOLD_LATENCY = 8;
@@ -33,6 +42,9 @@ module tb_scheduler_spec;
     // Unit under test
     reg          reset = 1;
     reg  [127:0] queue_ready = 0, queue_expedite = 0;
+    reg          expedite_enqueue_valid = 0;
+    reg  [6:0]   expedite_enqueue_queue = 0;
+    wire [3:0]   link_ordinary_first;
     wire         pick_valid;
     wire [6:0]   pick_queue;
     wire [11:0]  pick_sequence;
@@ -57,6 +69,7 @@ module tb_scheduler_spec;
     scheduler dut (
         .clock(clock), .reset(reset),
         .queue_ready(queue_ready), .queue_expedite(queue_expedite),
+        .expedite_enqueue_valid(expedite_enqueue_valid), .expedite_enqueue_queue(expedite_enqueue_queue),
         .pick_valid(pick_valid), .pick_queue(pick_queue), .pick_sequence(pick_sequence),
         .pick_ready(pick_ready),
         .credit_valid(credit_valid), .credit_queue(credit_queue), .credit_grant(credit_grant),
@@ -65,7 +78,8 @@ module tb_scheduler_spec;
         .weight_class1(weight_class1), .weight_class2(weight_class2), .weight_class3(weight_class3),
         .hold_all(hold_all),
         .queue_credit_ok(queue_credit_ok), .queue_clear(queue_clear),
-        .event_pick(event_pick), .event_resync(event_resync)
+        .event_pick(event_pick), .event_resync(event_resync),
+        .link_ordinary_first(link_ordinary_first)
     );
 
     // Results
@@ -96,9 +110,23 @@ module tb_scheduler_spec;
         return ((value % 4096) + 4096) % 4096;
     endfunction
 
-    // Queue manager side
+    // Queue manager side. An expedited copy is reported at its enqueue and shown on queue_expedite
+    // once it is loaded as the head, some cycles later.
     integer cells[128];
     bit     expedite_flag[128];
+    integer load_due[128], load_cells[128], load_time[128];
+    bit     load_reported[128];
+    bit     holds_expedite[128];     // from the report (or the load) to the pick of the expedited cell
+    integer report_requests[$], report_delays[$], report_cells[$];
+    bit     report_silent[$];
+
+    // Expedited heads that could be picked, in cycles without a stalled pick port
+    integer active_cycles = 0;
+    integer pickable_since[128];
+    int     round_robin_picks[128][128];
+    bit     round_robin_dirty[128];
+    integer expedite_pick_order[4][$];
+    integer place_free_since[4];
 
     // Scheduler state as the documents define it
     integer sent[128];               // absolute count, compared modulo 4,096
@@ -118,8 +146,19 @@ module tb_scheduler_spec;
     integer ordinary_waiting[128], expedite_waiting[128], before_end[128];
     integer last_start[128], last_end[128];
 
-    // Fabric side
+    // Fabric side. Starts can be withheld per link (start_budget, -1 for none) and per kind.
     integer fifo_queue[4][$], fifo_ready[4][$], fifo_expedite[4][$];
+    integer start_budget[4];
+    bit     ordinary_stop[4], expedite_stop[4];
+    bit     honour_ordinary_first = 1;
+    bit     first_seen[4], first_meta[4];
+
+    // link_ordinary_first against the documents' rule
+    bit     first_expected[4];
+    integer first_changed[4], first_wrong_for[4];
+    integer first_rise_worst = 0, first_fall_worst = 0;
+    bit     first_pending[4];
+    integer listed_before_reset[4];
     integer slot_queue[4][$], slot_ready[4][$];
     integer next_slot[4];
     integer wire_queue[4], wire_end[4];
@@ -208,10 +247,33 @@ module tb_scheduler_spec;
         check(!hold_all || cycle - hold_all_since <= HOLD_LATENCY, "hold",
               $sformatf("queue %0d picked under hold_all, %0d cycles after it rose", q, cycle - hold_all_since));
         if (expedited) begin
-            check(slot_queue[n].size() == 0, "expedite slot", $sformatf("link %0d: second expedited cell before the first started", n));
-            check(ordinary_waiting[q] + expedite_waiting[q] == 0, "expedite order",
-                  $sformatf("queue %0d: expedited first cell picked while a cell of its queue waits to start", q));
+            check(slot_queue[n].size() < EXPEDITE_PLACES, "expedite places",
+                  $sformatf("link %0d: expedited cell picked with %0d expedited cells between pick and start", n, slot_queue[n].size()));
+            check(ordinary_waiting[q] == 0, "expedite order",
+                  $sformatf("queue %0d: expedited first cell picked while an ordinary cell of its queue waits to start", q));
+            if (expedite_waiting[q] != 0) note("expedited pick behind its own expedited cell");
+            if (slot_queue[n].size() == EXPEDITE_PLACES - 1) note("three expedited cells in flight");
             note("expedited pick");
+
+            // a head loaded earlier that could be picked goes first, and while the oldest waits no
+            // other head is passed over by a queue picked three times
+            for (integer other = n * 4; other < 128; other += 16) begin
+                for (integer c = 0; c < 4; c++) begin
+                    automatic integer k = other + c;
+                    if (k != q && pickable_since[k] >= 0 && active_cycles - pickable_since[k] > ORDER_SLACK) begin
+                        check(load_time[k] >= load_time[q], "expedite load order",
+                              $sformatf("link %0d: queue %0d (loaded at %0d) picked ahead of queue %0d (loaded at %0d, pickable for %0d cycles)",
+                                        n, q, load_time[q], k, load_time[k], active_cycles - pickable_since[k]));
+                        round_robin_picks[k][q]++;
+                        round_robin_dirty[k] = 1;
+                        check(round_robin_picks[k][q] < 3, "expedite round robin",
+                              $sformatf("link %0d: queue %0d picked %0d times while expedited queue %0d could be picked",
+                                        n, q, round_robin_picks[k][q], k));
+                        note("expedited pick beside another head that could be picked");
+                    end
+                end
+            end
+            expedite_pick_order[n].push_back(q);
         end else begin
             check(fifo_queue[n].size() < ROOM, "room", $sformatf("link %0d: ordinary pick with %0d cells already waiting", n, fifo_queue[n].size()));
             check(expedite_waiting[q] == 0, "expedite order",
@@ -224,7 +286,7 @@ module tb_scheduler_spec;
             for (integer c = 0; c < 4; c++) begin
                 automatic integer k = other + c;
                 if (k != q && eligible_since[k] <= cycle - WINDOW && last_pick[k] <= cycle - WINDOW) begin
-                    if (expedite_flag[k] && !expedited && slot_queue[n].size() == 0)
+                    if (expedite_flag[k] && !expedited && cycle - place_free_since[n] > ORDER_SLACK)
                         check(0, "priority", $sformatf("link %0d: ordinary pick of queue %0d passed over expedited queue %0d", n, q, k));
                     if (!expedite_flag[k] && !expedited && (k & 3) == 0 && (q & 3) != 0)
                         check(0, "priority", $sformatf("link %0d: class %0d pick of queue %0d passed over class 0 queue %0d", n, q & 3, q, k));
@@ -239,6 +301,8 @@ module tb_scheduler_spec;
         before_end[q]++;
         if (expedited) begin
             expedite_flag[q] = 0;
+            holds_expedite[q] = 0;
+            clear_round_robin(q);
             expedite_waiting[q]++;
             slot_queue[n].push_back(q);
             slot_ready[n].push_back(cycle + $urandom_range(40, 20));
@@ -312,6 +376,7 @@ module tb_scheduler_spec;
         if (!hold_all) hold_all_since = 0;
 
         if (pick_valid && !pick_ready) stalled_cycles++;
+        else active_cycles++;
 
         // credit message, applied before a pick in the same cycle
         if (!reset && credit_valid) take_message(credit_queue, port_grant, port_received, hold_now[credit_queue]);
@@ -337,6 +402,7 @@ module tb_scheduler_spec;
                 while (fifo_queue[n].size() != 0) begin
                     automatic integer q = fifo_queue[n].pop_front();
                     void'(fifo_ready[n].pop_front());
+                    if (listed_before_reset[n] > 0) listed_before_reset[n]--;
                     ordinary_waiting[q]--; before_end[q]--; last_start[q] = cycle; last_end[q] = cycle;
                     ordinary_count[n]++;
                     last_change[n] = cycle;
@@ -349,22 +415,32 @@ module tb_scheduler_spec;
                     last_change[n] = cycle;
                 end
             end else if (cycle >= next_slot[n]) begin
+                // the transmitter's choice: an ordinary cell while ordinary cells go first, else the
+                // next expedited cell in pick order, else an ordinary cell
+                automatic bit expedite_ready = slot_queue[n].size() != 0 && slot_ready[n][0] <= cycle &&
+                                               !expedite_stop[n] && start_budget[n] != 0;
+                automatic bit ordinary_ready = fifo_queue[n].size() != 0 && fifo_ready[n][0] <= cycle &&
+                                               !ordinary_stop[n] && start_budget[n] != 0;
                 next_slot[n] += SLOT;
-                if (slot_queue[n].size() != 0 && slot_ready[n][0] <= cycle) begin
+                if (ordinary_ready && expedite_ready && honour_ordinary_first && first_seen[n])
+                    note("ordinary cell sent first ahead of an expedited cell");
+                if (expedite_ready && !(ordinary_ready && honour_ordinary_first && first_seen[n])) begin
                     automatic integer q = slot_queue[n].pop_front();
                     void'(slot_ready[n].pop_front());
                     expedite_waiting[q]--;
                     expedite_count[n]++;
                     wire_queue[n] = q;
-                end else if (fifo_queue[n].size() != 0 && fifo_ready[n][0] <= cycle) begin
+                end else if (ordinary_ready) begin
                     automatic integer q = fifo_queue[n].pop_front();
                     void'(fifo_ready[n].pop_front());
+                    if (listed_before_reset[n] > 0) listed_before_reset[n]--;
                     ordinary_waiting[q]--;
                     ordinary_count[n]++;
                     wire_queue[n] = q;
                 end
                 if (wire_queue[n] >= 0) begin
                     automatic integer q = wire_queue[n];
+                    if (start_budget[n] > 0) start_budget[n]--;
                     wire_end[n] = cycle + SLOT;
                     wire_lost[n] = lose_next[q] > 0;
                     if (lose_next[q] > 0) lose_next[q]--;
@@ -374,9 +450,46 @@ module tb_scheduler_spec;
             end
             ordinary_started[n] <= 8'(ordinary_count[n]);
             expedite_started[n] <= 8'(expedite_count[n]);
+            first_seen[n] = first_meta[n];
+            first_meta[n] = link_ordinary_first[n];
+            if (slot_queue[n].size() >= EXPEDITE_PLACES) place_free_since[n] = cycle + 1;
             if (drained_at[n] < 0 && link_up[n] && !reset &&
                 cycle - ((last_change[n] > reset_release) ? last_change[n] : reset_release) >= QUIET)
                 drained_at[n] = cycle;
+        end
+
+        // link_ordinary_first: high exactly while an ordinary cell of the link is between pick and start
+        // and its queue holds an expedited copy. Cells listed before a core reset are unknown to the unit.
+        for (integer n = 0; n < 4; n++) begin
+            automatic bit expected = 0;
+            if (reset) listed_before_reset[n] = fifo_queue[n].size();
+            for (integer i = listed_before_reset[n]; i < fifo_queue[n].size(); i++)
+                if (holds_expedite[fifo_queue[n][i]]) expected = 1;
+            if (expected != first_expected[n]) begin
+                first_expected[n] = expected;
+                first_changed[n] = cycle;
+                first_pending[n] = 1;
+            end
+            if (reset) first_wrong_for[n] = 0;
+            else if (link_ordinary_first[n] !== first_expected[n]) begin
+                if (cycle - first_changed[n] > FIRST_LATENCY) first_wrong_for[n]++;
+            end else begin
+                if (first_pending[n]) begin
+                    if (first_expected[n] && cycle - first_changed[n] > first_rise_worst) first_rise_worst = cycle - first_changed[n];
+                    if (!first_expected[n] && cycle - first_changed[n] > first_fall_worst) first_fall_worst = cycle - first_changed[n];
+                    if (first_expected[n]) note("link_ordinary_first raised");
+                    first_pending[n] = 0;
+                end
+                first_wrong_for[n] = 0;
+            end
+            if (first_wrong_for[n] == 1) begin
+                automatic string list = "";
+                for (integer i = 0; i < fifo_queue[n].size(); i++)
+                    list = {list, $sformatf(" q%0d%s", fifo_queue[n][i], holds_expedite[fifo_queue[n][i]] ? "e" : "")};
+                check(0, "ordinary_first",
+                      $sformatf("link %0d: link_ordinary_first %b for %0d cycles since the rule gave %0d at cycle %0d (ordinary cells listed:%s, %0d from before a reset)",
+                                n, link_ordinary_first[n], cycle - first_changed[n], first_expected[n], first_changed[n], list, listed_before_reset[n]));
+            end
         end
 
         // eligibility as the documents define it, for the priority checks
@@ -385,10 +498,17 @@ module tb_scheduler_spec;
             automatic integer in_hand = modulo(grant[q] - sent[q]);
             automatic bit credit_now = in_hand >= 1 && in_hand <= 2047;
             automatic bit eligible = cells[q] > 0 && credit_now && !held[q] && !maybe_held[q] && !hold_all &&
-                                     link_up[n] && credit_link_up && expedite_waiting[q] == 0 &&
-                                     !(expedite_flag[q] && ordinary_waiting[q] != 0);
+                                     link_up[n] && credit_link_up &&
+                                     (expedite_flag[q] ? ordinary_waiting[q] == 0 : expedite_waiting[q] == 0);
+            automatic bit pickable = queue_ready[q] && queue_expedite[q] && credit_now && !held[q] && !maybe_held[q] &&
+                                     !hold_all && link_up[n] && credit_link_up && ordinary_waiting[q] == 0 &&
+                                     cycle - last_pick[q] > MASK_CYCLES && !reset;
             if (!eligible) eligible_since[q] = cycle + 1;
             else if (eligible_since[q] > cycle) eligible_since[q] = cycle;
+            if (!pickable) begin
+                pickable_since[q] = -1;
+                clear_round_robin(q);
+            end else if (pickable_since[q] < 0) pickable_since[q] = active_cycles;
             if (credit_now || before_end[q] != 0 || held[q]) starving_since[q] = cycle;
             else if (cycle - starving_since[q] >= STARVE_MIN - 2 * MICROSECOND && !maybe_held[q]) begin
                 maybe_held[q] = 1;
@@ -468,16 +588,45 @@ module tb_scheduler_spec;
             message_timer = $urandom_range(message_gap_max, 1);
         end
 
+        // expedited copies: the enqueue report now, the load as the head copy later
+        expedite_enqueue_valid <= 0;
+        if (reset) begin
+            report_requests.delete(); report_delays.delete(); report_cells.delete(); report_silent.delete();
+            for (integer q = 0; q < 128; q++) begin load_due[q] = -1; holds_expedite[q] = 0; end
+        end else begin
+            for (integer q = 0; q < 128; q++)
+                if (load_due[q] >= 0 && cycle >= load_due[q]) begin
+                    expedite_flag[q] = 1;
+                    cells[q] += load_cells[q];
+                    load_time[q] = cycle + 1;
+                    if (!load_reported[q]) holds_expedite[q] = 1;
+                    load_due[q] = -1;
+                end
+            if (report_requests.size() != 0) begin
+                automatic integer q = report_requests.pop_front(), delay = report_delays.pop_front();
+                automatic integer count = report_cells.pop_front();
+                automatic bit silent = report_silent.pop_front();
+                if (!silent) begin
+                    expedite_enqueue_valid <= 1;
+                    expedite_enqueue_queue <= 7'(q);
+                    holds_expedite[q] = 1;
+                end
+                load_due[q] = cycle + delay;
+                load_cells[q] = count;
+                load_reported[q] = !silent;
+                note("expedited copy enqueued");
+                if (ordinary_waiting[q] != 0) note("expedited copy enqueued behind an ordinary cell in flight");
+                if (expedite_waiting[q] != 0) note("expedited copy enqueued behind an expedited cell in flight");
+            end
+        end
+
         // new copies from the queue manager side
         if (random_cells && !reset && $urandom_range(3, 0) == 0) begin
             automatic integer q = active_queues[$urandom_range(active_queues.size() - 1, 0)];
-            if (cells[q] < 40) begin
-                if (cells[q] == 0 && $urandom_range(99, 0) < fanout_one_percent && queue_credit_ok[q]) begin
-                    expedite_flag[q] = 1;
-                    note("expedited copy enqueued");
-                    if (ordinary_waiting[q] + expedite_waiting[q] != 0) note("expedited copy enqueued behind a cell in flight");
-                end
-                cells[q] += $urandom_range(cells_max, 1);
+            if (cells[q] < 40 && !loading(q)) begin
+                if (cells[q] == 0 && $urandom_range(99, 0) < fanout_one_percent && queue_credit_ok[q])
+                    request_expedited(q, $urandom_range(cells_max, 1), $urandom_range(24, 1), 0);
+                else cells[q] += $urandom_range(cells_max, 1);
             end
         end
         for (integer q = 0; q < 128; q++) begin
@@ -518,6 +667,37 @@ module tb_scheduler_spec;
                     left = {left, $sformatf(" q%0d:%0d/%0d%s%s", q, cells[q], before_end[q], held[q] ? "h" : "", maybe_held[q] ? "m" : "")};
             check(0, "liveness", $sformatf("%s: cells left after %0d cycles (cells/in flight:%s)", name, limit, left));
         end
+    endtask
+
+    // An expedited copy of count cells, loaded delay cycles after its report. A silent one is loaded
+    // without a report, as a head that only queue_expedite shows.
+    task automatic request_expedited(input integer q, input integer count, input integer delay, input bit silent);
+        report_requests.push_back(q);
+        report_delays.push_back(delay);
+        report_cells.push_back(count);
+        report_silent.push_back(silent);
+    endtask
+
+    function automatic bit loading(input integer q);
+        if (load_due[q] >= 0) return 1;
+        foreach (report_requests[i]) if (report_requests[i] == q) return 1;
+        return 0;
+    endfunction
+
+    function automatic void clear_round_robin(input integer q);
+        if (round_robin_dirty[q]) begin
+            for (integer j = 0; j < 128; j++) round_robin_picks[q][j] = 0;
+            round_robin_dirty[q] = 0;
+        end
+    endfunction
+
+    task automatic wait_loaded(input integer q);
+        automatic integer waited = 0;
+        while (loading(q) && waited < 1000) begin
+            @(negedge clock);
+            waited++;
+        end
+        @(negedge clock);
     endtask
 
     // The queue manager never takes back a cell it offered, so we let one more go
@@ -564,6 +744,7 @@ module tb_scheduler_spec;
             ordinary_waiting[q] = 0; expedite_waiting[q] = 0; before_end[q] = 0; last_start[q] = -1000; last_end[q] = -1000;
             received[q] = $urandom_range(4095, 0); fabric_grant[q] = received[q]; window[q] = 8; lose_next[q] = 0;
             grant_fixed[q] = -1; hold_by_reset[q] = 0; candidate_pending[q] = 0; credit_wrong_for[q] = 0; clear_wrong_for[q] = 0; busy_without_cell_for[q] = 0;
+            load_due[q] = -1; load_time[q] = -1; load_reported[q] = 0; holds_expedite[q] = 0; pickable_since[q] = -1; round_robin_dirty[q] = 0;
         end
         for (integer n = 0; n < 4; n++) begin
             ordinary_count[n] = $urandom_range(255, 0); expedite_count[n] = $urandom_range(255, 0);
@@ -571,6 +752,8 @@ module tb_scheduler_spec;
             next_slot[n] = $urandom_range(SLOT - 1, 0); wire_queue[n] = -1; wire_lost[n] = 0;
             last_change[n] = 0; drained_at[n] = -1; link_down_request[n] = 0; link_up_before[n] = 1;
             picks_on_link[n] = 0; events_on_link[n] = 0;
+            place_free_since[n] = 0; start_budget[n] = -1; ordinary_stop[n] = 0; expedite_stop[n] = 0; first_seen[n] = 0; first_meta[n] = 0;
+            first_expected[n] = 0; first_changed[n] = 0; first_wrong_for[n] = 0; first_pending[n] = 0; listed_before_reset[n] = 0;
         end
         wait_cycles(10);
         reset = 0;
@@ -606,11 +789,7 @@ module tb_scheduler_spec;
             for (integer round = 0; round < 40; round++) begin
                 automatic integer k = round % 8, c = 2 + round % 2;
                 automatic integer q = queue_of(3, c, k);
-                if (cells[q] == 0 && queue_credit_ok[q]) begin
-                    expedite_flag[q] = 1;
-                    cells[q] = 2;
-                    note("expedited copy enqueued");
-                end
+                if (cells[q] == 0 && !loading(q) && queue_credit_ok[q]) request_expedited(q, 2, $urandom_range(24, 1), 0);
                 wait_cycles(500);
             end
             for (integer c = 1; c < 4; c++) begin
@@ -721,8 +900,7 @@ module tb_scheduler_spec;
             grant_fixed[q] = sent[q];
             send_message(q, grant_fixed[q], received[q]);
             wait_cycles(20);
-            expedite_flag[q] = 1;
-            cells[q] = 2;
+            request_expedited(q, 2, 5, 0);
             wait_cycles(500);
             check(sent[q] == grant_fixed[q], "credit", $sformatf("expedited queue %0d picked without credit", q));
             grant_fixed[q] = sent[q] + 2;
@@ -876,6 +1054,199 @@ module tb_scheduler_spec;
             note("credit-link loss");
         end
 
+        // Expedited cells: three places per link, the fourth picked at a start, in load order
+        open_credit(64);
+        wait_drain(6000, "before the expedited cases");
+        wait_cycles(1600);
+        begin
+            automatic integer fill[$] = '{queue_of(1, 0, 3), queue_of(1, 0, 4), queue_of(1, 1, 4)};
+            automatic integer order[$] = '{queue_of(1, 3, 5), queue_of(1, 0, 2), queue_of(1, 2, 7),
+                                           queue_of(1, 1, 0), queue_of(1, 0, 6), queue_of(1, 3, 1)};
+            start_budget[1] = 0;
+            expedite_pick_order[1].delete();
+            foreach (fill[i]) begin
+                request_expedited(fill[i], 1, 2, 0);
+                wait_cycles(2);
+            end
+            wait_cycles(150);
+            check(expedite_pick_order[1].size() == 3, "expedite places",
+                  $sformatf("link 1 with no start: %0d expedited picks of three free places", expedite_pick_order[1].size()));
+            foreach (order[i]) begin
+                request_expedited(order[i], 1, 2, 0);
+                wait_cycles(4);
+            end
+            wait_cycles(200);
+            check(expedite_pick_order[1].size() == 3, "expedite places",
+                  $sformatf("link 1: %0d expedited picks with three in flight and no start, expected 3", expedite_pick_order[1].size()));
+            foreach (order[i]) begin
+                start_budget[1] = 1;
+                wait_cycles(100);
+                check(expedite_pick_order[1].size() == 4 + i, "expedite places",
+                      $sformatf("link 1: %0d expedited picks after %0d starts, expected %0d", expedite_pick_order[1].size(), i + 1, 4 + i));
+                if (expedite_pick_order[1].size() > 3 + i)
+                    check(expedite_pick_order[1][3 + i] == order[i], "expedite load order",
+                          $sformatf("link 1: pick %0d after a start was queue %0d, the head loaded %s is queue %0d",
+                                    i + 1, expedite_pick_order[1][3 + i], i == 0 ? "first" : "next", order[i]));
+            end
+            start_budget[1] = -1;
+            wait_drain(2000, "after the expedited places");
+            note("fourth expedited cell waited for a start");
+        end
+
+        // Round robin among the other heads while the oldest waits for its queue's ordinary cell. The
+        // youngest of three has the highest index, and the other two come back as soon as they leave.
+        begin
+            automatic integer oldest = queue_of(2, 1, 0), a = queue_of(2, 0, 1), b = queue_of(2, 2, 2), c = queue_of(2, 3, 6);
+            automatic integer picks_a = 0, picks_b = 0, waited = 0;
+            ordinary_stop[2] = 1;
+            cells[oldest] = 1;
+            while (ordinary_waiting[oldest] == 0 && waited < 200) begin @(negedge clock); waited++; end
+            request_expedited(oldest, 1, 2, 0);
+            wait_loaded(oldest);
+            request_expedited(c, 1, 2, 0);
+            wait_loaded(c);
+            request_expedited(a, 1, 2, 0);
+            request_expedited(b, 1, 3, 0);
+            expedite_pick_order[2].delete();
+            waited = 0;
+            for (waited = 0; waited < 400; waited++) begin
+                if (cells[a] == 0 && !loading(a) && queue_credit_ok[a]) request_expedited(a, 1, 2, 0);
+                if (cells[b] == 0 && !loading(b) && queue_credit_ok[b]) request_expedited(b, 1, 2, 0);
+                @(negedge clock);
+            end
+            foreach (expedite_pick_order[2][i]) begin
+                if (expedite_pick_order[2][i] == c) break;
+                if (expedite_pick_order[2][i] == a) picks_a++;
+                if (expedite_pick_order[2][i] == b) picks_b++;
+            end
+            check(cells[c] == 0 && picks_a <= 2 && picks_b <= 2, "expedite round robin",
+                  $sformatf("link 2: queue %0d %0s, after %0d and %0d picks of queues %0d and %0d, while the oldest head waited",
+                            c, cells[c] == 0 ? "picked" : "not picked", picks_a, picks_b, a, b));
+            check(expedite_flag[oldest] && link_ordinary_first[2], "ordinary_first",
+                  "link 2: the oldest head was picked, or ordinary cells were not asked first, while its queue's ordinary cell waited");
+            note("expedited heads picked while the oldest waits");
+            ordinary_stop[2] = 0;
+            waited = 0;
+            while (expedite_flag[oldest] && waited < 200) begin @(negedge clock); waited++; end
+            check(!expedite_flag[oldest], "liveness", "link 2: the oldest head was not picked after its queue's ordinary cell started");
+            wait_cycles(60);
+            wait_drain(2000, "after the round robin");
+        end
+
+        // An expedited first cell is picked behind an expedited cell of its own queue, never behind an
+        // ordinary one, and the ordinary cells behind it wait for its start
+        begin
+            automatic integer q = queue_of(3, 2, 4), waited;
+            start_budget[3] = 0;
+            for (integer copy = 1; copy <= 4; copy++) begin
+                request_expedited(q, 1, 2, 0);
+                wait_cycles(100);
+                check(expedite_waiting[q] == (copy < 4 ? copy : 3), copy < 4 ? "expedite behind own" : "expedite places",
+                      $sformatf("queue %0d: %0d expedited cells picked of %0d copies, with no start on its link", q, expedite_waiting[q], copy));
+            end
+            start_budget[3] = -1;
+            wait_drain(2000, "after expedited copies of one queue");
+
+            start_budget[3] = 0;
+            request_expedited(q, 2, 2, 0);
+            wait_cycles(200);
+            check(expedite_waiting[q] == 1 && ordinary_waiting[q] == 0 && cells[q] == 1, "expedite order",
+                  $sformatf("queue %0d: %0d expedited and %0d ordinary cells picked with the expedited cell not started",
+                            q, expedite_waiting[q], ordinary_waiting[q]));
+            start_budget[3] = 1;
+            waited = 0;
+            while (ordinary_waiting[q] == 0 && waited < 300) begin @(negedge clock); waited++; end
+            check(ordinary_waiting[q] == 1, "liveness", $sformatf("queue %0d: second cell not picked after the expedited one started", q));
+            request_expedited(q, 1, 2, 0);
+            wait_cycles(200);
+            check(expedite_flag[q] && expedite_waiting[q] == 0, "expedite order",
+                  $sformatf("queue %0d: expedited first cell picked while an ordinary cell of its queue waits to start", q));
+            check(link_ordinary_first[3], "ordinary_first",
+                  $sformatf("link 3: ordinary cells not asked first while queue %0d holds an expedited copy behind its ordinary cell", q));
+            start_budget[3] = -1;
+            waited = 0;
+            while (expedite_flag[q] && waited < 200) begin @(negedge clock); waited++; end
+            check(!expedite_flag[q], "liveness", $sformatf("queue %0d: expedited head not picked after its ordinary cell started", q));
+            wait_drain(2000, "after the order within a queue");
+        end
+
+        // link_ordinary_first: from the report to the start of the queue's last listed ordinary cell
+        begin
+            automatic integer q = queue_of(0, 1, 3), r = queue_of(0, 2, 5), waited = 0;
+            ordinary_stop[0] = 1;
+            cells[r] = 2;
+            while (ordinary_waiting[r] < 2 && waited < 300) begin @(negedge clock); waited++; end
+            cells[q] = 2;
+            while (ordinary_waiting[q] < 2 && waited < 600) begin @(negedge clock); waited++; end
+            wait_cycles(40);
+            check(!link_ordinary_first[0], "ordinary_first", "link 0: ordinary cells asked first with no expedited copy");
+            request_expedited(r, 1, 300, 0);
+            wait_cycles(FIRST_LATENCY + 2);
+            check(link_ordinary_first[0], "ordinary_first",
+                  $sformatf("link 0: not raised %0d cycles after an expedited copy was reported for queue %0d with two cells listed", FIRST_LATENCY + 2, r));
+            ordinary_stop[0] = 0;
+            start_budget[0] = 1;
+            wait_cycles(60);
+            check(link_ordinary_first[0], "ordinary_first", "link 0: dropped when the first of two listed cells of the queue started");
+            start_budget[0] = 1;
+            wait_cycles(60);
+            check(!link_ordinary_first[0] && loading(r), "ordinary_first",
+                  "link 0: still high after the queue's last listed cell started, with only other queues' cells listed");
+            request_expedited(q, 1, 2, 1);
+            wait_cycles(FIRST_LATENCY + 4);
+            check(link_ordinary_first[0], "ordinary_first",
+                  $sformatf("link 0: not raised for queue %0d shown expedited by queue_expedite with its cells listed", q));
+            start_budget[0] = -1;
+            wait_drain(2000, "after the ordinary-first request");
+            check(!link_ordinary_first[0], "ordinary_first", "link 0: high with nothing listed");
+
+            ordinary_stop[0] = 1;
+            cells[r] = 2;
+            waited = 0;
+            while (ordinary_waiting[r] < 2 && waited < 300) begin @(negedge clock); waited++; end
+            request_expedited(q, 1, 40, 0);
+            wait_cycles(30);
+            check(!link_ordinary_first[0], "ordinary_first",
+                  "link 0: raised by an expedited copy whose queue has no ordinary cell listed");
+            ordinary_stop[0] = 0;
+            wait_drain(2000, "after the ordinary-first request");
+        end
+
+        // A previous ordinary cell behind a run of expedited cells leaves at the next choice once its
+        // queue's expedited copy is reported, and the copy follows it. The run offers two expedited
+        // copies a slot, more than the link sends, so an expedited cell is ready at every choice.
+        begin
+            automatic integer run[$] = '{queue_of(1, 0, 0), queue_of(1, 1, 1), queue_of(1, 2, 2), queue_of(1, 3, 4),
+                                         queue_of(1, 0, 5), queue_of(1, 1, 6), queue_of(1, 2, 7), queue_of(1, 3, 7)};
+            automatic integer previous = queue_of(1, 2, 3), report_cycle = 0, start_cycle = -1, pick_cycle = -1;
+            for (integer i = 0; i < 60; i++) begin
+                for (integer j = 0; j < 2; j++) begin
+                    automatic integer q = run[(2 * i + j) % run.size()];
+                    if (cells[q] == 0 && !loading(q) && queue_credit_ok[q]) request_expedited(q, 1, 2, 0);
+                end
+                if (i == 12) cells[previous] = 1;
+                if (i == 24) begin
+                    check(ordinary_waiting[previous] == 1, "coverage", "the previous ordinary cell was not waiting behind the run");
+                    request_expedited(previous, 1, 2, 0);
+                    report_cycle = cycle + 1;
+                end
+                for (integer t = 0; t < SLOT; t++) begin
+                    @(negedge clock);
+                    if (i >= 24 && start_cycle < 0 && ordinary_waiting[previous] == 0) start_cycle = cycle;
+                    if (i >= 24 && pick_cycle < 0 && report_cycle > 0 && !loading(previous) && !expedite_flag[previous]) pick_cycle = cycle;
+                end
+            end
+            $display("previous ordinary cell behind a run: started %0d and its queue's expedited cell picked %0d cycles after the report",
+                     start_cycle - report_cycle, pick_cycle - report_cycle);
+            check(start_cycle >= 0 && start_cycle - report_cycle <= 2 * SLOT + FIRST_LATENCY + 4, "ordinary_first",
+                  $sformatf("link 1: the previous ordinary cell started %0d cycles after the report, behind a run of expedited cells",
+                            start_cycle - report_cycle));
+            check(pick_cycle >= 0 && pick_cycle - start_cycle <= 12 * SLOT, "liveness",
+                  $sformatf("link 1: the expedited copy behind the ordinary cell was picked %0d cycles after that cell started", pick_cycle - start_cycle));
+            note("ordinary cell behind a run");
+            wait_drain(3000, "after a run");
+        end
+
         // Random traffic with disruptions
         begin
             for (integer q = 0; q < 128; q++) active_queues.push_back(q);
@@ -883,6 +1254,8 @@ module tb_scheduler_spec;
             pick_ready_mode = 1;
             message_gap_max = 11;
             for (integer t = 0; t < random_cycles; t += 500) begin
+                // the second half sends many fanout-one copies, so links see runs of expedited cells
+                fanout_one_percent = t < random_cycles / 2 ? 10 : 40;
                 for (integer q = 0; q < 128; q++) if ($urandom_range(3, 0) == 0) window[q] = $urandom_range(8, 0);
                 if ($urandom_range(99, 0) < 2) lose_next[$urandom_range(127, 0)] += 1;
                 case ($urandom_range(19, 0))
@@ -900,6 +1273,26 @@ module tb_scheduler_spec;
             wait_drain(40000, "random traffic");
         end
 
+        // Runs of fanout-one copies on every link: most copies are expedited, a few queues also hold
+        // ordinary cells, and the port stalls at random
+        begin
+            pick_ready_mode = 1;
+            open_credit(64);
+            for (integer t = 0; t < random_cycles / 2; t++) begin
+                if ($urandom_range(5, 0) == 0) begin
+                    automatic integer q = $urandom_range(127, 0);
+                    if (cells[q] == 0 && !loading(q) && queue_credit_ok[q] && $urandom_range(9, 0) < 8)
+                        request_expedited(q, $urandom_range(3, 1), $urandom_range(24, 1), 0);
+                    else if (!loading(q) && cells[q] < 6)
+                        cells[q] += $urandom_range(2, 1);
+                end
+                @(negedge clock);
+            end
+            pick_ready_mode = 0;
+            wait_drain(20000, "runs of fanout-one copies");
+            note("runs of fanout-one copies");
+        end
+
         for (integer n = 0; n < 4; n++)
             check(events_on_link[n] == picks_on_link[n], "events",
                   $sformatf("link %0d: %0d pick events for %0d picks", n, events_on_link[n], picks_on_link[n]));
@@ -908,7 +1301,11 @@ module tb_scheduler_spec;
         begin
             automatic string required[$] = '{
                 "release after reset", "pick after a resynchronization", "message during the guard", "link room filled",
-                "expedited copy enqueued", "expedited copy enqueued behind a cell in flight", "expedited pick", "weighted round robin measured", "hold_all",
+                "expedited copy enqueued", "expedited copy enqueued behind an ordinary cell in flight",
+                "expedited copy enqueued behind an expedited cell in flight", "expedited pick", "expedited pick behind its own expedited cell",
+                "three expedited cells in flight", "fourth expedited cell waited for a start", "expedited pick beside another head that could be picked",
+                "expedited heads picked while the oldest waits", "link_ordinary_first raised", "ordinary cell sent first ahead of an expedited cell",
+                "ordinary cell behind a run", "runs of fanout-one copies", "weighted round robin measured", "hold_all",
                 "core reset with cells in flight", "credit edges", "expedited head waits for credit", "message and pick of one queue in one cycle",
                 "starvation resynchronization", "queue clear with one cell in flight", "link reset with cells in flight", "hold and release in one cycle",
                 "message just after a new hold", "candidate left at the start of a hold", "credit-link loss"};
@@ -918,6 +1315,7 @@ module tb_scheduler_spec;
         foreach (note_count[name]) $display("cover %-50s %0d", name, note_count[name]);
         foreach (fail_count[tag]) $display("failed check [%s]: %0d", tag, fail_count[tag]);
         $display("longest hold to a pick that still left: %0d cycles", longest_hold_to_pick);
+        $display("link_ordinary_first: longest rise %0d cycles, longest fall %0d cycles", first_rise_worst, first_fall_worst);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end

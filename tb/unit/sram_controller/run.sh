@@ -3,6 +3,7 @@
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
+rtl=${RTL:-$root/rtl}
 out=$(mktemp -d)
 trap 'rm -rf "$out"' EXIT
 
@@ -16,9 +17,9 @@ passed=0
 failed=0
 for latency in 4 6; do
     echo "=== READ_LATENCY $latency"
-    if ! iverilog -g2012 -DREAD_LATENCY=$latency -I"$root/rtl/common" -o "$out/tb_$latency.vvp" \
-        "$here/sram_controller_tb.sv" "$root"/rtl/sram/*.v \
-        "$root/rtl/common/secded_encode.v" "$root/rtl/common/sync_bit.v" "$root/rtl/common/keep_register.v"; then
+    if ! iverilog -g2012 -DREAD_LATENCY=$latency -I"$rtl/common" -o "$out/tb_$latency.vvp" \
+        "$here/sram_controller_tb.sv" "$rtl"/sram/*.v \
+        "$rtl/common/secded_encode.v" "$rtl/common/sync_bit.v" "$rtl/common/keep_register.v"; then
         echo "compile failed"
         failed=$((failed + 1))
         continue
