@@ -8,10 +8,13 @@
 
 module fabric_transmitter_tb;
 
-    // SRAM clock 150 MHz, fabric word clock 125 MHz with a drift of 300 ppm
+    // SRAM clock 150 MHz, fabric word clock 125 MHz with a drift of 300 ppm, and the core clock at
+    // 90 MHz for the ordinary-first request
     logic write_clock = 1'b0;
     logic read_clock  = 1'b0;
+    logic core_clock  = 1'b0;
     always #3.3333 write_clock = !write_clock;
+    always #5.5556 core_clock = !core_clock;
     initial begin
         #1.7;
         forever #(`FABRIC_PERIOD / 2.0) read_clock = !read_clock;
@@ -30,8 +33,8 @@ module fabric_transmitter_tb;
     logic [2:0]  header_words = 3'd0;
     logic [3:0]  ordinary_committed;
     logic [3:0]  ordinary_released;
-    logic        expedite_committed;
-    logic        expedite_released;
+    logic [2:0]  expedite_committed;
+    logic [2:0]  expedite_released;
 
     // fabric side
     logic        ordinary_available;
@@ -46,6 +49,10 @@ module fabric_transmitter_tb;
     logic [15:0] link_word;
     logic        link_up;
     logic [31:0] cells_sent;
+    logic        ordinary_first = 1'b0;
+    logic        ordinary_first_request = 1'b0;
+
+    always @(posedge core_clock) ordinary_first <= ordinary_first_request;
 
     cell_buffer buffer (
         .write_clock        (write_clock),
@@ -84,6 +91,7 @@ module fabric_transmitter_tb;
         .take_expedite      (take_expedite),
         .read_word          (read_word),
         .read_data          (read_data),
+        .ordinary_first     (ordinary_first),
         .link_word          (link_word),
         .link_up            (link_up),
         .cells_sent         (cells_sent)
@@ -129,9 +137,10 @@ module fabric_transmitter_tb;
     endtask
 
     // SRAM side writer, the controller's part: cells are numbered, byte 5 of the header
-    // marks an expedited cell
+    // marks an expedited cell. Expedited cells take slot 8 + issued_expedite[1:0] while fewer than
+    // four are committed and not released.
     logic [3:0]  issued = 4'd0;
-    logic        issued_expedite = 1'b0;
+    logic [2:0]  issued_expedite = 3'd0;
     integer      serial = 0;
     integer      ordinary_written = 0;
     integer      expedite_written = 0;
@@ -148,9 +157,9 @@ module fabric_transmitter_tb;
         begin
             // wait for room as the controller does
             if (expedite) begin
-                while (issued_expedite != expedite_released)
+                while (3'(issued_expedite - expedite_released) >= 3'd4)
                     @(negedge write_clock);
-                slot = 4'd8;
+                slot = 4'd8 + {2'b00, issued_expedite[1:0]};
             end else begin
                 while (issued - ordinary_released >= 4'd8)
                     @(negedge write_clock);
@@ -185,7 +194,7 @@ module fabric_transmitter_tb;
             @(negedge write_clock);
             header_write = 1'b0;
             if (expedite) begin
-                issued_expedite = !issued_expedite;
+                issued_expedite = issued_expedite + 3'd1;
                 expected_expedite.push_back(cell_image);
                 expedite_written = expedite_written + 1;
                 expedite_commit_cycle = fabric_cycle;
@@ -213,6 +222,22 @@ module fabric_transmitter_tb;
     logic [15:0] previous_word = 16'h0000;
     logic [7:0]  previous_ordinary_started = 8'd0;
     logic [7:0]  previous_expedite_started = 8'd0;
+    localparam   IDLE = 0, ORDINARY = 1, EXPEDITE = 2;
+    integer      slot_kinds [$];       // per slot after training
+
+    // the expedite counts cross as gray code: at most four committed and not released, and the
+    // released count steps by one and never back
+    logic [2:0]  previous_expedite_released = 3'd0;
+
+    always @(posedge write_clock) begin
+        if (!$isunknown({expedite_committed, expedite_released})) begin
+            if (3'(expedite_committed - expedite_released) > 3'd4)
+                error($sformatf("%0d expedited cells committed and not released", 3'(expedite_committed - expedite_released)));
+            if (3'(expedite_released - previous_expedite_released) > 3'd1)
+                error($sformatf("expedite released count stepped from %0d to %0d", previous_expedite_released, expedite_released));
+        end
+        previous_expedite_released <= expedite_released;
+    end
 
     task automatic receiver_restart;
         begin
@@ -274,10 +299,12 @@ module fabric_transmitter_tb;
                 if (!seen_non_training && training_slots == 64 && !link_up)
                     error("link not up after training");
                 seen_non_training = 1'b1;
-                if (data == 512'd0)
+                if (data == 512'd0) begin
                     idle_slots = idle_slots + 1;
-                else if (data[7] && data[23:16] == 8'h01 && data[63:48] == 16'hC0DE) begin
+                    slot_kinds.push_back(IDLE);
+                end else if (data[7] && data[23:16] == 8'h01 && data[63:48] == 16'hC0DE) begin
                     cell_slots = cell_slots + 1;
+                    slot_kinds.push_back(data[47:40] == 8'd1 ? EXPEDITE : ORDINARY);
                     if (data[47:40] == 8'd1) begin
                         expedite_slots = expedite_slots + 1;
                         last_expedite_cycle = fabric_cycle;
@@ -330,8 +357,42 @@ module fabric_transmitter_tb;
         end
     endtask
 
+    // The kinds of the slots from index first on, as a string of I, O and E
+    function automatic string kinds_from(input integer first);
+        string text;
+        text = "";
+        for (int i = first; i < slot_kinds.size(); i++)
+            text = $sformatf("%s%s", text, slot_kinds[i] == EXPEDITE ? "E" : slot_kinds[i] == ORDINARY ? "O" : "I");
+        return text;
+    endfunction
+
+    // Expedited cells from index first on go in consecutive slots
+    task automatic check_expedite_run(input integer first, input integer count, input string name);
+        string  text;
+        integer first_e, last_e, seen;
+        begin
+            text = kinds_from(first);
+            first_e = -1; last_e = -1; seen = 0;
+            for (int i = 0; i < slot_kinds.size() - first; i++)
+                if (slot_kinds[first + i] == EXPEDITE) begin
+                    if (first_e < 0) first_e = i;
+                    last_e = i;
+                    seen++;
+                end
+            if (seen != count)
+                error($sformatf("%s: %0d expedited cells on the wire, expected %0d (slots %s)", name, seen, count, text));
+            else if (last_e - first_e + 1 != count)
+                error($sformatf("%s: %0d expedited cells spread over %0d slots (slots %s)", name, count, last_e - first_e + 1, text));
+        end
+    endtask
+
     integer saved_cells;
     integer saved_sent;
+    integer log_start;
+    string  kinds;
+    logic   random_request_done = 1'b0;
+    integer ordinary_seen;
+    integer expedite_seen;
     integer saved_idle;
     integer commit_cycle;
     integer ordinary_total;
@@ -398,13 +459,103 @@ module fabric_transmitter_tb;
             error("expedite started count");
         test_end("expedite_next_boundary");
 
+        test_begin("expedite_four_slots");
+        // four expedited cells committed back to back fill slots 8 to 11 and go in four slots in a row
+        fabric_cycles(100);
+        log_start = slot_kinds.size();
+        saved_cells = fabric_cycle;
+        for (int i = 0; i < 4; i++)
+            write_cell(1'b1, 3'd1 + 3'(2 * i % 7));
+        if (fabric_cycle - saved_cells > 2 * 32)
+            error($sformatf("four expedited cells took %0d word cycles to commit, the writer waited for a slot", fabric_cycle - saved_cells));
+        wait_sent(2000);
+        fabric_cycles(100);
+        check_expedite_run(log_start, 4, "four expedited cells");
+        if (expedite_started != 8'(expedite_written) || expedite_released != expedite_committed)
+            error("expedite started or released count after four cells");
+        test_end("expedite_four_slots");
+
+        test_begin("expedite_stream");
+        // a stream of expedited cells, each slot rewritten as soon as it is released: one a slot, in
+        // commit order and intact
+        log_start = slot_kinds.size();
+        for (int i = 0; i < 24; i++)
+            write_cell(1'b1, 3'd1 + 3'(i % 7));
+        wait_sent(4000);
+        fabric_cycles(100);
+        check_expedite_run(log_start, 24, "stream of 24 expedited cells");
+        if (expedite_started != 8'(expedite_written) || expedite_released != expedite_committed)
+            error("expedite started or released count after the stream");
+        test_end("expedite_stream");
+
+        test_begin("ordinary_first");
+        // while ordinary cells go first, every choice with an ordinary cell available takes it
+        ordinary_first_request = 1'b1;
+        fabric_cycles(40);
+        log_start = slot_kinds.size();
+        for (int i = 0; i < 8; i++)
+            write_cell(1'b0, 3'd7);
+        for (int i = 0; i < 4; i++)
+            write_cell(1'b1, 3'd2);
+        wait_sent(4000);
+        fabric_cycles(100);
+        kinds = kinds_from(log_start);
+        ordinary_seen = 0;
+        for (int i = log_start; i < slot_kinds.size(); i++) begin
+            if (slot_kinds[i] == ORDINARY) ordinary_seen++;
+            if (slot_kinds[i] == EXPEDITE && ordinary_seen < 8) begin
+                error($sformatf("expedited cell sent after %0d of 8 ordinary cells while ordinary cells go first (slots %s)",
+                                ordinary_seen, kinds));
+                break;
+            end
+        end
+        // with no ordinary cell the request does not hold expedited cells back
+        log_start = slot_kinds.size();
+        for (int i = 0; i < 4; i++)
+            write_cell(1'b1, 3'd4);
+        wait_sent(2000);
+        fabric_cycles(100);
+        check_expedite_run(log_start, 4, "expedited cells alone while ordinary cells go first");
+        // and once it falls, expedited cells go first again
+        ordinary_first_request = 1'b0;
+        fabric_cycles(40);
+        log_start = slot_kinds.size();
+        for (int i = 0; i < 8; i++)
+            write_cell(1'b0, 3'd7);
+        for (int i = 0; i < 3; i++)
+            write_cell(1'b1, 3'd2);
+        wait_sent(4000);
+        fabric_cycles(100);
+        kinds = kinds_from(log_start);
+        ordinary_seen = 0;
+        expedite_seen = 0;
+        for (int i = log_start; i < slot_kinds.size(); i++) begin
+            if (slot_kinds[i] == EXPEDITE) expedite_seen++;
+            if (slot_kinds[i] == ORDINARY) ordinary_seen++;
+            if (i == slot_kinds.size() - 1 && (expedite_seen != 3 || ordinary_seen != 8))
+                error($sformatf("%0d expedited and %0d ordinary cells sent, expected 3 and 8 (slots %s)", expedite_seen, ordinary_seen, kinds));
+            if (slot_kinds[i] == ORDINARY && ordinary_seen == 8 && expedite_seen < 3)
+                error($sformatf("expedited cells left behind all ordinary ones with the request low (slots %s)", kinds));
+        end
+        test_end("ordinary_first");
+
         test_begin("random_crossing");
+        // the ordinary-first request changes at random times against the fabric clock
         fork
-            for (int i = 0; i < 150; i++) begin
-                write_cell($urandom % 6 == 0, 3'd1 + ($urandom % 7));
-                write_cycles($urandom % 60);
+            begin
+                for (int i = 0; i < 150; i++) begin
+                    write_cell($urandom % 4 == 0, 3'd1 + ($urandom % 7));
+                    write_cycles($urandom % 60);
+                end
+                random_request_done = 1'b1;
+            end
+            while (!random_request_done) begin
+                #($urandom_range(600, 20) * 1ns);
+                ordinary_first_request = $urandom % 2;
             end
         join
+        random_request_done = 1'b0;
+        ordinary_first_request = 1'b0;
         wait_sent(20000);
         fabric_cycles(100);
         if (ordinary_started != 8'(ordinary_written) || expedite_started != 8'(expedite_written))
@@ -412,10 +563,15 @@ module fabric_transmitter_tb;
         test_end("random_crossing");
 
         test_begin("fabric_reset_mid_cell");
-        // cells queued and one on the wire when the link resets; more arrive during reset
+        // cells queued, four expedited cells held back behind ordinary ones, and one on the wire when
+        // the link resets; more arrive during reset
+        ordinary_first_request = 1'b1;
         for (int i = 0; i < 6; i++)
             write_cell(1'b0, 3'd7);
-        write_cell(1'b1, 3'd5);
+        for (int i = 0; i < 4; i++)
+            write_cell(1'b1, 3'd5);
+        if (expedite_started == 8'(expedite_written))
+            error("no expedited cell waiting in its slot at the reset");
         while (!(cell_slots > 0 && slot_word == 10))
             @(negedge read_clock);
         ordinary_total = ordinary_written;
@@ -433,13 +589,14 @@ module fabric_transmitter_tb;
             error($sformatf("flushed ordinary cells not counted as started: %0d of %0d",
                             ordinary_started, ordinary_written));
         if (expedite_started != 8'(expedite_written))
-            error("flushed expedited cell not counted as started");
+            error($sformatf("flushed expedited cells not counted as started: %0d of %0d", expedite_started, expedite_written));
         if (ordinary_released != ordinary_committed || expedite_released != expedite_committed)
             error("flush did not release every slot");
         if (link_up)
             error("link up in reset");
         expected_ordinary.delete();
         expected_expedite.delete();
+        ordinary_first_request = 1'b0;
         @(negedge read_clock);
         read_reset = 1'b0;
         receiver_enable = 1'b1;

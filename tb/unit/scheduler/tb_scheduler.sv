@@ -21,6 +21,9 @@ module tb_scheduler;
 
     reg  [127:0] queue_ready = 128'd0;
     reg  [127:0] queue_expedite = 128'd0;
+    reg          expedite_enqueue_valid = 1'b0;
+    reg  [6:0]   expedite_enqueue_queue = 7'd0;
+    wire [3:0]   link_ordinary_first;
     wire         pick_valid;
     wire [6:0]   pick_queue;
     wire [11:0]  pick_sequence;
@@ -45,6 +48,7 @@ module tb_scheduler;
     scheduler dut (
         .clock (clock), .reset (reset),
         .queue_ready (queue_ready), .queue_expedite (queue_expedite),
+        .expedite_enqueue_valid (expedite_enqueue_valid), .expedite_enqueue_queue (expedite_enqueue_queue),
         .pick_valid (pick_valid), .pick_queue (pick_queue), .pick_sequence (pick_sequence),
         .pick_ready (pick_ready),
         .credit_valid (credit_valid), .credit_queue (credit_queue), .credit_grant (credit_grant),
@@ -53,7 +57,8 @@ module tb_scheduler;
         .weight_class1 (weight_class1), .weight_class2 (weight_class2), .weight_class3 (weight_class3),
         .hold_all (hold_all),
         .queue_credit_ok (queue_credit_ok), .queue_clear (queue_clear),
-        .event_pick (event_pick), .event_resync (event_resync)
+        .event_pick (event_pick), .event_resync (event_resync),
+        .link_ordinary_first (link_ordinary_first)
     );
 
     // ------------------------------------------------------------------
@@ -84,6 +89,8 @@ module tb_scheduler;
 
     integer backlog       [0:127];
     reg     expedite_head [0:127];
+    reg     expedite_shown [0:127];
+    integer report_queue [$];
     integer busy_until    [0:127];
     integer pick_ready_percent = 100;
     integer picks_total = 0;
@@ -115,6 +122,8 @@ module tb_scheduler;
     integer wire_tail [0:3];
 
     integer slot_phase [0:3];
+    reg     ordinary_first_meta [0:3];
+    reg     ordinary_first_seen [0:3];
     integer started_true [0:7];        // link*2 + kind
     integer picked_kind  [0:7];
     integer started_history [0:7][0:3];
@@ -148,6 +157,7 @@ module tb_scheduler;
         begin
             for (k = 0; k < 128; k = k + 1) begin
                 expedite_head[k] = 1'b0;
+                expedite_shown[k] = 1'b0;
                 busy_until[k] = 0;
                 picks_per_queue[k] = 0;
                 last_pick_time[k] = -1;
@@ -171,10 +181,13 @@ module tb_scheduler;
             for (k = 0; k < 4; k = k + 1) begin
                 wire_head[k] = 0;
                 wire_tail[k] = 0;
+                ordinary_first_meta[k] = 1'b0;
+                ordinary_first_seen[k] = 1'b0;
                 slot_phase[k] = random_below(SLOT_CYCLES);
             end
             message_head = 0;
             message_tail = 0;
+            report_queue.delete();
         end
     endtask
 
@@ -251,7 +264,8 @@ module tb_scheduler;
                     buffer_queue[index * 16 + buffer_tail[index] % 16] = path_queue[index * 64 + path_head[index] % 64];
                     buffer_sequence[index * 16 + buffer_tail[index] % 16] = path_sequence[index * 64 + path_head[index] % 64];
                     buffer_tail[index] = buffer_tail[index] + 1;
-                    if (buffer_tail[index] - buffer_head[index] > (index % 2 ? 1 : 8))
+                    // eight ordinary slots; three expedited cells between pick and start
+                    if (buffer_tail[index] - buffer_head[index] > (index % 2 ? 3 : 8))
                         error("link buffer overflow");
                 end else begin
                     flush_pending[index] = flush_pending[index] + 1;
@@ -259,8 +273,11 @@ module tb_scheduler;
                 path_head[index] = path_head[index] + 1;
             end
 
-        // transmitters: an expedited cell goes at the next slot ahead of ordinary ones
+        // transmitters: an expedited cell goes at the next slot ahead of ordinary ones, unless the
+        // scheduler asks for ordinary cells first (seen through two flip-flops)
         for (l = 0; l < 4; l = l + 1) begin
+            ordinary_first_seen[l] = ordinary_first_meta[l];
+            ordinary_first_meta[l] = link_ordinary_first[l];
             if (!link_up[l]) begin
                 flush_pending[l*2]   = flush_pending[l*2] + buffer_tail[l*2] - buffer_head[l*2];
                 flush_pending[l*2+1] = flush_pending[l*2+1] + buffer_tail[l*2+1] - buffer_head[l*2+1];
@@ -268,7 +285,8 @@ module tb_scheduler;
                 buffer_head[l*2+1] = buffer_tail[l*2+1];
                 wire_head[l] = wire_tail[l];
             end else if ((now + slot_phase[l]) % SLOT_CYCLES == 0) begin
-                kind = buffer_head[l*2+1] != buffer_tail[l*2+1] ? 1 :
+                kind = (ordinary_first_seen[l] && buffer_head[l*2] != buffer_tail[l*2]) ? 0 :
+                       buffer_head[l*2+1] != buffer_tail[l*2+1] ? 1 :
                        buffer_head[l*2] != buffer_tail[l*2] ? 0 : -1;
                 if (kind >= 0) begin
                     index = l * 2 + kind;
@@ -287,11 +305,11 @@ module tb_scheduler;
                 started_true[index] = started_true[index] + flushed;
                 flush_pending[index] = flush_pending[index] - flushed;
             end
-            // between pick and start: at most four ordinary cells and one expedited cell
+            // between pick and start: at most four ordinary cells and three expedited cells
             if (picked_kind[l*2] - started_true[l*2] > 4)
                 error("more than four ordinary cells between pick and start");
-            if (picked_kind[l*2+1] - started_true[l*2+1] > 1)
-                error("more than one expedited cell between pick and start");
+            if (picked_kind[l*2+1] - started_true[l*2+1] > 3)
+                error("more than three expedited cells between pick and start");
         end
 
         // fabric receiver
@@ -342,7 +360,15 @@ module tb_scheduler;
             message_head = message_head + 1;
         end
 
-        // queue manager flags for the next cycle
+        // queue manager flags for the next cycle; each new expedited head is reported as enqueued
+        for (q = 0; q < 128; q = q + 1) begin
+            if (expedite_head[q] && !expedite_shown[q])
+                report_queue.push_back(q);
+            expedite_shown[q] = expedite_head[q];
+        end
+        expedite_enqueue_valid <= report_queue.size() != 0 && !reset;
+        if (report_queue.size() != 0)
+            expedite_enqueue_queue <= report_queue.pop_front();
         for (q = 0; q < 128; q = q + 1) begin
             queue_ready[q]    <= (backlog[q] > 0 || expedite_head[q]) && now + 1 >= busy_until[q];
             queue_expedite[q] <= expedite_head[q];
@@ -579,7 +605,7 @@ module tb_scheduler;
         end
     endtask
 
-    // expedited first cells go ahead of everything on their link, one at a time
+    // expedited first cells go ahead of everything on their link, up to three in flight
     task automatic test_expedite;
         integer errors_start, k, q, picks_before, start, waited, worst, expedite_attempts;
         integer expedite_behind, cleared, worst_after_clear;
@@ -614,7 +640,7 @@ module tb_scheduler;
                 end
                 wait_cycles(random_below(100));
             end
-            // several at once on one link: one in flight at a time
+            // several at once on one link: up to three in flight, the in-flight check counts them
             for (k = 0; k < 4; k = k + 1)
                 if (queue_clear[16 * k] && queue_credit_ok[16 * k] && backlog[16 * k] == 0) begin
                     expedite_head[16 * k] = 1'b1;

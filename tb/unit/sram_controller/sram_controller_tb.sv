@@ -64,8 +64,8 @@ module sram_controller_tb;
     logic [2:0]  buffer_header_words;
     logic [15:0] buffer_ordinary_committed;
     logic [15:0] buffer_ordinary_released;
-    logic [3:0]  buffer_expedite_committed;
-    logic [3:0]  buffer_expedite_released;
+    logic [11:0] buffer_expedite_committed;
+    logic [11:0] buffer_expedite_released;
     logic [15:0] writes_done;
     logic [31:0] count_corrected;
     logic [31:0] count_uncorrectable;
@@ -382,17 +382,19 @@ module sram_controller_tb;
         end
     endtask
 
-    // cell buffer model: four links, committed and released pointers per link
+    // cell buffer model: four links, committed and released counts per link, ordinary (mod 16) and
+    // expedited (mod 8, slots 8 to 11)
     logic [63:0] payload_store [0:3][0:127];
     logic [3:0]  committed [0:3];
     logic [3:0]  released [0:3];
-    logic        expedite_committed_bit [0:3];
-    logic        expedite_released_bit [0:3];
+    logic [2:0]  expedite_committed_count [0:3];
+    logic [2:0]  expedite_released_count [0:3];
     logic        release_enable [0:3];
     logic        expedite_release_enable [0:3];
     integer      release_delay = 0;
     integer      release_timer [0:3];
     integer      cells_committed = 0;
+    integer      expedite_commits [0:3] = '{0, 0, 0, 0};
     integer      expedite_commit_cycle = 0;
     logic [15:0] expected_completions [$];
     logic [11:0] commit_log [$];
@@ -401,8 +403,8 @@ module sram_controller_tb;
         for (int l = 0; l < 4; l++) begin
             committed[l]               = 4'd0;
             released[l]                = 4'd0;
-            expedite_committed_bit[l]  = 1'b0;
-            expedite_released_bit[l]   = 1'b0;
+            expedite_committed_count[l] = 3'd0;
+            expedite_released_count[l]  = 3'd0;
             release_enable[l]          = 1'b1;
             expedite_release_enable[l] = 1'b1;
             release_timer[l]           = 0;
@@ -412,8 +414,8 @@ module sram_controller_tb;
         for (int l = 0; l < 4; l++) begin
             buffer_ordinary_committed[4*l +: 4] <= committed[l];
             buffer_ordinary_released[4*l +: 4]  <= released[l];
-            buffer_expedite_committed[l]        <= expedite_committed_bit[l];
-            buffer_expedite_released[l]         <= expedite_released_bit[l];
+            buffer_expedite_committed[3*l +: 3] <= expedite_committed_count[l];
+            buffer_expedite_released[3*l +: 3]  <= expedite_released_count[l];
         end
     end
 
@@ -428,7 +430,7 @@ module sram_controller_tb;
                     release_timer[l] = release_timer[l] + 1;
             end
             if (expedite_release_enable[l])
-                expedite_released_bit[l] = expedite_committed_bit[l];
+                expedite_released_count[l] = expedite_committed_count[l];
         end
     end
 
@@ -459,7 +461,7 @@ module sram_controller_tb;
                 bytes   = request[22:17];
                 if (request[66:65] != link[1:0])
                     error("cell written to the wrong link");
-                if (request[67] != (slot == 4'd8))
+                if (request[67] != (slot >= 4'd8))
                     error("cell in the wrong slot kind");
                 if (words_field != words)
                     error("header word count");
@@ -538,14 +540,24 @@ module sram_controller_tb;
 
     always @(posedge clock) begin
         for (int l = 0; l < 4; l++) begin
-            if (buffer_payload_write[l])
+            if (buffer_payload_write[l]) begin
                 payload_store[l][buffer_payload_address] <= buffer_payload_data;
+                if (buffer_payload_address[6:3] >= 4'd8 &&
+                    2'(buffer_payload_address[4:3] - expedite_released_count[l][1:0]) <
+                        3'(expedite_committed_count[l] - expedite_released_count[l]))
+                    error($sformatf("link %0d payload written into expedite slot %0d before its release", l, buffer_payload_address[6:3]));
+            end
             if (buffer_header_write[l]) begin
                 cells_committed = cells_committed + 1;
-                if (buffer_header_slot == 4'd8) begin
-                    if (expedite_committed_bit[l] != expedite_released_bit[l])
-                        error("expedite slot overwritten");
-                    expedite_committed_bit[l] = !expedite_committed_bit[l];
+                if (buffer_header_slot >= 4'd8) begin
+                    // slot 8 + the link's count of expedited cells, at most four not released
+                    if (buffer_header_slot != 4'd8 + {2'b00, expedite_committed_count[l][1:0]})
+                        error($sformatf("link %0d commits expedite slot %0d, count at %0d", l, buffer_header_slot,
+                                        expedite_committed_count[l]));
+                    if (3'(expedite_committed_count[l] - expedite_released_count[l]) >= 3'd4)
+                        error("expedite slots overrun");
+                    expedite_committed_count[l] = expedite_committed_count[l] + 3'd1;
+                    expedite_commits[l] = expedite_commits[l] + 1;
                 end else begin
                     if (buffer_header_slot != {1'b0, committed[l][2:0]})
                         error($sformatf("link %0d commits slot %0d, pointer at %0d", l, buffer_header_slot, committed[l]));
@@ -671,6 +683,8 @@ module sram_controller_tb;
     integer      window_start;
     integer      window_cycles;
     integer      saved_count;
+    integer      saved_expedite;
+    integer      saved_other;
     integer      saved_busy;
     real         efficiency;
     integer      stimulus_end;
@@ -852,24 +866,36 @@ module sram_controller_tb;
         test_end("expedite_behind_write_batch");
 
         test_begin("link_room");
-        // link 2 stops releasing: at most 7 cells go to it, later requests wait in order
+        // link 2 stops releasing: at most 7 cells go to it, later requests wait in order. Link 1
+        // stops releasing expedite slots: four expedited cells go into slots 8 to 11, the fifth
+        // waits, and so does an expedited cell for link 3 behind it.
         @(negedge clock);
         release_enable[2] = 1'b0;
         expedite_release_enable[1] = 1'b0;
         saved_count = cells_committed;
+        saved_expedite = expedite_commits[1];
+        saved_other = expedite_commits[3];
         for (int i = 0; i < 10; i++)
             read_cell(1'b0, 2'd2, {14'd6, 6'd0}, 6'd8, 1'b1, 1'b1, 13'd600 + i);
-        read_cell(1'b1, 2'd1, {14'd6, 6'd0}, 6'd8, 1'b1, 1'b1, 13'd620);
-        read_cell(1'b1, 2'd1, {14'd6, 6'd7}, 6'd8, 1'b1, 1'b1, 13'd621);
+        for (int i = 0; i < 5; i++)
+            read_cell(1'b1, 2'd1, {14'd6, 6'(7 * (i % 2))}, 6'd8, 1'b1, 1'b1, 13'd620 + i);
+        read_cell(1'b1, 2'd3, {14'd6, 6'd7}, 6'd8, 1'b1, 1'b1, 13'd630);
         clock_cycles(300);
         // the registered room flag leaves 7 or 8 ordinary cells, the model checks the overrun
-        if (cells_committed - saved_count < 8 || cells_committed - saved_count > 9)
-            error($sformatf("%0d cells committed against full buffers, expected 7 or 8, plus 1",
+        if (cells_committed - saved_count < 11 || cells_committed - saved_count > 12)
+            error($sformatf("%0d cells committed against full buffers, expected 7 or 8, plus 4 expedited",
                             cells_committed - saved_count));
+        if (expedite_commits[1] - saved_expedite != 4)
+            error($sformatf("%0d expedited cells committed to link 1 with no slot released, expected 4",
+                            expedite_commits[1] - saved_expedite));
+        if (expedite_commits[3] != saved_other)
+            error("an expedited cell passed the one waiting for an expedite slot");
         @(negedge clock);
         release_enable[2] = 1'b1;
         expedite_release_enable[1] = 1'b1;
         wait_idle(4000);
+        if (expedite_commits[1] - saved_expedite != 5 || expedite_commits[3] != saved_other + 1)
+            error("expedited cells not all committed once the slots were released");
         test_end("link_room");
 
         test_begin("completion_backpressure");

@@ -40,7 +40,7 @@ module tb_sram_controller_spec;
   logic [63:0] buffer_payload_data, buffer_header_data;
   logic [2:0]  buffer_header_words;
   logic [15:0] buffer_ordinary_committed = 0, buffer_ordinary_released = 0;
-  logic [3:0]  buffer_expedite_committed = 0, buffer_expedite_released = 0;
+  logic [11:0] buffer_expedite_committed = 0, buffer_expedite_released = 0;
   logic [15:0] writes_done;
   logic [31:0] count_corrected, count_uncorrectable, count_words_written, count_words_read;
   logic [31:0] count_turnarounds, count_cycles_busy;
@@ -76,7 +76,7 @@ module tb_sram_controller_spec;
 
   // Checks and covers
 
-  localparam CHECKS = 33;
+  localparam CHECKS = 36;
   string check_name [CHECKS] = '{
     "no_accept_in_reset", "write_order_and_data", "write_lanes_driven", "byte_writes", "advance_and_clock_enable",
     "bus_contention", "output_enable_on_read", "read_order", "cell_whole", "cell_header_fields",
@@ -84,7 +84,8 @@ module tb_sram_controller_spec;
     "payload_before_header", "completion", "completion_stable", "writes_done", "counters",
     "busy_idle", "expedite_latency", "efficiency", "flush", "epoch", "core_reset_request",
     "injection", "injection_at_reset", "every_cell_delivered", "payload_word_numbering",
-    "eight_slots_used", "flush_drops_arriving_write"};
+    "eight_slots_used", "flush_drops_arriving_write", "expedite_slot_order", "four_expedite_slots_used",
+    "expedite_held_behind_full_link"};
   int check_runs [CHECKS];
   int check_fails [CHECKS];
   localparam C_RESET = 0, C_WRITE = 1, C_WRITE_DRIVEN = 2, C_BYTE_WRITES = 3, C_ADVANCE = 4, C_CONTENTION = 5,
@@ -93,7 +94,8 @@ module tb_sram_controller_spec;
              C_COMPLETION = 17, C_COMPLETION_STABLE = 18, C_WRITES_DONE = 19, C_COUNTERS = 20, C_BUSY_IDLE = 21,
              C_EXPEDITE_LATENCY = 22, C_EFFICIENCY = 23, C_FLUSH = 24, C_EPOCH = 25, C_CORE_RESET = 26,
              C_INJECTION = 27, C_INJECTION_RESET = 28, C_DELIVERED = 29, C_NUMBERING = 30,
-             C_EIGHT_SLOTS = 31, C_FLUSH_ARRIVING = 32;
+             C_EIGHT_SLOTS = 31, C_FLUSH_ARRIVING = 32, C_EXPEDITE_SLOT_ORDER = 33, C_FOUR_EXPEDITE = 34,
+             C_EXPEDITE_HELD = 35;
 
   longint cycle = 0;
 
@@ -108,7 +110,7 @@ module tb_sram_controller_spec;
   localparam COVERS = 19;
   string cover_name [COVERS] = '{
     "same_address_writes", "read_ahead_of_queued_write", "expedite_after_cell", "expedite_after_write_batch",
-    "blocked_link_holds_ordinary", "busy_slot_holds_expedite", "flush_drops_queued", "flush_drops_arriving",
+    "blocked_link_holds_ordinary", "full_expedite_slots_hold_expedite", "flush_drops_queued", "flush_drops_arriving",
     "other_epoch_dropped", "completion_dropped_in_flush", "completion_dropped_reader_reset",
     "flush_request_during_acknowledge", "commit_and_release_together", "turnaround", "single_error_corrected",
     "double_error_flagged", "injection_applied", "injection_pending_at_reset", "completion_back_pressure"};
@@ -203,16 +205,18 @@ module tb_sram_controller_spec;
   logic [3:0]  ordinary_committed [4];
   logic [3:0]  fabric_released [4];
   logic [3:0]  released_delay [4][3];
-  bit          expedite_busy [4];
-  logic        expedite_committed [4];
-  logic        expedite_fabric_released [4];
-  logic        expedite_release_delay [4][3];
-  int          slot_busy_until [4][9];
-  logic [63:0] slot_payload [4][9][8];
-  bit [7:0]    slot_written [4][9];
+  bit          expedite_slot_busy [4][4];
+  logic [2:0]  expedite_committed [4];
+  logic [2:0]  expedite_fabric_released [4];
+  logic [2:0]  expedite_release_delay [4][3];
+  int          expedite_fabric_queue [4][$];
+  int          expedite_busy_pending [4][$];
+  longint      expedite_commit_cycle_of [4][4];
+  int          expedite_commits [4];
+  logic [63:0] slot_payload [4][12][8];
+  bit [7:0]    slot_written [4][12];
   bit          drain_enable [4] = '{1, 1, 1, 1};
   int          drain_rate = 60;
-  longint      expedite_commit_cycle [4];
   bit          ordinary_slot_busy [4][8];
   int          ordinary_fabric_queue [4][$];
 
@@ -422,7 +426,7 @@ module tb_sram_controller_spec;
 
   always @(posedge clock) begin
     logic [15:0] committed_packed, released_packed;
-    logic [3:0]  expedite_committed_packed, expedite_released_packed;
+    logic [11:0] expedite_committed_packed, expedite_released_packed;
     bit          commit_change, release_change;
     commit_change = 0;
     release_change = 0;
@@ -432,22 +436,23 @@ module tb_sram_controller_spec;
         int slot, word;
         slot = buffer_payload_address[6:3];
         word = buffer_payload_address[2:0];
-        check(C_SLOT_FREE, slot <= 8 && (slot == 8 ? !expedite_busy[l] : !ordinary_slot_busy[l][slot]),
+        check(C_SLOT_FREE, slot <= 11 && (slot >= 8 ? !expedite_slot_busy[l][slot - 8] : !ordinary_slot_busy[l][slot]),
               $sformatf("payload written into busy slot %0d of link %0d", slot, l));
         // payload word k of a cell at {slot, k}, k from 0 to 6
         check(C_NUMBERING, word < 7, $sformatf("payload written to word %0d of slot %0d", word, slot));
         if (trace) $display("trace %0d: link %0d payload slot %0d word %0d data %h", cycle, l, slot, word, buffer_payload_data);
-        if (slot <= 8) begin
+        if (slot <= 11) begin
           slot_payload[l][slot][word] = buffer_payload_data;
           slot_written[l][slot][word] = 1;
         end
       end
-      // The header write commits the cell and ordinary slots go in ring order (Internal formats). The
-      // counts modulo 16 (ordinary) and 2 (expedite) are our reading of the undocumented ports.
+      // The header write commits the cell, and ordinary slots (0 to 7) and expedite slots (8 to 11) each
+      // go in ring order (Internal formats). The ordinary counts modulo 16 are our reading of the
+      // undocumented ports; the expedite counts are three bits per link, modulo 8.
       if (buffer_header_write[l]) begin
         int slot;
         slot = buffer_header_slot;
-        check(C_SLOT_FREE, slot <= 8 && (slot == 8 ? !expedite_busy[l] : !ordinary_slot_busy[l][slot]),
+        check(C_SLOT_FREE, slot <= 11 && (slot >= 8 ? !expedite_slot_busy[l][slot - 8] : !ordinary_slot_busy[l][slot]),
               $sformatf("header written into busy slot %0d of link %0d", slot, l));
         if (slot < 8) begin
           check(C_SLOT_ORDER, slot == ordinary_committed[l][2:0],
@@ -457,14 +462,18 @@ module tb_sram_controller_spec;
           ordinary_fabric_queue[l].push_back(slot);
           commit_change = 1;
           check_cell(l, slot, started_ordinary[l].size() ? started_ordinary[l].pop_front() : -1);
-        end else if (slot == 8) begin
-          expedite_committed[l] = !expedite_committed[l];
-          expedite_busy[l] = 1;
-          expedite_commit_cycle[l] = cycle;
+        end else if (slot <= 11) begin
+          check(C_EXPEDITE_SLOT_ORDER, slot == 8 + expedite_committed[l][1:0],
+                $sformatf("link %0d expedited header into slot %0d, expected %0d", l, slot, 8 + expedite_committed[l][1:0]));
+          expedite_committed[l] = expedite_committed[l] + 1;
+          expedite_commits[l]++;
+          expedite_slot_busy[l][slot - 8] = 1;
+          expedite_commit_cycle_of[l][slot - 8] = cycle;
+          expedite_fabric_queue[l].push_back(slot - 8);
           commit_change = 1;
           check_cell(l, slot, started_expedite[l].size() ? started_expedite[l].pop_front() : -1);
         end
-        if (slot <= 8) slot_written[l][slot] = 0;
+        if (slot <= 11) slot_written[l][slot] = 0;
       end
 
       // fabric side: release in order after a random time
@@ -472,10 +481,10 @@ module tb_sram_controller_spec;
         ordinary_slot_busy_pending[l].push_back(ordinary_fabric_queue[l].pop_front());
         fabric_released[l] = fabric_released[l] + 1;
       end
-      if (expedite_drain_enable[l] && expedite_busy[l] && !expedite_release_pending[l] &&
-          cycle > expedite_commit_cycle[l] + 4 && $urandom_range(99) < drain_rate) begin
-        expedite_fabric_released[l] = !expedite_fabric_released[l];
-        expedite_release_pending[l] = 1;
+      if (expedite_drain_enable[l] && expedite_fabric_queue[l].size() &&
+          cycle > expedite_commit_cycle_of[l][expedite_fabric_queue[l][0]] + 4 && $urandom_range(99) < drain_rate) begin
+        expedite_busy_pending[l].push_back(expedite_fabric_queue[l].pop_front());
+        expedite_fabric_released[l] = expedite_fabric_released[l] + 1;
       end
 
       // two cycles of crossing before the controller sees a release
@@ -489,15 +498,14 @@ module tb_sram_controller_spec;
         ordinary_slot_busy[l][ordinary_slot_busy_pending[l].pop_front()] = 0;
         release_change = 1;
       end
-      if (expedite_release_delay[l][2] != buffer_expedite_released[l]) begin
-        expedite_busy[l] = 0;
-        expedite_release_pending[l] = 0;
+      if (expedite_release_delay[l][2] != buffer_expedite_released[3*l +: 3]) begin
+        expedite_slot_busy[l][expedite_busy_pending[l].pop_front()] = 0;
         release_change = 1;
       end
       committed_packed[4*l +: 4] = ordinary_committed[l];
       released_packed[4*l +: 4] = released_delay[l][2];
-      expedite_committed_packed[l] = expedite_committed[l];
-      expedite_released_packed[l] = expedite_release_delay[l][2];
+      expedite_committed_packed[3*l +: 3] = expedite_committed[l];
+      expedite_released_packed[3*l +: 3] = expedite_release_delay[l][2];
     end
     if (commit_change && release_change) cover_count[V_COMMIT_RELEASE]++;
     buffer_ordinary_committed <= committed_packed;
@@ -507,7 +515,13 @@ module tb_sram_controller_spec;
   end
 
   int ordinary_slot_busy_pending [4][$];
-  bit expedite_release_pending [4];
+
+  function automatic int expedite_slots_taken(input int l);
+    int taken;
+    taken = 0;
+    for (int k = 0; k < 4; k++) taken += expedite_slot_busy[l][k];
+    return taken;
+  endfunction
 
   task automatic check_cell(input int link, input int slot, input int id);
     cell_t       c;
@@ -599,7 +613,7 @@ module tb_sram_controller_spec;
       for (int k = 0; k < 8; k++) busy_slots += ordinary_slot_busy[cells[ordinary_order[0]].link][k];
       if (!drain_enable[cells[ordinary_order[0]].link] && busy_slots >= 7) cover_count[V_FULL_BUFFER]++;
     end
-    if (expedite_order.size() > 1 && expedite_busy[cells[expedite_order[0]].link]) cover_count[V_BUSY_SLOT]++;
+    if (expedite_order.size() > 1 && expedite_slots_taken(cells[expedite_order[0]].link) == 4) cover_count[V_BUSY_SLOT]++;
     completion_ready <= $urandom_range(99) >= 10;
   end
 
@@ -678,8 +692,8 @@ module tb_sram_controller_spec;
 
   task automatic expedite_accepted(input int id);
     expedite_accept_cycle[id] = cycle;
-    expedite_slot_free_at_accept[id] = !expedite_busy[cells[id].link] && expedite_order.size() == 1 &&
-                                       started_expedite[cells[id].link].size() == 0 && !flushing;
+    expedite_slot_free_at_accept[id] = expedite_slots_taken(cells[id].link) + started_expedite[cells[id].link].size() < 4 &&
+                                       expedite_order.size() == 1 && !flushing;
     expedite_during_write[id] = last_write_command >= cycle - 1;
     expedite_during_cell[id] = current_cell >= 0;
   endtask
@@ -1065,7 +1079,7 @@ module tb_sram_controller_spec;
 
   // Ordinary cells held behind a full link buffer, expedited cells behind a busy expedite slot
   task automatic holdback_phase();
-    int id, pages [3];
+    int id, pages [7];
     // Each link in turn drains nothing while twelve one-cell copies wait for it, so its eight ordinary
     // slots must fill. For link 0, traffic for every link waits behind them.
     expedite_percent = 0;
@@ -1097,27 +1111,51 @@ module tb_sram_controller_spec;
     queue_base = 0;
     queue_mask = 127;
 
-    // two expedited cells for link 1 behind a slot that is not released, one for link 2 behind them
+    // Six expedited cells for link 1 whose slots are not released: four fill slots 8 to 11 and two
+    // wait, and one for link 2 waits behind them. Then the same with the slots released one by one.
     expedite_drain_enable[1] = 0;
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 7; k++) begin
       pages[k] = free_pages.pop_front();
       write_queue.push_back({14'(pages[k]), 6'(0), {$urandom, $urandom}});
       writes_queued++;
     end
     while (writes_done_total - writes_base < writes_queued) @(posedge clock);
-    for (int k = 0; k < 3; k++) begin
+    link_one_before = expedite_commits[1];
+    link_two_before = expedite_commits[2];
+    for (int k = 0; k < 7; k++) begin
       #1;
-      id = new_cell(1, k < 2 ? 4 : 8, {14'(pages[k]), 6'(0)}, 8, 1, 1, next_descriptor++, current_epoch);
+      id = new_cell(1, k < 6 ? 4 + 16 * k : 8, {14'(pages[k]), 6'(0)}, 8, 1, 1, next_descriptor++, current_epoch);
       send_cell(id);
       page_cells[pages[k]].push_back(id);
       repeat (30) @(posedge clock);
     end
     repeat (300) @(posedge clock);
     #1;
+    check(C_FOUR_EXPEDITE, expedite_commits[1] - link_one_before == 4,
+          $sformatf("%0d expedited cells committed to link 1 with no slot released, expected 4", expedite_commits[1] - link_one_before));
+    check(C_EXPEDITE_HELD, expedite_commits[2] == link_two_before,
+          "an expedited cell for link 2 passed one waiting for an expedite slot of link 1");
+    for (int k = 0; k < 2; k++) begin
+      expedite_drain_enable[1] = 1;
+      while (expedite_fabric_queue[1].size() == 4) @(posedge clock);
+      #1;
+      expedite_drain_enable[1] = 0;
+      repeat (100) @(posedge clock);
+      #1;
+      check(C_FOUR_EXPEDITE, expedite_commits[1] - link_one_before == 5 + k,
+            $sformatf("%0d expedited cells committed to link 1 after %0d releases, expected %0d", expedite_commits[1] - link_one_before,
+                      k + 1, 5 + k));
+      check(C_EXPEDITE_HELD, expedite_commits[2] == link_two_before + k,
+            $sformatf("link 2: %0d expedited cells committed after %0d releases on link 1, expected %0d",
+                      expedite_commits[2] - link_two_before, k + 1, k));
+    end
     expedite_drain_enable[1] = 1;
     expedite_percent = 10;
     drain(4000);
+    check(C_EXPEDITE_HELD, expedite_commits[2] == link_two_before + 1, "the expedited cell for link 2 was never committed");
   endtask
+
+  int link_one_before, link_two_before;
 
   // Saturated mix: three full-cell copies of every packet, writes and reads always waiting
   task automatic efficiency_phase();
@@ -1284,8 +1322,8 @@ module tb_sram_controller_spec;
       fabric_released[i] = 0;
       expedite_committed[i] = 0;
       expedite_fabric_released[i] = 0;
-      expedite_busy[i] = 0;
-      expedite_release_pending[i] = 0;
+      expedite_commits[i] = 0;
+      for (int k = 0; k < 4; k++) expedite_slot_busy[i][k] = 0;
       for (int k = 0; k < 3; k++) begin
         released_delay[i][k] = 0;
         expedite_release_delay[i][k] = 0;
