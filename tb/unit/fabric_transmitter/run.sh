@@ -19,7 +19,7 @@ failed=0
 for period in 8.0024 7.9976; do
     echo "=== fabric period $period ns"
     if ! iverilog -g2012 -DFABRIC_PERIOD=$period -o "$out/tb.vvp" \
-        "$here/fabric_transmitter_tb.sv" "$rtl/fabric/cell_buffer.v" "$rtl/fabric/fabric_transmitter.v"; then
+        "$here/fabric_transmitter_tb.sv" "$rtl/fabric/cell_buffer.v" "$rtl/fabric/fabric_transmitter.v" "$rtl/common/sync_bit.v"; then
         echo "compile failed"
         failed=$((failed + 1))
         continue

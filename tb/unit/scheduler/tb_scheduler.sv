@@ -398,10 +398,12 @@ module tb_scheduler;
                             if (!dut.in_flight[{entry[4:2], listed_link[1:0], entry[1:0]}])
                                 error("a listed ordinary cell's queue is not in flight");
                         end
-                    entry = dut.link[listed_link].expedite_entry;
-                    if (dut.link[listed_link].expedite_count &&
-                        !dut.in_flight[{entry[4:2], listed_link[1:0], entry[1:0]}])
-                        error("a listed expedited cell's queue is not in flight");
+                    for (i = 0; i < 3; i = i + 1)
+                        if (i < dut.link[listed_link].expedite_count) begin
+                            entry = dut.link[listed_link].expedite_entry[(dut.link[listed_link].expedite_read + i) % 4];
+                            if (!dut.in_flight[{entry[4:2], listed_link[1:0], entry[1:0]}])
+                                error("a listed expedited cell's queue is not in flight");
+                        end
                 end
             end
         end

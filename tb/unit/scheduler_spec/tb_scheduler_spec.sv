@@ -128,6 +128,13 @@ module tb_scheduler_spec;
     integer expedite_pick_order[4][$];
     integer place_free_since[4];
 
+    // The documented FIFO of expedited heads per link: a queue number is pushed when its head is
+    // loaded (32 places), the front is dropped once its queue is no longer expedited, and a head
+    // picked behind the front leaves its entry in place
+    localparam ARRIVAL_PLACES = 32;
+    integer arrival_fifo[4][$], arrival_time[4][$];
+    integer stale_fronts = 0;
+
     // Scheduler state as the documents define it
     integer sent[128];               // absolute count, compared modulo 4,096
     integer grant[128];
@@ -159,6 +166,7 @@ module tb_scheduler_spec;
     integer first_rise_worst = 0, first_fall_worst = 0;
     bit     first_pending[4];
     integer listed_before_reset[4];
+    integer recent_start_queue[4][$], recent_start_cycle[4][$];
     integer slot_queue[4][$], slot_ready[4][$];
     integer next_slot[4];
     integer wire_queue[4], wire_end[4];
@@ -255,15 +263,36 @@ module tb_scheduler_spec;
             if (slot_queue[n].size() == EXPEDITE_PLACES - 1) note("three expedited cells in flight");
             note("expedited pick");
 
-            // a head loaded earlier that could be picked goes first, and while the oldest waits no
-            // other head is passed over by a queue picked three times
+            // The oldest head goes first whenever it can be picked. An entry whose queue was picked
+            // behind the front and then loaded again counts as that queue's, as the FIFO has it, but
+            // a pick through such an entry ahead of a head loaded earlier is a separate failure.
+            drop_stale_fronts(n);
+            if (arrival_fifo[n].size() != 0) begin
+                automatic integer front = arrival_fifo[n][0];
+                if (front == q) begin
+                    if (arrival_time[n][0] < load_time[q]) begin
+                        stale_fronts++;
+                        for (integer other = n * 4; other < 128; other += 16)
+                            for (integer c = 0; c < 4; c++)
+                                if (other + c != q && pickable_since[other + c] >= 0 &&
+                                    active_cycles - pickable_since[other + c] > ORDER_SLACK && load_time[other + c] < load_time[q])
+                                    check(0, "expedite stale entry",
+                                          $sformatf("link %0d: queue %0d (loaded at %0d) picked through its entry of %0d ahead of queue %0d (loaded at %0d)",
+                                                    n, q, load_time[q], arrival_time[n][0], other + c, load_time[other + c]));
+                    end
+                    void'(arrival_fifo[n].pop_front());
+                    void'(arrival_time[n].pop_front());
+                end else if (pickable_since[front] >= 0 && active_cycles - pickable_since[front] > ORDER_SLACK)
+                    check(0, "expedite load order",
+                          $sformatf("link %0d: queue %0d (loaded at %0d) picked ahead of the oldest head, queue %0d (loaded at %0d, pickable for %0d cycles)",
+                                    n, q, load_time[q], front, load_time[front], active_cycles - pickable_since[front]));
+            end
+
+            // while the oldest waits, no head that could be picked is passed by a queue picked three times
             for (integer other = n * 4; other < 128; other += 16) begin
                 for (integer c = 0; c < 4; c++) begin
                     automatic integer k = other + c;
                     if (k != q && pickable_since[k] >= 0 && active_cycles - pickable_since[k] > ORDER_SLACK) begin
-                        check(load_time[k] >= load_time[q], "expedite load order",
-                              $sformatf("link %0d: queue %0d (loaded at %0d) picked ahead of queue %0d (loaded at %0d, pickable for %0d cycles)",
-                                        n, q, load_time[q], k, load_time[k], active_cycles - pickable_since[k]));
                         round_robin_picks[k][q]++;
                         round_robin_dirty[k] = 1;
                         check(round_robin_picks[k][q] < 3, "expedite round robin",
@@ -434,6 +463,10 @@ module tb_scheduler_spec;
                     automatic integer q = fifo_queue[n].pop_front();
                     void'(fifo_ready[n].pop_front());
                     if (listed_before_reset[n] > 0) listed_before_reset[n]--;
+                    else begin
+                        recent_start_queue[n].push_back(q);
+                        recent_start_cycle[n].push_back(cycle);
+                    end
                     ordinary_waiting[q]--;
                     ordinary_count[n]++;
                     wire_queue[n] = q;
@@ -460,11 +493,18 @@ module tb_scheduler_spec;
 
         // link_ordinary_first: high exactly while an ordinary cell of the link is between pick and start
         // and its queue holds an expedited copy. Cells listed before a core reset are unknown to the unit.
+        // The unit sees a start a few cycles late, so it may also be high for a cell that started in the
+        // last FIRST_LATENCY cycles.
         for (integer n = 0; n < 4; n++) begin
-            automatic bit expected = 0;
+            automatic bit expected = 0, lagging = 0;
             if (reset) listed_before_reset[n] = fifo_queue[n].size();
             for (integer i = listed_before_reset[n]; i < fifo_queue[n].size(); i++)
                 if (holds_expedite[fifo_queue[n][i]]) expected = 1;
+            while (recent_start_cycle[n].size() != 0 && cycle - recent_start_cycle[n][0] > FIRST_LATENCY) begin
+                void'(recent_start_queue[n].pop_front());
+                void'(recent_start_cycle[n].pop_front());
+            end
+            foreach (recent_start_queue[n][i]) if (holds_expedite[recent_start_queue[n][i]]) lagging = 1;
             if (expected != first_expected[n]) begin
                 first_expected[n] = expected;
                 first_changed[n] = cycle;
@@ -472,7 +512,8 @@ module tb_scheduler_spec;
             end
             if (reset) first_wrong_for[n] = 0;
             else if (link_ordinary_first[n] !== first_expected[n]) begin
-                if (cycle - first_changed[n] > FIRST_LATENCY) first_wrong_for[n]++;
+                if (cycle - first_changed[n] > FIRST_LATENCY && !(link_ordinary_first[n] === 1'b1 && lagging)) first_wrong_for[n]++;
+                else first_wrong_for[n] = 0;
             end else begin
                 if (first_pending[n]) begin
                     if (first_expected[n] && cycle - first_changed[n] > first_rise_worst) first_rise_worst = cycle - first_changed[n];
@@ -491,6 +532,8 @@ module tb_scheduler_spec;
                                 n, link_ordinary_first[n], cycle - first_changed[n], first_expected[n], first_changed[n], list, listed_before_reset[n]));
             end
         end
+
+        for (integer n = 0; n < 4; n++) drop_stale_fronts(n);
 
         // eligibility as the documents define it, for the priority checks
         for (integer q = 0; q < 128; q++) begin
@@ -593,14 +636,22 @@ module tb_scheduler_spec;
         if (reset) begin
             report_requests.delete(); report_delays.delete(); report_cells.delete(); report_silent.delete();
             for (integer q = 0; q < 128; q++) begin load_due[q] = -1; holds_expedite[q] = 0; end
+            for (integer n = 0; n < 4; n++) begin arrival_fifo[n].delete(); arrival_time[n].delete(); end
         end else begin
+            // the queue manager loads one head copy a cycle
             for (integer q = 0; q < 128; q++)
                 if (load_due[q] >= 0 && cycle >= load_due[q]) begin
+                    automatic integer n = link_of(q);
                     expedite_flag[q] = 1;
                     cells[q] += load_cells[q];
                     load_time[q] = cycle + 1;
                     if (!load_reported[q]) holds_expedite[q] = 1;
                     load_due[q] = -1;
+                    if (arrival_fifo[n].size() < ARRIVAL_PLACES) begin
+                        arrival_fifo[n].push_back(q);
+                        arrival_time[n].push_back(cycle + 1);
+                    end else note("expedited head found its link's FIFO full");
+                    break;
                 end
             if (report_requests.size() != 0) begin
                 automatic integer q = report_requests.pop_front(), delay = report_delays.pop_front();
@@ -656,14 +707,14 @@ module tb_scheduler_spec;
         automatic bit busy = 1;
         while (busy && waited < limit) begin
             busy = 0;
-            for (integer q = 0; q < 128; q++) if (cells[q] != 0 || before_end[q] != 0) busy = 1;
+            for (integer q = 0; q < 128; q++) if (cells[q] != 0 || before_end[q] != 0 || loading(q)) busy = 1;
             @(negedge clock);
             waited++;
         end
         if (busy) begin
             automatic string left = "";
             for (integer q = 0; q < 128; q++)
-                if (cells[q] != 0 || before_end[q] != 0)
+                if (cells[q] != 0 || before_end[q] != 0 || loading(q))
                     left = {left, $sformatf(" q%0d:%0d/%0d%s%s", q, cells[q], before_end[q], held[q] ? "h" : "", maybe_held[q] ? "m" : "")};
             check(0, "liveness", $sformatf("%s: cells left after %0d cycles (cells/in flight:%s)", name, limit, left));
         end
@@ -682,6 +733,13 @@ module tb_scheduler_spec;
         if (load_due[q] >= 0) return 1;
         foreach (report_requests[i]) if (report_requests[i] == q) return 1;
         return 0;
+    endfunction
+
+    function automatic void drop_stale_fronts(input integer n);
+        while (arrival_fifo[n].size() != 0 && !queue_expedite[arrival_fifo[n][0]]) begin
+            void'(arrival_fifo[n].pop_front());
+            void'(arrival_time[n].pop_front());
+        end
     endfunction
 
     function automatic void clear_round_robin(input integer q);
@@ -1316,6 +1374,7 @@ module tb_scheduler_spec;
         foreach (fail_count[tag]) $display("failed check [%s]: %0d", tag, fail_count[tag]);
         $display("longest hold to a pick that still left: %0d cycles", longest_hold_to_pick);
         $display("link_ordinary_first: longest rise %0d cycles, longest fall %0d cycles", first_rise_worst, first_fall_worst);
+        $display("expedited picks through a FIFO entry older than the head's load: %0d", stale_fronts);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end

@@ -481,10 +481,11 @@ module tb_sram_controller_spec;
         ordinary_slot_busy_pending[l].push_back(ordinary_fabric_queue[l].pop_front());
         fabric_released[l] = fabric_released[l] + 1;
       end
-      if (expedite_drain_enable[l] && expedite_fabric_queue[l].size() &&
+      if ((expedite_drain_enable[l] || expedite_release_budget[l] > 0) && expedite_fabric_queue[l].size() &&
           cycle > expedite_commit_cycle_of[l][expedite_fabric_queue[l][0]] + 4 && $urandom_range(99) < drain_rate) begin
         expedite_busy_pending[l].push_back(expedite_fabric_queue[l].pop_front());
         expedite_fabric_released[l] = expedite_fabric_released[l] + 1;
+        if (!expedite_drain_enable[l]) expedite_release_budget[l]--;
       end
 
       // two cycles of crossing before the controller sees a release
@@ -630,7 +631,9 @@ module tb_sram_controller_spec;
     if (reset) begin
       check(C_RESET, !(write_request_valid && write_request_ready) && !(read_request_valid && read_request_ready) &&
             !(expedite_request_valid && expedite_request_ready) && !completion_valid,
-            "transfer in reset");
+            $sformatf("transfer in reset: write %b%b, read %b%b, expedite %b%b, completion %b",
+                      write_request_valid, write_request_ready, read_request_valid, read_request_ready,
+                      expedite_request_valid, expedite_request_ready, completion_valid));
     end
     if (write_request_valid && write_request_ready) begin
       write_t w;
@@ -1136,10 +1139,7 @@ module tb_sram_controller_spec;
     check(C_EXPEDITE_HELD, expedite_commits[2] == link_two_before,
           "an expedited cell for link 2 passed one waiting for an expedite slot of link 1");
     for (int k = 0; k < 2; k++) begin
-      expedite_drain_enable[1] = 1;
-      while (expedite_fabric_queue[1].size() == 4) @(posedge clock);
-      #1;
-      expedite_drain_enable[1] = 0;
+      expedite_release_budget[1] = 1;
       repeat (100) @(posedge clock);
       #1;
       check(C_FOUR_EXPEDITE, expedite_commits[1] - link_one_before == 5 + k,
@@ -1373,6 +1373,7 @@ module tb_sram_controller_spec;
   end
 
   bit expedite_drain_enable [4] = '{1, 1, 1, 1};
+  int expedite_release_budget [4] = '{0, 0, 0, 0};
 
   initial begin
     #20ms;
