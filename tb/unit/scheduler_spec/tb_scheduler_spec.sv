@@ -263,29 +263,45 @@ module tb_scheduler_spec;
             if (slot_queue[n].size() == EXPEDITE_PLACES - 1) note("three expedited cells in flight");
             note("expedited pick");
 
-            // The oldest head goes first whenever it can be picked. An entry whose queue was picked
-            // behind the front and then loaded again counts as that queue's, as the FIFO has it, but
-            // a pick through such an entry ahead of a head loaded earlier is a separate failure.
+            // The oldest head goes first whenever it can be picked. An entry older than its queue's
+            // load is stale: its queue was picked behind the front and loaded again, and the unit may
+            // have dropped the entry or kept it as that queue's, depending on when it reached the
+            // front. The first entry that is not stale must go first; a pick through a stale entry
+            // ahead of a head loaded earlier is a separate failure.
             drop_stale_fronts(n);
-            if (arrival_fifo[n].size() != 0) begin
-                automatic integer front = arrival_fifo[n][0];
-                if (front == q) begin
-                    if (arrival_time[n][0] < load_time[q]) begin
-                        stale_fronts++;
-                        for (integer other = n * 4; other < 128; other += 16)
-                            for (integer c = 0; c < 4; c++)
-                                if (other + c != q && pickable_since[other + c] >= 0 &&
-                                    active_cycles - pickable_since[other + c] > ORDER_SLACK && load_time[other + c] < load_time[q])
-                                    check(0, "expedite stale entry",
-                                          $sformatf("link %0d: queue %0d (loaded at %0d) picked through its entry of %0d ahead of queue %0d (loaded at %0d)",
-                                                    n, q, load_time[q], arrival_time[n][0], other + c, load_time[other + c]));
+            begin
+                automatic integer first_current = -1, position = -1;
+                automatic bit through_stale = 0;
+                foreach (arrival_fifo[n][i]) begin
+                    if (position < 0 && arrival_fifo[n][i] == q) begin
+                        position = i;
+                        through_stale = arrival_time[n][i] < load_time[q];
                     end
-                    void'(arrival_fifo[n].pop_front());
-                    void'(arrival_time[n].pop_front());
-                end else if (pickable_since[front] >= 0 && active_cycles - pickable_since[front] > ORDER_SLACK)
-                    check(0, "expedite load order",
-                          $sformatf("link %0d: queue %0d (loaded at %0d) picked ahead of the oldest head, queue %0d (loaded at %0d, pickable for %0d cycles)",
-                                    n, q, load_time[q], front, load_time[front], active_cycles - pickable_since[front]));
+                    if (arrival_time[n][i] >= load_time[arrival_fifo[n][i]]) begin
+                        first_current = i;
+                        break;
+                    end
+                end
+                if (through_stale) begin
+                    stale_fronts++;
+                    for (integer other = n * 4; other < 128; other += 16)
+                        for (integer c = 0; c < 4; c++)
+                            if (other + c != q && pickable_since[other + c] >= 0 &&
+                                active_cycles - pickable_since[other + c] > ORDER_SLACK && load_time[other + c] < load_time[q])
+                                check(0, "expedite stale entry",
+                                      $sformatf("link %0d: queue %0d (loaded at %0d) picked through its entry of %0d ahead of queue %0d (loaded at %0d)",
+                                                n, q, load_time[q], arrival_time[n][position], other + c, load_time[other + c]));
+                end else if (position < 0 && first_current >= 0) begin
+                    automatic integer front = arrival_fifo[n][first_current];
+                    if (pickable_since[front] >= 0 && active_cycles - pickable_since[front] > ORDER_SLACK)
+                        check(0, "expedite load order",
+                              $sformatf("link %0d: queue %0d (loaded at %0d) picked ahead of the oldest head, queue %0d (loaded at %0d, pickable for %0d cycles)",
+                                        n, q, load_time[q], front, load_time[front], active_cycles - pickable_since[front]));
+                end
+                if (position >= 0) begin
+                    arrival_fifo[n].delete(position);
+                    arrival_time[n].delete(position);
+                end
             end
 
             // while the oldest waits, no head that could be picked is passed by a queue picked three times
@@ -1228,33 +1244,42 @@ module tb_scheduler_spec;
             wait_drain(2000, "after the order within a queue");
         end
 
-        // link_ordinary_first: from the report to the start of the queue's last listed ordinary cell
+        // link_ordinary_first: from the report to the start of the queue's last listed ordinary cell, with
+        // that queue's cells behind another queue's in the list
         begin
             automatic integer q = queue_of(0, 1, 3), r = queue_of(0, 2, 5), waited = 0;
             ordinary_stop[0] = 1;
-            cells[r] = 2;
-            while (ordinary_waiting[r] < 2 && waited < 300) begin @(negedge clock); waited++; end
             cells[q] = 2;
-            while (ordinary_waiting[q] < 2 && waited < 600) begin @(negedge clock); waited++; end
+            while (ordinary_waiting[q] < 2 && waited < 300) begin @(negedge clock); waited++; end
+            cells[r] = 2;
+            while (ordinary_waiting[r] < 2 && waited < 600) begin @(negedge clock); waited++; end
             wait_cycles(40);
             check(!link_ordinary_first[0], "ordinary_first", "link 0: ordinary cells asked first with no expedited copy");
-            request_expedited(r, 1, 300, 0);
+            request_expedited(r, 1, 400, 0);
             wait_cycles(FIRST_LATENCY + 2);
             check(link_ordinary_first[0], "ordinary_first",
-                  $sformatf("link 0: not raised %0d cycles after an expedited copy was reported for queue %0d with two cells listed", FIRST_LATENCY + 2, r));
+                  $sformatf("link 0: not raised %0d cycles after an expedited copy was reported for queue %0d, its two cells listed third and fourth",
+                            FIRST_LATENCY + 2, r));
             ordinary_stop[0] = 0;
-            start_budget[0] = 1;
-            wait_cycles(60);
-            check(link_ordinary_first[0], "ordinary_first", "link 0: dropped when the first of two listed cells of the queue started");
-            start_budget[0] = 1;
-            wait_cycles(60);
+            for (integer started = 1; started <= 4; started++) begin
+                start_budget[0] = 1;
+                wait_cycles(60);
+                if (started < 4)
+                    check(link_ordinary_first[0], "ordinary_first",
+                          $sformatf("link 0: dropped after %0d of the four listed cells started, one of queue %0d still listed", started, r));
+            end
             check(!link_ordinary_first[0] && loading(r), "ordinary_first",
-                  "link 0: still high after the queue's last listed cell started, with only other queues' cells listed");
+                  "link 0: still high after the queue's last listed cell started, its expedited copy not yet loaded");
+            ordinary_stop[0] = 1;
+            start_budget[0] = -1;
+            cells[q] = 2;
+            waited = 0;
+            while (ordinary_waiting[q] < 2 && waited < 300) begin @(negedge clock); waited++; end
             request_expedited(q, 1, 2, 1);
             wait_cycles(FIRST_LATENCY + 4);
             check(link_ordinary_first[0], "ordinary_first",
                   $sformatf("link 0: not raised for queue %0d shown expedited by queue_expedite with its cells listed", q));
-            start_budget[0] = -1;
+            ordinary_stop[0] = 0;
             wait_drain(2000, "after the ordinary-first request");
             check(!link_ordinary_first[0], "ordinary_first", "link 0: high with nothing listed");
 
