@@ -230,7 +230,7 @@ module fabric_transmitter_tb;
     logic [2:0]  previous_expedite_released = 3'd0;
 
     always @(posedge write_clock) begin
-        if (!$isunknown({expedite_committed, expedite_released})) begin
+        if ((^{expedite_committed, expedite_released}) !== 1'bx) begin
             if (3'(expedite_committed - expedite_released) > 3'd4)
                 error($sformatf("%0d expedited cells committed and not released", 3'(expedite_committed - expedite_released)));
             if (3'(expedite_released - previous_expedite_released) > 3'd1)
