@@ -9,7 +9,7 @@ mkdir -p "$out"
 
 # Checks that fail on the design as it stands, each with its reason
 declare -A known_misses=(
-  ["no_accept_in_reset"]="the request queues' ready flags are registers that the SRAM reset clears at its first edge, so a write presented in the cycle the reset asserts is taken while the domain is in reset (seed 2)"
+  ["no_accept_in_reset"]="the request queues' ready flags are registers that the SRAM reset clears at its first edge, so a write presented in the cycle the reset asserts is taken while the domain is in reset"
 )
 
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_sram_controller_spec \

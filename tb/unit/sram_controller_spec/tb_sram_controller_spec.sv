@@ -1262,6 +1262,10 @@ module tb_sram_controller_spec;
       inject_bit0 <= 5;
       inject_arm <= 1;
       cover_count[V_INJECTION_RESET]++;
+    end else begin
+      // writes held on the port as the reset asserts: none may be taken from its first cycle on
+      port_gap = 0;
+      for (int k = 0; k < 8; k++) write_queue.push_back({14'(free_pages[0]), 6'(k), {$urandom, $urandom}});
     end
     repeat (3) @(posedge clock);
     #1;
@@ -1278,6 +1282,7 @@ module tb_sram_controller_spec;
     reset = 0;
     forget_requests();
     completion_expect.delete();
+    port_gap = 10;
     waited = 0;
     while (waited < 40) begin
       @(posedge clock);
@@ -1349,6 +1354,9 @@ module tb_sram_controller_spec;
     check_counters("after the saturated mix");
     injection_phase();
     check_counters("after injection");
+    sram_reset(0);
+    traffic(1500, 30);
+    drain(8000);
 
     // flushes and a completion reader reset under traffic; several flushes, because a last cell leaving
     // inside a flush depends on where the flush falls
