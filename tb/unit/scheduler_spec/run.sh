@@ -3,18 +3,21 @@
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$here/../../..
+rtl=${RTL:-$root/rtl}
 out=${BUILD:-$root/build}/unit/scheduler_spec
 mkdir -p "$out"
 
 # Checks where the unit and our reading of the documents disagree, each with its reason
 declare -A known_misses=(
+  ["expedite load order"]="an expedited head whose queue's own expedited cell has just started is not eligible for one cycle, because in_flight clears a cycle after the list pop while the list's mask of expedited queues drops at the pop, so a younger head takes the place that start freed (seed 3)"
+  ["expedite stale entry"]="an entry left in the FIFO of expedited heads by a head picked behind a blocked front counts again once its queue is loaded again, so that queue is picked ahead of heads loaded before its new head; the documents' FIFO allows this, the load order they state does not (seeds 1 and 2)"
 )
 
 passed=0; failed=0; missed=0
 source "$here/../known_misses.sh"
 
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_scheduler_spec \
-      -I"$root/rtl/common" -y "$root/rtl/core" -y "$root/rtl/common" -j 2 \
+      -I"$rtl/common" -y "$rtl/core" -y "$rtl/common" -j 2 \
       --Mdir "$out/obj" -o tb_scheduler_spec "$here/tb_scheduler_spec.sv" > "$out/build.log" 2>&1; then
   echo "build failed, see $out/build.log"
   echo "0 passed, 1 failed"
@@ -23,7 +26,7 @@ fi
 for seed in 1 2 3; do
   log=$out/run_$seed.log
   "$out/obj/tb_scheduler_spec" +seed="$seed" > "$log" 2>&1 || true
-  grep -E "^weights|^starvation:|^longest" "$log" | sed "s/^/seed $seed: /" || true
+  grep -E "^weights|^starvation:|^longest|^link_ordinary_first:|^previous ordinary|^expedited picks through" "$log" | sed "s/^/seed $seed: /" || true
   tally_run "seed $seed" "$log"
 done
 finish_runs
