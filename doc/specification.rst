@@ -616,8 +616,11 @@ Expedited heads of a link are picked in the order in which their queues' head co
 the order in which the packets were enqueued. The scheduler keeps that order in a FIFO of queue numbers per
 link and picks the oldest head whenever it can be picked. While the oldest waits for its queue's ordinary
 cell, its credit or a hold, the other expedited heads are picked in round-robin order. An entry whose queue is
-no longer expedited is dropped when it reaches the front. A FIFO holds 32 entries, and an arrival that finds
-it full is picked in round-robin order only.
+no longer expedited is dropped when it reaches the front. A head picked in round-robin order leaves its entry
+behind, and if its queue is loaded again before that entry reaches the front, the entry stands for the new
+head, which can then be picked ahead of heads loaded before it. A FIFO holds 32 entries besides the front
+one, and an arrival that finds it full is picked in round-robin order only. The queue manager loads at most
+one head per cycle, and the FIFO takes at most one arrival per link and cycle.
 
 Expedited cells would otherwise starve the ordinary cells of their link, since a run of 40-byte packets can
 use 91% of its slots, and an expedited copy can wait for one of those ordinary cells under the first rule.

@@ -9,8 +9,7 @@ mkdir -p "$out"
 
 # Checks where the unit and our reading of the documents disagree, each with its reason
 declare -A known_misses=(
-  ["expedite load order"]="an expedited head whose queue's own expedited cell has just started is not eligible for one cycle, because in_flight clears a cycle after the list pop while the list's mask of expedited queues drops at the pop, so a younger head takes the place that start freed (seed 3)"
-  ["expedite stale entry"]="an entry left in the FIFO of expedited heads by a head picked behind a blocked front counts again once its queue is loaded again, so that queue is picked ahead of heads loaded before its new head; the documents' FIFO allows this, the load order they state does not (seeds 1 and 2)"
+  ["expedite stale entry"]="an entry left in the FIFO of expedited heads by a head picked behind a blocked front counts again once its queue is loaded again, so that queue is picked ahead of heads loaded before its new head; the specification states this exception, and the check holds the strict load order (seeds 1 and 2)"
 )
 
 passed=0; failed=0; missed=0
