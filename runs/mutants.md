@@ -184,3 +184,16 @@ M026 rtl/core/group_splitter.v:455 logic_swap [unit:group_splitter]: caught by t
 
 The scratch table's two FAIL lines only say that it held fewer than three rows and no constraint or flow
 row. The whole table of 24 rows runs in CI (runs/ci-local.md).
+
+## Rows from the units changed for runs of fanout-one packets
+
+The change touched the scheduler, the cell buffer, the fabric transmitter and the SRAM controller, and one
+row was drawn from each (`draw --seed 31219` to `31222`, one file each): M034 to M037. Run with the whole
+table (`run --jobs 4`) on the tree of b5d9e9a, M035 to M037 were caught and M034 was missed. M034 negates the
+reset value of the scheduler's registered hold_all, which the first cycle after reset reloads, and every term
+it gates is off in that cycle without it, so it was marked equivalent and M038 drawn in its place (`draw
+--replace M034 --seed 31223`).
+
+The same run, and the release run of c868f56, reported M025 as `line gone`: the change realigned the cell
+buffer's release synchronizer, so the row's text no longer matches. Its row was removed by hand and M039 drawn
+from the cell buffer in its place (`draw --seed 31224 --count 1 --files rtl/fabric/cell_buffer.v`).
