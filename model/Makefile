@@ -8,15 +8,21 @@ LIMIT ?= 300
 CFLAGS_MODEL = -O2 -DNDEBUG -mcx16
 
 # Copy lifecycle runs: at most one kind of disruptive event each, and with an event the second
-# packet is cut to one cell
-COPY_RUNS = base core-reset credit-loss fabric-restart wire-loss link-reset flush
+# packet is cut to one cell. The expedite runs have a third packet, one more than the expedite
+# places, and neither an event nor the idle resynchronization. At three queues every packet has one
+# cell and only the first may have a fanout above one.
+COPY_RUNS = base core-reset credit-loss fabric-restart wire-loss link-reset flush \
+            expedite-three-queues expedite-two-queues
 copy_base =
-copy_core-reset = CORE_RESET=true DELAYED_COMPLETIONS=true IDLE_RESYNC=false SECOND_CELLS_MAX=1
-copy_credit-loss = CREDIT_LOSS=true IDLE_RESYNC=false SECOND_CELLS_MAX=1
-copy_fabric-restart = FABRIC_RESTART=true IDLE_RESYNC=false SECOND_CELLS_MAX=1
-copy_wire-loss = WIRE_LOSS=true SECOND_CELLS_MAX=1
-copy_link-reset = LINK_RESET=true IDLE_RESYNC=false SECOND_CELLS_MAX=1
-copy_flush = FLUSH=true DELAYED_COMPLETIONS=true IDLE_RESYNC=false SECOND_CELLS_MAX=1
+copy_core-reset = CORE_RESET=true DELAYED_COMPLETIONS=true IDLE_RESYNC=false LATER_CELLS_MAX=1
+copy_credit-loss = CREDIT_LOSS=true IDLE_RESYNC=false LATER_CELLS_MAX=1
+copy_fabric-restart = FABRIC_RESTART=true IDLE_RESYNC=false LATER_CELLS_MAX=1
+copy_wire-loss = WIRE_LOSS=true LATER_CELLS_MAX=1
+copy_link-reset = LINK_RESET=true IDLE_RESYNC=false LATER_CELLS_MAX=1
+copy_flush = FLUSH=true DELAYED_COMPLETIONS=true IDLE_RESYNC=false LATER_CELLS_MAX=1
+copy_expedite-three-queues = QUEUES=3 PACKETS=3 DESCRIPTORS=3 PAGES=3 ENTRIES=5 \
+                             CELLS_MAX=1 LATER_CELLS_MAX=1 LATER_FANOUT_MAX=1 IDLE_RESYNC=false
+copy_expedite-two-queues = PACKETS=3 DESCRIPTORS=3 PAGES=3 LATER_CELLS_MAX=1 IDLE_RESYNC=false
 
 # Reference-count pipeline runs
 REFCOUNT_RUNS = two-banks three-descriptors
@@ -24,13 +30,17 @@ refcount_two-banks =
 refcount_three-descriptors = DESCRIPTORS=3 FANOUT_MAX=2
 
 # Bug variants (a sed script each) and the failure that each must report first
-BUGS = next-after-count no-history flush-releases-requested
+BUGS = next-after-count no-history flush-releases-requested expedite-out-of-order expedite-behind-ordinary
 bug_model_next-after-count = copy_lifecycle
 bug_expect_next-after-count = next pointer followed before it was written
 bug_model_no-history = refcount_pipeline
 bug_expect_no-history = count underflow
 bug_model_flush-releases-requested = copy_lifecycle
 bug_expect_flush-releases-requested = reference count equals the copies that hold it
+bug_model_expedite-out-of-order = copy_lifecycle
+bug_expect_expedite-out-of-order = cell overtook an older cell of its queue
+bug_model_expedite-behind-ordinary = copy_lifecycle
+bug_expect_expedite-behind-ordinary = cell overtook an older cell of its queue
 
 # Further variants, each showing why a rule is needed
 VARIANTS = no-guard expedite-before-start no-expedite-hold history-two read-stage-zero flush-before-reads \

@@ -1,27 +1,30 @@
 -- Copy lifecycle from commit to page free, as messages between the core units, the SRAM side, one
--- fabric link and the fabric, at two destinations and two packets, with a host flush of a queue as one
--- of the disruptive events.
+-- fabric link and the fabric, at two or three destinations and two or three packets, with a host flush
+-- of a queue as one of the disruptive events.
 -- Left out: core cycle timing (a unit step is atomic, except the two writes of an enqueue), the
--- scheduler's priorities (any eligible pick may fire), the SRAM pipeline, ECC errors (so every copy is
--- within a flush's reach and none is truncated at a page link), ingress and SRAM resets, classes and the
--- other three links, descriptor and page exhaustion, admission by reserve and limit (only a full pool or
--- a flush refuses), and partial forwarding by the fabric (it empties a queue's buffer just before a
--- message for it). Each run has at most one disruptive event, of one kind, and an outage ends in the
+-- scheduler's priorities and the arrival order of expedited heads (any eligible pick may fire), the
+-- timing of the ordinary-first request (either kind of cell may start), the SRAM pipeline, ECC errors
+-- (so every copy is within a flush's reach and none is truncated at a page link), ingress and SRAM
+-- resets, classes and the other three links, descriptor and page exhaustion, admission by reserve and
+-- limit (only a full pool or a flush refuses), and partial forwarding by the fabric (it empties a
+-- queue's buffer just before a message for it). Each run has at most one disruptive event, of one kind, and an outage ends in the
 -- step that starts it, because an outage only delays actions that may be late anyway. A link reset is
 -- the exception: it lasts until the reads of the cells picked before it are done. The runs with an
--- event cut the second packet to one cell, and only the core-reset and flush runs delay completions.
+-- event cut the later packets to one cell, and only the core-reset and flush runs delay completions.
 -- Time appears once: the credit guard may expire only after the fabric has counted every cell that
 -- started before the guard did.
 
 const
-  QUEUES: 2;               -- destinations 0 and 4, so both queues use fabric link 0
+  QUEUES: 2;               -- destinations 0, 4 and 8, all on fabric link 0
   PACKETS: 2;
   CELLS_MAX: 2;
-  SECOND_CELLS_MAX: 2;     -- cut to 1 in the runs with a disruptive event
+  LATER_CELLS_MAX: 2;      -- cells of the packets after the first
+  LATER_FANOUT_MAX: 2;     -- fanout of the packets after the first
   DESCRIPTORS: 2;
   PAGES: 2;
   ENTRIES: 4;              -- queue pool, one entry parked per queue
   ROOM: 2;                 -- ordinary cells of the link between pick and start of serialization
+  EXPEDITE_PLACES: 2;      -- expedited cells of the link between pick and start of serialization
   WIRE: 2;                 -- cells started on the link and not yet counted by the fabric
   WINDOW: 2;               -- fabric buffer per queue, in cells
   MODULUS: 8;              -- credit counters and sequence numbers
@@ -41,8 +44,8 @@ const
 
   -- protocol choices
   NEXT_BEFORE_COUNT: true; -- an enqueue links the old tail before its count advances
-  EXPEDITE_AFTER_START: true; -- pick an expedited first cell only if no cell of its queue waits to start
-  HOLD_AFTER_EXPEDITE: true; -- no ordinary pick of a queue while its expedited cell waits to start
+  EXPEDITE_AFTER_START: true; -- no expedited first cell picked while an ordinary one of its queue waits
+  HOLD_AFTER_EXPEDITE: true; -- no ordinary pick of a queue while an expedited cell of it waits to start
   GUARD: true;             -- resynchronization waits out the fabric counting delay
   FLUSH_WAITS_FOR_READS: true; -- a flush drops copies only once every picked cell of its queue is read
   FLUSH_RELEASES_REQUESTED: false; -- a flush also releases a copy whose last cell was requested
@@ -63,6 +66,7 @@ type
   sequence_t: 0 .. MODULUS - 1;
   epoch_t: 0 .. EPOCHS - 1;
   fanout_t: 0 .. QUEUES;
+  bitmap_t: 0 .. (1 << QUEUES) - 1;
   occupancy_t: 0 .. WINDOW;
   queue_count_t: 0 .. 3;   -- enqueue and dequeue counts, modulo 4
 
@@ -166,7 +170,7 @@ type
     busy: boolean;
     packet: packet_t;
     descriptor: descriptor_t;
-    bitmap: 0 .. 3;
+    bitmap: bitmap_t;
     refused: fanout_t;
     destination: 0 .. QUEUES;
     linking: boolean;        -- between the two steps of one enqueue
@@ -187,7 +191,7 @@ var
   epoch: epoch_t;
 
   ordinary: array [0 .. ROOM - 1] of slot_t;   -- read requests, then cells in the link buffer
-  expedited: slot_t;
+  expedited: array [0 .. EXPEDITE_PLACES - 1] of slot_t;   -- in pick order
   wire: array [0 .. WIRE - 1] of slot_t;
   completions: array [0 .. COMPLETIONS - 1] of completion_t;
   completion_count: 0 .. COMPLETIONS;
@@ -205,16 +209,12 @@ var
 
 -- helpers
 
-function in_bitmap(bitmap: 0 .. 3; q: queue_t): boolean;
+function in_bitmap(bitmap: bitmap_t; q: queue_t): boolean;
 begin
-  if q = 0 then
-    return bitmap % 2 = 1;
-  else
-    return bitmap / 2 = 1;
-  end;
+  return (bitmap / (1 << q)) % 2 = 1;
 end;
 
-function fanout_of(bitmap: 0 .. 3): fanout_t;
+function fanout_of(bitmap: bitmap_t): fanout_t;
 var
   n: fanout_t;
 begin
@@ -273,6 +273,17 @@ begin
   return n;
 end;
 
+function expedited_count(): 0 .. EXPEDITE_PLACES;
+var
+  n: 0 .. EXPEDITE_PLACES;
+begin
+  n := 0;
+  for i: 0 .. EXPEDITE_PLACES - 1 do
+    if expedited[i].valid then n := n + 1; end;
+  end;
+  return n;
+end;
+
 function wire_count(): 0 .. WIRE;
 var
   n: 0 .. WIRE;
@@ -284,11 +295,20 @@ begin
   return n;
 end;
 
--- a cell of q between pick and the start of serialization
+-- cells of q between pick and the start of serialization
+function ordinary_waiting(q: queue_t): boolean;
+begin
+  return exists i: 0 .. ROOM - 1 do ordinary[i].valid & ordinary[i].cell.queue = q end;
+end;
+
+function expedited_waiting(q: queue_t): boolean;
+begin
+  return exists i: 0 .. EXPEDITE_PLACES - 1 do expedited[i].valid & expedited[i].cell.queue = q end;
+end;
+
 function waiting_to_start(q: queue_t): boolean;
 begin
-  return (exists i: 0 .. ROOM - 1 do ordinary[i].valid & ordinary[i].cell.queue = q end)
-       | (expedited.valid & expedited.cell.queue = q);
+  return ordinary_waiting(q) | expedited_waiting(q);
 end;
 
 function uncounted(q: queue_t): boolean;
@@ -311,7 +331,8 @@ function unread(q: queue_t): boolean;
 begin
   return (exists i: 0 .. ROOM - 1 do
             ordinary[i].valid & ordinary[i].cell.queue = q & !ordinary[i].cell.read end)
-       | (expedited.valid & expedited.cell.queue = q & !expedited.cell.read);
+       | (exists i: 0 .. EXPEDITE_PLACES - 1 do
+            expedited[i].valid & expedited[i].cell.queue = q & !expedited[i].cell.read end);
 end;
 
 -- a cell of q older than sequence s anywhere between pick and the fabric
@@ -319,7 +340,8 @@ function older_in_flight(q: queue_t; s: sequence_t): boolean;
 begin
   return (exists i: 0 .. ROOM - 1 do
             ordinary[i].valid & ordinary[i].cell.queue = q & older(ordinary[i].cell.sequence, s) end)
-       | (expedited.valid & expedited.cell.queue = q & older(expedited.cell.sequence, s))
+       | (exists i: 0 .. EXPEDITE_PLACES - 1 do
+            expedited[i].valid & expedited[i].cell.queue = q & older(expedited[i].cell.sequence, s) end)
        | (exists i: 0 .. WIRE - 1 do
             wire[i].valid & wire[i].cell.queue = q & older(wire[i].cell.sequence, s) end);
 end;
@@ -331,7 +353,8 @@ begin
                                & entries[e].descriptor = d end)
        | (exists i: 0 .. ROOM - 1 do
             ordinary[i].valid & !ordinary[i].cell.read & ordinary[i].cell.descriptor = d end)
-       | (expedited.valid & !expedited.cell.read & expedited.cell.descriptor = d);
+       | (exists i: 0 .. EXPEDITE_PLACES - 1 do
+            expedited[i].valid & !expedited[i].cell.read & expedited[i].cell.descriptor = d end);
 end;
 
 -- everything that still holds one count of d: queued copies, last cells not yet read, completions of
@@ -348,8 +371,9 @@ begin
     if ordinary[i].valid & ordinary[i].cell.last & !ordinary[i].cell.read & ordinary[i].cell.descriptor = d
     then n := n + 1; end;
   end;
-  if expedited.valid & expedited.cell.last & !expedited.cell.read & expedited.cell.descriptor = d then
-    n := n + 1;
+  for i: 0 .. EXPEDITE_PLACES - 1 do
+    if expedited[i].valid & expedited[i].cell.last & !expedited[i].cell.read
+       & expedited[i].cell.descriptor = d then n := n + 1; end;
   end;
   for i: 0 .. COMPLETIONS - 1 do
     if i < completion_count & completions[i].descriptor = d & completions[i].epoch = epoch then n := n + 1; end;
@@ -376,7 +400,7 @@ begin
        & flush.phase = FLUSH_IDLE & release_count = 0
        & (forall d: descriptor_t do !descriptors[d].used end)
        & (forall g: page_t do !pages[g].used end)
-       & ordinary_count() = 0 & !expedited.valid & wire_count() = 0
+       & ordinary_count() = 0 & expedited_count() = 0 & wire_count() = 0
        & completion_count = 0 & !link_down & (forall q: queue_t do !reset_cut[q] end)
        & (forall q: queue_t do credits[q].phase = RUN & queue_empty(q) end);
 end;
@@ -387,6 +411,34 @@ procedure clear_slot(var s: slot_t);
 begin
   s.valid := false;
   undefine s.cell;
+end;
+
+-- the expedited cell at place i leaves, and the younger ones move up
+procedure remove_expedited(i: 0 .. EXPEDITE_PLACES - 1);
+begin
+  for k: 0 .. EXPEDITE_PLACES - 1 do
+    if k >= i & k + 1 < EXPEDITE_PLACES then
+      expedited[k] := expedited[k + 1];
+    end;
+  end;
+  clear_slot(expedited[EXPEDITE_PLACES - 1]);
+end;
+
+-- expedited cells with the given read flag keep their order, the others are dropped
+procedure keep_expedited(read: boolean);
+var
+  kept: 0 .. EXPEDITE_PLACES;
+begin
+  kept := 0;
+  for i: 0 .. EXPEDITE_PLACES - 1 do
+    if expedited[i].valid & expedited[i].cell.read = read then
+      expedited[kept] := expedited[i];
+      kept := kept + 1;
+    end;
+  end;
+  for i: 0 .. EXPEDITE_PLACES - 1 do
+    if i >= kept then clear_slot(expedited[i]); end;
+  end;
 end;
 
 procedure free_entry(e: entry_t);
@@ -543,7 +595,7 @@ procedure flush_link_buffer();
 var
   kept: 0 .. ROOM;
 begin
-  if expedited.valid & expedited.cell.read then clear_slot(expedited); end;
+  keep_expedited(false);
   kept := 0;
   for i: 0 .. ROOM - 1 do
     if ordinary[i].valid & !ordinary[i].cell.read then
@@ -554,7 +606,7 @@ begin
   for i: 0 .. ROOM - 1 do
     if i >= kept then clear_slot(ordinary[i]); end;
   end;
-  link_down := kept > 0 | expedited.valid;
+  link_down := kept > 0 | expedited_count() > 0;
 end;
 
 startstate
@@ -592,7 +644,7 @@ begin
   link_down := false;
   epoch := 0;
   for i: 0 .. ROOM - 1 do clear_slot(ordinary[i]); end;
-  clear_slot(expedited);
+  for i: 0 .. EXPEDITE_PLACES - 1 do clear_slot(expedited[i]); end;
   for i: 0 .. WIRE - 1 do clear_slot(wire[i]); end;
   undefine completions;
   completion_count := 0;
@@ -612,7 +664,7 @@ end;
 ruleset p: packet_t; d: descriptor_t; g: page_t; cells: cells_t do
   rule "frame written"
     packets[p].phase = WAITING & !earlier_waiting(p) & !descriptors[d].used & !pages[g].used
-    & (p = 0 | cells <= SECOND_CELLS_MAX)
+    & (p = 0 | cells <= LATER_CELLS_MAX)
   ==>
   begin
     pages[g].used := true;
@@ -627,11 +679,11 @@ ruleset p: packet_t; d: descriptor_t; g: page_t; cells: cells_t do
   end;
 end;
 
--- fanout zero only for the second packet, because the first adds nothing to that case
-ruleset p: packet_t; bitmap: 0 .. 3 do
+-- fanout zero only for the last packet, because the others add nothing to that case
+ruleset p: packet_t; bitmap: bitmap_t do
   rule "commit and INIT"
     !splitter.busy & packets[p].phase = WRITTEN & !earlier_written(p)
-    & (bitmap = 0 -> p = PACKETS - 1)
+    & (bitmap = 0 -> p = PACKETS - 1) & (p > 0 -> fanout_of(bitmap) <= LATER_FANOUT_MAX)
   ==>
   var
     fanout: fanout_t;
@@ -827,6 +879,7 @@ var
   h: entry_t;
   d: descriptor_t;
   c: flight_t;
+  place: 0 .. EXPEDITE_PLACES - 1;
   n: 0 .. ROOM - 1;
 begin
   h := queues[q].head;
@@ -846,8 +899,9 @@ begin
   undefine c.data;
   credits[q].sent := (credits[q].sent + 1) % MODULUS;
   if expedite then
-    expedited.valid := true;
-    expedited.cell := c;
+    place := expedited_count();
+    expedited[place].valid := true;
+    expedited[place].cell := c;
   else
     n := ordinary_count();
     ordinary[n].valid := true;
@@ -870,14 +924,17 @@ end;
 ruleset q: queue_t do
   rule "expedited first cell picked"
     queues[q].loaded & entries[queues[q].head].expedite & queues[q].cursor = 0
-    & in_hand(q) & !expedited.valid & !flushing(q) & !link_down
-    & !(EXPEDITE_AFTER_START & waiting_to_start(q))
+    & in_hand(q) & expedited_count() < EXPEDITE_PLACES & !flushing(q) & !link_down
+    & !(EXPEDITE_AFTER_START & ordinary_waiting(q))
     & !(RESET_CUT_HOLDS_PICKS & reset_cut[q])
   ==>
   begin
     cover "expedited first cell picked" true;
     if uncounted(q) then
       cover "expedited first cell picked behind a cell of its queue on the wire" true;
+    end;
+    if expedited_waiting(q) then
+      cover "expedited first cell picked behind an expedited cell of its queue" true;
     end;
     pick(q, true);
   end;
@@ -886,7 +943,7 @@ ruleset q: queue_t do
     queues[q].loaded & !(entries[queues[q].head].expedite & queues[q].cursor = 0)
     & in_hand(q) & ordinary_count() < ROOM & !flushing(q) & !link_down
     & !(RESET_CUT_HOLDS_PICKS & reset_cut[q])
-    & !(HOLD_AFTER_EXPEDITE & expedited.valid & expedited.cell.queue = q)
+    & !(HOLD_AFTER_EXPEDITE & expedited_waiting(q))
   ==>
   begin
     pick(q, false);
@@ -912,32 +969,49 @@ begin
   end;
 end;
 
+-- the expedite FIFO is read in pick order
 rule "expedited cell read"
-  expedited.valid & !expedited.cell.read
+  exists i: 0 .. EXPEDITE_PLACES - 1 do expedited[i].valid & !expedited[i].cell.read end
 ==>
+var
+  done: boolean;
 begin
   if exists i: 0 .. ROOM - 1 do ordinary[i].valid & !ordinary[i].cell.read end then
     cover "expedited read passes an ordinary read" true;
   end;
-  read_cell(expedited.cell);
+  done := false;
+  for i: 0 .. EXPEDITE_PLACES - 1 do
+    if !done & expedited[i].valid & !expedited[i].cell.read then
+      read_cell(expedited[i].cell);
+      done := true;
+    end;
+  end;
   if link_down then
     flush_link_buffer();
   end;
 end;
 
--- transmitter: a started cell is on the wire until the fabric counts it
+-- Transmitter: a started cell is on the wire until the fabric counts it. The transmitter takes the
+-- oldest expedited cell first unless the scheduler asks for ordinary cells first, and that request
+-- crosses from the core clock at any time, so either kind may start when both are ready.
 rule "expedited cell starts"
-  !link_down & wire_count() < WIRE & expedited.valid & expedited.cell.read
+  !link_down & wire_count() < WIRE & expedited[0].valid & expedited[0].cell.read
 ==>
 begin
-  wire[wire_count()] := expedited;
-  clear_slot(expedited);
+  if ordinary[0].valid & ordinary[0].cell.read then
+    cover "expedited cell started ahead of a read ordinary cell" true;
+  end;
+  wire[wire_count()] := expedited[0];
+  remove_expedited(0);
 end;
 
 rule "ordinary cell starts"
   !link_down & wire_count() < WIRE & ordinary[0].valid & ordinary[0].cell.read
 ==>
 begin
+  if expedited[0].valid & expedited[0].cell.read then
+    cover "ordinary cell started ahead of a read expedited cell" true;
+  end;
   wire[wire_count()] := ordinary[0];
   for i: 0 .. ROOM - 1 do
     if i + 1 < ROOM then
@@ -1065,7 +1139,7 @@ begin
   for i: 0 .. ROOM - 1 do
     if i >= kept then clear_slot(ordinary[i]); end;
   end;
-  if expedited.valid & !expedited.cell.read then clear_slot(expedited); end;
+  keep_expedited(true);
   epoch := (epoch + 1) % EPOCHS;
 
   for p: packet_t do
@@ -1190,8 +1264,10 @@ ruleset q: queue_t do
           push_release(ordinary[i].cell.descriptor);
         end;
       end;
-      if expedited.valid & expedited.cell.queue = q & expedited.cell.last then
-        push_release(expedited.cell.descriptor);
+      for i: 0 .. EXPEDITE_PLACES - 1 do
+        if expedited[i].valid & expedited[i].cell.queue = q & expedited[i].cell.last then
+          push_release(expedited[i].cell.descriptor);
+        end;
       end;
     end;
   end;
@@ -1291,9 +1367,23 @@ invariant "reference count equals the copies that hold it"
 liveness "every copy leaves and every page returns" quiescent();
 
 -- A queue waiting for its first message with that message in transit is resynchronized when the
--- message ends. The flush run has no resynchronization, because a flush leaves the credits alone.
+-- message ends. Only the idle timer and the events other than a flush start a resynchronization.
 cover "queue resynchronized"
-  FLUSH | exists q: queue_t do credits[q].phase = WAIT_MESSAGE & message.valid & message.queue = q end;
+  !(IDLE_RESYNC | CORE_RESET | CREDIT_LOSS | FABRIC_RESTART | LINK_RESET)
+  | exists q: queue_t do credits[q].phase = WAIT_MESSAGE & message.valid & message.queue = q end;
+
+-- The limit of expedited places binds only with more packets than places, and an expedited copy can
+-- wait for an ordinary cell of its queue beside a ready expedited cell only with three packets.
+cover "an expedited head waits for a free place"
+  PACKETS <= EXPEDITE_PLACES | exists q: queue_t do
+    queues[q].loaded & entries[queues[q].head].expedite & queues[q].cursor = 0 & in_hand(q)
+    & !ordinary_waiting(q) & !flushing(q) & !link_down & !reset_cut[q]
+    & expedited_count() = EXPEDITE_PLACES end;
+cover "an expedited copy waits for a ready ordinary cell of its queue beside a ready expedited cell"
+  PACKETS < 3 | exists q: queue_t do
+    queues[q].loaded & entries[queues[q].head].expedite & queues[q].cursor = 0
+    & ordinary[0].valid & ordinary[0].cell.read & ordinary[0].cell.queue = q
+    & expedited[0].valid & expedited[0].cell.read end;
 
 -- each disruptive event in a state where it matters
 cover "CORE_RESET: completion of an old epoch waiting"
@@ -1320,8 +1410,9 @@ cover "FLUSH: flush taken with the last cell of a copy requested and not read"
   !FLUSH | (flush.phase = FLUSH_WAIT
             & ((exists i: 0 .. ROOM - 1 do ordinary[i].valid & ordinary[i].cell.queue = flush.queue
                   & ordinary[i].cell.last & !ordinary[i].cell.read end)
-               | (expedited.valid & expedited.cell.queue = flush.queue & expedited.cell.last
-                  & !expedited.cell.read)));
+               | (exists i: 0 .. EXPEDITE_PLACES - 1 do expedited[i].valid
+                  & expedited[i].cell.queue = flush.queue & expedited[i].cell.last
+                  & !expedited[i].cell.read end)));
 cover "FLUSH: flush waits for an enqueue of its queue between its two steps"
   !FLUSH | (flush.phase = FLUSH_WAIT & splitter.busy & splitter.linking
             & splitter.destination = flush.queue);
