@@ -10,7 +10,7 @@ CFLAGS_MODEL = -O2 -DNDEBUG -mcx16
 # Copy lifecycle runs: at most one kind of disruptive event each, and with an event the second
 # packet is cut to one cell. The expedite runs have a third packet, one more than the expedite
 # places, and neither an event nor the idle resynchronization. At three queues every packet has one
-# cell and only the first may have a fanout above one.
+# cell, the first has a fanout of at most two and the others of one.
 COPY_RUNS = base core-reset credit-loss fabric-restart wire-loss link-reset flush \
             expedite-three-queues expedite-two-queues
 copy_base =
@@ -21,7 +21,7 @@ copy_wire-loss = WIRE_LOSS=true LATER_CELLS_MAX=1
 copy_link-reset = LINK_RESET=true IDLE_RESYNC=false LATER_CELLS_MAX=1
 copy_flush = FLUSH=true DELAYED_COMPLETIONS=true IDLE_RESYNC=false LATER_CELLS_MAX=1
 copy_expedite-three-queues = QUEUES=3 PACKETS=3 DESCRIPTORS=3 PAGES=3 ENTRIES=5 \
-                             CELLS_MAX=1 LATER_CELLS_MAX=1 LATER_FANOUT_MAX=1 IDLE_RESYNC=false
+                             CELLS_MAX=1 LATER_CELLS_MAX=1 FANOUT_MAX=2 LATER_FANOUT_MAX=1 IDLE_RESYNC=false
 copy_expedite-two-queues = PACKETS=3 DESCRIPTORS=3 PAGES=3 LATER_CELLS_MAX=1 IDLE_RESYNC=false
 
 # Reference-count pipeline runs

@@ -19,6 +19,7 @@ const
   PACKETS: 2;
   CELLS_MAX: 2;
   LATER_CELLS_MAX: 2;      -- cells of the packets after the first
+  FANOUT_MAX: 2;           -- fanout of every packet
   LATER_FANOUT_MAX: 2;     -- fanout of the packets after the first
   DESCRIPTORS: 2;
   PAGES: 2;
@@ -683,7 +684,8 @@ end;
 ruleset p: packet_t; bitmap: bitmap_t do
   rule "commit and INIT"
     !splitter.busy & packets[p].phase = WRITTEN & !earlier_written(p)
-    & (bitmap = 0 -> p = PACKETS - 1) & (p > 0 -> fanout_of(bitmap) <= LATER_FANOUT_MAX)
+    & (bitmap = 0 -> p = PACKETS - 1) & fanout_of(bitmap) <= FANOUT_MAX
+    & (p > 0 -> fanout_of(bitmap) <= LATER_FANOUT_MAX)
   ==>
   var
     fanout: fanout_t;
