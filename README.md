@@ -239,9 +239,10 @@ requirements' later change, drop thresholds by class (`runs/drop-thresholds.md`)
     Scheduling between queues (class 0 priority, weights) is not judged at top level; the scheduler's unit tests
     measure it.
 19. **Model cuts.** The copy-lifecycle model allows one disruptive event per run (the flush among them), one link
-    and class, two queues, and checks liveness as reachability, not under fairness; it does not model memory
-    errors, so unreached and skipped copies and copies cut at a bad page link are not in it, and a flush of a
-    queue whose link is in reset is tested only in the queue manager's unit test (runs/model-copy-lifecycle.md).
+    and class, two queues (three in one run without events), two of the three expedite places, and checks
+    liveness as reachability, not under fairness; it does not model memory errors, so unreached and skipped
+    copies and copies cut at a bad page link are not in it, and a flush of a queue whose link is in reset is
+    tested only in the queue manager's unit test (runs/model-copy-lifecycle.md).
 20. **Clock monitor.** A present clock is watched only for absence, not for frequency; a word clock near three
     times nominal would alias into the release window.
 21. **Expedited head and the slot.** A queue whose head copy is expedited waits for its link's expedite slot and

@@ -1,20 +1,23 @@
 # Copy lifecycle model
 
-The model in `model/copy_lifecycle.m` follows two packets from commit to page free at two destinations
-(0 and 4, so both queues share fabric link 0). Its units exchange messages: the packet writer, the
-splitter (INIT, enqueues in destination order, SUBTRACT), the queue manager with owner-split state, the
-scheduler's picks and credit gates, the SRAM side's ordinary and expedited reads, the link buffer and
-transmitter, the completions, the fabric with a buffer of two cells per queue, and the credit link with
-the resynchronization of each queue (drain, 2 us guard, first message after the guard). Each packet has
-one or two cells. Credit counters and sequence numbers are taken modulo 8 and start two below the wrap.
+The model in `model/copy_lifecycle.m` follows two or three packets from commit to page free at two or
+three destinations (0, 4 and 8, so every queue shares fabric link 0). Its units exchange messages: the
+packet writer, the splitter (INIT, enqueues in destination order, SUBTRACT), the queue manager with
+owner-split state, the scheduler's picks and credit gates, the SRAM side's ordinary and expedited reads,
+the link buffer and transmitter, the completions, the fabric with a buffer of two cells per queue, and
+the credit link with the resynchronization of each queue (drain, 2 us guard, first message after the
+guard). Each packet has one or two cells. Credit counters and sequence numbers are taken modulo 8 and
+start two below the wrap.
 
-An enqueue writes its entry and links the old tail in one step, and advances the tail and its count in
-a later one. Every queue keeps one parked entry, the entry of its last finished copy, and the dequeue
-side follows that entry's next pointer only when the counts show a successor; the parked entry returns
-to the pool at that moment. A copy is expedited when its packet has fanout one and its queue is empty
-with a credit in hand. Its first cell is picked only while no cell of the queue waits between pick and
-start of serialization, it goes through the expedite slot, and the queue takes no ordinary pick while
-that cell waits to start.
+An enqueue writes its entry and links the old tail in one step, and advances the tail and its count in a
+later one. Every queue keeps one parked entry, the entry of its last finished copy, and the dequeue side
+follows that entry's next pointer only when the counts show a successor; the parked entry returns to the
+pool at that moment. A copy is expedited when its packet has fanout one and its queue is empty with a
+credit in hand. Its first cell is picked only while the link has a free expedite place and no ordinary
+cell of the queue waits between pick and start of serialization. An expedited cell of the same queue may
+still be waiting. Expedited cells are read and started in pick order, and the queue takes no ordinary
+pick while an expedited cell of it waits to start. When cells of both kinds are ready, the transmitter
+may start either, because the ordinary-first request crosses from the core clock at any time.
 
 The host flush of a queue is one of the disruptive events. From the step that takes it, the queue
 refuses new copies (the splitter counts them into its SUBTRACT) and is not picked, while cells already
@@ -24,32 +27,34 @@ with one release each, and returns the queue to service when it is empty. Loads 
 Releases reach the count on the completion path, in any order against the completions.
 
 The checks are these. Every descriptor's count equals the copies that still hold it: its queued copies,
-its last cells not yet read, its completions of the current epoch, its flush releases, and the copies
-the splitter has still to enqueue or to SUBTRACT. A copy released twice, or never, therefore fails at
-once, in every run. No descriptor belongs to two packets, no page to two descriptors and no queue
-entry to two queues. A descriptor, page or queue entry is never freed twice, and a descriptor is freed
-only when no queue entry or unread cell needs it. A cell is read only from a page that its packet owns,
-and every cell that reaches the fabric carries its own packet's data. Copies are picked in arrival order,
-and no cell reaches the fabric while an older cell of its queue is still in flight. The fabric never
-receives a cell with its queue's buffer full, and a running queue's sent count never passes its grant.
-Any message that a state does not expect fails an assertion (a completion for a descriptor with no copy
-left, a SUBTRACT below zero, a next pointer followed before it was written). No run may end in a deadlock
-(the checker's stuck detection, with the finished state as the only allowed end), and from every state a
-state is reachable in which every copy has left, every descriptor and page is free and every queue is
-running with its credits resynchronized (rumur liveness). Covers confirm the interesting cases, among
-them a last cell picked between the two steps of an enqueue, a copy marked expedited while a cell of its
-queue waits to start, an expedited first cell behind a cell of its queue on the wire, an expedited read passing an ordinary read, a copy refused, every copy of a packet
-refused, fanout zero, a completion of an old epoch, and one cover per kind of disruptive event. The flush
-run has nine covers of its own. They see the flush taken with a copy queued behind the head, with the
-head loaded and no cell sent, with a last cell requested and not read, and during an enqueue of its
-queue between its two steps. They also see a copy refused by the flushing queue, a head dropped with
-some of its cells sent, the walk with a completion waiting, a release and a completion of one
-descriptor both waiting, and the queue taking a new copy after its flush.
+its last cells not yet read, its completions of the current epoch, its flush releases, and the copies the
+splitter has still to enqueue or to SUBTRACT. A copy released twice, or never, therefore fails at once,
+in every run. No descriptor belongs to two packets, no page to two descriptors and no queue entry to two
+queues. A descriptor, page or queue entry is never freed twice, and a descriptor is freed only when no
+queue entry or unread cell needs it. A cell is read only from a page that its packet owns, and every cell
+that reaches the fabric carries its own packet's data. Copies are picked in arrival order, and no cell
+reaches the fabric while an older cell of its queue is still in flight. The fabric never receives a cell
+with its queue's buffer full, and a running queue's sent count never passes its grant. Any message that a
+state does not expect fails an assertion (a completion for a descriptor with no copy left, a SUBTRACT
+below zero, a next pointer followed before it was written). No run may end in a deadlock (the checker's
+stuck detection, with the finished state as the only allowed end), and from every state a state is
+reachable in which every copy has left, every descriptor and page is free and every queue is running with
+its credits resynchronized (rumur liveness). Covers confirm the interesting cases, among them a last cell
+picked between the two steps of an enqueue, a copy marked expedited while a cell of its queue waits to
+start, an expedited first cell behind a cell of its queue on the wire or behind an expedited cell of its
+queue, an expedited read passing an ordinary read, either kind of cell started ahead of a ready cell of
+the other, a copy refused, every copy of a packet refused, fanout zero, a completion of an old epoch, and
+one cover per kind of disruptive event. The flush run has nine covers of its own. They see the flush
+taken with a copy queued behind the head, with the head loaded and no cell sent, with a last cell
+requested and not read, and during an enqueue of its queue between its two steps. They also see a copy
+refused by the flushing queue, a head dropped with some of its cells sent, the walk with a completion
+waiting, a release and a completion of one descriptor both waiting, and the queue taking a new copy after
+its flush.
 
 The resynchronization cover was a statement in the credit receiver. It is now a state cover, a queue
 waiting for its first message with that message in transit, which the receiver always turns into a
-resynchronization. The flush run sets it aside, because a flush leaves the credits alone and that run
-has no other event.
+resynchronization. The flush run and the two expedite runs set it aside, because a flush leaves the
+credits alone and those runs have neither the idle resynchronization nor another event.
 
 ## Runs
 
@@ -193,17 +198,18 @@ other messages. The rest narrow what is checked, and the next section lists them
 
 ## What the model leaves out
 
-Core cycle timing (a unit step is atomic, except the two writes of an enqueue), the scheduler's priorities
-and weights (any eligible pick may fire), the SRAM pipeline, ECC errors, ingress and SRAM resets, classes
-and the other three links, descriptor and page exhaustion, and admission by reserve and limit (only a
-full pool or a flush refuses). The fabric empties a queue's buffer only just before it sends a message for that
-queue, so partial forwarding is not covered. Each run has at most one disruptive event, so two events in
-one run (for example a link reset during a resynchronization after a core reset) are not checked. In the
-runs with an event the second packet has one cell, so an expedited two-cell copy behind an earlier copy
-is only checked in the base run. The scheduler is assumed to know exactly which queues have a cell
-between pick and start of serialization; after a core reset the RTL has to derive that from the link
-buffers. Liveness is checked as reachability from every state, not under a fairness assumption, so a
-scheduler that starves a queue is not caught here.
+Core cycle timing (a unit step is atomic, except the two writes of an enqueue), the scheduler's
+priorities and weights and the load order of expedited heads (any eligible pick may fire), the SRAM
+pipeline, ECC errors, ingress and SRAM resets, classes and the other three links, descriptor and page
+exhaustion, and admission by reserve and limit (only a full pool or a flush refuses). The fabric empties
+a queue's buffer only just before it sends a message for that queue, so partial forwarding is not
+covered. Each run has at most one disruptive event, so two events in one run (for example a link reset
+during a resynchronization after a core reset) are not checked. In the runs with an event the second
+packet has one cell, so an expedited two-cell copy behind an earlier copy is only checked in the base run
+and the two-queue expedite run. The scheduler is assumed to know exactly which queues have a cell between
+pick and start of serialization; after a core reset the RTL has to derive that from the link buffers.
+Liveness is checked as reachability from every state, not under a fairness assumption, so a scheduler
+that starves a queue is not caught here.
 
 For the flush, ECC errors being left out means that every copy is within the flush's reach, so the
 unreached copies, their written-off pool entries, the skipped copies and the copies truncated at a bad
@@ -248,3 +254,88 @@ flushed, the queue resynchronizes, its second cell is picked and reaches the fab
 If the cut does not wait for the reads, the same copy is cut while its first cell still waits for its
 read, and the release frees the descriptor and page under that read. If the queue may be picked before
 its cut, the second cell leaves ahead of the cut, as without it.
+
+## Several expedited cells in flight per link (a36a176)
+
+The specification now lets up to three expedited cells of a link wait between pick and start, sends them
+in pick order, lets an expedited first cell be picked behind an expedited cell of its queue but not behind
+an ordinary one, and has the scheduler ask the transmitter for ordinary cells first while an ordinary cell
+of a queue holding an expedited copy waits. The model's single expedite slot became a FIFO of
+EXPEDITE_PLACES cells, read on the SRAM side and started by the transmitter from its front. The pick of an
+expedited first cell (EXPEDITE_AFTER_START) now looks only at the ordinary cells of its queue, and the hold
+of ordinary picks (HOLD_AFTER_EXPEDITE) at every expedited cell of the queue. The transmitter already chose
+freely between the two kinds, and we keep that as the model of the ordinary-first request, because the
+request passes two flip-flops of the fabric clock and can be seen either way at any choice. Two covers
+show each kind starting ahead of a ready cell of the other.
+
+The limit binds only when more expedited copies can be in flight than there are places. Two packets never
+fill two places, so the model has two places and two new runs take a third packet. One has three queues
+and one-cell packets, the first of fanout one or two and the others of fanout one. The other has two
+queues, a first packet of up to two cells and later one-cell packets of fanout up to two. In both a cover
+sees an expedited head that could be picked but for full places (hit 4,734 and 1,020 times), and another
+sees an expedited copy waiting for a ready ordinary cell of its queue beside a ready expedited cell of the
+link, which is the choice that the ordinary-first request settles. The design's three places would bind
+only with four packets, which was not tried, since three already make the largest runs.
+
+The three-queue run first let the first packet have a fanout of three. It passed with 3,448,135 states in
+276 s, most of it in the single-threaded liveness pass, which is too close to the 300 s limit, so that
+fanout is capped at two (FANOUT_MAX). With a first packet of two cells at three queues the run had passed
+17.5 million states without finishing in 400 s.
+
+Command: `make model` (16 min 50 s, every run of both models and the five bug variants) and
+`make -C model variants` (1 min 41 s) on a36a176. The before column is the copy-lifecycle runs of the old
+model on 6410869, run on the same machine right after. Rumur 2025.02.02, `cc -O2 -DNDEBUG -mcx16`,
+3 threads, stuck deadlock detection.
+
+| Run | States before | Time | States after | Rules fired | Time | Result |
+|---|---|---|---|---|---|---|
+| base | 863,631 | 43 s | 863,901 | 3,692,280 | 50 s | no error |
+| core-reset | 1,871,127 | 99 s | 1,873,064 | 8,740,235 | 123 s | no error |
+| credit-loss | 1,112,347 | 48 s | 1,113,922 | 4,736,389 | 56 s | no error |
+| fabric-restart | 1,347,830 | 58 s | 1,353,215 | 5,512,299 | 59 s | no error |
+| wire-loss | 818,862 | 44 s | 818,997 | 3,764,523 | 50 s | no error |
+| link-reset | 1,824,819 | 90 s | 1,825,524 | 8,117,690 | 97 s | no error |
+| flush | 1,791,969 | 94 s | 1,793,689 | 7,982,038 | 107 s | no error |
+| expedite-three-queues | | | 1,233,907 | 4,439,084 | 99 s | no error |
+| expedite-two-queues | | | 2,514,660 | 9,897,880 | 152 s | no error |
+| bug expedite-out-of-order | | | 12,990 | 33,312 | 0 s | cell overtook an older cell of its queue |
+| bug expedite-behind-ordinary | | | 18,318 | 48,965 | 0 s | cell overtook an older cell of its queue |
+
+```
+copy_lifecycle-expedite-three-queues: pass, 1233907 states, 4439084 rules fired in 99s, 99 s wall
+	cover "an expedited head waits for a free place" hit 4734 times
+	cover "an expedited copy waits for a ready ordinary cell of its queue beside a ready expedited cell" hit 5778 times
+copy_lifecycle-expedite-two-queues: pass, 2514660 states, 9897880 rules fired in 152s, 152 s wall
+bug-expedite-out-of-order: caught, Assertion failed: .../bug-expedite-out-of-order.m:554.3-89: cell overtook
+  an older cell of its queue, 12990 states, 33312 rules fired in 0s
+bug-expedite-behind-ordinary: caught, Assertion failed: .../bug-expedite-behind-ordinary.m:554.3-89: cell
+  overtook an older cell of its queue, 18318 states, 48965 rules fired in 0s
+```
+
+The old runs grow by 0.02 to 0.4 % in states, from the cases with two expedited cells in flight that two
+packets allow. The reference-count runs, the three older bug variants and the nine other variants pass or are
+caught as before, expedite-before-start now with 13,285 states.
+
+`bugs/expedite-out-of-order.sed` lets the transmitter take the newest expedited cell once it is read. In
+the shortest counterexample two one-cell fanout-one packets go to queue 0. The first is picked into the
+expedite FIFO, which empties the queue, so the second is expedited too and picked behind it. Both are
+read, the second starts first and reaches the fabric while the first is still in flight.
+
+`bugs/expedite-behind-ordinary.sed` clears the scheduler's mark of an ordinary cell at its read instead of
+at its start. A one-cell packet of fanout two has its cell for queue 0 picked and read as an ordinary
+cell, a fanout-one packet then finds queue 0 empty and is expedited, and its cell is picked, read and
+started ahead of the waiting ordinary cell.
+
+Some of the change is not checked here:
+
+* Expedited cells of different queues started out of pick order break no property of the model, which has
+  no time. The out-of-order variant is caught only through two cells of one queue, and the 2 us bound of
+  a run rests on the order across queues.
+* The load order of a link's expedited heads, the round robin while the oldest cannot be picked and the
+  scheduler's FIFO of queue numbers are not modelled, since any eligible pick may fire.
+* The ordinary-first request is a free choice, so the model says nothing of whether it is raised for the
+  right cells or of how long ordinary cells wait behind a run.
+* The places bind only in the two expedite runs, which have no disruptive event. A core reset, a link
+  reset or a flush is checked with two expedited cells in flight at most and never with the places full.
+* The cell buffer's four expedite slots and its 3-bit commit and release counts are not modelled, only
+  the order in which cells leave.
