@@ -98,8 +98,8 @@ it stands; a case whose test does not exist yet says so.
        empty queue and is expedited, so B's first cell leaves before A's last cell and the fabric corrupts
        both.
      - high
-     - An expedited first cell is picked only when none of its queue's cells is between pick and the start
-       of serialization.
+     - An expedited first cell is picked only when no ordinary cell of its queue is between pick and the
+       start of serialization (an expedited cell of its queue leaves first anyway, row X4).
      - scheduler and queue manager unit tests; model/copy_lifecycle.m; top-level case expedite_order.
    * - S2
      - Four fanout-one packets wait for credit in four empty queues of one link; credits return together and
@@ -483,7 +483,8 @@ X7 fail on that plan as first written, which only allowed several expedited cell
    * - X5
      - The copy-lifecycle model has two queues, so a limit of several expedited cells in flight never binds.
      - medium
-     - The model takes a place limit that its queues can reach.
+     - The model takes a limit of two places, which its runs of three one-cell packets reach; three places
+       would need four packets, which were not tried.
      - make model, runs/model-copy-lifecycle.md.
    * - X6
      - A link reset with four expedited cells committed. The flush must count each as started, or the

@@ -157,6 +157,12 @@ the next to write.
    * - A fanout-one copy arriving while the previous copy's last cell waits in the link buffer is expedited,
        and its first cell is picked only once that cell has started
      - scheduler and queue manager unit tests, expedite_order
+   * - Two one-cell fanout-one packets into one queue, the second expedited behind the first's expedited
+       cell: the two cells start in pick order
+     - scheduler unit test from the documents; no top-level case drives it yet
+   * - An ordinary cell read but not started when an expedited copy of its queue is picked
+     - scheduler unit test from the documents (the expedited pick waits for the start); fanout_one_run's
+       probes behind a fanout-two copy
    * - Core reset and fabric link reset with cells on the wire and credits flowing; a message that starts
        before the guard ends
      - credit_resync and resets; the message straddling the guard is not forced

@@ -23,7 +23,7 @@ library only); `make model` also needs rumur (`apt-get install rumur`). Results 
 | `tb/top/run.sh CASE...` | one or more top-level cases under Verilator, checked against the reference model | 25 to 120 s a case |
 | `make full` | the full-length runs (`tests/cases/full_*.json`), stimulus generated at run time, checked against the reference model, figures from the logs (outside CI; `FULL=...`, `FULL_JOBS=...`) | 10 s to 45 min a run, 6 at a time |
 | `make netlist-smoke` | every short case that the netlist can run, on the synthesized netlist (outside CI; `NETLIST_CASES=...` for others) | about 18 min |
-| `make model` | both Murphi models and their bug variants (outside CI) | about 10 min |
+| `make model` | both Murphi models and their bug variants (outside CI) | about 17 min |
 | `make pnr-seeds` | synthesis, then place and route on seeds 1 to 4 side by side, ecppack, per-clock summary, hold, crossing, kept-state reset and I/O cell checks, per-unit utilization and placement, the routed delays of the interface paths and a placement picture in `build/pnr/seedN/` (outside CI) | about 13 min |
 | `make pnr SEED=N` | the same on one seed | |
 | `make ooc` | every unit alone, out of context, about a third above its clock, three seeds each (outside CI) | |
