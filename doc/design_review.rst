@@ -504,6 +504,13 @@ X7 fail on that plan as first written, which only allowed several expedited cell
 Status
 ------
 
+On commit c868f56, the release run (runs/release-1.3.md) ran the tests named in rows X1 to X7 from a clean
+checkout: the cases fanout_one_run and link_reset_cut, the unit tests of the scheduler (its writer's and the
+one from the documents, which keeps one listed miss on the order of row X2, known issue 21 of the README), of
+the transmitter and cell buffer and of the SRAM controller, with every full-length run and the place and
+route on four seeds. The copy-lifecycle model of rows X4 and X5 passed on a36a176. Row X3 is met only where
+the specification's derivation allows (Runs of fanout-one packets).
+
 On commit 9c372cf, the release run (runs/release-1.2.md) ran the tests named in rows T1 to T8 from a clean
 checkout: the case drop_thresholds, the unit tests of the queue manager (its writer's and the one from the
 documents) and of the core registers, the reference-model tests and the reset check of the netlist, with

@@ -52,38 +52,39 @@ changes (`flow/stage.sh` keeps a hash), not their dates.
 
 ## Status
 
-Release 1.2 is commit 9c372cf. Every figure below comes from its release run (`runs/release-1.2.md`), made
-from a clean checkout of that commit with build/ empty, unless the row names another run. Release 1.2 adds the
-requirements' later change, drop thresholds by class (`runs/drop-thresholds.md`), to release 1.1 (90c4a21,
-`runs/release-1.1.md`) on the same pinout. The commits after 9c372cf change records and documents only.
+Release 1.3 is commit c868f56. Every figure below comes from its release run (`runs/release-1.3.md`), made
+from a clean checkout of that commit with build/ empty, unless the row names another run. Release 1.3 mends
+runs of back-to-back fanout-one packets into the empty queues of one link (`runs/fanout-one-runs.md`) on the
+pinout of release 1.1. The commits after c868f56 change records, documents, the copy-lifecycle model and the
+table of planted faults, and no RTL.
 
 | Item | Target | Result | Met | Commit, run |
 |---|---|---|---|---|
 | CI (`make test`) | green in about 20 min | 10 checks pass as the first stage of the release run; `.ci/run` on a clean clone of 98cce94 with an empty HOME passes in 19 min 10 s | yes | 9c372cf, release run; 98cce94, local CI (`runs/ci-local.md`) |
-| Top-level cases at the pins against the reference model | all pass | 27 of 27 short cases, among them drop_thresholds, which fails on the RTL without thresholds, and link_reset_cut, flush_link_down, latency_after_last_pick, sram_reset_injection and group_readback_errors, which fail on the 1.0 RTL; no known misses | yes | 9c372cf, release run |
-| Line coverage of the RTL by the top-level cases | 90% | 3,353 of 3,560 lines, 94.2% | yes | 9c372cf, release run |
-| Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes | yes | 9c372cf, release run |
-| Smoke test on the synthesized netlist | `smoke` and every short case the netlist can run | ECP5 model self-test, the splitter's netlist unit test (45 of 45) and all 25 short cases that the netlist can run pass; queue_flush and group_readback_errors are left out because they arm an on-chip ECC injection, whose check needs the testbench's monitor | yes | 9c372cf, release run |
-| Whole-design synthesis and packing | packs | 40,623 of 83,640 LUT4 slots, 20,112 FF, 163 of 208 EBR, 142 I/O | yes | 9c372cf, release run |
-| Full place and route, committed seed and three others | every clock met on the committed seed and at least one other, all four reported | every clock met on all four seeds, on the pin constraints of release 1.1; core clock 102.08, 97.49, 103.02 and 92.63 MHz against 90; SRAM clock 172.86, 165.29, 166.09 and 153.85 MHz against 150; no hold violation reported | yes, hold aside (next row) | 9c372cf, release run |
+| Top-level cases at the pins against the reference model | all pass | 28 of 28 short cases, among them fanout_one_run, which fails on the RTL of release 1.2 (198 of 327 judged latencies above 2 us), drop_thresholds, which fails on the RTL without thresholds, and link_reset_cut, flush_link_down, latency_after_last_pick, sram_reset_injection and group_readback_errors, which fail on the 1.0 RTL; no known misses | yes | c868f56, release run |
+| Line coverage of the RTL by the top-level cases | 90% | 3,416 of 3,625 lines, 94.2% | yes | c868f56, release run |
+| Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes | yes | c868f56, release run |
+| Smoke test on the synthesized netlist | `smoke` and every short case the netlist can run | ECP5 model self-test, the splitter's netlist unit test (45 of 45) and all 26 short cases that the netlist can run pass; queue_flush and group_readback_errors are left out because they arm an on-chip ECC injection, whose check needs the testbench's monitor | yes | c868f56, release run |
+| Whole-design synthesis and packing | packs | 41,868 of 83,640 LUT4 slots, 20,811 FF, 163 of 208 EBR, 142 I/O | yes | c868f56, release run |
+| Full place and route, committed seed and three others | every clock met on the committed seed and at least one other, all four reported | every clock met on all four seeds, on the pin constraints of release 1.1; core clock 96.62, 100.32, 97.55 and 98.93 MHz against 90; SRAM clock 171.85, 179.95, 173.55 and 170.50 MHz against 150; no hold violation reported | yes, hold aside (next row) | c868f56, release run |
 | Hold | no violation | nextpnr checks hold on every routed run and fails on a violation; none reported. Its model gives no clock skew inside a clock and no hold at the I/O registers, so this does not show hold is met | no, not shown | `runs/hold-analysis.md` |
-| Clock-domain crossings | every crossing listed, synchronized and bounded in the routed delays | every bounded row met on all four seeds; the reset check of the netlist finds no kept register stepped by an asynchronously asserted reset (it failed on the 1.0 RTL with 92 problems) | yes | 9c372cf, release run; `runs/reset-check.md` |
-| I/O cells and pins on the routed design | every port on its pin with its standard, every interface register in its I/O cell as the budgets assume | 142 port bits and 133 I/O logic cells as planned on all four seeds | yes | 9c372cf, release run |
-| Bitstream | packs | ecppack on all four seeds | yes | 9c372cf, release run |
-| Every unit alone, a third above its clock | 120 / 200 / 167 / 133 / 67 MHz | every unit meets its target on at least one seed; the queue manager on two of three (123.85, 117.99 and 123.81 MHz), the ingress receiver on one (131.84, 133.21 and 127.89 MHz), the other twelve on all three | yes on at least one seed each, partly on all three (known issue 3) | 9c372cf, release run |
-| Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | PASS against the reference model: 308,423 copies, each once and in order; loss none (DROP_BACKLOG and COPIES_REFUSED 0); links 72.5, 74.0, 72.9 and 74.2% over the steady window, SRAM efficiency 94.4% | yes | 9c372cf, release run |
-| Small packets, fanout three (R5, R9) | the rate table's rows | full_length_56, _57, _60, _61, _64 and _1500 pass against the reference model; 57 and 60 bytes are not sustained, as the rate table says, and their refusals are counted | yes | 9c372cf, release run |
-| Fanout-one latency under load (R4), from the packet's last byte | 2 us | full_latency: 1,267 bounded probes, median 1,218 ns, 99th percentile 1,482 ns, largest 1,760 ns; full_latency_backlog: 1,109 probes, largest 1,434 ns; full_latency_burst largest 1,258 ns; latency_after_last_pick (previous cell still waiting) 1,042 to 1,296 ns; derived worst case 1.96 us. A run of fanout-one packets into the empty queues of one link misses from about its fifth packet (known issue 7) | no, for such runs; yes otherwise | 9c372cf, release run |
-| Credit starvation, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | full_starvation and the three exhaustion runs pass against the reference model | yes | 9c372cf, release run |
-| Errors under load: full_errors and full_errors_free | singles corrected, doubles cost at most their page, descriptor, copy or the rest of one chain, counts match | both pass against the model's prediction from the logged writes, as does full_lost_pages | yes, within known issues 6 and 11 | 9c372cf, release run |
-| Resume after clock loss, slips and domain resets | resume within 100 us, no device reset | clock_loss, credit_retrain, resets, link_reset_cut, flush_link_down and the three slip cases pass against the model; worst case after a slip 92.3 us by arithmetic (known issue 4) | yes | 9c372cf, release run; `runs/ingress-slip.md` |
-| Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | eye_skew and every CI case pass the eye monitor | yes | 9c372cf, release run (pass); figures 88c8f75, `runs/eye-training.md` |
-| Unit tests written from the documents | every unit the documents changed | the seven testbenches written from the documents pass among the 20 unit testbenches; the flush test keeps two listed misses of one cause (known issue 8) | partly | 9c372cf, release run |
-| Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | 9c372cf, release run |
-| Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass, the flush and the link-reset cut among the copy-lifecycle runs; bug variants caught | yes | 9c372cf, release run, `runs/model-*.md` |
-| Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 31 rows: 30 live rows caught (3 by time-out), one marked equivalent, with rows in the constraints and the flow and rows drawn in the queue manager and the core registers for the drop thresholds | yes | 9c372cf, release run |
+| Clock-domain crossings | every crossing listed, synchronized and bounded in the routed delays | every bounded row met on all four seeds, the new request for ordinary cells first among them; the reset check of the netlist finds no kept register stepped by an asynchronously asserted reset (it failed on the 1.0 RTL with 92 problems) | yes | c868f56, release run; `runs/reset-check.md` |
+| I/O cells and pins on the routed design | every port on its pin with its standard, every interface register in its I/O cell as the budgets assume | 142 port bits and 133 I/O logic cells as planned on all four seeds | yes | c868f56, release run |
+| Bitstream | packs | ecppack on all four seeds | yes | c868f56, release run |
+| Every unit alone, a third above its clock | 120 / 200 / 167 / 133 / 67 MHz | every unit meets its target on at least one seed; the queue manager on two of three (121.11, 120.29 and 118.67 MHz), the scheduler on one (117.77, 126.47 and 117.77 MHz), the ingress receiver on one (131.84, 133.21 and 127.89 MHz), the other eleven on all three | yes on at least one seed each, partly on all three (known issue 3) | c868f56, release run |
+| Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | PASS against the reference model: 308,423 copies, each once and in order; loss none (DROP_BACKLOG and COPIES_REFUSED 0); links 72.5, 74.0, 72.9 and 74.2% over the steady window, SRAM efficiency 94.4% | yes | c868f56, release run |
+| Small packets, fanout three (R5, R9) | the rate table's rows | full_length_56, _57, _60, _61, _64 and _1500 pass against the reference model; 57 and 60 bytes are not sustained, as the rate table says, and their refusals are counted | yes | c868f56, release run |
+| Fanout-one latency under load (R4), from the packet's last byte | 2 us | full_latency: 1,267 bounded probes, median 1,214 ns, 99th percentile 1,424 ns, largest 1,764 ns; full_latency_backlog: 1,109 probes, largest 1,434 ns; full_latency_burst largest 1,288 ns; latency_after_last_pick (previous cell still waiting) 1,042 to 1,296 ns; fanout_one_run, 311 packets of back-to-back runs into empty queues of one link, 1,032 to 1,474 ns, and 16 probes behind a fanout-two copy in such runs, 1,081 to 1,415 ns; derived worst case 1.96 us, also for runs. A copy whose previous ordinary cell waits behind a run is derived to meet 2 us only with little ahead of it (known issue 7) | yes, but for that derived case | c868f56, release run |
+| Credit starvation, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | full_starvation and the three exhaustion runs pass against the reference model | yes | c868f56, release run |
+| Errors under load: full_errors and full_errors_free | singles corrected, doubles cost at most their page, descriptor, copy or the rest of one chain, counts match | both pass against the model's prediction from the logged writes, as does full_lost_pages | yes, within known issues 6 and 11 | c868f56, release run |
+| Resume after clock loss, slips and domain resets | resume within 100 us, no device reset | clock_loss, credit_retrain, resets, link_reset_cut, flush_link_down and the three slip cases pass against the model; worst case after a slip 92.3 us by arithmetic (known issue 4) | yes | c868f56, release run; `runs/ingress-slip.md` |
+| Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | eye_skew and every CI case pass the eye monitor | yes | c868f56, release run (pass); figures 88c8f75, `runs/eye-training.md` |
+| Unit tests written from the documents | every unit the documents changed | the seven testbenches written from the documents pass among the 20 unit testbenches, the scheduler, transmitter and SRAM controller tests rewritten from the documents for the expedite change; the flush test keeps two listed misses of one cause, the SRAM controller test one and the scheduler test one (known issues 8 and 21) | partly | c868f56, release run |
+| Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | c868f56, release run |
+| Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass, the flush, the link-reset cut and two runs where the expedite places fill among the copy-lifecycle runs; five bug variants caught, two of them for the expedite order; the longest run 152 s | yes | a36a176 (the model files of the final tree), `runs/model-copy-lifecycle.md`; the release run of c868f56 passed the earlier model |
+| Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 36 rows: 34 live rows caught (3 by time-out), two marked equivalent, with rows in the constraints and the flow and rows drawn in the scheduler, cell buffer, fabric transmitter and SRAM controller for the expedite change | yes | final tree, local CI (`runs/ci-local.md`); `runs/mutants.md` |
 | External interface timing | a budget for every interface, assumed figures marked | budgets for the SRAM, ingress, credit, fabric, SPI, oscillator and reset in doc/clocks.rst; not checked by a tool (known issue 2) | partly | `runs/io-check.md`, `runs/spi-read-timing.md` |
-| Per-queue drop thresholds by class (the requirements' later change) | built, image closed again on the same pinout | DROP_THRESHOLD_0 to _3 and THRESHOLD_DROPS_0 to _3; drop_thresholds passes at the pins; closed on the pinout of release 1.1 with every clock met on four seeds; the core register block grew by 12.3% against the estimate of under a tenth (known issue 27) | yes | 9c372cf, release run; `runs/drop-thresholds.md` |
+| Per-queue drop thresholds by class (the requirements' later change) | built, image closed again on the same pinout | DROP_THRESHOLD_0 to _3 and THRESHOLD_DROPS_0 to _3; drop_thresholds passes at the pins; the core register block grew by 12.3% against the estimate of under a tenth (known issue 27) | yes | c868f56, release run; `runs/drop-thresholds.md` |
 
 ## Known issues
 
@@ -100,18 +101,20 @@ requirements' later change, drop thresholds by class (`runs/drop-thresholds.md`)
    the behavioural model. The LVDS receivers on the true pins of C/D pairs are allowed by the Trellis database
    with the x2 gearing and edge clocks, but no Lattice document found gives their performance at 400 Mb/s. The
    oscillator's jitter limit and the credit link's DELAYG-to-clock mismatch (1.19 ns of room) are not measured.
-   spi_miso and host_interrupt_n leave from fabric flip-flops, whose routes to the pad take 4.57 to 6.80 ns on
-   the four seeds of release 1.2; with the assumed 2.0 ns output buffer MISO then leaves the pin up to about
-   8.9 ns after its edge (seed 2, where its flip-flop sits at X 91), beyond the 2 to 8 ns that the SPI read
-   budget allows. The 24.5 ns of setup margin of that budget would cover it, which was not rechecked for this
-   run (runs/release-1.2.md). The SRAM data pins have no pull and float in idle and turnaround cycles, and a glitch on
+   spi_miso and host_interrupt_n leave from fabric flip-flops, which reach the pad 4.83 to 6.01 ns and 5.31
+   to 6.75 ns after the clock edge on the four seeds of release 1.3 (nextpnr's arrival times, which include
+   the clock to output). With the assumed 2.0 ns output buffer MISO then leaves the pin up to about 8.0 ns
+   after its edge (seed 1, its flip-flop at X 61), the top of the 2 to 8 ns that the SPI read budget allows.
+   The 24.5 ns of setup margin of that budget would cover more, which was not rechecked for this run. The SRAM data pins have no pull and float in idle and turnaround cycles, and a glitch on
    board_reset_n resets the whole engine, so the board must filter it.
-3. **Timing margins.** On the release 1.2 run every clock is met on all four seeds. The thinnest margins are
-   on seed 4: the core clock 2.9% (92.63 MHz, its worst path into the queue manager's loads_outstanding) and
-   the SRAM clock 2.6% (153.85 MHz); the credit clock has 2.0% on seed 2 (101.96 MHz). The committed seed 1
-   has 13.4% on the core clock. Out of context the queue manager makes 123.85, 117.99 and 123.81 MHz against
-   120, its seed-2 path from pick_busy through the cut priority logic; the group splitter meets 120 MHz on
-   all three seeds with at most 5.8% margin; and the ingress receiver meets 133 MHz on one seed of three.
+3. **Timing margins.** On the release 1.3 run every clock is met on all four seeds. The thinnest margin is the
+   core clock on the committed seed 1, 7.4% (96.62 MHz, its worst path into the queue manager's cut
+   priority); on seeds 3 and 4 the core clock's worst paths end in the scheduler's expedited-head FIFO and
+   candidate index. Every other clock has at least 13.7% on every seed. Out of context the scheduler makes
+   117.77, 126.47 and 117.77 MHz against 120, its worst paths through the 32-way round robin of expedited
+   heads and into the FIFO's write data, where release 1.2 made 132 to 135 MHz; the queue manager makes
+   121.11, 120.29 and 118.67 MHz; the group splitter meets 120 MHz on all three seeds with at most 5.8%
+   margin; and the ingress receiver meets 133 MHz on one seed of three.
 4. **Slip recovery limits.** The receiver follows slips that leave the lanes within 20 bits of each other; larger
    slips and eye drift without a slip still need the packet processor to retrain. A payload that carries a
    whole valid frame with its delimiter and CRC can be delivered as a packet if the search meets it while
@@ -145,21 +148,21 @@ requirements' later change, drop thresholds by class (`runs/drop-thresholds.md`)
    over every live packet, so a copy that never leaves its queue makes the check of a long run slow; the check
    of a full-length run therefore fails after 30 minutes and names the oldest copies still at a queue's head.
    The rate runs fail their summary on any drop or refusal counter that is not zero or was not read.
-7. **Fanout-one latency.** **A run of fanout-one packets into empty queues of one link misses the 2 us
-   budget.** The link's expedite slot sends at most one expedited cell every two cell times (0.51 us), because
-   its next expedited cell is picked only once the one before has started, while 40-byte frames can end every
-   0.28 us. Each packet of such a run therefore waits about 0.23 us longer than the one before. In a trial of 32
-   back-to-back 40-byte packets to the 32 queues of link 1, outside the project's cases, the fifth took
-   2.09 us and 26 of 32 missed 2 us, up to 10.3 us, on the release 1.0 RTL and on the mended RTL alike. The
-   top-level case fanout_one_run drives such runs on all four links, with probes behind a queue's previous
-   cell among them, and is listed as a known miss; the fix (more than one expedited cell in flight on a
-   link) has not been made. A trial with three expedited cells in flight per link met 2 us in such a run but was
-   not taken in, because its checks were incomplete and its review found two faults that it leaves, a
-   round-robin pick that lets a later packet of the run pass an earlier one, and ordinary cells of the link
-   held for up to 12 us behind a run (runs/expedite-in-flight-trial.md). Otherwise the derived worst case is 1.96 us from the packet's last byte, and 1.90 us
-   when the queue's previous cell still waits for the wire (specification, Expedited first cells); the
-   0.44 and 0.34 us steps come from earlier measurements, and no run forces the derived case. The largest
-   measured latencies are in the status table.
+7. **Fanout-one latency.** Runs of back-to-back fanout-one packets into the empty queues of one link meet the
+   2 us budget: in fanout_one_run, 311 packets of such runs on all four links took 1,032 to 1,474 ns, and their
+   first cells left in arrival order. The derived worst case of a packet of such a run is the single packet's
+   1.96 us (specification, Runs of fanout-one packets). **A copy whose queue's previous ordinary cell waits
+   behind such a run is met only in part.** The transmitter sends ordinary cells first from that copy's
+   enqueue, and the derived worst case is 1.83 us on an idle engine with at most one cell of the run ahead of
+   the copy and no ordinary cell listed ahead of the previous cell. Otherwise it is up to 2.09 us, plus 0.26 us
+   for each ordinary cell listed ahead, more under load, and the cells of the run held back by those ordinary
+   cells can miss too. The 16 judged probes of fanout_one_run behind a fanout-two copy took 1,081 to 1,415 ns,
+   and no case forces the derived cases. The case also does not check that the previous cell was still
+   waiting at the probe's last byte, and no case drives a run that comes back to a queue whose previous cell
+   is an expedited cell of the same run. Otherwise the derived worst case is 1.96 us from the packet's last
+   byte, and 1.90 us when the queue's previous cell still waits for the wire on a link without a run; the
+   0.44 and 0.34 us steps come from earlier measurements. The largest measured latencies are in the status
+   table.
    A fanout-one packet that cannot pass the group splitter because a waiting packet has a copy for its queue
    waits behind it; only the splitter's unit test covers that. The reference model's time for a packet in the
    splitter, and so its bound on when the splitter may refuse a packet, is an estimate from the unit test and
@@ -178,7 +181,10 @@ requirements' later change, drop thresholds by class (`runs/drop-thresholds.md`)
    (runs/unit-tests-from-spec.md, Settled). The queue flush test keeps two listed misses, both from one cause not
    found: after a flush and a copy sent through the flushed queue, POOL_FREE reads one low with no copy held
    although every entry can be taken, and it stays one low after entries have been written off. Of that test's checks only five
-   have been seen to fail on a planted fault. The units' own ports are not described in doc/interface.rst.
+   have been seen to fail on a planted fault. The SRAM controller test keeps one listed miss: the request
+   queues' ready flags are registers that the SRAM reset clears at its first edge, so a request presented in
+   the cycle the reset asserts is taken while the domain is in reset. The scheduler test keeps the listed miss
+   of known issue 21. The units' own ports are not described in doc/interface.rst.
 9. **Crossing check limits.** The status levels are now registered in their own domain before they cross, and
    the check fails a synchronizer fed through logic, on the synthesized netlist in CI and on every routed seed.
    It looks only at a first flop's data input, not its clock enable or reset, and finds flops by cell name. The
@@ -246,14 +252,19 @@ requirements' later change, drop thresholds by class (`runs/drop-thresholds.md`)
     tested only in the queue manager's unit test (runs/model-copy-lifecycle.md).
 20. **Clock monitor.** A present clock is watched only for absence, not for frequency; a word clock near three
     times nominal would alias into the release window.
-21. **Expedited head and the slot.** A queue whose head copy is expedited waits for its link's expedite slot and
-    is never sent as an ordinary cell instead. The next expedited cell of a link is picked only once the one
-    before has started, so a busy slot delays it by up to two cell times (known issue 7).
+21. **Order of expedited heads.** A queue whose head copy is expedited waits for one of its link's three places
+    and is never sent as an ordinary cell instead. A head picked in round-robin order behind a blocked oldest
+    head leaves its entry in the link's FIFO, and if its queue is loaded again before that entry reaches the
+    front, the new head can be picked ahead of heads loaded before it (specification, Expedited first cells).
+    The scheduler's unit test from the documents holds the strict load order and keeps that check as a
+    listed miss. The FIFO takes one arrival per link and cycle, which relies on the queue manager loading one
+    head per cycle.
 22. **Resources above the estimate.** The design uses 163 of 208 block RAMs (78%) against the requirements'
-    estimate of 142, because of the free FIFOs (30) and the pool mirror (21). Its logic, 40,623 LUT4 cells
-    after packing (49%), stays below the estimate of 52,000 LUTs, but by `scripts/unit_utilization.py` on the
-    release 1.0 netlist the scheduler took 8,757 LUT4 (a carry cell counted as two) against its 6,000; the
-    per-unit figures of release 1.1 are in each seed's unit_utilization.md and have not been copied here.
+    estimate of 142, because of the free FIFOs (30) and the pool mirror (21). Its logic, 41,868 LUT4 cells
+    after packing (50%), stays below the estimate of 52,000 LUTs, but the scheduler alone synthesizes to
+    10,399 LUT4 slots (a carry cell counted as two) against its 6,000, up from 7,794 before the change for runs
+    of fanout-one packets (runs/fanout-one-runs.md), mostly for the per-queue expedite marks, the lists of
+    three expedited cells and the request for ordinary cells first.
 23. **One waiting SPI request.** The SPI target holds one request at a time; this is safe only because every
     access is answered within about 1.4 us, well inside a transaction.
 24. **Netlist smoke test limits.** The DP16KD pin mapping of the project's block RAM model follows Yosys's memory
@@ -280,17 +291,14 @@ requirements' later change, drop thresholds by class (`runs/drop-thresholds.md`)
     is acknowledged unused and its arm bit clears. One that reaches the SRAM domain in its last few cycles
     before the reset is released may still land on the first write after it (interfaces document, Where
     requests meet).
-29. **Floorplan figures from release 1.0.** doc/floorplan.rst and runs/placement.png still give the placement,
-    worst paths and interface-path delays of the release 1.0 place and route (85b2fd1). The release 1.2 run
-    met every clock on all four seeds (status table, runs/release-1.2.md), but its placement and routed
-    interface delays have not been copied into that document.
-30. **Latency measurements.** The top-level testbench now times every measured frame, up to 128 at once,
-    to the first cell of its own copy, found by its queue and its first 56 payload bytes, and the checker
-    fails a judged measurement whose line is missing, open, in another queue or at another sequence
-    number than the copies ahead leave it. The full-length figures of the status table come from the
-    earlier testbench, which closed a probe still open when the next probe started and logged it as open,
-    a lower bound; in the release 1.2 run all 19 such lines (full_latency, 7.0 to 10.0 us) belonged to
-    probes whose queue was not known to be empty, which are not judged. No full-length run has been made
-    with the new testbench. A probe behind a copy of a larger fanout is bounded once each word of that
-    packet shows as many reads as it has copies, so a word read twice for one copy would let a probe be
-    judged before its queue was empty.
+29. **Floorplan figures.** doc/floorplan.rst and runs/placement.png come from seed 1 of the release 1.3 run,
+    with seeds 2 to 4 where they differ. The interface-path delays that `scripts/interface_paths.py` reports
+    are nextpnr's arrival times, which include the launching flip-flop's clock to output, although the
+    script's own description calls them net delays. On seeds 2 and 3 the right fabric clock's worst path is
+    the unregistered enable of the transmitter's sent-cell counter, which is placed across the die.
+30. **Latency measurements.** The top-level testbench times every measured frame, up to 128 at once, to the
+    first cell of its own copy, found by its queue and its first 56 payload bytes, and the checker fails a
+    judged measurement whose line is missing, open, in another queue or at another sequence number than the
+    copies ahead leave it. The figures of the release 1.3 run come from this testbench. A probe behind a copy
+    of a larger fanout is bounded once each word of that packet shows as many reads as it has copies, so a
+    word read twice for one copy would let a probe be judged before its queue was empty.

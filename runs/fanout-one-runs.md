@@ -17,10 +17,25 @@ documents beside the RTL.
 
 | Check | RTL of 9c372cf (case at a32af13) | After the change |
 |---|---|---|
-| fanout_one_run, 311 run packets and 16 judged probes behind a fanout-two copy | FAIL, 198 of 327 judged lines above 2,000 ns, worst 10,178 ns (link 1, the 23rd packet of its first run of 32); probes 1,431 to 7,035 ns, 11 of 16 above | RELEASE_CASE |
+| fanout_one_run, 311 run packets and 16 judged probes behind a fanout-two copy | FAIL, 198 of 327 judged lines above 2,000 ns, worst 10,178 ns (link 1, the 23rd packet of its first run of 32); probes 1,431 to 7,035 ns, 11 of 16 above | PASS on c868f56 (release run): 327 judged lines 1,032 to 1,474 ns, none above; 16 of 17 probes judged, 1,081 to 1,415 ns |
 | First cells of a run leaving out of order | 150 of 328 overtaken by a later packet of the same run | none of 328 (try-merge of 00410eb into a8fa121, from the order of the latency lines) |
 | Scheduler unit test from the documents | - | passes but for one listed miss (below); the load-order miss it found on a8fa121 is mended in 32eb59a |
 | Transmitter and cell buffer, SRAM controller unit tests | - | 18 of 18, 30 of 30; 22 faults planted in scratch copies were each caught |
+
+## Size
+
+Each unit synthesized alone (`synth_ecp5 -nowidelut`, `stat`), a carry cell counted as two LUT4 slots:
+
+| Unit | LUT4 slots at 86d65fb | at c868f56 | FF at 86d65fb | at c868f56 |
+|---|---|---|---|---|
+| scheduler | 7,794 | 10,399 | 2,261 | 2,857 |
+| cell_buffer | 137 | 156 | 485 | 504 |
+| fabric_transmitter | 115 | 116 | 135 | 137 |
+| sram_controller | 1,662 | 1,700 | 2,222 | 2,248 |
+
+The scheduler grows by a third, mostly for the per-queue expedite marks and their clear terms, the three
+decoded expedited entries per link and the lookups of the ordinary-first request. The whole design packs
+into 41,868 LUT4 cells against 40,623 at release 1.2.
 
 ## Out-of-context timing of the scheduler
 
@@ -30,12 +45,16 @@ documents beside the RTL.
 | 328240a | 110.63 (missed) | 107.30 (missed) | 106.39 (missed) |
 | head register, not committed | 115.57 (missed) | 113.82 (missed) | 125.20 |
 | a8fa121 | 123.32 | 123.89 | 121.57 |
+| c868f56 (release run) | 117.77 (missed) | 126.47 | 117.77 (missed) |
 
 The first RTL read the FIFO's front entry, looked up its queue and popped it in one cycle, and the pointer fed
 the read again. The front entry now sits in a register. The next worst path ran from the registered
 eligibility through the 32-way round robin and the new choice of the oldest head into the chosen index, so
 the oldest head now joins at the candidate load, a cycle later. The worst path of a8fa121 is the round robin
 alone, which has less margin than before because the eligibility flags now also feed the oldest-head lookup.
+32eb59a added the previous cycle's expedited list to the in-flight term, and in the release run the scheduler
+meets 120 MHz on one seed of three, its worst paths the same round robin and the FIFO's write data behind the
+arrival encoder. The whole design meets every clock on four seeds (runs/release-1.3.md).
 
 ## Not checked
 
