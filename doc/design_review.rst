@@ -43,8 +43,8 @@ it stands; a case whose test does not exist yet says so.
      - A fanout-one class-0 packet behind three 1,500-byte class-0 copies on its link waits 2.17 µs, and a
        class-2 one about 21 µs, against the 2 µs requirement.
      - high
-     - Expedited first cells: picked ahead of every class, read ahead of ordinary requests, sent from a
-       one-cell slot at the next slot boundary, about 1.1 µs.
+     - Expedited first cells: picked ahead of every class, read ahead of ordinary requests, sent from an
+       expedite slot at the next slot boundary, about 1.1 µs.
      - top-level cases fanout_one_latency (all four classes saturating one link) and fanout_one_run
        (runs of back-to-back fanout-one packets into the empty queues of one link, rows X1 to X3);
        full-length run full_latency, fanout-one probes of every class under the traffic of full_rate. It
@@ -105,8 +105,8 @@ it stands; a case whose test does not exist yet says so.
      - Four fanout-one packets wait for credit in four empty queues of one link; credits return together and
        four expedited cells meet one expedite slot.
      - high
-     - A copy is expedited only with a credit in hand at enqueue, and an expedited pick needs the link's
-       expedite slot to be free.
+     - A copy is expedited only with a credit in hand at enqueue, and an expedited pick needs one of the
+       link's three places for expedited cells to be free (row X1).
      - scheduler unit test; top-level case credit_burst.
    * - S3
      - After a core reset an old cell read still inside the SRAM controller completes, decrements a reused

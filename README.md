@@ -27,7 +27,7 @@ library only); `make model` also needs rumur (`apt-get install rumur`). Results 
 | `make pnr-seeds` | synthesis, then place and route on seeds 1 to 4 side by side, ecppack, per-clock summary, hold, crossing, kept-state reset and I/O cell checks, per-unit utilization and placement, the routed delays of the interface paths and a placement picture in `build/pnr/seedN/` (outside CI) | about 13 min |
 | `make pnr SEED=N` | the same on one seed | |
 | `make ooc` | every unit alone, out of context, about a third above its clock, three seeds each (outside CI) | |
-| `make release` | every full-size result from a clean checkout: `test`, then `pnr-seeds`, `full`, `netlist-smoke`, `model` and `ooc` side by side | 1 h 20 min (release run) |
+| `make release` | every full-size result from a clean checkout: `test`, then `pnr-seeds`, `full`, `netlist-smoke`, `model` and `ooc` side by side | 55 min (release run of c868f56) |
 
 `.ci/run` installs what is missing and runs `make test`. A stage reruns when the content of its inputs
 changes (`flow/stage.sh` keeps a hash), not their dates.
