@@ -13,6 +13,12 @@ one of them belongs to a queue that holds an expedited copy. The case fanout_one
 overlapping measurements (8f67cf8, 00410eb) and the unit tests (576b957 to 5f6c7d0) were written from the
 documents beside the RTL.
 
+The same one-at-a-time pattern sat in two more places on the expedite path, and both were changed with the
+scheduler: the SRAM controller let a link have one expedited cell issued and not released, and the cell
+buffer had one expedite slot with a toggle for its commit and release. Both now count four slots per link.
+The other stages already take runs: the queue manager's expedited wake-up queue holds 16 and loads in order,
+and the splitter keeps two passing copies in flight.
+
 ## Checks before and after
 
 | Check | RTL of 9c372cf (case at a32af13) | After the change |
