@@ -133,3 +133,9 @@ Release 1.2. On a clean clone of 98cce94 (the release commit 9c372cf with its re
 with nothing else running: `10 passed, 0 failed` in 19 min 10 s (unit 197 s, pins 65 s, mutants 568 s with 31
 rows, 30 live rows caught, 3 of them by time-out, sim 299 s with 27 of 27 cases, coverage 94.2%). The commits
 after it change documents and records only.
+
+Release 1.3. On a clean clone of 14918c3 (the release commit c868f56 with its records, the merged
+copy-lifecycle model and the planted-fault rows of the expedite change), the same command with nothing else
+running: `10 passed, 0 failed` in 12 min 45 s (unit 116 s, pins 44 s, mutants 396 s with 36 rows, 34 live rows
+caught, 3 of them by time-out, two marked equivalent, sim 195 s with 28 of 28 cases, coverage 94.2%). The
+commits after it change records only.
