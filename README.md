@@ -112,9 +112,9 @@ table of planted faults, and no RTL.
    priority); on seeds 3 and 4 the core clock's worst paths end in the scheduler's expedited-head FIFO and
    candidate index. Every other clock has at least 13.7% on every seed. Out of context the scheduler makes
    117.77, 126.47 and 117.77 MHz against 120, its worst paths through the 32-way round robin of expedited
-   heads and into the FIFO's write data, where release 1.2 made 132 to 135 MHz; the queue manager makes
-   121.11, 120.29 and 118.67 MHz; the group splitter meets 120 MHz on all three seeds with at most 5.8%
-   margin; and the ingress receiver meets 133 MHz on one seed of three.
+   heads and into the FIFO's write data; the queue manager makes 121.11, 120.29 and 118.67 MHz; the group
+   splitter meets 120 MHz on all three seeds with at most 5.8% margin; and the ingress receiver meets 133 MHz
+   on one seed of three.
 4. **Slip recovery limits.** The receiver follows slips that leave the lanes within 20 bits of each other; larger
    slips and eye drift without a slip still need the packet processor to retrain. A payload that carries a
    whole valid frame with its delimiter and CRC can be delivered as a packet if the search meets it while
