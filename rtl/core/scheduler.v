@@ -116,7 +116,7 @@ module scheduler #(
 
     // A queue wants its ordinary cells out first from the enqueue of an expedited copy until that copy's
     // head is loaded, and then while the head stays expedited. The enqueue mark is dropped by any ordinary
-    // pick of the queue, which shows that the copy has gone.
+    // pick of the queue, which shows that the copy has gone (below, beside the candidates).
     reg  [127:0] expedite_present;
     reg  [127:0] expedite_pending;
     reg          enqueue_mark_valid;
@@ -124,7 +124,6 @@ module scheduler #(
     wire [127:0] expedite_arrived = queue_expedite & ~expedite_present;
     wire [127:0] expedite_wanted  = expedite_present | expedite_pending;
     wire [3:0]   ordinary_fresh;
-    wire [19:0]  ordinary_fresh_index;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -135,22 +134,6 @@ module scheduler #(
             enqueue_mark_valid <= expedite_enqueue_valid;
         end
         enqueue_mark_queue <= expedite_enqueue_queue;
-    end
-
-    integer m;
-    always @(posedge clock) begin
-        if (reset) begin
-            expedite_pending <= 128'd0;
-        end else begin
-            for (m = 0; m < 128; m = m + 1) begin
-                if (enqueue_mark_valid && enqueue_mark_queue == m[6:0])
-                    expedite_pending[m] <= 1'b1;
-                else if (expedite_present[m] ||
-                         (ordinary_fresh[m/4%4] &&
-                          ordinary_fresh_index[5*(m/4%4) +: 5] == {m[6:4], m[1:0]}))
-                    expedite_pending[m] <= 1'b0;
-            end
-        end
     end
 
     // ------------------------------------------------------------------
@@ -202,7 +185,7 @@ module scheduler #(
                     eligible_ordinary[q] <= queue_ready[q] && !queue_expedite[q] && credit_ok[q] &&
                                             queue_normal[q] && !pick_mask[q] && !hold_all_now &&
                                             link_up_now[q/4%4] && link_room[q/4%4] &&
-                                            !link_expedite_queue[32*(q/4%4) + (q/16)*4 + q%4];
+                                            !link_expedite_queue_by_queue[q];
                     // An expedited first cell waits until no ordinary cell of its queue is between
                     // pick and start, so that it cannot pass the previous copy's last cell. Expedited
                     // cells of the queue leave in pick order anyway.
@@ -230,6 +213,21 @@ module scheduler #(
     // in-flight bookkeeping per link, towards the per-queue flags
     wire [3:0]  clear_valid;
     wire [19:0] clear_index;
+
+    // enqueue marks
+    integer m;
+    always @(posedge clock) begin
+        if (reset) begin
+            expedite_pending <= 128'd0;
+        end else begin
+            expedite_pending <= expedite_pending & ~expedite_present;
+            for (m = 0; m < 4; m = m + 1)
+                if (ordinary_fresh[m])
+                    expedite_pending[{candidate_index[5*m+4 -: 3], m[1:0], candidate_index[5*m+1 -: 2]}] <= 1'b0;
+            if (enqueue_mark_valid)
+                expedite_pending[enqueue_mark_queue] <= 1'b1;
+        end
+    end
 
     genvar l;
     generate
@@ -428,7 +426,6 @@ module scheduler #(
             assign candidate_index[5*l+4:5*l]  = index;
             assign candidate_fresh[l]          = fresh;
             assign ordinary_fresh[l]           = fresh && !expedite;
-            assign ordinary_fresh_index[5*l+4:5*l] = index;
 
             // the oldest entry leaves once picked, or once its queue is no longer expedited
             assign arrival_pop = oldest_valid && (!present[oldest] || (fresh && expedite && index == oldest));

@@ -56,7 +56,8 @@ Release 1.3 is commit c868f56. Every figure below comes from its release run (`r
 from a clean checkout of that commit with build/ empty, unless the row names another run. Release 1.3 mends
 runs of back-to-back fanout-one packets into the empty queues of one link (`runs/fanout-one-runs.md`) on the
 pinout of release 1.1. The commits after c868f56 change records, documents, the copy-lifecycle model and the
-table of planted faults, and no RTL.
+table of planted faults, and the scheduler's RTL in form only: `scripts/equiv_rtl.sh c868f56 scheduler
+rtl/core/scheduler.v rtl/core/scheduler_round_robin.v` proves it the same logic as the release's.
 
 | Item | Target | Result | Met | Commit, run |
 |---|---|---|---|---|

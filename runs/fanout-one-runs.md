@@ -62,6 +62,16 @@ alone, which has less margin than before because the eligibility flags now also 
 meets 120 MHz on one seed of three, its worst paths the same round robin and the FIFO's write data behind the
 arrival encoder. The whole design meets every clock on four seeds (runs/release-1.3.md).
 
+## A later rewrite of the scheduler, in form only
+
+After the release run the scheduler's expedite marks were rewritten to clear by the candidate's own index, as
+its pick mask and in-flight flags are, in place of a compare against every queue, and the ordinary
+eligibility now reads the per-queue copy of the link's expedited list. `scripts/equiv_rtl.sh c868f56
+scheduler rtl/core/scheduler.v rtl/core/scheduler_round_robin.v` proves the two the same logic (12,339
+equivalence cells, none unproven). With the enqueue marks no longer cleared by a present head, the same
+script reports 128 cells unproven and fails, and against 86d65fb, whose ports differ, it fails too. `make
+test` passes on the rewritten tree (11 min 32 s).
+
 ## Not checked
 
 The case does not drive a run that comes back to a queue whose previous cell is an expedited cell of the same
