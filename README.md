@@ -61,7 +61,7 @@ rtl/core/scheduler.v rtl/core/scheduler_round_robin.v` proves it the same logic 
 
 | Item | Target | Result | Met | Commit, run |
 |---|---|---|---|---|
-| CI (`make test`) | green in about 20 min | 10 checks pass as the first stage of the release run; `.ci/run` on a clean clone of 14918c3 with an empty HOME passes in 12 min 45 s | yes | c868f56, release run; 14918c3, local CI (`runs/ci-local.md`) |
+| CI (`make test`) | green in about 20 min | 10 checks pass as the first stage of the release run; `.ci/run` on a clean clone of 744a883 with an empty HOME passes in 12 min 1 s | yes | c868f56, release run; 744a883, local CI (`runs/ci-local.md`) |
 | Top-level cases at the pins against the reference model | all pass | 28 of 28 short cases, among them fanout_one_run, which fails on the RTL of release 1.2 (198 of 327 judged latencies above 2 us), drop_thresholds, which fails on the RTL without thresholds, and link_reset_cut, flush_link_down, latency_after_last_pick, sram_reset_injection and group_readback_errors, which fail on the 1.0 RTL; no known misses | yes | c868f56, release run |
 | Line coverage of the RTL by the top-level cases | 90% | 3,416 of 3,625 lines, 94.2% | yes | c868f56, release run |
 | Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes | yes | c868f56, release run |
@@ -83,7 +83,7 @@ rtl/core/scheduler.v rtl/core/scheduler_round_robin.v` proves it the same logic 
 | Unit tests written from the documents | every unit the documents changed | the seven testbenches written from the documents pass among the 20 unit testbenches, the scheduler, transmitter and SRAM controller tests rewritten from the documents for the expedite change; the flush test keeps two listed misses of one cause, the SRAM controller test one and the scheduler test one (known issues 8 and 21) | partly | c868f56, release run |
 | Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | c868f56, release run |
 | Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass, the flush, the link-reset cut and two runs where the expedite places fill among the copy-lifecycle runs; five bug variants caught, two of them for the expedite order; the longest run 152 s | yes | a36a176 (the model files of the final tree), `runs/model-copy-lifecycle.md`; the release run of c868f56 passed the earlier model |
-| Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 36 rows: 34 live rows caught (3 by time-out), two marked equivalent, with rows in the constraints and the flow and rows drawn in the scheduler, cell buffer, fabric transmitter and SRAM controller for the expedite change | yes | 14918c3, local CI (`runs/ci-local.md`); `runs/mutants.md` |
+| Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 36 rows: 34 live rows caught (3 by time-out), two marked equivalent, with rows in the constraints and the flow and rows drawn in the scheduler, cell buffer, fabric transmitter and SRAM controller for the expedite change | yes | 744a883, local CI (`runs/ci-local.md`); `runs/mutants.md` |
 | External interface timing | a budget for every interface, assumed figures marked | budgets for the SRAM, ingress, credit, fabric, SPI, oscillator and reset in doc/clocks.rst; not checked by a tool (known issue 2) | partly | `runs/io-check.md`, `runs/spi-read-timing.md` |
 | Per-queue drop thresholds by class (the requirements' later change) | built, image closed again on the same pinout | DROP_THRESHOLD_0 to _3 and THRESHOLD_DROPS_0 to _3; drop_thresholds passes at the pins; the core register block grew by 12.3% against the estimate of under a tenth (known issue 27) | yes | c868f56, release run; `runs/drop-thresholds.md` |
 

@@ -139,3 +139,8 @@ copy-lifecycle model and the planted-fault rows of the expedite change), the sam
 running: `10 passed, 0 failed` in 12 min 45 s (unit 116 s, pins 44 s, mutants 396 s with 36 rows, 34 live rows
 caught, 3 of them by time-out, two marked equivalent, sim 195 s with 28 of 28 cases, coverage 94.2%). The
 commits after it change records only.
+
+On a clean clone of 744a883, which rewrites the scheduler in form only (runs/fanout-one-runs.md), the same
+command with nothing else running: `10 passed, 0 failed` in 12 min 1 s (unit 117 s, pins 35 s, mutants 383 s
+with 36 rows, sim 172 s with 28 of 28 cases, coverage 3,417 of 3,626 lines, 94.2%). The commits after it
+change records only.
