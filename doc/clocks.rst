@@ -555,7 +555,7 @@ Completion                          SRAM, core          16-bit completions     a
 Cell buffer, links 0 and 1          SRAM, fabric right  cells, 8 + 4 slots     cell_buffer gray pointers
 Cell buffer, links 2 and 3          SRAM, fabric left   cells, 8 + 4 slots     cell_buffer gray pointers
 Cells started, links 0 to 3         fabric, core        2 x 8-bit per link     counter_sync
-Ordinary cells first, links 0 to 3  core, fabric        1 level per link       sync_bit
+Expedite barriers, links 0 to 3     core, fabric        4 x 12 bits per link   held, read after commit
 Credit FIFO                         credit, core        credit messages        async_fifo
 Core flush request, acknowledge     core, SRAM          request, epoch         four-phase handshake
 SRAM reset escalation               SRAM, core          1 reset request        reset_sync of the core
@@ -577,7 +577,11 @@ Gearbox start-up                    management to       STOP and reset         e
 ==================================  ==================  =====================  =========================
 
 The data words of a FIFO or cell buffer are read only after their pointer has crossed, so their
-paths carry no bound of their own. The SRAM reset escalation is a reset, not a status bit: it is one
+paths carry no bound of their own. The expedite barriers are held in the same way. The scheduler writes
+an entry when it commits the expedited pick, and the cell is committed into the buffer at least an SRAM
+read and two crossings later, more than 100 ns. The cell buffer samples the entry of its oldest expedited
+slot into barrier_front every fabric cycle and uses it only while that slot is committed. Their bound of
+two fabric periods is far inside that. The SRAM reset escalation is a reset, not a status bit: it is one
 of the asynchronous inputs of the core's reset_sync, like the CONTROL bits.
 
 The link-up and aligned levels are registered in their own domain before they cross, and the
@@ -661,10 +665,10 @@ Cells started, links 0 and 1        clock_fabric_right  clock_core          fabr
                                                                             fabric_link[1].*_crossing.meta_gray*
 Cells started, links 2 and 3        clock_fabric_left   clock_core          fabric_link[2].*_crossing.meta_gray*                gray   8.0
                                                                             fabric_link[3].*_crossing.meta_gray*
-Ordinary cells first, links 0, 1    clock_core          clock_fabric_right  fabric_link[0].transmitter.ordinary_first_*         bits   8.0
-                                                                            fabric_link[1].transmitter.ordinary_first_*
-Ordinary cells first, links 2, 3    clock_core          clock_fabric_left   fabric_link[2].transmitter.ordinary_first_*         bits   8.0
-                                                                            fabric_link[3].transmitter.ordinary_first_*
+Expedite barriers, links 0, 1       clock_core          clock_fabric_right  fabric_link[0].buffer.barrier_front*                held   16.0
+                                                                            fabric_link[1].buffer.barrier_front*
+Expedite barriers, links 2, 3       clock_core          clock_fabric_left   fabric_link[2].buffer.barrier_front*                held   16.0
+                                                                            fabric_link[3].buffer.barrier_front*
 Credit FIFO                         clock_credit        clock_core          credit_fifo.write_gray_meta*                        gray   10.0
                                                                             credit_fifo.writer_flag.*
                                                                             credit_fifo.request_flag.*

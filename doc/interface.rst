@@ -1054,14 +1054,16 @@ Credit message and pick in one cycle
 
 Expedited and ordinary cells of one queue
    An ordinary cell of a queue is not picked while an expedited cell of that queue is between its pick
-   and the start of its serialization. An expedited first cell is not picked while an ordinary cell of its
-   queue is between its pick and the start of its serialization, so it never leaves ahead of the previous
-   copy's last cell. It may be picked behind an expedited cell of its queue, which leaves first because a
-   link sends its expedited cells in pick order.
+   and the start of its serialization. An expedited first cell may be picked while ordinary cells of its
+   queue are between their pick and start. Its barrier names them, and the link sends them before it, so it
+   never leaves ahead of the previous copy's last cell. It may be picked behind an expedited cell of its
+   queue, which leaves first because a link sends its expedited cells in pick order.
 
 Two expedited heads of one link
-   The head loaded first is picked first when both can be picked. While it cannot, the others are picked in
-   round-robin order.
+   The head loaded first is picked first when both can be picked, and while it cannot, the others are picked
+   in round-robin order. A head picked in round-robin order leaves its entry in the link's arrival FIFO. If
+   its queue is loaded again before that entry reaches the front, the entry stands for the new head, which
+   can then be picked ahead of heads loaded before it.
 
 Two SRAM requests for one address
    Two writes run in acceptance order, so the later one wins. A read can be served ahead of a write still
@@ -1082,6 +1084,7 @@ Requests across a flush
 Cell buffer slots
    A slot is rewritten only after the fabric side has released it. A commit and a release in the same cycle
    both take effect. When an expedited and an ordinary cell are both ready at word 25 of a slot, the
-   expedited one goes first, unless the scheduler asks the link for ordinary cells first because an
-   expedited copy waits for one of them. A cell committed after word 25 waits a slot. A link reset cuts the cell on
+   expedited one goes first, unless its barrier names an ordinary cell that has not started. That cell then
+   goes first, out of ring order if need be, or the ring's next ordinary cell if the barrier cell is not yet
+   committed. A cell committed after word 25 waits a slot. A link reset cuts the cell on
    the wire, and every cell committed before or during the reset is flushed and counted as started.

@@ -263,6 +263,12 @@ Internal formats
        6) of a cell is written at address {slot[3:0], k[2:0]}. The header goes into a memory of its own
        with the cell's word count, which commits the cell, and the fabric sends it as cell word 0 ahead of
        the payload.
+   * - Expedite barriers (core to fabric, per link)
+     - 48
+     - entry e at [12e+11:12e] is {base[7:0], mask[3:0]} for the expedited cell that starts when the link's
+       expedite started count is e modulo 4 (Expedited first cells). Mask bit k names the ordinary cell that
+       starts at ordinary started count base + k. An entry is written at the pick, long before its cell is
+       committed, and read only while that cell is the oldest committed one.
 
 Memories and error protection
 -----------------------------
@@ -594,17 +600,34 @@ Its first cell is picked ahead of every other cell of its link. Its read goes ah
 and writes, and the transmitter sends it from one of the link's four expedite slots at the next slot boundary.
 The rules that keep a queue's cells in order are these:
 
-* An expedited first cell is not picked while an ordinary cell of its queue is between its pick and the start
-  of its serialization. It may be picked while an expedited cell of its queue is, because expedited cells go
-  through the scheduler, the SRAM controller's expedite FIFO, the expedite slots and the transmitter in pick
-  order.
+* An expedited first cell may be picked while ordinary cells of its queue are between their pick and the
+  start of their serialization. It then carries a barrier that names those cells, and the transmitter sends
+  them before it. It may also be picked while an expedited cell of its queue is in flight, because expedited
+  cells go through the scheduler, the SRAM controller's expedite FIFO, the expedite slots and the transmitter
+  in pick order.
 * No ordinary cell of a queue is picked while an expedited cell of that queue is between its pick and its
   start. The two reads travel in separate FIFOs, so the second cell could otherwise be read, sent and even
   retire the copy before the first.
 
 A queue is empty as soon as its last copy's last cell has been picked, while that cell may still wait for the
-wire. The first rule keeps an expedited first cell from overtaking that cell, which would corrupt both packets
-at the fabric.
+wire. The barrier keeps an expedited first cell from overtaking that cell, which would corrupt both packets
+at the fabric, without holding the pick back until the cell has started.
+
+The scheduler lists each link's ordinary cells between pick and start in pick order, at most four, and the
+n-th cell of a link to start in ring order is the n-th it picked. When it commits an expedited pick it
+writes the barrier: the link's ordinary started count at which the oldest listed cell starts (base, 8 bits)
+and a mask of the listed cells, oldest first, that belong to the pick's queue (4 bits). The four entries of a
+link are indexed by the link's expedite started count modulo 4 at which the expedited cell starts, and a
+mask of zero is no barrier. An entry is written at least one expedited start before it is read again,
+because at most three expedited cells are in flight.
+
+The cell buffer keeps the ring position of its ordinary cells as an 8-bit count, the one it reports as
+ordinary_started. While the oldest committed expedited cell has a barrier cell that has not started, that
+expedited cell is not offered to the transmitter, and the oldest such barrier cell is offered as the next
+ordinary cell as soon as it is committed, out of ring order if need be. Otherwise the ordinary ring is sent in order. Every barrier cell of one queue leaves in order,
+since the oldest goes first, and cells of other queues keep their ring order. A cell sent out of ring order
+counts in ordinary_started, and frees its slot, only when ring order reaches it, so the started count and
+the scheduler's list stay in step, and the link's room comes back a little later than the cell started.
 
 Up to three expedited cells per link may be between their pick and their start. A place frees when the
 scheduler sees a start, and the next expedited cell then reaches the buffer about 0.51 µs later at most (the
@@ -614,20 +637,16 @@ places keep the link sending one expedited cell every slot. The fourth slot hold
 
 Expedited heads of a link are picked in the order in which their queues' head copies were loaded, which is
 the order in which the packets were enqueued. The scheduler keeps that order in a FIFO of queue numbers per
-link and picks the oldest head whenever it can be picked. While the oldest waits for its queue's ordinary
-cell, its credit or a hold, the other expedited heads are picked in round-robin order. An entry whose queue is
+link and picks the oldest head whenever it can be picked. While the oldest waits for its credit or a
+hold, the other expedited heads are picked in round-robin order. An entry whose queue is
 no longer expedited is dropped when it reaches the front. A head picked in round-robin order leaves its entry
 behind, and if its queue is loaded again before that entry reaches the front, the entry stands for the new
 head, which can then be picked ahead of heads loaded before it. A FIFO holds 32 entries besides the front
 one, and an arrival that finds it full is picked in round-robin order only. The queue manager loads at most
 one head per cycle, and the FIFO takes at most one arrival per link and cycle.
 
-Expedited cells would otherwise starve the ordinary cells of their link, since a run of 40-byte packets can
-use 91% of its slots, and an expedited copy can wait for one of those ordinary cells under the first rule.
-The transmitter therefore sends ordinary cells first while its link has one whose queue also holds an
-expedited copy. The scheduler raises that request per link from the enqueue of the expedited copy, which the
-queue manager reports, until the queue's last ordinary cell in flight has started, and it reaches the
-transmitter through two flip-flops of the fabric clock.
+A run of 40-byte expedited packets can take 91% of a link's slots, and the link's ordinary cells then share
+the rest. No expedited cell waits for them at the pick, so this slows the ordinary cells and nothing else.
 
 The queue manager must not hold an expedited copy behind the wake-ups of other queues. A copy enqueued into an
 empty queue wakes the dequeue side, which loads the copy's cursor (a pool read and a descriptor body read,
@@ -636,9 +655,8 @@ and picks normally wait while any load result or wake-up waits. A 40-byte packet
 an expedited pick waiting 0.67 µs in the full_latency run (95160ed, run record full-latency). The wake-up of
 an expedited copy therefore goes into a queue of its own that is served before the ordinary wake-ups, and
 picks are not held while an expedited head copy can be picked, that is while its queue has a credit in hand
-and none of its cells between pick and start. A head that still waits for its queue's previous cell, for a
-credit or for its link leaves the loads and wake-ups their turn, because that wait can last a microsecond
-and more. The ordinary wake-up queue holds 64, so the wake-ups of a large fanout do not hold back the
+and its link is up. A head that still waits for a credit or for its link leaves the loads and wake-ups their
+turn, because that wait can last a microsecond and more. The ordinary wake-up queue holds 64, so the wake-ups of a large fanout do not hold back the
 enqueues behind them either, and ordinary wake-ups stop at 7 outstanding loads, which leaves the load room
 that a pick needs.
 
@@ -762,38 +780,16 @@ cells between pick and start when the copy is loaded, the worst case adds up as 
    * - worst case
      - 1.96 µs
 
-When the previous copy's last cell was picked before the packet's last byte and still waits for the wire,
-the copy's own steps run while that cell waits, and its first cell is picked once that cell has started.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Step, previous cell waiting
-     - Time
-   * - previous cell from its pick to its start: at most three ordinary cells listed ahead of it and the
-       cell on the wire (link room)
-     - up to 1.02 µs
-   * - from that start until the copy's first cell is chosen for a slot: the second choice after that start
-       or, with the longest waits, the third
-     - up to 0.77 µs
-   * - from the choice at word 25 to the slot, and the serializer
-     - 0.06 and 0.05 µs
-   * - worst case
-     - 1.90 µs
-
-A cell starts when the transmitter chooses it at word 25 of the slot before its own. The first cell reaches
-an expedite slot about 0.5 µs after the previous cell's start: the scheduler sees the start after 0.11 µs
-(the started count takes 3 fabric cycles, its crossing 3 to 4 core cycles, the list pop and the in-flight
-flag 4 more), the pick follows after 5 core cycles or, behind five ordinary picks committed ahead, after up
-to 14 (0.16 µs), the read request 4 cycles later, and the expedited read with its crossings takes about
-0.2 µs. That is close to the 0.51 µs from the previous cell's start to the second choice after it, so the
-cell can be taken at that choice or at the next.
-
-If the copy's own steps end after the scheduler has seen the previous cell start, the copy is picked when
-they end, and the rest is the path of the first table. The worst case is therefore 1.96 µs in both cases.
-A previous cell picked after the packet's last byte leaves the queue not empty at that byte, and the budget
-does not apply. The copy is then ordinary if its enqueue still finds the queue holding the previous copy.
+When the previous copy's last cell (the previous cell) was picked before the packet's last byte and still
+waits for the wire, the copy is picked with a barrier as soon as its own steps end, and its read overlaps the
+previous cell's wait. With no other expedited cell on the link, the previous cell starts in ring order within
+1.02 µs of its pick (three ordinary cells listed ahead of it and the cell on the wire, which is what link room
+is sized for), so within 1.02 µs of the packet's last byte. The copy's cell is ready for the transmitter no
+earlier than 1.01 µs after that byte (the idle path of the table above less the wait for the slot boundary
+and the serializer). If the previous cell has not started by then, the barrier sends it at the next choice
+and the copy's cell at the one after, at most 1.28 µs after the byte, or 1.40 µs at the wire. Under load
+the copy's cell is ready later and the previous cell has started by then. The worst case is therefore the
+1.96 µs of the table above.
 
 Runs of fanout-one packets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -813,51 +809,29 @@ A run can come back to a queue whose previous cell, an expedited cell of the sam
 is then picked at once and follows that cell through the expedite path, so it is a packet of the run like any
 other.
 
-A copy whose queue's previous cell is ordinary and still waits behind a run is held at the pick until that
-cell has started. Ordinary cells go first on the link from the copy's enqueue, so that cell is chosen at the
-next word 25, or one slot later for every ordinary cell listed ahead of it. On an idle engine:
+The run starves the link's ordinary cells, so a previous cell that is ordinary (a copy of a larger fanout,
+say) can wait behind the run for as long as the run lasts. A copy into such a queue is a packet of the run
+with a barrier. When it is the oldest expedited cell, the previous cell goes in the slot that the copy would
+have taken, and the copy goes in the next. If the previous cell started earlier, in a slot that the run
+left free, nothing is added. The link's other ordinary cells are never sent ahead of the run, however many
+are listed.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Step, previous ordinary cell behind a run
-     - Time
-   * - CRC words, CRC check and ingress FIFO, last SRAM write and its count, commit
-     - 0.42 µs
-   * - lookup, INIT and enqueue, the report to the scheduler and the request through two flip-flops of the
-       fabric clock
-     - 0.17 µs
-   * - next choice at word 25, the previous cell first
-     - up to 0.26 µs
-   * - start seen by the scheduler, pick, read request, expedited read
-     - 0.36 µs
-   * - at most two cells of the run chosen ahead of the copy, its own choice, to the slot, serializer
-     - up to 0.77, 0.06 and 0.05 µs
-   * - worst case, previous cell at the front of the ordinary cells
-     - 2.09 µs
-
-The copy can only reach its choice at the second slot after its own read if the run still holds two
-expedited cells picked before it, and the run has slack for that only when its own cells were not delayed.
-With one cell of the run ahead of the copy, which is what a run of back-to-back 40-byte packets leaves in
-the buffer at most of its choices, the copy leaves at 1.83 µs. Each ordinary cell listed ahead of the
-previous cell adds 0.26 µs. Under load the copy's own steps take up to 0.56 µs longer. It is then picked as
-soon as they end if the previous cell has started by that time, but cells of the run held back by the
-ordinary cells can still stand ahead of it.
-
-Ordinary cells sent first also delay the run. Each one sent ahead of a cell of the run adds 0.256 µs to that
-cell and to the cells behind it, and the run wins back 0.024 µs with every packet. On an idle engine a run
-cell has about 0.6 µs of slack under the 2 µs, enough for two such cells, and under load it has none.
+Each barrier cell sent in place of a cell of the run adds 0.256 µs to that cell and to the cells behind it,
+and the run wins back at least 0.024 µs with every packet after it. On an idle engine R is 1.01 µs, so a
+cell of the run is chosen within 1.27 µs of its last byte and leaves at 1.40 µs. A cell behind one barrier
+cell then leaves within 1.66 µs, and behind two within 1.91 µs. A stretch of a run into which two copies with
+one barrier cell each arrive (or one copy whose queue has two ordinary cells listed) therefore meets 2 µs on
+an idle engine. A third barrier cell within seven packets of the first would not.
 
 These derivations leave out some things, which are not bounded here:
 
-* A previous ordinary cell behind a run. The budget is met on an idle engine with at most one cell of the
-  run ahead of the copy and no ordinary cell listed ahead of the previous cell (1.83 µs). Otherwise the copy
-  can take up to 2.09 µs plus 0.26 µs for each ordinary cell listed ahead, and more under load, and the
-  cells of the run behind the ordinary cells can miss too, because every one of those cells must leave
-  before the copy's first cell.
+* A run under load. The waits of the splitter, queue manager and scheduler (0.56 µs) fall on the first
+  packets of a run, because the run itself keeps the ingress link busy, but a packet hit by them has no
+  slack left, and a barrier cell sent ahead of it can take it to 2.22 µs.
+* More than two barrier cells in one stretch of a run, as above.
 * The reads of the link's ordinary cells. The previous cell's 1.02 µs assumes that the SRAM controller
-  reads the cells ahead of it before their slots come, as link room is sized for.
+  reads the cells ahead of it before their slots come, as link room is sized for, and a barrier cell that
+  is not yet in the buffer when the copy is the oldest expedited cell holds the copy until it is.
 * The 0.44 µs and 0.34 µs steps come from earlier measurements, not from a count of cycles.
 
 SRAM controller
@@ -902,10 +876,11 @@ Budgets
      - How it is met
    * - Fanout-one first cell, empty queue, credit in hand, any class, any load
      - 2 µs from the packet's last byte (its last payload byte) to the cell's first bit
-     - 1.40 µs at worst on an idle engine and 1.96 µs under load, 1.90 µs when the queue's previous cell still
-       waits for the wire, and the same 1.96 µs for every packet of a run into empty queues of one link,
-       derived step by step in Expedited first cells. A previous ordinary cell that waits behind a run is
-       met only on an idle engine with little ahead of it (1.83 µs) and can take up to 2.09 µs
+     - 1.40 µs at worst on an idle engine and 1.96 µs under load, the same when the queue's previous cell
+       still waits for the wire, and the same 1.96 µs for every packet of a run into empty queues of one link,
+       derived step by step in Expedited first cells. Copies whose previous ordinary cells wait behind a run
+       send those cells with barriers, and up to two barrier cells in one stretch of a run meet 2 µs on an
+       idle engine (1.91 µs); under load they are not bounded
    * - Resume after the ingress or credit clock returns
      - 100 µs
      - 10 µs of clock check, then training (ingress) or alignment and a full refresh (credit), within 60 µs
