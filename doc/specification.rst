@@ -619,7 +619,10 @@ writes the barrier: the link's ordinary started count at which the oldest listed
 and a mask of the listed cells, oldest first, that belong to the pick's queue (4 bits). The four entries of a
 link are indexed by the link's expedite started count modulo 4 at which the expedited cell starts, and a
 mask of zero is no barrier. An entry is written at least one expedited start before it is read again,
-because at most three expedited cells are in flight.
+because at most three expedited cells are in flight. The entries live through a core reset, because cells
+committed before it still leave, but the reset's SRAM flush can drop the read of a barrier cell. The
+scheduler therefore clears a link's masks when the link settles after the reset. By then every barrier cell
+that was committed has started, since the link was up and its started counts still for 64 cycles.
 
 The cell buffer keeps the ring position of its ordinary cells as an 8-bit count, the one it reports as
 ordinary_started. While the oldest committed expedited cell has a barrier cell that has not started, that

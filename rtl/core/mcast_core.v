@@ -51,7 +51,7 @@ module mcast_core #(
     input  wire [3:0]   link_up,
     input  wire [31:0]  link_ordinary_started,
     input  wire [31:0]  link_expedite_started,
-    output wire [3:0]   link_ordinary_first,
+    output wire [191:0] link_expedite_barrier,
 
     // register bus from the management bridge
     input  wire         bus_valid,
@@ -352,7 +352,7 @@ module mcast_core #(
     wire [14:0]  pool_free;
     wire [1:0]   pool_ecc_corrected, pool_ecc_uncorrectable;
     wire         pool_inject_done, mirror_inject_done;
-    wire         enqueue_event, refuse_event, pick_event, enqueue_event_expedite;
+    wire         enqueue_event, refuse_event, pick_event;
     wire [3:0]   threshold_drop_event;
     wire [6:0]   enqueue_event_queue, pick_event_queue;
 
@@ -394,7 +394,6 @@ module mcast_core #(
         .flush_valid(flush_valid), .flush_queue(flush_queue), .flush_busy(flush_busy),
         .release_valid(release_valid), .release_ready(release_ready), .release_index(release_index),
         .enqueue_event(enqueue_event), .enqueue_event_queue(enqueue_event_queue),
-        .enqueue_event_expedite(enqueue_event_expedite),
         .refuse_event(refuse_event), .threshold_drop_event(threshold_drop_event),
         .pick_event(pick_event), .pick_event_queue(pick_event_queue)
     );
@@ -410,8 +409,6 @@ module mcast_core #(
     scheduler picker (
         .clock(clock), .reset(reset),
         .queue_ready(queue_ready), .queue_expedite(queue_expedite),
-        .expedite_enqueue_valid(enqueue_event && enqueue_event_expedite),
-        .expedite_enqueue_queue(enqueue_event_queue),
         .pick_valid(pick_valid), .pick_queue(pick_queue), .pick_sequence(pick_sequence),
         .pick_ready(pick_ready),
         .credit_valid(credit_valid), .credit_queue(credit_data[30:24]),
@@ -421,7 +418,7 @@ module mcast_core #(
         .weight_class1(weights[3:0]), .weight_class2(weights[7:4]), .weight_class3(weights[11:8]),
         .hold_all(!core_ready),
         .queue_credit_ok(queue_credit_ok), .queue_clear(queue_clear),
-        .link_ordinary_first(link_ordinary_first),
+        .link_expedite_barrier(link_expedite_barrier),
         .event_pick(event_pick), .event_resync(event_resync)
     );
 

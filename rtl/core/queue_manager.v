@@ -93,7 +93,6 @@ module queue_manager #(
     output reg                refuse_event,
     output reg  [3:0]         threshold_drop_event,
     output reg  [6:0]         enqueue_event_queue,
-    output reg                enqueue_event_expedite,
     output reg                pick_event,
     output reg  [6:0]         pick_event_queue
 );
@@ -610,7 +609,6 @@ module queue_manager #(
             threshold_drop_event <= {3'd0, e2_threshold_drop} << e2_queue[1:0];
         end
         enqueue_event_queue    <= e2_queue;
-        enqueue_event_expedite <= e2_expedite;
         e3_queue        <= e2_queue;
         e3_descriptor   <= e2_descriptor;
         e3_expedite     <= e2_expedite;
@@ -1511,11 +1509,10 @@ module queue_manager #(
     // Ordinary wake-ups stop four loads earlier, so that a burst of them leaves the load room
     // that picks need.
     // Picks pause while any side operation is waiting, so load results and wake-ups get their
-    // turn, except while an expedited head copy can be picked (credit in hand and none of its
-    // queue's cells between pick and start). Its pick may be queued in the scheduler behind a few
-    // ordinary ones, so every pick goes then. A head that still waits for its queue's previous
-    // cell, a credit, a cut or its link does not lift the pause, which would otherwise be off for as
-    // long as that wait. Side operations cannot starve, because link room limits picks to the rate at
+    // turn, except while an expedited head copy can be picked (credit in hand and its link up). Its
+    // pick may be queued in the scheduler behind a few ordinary ones, so every pick goes then. A
+    // head that still waits for a credit, a cut or its link does not lift the pause, which would
+    // otherwise be off for as long as that wait. Side operations cannot starve, because link room limits picks to the rate at
     // which cells leave.
     wire side_pending = load_waiting || event_waiting || !result_empty || !event_empty ||
                         !expedite_event_empty || body_read_done || event_push || expedite_event_push ||
@@ -1561,7 +1558,7 @@ module queue_manager #(
             room_cut         <= load_room && free_room && release_room;
             room_event       <= load_room;
             room_wake        <= wake_room;
-            expedite_pickable <= head_expedited & queue_ready & queue_credit_ok & queue_clear & queue_link_up;
+            expedite_pickable <= head_expedited & queue_ready & queue_credit_ok & queue_link_up;
             expedite_waiting  <= |expedite_pickable;
             pick_ready       <= !clearing && out_room && load_room && link_room && free_room &&
                                 (!side_pending || expedite_waiting);

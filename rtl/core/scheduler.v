@@ -16,8 +16,6 @@ module scheduler #(
 
     input  wire [127:0] queue_ready,
     input  wire [127:0] queue_expedite,
-    input  wire         expedite_enqueue_valid,
-    input  wire [6:0]   expedite_enqueue_queue,
 
     output wire         pick_valid,
     output wire [6:0]   pick_queue,
@@ -40,7 +38,7 @@ module scheduler #(
 
     output wire [127:0] queue_credit_ok,
     output wire [127:0] queue_clear,
-    output reg  [3:0]   link_ordinary_first,
+    output wire [191:0] link_expedite_barrier,
 
     output reg  [3:0]   event_pick,
     output reg          event_resync
@@ -114,26 +112,14 @@ module scheduler #(
     // expedited copies per queue
     // ------------------------------------------------------------------
 
-    // A queue wants its ordinary cells out first from the enqueue of an expedited copy until that copy's
-    // head is loaded, and then while the head stays expedited. The enqueue mark is dropped by any ordinary
-    // pick of the queue, which shows that the copy has gone (below, beside the candidates).
     reg  [127:0] expedite_present;
-    reg  [127:0] expedite_pending;
-    reg          enqueue_mark_valid;
-    reg  [6:0]   enqueue_mark_queue;
     wire [127:0] expedite_arrived = queue_expedite & ~expedite_present;
-    wire [127:0] expedite_wanted  = expedite_present | expedite_pending;
-    wire [3:0]   ordinary_fresh;
 
     always @(posedge clock) begin
-        if (reset) begin
-            expedite_present   <= 128'd0;
-            enqueue_mark_valid <= 1'b0;
-        end else begin
-            expedite_present   <= queue_expedite;
-            enqueue_mark_valid <= expedite_enqueue_valid;
-        end
-        enqueue_mark_queue <= expedite_enqueue_queue;
+        if (reset)
+            expedite_present <= 128'd0;
+        else
+            expedite_present <= queue_expedite;
     end
 
     // ------------------------------------------------------------------
@@ -156,14 +142,6 @@ module scheduler #(
     wire [3:0] link_expedite_free;
     wire [127:0] link_expedite_queue;
     wire [127:0] link_expedite_queue_by_queue;
-    reg  [127:0] expedite_listed_before;
-
-    // A popped entry leaves the list a cycle before its in-flight flag clears, so the list of the cycle
-    // before still counts; otherwise the next expedited head of that queue would blink ineligible.
-    wire [127:0] ordinary_in_flight = in_flight & ~(link_expedite_queue_by_queue | expedite_listed_before);
-
-    always @(posedge clock)
-        expedite_listed_before <= link_expedite_queue_by_queue;
 
     genvar r;
     generate
@@ -186,11 +164,9 @@ module scheduler #(
                                             queue_normal[q] && !pick_mask[q] && !hold_all_now &&
                                             link_up_now[q/4%4] && link_room[q/4%4] &&
                                             !link_expedite_queue_by_queue[q];
-                    // An expedited first cell waits until no ordinary cell of its queue is between
-                    // pick and start, so that it cannot pass the previous copy's last cell. Expedited
-                    // cells of the queue leave in pick order anyway.
+                    // An expedited first cell does not wait for its queue's ordinary cells in flight.
+                    // Its barrier makes the link send them first.
                     eligible_expedite[q] <= queue_ready[q] && queue_expedite[q] && credit_ok[q] &&
-                                            !ordinary_in_flight[q] &&
                                             queue_normal[q] && !pick_mask[q] && !hold_all_now &&
                                             link_up_now[q/4%4] && link_expedite_free[q/4%4];
                 end
@@ -214,21 +190,6 @@ module scheduler #(
     wire [3:0]  clear_valid;
     wire [19:0] clear_index;
 
-    // enqueue marks
-    integer m;
-    always @(posedge clock) begin
-        if (reset) begin
-            expedite_pending <= 128'd0;
-        end else begin
-            expedite_pending <= expedite_pending & ~expedite_present;
-            for (m = 0; m < 4; m = m + 1)
-                if (ordinary_fresh[m])
-                    expedite_pending[{candidate_index[5*m+4 -: 3], m[1:0], candidate_index[5*m+1 -: 2]}] <= 1'b0;
-            if (enqueue_mark_valid)
-                expedite_pending[enqueue_mark_queue] <= 1'b1;
-        end
-    end
-
     genvar l;
     generate
         for (l = 0; l < 4; l = l + 1) begin : link
@@ -236,14 +197,12 @@ module scheduler #(
             wire [31:0] expedite_requests;
             wire [31:0] present;
             wire [31:0] arrived;
-            wire [31:0] wanted;
             genvar i;
             for (i = 0; i < 32; i = i + 1) begin : slot
                 assign ordinary_requests[i] = eligible_ordinary[(i/4)*16 + l*4 + i%4];
                 assign expedite_requests[i] = eligible_expedite[(i/4)*16 + l*4 + i%4];
                 assign present[i]           = expedite_present[(i/4)*16 + l*4 + i%4];
                 assign arrived[i]           = expedite_arrived[(i/4)*16 + l*4 + i%4];
-                assign wanted[i]            = expedite_wanted[(i/4)*16 + l*4 + i%4];
             end
 
             // expedited heads in load order
@@ -425,7 +384,6 @@ module scheduler #(
             assign candidate_valid[l]          = valid;
             assign candidate_index[5*l+4:5*l]  = index;
             assign candidate_fresh[l]          = fresh;
-            assign ordinary_fresh[l]           = fresh && !expedite;
 
             // the oldest entry leaves once picked, or once its queue is no longer expedited
             assign arrival_pop = oldest_valid && (!present[oldest] || (fresh && expedite && index == oldest));
@@ -576,18 +534,31 @@ module scheduler #(
                 (expedite_listed_second ? 32'd1 << expedite_second : 32'd0) |
                 (expedite_listed_third ? 32'd1 << expedite_third : 32'd0);
 
-            // Ordinary cells go first while one of them belongs to a queue with an expedited copy.
-            wire ordinary_wanted = (ordinary_count > 3'd0 && wanted[ordinary_head]) ||
-                                   (ordinary_count > 3'd1 && wanted[ordinary_second]) ||
-                                   (ordinary_count > 3'd2 && wanted[ordinary_third]) ||
-                                   (ordinary_count > 3'd3 && wanted[ordinary_fourth]);
+            // Barrier of each expedited pick: the started count of the oldest listed ordinary cell and
+            // which listed cells belong to the pick's queue. The entries have no reset, because cells
+            // committed before a core reset still leave after it. The SRAM flush of a core reset can
+            // drop the read of a barrier cell, so the masks clear when the link settles again. By then
+            // every barrier cell that was committed has started, since the link was up and quiet.
+            reg  [47:0] barrier;
+            wire [1:0]  barrier_entry = expedite_popped[1:0] + expedite_count;
+            wire [3:0]  barrier_mask = {ordinary_count > 3'd3 && ordinary_fourth == index,
+                                        ordinary_count > 3'd2 && ordinary_third == index,
+                                        ordinary_count > 3'd1 && ordinary_second == index,
+                                        ordinary_count > 3'd0 && ordinary_head == index};
 
+            initial barrier = 48'd0;
+
+            integer e;
             always @(posedge clock) begin
-                if (reset)
-                    link_ordinary_first[l] <= 1'b0;
-                else
-                    link_ordinary_first[l] <= ordinary_wanted;
+                if (settle_now) begin
+                    for (e = 0; e < 4; e = e + 1)
+                        barrier[12*e +: 4] <= 4'd0;
+                end else if (settled && fresh && expedite) begin
+                    barrier[12*barrier_entry +: 12] <= {ordinary_popped, barrier_mask};
+                end
             end
+
+            assign link_expedite_barrier[48*l+47:48*l] = barrier;
         end
     endgenerate
 

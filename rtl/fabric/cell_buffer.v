@@ -4,9 +4,11 @@
 // Eight ordinary slots and four expedite slots of 8 words hold whole cells, each kind used in
 // ring order. The SRAM side writes payload words as they are read and commits a cell with its
 // header; payload words beyond the header's word count read back as zero. Commit and release
-// pointers count cells and cross as gray code. A fabric-side reset walks both read pointers up to the write
-// pointer one cell per cycle, counting every flushed cell as started, so the started counts
-// stay gray-safe and the core's link room comes back.
+// pointers count cells and cross as gray code. The oldest expedited cell waits while its barrier
+// names an ordinary cell that has not started, and that cell is then taken out of ring order; it
+// counts as started, and its slot is released, when ring order reaches it. A fabric-side reset walks
+// both read pointers up to the write pointer one cell per cycle, counting every flushed cell as
+// started, so the started counts stay gray-safe and the core's link room comes back.
 module cell_buffer (
     // SRAM side
     input  wire        write_clock,
@@ -26,6 +28,7 @@ module cell_buffer (
     // fabric side
     input  wire        read_clock,
     input  wire        read_reset,
+    input  wire [47:0] expedite_barrier,
     output wire        ordinary_available,
     output wire        expedite_available,
     input  wire        advance,
@@ -150,8 +153,9 @@ module cell_buffer (
     wire [3:0] write_pointer          = gray_to_binary(write_gray_sync);
     wire [2:0] expedite_write_pointer = gray3_to_binary(write_expedite_gray_sync);
 
-    // fabric side pointers: start counts cells taken, release follows it by the cell on the wire
-    reg [3:0] start_pointer;
+    // fabric side pointers
+    reg [7:0] order_pointer;
+    reg [7:0] jumped;
     reg [3:0] release_pointer;
     reg [2:0] expedite_start_pointer;
     reg [2:0] expedite_release_pointer;
@@ -162,7 +166,8 @@ module cell_buffer (
     reg       expedite_start;
 
     initial begin
-        start_pointer            = 4'd0;
+        order_pointer            = 8'd0;
+        jumped                   = 8'd0;
         release_pointer          = 4'd0;
         release_gray             = 4'd0;
         expedite_start_pointer   = 3'd0;
@@ -174,11 +179,75 @@ module cell_buffer (
         expedite_start   = 1'b0;
     end
 
-    assign ordinary_available = write_pointer != start_pointer;
-    assign expedite_available = expedite_write_pointer != expedite_start_pointer;
+    wire [3:0] ring_waiting       = write_pointer - order_pointer[3:0];
+    wire       ring_front_jumped  = jumped[order_pointer[2:0]];
+    wire       expedite_committed_front = expedite_write_pointer != expedite_start_pointer;
 
-    wire take_o = advance && take_ordinary && ordinary_available;
-    wire take_e = advance && take_expedite && expedite_available;
+    // barrier of the oldest expedited slot
+    reg  [11:0] barrier_front;
+    wire [7:0]  barrier_base = barrier_front[11:4];
+    wire [3:0]  barrier_mask = barrier_front[3:0];
+
+    always @(posedge read_clock)
+        barrier_front <= expedite_barrier[12*expedite_start_pointer[1:0] +: 12];
+
+    // A barrier cell is pending while ring order has not passed it and it has not been taken
+    // out of order.
+    reg  [3:0]  barrier_pending;
+    reg  [3:0]  barrier_committed;
+    reg  [31:0] barrier_ordinals;
+    reg  [7:0]  ordinal;
+    integer     k;
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            ordinal                     = barrier_base + k[7:0];
+            barrier_ordinals[8*k +: 8]  = ordinal;
+            barrier_pending[k]          = barrier_mask[k] && ordinal - order_pointer < 8'd8 &&
+                                          !jumped[ordinal[2:0]];
+            barrier_committed[k]        = ordinal[3:0] - order_pointer[3:0] < ring_waiting;
+        end
+    end
+
+    reg        candidate_committed;
+    reg  [7:0] candidate;
+
+    always @(*) begin
+        candidate_committed = 1'b0;
+        candidate           = order_pointer;
+        for (k = 3; k >= 0; k = k - 1)
+            if (barrier_pending[k]) begin
+                candidate_committed = barrier_committed[k];
+                candidate           = barrier_ordinals[8*k +: 8];
+            end
+    end
+
+    // The choice is registered. Between word 25 and the take its inputs only move towards more
+    // committed and more started cells, and a take comes 32 cycles before the next choice. An entry
+    // is fresh only once its expedited cell is committed; before that it can be four cells old and
+    // name ordinals that have come round again, so it steers no ordinary cell.
+    reg        blocked;
+    reg        target_valid;
+    reg  [7:0] target;
+
+    always @(posedge read_clock) begin
+        blocked <= |barrier_pending;
+        if (|barrier_pending && expedite_committed_front && candidate_committed) begin
+            target_valid <= 1'b1;
+            target       <= candidate;
+        end else begin
+            target_valid <= ring_waiting != 4'd0 && !ring_front_jumped;
+            target       <= order_pointer;
+        end
+    end
+
+    assign ordinary_available = target_valid;
+    assign expedite_available = expedite_committed_front && !blocked;
+
+    wire take_o   = advance && take_ordinary && ordinary_available;
+    wire take_e   = advance && take_expedite && expedite_available;
+    wire in_order = take_o && target == order_pointer;
+    wire skip     = !in_order && ring_waiting != 4'd0 && ring_front_jumped;
 
     // The read pointers live through a reset, so the reset steers them only after two flip-flops of this clock.
     (* async_reg = "true" *) reg [1:0] read_reset_stages;
@@ -189,38 +258,51 @@ module cell_buffer (
     always @(posedge read_clock)
         read_reset_stages <= {read_reset_stages[0], read_reset};
 
+    // A slot is released once ring order has passed it and it is not on the wire.
+    wire release_ready = release_pointer != order_pointer[3:0] &&
+                         (read_reset_clocked || !current_valid || current_expedite ||
+                          current_slot[2:0] != release_pointer[2:0]);
+
     always @(posedge read_clock) begin
+        if (release_ready) begin
+            release_pointer <= release_pointer + 4'd1;
+            release_gray    <= binary_to_gray(release_pointer + 4'd1);
+        end
+
         if (read_reset_clocked) begin
             current_valid <= 1'b0;
-            if (ordinary_available)
-                start_pointer <= start_pointer + 4'd1;
-            if (release_pointer != start_pointer) begin
-                release_pointer <= release_pointer + 4'd1;
-                release_gray    <= binary_to_gray(release_pointer + 4'd1);
+            if (ring_waiting != 4'd0) begin
+                order_pointer                 <= order_pointer + 8'd1;
+                jumped[order_pointer[2:0]]    <= 1'b0;
             end
-            if (expedite_available)
+            if (expedite_committed_front)
                 expedite_start_pointer <= expedite_start_pointer + 3'd1;
             if (expedite_release_pointer != expedite_start_pointer) begin
                 expedite_release_pointer <= expedite_release_pointer + 3'd1;
                 expedite_release_gray    <= binary_to_gray3(expedite_release_pointer + 3'd1);
             end
-        end else if (advance) begin
-            if (current_valid && !current_expedite) begin
-                release_pointer <= release_pointer + 4'd1;
-                release_gray    <= binary_to_gray(release_pointer + 4'd1);
+        end else begin
+            if (skip) begin
+                order_pointer              <= order_pointer + 8'd1;
+                jumped[order_pointer[2:0]] <= 1'b0;
             end
-            if (current_valid && current_expedite) begin
-                expedite_release_pointer <= expedite_release_pointer + 3'd1;
-                expedite_release_gray    <= binary_to_gray3(expedite_release_pointer + 3'd1);
-            end
-            current_valid    <= take_o || take_e;
-            current_expedite <= take_e;
-            if (take_e) begin
-                current_slot           <= {EXPEDITE_BASE, expedite_start_pointer[1:0]};
-                expedite_start_pointer <= expedite_start_pointer + 3'd1;
-            end else if (take_o) begin
-                current_slot  <= {1'b0, start_pointer[2:0]};
-                start_pointer <= start_pointer + 4'd1;
+            if (advance) begin
+                if (current_valid && current_expedite) begin
+                    expedite_release_pointer <= expedite_release_pointer + 3'd1;
+                    expedite_release_gray    <= binary_to_gray3(expedite_release_pointer + 3'd1);
+                end
+                current_valid    <= take_o || take_e;
+                current_expedite <= take_e;
+                if (take_e) begin
+                    current_slot           <= {EXPEDITE_BASE, expedite_start_pointer[1:0]};
+                    expedite_start_pointer <= expedite_start_pointer + 3'd1;
+                end else if (take_o) begin
+                    current_slot <= {1'b0, target[2:0]};
+                    if (in_order)
+                        order_pointer <= order_pointer + 8'd1;
+                    else
+                        jumped[target[2:0]] <= 1'b1;
+                end
             end
         end
     end
@@ -231,10 +313,10 @@ module cell_buffer (
     // simulation before the first reset then leaves it unchanged, where an adder would keep the unknown.
     always @(posedge read_clock) begin
         if (read_reset_clocked) begin
-            ordinary_start <= ordinary_available;
-            expedite_start <= expedite_available;
+            ordinary_start <= ring_waiting != 4'd0;
+            expedite_start <= expedite_committed_front;
         end else begin
-            ordinary_start <= take_o && !take_e;
+            ordinary_start <= (in_order && !take_e) || skip;
             expedite_start <= take_e;
         end
         if (ordinary_start)

@@ -2,10 +2,9 @@
 `default_nettype none
 
 // After reset the link sends TRAINING_SLOTS training slots and then declares itself up. Each
-// later slot carries the oldest expedited cell if one is committed, else the next ordinary cell,
-// else idle. While the core asks for ordinary cells first, because an expedited copy waits for
-// one of them, an ordinary cell goes ahead. The choice is made at word 25 of the previous slot, so
-// that the cell's header can be read from the cell buffer (three cycles) and loaded by word 31.
+// later slot carries the oldest expedited cell if the cell buffer offers it, else the ordinary cell
+// that the buffer offers, else idle. The choice is made at word 25 of the previous slot, so that the
+// cell's header can be read from the cell buffer (three cycles) and loaded by word 31.
 module fabric_transmitter #(
     parameter TRAINING_SLOTS = 64
 ) (
@@ -15,7 +14,6 @@ module fabric_transmitter #(
     // cell buffer
     input  wire        ordinary_available,
     input  wire        expedite_available,
-    input  wire        ordinary_first,
     output reg         advance,
     output reg         take_ordinary,
     output reg         take_expedite,
@@ -42,17 +40,6 @@ module fabric_transmitter #(
 
     wire training = training_count < TRAINING_SLOTS;
 
-    wire ordinary_first_sync;
-
-    sync_bit ordinary_first_crossing (
-        .clock    (clock),
-        .reset    (1'b0),
-        .data_in  (ordinary_first),
-        .data_out (ordinary_first_sync)
-    );
-
-    wire choose_expedite = expedite_available && !(ordinary_first_sync && ordinary_available);
-
     initial cells_sent = 32'd0;
 
     // slot sequence
@@ -69,8 +56,8 @@ module fabric_transmitter #(
         end else begin
             position      <= position + 5'd1;
             advance       <= position == DECIDE;
-            take_expedite <= position == DECIDE && !training && choose_expedite;
-            take_ordinary <= position == DECIDE && !training && !choose_expedite && ordinary_available;
+            take_expedite <= position == DECIDE && !training && expedite_available;
+            take_ordinary <= position == DECIDE && !training && !expedite_available && ordinary_available;
 
             if (position == DECIDE) begin
                 if (training) begin

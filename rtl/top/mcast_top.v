@@ -267,7 +267,7 @@ module mcast_top (
     wire [3:0]  link_up_core;
     wire [31:0] link_ordinary_started_core;
     wire [31:0] link_expedite_started_core;
-    wire [3:0]  link_ordinary_first_core;
+    wire [191:0] link_expedite_barrier_core;
     wire        bus_valid;
     wire        bus_write;
     wire [15:0] bus_address;
@@ -296,7 +296,7 @@ module mcast_top (
         .credit_link_up(credit_link_up_core),
         .link_up(link_up_core), .link_ordinary_started(link_ordinary_started_core),
         .link_expedite_started(link_expedite_started_core),
-        .link_ordinary_first(link_ordinary_first_core),
+        .link_expedite_barrier(link_expedite_barrier_core),
         .bus_valid(bus_valid), .bus_write(bus_write), .bus_address(bus_address),
         .bus_write_data(bus_write_data), .bus_done(bus_done), .bus_read_data(bus_read_data),
         .core_ready(core_ready), .interrupt_quarantine(interrupt_quarantine), .interrupt_ecc(interrupt_ecc),
@@ -532,6 +532,7 @@ module mcast_top (
                 .expedite_committed(buffer_expedite_committed[3*link+2:3*link]),
                 .expedite_released(buffer_expedite_released[3*link+2:3*link]),
                 .read_clock(link_clock[link]), .read_reset(reset_link[link]),
+                .expedite_barrier(link_expedite_barrier_core[48*link+47:48*link]),
                 .ordinary_available(ordinary_available), .expedite_available(expedite_available),
                 .advance(advance), .take_ordinary(take_ordinary), .take_expedite(take_expedite),
                 .read_word(read_word), .read_data(read_data),
@@ -541,7 +542,6 @@ module mcast_top (
             fabric_transmitter transmitter (
                 .clock(link_clock[link]), .reset(reset_link[link]),
                 .ordinary_available(ordinary_available), .expedite_available(expedite_available),
-                .ordinary_first(link_ordinary_first_core[link]),
                 .advance(advance), .take_ordinary(take_ordinary), .take_expedite(take_expedite),
                 .read_word(read_word), .read_data(read_data),
                 .link_word(link_words[16*link+15:16*link]), .link_up(link_up[link]),
