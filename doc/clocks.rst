@@ -556,6 +556,7 @@ Cell buffer, links 0 and 1          SRAM, fabric right  cells, 8 + 4 slots     c
 Cell buffer, links 2 and 3          SRAM, fabric left   cells, 8 + 4 slots     cell_buffer gray pointers
 Cells started, links 0 to 3         fabric, core        2 x 8-bit per link     counter_sync
 Expedite barriers, links 0 to 3     core, fabric        4 x 12 bits per link   held, read after commit
+SRAM flush, links 0 to 3            SRAM, fabric        1 toggle               two flops, two more
 Credit FIFO                         credit, core        credit messages        async_fifo
 Core flush request, acknowledge     core, SRAM          request, epoch         four-phase handshake
 SRAM reset escalation               SRAM, core          1 reset request        reset_sync of the core
@@ -669,6 +670,10 @@ Expedite barriers, links 0, 1       clock_core          clock_fabric_right  fabr
                                                                             fabric_link[1].buffer.barrier_front*
 Expedite barriers, links 2, 3       clock_core          clock_fabric_left   fabric_link[2].buffer.barrier_front*                held   16.0
                                                                             fabric_link[3].buffer.barrier_front*
+SRAM flush, links 0, 1              clock_sram          clock_fabric_right  fabric_link[0].buffer.flush_meta*                   bits   6.67
+                                                                            fabric_link[1].buffer.flush_meta*
+SRAM flush, links 2, 3              clock_sram          clock_fabric_left   fabric_link[2].buffer.flush_meta*                   bits   6.67
+                                                                            fabric_link[3].buffer.flush_meta*
 Credit FIFO                         clock_credit        clock_core          credit_fifo.write_gray_meta*                        gray   10.0
                                                                             credit_fifo.writer_flag.*
                                                                             credit_fifo.request_flag.*

@@ -994,8 +994,8 @@ Drop threshold write and an admission
 
 Pick against a queue load or wake-up
    A pick is taken only while pick_ready is high. pick_ready is low while a load result or wake-up waits,
-   unless the head copy of some queue is expedited and can be picked (its queue offered, queue_credit_ok and
-   queue_clear high, its link up). Then picks go first and the side operations take the cycles without a pick.
+   unless the head copy of some queue is expedited and can be picked (its queue offered, queue_credit_ok
+   high, its link up). Then picks go first and the side operations take the cycles without a pick.
    Either order gives the same result for one queue, because a queue is ready for a pick only once its load is
    written, and a wake-up that meets a loaded queue changes nothing. The wake-up of an expedited copy is taken
    before every waiting ordinary wake-up. On the pool's write port an enqueue goes before a free-list push,

@@ -615,22 +615,36 @@ at the fabric, without holding the pick back until the cell has started.
 
 The scheduler lists each link's ordinary cells between pick and start in pick order, at most four, and the
 n-th cell of a link to start in ring order is the n-th it picked. When it commits an expedited pick it
-writes the barrier: the link's ordinary started count at which the oldest listed cell starts (base, 8 bits)
-and a mask of the listed cells, oldest first, that belong to the pick's queue (4 bits). The four entries of a
-link are indexed by the link's expedite started count modulo 4 at which the expedited cell starts, and a
-mask of zero is no barrier. An entry is written at least one expedited start before it is read again,
-because at most three expedited cells are in flight. The entries live through a core reset, because cells
-committed before it still leave, but the reset's SRAM flush can drop the read of a barrier cell. The
-scheduler therefore clears a link's masks when the link settles after the reset. By then every barrier cell
-that was committed has started, since the link was up and its started counts still for 64 cycles.
+writes the barrier: the link's ordinary started count at which the oldest listed cell starts (base, 8 bits,
+the count before that start) and a mask of the listed cells, oldest first, that belong to the pick's queue
+(4 bits). Base and mask come from the list of one cycle. The four entries of a link are indexed by the
+link's expedite started count modulo 4 at which the expedited cell starts, and a mask of zero is no barrier.
+An entry is rewritten only after its cell has started, because at most three expedited cells are in flight,
+and it has no reset, because cells committed before a core reset still leave after it.
 
 The cell buffer keeps the ring position of its ordinary cells as an 8-bit count, the one it reports as
-ordinary_started. While the oldest committed expedited cell has a barrier cell that has not started, that
-expedited cell is not offered to the transmitter, and the oldest such barrier cell is offered as the next
-ordinary cell as soon as it is committed, out of ring order if need be. Otherwise the ordinary ring is sent in order. Every barrier cell of one queue leaves in order,
-since the oldest goes first, and cells of other queues keep their ring order. A cell sent out of ring order
-counts in ordinary_started, and frees its slot, only when ring order reaches it, so the started count and
-the scheduler's list stay in step, and the link's room comes back a little later than the cell started.
+ordinary_started, and a sent flag per ordinary slot. A barrier cell has started once ring order has passed
+it or it has been sent out of ring order. Positions are compared modulo 256 and only within the eight
+slots ahead of ring order. While the oldest committed expedited cell has a barrier cell that has not
+started, that expedited cell is not offered to the transmitter, and the oldest such barrier cell is offered
+as the next ordinary cell as soon as it is committed, out of ring order if need be. Until it is committed,
+the ring's next ordinary cell is offered, which costs the run nothing, because the held expedited cell
+could not use the slot either. Otherwise the ordinary ring is sent in order. Every barrier cell of one queue
+leaves in order, since the oldest goes first, and cells of other queues keep their ring order. When ring
+order reaches a cell that was sent out of order it steps over it, one cell per fabric cycle, and only then
+counts it in ordinary_started and releases its slot, so the started count and the scheduler's list stay in
+step. The step takes no slot. The link's room, and the queue's in-flight flag that a flush walk, a link
+reset cut and a resynchronization drain wait for, therefore come back only when ring order catches up,
+which under a run can take microseconds.
+
+A core reset's SRAM flush can drop the read of a barrier cell, whose position then never fills with the
+cell named. The SRAM controller therefore toggles a flag once the flush has drained, after the last commit
+of the old epoch, and the flag reaches each cell buffer through two flip-flops and two more, behind that
+commit's pointer. For the expedited cells committed by then, positions that were not committed are taken as
+started. Those cells leave before the link settles again, so the scheduler, which follows the started
+counts until it settles, has seen them when it picks again. The reads that an SRAM reset loses, and reads
+of picks that the core made in the few cycles before its own reset follows, shift the ring against the
+scheduler's list until that flush, and a barrier can name the wrong cell in that time.
 
 Up to three expedited cells per link may be between their pick and their start. A place frees when the
 scheduler sees a start, and the next expedited cell then reaches the buffer about 0.51 µs later at most (the
@@ -787,12 +801,14 @@ When the previous copy's last cell (the previous cell) was picked before the pac
 waits for the wire, the copy is picked with a barrier as soon as its own steps end, and its read overlaps the
 previous cell's wait. With no other expedited cell on the link, the previous cell starts in ring order within
 1.02 µs of its pick (three ordinary cells listed ahead of it and the cell on the wire, which is what link room
-is sized for), so within 1.02 µs of the packet's last byte. The copy's cell is ready for the transmitter no
-earlier than 1.01 µs after that byte (the idle path of the table above less the wait for the slot boundary
-and the serializer). If the previous cell has not started by then, the barrier sends it at the next choice
-and the copy's cell at the one after, at most 1.28 µs after the byte, or 1.40 µs at the wire. Under load
-the copy's cell is ready later and the previous cell has started by then. The worst case is therefore the
-1.96 µs of the table above.
+is sized for), so within 1.02 µs of the packet's last byte. If the previous cell has not started when the
+copy's cell is the oldest expedited cell at a choice, the barrier sends the previous cell at that choice and
+the copy's cell at the next. That choice came before the previous cell's start in ring order, so the copy is
+chosen within 1.28 µs of the byte, or at its own choice if the previous cell had started, and either way
+leaves within the 1.40 µs and 1.96 µs of the table above.
+
+A previous cell picked after the packet's last byte leaves the queue not empty at that byte, and the budget
+does not apply. The copy is then ordinary if its enqueue still finds the queue holding the previous copy.
 
 Runs of fanout-one packets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -820,18 +836,21 @@ left free, nothing is added. The link's other ordinary cells are never sent ahea
 are listed.
 
 Each barrier cell sent in place of a cell of the run adds 0.256 µs to that cell and to the cells behind it,
-and the run wins back at least 0.024 µs with every packet after it. On an idle engine R is 1.01 µs, so a
-cell of the run is chosen within 1.27 µs of its last byte and leaves at 1.40 µs. A cell behind one barrier
-cell then leaves within 1.66 µs, and behind two within 1.91 µs. A stretch of a run into which two copies with
-one barrier cell each arrive (or one copy whose queue has two ordinary cells listed) therefore meets 2 µs on
-an idle engine. A third barrier cell within seven packets of the first would not.
+and the run wins back at least 0.024 µs with every packet after it (0.28 µs a frame against 0.256 µs a
+slot). On an idle engine R is 1.01 µs, so a cell of the run is chosen within 1.29 µs of its last byte (R,
+the commit's crossing and one slot) and leaves at 1.40 µs. A cell behind one barrier cell then leaves within
+1.66 µs, and behind two within 1.91 µs. Two copies with one barrier cell each (or one copy whose queue has
+two ordinary cells listed) therefore meet 2 µs on an idle engine wherever they fall in a run. A third
+barrier cell within six packets of the first would not, and over a long run the cells keep their slack only
+while barrier cells come at most one per eleven packets.
 
 These derivations leave out some things, which are not bounded here:
 
 * A run under load. The waits of the splitter, queue manager and scheduler (0.56 µs) fall on the first
   packets of a run, because the run itself keeps the ingress link busy, but a packet hit by them has no
   slack left, and a barrier cell sent ahead of it can take it to 2.22 µs.
-* More than two barrier cells in one stretch of a run, as above.
+* More than two barrier cells within six packets of a run, or more than one per eleven packets over a long
+  run, as above.
 * The reads of the link's ordinary cells. The previous cell's 1.02 µs assumes that the SRAM controller
   reads the cells ahead of it before their slots come, as link room is sized for, and a barrier cell that
   is not yet in the buffer when the copy is the oldest expedited cell holds the copy until it is.
@@ -882,8 +901,8 @@ Budgets
      - 1.40 µs at worst on an idle engine and 1.96 µs under load, the same when the queue's previous cell
        still waits for the wire, and the same 1.96 µs for every packet of a run into empty queues of one link,
        derived step by step in Expedited first cells. Copies whose previous ordinary cells wait behind a run
-       send those cells with barriers, and up to two barrier cells in one stretch of a run meet 2 µs on an
-       idle engine (1.91 µs); under load they are not bounded
+       send those cells with barriers, and two barrier cells anywhere in a run meet 2 µs on an idle engine
+       (1.91 µs); more of them close together, or under load, are not bounded
    * - Resume after the ingress or credit clock returns
      - 100 µs
      - 10 µs of clock check, then training (ingress) or alignment and a full refresh (credit), within 60 µs

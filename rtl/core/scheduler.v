@@ -536,9 +536,7 @@ module scheduler #(
 
             // Barrier of each expedited pick: the started count of the oldest listed ordinary cell and
             // which listed cells belong to the pick's queue. The entries have no reset, because cells
-            // committed before a core reset still leave after it. The SRAM flush of a core reset can
-            // drop the read of a barrier cell, so the masks clear when the link settles again. By then
-            // every barrier cell that was committed has started, since the link was up and quiet.
+            // committed before a core reset still leave after it.
             reg  [47:0] barrier;
             wire [1:0]  barrier_entry = expedite_popped[1:0] + expedite_count;
             wire [3:0]  barrier_mask = {ordinary_count > 3'd3 && ordinary_fourth == index,
@@ -549,14 +547,10 @@ module scheduler #(
             initial barrier = 48'd0;
 
             integer e;
-            always @(posedge clock) begin
-                if (settle_now) begin
-                    for (e = 0; e < 4; e = e + 1)
-                        barrier[12*e +: 4] <= 4'd0;
-                end else if (settled && fresh && expedite) begin
-                    barrier[12*barrier_entry +: 12] <= {ordinary_popped, barrier_mask};
-                end
-            end
+            always @(posedge clock)
+                for (e = 0; e < 4; e = e + 1)
+                    if (settled && fresh && expedite && barrier_entry == e[1:0])
+                        barrier[12*e +: 12] <= {ordinary_popped, barrier_mask};
 
             assign link_expedite_barrier[48*l+47:48*l] = barrier;
         end

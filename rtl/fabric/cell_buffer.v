@@ -8,7 +8,9 @@
 // names an ordinary cell that has not started, and that cell is then taken out of ring order; it
 // counts as started, and its slot is released, when ring order reaches it. A fabric-side reset walks
 // both read pointers up to the write pointer one cell per cycle, counting every flushed cell as
-// started, so the started counts stay gray-safe and the core's link room comes back.
+// started, so the started counts stay gray-safe and the core's link room comes back. After an SRAM
+// flush a barrier of an expedited cell committed before it no longer waits for ordinary cells that
+// were not committed by then, because the flush dropped their reads.
 module cell_buffer (
     // SRAM side
     input  wire        write_clock,
@@ -29,6 +31,7 @@ module cell_buffer (
     input  wire        read_clock,
     input  wire        read_reset,
     input  wire [47:0] expedite_barrier,
+    input  wire        flush_toggle,
     output wire        ordinary_available,
     output wire        expedite_available,
     input  wire        advance,
@@ -189,22 +192,61 @@ module cell_buffer (
     wire [3:0]  barrier_mask = barrier_front[3:0];
 
     always @(posedge read_clock)
-        barrier_front <= expedite_barrier[12*expedite_start_pointer[1:0] +: 12];
+        case (expedite_start_pointer[1:0])
+            2'd0:    barrier_front <= expedite_barrier[11:0];
+            2'd1:    barrier_front <= expedite_barrier[23:12];
+            2'd2:    barrier_front <= expedite_barrier[35:24];
+            default: barrier_front <= expedite_barrier[47:36];
+        endcase
+
+    // SRAM flushes, from a toggle that changes after the flush's last commit. The two extra
+    // flops keep the toggle behind that commit's pointer, which crosses beside it.
+    (* async_reg = "true" *) reg flush_meta;
+    (* async_reg = "true" *) reg flush_sync;
+    reg [1:0] flush_late;
+    reg       void_active;
+    reg [7:0] void_limit;
+    reg [2:0] void_expedite_until;
+
+    initial begin
+        flush_meta  = 1'b0;
+        flush_sync  = 1'b0;
+        flush_late  = 2'b00;
+        void_active = 1'b0;
+    end
+
+    always @(posedge read_clock) begin
+        flush_meta <= flush_toggle;
+        flush_sync <= flush_meta;
+        flush_late <= {flush_late[0], flush_sync};
+        if (flush_late[1] != flush_late[0]) begin
+            void_active         <= expedite_committed_front;
+            void_limit          <= order_pointer + {4'd0, ring_waiting};
+            void_expedite_until <= expedite_write_pointer;
+        end else if (expedite_start_pointer == void_expedite_until) begin
+            void_active <= 1'b0;
+        end
+    end
+
+    wire front_old = void_active && expedite_start_pointer != void_expedite_until;
 
     // A barrier cell is pending while ring order has not passed it and it has not been taken
-    // out of order.
+    // out of order, and for a cell committed before a flush only if it was committed by then.
     reg  [3:0]  barrier_pending;
     reg  [3:0]  barrier_committed;
     reg  [31:0] barrier_ordinals;
     reg  [7:0]  ordinal;
+    reg         before_limit;
     integer     k;
 
     always @(*) begin
         for (k = 0; k < 4; k = k + 1) begin
             ordinal                     = barrier_base + k[7:0];
+            before_limit                = ordinal - void_limit >= 8'd128;
             barrier_ordinals[8*k +: 8]  = ordinal;
             barrier_pending[k]          = barrier_mask[k] && ordinal - order_pointer < 8'd8 &&
-                                          !jumped[ordinal[2:0]];
+                                          !jumped[ordinal[2:0]] &&
+                                          !(front_old && !before_limit);
             barrier_committed[k]        = ordinal[3:0] - order_pointer[3:0] < ring_waiting;
         end
     end

@@ -44,6 +44,7 @@ module sram_controller #(
     input  wire                  flush_request,
     output reg                   flush_acknowledge,
     output reg  [1:0]            epoch,
+    output reg                   flush_toggle,
     output reg                   core_reset_request,
 
     // error injection
@@ -745,6 +746,14 @@ module sram_controller #(
         else if (!flush_request_sync)
             flush_acknowledge <= 1'b0;
     end
+
+    // The cell buffers take a flush as the point after which no read of the old epoch commits. The
+    // toggle has no reset, because a reset alone drains nothing.
+    initial flush_toggle = 1'b0;
+
+    always @(posedge clock)
+        if (flush_done)
+            flush_toggle <= !flush_toggle;
 
     // counts
     initial begin

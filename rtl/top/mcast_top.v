@@ -357,6 +357,7 @@ module mcast_top (
     wire        flush_request_sram;
     wire        flush_acknowledge;
     wire [1:0]  flush_epoch;
+    wire        sram_flush_toggle;
 
     counter_sync #(.BITS(16)) writes_done_crossing (
         .source_clock(clock_sram), .source_count(sram_writes_done),
@@ -465,6 +466,7 @@ module mcast_top (
         .completion_valid(completion_write_valid), .completion_ready(completion_write_ready),
         .completion_data(completion_write_data), .completion_reader_reset(completion_reader_reset),
         .flush_request(flush_request_sram), .flush_acknowledge(flush_acknowledge), .epoch(flush_epoch),
+        .flush_toggle(sram_flush_toggle),
         .core_reset_request(sram_core_reset_request),
         .inject_arm(sram_inject_armed), .inject_double(sram_inject_double),
         .inject_bit0(sram_inject_bit0), .inject_bit1(sram_inject_bit1), .inject_applied(sram_inject_applied),
@@ -533,6 +535,7 @@ module mcast_top (
                 .expedite_released(buffer_expedite_released[3*link+2:3*link]),
                 .read_clock(link_clock[link]), .read_reset(reset_link[link]),
                 .expedite_barrier(link_expedite_barrier_core[48*link+47:48*link]),
+                .flush_toggle(sram_flush_toggle),
                 .ordinary_available(ordinary_available), .expedite_available(expedite_available),
                 .advance(advance), .take_ordinary(take_ordinary), .take_expedite(take_expedite),
                 .read_word(read_word), .read_data(read_data),

@@ -1467,8 +1467,8 @@ module tb_queue_manager;
             wait_cycles(40);
             if (queue_expedite[18])
                 error("expedited without a credit");
-            // a cell in flight: expedited all the same, but while it waits, picks pause for a
-            // wake-up as they do without an expedited head
+            // a cell in flight: expedited all the same, and the head can be picked with a barrier,
+            // so picks go on past a waiting wake-up
             pick_mode = 0;
             queue_clear[19] = 1'b0;
             make_descriptor(100, d);
@@ -1483,9 +1483,9 @@ module tb_queue_manager;
                 @(posedge clock);
                 paused = paused + !pick_ready;
             end
-            if (paused == 0)
-                error("picks not paused for a wake-up while the expedited head waits for its queue");
-            // once its queue is clear, the expedited head keeps picks going
+            if (paused != 0)
+                error("picks paused for a wake-up while an expedited head with a cell of its queue in flight can be picked");
+            // and so they do once its queue is clear
             queue_clear[19] = 1'b1;
             wait_cycles(4);
             paused = 0;

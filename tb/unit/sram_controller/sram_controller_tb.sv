@@ -38,6 +38,7 @@ module sram_controller_tb;
     logic        flush_request = 1'b0;
     logic        flush_acknowledge;
     logic [1:0]  epoch;
+    logic        flush_toggle;
     logic        core_reset_request;
     logic        inject_arm = 1'b0;
     logic        inject_double = 1'b0;
@@ -641,9 +642,24 @@ module sram_controller_tb;
         end
     endtask
 
+    // The flush toggle flips once per flush, after the last cell header of the old epoch.
+    logic toggle_seen = 1'b0;
+    logic toggle_armed = 1'b0;
+
+    always @(posedge clock) begin
+        if (toggle_armed && flush_toggle != toggle_seen && |buffer_header_write)
+            error("cell header written in the cycle the flush toggle changed or later");
+        if (!toggle_armed)
+            toggle_seen <= flush_toggle;
+    end
+
     task automatic do_flush;
         integer guard;
+        logic   toggle_before;
         begin
+            toggle_before = flush_toggle;
+            toggle_seen   = flush_toggle;
+            toggle_armed  = 1'b1;
             flush_window = 1'b1;
             @(negedge clock);
             flush_request = 1'b1;
@@ -654,6 +670,8 @@ module sram_controller_tb;
             end
             if (guard >= 2000)
                 error("flush not acknowledged");
+            if (flush_toggle == toggle_before)
+                error("flush toggle unchanged at the acknowledge");
             // requests not served before the acknowledge are gone
             drop_pending();
             for (int i = 0; i < 4096; i++)
@@ -669,6 +687,9 @@ module sram_controller_tb;
             end
             if (flush_acknowledge)
                 error("acknowledge did not fall");
+            if (flush_toggle != !toggle_before)
+                error("flush toggle changed more than once in one flush");
+            toggle_armed = 1'b0;
             flush_window = 1'b0;
         end
     endtask
