@@ -9,7 +9,7 @@ mkdir -p "$out"
 
 # Checks where the unit and our reading of the documents disagree, each with its reason
 declare -A known_misses=(
-  ["expedite stale entry"]="an entry left in the FIFO of expedited heads by a head picked behind a blocked front counts again once its queue is loaded again, so that queue is picked ahead of heads loaded before its new head; the specification states this exception, and the check holds the strict load order (seeds 1 and 2)"
+  ["expedite stale entry"]="an entry left in the FIFO of expedited heads by a head picked behind a blocked front counts again once its queue is loaded again, so that queue is picked ahead of heads loaded before its new head; the specification states this exception, and the check holds the strict load order (every seed, in its directed case)"
 )
 
 passed=0; failed=0; missed=0
@@ -25,7 +25,7 @@ fi
 for seed in 1 2 3; do
   log=$out/run_$seed.log
   "$out/obj/tb_scheduler_spec" +seed="$seed" > "$log" 2>&1 || true
-  grep -E "^weights|^starvation:|^longest|^link_ordinary_first:|^previous ordinary|^expedited picks through" "$log" | sed "s/^/seed $seed: /" || true
+  grep -E "^weights|^starvation:|^longest|^previous ordinary|^expedited picks through" "$log" | sed "s/^/seed $seed: /" || true
   tally_run "seed $seed" "$log"
 done
 finish_runs

@@ -23,12 +23,18 @@ module tb_scheduler_spec;
 
     // Expedited cells: three places per link. A head counts as passed over only once it could be picked
     // for longer than the longest wait of a pick (14 cycles behind committed picks) and the pick mask
-    // after its own last pick. The ordinary-first request may follow its cause by a few cycles: the
-    // started count's register and the list pop and in-flight flag (4 cycles), then its own register.
+    // after its own last pick.
     localparam EXPEDITE_PLACES = 3;
     localparam ORDER_SLACK     = 16;
     localparam MASK_CYCLES     = 8;
-    localparam FIRST_LATENCY   = 8;
+
+    // Barrier entries. The documents have the entry written when the pick commits and read only after
+    // the cell is committed, more than 100 ns later, so we want it in place 4 cycles after the pick
+    // leaves the port. A pick may commit 14 cycles before it leaves the port, stalls aside, and the
+    // unit sees a start a few cycles late, so its base may be a started count of up to 24 cycles
+    // without a stall before the pick.
+    localparam BARRIER_LATENCY = 4;
+    localparam BASE_LAG        = 24;
 
     // The documents give no time from a hold to the last pick that may still leave. We allow eight
     // cycles for any hold, and for hold_all, which they do not describe at all.
@@ -42,9 +48,7 @@ module tb_scheduler_spec;
     // Unit under test
     reg          reset = 1;
     reg  [127:0] queue_ready = 0, queue_expedite = 0;
-    reg          expedite_enqueue_valid = 0;
-    reg  [6:0]   expedite_enqueue_queue = 0;
-    wire [3:0]   link_ordinary_first;
+    wire [191:0] link_expedite_barrier;
     wire         pick_valid;
     wire [6:0]   pick_queue;
     wire [11:0]  pick_sequence;
@@ -69,7 +73,6 @@ module tb_scheduler_spec;
     scheduler dut (
         .clock(clock), .reset(reset),
         .queue_ready(queue_ready), .queue_expedite(queue_expedite),
-        .expedite_enqueue_valid(expedite_enqueue_valid), .expedite_enqueue_queue(expedite_enqueue_queue),
         .pick_valid(pick_valid), .pick_queue(pick_queue), .pick_sequence(pick_sequence),
         .pick_ready(pick_ready),
         .credit_valid(credit_valid), .credit_queue(credit_queue), .credit_grant(credit_grant),
@@ -79,7 +82,7 @@ module tb_scheduler_spec;
         .hold_all(hold_all),
         .queue_credit_ok(queue_credit_ok), .queue_clear(queue_clear),
         .event_pick(event_pick), .event_resync(event_resync),
-        .link_ordinary_first(link_ordinary_first)
+        .link_expedite_barrier(link_expedite_barrier)
     );
 
     // Results
@@ -110,15 +113,12 @@ module tb_scheduler_spec;
         return ((value % 4096) + 4096) % 4096;
     endfunction
 
-    // Queue manager side. An expedited copy is reported at its enqueue and shown on queue_expedite
-    // once it is loaded as the head, some cycles later.
+    // Queue manager side. An expedited copy is shown on queue_expedite once it is loaded as the head,
+    // some cycles after its request.
     integer cells[128];
     bit     expedite_flag[128];
     integer load_due[128], load_cells[128], load_time[128];
-    bit     load_reported[128];
-    bit     holds_expedite[128];     // from the report (or the load) to the pick of the expedited cell
-    integer report_requests[$], report_delays[$], report_cells[$];
-    bit     report_silent[$];
+    integer load_requests[$], load_delays[$], load_counts[$];
 
     // Expedited heads that could be picked, in cycles without a stalled pick port
     integer active_cycles = 0;
@@ -149,25 +149,38 @@ module tb_scheduler_spec;
     integer starving_since[128];
     integer eligible_since[128];
 
-    // Cells between pick and start, and between pick and end of serialization
+    // Cells between pick and start as the unit counts them (an ordinary cell sent out of ring order
+    // stays until ring order reaches it), and between pick and end of serialization
     integer ordinary_waiting[128], expedite_waiting[128], before_end[128];
     integer last_start[128], last_end[128];
 
-    // Fabric side. Starts can be withheld per link (start_budget, -1 for none) and per kind.
-    integer fifo_queue[4][$], fifo_ready[4][$], fifo_expedite[4][$];
+    // Fabric side. Starts can be withheld per link (start_budget, -1 for none) and per kind. The
+    // ordinary ring holds every cell not yet counted as started, in pick order, and marks those already
+    // sent out of ring order. Every pick gets a serial number, and each queue keeps the serials of its
+    // cells not yet started.
+    integer fifo_queue[4][$], fifo_ready[4][$], fifo_serial[4][$], fifo_pick[4][$];
+    bit     fifo_sent[4][$];
     integer start_budget[4];
     bit     ordinary_stop[4], expedite_stop[4];
-    bit     honour_ordinary_first = 1;
-    bit     first_seen[4], first_meta[4];
+    integer slot_queue[4][$], slot_ready[4][$], slot_serial[4][$], slot_pick[4][$];
+    integer ring_queue[4][256];
+    integer pick_serial = 0;
+    integer unstarted[128][$];
 
-    // link_ordinary_first against the documents' rule
-    bit     first_expected[4];
-    integer first_changed[4], first_wrong_for[4];
-    integer first_rise_worst = 0, first_fall_worst = 0;
-    bit     first_pending[4];
-    integer listed_before_reset[4];
-    integer recent_start_queue[4][$], recent_start_cycle[4][$];
-    integer slot_queue[4][$], slot_ready[4][$];
+    // Barrier entries: checks due a few cycles after each expedited pick, the expedited cell that owns
+    // each entry with the value it must keep until that cell starts, and each link's started count
+    // over the last cycles
+    integer pending_link[$], pending_entry[$], pending_queue[$], pending_serial[$], pending_due[$];
+    integer pending_count[$], pending_total[$], pending_low[$];
+    bit     pending_trusted[$];
+    integer entry_serial[4][4], entry_value[4][4];
+    bit     entry_wrong[4][4];
+    integer count_cycle[4][$], count_value[4][$];
+    integer active_cycle_at[64];
+
+    // Starts per link, logged for the directed cases
+    bit     start_log_on[4];
+    integer start_log_queue[4][$], start_log_kind[4][$], start_log_cycle[4][$];
     integer next_slot[4];
     integer wire_queue[4], wire_end[4];
     bit     wire_lost[4];
@@ -257,9 +270,9 @@ module tb_scheduler_spec;
         if (expedited) begin
             check(slot_queue[n].size() < EXPEDITE_PLACES, "expedite places",
                   $sformatf("link %0d: expedited cell picked with %0d expedited cells between pick and start", n, slot_queue[n].size()));
-            check(ordinary_waiting[q] == 0, "expedite order",
-                  $sformatf("queue %0d: expedited first cell picked while an ordinary cell of its queue waits to start", q));
             if (expedite_waiting[q] != 0) note("expedited pick behind its own expedited cell");
+            if (ordinary_waiting[q] != 0) note("expedited pick behind its own ordinary cell");
+            take_barrier(q);
             if (slot_queue[n].size() == EXPEDITE_PLACES - 1) note("three expedited cells in flight");
             note("expedited pick");
 
@@ -344,18 +357,87 @@ module tb_scheduler_spec;
         cells[q]--;
         picks_on_link[n]++;
         before_end[q]++;
+        unstarted[q].push_back(pick_serial);
         if (expedited) begin
             expedite_flag[q] = 0;
-            holds_expedite[q] = 0;
             clear_round_robin(q);
             expedite_waiting[q]++;
             slot_queue[n].push_back(q);
             slot_ready[n].push_back(cycle + $urandom_range(40, 20));
+            slot_serial[n].push_back(pick_serial);
+            slot_pick[n].push_back(cycle);
         end else begin
             ordinary_waiting[q]++;
+            ring_queue[n][(ordinary_count[n] + fifo_queue[n].size()) % 256] = q;
             fifo_queue[n].push_back(q);
             fifo_ready[n].push_back(cycle + $urandom_range(50, 25));
+            fifo_serial[n].push_back(pick_serial);
+            fifo_pick[n].push_back(cycle);
+            fifo_sent[n].push_back(0);
         end
+        pick_serial++;
+    endtask
+
+    // The barrier an expedited pick of q must write: its entry is the link's expedite started count
+    // at which the cell starts, and it names the listed ordinary cells of q. The check itself waits
+    // until the entry is due.
+    task automatic take_barrier(input integer q);
+        automatic integer n = link_of(q);
+        automatic integer window_start = active_cycles > BASE_LAG ? active_cycle_at[(active_cycles - BASE_LAG) % 64] : 0;
+        automatic integer low = ordinary_count[n];
+        automatic bit trusted = 1, named = 0;
+        for (integer i = count_cycle[n].size() - 1; i >= 0; i--) begin
+            low = count_value[n][i];
+            if (count_cycle[n][i] <= window_start) break;
+        end
+        // cells listed before a core reset are unknown to the unit
+        foreach (fifo_pick[n][i]) if (fifo_pick[n][i] <= reset_release) trusted = 0;
+        foreach (slot_pick[n][i]) if (slot_pick[n][i] <= reset_release) trusted = 0;
+        foreach (fifo_queue[n][i]) if (fifo_queue[n][i] == q) named = 1;
+        pending_link.push_back(n);
+        pending_entry.push_back((expedite_count[n] + slot_queue[n].size()) % 4);
+        pending_queue.push_back(q);
+        pending_serial.push_back(pick_serial);
+        pending_due.push_back(cycle + BARRIER_LATENCY);
+        pending_count.push_back(ordinary_count[n]);
+        pending_total.push_back(ordinary_count[n] + fifo_queue[n].size());
+        pending_low.push_back(low);
+        pending_trusted.push_back(trusted);
+        if (named) note("expedited pick with a barrier");
+        if (named && fifo_queue[n][0] != q) note("barrier behind another queue's cell");
+    endtask
+
+    // The entry against the list at the pick. The base is a started count of the window, every listed
+    // cell of q lies within base to base + 3, and bit k is set exactly when cell base + k was picked
+    // before the expedited cell and belongs to q. A mask of zero needs no base.
+    task automatic check_barrier(input integer index);
+        automatic integer n = pending_link[index], e = pending_entry[index], q = pending_queue[index];
+        automatic integer count = pending_count[index], total = pending_total[index], low = pending_low[index];
+        automatic logic [11:0] entry = link_expedite_barrier[48 * n + 12 * e +: 12];
+        automatic integer base = entry[11:4];
+        automatic integer behind = (count - base + 256) % 256;
+        automatic bit good = 1;
+        automatic string list = "";
+        for (integer i = low; i < total; i++) list = {list, $sformatf(" %0d:q%0d", i % 256, ring_queue[n][i % 256])};
+        if (entry[3:0] == 0) begin
+            for (integer i = count; i < total; i++) if (ring_queue[n][i % 256] == q) good = 0;
+        end else begin
+            if (behind > count - low) good = 0;
+            for (integer i = count; i < total; i++)
+                if (ring_queue[n][i % 256] == q && (i - (count - behind) < 0 || i - (count - behind) > 3)) good = 0;
+            for (integer k = 0; k < 4; k++) begin
+                automatic integer i = count - behind + k;
+                automatic bit expected = i < total && ring_queue[n][i % 256] == q;
+                if (entry[k] !== expected) good = 0;
+            end
+        end
+        check(good, "barrier",
+              $sformatf("link %0d entry %0d for queue %0d: base %0d mask %b, started count %0d (%0d in the window), listed:%s",
+                        n, e, q, base, entry[3:0], count % 256, low % 256, list));
+        entry_serial[n][e] = pending_serial[index];
+        entry_value[n][e] = entry;
+        entry_wrong[n][e] = 0;
+        note("barrier entry checked");
     endtask
 
     // A hold of one queue seen by the unit at this edge
@@ -421,7 +503,10 @@ module tb_scheduler_spec;
         if (!hold_all) hold_all_since = 0;
 
         if (pick_valid && !pick_ready) stalled_cycles++;
-        else active_cycles++;
+        else begin
+            active_cycles++;
+            active_cycle_at[active_cycles % 64] = cycle;
+        end
 
         // credit message, applied before a pick in the same cycle
         if (!reset && credit_valid) take_message(credit_queue, port_grant, port_received, hold_now[credit_queue]);
@@ -445,46 +530,71 @@ module tb_scheduler_spec;
             if (!link_up[n]) begin
                 // every cell committed before or during the reset is flushed and counted as started
                 while (fifo_queue[n].size() != 0) begin
-                    automatic integer q = fifo_queue[n].pop_front();
+                    automatic integer q = fifo_queue[n].pop_front(), serial = fifo_serial[n].pop_front();
                     void'(fifo_ready[n].pop_front());
-                    if (listed_before_reset[n] > 0) listed_before_reset[n]--;
-                    ordinary_waiting[q]--; before_end[q]--; last_start[q] = cycle; last_end[q] = cycle;
+                    void'(fifo_pick[n].pop_front());
+                    if (!fifo_sent[n].pop_front()) begin
+                        before_end[q]--;
+                        forget_cell(q, serial);
+                    end
+                    ordinary_waiting[q]--; last_start[q] = cycle; last_end[q] = cycle;
                     ordinary_count[n]++;
                     last_change[n] = cycle;
                 end
                 while (slot_queue[n].size() != 0) begin
-                    automatic integer q = slot_queue[n].pop_front();
+                    automatic integer q = slot_queue[n].pop_front(), serial = slot_serial[n].pop_front();
                     void'(slot_ready[n].pop_front());
+                    void'(slot_pick[n].pop_front());
+                    for (integer e = 0; e < 4; e++) if (entry_serial[n][e] == serial) entry_serial[n][e] = -1;
+                    forget_cell(q, serial);
                     expedite_waiting[q]--; before_end[q]--; last_start[q] = cycle; last_end[q] = cycle;
                     expedite_count[n]++;
                     last_change[n] = cycle;
                 end
             end else if (cycle >= next_slot[n]) begin
-                // the transmitter's choice: an ordinary cell while ordinary cells go first, else the
-                // next expedited cell in pick order, else an ordinary cell
-                automatic bit expedite_ready = slot_queue[n].size() != 0 && slot_ready[n][0] <= cycle &&
-                                               !expedite_stop[n] && start_budget[n] != 0;
-                automatic bit ordinary_ready = fifo_queue[n].size() != 0 && fifo_ready[n][0] <= cycle &&
-                                               !ordinary_stop[n] && start_budget[n] != 0;
+                // The cell buffer's choice. The oldest committed expedited cell goes unless its barrier
+                // names an ordinary cell not yet started. The oldest such cell then goes as soon as it is
+                // committed, out of ring order if need be, and else the ring's next ordinary cell.
+                automatic bit open = start_budget[n] != 0;
+                automatic bit expedite_committed = slot_queue[n].size() != 0 && slot_ready[n][0] <= cycle;
+                automatic logic [11:0] entry = link_expedite_barrier[48 * n + 12 * (expedite_count[n] % 4) +: 12];
+                automatic integer barrier_position = -1, offered = -1;
+                automatic bit blocked = 0;
+                if (expedite_committed)
+                    for (integer k = 0; k < 4; k++)
+                        if (entry[k]) begin
+                            automatic integer position = ((int'(entry[11:4]) + k - ordinary_count[n]) % 256 + 256) % 256;
+                            if (position < 128 && (position >= fifo_queue[n].size() || !fifo_sent[n][position])) begin
+                                blocked = 1;
+                                if (barrier_position < 0) barrier_position = position;
+                            end
+                        end
+                if (barrier_position >= 0 && barrier_position < fifo_queue[n].size() && fifo_ready[n][barrier_position] <= cycle)
+                    offered = barrier_position;
+                else if (fifo_queue[n].size() != 0 && fifo_ready[n][0] <= cycle)
+                    offered = 0;
                 next_slot[n] += SLOT;
-                if (ordinary_ready && expedite_ready && honour_ordinary_first && first_seen[n])
-                    note("ordinary cell sent first ahead of an expedited cell");
-                if (expedite_ready && !(ordinary_ready && honour_ordinary_first && first_seen[n])) begin
-                    automatic integer q = slot_queue[n].pop_front();
+                if (open && blocked) note("expedited cell held by its barrier");
+                if (open && expedite_committed && !blocked && !expedite_stop[n]) begin
+                    automatic integer q = slot_queue[n].pop_front(), serial = slot_serial[n].pop_front();
                     void'(slot_ready[n].pop_front());
+                    void'(slot_pick[n].pop_front());
+                    for (integer e = 0; e < 4; e++)
+                        if (entry_serial[n][e] == serial) begin
+                            check(!entry_wrong[n][e], "barrier held",
+                                  $sformatf("link %0d: entry %0d of queue %0d's expedited cell changed before it started", n, e, q));
+                            entry_serial[n][e] = -1;
+                        end
+                    start_cell(n, q, serial, 1);
                     expedite_waiting[q]--;
                     expedite_count[n]++;
+                    last_change[n] = cycle;
                     wire_queue[n] = q;
-                end else if (ordinary_ready) begin
-                    automatic integer q = fifo_queue[n].pop_front();
-                    void'(fifo_ready[n].pop_front());
-                    if (listed_before_reset[n] > 0) listed_before_reset[n]--;
-                    else begin
-                        recent_start_queue[n].push_back(q);
-                        recent_start_cycle[n].push_back(cycle);
-                    end
-                    ordinary_waiting[q]--;
-                    ordinary_count[n]++;
+                end else if (open && offered >= 0 && !ordinary_stop[n]) begin
+                    automatic integer q = fifo_queue[n][offered];
+                    if (offered != 0) note("barrier cell sent out of ring order");
+                    fifo_sent[n][offered] = 1;
+                    start_cell(n, q, fifo_serial[n][offered], 0);
                     wire_queue[n] = q;
                 end
                 if (wire_queue[n] >= 0) begin
@@ -494,60 +604,62 @@ module tb_scheduler_spec;
                     wire_lost[n] = lose_next[q] > 0;
                     if (lose_next[q] > 0) lose_next[q]--;
                     last_start[q] = cycle;
+                end
+
+                // a cell sent out of ring order is counted when ring order reaches it
+                while (fifo_queue[n].size() != 0 && fifo_sent[n][0]) begin
+                    automatic integer q = fifo_queue[n].pop_front();
+                    void'(fifo_sent[n].pop_front());
+                    void'(fifo_ready[n].pop_front());
+                    void'(fifo_serial[n].pop_front());
+                    void'(fifo_pick[n].pop_front());
+                    ordinary_waiting[q]--;
+                    ordinary_count[n]++;
+                    last_start[q] = cycle;
                     last_change[n] = cycle;
                 end
             end
             ordinary_started[n] <= 8'(ordinary_count[n]);
             expedite_started[n] <= 8'(expedite_count[n]);
-            first_seen[n] = first_meta[n];
-            first_meta[n] = link_ordinary_first[n];
             if (slot_queue[n].size() >= EXPEDITE_PLACES) place_free_since[n] = cycle + 1;
             if (drained_at[n] < 0 && link_up[n] && !reset &&
                 cycle - ((last_change[n] > reset_release) ? last_change[n] : reset_release) >= QUIET)
                 drained_at[n] = cycle;
+
+            if (count_value[n].size() == 0 || count_value[n][count_value[n].size() - 1] != ordinary_count[n]) begin
+                count_cycle[n].push_back(cycle);
+                count_value[n].push_back(ordinary_count[n]);
+            end
+            while (count_cycle[n].size() > 1 && count_cycle[n][1] < cycle - 5000) begin
+                void'(count_cycle[n].pop_front());
+                void'(count_value[n].pop_front());
+            end
         end
 
-        // link_ordinary_first: high exactly while an ordinary cell of the link is between pick and start
-        // and its queue holds an expedited copy. Cells listed before a core reset are unknown to the unit.
-        // The unit sees a start a few cycles late, so it may also be high for a cell that started in the
-        // last FIRST_LATENCY cycles.
-        for (integer n = 0; n < 4; n++) begin
-            automatic bit expected = 0, lagging = 0;
-            if (reset) listed_before_reset[n] = fifo_queue[n].size();
-            for (integer i = listed_before_reset[n]; i < fifo_queue[n].size(); i++)
-                if (holds_expedite[fifo_queue[n][i]]) expected = 1;
-            while (recent_start_cycle[n].size() != 0 && cycle - recent_start_cycle[n][0] > FIRST_LATENCY) begin
-                void'(recent_start_queue[n].pop_front());
-                void'(recent_start_cycle[n].pop_front());
-            end
-            foreach (recent_start_queue[n][i]) if (holds_expedite[recent_start_queue[n][i]]) lagging = 1;
-            if (expected != first_expected[n]) begin
-                first_expected[n] = expected;
-                first_changed[n] = cycle;
-                first_pending[n] = 1;
-            end
-            if (reset) first_wrong_for[n] = 0;
-            else if (link_ordinary_first[n] !== first_expected[n]) begin
-                if (cycle - first_changed[n] > FIRST_LATENCY && !(link_ordinary_first[n] === 1'b1 && lagging)) first_wrong_for[n]++;
-                else first_wrong_for[n] = 0;
-            end else begin
-                if (first_pending[n]) begin
-                    if (first_expected[n] && cycle - first_changed[n] > first_rise_worst) first_rise_worst = cycle - first_changed[n];
-                    if (!first_expected[n] && cycle - first_changed[n] > first_fall_worst) first_fall_worst = cycle - first_changed[n];
-                    if (first_expected[n]) note("link_ordinary_first raised");
-                    first_pending[n] = 0;
-                end
-                first_wrong_for[n] = 0;
-            end
-            if (first_wrong_for[n] == 1) begin
-                automatic string list = "";
-                for (integer i = 0; i < fifo_queue[n].size(); i++)
-                    list = {list, $sformatf(" q%0d%s", fifo_queue[n][i], holds_expedite[fifo_queue[n][i]] ? "e" : "")};
-                check(0, "ordinary_first",
-                      $sformatf("link %0d: link_ordinary_first %b for %0d cycles since the rule gave %0d at cycle %0d (ordinary cells listed:%s, %0d from before a reset)",
-                                n, link_ordinary_first[n], cycle - first_changed[n], first_expected[n], first_changed[n], list, listed_before_reset[n]));
-            end
+        // Barrier entries: each is checked when due and must then keep its value until its expedited
+        // cell starts. The unit forgets its entries at a core reset.
+        if (reset) begin
+            pending_link.delete(); pending_entry.delete(); pending_queue.delete(); pending_serial.delete();
+            pending_due.delete(); pending_count.delete(); pending_total.delete(); pending_low.delete();
+            pending_trusted.delete();
+            for (integer n = 0; n < 4; n++) for (integer e = 0; e < 4; e++) entry_serial[n][e] = -1;
         end
+        while (pending_due.size() != 0 && pending_due[0] <= cycle) begin
+            automatic bit waiting = 0;
+            foreach (slot_serial[pending_link[0]][i]) if (slot_serial[pending_link[0]][i] == pending_serial[0]) waiting = 1;
+            if (pending_trusted[0] && waiting) check_barrier(0);
+            void'(pending_link.pop_front()); void'(pending_entry.pop_front()); void'(pending_queue.pop_front());
+            void'(pending_serial.pop_front()); void'(pending_due.pop_front()); void'(pending_count.pop_front());
+            void'(pending_total.pop_front()); void'(pending_low.pop_front()); void'(pending_trusted.pop_front());
+        end
+        for (integer n = 0; n < 4; n++)
+            for (integer e = 0; e < 4; e++)
+                if (entry_serial[n][e] >= 0 && !entry_wrong[n][e] && link_expedite_barrier[48 * n + 12 * e +: 12] !== 12'(entry_value[n][e])) begin
+                    entry_wrong[n][e] = 1;
+                    check(0, "barrier held",
+                          $sformatf("link %0d entry %0d: %h rewritten to %h while its expedited cell waits to start",
+                                    n, e, 12'(entry_value[n][e]), link_expedite_barrier[48 * n + 12 * e +: 12]));
+                end
 
         for (integer n = 0; n < 4; n++) drop_stale_fronts(n);
 
@@ -558,9 +670,9 @@ module tb_scheduler_spec;
             automatic bit credit_now = in_hand >= 1 && in_hand <= 2047;
             automatic bit eligible = cells[q] > 0 && credit_now && !held[q] && !maybe_held[q] && !hold_all &&
                                      link_up[n] && credit_link_up &&
-                                     (expedite_flag[q] ? ordinary_waiting[q] == 0 : expedite_waiting[q] == 0);
+                                     (expedite_flag[q] || expedite_waiting[q] == 0);
             automatic bit pickable = queue_ready[q] && queue_expedite[q] && credit_now && !held[q] && !maybe_held[q] &&
-                                     !hold_all && link_up[n] && credit_link_up && ordinary_waiting[q] == 0 &&
+                                     !hold_all && link_up[n] && credit_link_up &&
                                      cycle - last_pick[q] > MASK_CYCLES && !reset;
             if (!eligible) eligible_since[q] = cycle + 1;
             else if (eligible_since[q] > cycle) eligible_since[q] = cycle;
@@ -568,7 +680,7 @@ module tb_scheduler_spec;
                 pickable_since[q] = -1;
                 clear_round_robin(q);
             end else if (pickable_since[q] < 0) pickable_since[q] = active_cycles;
-            if (credit_now || before_end[q] != 0 || held[q]) starving_since[q] = cycle;
+            if (credit_now || before_end[q] != 0 || ordinary_waiting[q] != 0 || held[q]) starving_since[q] = cycle;
             else if (cycle - starving_since[q] >= STARVE_MIN - 2 * MICROSECOND && !maybe_held[q]) begin
                 maybe_held[q] = 1;
                 hold_start[q] = cycle;
@@ -647,11 +759,10 @@ module tb_scheduler_spec;
             message_timer = $urandom_range(message_gap_max, 1);
         end
 
-        // expedited copies: the enqueue report now, the load as the head copy later
-        expedite_enqueue_valid <= 0;
+        // expedited copies, loaded as the head copy some cycles after their request
         if (reset) begin
-            report_requests.delete(); report_delays.delete(); report_cells.delete(); report_silent.delete();
-            for (integer q = 0; q < 128; q++) begin load_due[q] = -1; holds_expedite[q] = 0; end
+            load_requests.delete(); load_delays.delete(); load_counts.delete();
+            for (integer q = 0; q < 128; q++) load_due[q] = -1;
             for (integer n = 0; n < 4; n++) begin arrival_fifo[n].delete(); arrival_time[n].delete(); end
         end else begin
             // the queue manager loads one head copy a cycle
@@ -661,29 +772,20 @@ module tb_scheduler_spec;
                     expedite_flag[q] = 1;
                     cells[q] += load_cells[q];
                     load_time[q] = cycle + 1;
-                    if (!load_reported[q]) holds_expedite[q] = 1;
                     load_due[q] = -1;
+                    if (ordinary_waiting[q] != 0) note("expedited head loaded behind an ordinary cell in flight");
+                    if (expedite_waiting[q] != 0) note("expedited head loaded behind an expedited cell in flight");
                     if (arrival_fifo[n].size() < ARRIVAL_PLACES) begin
                         arrival_fifo[n].push_back(q);
                         arrival_time[n].push_back(cycle + 1);
                     end else note("expedited head found its link's FIFO full");
                     break;
                 end
-            if (report_requests.size() != 0) begin
-                automatic integer q = report_requests.pop_front(), delay = report_delays.pop_front();
-                automatic integer count = report_cells.pop_front();
-                automatic bit silent = report_silent.pop_front();
-                if (!silent) begin
-                    expedite_enqueue_valid <= 1;
-                    expedite_enqueue_queue <= 7'(q);
-                    holds_expedite[q] = 1;
-                end
+            if (load_requests.size() != 0) begin
+                automatic integer q = load_requests.pop_front(), delay = load_delays.pop_front();
                 load_due[q] = cycle + delay;
-                load_cells[q] = count;
-                load_reported[q] = !silent;
+                load_cells[q] = load_counts.pop_front();
                 note("expedited copy enqueued");
-                if (ordinary_waiting[q] != 0) note("expedited copy enqueued behind an ordinary cell in flight");
-                if (expedite_waiting[q] != 0) note("expedited copy enqueued behind an expedited cell in flight");
             end
         end
 
@@ -692,7 +794,7 @@ module tb_scheduler_spec;
             automatic integer q = active_queues[$urandom_range(active_queues.size() - 1, 0)];
             if (cells[q] < 40 && !loading(q)) begin
                 if (cells[q] == 0 && $urandom_range(99, 0) < fanout_one_percent && queue_credit_ok[q])
-                    request_expedited(q, $urandom_range(cells_max, 1), $urandom_range(24, 1), 0);
+                    request_expedited(q, $urandom_range(cells_max, 1), $urandom_range(24, 1));
                 else cells[q] += $urandom_range(cells_max, 1);
             end
         end
@@ -736,18 +838,16 @@ module tb_scheduler_spec;
         end
     endtask
 
-    // An expedited copy of count cells, loaded delay cycles after its report. A silent one is loaded
-    // without a report, as a head that only queue_expedite shows.
-    task automatic request_expedited(input integer q, input integer count, input integer delay, input bit silent);
-        report_requests.push_back(q);
-        report_delays.push_back(delay);
-        report_cells.push_back(count);
-        report_silent.push_back(silent);
+    // An expedited copy of count cells, loaded delay cycles after its request
+    task automatic request_expedited(input integer q, input integer count, input integer delay);
+        load_requests.push_back(q);
+        load_delays.push_back(delay);
+        load_counts.push_back(count);
     endtask
 
     function automatic bit loading(input integer q);
         if (load_due[q] >= 0) return 1;
-        foreach (report_requests[i]) if (report_requests[i] == q) return 1;
+        foreach (load_requests[i]) if (load_requests[i] == q) return 1;
         return 0;
     endfunction
 
@@ -765,6 +865,33 @@ module tb_scheduler_spec;
         end
     endfunction
 
+    // At the fabric no cell starts ahead of an older cell of its queue
+    task automatic start_cell(input integer n, input integer q, input integer serial, input bit expedited);
+        check(unstarted[q].size() != 0 && unstarted[q][0] == serial, "fabric order",
+              $sformatf("link %0d: %0s cell of queue %0d started with %0d older cells of its queue not started",
+                        n, expedited ? "expedited" : "ordinary", q, older_cells(q, serial)));
+        forget_cell(q, serial);
+        if (start_log_on[n]) begin
+            start_log_queue[n].push_back(q);
+            start_log_kind[n].push_back(expedited);
+            start_log_cycle[n].push_back(cycle);
+        end
+    endtask
+
+    function automatic integer older_cells(input integer q, input integer serial);
+        automatic integer count = 0;
+        foreach (unstarted[q][i]) if (unstarted[q][i] < serial) count++;
+        return count;
+    endfunction
+
+    function automatic void forget_cell(input integer q, input integer serial);
+        foreach (unstarted[q][i])
+            if (unstarted[q][i] == serial) begin
+                unstarted[q].delete(i);
+                break;
+            end
+    endfunction
+
     task automatic wait_loaded(input integer q);
         automatic integer waited = 0;
         while (loading(q) && waited < 1000) begin
@@ -777,6 +904,48 @@ module tb_scheduler_spec;
     // The queue manager never takes back a cell it offered, so we let one more go
     task automatic stop_queue(input integer q);
         if (cells[q] > 1) cells[q] = 1;
+    endtask
+
+    // Ordinary cells of q picked and listed on its link
+    task automatic list_cells(input integer q, input integer count);
+        automatic integer waited = 0, target = ordinary_waiting[q] + count;
+        cells[q] += count;
+        while (ordinary_waiting[q] < target && waited < 400) begin @(negedge clock); waited++; end
+        check(ordinary_waiting[q] == target, "liveness", $sformatf("queue %0d: %0d ordinary cells not picked", q, count));
+    endtask
+
+    // An expedited head that can be picked is picked within two order slacks of its load
+    task automatic wait_picked(input integer q, input string tag, input string listed);
+        automatic integer waited = 0, listed_before;
+        wait_loaded(q);
+        listed_before = ordinary_waiting[q];
+        while (expedite_flag[q] && waited < 2 * ORDER_SLACK) begin @(negedge clock); waited++; end
+        check(!expedite_flag[q], tag, $sformatf("queue %0d: expedited head not picked within %0d cycles of its load, with %0s",
+                                                 q, waited, listed));
+        check(ordinary_waiting[q] == listed_before, tag, $sformatf("queue %0d: a listed ordinary cell started before the expedited pick", q));
+    endtask
+
+    function automatic void clear_start_log(input integer n);
+        start_log_queue[n].delete();
+        start_log_kind[n].delete();
+        start_log_cycle[n].delete();
+    endfunction
+
+    // The starts logged on link n against the expected queues and kinds (1 expedited), then a fresh log
+    task automatic check_starts(input integer n, input integer queues[$], input integer kinds[$], input string name);
+        automatic string seen = "", wanted = "";
+        automatic bit good = start_log_queue[n].size() == queues.size();
+        foreach (queues[i]) begin
+            wanted = {wanted, $sformatf(" q%0d", queues[i])};
+            if (kinds[i] != 0) wanted = {wanted, "e"};
+            if (i < start_log_queue[n].size() && (start_log_queue[n][i] != queues[i] || start_log_kind[n][i] != kinds[i])) good = 0;
+        end
+        foreach (start_log_queue[n][i]) begin
+            seen = {seen, $sformatf(" q%0d", start_log_queue[n][i])};
+            if (start_log_kind[n][i] != 0) seen = {seen, "e"};
+        end
+        check(good, "barrier order", $sformatf("link %0d, %0s: cells started%0s, expected%0s", n, name, seen, wanted));
+        clear_start_log(n);
     endtask
 
     task automatic wait_for_candidate(input integer q);
@@ -818,7 +987,7 @@ module tb_scheduler_spec;
             ordinary_waiting[q] = 0; expedite_waiting[q] = 0; before_end[q] = 0; last_start[q] = -1000; last_end[q] = -1000;
             received[q] = $urandom_range(4095, 0); fabric_grant[q] = received[q]; window[q] = 8; lose_next[q] = 0;
             grant_fixed[q] = -1; hold_by_reset[q] = 0; candidate_pending[q] = 0; credit_wrong_for[q] = 0; clear_wrong_for[q] = 0; busy_without_cell_for[q] = 0;
-            load_due[q] = -1; load_time[q] = -1; load_reported[q] = 0; holds_expedite[q] = 0; pickable_since[q] = -1; round_robin_dirty[q] = 0;
+            load_due[q] = -1; load_time[q] = -1; pickable_since[q] = -1; round_robin_dirty[q] = 0;
         end
         for (integer n = 0; n < 4; n++) begin
             ordinary_count[n] = $urandom_range(255, 0); expedite_count[n] = $urandom_range(255, 0);
@@ -826,8 +995,9 @@ module tb_scheduler_spec;
             next_slot[n] = $urandom_range(SLOT - 1, 0); wire_queue[n] = -1; wire_lost[n] = 0;
             last_change[n] = 0; drained_at[n] = -1; link_down_request[n] = 0; link_up_before[n] = 1;
             picks_on_link[n] = 0; events_on_link[n] = 0;
-            place_free_since[n] = 0; start_budget[n] = -1; ordinary_stop[n] = 0; expedite_stop[n] = 0; first_seen[n] = 0; first_meta[n] = 0;
-            first_expected[n] = 0; first_changed[n] = 0; first_wrong_for[n] = 0; first_pending[n] = 0; listed_before_reset[n] = 0;
+            place_free_since[n] = 0; start_budget[n] = -1; ordinary_stop[n] = 0; expedite_stop[n] = 0; start_log_on[n] = 0;
+            for (integer e = 0; e < 4; e++) begin entry_serial[n][e] = -1; entry_value[n][e] = 0; entry_wrong[n][e] = 0; end
+            for (integer i = 0; i < 256; i++) ring_queue[n][i] = -1;
         end
         wait_cycles(10);
         reset = 0;
@@ -863,7 +1033,7 @@ module tb_scheduler_spec;
             for (integer round = 0; round < 40; round++) begin
                 automatic integer k = round % 8, c = 2 + round % 2;
                 automatic integer q = queue_of(3, c, k);
-                if (cells[q] == 0 && !loading(q) && queue_credit_ok[q]) request_expedited(q, 2, $urandom_range(24, 1), 0);
+                if (cells[q] == 0 && !loading(q) && queue_credit_ok[q]) request_expedited(q, 2, $urandom_range(24, 1));
                 wait_cycles(500);
             end
             for (integer c = 1; c < 4; c++) begin
@@ -974,7 +1144,7 @@ module tb_scheduler_spec;
             grant_fixed[q] = sent[q];
             send_message(q, grant_fixed[q], received[q]);
             wait_cycles(20);
-            request_expedited(q, 2, 5, 0);
+            request_expedited(q, 2, 5);
             wait_cycles(500);
             check(sent[q] == grant_fixed[q], "credit", $sformatf("expedited queue %0d picked without credit", q));
             grant_fixed[q] = sent[q] + 2;
@@ -1139,14 +1309,14 @@ module tb_scheduler_spec;
             start_budget[1] = 0;
             expedite_pick_order[1].delete();
             foreach (fill[i]) begin
-                request_expedited(fill[i], 1, 2, 0);
+                request_expedited(fill[i], 1, 2);
                 wait_cycles(2);
             end
             wait_cycles(150);
             check(expedite_pick_order[1].size() == 3, "expedite places",
                   $sformatf("link 1 with no start: %0d expedited picks of three free places", expedite_pick_order[1].size()));
             foreach (order[i]) begin
-                request_expedited(order[i], 1, 2, 0);
+                request_expedited(order[i], 1, 2);
                 wait_cycles(4);
             end
             wait_cycles(200);
@@ -1167,25 +1337,25 @@ module tb_scheduler_spec;
             note("fourth expedited cell waited for a start");
         end
 
-        // Round robin among the other heads while the oldest waits for its queue's ordinary cell. The
-        // youngest of three has the highest index, and the other two come back as soon as they leave.
+        // Round robin among the other heads while the oldest waits for its credit. The youngest of three
+        // has the highest index, and the other two come back as soon as they leave.
         begin
             automatic integer oldest = queue_of(2, 1, 0), a = queue_of(2, 0, 1), b = queue_of(2, 2, 2), c = queue_of(2, 3, 6);
             automatic integer picks_a = 0, picks_b = 0, waited = 0;
-            ordinary_stop[2] = 1;
-            cells[oldest] = 1;
-            while (ordinary_waiting[oldest] == 0 && waited < 200) begin @(negedge clock); waited++; end
-            request_expedited(oldest, 1, 2, 0);
+            grant_fixed[oldest] = sent[oldest];
+            send_message(oldest, grant_fixed[oldest], received[oldest]);
+            wait_cycles(20);
+            request_expedited(oldest, 1, 2);
             wait_loaded(oldest);
-            request_expedited(c, 1, 2, 0);
+            request_expedited(c, 1, 2);
             wait_loaded(c);
-            request_expedited(a, 1, 2, 0);
-            request_expedited(b, 1, 3, 0);
+            request_expedited(a, 1, 2);
+            request_expedited(b, 1, 3);
             expedite_pick_order[2].delete();
             waited = 0;
             for (waited = 0; waited < 400; waited++) begin
-                if (cells[a] == 0 && !loading(a) && queue_credit_ok[a]) request_expedited(a, 1, 2, 0);
-                if (cells[b] == 0 && !loading(b) && queue_credit_ok[b]) request_expedited(b, 1, 2, 0);
+                if (cells[a] == 0 && !loading(a) && queue_credit_ok[a]) request_expedited(a, 1, 2);
+                if (cells[b] == 0 && !loading(b) && queue_credit_ok[b]) request_expedited(b, 1, 2);
                 @(negedge clock);
             end
             foreach (expedite_pick_order[2][i]) begin
@@ -1196,24 +1366,65 @@ module tb_scheduler_spec;
             check(cells[c] == 0 && picks_a <= 2 && picks_b <= 2, "expedite round robin",
                   $sformatf("link 2: queue %0d %0s, after %0d and %0d picks of queues %0d and %0d, while the oldest head waited",
                             c, cells[c] == 0 ? "picked" : "not picked", picks_a, picks_b, a, b));
-            check(expedite_flag[oldest] && link_ordinary_first[2], "ordinary_first",
-                  "link 2: the oldest head was picked, or ordinary cells were not asked first, while its queue's ordinary cell waited");
+            check(expedite_flag[oldest], "credit", "link 2: the oldest head was picked without a credit");
             note("expedited heads picked while the oldest waits");
-            ordinary_stop[2] = 0;
+            grant_fixed[oldest] = sent[oldest] + 2;
+            send_message(oldest, grant_fixed[oldest], received[oldest]);
             waited = 0;
             while (expedite_flag[oldest] && waited < 200) begin @(negedge clock); waited++; end
-            check(!expedite_flag[oldest], "liveness", "link 2: the oldest head was not picked after its queue's ordinary cell started");
+            check(!expedite_flag[oldest], "liveness", "link 2: the oldest head was not picked once its credit came");
+            grant_fixed[oldest] = -1;
             wait_cycles(60);
             wait_drain(2000, "after the round robin");
         end
 
-        // An expedited first cell is picked behind an expedited cell of its own queue, never behind an
-        // ordinary one, and the ordinary cells behind it wait for its start
+        // A head picked behind a blocked front leaves its entry. Its queue, loaded again before that
+        // entry reaches the front, is picked through it ahead of a head loaded before its new head.
+        begin
+            automatic integer front = queue_of(3, 0, 1), a = queue_of(3, 1, 2), x = queue_of(3, 2, 3);
+            automatic integer y = queue_of(3, 3, 5), b = queue_of(3, 0, 6);
+            // one ordinary cell each first, so that every queue is known to be released
+            cells[front] = 1; cells[a] = 1; cells[x] = 1; cells[y] = 1; cells[b] = 1;
+            wait_drain(2000, "before a head loaded again behind its own entry");
+            start_budget[3] = 0;
+            grant_fixed[front] = sent[front];
+            send_message(front, grant_fixed[front], received[front]);
+            wait_cycles(20);
+            request_expedited(front, 1, 2);
+            wait_loaded(front);
+            request_expedited(a, 1, 2);
+            wait_picked(a, "expedite round robin", "the oldest head waiting for its credit");
+            request_expedited(x, 1, 2);
+            wait_picked(x, "expedite round robin", "the oldest head waiting for its credit");
+            request_expedited(y, 1, 2);
+            wait_picked(y, "expedite round robin", "the oldest head waiting for its credit");
+            request_expedited(b, 1, 2);
+            wait_loaded(b);
+            wait_cycles(4);
+            request_expedited(a, 1, 2);
+            wait_loaded(a);
+            wait_cycles(2 * ORDER_SLACK);
+            grant_fixed[front] = sent[front] + 2;
+            send_message(front, grant_fixed[front], received[front]);
+            wait_cycles(20);
+            for (integer start = 0; start < 3; start++) begin
+                start_budget[3] = 1;
+                wait_cycles(60);
+            end
+            start_budget[3] = -1;
+            grant_fixed[front] = -1;
+            wait_drain(2000, "after a head loaded again behind its own entry");
+            note("head loaded again behind its own entry");
+        end
+
+        // An expedited first cell is picked behind an expedited cell of its own queue, and the ordinary
+        // cells behind it wait for its start. Behind an ordinary cell of its queue it is picked at once
+        // with a barrier, and the link sends that cell first.
         begin
             automatic integer q = queue_of(3, 2, 4), waited;
             start_budget[3] = 0;
             for (integer copy = 1; copy <= 4; copy++) begin
-                request_expedited(q, 1, 2, 0);
+                request_expedited(q, 1, 2);
                 wait_cycles(100);
                 check(expedite_waiting[q] == (copy < 4 ? copy : 3), copy < 4 ? "expedite behind own" : "expedite places",
                       $sformatf("queue %0d: %0d expedited cells picked of %0d copies, with no start on its link", q, expedite_waiting[q], copy));
@@ -1222,7 +1433,7 @@ module tb_scheduler_spec;
             wait_drain(2000, "after expedited copies of one queue");
 
             start_budget[3] = 0;
-            request_expedited(q, 2, 2, 0);
+            request_expedited(q, 2, 2);
             wait_cycles(200);
             check(expedite_waiting[q] == 1 && ordinary_waiting[q] == 0 && cells[q] == 1, "expedite order",
                   $sformatf("queue %0d: %0d expedited and %0d ordinary cells picked with the expedited cell not started",
@@ -1231,103 +1442,131 @@ module tb_scheduler_spec;
             waited = 0;
             while (ordinary_waiting[q] == 0 && waited < 300) begin @(negedge clock); waited++; end
             check(ordinary_waiting[q] == 1, "liveness", $sformatf("queue %0d: second cell not picked after the expedited one started", q));
-            request_expedited(q, 1, 2, 0);
-            wait_cycles(200);
-            check(expedite_flag[q] && expedite_waiting[q] == 0, "expedite order",
-                  $sformatf("queue %0d: expedited first cell picked while an ordinary cell of its queue waits to start", q));
-            check(link_ordinary_first[3], "ordinary_first",
-                  $sformatf("link 3: ordinary cells not asked first while queue %0d holds an expedited copy behind its ordinary cell", q));
+            clear_start_log(3);
+            start_log_on[3] = 1;
+            request_expedited(q, 1, 2);
+            wait_picked(q, "expedite with barrier", "its own ordinary cell listed");
             start_budget[3] = -1;
-            waited = 0;
-            while (expedite_flag[q] && waited < 200) begin @(negedge clock); waited++; end
-            check(!expedite_flag[q], "liveness", $sformatf("queue %0d: expedited head not picked after its ordinary cell started", q));
             wait_drain(2000, "after the order within a queue");
+            check_starts(3, '{q, q}, '{0, 1}, "an expedited cell behind its own ordinary cell");
+            start_log_on[3] = 0;
         end
 
-        // link_ordinary_first: from the report to the start of the queue's last listed ordinary cell, with
-        // that queue's cells behind another queue's in the list
+        // Barrier entries name the listed cells of the expedited cell's queue wherever they stand in the
+        // list, and the link sends them first, out of ring order if need be
         begin
-            automatic integer q = queue_of(0, 1, 3), r = queue_of(0, 2, 5), waited = 0;
-            ordinary_stop[0] = 1;
-            cells[q] = 2;
-            while (ordinary_waiting[q] < 2 && waited < 300) begin @(negedge clock); waited++; end
-            cells[r] = 2;
-            while (ordinary_waiting[r] < 2 && waited < 600) begin @(negedge clock); waited++; end
-            wait_cycles(40);
-            check(!link_ordinary_first[0], "ordinary_first", "link 0: ordinary cells asked first with no expedited copy");
-            request_expedited(r, 1, 400, 0);
-            wait_cycles(FIRST_LATENCY + 2);
-            check(link_ordinary_first[0], "ordinary_first",
-                  $sformatf("link 0: not raised %0d cycles after an expedited copy was reported for queue %0d, its two cells listed third and fourth",
-                            FIRST_LATENCY + 2, r));
-            ordinary_stop[0] = 0;
-            for (integer started = 1; started <= 4; started++) begin
-                start_budget[0] = 1;
-                wait_cycles(60);
-                if (started < 4)
-                    check(link_ordinary_first[0], "ordinary_first",
-                          $sformatf("link 0: dropped after %0d of the four listed cells started, one of queue %0d still listed", started, r));
-            end
-            check(!link_ordinary_first[0] && loading(r), "ordinary_first",
-                  "link 0: still high after the queue's last listed cell started, its expedited copy not yet loaded");
-            ordinary_stop[0] = 1;
-            start_budget[0] = -1;
-            cells[q] = 2;
-            waited = 0;
-            while (ordinary_waiting[q] < 2 && waited < 300) begin @(negedge clock); waited++; end
-            request_expedited(q, 1, 2, 1);
-            wait_cycles(FIRST_LATENCY + 4);
-            check(link_ordinary_first[0], "ordinary_first",
-                  $sformatf("link 0: not raised for queue %0d shown expedited by queue_expedite with its cells listed", q));
-            ordinary_stop[0] = 0;
-            wait_drain(2000, "after the ordinary-first request");
-            check(!link_ordinary_first[0], "ordinary_first", "link 0: high with nothing listed");
+            automatic integer q = queue_of(0, 1, 3), r = queue_of(0, 2, 5);
+            start_log_on[0] = 1;
 
             ordinary_stop[0] = 1;
-            cells[r] = 2;
-            waited = 0;
-            while (ordinary_waiting[r] < 2 && waited < 300) begin @(negedge clock); waited++; end
-            request_expedited(q, 1, 40, 0);
-            wait_cycles(30);
-            check(!link_ordinary_first[0], "ordinary_first",
-                  "link 0: raised by an expedited copy whose queue has no ordinary cell listed");
+            list_cells(q, 2);
+            list_cells(r, 2);
+            clear_start_log(0);
+            request_expedited(r, 1, 2);
+            wait_picked(r, "expedite with barrier", "its two cells listed third and fourth");
+            wait_cycles(60);
             ordinary_stop[0] = 0;
-            wait_drain(2000, "after the ordinary-first request");
+            wait_drain(2000, "after barrier cells behind another queue's");
+            check_starts(0, '{r, r, r, q, q}, '{0, 0, 1, 0, 0}, "barrier cells listed third and fourth");
+
+            ordinary_stop[0] = 1;
+            list_cells(r, 2);
+            request_expedited(q, 1, 2);
+            wait_picked(q, "expedite priority", "another queue's cells listed");
+            wait_cycles(60);
+            ordinary_stop[0] = 0;
+            wait_drain(2000, "after an empty barrier");
+            check_starts(0, '{q, r, r}, '{1, 0, 0}, "no barrier cell listed");
+
+            ordinary_stop[0] = 1;
+            list_cells(q, 1);
+            list_cells(r, 1);
+            list_cells(q, 1);
+            list_cells(r, 1);
+            request_expedited(q, 1, 2);
+            wait_picked(q, "expedite with barrier", "its cells listed first and third");
+            wait_cycles(60);
+            ordinary_stop[0] = 0;
+            wait_drain(2000, "after barrier cells apart");
+            check_starts(0, '{q, q, q, r, r}, '{0, 0, 1, 0, 0}, "barrier cells listed first and third");
+            start_log_on[0] = 0;
         end
 
-        // A previous ordinary cell behind a run of expedited cells leaves at the next choice once its
-        // queue's expedited copy is reported, and the copy follows it. The run offers two expedited
-        // copies a slot, more than the link sends, so an expedited cell is ready at every choice.
+        // Three expedited cells with barriers keep their entries while a fourth waits for a place, and
+        // each barrier cell goes just ahead of its expedited cell
+        begin
+            automatic integer a = queue_of(0, 0, 1), b = queue_of(0, 1, 2), c = queue_of(0, 2, 4), d = queue_of(0, 3, 6);
+            clear_start_log(0);
+            start_log_on[0] = 1;
+            ordinary_stop[0] = 1;
+            list_cells(a, 1);
+            list_cells(b, 1);
+            list_cells(c, 1);
+            list_cells(d, 1);
+            request_expedited(d, 1, 2);
+            wait_picked(d, "expedite with barrier", "its cell listed fourth");
+            request_expedited(c, 1, 2);
+            wait_picked(c, "expedite with barrier", "its cell listed third");
+            request_expedited(b, 1, 2);
+            wait_picked(b, "expedite with barrier", "its cell listed second");
+            request_expedited(a, 1, 2);
+            wait_cycles(150);
+            check(expedite_flag[a], "expedite places", "link 0: a fourth expedited cell was picked with three in flight");
+            ordinary_stop[0] = 0;
+            wait_drain(3000, "after three barriers in flight");
+            check_starts(0, '{d, d, c, c, b, b, a, a}, '{0, 1, 0, 1, 0, 1, 0, 1}, "three barriers in flight");
+            start_log_on[0] = 0;
+            note("three expedited cells in flight with barriers");
+        end
+
+        // A previous ordinary cell behind a run of expedited cells. Its queue's expedited copy is picked
+        // in load order like any head of the run, and once that copy is the oldest expedited cell the
+        // previous cell goes in its slot, out of ring order, and the copy in the next. Another queue's
+        // cell listed ahead waits for the run. The run offers two expedited copies a slot, more than the
+        // link sends, so an expedited cell is ready at every choice.
         begin
             automatic integer run[$] = '{queue_of(1, 0, 0), queue_of(1, 1, 1), queue_of(1, 2, 2), queue_of(1, 3, 4),
                                          queue_of(1, 0, 5), queue_of(1, 1, 6), queue_of(1, 2, 7), queue_of(1, 3, 7)};
-            automatic integer previous = queue_of(1, 2, 3), report_cycle = 0, start_cycle = -1, pick_cycle = -1;
+            automatic integer previous = queue_of(1, 2, 3), other = queue_of(1, 1, 2);
+            automatic integer load_cycle = -1, pick_cycle = -1, previous_start = -1, copy_start = -1, other_start = -1;
+            clear_start_log(1);
+            start_log_on[1] = 1;
             for (integer i = 0; i < 60; i++) begin
                 for (integer j = 0; j < 2; j++) begin
                     automatic integer q = run[(2 * i + j) % run.size()];
-                    if (cells[q] == 0 && !loading(q) && queue_credit_ok[q]) request_expedited(q, 1, 2, 0);
+                    if (cells[q] == 0 && !loading(q) && queue_credit_ok[q]) request_expedited(q, 1, 2);
                 end
+                if (i == 10) cells[other] = 1;
                 if (i == 12) cells[previous] = 1;
                 if (i == 24) begin
-                    check(ordinary_waiting[previous] == 1, "coverage", "the previous ordinary cell was not waiting behind the run");
-                    request_expedited(previous, 1, 2, 0);
-                    report_cycle = cycle + 1;
+                    check(ordinary_waiting[previous] == 1 && ordinary_waiting[other] == 1, "coverage",
+                          "the two ordinary cells were not waiting behind the run");
+                    request_expedited(previous, 1, 2);
                 end
                 for (integer t = 0; t < SLOT; t++) begin
                     @(negedge clock);
-                    if (i >= 24 && start_cycle < 0 && ordinary_waiting[previous] == 0) start_cycle = cycle;
-                    if (i >= 24 && pick_cycle < 0 && report_cycle > 0 && !loading(previous) && !expedite_flag[previous]) pick_cycle = cycle;
+                    if (i >= 24 && load_cycle < 0 && !loading(previous)) load_cycle = cycle;
+                    if (load_cycle >= 0 && pick_cycle < 0 && !expedite_flag[previous]) pick_cycle = cycle;
                 end
             end
-            $display("previous ordinary cell behind a run: started %0d and its queue's expedited cell picked %0d cycles after the report",
-                     start_cycle - report_cycle, pick_cycle - report_cycle);
-            check(start_cycle >= 0 && start_cycle - report_cycle <= 2 * SLOT + FIRST_LATENCY + 4, "ordinary_first",
-                  $sformatf("link 1: the previous ordinary cell started %0d cycles after the report, behind a run of expedited cells",
-                            start_cycle - report_cycle));
-            check(pick_cycle >= 0 && pick_cycle - start_cycle <= 12 * SLOT, "liveness",
-                  $sformatf("link 1: the expedited copy behind the ordinary cell was picked %0d cycles after that cell started", pick_cycle - start_cycle));
-            note("ordinary cell behind a run");
             wait_drain(3000, "after a run");
+            foreach (start_log_queue[1][i]) begin
+                if (start_log_queue[1][i] == previous && !start_log_kind[1][i]) previous_start = start_log_cycle[1][i];
+                if (start_log_queue[1][i] == previous && start_log_kind[1][i]) copy_start = start_log_cycle[1][i];
+                if (start_log_queue[1][i] == other) other_start = start_log_cycle[1][i];
+            end
+            if (pick_cycle < 0) pick_cycle = load_cycle + 1000000;
+            $display("previous ordinary cell behind a run: copy picked %0d cycles after its load, previous cell started %0d cycles after that pick, the copy %0d cycles later, the other queue's cell %0d cycles after the copy",
+                     pick_cycle - load_cycle, previous_start - pick_cycle, copy_start - previous_start, other_start - copy_start);
+            check(previous_start >= 0 && copy_start - previous_start == SLOT, "barrier order",
+                  $sformatf("link 1: the previous cell started %0d cycles before its queue's expedited copy behind a run, not one slot",
+                            copy_start - previous_start));
+            check(other_start > copy_start, "barrier order",
+                  $sformatf("link 1: another queue's ordinary cell started %0d cycles before the expedited copy behind a run", copy_start - other_start));
+            check(pick_cycle - load_cycle <= 12 * SLOT, "liveness",
+                  $sformatf("link 1: the expedited copy behind the ordinary cell was picked %0d cycles after its load", pick_cycle - load_cycle));
+            start_log_on[1] = 0;
+            note("ordinary cell behind a run");
         end
 
         // Random traffic with disruptions
@@ -1365,7 +1604,7 @@ module tb_scheduler_spec;
                 if ($urandom_range(5, 0) == 0) begin
                     automatic integer q = $urandom_range(127, 0);
                     if (cells[q] == 0 && !loading(q) && queue_credit_ok[q] && $urandom_range(9, 0) < 8)
-                        request_expedited(q, $urandom_range(3, 1), $urandom_range(24, 1), 0);
+                        request_expedited(q, $urandom_range(3, 1), $urandom_range(24, 1));
                     else if (!loading(q) && cells[q] < 6)
                         cells[q] += $urandom_range(2, 1);
                 end
@@ -1384,10 +1623,13 @@ module tb_scheduler_spec;
         begin
             automatic string required[$] = '{
                 "release after reset", "pick after a resynchronization", "message during the guard", "link room filled",
-                "expedited copy enqueued", "expedited copy enqueued behind an ordinary cell in flight",
-                "expedited copy enqueued behind an expedited cell in flight", "expedited pick", "expedited pick behind its own expedited cell",
-                "three expedited cells in flight", "fourth expedited cell waited for a start", "expedited pick beside another head that could be picked",
-                "expedited heads picked while the oldest waits", "link_ordinary_first raised", "ordinary cell sent first ahead of an expedited cell",
+                "expedited copy enqueued", "expedited head loaded behind an ordinary cell in flight",
+                "expedited head loaded behind an expedited cell in flight", "expedited pick", "expedited pick behind its own expedited cell",
+                "expedited pick behind its own ordinary cell", "three expedited cells in flight", "fourth expedited cell waited for a start",
+                "expedited pick beside another head that could be picked", "expedited heads picked while the oldest waits",
+                "head loaded again behind its own entry",
+                "expedited pick with a barrier", "barrier behind another queue's cell", "barrier entry checked",
+                "expedited cell held by its barrier", "barrier cell sent out of ring order", "three expedited cells in flight with barriers",
                 "ordinary cell behind a run", "runs of fanout-one copies", "weighted round robin measured", "hold_all",
                 "core reset with cells in flight", "credit edges", "expedited head waits for credit", "message and pick of one queue in one cycle",
                 "starvation resynchronization", "queue clear with one cell in flight", "link reset with cells in flight", "hold and release in one cycle",
@@ -1398,7 +1640,6 @@ module tb_scheduler_spec;
         foreach (note_count[name]) $display("cover %-50s %0d", name, note_count[name]);
         foreach (fail_count[tag]) $display("failed check [%s]: %0d", tag, fail_count[tag]);
         $display("longest hold to a pick that still left: %0d cycles", longest_hold_to_pick);
-        $display("link_ordinary_first: longest rise %0d cycles, longest fall %0d cycles", first_rise_worst, first_fall_worst);
         $display("expedited picks through a FIFO entry older than the head's load: %0d", stale_fronts);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
