@@ -21,9 +21,7 @@ module tb_scheduler;
 
     reg  [127:0] queue_ready = 128'd0;
     reg  [127:0] queue_expedite = 128'd0;
-    reg          expedite_enqueue_valid = 1'b0;
-    reg  [6:0]   expedite_enqueue_queue = 7'd0;
-    wire [3:0]   link_ordinary_first;
+    wire [191:0] link_expedite_barrier;
     wire         pick_valid;
     wire [6:0]   pick_queue;
     wire [11:0]  pick_sequence;
@@ -48,7 +46,6 @@ module tb_scheduler;
     scheduler dut (
         .clock (clock), .reset (reset),
         .queue_ready (queue_ready), .queue_expedite (queue_expedite),
-        .expedite_enqueue_valid (expedite_enqueue_valid), .expedite_enqueue_queue (expedite_enqueue_queue),
         .pick_valid (pick_valid), .pick_queue (pick_queue), .pick_sequence (pick_sequence),
         .pick_ready (pick_ready),
         .credit_valid (credit_valid), .credit_queue (credit_queue), .credit_grant (credit_grant),
@@ -58,7 +55,7 @@ module tb_scheduler;
         .hold_all (hold_all),
         .queue_credit_ok (queue_credit_ok), .queue_clear (queue_clear),
         .event_pick (event_pick), .event_resync (event_resync),
-        .link_ordinary_first (link_ordinary_first)
+        .link_expedite_barrier (link_expedite_barrier)
     );
 
     // ------------------------------------------------------------------
@@ -89,13 +86,12 @@ module tb_scheduler;
 
     integer backlog       [0:127];
     reg     expedite_head [0:127];
-    reg     expedite_shown [0:127];
-    integer report_queue [$];
     integer busy_until    [0:127];
     integer pick_ready_percent = 100;
     integer picks_total = 0;
     integer picks_per_queue [0:127];
     integer expedite_picks = 0;
+    integer expedite_behind_started = 0;
     integer last_pick_time  [0:127];
     integer max_pick_gap    [0:127];
 
@@ -107,11 +103,16 @@ module tb_scheduler;
     integer path_queue    [0:4*2*64-1];
     integer path_sequence [0:4*2*64-1];
     integer path_time     [0:4*2*64-1];
+    integer path_serial   [0:4*2*64-1];
+    integer path_ring     [0:4*2*64-1];
     integer path_head [0:7];
     integer path_tail [0:7];
-    // link buffers
+    // link buffers; an ordinary cell sent out of ring order stays in its slot until ring order reaches it
     integer buffer_queue    [0:4*2*16-1];
     integer buffer_sequence [0:4*2*16-1];
+    integer buffer_serial   [0:4*2*16-1];
+    integer buffer_ring     [0:4*2*16-1];
+    reg     buffer_sent     [0:4*2*16-1];
     integer buffer_head [0:7];
     integer buffer_tail [0:7];
     // cells on the wire
@@ -122,12 +123,34 @@ module tb_scheduler;
     integer wire_tail [0:3];
 
     integer slot_phase [0:3];
-    reg     ordinary_first_meta [0:3];
-    reg     ordinary_first_seen [0:3];
-    integer started_true [0:7];        // link*2 + kind
+    integer started_true [0:7];        // link*2 + kind, ordinary cells in ring order
     integer picked_kind  [0:7];
     integer started_history [0:7][0:3];
     integer flush_pending [0:7];
+
+    // Every pick gets a serial number, and each queue keeps those of its cells not yet started, so
+    // that the fabric sees no cell start ahead of an older cell of its queue. The ring index of each
+    // ordinary pick gives its queue to the barrier checks.
+    integer pick_serial = 0;
+    integer unstarted [0:127][$];
+    integer ring_queue [0:3][0:255];
+    integer out_of_order = 0;
+    integer barrier_blocked = 0;
+
+    // Barrier entries: checked 4 cycles after the pick against the list at the pick, then held until
+    // the expedited cell starts. A base may be a started count of up to 24 cycles without a stall
+    // before the pick, because a pick commits before it leaves the port and starts are seen late.
+    localparam BARRIER_LATENCY = 4;
+    localparam BASE_LAG        = 24;
+    integer pending_link [$], pending_entry [$], pending_queue [$], pending_serial [$], pending_due [$];
+    integer pending_count [$], pending_total [$], pending_low [$];
+    integer entry_serial [0:3][0:3];
+    integer entry_value  [0:3][0:3];
+    integer count_cycle [0:3][$], count_value [0:3][$];
+    integer active_time [0:63];
+    integer active_count = 0;
+    integer trusted_from [0:7];        // counts from which the scheduler knows every listed cell
+    integer barriers_checked = 0, barriers_named = 0;
 
     // ------------------------------------------------------------------
     // fabric receiver and credit source
@@ -157,8 +180,8 @@ module tb_scheduler;
         begin
             for (k = 0; k < 128; k = k + 1) begin
                 expedite_head[k] = 1'b0;
-                expedite_shown[k] = 1'b0;
                 busy_until[k] = 0;
+                unstarted[k].delete();
                 picks_per_queue[k] = 0;
                 last_pick_time[k] = -1;
                 max_pick_gap[k] = 0;
@@ -175,19 +198,146 @@ module tb_scheduler;
                 started_true[k] = 0;
                 picked_kind[k] = 0;
                 flush_pending[k] = 0;
+                trusted_from[k] = 0;
                 for (j = 0; j < 4; j = j + 1)
                     started_history[k][j] = 0;
             end
             for (k = 0; k < 4; k = k + 1) begin
                 wire_head[k] = 0;
                 wire_tail[k] = 0;
-                ordinary_first_meta[k] = 1'b0;
-                ordinary_first_seen[k] = 1'b0;
                 slot_phase[k] = random_below(SLOT_CYCLES);
+                count_cycle[k].delete();
+                count_value[k].delete();
+                for (j = 0; j < 4; j = j + 1)
+                    entry_serial[k][j] = -1;
             end
             message_head = 0;
             message_tail = 0;
-            report_queue.delete();
+            clear_pending;
+        end
+    endtask
+
+    task automatic clear_pending;
+        begin
+            pending_link.delete();
+            pending_entry.delete();
+            pending_queue.delete();
+            pending_serial.delete();
+            pending_due.delete();
+            pending_count.delete();
+            pending_total.delete();
+            pending_low.delete();
+        end
+    endtask
+
+    function automatic bit serial_waiting(input integer q, input integer serial);
+        serial_waiting = 0;
+        foreach (unstarted[q][i])
+            if (unstarted[q][i] == serial)
+                serial_waiting = 1;
+    endfunction
+
+    task automatic forget_cell(input integer q, input integer serial);
+        foreach (unstarted[q][i])
+            if (unstarted[q][i] == serial) begin
+                unstarted[q].delete(i);
+                break;
+            end
+    endtask
+
+    // a cell starts on link l: none of its queue's older cells may still wait
+    task automatic start_cell(input integer l, input integer q, input integer serial, input bit expedited);
+        integer e;
+        begin
+            if (unstarted[q].size() == 0 || unstarted[q][0] != serial) begin
+                error("a cell started ahead of an older cell of its queue");
+                if (errors < 40)
+                    $display("  link %0d %0s cell of queue %0d, %0d older cells of the queue not started",
+                             l, expedited ? "expedited" : "ordinary", q, unstarted[q].size());
+            end
+            forget_cell(q, serial);
+            if (expedited)
+                for (e = 0; e < 4; e = e + 1)
+                    if (entry_serial[l][e] == serial)
+                        entry_serial[l][e] = -1;
+        end
+    endtask
+
+    // The barrier an expedited pick of q must get: entry = the link's expedited picks so far mod 4,
+    // which is its expedite started count at its start; base a started count of the window; every
+    // listed cell of q within base to base + 3; bit k set exactly for cell base + k picked and of q.
+    task automatic take_barrier(input integer q);
+        integer l, i, low, window_start;
+        begin
+            l = q / 4 % 4;
+            window_start = active_count > BASE_LAG ? active_time[(active_count - BASE_LAG) % 64] : 0;
+            low = started_true[l*2];
+            for (i = count_cycle[l].size() - 1; i >= 0; i = i - 1) begin
+                low = count_value[l][i];
+                if (count_cycle[l][i] <= window_start)
+                    break;
+            end
+            if (started_true[l*2] >= trusted_from[l*2] && started_true[l*2+1] >= trusted_from[l*2+1] &&
+                flush_pending[l*2] == 0 && flush_pending[l*2+1] == 0) begin
+                pending_link.push_back(l);
+                pending_entry.push_back(picked_kind[l*2+1] % 4);
+                pending_queue.push_back(q);
+                pending_serial.push_back(pick_serial);
+                pending_due.push_back(now + BARRIER_LATENCY);
+                pending_count.push_back(started_true[l*2]);
+                pending_total.push_back(picked_kind[l*2]);
+                pending_low.push_back(low);
+            end
+        end
+    endtask
+
+    task automatic check_barrier;
+        integer l, e, q, count, total, low, base, behind, i, k;
+        reg [11:0] entry;
+        reg good, named;
+        begin
+            l = pending_link[0];
+            e = pending_entry[0];
+            q = pending_queue[0];
+            count = pending_count[0];
+            total = pending_total[0];
+            low = pending_low[0];
+            entry = link_expedite_barrier[48*l + 12*e +: 12];
+            base = entry[11:4];
+            behind = (count - base + 256) % 256;
+            good = 1'b1;
+            named = 1'b0;
+            for (i = count; i < total; i = i + 1)
+                if (ring_queue[l][i % 256] == q)
+                    named = 1'b1;
+            if (entry[3:0] == 4'd0) begin
+                if (named)
+                    good = 1'b0;
+            end else begin
+                if (behind > count - low)
+                    good = 1'b0;
+                for (i = count; i < total; i = i + 1)
+                    if (ring_queue[l][i % 256] == q && (i - (count - behind) > 3))
+                        good = 1'b0;
+                for (k = 0; k < 4; k = k + 1)
+                    if (entry[k] != (count - behind + k < total && ring_queue[l][(count - behind + k) % 256] == q))
+                        good = 1'b0;
+            end
+            if (!good) begin
+                error("barrier entry disagrees with the listed cells");
+                if (errors < 40) begin
+                    $write("  link %0d entry %0d queue %0d: base %0d mask %b, started %0d (window from %0d), listed:",
+                           l, e, q, base, entry[3:0], count % 256, low % 256);
+                    for (i = low; i < total; i = i + 1)
+                        $write(" %0d:q%0d", i % 256, ring_queue[l][i % 256]);
+                    $display("");
+                end
+            end
+            if (named)
+                barriers_named = barriers_named + 1;
+            barriers_checked = barriers_checked + 1;
+            entry_serial[l][e] = pending_serial[0];
+            entry_value[l][e] = entry;
         end
     endtask
 
@@ -200,8 +350,9 @@ module tb_scheduler;
     integer accepted_queue_before = 0;
 
     always @(posedge clock) begin : models
-        integer k, q, l, kind, index, flushed, delay;
-        reg accepted;
+        integer k, q, l, kind, index, flushed, delay, slot, barrier_slot;
+        reg accepted, blocked, found, barrier_missing;
+        reg [11:0] barrier;
 
         // pick handshake
         accepted = pick_valid && pick_ready && !reset;
@@ -237,8 +388,12 @@ module tb_scheduler;
             if (expedite_head[q]) begin
                 expedite_head[q] = 1'b0;
                 expedite_picks = expedite_picks + 1;
+                if (unstarted[q].size() != 0)
+                    expedite_behind_started = expedite_behind_started + 1;
+                take_barrier(q);
             end else begin
                 backlog[q] = backlog[q] - 1;
+                ring_queue[l][picked_kind[l*2] % 256] = q;
             end
             index = l * 2 + kind;
             delay = kind ? 10 + random_below(8) : 20 + random_below(20);
@@ -248,8 +403,16 @@ module tb_scheduler;
             path_queue[index * 64 + path_tail[index] % 64] = q;
             path_sequence[index * 64 + path_tail[index] % 64] = pick_sequence;
             path_time[index * 64 + path_tail[index] % 64] = now + delay;
+            path_serial[index * 64 + path_tail[index] % 64] = pick_serial;
+            path_ring[index * 64 + path_tail[index] % 64] = picked_kind[index];
             path_tail[index] = path_tail[index] + 1;
             picked_kind[index] = picked_kind[index] + 1;
+            unstarted[q].push_back(pick_serial);
+            pick_serial = pick_serial + 1;
+        end
+        if (!(pick_valid && !pick_ready)) begin
+            active_count = active_count + 1;
+            active_time[active_count % 64] = now;
         end
         if (event_pick != (accepted_before ? (4'd1 << (accepted_queue_before / 4 % 4)) : 4'd0))
             error("event_pick disagrees with the picks");
@@ -263,39 +426,91 @@ module tb_scheduler;
                 if (link_up[index / 2]) begin
                     buffer_queue[index * 16 + buffer_tail[index] % 16] = path_queue[index * 64 + path_head[index] % 64];
                     buffer_sequence[index * 16 + buffer_tail[index] % 16] = path_sequence[index * 64 + path_head[index] % 64];
+                    buffer_serial[index * 16 + buffer_tail[index] % 16] = path_serial[index * 64 + path_head[index] % 64];
+                    buffer_ring[index * 16 + buffer_tail[index] % 16] = path_ring[index * 64 + path_head[index] % 64];
+                    buffer_sent[index * 16 + buffer_tail[index] % 16] = 1'b0;
                     buffer_tail[index] = buffer_tail[index] + 1;
                     // eight ordinary slots; three expedited cells between pick and start
                     if (buffer_tail[index] - buffer_head[index] > (index % 2 ? 3 : 8))
                         error("link buffer overflow");
                 end else begin
                     flush_pending[index] = flush_pending[index] + 1;
+                    forget_cell(path_queue[index * 64 + path_head[index] % 64], path_serial[index * 64 + path_head[index] % 64]);
                 end
                 path_head[index] = path_head[index] + 1;
             end
 
-        // transmitters: an expedited cell goes at the next slot ahead of ordinary ones, unless the
-        // scheduler asks for ordinary cells first (seen through two flip-flops)
+        // Transmitters and cell buffers. The oldest expedited cell goes at the next slot unless its
+        // barrier names an ordinary cell not yet started; the oldest such cell then goes as soon as it
+        // is in the buffer, out of ring order if need be, and else the ring's next ordinary cell. An
+        // ordinary cell is counted as started when ring order reaches it.
         for (l = 0; l < 4; l = l + 1) begin
-            ordinary_first_seen[l] = ordinary_first_meta[l];
-            ordinary_first_meta[l] = link_ordinary_first[l];
             if (!link_up[l]) begin
+                for (k = buffer_head[l*2]; k < buffer_tail[l*2]; k = k + 1)
+                    if (!buffer_sent[l*32 + k % 16])
+                        forget_cell(buffer_queue[l*32 + k % 16], buffer_serial[l*32 + k % 16]);
+                for (k = buffer_head[l*2+1]; k < buffer_tail[l*2+1]; k = k + 1)
+                    forget_cell(buffer_queue[l*32 + 16 + k % 16], buffer_serial[l*32 + 16 + k % 16]);
+                for (k = 0; k < 4; k = k + 1)
+                    entry_serial[l][k] = -1;
                 flush_pending[l*2]   = flush_pending[l*2] + buffer_tail[l*2] - buffer_head[l*2];
                 flush_pending[l*2+1] = flush_pending[l*2+1] + buffer_tail[l*2+1] - buffer_head[l*2+1];
                 buffer_head[l*2]   = buffer_tail[l*2];
                 buffer_head[l*2+1] = buffer_tail[l*2+1];
                 wire_head[l] = wire_tail[l];
             end else if ((now + slot_phase[l]) % SLOT_CYCLES == 0) begin
-                kind = (ordinary_first_seen[l] && buffer_head[l*2] != buffer_tail[l*2]) ? 0 :
-                       buffer_head[l*2+1] != buffer_tail[l*2+1] ? 1 :
-                       buffer_head[l*2] != buffer_tail[l*2] ? 0 : -1;
-                if (kind >= 0) begin
-                    index = l * 2 + kind;
-                    wire_queue[l * 8 + wire_tail[l] % 8] = buffer_queue[index * 16 + buffer_head[index] % 16];
-                    wire_sequence[l * 8 + wire_tail[l] % 8] = buffer_sequence[index * 16 + buffer_head[index] % 16];
+                barrier = link_expedite_barrier[48*l + 12*(started_true[l*2+1] % 4) +: 12];
+                blocked = 1'b0;
+                barrier_slot = -1;
+                barrier_missing = 1'b0;
+                if (buffer_head[l*2+1] != buffer_tail[l*2+1])
+                    for (k = 0; k < 4; k = k + 1)
+                        if (barrier[k] && ((barrier[11:4] + k - started_true[l*2]) % 256 + 256) % 256 < 128) begin
+                            found = 1'b0;
+                            for (slot = buffer_head[l*2]; slot < buffer_tail[l*2]; slot = slot + 1)
+                                if (buffer_ring[l*32 + slot % 16] % 256 == (barrier[11:4] + k) % 256) begin
+                                    found = 1'b1;
+                                    if (!buffer_sent[l*32 + slot % 16]) begin
+                                        blocked = 1'b1;
+                                        if (barrier_slot < 0 && !barrier_missing)
+                                            barrier_slot = slot;
+                                    end
+                                end
+                            if (!found) begin
+                                blocked = 1'b1;
+                                if (barrier_slot < 0)
+                                    barrier_missing = 1'b1;
+                            end
+                        end
+                if (buffer_head[l*2+1] != buffer_tail[l*2+1] && !blocked)
+                    slot = -2;
+                else if (barrier_slot >= 0)
+                    slot = barrier_slot;
+                else if (buffer_head[l*2] != buffer_tail[l*2])
+                    slot = buffer_head[l*2];
+                else
+                    slot = -1;
+                if (blocked)
+                    barrier_blocked = barrier_blocked + 1;
+                if (slot != -1) begin
+                    index = slot == -2 ? l*32 + 16 + buffer_head[l*2+1] % 16 : l*32 + slot % 16;
+                    wire_queue[l * 8 + wire_tail[l] % 8] = buffer_queue[index];
+                    wire_sequence[l * 8 + wire_tail[l] % 8] = buffer_sequence[index];
                     wire_time[l * 8 + wire_tail[l] % 8] = now + SLOT_CYCLES;
                     wire_tail[l] = wire_tail[l] + 1;
-                    buffer_head[index] = buffer_head[index] + 1;
-                    started_true[index] = started_true[index] + 1;
+                    start_cell(l, buffer_queue[index], buffer_serial[index], slot == -2);
+                    if (slot == -2) begin
+                        buffer_head[l*2+1] = buffer_head[l*2+1] + 1;
+                        started_true[l*2+1] = started_true[l*2+1] + 1;
+                    end else begin
+                        if (slot != buffer_head[l*2])
+                            out_of_order = out_of_order + 1;
+                        buffer_sent[index] = 1'b1;
+                        while (buffer_head[l*2] != buffer_tail[l*2] && buffer_sent[l*32 + buffer_head[l*2] % 16]) begin
+                            buffer_head[l*2] = buffer_head[l*2] + 1;
+                            started_true[l*2] = started_true[l*2] + 1;
+                        end
+                    end
                 end
             end
             // flushed cells are counted as started, at most two a cycle
@@ -310,7 +525,38 @@ module tb_scheduler;
                 error("more than four ordinary cells between pick and start");
             if (picked_kind[l*2+1] - started_true[l*2+1] > 3)
                 error("more than three expedited cells between pick and start");
+
+            if (count_value[l].size() == 0 || count_value[l][count_value[l].size() - 1] != started_true[l*2]) begin
+                count_cycle[l].push_back(now);
+                count_value[l].push_back(started_true[l*2]);
+            end
+            while (count_cycle[l].size() > 1 && count_cycle[l][1] < now - 5000) begin
+                count_cycle[l].delete(0);
+                count_value[l].delete(0);
+            end
         end
+
+        // barrier entries when due, then held until their expedited cell starts
+        while (pending_due.size() != 0 && pending_due[0] <= now) begin
+            if (serial_waiting(pending_queue[0], pending_serial[0]))
+                check_barrier;
+            pending_link.delete(0);
+            pending_entry.delete(0);
+            pending_queue.delete(0);
+            pending_serial.delete(0);
+            pending_due.delete(0);
+            pending_count.delete(0);
+            pending_total.delete(0);
+            pending_low.delete(0);
+        end
+        for (l = 0; l < 4; l = l + 1)
+            for (k = 0; k < 4; k = k + 1)
+                if (entry_serial[l][k] >= 0 && link_expedite_barrier[48*l + 12*k +: 12] != entry_value[l][k][11:0]) begin
+                    error("a barrier entry changed before its expedited cell started");
+                    if (errors < 40)
+                        $display("  link %0d entry %0d: %h became %h", l, k, entry_value[l][k][11:0], link_expedite_barrier[48*l + 12*k +: 12]);
+                    entry_serial[l][k] = -1;
+                end
 
         // fabric receiver
         for (l = 0; l < 4; l = l + 1)
@@ -360,15 +606,7 @@ module tb_scheduler;
             message_head = message_head + 1;
         end
 
-        // queue manager flags for the next cycle; each new expedited head is reported as enqueued
-        for (q = 0; q < 128; q = q + 1) begin
-            if (expedite_head[q] && !expedite_shown[q])
-                report_queue.push_back(q);
-            expedite_shown[q] = expedite_head[q];
-        end
-        expedite_enqueue_valid <= report_queue.size() != 0 && !reset;
-        if (report_queue.size() != 0)
-            expedite_enqueue_queue <= report_queue.pop_front();
+        // queue manager flags for the next cycle
         for (q = 0; q < 128; q = q + 1) begin
             queue_ready[q]    <= (backlog[q] > 0 || expedite_head[q]) && now + 1 >= busy_until[q];
             queue_expedite[q] <= expedite_head[q];
@@ -456,9 +694,16 @@ module tb_scheduler;
             reset = 1'b1;
             hold_all = 1'b1;
             for (k = 0; k < 8; k = k + 1) begin
-                path_head[k] = path_tail[k];
+                while (path_head[k] != path_tail[k]) begin
+                    forget_cell(path_queue[k * 64 + path_head[k] % 64], path_serial[k * 64 + path_head[k] % 64]);
+                    path_head[k] = path_head[k] + 1;
+                end
                 picked_kind[k] = started_true[k] + buffer_tail[k] - buffer_head[k];
+                trusted_from[k] = picked_kind[k] + flush_pending[k];
             end
+            clear_pending;
+            for (k = 0; k < 16; k = k + 1)
+                entry_serial[k / 4][k % 4] = -1;
             wait_cycles(4);
             #1 reset = 1'b0;
             mark_held(0, 127, now + 180);
@@ -610,12 +855,15 @@ module tb_scheduler;
     // expedited first cells go ahead of everything on their link, up to three in flight
     task automatic test_expedite;
         integer errors_start, k, q, picks_before, start, waited, worst, expedite_attempts;
-        integer expedite_behind, cleared, worst_after_clear;
+        integer expedite_behind, worst_behind, picked_behind, behind_before, behind_total_before;
         begin
             errors_start = errors;
             expedite_attempts = 0;
             expedite_behind = 0;
-            worst_after_clear = 0;
+            worst_behind = 0;
+            behind_total_before = expedite_behind_started;
+            out_of_order = 0;
+            barrier_blocked = 0;
             for (k = 0; k < 128; k = k + 1) begin
                 window[k] = 64;
                 backlog[k] = k % 4 == 0 ? 0 : 1000000;
@@ -650,7 +898,9 @@ module tb_scheduler;
                 end
             wait_cycles(2000);
             // a copy right behind the last cell of its queue's earlier copy: the expedited cell is
-            // picked only once that cell has started, and then within a few cycles
+            // picked within a few cycles, mostly before that cell has started, and its barrier
+            // sends that cell first
+            picked_behind = 0;
             for (k = 0; k < 40; k = k + 1) begin
                 q = 4 * random_below(4) + 16 * random_below(8);
                 if (backlog[q] == 0 && !expedite_head[q] && queue_clear[q] && queue_credit_ok[q]) begin
@@ -663,20 +913,18 @@ module tb_scheduler;
                     if (!queue_clear[q]) begin
                         expedite_head[q] = 1'b1;
                         expedite_behind = expedite_behind + 1;
-                        cleared = -1;
+                        start = now;
+                        behind_before = expedite_behind_started;
                         waited = 0;
                         while (expedite_head[q] && waited < 2000) begin
-                            if (queue_clear[q] && cleared < 0)
-                                cleared = now;
                             @(posedge clock);
                             waited = waited + 1;
                         end
                         if (expedite_head[q])
                             error("expedited first cell behind a cell in flight not picked");
-                        else if (cleared < 0)
-                            error("expedited first cell picked before its queue's cell started");
-                        else if (now - cleared > worst_after_clear)
-                            worst_after_clear = now - cleared;
+                        else if (now - start > worst_behind)
+                            worst_behind = now - start;
+                        picked_behind = picked_behind + expedite_behind_started - behind_before;
                     end
                 end
                 wait_cycles(random_below(100));
@@ -704,10 +952,18 @@ module tb_scheduler;
                     error("an expedited first cell was never picked");
             $display("     %0d copies marked expedited right behind earlier copies, %0d of them with a cell in flight",
                      expedite_attempts, expedite_behind);
-            $display("     longest wait for an expedited pick: %0d cycles, after its queue's cell started: %0d cycles",
-                     worst, worst_after_clear);
-            if (worst_after_clear > 16)
-                error("expedited cell picked late after its queue's cell started");
+            $display("     longest wait for an expedited pick: %0d cycles, behind a cell of its queue in flight: %0d cycles",
+                     worst, worst_behind);
+            $display("     %0d of those picked before that cell started, %0d expedited picks with their queue's cell not started in all",
+                     picked_behind, expedite_behind_started - behind_total_before);
+            $display("     %0d barrier entries checked, %0d naming cells; %0d cells sent out of ring order, %0d choices held by a barrier",
+                     barriers_checked, barriers_named, out_of_order, barrier_blocked);
+            if (worst_behind > 16)
+                error("expedited cell behind a cell of its queue in flight picked late");
+            if (picked_behind < 10)
+                error("too few expedited cells picked before their queue's cell started");
+            if (out_of_order == 0)
+                error("no barrier cell was sent out of ring order");
             if (expedite_behind < 20)
                 error("too few expedited copies behind a cell in flight");
             if (worst > 4 * SLOT_CYCLES)
