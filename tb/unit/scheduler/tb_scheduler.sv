@@ -133,6 +133,7 @@ module tb_scheduler;
     // ordinary pick gives its queue to the barrier checks.
     integer pick_serial = 0;
     integer unstarted [0:127][$];
+    integer expedite_unstarted [0:127];
     integer ring_queue [0:3][0:255];
     integer out_of_order = 0;
     integer barrier_blocked = 0;
@@ -182,6 +183,7 @@ module tb_scheduler;
                 expedite_head[k] = 1'b0;
                 busy_until[k] = 0;
                 unstarted[k].delete();
+                expedite_unstarted[k] = 0;
                 picks_per_queue[k] = 0;
                 last_pick_time[k] = -1;
                 max_pick_gap[k] = 0;
@@ -391,7 +393,10 @@ module tb_scheduler;
                 if (unstarted[q].size() != 0)
                     expedite_behind_started = expedite_behind_started + 1;
                 take_barrier(q);
+                expedite_unstarted[q] = expedite_unstarted[q] + 1;
             end else begin
+                if (expedite_unstarted[q] != 0)
+                    error("ordinary pick while an expedited cell of its queue waits to start");
                 backlog[q] = backlog[q] - 1;
                 ring_queue[l][picked_kind[l*2] % 256] = q;
             end
@@ -436,6 +441,9 @@ module tb_scheduler;
                 end else begin
                     flush_pending[index] = flush_pending[index] + 1;
                     forget_cell(path_queue[index * 64 + path_head[index] % 64], path_serial[index * 64 + path_head[index] % 64]);
+                    if (index % 2)
+                        expedite_unstarted[path_queue[index * 64 + path_head[index] % 64]] =
+                            expedite_unstarted[path_queue[index * 64 + path_head[index] % 64]] - 1;
                 end
                 path_head[index] = path_head[index] + 1;
             end
@@ -449,8 +457,10 @@ module tb_scheduler;
                 for (k = buffer_head[l*2]; k < buffer_tail[l*2]; k = k + 1)
                     if (!buffer_sent[l*32 + k % 16])
                         forget_cell(buffer_queue[l*32 + k % 16], buffer_serial[l*32 + k % 16]);
-                for (k = buffer_head[l*2+1]; k < buffer_tail[l*2+1]; k = k + 1)
+                for (k = buffer_head[l*2+1]; k < buffer_tail[l*2+1]; k = k + 1) begin
                     forget_cell(buffer_queue[l*32 + 16 + k % 16], buffer_serial[l*32 + 16 + k % 16]);
+                    expedite_unstarted[buffer_queue[l*32 + 16 + k % 16]] = expedite_unstarted[buffer_queue[l*32 + 16 + k % 16]] - 1;
+                end
                 for (k = 0; k < 4; k = k + 1)
                     entry_serial[l][k] = -1;
                 flush_pending[l*2]   = flush_pending[l*2] + buffer_tail[l*2] - buffer_head[l*2];
@@ -500,6 +510,7 @@ module tb_scheduler;
                     wire_tail[l] = wire_tail[l] + 1;
                     start_cell(l, buffer_queue[index], buffer_serial[index], slot == -2);
                     if (slot == -2) begin
+                        expedite_unstarted[buffer_queue[index]] = expedite_unstarted[buffer_queue[index]] - 1;
                         buffer_head[l*2+1] = buffer_head[l*2+1] + 1;
                         started_true[l*2+1] = started_true[l*2+1] + 1;
                     end else begin
@@ -696,6 +707,9 @@ module tb_scheduler;
             for (k = 0; k < 8; k = k + 1) begin
                 while (path_head[k] != path_tail[k]) begin
                     forget_cell(path_queue[k * 64 + path_head[k] % 64], path_serial[k * 64 + path_head[k] % 64]);
+                    if (k % 2)
+                        expedite_unstarted[path_queue[k * 64 + path_head[k] % 64]] =
+                            expedite_unstarted[path_queue[k * 64 + path_head[k] % 64]] - 1;
                     path_head[k] = path_head[k] + 1;
                 end
                 picked_kind[k] = started_true[k] + buffer_tail[k] - buffer_head[k];
