@@ -24,7 +24,8 @@ for period in 8.0024 7.9976; do
         failed=$((failed + 1))
         continue
     fi
-    vvp -n "$out/tb.vvp" | tee "$out/log.txt"
+    # a hung run ends here and fails for want of a result line
+    timeout 900 vvp -n "$out/tb.vvp" | tee "$out/log.txt"
     result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/log.txt" | tail -n 1)
     if [ -z "$result" ]; then
         echo "no result line"
