@@ -108,7 +108,7 @@ module fabric_transmitter_tb;
     task automatic error(input string text);
         begin
             errors = errors + 1;
-            if (errors < 40)
+            if (errors - test_errors <= 12)
                 $display("ERROR at %t: %s", $realtime, text);
         end
     endtask
@@ -235,10 +235,17 @@ module fabric_transmitter_tb;
     // back, so the pick waits for that cell's start.
     task automatic pick_expedite(input integer tag, input integer base, input [3:0] mask, output integer serial);
         integer index;
+        integer guard;
         begin
             index = expedite_picked;
-            while (index - expedite_started_total >= 4)
+            guard = 0;
+            while (index - expedite_started_total >= 4 && guard < 5000) begin
                 @(negedge core_clock);
+                guard = guard + 1;
+            end
+            if (guard >= 5000)
+                error($sformatf("expedited cell %0d has not started, so the entry of cell %0d overwrites its entry",
+                                index - 4, index));
             serial = new_cell(1'b1, tag);
             cell_index[serial] = index;
             expedite_serial[index] = serial;
@@ -658,8 +665,13 @@ module fabric_transmitter_tb;
     function automatic string slots_from(input integer first);
         string text;
         integer serial;
+        integer last;
         text = "";
-        for (int i = first; i < slot_serials.size(); i++) begin
+        last = first - 1;
+        for (int i = first; i < slot_serials.size(); i++)
+            if (slot_serials[i] >= 0)
+                last = i;
+        for (int i = first; i < slot_serials.size() && i <= last + 3; i++) begin
             serial = slot_serials[i];
             if (serial < 0)
                 text = {text, " -"};
@@ -675,6 +687,17 @@ module fabric_transmitter_tb;
                 return i;
         return -1;
     endfunction
+
+    // once the link is quiet, started and released counts have caught up with every cell committed
+    task automatic check_caught_up(input string name);
+        begin
+            if (ordinary_started != 8'(ordinary_written) || ordinary_released != ordinary_committed ||
+                expedite_started != 8'(expedite_written) || expedite_released != expedite_committed)
+                error($sformatf("%s: ordinary started %0d and released %0d of %0d committed, expedited started %0d and released %0d of %0d",
+                                name, ordinary_started, ordinary_released, ordinary_written % 256,
+                                expedite_started, expedite_released, expedite_written % 256));
+        end
+    endtask
 
     // Expedited cells from index first on go in consecutive slots
     task automatic check_expedite_run(input integer first, input integer count, input string name);
@@ -912,8 +935,7 @@ module fabric_transmitter_tb;
         wait_sent(2000);
         fabric_cycles(100);
         check_expedite_run(log_start, 4, "four expedited cells");
-        if (expedite_started != 8'(expedite_written) || expedite_released != expedite_committed)
-            error("expedite started or released count after four cells");
+        check_caught_up("after four expedited cells");
         test_end("expedite_four_slots");
 
         test_begin("expedite_stream");
@@ -925,8 +947,7 @@ module fabric_transmitter_tb;
         wait_sent(4000);
         fabric_cycles(100);
         check_expedite_run(log_start, 24, "stream of 24 expedited cells");
-        if (expedite_started != 8'(expedite_written) || expedite_released != expedite_committed)
-            error("expedite started or released count after the stream");
+        check_caught_up("after the stream");
         test_end("expedite_stream");
 
         test_begin("barrier_jump");
@@ -956,19 +977,18 @@ module fabric_transmitter_tb;
                     @(negedge read_clock);
                 if (ordinary_started != 8'(base))
                     error($sformatf("ordinary started count %0d with the cell at ring position %0d sent out of ring order, expected %0d",
-                                    ordinary_started, base + 3, 8'(base)));
+                                    ordinary_started, base + 3, base % 256));
                 write_cycles(12);
                 if (ordinary_released != 4'(base))
                     error($sformatf("ordinary released count %0d with the cell at ring position %0d sent out of ring order, expected %0d",
-                                    ordinary_released, base + 3, 4'(base)));
+                                    ordinary_released, base + 3, base % 16));
             end
         join
         wait_quiet();
         expected_serials = '{front[0], front[1], picked[3], late, picked[0], picked[1], picked[2], picked[4], picked[5],
                              picked[6], picked[7], picked[8], picked[9]};
         check_sequence(log_start, "one barrier cell");
-        if (ordinary_started != 8'(ordinary_written) || ordinary_released != ordinary_committed)
-            error("ordinary started or released count did not catch up");
+        check_caught_up("after one barrier cell");
         test_end("barrier_jump");
 
         test_begin("barrier_two_cells");
@@ -988,8 +1008,7 @@ module fabric_transmitter_tb;
         wait_quiet();
         expected_serials = '{front[0], front[1], picked[1], picked[3], late, picked[0], picked[2]};
         check_sequence(log_start, "two barrier cells");
-        if (ordinary_started != 8'(ordinary_written) || ordinary_released != ordinary_committed)
-            error("ordinary started or released count did not catch up");
+        check_caught_up("after two barrier cells");
         test_end("barrier_two_cells");
 
         test_begin("barrier_not_committed");
@@ -1048,8 +1067,7 @@ module fabric_transmitter_tb;
         wait_quiet();
         expected_serials = '{front[0], front[1], picked[0], picked[2], late, picked[1]};
         check_sequence(log_start, "barrier cell committed behind the ring");
-        if (ordinary_started != 8'(ordinary_written) || ordinary_released != ordinary_committed)
-            error("ordinary started or released count did not catch up");
+        check_caught_up("after barrier cells not yet committed");
         test_end("barrier_not_committed");
 
         test_begin("barrier_started");
@@ -1093,8 +1111,7 @@ module fabric_transmitter_tb;
         wait_quiet();
         expected_serials = '{front[0], front[1], picked[3], late, late_second, picked[0], picked[1], picked[2]};
         check_sequence(log_start, "barrier cell sent out of ring order");
-        if (ordinary_started != 8'(ordinary_written) || ordinary_released != ordinary_committed)
-            error("ordinary started or released count did not catch up");
+        check_caught_up("after started barrier cells");
         test_end("barrier_started");
 
         test_begin("random_barriers");
@@ -1114,8 +1131,7 @@ module fabric_transmitter_tb;
                  cells_committed - saved_sent, barrier_picks, held_commits - held, jumps - saved_cells);
         if (barrier_picks == 0 || held_commits == held || jumps == saved_cells)
             error("random traffic made no barrier, no wait for a barrier cell or no jump");
-        if (ordinary_started != 8'(ordinary_written) || expedite_started != 8'(expedite_written))
-            error("started counts differ from cells written");
+        check_caught_up("after random traffic");
         test_end("random_barriers");
 
         test_begin("fabric_reset_mid_cell");
@@ -1152,9 +1168,9 @@ module fabric_transmitter_tb;
         fabric_cycles(10);
         if (ordinary_started != 8'(ordinary_written))
             error($sformatf("flushed ordinary cells not counted as started: %0d of %0d",
-                            ordinary_started, 8'(ordinary_written)));
+                            ordinary_started, ordinary_written % 256));
         if (expedite_started != 8'(expedite_written))
-            error($sformatf("flushed expedited cells not counted as started: %0d of %0d", expedite_started, 8'(expedite_written)));
+            error($sformatf("flushed expedited cells not counted as started: %0d of %0d", expedite_started, expedite_written % 256));
         if (ordinary_released != ordinary_committed || expedite_released != expedite_committed)
             error("flush did not release every slot");
         if (link_up)
@@ -1261,9 +1277,7 @@ module fabric_transmitter_tb;
             error("barrier cell not sent after the link reset");
         else
             check_sequence(slot_of(picked[1]), "held expedited cell after the link reset");
-        if (ordinary_started != 8'(ordinary_written) || expedite_started != 8'(expedite_written) ||
-            ordinary_released != ordinary_committed || expedite_released != expedite_committed)
-            error("started or released counts did not recover after the link reset");
+        check_caught_up("after the link reset");
         test_end("fabric_reset_jumped");
 
         test_begin("sram_reset_keeps_cells");
