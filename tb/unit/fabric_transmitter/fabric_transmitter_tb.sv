@@ -1115,8 +1115,8 @@ module fabric_transmitter_tb;
         test_end("barrier_started");
 
         test_begin("random_barriers");
-        // random picks of four queues, barriers as the scheduler builds them, the SRAM side writing
-        // expedited cells first; every cell leaves once and no queue's cells overtake each other
+        // Random picks of four queues with barriers as the scheduler builds them, and the SRAM side
+        // writing expedited cells first. Every cell leaves once and no queue's cells overtake each other.
         saved_cells = jumps;
         saved_sent = cells_committed;
         held = held_commits;
