@@ -35,6 +35,7 @@ module fabric_transmitter_tb;
     logic [3:0]  ordinary_released;
     logic [2:0]  expedite_committed;
     logic [2:0]  expedite_released;
+    logic        flush_toggle = 1'b0;
 
     // core side
     logic [47:0] expedite_barrier = 48'd0;
@@ -68,6 +69,7 @@ module fabric_transmitter_tb;
         .expedite_committed (expedite_committed),
         .expedite_released  (expedite_released),
         .expedite_barrier   (expedite_barrier),
+        .flush_toggle       (flush_toggle),
         .read_clock         (read_clock),
         .read_reset         (read_reset),
         .ordinary_available (ordinary_available),
@@ -645,6 +647,20 @@ module fabric_transmitter_tb;
         end
     endtask
 
+    // a cell's header on the wire, or an error after limit word cycles
+    task automatic wait_begun(input integer serial, input integer limit);
+        integer guard;
+        begin
+            guard = 0;
+            while (!cell_begun[serial] && guard < limit) begin
+                @(negedge read_clock);
+                guard = guard + 1;
+            end
+            if (!cell_begun[serial])
+                error($sformatf("cell %0d not on the wire within %0d word cycles", serial, limit));
+        end
+    endtask
+
     task automatic wait_quiet;
         begin
             wait_sent(4000);
@@ -973,8 +989,7 @@ module fabric_transmitter_tb;
                 write_pending(1'b0, 3'd7);
             begin
                 // the jumped cell counts, and frees its slot, only when ring order reaches it
-                while (!cell_begun[late])
-                    @(negedge read_clock);
+                wait_begun(late, 4000);
                 if (ordinary_started != 8'(base))
                     error($sformatf("ordinary started count %0d with the cell at ring position %0d sent out of ring order, expected %0d",
                                     ordinary_started, base + 3, base % 256));
@@ -1061,8 +1076,7 @@ module fabric_transmitter_tb;
         write_pending(1'b0, 3'd3);
         write_pending(1'b0, 3'd3);
         write_pending(1'b1, 3'd3);
-        while (!cell_begun[picked[0]])
-            @(negedge read_clock);
+        wait_begun(picked[0], 4000);
         write_pending(1'b0, 3'd2);
         wait_quiet();
         expected_serials = '{front[0], front[1], picked[0], picked[2], late, picked[1]};
@@ -1151,7 +1165,8 @@ module fabric_transmitter_tb;
             write_pending(1'b1, 3'd5);
         if (expedite_started == 8'(expedite_written))
             error("no expedited cell waiting in its slot at the reset");
-        while (!(cell_begun[picked[1]] && slot_word == 10))
+        wait_begun(picked[1], 4000);
+        while (slot_word != 10)
             @(negedge read_clock);
         ordinary_total = ordinary_written;
         expedite_total = expedite_written;
@@ -1205,12 +1220,12 @@ module fabric_transmitter_tb;
         for (int i = 0; i < 4; i++)
             write_pending(1'b0, 3'd3);
         write_pending(1'b1, 3'd3);
-        while (!cell_begun[picked[0]])
-            @(negedge read_clock);
+        wait_begun(picked[0], 4000);
         pick_ordinary(11, held);
         pick_expedite(11, base + 1, 4'b1000, late_second);
         write_pending(1'b1, 3'd4);
-        while (!(cell_begun[picked[1]] && slot_word == 10))
+        wait_begun(picked[1], 4000);
+        while (slot_word != 10)
             @(negedge read_clock);
         if (cell_state[picked[3]] != SENT || cell_begun[picked[2]] || cell_begun[late_second] ||
             cell_state[late_second] != COMMITTED || ordinary_started_total > cell_index[picked[2]])
