@@ -139,11 +139,12 @@ module fabric_transmitter_tb;
 
     // Every cell is numbered at its pick. Ordinary cells take ring positions in pick order and
     // expedited cells take expedite counts in pick order, both counted from zero and never wrapped
-    // here. Each cell carries a queue tag, and the cells of one tag must leave in pick order.
+    // here. Each cell carries a queue tag, and the cells of one tag must leave in pick order. An SRAM
+    // flush drops the picks not yet committed, and the next picks take their ring positions.
     localparam CELLS     = 4096;
-    localparam TAGS      = 16;
+    localparam TAGS      = 24;
     localparam TAG_CELLS = 2048;
-    localparam PICKED = 0, COMMITTED = 1, SENT = 2, FLUSHED = 3;
+    localparam PICKED = 0, COMMITTED = 1, SENT = 2, FLUSHED = 3, DROPPED = 4;
     localparam ORDINARY_TAG = 1, EXPEDITE_TAG = 2;
 
     logic [511:0] cell_image      [0:CELLS-1];
@@ -157,6 +158,7 @@ module fabric_transmitter_tb;
     int           expedite_serial [0:CELLS-1];
     int           barrier_base    [0:CELLS-1];
     logic [3:0]   barrier_mask    [0:CELLS-1];
+    int           barrier_void    [0:CELLS-1];   // first ring position an SRAM flush took as started
     real          pick_time       [0:CELLS-1];
     int           tag_serial      [0:TAGS*TAG_CELLS-1];
     int           tag_picked      [0:TAGS-1];
@@ -183,7 +185,7 @@ module fabric_transmitter_tb;
     endfunction
 
     function automatic bit done(input integer serial);
-        return cell_state[serial] == SENT || cell_state[serial] == FLUSHED;
+        return cell_state[serial] == SENT || cell_state[serial] == FLUSHED || cell_state[serial] == DROPPED;
     endfunction
 
     task automatic advance_marks;
@@ -253,6 +255,7 @@ module fabric_transmitter_tb;
             expedite_serial[index] = serial;
             barrier_base[index] = base;
             barrier_mask[index] = mask;
+            barrier_void[index] = 1 << 30;
             expedite_picked = expedite_picked + 1;
             @(posedge core_clock);
             expedite_barrier[12 * (index % 4) +: 12] = {8'(base), mask};
@@ -366,6 +369,65 @@ module fabric_transmitter_tb;
             else
                 pick_ordinary(ORDINARY_TAG, serial);
             write_pending(expedite, words);
+        end
+    endtask
+
+    // SRAM flush after a core reset. The reads still queued are dropped, and expedited cells committed
+    // by then take every ring position not committed as started.
+    integer flush_slot = 0;
+    logic   flush_armed = 1'b0;
+
+    task automatic drop_reads;
+        integer serial;
+        begin
+            if (pending_expedite.size() != 0)
+                error("testbench flush with an expedited read queued");
+            while (pending_ordinary.size() != 0) begin
+                serial = pending_ordinary.pop_back();
+                cell_state[serial] = DROPPED;
+            end
+            ordinary_picked = ordinary_written;
+            for (int index = expedite_next; index < expedite_written; index++)
+                if (barrier_void[index] > ordinary_written)
+                    barrier_void[index] = ordinary_written;
+            advance_marks();
+        end
+    endtask
+
+    task automatic sram_flush;
+        begin
+            drop_reads();
+            @(posedge write_clock);
+            flush_toggle <= !flush_toggle;
+            flush_slot = slot_serials.size();
+        end
+    endtask
+
+    // The next ordinary pick is the flush's last header, and the toggle flips in the following SRAM
+    // cycle, the earliest the controller may flip it. It then crosses one cycle ahead of the commit
+    // pointer, which leaves the buffer's input stage a cycle later.
+    always @(posedge write_clock)
+        if (flush_armed && header_write) begin
+            flush_toggle <= !flush_toggle;
+            flush_armed  <= 1'b0;
+            flush_slot   <= slot_serials.size();
+        end
+
+    task automatic sram_flush_after(input [2:0] words);
+        begin
+            flush_armed = 1'b1;
+            write_pending(1'b0, words);
+            drop_reads();
+        end
+    endtask
+
+    // just after a slot choice, so that the next one is 32 word cycles away
+    task automatic wait_choice;
+        begin
+            @(posedge read_clock);
+            while (!advance)
+                @(posedge read_clock);
+            @(negedge write_clock);
         end
     endtask
 
@@ -505,7 +567,7 @@ module fabric_transmitter_tb;
 
     function automatic bit in_barrier(input integer index, input integer position);
         return position >= barrier_base[index] && position < barrier_base[index] + 4 &&
-               barrier_mask[index][position - barrier_base[index]];
+               barrier_mask[index][position - barrier_base[index]] && position < barrier_void[index];
     endfunction
 
     // order rules of one cell as it leaves
@@ -527,7 +589,7 @@ module fabric_transmitter_tb;
                     error($sformatf("expedited cell %0d left while expedited cell %0d waits", index, expedite_next));
                 for (int k = 0; k < 4; k++) begin
                     position = barrier_base[index] + k;
-                    if (barrier_mask[index][k] && (position >= ordinary_written || !done(ring_serial[position])))
+                    if (in_barrier(index, position) && (position >= ordinary_written || !done(ring_serial[position])))
                         error($sformatf("expedited cell %0d left ahead of its barrier cell at ring position %0d",
                                         index, position));
                 end
@@ -537,7 +599,7 @@ module fabric_transmitter_tb;
                 legal = oldest < expedite_written && in_barrier(oldest, index);
                 for (int k = 0; k < 4; k++) begin
                     position = barrier_base[oldest] + k;
-                    if (legal && barrier_mask[oldest][k] && position < index && !done(ring_serial[position]))
+                    if (legal && in_barrier(oldest, position) && position < index && !done(ring_serial[position]))
                         legal = 1'b0;
                 end
                 if (!legal)
@@ -589,7 +651,7 @@ module fabric_transmitter_tb;
                         ordinary_after_expedite_commit = ordinary_after_expedite_commit + 1;
 
                     // every cell on the wire is the one committed to its slot, and leaves once
-                    if (serial >= next_serial || cell_state[serial] == PICKED)
+                    if (serial >= next_serial || cell_state[serial] == PICKED || cell_state[serial] == DROPPED)
                         error($sformatf("cell %0d on the wire was never committed", serial));
                     else if (cell_state[serial] == SENT)
                         error($sformatf("cell %0d sent twice", serial));
@@ -1294,6 +1356,148 @@ module fabric_transmitter_tb;
             check_sequence(slot_of(picked[1]), "held expedited cell after the link reset");
         check_caught_up("after the link reset");
         test_end("fabric_reset_jumped");
+
+        test_begin("flush_dropped_barrier");
+        // Two expedited cells committed before an SRAM flush, each held by a cell of its own queue whose
+        // read the flush drops. Both wait until the flush toggle arrives, then go at the next two
+        // choices, and the dropped positions never count as started. The toggle flips just after a
+        // choice, so it must have arrived by the next one.
+        wait_quiet();
+        log_start = slot_serials.size();
+        base = ordinary_picked;
+        pick_ordinary(ORDINARY_TAG, picked[0]);
+        pick_ordinary(14, picked[1]);
+        pick_ordinary(15, picked[2]);
+        pick_expedite(14, base, 4'b0010, late);
+        pick_expedite(15, base, 4'b0100, late_second);
+        write_pending(1'b1, 3'd3);
+        write_pending(1'b1, 3'd6);
+        write_pending(1'b0, 3'd5);
+        fabric_cycles(6 * 32);
+        if (cell_begun[late] || cell_begun[late_second])
+            error("expedited cell left before the flush while its barrier cell was never committed");
+        if (cell_state[picked[0]] != SENT)
+            error("the ring's cell did not go while the expedited cells waited");
+        if (ordinary_started_total != base + 1 || expedite_started_total != cell_index[late])
+            error($sformatf("before the flush: ordinary started %0d, expected %0d, expedited started %0d, expected %0d",
+                            ordinary_started_total, base + 1, expedite_started_total, cell_index[late]));
+        wait_choice();
+        sram_flush();
+        wait_quiet();
+        if (!cell_begun[late])
+            error($sformatf("expedited cell still held after the flush (slots%s)", slots_from(log_start)));
+        else begin
+            $display("    first expedited cell %0d slots after the flush toggle", slot_of(late) - flush_slot);
+            if (slot_of(late) > flush_slot + 2)
+                error($sformatf("expedited cell went %0d slots after the flush toggle, expected the next choice (slots%s)",
+                                slot_of(late) - flush_slot, slots_from(log_start)));
+            expected_serials = '{late, late_second};
+            check_sequence(slot_of(late), "expedited cells held by dropped reads");
+        end
+        if (ordinary_started_total != base + 1)
+            error($sformatf("ordinary started count %0d after the flush, expected %0d without the dropped positions",
+                            ordinary_started_total, base + 1));
+        check_caught_up("after the flush");
+        test_end("flush_dropped_barrier");
+
+        test_begin("flush_committed_barrier");
+        // The barrier names a cell committed with the flush's last header and a cell whose read the
+        // flush dropped. The committed one still goes first, out of ring order, then the expedited cell.
+        // Each round commits one SRAM cycle later after the choice, which moves the toggle 1.33 ns
+        // against the fabric edges that sample it and the commit pointer.
+        for (int round = 0; round < 6; round++) begin
+            wait_quiet();
+            log_start = slot_serials.size();
+            base = ordinary_picked;
+            pick_ordinary(ORDINARY_TAG, picked[0]);
+            pick_ordinary(16, picked[1]);
+            pick_ordinary(16, picked[2]);
+            pick_expedite(16, base, 4'b0110, late);
+            write_pending(1'b1, 3'd3);
+            fabric_cycles(4 * 32);
+            if (cell_begun[late])
+                error("expedited cell left ahead of barrier cells not yet committed");
+            wait_choice();
+            write_cycles(round);
+            write_pending(1'b0, 3'd2);
+            sram_flush_after(3'd1);
+            wait_quiet();
+            expected_serials = '{picked[1], late, picked[0]};
+            check_sequence(log_start, $sformatf("committed barrier cell across the flush, round %0d", round));
+            check_caught_up("after the flush with a committed barrier cell");
+        end
+        test_end("flush_committed_barrier");
+
+        test_begin("flush_new_positions");
+        // After the flush new cells take the ring positions of the dropped ones. An expedited cell
+        // committed after the flush, whose barrier names such a position, waits for that cell.
+        wait_quiet();
+        base = ordinary_picked;
+        pick_ordinary(17, picked[0]);
+        pick_ordinary(17, picked[1]);
+        pick_expedite(17, base, 4'b0011, late);
+        write_pending(1'b1, 3'd2);
+        fabric_cycles(4 * 32);
+        if (cell_begun[late])
+            error("expedited cell left before the flush while its barrier cells were never committed");
+        sram_flush();
+        wait_quiet();
+        if (!cell_begun[late])
+            error("expedited cell committed before the flush still held after it");
+
+        log_start = slot_serials.size();
+        pick_ordinary(ORDINARY_TAG, picked[2]);
+        pick_ordinary(18, picked[3]);
+        pick_expedite(18, base, 4'b0010, late_second);
+        write_pending(1'b1, 3'd5);
+        fabric_cycles(4 * 32);
+        if (cell_begun[late_second])
+            error($sformatf("expedited cell committed after the flush left ahead of its barrier cell at ring position %0d, a dropped cell's position",
+                            base + 1));
+        if (ordinary_started_total != base || expedite_started_total != cell_index[late_second])
+            error($sformatf("while held: ordinary started %0d, expected %0d, expedited started %0d, expected %0d",
+                            ordinary_started_total, base, expedite_started_total, cell_index[late_second]));
+        wait_choice();
+        write_pending(1'b0, 3'd3);
+        write_pending(1'b0, 3'd3);
+        wait_quiet();
+        expected_serials = '{picked[3], late_second, picked[2]};
+        check_sequence(log_start, "barrier cell at a dropped cell's position");
+        check_caught_up("after new cells at the dropped positions");
+        test_end("flush_new_positions");
+
+        test_begin("flush_without_expedite");
+        // A flush with ordinary cells on their way and no expedited cell committed changes nothing: the
+        // ring goes on in order, and a barrier written after it holds its expedited cell as before.
+        wait_quiet();
+        log_start = slot_serials.size();
+        base = ordinary_picked;
+        for (int i = 0; i < 3; i++)
+            pick_ordinary(ORDINARY_TAG, picked[i]);
+        pick_ordinary(19, picked[3]);
+        for (int i = 0; i < 3; i++)
+            write_pending(1'b0, 3'd7);
+        wait_begun(picked[0], 4000);
+        sram_flush();
+        wait_quiet();
+        expected_serials = '{picked[0], picked[1], picked[2]};
+        check_sequence(log_start, "ring across a flush");
+        if (ordinary_started_total != base + 3)
+            error($sformatf("ordinary started count %0d after the flush, expected %0d", ordinary_started_total, base + 3));
+
+        log_start = slot_serials.size();
+        pick_ordinary(19, picked[4]);
+        pick_expedite(19, base + 3, 4'b0001, late);
+        write_pending(1'b1, 3'd4);
+        fabric_cycles(4 * 32);
+        if (cell_begun[late])
+            error("expedited cell committed after a flush without expedited cells left ahead of its barrier cell");
+        write_pending(1'b0, 3'd6);
+        wait_quiet();
+        expected_serials = '{picked[4], late};
+        check_sequence(log_start, "barrier after a flush without expedited cells");
+        check_caught_up("after a flush without expedited cells");
+        test_end("flush_without_expedite");
 
         test_begin("sram_reset_keeps_cells");
         // committed cells survive a reset of the SRAM side, a half-written cell does not commit
