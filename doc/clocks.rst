@@ -580,9 +580,10 @@ Gearbox start-up                    management to       STOP and reset         e
 The data words of a FIFO or cell buffer are read only after their pointer has crossed, so their
 paths carry no bound of their own. The expedite barriers are held in the same way. The scheduler writes
 an entry when it commits the expedited pick, and the cell is committed into the buffer at least an SRAM
-read and two crossings later, more than 100 ns. The cell buffer samples the entry of its oldest expedited
-slot into barrier_front every fabric cycle and uses it only while that slot is committed. Their bound of
-two fabric periods is far inside that. The SRAM reset escalation is a reset, not a status bit: it is one
+read and two crossings later, more than 100 ns. The cell buffer samples all four entries into
+barrier_held every fabric cycle, straight from the scheduler's registers, and acts on the oldest
+expedited slot's entry five cycles later. Their bound of two fabric periods is far inside that. The
+SRAM reset escalation is a reset, not a status bit: it is one
 of the asynchronous inputs of the core's reset_sync, like the CONTROL bits.
 
 The link-up and aligned levels are registered in their own domain before they cross, and the
@@ -666,10 +667,10 @@ Cells started, links 0 and 1        clock_fabric_right  clock_core          fabr
                                                                             fabric_link[1].*_crossing.meta_gray*
 Cells started, links 2 and 3        clock_fabric_left   clock_core          fabric_link[2].*_crossing.meta_gray*                gray   8.0
                                                                             fabric_link[3].*_crossing.meta_gray*
-Expedite barriers, links 0, 1       clock_core          clock_fabric_right  fabric_link[0].buffer.barrier_front*                held   16.0
-                                                                            fabric_link[1].buffer.barrier_front*
-Expedite barriers, links 2, 3       clock_core          clock_fabric_left   fabric_link[2].buffer.barrier_front*                held   16.0
-                                                                            fabric_link[3].buffer.barrier_front*
+Expedite barriers, links 0, 1       clock_core          clock_fabric_right  fabric_link[0].buffer.barrier_held*                 held   16.0
+                                                                            fabric_link[1].buffer.barrier_held*
+Expedite barriers, links 2, 3       clock_core          clock_fabric_left   fabric_link[2].buffer.barrier_held*                 held   16.0
+                                                                            fabric_link[3].buffer.barrier_held*
 SRAM flush, links 0, 1              clock_sram          clock_fabric_right  fabric_link[0].buffer.flush_meta*                   bits   6.67
                                                                             fabric_link[1].buffer.flush_meta*
 SRAM flush, links 2, 3              clock_sram          clock_fabric_left   fabric_link[2].buffer.flush_meta*                   bits   6.67

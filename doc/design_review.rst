@@ -469,10 +469,9 @@ X7 fail on that plan as first written, which only allowed several expedited cell
        queue's previous ordinary cell waits among them waits about 4.4 µs, and 12 µs with three ordinary
        cells ahead.
      - high
-     - The transmitter sends ordinary cells first while one of them belongs to a queue that holds an
-       expedited copy, from that copy's enqueue.
-     - case fanout_one_run (its second part); transmitter and scheduler unit tests. Met only on an idle
-       engine with little ahead of the previous cell, as the specification derives.
+     - The copy is picked at once with a barrier, and the link sends only its queue's listed cells ahead
+       of it (rows Y1 to Y3).
+     - case fanout_one_run (its second part) and the case of rows Y1 and Y2.
    * - X4
      - A run that comes back to a queue whose previous cell, an expedited cell of the same run, still waits.
        The copy is held until that cell starts and then needs about 0.5 µs more.
@@ -500,6 +499,84 @@ X7 fail on that plan as first written, which only allowed several expedited cell
      - A slot is released at the choice of the next cell, before the scheduler sees that start, so the
        scheduler's three places never ask for a fifth slot. The wait is kept as a safeguard.
      - SRAM controller unit test from the documents.
+
+Barriers for expedited cells
+----------------------------
+
+Release 1.3 sent every listed ordinary cell of a link ahead of its expedited cells while a copy waited for its
+queue's previous ordinary cell, and held that copy at the pick until the cell had started. A copy behind a
+run still missed 2 µs, and so did the run's own packets on a link with ordinary traffic. The barrier plan that
+replaces it was broken before its RTL was final. Rows Y1 and Y2 are the faults that it mends, and rows Y3 to
+Y9 were found in the plan as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - Link 0 keeps about 240 ordinary cells listed. A fanout-two P0 leaves its cell in queue 99 behind three
+       others, and P1 into queue 99 arrives in a run. Ordinary cells first sends all four ahead of P1 and of
+       every run cell behind it, 0.256 µs each (P1 2.13 µs, run packets up to 2.38 µs).
+     - high
+     - P1 carries a barrier naming only queue 99's listed cells, and the cell buffer sends those out of ring
+       order in the slot P1 would have had.
+     - the new top-level case; cell buffer and transmitter unit test from the documents.
+   * - Y2
+     - The same P1 is picked only once the scheduler has seen P0's cell start, about 0.51 µs before it is
+       in the buffer, and then follows the run cells picked before it (2.09 µs and more).
+     - high
+     - The copy is picked when its own steps end, with its barrier, and its read overlaps the wait.
+     - the new top-level case; scheduler unit tests; copy-lifecycle model.
+   * - Y3
+     - A core reset's SRAM flush drops the read of a barrier cell while its expedited cell is committed.
+       The position never fills with that cell, so the expedited cell and every later one of the link wait
+       forever, or until a cell of another queue fills the position and is sent out of its queue's order.
+     - high
+     - The SRAM controller toggles a flag once the flush has drained, and the cell buffer then takes every
+       position that was not committed as started for the expedited cells committed before it.
+     - cell buffer and transmitter unit test (flush tests); SRAM controller unit test (the toggle after the
+       last header).
+   * - Y4
+     - A barrier cell sent out of ring order but counted as started only when ring order reaches it. Read
+       literally, "not started" offers it again at every choice and the link repeats it.
+     - high
+     - A sent flag per ordinary slot. A barrier cell has started once it is sent or ring order has passed it.
+     - cell buffer and transmitter unit test (a cell sent twice fails it).
+   * - Y5
+     - When ring order reaches cells sent out of order, the started count jumps by several, and it crosses
+       to the core as gray code, which allows one step at a time.
+     - high
+     - Ring order steps over a sent cell one per fabric cycle, and the scheduler pops by the difference.
+     - cell buffer and transmitter unit test (each step of the count is checked).
+   * - Y6
+     - The entry of an expedited cell that is not yet committed can be four cells old. Its positions can have
+       come round again, and steering an ordinary cell by it would send a cell ahead of its queue.
+     - high
+     - An entry steers ordinary cells only while its expedited cell is committed.
+     - cell buffer and transmitter unit test (random barriers, order per queue at the wire).
+   * - Y7
+     - The queue manager still took a head whose queue had a cell in flight as one that cannot be picked, so
+       picks waited behind loads and wake-ups (up to 0.67 µs in full_latency).
+     - medium
+     - An expedited head counts as pickable with a credit in hand and its link up.
+     - queue manager unit test (fails on the earlier queue manager).
+   * - Y8
+     - Under the splitter and queue manager waits, or with three barrier cells close together in a run (a
+       copy whose queue has three cells listed), a run cell leaves at up to 2.22 µs, or 2.17 µs idle.
+     - medium
+     - None in the design. The specification derives the bound and lists what it leaves out.
+     - specification, Runs of fanout-one packets; README known issue 7.
+   * - Y9
+     - The documents disagreed on what goes out while a barrier cell waits for its read.
+     - low
+     - The ring's next ordinary cell goes, which costs the run nothing, since the held cell cannot use the
+       slot.
+     - cell buffer and transmitter unit test (barrier cell not yet committed).
 
 Status
 ------

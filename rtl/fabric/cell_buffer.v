@@ -186,18 +186,21 @@ module cell_buffer (
     wire       ring_front_jumped  = jumped[order_pointer[2:0]];
     wire       expedite_committed_front = expedite_write_pointer != expedite_start_pointer;
 
-    // barrier of the oldest expedited slot
+    // The entries cross into this clock as they are and are selected here. The barrier logic runs
+    // over five stages. Its inputs only change at a take, 32 cycles before the next choice, or when
+    // an entry is written, at least an SRAM read before its cell is committed.
+    reg  [47:0] barrier_held;
     reg  [11:0] barrier_front;
-    wire [7:0]  barrier_base = barrier_front[11:4];
-    wire [3:0]  barrier_mask = barrier_front[3:0];
 
-    always @(posedge read_clock)
+    always @(posedge read_clock) begin
+        barrier_held <= expedite_barrier;
         case (expedite_start_pointer[1:0])
-            2'd0:    barrier_front <= expedite_barrier[11:0];
-            2'd1:    barrier_front <= expedite_barrier[23:12];
-            2'd2:    barrier_front <= expedite_barrier[35:24];
-            default: barrier_front <= expedite_barrier[47:36];
+            2'd0:    barrier_front <= barrier_held[11:0];
+            2'd1:    barrier_front <= barrier_held[23:12];
+            2'd2:    barrier_front <= barrier_held[35:24];
+            default: barrier_front <= barrier_held[47:36];
         endcase
+    end
 
     // SRAM flushes, from a toggle that changes after the flush's last commit. The two extra
     // flops keep the toggle behind that commit's pointer, which crosses beside it.
@@ -230,56 +233,78 @@ module cell_buffer (
 
     wire front_old = void_active && expedite_start_pointer != void_expedite_until;
 
-    // A barrier cell is pending while ring order has not passed it and it has not been taken
-    // out of order, and for a cell committed before a flush only if it was committed by then.
-    reg  [3:0]  barrier_pending;
-    reg  [3:0]  barrier_committed;
+    // ring positions of the barrier cells
     reg  [31:0] barrier_ordinals;
-    reg  [7:0]  ordinal;
-    reg         before_limit;
+    reg  [3:0]  barrier_mask;
     integer     k;
 
-    always @(*) begin
+    always @(posedge read_clock) begin
+        for (k = 0; k < 4; k = k + 1)
+            barrier_ordinals[8*k +: 8] <= barrier_front[11:4] + k[7:0];
+        barrier_mask <= barrier_front[3:0];
+    end
+
+    // their places against ring order and the flush limit
+    reg  [3:0]  barrier_named;
+    reg  [3:0]  barrier_inside;
+    reg  [3:0]  barrier_before_limit;
+    reg  [15:0] barrier_offsets;
+
+    always @(posedge read_clock) begin
+        barrier_named <= barrier_mask;
         for (k = 0; k < 4; k = k + 1) begin
-            ordinal                     = barrier_base + k[7:0];
-            before_limit                = ordinal - void_limit >= 8'd128;
-            barrier_ordinals[8*k +: 8]  = ordinal;
-            barrier_pending[k]          = barrier_mask[k] && ordinal - order_pointer < 8'd8 &&
-                                          !jumped[ordinal[2:0]] &&
-                                          !(front_old && !before_limit);
-            barrier_committed[k]        = ordinal[3:0] - order_pointer[3:0] < ring_waiting;
+            barrier_inside[k]          <= barrier_ordinals[8*k +: 8] - order_pointer < 8'd8;
+            barrier_before_limit[k]    <= barrier_ordinals[8*k +: 8] - void_limit >= 8'd128;
+            barrier_offsets[4*k +: 4]  <= barrier_ordinals[8*k +: 4] - order_pointer[3:0];
         end
     end
 
+    // A barrier cell is pending while ring order has not passed it and it has not been taken
+    // out of order, and for a cell committed before a flush only if it was committed by then.
+    reg  [3:0] barrier_pending;
+    reg  [3:0] barrier_committed;
+
+    always @(posedge read_clock)
+        for (k = 0; k < 4; k = k + 1) begin
+            barrier_pending[k]   <= barrier_named[k] && barrier_inside[k] &&
+                                    !jumped[barrier_ordinals[8*k +: 3]] &&
+                                    !(front_old && !barrier_before_limit[k]);
+            barrier_committed[k] <= barrier_offsets[4*k +: 4] < ring_waiting;
+        end
+
     reg        candidate_committed;
-    reg  [7:0] candidate;
+    reg        candidate_in_order;
+    reg  [2:0] candidate_slot;
 
     always @(*) begin
         candidate_committed = 1'b0;
-        candidate           = order_pointer;
+        candidate_in_order  = 1'b0;
+        candidate_slot      = order_pointer[2:0];
         for (k = 3; k >= 0; k = k - 1)
             if (barrier_pending[k]) begin
                 candidate_committed = barrier_committed[k];
-                candidate           = barrier_ordinals[8*k +: 8];
+                candidate_in_order  = barrier_offsets[4*k +: 4] == 4'd0;
+                candidate_slot      = barrier_ordinals[8*k +: 3];
             end
     end
 
-    // The choice is registered. Between word 25 and the take its inputs only move towards more
-    // committed and more started cells, and a take comes 32 cycles before the next choice. An entry
-    // is fresh only once its expedited cell is committed; before that it can be four cells old and
-    // name ordinals that have come round again, so it steers no ordinary cell.
+    // An entry is fresh only once its expedited cell is committed. Before that it can be four cells
+    // old and name positions that have come round again, so it steers no ordinary cell.
     reg        blocked;
     reg        target_valid;
-    reg  [7:0] target;
+    reg        target_in_order;
+    reg  [2:0] target_slot;
 
     always @(posedge read_clock) begin
         blocked <= |barrier_pending;
         if (|barrier_pending && expedite_committed_front && candidate_committed) begin
-            target_valid <= 1'b1;
-            target       <= candidate;
+            target_valid    <= 1'b1;
+            target_in_order <= candidate_in_order;
+            target_slot     <= candidate_slot;
         end else begin
-            target_valid <= ring_waiting != 4'd0 && !ring_front_jumped;
-            target       <= order_pointer;
+            target_valid    <= ring_waiting != 4'd0 && !ring_front_jumped;
+            target_in_order <= 1'b1;
+            target_slot     <= order_pointer[2:0];
         end
     end
 
@@ -288,7 +313,7 @@ module cell_buffer (
 
     wire take_o   = advance && take_ordinary && ordinary_available;
     wire take_e   = advance && take_expedite && expedite_available;
-    wire in_order = take_o && target == order_pointer;
+    wire in_order = take_o && target_in_order;
     wire skip     = !in_order && ring_waiting != 4'd0 && ring_front_jumped;
 
     // The read pointers live through a reset, so the reset steers them only after two flip-flops of this clock.
@@ -339,11 +364,11 @@ module cell_buffer (
                     current_slot           <= {EXPEDITE_BASE, expedite_start_pointer[1:0]};
                     expedite_start_pointer <= expedite_start_pointer + 3'd1;
                 end else if (take_o) begin
-                    current_slot <= {1'b0, target[2:0]};
+                    current_slot <= {1'b0, target_slot};
                     if (in_order)
                         order_pointer <= order_pointer + 8'd1;
                     else
-                        jumped[target[2:0]] <= 1'b1;
+                        jumped[target_slot] <= 1'b1;
                 end
             end
         end
