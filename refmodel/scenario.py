@@ -11,7 +11,7 @@ if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from refmodel import formats as f  # noqa: E402
-from refmodel.model import (CONTROL_BITS, ID_VALUE, QUEUE_COUNTERS, REGISTERS,  # noqa: E402
+from refmodel.model import (CELL_NS, CONTROL_BITS, ID_VALUE, QUEUE_COUNTERS, REGISTERS,  # noqa: E402
                             VERSION_VALUE, Model, ScenarioError)
 from refmodel.stimulus import Command, format_command, parse_stimulus  # noqa: E402
 
@@ -203,12 +203,13 @@ class Builder:
         self.emit("mark", "pairs_end")
 
     # A run of back-to-back fanout-one frames, two IDLE words apart, each into its own queue of one link,
-    # drawn from every destination of `groups` and every class, and each timed against `bound`. A `behind`
-    # item puts a frame of a fanout-two group before frame `position` of the run and, `after` frames of the
-    # run later, a probe into the same queue, which the checker bounds only where the log shows that queue
-    # empty at its last payload byte. Such a run starts at an absolute time, as probe pairs do, so that
-    # the model's frame times are the testbench's.
-    def op_fanout_one_run(self, groups, count, lengths, bound=2000, behind=()):
+    # drawn from every destination of `groups` and every class but the queues in `skip`, and each timed
+    # against `bound`. A `behind` item puts a frame of a fanout-two group before frame `position` of the
+    # run and, `after` frames of the run later, a probe into the same queue, which the checker bounds only
+    # where the log shows that queue empty at its last payload byte. A frame of the run into a queue that
+    # still holds copies of earlier runs, with no drain since, is such a probe too. Such a run starts at an
+    # absolute time, as probe pairs do, so that the model's frame times are the testbench's.
+    def op_fanout_one_run(self, groups, count, lengths, bound=2000, behind=(), skip=()):
         destinations = {}
         for number in groups:
             destinations[self._destination_of(number)] = number
@@ -227,7 +228,7 @@ class Builder:
                                     % (self.name, item["group"], link))
             places.append((mine[0], item["class"]))
         queues = [(destination, klass) for destination in sorted(destinations) for klass in range(f.CLASSES)
-                  if (destination, klass) not in places]
+                  if (destination, klass) not in places and 4 * destination + klass not in skip]
         if len(set(places)) != len(places) or count > len(queues):
             raise ScenarioError("%s: a run of %d needs as many queues of its own" % (self.name, count))
         self.rng.shuffle(queues)
@@ -246,7 +247,9 @@ class Builder:
             if index < count:
                 run.append(("run",) + queues[index])
 
-        if behind:
+        reused = any(self.model.queues[4 * destination + klass].pending
+                     for destination, klass in queues[:count])
+        if (behind or reused) and self.model.behind:
             self.emit("at", -(-int(self.model.now * 1.1 + 20000) // 1000) * 1000)
         self.emit("mark", "run")
         for entry in run:
@@ -257,9 +260,61 @@ class Builder:
                 continue
             kind, destination, klass = entry
             size = self.rng.randint(*lengths)
-            self.emit("expect_latency" if kind == "run" else "probe", bound, 4 * destination + klass)
+            queue = 4 * destination + klass
+            if kind == "run" and not self.model.queues[queue].pending:
+                self.emit("expect_latency", bound, queue)
+            else:
+                self.emit("probe", bound, queue)
             self.emit("frame", destinations[destination], klass, size, 0, 2, self._payload("random", size))
         self.emit("mark", "run_end")
+
+    # Runs of fanout-one frames on a link whose ordinary cells never run out. Frames of `load` (a group of
+    # destinations of that link) keep about `cells` cells waiting for the link. Each run takes `count`
+    # frames (a range) as fanout_one_run does, and at its front a frame of each `pairs` item that is due
+    # (every `every` runs): a fanout-two copy into a queue of the link, with a probe into that queue
+    # before run frame `after` (a range). `settle_ns` after a run, time for its cells to leave, the load
+    # is topped up, and the next run starts `quiet_ns` later. The backlog is an estimate that counts one
+    # cell a slot from the first load frame on.
+    def op_ordinary_ahead_runs(self, groups, runs, count, lengths, load, pairs, bound=2000, settle_ns=3000,
+                               quiet_ns=5000):
+        link = self._destination_of(groups[0]) % f.LINKS
+        bitmap = self.model.table.get(load["group"], 0)
+        loaded = [destination for destination in range(f.DESTINATIONS) if bitmap >> destination & 1]
+        if not loaded or any(destination % f.LINKS != link for destination in loaded):
+            raise ScenarioError("%s: the load's group %d must hold destinations of link %d only"
+                                % (self.name, load["group"], link))
+        skip = [4 * destination + load["class"] for destination in loaded]
+        load_cells = len(loaded) * f.cells_per_packet(load["length"])
+
+        def add(cells):
+            backlog["cells"] = max(0.0, backlog["cells"] - (self.model.now - backlog["at"]) / CELL_NS) + cells
+            backlog["at"] = self.model.now
+
+        def top_up():
+            add(0)
+            while backlog["cells"] < load["cells"]:
+                size = load["length"]
+                self.emit("frame", load["group"], load["class"], size, 0, 2, self._payload("random", size))
+                add(load_cells)
+
+        if self.model.behind:
+            self.emit("at", -(-int(self.model.now * 1.1 + 20000) // 1000) * 1000)
+        backlog = {"cells": 0.0, "at": self.model.now}
+        top_up()
+        self.emit("wait", quiet_ns)
+        for number in range(runs):
+            size = self.rng.randint(*count)
+            behind = []
+            for item in pairs:
+                if number % item.get("every", 1) == 0:
+                    behind.append({"group": item["group"], "class": item["class"], "lengths": item["lengths"],
+                                   "position": 0, "after": self.rng.randint(*item["after"])})
+            add(0)
+            self.op_fanout_one_run(groups, size, lengths, bound, behind, skip)
+            add(size + len(behind) * 2)
+            self.emit("wait", settle_ns)
+            top_up()
+            self.emit("wait", quiet_ns)
 
     def _destination_of(self, group):
         bitmap = self.model.table.get(group, 0)

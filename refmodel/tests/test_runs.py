@@ -72,5 +72,86 @@ class FanoutOneRunTest(unittest.TestCase):
                 build(run, groups)
 
 
+LINK_0 = dict({str(k + 1): [4 * k] for k in range(8)}, **{"9": [4, 20], "10": [24, 25], "11": [16, 18]})
+AHEAD = {"op": "ordinary_ahead_runs", "groups": list(range(1, 9)), "runs": 3, "count": [10, 12],
+         "lengths": [40, 56], "bound": 2000, "load": {"group": 9, "class": 2, "length": 1500, "cells": 240},
+         "pairs": [{"group": 10, "class": 3, "lengths": [40, 56], "after": [3, 7]},
+                   {"group": 11, "class": 3, "lengths": [40, 56], "after": [5, 9], "every": 2}]}
+
+
+def build_ahead(step, groups=LINK_0):
+    return Builder("ahead", {"title": "ahead", "seed": 3, "steps": [
+        {"op": "groups", "groups": groups}, step, {"op": "finish"}]}).build()
+
+
+class OrdinaryAheadRunsTest(unittest.TestCase):
+    def test_runs_behind_ordinary_copies(self):
+        builder = build_ahead(AHEAD)
+        commands = parse_stimulus(builder.text())
+        names = [command.name for command in commands]
+
+        # one catch-up after the group writes, none between runs, so every frame time is exact
+        first = names.index("at", 1)
+        self.assertNotIn("at", names[first + 1:])
+        last = len(names) - 1 - names[::-1].index("mark")
+        self.assertFalse(any(name.startswith("spi") or name == "drain" for name in names[first:last]))
+
+        # the load fills link 0 before the first run and is topped up between runs
+        runs = []
+        load = []
+        for index, command in enumerate(commands[first:], first):
+            if command.name == "mark" and command.args[0] == "run":
+                runs.append(commands[index + 1:names.index("mark", index + 1)])
+                load.append(0)
+            elif command.name == "frame" and command.args[0] == 9 and runs:
+                load[-1] += 1
+        before = [command for command in commands[first:names.index("mark", first)] if command.name == "frame"]
+        self.assertEqual(len(runs), 3)
+        self.assertGreaterEqual(len(before), 5)
+        self.assertTrue(all(tuple(command.args[:3]) == (9, 2, 1500) for command in before))
+        self.assertGreaterEqual(sum(load), 1)
+
+        seen = set()
+        for number, run in enumerate(runs):
+            frames = [command for command in run if command.name == "frame"]
+            pairs = [10, 11] if number % 2 == 0 else [10]
+            self.assertEqual([command.args[0] for command in frames[:len(pairs)]], pairs)
+            self.assertEqual([command.args[0] for command in frames if command.args[0] in (10, 11)], pairs)
+            self.assertTrue(all(command.args[4] == 2 and 40 <= command.args[2] <= 56 for command in frames))
+            self.assertTrue(10 + len(pairs) * 2 <= len(frames) <= 12 + len(pairs) * 2)
+
+            # a probe into each pair's queue of link 0, after 3 to 7 and 5 to 9 frames of the run
+            measured = [command for command in run if command.name in ("expect_latency", "probe")]
+            queues = [command.args[1] for command in measured]
+            for queue, low, high in [(99, 3, 7), (67, 5, 9)][:len(pairs)]:
+                place = queues.index(queue)
+                self.assertEqual(measured[place].name, "probe")
+                self.assertTrue(low <= len([queue for queue in queues[:place] if queue not in (99, 67)]) <= high)
+            run_queues = [queue for queue in queues if queue not in (99, 67)]
+            self.assertEqual(len(set(run_queues)), len(run_queues))
+            self.assertTrue(all((queue >> 2) & 3 == 0 for queue in run_queues))
+            self.assertFalse(set(run_queues) & {18, 82, 99, 67})
+
+            # a queue that an earlier run used holds its copies for the model, so it is a probe
+            for command in measured:
+                if command.args[1] in run_queues:
+                    self.assertEqual(command.name, "probe" if command.args[1] in seen else "expect_latency")
+            seen |= set(run_queues)
+
+        # every probe waits on reads, and a passing log exists
+        expectation = builder.model.expectation()
+        conditional = [entry for entry in expectation["latencies"] if "copies" in entry]
+        self.assertGreater(len(conditional), 3)
+        pair = [entry for entry in conditional if entry["queue"] == 99][0]
+        self.assertEqual(pair["copies"][-1][2], 2)
+        self.assertEqual(Checker(expectation).run(example_log(expectation)).errors, [])
+
+    def test_bad_load(self):
+        for groups, text in ((dict(LINK_0, **{"9": [4, 21]}), "must hold destinations of link 0 only"),
+                             (dict(LINK_0, **{"10": [24, 28]}), "group 10 must hold two destinations")):
+            with self.assertRaisesRegex(ScenarioError, text):
+                build_ahead(AHEAD, groups)
+
+
 if __name__ == "__main__":
     unittest.main()
