@@ -129,10 +129,17 @@ a data edge at the pins.
        copy (of a fanout-two packet) has had its last cell picked but may still wait behind the run, held
        to 2 µs where the SRAM reads show the queue empty
      - R4 and X1 to X3, for runs of such packets
+   * - fanout_one_ordinary_ahead
+     - runs of 10 to 24 back-to-back fanout-one packets on links 0 and 3 while about 240 cells of
+       ordinary copies wait for the link, each packet held to 2 µs, each run opened by a one-cell copy of
+       fanout two into a queue of the link and followed 3 to 9 packets later by a probe into that queue,
+       held to 2 µs where the SRAM reads show the queue empty
+     - R4 and X3, for a copy whose queue's previous cell is ordinary and listed with other ordinary cells
+       of the link; a listed miss
 
 A case that fails on the design as it stands is listed in ``tests/cases/known_failures.txt`` with its
 reason. It still runs in CI and its failure is printed; the run fails if a listed case starts to pass, so
-the list cannot go stale. No case is listed at present, so the file is absent.
+the list cannot go stale. At present it lists fanout_one_ordinary_ahead.
 
 Cases from the models
 ---------------------
