@@ -471,8 +471,9 @@ X7 fail on that plan as first written, which only allowed several expedited cell
      - high
      - The transmitter sends ordinary cells first while one of them belongs to a queue that holds an
        expedited copy, from that copy's enqueue.
-     - case fanout_one_run (its second part); transmitter and scheduler unit tests. Met only on an idle
-       engine with little ahead of the previous cell, as the specification derives.
+     - cases fanout_one_run (its second part) and fanout_one_ordinary_ahead (about 240 ordinary cells
+       waiting for the link); transmitter and scheduler unit tests. Met only on an idle engine with little
+       ahead of the previous cell, as the specification derives.
    * - X4
      - A run that comes back to a queue whose previous cell, an expedited cell of the same run, still waits.
        The copy is held until that cell starts and then needs about 0.5 µs more.

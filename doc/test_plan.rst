@@ -135,11 +135,11 @@ a data edge at the pins.
        fanout two into a queue of the link and followed 3 to 9 packets later by a probe into that queue,
        held to 2 µs where the SRAM reads show the queue empty
      - R4 and X3, for a copy whose queue's previous cell is ordinary and listed with other ordinary cells
-       of the link; a listed miss
+       of the link
 
 A case that fails on the design as it stands is listed in ``tests/cases/known_failures.txt`` with its
 reason. It still runs in CI and its failure is printed; the run fails if a listed case starts to pass, so
-the list cannot go stale. At present it lists fanout_one_ordinary_ahead.
+the list cannot go stale. No case is listed at present, so the file is absent.
 
 Cases from the models
 ---------------------

@@ -158,10 +158,11 @@ rtl/core/scheduler.v rtl/core/scheduler_round_robin.v` proves it the same logic 
    the copy and no ordinary cell listed ahead of the previous cell. Otherwise it is up to 2.09 us, plus 0.26 us
    for each ordinary cell listed ahead, more under load, and the cells of the run held back by those ordinary
    cells can miss too. The 16 judged probes of fanout_one_run behind a fanout-two copy took 1,081 to 1,415 ns.
-   The case fanout_one_ordinary_ahead drives such copies while about 240 ordinary cells wait for the link,
-   and it is a listed miss: run as committed in 38bfe88 on the RTL of 0dc3386, 10 of its 583 judged
+   The case fanout_one_ordinary_ahead drives such copies while about 240 ordinary cells wait for the link.
+   On the RTL with ordinary cells first (0dc3386, the case as committed in 38bfe88) 10 of its 583 judged
    latencies were above 2 us, in 7 of its 32 runs, up to 2,162 ns for packets of a run and 2,327 ns for
-   probes behind a fanout-two copy. Neither case checks that the previous cell was still
+   probes behind a fanout-two copy. With barriers (6c4c418) all 583 took 1,036 to 1,580 ns, the probes
+   behind a fanout-two copy up to 1,580 ns and the packets of a run up to 1,524 ns. Neither case checks that the previous cell was still
    waiting at the probe's last byte, and no case drives a run that comes back to a queue whose previous cell
    is an expedited cell of the same run. Otherwise the derived worst case is 1.96 us from the packet's last
    byte, and 1.90 us when the queue's previous cell still waits for the wire on a link without a run; the
