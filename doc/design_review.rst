@@ -471,7 +471,8 @@ X7 fail on that plan as first written, which only allowed several expedited cell
      - high
      - The copy is picked at once with a barrier, and the link sends only its queue's listed cells ahead
        of it (rows Y1 to Y3).
-     - case fanout_one_run (its second part) and the case of rows Y1 and Y2.
+     - cases fanout_one_run (its second part) and fanout_one_ordinary_ahead (about 240 ordinary cells
+       waiting for the link).
    * - X4
      - A run that comes back to a queue whose previous cell, an expedited cell of the same run, still waits.
        The copy is held until that cell starts and then needs about 0.5 µs more.
@@ -525,13 +526,13 @@ Y9 were found in the plan as first written.
      - high
      - P1 carries a barrier naming only queue 99's listed cells, and the cell buffer sends those out of ring
        order in the slot P1 would have had.
-     - the new top-level case; cell buffer and transmitter unit test from the documents.
+     - case fanout_one_ordinary_ahead; cell buffer and transmitter unit test from the documents.
    * - Y2
      - The same P1 is picked only once the scheduler has seen P0's cell start, about 0.51 µs before it is
        in the buffer, and then follows the run cells picked before it (2.09 µs and more).
      - high
      - The copy is picked when its own steps end, with its barrier, and its read overlaps the wait.
-     - the new top-level case; scheduler unit tests; copy-lifecycle model.
+     - case fanout_one_ordinary_ahead; scheduler unit tests; copy-lifecycle model.
    * - Y3
      - A core reset's SRAM flush drops the read of a barrier cell while its expedited cell is committed.
        The position never fills with that cell, so the expedited cell and every later one of the link wait
