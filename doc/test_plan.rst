@@ -162,13 +162,13 @@ the next to write.
        burst: cell order, one free after both reads
      - expedite_order covers the queue order; the write-burst variant is not built yet
    * - A fanout-one copy arriving while the previous copy's last cell waits in the link buffer is expedited,
-       and its first cell is picked only once that cell has started
+       and picked at once with a barrier, and its first cell starts only after that cell
      - scheduler and queue manager unit tests, expedite_order
    * - Two one-cell fanout-one packets into one queue, the second expedited behind the first's expedited
        cell: the two cells start in pick order
      - scheduler unit test from the documents; no top-level case drives it yet
    * - An ordinary cell read but not started when an expedited copy of its queue is picked
-     - scheduler unit test from the documents (the expedited pick waits for the start); fanout_one_run's
+     - scheduler unit tests (the barrier names it), cell buffer unit test (sent out of ring order); fanout_one_run's
        probes behind a fanout-two copy
    * - Core reset and fabric link reset with cells on the wire and credits flowing; a message that starts
        before the guard ends

@@ -149,25 +149,26 @@ rtl/core/scheduler.v rtl/core/scheduler_round_robin.v` proves it the same logic 
    over every live packet, so a copy that never leaves its queue makes the check of a long run slow; the check
    of a full-length run therefore fails after 30 minutes and names the oldest copies still at a queue's head.
    The rate runs fail their summary on any drop or refusal counter that is not zero or was not read.
-7. **Fanout-one latency.** Runs of back-to-back fanout-one packets into the empty queues of one link meet the
-   2 us budget: in fanout_one_run, 311 packets of such runs on all four links took 1,032 to 1,474 ns, and their
-   first cells left in arrival order. The derived worst case of a packet of such a run is the single packet's
-   1.96 us (specification, Runs of fanout-one packets). **A copy whose queue's previous ordinary cell waits
-   behind such a run is met only in part.** The transmitter sends ordinary cells first from that copy's
-   enqueue, and the derived worst case is 1.83 us on an idle engine with at most one cell of the run ahead of
-   the copy and no ordinary cell listed ahead of the previous cell. Otherwise it is up to 2.09 us, plus 0.26 us
-   for each ordinary cell listed ahead, more under load, and the cells of the run held back by those ordinary
-   cells can miss too. The 16 judged probes of fanout_one_run behind a fanout-two copy took 1,081 to 1,415 ns.
-   The case fanout_one_ordinary_ahead drives such copies while about 240 ordinary cells wait for the link.
-   On the RTL with ordinary cells first (0dc3386, the case as committed in 38bfe88) 10 of its 583 judged
-   latencies were above 2 us, in 7 of its 32 runs, up to 2,162 ns for packets of a run and 2,327 ns for
-   probes behind a fanout-two copy. With barriers (6c4c418) all 583 took 1,036 to 1,580 ns, the probes
-   behind a fanout-two copy up to 1,580 ns and the packets of a run up to 1,524 ns. Neither case checks that the previous cell was still
-   waiting at the probe's last byte, and no case drives a run that comes back to a queue whose previous cell
-   is an expedited cell of the same run. Otherwise the derived worst case is 1.96 us from the packet's last
-   byte, and 1.90 us when the queue's previous cell still waits for the wire on a link without a run; the
-   0.44 and 0.34 us steps come from earlier measurements. The largest measured latencies are in the status
-   table.
+7. **Fanout-one latency.** A fanout-one copy into an empty queue is picked at once. If its queue's previous
+   ordinary cell still waits for the wire, the copy carries a barrier, and the link sends only that queue's
+   listed cells ahead of it (specification, Expedited first cells). The derived worst case is 1.96 us from
+   the packet's last byte, for a single packet, a copy whose previous cell still waits, and every packet of a
+   run of back-to-back fanout-one packets into empty queues of one link. **Barrier cells sent into a run are
+   met only in part.** Each one adds 0.256 us to the run's cells behind it, and the run wins back 0.024 us a
+   packet. On an idle engine two barrier cells anywhere in a run meet 2 us (1.91 us), but a third within six
+   packets of the first does not (2.17 us for a copy whose queue has three cells listed), nor does a barrier
+   cell ahead of a run packet that has taken the splitter's and queue manager's full waits (2.22 us). The
+   case fanout_one_ordinary_ahead drives copies whose previous ordinary cell waits behind a run while about
+   240 ordinary cells wait for the link; on the release 1.3 RTL 10 of its 583 judged latencies were above
+   2 us (up to 2,162 ns for run packets and 2,327 ns behind a fanout-two copy, case commit 38bfe88 on
+   0dc3386), and with barriers none are (the status table gives the figures). No case drives three barrier
+   cells close together or a run that comes back to a queue whose previous cell is an expedited cell of the
+   same run; the model and the unit tests cover that. A barrier cell that is sent out of ring order counts
+   as started only when ring order reaches it, so under a run the link's room and that queue's in-flight
+   flag (which a flush, a link-reset cut and a resynchronization drain wait for) come back late. An SRAM
+   reset loses reads, and until the core reset's flush that follows it the ring is shifted against the
+   scheduler's list, so a barrier can name the wrong cell in that time. The 0.44 and 0.34 us steps of the
+   derivation come from earlier measurements.
    A fanout-one packet that cannot pass the group splitter because a waiting packet has a copy for its queue
    waits behind it; only the splitter's unit test covers that. The reference model's time for a packet in the
    splitter, and so its bound on when the splitter may refuse a packet, is an estimate from the unit test and
