@@ -161,7 +161,7 @@ the next to write.
    * - A two-cell fanout-one packet into an empty queue with credit, with the SRAM idle and in a write
        burst: cell order, one free after both reads
      - expedite_order covers the queue order; the write-burst variant is not built yet
-   * - A fanout-one copy arriving while the previous copy's last cell waits in the link buffer is expedited,
+   * - A fanout-one copy arriving while the previous copy's last cell waits in the link buffer is expedited
        and picked at once with a barrier, and its first cell starts only after that cell
      - scheduler and queue manager unit tests, expedite_order
    * - Two one-cell fanout-one packets into one queue, the second expedited behind the first's expedited
