@@ -582,6 +582,12 @@ Y9 were found in the plan as first written.
 Status
 ------
 
+On commit 3157c01, the release run (runs/release-1.4.md) ran the tests named in rows Y1 to Y9 from a clean
+checkout: the case fanout_one_ordinary_ahead with every other case, the unit tests of the scheduler, the cell
+buffer and transmitter, the queue manager and the SRAM controller, with every full-length run and the place and
+route on four seeds. Row Y8 has no test beyond the derivation. The copy-lifecycle model of row Y2 is
+recorded in runs/model-copy-lifecycle.md.
+
 On commit c868f56, the release run (runs/release-1.3.md) ran the tests named in rows X1 to X7 from a clean
 checkout: the cases fanout_one_run and link_reset_cut, the unit tests of the scheduler (its writer's and the
 one from the documents, which keeps one listed miss on the order of row X2, known issue 21 of the README), of
