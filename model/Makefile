@@ -12,7 +12,7 @@ CFLAGS_MODEL = -O2 -DNDEBUG -mcx16
 # places, and neither an event nor the idle resynchronization. At three queues every packet has one
 # cell, the first has a fanout of at most two and the others of one.
 COPY_RUNS = base core-reset credit-loss fabric-restart wire-loss link-reset flush \
-            expedite-three-queues expedite-two-queues
+            expedite-three-queues expedite-two-queues barrier-window-three
 copy_base =
 copy_core-reset = CORE_RESET=true DELAYED_COMPLETIONS=true IDLE_RESYNC=false LATER_CELLS_MAX=1
 copy_credit-loss = CREDIT_LOSS=true IDLE_RESYNC=false LATER_CELLS_MAX=1
@@ -23,6 +23,7 @@ copy_flush = FLUSH=true DELAYED_COMPLETIONS=true IDLE_RESYNC=false LATER_CELLS_M
 copy_expedite-three-queues = QUEUES=3 PACKETS=3 DESCRIPTORS=3 PAGES=3 ENTRIES=5 \
                              CELLS_MAX=1 LATER_CELLS_MAX=1 FANOUT_MAX=2 LATER_FANOUT_MAX=1 IDLE_RESYNC=false
 copy_expedite-two-queues = PACKETS=3 DESCRIPTORS=3 PAGES=3 LATER_CELLS_MAX=1 IDLE_RESYNC=false
+copy_barrier-window-three = WINDOW=3
 
 # Reference-count pipeline runs
 REFCOUNT_RUNS = two-banks three-descriptors
@@ -30,7 +31,8 @@ refcount_two-banks =
 refcount_three-descriptors = DESCRIPTORS=3 FANOUT_MAX=2
 
 # Bug variants (a sed script each) and the failure that each must report first
-BUGS = next-after-count no-history flush-releases-requested expedite-out-of-order expedite-behind-ordinary
+BUGS = next-after-count no-history flush-releases-requested expedite-out-of-order expedite-behind-ordinary \
+       no-barrier barrier-youngest-first barrier-newest-only
 bug_model_next-after-count = copy_lifecycle
 bug_expect_next-after-count = next pointer followed before it was written
 bug_model_no-history = refcount_pipeline
@@ -41,16 +43,19 @@ bug_model_expedite-out-of-order = copy_lifecycle
 bug_expect_expedite-out-of-order = cell overtook an older cell of its queue
 bug_model_expedite-behind-ordinary = copy_lifecycle
 bug_expect_expedite-behind-ordinary = cell overtook an older cell of its queue
+bug_model_no-barrier = copy_lifecycle
+bug_expect_no-barrier = cell overtook an older cell of its queue
+bug_model_barrier-youngest-first = copy_lifecycle
+bug_expect_barrier-youngest-first = cell overtook an older cell of its queue
+bug_model_barrier-newest-only = copy_lifecycle
+bug_expect_barrier-newest-only = cell overtook an older cell of its queue
 
 # Further variants, each showing why a rule is needed
-VARIANTS = no-guard expedite-before-start no-expedite-hold history-two read-stage-zero flush-before-reads \
-           no-reset-cut reset-cut-before-reads reset-cut-without-hold
+VARIANTS = no-guard no-expedite-hold history-two read-stage-zero flush-before-reads \
+           no-reset-cut reset-cut-before-reads reset-cut-without-hold barrier-cleared-by-reset barrier-kept-after-reset
 variant_model_no-guard = copy_lifecycle
 variant_set_no-guard = $(copy_core-reset) GUARD=false
 variant_expect_no-guard = sent count within the grant
-variant_model_expedite-before-start = copy_lifecycle
-variant_set_expedite-before-start = EXPEDITE_AFTER_START=false
-variant_expect_expedite-before-start = cell overtook an older cell of its queue
 variant_model_no-expedite-hold = copy_lifecycle
 variant_set_no-expedite-hold = HOLD_AFTER_EXPEDITE=false
 variant_expect_no-expedite-hold = descriptor freed while a copy still needs it
@@ -66,6 +71,12 @@ variant_expect_reset-cut-before-reads = descriptor freed while a copy still need
 variant_model_reset-cut-without-hold = copy_lifecycle
 variant_set_reset-cut-without-hold = $(copy_link-reset) RESET_CUT_HOLDS_PICKS=false
 variant_expect_reset-cut-without-hold = copy goes on after cells it lost
+variant_model_barrier-cleared-by-reset = copy_lifecycle
+variant_set_barrier-cleared-by-reset = $(copy_core-reset) BARRIER_CLEARED_BY_RESET=true BARRIER_CLEARED_AT_SETTLE=false
+variant_expect_barrier-cleared-by-reset = cell overtook an older cell of its queue
+variant_model_barrier-kept-after-reset = copy_lifecycle
+variant_set_barrier-kept-after-reset = $(copy_core-reset) BARRIER_CLEARED_AT_SETTLE=false
+variant_expect_barrier-kept-after-reset = every copy leaves and every page returns
 variant_model_history-two = refcount_pipeline
 variant_set_history-two = HISTORY_DEPTH=2
 variant_expect_history-two = RAM word read while the same word was written

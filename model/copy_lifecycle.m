@@ -3,7 +3,9 @@
 -- of a queue as one of the disruptive events.
 -- Left out: core cycle timing (a unit step is atomic, except the two writes of an enqueue), the
 -- scheduler's priorities and the arrival order of expedited heads (any eligible pick may fire), the
--- timing of the ordinary-first request (either kind of cell may start), the SRAM pipeline, ECC errors
+-- scheduler's four barrier entries per link and their index (a barrier travels with its expedited cell),
+-- the crossing delay of the started counts (a cell started in ring order is seen at once, one started
+-- out of ring order when ring order reaches it), the SRAM pipeline, ECC errors
 -- (so every copy is within a flush's reach and none is truncated at a page link), ingress and SRAM
 -- resets, classes and the other three links, descriptor and page exhaustion, admission by reserve and
 -- limit (only a full pool or a flush refuses), and partial forwarding by the fabric (it empties a
@@ -45,7 +47,9 @@ const
 
   -- protocol choices
   NEXT_BEFORE_COUNT: true; -- an enqueue links the old tail before its count advances
-  EXPEDITE_AFTER_START: true; -- no expedited first cell picked while an ordinary one of its queue waits
+  BARRIER: true;           -- an expedited first cell names the listed ordinary cells of its queue
+  BARRIER_CLEARED_BY_RESET: false; -- a core reset clears every barrier
+  BARRIER_CLEARED_AT_SETTLE: true; -- the link's barriers clear when it settles after a core reset
   HOLD_AFTER_EXPEDITE: true; -- no ordinary pick of a queue while an expedited cell of it waits to start
   GUARD: true;             -- resynchronization waits out the fabric counting delay
   FLUSH_WAITS_FOR_READS: true; -- a flush drops copies only once every picked cell of its queue is read
@@ -87,6 +91,23 @@ type
 
   slot_t: record
     valid: boolean;
+    cell: flight_t;
+  end;
+
+  -- An ordinary cell keeps its place in the ring until ring order reaches it, so one started out of
+  -- ring order is still listed by the scheduler and counts against link room.
+  ordinary_slot_t: record
+    valid: boolean;
+    started: boolean;
+    cell: flight_t;
+  end;
+
+  -- ring places named by an expedited cell, oldest first, moving with the ring
+  barrier_t: array [0 .. ROOM - 1] of boolean;
+
+  expedited_slot_t: record
+    valid: boolean;
+    barrier: barrier_t;
     cell: flight_t;
   end;
 
@@ -191,8 +212,8 @@ var
   credits: array [queue_t] of credit_state_t;
   epoch: epoch_t;
 
-  ordinary: array [0 .. ROOM - 1] of slot_t;   -- read requests, then cells in the link buffer
-  expedited: array [0 .. EXPEDITE_PLACES - 1] of slot_t;   -- in pick order
+  ordinary: array [0 .. ROOM - 1] of ordinary_slot_t;   -- ring order, read requests then cells in the buffer
+  expedited: array [0 .. EXPEDITE_PLACES - 1] of expedited_slot_t;   -- in pick order
   wire: array [0 .. WIRE - 1] of slot_t;
   completions: array [0 .. COMPLETIONS - 1] of completion_t;
   completion_count: 0 .. COMPLETIONS;
@@ -201,6 +222,7 @@ var
   occupancy: array [queue_t] of occupancy_t;
   assembly: array [queue_t] of assembly_t;
   link_down: boolean;
+  settling: boolean;       -- the link has not settled since a core reset
   reset_cut: array [queue_t] of boolean;   -- head copy to be ended after a link reset
   message: message_t;
   faults: 0 .. FAULTS;
@@ -340,11 +362,52 @@ end;
 function older_in_flight(q: queue_t; s: sequence_t): boolean;
 begin
   return (exists i: 0 .. ROOM - 1 do
-            ordinary[i].valid & ordinary[i].cell.queue = q & older(ordinary[i].cell.sequence, s) end)
+            ordinary[i].valid & !ordinary[i].started & ordinary[i].cell.queue = q
+            & older(ordinary[i].cell.sequence, s) end)
        | (exists i: 0 .. EXPEDITE_PLACES - 1 do
             expedited[i].valid & expedited[i].cell.queue = q & older(expedited[i].cell.sequence, s) end)
        | (exists i: 0 .. WIRE - 1 do
             wire[i].valid & wire[i].cell.queue = q & older(wire[i].cell.sequence, s) end);
+end;
+
+-- Ring place of the oldest unstarted cell named by the oldest expedited cell in the buffer, or ROOM.
+-- A named place may hold a cell that started out of ring order, or after a core reset none at all.
+function barrier_place(): 0 .. ROOM;
+var
+  place: 0 .. ROOM;
+begin
+  place := ROOM;
+  if expedited[0].valid & expedited[0].cell.read then
+    for i: 0 .. ROOM - 1 do
+      if place = ROOM & expedited[0].barrier[i] & !(ordinary[i].valid & ordinary[i].started) then
+        place := i;
+      end;
+    end;
+  end;
+  return place;
+end;
+
+function expedite_ready(): boolean;
+begin
+  return expedited[0].valid & expedited[0].cell.read & barrier_place() = ROOM;
+end;
+
+-- The buffer offers the oldest unstarted barrier cell once it is in the buffer, else the ring's next
+-- cell, which is always at place 0 because ring order passes every started cell at once.
+function offered_place(): 0 .. ROOM;
+var
+  place: 0 .. ROOM;
+begin
+  place := barrier_place();
+  if place < ROOM then
+    if ordinary[place].valid & ordinary[place].cell.read then
+      return place;
+    end;
+  end;
+  if ordinary[0].valid & ordinary[0].cell.read then
+    return 0;
+  end;
+  return ROOM;
 end;
 
 -- any reference that must be gone before d is freed
@@ -402,7 +465,7 @@ begin
        & (forall d: descriptor_t do !descriptors[d].used end)
        & (forall g: page_t do !pages[g].used end)
        & ordinary_count() = 0 & expedited_count() = 0 & wire_count() = 0
-       & completion_count = 0 & !link_down & (forall q: queue_t do !reset_cut[q] end)
+       & completion_count = 0 & !link_down & !settling & (forall q: queue_t do !reset_cut[q] end)
        & (forall q: queue_t do credits[q].phase = RUN & queue_empty(q) end);
 end;
 
@@ -414,6 +477,20 @@ begin
   undefine s.cell;
 end;
 
+procedure clear_ordinary(i: 0 .. ROOM - 1);
+begin
+  ordinary[i].valid := false;
+  ordinary[i].started := false;
+  undefine ordinary[i].cell;
+end;
+
+procedure clear_expedited(i: 0 .. EXPEDITE_PLACES - 1);
+begin
+  expedited[i].valid := false;
+  undefine expedited[i].barrier;
+  undefine expedited[i].cell;
+end;
+
 -- the expedited cell at place i leaves, and the younger ones move up
 procedure remove_expedited(i: 0 .. EXPEDITE_PLACES - 1);
 begin
@@ -422,7 +499,48 @@ begin
       expedited[k] := expedited[k + 1];
     end;
   end;
-  clear_slot(expedited[EXPEDITE_PLACES - 1]);
+  clear_expedited(EXPEDITE_PLACES - 1);
+end;
+
+procedure clear_barriers();
+begin
+  for e: 0 .. EXPEDITE_PLACES - 1 do
+    if expedited[e].valid then
+      for i: 0 .. ROOM - 1 do expedited[e].barrier[i] := false; end;
+    end;
+  end;
+end;
+
+-- ring order passes the cell at place 0, which counts as started from here on; the ring and every
+-- barrier move up one place
+procedure pass_ring_head();
+begin
+  for i: 0 .. ROOM - 1 do
+    if i + 1 < ROOM then
+      ordinary[i] := ordinary[i + 1];
+    end;
+  end;
+  clear_ordinary(ROOM - 1);
+  for e: 0 .. EXPEDITE_PLACES - 1 do
+    if expedited[e].valid then
+      for i: 0 .. ROOM - 1 do
+        if i + 1 < ROOM then
+          expedited[e].barrier[i] := expedited[e].barrier[i + 1];
+        else
+          expedited[e].barrier[i] := false;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure pass_started_cells();
+begin
+  for k: 0 .. ROOM - 1 do
+    if ordinary[0].valid & ordinary[0].started then
+      pass_ring_head();
+    end;
+  end;
 end;
 
 -- expedited cells with the given read flag keep their order, the others are dropped
@@ -438,7 +556,7 @@ begin
     end;
   end;
   for i: 0 .. EXPEDITE_PLACES - 1 do
-    if i >= kept then clear_slot(expedited[i]); end;
+    if i >= kept then clear_expedited(i); end;
   end;
 end;
 
@@ -593,21 +711,16 @@ end;
 -- Cells already read leave the link buffer and unread requests keep their order. The link comes back
 -- once nothing picked before the reset is left.
 procedure flush_link_buffer();
-var
-  kept: 0 .. ROOM;
 begin
   keep_expedited(false);
-  kept := 0;
-  for i: 0 .. ROOM - 1 do
-    if ordinary[i].valid & !ordinary[i].cell.read then
-      ordinary[kept] := ordinary[i];
-      kept := kept + 1;
+  for k: 0 .. ROOM - 1 do
+    if ordinary[0].valid & ordinary[0].cell.read then
+      pass_ring_head();
     end;
   end;
-  for i: 0 .. ROOM - 1 do
-    if i >= kept then clear_slot(ordinary[i]); end;
-  end;
-  link_down := kept > 0 | expedited_count() > 0;
+  assert "ordinary cell read behind an unread one"
+    forall i: 0 .. ROOM - 1 do !(ordinary[i].valid & ordinary[i].cell.read) end;
+  link_down := ordinary_count() > 0 | expedited_count() > 0;
 end;
 
 startstate
@@ -643,9 +756,10 @@ begin
     reset_cut[q] := false;
   end;
   link_down := false;
+  settling := false;
   epoch := 0;
-  for i: 0 .. ROOM - 1 do clear_slot(ordinary[i]); end;
-  for i: 0 .. EXPEDITE_PLACES - 1 do clear_slot(expedited[i]); end;
+  for i: 0 .. ROOM - 1 do clear_ordinary(i); end;
+  for i: 0 .. EXPEDITE_PLACES - 1 do clear_expedited(i); end;
   for i: 0 .. WIRE - 1 do clear_slot(wire[i]); end;
   undefine completions;
   completion_count := 0;
@@ -904,9 +1018,13 @@ begin
     place := expedited_count();
     expedited[place].valid := true;
     expedited[place].cell := c;
+    for i: 0 .. ROOM - 1 do
+      expedited[place].barrier[i] := BARRIER & ordinary[i].valid & ordinary[i].cell.queue = q;
+    end;
   else
     n := ordinary_count();
     ordinary[n].valid := true;
+    ordinary[n].started := false;
     ordinary[n].cell := c;
   end;
 
@@ -927,11 +1045,26 @@ ruleset q: queue_t do
   rule "expedited first cell picked"
     queues[q].loaded & entries[queues[q].head].expedite & queues[q].cursor = 0
     & in_hand(q) & expedited_count() < EXPEDITE_PLACES & !flushing(q) & !link_down
-    & !(EXPEDITE_AFTER_START & ordinary_waiting(q))
     & !(RESET_CUT_HOLDS_PICKS & reset_cut[q])
   ==>
+  var
+    named: 0 .. ROOM;
   begin
     cover "expedited first cell picked" true;
+    named := 0;
+    for i: 0 .. ROOM - 1 do
+      if ordinary[i].valid & ordinary[i].cell.queue = q then named := named + 1; end;
+    end;
+    if named > 0 then
+      cover "expedited first cell picked with a barrier" true;
+    end;
+    -- a queue with two cells listed has a credit left only with a window of three
+    cover "expedited first cell picked with a barrier of two cells of its queue" WINDOW < 3 | named > 1;
+    if named > 0 then
+      cover "expedited first cell picked with a barrier naming a cell started out of ring order"
+        PACKETS < 3 | exists i: 0 .. ROOM - 1 do
+          ordinary[i].valid & ordinary[i].started & ordinary[i].cell.queue = q end;
+    end;
     if uncounted(q) then
       cover "expedited first cell picked behind a cell of its queue on the wire" true;
     end;
@@ -993,34 +1126,42 @@ begin
   end;
 end;
 
--- Transmitter: a started cell is on the wire until the fabric counts it. The transmitter takes the
--- oldest expedited cell first unless the scheduler asks for ordinary cells first, and that request
--- crosses from the core clock at any time, so either kind may start when both are ready.
+-- Transmitter: a started cell is on the wire until the fabric counts it. The oldest expedited cell
+-- goes first once its barrier has started, else the cell that the buffer offers.
 rule "expedited cell starts"
-  !link_down & wire_count() < WIRE & expedited[0].valid & expedited[0].cell.read
+  !link_down & wire_count() < WIRE & expedite_ready()
 ==>
+var
+  w: 0 .. WIRE - 1;
 begin
   if ordinary[0].valid & ordinary[0].cell.read then
     cover "expedited cell started ahead of a read ordinary cell" true;
   end;
-  wire[wire_count()] := expedited[0];
+  w := wire_count();
+  wire[w].valid := true;
+  wire[w].cell := expedited[0].cell;
   remove_expedited(0);
 end;
 
 rule "ordinary cell starts"
-  !link_down & wire_count() < WIRE & ordinary[0].valid & ordinary[0].cell.read
+  !link_down & wire_count() < WIRE & !expedite_ready() & offered_place() < ROOM
 ==>
+var
+  place: 0 .. ROOM - 1;
+  w: 0 .. WIRE - 1;
 begin
+  place := offered_place();
   if expedited[0].valid & expedited[0].cell.read then
     cover "ordinary cell started ahead of a read expedited cell" true;
   end;
-  wire[wire_count()] := ordinary[0];
-  for i: 0 .. ROOM - 1 do
-    if i + 1 < ROOM then
-      ordinary[i] := ordinary[i + 1];
-    end;
+  if place > 0 then
+    cover "barrier cell started out of ring order" true;
   end;
-  clear_slot(ordinary[ROOM - 1]);
+  w := wire_count();
+  wire[w].valid := true;
+  wire[w].cell := ordinary[place].cell;
+  ordinary[place].started := true;
+  pass_started_cells();
 end;
 
 -- fabric
@@ -1078,7 +1219,7 @@ end;
 -- resynchronization: drain, guard, first message that ends after the guard
 ruleset q: queue_t do
   rule "queue drained, guard starts"
-    credits[q].phase = DRAIN & !waiting_to_start(q)
+    credits[q].phase = DRAIN & !waiting_to_start(q) & !settling
   ==>
   begin
     if GUARD then
@@ -1128,20 +1269,19 @@ end;
 rule "core reset"
   CORE_RESET & faults < FAULTS
 ==>
-var
-  kept: 0 .. ROOM;
 begin
   take_fault();
 
-  -- SRAM flush: queued reads are dropped, cells already read stay in the link buffer
-  kept := 0;
+  -- SRAM flush: queued reads are dropped, cells already read stay in the link buffer. A barrier
+  -- may now name a ring place whose read was dropped, which only a later pick would fill.
   for i: 0 .. ROOM - 1 do
-    if ordinary[i].valid & ordinary[i].cell.read then kept := kept + 1; end;
-  end;
-  for i: 0 .. ROOM - 1 do
-    if i >= kept then clear_slot(ordinary[i]); end;
+    if ordinary[i].valid & !ordinary[i].cell.read then clear_ordinary(i); end;
   end;
   keep_expedited(true);
+  if BARRIER_CLEARED_BY_RESET then
+    clear_barriers();
+  end;
+  settling := true;
   epoch := (epoch + 1) % EPOCHS;
 
   for p: packet_t do
@@ -1166,6 +1306,19 @@ begin
   end;
   restart_queues();
   for q: queue_t do hold(q); end;
+end;
+
+-- After a core reset the scheduler trusts nothing that it picked before, so the link settles once its
+-- started counts have been still for 64 core cycles, that is once the buffer offers nothing. Every
+-- cell in the buffer was read before the reset, because the SRAM flush ends before the link may settle.
+rule "link settles after a core reset"
+  settling & !expedite_ready() & offered_place() = ROOM
+==>
+begin
+  if BARRIER_CLEARED_AT_SETTLE then
+    clear_barriers();
+  end;
+  settling := false;
 end;
 
 -- A link that goes down only stops actions that may be late anyway, so each loss or reset below
@@ -1379,17 +1532,18 @@ cover "queue resynchronized"
 cover "an expedited head waits for a free place"
   PACKETS <= EXPEDITE_PLACES | exists q: queue_t do
     queues[q].loaded & entries[queues[q].head].expedite & queues[q].cursor = 0 & in_hand(q)
-    & !ordinary_waiting(q) & !flushing(q) & !link_down & !reset_cut[q]
+    & !flushing(q) & !link_down & !reset_cut[q]
     & expedited_count() = EXPEDITE_PLACES end;
-cover "an expedited copy waits for a ready ordinary cell of its queue beside a ready expedited cell"
-  PACKETS < 3 | exists q: queue_t do
-    queues[q].loaded & entries[queues[q].head].expedite & queues[q].cursor = 0
-    & ordinary[0].valid & ordinary[0].cell.read & ordinary[0].cell.queue = q
-    & expedited[0].valid & expedited[0].cell.read end;
+cover "an expedited cell held by its barrier with a younger expedited cell read behind it"
+  PACKETS < 3 | (barrier_place() < ROOM
+                 & exists i: 1 .. EXPEDITE_PLACES - 1 do expedited[i].valid & expedited[i].cell.read end);
 
 -- each disruptive event in a state where it matters
 cover "CORE_RESET: completion of an old epoch waiting"
   !CORE_RESET | (completion_count > 0 & completions[0].epoch != epoch);
+cover "CORE_RESET: an expedited cell held by a barrier place whose read the reset dropped"
+  !CORE_RESET | (settling & exists i: 0 .. ROOM - 1 do
+                   barrier_place() = i & !ordinary[i].valid end);
 cover "CORE_RESET: cells of the old epoch on the wire while queues hold"
   !CORE_RESET | ((exists i: 0 .. WIRE - 1 do wire[i].valid & wire[i].cell.epoch != epoch end)
                  & exists q: queue_t do credits[q].phase != RUN end);

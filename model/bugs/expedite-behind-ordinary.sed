@@ -1,5 +1,5 @@
-# The scheduler clears an ordinary cell's in-flight flag at its read instead of at its start, so an
-# expedited first cell can be picked while a read ordinary cell of its queue waits to start.
-/^  rule "expedited first cell picked"/,/==>/{
-  s/ordinary_waiting(q)/(exists i: 0 .. ROOM - 1 do ordinary[i].valid \& ordinary[i].cell.queue = q \& !ordinary[i].cell.read end)/
+# The scheduler drops an ordinary cell from its list at the cell's read instead of at its start, so a
+# barrier leaves out a read cell of its queue that still waits to start.
+/^procedure pick/,/^end;/{
+  s/ordinary\[i\]\.cell\.queue = q;$/ordinary[i].cell.queue = q \& !ordinary[i].cell.read;/
 }
