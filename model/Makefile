@@ -10,7 +10,8 @@ CFLAGS_MODEL = -O2 -DNDEBUG -mcx16
 # Copy lifecycle runs: at most one kind of disruptive event each, and with an event the second
 # packet is cut to one cell. The expedite runs have a third packet, one more than the expedite
 # places, and neither an event nor the idle resynchronization. At three queues every packet has one
-# cell, the first has a fanout of at most two and the others of one.
+# cell, the first has a fanout of at most two and the others of one. A queue keeps a credit for an
+# expedited pick behind two of its own cells only with a window of three cells, hence the last run.
 COPY_RUNS = base core-reset credit-loss fabric-restart wire-loss link-reset flush \
             expedite-three-queues expedite-two-queues barrier-window-three
 copy_base =
@@ -52,7 +53,8 @@ bug_expect_barrier-newest-only = cell overtook an older cell of its queue
 
 # Further variants, each showing why a rule is needed
 VARIANTS = no-guard no-expedite-hold history-two read-stage-zero flush-before-reads \
-           no-reset-cut reset-cut-before-reads reset-cut-without-hold barrier-cleared-by-reset barrier-kept-after-reset
+           no-reset-cut reset-cut-before-reads reset-cut-without-hold barrier-cleared-by-reset barrier-kept-after-reset \
+           settle-during-barrier-cells
 variant_model_no-guard = copy_lifecycle
 variant_set_no-guard = $(copy_core-reset) GUARD=false
 variant_expect_no-guard = sent count within the grant
@@ -77,6 +79,9 @@ variant_expect_barrier-cleared-by-reset = cell overtook an older cell of its que
 variant_model_barrier-kept-after-reset = copy_lifecycle
 variant_set_barrier-kept-after-reset = $(copy_core-reset) BARRIER_CLEARED_AT_SETTLE=false
 variant_expect_barrier-kept-after-reset = every copy leaves and every page returns
+variant_model_settle-during-barrier-cells = copy_lifecycle
+variant_set_settle-during-barrier-cells = $(copy_core-reset) SETTLE_SEES_BARRIER_CELLS=false
+variant_expect_settle-during-barrier-cells = cell overtook an older cell of its queue
 variant_model_history-two = refcount_pipeline
 variant_set_history-two = HISTORY_DEPTH=2
 variant_expect_history-two = RAM word read while the same word was written

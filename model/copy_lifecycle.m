@@ -5,7 +5,8 @@
 -- scheduler's priorities and the arrival order of expedited heads (any eligible pick may fire), the
 -- scheduler's four barrier entries per link and their index (a barrier travels with its expedited cell),
 -- the crossing delay of the started counts (a cell started in ring order is seen at once, one started
--- out of ring order when ring order reaches it), the SRAM pipeline, ECC errors
+-- out of ring order when ring order reaches it), the 64 still cycles that settle a link after a core
+-- reset (it settles once it has nothing to send), the SRAM pipeline, ECC errors
 -- (so every copy is within a flush's reach and none is truncated at a page link), ingress and SRAM
 -- resets, classes and the other three links, descriptor and page exhaustion, admission by reserve and
 -- limit (only a full pool or a flush refuses), and partial forwarding by the fabric (it empties a
@@ -50,6 +51,7 @@ const
   BARRIER: true;           -- an expedited first cell names the listed ordinary cells of its queue
   BARRIER_CLEARED_BY_RESET: false; -- a core reset clears every barrier
   BARRIER_CLEARED_AT_SETTLE: true; -- the link's barriers clear when it settles after a core reset
+  SETTLE_SEES_BARRIER_CELLS: true; -- no settle while barrier cells go out of ring order
   HOLD_AFTER_EXPEDITE: true; -- no ordinary pick of a queue while an expedited cell of it waits to start
   GUARD: true;             -- resynchronization waits out the fabric counting delay
   FLUSH_WAITS_FOR_READS: true; -- a flush drops copies only once every picked cell of its queue is read
@@ -1156,6 +1158,7 @@ begin
   end;
   if place > 0 then
     cover "barrier cell started out of ring order" true;
+    cover "CORE_RESET: barrier cell started out of ring order before the link settles" !CORE_RESET | settling;
   end;
   w := wire_count();
   wire[w].valid := true;
@@ -1308,11 +1311,13 @@ begin
   for q: queue_t do hold(q); end;
 end;
 
--- After a core reset the scheduler trusts nothing that it picked before, so the link settles once its
--- started counts have been still for 64 core cycles, that is once the buffer offers nothing. Every
--- cell in the buffer was read before the reset, because the SRAM flush ends before the link may settle.
+-- After a core reset the scheduler trusts nothing that it picked before, so the link settles once it
+-- has nothing to send. Every cell in the buffer was read before the reset, because the SRAM flush ends
+-- before the link may settle. Barrier cells sent out of ring order leave the started counts still, so
+-- stillness alone would let the link settle while they go.
 rule "link settles after a core reset"
-  settling & !expedite_ready() & offered_place() = ROOM
+  settling & !expedite_ready()
+  & (offered_place() = ROOM | (!SETTLE_SEES_BARRIER_CELLS & offered_place() > 0))
 ==>
 begin
   if BARRIER_CLEARED_AT_SETTLE then
