@@ -98,9 +98,11 @@ it stands; a case whose test does not exist yet says so.
        empty queue and is expedited, so B's first cell leaves before A's last cell and the fabric corrupts
        both.
      - high
-     - An expedited first cell is picked only when no ordinary cell of its queue is between pick and the
-       start of serialization (an expedited cell of its queue leaves first anyway, row X4).
-     - scheduler and queue manager unit tests; model/copy_lifecycle.m; top-level case expedite_order.
+     - An expedited first cell picked while ordinary cells of its queue are between pick and the start of
+       serialization carries a barrier naming them, and the link sends them first (an expedited cell of its
+       queue leaves first anyway, row X4).
+     - scheduler and queue manager unit tests; model/copy_lifecycle.m and its barrier bug variants
+       (runs/model-copy-lifecycle.md); top-level case expedite_order.
    * - S2
      - Four fanout-one packets wait for credit in four empty queues of one link; credits return together and
        four expedited cells meet one expedite slot.
@@ -510,6 +512,14 @@ one from the documents, which keeps one listed miss on the order of row X2, know
 the transmitter and cell buffer and of the SRAM controller, with every full-length run and the place and
 route on four seeds. The copy-lifecycle model of rows X4 and X5 passed on a36a176. Row X3 is met only where
 the specification's derivation allows (Runs of fanout-one packets).
+
+The copy-lifecycle model with the expedite barriers (rows S1, X4 and X5) passed on a80194d, and its four
+barrier bug variants were caught (runs/model-copy-lifecycle.md). It also found a case beyond the rows: after
+a core reset an expedited cell can be in the buffer with a barrier cell whose read the SRAM flush dropped.
+Clearing the barriers at the reset lets the cell overtake a committed barrier cell of its queue, and keeping
+them holds it until a later pick. The specification (Expedited first cells) clears them when the link
+settles, which must not happen while barrier cells go out of ring order. The 64-cycle settle alone does not
+ensure that, and no RTL test covers it yet.
 
 On commit 9c372cf, the release run (runs/release-1.2.md) ran the tests named in rows T1 to T8 from a clean
 checkout: the case drop_thresholds, the unit tests of the queue manager (its writer's and the one from the

@@ -629,6 +629,29 @@ since the oldest goes first, and cells of other queues keep their ring order. A 
 counts in ordinary_started, and frees its slot, only when ring order reaches it, so the started count and
 the scheduler's list stay in step, and the link's room comes back a little later than the cell started.
 
+A core reset needs one more rule. Its SRAM flush can drop the queued read of a barrier cell after the
+expedited cell behind it has been read, and then no cell takes that ring position until a later pick does.
+The barrier entries therefore live through a core reset, so that a committed barrier cell still leaves
+first, and a link's masks clear when the link settles after the reset. The link must not settle while one
+of its committed barrier cells has still to start. Cells sent out of ring order leave both started counts
+still, and up to three can follow one another (four listed cells, one of them older and of another queue).
+The first waits up to a slot after its commit and the third starts two slots later, so the counts can stay
+still for 0.77 µs while the link sends, longer than the 64 core cycles (0.71 µs) that settle a link. The
+flush can commit such cells shortly before the core is ready again, so the settle that clears the masks
+must also see the cells sent out of ring order, or ask for a stillness well above 0.77 µs.
+
+The copy-lifecycle model checks these rules. Its barrier travels with the expedited cell, and a cell sent
+out of ring order stays in the scheduler's list, where a later barrier can name it, until ring order reaches
+it. No cell reaches the fabric ahead of an older cell of its queue and no run deadlocks, and the runs reach
+an expedited pick with a barrier, a barrier of two cells of one queue, a barrier that names a cell already
+sent, and a barrier cell sent out of ring order, also after a core reset. The model fails at once if the
+barrier is left out, if the youngest barrier cell goes first, if the barrier names only the newest listed
+cell of its queue, or if the list drops a cell at its read. After a core reset it fails if the masks clear
+at the reset itself (the expedited cell leaves ahead of a committed barrier cell of its queue), if they
+never clear (the expedited cell waits for a ring position that only a later pick fills), and if the link
+can settle while barrier cells go out of ring order. The model has no time. It settles a link once the link
+has nothing to send, and the 0.77 µs above is arithmetic that the model does not check.
+
 Up to three expedited cells per link may be between their pick and their start. A place frees when the
 scheduler sees a start, and the next expedited cell then reaches the buffer about 0.51 µs later at most (the
 start seen after 0.11 µs, the pick after up to 0.16 µs, the read request 0.04 µs later and the expedited read

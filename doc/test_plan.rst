@@ -154,15 +154,23 @@ the next to write.
    * - A two-cell fanout-one packet into an empty queue with credit, with the SRAM idle and in a write
        burst: cell order, one free after both reads
      - expedite_order covers the queue order; the write-burst variant is not built yet
-   * - A fanout-one copy arriving while the previous copy's last cell waits in the link buffer is expedited,
-       and its first cell is picked only once that cell has started
-     - scheduler and queue manager unit tests, expedite_order
+   * - A fanout-one copy arriving while the previous copy's last cell waits in the link buffer is expedited
+       and picked at once with a barrier naming that cell, which starts first
+     - expedite_order covers the queue order; scheduler and cell buffer unit tests of the barrier not built
+       yet
    * - Two one-cell fanout-one packets into one queue, the second expedited behind the first's expedited
        cell: the two cells start in pick order
      - scheduler unit test from the documents; no top-level case drives it yet
-   * - An ordinary cell read but not started when an expedited copy of its queue is picked
-     - scheduler unit test from the documents (the expedited pick waits for the start); fanout_one_run's
-       probes behind a fanout-two copy
+   * - An ordinary cell read but not started when an expedited copy of its queue is picked (the barrier must
+       name it)
+     - fanout_one_run's probes behind a fanout-two copy; a unit test of the barrier is not built yet
+   * - Two cells of one queue listed behind a cell of another queue when an expedited copy of that queue is
+       picked: the two leave oldest first, out of ring order, then the expedited cell, then the other cell
+     - not built yet
+   * - A core reset with an expedited cell read and the read of its barrier cell still queued, and one with
+       three barrier cells committed just before the core is ready behind a cell of another queue: the
+       expedited cell leaves after the settle and never ahead of a committed barrier cell
+     - not built yet
    * - Core reset and fabric link reset with cells on the wire and credits flowing; a message that starts
        before the guard ends
      - credit_resync and resets; the message straddling the guard is not forced

@@ -23,7 +23,7 @@ library only); `make model` also needs rumur (`apt-get install rumur`). Results 
 | `tb/top/run.sh CASE...` | one or more top-level cases under Verilator, checked against the reference model | 25 to 120 s a case |
 | `make full` | the full-length runs (`tests/cases/full_*.json`), stimulus generated at run time, checked against the reference model, figures from the logs (outside CI; `FULL=...`, `FULL_JOBS=...`) | 10 s to 45 min a run, 6 at a time |
 | `make netlist-smoke` | every short case that the netlist can run, on the synthesized netlist (outside CI; `NETLIST_CASES=...` for others) | about 18 min |
-| `make model` | both Murphi models and their bug variants (outside CI) | about 17 min |
+| `make model` | both Murphi models and their bug variants (outside CI) | about 16 min |
 | `make pnr-seeds` | synthesis, then place and route on seeds 1 to 4 side by side, ecppack, per-clock summary, hold, crossing, kept-state reset and I/O cell checks, per-unit utilization and placement, the routed delays of the interface paths and a placement picture in `build/pnr/seedN/` (outside CI) | about 13 min |
 | `make pnr SEED=N` | the same on one seed | |
 | `make ooc` | every unit alone, out of context, about a third above its clock, three seeds each (outside CI) | |
@@ -250,7 +250,11 @@ rtl/core/scheduler.v rtl/core/scheduler_round_robin.v` proves it the same logic 
     and class, two queues (three in one run without events), two of the three expedite places, and checks
     liveness as reachability, not under fairness; it does not model memory errors, so unreached and skipped
     copies and copies cut at a bad page link are not in it, and a flush of a queue whose link is in reset is
-    tested only in the queue manager's unit test (runs/model-copy-lifecycle.md).
+    tested only in the queue manager's unit test. An expedite barrier travels with its cell, so the
+    scheduler's four entries per link are not in it, a barrier of two cells of one queue is reached only in
+    its window-three run, and the link settles after a core reset once it has nothing to send, so the
+    timing of the 64-cycle settle against barrier cells sent out of ring order is only derived
+    (runs/model-copy-lifecycle.md).
 20. **Clock monitor.** A present clock is watched only for absence, not for frequency; a word clock near three
     times nominal would alias into the release window.
 21. **Order of expedited heads.** A queue whose head copy is expedited waits for one of its link's three places

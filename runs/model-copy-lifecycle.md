@@ -339,3 +339,127 @@ Some of the change is not checked here:
   reset or a flush is checked with two expedited cells in flight at most and never with the places full.
 * The cell buffer's four expedite slots and its 3-bit commit and release counts are not modelled, only
   the order in which cells leave.
+
+## Expedite barriers (a80194d)
+
+The specification now picks an expedited first cell at once while ordinary cells of its queue wait
+between pick and start, with a barrier that names them, and the link-wide ordinary-first request is gone.
+In the model the pick's barrier is a mask over the link's ordinary ring, taken from every listed cell of
+the pick's queue, and it moves with the ring as ring order passes cells. The oldest expedited cell in
+the buffer starts once every cell it names has started. Until then the buffer offers the oldest unstarted
+barrier cell as soon as that cell is read, out of ring order if need be, and otherwise the ring's next
+cell. The transmitter now takes the expedited cell whenever it may go, since no request crosses from the
+core any more. A cell sent out of ring order keeps its ring place, so it still counts against link room,
+still keeps its queue from draining and can be named by a later barrier, until ring order reaches it.
+The hold of ordinary picks behind an expedited cell of the queue stays. A link reset flushes the ring
+and passes every flushed cell, as before. The switch EXPEDITE_AFTER_START is gone, and BARRIER turns the
+barrier off.
+
+A core reset needed a rule that the specification did not have. The reset's SRAM flush drops queued
+reads, and the expedite read goes ahead of the ordinary reads, so an expedited cell can be in the buffer
+with a barrier that names a ring place whose read was dropped. Only a later pick of the link fills that
+place. The model therefore keeps the barriers through a core reset and clears them when the link settles
+after it, and the queues drain only after the settle. It settles a link once the link has nothing to send.
+
+| Variant | Change (core-reset run) | First counterexample | States |
+|---|---|---|---|
+| barrier-cleared-by-reset | every barrier clears at the reset | cell overtook an older cell of its queue | 98,761 |
+| barrier-kept-after-reset | barriers never clear | liveness "every copy leaves and every page returns" violated | 1,723,870 |
+| settle-during-barrier-cells | the link may settle while it sends barrier cells out of ring order | cell overtook an older cell of its queue | 265,914 |
+
+In the first, a one-cell packet of fanout two has its cell for queue 0 picked and read, a fanout-one
+packet into the now empty queue is picked with a barrier and read, and the core reset clears the barrier,
+so the expedited cell starts ahead of the read cell of its queue. In the second, the first packet has two
+cells for queue 0, the second is still queued for its read when the expedited cell has been read, and the
+reset drops that read. The expedited cell then waits for good, and queue 0 never drains. In the RTL the
+queue would resynchronize without it, and the stale cell would leave after a later pick of any queue of
+the link filled the place. In the third, the ring holds a read cell of queue 1 and, behind it, a read
+barrier cell of queue 0. The barrier cell is offered out of ring order, the link settles, the barrier
+clears and the expedited cell goes first.
+
+The third variant matters for the RTL, because out-of-order starts move neither started count and the
+scheduler settles a link on 64 still core cycles (0.71 us). With four listed cells, one of them older and
+of another queue, three barrier cells can go out of ring order in a row. The first waits up to a slot
+after its commit and the third starts two slots later, so the counts stay still for 0.77 us while the link
+sends. The flush commits the reads that were in the SRAM pipeline shortly before the core is ready, so the
+masks can clear before the third barrier cell starts. The model has no time and cannot show this
+arithmetic, and it has two ordinary places. The specification (Expedited first cells) states the rule.
+
+The new covers are these: an expedited pick with a barrier, with a barrier of two cells of its queue, and
+with a barrier that names a cell sent out of ring order; a barrier cell sent out of ring order, also
+before the settle after a core reset; an expedited cell held by its barrier with a read expedited cell
+behind it; and an expedited cell held by a ring place whose read the core reset dropped. The cover
+"an expedited copy waits for a ready ordinary cell of its queue beside a ready expedited cell" belonged
+to the ordinary-first request and is gone. A queue has a credit left for an expedited pick behind two of
+its own cells only with a fabric buffer of three cells, so the barrier of two cells is reached only in the
+new barrier-window-three run (WINDOW=3, else as the base run), and the other runs take that cover as met.
+Run on the model of a80194d with the youngest barrier cell sent first and a window of two, the base run
+passes (865,315 states, 76 s on one thread), so the new run is needed to see that bug.
+
+Command: `make model` (16 min 17 s) and `make -C model variants` (4 min 20 s) on a80194d, rumur
+2025.02.02, `cc -O2 -DNDEBUG -mcx16`, 3 threads, stuck deadlock detection, on the shared machine. The
+before column is `make -C model copy-lifecycle` and its expedite bug variants on the model of 0dc3386,
+run on the same machine just before. The reference-count runs and the three older bug variants give the
+figures of the table before this section, and the nine older variants are caught as before.
+
+| Run | States before | Time | States after | Rules fired | Time | Result |
+|---|---|---|---|---|---|---|
+| base | 863,901 | 46 s | 865,315 | 3,695,630 | 44 s | no error |
+| core-reset | 1,873,064 | 114 s | 1,726,018 | 7,942,163 | 85 s | no error |
+| credit-loss | 1,113,922 | 56 s | 1,130,009 | 4,795,897 | 52 s | no error |
+| fabric-restart | 1,353,215 | 55 s | 1,401,846 | 5,696,867 | 64 s | no error |
+| wire-loss | 818,997 | 40 s | 824,868 | 3,786,980 | 38 s | no error |
+| link-reset | 1,825,524 | 97 s | 1,835,796 | 8,158,704 | 92 s | no error |
+| flush | 1,793,689 | 96 s | 1,878,631 | 8,340,014 | 99 s | no error |
+| expedite-three-queues | 1,233,907 | 98 s | 1,439,695 | 5,054,252 | 105 s | no error |
+| expedite-two-queues | 2,514,660 | 163 s | 2,708,416 | 10,533,435 | 153 s | no error |
+| barrier-window-three | | | 471,169 | 1,771,268 | 21 s | no error |
+| bug expedite-out-of-order | 12,990 | 1 s | 13,022 | 33,376 | 0 s | cell overtook an older cell of its queue |
+| bug expedite-behind-ordinary | 18,318 | 1 s | 18,388 | 49,121 | 1 s | cell overtook an older cell of its queue |
+| bug no-barrier | | | 13,279 | 34,118 | 0 s | cell overtook an older cell of its queue |
+| bug barrier-youngest-first | | | 32,550 | 89,060 | 1 s | cell overtook an older cell of its queue |
+| bug barrier-newest-only | | | 32,550 | 89,060 | 1 s | cell overtook an older cell of its queue |
+
+```
+copy_lifecycle-expedite-two-queues: pass, 2708416 states, 10533435 rules fired in 153s, 153 s wall
+	cover "expedited first cell picked with a barrier naming a cell started out of ring order" hit 1275 times
+	cover "barrier cell started out of ring order" hit 12731 times
+	cover "an expedited cell held by its barrier with a younger expedited cell read behind it" hit 2695 times
+copy_lifecycle-barrier-window-three: pass, 471169 states, 1771268 rules fired in 21s, 21 s wall
+	cover "expedited first cell picked with a barrier of two cells of its queue" hit 780 times
+copy_lifecycle-core-reset: pass, 1726018 states, 7942163 rules fired in 85s, 85 s wall
+	cover "CORE_RESET: barrier cell started out of ring order before the link settles" hit 618 times
+	cover "CORE_RESET: an expedited cell held by a barrier place whose read the reset dropped" hit 744 times
+bug-barrier-youngest-first: caught, Assertion failed: .../bug-barrier-youngest-first.m:674.3-89: cell
+  overtook an older cell of its queue, 32550 states, 89060 rules fired in 1s
+variant-settle-during-barrier-cells: caught, Assertion failed: .../variant-settle-during-barrier-cells.m:674.3-89:
+  cell overtook an older cell of its queue, 265914 states, 1045716 rules fired in 10s
+```
+
+The core-reset run shrinks, because its queues now drain only after the settle and the transmitter no
+longer chooses freely between the two kinds. The runs with three packets grow by 8 to 17 %, from the
+barriers and the cells kept in the ring after an out-of-order start. The longest run takes 153 s.
+
+The bug variants and their shortest counterexamples:
+
+* `bugs/no-barrier.sed` picks the expedited cell with no barrier. A one-cell packet of fanout two has its
+  cell for queue 0 picked, a fanout-one packet finds queue 0 empty, and its expedited cell is read and
+  started ahead of the older cell.
+* `bugs/barrier-youngest-first.sed` offers the youngest unstarted barrier cell (window of three). A
+  two-cell packet of fanout two has both cells for queue 0 picked, a fanout-one packet into queue 0 is
+  picked with a barrier of both, and the second cell starts ahead of the first.
+* `bugs/barrier-newest-only.sed` names only the newest listed cell of the queue, the previous copy's
+  last cell (window of three). The same trace: that cell goes out of ring order ahead of the first.
+* `bugs/expedite-behind-ordinary.sed` now drops a cell from the scheduler's list at its read, so the
+  barrier leaves out a read cell that still waits. The expedited cell starts ahead of it.
+* `bugs/expedite-out-of-order.sed` takes the newest read expedited cell once the oldest may go, as before.
+
+Not checked here, besides the cuts of the earlier sections:
+
+* The scheduler's four barrier entries per link, their index by the expedite started count and the 8-bit
+  base. A barrier travels with its cell, so an entry overwritten too early cannot show.
+* The crossing delay of the started counts. A cell started in ring order is seen at once, and only cells
+  sent out of ring order are seen late, so a barrier names a started cell only in that case.
+* Barriers of three or four cells and three out-of-order cells in a row, since the link has two ordinary
+  places, and the timing of the settle after a core reset (above).
+* A core reset and a barrier together with three packets or two expedited cells in flight.
