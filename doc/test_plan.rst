@@ -129,6 +129,13 @@ a data edge at the pins.
        copy (of a fanout-two packet) has had its last cell picked but may still wait behind the run, held
        to 2 µs where the SRAM reads show the queue empty
      - R4 and X1 to X3, for runs of such packets
+   * - fanout_one_ordinary_ahead
+     - runs of 10 to 24 back-to-back fanout-one packets on links 0 and 3 while about 240 cells of
+       ordinary copies wait for the link, each packet held to 2 µs, each run opened by a one-cell copy of
+       fanout two into a queue of the link and followed 3 to 9 packets later by a probe into that queue,
+       held to 2 µs where the SRAM reads show the queue empty
+     - R4 and X3, for a copy whose queue's previous cell is ordinary and listed with other ordinary cells
+       of the link
 
 A case that fails on the design as it stands is listed in ``tests/cases/known_failures.txt`` with its
 reason. It still runs in CI and its failure is printed; the run fails if a listed case starts to pass, so
@@ -154,23 +161,22 @@ the next to write.
    * - A two-cell fanout-one packet into an empty queue with credit, with the SRAM idle and in a write
        burst: cell order, one free after both reads
      - expedite_order covers the queue order; the write-burst variant is not built yet
-   * - A fanout-one copy arriving while the previous copy's last cell waits in the link buffer is expedited
-       and picked at once with a barrier naming that cell, which starts first
-     - expedite_order covers the queue order; scheduler and cell buffer unit tests of the barrier not built
-       yet
+   * - A fanout-one copy arriving while the previous copy's last cell waits in the link buffer is expedited,
+       and picked at once with a barrier, and its first cell starts only after that cell
+     - scheduler and queue manager unit tests, expedite_order
    * - Two one-cell fanout-one packets into one queue, the second expedited behind the first's expedited
        cell: the two cells start in pick order
      - scheduler unit test from the documents; no top-level case drives it yet
-   * - An ordinary cell read but not started when an expedited copy of its queue is picked (the barrier must
-       name it)
-     - fanout_one_run's probes behind a fanout-two copy; a unit test of the barrier is not built yet
+   * - An ordinary cell read but not started when an expedited copy of its queue is picked
+     - scheduler unit tests (the barrier names it), cell buffer unit test (sent out of ring order); fanout_one_run's
+       probes behind a fanout-two copy
    * - Two cells of one queue listed behind a cell of another queue when an expedited copy of that queue is
        picked: the two leave oldest first, out of ring order, then the expedited cell, then the other cell
-     - not built yet
-   * - A core reset with an expedited cell read and the read of its barrier cell still queued, and one with
-       three barrier cells committed just before the core is ready behind a cell of another queue: the
-       expedited cell leaves after the settle and never ahead of a committed barrier cell
-     - not built yet
+     - transmitter unit test (barrier_two_cells)
+   * - A core reset with an expedited cell read and the read of its barrier cell dropped by the SRAM flush,
+       and one with the barrier cell's read still in the SRAM pipeline: the first expedited cell leaves once
+       the flush toggle is seen, the second only after its barrier cell
+     - transmitter unit test (flush tests); no top-level case drives it
    * - Core reset and fabric link reset with cells on the wire and credits flowing; a message that starts
        before the guard ends
      - credit_resync and resets; the message straddling the guard is not forced

@@ -4,9 +4,13 @@
 // Eight ordinary slots and four expedite slots of 8 words hold whole cells, each kind used in
 // ring order. The SRAM side writes payload words as they are read and commits a cell with its
 // header; payload words beyond the header's word count read back as zero. Commit and release
-// pointers count cells and cross as gray code. A fabric-side reset walks both read pointers up to the write
-// pointer one cell per cycle, counting every flushed cell as started, so the started counts
-// stay gray-safe and the core's link room comes back.
+// pointers count cells and cross as gray code. The oldest expedited cell waits while its barrier
+// names an ordinary cell that has not started, and that cell is then taken out of ring order; it
+// counts as started, and its slot is released, when ring order reaches it. A fabric-side reset walks
+// both read pointers up to the write pointer one cell per cycle, counting every flushed cell as
+// started, so the started counts stay gray-safe and the core's link room comes back. After an SRAM
+// flush a barrier of an expedited cell committed before it no longer waits for ordinary cells that
+// were not committed by then, because the flush dropped their reads.
 module cell_buffer (
     // SRAM side
     input  wire        write_clock,
@@ -26,6 +30,8 @@ module cell_buffer (
     // fabric side
     input  wire        read_clock,
     input  wire        read_reset,
+    input  wire [47:0] expedite_barrier,
+    input  wire        flush_toggle,
     output wire        ordinary_available,
     output wire        expedite_available,
     input  wire        advance,
@@ -150,8 +156,9 @@ module cell_buffer (
     wire [3:0] write_pointer          = gray_to_binary(write_gray_sync);
     wire [2:0] expedite_write_pointer = gray3_to_binary(write_expedite_gray_sync);
 
-    // fabric side pointers: start counts cells taken, release follows it by the cell on the wire
-    reg [3:0] start_pointer;
+    // fabric side pointers
+    reg [7:0] order_pointer;
+    reg [7:0] jumped;
     reg [3:0] release_pointer;
     reg [2:0] expedite_start_pointer;
     reg [2:0] expedite_release_pointer;
@@ -162,7 +169,8 @@ module cell_buffer (
     reg       expedite_start;
 
     initial begin
-        start_pointer            = 4'd0;
+        order_pointer            = 8'd0;
+        jumped                   = 8'd0;
         release_pointer          = 4'd0;
         release_gray             = 4'd0;
         expedite_start_pointer   = 3'd0;
@@ -174,11 +182,139 @@ module cell_buffer (
         expedite_start   = 1'b0;
     end
 
-    assign ordinary_available = write_pointer != start_pointer;
-    assign expedite_available = expedite_write_pointer != expedite_start_pointer;
+    wire [3:0] ring_waiting       = write_pointer - order_pointer[3:0];
+    wire       ring_front_jumped  = jumped[order_pointer[2:0]];
+    wire       expedite_committed_front = expedite_write_pointer != expedite_start_pointer;
 
-    wire take_o = advance && take_ordinary && ordinary_available;
-    wire take_e = advance && take_expedite && expedite_available;
+    // The entries cross into this clock as they are and are selected here. The barrier logic runs
+    // over five stages. Its inputs only change at a take, 32 cycles before the next choice, or when
+    // an entry is written, at least an SRAM read before its cell is committed.
+    reg  [47:0] barrier_held;
+    reg  [11:0] barrier_front;
+
+    always @(posedge read_clock) begin
+        barrier_held <= expedite_barrier;
+        case (expedite_start_pointer[1:0])
+            2'd0:    barrier_front <= barrier_held[11:0];
+            2'd1:    barrier_front <= barrier_held[23:12];
+            2'd2:    barrier_front <= barrier_held[35:24];
+            default: barrier_front <= barrier_held[47:36];
+        endcase
+    end
+
+    // SRAM flushes, from a toggle that changes after the flush's last commit. The two extra
+    // flops keep the toggle behind that commit's pointer, which crosses beside it.
+    (* async_reg = "true" *) reg flush_meta;
+    (* async_reg = "true" *) reg flush_sync;
+    reg [1:0] flush_late;
+    reg       void_active;
+    reg [7:0] void_limit;
+    reg [2:0] void_expedite_until;
+
+    initial begin
+        flush_meta  = 1'b0;
+        flush_sync  = 1'b0;
+        flush_late  = 2'b00;
+        void_active = 1'b0;
+    end
+
+    always @(posedge read_clock) begin
+        flush_meta <= flush_toggle;
+        flush_sync <= flush_meta;
+        flush_late <= {flush_late[0], flush_sync};
+        if (flush_late[1] != flush_late[0]) begin
+            void_active         <= expedite_committed_front;
+            void_limit          <= order_pointer + {4'd0, ring_waiting};
+            void_expedite_until <= expedite_write_pointer;
+        end else if (expedite_start_pointer == void_expedite_until) begin
+            void_active <= 1'b0;
+        end
+    end
+
+    wire front_old = void_active && expedite_start_pointer != void_expedite_until;
+
+    // ring positions of the barrier cells
+    reg  [31:0] barrier_ordinals;
+    reg  [3:0]  barrier_mask;
+    integer     k;
+
+    always @(posedge read_clock) begin
+        for (k = 0; k < 4; k = k + 1)
+            barrier_ordinals[8*k +: 8] <= barrier_front[11:4] + k[7:0];
+        barrier_mask <= barrier_front[3:0];
+    end
+
+    // their places against ring order and the flush limit
+    reg  [3:0]  barrier_named;
+    reg  [3:0]  barrier_inside;
+    reg  [3:0]  barrier_before_limit;
+    reg  [15:0] barrier_offsets;
+
+    always @(posedge read_clock) begin
+        barrier_named <= barrier_mask;
+        for (k = 0; k < 4; k = k + 1) begin
+            barrier_inside[k]          <= barrier_ordinals[8*k +: 8] - order_pointer < 8'd8;
+            barrier_before_limit[k]    <= barrier_ordinals[8*k +: 8] - void_limit >= 8'd128;
+            barrier_offsets[4*k +: 4]  <= barrier_ordinals[8*k +: 4] - order_pointer[3:0];
+        end
+    end
+
+    // A barrier cell is pending while ring order has not passed it and it has not been taken
+    // out of order, and for a cell committed before a flush only if it was committed by then.
+    reg  [3:0] barrier_pending;
+    reg  [3:0] barrier_committed;
+
+    always @(posedge read_clock)
+        for (k = 0; k < 4; k = k + 1) begin
+            barrier_pending[k]   <= barrier_named[k] && barrier_inside[k] &&
+                                    !jumped[barrier_ordinals[8*k +: 3]] &&
+                                    !(front_old && !barrier_before_limit[k]);
+            barrier_committed[k] <= barrier_offsets[4*k +: 4] < ring_waiting;
+        end
+
+    reg        candidate_committed;
+    reg        candidate_in_order;
+    reg  [2:0] candidate_slot;
+
+    always @(*) begin
+        candidate_committed = 1'b0;
+        candidate_in_order  = 1'b0;
+        candidate_slot      = order_pointer[2:0];
+        for (k = 3; k >= 0; k = k - 1)
+            if (barrier_pending[k]) begin
+                candidate_committed = barrier_committed[k];
+                candidate_in_order  = barrier_offsets[4*k +: 4] == 4'd0;
+                candidate_slot      = barrier_ordinals[8*k +: 3];
+            end
+    end
+
+    // An entry is fresh only once its expedited cell is committed. Before that it can be four cells
+    // old and name positions that have come round again, so it steers no ordinary cell.
+    reg        blocked;
+    reg        target_valid;
+    reg        target_in_order;
+    reg  [2:0] target_slot;
+
+    always @(posedge read_clock) begin
+        blocked <= |barrier_pending;
+        if (|barrier_pending && expedite_committed_front && candidate_committed) begin
+            target_valid    <= 1'b1;
+            target_in_order <= candidate_in_order;
+            target_slot     <= candidate_slot;
+        end else begin
+            target_valid    <= ring_waiting != 4'd0 && !ring_front_jumped;
+            target_in_order <= 1'b1;
+            target_slot     <= order_pointer[2:0];
+        end
+    end
+
+    assign ordinary_available = target_valid;
+    assign expedite_available = expedite_committed_front && !blocked;
+
+    wire take_o   = advance && take_ordinary && ordinary_available;
+    wire take_e   = advance && take_expedite && expedite_available;
+    wire in_order = take_o && target_in_order;
+    wire skip     = !in_order && ring_waiting != 4'd0 && ring_front_jumped;
 
     // The read pointers live through a reset, so the reset steers them only after two flip-flops of this clock.
     (* async_reg = "true" *) reg [1:0] read_reset_stages;
@@ -189,38 +325,51 @@ module cell_buffer (
     always @(posedge read_clock)
         read_reset_stages <= {read_reset_stages[0], read_reset};
 
+    // A slot is released once ring order has passed it and it is not on the wire.
+    wire release_ready = release_pointer != order_pointer[3:0] &&
+                         (read_reset_clocked || !current_valid || current_expedite ||
+                          current_slot[2:0] != release_pointer[2:0]);
+
     always @(posedge read_clock) begin
+        if (release_ready) begin
+            release_pointer <= release_pointer + 4'd1;
+            release_gray    <= binary_to_gray(release_pointer + 4'd1);
+        end
+
         if (read_reset_clocked) begin
             current_valid <= 1'b0;
-            if (ordinary_available)
-                start_pointer <= start_pointer + 4'd1;
-            if (release_pointer != start_pointer) begin
-                release_pointer <= release_pointer + 4'd1;
-                release_gray    <= binary_to_gray(release_pointer + 4'd1);
+            if (ring_waiting != 4'd0) begin
+                order_pointer                 <= order_pointer + 8'd1;
+                jumped[order_pointer[2:0]]    <= 1'b0;
             end
-            if (expedite_available)
+            if (expedite_committed_front)
                 expedite_start_pointer <= expedite_start_pointer + 3'd1;
             if (expedite_release_pointer != expedite_start_pointer) begin
                 expedite_release_pointer <= expedite_release_pointer + 3'd1;
                 expedite_release_gray    <= binary_to_gray3(expedite_release_pointer + 3'd1);
             end
-        end else if (advance) begin
-            if (current_valid && !current_expedite) begin
-                release_pointer <= release_pointer + 4'd1;
-                release_gray    <= binary_to_gray(release_pointer + 4'd1);
+        end else begin
+            if (skip) begin
+                order_pointer              <= order_pointer + 8'd1;
+                jumped[order_pointer[2:0]] <= 1'b0;
             end
-            if (current_valid && current_expedite) begin
-                expedite_release_pointer <= expedite_release_pointer + 3'd1;
-                expedite_release_gray    <= binary_to_gray3(expedite_release_pointer + 3'd1);
-            end
-            current_valid    <= take_o || take_e;
-            current_expedite <= take_e;
-            if (take_e) begin
-                current_slot           <= {EXPEDITE_BASE, expedite_start_pointer[1:0]};
-                expedite_start_pointer <= expedite_start_pointer + 3'd1;
-            end else if (take_o) begin
-                current_slot  <= {1'b0, start_pointer[2:0]};
-                start_pointer <= start_pointer + 4'd1;
+            if (advance) begin
+                if (current_valid && current_expedite) begin
+                    expedite_release_pointer <= expedite_release_pointer + 3'd1;
+                    expedite_release_gray    <= binary_to_gray3(expedite_release_pointer + 3'd1);
+                end
+                current_valid    <= take_o || take_e;
+                current_expedite <= take_e;
+                if (take_e) begin
+                    current_slot           <= {EXPEDITE_BASE, expedite_start_pointer[1:0]};
+                    expedite_start_pointer <= expedite_start_pointer + 3'd1;
+                end else if (take_o) begin
+                    current_slot <= {1'b0, target_slot};
+                    if (in_order)
+                        order_pointer <= order_pointer + 8'd1;
+                    else
+                        jumped[target_slot] <= 1'b1;
+                end
             end
         end
     end
@@ -231,10 +380,10 @@ module cell_buffer (
     // simulation before the first reset then leaves it unchanged, where an adder would keep the unknown.
     always @(posedge read_clock) begin
         if (read_reset_clocked) begin
-            ordinary_start <= ordinary_available;
-            expedite_start <= expedite_available;
+            ordinary_start <= ring_waiting != 4'd0;
+            expedite_start <= expedite_committed_front;
         end else begin
-            ordinary_start <= take_o && !take_e;
+            ordinary_start <= (in_order && !take_e) || skip;
             expedite_start <= take_e;
         end
         if (ordinary_start)
