@@ -54,7 +54,7 @@ bug_expect_barrier-newest-only = cell overtook an older cell of its queue
 # Further variants, each showing why a rule is needed
 VARIANTS = no-guard no-expedite-hold history-two read-stage-zero flush-before-reads \
            no-reset-cut reset-cut-before-reads reset-cut-without-hold barrier-cleared-by-reset barrier-kept-after-reset \
-           settle-during-barrier-cells
+           flush-voids-committed void-before-drain
 variant_model_no-guard = copy_lifecycle
 variant_set_no-guard = $(copy_core-reset) GUARD=false
 variant_expect_no-guard = sent count within the grant
@@ -74,14 +74,17 @@ variant_model_reset-cut-without-hold = copy_lifecycle
 variant_set_reset-cut-without-hold = $(copy_link-reset) RESET_CUT_HOLDS_PICKS=false
 variant_expect_reset-cut-without-hold = copy goes on after cells it lost
 variant_model_barrier-cleared-by-reset = copy_lifecycle
-variant_set_barrier-cleared-by-reset = $(copy_core-reset) BARRIER_CLEARED_BY_RESET=true BARRIER_CLEARED_AT_SETTLE=false
+variant_set_barrier-cleared-by-reset = $(copy_core-reset) BARRIER_CLEARED_BY_RESET=true FLUSH_VOIDS_BARRIERS=false
 variant_expect_barrier-cleared-by-reset = cell overtook an older cell of its queue
 variant_model_barrier-kept-after-reset = copy_lifecycle
-variant_set_barrier-kept-after-reset = $(copy_core-reset) BARRIER_CLEARED_AT_SETTLE=false
+variant_set_barrier-kept-after-reset = $(copy_core-reset) FLUSH_VOIDS_BARRIERS=false
 variant_expect_barrier-kept-after-reset = every copy leaves and every page returns
-variant_model_settle-during-barrier-cells = copy_lifecycle
-variant_set_settle-during-barrier-cells = $(copy_core-reset) SETTLE_SEES_BARRIER_CELLS=false
-variant_expect_settle-during-barrier-cells = cell overtook an older cell of its queue
+variant_model_flush-voids-committed = copy_lifecycle
+variant_set_flush-voids-committed = $(copy_core-reset) VOID_COMMITTED=true
+variant_expect_flush-voids-committed = cell overtook an older cell of its queue
+variant_model_void-before-drain = copy_lifecycle
+variant_set_void-before-drain = $(copy_core-reset) VOID_AFTER_DRAIN=false
+variant_expect_void-before-drain = cell overtook an older cell of its queue
 variant_model_history-two = refcount_pipeline
 variant_set_history-two = HISTORY_DEPTH=2
 variant_expect_history-two = RAM word read while the same word was written

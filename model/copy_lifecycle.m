@@ -6,7 +6,8 @@
 -- scheduler's four barrier entries per link and their index (a barrier travels with its expedited cell),
 -- the crossing delay of the started counts (a cell started in ring order is seen at once, one started
 -- out of ring order when ring order reaches it), the 64 still cycles that settle a link after a core
--- reset (it settles once it has nothing to send), the SRAM pipeline, ECC errors
+-- reset (it settles once it has nothing to send), the SRAM pipeline except the reads a core reset
+-- finds in it, ECC errors
 -- (so every copy is within a flush's reach and none is truncated at a page link), ingress and SRAM
 -- resets, classes and the other three links, descriptor and page exhaustion, admission by reserve and
 -- limit (only a full pool or a flush refuses), and partial forwarding by the fabric (it empties a
@@ -50,8 +51,9 @@ const
   NEXT_BEFORE_COUNT: true; -- an enqueue links the old tail before its count advances
   BARRIER: true;           -- an expedited first cell names the listed ordinary cells of its queue
   BARRIER_CLEARED_BY_RESET: false; -- a core reset clears every barrier
-  BARRIER_CLEARED_AT_SETTLE: true; -- the link's barriers clear when it settles after a core reset
-  SETTLE_SEES_BARRIER_CELLS: true; -- no settle while barrier cells go out of ring order
+  FLUSH_VOIDS_BARRIERS: true; -- positions not committed when the SRAM flush drains count as started
+  VOID_AFTER_DRAIN: true;  -- that void waits until the SRAM pipeline has drained
+  VOID_COMMITTED: false;   -- the void also takes committed positions as started
   HOLD_AFTER_EXPEDITE: true; -- no ordinary pick of a queue while an expedited cell of it waits to start
   GUARD: true;             -- resynchronization waits out the fabric counting delay
   FLUSH_WAITS_FOR_READS: true; -- a flush drops copies only once every picked cell of its queue is read
@@ -225,6 +227,7 @@ var
   assembly: array [queue_t] of assembly_t;
   link_down: boolean;
   settling: boolean;       -- the link has not settled since a core reset
+  sram_flush: boolean;     -- the SRAM flush after a core reset has not drained
   reset_cut: array [queue_t] of boolean;   -- head copy to be ended after a link reset
   message: message_t;
   faults: 0 .. FAULTS;
@@ -467,7 +470,7 @@ begin
        & (forall d: descriptor_t do !descriptors[d].used end)
        & (forall g: page_t do !pages[g].used end)
        & ordinary_count() = 0 & expedited_count() = 0 & wire_count() = 0
-       & completion_count = 0 & !link_down & !settling & (forall q: queue_t do !reset_cut[q] end)
+       & completion_count = 0 & !link_down & !settling & !sram_flush & (forall q: queue_t do !reset_cut[q] end)
        & (forall q: queue_t do credits[q].phase = RUN & queue_empty(q) end);
 end;
 
@@ -511,6 +514,43 @@ begin
       for i: 0 .. ROOM - 1 do expedited[e].barrier[i] := false; end;
     end;
   end;
+end;
+
+-- flush toggle: every committed expedited cell takes the positions not committed as started
+procedure void_barriers();
+begin
+  for e: 0 .. EXPEDITE_PLACES - 1 do
+    if expedited[e].valid & expedited[e].cell.read then
+      for i: 0 .. ROOM - 1 do
+        if expedited[e].barrier[i] & !(ordinary[i].valid & ordinary[i].cell.read) then
+          cover "CORE_RESET: the flush takes a barrier position as started" true;
+          expedited[e].barrier[i] := false;
+        end;
+      end;
+    end;
+  end;
+end;
+
+function unread_ordinary(): 0 .. ROOM;
+var
+  n: 0 .. ROOM;
+begin
+  n := 0;
+  for i: 0 .. ROOM - 1 do
+    if ordinary[i].valid & !ordinary[i].cell.read then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function unread_expedited(): 0 .. EXPEDITE_PLACES;
+var
+  n: 0 .. EXPEDITE_PLACES;
+begin
+  n := 0;
+  for i: 0 .. EXPEDITE_PLACES - 1 do
+    if expedited[i].valid & !expedited[i].cell.read then n := n + 1; end;
+  end;
+  return n;
 end;
 
 -- ring order passes the cell at place 0, which counts as started from here on; the ring and every
@@ -656,8 +696,16 @@ begin
   end;
 end;
 
+-- A read of the old epoch still in the SRAM pipeline at a core reset took its data before the reset
+-- freed the page. Its completion is discarded for its epoch.
 procedure read_cell(var c: flight_t);
 begin
+  if c.epoch != epoch then
+    assert "read of an old epoch outside the SRAM flush" sram_flush & !isundefined(c.data);
+    cover "CORE_RESET: a read of the old epoch committed after the core reset" true;
+    c.read := true;
+    return;
+  end;
   assert "cell read from a page that its packet no longer owns"
     descriptors[c.descriptor].used & pages[c.page].used & pages[c.page].owner = c.descriptor;
   c.read := true;
@@ -759,6 +807,7 @@ begin
   end;
   link_down := false;
   settling := false;
+  sram_flush := false;
   epoch := 0;
   for i: 0 .. ROOM - 1 do clear_ordinary(i); end;
   for i: 0 .. EXPEDITE_PLACES - 1 do clear_expedited(i); end;
@@ -781,6 +830,7 @@ end;
 ruleset p: packet_t; d: descriptor_t; g: page_t; cells: cells_t do
   rule "frame written"
     packets[p].phase = WAITING & !earlier_waiting(p) & !descriptors[d].used & !pages[g].used
+    & !sram_flush
     & (p = 0 | cells <= LATER_CELLS_MAX)
   ==>
   begin
@@ -1097,6 +1147,10 @@ begin
   done := false;
   for i: 0 .. ROOM - 1 do
     if !done & ordinary[i].valid & !ordinary[i].cell.read then
+      if sram_flush & exists e: 0 .. EXPEDITE_PLACES - 1 do
+                        expedited[e].valid & expedited[e].cell.read & expedited[e].barrier[i] end then
+        cover "CORE_RESET: a barrier cell committed after the core reset behind its expedited cell" true;
+      end;
       read_cell(ordinary[i].cell);
       done := true;
     end;
@@ -1269,21 +1323,53 @@ begin
 end;
 
 -- faults and recovery
+
+-- The SRAM flush drops the queued reads and lets its pipeline commit the reads already in it, the
+-- oldest ordinary and the oldest expedited requests (any number of each that the pipeline can hold).
+ruleset pipelined_ordinary: 0 .. ROOM; pipelined_expedited: 0 .. EXPEDITE_PLACES do
 rule "core reset"
   CORE_RESET & faults < FAULTS
+  & pipelined_ordinary <= unread_ordinary() & pipelined_expedited <= unread_expedited()
 ==>
+var
+  kept: 0 .. EXPEDITE_PLACES;
+  n: 0 .. ROOM;
 begin
   take_fault();
 
-  -- SRAM flush: queued reads are dropped, cells already read stay in the link buffer. A barrier
-  -- may now name a ring place whose read was dropped, which only a later pick would fill.
+  n := 0;
   for i: 0 .. ROOM - 1 do
-    if ordinary[i].valid & !ordinary[i].cell.read then clear_ordinary(i); end;
+    if ordinary[i].valid & !ordinary[i].cell.read then
+      if n < pipelined_ordinary then
+        ordinary[i].cell.data := pages[ordinary[i].cell.page].data;
+        n := n + 1;
+      else
+        clear_ordinary(i);
+      end;
+    end;
   end;
-  keep_expedited(true);
+  kept := 0;
+  n := 0;
+  for i: 0 .. EXPEDITE_PLACES - 1 do
+    if expedited[i].valid & (expedited[i].cell.read | n < pipelined_expedited) then
+      if !expedited[i].cell.read then
+        expedited[i].cell.data := pages[expedited[i].cell.page].data;
+        n := n + 1;
+      end;
+      expedited[kept] := expedited[i];
+      kept := kept + 1;
+    end;
+  end;
+  for i: 0 .. EXPEDITE_PLACES - 1 do
+    if i >= kept then clear_expedited(i); end;
+  end;
   if BARRIER_CLEARED_BY_RESET then
     clear_barriers();
   end;
+  if FLUSH_VOIDS_BARRIERS & !VOID_AFTER_DRAIN then
+    void_barriers();
+  end;
+  sram_flush := true;
   settling := true;
   epoch := (epoch + 1) % EPOCHS;
 
@@ -1310,19 +1396,31 @@ begin
   restart_queues();
   for q: queue_t do hold(q); end;
 end;
+end;
 
--- After a core reset the scheduler trusts nothing that it picked before, so the link settles once it
--- has nothing to send. Every cell in the buffer was read before the reset, because the SRAM flush ends
--- before the link may settle. Barrier cells sent out of ring order leave the started counts still, so
--- stillness alone would let the link settle while they go.
-rule "link settles after a core reset"
-  settling & !expedite_ready()
-  & (offered_place() = ROOM | (!SETTLE_SEES_BARRIER_CELLS & offered_place() > 0))
+-- The flush toggle follows the last commit of the old epoch.
+rule "SRAM flush drained"
+  sram_flush & unread_ordinary() = 0 & unread_expedited() = 0
 ==>
 begin
-  if BARRIER_CLEARED_AT_SETTLE then
+  if FLUSH_VOIDS_BARRIERS & VOID_AFTER_DRAIN then
+    void_barriers();
+  end;
+  if VOID_COMMITTED then
     clear_barriers();
   end;
+  if barrier_place() < ROOM then
+    cover "CORE_RESET: a committed barrier cell holds its expedited cell after the flush" true;
+  end;
+  sram_flush := false;
+end;
+
+-- After a core reset the scheduler trusts nothing that it picked before, so the link settles once it
+-- has nothing to send. The SRAM flush drains well within the 64 still cycles.
+rule "link settles after a core reset"
+  settling & !sram_flush & !expedite_ready() & offered_place() = ROOM
+==>
+begin
   settling := false;
 end;
 
