@@ -523,7 +523,6 @@ begin
     if expedited[e].valid & expedited[e].cell.read then
       for i: 0 .. ROOM - 1 do
         if expedited[e].barrier[i] & !(ordinary[i].valid & ordinary[i].cell.read) then
-          cover "CORE_RESET: the flush takes a barrier position as started" true;
           expedited[e].barrier[i] := false;
         end;
       end;
@@ -702,7 +701,6 @@ procedure read_cell(var c: flight_t);
 begin
   if c.epoch != epoch then
     assert "read of an old epoch outside the SRAM flush" sram_flush & !isundefined(c.data);
-    cover "CORE_RESET: a read of the old epoch committed after the core reset" true;
     c.read := true;
     return;
   end;
@@ -1147,10 +1145,6 @@ begin
   done := false;
   for i: 0 .. ROOM - 1 do
     if !done & ordinary[i].valid & !ordinary[i].cell.read then
-      if sram_flush & exists e: 0 .. EXPEDITE_PLACES - 1 do
-                        expedited[e].valid & expedited[e].cell.read & expedited[e].barrier[i] end then
-        cover "CORE_RESET: a barrier cell committed after the core reset behind its expedited cell" true;
-      end;
       read_cell(ordinary[i].cell);
       done := true;
     end;
@@ -1409,9 +1403,6 @@ begin
   if VOID_COMMITTED then
     clear_barriers();
   end;
-  if barrier_place() < ROOM then
-    cover "CORE_RESET: a committed barrier cell holds its expedited cell after the flush" true;
-  end;
   sram_flush := false;
 end;
 
@@ -1647,6 +1638,19 @@ cover "CORE_RESET: completion of an old epoch waiting"
 cover "CORE_RESET: an expedited cell held by a barrier place whose read the reset dropped"
   !CORE_RESET | (settling & exists i: 0 .. ROOM - 1 do
                    barrier_place() = i & !ordinary[i].valid end);
+cover "CORE_RESET: a read of the old epoch in the SRAM pipeline"
+  !CORE_RESET | (sram_flush & unread_ordinary() + unread_expedited() > 0);
+cover "CORE_RESET: a barrier cell in the SRAM pipeline behind its committed expedited cell"
+  !CORE_RESET | (sram_flush & exists e: 0 .. EXPEDITE_PLACES - 1 do exists i: 0 .. ROOM - 1 do
+                   expedited[e].valid & expedited[e].cell.read & expedited[e].barrier[i]
+                   & ordinary[i].valid & !ordinary[i].cell.read end end);
+cover "CORE_RESET: the drained flush is about to take a barrier position as started"
+  !CORE_RESET | (sram_flush & unread_ordinary() = 0 & unread_expedited() = 0
+                 & exists e: 0 .. EXPEDITE_PLACES - 1 do exists i: 0 .. ROOM - 1 do
+                     expedited[e].valid & expedited[e].cell.read & expedited[e].barrier[i]
+                     & !ordinary[i].valid end end);
+cover "CORE_RESET: a committed barrier cell holds its expedited cell after the flush"
+  !CORE_RESET | (settling & !sram_flush & barrier_place() < ROOM);
 cover "CORE_RESET: cells of the old epoch on the wire while queues hold"
   !CORE_RESET | ((exists i: 0 .. WIRE - 1 do wire[i].valid & wire[i].cell.epoch != epoch end)
                  & exists q: queue_t do credits[q].phase != RUN end);
