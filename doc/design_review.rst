@@ -543,7 +543,7 @@ Y9 were found in the plan as first written.
      - The SRAM controller toggles a flag once the flush has drained, and the cell buffer then takes every
        position that was not committed as started for the expedited cells committed before it.
      - cell buffer and transmitter unit test (flush tests); SRAM controller unit test (the toggle after the
-       last header).
+       last header); copy-lifecycle model (core-reset run and its variants).
    * - Y4
      - A barrier cell sent out of ring order but counted as started only when ring order reaches it. Read
        literally, "not started" offers it again at every choice and the link repeats it.
@@ -592,7 +592,10 @@ route on four seeds. The copy-lifecycle model of rows X4 and X5 passed on a36a17
 the specification's derivation allows (Runs of fanout-one packets).
 
 The copy-lifecycle model with the expedite barriers (rows S1, X4 and X5) passed on a80194d, and its four
-barrier bug variants were caught (runs/model-copy-lifecycle.md).
+barrier bug variants were caught (runs/model-copy-lifecycle.md). On 69c22f8 its core reset follows row Y3,
+with reads still in the SRAM pipeline committing after the reset, and it passed. It fails if the flush
+voids nothing, if it also voids committed positions, or if the void comes before the pipeline has
+drained, and it does not check the 64-cycle settle against barrier cells sent after the flush.
 
 On commit 9c372cf, the release run (runs/release-1.2.md) ran the tests named in rows T1 to T8 from a clean
 checkout: the case drop_thresholds, the unit tests of the queue manager (its writer's and the one from the

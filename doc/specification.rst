@@ -652,7 +652,12 @@ it. No cell reaches the fabric ahead of an older cell of its queue and no run de
 an expedited pick with a barrier, a barrier of two cells of one queue, a barrier that names a cell already
 sent, and a barrier cell sent out of ring order. The model fails at once if the barrier is left out, if the
 youngest barrier cell goes first, if the barrier names only the newest listed cell of its queue, or if the
-list drops a cell at its read.
+list drops a cell at its read. Its core reset lets the reads already in the SRAM pipeline commit, drops the
+others and takes the uncommitted positions as started once the pipeline has drained, and the runs reach an
+expedited cell whose barrier cell commits after the reset. It fails if the barriers clear at the reset, if
+they are never voided, if the flush also voids committed positions, or if the void is taken before the
+pipeline has drained. The model has no time, and its link settles after a core reset once the flush has
+drained and nothing is left to send.
 
 Up to three expedited cells per link may be between their pick and their start. A place frees when the
 scheduler sees a start, and the next expedited cell then reaches the buffer about 0.51 µs later at most (the

@@ -257,7 +257,10 @@ rtl/core/scheduler.v rtl/core/scheduler_round_robin.v` proves it the same logic 
     copies and copies cut at a bad page link are not in it, and a flush of a queue whose link is in reset is
     tested only in the queue manager's unit test. An expedite barrier travels with its cell, so the
     scheduler's four entries per link are not in it, and a barrier of two cells of one queue is reached only
-    in its window-three run (runs/model-copy-lifecycle.md).
+    in its window-three run. Its core reset lets any of the link's unread requests be in the SRAM pipeline,
+    voids the positions not committed once the pipeline has drained, and settles the link once that is done
+    and nothing is left to send, so the 64 still cycles of the settle against barrier cells sent out of
+    ring order after the flush are not in it (runs/model-copy-lifecycle.md).
 20. **Clock monitor.** A present clock is watched only for absence, not for frequency; a word clock near three
     times nominal would alias into the release window.
 21. **Order of expedited heads.** A queue whose head copy is expedited waits for one of its link's three places

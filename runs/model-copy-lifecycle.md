@@ -463,3 +463,96 @@ Not checked here, besides the cuts of the earlier sections:
 * Barriers of three or four cells and three out-of-order cells in a row, since the link has two ordinary
   places, and the timing of the settle after a core reset (above).
 * A core reset and a barrier together with three packets or two expedited cells in flight.
+
+## Barriers through the SRAM flush of a core reset (69c22f8)
+
+The RTL no longer keeps the barriers until the link settles. The SRAM controller toggles a flag once the
+core reset's flush has drained, and each cell buffer then takes every barrier position that was not
+committed by that toggle as started, for the expedited cells committed by then (specification, Expedited
+first cells). The model follows that rule. Its core reset lets any number of the oldest unread ordinary
+and expedited requests stay in the SRAM pipeline, with the data they read before the pages were freed,
+and drops the others. Those reads commit in the following steps, the packet writer allocates nothing
+meanwhile, and once no read of the old epoch is left the flush drains and voids the positions. The link
+settles only after that, once it has nothing to send, and the settle no longer touches the barriers.
+
+| Variant | Change (core-reset run) | First counterexample | States |
+|---|---|---|---|
+| barrier-cleared-by-reset | every barrier clears at the reset | cell overtook an older cell of its queue | 63,700 |
+| barrier-kept-after-reset | the flush voids nothing | liveness "every copy leaves and every page returns" violated | 1,813,656 |
+| flush-voids-committed | the drained flush voids committed positions too | cell overtook an older cell of its queue | 115,934 |
+| void-before-drain | the void is taken at the reset, before the pipeline has drained | cell overtook an older cell of its queue | 63,707 |
+
+Three of the variants start alike. A one-cell packet of fanout two has its cell for queue 0 picked as an
+ordinary cell, and a fanout-one packet finds queue 0 empty, so its expedited cell is picked with a barrier
+naming that cell. The expedited read goes ahead and commits.
+
+* void-before-drain: the core reset leaves the barrier cell's read in the SRAM pipeline, and the void at
+  the reset takes its uncommitted position as started. The expedited cell starts and the fabric counts it
+  while the older cell of queue 0 has not started.
+* barrier-cleared-by-reset: the same trace, with the barrier cleared at the reset.
+* flush-voids-committed: the barrier cell's read commits before the reset, the flush drains with nothing
+  in its pipeline, and the void takes the committed position as well. The expedited cell goes first.
+* barrier-kept-after-reset: a two-cell packet of fanout two has both cells picked for queues 0 and 1,
+  the first two sent, and a fanout-one packet into queue 1 is picked with a barrier naming the second
+  cell of queue 1, whose read is still queued. The core reset drops both ordinary reads and leaves the
+  expedited read in the pipeline. Nothing voids the position, so the expedited cell waits for a cell
+  that no later pick of this run brings, and the link never empties. In the RTL a later pick of any
+  queue would fill the position, and the expedited cell would follow that stranger.
+
+The default passes, so the model finds nothing wrong with the flush rule as stated. Four new covers see
+it work: a read of the old epoch in the SRAM pipeline after the reset, a barrier cell still in the
+pipeline behind its committed expedited cell, a drained flush about to void a dropped position, and a
+committed barrier cell that still holds its expedited cell after the flush. The settle variant of
+a80194d is gone with the clearing at the settle that it broke.
+
+The specification says that the cells left after the flush leave before the link settles. The model
+does not check that, because its link settles only when nothing is left to send. Three barrier cells
+sent out of ring order after the flush still keep both started counts still for up to 0.77 us, longer
+than the 64 cycles (0.71 us) that settle a link, so the scheduler can settle before the expedited cell
+and the cell of the other queue have gone. With the clearing at the settle gone, that costs nothing as
+long as their counts move before the scheduler lists a new pick, since it takes a count with nothing
+listed as belonging to cells it never picked. No queue is picked before its guard of 3 to 4 us has run,
+and the buffer holds at most seven cells of the old epoch (1.79 us), so this holds by arithmetic only.
+
+Command: `make model` (16 min 31 s) and `make -C model variants` (4 min 48 s) on 69c22f8, rumur
+2025.02.02, `cc -O2 -DNDEBUG -mcx16`, 3 threads, on the shared machine. Every run passed, the eight bug
+variants and the twelve variants were caught, and the two reference-count runs gave the state counts of
+a80194d. The before columns are the a80194d table above.
+
+| Run | States before | Time | States after | Rules fired | Time | Result |
+|---|---|---|---|---|---|---|
+| base | 865,315 | 44 s | 865,315 | 3,695,630 | 45 s | no error |
+| core-reset | 1,726,018 | 85 s | 1,816,534 | 8,372,137 | 83 s | no error |
+| credit-loss | 1,130,009 | 52 s | 1,130,009 | 4,795,897 | 50 s | no error |
+| fabric-restart | 1,401,846 | 64 s | 1,401,846 | 5,696,867 | 60 s | no error |
+| wire-loss | 824,868 | 38 s | 824,868 | 3,786,980 | 39 s | no error |
+| link-reset | 1,835,796 | 92 s | 1,835,796 | 8,158,704 | 96 s | no error |
+| flush | 1,878,631 | 99 s | 1,878,631 | 8,340,014 | 92 s | no error |
+| expedite-three-queues | 1,439,695 | 105 s | 1,439,695 | 5,054,252 | 112 s | no error |
+| expedite-two-queues | 2,708,416 | 153 s | 2,708,416 | 10,533,435 | 163 s | no error |
+| barrier-window-three | 471,169 | 21 s | 471,169 | 1,771,268 | 22 s | no error |
+
+Only the core-reset run changes, by 5 % in states. The other runs give the same state counts as on
+a80194d.
+
+```
+copy_lifecycle-core-reset: pass, 1816534 states, 8372137 rules fired in 83s, 83 s wall
+	cover "CORE_RESET: a read of the old epoch in the SRAM pipeline" hit 22167 times
+	cover "CORE_RESET: a barrier cell in the SRAM pipeline behind its committed expedited cell" hit 834 times
+	cover "CORE_RESET: the drained flush is about to take a barrier position as started" hit 744 times
+	cover "CORE_RESET: a committed barrier cell holds its expedited cell after the flush" hit 2814 times
+variant-void-before-drain: caught, Assertion failed: .../variant-void-before-drain.m:720.3-89: cell
+  overtook an older cell of its queue, 63707 states, 224685 rules fired in 2s
+variant-barrier-kept-after-reset: caught, liveness property "every copy leaves and every page returns"
+  violated:, 1813656 states, 8358365 rules fired in 153s
+```
+
+The first `make model` on the new rule failed in the base run, because the four new covers were
+statements inside the reset's rules and are never reached without a core reset. They are state covers
+since 69c22f8. The new assertion that a read of the old epoch commits only during the flush was seen to
+fail on the core-reset run with the drain allowed while reads are still in the pipeline (one thread):
+the expedited read commits after the toggle.
+
+Not checked here: the 64-cycle settle (above), the flag's four-flop crossing against the commit's
+pointer, the reads that an SRAM reset loses before its core reset, and a flush with three packets or two
+expedited cells in flight.
