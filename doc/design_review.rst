@@ -98,9 +98,11 @@ it stands; a case whose test does not exist yet says so.
        empty queue and is expedited, so B's first cell leaves before A's last cell and the fabric corrupts
        both.
      - high
-     - An expedited first cell is picked only when no ordinary cell of its queue is between pick and the
-       start of serialization (an expedited cell of its queue leaves first anyway, row X4).
-     - scheduler and queue manager unit tests; model/copy_lifecycle.m; top-level case expedite_order.
+     - An expedited first cell picked while ordinary cells of its queue are between pick and the start of
+       serialization carries a barrier naming them, and the link sends them first (an expedited cell of its
+       queue leaves first anyway, row X4).
+     - scheduler and queue manager unit tests; model/copy_lifecycle.m and its barrier bug variants
+       (runs/model-copy-lifecycle.md); top-level case expedite_order.
    * - S2
      - Four fanout-one packets wait for credit in four empty queues of one link; credits return together and
        four expedited cells meet one expedite slot.
@@ -541,7 +543,7 @@ Y9 were found in the plan as first written.
      - The SRAM controller toggles a flag once the flush has drained, and the cell buffer then takes every
        position that was not committed as started for the expedited cells committed before it.
      - cell buffer and transmitter unit test (flush tests); SRAM controller unit test (the toggle after the
-       last header).
+       last header); copy-lifecycle model (core-reset run and its variants).
    * - Y4
      - A barrier cell sent out of ring order but counted as started only when ring order reaches it. Read
        literally, "not started" offers it again at every choice and the link repeats it.
@@ -594,6 +596,12 @@ one from the documents, which keeps one listed miss on the order of row X2, know
 the transmitter and cell buffer and of the SRAM controller, with every full-length run and the place and
 route on four seeds. The copy-lifecycle model of rows X4 and X5 passed on a36a176. Row X3 is met only where
 the specification's derivation allows (Runs of fanout-one packets).
+
+The copy-lifecycle model with the expedite barriers (rows S1, X4 and X5) passed on a80194d, and its four
+barrier bug variants were caught (runs/model-copy-lifecycle.md). On 69c22f8 its core reset follows row Y3,
+with reads still in the SRAM pipeline committing after the reset, and it passed. It fails if the flush
+voids nothing, if it also voids committed positions, or if the void comes before the pipeline has
+drained, and it does not check the 64-cycle settle against barrier cells sent after the flush.
 
 On commit 9c372cf, the release run (runs/release-1.2.md) ran the tests named in rows T1 to T8 from a clean
 checkout: the case drop_thresholds, the unit tests of the queue manager (its writer's and the one from the

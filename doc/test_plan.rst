@@ -170,6 +170,13 @@ the next to write.
    * - An ordinary cell read but not started when an expedited copy of its queue is picked
      - scheduler unit tests (the barrier names it), cell buffer unit test (sent out of ring order); fanout_one_run's
        probes behind a fanout-two copy
+   * - Two cells of one queue listed behind a cell of another queue when an expedited copy of that queue is
+       picked: the two leave oldest first, out of ring order, then the expedited cell, then the other cell
+     - transmitter unit test (barrier_two_cells)
+   * - A core reset with an expedited cell read and the read of its barrier cell dropped by the SRAM flush,
+       and one with the barrier cell's read still in the SRAM pipeline: the first expedited cell leaves once
+       the flush toggle is seen, the second only after its barrier cell
+     - transmitter unit test (flush tests); no top-level case drives it
    * - Core reset and fabric link reset with cells on the wire and credits flowing; a message that starts
        before the guard ends
      - credit_resync and resets; the message straddling the guard is not forced
