@@ -52,40 +52,39 @@ changes (`flow/stage.sh` keeps a hash), not their dates.
 
 ## Status
 
-Release 1.3 is commit c868f56. Every figure below comes from its release run (`runs/release-1.3.md`), made
-from a clean checkout of that commit with build/ empty, unless the row names another run. Release 1.3 mends
-runs of back-to-back fanout-one packets into the empty queues of one link (`runs/fanout-one-runs.md`) on the
-pinout of release 1.1. The commits after c868f56 change records, documents, the copy-lifecycle model and the
-table of planted faults, and the scheduler's RTL in form only: `scripts/equiv_rtl.sh c868f56 scheduler
-rtl/core/scheduler.v rtl/core/scheduler_round_robin.v` proves it the same logic as the release's.
+Release 1.4 is commit 3157c01. Every figure below comes from its release run (`runs/release-1.4.md`), made
+from a clean checkout of that commit with build/ empty, unless the row names another run. Release 1.4 gives
+expedited first cells a barrier in place of the wait at the pick and the link-wide request for ordinary cells
+first (`runs/expedite-barriers.md`), on the pinout of release 1.1. The commits after 3157c01 change records,
+documents and the copy-lifecycle model, not the RTL.
 
 | Item | Target | Result | Met | Commit, run |
 |---|---|---|---|---|
-| CI (`make test`) | green in about 20 min | 10 checks pass as the first stage of the release run; `.ci/run` on a clean clone of 744a883 with an empty HOME passes in 12 min 1 s | yes | c868f56, release run; 744a883, local CI (`runs/ci-local.md`) |
-| Top-level cases at the pins against the reference model | all pass | 28 of 28 short cases, among them fanout_one_run, which fails on the RTL of release 1.2 (198 of 327 judged latencies above 2 us), drop_thresholds, which fails on the RTL without thresholds, and link_reset_cut, flush_link_down, latency_after_last_pick, sram_reset_injection and group_readback_errors, which fail on the 1.0 RTL; no known misses | yes | c868f56, release run |
-| Line coverage of the RTL by the top-level cases | 90% | 3,416 of 3,625 lines, 94.2% | yes | c868f56, release run |
-| Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes | yes | c868f56, release run |
-| Smoke test on the synthesized netlist | `smoke` and every short case the netlist can run | ECP5 model self-test, the splitter's netlist unit test (45 of 45) and all 26 short cases that the netlist can run pass; queue_flush and group_readback_errors are left out because they arm an on-chip ECC injection, whose check needs the testbench's monitor | yes | c868f56, release run |
-| Whole-design synthesis and packing | packs | 41,868 of 83,640 LUT4 slots, 20,811 FF, 163 of 208 EBR, 142 I/O | yes | c868f56, release run |
-| Full place and route, committed seed and three others | every clock met on the committed seed and at least one other, all four reported | every clock met on all four seeds, on the pin constraints of release 1.1; core clock 96.62, 100.32, 97.55 and 98.93 MHz against 90; SRAM clock 171.85, 179.95, 173.55 and 170.50 MHz against 150; no hold violation reported | yes, hold aside (next row) | c868f56, release run |
+| CI (`make test`) | green in about 20 min | 10 checks pass as the first stage of the release run; `.ci/run` on a clean clone of the final tree with an empty HOME: see `runs/ci-local.md` | yes | 3157c01, release run; `runs/ci-local.md` |
+| Top-level cases at the pins against the reference model | all pass | 29 of 29 short cases, among them fanout_one_ordinary_ahead, which fails on the RTL of release 1.3 (10 of 583 judged latencies above 2 us), fanout_one_run, which fails on the RTL of release 1.2, drop_thresholds, which fails on the RTL without thresholds, and link_reset_cut, flush_link_down, latency_after_last_pick, sram_reset_injection and group_readback_errors, which fail on the 1.0 RTL; no known misses | yes | 3157c01, release run |
+| Line coverage of the RTL by the top-level cases | 90% | 3,465 of 3,674 lines, 94.3% | yes | 3157c01, release run |
+| Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes | yes | 3157c01, release run |
+| Smoke test on the synthesized netlist | `smoke` and every short case the netlist can run | ECP5 model self-test, the splitter's netlist unit test and all 27 short cases that the netlist can run pass; queue_flush and group_readback_errors are left out because they arm an on-chip ECC injection, whose check needs the testbench's monitor | yes | 3157c01, release run |
+| Whole-design synthesis and packing | packs | 41,992 of 83,640 LUT4 cells, 21,383 FF, 163 of 208 EBR, 142 I/O | yes | 3157c01, release run |
+| Full place and route, committed seed and three others | every clock met on the committed seed and at least one other, all four reported | every clock met on seeds 1 and 2; seed 3 misses the SRAM clock (136.46 MHz) and seed 4 the ingress clock (98.31 MHz, known issue 3); core clock 98.01, 99.77, 95.31 and 91.97 MHz against 90; fabric clocks at least 144.80 MHz on seeds 1 and 2 against 125; no hold violation reported | yes, hold aside (next row) | 3157c01, release run |
 | Hold | no violation | nextpnr checks hold on every routed run and fails on a violation; none reported. Its model gives no clock skew inside a clock and no hold at the I/O registers, so this does not show hold is met | no, not shown | `runs/hold-analysis.md` |
-| Clock-domain crossings | every crossing listed, synchronized and bounded in the routed delays | every bounded row met on all four seeds, the new request for ordinary cells first among them; the reset check of the netlist finds no kept register stepped by an asynchronously asserted reset (it failed on the 1.0 RTL with 92 problems) | yes | c868f56, release run; `runs/reset-check.md` |
-| I/O cells and pins on the routed design | every port on its pin with its standard, every interface register in its I/O cell as the budgets assume | 142 port bits and 133 I/O logic cells as planned on all four seeds | yes | c868f56, release run |
-| Bitstream | packs | ecppack on all four seeds | yes | c868f56, release run |
-| Every unit alone, a third above its clock | 120 / 200 / 167 / 133 / 67 MHz | every unit meets its target on at least one seed; the queue manager on two of three (121.11, 120.29 and 118.67 MHz), the scheduler on one (117.77, 126.47 and 117.77 MHz), the ingress receiver on one (131.84, 133.21 and 127.89 MHz), the other eleven on all three | yes on at least one seed each, partly on all three (known issue 3) | c868f56, release run |
-| Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | PASS against the reference model: 308,423 copies, each once and in order; loss none (DROP_BACKLOG and COPIES_REFUSED 0); links 72.5, 74.0, 72.9 and 74.2% over the steady window, SRAM efficiency 94.4% | yes | c868f56, release run |
-| Small packets, fanout three (R5, R9) | the rate table's rows | full_length_56, _57, _60, _61, _64 and _1500 pass against the reference model; 57 and 60 bytes are not sustained, as the rate table says, and their refusals are counted | yes | c868f56, release run |
-| Fanout-one latency under load (R4), from the packet's last byte | 2 us | full_latency: 1,267 bounded probes, median 1,214 ns, 99th percentile 1,424 ns, largest 1,764 ns; full_latency_backlog: 1,109 probes, largest 1,434 ns; full_latency_burst largest 1,288 ns; latency_after_last_pick (previous cell still waiting) 1,042 to 1,296 ns; fanout_one_run, 311 packets of back-to-back runs into empty queues of one link, 1,032 to 1,474 ns, and 16 probes behind a fanout-two copy in such runs, 1,081 to 1,415 ns; derived worst case 1.96 us, also for runs. A copy whose previous ordinary cell waits behind a run is derived to meet 2 us only with little ahead of it (known issue 7) | yes, but for that derived case | c868f56, release run |
-| Credit starvation, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | full_starvation and the three exhaustion runs pass against the reference model | yes | c868f56, release run |
-| Errors under load: full_errors and full_errors_free | singles corrected, doubles cost at most their page, descriptor, copy or the rest of one chain, counts match | both pass against the model's prediction from the logged writes, as does full_lost_pages | yes, within known issues 6 and 11 | c868f56, release run |
-| Resume after clock loss, slips and domain resets | resume within 100 us, no device reset | clock_loss, credit_retrain, resets, link_reset_cut, flush_link_down and the three slip cases pass against the model; worst case after a slip 92.3 us by arithmetic (known issue 4) | yes | c868f56, release run; `runs/ingress-slip.md` |
-| Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | eye_skew and every CI case pass the eye monitor | yes | c868f56, release run (pass); figures 88c8f75, `runs/eye-training.md` |
-| Unit tests written from the documents | every unit the documents changed | the seven testbenches written from the documents pass among the 20 unit testbenches, the scheduler, transmitter and SRAM controller tests rewritten from the documents for the expedite change; the flush test keeps two listed misses of one cause, the SRAM controller test one and the scheduler test one (known issues 8 and 21) | partly | c868f56, release run |
-| Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | c868f56, release run |
+| Clock-domain crossings | every crossing listed, synchronized and bounded in the routed delays | every bounded row met on all four seeds, the new expedite barriers and SRAM flush flag among them; the reset check of the netlist finds no kept register stepped by an asynchronously asserted reset (it failed on the 1.0 RTL with 92 problems) | yes | 3157c01, release run; `runs/reset-check.md` |
+| I/O cells and pins on the routed design | every port on its pin with its standard, every interface register in its I/O cell as the budgets assume | 142 port bits and 133 I/O logic cells as planned on all four seeds | yes | 3157c01, release run |
+| Bitstream | packs | ecppack on all four seeds | yes | 3157c01, release run |
+| Every unit alone, a third above its clock | 120 / 200 / 167 / 133 / 67 MHz | every unit meets its target on at least one seed; the scheduler on two of three (118.33, 122.37 and 123.38 MHz), the SRAM controller on two (198.89, 213.86 and 223.86 MHz), the ingress receiver on one (131.84, 133.21 and 127.89 MHz), the other eleven on all three | yes on at least one seed each, partly on all three (known issue 3) | 3157c01, release run |
+| Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | PASS against the reference model: 308,423 copies, each once and in order; loss none (DROP_BACKLOG and COPIES_REFUSED 0); links 72.5, 74.0, 72.9 and 74.2% over the steady window, SRAM efficiency 94.4% | yes | 3157c01, release run |
+| Small packets, fanout three (R5, R9) | the rate table's rows | full_length_56, _57, _60, _61, _64 and _1500 pass against the reference model; 57 and 60 bytes are not sustained, as the rate table says, and their refusals are counted | yes | 3157c01, release run |
+| Fanout-one latency under load (R4), from the packet's last byte | 2 us | full_latency: 1,267 bounded probes, median 1,214 ns, 99th percentile 1,408 ns, largest 1,486 ns; full_latency_backlog: 1,109 probes, largest 1,434 ns; full_latency_burst largest 1,288 ns; latency_after_last_pick (previous cell still waiting) 1,042 to 1,296 ns; fanout_one_run, runs into empty queues of one link, 327 judged lines 1,032 to 1,415 ns; fanout_one_ordinary_ahead, runs with copies whose previous ordinary cell waits among about 240 ordinary cells, 583 judged lines 1,036 to 1,580 ns; derived worst case 1.96 us, also for runs. Barrier cells sent into a run are derived to meet 2 us only two at a time and on an idle engine (known issue 7) | yes, but for that derived case | 3157c01, release run |
+| Credit starvation, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | full_starvation and the three exhaustion runs pass against the reference model | yes | 3157c01, release run |
+| Errors under load: full_errors and full_errors_free | singles corrected, doubles cost at most their page, descriptor, copy or the rest of one chain, counts match | both pass against the model's prediction from the logged writes, as does full_lost_pages | yes, within known issues 6 and 11 | 3157c01, release run |
+| Resume after clock loss, slips and domain resets | resume within 100 us, no device reset | clock_loss, credit_retrain, resets, link_reset_cut, flush_link_down and the three slip cases pass against the model; worst case after a slip 92.3 us by arithmetic (known issue 4) | yes | 3157c01, release run; `runs/ingress-slip.md` |
+| Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | eye_skew and every CI case pass the eye monitor | yes | 3157c01, release run (pass); figures 88c8f75, `runs/eye-training.md` |
+| Unit tests written from the documents | every unit the documents changed | the seven testbenches written from the documents pass among the 20 unit testbenches; the scheduler tests and the cell buffer and transmitter test were rewritten from the documents for the barrier; the flush test keeps two listed misses of one cause, the SRAM controller test one and the scheduler test one (known issues 8 and 21) | partly | 3157c01, release run |
+| Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | 3157c01, release run |
 | Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass, the flush, the link-reset cut and two runs where the expedite places fill among the copy-lifecycle runs; five bug variants caught, two of them for the expedite order; the longest run 152 s | yes | a36a176 (the model files of the final tree), `runs/model-copy-lifecycle.md`; the release run of c868f56 passed the earlier model |
-| Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 36 rows: 34 live rows caught (3 by time-out), two marked equivalent, with rows in the constraints and the flow and rows drawn in the scheduler, cell buffer, fabric transmitter and SRAM controller for the expedite change | yes | 744a883, local CI (`runs/ci-local.md`); `runs/mutants.md` |
+| Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 40 rows: 38 live rows caught (3 by time-out), two marked equivalent, with rows in the constraints and the flow and rows M040 to M045 drawn in the cell buffer, scheduler, fabric transmitter, SRAM controller and queue manager for the barrier | yes | 3157c01, release run; `runs/mutants.md` |
 | External interface timing | a budget for every interface, assumed figures marked | budgets for the SRAM, ingress, credit, fabric, SPI, oscillator and reset in doc/clocks.rst; not checked by a tool (known issue 2) | partly | `runs/io-check.md`, `runs/spi-read-timing.md` |
-| Per-queue drop thresholds by class (the requirements' later change) | built, image closed again on the same pinout | DROP_THRESHOLD_0 to _3 and THRESHOLD_DROPS_0 to _3; drop_thresholds passes at the pins; the core register block grew by 12.3% against the estimate of under a tenth (known issue 27) | yes | c868f56, release run; `runs/drop-thresholds.md` |
+| Per-queue drop thresholds by class (the requirements' later change) | built, image closed again on the same pinout | DROP_THRESHOLD_0 to _3 and THRESHOLD_DROPS_0 to _3; drop_thresholds passes at the pins; the core register block grew by 12.3% against the estimate of under a tenth (known issue 27) | yes | 3157c01, release run; `runs/drop-thresholds.md` |
 
 ## Known issues
 
@@ -108,14 +107,16 @@ rtl/core/scheduler.v rtl/core/scheduler_round_robin.v` proves it the same logic 
    after its edge (seed 1, its flip-flop at X 61), the top of the 2 to 8 ns that the SPI read budget allows.
    The 24.5 ns of setup margin of that budget would cover more, which was not rechecked for this run. The SRAM data pins have no pull and float in idle and turnaround cycles, and a glitch on
    board_reset_n resets the whole engine, so the board must filter it.
-3. **Timing margins.** On the release 1.3 run every clock is met on all four seeds. The thinnest margin is the
-   core clock on the committed seed 1, 7.4% (96.62 MHz, its worst path into the queue manager's cut
-   priority); on seeds 3 and 4 the core clock's worst paths end in the scheduler's expedited-head FIFO and
-   candidate index. Every other clock has at least 13.7% on every seed. Out of context the scheduler makes
-   117.77, 126.47 and 117.77 MHz against 120, its worst paths through the 32-way round robin of expedited
-   heads and into the FIFO's write data; the queue manager makes 121.11, 120.29 and 118.67 MHz; the group
-   splitter meets 120 MHz on all three seeds with at most 5.8% margin; and the ingress receiver meets 133 MHz
-   on one seed of three.
+3. **Timing margins.** On the release 1.4 run every clock is met on seeds 1 and 2, and seeds 3 and 4 each miss
+   one clock: the SRAM clock on seed 3 (136.46 MHz against 150, its worst path into the SRAM controller's
+   ordinary room, 5.67 ns of it routing) and the ingress clock on seed 4 (98.31 MHz against 100, into the
+   training state, 7.98 ns of routing). Neither unit changed for this release beyond one toggle in the SRAM
+   controller, so we take both for placement. The thinnest margin on a passing seed is the core clock on
+   seed 1, 8.9% (98.01 MHz, its worst path into the queue manager's flush quiet flag). The fabric clocks
+   now have 15.8% at least on seeds 1 and 2, down from 21.8% at release 1.3, their worst paths in the cell
+   buffer's sent flags and ring position. Out of context the scheduler makes 118.33, 122.37 and 123.38 MHz against
+   120, the SRAM controller misses 200 MHz on seed 1 (198.89 MHz), the ingress receiver meets 133 MHz on one
+   seed of three, and the group splitter meets 120 MHz on all three seeds with at most 5.8% margin.
 4. **Slip recovery limits.** The receiver follows slips that leave the lanes within 20 bits of each other; larger
    slips and eye drift without a slip still need the packet processor to retrain. A payload that carries a
    whole valid frame with its delimiter and CRC can be delivered as a packet if the search meets it while
@@ -167,8 +168,12 @@ rtl/core/scheduler.v rtl/core/scheduler_round_robin.v` proves it the same logic 
    as started only when ring order reaches it, so under a run the link's room and that queue's in-flight
    flag (which a flush, a link-reset cut and a resynchronization drain wait for) come back late. An SRAM
    reset loses reads, and until the core reset's flush that follows it the ring is shifted against the
-   scheduler's list, so a barrier can name the wrong cell in that time. The 0.44 and 0.34 us steps of the
-   derivation come from earlier measurements.
+   scheduler's list, so a barrier can name the wrong cell in that time. After a core reset up to seven cells
+   left from before the flush, three of them barrier cells sent out of ring order, can keep the started
+   counts still for 0.77 us, longer than the 0.71 us after which a link settles; the scheduler then takes
+   their starts as cells it never picked, which is safe only because no queue is picked before its 3 to
+   4 us guard and those cells leave within 1.79 us. That rests on arithmetic, and the model has no time to
+   check it. The 0.44 and 0.34 us steps of the derivation come from earlier measurements.
    A fanout-one packet that cannot pass the group splitter because a waiting packet has a copy for its queue
    waits behind it; only the splitter's unit test covers that. The reference model's time for a packet in the
    splitter, and so its bound on when the splitter may refuse a packet, is an estimate from the unit test and
@@ -271,11 +276,12 @@ rtl/core/scheduler.v rtl/core/scheduler_round_robin.v` proves it the same logic 
     listed miss. The FIFO takes one arrival per link and cycle, which relies on the queue manager loading one
     head per cycle.
 22. **Resources above the estimate.** The design uses 163 of 208 block RAMs (78%) against the requirements'
-    estimate of 142, because of the free FIFOs (30) and the pool mirror (21). Its logic, 41,868 LUT4 cells
+    estimate of 142, because of the free FIFOs (30) and the pool mirror (21). Its logic, 41,992 LUT4 cells
     after packing (50%), stays below the estimate of 52,000 LUTs, but the scheduler alone synthesizes to
-    10,399 LUT4 slots (a carry cell counted as two) against its 6,000, up from 7,794 before the change for runs
-    of fanout-one packets (runs/fanout-one-runs.md), mostly for the per-queue expedite marks, the lists of
-    three expedited cells and the request for ordinary cells first.
+    9,342 LUT4 slots (a carry cell counted as two) against its 6,000. It was 7,794 before the change for runs
+    of fanout-one packets (runs/fanout-one-runs.md) and 10,399 at release 1.3, mostly for the lists of three
+    expedited cells and the arrival FIFOs; the barrier entries replaced the per-queue expedite marks and the
+    request for ordinary cells first.
 23. **One waiting SPI request.** The SPI target holds one request at a time; this is safe only because every
     access is answered within about 1.4 us, well inside a transaction.
 24. **Netlist smoke test limits.** The DP16KD pin mapping of the project's block RAM model follows Yosys's memory

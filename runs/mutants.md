@@ -197,3 +197,15 @@ it gates is off in that cycle without it, so it was marked equivalent and M038 d
 The same run, and the release run of c868f56, reported M025 as `line gone`: the change realigned the cell
 buffer's release synchronizer, so the row's text no longer matches. Its row was removed by hand and M039 drawn
 from the cell buffer in its place (`draw --seed 31224 --count 1 --files rtl/fabric/cell_buffer.v`).
+
+## Rows from the units changed for the expedite barriers
+
+The barrier rewrote the cell buffer's ordinary ring, so the lines of M012 (the release pointer's step) and
+M039 (the ordinary start pulse) are gone; both rows were removed by hand. The change touched the cell buffer,
+the scheduler, the fabric transmitter, the SRAM controller and the queue manager, and rows were drawn from each,
+two from the cell buffer (`draw --seed 31225` to `31230`, one file each). The draw numbered its first row M039
+again after the removal, so the six rows were renumbered M040 to M045 by hand to keep every id once. Run with
+the whole table (`make mutants`, 8 jobs) on b33e952, every live row was caught: M040 to M043 by the
+transmitter and scheduler tests in 18 to 39 s, M044 by the SRAM controller test and M045 by the queue
+manager test (40 rows, 35 caught and 3 by time-out, two equivalent, 370 s). The release run of 3157c01
+passed the same table.
