@@ -27,7 +27,7 @@ library only); `make model` also needs rumur (`apt-get install rumur`). Results 
 | `make pnr-seeds` | synthesis, then place and route on seeds 1 to 4 side by side, ecppack, per-clock summary, hold, crossing, kept-state reset and I/O cell checks, per-unit utilization and placement, the routed delays of the interface paths and a placement picture in `build/pnr/seedN/` (outside CI) | about 13 min |
 | `make pnr SEED=N` | the same on one seed | |
 | `make ooc` | every unit alone, out of context, about a third above its clock, three seeds each (outside CI) | |
-| `make release` | every full-size result from a clean checkout: `test`, then `pnr-seeds`, `full`, `netlist-smoke`, `model` and `ooc` side by side | 55 min (release run of c868f56) |
+| `make release` | every full-size result from a clean checkout: `test`, then `pnr-seeds`, `full`, `netlist-smoke`, `model` and `ooc` side by side | 48 min (release run of 3157c01) |
 
 `.ci/run` installs what is missing and runs `make test`. A stage reruns when the content of its inputs
 changes (`flow/stage.sh` keeps a hash), not their dates.
@@ -101,11 +101,12 @@ documents and the copy-lifecycle model, not the RTL.
    the behavioural model. The LVDS receivers on the true pins of C/D pairs are allowed by the Trellis database
    with the x2 gearing and edge clocks, but no Lattice document found gives their performance at 400 Mb/s. The
    oscillator's jitter limit and the credit link's DELAYG-to-clock mismatch (1.19 ns of room) are not measured.
-   spi_miso and host_interrupt_n leave from fabric flip-flops, which reach the pad 4.83 to 6.01 ns and 5.31
-   to 6.75 ns after the clock edge on the four seeds of release 1.3 (nextpnr's arrival times, which include
-   the clock to output). With the assumed 2.0 ns output buffer MISO then leaves the pin up to about 8.0 ns
-   after its edge (seed 1, its flip-flop at X 61), the top of the 2 to 8 ns that the SPI read budget allows.
-   The 24.5 ns of setup margin of that budget would cover more, which was not rechecked for this run. The SRAM data pins have no pull and float in idle and turnaround cycles, and a glitch on
+   spi_miso and host_interrupt_n leave from fabric flip-flops, which reach the pad 4.84 to 5.95 ns and 5.07
+   to 6.87 ns after the clock edge on the four seeds of release 1.4 (nextpnr's arrival times, which include
+   the clock to output). With the assumed 2.0 ns output buffer MISO then leaves the pin up to about 7.95 ns
+   after its edge (seed 4, its flip-flop at X 83, 121 tiles away), the top of the 2 to 8 ns that the SPI read
+   budget allows, and 7.04 ns on seed 1. The 24.5 ns of setup margin of that budget would cover more, which
+   was not rechecked for this run. The SRAM data pins have no pull and float in idle and turnaround cycles, and a glitch on
    board_reset_n resets the whole engine, so the board must filter it.
 3. **Timing margins.** On the release 1.4 run every clock is met on seeds 1 and 2, and seeds 3 and 4 each miss
    one clock: the SRAM clock on seed 3 (136.46 MHz against 150, its worst path into the SRAM controller's
@@ -116,7 +117,9 @@ documents and the copy-lifecycle model, not the RTL.
    now have 15.8% at least on seeds 1 and 2, down from 21.8% at release 1.3, their worst paths in the cell
    buffer's sent flags and ring position. Out of context the scheduler makes 118.33, 122.37 and 123.38 MHz against
    120, the SRAM controller misses 200 MHz on seed 1 (198.89 MHz), the ingress receiver meets 133 MHz on one
-   seed of three, and the group splitter meets 120 MHz on all three seeds with at most 5.8% margin.
+   seed of three, and the group splitter meets 120 MHz on all three seeds with at most 5.8% margin. On the
+   failing seeds the margins are thin too: the left fabric clock has 8.3% on seed 4 (135.37 MHz), the core
+   clock 2.2% there (91.97 MHz) and the credit clock 1.5% (101.46 MHz).
 4. **Slip recovery limits.** The receiver follows slips that leave the lanes within 20 bits of each other; larger
    slips and eye drift without a slip still need the packet processor to retrain. A payload that carries a
    whole valid frame with its delimiter and CRC can be delivered as a packet if the search meets it while
@@ -308,14 +311,14 @@ documents and the copy-lifecycle model, not the RTL.
     is acknowledged unused and its arm bit clears. One that reaches the SRAM domain in its last few cycles
     before the reset is released may still land on the first write after it (interfaces document, Where
     requests meet).
-29. **Floorplan figures.** doc/floorplan.rst and runs/placement.png come from seed 1 of the release 1.3 run,
+29. **Floorplan figures.** doc/floorplan.rst and runs/placement.png come from seed 1 of the release 1.4 run,
     with seeds 2 to 4 where they differ. The interface-path delays that `scripts/interface_paths.py` reports
     are nextpnr's arrival times, which include the launching flip-flop's clock to output, although the
-    script's own description calls them net delays. On seeds 2 and 3 the right fabric clock's worst path is
-    the unregistered enable of the transmitter's sent-cell counter, which is placed across the die.
+    script's own description calls them net delays. The fabric link words now reach their output pins in up
+    to 6.38 ns of the 8 ns word clock (seed 3, where link 2's buffer was placed 130 tiles from its pins).
 30. **Latency measurements.** The top-level testbench times every measured frame, up to 128 at once, to the
     first cell of its own copy, found by its queue and its first 56 payload bytes, and the checker fails a
     judged measurement whose line is missing, open, in another queue or at another sequence number than the
-    copies ahead leave it. The figures of the release 1.3 run come from this testbench. A probe behind a copy
+    copies ahead leave it. The figures of the release 1.3 and 1.4 runs come from this testbench. A probe behind a copy
     of a larger fanout is bounded once each word of that packet shows as many reads as it has copies, so a
     word read twice for one copy would let a probe be judged before its queue was empty.
