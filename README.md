@@ -60,7 +60,7 @@ documents and the copy-lifecycle model, not the RTL.
 
 | Item | Target | Result | Met | Commit, run |
 |---|---|---|---|---|
-| CI (`make test`) | green in about 20 min | 10 checks pass as the first stage of the release run; `.ci/run` on a clean clone of the final tree with an empty HOME: see `runs/ci-local.md` | yes | 3157c01, release run; `runs/ci-local.md` |
+| CI (`make test`) | green in about 20 min | 10 checks pass as the first stage of the release run; `.ci/run` on a clean clone of f9fbb62 with an empty HOME passes in 11 min 42 s | yes | 3157c01, release run; f9fbb62, local CI (`runs/ci-local.md`) |
 | Top-level cases at the pins against the reference model | all pass | 29 of 29 short cases, among them fanout_one_ordinary_ahead, which fails on the RTL of release 1.3 (10 of 583 judged latencies above 2 us), fanout_one_run, which fails on the RTL of release 1.2, drop_thresholds, which fails on the RTL without thresholds, and link_reset_cut, flush_link_down, latency_after_last_pick, sram_reset_injection and group_readback_errors, which fail on the 1.0 RTL; no known misses | yes | 3157c01, release run |
 | Line coverage of the RTL by the top-level cases | 90% | 3,465 of 3,674 lines, 94.3% | yes | 3157c01, release run |
 | Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes | yes | 3157c01, release run |
@@ -81,7 +81,7 @@ documents and the copy-lifecycle model, not the RTL.
 | Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | eye_skew and every CI case pass the eye monitor | yes | 3157c01, release run (pass); figures 88c8f75, `runs/eye-training.md` |
 | Unit tests written from the documents | every unit the documents changed | the seven testbenches written from the documents pass among the 20 unit testbenches; the scheduler tests and the cell buffer and transmitter test were rewritten from the documents for the barrier; the flush test keeps two listed misses of one cause, the SRAM controller test one and the scheduler test one (known issues 8 and 21) | partly | 3157c01, release run |
 | Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | 3157c01, release run |
-| Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass, the flush, the link-reset cut and two runs where the expedite places fill among the copy-lifecycle runs; five bug variants caught, two of them for the expedite order; the longest run 152 s | yes | a36a176 (the model files of the final tree), `runs/model-copy-lifecycle.md`; the release run of c868f56 passed the earlier model |
+| Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass, with the expedite barriers and the core reset's flush rule: ten copy-lifecycle runs (among them the flush, the link-reset cut, two runs where the expedite places fill and one with a barrier of two cells of one queue) and two reference-count runs; eight bug variants caught, five of them for the expedite order and barriers; the longest run 154 s | yes | f9fbb62 (the model files of the final tree), `runs/model-copy-lifecycle.md`; the release run of 3157c01 passed the earlier model |
 | Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 40 rows: 38 live rows caught (3 by time-out), two marked equivalent, with rows in the constraints and the flow and rows M040 to M045 drawn in the cell buffer, scheduler, fabric transmitter, SRAM controller and queue manager for the barrier | yes | 3157c01, release run; `runs/mutants.md` |
 | External interface timing | a budget for every interface, assumed figures marked | budgets for the SRAM, ingress, credit, fabric, SPI, oscillator and reset in doc/clocks.rst; not checked by a tool (known issue 2) | partly | `runs/io-check.md`, `runs/spi-read-timing.md` |
 | Per-queue drop thresholds by class (the requirements' later change) | built, image closed again on the same pinout | DROP_THRESHOLD_0 to _3 and THRESHOLD_DROPS_0 to _3; drop_thresholds passes at the pins; the core register block grew by 12.3% against the estimate of under a tenth (known issue 27) | yes | 3157c01, release run; `runs/drop-thresholds.md` |

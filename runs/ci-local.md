@@ -144,3 +144,9 @@ On a clean clone of 744a883, which rewrites the scheduler in form only (runs/fan
 command with nothing else running: `10 passed, 0 failed` in 12 min 1 s (unit 117 s, pins 35 s, mutants 383 s
 with 36 rows, sim 172 s with 28 of 28 cases, coverage 3,417 of 3,626 lines, 94.2%). The commits after it
 change records only.
+
+Release 1.4. On a clean clone of f9fbb62 (the release commit 3157c01 with its records, the barrier model and
+the floorplan of its run), with an empty HOME and `make model` running beside it: `10 passed, 0 failed` in
+11 min 42 s (unit 102 s, pins 33 s, mutants 375 s with 40 rows, 35 live rows caught and 3 by time-out, two
+marked equivalent, sim 178 s with 29 of 29 cases, coverage 3,465 of 3,674 lines, 94.3%). The commits after it
+change records only.

@@ -556,3 +556,9 @@ the expedited read commits after the toggle.
 Not checked here: the 64-cycle settle (above), the flag's four-flop crossing against the commit's
 pointer, the reads that an SRAM reset loses before its core reset, and a flush with three packets or two
 expedited cells in flight.
+
+## The merged model on the final tree
+
+`make model` on f9fbb62, whose model files are those of 69c22f8, with `.ci/run` running beside it: every run
+of both models passes and all eight bug variants are caught, in 16 min 16 s. The states match the table
+above (base 865,315, core-reset 1,816,534, expedite-two-queues 2,708,416 in 154 s, the longest).
