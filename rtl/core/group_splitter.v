@@ -59,7 +59,9 @@ module group_splitter #(
     output reg                        event_copy_refused,
     output reg                        event_ecc_corrected,
     output reg                        event_ecc_uncorrectable,
-    output reg                        event_backlog_refused
+    output reg                        event_backlog_refused,
+
+    output reg  [3:0]                 fanout_one_link
 );
 
     localparam ENTRIES = 1 << GROUP_BITS;
@@ -284,6 +286,20 @@ module group_splitter #(
     wire        front_next        = decide && !decided_zero && !passable && !waiting_full;
     wire        front_refuse      = decide && !decided_zero && !passable && waiting_full && issue_free;
     wire        front_request     = front_zero || front_pass || front_refuse;
+    wire [1:0]  decided_link      = decoding ? counted_destination[1:0] : front_destination[1:0];
+
+    // A passing single copy pauses its link's ordinary picks from its decision, the earliest its link
+    // is known, so that no cell picked after it can go ahead of it as a barrier cell. A single copy
+    // that waited pauses them again at its enqueue.
+    wire [3:0] passing_link  = decide && !decided_zero && passable ? 4'd1 << decided_link : 4'd0;
+    wire [3:0] enqueued_link = enqueue_valid && enqueue_ready && enqueue_fanout_one ?
+                               4'd1 << enqueue_queue[3:2] : 4'd0;
+
+    always @(posedge clock)
+        if (reset)
+            fanout_one_link <= 4'd0;
+        else
+            fanout_one_link <= passing_link | enqueued_link;
 
     // The conflict is found a cycle ahead, from the decoded bitmap and then from the held one. The held
     // packets' copies can only go meanwhile, so a conflict found a cycle early is at worst one too many.

@@ -302,6 +302,7 @@ module mcast_core #(
     wire                       enqueue_accepted;
     wire                       event_fanout_zero, event_copy_refused;
     wire                       event_backlog_refused;
+    wire [3:0]                 fanout_one_link;
     wire                       group_ecc_corrected, group_ecc_uncorrectable, group_inject_done;
 
     group_splitter splitter (
@@ -321,7 +322,7 @@ module mcast_core #(
         .inject_bit0(inject_bit0[5:0]), .inject_bit1(inject_bit1[5:0]), .inject_done(group_inject_done),
         .event_fanout_zero(event_fanout_zero), .event_copy_refused(event_copy_refused),
         .event_ecc_corrected(group_ecc_corrected), .event_ecc_uncorrectable(group_ecc_uncorrectable),
-        .event_backlog_refused(event_backlog_refused)
+        .event_backlog_refused(event_backlog_refused), .fanout_one_link(fanout_one_link)
     );
 
     // queues and scheduler
@@ -415,6 +416,7 @@ module mcast_core #(
         .credit_grant(credit_data[23:12]), .credit_received(credit_data[11:0]),
         .credit_link_up(credit_link_up), .link_up(link_up),
         .link_ordinary_started(link_ordinary_started), .link_expedite_started(link_expedite_started),
+        .link_fanout_one(fanout_one_link),
         .weight_class1(weights[3:0]), .weight_class2(weights[7:4]), .weight_class3(weights[11:8]),
         .hold_all(!core_ready),
         .queue_credit_ok(queue_credit_ok), .queue_clear(queue_clear),

@@ -9,7 +9,8 @@
 module scheduler #(
     parameter TICK_CYCLES  = 90,
     parameter STARVE_TICKS = 10,
-    parameter QUIET_CYCLES = 64
+    parameter QUIET_CYCLES = 64,
+    parameter PAUSE_CYCLES = 96
 ) (
     input  wire         clock,
     input  wire         reset,
@@ -30,6 +31,7 @@ module scheduler #(
     input  wire [3:0]   link_up,
     input  wire [31:0]  link_ordinary_started,
     input  wire [31:0]  link_expedite_started,
+    input  wire [3:0]   link_fanout_one,
 
     input  wire [3:0]   weight_class1,
     input  wire [3:0]   weight_class2,
@@ -527,7 +529,30 @@ module scheduler #(
             end
 
             assign link_settled[l]       = settled;
-            assign link_room[l]          = settled && ordinary_count < ROOM;
+            // A link pauses from a fanout-one decision for it until PAUSE_CYCLES later, which covers the
+            // copy's way to its pick, and while an expedited cell waits to start. An ordinary cell that
+            // starts in a pause gives its room back only when the pause ends, so at most four ordinary
+            // cells can go ahead of the run's cells in a pause, barrier cells among them.
+            reg  [6:0] pause_count;
+            reg  [2:0] pause_started;
+            wire       paused = pause_count != 7'd0 || expedite_count != 2'd0;
+
+            always @(posedge clock)
+                if (reset) begin
+                    pause_count   <= 7'd0;
+                    pause_started <= 3'd0;
+                end else begin
+                    if (link_fanout_one[l])
+                        pause_count <= PAUSE_CYCLES;
+                    else if (pause_count != 7'd0)
+                        pause_count <= pause_count - 7'd1;
+                    if (!paused || !settled)
+                        pause_started <= 3'd0;
+                    else if (pop_ordinary)
+                        pause_started <= pause_started + 3'd1;
+                end
+
+            assign link_room[l]          = settled && ordinary_count + pause_started < ROOM;
             assign link_expedite_free[l] = settled && expedite_count < EXPEDITE_ROOM;
             assign link_expedite_queue[32*l+31:32*l] =
                 (expedite_count != 2'd0 ? 32'd1 << expedite_head : 32'd0) |

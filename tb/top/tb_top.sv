@@ -121,6 +121,51 @@ module tb_top;
   );
 `endif
 
+  // A link pauses from a fanout-one copy's decision in the splitter until its pick, and the latency bound
+  // of a run rests on that pause holding without a gap. Every expedited pick
+  // must find its link paused without a break since its copy's enqueue, which follows the decision by a
+  // few cycles, or, for a single copy that waited in the splitter, since two cycles after it. The longest
+  // enqueue-to-pick wait goes to the console.
+`ifndef NETLIST
+  longint pause_since[4] = '{-1, -1, -1, -1};
+  longint fanout_one_enqueued[128];
+  longint core_cycle = 0;
+  longint longest_enqueue_to_pick = 0;
+  logic [3:0] link_paused, expedite_picked;
+  logic [4:0] expedite_picked_index[4];
+
+  for (genvar link = 0; link < 4; link++) begin : pause_link
+    assign link_paused[link] = u_dut.core.picker.link[link].paused;
+    assign expedite_picked[link] = u_dut.core.picker.link[link].settled && u_dut.core.picker.link[link].fresh &&
+                                   u_dut.core.picker.link[link].expedite;
+    assign expedite_picked_index[link] = u_dut.core.picker.link[link].index;
+  end
+
+  always @(posedge u_dut.core.clock) begin
+    core_cycle++;
+    if (u_dut.core.splitter.enqueue_valid && u_dut.core.splitter.enqueue_ready &&
+        u_dut.core.splitter.enqueue_fanout_one)
+      fanout_one_enqueued[u_dut.core.splitter.enqueue_queue] = core_cycle;
+    for (int link = 0; link < 4; link++) begin
+      if (expedite_picked[link]) begin
+        automatic int queue = expedite_picked_index[link][4:2] * 16 + link * 4 + expedite_picked_index[link][1:0];
+        automatic longint enqueued = fanout_one_enqueued[queue];
+        if (!u_dut.core.reset && (pause_since[link] < 0 || pause_since[link] > enqueued + 2))
+          report_tb_error($sformatf("expedited pick of queue %0d at %0d ns: link %0d's ordinary picks were not paused since its enqueue %0d cycles before",
+                                    queue, longint'($realtime), link, core_cycle - enqueued));
+        if (core_cycle - enqueued > longest_enqueue_to_pick)
+          longest_enqueue_to_pick = core_cycle - enqueued;
+      end
+      if (!link_paused[link])
+        pause_since[link] = -1;
+      else if (pause_since[link] < 0)
+        pause_since[link] = core_cycle;
+    end
+  end
+
+  final $display("pause monitor: longest enqueue to expedited pick %0d core cycles", longest_enqueue_to_pick);
+`endif
+
   fabric_receiver #(.LINK(0)) u_fabric0 (.clock(fabric_clock[0]), .data(fabric_data[3:0]));
   fabric_receiver #(.LINK(1)) u_fabric1 (.clock(fabric_clock[1]), .data(fabric_data[7:4]));
   fabric_receiver #(.LINK(2)) u_fabric2 (.clock(fabric_clock[2]), .data(fabric_data[11:8]));

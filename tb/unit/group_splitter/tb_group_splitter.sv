@@ -37,6 +37,7 @@ module tb_group_splitter;
     wire         inject_done;
     wire         event_fanout_zero, event_copy_refused, event_ecc_corrected, event_ecc_uncorrectable;
     wire         event_backlog_refused;
+    wire  [3:0]  fanout_one_link;
 
     // Places for waiting packets. The synthesized netlist keeps no parameters, so the netlist run takes the
     // unit's default and fails here if that default is not this number.

@@ -51,6 +51,7 @@ module tb_scheduler;
         .credit_valid (credit_valid), .credit_queue (credit_queue), .credit_grant (credit_grant),
         .credit_received (credit_received), .credit_link_up (credit_link_up), .link_up (link_up),
         .link_ordinary_started (link_ordinary_started), .link_expedite_started (link_expedite_started),
+        .link_fanout_one (4'd0),
         .weight_class1 (weight_class1), .weight_class2 (weight_class2), .weight_class3 (weight_class3),
         .hold_all (hold_all),
         .queue_credit_ok (queue_credit_ok), .queue_clear (queue_clear),
