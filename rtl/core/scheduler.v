@@ -529,30 +529,21 @@ module scheduler #(
             end
 
             assign link_settled[l]       = settled;
-            // A link pauses from a fanout-one decision for it until PAUSE_CYCLES later, which covers the
-            // copy's way to its pick, and while an expedited cell waits to start. An ordinary cell that
-            // starts in a pause gives its room back only when the pause ends, so at most four ordinary
-            // cells can go ahead of the run's cells in a pause, barrier cells among them.
+            // A link picks no ordinary cell from a fanout-one decision for it until PAUSE_CYCLES later,
+            // which covers the copy's way to its pick, nor while an expedited cell waits to start. Only
+            // the ordinary cells listed when the pause began can then go ahead of the run's cells.
             reg  [6:0] pause_count;
-            reg  [2:0] pause_started;
             wire       paused = pause_count != 7'd0 || expedite_count != 2'd0;
 
             always @(posedge clock)
-                if (reset) begin
-                    pause_count   <= 7'd0;
-                    pause_started <= 3'd0;
-                end else begin
-                    if (link_fanout_one[l])
-                        pause_count <= PAUSE_CYCLES;
-                    else if (pause_count != 7'd0)
-                        pause_count <= pause_count - 7'd1;
-                    if (!paused || !settled)
-                        pause_started <= 3'd0;
-                    else if (pop_ordinary)
-                        pause_started <= pause_started + 3'd1;
-                end
+                if (reset)
+                    pause_count <= 7'd0;
+                else if (link_fanout_one[l])
+                    pause_count <= PAUSE_CYCLES;
+                else if (pause_count != 7'd0)
+                    pause_count <= pause_count - 7'd1;
 
-            assign link_room[l]          = settled && ordinary_count + pause_started < ROOM;
+            assign link_room[l]          = settled && ordinary_count < ROOM && !paused;
             assign link_expedite_free[l] = settled && expedite_count < EXPEDITE_ROOM;
             assign link_expedite_queue[32*l+31:32*l] =
                 (expedite_count != 2'd0 ? 32'd1 << expedite_head : 32'd0) |
