@@ -830,6 +830,8 @@ Latencies
      - 37 management cycles
    * - Group splitter, commit taken to enqueue of a fanout-one copy
      - 7 core cycles, idle or behind a packet being split
+   * - Group splitter, commit taken to the pause of a fanout-one packet's link in the scheduler
+     - 6 core cycles
    * - Queue manager, enqueue handshake to descriptor body read request, idle
      - 19 core cycles
    * - Queue manager, body read done to queue ready
@@ -871,6 +873,13 @@ Fanout-one packet and held packets in the splitter
    packets waiting behind it, unless one of them still has a copy for the same queue. It then waits behind
    them, so copies of one queue are always enqueued in commit order. A packet that cannot pass while one
    packet is being split and twelve wait is refused whole (Expedited first cells in the specification).
+
+Fanout-one decision and an ordinary pick of its link
+   An ordinary candidate loaded before the decision reaches the scheduler is committed and listed as usual.
+   From the cycle the decision arrives, the link loads no ordinary candidate for 96 core cycles and while
+   any of its expedited cells is between its pick and its start. Another decision for the link restarts
+   the 96 cycles. Expedited candidates are loaded as before. The enqueue of a fanout-one copy that waited
+   in the splitter pauses its link in the same way.
 
 Per-queue statistics
    Events of one queue on consecutive cycles, or a few cycles apart, are never lost: the update takes its

@@ -550,7 +550,8 @@ queue never needs more than one cell per 23 core cycles.
 
 Link room is four ordinary cells per link, counted from the pick until the cell starts to serialize. The loop
 from a freed place through the pick, the SRAM read and the crossings back to the cell buffer takes about
-0.4 µs, and four cells (1.02 µs of link time) cover it, where two would cap a link near 80%.
+0.4 µs, and four cells (1.02 µs of link time) cover it, where two would cap a link near 80%. A link also
+has no room while it is paused for a fanout-one packet (Runs of fanout-one packets).
 
 Credits
 ~~~~~~~
@@ -675,8 +676,9 @@ head, which can then be picked ahead of heads loaded before it. A FIFO holds 32 
 one, and an arrival that finds it full is picked in round-robin order only. The queue manager loads at most
 one head per cycle, and the FIFO takes at most one arrival per link and cycle.
 
-A run of 40-byte expedited packets can take 91% of a link's slots, and the link's ordinary cells then share
-the rest. No expedited cell waits for them at the pick, so this slows the ordinary cells and nothing else.
+A run of 40-byte expedited packets can take 91% of a link's slots. The link picks no ordinary cell while
+the run lasts (Runs of fanout-one packets), and the cells it had listed share the free slots. No expedited
+cell waits for them at the pick, so this slows the ordinary cells and nothing else.
 
 The queue manager must not hold an expedited copy behind the wake-ups of other queues. A copy enqueued into an
 empty queue wakes the dequeue side, which loads the copy's cursor (a pool read and a descriptor body read,
@@ -849,24 +851,50 @@ left free, nothing is added. The link's other ordinary cells are never sent ahea
 are listed.
 
 Each barrier cell sent in place of a cell of the run adds 0.256 µs to that cell and to the cells behind it,
-and the run wins back at least 0.024 µs with every packet after it (0.28 µs a frame against 0.256 µs a
-slot). On an idle engine R is 1.01 µs, so a cell of the run is chosen within 1.29 µs of its last byte (R,
-the commit's crossing and one slot) and leaves at 1.40 µs. A cell behind one barrier cell then leaves within
-1.66 µs, and behind two within 1.91 µs. Two copies with one barrier cell each (or one copy whose queue has
-two ordinary cells listed) therefore meet 2 µs on an idle engine wherever they fall in a run. A third
-barrier cell within six packets of the first would not, and over a long run the cells keep their slack only
-while barrier cells come at most one per eleven packets.
+and the run wins back only 0.024 µs with every packet after it (0.28 µs a frame against 0.256 µs a slot).
+If the link went on picking ordinary cells during a run, every barrier cell sent would free a place for
+another, and a run whose packets each found one ordinary cell of their queue listed would need two slots a
+packet. So the link is paused for its fanout-one packets:
 
-These derivations leave out some things, which are not bounded here:
+* From the group splitter's decision to pass a fanout-one packet, and from the enqueue of a single copy
+  that waited in the splitter, its link picks no ordinary cell for 96 core cycles (1.07 µs), which covers
+  the copy's way to its pick.
+* The link picks no ordinary cell while any of its expedited cells is between its pick and its start.
 
-* A run under load. The waits of the splitter, queue manager and scheduler (0.56 µs) fall on the first
-  packets of a run, because the run itself keeps the ingress link busy, but a packet hit by them has no
-  slack left, and a barrier cell sent ahead of it can take it to 2.22 µs.
-* More than two barrier cells within six packets of a run, or more than one per eleven packets over a long
-  run, as above.
-* The reads of the link's ordinary cells. The previous cell's 1.02 µs assumes that the SRAM controller
-  reads the cells ahead of it before their slots come, as link room is sized for, and a barrier cell that
-  is not yet in the buffer when the copy is the oldest expedited cell holds the copy until it is.
+The ordinary cells listed when a pause begins go in the slots that the run leaves free, or as barrier cells.
+A copy of a larger fanout enqueued during the pause is picked after it, so a fanout-one copy into the same
+queue that follows it finds the queue not empty and is ordinary. It then waits for the run behind that copy,
+as the budget allows (Expedited first cells).
+
+The bound follows by counting choices. Let a pause stop ordinary picks from cycle S, without a break until
+the cell of run packet i is chosen at c(i), and let f be the first packet of the run decided in that pause.
+Every choice from S on sends one of at most four ordinary cells listed at S, a cell of a packet decided at or
+after S, or nothing. If every choice up to c(i) sends a cell, cell i goes at the latest at choice 5 + i − f
+after S, so c(i) ≤ S + 0.256 µs × (5 + i − f), and with t(i) ≥ t(f) + 0.28 µs × (i − f) this gives c(i) ≤
+t(i) + D + 1.28 µs, where D is the time from t(f) to S. If some choice sends nothing, the listed cells have all
+been sent by then (the reads below), and no new one can be picked, so after the last such choice only cells
+of the run go, and the induction above gives c(i) ≤ t(i) + R + 0.256 µs. D is at most 0.54 µs: the CRC words,
+the CRC check and ingress FIFO, and the last SRAM write and its count (0.42 µs, budget table above), then
+2 cycles to the commit, 3 for the lookup of the packet committed before, 5 for the splitter's lookup and
+decision and one to the scheduler, which stops the candidate's load in the cycle the decision arrives. A cell
+of the run is therefore chosen within 1.82 µs of its last byte and leaves within 1.93 µs, under any load and
+however many barrier cells go ahead of it, and the single packet's 1.96 µs stays the larger bound. On an
+idle engine the decision reached the scheduler 0.32 to 0.33 µs after the last byte (fanout_one_latency).
+
+The pause must last until the copy's pick. On an idle engine the expedited pick came 34 cycles after the
+decision in fanout_one_latency. Under load the waits after the decision add at most 47 cycles: 6 on the
+count port and the queue manager's request FIFO and 41 in the queue manager and scheduler (table above), so
+81 cycles against 96. The top-level testbench checks at every expedited pick that the link has been paused
+without a break since the copy's enqueue.
+
+The derivation leaves out these things:
+
+* The reads of the link's ordinary cells. The previous cell's 1.02 µs and the count above assume that the
+  SRAM controller reads a listed cell before ring order or a barrier offers it, as link room is sized for.
+  A barrier cell that is not yet in the buffer when its copy is the oldest expedited cell holds the copy
+  until it is.
+* A single copy that waited in the splitter pauses its link only at its enqueue. It finds its queue empty
+  only when the copy ahead of it in a held packet was refused, and it then adds one cell to the run.
 * The 0.44 µs and 0.34 µs steps come from earlier measurements, not from a count of cycles.
 
 SRAM controller
@@ -912,10 +940,9 @@ Budgets
    * - Fanout-one first cell, empty queue, credit in hand, any class, any load
      - 2 µs from the packet's last byte (its last payload byte) to the cell's first bit
      - 1.40 µs at worst on an idle engine and 1.96 µs under load, the same when the queue's previous cell
-       still waits for the wire, and the same 1.96 µs for every packet of a run into empty queues of one link,
-       derived step by step in Expedited first cells. Copies whose previous ordinary cells wait behind a run
-       send those cells with barriers, and two barrier cells anywhere in a run meet 2 µs on an idle engine
-       (1.91 µs); more of them close together, or under load, are not bounded
+       still waits for the wire (Expedited first cells), and the same 1.96 µs for every packet of a run into
+       empty queues of one link, under any load and whatever barrier cells go ahead of it, because the link
+       picks no ordinary cell while it is paused for the run (Runs of fanout-one packets)
    * - Resume after the ingress or credit clock returns
      - 100 µs
      - 10 µs of clock check, then training (ingress) or alignment and a full refresh (credit), within 60 µs

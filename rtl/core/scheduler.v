@@ -329,7 +329,9 @@ module scheduler #(
             reg        fresh;
             reg  [1:0] cooldown;
 
-            wire load = !valid && cooldown == 2'd0 && (chosen_expedite_any || chosen_class_any[0] || wrr_any);
+            wire ordinary_paused;
+            wire load = !valid && cooldown == 2'd0 &&
+                        (chosen_expedite_any || ((chosen_class_any[0] || wrr_any) && !ordinary_paused));
             wire [1:0] load_class = chosen_expedite_any ? 2'd0 : chosen_class_any[0] ? 2'd0 : wrr_choice;
             wire [4:0] load_index = chosen_oldest_ready ? chosen_oldest :
                                     chosen_expedite_any ? chosen_expedite_index :
@@ -531,18 +533,26 @@ module scheduler #(
             assign link_settled[l]       = settled;
             // A link picks no ordinary cell from a fanout-one decision for it until PAUSE_CYCLES later,
             // which covers the copy's way to its pick, nor while an expedited cell waits to start. Only
-            // the ordinary cells listed when the pause began can then go ahead of the run's cells.
+            // the ordinary cells listed when the pause began can then go ahead of the run's cells. The
+            // pause stops the candidate's load at once, ahead of the eligibility pipeline.
             reg  [6:0] pause_count;
-            wire       paused = pause_count != 7'd0 || expedite_count != 2'd0;
+            reg        pausing;
+            wire       paused = pausing || expedite_count != 2'd0;
 
             always @(posedge clock)
-                if (reset)
+                if (reset) begin
                     pause_count <= 7'd0;
-                else if (link_fanout_one[l])
-                    pause_count <= PAUSE_CYCLES;
-                else if (pause_count != 7'd0)
+                    pausing     <= 1'b0;
+                end else if (link_fanout_one[l]) begin
+                    pause_count <= PAUSE_CYCLES - 1;
+                    pausing     <= 1'b1;
+                end else if (pause_count != 7'd0) begin
                     pause_count <= pause_count - 7'd1;
+                end else begin
+                    pausing     <= 1'b0;
+                end
 
+            assign ordinary_paused       = paused || link_fanout_one[l];
             assign link_room[l]          = settled && ordinary_count < ROOM && !paused;
             assign link_expedite_free[l] = settled && expedite_count < EXPEDITE_ROOM;
             assign link_expedite_queue[32*l+31:32*l] =
