@@ -832,6 +832,8 @@ Latencies
      - 7 core cycles, idle or behind a packet being split
    * - Group splitter, commit taken to the pause of a fanout-one packet's link in the scheduler
      - 6 core cycles
+   * - Fanout-one decision to the queue manager's answer (expedited, ordinary or refused), idle
+     - 6 core cycles (simulated)
    * - Queue manager, enqueue handshake to descriptor body read request, idle
      - 19 core cycles
    * - Queue manager, body read done to queue ready
@@ -876,10 +878,11 @@ Fanout-one packet and held packets in the splitter
 
 Fanout-one decision and an ordinary pick of its link
    An ordinary candidate loaded before the decision reaches the scheduler is committed and listed as usual.
-   From the cycle the decision arrives, the link loads no ordinary candidate for 96 core cycles and while
-   any of its expedited cells is between its pick and its start. Another decision for the link restarts
-   the 96 cycles. Expedited candidates are loaded as before. The enqueue of a fanout-one copy that waited
-   in the splitter pauses its link in the same way.
+   From the cycle the decision arrives, the link loads no ordinary candidate until the queue manager has
+   answered that the copy is ordinary or refused, or, for an expedited copy, until its cell has started,
+   and none while any of the link's expedited cells is between its pick and its start. Decisions and
+   answers of one link are counted, so several can overlap. 96 core cycles after the link's last decision
+   or expedited answer the counts are dropped and the pause ends. Expedited candidates are loaded as before.
 
 Per-queue statistics
    Events of one queue on consecutive cycles, or a few cycles apart, are never lost: the update takes its

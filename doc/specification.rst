@@ -611,7 +611,7 @@ The rules that keep a queue's cells in order are these:
   retire the copy before the first.
 
 A queue is empty as soon as its last copy's last cell has been picked, while that cell may still wait for the
-wire. The barrier keeps an expedited first cell from overtaking that cell, which would corrupt both packets
+wire. A copy of an earlier packet that is still in the group splitter counts as in the queue. The barrier keeps an expedited first cell from overtaking that cell, which would corrupt both packets
 at the fabric, without holding the pick back until the cell has started.
 
 The scheduler lists each link's ordinary cells between pick and start in pick order, at most four, and the
@@ -731,7 +731,7 @@ Passing keeps every queue in order, because a copy never
 passes a packet that still has a copy for its queue. The front stage finds that conflict a cycle before it
 decides, and since the held packets' copies can only leave meanwhile, it errs only towards holding a copy
 back. A single copy that finds its queue in a held packet waits like a large fanout, and since its queue is
-then not empty it would not be expedited anyway. Answers from the queue manager come back in enqueue
+then not empty it is enqueued as an ordinary copy. Answers from the queue manager come back in enqueue
 order, so the splitter tells a passing copy's answer from those of the packet being split by the number of
 enqueues ahead of it. Two passing copies can be in flight, each with its own SUBTRACT 1 if its queue
 refuses it, so a passing copy never waits for the answer to the one before it.
@@ -854,17 +854,20 @@ Each barrier cell sent in place of a cell of the run adds 0.256 µs to that cell
 and the run wins back only 0.024 µs with every packet after it (0.28 µs a frame against 0.256 µs a slot).
 If the link went on picking ordinary cells during a run, every barrier cell sent would free a place for
 another, and a run whose packets each found one ordinary cell of their queue listed would need two slots a
-packet. So the link is paused for its fanout-one packets:
-
-* From the group splitter's decision to pass a fanout-one packet, and from the enqueue of a single copy
-  that waited in the splitter, its link picks no ordinary cell for 96 core cycles (1.07 µs), which covers
-  the copy's way to its pick.
-* The link picks no ordinary cell while any of its expedited cells is between its pick and its start.
+packet. So the link is paused for its fanout-one packets. From the group splitter's decision to pass a
+fanout-one packet, its link picks no ordinary cell until the queue manager has answered that the copy is
+ordinary or refused, or, for an expedited copy, until its cell has started. The link's expedited cells
+between pick and start hold the pause as well. If the answer or the pick has not come 96 core cycles
+(1.07 µs) after the link's last decision or expedited answer, the pause ends anyway, so that a copy which
+never reaches its pick (a flush, say) cannot stop the link for good. The waits derived below are shorter.
 
 The ordinary cells listed when a pause begins go in the slots that the run leaves free, or as barrier cells.
 A copy of a larger fanout enqueued during the pause is picked after it, so a fanout-one copy into the same
 queue that follows it finds the queue not empty and is ordinary. It then waits for the run behind that copy,
-as the budget allows (Expedited first cells).
+as the budget allows (Expedited first cells). A fanout-one packet whose copy is ordinary pauses the link
+only until the queue manager's answer, 6 core cycles later on an idle engine (fanout_one_latency) and at
+most 12 with the waits on the count port and the request FIFO. A stream of such packets into one queue
+therefore still leaves the link most cycles to pick its cells.
 
 The bound follows by counting choices. Let a pause stop ordinary picks from cycle S, without a break until
 the cell of run packet i is chosen at c(i), and let f be the first packet of the run decided in that pause.
@@ -881,11 +884,12 @@ of the run is therefore chosen within 1.82 µs of its last byte and leaves withi
 however many barrier cells go ahead of it, and the single packet's 1.96 µs stays the larger bound. On an
 idle engine the decision reached the scheduler 0.32 to 0.33 µs after the last byte (fanout_one_latency).
 
-The pause must last until the copy's pick. On an idle engine the expedited pick came 34 cycles after the
-decision in fanout_one_latency. Under load the waits after the decision add at most 47 cycles: 6 on the
-count port and the queue manager's request FIFO and 41 in the queue manager and scheduler (table above), so
-81 cycles against 96. The top-level testbench checks at every expedited pick that the link has been paused
-without a break since the copy's enqueue.
+The 96 cycles must cover the way from the decision to the answer, and from an expedited answer to the pick.
+On an idle engine the expedited pick came 34 to 35 core cycles after the decision in fanout_one_latency,
+fanout_one_run and fanout_one_ordinary_ahead. Under load the waits after the decision add at most 47
+cycles: 6 on the count port and the queue manager's request FIFO and 41 in the queue manager and scheduler
+(table above), so 82 cycles from the decision against 96. The top-level testbench checks at every expedited
+pick that the link has been paused without a break since the copy's decision.
 
 The derivation leaves out these things:
 
@@ -893,8 +897,6 @@ The derivation leaves out these things:
   SRAM controller reads a listed cell before ring order or a barrier offers it, as link room is sized for.
   A barrier cell that is not yet in the buffer when its copy is the oldest expedited cell holds the copy
   until it is.
-* A single copy that waited in the splitter pauses its link only at its enqueue. It finds its queue empty
-  only when the copy ahead of it in a held packet was refused, and it then adds one cell to the run.
 * The 0.44 µs and 0.34 µs steps come from earlier measurements, not from a count of cycles.
 
 SRAM controller

@@ -215,7 +215,6 @@ module group_splitter #(
     reg [DESCRIPTOR_BITS-1:0] main_descriptor;
     reg [1:0]                 main_class;
     reg [31:0]                remaining;
-    reg [5:0]                 main_fanout;
     reg [5:0]                 outstanding;
     reg [5:0]                 refused;
 
@@ -249,7 +248,7 @@ module group_splitter #(
     assign enqueue_valid      = issue_enqueue || main_enqueue;
     assign enqueue_queue      = issue_enqueue ? issue_queue : {destination, main_class};
     assign enqueue_descriptor = issue_enqueue ? issue_descriptor : main_descriptor;
-    assign enqueue_fanout_one = issue_enqueue || main_fanout == 6'd1;
+    assign enqueue_fanout_one = issue_enqueue;
 
     // answers come back in enqueue order, so a passer's is the one after those ahead of it
     wire [1:0] passer_answer = {enqueue_done && passer_pending[1] && passer_ahead[1] == 4'd0,
@@ -289,17 +288,12 @@ module group_splitter #(
     wire [1:0]  decided_link      = decoding ? counted_destination[1:0] : front_destination[1:0];
 
     // A passing single copy pauses its link's ordinary picks from its decision, the earliest its link
-    // is known, so that no cell picked after it can go ahead of it as a barrier cell. A single copy
-    // that waited pauses them again at its enqueue.
-    wire [3:0] passing_link  = decide && !decided_zero && passable ? 4'd1 << decided_link : 4'd0;
-    wire [3:0] enqueued_link = enqueue_valid && enqueue_ready && enqueue_fanout_one ?
-                               4'd1 << enqueue_queue[3:2] : 4'd0;
-
+    // is known, so that no cell picked after it can go ahead of it as a barrier cell.
     always @(posedge clock)
         if (reset)
             fanout_one_link <= 4'd0;
         else
-            fanout_one_link <= passing_link | enqueued_link;
+            fanout_one_link <= front_pass ? 4'd1 << decided_link : 4'd0;
 
     // The conflict is found a cycle ahead, from the decoded bitmap and then from the held one. The held
     // packets' copies can only go meanwhile, so a conflict found a cycle early is at worst one too many.
@@ -504,7 +498,6 @@ module group_splitter #(
                         main_descriptor      <= wait_descriptor[0];
                         main_class           <= wait_class[0];
                         remaining            <= wait_bitmap[0];
-                        main_fanout          <= wait_fanout[0];
                         outstanding          <= 6'd0;
                         refused              <= 6'd0;
                         main_count_wait      <= 1'b1;

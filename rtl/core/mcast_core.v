@@ -303,6 +303,7 @@ module mcast_core #(
     wire                       event_fanout_zero, event_copy_refused;
     wire                       event_backlog_refused;
     wire [3:0]                 fanout_one_link;
+    wire [3:0]                 fanout_one_answered, fanout_one_expedited;
     wire                       group_ecc_corrected, group_ecc_uncorrectable, group_inject_done;
 
     group_splitter splitter (
@@ -362,6 +363,7 @@ module mcast_core #(
         .enqueue_valid(enqueue_valid), .enqueue_ready(enqueue_ready), .enqueue_queue(enqueue_queue),
         .enqueue_descriptor(enqueue_descriptor), .enqueue_fanout_one(enqueue_fanout_one),
         .enqueue_done(enqueue_done), .enqueue_accepted(enqueue_accepted),
+        .fanout_one_answered(fanout_one_answered), .fanout_one_expedited(fanout_one_expedited),
         .queue_reserve({1'b0, queue_reserve}), .queue_limit({1'b0, queue_limit}),
         .drop_threshold({1'b0, drop_threshold[59:45], 1'b0, drop_threshold[44:30],
                          1'b0, drop_threshold[29:15], 1'b0, drop_threshold[14:0]}),
@@ -416,7 +418,8 @@ module mcast_core #(
         .credit_grant(credit_data[23:12]), .credit_received(credit_data[11:0]),
         .credit_link_up(credit_link_up), .link_up(link_up),
         .link_ordinary_started(link_ordinary_started), .link_expedite_started(link_expedite_started),
-        .link_fanout_one(fanout_one_link),
+        .link_fanout_one(fanout_one_link), .link_fanout_one_answered(fanout_one_answered),
+        .link_fanout_one_expedited(fanout_one_expedited),
         .weight_class1(weights[3:0]), .weight_class2(weights[7:4]), .weight_class3(weights[11:8]),
         .hold_all(!core_ready),
         .queue_credit_ok(queue_credit_ok), .queue_clear(queue_clear),

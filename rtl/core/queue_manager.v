@@ -19,6 +19,8 @@ module queue_manager #(
     input  wire               enqueue_fanout_one,
     output reg                enqueue_done,
     output reg                enqueue_accepted,
+    output reg  [3:0]         fanout_one_answered,
+    output reg  [3:0]         fanout_one_expedited,
 
     input  wire [15:0]        queue_reserve,
     input  wire [15:0]        queue_limit,
@@ -596,6 +598,8 @@ module queue_manager #(
             e3_accept        <= 1'b0;
             enqueue_done     <= 1'b0;
             enqueue_accepted <= 1'b0;
+            fanout_one_answered  <= 4'd0;
+            fanout_one_expedited <= 4'd0;
             enqueue_event    <= 1'b0;
             refuse_event     <= 1'b0;
             threshold_drop_event <= 4'd0;
@@ -604,6 +608,8 @@ module queue_manager #(
             e3_accept        <= e2_accept;
             enqueue_done     <= e2_valid;
             enqueue_accepted <= e2_accept;
+            fanout_one_answered  <= e2_valid && e2_fanout_one ? 4'd1 << e2_queue[3:2] : 4'd0;
+            fanout_one_expedited <= e2_accept && e2_fanout_one && e2_expedite ? 4'd1 << e2_queue[3:2] : 4'd0;
             enqueue_event    <= e2_accept;
             refuse_event     <= e2_valid && !e2_accept;
             threshold_drop_event <= {3'd0, e2_threshold_drop} << e2_queue[1:0];

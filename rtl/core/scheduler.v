@@ -32,6 +32,8 @@ module scheduler #(
     input  wire [31:0]  link_ordinary_started,
     input  wire [31:0]  link_expedite_started,
     input  wire [3:0]   link_fanout_one,
+    input  wire [3:0]   link_fanout_one_answered,
+    input  wire [3:0]   link_fanout_one_expedited,
 
     input  wire [3:0]   weight_class1,
     input  wire [3:0]   weight_class2,
@@ -215,13 +217,18 @@ module scheduler #(
             reg  [4:0] arrival_index;
             reg  [4:0] oldest;
             reg        oldest_valid;
-            integer    a;
+            integer    a, bit_number;
+
+            // Lowest arrival through the carry chain rather than a 32-deep priority mux, which was the
+            // unit's slowest path.
+            wire [31:0] arrival_lowest = arrived & ~(arrived - 32'd1);
 
             always @(*) begin
                 arrival_index = 5'd0;
-                for (a = 31; a >= 0; a = a - 1)
-                    if (arrived[a])
-                        arrival_index = a[4:0];
+                for (bit_number = 0; bit_number < 5; bit_number = bit_number + 1)
+                    for (a = 0; a < 32; a = a + 1)
+                        if (a[bit_number])
+                            arrival_index[bit_number] = arrival_index[bit_number] | arrival_lowest[a];
             end
 
             // The oldest entry is held in a register, so that its checks start from a flop.
@@ -531,25 +538,38 @@ module scheduler #(
             end
 
             assign link_settled[l]       = settled;
-            // A link picks no ordinary cell from a fanout-one decision for it until PAUSE_CYCLES later,
-            // which covers the copy's way to its pick, nor while an expedited cell waits to start. Only
-            // the ordinary cells listed when the pause began can then go ahead of the run's cells. The
-            // pause stops the candidate's load at once, ahead of the eligibility pipeline.
+            // A link picks no ordinary cell from a fanout-one decision for it until the queue manager
+            // answers that the copy is not expedited, or until an expedited copy has been picked and its
+            // cell has started. Only the ordinary cells listed when the pause began can then go ahead of
+            // the run's cells. PAUSE_CYCLES after the last decision or expedited answer the counts are
+            // dropped, so a copy that never reaches its pick (a flush) cannot stop the link for good.
             reg  [6:0] pause_count;
-            reg        pausing;
-            wire       paused = pausing || expedite_count != 2'd0;
+            reg  [2:0] awaiting;
+            reg  [2:0] coming;
+            wire       expedite_pick = fresh && expedite;
+            wire       paused = expedite_count != 2'd0 ||
+                                (pause_count != 7'd0 && (awaiting != 3'd0 || coming != 3'd0));
 
             always @(posedge clock)
                 if (reset) begin
                     pause_count <= 7'd0;
-                    pausing     <= 1'b0;
-                end else if (link_fanout_one[l]) begin
-                    pause_count <= PAUSE_CYCLES - 1;
-                    pausing     <= 1'b1;
-                end else if (pause_count != 7'd0) begin
-                    pause_count <= pause_count - 7'd1;
+                    awaiting    <= 3'd0;
+                    coming      <= 3'd0;
                 end else begin
-                    pausing     <= 1'b0;
+                    if (link_fanout_one[l] || link_fanout_one_expedited[l])
+                        pause_count <= PAUSE_CYCLES;
+                    else if (pause_count != 7'd0)
+                        pause_count <= pause_count - 7'd1;
+
+                    if (pause_count == 7'd0 && !link_fanout_one[l]) begin
+                        awaiting <= 3'd0;
+                        coming   <= 3'd0;
+                    end else begin
+                        awaiting <= awaiting + {2'd0, link_fanout_one[l]} -
+                                    {2'd0, link_fanout_one_answered[l] && awaiting != 3'd0};
+                        coming   <= coming + {2'd0, link_fanout_one_expedited[l]} -
+                                    {2'd0, expedite_pick && coming != 3'd0};
+                    end
                 end
 
             assign ordinary_paused       = paused || link_fanout_one[l];

@@ -121,21 +121,23 @@ module tb_top;
   );
 `endif
 
-  // A link pauses from a fanout-one copy's decision in the splitter until its pick, and the latency bound
-  // of a run rests on that pause holding without a gap. Every expedited pick
-  // must find its link paused without a break since its copy's enqueue, which follows the decision by a
-  // few cycles, or, for a single copy that waited in the splitter, since two cycles after it. The longest
-  // enqueue-to-pick wait goes to the console.
+  // A link pauses its ordinary picks from a passing fanout-one copy's decision in the splitter until the
+  // copy is answered as ordinary or, if expedited, until its cell starts, and the latency bound of a run
+  // rests on that pause holding without a gap. Every expedited pick must find its link paused without a
+  // break since its copy's decision. Decisions of one link reach its enqueues in order. The longest wait
+  // from decision to expedited pick goes to the console.
 `ifndef NETLIST
   longint pause_since[4] = '{-1, -1, -1, -1};
-  longint fanout_one_enqueued[128];
+  longint decided_at[128];
+  longint decisions[4][$], unanswered[4][$];
+  longint shortest_decision_to_answer = 1000, longest_decision_to_answer = 0;
   longint core_cycle = 0;
-  longint longest_enqueue_to_pick = 0;
+  longint longest_decision_to_pick = 0;
   logic [3:0] link_paused, expedite_picked;
   logic [4:0] expedite_picked_index[4];
 
   for (genvar link = 0; link < 4; link++) begin : pause_link
-    assign link_paused[link] = u_dut.core.picker.link[link].paused;
+    assign link_paused[link] = u_dut.core.picker.link[link].ordinary_paused;
     assign expedite_picked[link] = u_dut.core.picker.link[link].settled && u_dut.core.picker.link[link].fresh &&
                                    u_dut.core.picker.link[link].expedite;
     assign expedite_picked_index[link] = u_dut.core.picker.link[link].index;
@@ -143,27 +145,49 @@ module tb_top;
 
   always @(posedge u_dut.core.clock) begin
     core_cycle++;
-    if (u_dut.core.splitter.enqueue_valid && u_dut.core.splitter.enqueue_ready &&
-        u_dut.core.splitter.enqueue_fanout_one)
-      fanout_one_enqueued[u_dut.core.splitter.enqueue_queue] = core_cycle;
-    for (int link = 0; link < 4; link++) begin
-      if (expedite_picked[link]) begin
-        automatic int queue = expedite_picked_index[link][4:2] * 16 + link * 4 + expedite_picked_index[link][1:0];
-        automatic longint enqueued = fanout_one_enqueued[queue];
-        if (!u_dut.core.reset && (pause_since[link] < 0 || pause_since[link] > enqueued + 2))
-          report_tb_error($sformatf("expedited pick of queue %0d at %0d ns: link %0d's ordinary picks were not paused since its enqueue %0d cycles before",
-                                    queue, longint'($realtime), link, core_cycle - enqueued));
-        if (core_cycle - enqueued > longest_enqueue_to_pick)
-          longest_enqueue_to_pick = core_cycle - enqueued;
+    if (u_dut.core.reset)
+      foreach (decisions[link]) begin
+        decisions[link].delete();
+        unanswered[link].delete();
       end
+    for (int link = 0; link < 4; link++) begin
+      if (u_dut.core.fanout_one_answered[link] && unanswered[link].size() != 0) begin
+        automatic longint wait_cycles = core_cycle - unanswered[link].pop_front();
+        if (wait_cycles < shortest_decision_to_answer) shortest_decision_to_answer = wait_cycles;
+        if (wait_cycles > longest_decision_to_answer) longest_decision_to_answer = wait_cycles;
+      end
+      if (u_dut.core.fanout_one_link[link]) begin
+        decisions[link].push_back(core_cycle);
+        unanswered[link].push_back(core_cycle);
+      end
+    end
+    if (u_dut.core.splitter.enqueue_valid && u_dut.core.splitter.enqueue_ready &&
+        u_dut.core.splitter.enqueue_fanout_one) begin
+      automatic int queue = u_dut.core.splitter.enqueue_queue;
+      if (decisions[queue / 4 % 4].size() == 0)
+        report_tb_error($sformatf("enqueue of a passing copy into queue %0d at %0d ns without a decision",
+                                  queue, longint'($realtime)));
+      else
+        decided_at[queue] = decisions[queue / 4 % 4].pop_front();
+    end
+    for (int link = 0; link < 4; link++) begin
       if (!link_paused[link])
         pause_since[link] = -1;
       else if (pause_since[link] < 0)
         pause_since[link] = core_cycle;
+      if (expedite_picked[link] && !u_dut.core.reset) begin
+        automatic int queue = expedite_picked_index[link][4:2] * 16 + link * 4 + expedite_picked_index[link][1:0];
+        if (pause_since[link] < 0 || pause_since[link] > decided_at[queue])
+          report_tb_error($sformatf("expedited pick of queue %0d at %0d ns: link %0d was not paused without a break since the copy's decision %0d cycles before",
+                                    queue, longint'($realtime), link, core_cycle - decided_at[queue]));
+        if (core_cycle - decided_at[queue] > longest_decision_to_pick)
+          longest_decision_to_pick = core_cycle - decided_at[queue];
+      end
     end
   end
 
-  final $display("pause monitor: longest enqueue to expedited pick %0d core cycles", longest_enqueue_to_pick);
+  final $display("pause monitor: decision to answer %0d to %0d core cycles, longest decision to expedited pick %0d",
+                 shortest_decision_to_answer, longest_decision_to_answer, longest_decision_to_pick);
 `endif
 
   fabric_receiver #(.LINK(0)) u_fabric0 (.clock(fabric_clock[0]), .data(fabric_data[3:0]));
