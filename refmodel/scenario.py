@@ -208,8 +208,10 @@ class Builder:
     # run and, `after` frames of the run later, a probe into the same queue, which the checker bounds only
     # where the log shows that queue empty at its last payload byte. A frame of the run into a queue that
     # still holds copies of earlier runs, with no drain since, is such a probe too. Such a run starts at an
-    # absolute time, as probe pairs do, so that the model's frame times are the testbench's.
-    def op_fanout_one_run(self, groups, count, lengths, bound=2000, behind=(), skip=()):
+    # absolute time, as probe pairs do, so that the model's frame times are the testbench's. `order` fixes
+    # the first queues of the run and `sizes` the lengths of its first frames, probes counted, so that a
+    # run seen elsewhere can be replayed.
+    def op_fanout_one_run(self, groups, count, lengths, bound=2000, behind=(), skip=(), order=(), sizes=()):
         destinations = {}
         for number in groups:
             destinations[self._destination_of(number)] = number
@@ -231,7 +233,14 @@ class Builder:
                   if (destination, klass) not in places and 4 * destination + klass not in skip]
         if len(set(places)) != len(places) or count > len(queues):
             raise ScenarioError("%s: a run of %d needs as many queues of its own" % (self.name, count))
+        leading = [(queue >> 2, queue & 3) for queue in order]
+        if len(set(leading)) != len(leading) or len(leading) > count \
+                or any(queue not in queues for queue in leading):
+            raise ScenarioError("%s: the run's first queues %s are not free queues of link %d"
+                                % (self.name, list(order), link))
+        queues = [queue for queue in queues if queue not in leading]
         self.rng.shuffle(queues)
+        queues = leading + queues
 
         # run order, each behind item's two frames in their places
         inserts = [[] for _ in range(count + 1)]
@@ -252,14 +261,16 @@ class Builder:
         if (behind or reused) and self.model.behind:
             self.emit("at", -(-int(self.model.now * 1.1 + 20000) // 1000) * 1000)
         self.emit("mark", "run")
+        measured = 0
         for entry in run:
             if entry[0] == "behind":
-                _, number, klass, sizes = entry
-                size = self.rng.randint(*sizes)
+                _, number, klass, span = entry
+                size = self.rng.randint(*span)
                 self.emit("frame", number, klass, size, 0, 2, self._payload("random", size))
                 continue
             kind, destination, klass = entry
-            size = self.rng.randint(*lengths)
+            size = sizes[measured] if measured < len(sizes) else self.rng.randint(*lengths)
+            measured += 1
             queue = 4 * destination + klass
             if kind == "run" and not self.model.queues[queue].pending:
                 self.emit("expect_latency", bound, queue)
@@ -272,11 +283,13 @@ class Builder:
     # destinations of that link) keep about `cells` cells waiting for the link. Each run takes `count`
     # frames (a range) as fanout_one_run does, and at its front a frame of each `pairs` item that is due
     # (every `every` runs): a fanout-two copy into a queue of the link, with a probe into that queue
-    # before run frame `after` (a range). `settle_ns` after a run, time for its cells to leave, the load
-    # is topped up, and the next run starts `quiet_ns` later. The backlog is an estimate that counts one
-    # cell a slot from the first load frame on.
+    # before run frame `after` (a range), or `follow` run frames (a range) after the probe of the pair
+    # before it in the run. A pair takes its `class`, or one drawn from its `classes`. `settle_ns` after
+    # a run, time for its cells to leave, the load is topped up, and the next run starts `quiet_ns` later.
+    # The backlog is an estimate that counts one cell a slot from the first load frame on. `order` and
+    # `sizes` go to every run, as in fanout_one_run.
     def op_ordinary_ahead_runs(self, groups, runs, count, lengths, load, pairs, bound=2000, settle_ns=3000,
-                               quiet_ns=5000):
+                               quiet_ns=5000, order=(), sizes=()):
         link = self._destination_of(groups[0]) % f.LINKS
         bitmap = self.model.table.get(load["group"], 0)
         loaded = [destination for destination in range(f.DESTINATIONS) if bitmap >> destination & 1]
@@ -306,11 +319,19 @@ class Builder:
             size = self.rng.randint(*count)
             behind = []
             for item in pairs:
-                if number % item.get("every", 1) == 0:
-                    behind.append({"group": item["group"], "class": item["class"], "lengths": item["lengths"],
-                                   "position": 0, "after": self.rng.randint(*item["after"])})
+                if number % item.get("every", 1):
+                    continue
+                klass = item["class"] if "class" in item else self.rng.choice(item["classes"])
+                if "follow" in item and behind:
+                    after = behind[-1]["after"] + self.rng.randint(*item["follow"])
+                elif "after" in item:
+                    after = self.rng.randint(*item["after"])
+                else:
+                    raise ScenarioError("%s: the first pair of a run needs its `after`" % self.name)
+                behind.append({"group": item["group"], "class": klass, "lengths": item["lengths"],
+                               "position": 0, "after": after})
             add(0)
-            self.op_fanout_one_run(groups, size, lengths, bound, behind, skip)
+            self.op_fanout_one_run(groups, size, lengths, bound, behind, skip, order, sizes)
             add(size + len(behind) * 2)
             self.emit("wait", settle_ns)
             top_up()

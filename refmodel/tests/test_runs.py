@@ -60,6 +60,23 @@ class FanoutOneRunTest(unittest.TestCase):
         self.assertEqual(condition[0]["copies"][0][2], 2)
         self.assertEqual(Checker(expectation).run(example_log(expectation)).errors, [])
 
+    def test_fixed_start(self):
+        behind = [dict(RUN["behind"][0], position=1, after=2)]
+        builder = build(dict(RUN, order=[7, 37, 21], sizes=[44, 55, 40, 41, 42], behind=behind))
+        commands = self.commands(builder)
+        measured = [(command, commands[index + 1]) for index, command in enumerate(commands)
+                    if command.name in ("expect_latency", "probe")]
+        self.assertEqual([command.args[1] for command, _ in measured[:3]], [7, 37, 21])
+        self.assertEqual([frame.args[2] for _, frame in measured[:5]], [44, 55, 40, 41, 42])
+
+        # the probe keeps its place among the fixed frames, and the rest of the run is drawn
+        self.assertEqual([command.name for command, _ in measured].index("probe"), 3)
+        self.assertEqual(measured[3][0].args[1], 4 * 13 + 2)
+        queues = [command.args[1] for command, _ in measured if command.name == "expect_latency"]
+        self.assertEqual(len(set(queues)), 12)
+        expectation = builder.model.expectation()
+        self.assertEqual(Checker(expectation).run(example_log(expectation)).errors, [])
+
     def test_bad_runs(self):
         two_links = dict(LINK_1, **{"8": [30], "9": [13, 22]})
         for run, groups, text in (
@@ -67,7 +84,10 @@ class FanoutOneRunTest(unittest.TestCase):
                 (dict(RUN, behind=[dict(RUN["behind"][0], position=10)]), None, "do not fit a run of 12"),
                 (RUN, dict(LINK_1, **{"9": [12, 22]}), "group 9 must hold two destinations"),
                 (RUN, two_links, "a run takes the groups of one link"),
-                (dict(RUN, groups=[1, 2, 9]), None, "group 9 does not hold exactly one destination")):
+                (dict(RUN, groups=[1, 2, 9]), None, "group 9 does not hold exactly one destination"),
+                (dict(RUN, order=[54]), None, r"first queues \[54\] are not free queues of link 1"),
+                (dict(RUN, order=[8]), None, "are not free queues"),
+                (dict(RUN, order=[5, 5]), None, "are not free queues")):
             with self.assertRaisesRegex(ScenarioError, text):
                 build(run, groups)
 
@@ -145,6 +165,69 @@ class OrdinaryAheadRunsTest(unittest.TestCase):
         pair = [entry for entry in conditional if entry["queue"] == 99][0]
         self.assertEqual(pair["copies"][-1][2], 2)
         self.assertEqual(Checker(expectation).run(example_log(expectation)).errors, [])
+
+    # P0 copies of up to three cells of drawn classes, each later P1 zero to two run frames after the one
+    # before, and a third pair in every second run
+    def test_pairs_that_follow(self):
+        groups = dict(LINK_0, **{"10": [28, 30], "11": [12, 14], "12": [20, 22]})
+        step = dict(AHEAD, runs=4, count=[12, 14], pairs=[
+            {"group": 10, "class": 0, "lengths": [113, 168], "after": [3, 4]},
+            {"group": 11, "classes": [1, 3], "lengths": [40, 56], "follow": [0, 2]},
+            {"group": 12, "classes": [0, 2], "lengths": [40, 56], "follow": [1, 1], "every": 2}])
+        step["load"] = dict(step["load"], group=9)
+        builder = build_ahead(step, groups)
+        commands = parse_stimulus(builder.text())
+        names = [command.name for command in commands]
+        runs = [commands[index + 1:names.index("mark", index + 1)] for index, command in enumerate(commands)
+                if command.name == "mark" and command.args[0] == "run"]
+        self.assertEqual(len(runs), 4)
+        for number, run in enumerate(runs):
+            frames = [command for command in run if command.name == "frame"]
+            pairs = [10, 11, 12] if number % 2 == 0 else [10, 11]
+            self.assertEqual([command.args[0] for command in frames[:len(pairs)]], pairs)
+            self.assertTrue(113 <= frames[0].args[2] <= 168)
+            classes = [command.args[1] for command in frames[:len(pairs)]]
+            self.assertEqual(classes[0], 0)
+            self.assertIn(classes[1], (1, 3))
+            if len(pairs) == 3:
+                self.assertIn(classes[2], (0, 2))
+
+            # each probe's place counted in run frames, the pair queues left out of the run
+            pair_queues = [4 * destination + klass for destination, klass in zip((28, 12, 20), classes)]
+            places = {}
+            count = 0
+            for index, command in enumerate(run):
+                if command.name == "probe" and command.args[1] in pair_queues:
+                    places[command.args[1]] = count
+                elif command.name in ("expect_latency", "probe"):
+                    count += 1
+            self.assertEqual(sorted(places), sorted(pair_queues))
+            first, second = places[pair_queues[0]], places[pair_queues[1]]
+            self.assertIn(first, (3, 4))
+            self.assertTrue(first <= second <= first + 2)
+            if len(pairs) == 3:
+                self.assertEqual(places[pair_queues[2]], second + 1)
+
+        expectation = builder.model.expectation()
+        self.assertEqual(Checker(expectation).run(example_log(expectation)).errors, [])
+
+    def test_first_pair_needs_after(self):
+        step = dict(AHEAD, pairs=[dict(AHEAD["pairs"][0], follow=[0, 2])])
+        del step["pairs"][0]["after"]
+        with self.assertRaisesRegex(ScenarioError, "first pair of a run needs its `after`"):
+            build_ahead(step)
+
+    def test_fixed_runs(self):
+        step = dict(AHEAD, runs=2, count=[14, 14], order=[17, 83, 35], sizes=[44, 55, 44, 40])
+        commands = parse_stimulus(build_ahead(step).text())
+        names = [command.name for command in commands]
+        runs = [commands[index + 1:names.index("mark", index + 1)] for index, command in enumerate(commands)
+                if command.name == "mark" and command.args[0] == "run"]
+        for run in runs:
+            measured = [(command, run[index + 1]) for index, command in enumerate(run)
+                        if command.name in ("expect_latency", "probe")]
+            self.assertEqual([command.args[1] for command, _ in measured[:3]], [17, 83, 35])
+            self.assertEqual([frame.args[2] for _, frame in measured[:4]], [44, 55, 44, 40])
 
     def test_bad_load(self):
         for groups, text in ((dict(LINK_0, **{"9": [4, 21]}), "must hold destinations of link 0 only"),
