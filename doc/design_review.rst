@@ -473,8 +473,8 @@ X7 fail on that plan as first written, which only allowed several expedited cell
      - high
      - The copy is picked at once with a barrier, and the link sends only its queue's listed cells ahead
        of it (rows Y1 to Y3).
-     - cases fanout_one_run (its second part) and fanout_one_ordinary_ahead (about 240 ordinary cells
-       waiting for the link).
+     - cases fanout_one_run (its second part), fanout_one_ordinary_ahead (about 240 ordinary cells
+       waiting for the link) and fanout_one_barrier_cells (two or three such copies opening a run).
    * - X4
      - A run that comes back to a queue whose previous cell, an expedited cell of the same run, still waits.
        The copy is held until that cell starts and then needs about 0.5 µs more.
@@ -573,7 +573,8 @@ Y9 were found in the plan as first written.
        copy whose queue has three cells listed), a run cell leaves at up to 2.22 µs, or 2.17 µs idle.
      - medium
      - None in the design. The specification derives the bound and lists what it leaves out.
-     - specification, Runs of fanout-one packets; README known issue 7.
+     - specification, Runs of fanout-one packets; README known issue 7; case fanout_one_barrier_cells
+       (up to four barrier cells close together in a run), a listed miss.
    * - Y9
      - The documents disagreed on what goes out while a barrier cell waits for its read.
      - low

@@ -136,10 +136,17 @@ a data edge at the pins.
        held to 2 µs where the SRAM reads show the queue empty
      - R4 and X3, for a copy whose queue's previous cell is ordinary and listed with other ordinary cells
        of the link
+   * - fanout_one_barrier_cells
+     - runs of 12 to 22 back-to-back fanout-one packets on links 0 and 2 while about 240 cells of ordinary
+       copies wait for the link, each run opened by two or three fanout-two copies into queues of the link,
+       the first of up to three cells, and probes into those queues within two packets of each other, so
+       that up to four barrier cells go into the run close together; 16 of the runs replay one input that
+       missed 2 µs, and every packet and probe is held to 2 µs as in fanout_one_ordinary_ahead
+     - R4 and Y8, for barrier cells close together in a run (README, known issue 7); a listed miss
 
 A case that fails on the design as it stands is listed in ``tests/cases/known_failures.txt`` with its
 reason. It still runs in CI and its failure is printed; the run fails if a listed case starts to pass, so
-the list cannot go stale. No case is listed at present, so the file is absent.
+the list cannot go stale. fanout_one_barrier_cells is listed at present.
 
 Cases from the models
 ---------------------
