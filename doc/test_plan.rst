@@ -126,9 +126,9 @@ a data edge at the pins.
    * - fanout_one_run
      - on every link, runs of 6 to 32 back-to-back fanout-one packets of 40 to 56 bytes, each into its own
        empty queue of the link with credit and each held to 2 µs, and probes into a queue whose previous
-       copy (of a fanout-two packet) has had its last cell picked but may still wait behind the run, held
-       to 2 µs where the SRAM reads show the queue empty
-     - R4 and X1 to X3, for runs of such packets
+       copy (of a fanout-two packet) was enqueued during the run, which must not be read before the probe's
+       last byte, because the link is paused for the run
+     - R4, X1, X2 and Z2, for runs of such packets
    * - fanout_one_ordinary_ahead
      - runs of 10 to 24 back-to-back fanout-one packets on links 0 and 3 while about 240 cells of
        ordinary copies wait for the link, each packet held to 2 µs, each run opened by a one-cell copy of
@@ -142,11 +142,11 @@ a data edge at the pins.
        the first of up to three cells, and probes into those queues within two packets of each other, so
        that up to four barrier cells go into the run close together; 16 of the runs replay one input that
        missed 2 µs, and every packet and probe is held to 2 µs as in fanout_one_ordinary_ahead
-     - R4 and Y8, for barrier cells close together in a run (README, known issue 7); a listed miss
+     - R4, Y8 and Z1, for barrier cells close together in a run; fails on the RTL without the link pause
 
 A case that fails on the design as it stands is listed in ``tests/cases/known_failures.txt`` with its
 reason. It still runs in CI and its failure is printed; the run fails if a listed case starts to pass, so
-the list cannot go stale. fanout_one_barrier_cells is listed at present.
+the list cannot go stale. No case is listed at present.
 
 Cases from the models
 ---------------------

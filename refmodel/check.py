@@ -455,17 +455,26 @@ class Checker:
                 self.error("line %d: a second latency line for measurement %d" % (record["line"], number))
             else:
                 lines[number] = record
-        conditional = [entry for entry in expected if "copies" in entry]
-        if conditional and not reads:
+        conditional = [entry for entry in expected if "copies" in entry and not entry.get("unread")]
+        if any("copies" in entry for entry in expected) and not reads:
             self.error("probes wait on the SRAM reads of the copies ahead of them, and the log shows no "
                        "sram_read line (+log_sram_reads=1)")
         times = {}
         for read in reads:
             times.setdefault(read["address"], []).append(read["time"])
         met = 0
+        self.stats["unread_waits"] = 0
         for number, entry in enumerate(expected):
             bound = entry["bound"]
-            if "copies" in entry:
+            if entry.get("unread"):
+                # the copy ahead was enqueued in a pause of its link, so it waits for the run
+                bound = None
+                self.stats["unread_waits"] += 1
+                if _read_in_time(entry, times):
+                    self.error("measurement %d (frame %d, queue %d): the copies ahead of the probe were read by "
+                               "its last payload byte, though they were enqueued while their link was paused"
+                               % (number, entry["frame"], entry["queue"]))
+            elif "copies" in entry:
                 if _read_in_time(entry, times):
                     met += 1
                 else:
@@ -573,8 +582,10 @@ def example_log(expectation):
         lines.append("read %04x %08x" % (entry["address"], value))
     reads = []
     for number, entry in enumerate(expectation["latencies"]):
+        # the copies ahead of a probe that waits are read after its last byte
+        read_at = int(entry.get("read_by", 0)) + (1000 if entry.get("unread") else 0)
         for _, words, *copies in entry.get("copies", ()):
-            reads += [(int(entry["read_by"]), address) for address in words] * (copies[0] if copies else 1)
+            reads += [(read_at, address) for address in words] * (copies[0] if copies else 1)
         lines.append("latency %d %d %d %d %d" % ((entry["bound"] or 2000) // 2, FRAME_END_AFTER_BYTE_NS[0],
                                                  number, entry["queue"], first_sequence(expectation, entry) or 0))
     for time, address in sorted(reads):
@@ -738,6 +749,9 @@ def main(argv=None):
                  ", latency %.0f to %.0f ns, %d above the bound"
                  % (min(bounded)[0], max(bounded)[0], sum(1 for value, bound in bounded if value > bound))
                  if bounded else ""))
+    if stats.get("unread_waits"):
+        print("%s: probes behind copies enqueued in a pause of their link, not bounded: %d"
+              % (name, stats["unread_waits"]))
     for text in checker.errors[:MAX_SHOWN]:
         print("  " + text)
     if len(checker.errors) > MAX_SHOWN:

@@ -299,6 +299,7 @@ class Model:
         self.latency_next = None
         self.latency_queue = None
         self.latency_probe = False
+        self.latency_waits = False
         self.marks = []
         self.mark_times = []
         self.deadline = None
@@ -1356,8 +1357,11 @@ class Model:
     def _do_expect_latency(self, bound, queue):
         self._arm_latency(bound, queue, False)
 
-    def _do_probe(self, bound, queue):
+    # A probe with waits set follows a copy that was enqueued while its link was paused for a run, so
+    # that copy must not be read by the probe's last byte.
+    def _do_probe(self, bound, queue, waits=0):
         self._arm_latency(bound, queue, True)
+        self.latency_waits = bool(waits)
 
     def _arm_latency(self, bound, queue, probe):
         if self.latency_next is not None:
@@ -1367,6 +1371,7 @@ class Model:
         self.latency_next = bound
         self.latency_queue = queue
         self.latency_probe = probe
+        self.latency_waits = False
 
     # background sampling reads over SPI and moves no counter the model predicts
     def _do_sample(self, period, *addresses):
@@ -1612,7 +1617,7 @@ class Model:
             self._make_optional(packet, "lost")
         self._slip_loss(packet)
         if latency is not None:
-            self._check_latency(packet, latency, self.latency_queue, self.latency_probe)
+            self._check_latency(packet, latency, self.latency_queue, self.latency_probe, self.latency_waits)
         if self.pending_injections:
             self._match_injections(packet)
 
@@ -1867,7 +1872,7 @@ class Model:
 
     # Each measurement gives the checker its queue, its frame and the bound that applies, None where the
     # queue was not known to be empty
-    def _check_latency(self, packet, bound, number, probe=False):
+    def _check_latency(self, packet, bound, number, probe=False, waits=False):
         if packet.alternatives != ["only"] or packet.fates["only"] != "committed" \
                 or len(packet.copies) != 1:
             raise ScenarioError("expect_latency must precede a good fanout-one frame")
@@ -1890,7 +1895,11 @@ class Model:
                                 % queue.number)
         if len(queue.pending) != 1 and probe:
             entry.update(self._read_condition(packet, queue.pending[:-1]))
+            if waits:
+                entry["unread"] = True
             return
+        if waits:
+            raise ScenarioError("a probe that waits needs a copy ahead of it in queue %d" % queue.number)
         if len(queue.pending) != 1:
             raise ScenarioError("expect_latency needs an empty queue with credit (queue %d)"
                                 % queue.number)

@@ -249,7 +249,7 @@ class Builder:
                 raise ScenarioError("%s: a fanout-two frame before frame %d and its probe %d frames later do "
                                     "not fit a run of %d" % (self.name, item["position"], item["after"], count))
             inserts[item["position"]].append(("behind", item["group"], item["class"], item["lengths"]))
-            inserts[item["position"] + item["after"]].append(("probe",) + place)
+            inserts[item["position"] + item["after"]].append(("waits" if item.get("waits") else "probe",) + place)
         run = []
         for index in range(count + 1):
             run += inserts[index]
@@ -274,6 +274,8 @@ class Builder:
             queue = 4 * destination + klass
             if kind == "run" and not self.model.queues[queue].pending:
                 self.emit("expect_latency", bound, queue)
+            elif kind == "waits":
+                self.emit("probe", bound, queue, 1)
             else:
                 self.emit("probe", bound, queue)
             self.emit("frame", destinations[destination], klass, size, 0, 2, self._payload("random", size))

@@ -75,7 +75,7 @@ COMMANDS = {
     "credit_ppm": ([_dec], []),
     "sram_flip": ([_hex, _dec], [_dec]),
     "expect_latency": ([_dec, _dec], []),
-    "probe": ([_dec, _dec], []),
+    "probe": ([_dec, _dec], [_dec]),
     "sample": ([_dec, _hex], [_hex] * 31),
     "sample_stop": ([], []),
     "drain": ([_dec], []),

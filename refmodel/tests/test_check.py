@@ -466,6 +466,25 @@ class ProbeBehindCopiesTest(unittest.TestCase):
         errors = Checker(expectation).run(join(rows + once + once + ["done"])).errors
         self.assertEqual(errors, ["line %d: latency 2100 ns above 2000 ns" % len(rows)])
 
+    # A probe that waits follows a copy enqueued while its link was paused for a run: it is never
+    # bounded, and a read of the copy ahead by its last byte is an error
+    def test_probe_that_waits(self):
+        text = stimulus(group(1, [0, 5]), group(2, [0]), "at 300000", frame(1, 0, 100, 0), "probe 2000 0 1",
+                        frame(2, 0, 40, 1, gap=300))
+        expectation = expectation_for(text)
+        self.assertTrue(expectation["latencies"][0]["unread"])
+        self.assertEqual(Checker(expectation).run(example_log(expectation)).errors, [])
+        rows = [row for row in example_log(expectation).splitlines() if not row.startswith(("latency", "sram_read"))]
+        rows = rows[:-1] + ["latency 5000 20 0 0 2"]
+        late = ["sram_read 304000 %05x" % word for word in range(13)]
+        self.assertEqual(Checker(expectation).run(join(rows + late + late + ["done"])).errors, [])
+        early = ["sram_read 301000 %05x" % word for word in range(13)]
+        errors = Checker(expectation).run(join(rows + early + early + ["done"])).errors
+        self.assertEqual(len(errors), 1)
+        self.assertIn("though they were enqueued while their link was paused", errors[0])
+        with self.assertRaises(ScenarioError):
+            expectation_for(stimulus(group(1, [0]), "at 300000", "probe 2000 0 1", frame(1, 0, 40, 1)))
+
 
 if __name__ == "__main__":
     unittest.main()

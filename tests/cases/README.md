@@ -34,7 +34,7 @@ tests fail on a stale one).
 | sram_reset_injection | an SRAM injection (ECC_INJECT memory 0, data bit 51) armed on an idle engine, then an SRAM reset of 4 us: ECC_INJECT reads disarmed after it, and the traffic that follows takes no flip (no `inject` line, SRAM_CORRECTED unchanged) | 354 us |
 | group_readback_errors | three read-backs of a group entry written with a single error (codeword bit 14) and three of one written with a double error (bits 14 and 3): the corrected bitmap and the entry as read, ECC_CORRECTED and ECC_UNCORRECTABLE up by one per read-back, interrupt bit 0 after the double | 445 us |
 | drop_thresholds | DROP_THRESHOLD_0 to _3 read after reset and after writes; a reserve of 4 and thresholds 4096, 12, 8 and 2 by class on destinations 5 and 9 held at a window of zero, so class 0 holds 14 copies, class 1 stops at 12, class 2 at 8 and class 3 at its reserve of 4 (a threshold below the reserve does not bind); THRESHOLD_DROPS_0 to _3, COPIES_REFUSED and the per-queue refused counts; class 0 lowered to 6 below its 14 queued copies, which all stay and are delivered while the next copies are dropped; a core reset keeps thresholds and counters, and class 2 still stops at 8 after it | 767 us |
-| fanout_one_run | on each fabric link in turn, groups 1 to 8 set to its eight destinations, then four runs of fanout-one packets of 40 to 56 bytes (the first of 32, the others of 6 to 27), two IDLE words apart, each into its own empty queue of the link with credit and each held to 2 us, with a drain and 20 us of quiet after every run; in six of the runs, 17 times in all, a fanout-two copy into a queue of the link and of another link, then 2 to 5 frames later a `probe` into that queue, held to 2 us where the log's `sram_read` lines show both copies of the packet ahead read by its last payload byte, so that its queue was empty | 2,069 us |
+| fanout_one_run | on each fabric link in turn, groups 1 to 8 set to its eight destinations, then four runs of fanout-one packets of 40 to 56 bytes (the first of 32, the others of 6 to 27), two IDLE words apart, each into its own empty queue of the link with credit and each held to 2 us, with a drain and 20 us of quiet after every run; in six of the runs, 17 times in all, a fanout-two copy into a queue of the link and of another link, enqueued while the link is paused for the run, then 2 to 5 frames later a `probe` that waits (`<waits>` 1) into that queue: the check fails if the log's `sram_read` lines show both copies of the packet ahead read by its last payload byte | 2,069 us |
 | fanout_one_ordinary_ahead | on link 0, queues 18 and 82 kept at about 240 waiting cells of 1,500-byte copies (group 9, class 2), and 24 runs of 10 to 24 fanout-one packets of 40 to 56 bytes, two IDLE words apart, each into an empty queue of the link with credit and held to 2 us, 5 us of quiet after each; each run opens with a one-cell copy of fanout two into queue 99 (destination 24, class 3), every second run with one into queue 67 (destination 16, class 3) too, and a `probe` into each of those queues follows 3 to 7 and 5 to 9 packets into the run, held to 2 us where the `sram_read` lines show both copies of the packet ahead read by its last payload byte; then 8 such runs on link 3, with the second pair in class 1 | 1,737 us |
 | fanout_one_barrier_cells | link 0 kept at about 240 waiting cells of 1,500-byte copies (group 9, queues 66 and 98, class 2), then link 2 likewise (group 21, queues 74 and 106); runs of fanout-one packets of 40 to 56 bytes, two IDLE words apart, each into an empty queue of the link with credit and held to 2 us, opened by two or three fanout-two copies (P0) into queues of the link, each followed a few packets into the run by a `probe` (P1) into the same queue; 16 runs on link 0 replay an input that missed 2 us (P0 of 121 bytes, three cells, into queue 112 and of 52 bytes into queue 48, both class 0, then a run of 19 whose first six queues and eight lengths are fixed, with P1 into queue 112 after three run packets and P1 into queue 48 one packet later); 8 runs of 12 to 22 on link 0 draw queues and lengths around it, with a third pair of any class in every second run, and 10 on link 2 draw the classes too, with a first P0 of one to three cells; each P1 comes zero to two packets after the one before, and is held to 2 us where the `sram_read` lines show every copy of its P0 read by its last payload byte | 1,774 us |
 | full_lost_pages | a double-bit page-link injection written in the background as a 9,216-byte frame of fanout two arrives, so a link after its first page takes it: both copies arrive as the cells before the bad link, COPIES_TRUNCATED 2, and the free walk adds the rest of that one chain (at most 18 pages) to LOST_PAGES; traffic of every length goes on, and a core reset gives the pages back and keeps LOST_PAGES (outside `--ci`) | 989 us |
@@ -143,7 +143,7 @@ back-to-back frames.
 
 | command | meaning |
 |---|---|
-| `probe <max_ns> <queue>` | as `expect_latency`, but the bound is the checker's, which applies it only to a queue the log shows empty (from the `packet` lines with `--from-log`, otherwise from the `sram_read` lines of the copies ahead of the probe) |
+| `probe <max_ns> <queue> [<waits>]` | as `expect_latency`, but the bound is the checker's, which applies it only to a queue the log shows empty (from the `packet` lines with `--from-log`, otherwise from the `sram_read` lines of the copies ahead of the probe). With `<waits>` 1 the copies ahead were enqueued while their link was paused for a run: the probe is never bounded, and the check fails if the `sram_read` lines show those copies read by its last payload byte |
 | `sample <period_ns> <addr>...` | from now on, every period, logs the fabric receivers' cell counts and reads the listed registers over SPI in the background |
 | `sample_stop` | ends the sampling after the round in progress |
 
@@ -246,7 +246,7 @@ bytes, which read as IDLE words while the receiver hunts for the next frame. Eve
 | `finish` | `registers` | every window to 1024, a drain, reads of the free counts and the given registers, `end` |
 | `stream` | `duration_us`, `groups` and `lengths` (each a deck: value to count), `classes`, `gap`, `probe` (`every_us`, `groups`, `classes`, `lengths`, `bound`) | back-to-back frames for the duration; each deck is shuffled afresh every round, so the mix is exact over a round; a probe frame, with `probe` before it, whenever the probe period has passed |
 | `sample`, `sample_stop` | `period_us`, `registers` | the command |
-| `fanout_one_run` | `groups` (each of one destination, all on one link), `count`, `lengths` (a range), `bound`, `behind` (a list of `group` of two destinations, one of them on the link, `class`, `lengths`, `position`, `after`), `skip` (queues the run leaves out), `order` (the run's first queues), `sizes` (the lengths of its first frames, probes counted) | an `at` that catches up with the model's time where `behind` is given or a queue of the run still holds copies, unless the model's time is the testbench's already; a mark, then `count` frames two IDLE words apart, each with `expect_latency` before it (`probe` where its queue still holds copies of earlier runs, with no drain since) and each into its own queue of the link, the first ones those of `order` and the rest drawn at random over the destinations and classes, the first lengths those of `sizes` and the rest drawn; for each `behind` item a frame of its group before run frame `position` and, `after` run frames later, a frame into the same queue of the link with `probe` before it; a closing mark |
+| `fanout_one_run` | `groups` (each of one destination, all on one link), `count`, `lengths` (a range), `bound`, `behind` (a list of `group` of two destinations, one of them on the link, `class`, `lengths`, `position`, `after`, `waits`), `skip` (queues the run leaves out), `order` (the run's first queues), `sizes` (the lengths of its first frames, probes counted) | an `at` that catches up with the model's time where `behind` is given or a queue of the run still holds copies, unless the model's time is the testbench's already; a mark, then `count` frames two IDLE words apart, each with `expect_latency` before it (`probe` where its queue still holds copies of earlier runs, with no drain since) and each into its own queue of the link, the first ones those of `order` and the rest drawn at random over the destinations and classes, the first lengths those of `sizes` and the rest drawn; for each `behind` item a frame of its group before run frame `position` and, `after` run frames later, a frame into the same queue of the link with `probe` before it (`probe` with `<waits>` 1 where the item has `waits`); a closing mark |
 | `ordinary_ahead_runs` | `groups` and `lengths` as for `fanout_one_run`, `runs`, `count` (a range), `bound`, `load` (`group` of destinations of the run's link, `class`, `length`, `cells`), `pairs` (a list of `group`, `class` or `classes` (drawn from), `lengths`, `after` or `follow` (ranges), `every`), `settle_ns` (default 3000), `quiet_ns` (default 5000), `order` and `sizes` as for `fanout_one_run` | an `at` that catches up with the model's time, load frames until about `cells` cells wait for the link (counted as one cell leaving a slot), `quiet_ns` of IDLE, then `runs` times a `fanout_one_run` of `count` frames that leaves the load's queues out, with a `behind` item at position 0 for each `pairs` item due in that run (every `every` runs), its probe `after` run frames into the run, or `follow` run frames after the probe of the pair before it in that run, a wait of `settle_ns`, load frames to top the backlog up, and `quiet_ns` of IDLE |
 | `probe_pairs` | `count`, `group`, `class`, `first_lengths` and `second_lengths` (ranges), `gaps` and `quiet` (IDLE words, `gaps` a range), `filler` (`group`, `length`, `count`, `every`), `bound` | an `at` that catches up with the model's time, a mark, `count` filler frames of the same class, then pairs of frames for the group, the second after a random gap and with `probe` before it, `quiet` IDLE words before each pair and one more filler frame after every `every` pairs |
 
