@@ -473,8 +473,9 @@ X7 fail on that plan as first written, which only allowed several expedited cell
      - high
      - The copy is picked at once with a barrier, and the link sends only its queue's listed cells ahead
        of it (rows Y1 to Y3).
-     - cases fanout_one_run (its second part), fanout_one_ordinary_ahead (about 240 ordinary cells
-       waiting for the link) and fanout_one_barrier_cells (two or three such copies opening a run).
+     - cases fanout_one_ordinary_ahead (about 240 ordinary cells waiting for the link) and
+       fanout_one_barrier_cells (two or three such copies opening a run); a copy enqueued during the run is
+       no longer picked before the run ends (row Z7).
    * - X4
      - A run that comes back to a queue whose previous cell, an expedited cell of the same run, still waits.
        The copy is held until that cell starts and then needs about 0.5 µs more.
@@ -572,15 +573,89 @@ Y9 were found in the plan as first written.
      - Under the splitter and queue manager waits, or with three barrier cells close together in a run (a
        copy whose queue has three cells listed), a run cell leaves at up to 2.22 µs, or 2.17 µs idle.
      - medium
-     - None in the design. The specification derives the bound and lists what it leaves out.
-     - specification, Runs of fanout-one packets; README known issue 7; case fanout_one_barrier_cells
-       (up to four barrier cells close together in a run), a listed miss.
+     - The link pause (rows Z1 and Z2).
+     - case fanout_one_barrier_cells (up to four barrier cells close together in a run).
    * - Y9
      - The documents disagreed on what goes out while a barrier cell waits for its read.
      - low
      - The ring's next ordinary cell goes, which costs the run nothing, since the held cell cannot use the
        slot.
      - cell buffer and transmitter unit test (barrier cell not yet committed).
+
+Pause for runs of fanout-one packets
+------------------------------------
+
+The barriers of release 1.4 let the link go on picking ordinary cells during a run, and every barrier cell
+sent freed a place for another. Rows Z1 and Z2 are the faults that the pause mends. The first plan paused a
+link for 96 core cycles after every fanout-one decision, and rows Z3 to Z6 were found in it before the RTL
+was final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - Link 0 keeps about 240 ordinary cells listed. A three-cell and a one-cell fanout-two copy are picked
+       as the link drains its list before a run of 19 fanout-one packets, and two fanout-one copies into
+       their queues arrive inside the run. Four barrier cells within two packets push P1 to 2.09 µs and run
+       packets 5 and 6 to 2.05 and 2.01 µs.
+     - high
+     - From a fanout-one decision the link picks no ordinary cell until the copy is answered ordinary or its
+       expedited cell has started. At most the four cells listed when the pause began go ahead of the run,
+       and counting choices bounds every run cell by 1.93 µs.
+     - case fanout_one_barrier_cells (fails without the pause); the testbench's pause monitor.
+   * - Z2
+     - Under load a run packet that has taken the splitter's and queue manager's full waits has no slack
+       left, and one barrier cell ahead of it takes it to 2.22 µs.
+     - medium
+     - The same pause. The waits after the decision only let the listed cells drain, so the count from the
+       decision holds under any load.
+     - specification, Runs of fanout-one packets; full_latency and full_latency_backlog.
+   * - Z3
+     - Back-to-back 40-byte fanout-one packets into one queue. Every copy after the first is ordinary, and a
+       96-cycle pause restarted every 25 cycles never lets the link pick them while the stream lasts. The
+       same happens to the second cells of 100-byte packets.
+     - high
+     - The pause ends at the queue manager's answer for a copy that is ordinary or refused, 6 to 12 cycles
+       after the decision, and holds to the cell's start only for an expedited copy.
+     - case fanout_one_stream (fails on the 96-cycle pause).
+   * - Z4
+     - Each pause stops the refills of the link's four-cell list. At 31% fanout-one packets a 96-cycle
+       pause after each of them costs one to two slots a packet, more than the 1.5% of headroom at 61 bytes.
+     - high
+     - As Z3. A pause for an ordinary copy lasts a few cycles, and one for an expedited copy about as long
+       as the four listed cells take to leave.
+     - full_rate, full_length_61 and full_length_64; a 61-byte mix with fanout-one packets was not run.
+   * - Z5
+     - A single copy that waited in the splitter behind a packet with a copy for its queue is enqueued once
+       that copy has been picked, finds its queue empty and is expedited without a pause from a decision,
+       adding a cell to a run that the count leaves out (2.18 µs).
+     - medium
+     - A single copy that waited is enqueued as ordinary. A copy of an earlier packet still in the splitter
+       counts as in the queue, so its queue was not empty at its last byte.
+     - group splitter unit test; the pause monitor fails on an expedited pick without a decision.
+   * - Z6
+     - The pause must cover the way from the decision to the expedited pick, and a fixed count that ends
+       before the pick would let ordinary picks in.
+     - medium
+     - The pause holds on the queue manager's expedited answer until the pick. The 96-cycle limit after the
+       last decision or expedited answer only ends a pause whose copy never reaches its pick, against 82
+       cycles derived from the decision to the pick.
+     - the testbench's pause monitor, at every expedited pick of every case and full-length run.
+   * - Z7
+     - A fanout-two copy enqueued during a run is now picked only after the run, so a fanout-one copy behind
+       it into the same queue finds its queue not empty and waits for the run as an ordinary copy, where the
+       barrier had sent it within 2 µs.
+     - low
+     - None. The budget applies only to an empty queue, and a pick during the run would be a barrier cell
+       that the bound cannot carry.
+     - case fanout_one_run, whose probes behind such copies check that the copy is not read before their
+       last byte; README known issue 7.
 
 Status
 ------

@@ -658,7 +658,8 @@ others and takes the uncommitted positions as started once the pipeline has drai
 expedited cell whose barrier cell commits after the reset. It fails if the barriers clear at the reset, if
 they are never voided, if the flush also voids committed positions, or if the void is taken before the
 pipeline has drained. The model has no time, and its link settles after a core reset once the flush has
-drained and nothing is left to send.
+drained and nothing is left to send. It has no link pause either (Runs of fanout-one packets): its links
+may pick ordinary cells at any time, so its runs include every order that the pause allows.
 
 Up to three expedited cells per link may be between their pick and their start. A place frees when the
 scheduler sees a start, and the next expedited cell then reaches the buffer about 0.51 µs later at most (the
