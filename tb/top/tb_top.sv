@@ -186,8 +186,12 @@ module tb_top;
     end
   end
 
-  final $display("pause monitor: decision to answer %0d to %0d core cycles, longest decision to expedited pick %0d",
-                 shortest_decision_to_answer, longest_decision_to_answer, longest_decision_to_pick);
+  final
+    if (longest_decision_to_answer == 0)
+      $display("pause monitor: no fanout-one decision answered");
+    else
+      $display("pause monitor: decision to answer %0d to %0d core cycles, longest decision to expedited pick %0d",
+               shortest_decision_to_answer, longest_decision_to_answer, longest_decision_to_pick);
 `endif
 
   fabric_receiver #(.LINK(0)) u_fabric0 (.clock(fabric_clock[0]), .data(fabric_data[3:0]));
