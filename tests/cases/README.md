@@ -37,6 +37,8 @@ tests fail on a stale one).
 | fanout_one_run | on each fabric link in turn, groups 1 to 8 set to its eight destinations, then four runs of fanout-one packets of 40 to 56 bytes (the first of 32, the others of 6 to 27), two IDLE words apart, each into its own empty queue of the link with credit and each held to 2 us, with a drain and 20 us of quiet after every run; in six of the runs, 17 times in all, a fanout-two copy into a queue of the link and of another link, enqueued while the link is paused for the run, then 2 to 5 frames later a `probe` that waits (`<waits>` 1) into that queue: the check fails if the log's `sram_read` lines show both copies of the packet ahead read by its last payload byte | 2,069 us |
 | fanout_one_ordinary_ahead | on link 0, queues 18 and 82 kept at about 240 waiting cells of 1,500-byte copies (group 9, class 2), and 24 runs of 10 to 24 fanout-one packets of 40 to 56 bytes, two IDLE words apart, each into an empty queue of the link with credit and held to 2 us, 5 us of quiet after each; each run opens with a one-cell copy of fanout two into queue 99 (destination 24, class 3), every second run with one into queue 67 (destination 16, class 3) too, and a `probe` into each of those queues follows 3 to 7 and 5 to 9 packets into the run, held to 2 us where the `sram_read` lines show both copies of the packet ahead read by its last payload byte; then 8 such runs on link 3, with the second pair in class 1 | 1,737 us |
 | fanout_one_barrier_cells | link 0 kept at about 240 waiting cells of 1,500-byte copies (group 9, queues 66 and 98, class 2), then link 2 likewise (group 21, queues 74 and 106); runs of fanout-one packets of 40 to 56 bytes, two IDLE words apart, each into an empty queue of the link with credit and held to 2 us, opened by two or three fanout-two copies (P0) into queues of the link, each followed a few packets into the run by a `probe` (P1) into the same queue; 16 runs on link 0 replay an input that missed 2 us (P0 of 121 bytes, three cells, into queue 112 and of 52 bytes into queue 48, both class 0, then a run of 19 whose first six queues and eight lengths are fixed, with P1 into queue 112 after three run packets and P1 into queue 48 one packet later); 8 runs of 12 to 22 on link 0 draw queues and lengths around it, with a third pair of any class in every second run, and 10 on link 2 draw the classes too, with a first P0 of one to three cells; each P1 comes zero to two packets after the one before, and is held to 2 us where the `sram_read` lines show every copy of its P0 read by its last payload byte | 1,774 us |
+| fanout_one_stream | 179 back-to-back fanout-one frames of 40 bytes, two IDLE words apart (50 us), into queue 17 (destination 4, class 1, on link 0), the first held to 2 us and every later copy ordinary because its queue still holds the one before; then 15 us of the same with every fourth frame of fanout two into queues 17 and 33. Each stream opens with a mark whose deadline holds every copy to 10 us after the mark plus one cell time for each cell queued for its link since, each drain must end within 20 us, and COPIES_REFUSED, the drop counters, COPIES_COMPLETED and LINK_CELLS_SENT0 are read (design review, Z3) | 431 us |
+| fanout_one_stream_round_robin | 86 back-to-back fanout-one frames of 100 bytes (50 us) to the eight destinations of link 1 in turn, classes 0, 2 and 3 in turn, the first eight held to 2 us; the second cell of every copy is ordinary. Then 15 us of the same with two frames in eight of fanout two into destinations of link 1, which offers the link about 110% of its cells. Deadlines, drains and reads as in fanout_one_stream (design review, Z3); a listed miss | 578 us |
 | full_lost_pages | a double-bit page-link injection written in the background as a 9,216-byte frame of fanout two arrives, so a link after its first page takes it: both copies arrive as the cells before the bad link, COPIES_TRUNCATED 2, and the free walk adds the rest of that one chain (at most 18 pages) to LOST_PAGES; traffic of every length goes on, and a core reset gives the pages back and keeps LOST_PAGES (outside `--ci`) | 989 us |
 
 Every case runs with the board impairments of the top-level testbench: lane skew, bounded jitter and
@@ -44,7 +46,7 @@ duty-cycle distortion on the ingress and credit links, and an eye monitor on eve
 can set its own testbench plusargs in a comment of its first step that starts with `tb_args:`, which
 `tb/top/run.sh` reads from the stimulus.
 
-The lower bounds of the 30 short cases add up to 21.4 ms of simulated time. Most of it is SPI traffic at
+The lower bounds of the 32 short cases add up to 22.4 ms of simulated time. Most of it is SPI traffic at
 10 MHz, explicit waits and link bring-up before the first command, so fewer counter reads are the cheapest
 way to shorten a run. `scenario.py` prints the figure for each case.
 
@@ -116,7 +118,7 @@ table of cases needs them.
 | command | meaning | cases |
 |---|---|---|
 | `wait <ns>` | waits ns from now | all |
-| `mark <name> [<deadline_ns>]` | writes `mark <time_ns> <name>` to the log; the deadline is for the checker only | credit_starvation, resets, clock_loss, credit_resync, credit_retrain |
+| `mark <name> [<deadline_ns>]` | writes `mark <time_ns> <name>` to the log; the deadline is for the checker only, which holds every copy queued at the mark or enqueued after it, up to the next `drain`, to arrive by deadline_ns after the mark plus 256 ns for each cell of its link's copies counted from the mark, its own included | credit_starvation, resets, clock_loss, credit_resync, credit_retrain, fanout_one_stream, fanout_one_stream_round_robin |
 | `frame_cut <group> <class> <length> <words> <gap_words> <payload_hex>` | sends the first `words` words of the frame (counted from SOF0), then stops the ingress forwarded clock as `ingress_clock 0` does | clock_loss |
 | `ingress_train <ns>` | the packet processor sends the training sequence for ns, as after a restart of its link, then IDLE | resets |
 | `credit_corrupt <n>` | the next n credit messages go out with their CRC byte inverted | credit_retrain |
