@@ -623,7 +623,9 @@ was final.
      - high
      - The pause ends at the queue manager's answer for a copy that is ordinary or refused, 6 to 12 cycles
        after the decision, and holds to the cell's start only for an expedited copy.
-     - case fanout_one_stream (fails on the 96-cycle pause).
+     - cases fanout_one_stream and fanout_one_stream_round_robin (both fail on the 96-cycle pause). The
+       second still fails: the pauses of expedited copies overlap when two-cell packets come round robin over
+       a link, so their second cells wait for the stream (README known issue 31, a listed miss).
    * - Z4
      - Each pause stops the refills of the link's four-cell list. At 31% fanout-one packets a 96-cycle
        pause after each of them costs one to two slots a packet, more than the 1.5% of headroom at 61 bytes.

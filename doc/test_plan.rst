@@ -143,10 +143,21 @@ a data edge at the pins.
        that up to four barrier cells go into the run close together; 16 of the runs replay one input that
        missed 2 µs, and every packet and probe is held to 2 µs as in fanout_one_ordinary_ahead
      - R4, Y8 and Z1, for barrier cells close together in a run; fails on the RTL without the link pause
+   * - fanout_one_stream
+     - 50 µs of back-to-back 40-byte fanout-one packets into one queue of link 0, every copy after the first
+       ordinary because its queue still holds the one before, then 15 µs in which a quarter of the packets
+       have fanout two into queues of the same link; every copy must arrive within 10 µs of the stream's
+       start plus one cell time for each cell queued for the link since, and each drain must end within 20 µs
+     - Z3, for copies answered ordinary; fails on the 96-cycle pause
+   * - fanout_one_stream_round_robin
+     - 50 µs of back-to-back 100-byte fanout-one packets to the eight destinations of link 1 in turn, in
+       classes 0, 2 and 3, whose second cells are ordinary, then 15 µs in which two packets in eight have
+       fanout two into destinations of the same link; the same deadlines and drains
+     - Z3, for two-cell copies into empty queues; fails on the 96-cycle pause and on the pause as built
 
 A case that fails on the design as it stands is listed in ``tests/cases/known_failures.txt`` with its
 reason. It still runs in CI and its failure is printed; the run fails if a listed case starts to pass, so
-the list cannot go stale. No case is listed at present.
+the list cannot go stale. fanout_one_stream_round_robin is listed at present (README, known issue 31).
 
 Cases from the models
 ---------------------

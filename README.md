@@ -324,3 +324,13 @@ documents and the copy-lifecycle model, not the RTL.
     copies ahead leave it. The figures of the release 1.3 and 1.4 runs come from this testbench. A probe behind a copy
     of a larger fanout is bounded once each word of that packet shows as many reads as it has copies, so a
     word read twice for one copy would let a probe be judged before its queue was empty.
+31. **Fanout-one streams of two-cell packets.** A link stops picking ordinary cells from a fanout-one packet's
+    decision until its copy is answered ordinary, or, for an expedited copy, until its cell has started, about
+    0.75 to 1 us later. Back-to-back 100-byte packets end every 0.58 us, so in a stream of them into empty
+    queues of one link the pauses overlap, and the second cells of the copies are picked only around copies that
+    find their queue still busy. In fanout_one_stream_round_robin (case of 4625c0f, RTL of 858c031,
+    `runs/fanout-one-stream.md`) link 1 was paused for 83% of the stream's core cycles, once for 11.4 us without
+    an ordinary pick; 49 of its 86 copies missed the case's deadline, the worst arriving 45.2 us after its frame
+    ended, and 25 left only after the stream had stopped. Every first cell still met 2 us. The case is a listed
+    miss. A stream into one queue keeps pace, because each copy after the first is ordinary and pauses the link
+    for 6 core cycles (fanout_one_stream, every copy of its first stream within 1.84 us of its frame's end).
