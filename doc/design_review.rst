@@ -645,9 +645,9 @@ was final.
      - The pause must cover the way from the decision to the expedited pick, and a fixed count that ends
        before the pick would let ordinary picks in.
      - medium
-     - The pause holds on the queue manager's expedited answer until the pick. The 96-cycle limit after the
-       last decision or expedited answer only ends a pause whose copy never reaches its pick, against 82
-       cycles derived from the decision to the pick.
+     - The pause holds on the queue manager's expedited answer until the pick. The 192-cycle limit after
+       the last decision or expedited answer only ends a pause whose copy never reaches its pick, against 84
+       cycles seen from the decision to the pick in full_rate.
      - the testbench's pause monitor, at every expedited pick of every case and full-length run.
    * - Z7
      - A fanout-two copy enqueued during a run is now picked only after the run, so a fanout-one copy behind

@@ -881,7 +881,7 @@ Fanout-one decision and an ordinary pick of its link
    From the cycle the decision arrives, the link loads no ordinary candidate until the queue manager has
    answered that the copy is ordinary or refused, or, for an expedited copy, until its cell has started,
    and none while any of the link's expedited cells is between its pick and its start. Decisions and
-   answers of one link are counted, so several can overlap. 96 core cycles after the link's last decision
+   answers of one link are counted, so several can overlap. 192 core cycles after the link's last decision
    or expedited answer the counts are dropped and the pause ends. Expedited candidates are loaded as before.
 
 Per-queue statistics

@@ -858,9 +858,9 @@ another, and a run whose packets each found one ordinary cell of their queue lis
 packet. So the link is paused for its fanout-one packets. From the group splitter's decision to pass a
 fanout-one packet, its link picks no ordinary cell until the queue manager has answered that the copy is
 ordinary or refused, or, for an expedited copy, until its cell has started. The link's expedited cells
-between pick and start hold the pause as well. If the answer or the pick has not come 96 core cycles
-(1.07 µs) after the link's last decision or expedited answer, the pause ends anyway, so that a copy which
-never reaches its pick (a flush, say) cannot stop the link for good. The waits derived below are shorter.
+between pick and start hold the pause as well. If the answer or the pick has not come 192 core cycles
+(2.13 µs) after the link's last decision or expedited answer, the pause ends anyway, so that a copy which
+never reaches its pick (a flush, say) cannot stop the link for good. The waits measured below are shorter.
 
 The ordinary cells listed when a pause begins go in the slots that the run leaves free, or as barrier cells.
 A copy of a larger fanout enqueued during the pause is picked after it, so a fanout-one copy into the same
@@ -885,12 +885,14 @@ of the run is therefore chosen within 1.82 µs of its last byte and leaves withi
 however many barrier cells go ahead of it, and the single packet's 1.96 µs stays the larger bound. On an
 idle engine the decision reached the scheduler 0.32 to 0.33 µs after the last byte (fanout_one_latency).
 
-The 96 cycles must cover the way from the decision to the answer, and from an expedited answer to the pick.
-On an idle engine the expedited pick came 34 to 35 core cycles after the decision in fanout_one_latency,
-fanout_one_run and fanout_one_ordinary_ahead. Under load the waits after the decision add at most 47
-cycles: 6 on the count port and the queue manager's request FIFO and 41 in the queue manager and scheduler
-(table above), so 82 cycles from the decision against 96. The top-level testbench checks at every expedited
-pick that the link has been paused without a break since the copy's decision.
+The 192 cycles must cover the way from the decision to the answer, and from an expedited answer to the
+pick. On an idle engine the answer came 6 core cycles after the decision and the expedited pick 34 to 35
+cycles after it (fanout_one_latency, fanout_one_run and fanout_one_ordinary_ahead). The waits of the table
+above add at most 6 cycles to the answer (the count port and the queue manager's request FIFO) and 41 more
+to the pick, 82 cycles from the decision in all. In full_rate on commit 858c031 the answer took up to 56
+cycles and the pick up to 84, so the table misses a wait before the answer, and the limit is set at more
+than twice the largest wait seen. The top-level testbench checks at every expedited pick of every case and
+full-length run that the link has been paused without a break since the copy's decision.
 
 The derivation leaves out these things:
 

@@ -10,7 +10,7 @@ module scheduler #(
     parameter TICK_CYCLES  = 90,
     parameter STARVE_TICKS = 10,
     parameter QUIET_CYCLES = 64,
-    parameter PAUSE_CYCLES = 96
+    parameter PAUSE_CYCLES = 192
 ) (
     input  wire         clock,
     input  wire         reset,
@@ -543,25 +543,25 @@ module scheduler #(
             // cell has started. Only the ordinary cells listed when the pause began can then go ahead of
             // the run's cells. PAUSE_CYCLES after the last decision or expedited answer the counts are
             // dropped, so a copy that never reaches its pick (a flush) cannot stop the link for good.
-            reg  [6:0] pause_count;
+            reg  [7:0] pause_count;
             reg  [2:0] awaiting;
             reg  [2:0] coming;
             wire       expedite_pick = fresh && expedite;
             wire       paused = expedite_count != 2'd0 ||
-                                (pause_count != 7'd0 && (awaiting != 3'd0 || coming != 3'd0));
+                                (pause_count != 8'd0 && (awaiting != 3'd0 || coming != 3'd0));
 
             always @(posedge clock)
                 if (reset) begin
-                    pause_count <= 7'd0;
+                    pause_count <= 8'd0;
                     awaiting    <= 3'd0;
                     coming      <= 3'd0;
                 end else begin
                     if (link_fanout_one[l] || link_fanout_one_expedited[l])
                         pause_count <= PAUSE_CYCLES;
-                    else if (pause_count != 7'd0)
-                        pause_count <= pause_count - 7'd1;
+                    else if (pause_count != 8'd0)
+                        pause_count <= pause_count - 8'd1;
 
-                    if (pause_count == 7'd0 && !link_fanout_one[l]) begin
+                    if (pause_count == 8'd0 && !link_fanout_one[l]) begin
                         awaiting <= 3'd0;
                         coming   <= 3'd0;
                     end else begin
