@@ -155,30 +155,35 @@ documents and the copy-lifecycle model, not the RTL.
    The rate runs fail their summary on any drop or refusal counter that is not zero or was not read.
 7. **Fanout-one latency.** A fanout-one copy into an empty queue is picked at once. If its queue's previous
    ordinary cell still waits for the wire, the copy carries a barrier, and the link sends only that queue's
-   listed cells ahead of it (specification, Expedited first cells). The derived worst case is 1.96 us from
-   the packet's last byte, for a single packet, a copy whose previous cell still waits, and every packet of a
-   run of back-to-back fanout-one packets into empty queues of one link. **Barrier cells sent into a run are
-   met only in part.** Each one adds 0.256 us to the run's cells behind it, and the run wins back 0.024 us a
-   packet. On an idle engine two barrier cells anywhere in a run meet 2 us (1.91 us), but a third within six
-   packets of the first does not (2.17 us for a copy whose queue has three cells listed), nor does a barrier
-   cell ahead of a run packet that has taken the splitter's and queue manager's full waits (2.22 us). The
-   case fanout_one_ordinary_ahead drives copies whose previous ordinary cell waits behind a run while about
-   240 ordinary cells wait for the link; on the release 1.3 RTL 10 of its 583 judged latencies were above
-   2 us (up to 2,162 ns for run packets and 2,327 ns behind a fanout-two copy, case commit 38bfe88 on
-   0dc3386), and with barriers none are (the status table gives the figures). No case drives three barrier
-   cells close together or a run that comes back to a queue whose previous cell is an expedited cell of the
-   same run; the model and the unit tests cover that. A barrier cell that is sent out of ring order counts
-   as started only when ring order reaches it, so under a run the link's room and that queue's in-flight
-   flag (which a flush, a link-reset cut and a resynchronization drain wait for) come back late. An SRAM
-   reset loses reads, and until the core reset's flush that follows it the ring is shifted against the
-   scheduler's list, so a barrier can name the wrong cell in that time. After a core reset up to seven cells
-   left from before the flush, three of them barrier cells sent out of ring order, can keep the started
-   counts still for 0.77 us, longer than the 0.71 us after which a link settles; the scheduler then takes
-   their starts as cells it never picked, which is safe only because no queue is picked before its 3 to
-   4 us guard and those cells leave within 1.79 us. That rests on arithmetic, and the model has no time to
-   check it. The 0.44 and 0.34 us steps of the derivation come from earlier measurements.
+   listed cells ahead of it (specification, Expedited first cells). From the splitter's decision to pass a
+   fanout-one packet, its link picks no ordinary cell until the copy is answered ordinary or its expedited
+   cell has started (the link pause, specification, Runs of fanout-one packets), so at most the four ordinary
+   cells listed when a pause began go ahead of a run, barrier cells among them. The derived worst case is
+   1.96 us from the packet's last byte for a single packet, for a copy whose previous cell still waits, and
+   for every packet of a run, whatever barrier cells go ahead of it (1.93 us by counting choices from the
+   decision). The derivation rests on the splitter, queue manager and scheduler waits of its table, on the
+   reads of listed ordinary cells arriving before their slots, which is not derived, and on the 0.44 and
+   0.34 us steps, which come from earlier measurements. In full_rate on 858c031 a fanout-one copy waited up
+   to 56 core cycles from the splitter's decision to the queue manager's answer, where the table allows 6;
+   its pick still came within the table's total of 84 cycles, and the cause of that wait is not traced. On
+   the RTL of release 1.4 the case fanout_one_barrier_cells had 12 of 655 judged latencies above 2 us (up to
+   2,094 ns, case e69209c on 7b2c9c3); with the pause none are (the status table gives the figures).
+   The pause has two costs. A copy of a larger fanout enqueued during a run is picked only after the run, so
+   a fanout-one copy behind it into the same queue finds its queue not empty and waits for the run as an
+   ordinary copy. In the 16 replays of fanout_one_barrier_cells, whose input once sent such a copy with a
+   barrier at 2.09 us, it now leaves 7.26 to 7.71 us after its last byte, after the run. The second cells of
+   two-cell fanout-one packets wait for a stream of them (known issue 31). A barrier cell that is sent out of
+   ring order counts as started only when ring order reaches it, so under a run the link's room and that
+   queue's in-flight flag (which a flush, a link-reset cut and a resynchronization drain wait for) come back
+   late. An SRAM reset loses reads, and until the core reset's flush that follows it the ring is shifted
+   against the scheduler's list, so a barrier can name the wrong cell in that time. After a core reset up to
+   seven cells left from before the flush, three of them barrier cells sent out of ring order, can keep the
+   started counts still for 0.77 us, longer than the 0.71 us after which a link settles; the scheduler then
+   takes their starts as cells it never picked, which is safe only because no queue is picked before its 3
+   to 4 us guard and those cells leave within 1.79 us. That rests on arithmetic, and the model has no time
+   to check it. The copy-lifecycle model has no link pause; its links pick ordinary cells at any time.
    A fanout-one packet that cannot pass the group splitter because a waiting packet has a copy for its queue
-   waits behind it; only the splitter's unit test covers that. The reference model's time for a packet in the
+   waits behind it and is enqueued as an ordinary copy; only the splitter's unit test covers that. The reference model's time for a packet in the
    splitter, and so its bound on when the splitter may refuse a packet, is an estimate from the unit test and
    full_rate, not derived: a packet of fanout 31 took 2.7 cycles a copy there against the model's 1.1. The
    twelve places are sized by a replay of the full_rate mix (scripts/splitter_backlog.py, at most 8 waiting with
