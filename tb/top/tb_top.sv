@@ -124,20 +124,41 @@ module tb_top;
   // A link pauses its ordinary picks from a passing fanout-one copy's decision in the splitter until the
   // copy is answered as ordinary or, if expedited, until its cell starts, and the latency bound of a run
   // rests on that pause holding without a gap. Every expedited pick must find its link paused without a
-  // break since its copy's decision. Decisions of one link reach its enqueues in order. The longest wait
-  // from decision to expedited pick goes to the console.
+  // break since its copy's decision, unless its link was down, unsettled or held, or its queue held, in
+  // that time, which the budget does not cover. Decisions of one link reach its enqueues and answers in
+  // order. The waits seen go to the console.
 `ifndef NETLIST
-  longint pause_since[4] = '{-1, -1, -1, -1};
+  localparam int PENDING = 64;
+  longint pause_since[4];
+  longint link_disturbed[4];
+  longint queue_disturbed[128];
   longint decided_at[128];
-  longint decisions[4][$], unanswered[4][$];
-  longint shortest_decision_to_answer = 1000, longest_decision_to_answer = 0;
+  longint decision_time[4][PENDING];
+  longint answer_time[4][PENDING];
+  int     decision_read[4], decision_write[4], answer_read[4], answer_write[4];
   longint core_cycle = 0;
+  longint shortest_decision_to_answer = 1000, longest_decision_to_answer = 0;
   longint longest_decision_to_pick = 0;
-  logic [3:0] link_paused, expedite_picked;
+  int     picks_checked = 0, picks_disturbed = 0;
+  int     monitor_queue;
+  longint monitor_wait;
+  logic [3:0] link_paused, link_usable, expedite_picked;
   logic [4:0] expedite_picked_index[4];
+
+  initial
+    for (int link = 0; link < 4; link++) begin
+      pause_since[link] = -1;
+      link_disturbed[link] = 0;
+      decision_read[link] = 0;
+      decision_write[link] = 0;
+      answer_read[link] = 0;
+      answer_write[link] = 0;
+    end
 
   for (genvar link = 0; link < 4; link++) begin : pause_link
     assign link_paused[link] = u_dut.core.picker.link[link].ordinary_paused;
+    assign link_usable[link] = u_dut.core.picker.link[link].settled && u_dut.core.picker.link_up_now[link] &&
+                               !u_dut.core.picker.hold_all_now;
     assign expedite_picked[link] = u_dut.core.picker.link[link].settled && u_dut.core.picker.link[link].fresh &&
                                    u_dut.core.picker.link[link].expedite;
     assign expedite_picked_index[link] = u_dut.core.picker.link[link].index;
@@ -145,30 +166,39 @@ module tb_top;
 
   always @(posedge u_dut.core.clock) begin
     core_cycle++;
-    if (u_dut.core.reset)
-      foreach (decisions[link]) begin
-        decisions[link].delete();
-        unanswered[link].delete();
-      end
+    for (int queue = 0; queue < 128; queue++)
+      if (!u_dut.core.picker.queue_normal[queue])
+        queue_disturbed[queue] = core_cycle;
     for (int link = 0; link < 4; link++) begin
-      if (u_dut.core.fanout_one_answered[link] && unanswered[link].size() != 0) begin
-        automatic longint wait_cycles = core_cycle - unanswered[link].pop_front();
-        if (wait_cycles < shortest_decision_to_answer) shortest_decision_to_answer = wait_cycles;
-        if (wait_cycles > longest_decision_to_answer) longest_decision_to_answer = wait_cycles;
+      if (u_dut.core.reset) begin
+        decision_read[link] = decision_write[link];
+        answer_read[link] = answer_write[link];
+      end
+      if (!link_usable[link] || u_dut.core.reset)
+        link_disturbed[link] = core_cycle;
+      if (u_dut.core.fanout_one_answered[link] && answer_read[link] != answer_write[link]) begin
+        monitor_wait = core_cycle - answer_time[link][answer_read[link] % PENDING];
+        answer_read[link]++;
+        if (monitor_wait < shortest_decision_to_answer) shortest_decision_to_answer = monitor_wait;
+        if (monitor_wait > longest_decision_to_answer) longest_decision_to_answer = monitor_wait;
       end
       if (u_dut.core.fanout_one_link[link]) begin
-        decisions[link].push_back(core_cycle);
-        unanswered[link].push_back(core_cycle);
+        decision_time[link][decision_write[link] % PENDING] = core_cycle;
+        decision_write[link]++;
+        answer_time[link][answer_write[link] % PENDING] = core_cycle;
+        answer_write[link]++;
       end
     end
     if (u_dut.core.splitter.enqueue_valid && u_dut.core.splitter.enqueue_ready &&
         u_dut.core.splitter.enqueue_fanout_one) begin
-      automatic int queue = u_dut.core.splitter.enqueue_queue;
-      if (decisions[queue / 4 % 4].size() == 0)
+      monitor_queue = u_dut.core.splitter.enqueue_queue;
+      if (decision_read[monitor_queue / 4 % 4] == decision_write[monitor_queue / 4 % 4]) begin
         report_tb_error($sformatf("enqueue of a passing copy into queue %0d at %0d ns without a decision",
-                                  queue, longint'($realtime)));
-      else
-        decided_at[queue] = decisions[queue / 4 % 4].pop_front();
+                                  monitor_queue, longint'($realtime)));
+      end else begin
+        decided_at[monitor_queue] = decision_time[monitor_queue / 4 % 4][decision_read[monitor_queue / 4 % 4] % PENDING];
+        decision_read[monitor_queue / 4 % 4]++;
+      end
     end
     for (int link = 0; link < 4; link++) begin
       if (!link_paused[link])
@@ -176,12 +206,18 @@ module tb_top;
       else if (pause_since[link] < 0)
         pause_since[link] = core_cycle;
       if (expedite_picked[link] && !u_dut.core.reset) begin
-        automatic int queue = expedite_picked_index[link][4:2] * 16 + link * 4 + expedite_picked_index[link][1:0];
-        if (pause_since[link] < 0 || pause_since[link] > decided_at[queue])
-          report_tb_error($sformatf("expedited pick of queue %0d at %0d ns: link %0d was not paused without a break since the copy's decision %0d cycles before",
-                                    queue, longint'($realtime), link, core_cycle - decided_at[queue]));
-        if (core_cycle - decided_at[queue] > longest_decision_to_pick)
-          longest_decision_to_pick = core_cycle - decided_at[queue];
+        monitor_queue = expedite_picked_index[link][4:2] * 16 + link * 4 + expedite_picked_index[link][1:0];
+        monitor_wait = core_cycle - decided_at[monitor_queue];
+        if (link_disturbed[link] >= decided_at[monitor_queue] || queue_disturbed[monitor_queue] >= decided_at[monitor_queue]) begin
+          picks_disturbed++;
+        end else begin
+          picks_checked++;
+          if (pause_since[link] < 0 || pause_since[link] > decided_at[monitor_queue])
+            report_tb_error($sformatf("expedited pick of queue %0d at %0d ns: link %0d was not paused without a break since the copy's decision %0d cycles before",
+                                      monitor_queue, longint'($realtime), link, monitor_wait));
+          if (monitor_wait > longest_decision_to_pick)
+            longest_decision_to_pick = monitor_wait;
+        end
       end
     end
   end
@@ -190,8 +226,9 @@ module tb_top;
     if (longest_decision_to_answer == 0)
       $display("pause monitor: no fanout-one decision answered");
     else
-      $display("pause monitor: decision to answer %0d to %0d core cycles, longest decision to expedited pick %0d",
-               shortest_decision_to_answer, longest_decision_to_answer, longest_decision_to_pick);
+      $display("pause monitor: decision to answer %0d to %0d core cycles, longest decision to expedited pick %0d, %0d picks checked, %0d left out for a link or queue not usable",
+               shortest_decision_to_answer, longest_decision_to_answer, longest_decision_to_pick,
+               picks_checked, picks_disturbed);
 `endif
 
   fabric_receiver #(.LINK(0)) u_fabric0 (.clock(fabric_clock[0]), .data(fabric_data[3:0]));
