@@ -860,7 +860,8 @@ fanout-one packet, its link picks no ordinary cell until the queue manager has a
 ordinary or refused, or, for an expedited copy, until its cell has started. The link's expedited cells
 between pick and start hold the pause as well. If the answer or the pick has not come 192 core cycles
 (2.13 µs) after the link's last decision or expedited answer, the pause ends anyway, so that a copy which
-never reaches its pick (a flush, say) cannot stop the link for good. The waits measured below are shorter.
+cannot be picked soon (its queue flushed or held, or its link down or not settled) cannot stop the link for
+long. The budget does not apply to such a copy, and the waits measured below are shorter.
 
 The ordinary cells listed when a pause begins go in the slots that the run leaves free, or as barrier cells.
 A copy of a larger fanout enqueued during the pause is picked after it, so a fanout-one copy into the same
@@ -892,7 +893,8 @@ above add at most 6 cycles to the answer (the count port and the queue manager's
 to the pick, 82 cycles from the decision in all. In full_rate on commit 858c031 the answer took up to 56
 cycles and the pick up to 84, so the table misses a wait before the answer, and the limit is set at more
 than twice the largest wait seen. The top-level testbench checks at every expedited pick of every case and
-full-length run that the link has been paused without a break since the copy's decision.
+full-length run that the link has been paused without a break since the copy's decision, unless the link was
+down, not settled or held, or the queue held, in that time.
 
 The derivation leaves out these things:
 
