@@ -253,12 +253,16 @@ module sram_controller #(
                 if (select_expedite && expedite_head_link == link[1:0])
                     expedite_issued[link] <= expedite_issued[link] + 3'd1;
             end
+            // Both outcomes are compared ahead and the selection only picks one, because the select
+            // comes late in the cycle.
             ordinary_room[link] <= settled &&
-                (ordinary_issued[link] - ordinary_released[4*link +: 4] +
-                 {3'd0, select_ordinary && ordinary_head_link == link[1:0]}) < 4'd8;
+                (select_ordinary && ordinary_head_link == link[1:0] ?
+                 ordinary_issued[link] - ordinary_released[4*link +: 4] + 4'd1 < 4'd8 :
+                 ordinary_issued[link] - ordinary_released[4*link +: 4] < 4'd8);
             expedite_room[link] <= settled &&
-                (expedite_issued[link] - expedite_released[3*link +: 3] +
-                 {2'd0, select_expedite && expedite_head_link == link[1:0]}) < 3'd4;
+                (select_expedite && expedite_head_link == link[1:0] ?
+                 expedite_issued[link] - expedite_released[3*link +: 3] + 3'd1 < 3'd4 :
+                 expedite_issued[link] - expedite_released[3*link +: 3] < 3'd4);
         end
     end
 
