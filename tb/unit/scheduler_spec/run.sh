@@ -25,7 +25,7 @@ fi
 for seed in 1 2 3; do
   log=$out/run_$seed.log
   "$out/obj/tb_scheduler_spec" +seed="$seed" > "$log" 2>&1 || true
-  grep -E "^weights|^starvation:|^longest|^previous ordinary|^expedited picks through" "$log" | sed "s/^/seed $seed: /" || true
+  grep -E "^weights|^starvation:|^longest|^previous ordinary|^expedited picks through|^pause" "$log" | sed "s/^/seed $seed: /" || true
   tally_run "seed $seed" "$log"
 done
 finish_runs

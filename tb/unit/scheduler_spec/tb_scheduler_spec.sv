@@ -40,6 +40,18 @@ module tb_scheduler_spec;
     // cycles for any hold, and for hold_all, which they do not describe at all.
     localparam HOLD_LATENCY = 8;
 
+    // Link pause. We count from the cycle in which link_fanout_one is high, the one that ends at the edge
+    // where the unit samples it (cycle C). The link loads no ordinary candidate in cycles C to C + 95.
+    // The documents give no time from a load to the port, so the directed case finds it from the pulse
+    // itself: a pulse stops every pick due some number of cycles after C or later, and no ordinary pick
+    // may then come sooner than that after C + 96. Up to 4 cycles may pass after the 96 before the link
+    // can load a new candidate. A candidate loaded before C is still committed: the pick offered, the
+    // one behind it and the link's candidate, which leave within 9 cycles in which the port moves.
+    localparam PAUSE           = 96;
+    localparam LEFTOVER_PICKS  = 3;
+    localparam LEFTOVER_CYCLES = 9;
+    localparam CANDIDATE_WAIT  = 4;
+
     reg clock = 0;
     always #5 clock = ~clock;
     integer cycle = 0;
@@ -58,6 +70,7 @@ module tb_scheduler_spec;
     reg  [11:0]  credit_grant = 0, credit_received = 0;
     reg          credit_link_up = 1;
     reg  [3:0]   link_up = 4'hf;
+    reg  [3:0]   link_fanout_one = 0;
     reg  [7:0]   ordinary_started[4], expedite_started[4];
     reg  [3:0]   weight_class1 = 4, weight_class2 = 2, weight_class3 = 1;
     reg          hold_all = 0;
@@ -78,7 +91,7 @@ module tb_scheduler_spec;
         .credit_valid(credit_valid), .credit_queue(credit_queue), .credit_grant(credit_grant),
         .credit_received(credit_received), .credit_link_up(credit_link_up), .link_up(link_up),
         .link_ordinary_started(link_ordinary_started), .link_expedite_started(link_expedite_started),
-        .link_fanout_one(4'd0),
+        .link_fanout_one(link_fanout_one),
         .weight_class1(weight_class1), .weight_class2(weight_class2), .weight_class3(weight_class3),
         .hold_all(hold_all),
         .queue_credit_ok(queue_credit_ok), .queue_clear(queue_clear),
@@ -200,6 +213,20 @@ module tb_scheduler_spec;
     integer longest_hold_to_pick = 0;
     integer stalled_cycles = 0, stall_base[128];
 
+    // Pauses as the unit sees them: the last pulse of each link (its cycle, the cycles with the port
+    // moving so far, the ordinary picks since), pulses due on the input, and the earliest ordinary pick
+    // after a pulse, from its arrival (the 96 and the time from a load to the port once the directed
+    // case has measured it, one cycle until then)
+    integer pulse_cycle[4], pulse_active[4], pulse_leftovers[4];
+    integer pulse_due[$], pulse_due_link[$];
+    integer pause_resume = PAUSE + 1;
+    integer ordinary_pick_cycles[4][$];
+    integer expedite_pick_active[int];
+    integer last_ordinary_start[4];
+    integer able_for[4];
+    bit     random_pulses = 0, pulse_with_expedited = 0;
+    integer pulse_per_mille = 4;
+
     // Counters against the event outputs
     integer picks_on_link[4], events_on_link[4], resync_events = 0;
 
@@ -275,6 +302,8 @@ module tb_scheduler_spec;
             if (ordinary_waiting[q] != 0) note("expedited pick behind its own ordinary cell");
             take_barrier(q);
             if (slot_queue[n].size() == EXPEDITE_PLACES - 1) note("three expedited cells in flight");
+            expedite_pick_active[pick_serial] = active_cycles;
+            if (pulse_cycle[n] >= reset_release && cycle - pulse_cycle[n] < PAUSE) note("expedited pick during a pause");
             note("expedited pick");
 
             // The oldest head goes first whenever it can be picked. An entry older than its queue's
@@ -338,6 +367,28 @@ module tb_scheduler_spec;
             check(expedite_waiting[q] == 0, "expedite order",
                   $sformatf("queue %0d: ordinary cell picked before its expedited first cell started", q));
             if (fifo_queue[n].size() == ROOM - 1) note("link room filled");
+
+            // link pause: only a candidate loaded before the last pulse, or before an expedited pick
+            // of the link whose cell has not started
+            ordinary_pick_cycles[n].push_back(cycle);
+            if (ordinary_pick_cycles[n].size() > 256) void'(ordinary_pick_cycles[n].pop_front());
+            able_for[n] = 0;
+            if (pulse_cycle[n] >= reset_release && cycle - pulse_cycle[n] < pause_resume) begin
+                pulse_leftovers[n]++;
+                check(active_cycles - pulse_active[n] <= LEFTOVER_CYCLES && pulse_leftovers[n] <= LEFTOVER_PICKS, "pause",
+                      $sformatf("link %0d: ordinary pick of queue %0d %0d cycles after a pulse (%0d with the port moving, pick %0d since the pulse)",
+                                n, q, cycle - pulse_cycle[n], active_cycles - pulse_active[n], pulse_leftovers[n]));
+                note("ordinary candidate left at a pulse");
+            end else if (pulse_cycle[n] >= reset_release && cycle - pulse_cycle[n] < pause_resume + 20)
+                note("ordinary pick just after a pause");
+            begin
+                automatic integer in_flight = -1;
+                foreach (slot_serial[n][i])
+                    if (slot_pick[n][i] > reset_release && active_cycles - expedite_pick_active[slot_serial[n][i]] > LEFTOVER_CYCLES)
+                        in_flight = slot_queue[n][i];
+                check(in_flight < 0, "pause in flight",
+                      $sformatf("link %0d: ordinary pick of queue %0d while an expedited cell of queue %0d waits to start", n, q, in_flight));
+            end
         end
 
         // priorities on the link, judged against queues passed over for a whole window
@@ -509,6 +560,18 @@ module tb_scheduler_spec;
             active_cycle_at[active_cycles % 64] = cycle;
         end
 
+        // pulses the unit takes at this edge
+        if (!reset && link_fanout_one != 0) begin
+            if ($countones(link_fanout_one) > 1) note("pulses on two links in one cycle");
+            for (integer n = 0; n < 4; n++)
+                if (link_fanout_one[n]) begin
+                    if (cycle - pulse_cycle[n] < PAUSE) note("pulse during a pause");
+                    pulse_cycle[n] = cycle;
+                    pulse_active[n] = active_cycles;
+                    pulse_leftovers[n] = 0;
+                end
+        end
+
         // credit message, applied before a pick in the same cycle
         if (!reset && credit_valid) take_message(credit_queue, port_grant, port_received, hold_now[credit_queue]);
 
@@ -595,6 +658,7 @@ module tb_scheduler_spec;
                     automatic integer q = fifo_queue[n][offered];
                     if (offered != 0) note("barrier cell sent out of ring order");
                     fifo_sent[n][offered] = 1;
+                    last_ordinary_start[n] = cycle;
                     start_cell(n, q, fifo_serial[n][offered], 0);
                     wire_queue[n] = q;
                 end
@@ -689,6 +753,25 @@ module tb_scheduler_spec;
                 release_received[q].delete();
                 release_grant[q].delete();
             end
+        end
+
+        // A link with room, an ordinary queue it can pick, no expedited head and neither a pause nor an
+        // expedited cell in flight picks an ordinary cell within a window of cycles with the port ready
+        for (integer n = 0; n < 4; n++) begin
+            automatic bit able = !reset && !hold_all && credit_link_up && link_up[n] && fifo_queue[n].size() < ROOM &&
+                                 slot_queue[n].size() == 0 && cycle - pulse_cycle[n] >= pause_resume;
+            automatic bit ordinary_ready = 0;
+            for (integer k = 0; k < 8; k++)
+                for (integer c = 0; c < 4; c++) begin
+                    automatic integer q = queue_of(n, c, k);
+                    if (expedite_flag[q] || loading(q)) able = 0;
+                    else if (eligible_since[q] <= cycle - LATENCY) ordinary_ready = 1;
+                end
+            if (!able || !ordinary_ready) able_for[n] = 0;
+            else if (pick_ready) able_for[n]++;
+            if (able_for[n] == WINDOW)
+                check(0, "pause liveness", $sformatf("link %0d: no ordinary pick in %0d cycles with an ordinary queue eligible, room, no pause since cycle %0d and no expedited cell in flight",
+                                                     n, WINDOW, pulse_cycle[n]));
         end
 
         // State outputs, judged when nothing has touched the queue for a few cycles. The unit may count
@@ -794,14 +877,29 @@ module tb_scheduler_spec;
         if (random_cells && !reset && $urandom_range(3, 0) == 0) begin
             automatic integer q = active_queues[$urandom_range(active_queues.size() - 1, 0)];
             if (cells[q] < 40 && !loading(q)) begin
-                if (cells[q] == 0 && $urandom_range(99, 0) < fanout_one_percent && queue_credit_ok[q])
+                if (cells[q] == 0 && $urandom_range(99, 0) < fanout_one_percent && queue_credit_ok[q]) begin
                     request_expedited(q, $urandom_range(cells_max, 1), $urandom_range(24, 1));
-                else cells[q] += $urandom_range(cells_max, 1);
+                    if (pulse_with_expedited) pulse_at(link_of(q), cycle + 1);
+                end else cells[q] += $urandom_range(cells_max, 1);
             end
         end
         for (integer q = 0; q < 128; q++) begin
             queue_ready[q] <= cells[q] > 0;
             queue_expedite[q] <= expedite_flag[q];
+        end
+
+        // pulses for the next edge: those due then, and random ones
+        begin
+            automatic logic [3:0] bits = 0;
+            for (integer i = pulse_due.size() - 1; i >= 0; i--)
+                if (pulse_due[i] <= cycle + 1) begin
+                    if (pulse_due[i] == cycle + 1) bits[pulse_due_link[i]] = 1;
+                    pulse_due.delete(i);
+                    pulse_due_link.delete(i);
+                end
+            if (random_pulses)
+                for (integer n = 0; n < 4; n++) if ($urandom_range(999, 0) < pulse_per_mille) bits[n] = 1;
+            link_fanout_one <= reset ? 4'd0 : bits;
         end
 
         pick_ready <= (pick_ready_mode == 0) ? 1 : (pick_ready_mode == 2) ? 0 : ($urandom_range(4, 0) != 0);
@@ -975,6 +1073,44 @@ module tb_scheduler_spec;
         return 16 * k + 4 * n + class_number;
     endfunction
 
+    // A pulse on link n that the unit takes at the edge ending cycle `when`
+    function automatic void pulse_at(input integer n, input integer when);
+        pulse_due.push_back(when);
+        pulse_due_link.push_back(n);
+    endfunction
+
+    function automatic integer ordinary_picks_between(input integer n, input integer first, input integer last);
+        automatic integer count = 0;
+        foreach (ordinary_pick_cycles[n][i])
+            if (ordinary_pick_cycles[n][i] >= first && ordinary_pick_cycles[n][i] <= last) count++;
+        return count;
+    endfunction
+
+    function automatic integer first_ordinary_pick(input integer n, input integer after);
+        foreach (ordinary_pick_cycles[n][i]) if (ordinary_pick_cycles[n][i] > after) return ordinary_pick_cycles[n][i];
+        return -1;
+    endfunction
+
+    function automatic integer last_ordinary_pick(input integer n, input integer limit);
+        automatic integer found = -1;
+        foreach (ordinary_pick_cycles[n][i]) if (ordinary_pick_cycles[n][i] < limit) found = ordinary_pick_cycles[n][i];
+        return found;
+    endfunction
+
+    task automatic wait_until(input integer when);
+        while (cycle <= when) @(negedge clock);
+    endtask
+
+    // Let one expedited cell of link n start, then hold the link's expedited cells again
+    task automatic release_expedited(input integer n, output integer started);
+        automatic integer count = expedite_count[n], waited = 0;
+        expedite_stop[n] = 0;
+        while (expedite_count[n] == count && waited < 200) begin @(negedge clock); waited++; end
+        expedite_stop[n] = 1;
+        started = cycle - 1;
+        check(waited < 200, "liveness", $sformatf("link %0d: no expedited cell started once released", n));
+    endtask
+
     // Main sequence
     integer seed = 1;
     integer random_cycles = 40000;
@@ -996,6 +1132,7 @@ module tb_scheduler_spec;
             next_slot[n] = $urandom_range(SLOT - 1, 0); wire_queue[n] = -1; wire_lost[n] = 0;
             last_change[n] = 0; drained_at[n] = -1; link_down_request[n] = 0; link_up_before[n] = 1;
             picks_on_link[n] = 0; events_on_link[n] = 0;
+            pulse_cycle[n] = -100000; pulse_active[n] = 0; pulse_leftovers[n] = 0; last_ordinary_start[n] = -1000; able_for[n] = 0;
             place_free_since[n] = 0; start_budget[n] = -1; ordinary_stop[n] = 0; expedite_stop[n] = 0; start_log_on[n] = 0;
             for (integer e = 0; e < 4; e++) begin entry_serial[n][e] = -1; entry_value[n][e] = 0; entry_wrong[n][e] = 0; end
             for (integer i = 0; i < 256; i++) ring_queue[n][i] = -1;
@@ -1532,13 +1669,18 @@ module tb_scheduler_spec;
             automatic integer load_cycle = -1, pick_cycle = -1, previous_start = -1, copy_start = -1, other_start = -1;
             clear_start_log(1);
             start_log_on[1] = 1;
+
+            // The link picks no ordinary cell while one of its expedited cells is in flight, so the two
+            // cells are listed before the run and held until its expedited cells are ready at every choice
+            ordinary_stop[1] = 1;
+            list_cells(other, 1);
+            list_cells(previous, 1);
             for (integer i = 0; i < 60; i++) begin
                 for (integer j = 0; j < 2; j++) begin
                     automatic integer q = run[(2 * i + j) % run.size()];
                     if (cells[q] == 0 && !loading(q) && queue_credit_ok[q]) request_expedited(q, 1, 2);
                 end
-                if (i == 10) cells[other] = 1;
-                if (i == 12) cells[previous] = 1;
+                if (i == 3) ordinary_stop[1] = 0;
                 if (i == 24) begin
                     check(ordinary_waiting[previous] == 1 && ordinary_waiting[other] == 1, "coverage",
                           "the two ordinary cells were not waiting behind the run");
@@ -1568,6 +1710,171 @@ module tb_scheduler_spec;
                   $sformatf("link 1: the expedited copy behind the ordinary cell was picked %0d cycles after its load", pick_cycle - load_cycle));
             start_log_on[1] = 0;
             note("ordinary cell behind a run");
+        end
+
+        // Link pause: a pulse on link 2 while one queue keeps it busy, at every phase of its slot. The
+        // other links are idle and no credit message arrives, so the link picks on a fixed grid and
+        // the pick due next shows how far ahead of the port a pulse stops a load. A load in the cycle
+        // after the 96 reaches the port that many cycles later at the earliest, and up to 4 cycles more
+        // may pass before the link can load a new candidate.
+        wait_drain(4000, "before the pause cases");
+        open_credit(2000);
+        wait_cycles(2000);
+        messages_on = 0;
+        begin
+            automatic integer q = queue_of(2, 0, 3);
+            automatic integer passed_latest = -1000, stopped_first = 1000, resume_low = 1 << 30, resume_high = 0;
+            automatic integer leftover_most = 0, room_low = 1 << 30, room_high = 0, boundary;
+            automatic integer trial_arrival[$], trial_resume[$];
+            cells[q] = 100000;
+            wait_cycles(300);
+            for (integer phase = 0; phase < SLOT + 4; phase++) begin
+                automatic integer sent_then = sent[q], arrival, due, resume, leftovers;
+                while (sent[q] == sent_then) @(negedge clock);
+                if (last_pick[q] - last_ordinary_start[2] < room_low) room_low = last_pick[q] - last_ordinary_start[2];
+                if (last_pick[q] - last_ordinary_start[2] > room_high) room_high = last_pick[q] - last_ordinary_start[2];
+                arrival = last_pick[q] + 2 + phase;
+                due = last_pick[q] + SLOT;
+                pulse_at(2, arrival);
+                wait_until(arrival + PAUSE + 60);
+                resume = first_ordinary_pick(2, arrival + LEFTOVER_CYCLES);
+                leftovers = ordinary_picks_between(2, arrival, arrival + LEFTOVER_CYCLES);
+                check(pulse_cycle[2] == arrival && resume > 0, "pause",
+                      $sformatf("link 2: pulse due at %0d, taken at %0d, first ordinary pick after it at %0d", arrival, pulse_cycle[2], resume));
+                check(leftovers <= LEFTOVER_PICKS && last_ordinary_pick(2, resume) - arrival <= LEFTOVER_CYCLES, "pause",
+                      $sformatf("link 2: %0d ordinary picks after a pulse, the last %0d cycles after it", leftovers, last_ordinary_pick(2, resume) - arrival));
+                if (due >= arrival) begin
+                    if (ordinary_picks_between(2, due, due) != 0) begin
+                        if (due - arrival > passed_latest) passed_latest = due - arrival;
+                    end else if (due - arrival < stopped_first) stopped_first = due - arrival;
+                end
+                trial_arrival.push_back(arrival);
+                trial_resume.push_back(resume);
+                if (leftovers > leftover_most) leftover_most = leftovers;
+                wait_cycles(150);
+            end
+
+            // the load boundary, then every resume against it
+            boundary = stopped_first;
+            check(stopped_first == passed_latest + 1 && boundary >= 1, "pause",
+                  $sformatf("link 2: picks due up to %0d cycles after a pulse left, and from %0d cycles on were stopped", passed_latest, stopped_first));
+            foreach (trial_arrival[i]) begin
+                automatic integer resume = trial_resume[i] - trial_arrival[i];
+                check(resume >= PAUSE + boundary && resume <= PAUSE + boundary + CANDIDATE_WAIT, "pause length",
+                      $sformatf("link 2: first ordinary pick %0d cycles after the pulse, %0d to %0d expected (a pulse stops picks due %0d cycles after it)",
+                                resume, PAUSE + boundary, PAUSE + boundary + CANDIDATE_WAIT, boundary));
+                if (resume < resume_low) resume_low = resume;
+                if (resume > resume_high) resume_high = resume;
+            end
+            check(resume_low == resume_high, "pause resume",
+                  $sformatf("link 2: first ordinary pick %0d to %0d cycles after the pulse, depending on its phase", resume_low, resume_high));
+            $display("pause on an idle link: a pulse stops picks due %0d cycles after it or later, up to %0d picks left; the first pick after the pause %0d to %0d cycles after the pulse; picks %0d to %0d cycles after a start that frees room",
+                     boundary, leftover_most, resume_low, resume_high, room_low, room_high);
+            if (boundary >= 1) pause_resume = PAUSE + boundary;
+
+            // a second pulse restarts the 96 cycles, in the first and last cycles of the pause and just after it
+            begin
+                automatic integer offsets[$] = '{1, 50, 95, 96};
+                foreach (offsets[i]) begin
+                    automatic integer first_arrival = cycle + 2, second = cycle + 2 + offsets[i], resume;
+                    pulse_at(2, first_arrival);
+                    pulse_at(2, second);
+                    wait_until(second + resume_high + 40);
+                    resume = first_ordinary_pick(2, first_arrival + LEFTOVER_CYCLES);
+                    check(resume - second == resume_high, "pause restart",
+                          $sformatf("link 2: second pulse %0d cycles after the first, ordinary picks resumed %0d cycles after the second, %0d after a single pulse",
+                                    offsets[i], resume - second, resume_high));
+                    wait_cycles(150);
+                end
+            end
+
+            // An expedited cell between its pick and its start stops the ordinary picks as a pause does,
+            // alone, as one of two, and after the 96 cycles of a pause have run out. They resume once it
+            // has started, within a few cycles of the time a start that frees link room takes.
+            begin
+                automatic integer e = queue_of(2, 1, 5), f = queue_of(2, 3, 1);
+                automatic integer expedited_pick, started, first, arrival;
+                expedite_stop[2] = 1;
+                request_expedited(e, 1, 2);
+                wait_picked(e, "pause expedited", "an ordinary queue of its link busy");
+                expedited_pick = last_pick[e];
+                wait_cycles(200);
+                check(ordinary_picks_between(2, expedited_pick + LEFTOVER_CYCLES + 1, cycle) == 0, "pause in flight",
+                      "link 2: ordinary picks while its only expedited cell waited to start");
+                release_expedited(2, started);
+                wait_cycles(60);
+                first = first_ordinary_pick(2, started);
+                check(first > started && first - started <= room_high + LATENCY, "pause in flight resume",
+                      $sformatf("link 2: first ordinary pick %0d cycles after its expedited cell started, a start that frees room takes %0d", first - started, room_high));
+
+                request_expedited(e, 1, 2);
+                wait_picked(e, "pause expedited", "an ordinary queue of its link busy");
+                request_expedited(f, 1, 2);
+                wait_picked(f, "pause expedited", "an ordinary queue of its link busy");
+                expedited_pick = last_pick[e];
+                wait_cycles(100);
+                release_expedited(2, started);
+                wait_cycles(150);
+                check(ordinary_picks_between(2, expedited_pick + LEFTOVER_CYCLES + 1, cycle) == 0, "pause in flight",
+                      "link 2: ordinary picks with one of its two expedited cells started");
+                release_expedited(2, started);
+                wait_cycles(60);
+                first = first_ordinary_pick(2, started);
+                check(first > started && first - started <= room_high + LATENCY, "pause in flight resume",
+                      $sformatf("link 2: first ordinary pick %0d cycles after the second expedited cell started", first - started));
+
+                arrival = cycle + 2;
+                pulse_at(2, arrival);
+                wait_cycles(4);
+                request_expedited(e, 1, 2);
+                wait_picked(e, "pause expedited", "its link paused");
+                wait_until(arrival + pause_resume + 100);
+                check(ordinary_picks_between(2, arrival + LEFTOVER_CYCLES + 1, cycle) == 0, "pause in flight",
+                      "link 2: ordinary picks after the 96 cycles of a pause with an expedited cell waiting to start");
+                note("pause held by an expedited cell in flight");
+                release_expedited(2, started);
+                wait_cycles(60);
+                first = first_ordinary_pick(2, started);
+                check(first > started && first - started <= room_high + LATENCY, "pause in flight resume",
+                      $sformatf("link 2: first ordinary pick %0d cycles after its expedited cell started, after a pause", first - started));
+                expedite_stop[2] = 0;
+            end
+
+            // Link 1 keeps picking while link 2 is paused, and link 2's expedited cells are picked. Then
+            // pulses on links 0 and 2 in one cycle pause both.
+            begin
+                automatic integer other = queue_of(1, 0, 3), e = queue_of(2, 2, 6), third = queue_of(0, 1, 2);
+                automatic integer arrival, earlier, during;
+                cells[other] = 100000;
+                wait_cycles(300);
+                arrival = cycle + 2;
+                pulse_at(2, arrival);
+                wait_cycles(4);
+                request_expedited(e, 2, 2);
+                wait_picked(e, "pause expedited", "its link paused");
+                check(last_pick[e] - arrival < PAUSE, "coverage", "link 2: the expedited cell was not picked inside the pause");
+                wait_until(arrival + pause_resume + 60);
+                earlier = ordinary_picks_between(1, arrival - PAUSE, arrival - 1);
+                during = ordinary_picks_between(1, arrival, arrival + PAUSE - 1);
+                check(during >= earlier - 1 && during >= 3, "pause other links",
+                      $sformatf("link 1: %0d ordinary picks in the 96 cycles of link 2's pause, %0d in the 96 before", during, earlier));
+                stop_queue(other);
+                cells[third] = 100000;
+                wait_cycles(300);
+                arrival = cycle + 2;
+                pulse_at(2, arrival);
+                pulse_at(0, arrival);
+                wait_until(arrival + pause_resume + 40);
+                for (integer n = 0; n < 4; n += 2) begin
+                    automatic integer resume = first_ordinary_pick(n, arrival + LEFTOVER_CYCLES);
+                    check(resume >= arrival + pause_resume && resume <= arrival + pause_resume + CANDIDATE_WAIT + 1, "pause",
+                          $sformatf("link %0d: pulses on links 0 and 2 in one cycle, ordinary picks resumed %0d cycles after them", n, resume - arrival));
+                end
+                stop_queue(third);
+            end
+            stop_queue(q);
+            messages_on = 1;
+            wait_drain(4000, "after the pause cases");
         end
 
         // Random traffic with disruptions
@@ -1616,6 +1923,58 @@ module tb_scheduler_spec;
             note("runs of fanout-one copies");
         end
 
+        // Random traffic with pauses: a pulse comes with every fanout-one copy, and random pulses stand
+        // for fanout-one copies that are not expedited and for single copies that waited in the splitter
+        begin
+            random_cells = 1;
+            pick_ready_mode = 1;
+            random_pulses = 1;
+            pulse_with_expedited = 1;
+            fanout_one_percent = 30;
+            for (integer t = 0; t < random_cycles / 2; t += 500) begin
+                for (integer q = 0; q < 128; q++) if ($urandom_range(3, 0) == 0) window[q] = $urandom_range(8, 0);
+                pulse_per_mille = $urandom_range(12, 0);
+                case ($urandom_range(19, 0))
+                    0: begin automatic integer n = $urandom_range(3, 0); link_down_request[n] = 1; wait_cycles($urandom_range(400, 20)); link_down_request[n] = 0; end
+                    1: begin hold_all_request = 1; wait_cycles($urandom_range(200, 10)); hold_all_request = 0; end
+                    2: begin reset = 1; wait_cycles(5); reset = 0; end
+                    default: ;
+                endcase
+                wait_cycles(500);
+            end
+            random_cells = 0;
+            random_pulses = 0;
+            pulse_with_expedited = 0;
+            pick_ready_mode = 0;
+            open_credit(2000);
+            wait_drain(40000, "random traffic with pauses");
+            note("random traffic with pauses");
+        end
+
+        // Runs of fanout-one copies with their pulses: the links are paused most of the time, and the
+        // ordinary cells among the runs must still get out
+        begin
+            pick_ready_mode = 1;
+            open_credit(64);
+            random_pulses = 1;
+            pulse_per_mille = 2;
+            for (integer t = 0; t < random_cycles / 2; t++) begin
+                if ($urandom_range(5, 0) == 0) begin
+                    automatic integer q = $urandom_range(127, 0);
+                    if (cells[q] == 0 && !loading(q) && queue_credit_ok[q] && $urandom_range(9, 0) < 8) begin
+                        request_expedited(q, $urandom_range(3, 1), $urandom_range(24, 1));
+                        pulse_at(link_of(q), cycle + 1);
+                    end else if (!loading(q) && cells[q] < 6)
+                        cells[q] += $urandom_range(2, 1);
+                end
+                @(negedge clock);
+            end
+            random_pulses = 0;
+            pick_ready_mode = 0;
+            wait_drain(20000, "runs of fanout-one copies with pauses");
+            note("runs of fanout-one copies with pauses");
+        end
+
         for (integer n = 0; n < 4; n++)
             check(events_on_link[n] == picks_on_link[n], "events",
                   $sformatf("link %0d: %0d pick events for %0d picks", n, events_on_link[n], picks_on_link[n]));
@@ -1634,7 +1993,10 @@ module tb_scheduler_spec;
                 "ordinary cell behind a run", "runs of fanout-one copies", "weighted round robin measured", "hold_all",
                 "core reset with cells in flight", "credit edges", "expedited head waits for credit", "message and pick of one queue in one cycle",
                 "starvation resynchronization", "queue clear with one cell in flight", "link reset with cells in flight", "hold and release in one cycle",
-                "message just after a new hold", "candidate left at the start of a hold", "credit-link loss"};
+                "message just after a new hold", "candidate left at the start of a hold", "credit-link loss",
+                "ordinary candidate left at a pulse", "ordinary pick just after a pause", "pulse during a pause",
+                "pulses on two links in one cycle", "expedited pick during a pause", "pause held by an expedited cell in flight",
+                "random traffic with pauses", "runs of fanout-one copies with pauses"};
             foreach (required[i]) check(note_count.exists(required[i]), "coverage", $sformatf("never reached: %s", required[i]));
         end
 
