@@ -111,7 +111,30 @@ module tb_group_splitter;
         end
     end
 
+    // commits taken and the pulses of fanout_one_link, by the cycle in which they were sampled
+    logic [12:0] log_commit_descriptor [$];
+    integer      log_commit_cycle [$];
+    logic [3:0]  log_pulse_bits [$];
+    integer      log_pulse_cycle [$];
+    integer      pulses_in_reset = 0;
+    always @(posedge clock) begin
+        if (commit_valid && commit_ready) begin
+            log_commit_descriptor.push_back(commit_descriptor);
+            log_commit_cycle.push_back(cycle);
+        end
+        if (fanout_one_link != 0) begin
+            log_pulse_bits.push_back(fanout_one_link);
+            log_pulse_cycle.push_back(cycle);
+        end
+        if (reset && fanout_one_link != 0)
+            pulses_in_reset++;
+    end
+
     task automatic clear_log;
+        log_commit_descriptor = {};
+        log_commit_cycle = {};
+        log_pulse_bits = {};
+        log_pulse_cycle = {};
         log_enqueue_descriptor = {};
         log_enqueue_queue = {};
         log_enqueue_cycle = {};
@@ -165,6 +188,87 @@ module tb_group_splitter;
                 return index;
         return -1;
     endfunction
+
+    function automatic integer commit_cycle(input [12:0] descriptor);
+        foreach (log_commit_descriptor[index])
+            if (log_commit_descriptor[index] == descriptor)
+                return log_commit_cycle[index];
+        return -1000;
+    endfunction
+
+    function automatic integer enqueue_cycle(input [12:0] descriptor);
+        integer index;
+        index = first_enqueue(descriptor);
+        return index < 0 ? -1000 : log_enqueue_cycle[index];
+    endfunction
+
+    // The pulses of a case against its fanout-one packets. A packet that passes pulses its destination's
+    // link 6 cycles after its commit was taken, and a single copy that waited pulses it in the cycle of
+    // its enqueue or one of the two after. The documents leave open whether a passing copy's own enqueue
+    // pulses too, so we allow that and count it, and a passing copy that waits for the issue stage may
+    // hold its pulse until its enqueue. Every other pulse fails.
+    integer passer_enqueue_pulses = 0, waited_latency_low = 99, waited_latency_high = 0;
+    task automatic expect_pulses(input string name, input logic [12:0] descriptors[$], input integer destinations[$],
+                                 input logic waited[$]);
+        string seen = "", wanted = "";
+        logic  decided = 1, enqueued = 1, others = 0;
+        foreach (descriptors[index]) begin
+            integer commit_at, enqueue_at;
+            logic [3:0] link_bit;
+            logic found;
+            commit_at = commit_cycle(descriptors[index]);
+            enqueue_at = enqueue_cycle(descriptors[index]);
+            link_bit = 4'(1 << (destinations[index] % 4));
+            wanted = {wanted, $sformatf(" %0d:%b%s", descriptors[index], link_bit, waited[index] ? " waited" : "")};
+            found = 0;
+            foreach (log_pulse_cycle[pulse])
+                if (log_pulse_bits[pulse] == link_bit && (waited[index]
+                        ? log_pulse_cycle[pulse] >= enqueue_at && log_pulse_cycle[pulse] <= enqueue_at + 2
+                        : log_pulse_cycle[pulse] == commit_at + 6)) begin
+                    found = 1;
+                    if (waited[index] && log_pulse_cycle[pulse] - enqueue_at < waited_latency_low)
+                        waited_latency_low = log_pulse_cycle[pulse] - enqueue_at;
+                    if (waited[index] && log_pulse_cycle[pulse] - enqueue_at > waited_latency_high)
+                        waited_latency_high = log_pulse_cycle[pulse] - enqueue_at;
+                end
+            if (waited[index]) enqueued = enqueued && found;
+            else decided = decided && found;
+        end
+        foreach (log_pulse_cycle[pulse]) begin
+            logic explained;
+            integer at;
+            explained = 0;
+            at = log_pulse_cycle[pulse];
+            foreach (descriptors[index]) begin
+                integer commit_at, enqueue_at;
+                commit_at = commit_cycle(descriptors[index]);
+                enqueue_at = enqueue_cycle(descriptors[index]);
+                if (log_pulse_bits[pulse] == 4'(1 << (destinations[index] % 4))) begin
+                    if (at >= enqueue_at && at <= enqueue_at + 2) begin
+                        if (!waited[index] && !explained) passer_enqueue_pulses++;
+                        explained = 1;
+                    end
+                    if (!waited[index] && (at == commit_at + 6 || (enqueue_at > commit_at + 7 && at > commit_at + 6 && at < enqueue_at)))
+                        explained = 1;
+                end
+            end
+            others = others || !explained;
+            seen = {seen, $sformatf(" %b at %0d", log_pulse_bits[pulse], at)};
+        end
+        if (!decided || !enqueued || others) begin
+            foreach (log_commit_descriptor[index])
+                seen = {seen, $sformatf(", commit %0d at %0d", log_commit_descriptor[index], log_commit_cycle[index])};
+            foreach (descriptors[index])
+                seen = {seen, $sformatf(", enqueue %0d at %0d", descriptors[index], enqueue_cycle(descriptors[index]))};
+        end
+        if (descriptors.size() != 0) begin
+            check($sformatf("%s: pulse 6 cycles after each passing packet's commit (pulses%s; expected%s)", name, seen, wanted),
+                  decided);
+            check($sformatf("%s: pulse at the enqueue of each copy that waited (pulses%s; expected%s)", name, seen, wanted),
+                  enqueued);
+        end
+        check($sformatf("%s: no other pulse (pulses%s; expected%s)", name, seen, wanted), !others);
+    endtask
 
     // count requests of one descriptor: "i<value>" or "s<value>", in order
     function automatic string counts_of(input [12:0] descriptor);
@@ -402,6 +506,7 @@ module tb_group_splitter;
             repeat (40) @(posedge clock);
             alone = log_enqueue_cycle[0] - accepted;
             check($sformatf("fanout one alone: enqueued %0d cycles after its commit", alone), alone <= 10);
+            expect_pulses("fanout one alone", '{13'd30}, '{8}, '{1'b0});
             clear_log();
             commit_now(13'd31, 12'd3, 2'd1, first);
             commit_now(13'd32, 12'd8, 2'd2, accepted);
@@ -429,6 +534,7 @@ module tb_group_splitter;
                         quiet = 0;
                 check("the packet being split pauses from the passer's INIT to its enqueue", quiet);
             end
+            expect_pulses("fanout one passing a fanout-32 packet", '{13'd32}, '{8}, '{1'b0});
 
             // same class: the passer's queue (destination 8) must come after the big packet's copy there
             clear_log();
@@ -440,6 +546,7 @@ module tb_group_splitter;
                   second > 8 && log_enqueue_queue[8] == {5'd8, 2'd1} && log_enqueue_descriptor[8] == 13'd33);
             check("same-class order, counts", counts_of(13'd33) == " i32" && counts_of(13'd34) == " i1"
                   && enqueues_of(13'd33) == expected_enqueues(32'hFFFF_FFFF, 2'd1));
+            expect_pulses("fanout one waiting behind the packet being split", '{13'd34}, '{8}, '{1'b1});
 
             // a destination the big packet has already passed: straight through
             clear_log();
@@ -450,6 +557,7 @@ module tb_group_splitter;
             check("a queue already served does not hold the passer back",
                   first_enqueue(13'd36) < log_enqueue_descriptor.size() - 1
                   && log_enqueue_cycle[first_enqueue(13'd36)] - accepted <= alone);
+            expect_pulses("fanout one to a queue already served", '{13'd36}, '{0}, '{1'b0});
         end
 
         // backlog: one packet splitting, every place taken, the next refused whole and counted
@@ -495,6 +603,7 @@ module tb_group_splitter;
                   counts_of(13'd43) == " i1" && first_enqueue(13'd43) >= 0
                   && first_enqueue(13'd43) < first_enqueue(13'd41));
             check("no fanout-zero event for a backlog refusal", zero_events == zero_before);
+            expect_pulses("backlog", '{13'd43}, '{8}, '{1'b0});
             foreach (log_count_descriptor[index])
                 if (log_count_descriptor[index] == 13'd41 && !log_count_operation[index])
                     $display("fanout 32 with none refused: %0d cycles from its INIT to the next packet's",
@@ -523,6 +632,7 @@ module tb_group_splitter;
                       counts_of(13'd51) == ((passer_index + 1) % 4 == 0 ? " i1 s1" : " i1")
                       && counts_of(13'd50) == $sformatf(" i32 s%0d", refused_big));
             end
+            expect_pulses("passer refused by the queue manager", '{13'd51}, '{8}, '{1'b0});
         end
 
 
@@ -540,6 +650,7 @@ module tb_group_splitter;
             wait_pass = 0;
             repeat (60) @(posedge clock);
             wait_pass = log_enqueue_cycle[first_enqueue(13'd62)] - offered;
+            expect_pulses("passer right behind a passer", '{13'd61, 13'd62}, '{0, 8}, '{1'b0, 1'b0});
             clear_log();
             commit_now(13'd63, 12'd3, 2'd0, accepted);
             repeat (3) @(posedge clock);
@@ -547,6 +658,7 @@ module tb_group_splitter;
             commit_now(13'd65, 12'd8, 2'd2, accepted);
             repeat (60) @(posedge clock);
             wait_zero = log_enqueue_cycle[first_enqueue(13'd65)] - offered;
+            expect_pulses("passer right behind a fanout-zero packet", '{13'd65}, '{8}, '{1'b0});
             clear_log();
             commit_now(13'd66, 12'd3, 2'd0, accepted);
             repeat (3) @(posedge clock);
@@ -554,6 +666,7 @@ module tb_group_splitter;
             commit_now(13'd68, 12'd8, 2'd2, accepted);
             repeat (60) @(posedge clock);
             wait_next = log_enqueue_cycle[first_enqueue(13'd68)] - offered;
+            expect_pulses("passer right behind a packet sent to wait", '{13'd68}, '{8}, '{1'b0});
             clear_log();
             enqueue_ready = 0;
             commit_now(13'd69, 12'd3, 2'd0, accepted);
@@ -569,6 +682,7 @@ module tb_group_splitter;
             commit_now(13'd72, 12'd8, 2'd2, accepted);
             repeat (200 + 40 * WAITING) @(posedge clock);
             wait_refuse = log_enqueue_cycle[first_enqueue(13'd72)] - offered;
+            expect_pulses("passer right behind a refused packet", '{13'd72}, '{8}, '{1'b0});
             $display("fanout one offered behind a passer %0d, a fanout-zero packet %0d, a packet sent to wait %0d, a refused packet %0d cycles",
                      wait_pass, wait_zero, wait_next, wait_refuse);
             check("a passing copy offered right behind another packet waits at most 16 cycles",
@@ -605,6 +719,8 @@ module tb_group_splitter;
                     refused_count++;
             check("back-to-back passers: a SUBTRACT for each refused one, the big packet's own",
                   ok && counts_of(13'd80) == $sformatf(" i32 s%0d", refused_count));
+            expect_pulses("back-to-back passers", '{13'd81, 13'd82, 13'd83, 13'd84}, '{8, 0, 4, 5},
+                          '{1'b0, 1'b0, 1'b0, 1'b0});
         end
 
 
@@ -624,6 +740,37 @@ module tb_group_splitter;
             check("a copy for a queue a waiting packet holds goes behind that packet's copy",
                   ahead >= 0 && behind > ahead && counts_of(13'd92) == " i1"
                   && enqueues_of(13'd91) == expected_enqueues(32'hFFFF_FFFF, 2'd1));
+            expect_pulses("fanout one waiting behind a waiting packet", '{13'd92}, '{8}, '{1'b1});
+        end
+
+        // A pulse on every link, and none for a packet of fanout two, 16 or 32, an unprogrammed or
+        // cleared group or an entry with a double-bit error
+        begin
+            integer accepted;
+            integer destinations[$] = '{0, 5, 14, 31, 19, 8};
+            logic [11:0] silent[$] = '{12'd30, 12'd3, 12'd4, 12'd77, 12'd2, 12'd6};
+            string silent_names[$] = '{"fanout two", "fanout 32", "fanout 16", "unprogrammed group", "cleared group",
+                                       "double-bit error"};
+            write_group(12'd30, 32'h0000_0208);
+            foreach (destinations[index])
+                write_group(12'd40 + 12'(index), 32'd1 << destinations[index]);
+            repeat (10) @(posedge clock);
+            foreach (destinations[index]) begin
+                clear_log();
+                commit_now(13'd200 + 13'(index), 12'd40 + 12'(index), 2'(index % 4), accepted);
+                repeat (40) @(posedge clock);
+                expect_pulses($sformatf("fanout one to destination %0d", destinations[index]),
+                              '{13'd200 + 13'(index)}, '{destinations[index]}, '{1'b0});
+            end
+            foreach (silent[index]) begin
+                clear_log();
+                commit_now(13'd210 + 13'(index), silent[index], 2'(index % 4), accepted);
+                repeat (80) @(posedge clock);
+                expect_pulses(silent_names[index], '{}, '{}, '{});
+            end
+            check("no pulse in reset", pulses_in_reset == 0);
+            $display("fanout_one_link: a copy that waited pulses %0d to %0d cycles after its enqueue; %0d passing copies also pulsed at their enqueue",
+                     waited_latency_low, waited_latency_high, passer_enqueue_pulses);
         end
 
         $display("group_splitter: %0d passed, %0d failed", passed, failed);
