@@ -52,6 +52,11 @@ module tb_group_splitter;
     integer refuse_every = 0;
     integer enqueue_seen = 0;
 
+    // count port, stopped while count_stall is set
+    logic count_stall = 0;
+    always @(posedge clock)
+        count_ready <= !count_stall;
+
     // queue manager model: answers every enqueue answer_delay cycles later (3 unless a case sets it),
     // refusing every n-th
     integer     answer_delay = 3;
@@ -741,6 +746,48 @@ module tb_group_splitter;
                   ahead >= 0 && behind > ahead && counts_of(13'd92) == " i1"
                   && enqueues_of(13'd91) == expected_enqueues(32'hFFFF_FFFF, 2'd1));
             expect_pulses("fanout one waiting behind a waiting packet", '{13'd92}, '{8}, '{1'b1});
+        end
+
+        // Refused copies of a packet being split while the count port takes no request (the descriptor
+        // manager's free queue full) and holds a fanout-zero packet's INIT: the packet's SUBTRACT waits
+        // as well and goes ahead of the INIT of the packet waiting behind it
+        begin
+            integer accepted, refused_first, refused_second, subtract_at, init_at;
+            clear_log();
+            refuse_every = 3;
+            enqueue_seen = 0;
+            commit_now(13'd94, 12'd3, 2'd0, accepted);
+            commit_now(13'd95, 12'd4, 2'd1, accepted);
+            repeat (4) @(posedge clock);
+            @(negedge clock);
+            count_stall = 1;
+            commit_now(13'd96, 12'd77, 2'd2, accepted);
+            repeat (150) @(posedge clock);
+            @(negedge clock);
+            count_stall = 0;
+            repeat (300) @(posedge clock);
+            refuse_every = 0;
+            refused_first = 0;
+            refused_second = 0;
+            foreach (log_enqueue_descriptor[index])
+                if ((index + 1) % 3 == 0) begin
+                    if (log_enqueue_descriptor[index] == 13'd94) refused_first++;
+                    if (log_enqueue_descriptor[index] == 13'd95) refused_second++;
+                end
+            subtract_at = -1;
+            init_at = -1;
+            foreach (log_count_descriptor[index]) begin
+                if (log_count_descriptor[index] == 13'd94 && log_count_operation[index]) subtract_at = index;
+                if (log_count_descriptor[index] == 13'd95 && !log_count_operation[index]) init_at = index;
+            end
+            check($sformatf("refusals of a packet ending while the count port is stopped: counts%s,%s,%s",
+                            counts_of(13'd94), counts_of(13'd95), counts_of(13'd96)),
+                  counts_of(13'd94) == $sformatf(" i32 s%0d", refused_first)
+                  && counts_of(13'd95) == $sformatf(" i16 s%0d", refused_second)
+                  && counts_of(13'd96) == " i0" && subtract_at >= 0 && subtract_at < init_at
+                  && enqueues_of(13'd94) == expected_enqueues(32'hFFFF_FFFF, 2'd0)
+                  && enqueues_of(13'd95) == expected_enqueues(32'h5555_AAAA, 2'd1));
+            expect_pulses("refusals of a packet ending while the count port is stopped", '{}, '{}, '{});
         end
 
         // A pulse on every link, and none for a packet of fanout two, 16 or 32, an unprogrammed or
