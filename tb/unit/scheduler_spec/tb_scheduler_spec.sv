@@ -1793,7 +1793,7 @@ module tb_scheduler_spec;
             // has started, within a few cycles of the time a start that frees link room takes.
             begin
                 automatic integer e = queue_of(2, 1, 5), f = queue_of(2, 3, 1);
-                automatic integer expedited_pick, started, first, arrival;
+                automatic integer expedited_pick, started, first, arrival, slowest = 0;
                 expedite_stop[2] = 1;
                 request_expedited(e, 1, 2);
                 wait_picked(e, "pause expedited", "an ordinary queue of its link busy");
@@ -1806,6 +1806,7 @@ module tb_scheduler_spec;
                 first = first_ordinary_pick(2, started);
                 check(first > started && first - started <= room_high + LATENCY, "pause in flight resume",
                       $sformatf("link 2: first ordinary pick %0d cycles after its expedited cell started, a start that frees room takes %0d", first - started, room_high));
+                if (first - started > slowest) slowest = first - started;
 
                 request_expedited(e, 1, 2);
                 wait_picked(e, "pause expedited", "an ordinary queue of its link busy");
@@ -1822,6 +1823,7 @@ module tb_scheduler_spec;
                 first = first_ordinary_pick(2, started);
                 check(first > started && first - started <= room_high + LATENCY, "pause in flight resume",
                       $sformatf("link 2: first ordinary pick %0d cycles after the second expedited cell started", first - started));
+                if (first - started > slowest) slowest = first - started;
 
                 arrival = cycle + 2;
                 pulse_at(2, arrival);
@@ -1837,7 +1839,9 @@ module tb_scheduler_spec;
                 first = first_ordinary_pick(2, started);
                 check(first > started && first - started <= room_high + LATENCY, "pause in flight resume",
                       $sformatf("link 2: first ordinary pick %0d cycles after its expedited cell started, after a pause", first - started));
+                if (first - started > slowest) slowest = first - started;
                 expedite_stop[2] = 0;
+                $display("pause for expedited cells in flight: ordinary picks resumed at most %0d cycles after the last one started", slowest);
             end
 
             // Link 1 keeps picking while link 2 is paused, and link 2's expedited cells are picked. Then
@@ -1858,6 +1862,7 @@ module tb_scheduler_spec;
                 during = ordinary_picks_between(1, arrival, arrival + PAUSE - 1);
                 check(during >= earlier - 1 && during >= 3, "pause other links",
                       $sformatf("link 1: %0d ordinary picks in the 96 cycles of link 2's pause, %0d in the 96 before", during, earlier));
+                $display("pause beside a busy link: link 1 made %0d ordinary picks in the 96 cycles of link 2's pause, %0d in the 96 before", during, earlier);
                 stop_queue(other);
                 cells[third] = 100000;
                 wait_cycles(300);
