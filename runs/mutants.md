@@ -209,3 +209,38 @@ the whole table (`make mutants`, 8 jobs) on b33e952, every live row was caught: 
 transmitter and scheduler tests in 18 to 39 s, M044 by the SRAM controller test and M045 by the queue
 manager test (40 rows, 35 caught and 3 by time-out, two equivalent, 370 s). The release run of 3157c01
 passed the same table.
+
+## Rows from the units changed for the link pause
+
+The pause changed the scheduler and the group splitter. The whole table was first run unchanged on 32045e7
+(`run --jobs 4`) to look for rows whose lines the change removed. None was gone: 21 rows reported their line
+moved, the scheduler's M027, M038 and M042 among them, and every live row was caught (40 rows, 35 caught and 3
+by time-out, two equivalent, 697 s). One row was then drawn from each unit, `draw --seed 31231 --files
+rtl/core/scheduler.v` and `draw --seed 31232 --files rtl/core/group_splitter.v`, as M046 and M047. Neither
+falls on the pause's lines.
+
+The run on 7bae6ad caught M046 (the presented pick's queue and sequence loaded when no pick moves up) in the
+scheduler's test in 62 s, and missed M047:
+
+```
+M047 rtl/core/group_splitter.v:537 nba_zero [unit:group_splitter]: MISSED in 30 s
+mutants: 42 rows, 1 MISSED, 36 caught, 3 caught (time-out); 716 s with 4 jobs
+```
+
+M047 sends the main state to idle instead of to the wait for its SUBTRACT. A packet waiting behind then
+overwrites the SUBTRACT with its own INIT, unless the count port takes the SUBTRACT in the cycle it is set.
+In every case of the splitter's test the port was free at that point, so the fault never showed, but it is
+not equivalent: the descriptor of a packet with refused copies is never freed. The test now stops the count
+port for 150 cycles with a fanout-zero packet's INIT held in it while a fanout-32 packet with 10 refused
+copies ends and a fanout-16 packet waits (06384fc). The whole table was run again on 06384fc:
+
+```
+M046 rtl/core/scheduler.v:738 if_invert [unit:scheduler]: caught by tb/unit/scheduler/run.sh in 79 s
+M047 rtl/core/group_splitter.v:537 nba_zero [unit:group_splitter]: caught by tb/unit/group_splitter/run.sh in 39 s
+mutants: 42 rows, 37 caught, 3 caught (time-out); 743 s with 4 jobs
+mutants: every live row is caught
+```
+
+The rows map scheduler.v to the older scheduler test, which ties link_fanout_one low, so a later row drawn on
+the pause's lines would go unchecked by the test written from the documents. The faults planted by hand in
+the pause itself are in runs/link-pause-tests.md.
