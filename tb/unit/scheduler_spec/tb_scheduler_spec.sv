@@ -40,17 +40,21 @@ module tb_scheduler_spec;
     // cycles for any hold, and for hold_all, which they do not describe at all.
     localparam HOLD_LATENCY = 8;
 
-    // Link pause. We count from the cycle in which link_fanout_one is high, the one that ends at the edge
-    // where the unit samples it (cycle C). The link loads no ordinary candidate in cycles C to C + 95.
-    // The documents give no time from a load to the port, so the directed case finds it from the pulse
-    // itself: a pulse stops every pick due some number of cycles after C or later, and no ordinary pick
-    // may then come sooner than that after C + 96. Up to 4 cycles may pass after the 96 before the link
-    // can load a new candidate. A candidate loaded before C is still committed: the pick offered, the
-    // one behind it and the link's candidate, which leave within 9 cycles in which the port moves.
-    localparam PAUSE           = 96;
+    // Link pause. A decision on link_fanout_one stops the link's ordinary loads from its own cycle. An
+    // answer on link_fanout_one_answered ends the pause of one decision, and an answer that is also on
+    // link_fanout_one_expedited hands it to the link's next expedited pick, whose cell then holds it until
+    // it starts. PAUSE_LIMIT cycles after the link's last decision or expedited answer the counts are
+    // dropped, which we take to end the pause exactly as an answer in that cycle would. The documents give
+    // no time from a load to the port, and leave open whether the answer's own cycle is still paused, so
+    // the directed case measures both from the pulse and the answer themselves. A candidate loaded before
+    // the decision is still committed: the pick offered, the one behind it and the link's candidate, which
+    // leave within 9 cycles in which the port moves. Up to 4 cycles may pass after a pause before the link
+    // can load a new candidate.
+    localparam PAUSE_LIMIT     = 192;
     localparam LEFTOVER_PICKS  = 3;
     localparam LEFTOVER_CYCLES = 9;
     localparam CANDIDATE_WAIT  = 4;
+    localparam PENDING_MAX     = 6;
 
     reg clock = 0;
     always #5 clock = ~clock;
@@ -70,7 +74,7 @@ module tb_scheduler_spec;
     reg  [11:0]  credit_grant = 0, credit_received = 0;
     reg          credit_link_up = 1;
     reg  [3:0]   link_up = 4'hf;
-    reg  [3:0]   link_fanout_one = 0;
+    reg  [3:0]   link_fanout_one = 0, link_fanout_one_answered = 0, link_fanout_one_expedited = 0;
     reg  [7:0]   ordinary_started[4], expedite_started[4];
     reg  [3:0]   weight_class1 = 4, weight_class2 = 2, weight_class3 = 1;
     reg          hold_all = 0;
@@ -91,7 +95,8 @@ module tb_scheduler_spec;
         .credit_valid(credit_valid), .credit_queue(credit_queue), .credit_grant(credit_grant),
         .credit_received(credit_received), .credit_link_up(credit_link_up), .link_up(link_up),
         .link_ordinary_started(link_ordinary_started), .link_expedite_started(link_expedite_started),
-        .link_fanout_one(link_fanout_one),
+        .link_fanout_one(link_fanout_one), .link_fanout_one_answered(link_fanout_one_answered),
+        .link_fanout_one_expedited(link_fanout_one_expedited),
         .weight_class1(weight_class1), .weight_class2(weight_class2), .weight_class3(weight_class3),
         .hold_all(hold_all),
         .queue_credit_ok(queue_credit_ok), .queue_clear(queue_clear),
@@ -213,19 +218,27 @@ module tb_scheduler_spec;
     integer longest_hold_to_pick = 0;
     integer stalled_cycles = 0, stall_base[128];
 
-    // Pauses as the unit sees them: the last pulse of each link (its cycle, the cycles with the port
-    // moving so far, the ordinary picks since), pulses due on the input, and the earliest ordinary pick
-    // after a pulse, from its arrival (the 96 and the time from a load to the port once the directed
-    // case has measured it, one cycle until then)
-    integer pulse_cycle[4], pulse_active[4], pulse_leftovers[4];
+    // Pauses as the documents define them, per link: decisions not yet answered, expedited answers not
+    // yet followed by an expedited pick, and the cycle of the last decision or expedited answer. Each
+    // cycle keeps whether the link was paused after that cycle's inputs, where the pause it belonged to
+    // began, and the ordinary picks that left as candidates loaded before it. A pulse in the first
+    // cycle after the limit with counts still held is judged by its directed case only.
+    integer pending[4], coming[4], restart[4];
+    bit     expedited_pick_now[4];
+    bit     paused_at[4][256];
+    integer episode_at[4][256], episode_active[4][256], episode_leftovers[4][256];
+    integer pause_ended[4];
+    integer stale_until[4], dropped_at[4];
+    integer pause_boundary = 1;
     integer pulse_due[$], pulse_due_link[$];
-    integer pause_resume = PAUSE + 1;
+    integer answer_due[$], answer_due_link[$];
+    bit     answer_due_expedited[$];
     integer ordinary_pick_cycles[4][$];
     integer expedite_pick_active[int];
     integer last_ordinary_start[4];
     integer able_for[4];
     bit     random_pulses = 0, pulse_with_expedited = 0;
-    integer pulse_per_mille = 4;
+    integer pulse_per_mille = 4, late_percent = 10, never_percent = 0;
 
     // Counters against the event outputs
     integer picks_on_link[4], events_on_link[4], resync_events = 0;
@@ -303,7 +316,8 @@ module tb_scheduler_spec;
             take_barrier(q);
             if (slot_queue[n].size() == EXPEDITE_PLACES - 1) note("three expedited cells in flight");
             expedite_pick_active[pick_serial] = active_cycles;
-            if (pulse_cycle[n] >= reset_release && cycle - pulse_cycle[n] < PAUSE) note("expedited pick during a pause");
+            if (pending[n] != 0 || coming[n] != 0) note("expedited pick during a pause");
+            expedited_pick_now[n] = 1;
             note("expedited pick");
 
             // The oldest head goes first whenever it can be picked. An entry older than its queue's
@@ -368,19 +382,25 @@ module tb_scheduler_spec;
                   $sformatf("queue %0d: ordinary cell picked before its expedited first cell started", q));
             if (fifo_queue[n].size() == ROOM - 1) note("link room filled");
 
-            // link pause: only a candidate loaded before the last pulse, or before an expedited pick
-            // of the link whose cell has not started
+            // Link pause: a pick that the link loaded while paused is one whose load came no later than
+            // pause_boundary cycles before the port. Only candidates loaded before the pause began may
+            // still leave.
             ordinary_pick_cycles[n].push_back(cycle);
             if (ordinary_pick_cycles[n].size() > 256) void'(ordinary_pick_cycles[n].pop_front());
             able_for[n] = 0;
-            if (pulse_cycle[n] >= reset_release && cycle - pulse_cycle[n] < pause_resume) begin
-                pulse_leftovers[n]++;
-                check(active_cycles - pulse_active[n] <= LEFTOVER_CYCLES && pulse_leftovers[n] <= LEFTOVER_PICKS, "pause",
-                      $sformatf("link %0d: ordinary pick of queue %0d %0d cycles after a pulse (%0d with the port moving, pick %0d since the pulse)",
-                                n, q, cycle - pulse_cycle[n], active_cycles - pulse_active[n], pulse_leftovers[n]));
-                note("ordinary candidate left at a pulse");
-            end else if (pulse_cycle[n] >= reset_release && cycle - pulse_cycle[n] < pause_resume + 20)
-                note("ordinary pick just after a pause");
+            begin
+                automatic integer loaded = (cycle - pause_boundary) % 256;
+                if (cycle - pause_boundary > reset_release && paused_at[n][loaded]) begin
+                    automatic integer began = episode_at[n][loaded] % 256;
+                    episode_leftovers[n][began]++;
+                    check(active_cycles - episode_active[n][began] <= LEFTOVER_CYCLES && episode_leftovers[n][began] <= LEFTOVER_PICKS, "pause",
+                          $sformatf("link %0d: ordinary pick of queue %0d %0d cycles after a pause began at %0d (%0d with the port moving, pick %0d since; %0d decisions and %0d expedited answers open)",
+                                    n, q, cycle - episode_at[n][loaded], episode_at[n][loaded], active_cycles - episode_active[n][began],
+                                    episode_leftovers[n][began], pending[n], coming[n]));
+                    note("ordinary candidate left at a pulse");
+                end else if (cycle - pause_ended[n] < 20)
+                    note("ordinary pick just after a pause");
+            end
             begin
                 automatic integer in_flight = -1;
                 foreach (slot_serial[n][i])
@@ -560,23 +580,59 @@ module tb_scheduler_spec;
             active_cycle_at[active_cycles % 64] = cycle;
         end
 
-        // pulses the unit takes at this edge
-        if (!reset && link_fanout_one != 0) begin
-            if ($countones(link_fanout_one) > 1) note("pulses on two links in one cycle");
-            for (integer n = 0; n < 4; n++)
-                if (link_fanout_one[n]) begin
-                    if (cycle - pulse_cycle[n] < PAUSE) note("pulse during a pause");
-                    pulse_cycle[n] = cycle;
-                    pulse_active[n] = active_cycles;
-                    pulse_leftovers[n] = 0;
-                end
-        end
-
         // credit message, applied before a pick in the same cycle
         if (!reset && credit_valid) take_message(credit_queue, port_grant, port_received, hold_now[credit_queue]);
 
         // pick
         if (!reset && pick_valid && pick_ready) take_pick(pick_queue, pick_sequence, queue_expedite[pick_queue]);
+
+        // Pause model after this edge's decisions, answers and expedited picks. The limit drops the
+        // counts before this edge's inputs count, and an expedited pick takes an expedited answer of an
+        // earlier cycle. An expedited answer after the limit, with nothing left to pause, is taken as
+        // late and starts no pause, which the documents leave open.
+        if (!reset && $countones(link_fanout_one) > 1) note("pulses on two links in one cycle");
+        for (integer n = 0; n < 4; n++) begin
+            automatic bit was_paused = paused_at[n][(cycle + 255) % 256], now_paused;
+            if (reset) begin
+                pending[n] = 0;
+                coming[n] = 0;
+            end else begin
+                if (cycle - restart[n] >= PAUSE_LIMIT && pending[n] + coming[n] != 0) begin
+                    note("pause ended by the limit");
+                    pending[n] = 0;
+                    coming[n] = 0;
+                    dropped_at[n] = cycle;
+                end
+                if (expedited_pick_now[n] && coming[n] != 0) coming[n]--;
+                if (link_fanout_one_answered[n]) begin
+                    if (pending[n] != 0) pending[n]--;
+                    else note("answer with no decision open");
+                end
+                if (link_fanout_one_expedited[n]) begin
+                    if (cycle - restart[n] < PAUSE_LIMIT) begin
+                        coming[n]++;
+                        restart[n] = cycle;
+                        note("expedited answer");
+                    end else note("expedited answer after the limit");
+                end
+                if (link_fanout_one[n]) begin
+                    if (was_paused) note("pulse during a pause");
+                    if (pending[n] != 0) note("decisions overlapping");
+                    if (dropped_at[n] == cycle - 1) stale_until[n] = cycle + PAUSE_LIMIT + 2;
+                    pending[n]++;
+                    restart[n] = cycle;
+                end
+            end
+            expedited_pick_now[n] = 0;
+            now_paused = pending[n] != 0 || coming[n] != 0;
+            paused_at[n][cycle % 256] = now_paused;
+            if (now_paused && !was_paused) begin
+                episode_at[n][cycle % 256] = cycle;
+                episode_active[n][cycle % 256] = active_cycles;
+                episode_leftovers[n][cycle % 256] = 0;
+            end else episode_at[n][cycle % 256] = episode_at[n][(cycle + 255) % 256];
+            if (was_paused && !now_paused) pause_ended[n] = cycle;
+        end
 
         // event outputs
         for (integer n = 0; n < 4; n++) events_on_link[n] += event_pick[n];
@@ -756,10 +812,12 @@ module tb_scheduler_spec;
         end
 
         // A link with room, an ordinary queue it can pick, no expedited head and neither a pause nor an
-        // expedited cell in flight picks an ordinary cell within a window of cycles with the port ready
+        // expedited cell in flight picks an ordinary cell within a window of cycles with the port ready.
+        // The pause counts as over from the cycle after its answer or limit.
         for (integer n = 0; n < 4; n++) begin
             automatic bit able = !reset && !hold_all && credit_link_up && link_up[n] && fifo_queue[n].size() < ROOM &&
-                                 slot_queue[n].size() == 0 && cycle - pulse_cycle[n] >= pause_resume;
+                                 slot_queue[n].size() == 0 && !paused_at[n][cycle % 256] &&
+                                 !paused_at[n][(cycle + 255) % 256] && cycle >= stale_until[n];
             automatic bit ordinary_ready = 0;
             for (integer k = 0; k < 8; k++)
                 for (integer c = 0; c < 4; c++) begin
@@ -771,7 +829,7 @@ module tb_scheduler_spec;
             else if (pick_ready) able_for[n]++;
             if (able_for[n] == WINDOW)
                 check(0, "pause liveness", $sformatf("link %0d: no ordinary pick in %0d cycles with an ordinary queue eligible, room, no pause since cycle %0d and no expedited cell in flight",
-                                                     n, WINDOW, pulse_cycle[n]));
+                                                     n, WINDOW, pause_ended[n]));
         end
 
         // State outputs, judged when nothing has touched the queue for a few cycles. The unit may count
@@ -878,8 +936,8 @@ module tb_scheduler_spec;
             automatic integer q = active_queues[$urandom_range(active_queues.size() - 1, 0)];
             if (cells[q] < 40 && !loading(q)) begin
                 if (cells[q] == 0 && $urandom_range(99, 0) < fanout_one_percent && queue_credit_ok[q]) begin
-                    request_expedited(q, $urandom_range(cells_max, 1), $urandom_range(24, 1));
-                    if (pulse_with_expedited) pulse_at(link_of(q), cycle + 1);
+                    if (!pulse_with_expedited) request_expedited(q, $urandom_range(cells_max, 1), $urandom_range(24, 1));
+                    else if (decisions_open(link_of(q)) < PENDING_MAX) expedited_decision(q, $urandom_range(cells_max, 1));
                 end else cells[q] += $urandom_range(cells_max, 1);
             end
         end
@@ -888,18 +946,37 @@ module tb_scheduler_spec;
             queue_expedite[q] <= expedite_flag[q];
         end
 
-        // pulses for the next edge: those due then, and random ones
+        // decisions and answers for the next edge: those due then, and random decisions, most answered
+        // within 60 cycles, some after the limit and a few never
         begin
-            automatic logic [3:0] bits = 0;
+            automatic logic [3:0] bits = 0, answered = 0, expedited = 0;
             for (integer i = pulse_due.size() - 1; i >= 0; i--)
-                if (pulse_due[i] <= cycle + 1) begin
+                if (pulse_due[i] <= cycle + 1 || reset) begin
                     if (pulse_due[i] == cycle + 1) bits[pulse_due_link[i]] = 1;
                     pulse_due.delete(i);
                     pulse_due_link.delete(i);
                 end
+            for (integer i = answer_due.size() - 1; i >= 0; i--)
+                if (answer_due[i] <= cycle + 1 || reset) begin
+                    if (answer_due[i] == cycle + 1) begin
+                        answered[answer_due_link[i]] = 1;
+                        if (answer_due_expedited[i]) expedited[answer_due_link[i]] = 1;
+                    end
+                    answer_due.delete(i);
+                    answer_due_link.delete(i);
+                    answer_due_expedited.delete(i);
+                end
             if (random_pulses)
-                for (integer n = 0; n < 4; n++) if ($urandom_range(999, 0) < pulse_per_mille) bits[n] = 1;
+                for (integer n = 0; n < 4; n++)
+                    if ($urandom_range(999, 0) < pulse_per_mille && !bits[n] && decisions_open(n) < PENDING_MAX) begin
+                        automatic integer chance = $urandom_range(99, 0);
+                        bits[n] = 1;
+                        if (chance >= late_percent + never_percent) answer_at(n, cycle + 1 + $urandom_range(60, 6), 0);
+                        else if (chance >= never_percent) answer_at(n, cycle + 1 + $urandom_range(300, 200), 0);
+                    end
             link_fanout_one <= reset ? 4'd0 : bits;
+            link_fanout_one_answered <= reset ? 4'd0 : answered;
+            link_fanout_one_expedited <= reset ? 4'd0 : expedited;
         end
 
         pick_ready <= (pick_ready_mode == 0) ? 1 : (pick_ready_mode == 2) ? 0 : ($urandom_range(4, 0) != 0);
@@ -1079,6 +1156,28 @@ module tb_scheduler_spec;
         pulse_due_link.push_back(n);
     endfunction
 
+    // An answer on link n that the unit takes at the edge ending cycle `when`
+    function automatic void answer_at(input integer n, input integer when, input bit expedited);
+        answer_due.push_back(when);
+        answer_due_link.push_back(n);
+        answer_due_expedited.push_back(expedited);
+    endfunction
+
+    function automatic integer decisions_open(input integer n);
+        automatic integer count = pending[n];
+        foreach (pulse_due_link[i]) if (pulse_due_link[i] == n) count++;
+        return count;
+    endfunction
+
+    // A fanout-one copy as the engine passes it: the decision next cycle, the expedited answer 6 to 30
+    // cycles later, and the copy loaded as an expedited head after that
+    task automatic expedited_decision(input integer q, input integer count);
+        automatic integer answer = $urandom_range(30, 6);
+        pulse_at(link_of(q), cycle + 1);
+        answer_at(link_of(q), cycle + 1 + answer, 1);
+        request_expedited(q, count, answer + $urandom_range(24, 1));
+    endtask
+
     function automatic integer ordinary_picks_between(input integer n, input integer first, input integer last);
         automatic integer count = 0;
         foreach (ordinary_pick_cycles[n][i])
@@ -1099,6 +1198,14 @@ module tb_scheduler_spec;
 
     task automatic wait_until(input integer when);
         while (cycle <= when) @(negedge clock);
+    endtask
+
+    // Waits for the next pick of q on an otherwise idle link, and gives the cycle at which a decision
+    // stops the pick due after it, lead cycles early
+    task automatic next_stopped(input integer q, input integer lead, output integer arrival);
+        automatic integer sent_then = sent[q];
+        while (sent[q] == sent_then) @(negedge clock);
+        arrival = last_pick[q] + SLOT - pause_boundary - lead;
     endtask
 
     // Let one expedited cell of link n start, then hold the link's expedited cells again
@@ -1132,7 +1239,9 @@ module tb_scheduler_spec;
             next_slot[n] = $urandom_range(SLOT - 1, 0); wire_queue[n] = -1; wire_lost[n] = 0;
             last_change[n] = 0; drained_at[n] = -1; link_down_request[n] = 0; link_up_before[n] = 1;
             picks_on_link[n] = 0; events_on_link[n] = 0;
-            pulse_cycle[n] = -100000; pulse_active[n] = 0; pulse_leftovers[n] = 0; last_ordinary_start[n] = -1000; able_for[n] = 0;
+            pending[n] = 0; coming[n] = 0; restart[n] = -100000; expedited_pick_now[n] = 0; pause_ended[n] = -1000;
+            stale_until[n] = -1; dropped_at[n] = -1000; last_ordinary_start[n] = -1000; able_for[n] = 0;
+            for (integer i = 0; i < 256; i++) begin paused_at[n][i] = 0; episode_at[n][i] = 0; episode_active[n][i] = 0; episode_leftovers[n][i] = 0; end
             place_free_since[n] = 0; start_budget[n] = -1; ordinary_stop[n] = 0; expedite_stop[n] = 0; start_log_on[n] = 0;
             for (integer e = 0; e < 4; e++) begin entry_serial[n][e] = -1; entry_value[n][e] = 0; entry_wrong[n][e] = 0; end
             for (integer i = 0; i < 256; i++) ring_queue[n][i] = -1;
@@ -1712,20 +1821,20 @@ module tb_scheduler_spec;
             note("ordinary cell behind a run");
         end
 
-        // Link pause: a pulse on link 2 while one queue keeps it busy, at every phase of its slot. The
-        // other links are idle and no credit message arrives, so the link picks on a fixed grid and
-        // the pick due next shows how far ahead of the port a pulse stops a load. A load in the cycle
-        // after the 96 reaches the port that many cycles later at the earliest, and up to 4 cycles more
-        // may pass before the link can load a new candidate.
+        // Link pause: decisions on link 2 while one queue keeps it busy. The other links are idle and no
+        // credit message arrives, so the link picks on a fixed grid, one pick at each start. First a
+        // decision with no answer at every phase of the slot: the pick due next shows how far ahead of
+        // the port a decision stops a load, and the first pick after the limit gives the limit's figure.
         wait_drain(4000, "before the pause cases");
         open_credit(2000);
         wait_cycles(2000);
         messages_on = 0;
         begin
             automatic integer q = queue_of(2, 0, 3);
-            automatic integer passed_latest = -1000, stopped_first = 1000, resume_low = 1 << 30, resume_high = 0;
-            automatic integer leftover_most = 0, room_low = 1 << 30, room_high = 0, boundary;
-            automatic integer trial_arrival[$], trial_resume[$];
+            automatic integer passed_latest = -1000, stopped_first = 1000, limit_low = 1 << 30, limit_high = 0;
+            automatic integer leftover_most = 0, room_low = 1 << 30, room_high = 0, boundary, limit_resume;
+            automatic integer answer_gap = -1, gap_low = 1 << 30, gap_high = 0;
+            automatic integer trial_resume[$];
             cells[q] = 100000;
             wait_cycles(300);
             for (integer phase = 0; phase < SLOT + 4; phase++) begin
@@ -1736,64 +1845,152 @@ module tb_scheduler_spec;
                 arrival = last_pick[q] + 2 + phase;
                 due = last_pick[q] + SLOT;
                 pulse_at(2, arrival);
-                wait_until(arrival + PAUSE + 60);
+                wait_until(arrival + PAUSE_LIMIT + 60);
                 resume = first_ordinary_pick(2, arrival + LEFTOVER_CYCLES);
                 leftovers = ordinary_picks_between(2, arrival, arrival + LEFTOVER_CYCLES);
-                check(pulse_cycle[2] == arrival && resume > 0, "pause",
-                      $sformatf("link 2: pulse due at %0d, taken at %0d, first ordinary pick after it at %0d", arrival, pulse_cycle[2], resume));
+                check(resume > 0, "pause", $sformatf("link 2: no ordinary pick after a decision at %0d", arrival));
                 check(leftovers <= LEFTOVER_PICKS && last_ordinary_pick(2, resume) - arrival <= LEFTOVER_CYCLES, "pause",
-                      $sformatf("link 2: %0d ordinary picks after a pulse, the last %0d cycles after it", leftovers, last_ordinary_pick(2, resume) - arrival));
+                      $sformatf("link 2: %0d ordinary picks after a decision, the last %0d cycles after it", leftovers, last_ordinary_pick(2, resume) - arrival));
                 if (due >= arrival) begin
                     if (ordinary_picks_between(2, due, due) != 0) begin
                         if (due - arrival > passed_latest) passed_latest = due - arrival;
                     end else if (due - arrival < stopped_first) stopped_first = due - arrival;
                 end
-                trial_arrival.push_back(arrival);
-                trial_resume.push_back(resume);
+                trial_resume.push_back(resume - arrival);
                 if (leftovers > leftover_most) leftover_most = leftovers;
                 wait_cycles(150);
             end
 
-            // the load boundary, then every resume against it
+            // the load boundary, then the limit at every phase against it
             boundary = stopped_first;
             check(stopped_first == passed_latest + 1 && boundary >= 1, "pause",
-                  $sformatf("link 2: picks due up to %0d cycles after a pulse left, and from %0d cycles on were stopped", passed_latest, stopped_first));
-            foreach (trial_arrival[i]) begin
-                automatic integer resume = trial_resume[i] - trial_arrival[i];
-                check(resume >= PAUSE + boundary && resume <= PAUSE + boundary + CANDIDATE_WAIT, "pause length",
-                      $sformatf("link 2: first ordinary pick %0d cycles after the pulse, %0d to %0d expected (a pulse stops picks due %0d cycles after it)",
-                                resume, PAUSE + boundary, PAUSE + boundary + CANDIDATE_WAIT, boundary));
-                if (resume < resume_low) resume_low = resume;
-                if (resume > resume_high) resume_high = resume;
+                  $sformatf("link 2: picks due up to %0d cycles after a decision left, and from %0d cycles on were stopped", passed_latest, stopped_first));
+            foreach (trial_resume[i]) begin
+                check(trial_resume[i] >= PAUSE_LIMIT + boundary && trial_resume[i] <= PAUSE_LIMIT + boundary + 1 + CANDIDATE_WAIT, "pause limit",
+                      $sformatf("link 2: first ordinary pick %0d cycles after a decision with no answer, %0d to %0d expected (a decision stops picks due %0d cycles after it)",
+                                trial_resume[i], PAUSE_LIMIT + boundary, PAUSE_LIMIT + boundary + 1 + CANDIDATE_WAIT, boundary));
+                if (trial_resume[i] < limit_low) limit_low = trial_resume[i];
+                if (trial_resume[i] > limit_high) limit_high = trial_resume[i];
             end
-            check(resume_low == resume_high, "pause resume",
-                  $sformatf("link 2: first ordinary pick %0d to %0d cycles after the pulse, depending on its phase", resume_low, resume_high));
-            $display("pause on an idle link: a pulse stops picks due %0d cycles after it or later, up to %0d picks left; the first pick after the pause %0d to %0d cycles after the pulse; picks %0d to %0d cycles after a start that frees room",
-                     boundary, leftover_most, resume_low, resume_high, room_low, room_high);
-            if (boundary >= 1) pause_resume = PAUSE + boundary;
+            check(limit_low == limit_high, "pause resume",
+                  $sformatf("link 2: first ordinary pick %0d to %0d cycles after a decision with no answer, depending on its phase", limit_low, limit_high));
+            limit_resume = limit_high;
+            if (boundary >= 1) pause_boundary = boundary;
 
-            // a second pulse restarts the 96 cycles, in the first and last cycles of the pause and just after it
+            // An answer ends the pause. The decision comes just in time to stop the pick due next, and the
+            // first pick after the answer must come a fixed time after it, whenever it comes. An answer
+            // 192 cycles after the decision or later leaves the pause to the limit, which ends it exactly
+            // where an answer in its 192nd cycle would.
             begin
-                automatic integer offsets[$] = '{1, 50, 95, 96};
+                automatic integer offsets[$] = '{6, 6, 6, 6, 6, 12, 12, 40, 100, 150, 191, 192, 193};
+                automatic integer leads[$]   = '{0, 1, 2, 3, 4, 0, 3, 0, 0, 5, 0, 0, 0};
                 foreach (offsets[i]) begin
-                    automatic integer first_arrival = cycle + 2, second = cycle + 2 + offsets[i], resume;
-                    pulse_at(2, first_arrival);
-                    pulse_at(2, second);
-                    wait_until(second + resume_high + 40);
-                    resume = first_ordinary_pick(2, first_arrival + LEFTOVER_CYCLES);
-                    check(resume - second == resume_high, "pause restart",
-                          $sformatf("link 2: second pulse %0d cycles after the first, ordinary picks resumed %0d cycles after the second, %0d after a single pulse",
-                                    offsets[i], resume - second, resume_high));
+                    automatic integer arrival, resume;
+                    next_stopped(q, leads[i], arrival);
+                    pulse_at(2, arrival);
+                    answer_at(2, arrival + offsets[i], 0);
+                    wait_until(arrival + (offsets[i] > PAUSE_LIMIT ? offsets[i] : PAUSE_LIMIT) + 60);
+                    resume = first_ordinary_pick(2, arrival) - arrival;
+                    if (offsets[i] < PAUSE_LIMIT) begin
+                        if (answer_gap < 0) answer_gap = resume - offsets[i];
+                        check(resume - offsets[i] == answer_gap, "pause answer",
+                              $sformatf("link 2: answer %0d cycles after the decision, first ordinary pick %0d cycles after the answer, %0d after the first answer",
+                                        offsets[i], resume - offsets[i], answer_gap));
+                        if (resume - offsets[i] < gap_low) gap_low = resume - offsets[i];
+                        if (resume - offsets[i] > gap_high) gap_high = resume - offsets[i];
+                        note("answer ended a pause");
+                    end else
+                        check(resume == limit_resume, "pause limit",
+                              $sformatf("link 2: answer %0d cycles after the decision, first ordinary pick %0d cycles after the decision, %0d with no answer",
+                                        offsets[i], resume, limit_resume));
+                    wait_cycles(150);
+                end
+                check(answer_gap >= boundary && answer_gap <= boundary + 1 + CANDIDATE_WAIT, "pause answer",
+                      $sformatf("link 2: first ordinary pick %0d cycles after an answer, %0d to %0d expected", answer_gap, boundary, boundary + 1 + CANDIDATE_WAIT));
+                check(limit_resume == PAUSE_LIMIT + answer_gap, "pause limit",
+                      $sformatf("link 2: with no answer the first ordinary pick came %0d cycles after the decision, an answer %0d cycles after it gives %0d",
+                                limit_resume, PAUSE_LIMIT, PAUSE_LIMIT + answer_gap));
+            end
+            $display("pause on an idle link: a decision stops picks due %0d cycles after it or later, up to %0d picks left; the first pick %0d to %0d cycles after an answer, %0d to %0d cycles after a decision with no answer; picks %0d to %0d cycles after a start that frees room",
+                     boundary, leftover_most, gap_low, gap_high, limit_low, limit_high, room_low, room_high);
+
+            // Decisions and answers of one link are counted. A second decision restarts the limit, in the
+            // first and last cycles of the pause, and one after the limit is ended by its own answer.
+            begin
+                automatic integer seconds[$] = '{3, 3, 20, 1, 100, 191, 192};
+                automatic integer answers[$] = '{10, 10, 20, -1, -1, -1, -1}, lasts[$] = '{-1, 40, 50, -1, -1, -1, -1};
+                foreach (seconds[i]) begin
+                    automatic integer arrival, resume, expected;
+                    next_stopped(q, 0, arrival);
+                    pulse_at(2, arrival);
+                    pulse_at(2, arrival + seconds[i]);
+                    if (answers[i] >= 0) answer_at(2, arrival + answers[i], 0);
+                    if (lasts[i] >= 0) answer_at(2, arrival + lasts[i], 0);
+                    expected = lasts[i] >= 0 ? lasts[i] + answer_gap : seconds[i] + limit_resume;
+                    wait_until(arrival + seconds[i] + PAUSE_LIMIT + 60);
+                    resume = first_ordinary_pick(2, arrival) - arrival;
+                    check(resume == expected, answers[i] < 0 ? "pause restart" : "pause overlap",
+                          $sformatf("link 2: decisions at 0 and %0d, answers at %0d and %0d: first ordinary pick at %0d, %0d expected",
+                                    seconds[i], answers[i], lasts[i], resume, expected));
+                    wait_cycles(150);
+                end
+            end
+            begin
+                automatic integer arrival, resume;
+                next_stopped(q, 0, arrival);
+                pulse_at(2, arrival);
+                pulse_at(2, arrival + 30);
+                pulse_at(2, arrival + 60);
+                answer_at(2, arrival + 36, 0);
+                answer_at(2, arrival + 66, 0);
+                answer_at(2, arrival + 120, 0);
+                wait_until(arrival + PAUSE_LIMIT + 60);
+                resume = first_ordinary_pick(2, arrival) - arrival;
+                check(resume == 120 + answer_gap, "pause overlap",
+                      $sformatf("link 2: three decisions answered 6 to 60 cycles later, the last answer at 120: first ordinary pick at %0d, %0d expected",
+                                resume, 120 + answer_gap));
+                wait_cycles(150);
+
+                // an answer after the limit with nothing open, then a new decision and its answer
+                next_stopped(q, 0, arrival);
+                pulse_at(2, arrival);
+                answer_at(2, arrival + PAUSE_LIMIT + 20, 0);
+                wait_until(arrival + PAUSE_LIMIT + 40);
+                next_stopped(q, 0, arrival);
+                pulse_at(2, arrival);
+                answer_at(2, arrival + 12, 0);
+                wait_until(arrival + PAUSE_LIMIT + 60);
+                resume = first_ordinary_pick(2, arrival) - arrival;
+                check(resume == 12 + answer_gap, "pause overlap",
+                      $sformatf("link 2: a decision after a late answer, answered 12 cycles later: first ordinary pick at %0d, %0d expected",
+                                resume, 12 + answer_gap));
+                wait_cycles(150);
+            end
+            begin
+                automatic integer seconds_after[$] = '{PAUSE_LIMIT + 1, PAUSE_LIMIT + 2};
+                foreach (seconds_after[i]) begin
+                    automatic integer arrival, answer, resume;
+                    next_stopped(q, 0, arrival);
+                    pulse_at(2, arrival);
+                    pulse_at(2, arrival + seconds_after[i]);
+                    answer = arrival + seconds_after[i] + 6;
+                    answer_at(2, answer, 0);
+                    wait_until(answer + PAUSE_LIMIT + 60);
+                    resume = first_ordinary_pick(2, answer) - answer;
+                    check(resume == answer_gap, seconds_after[i] == PAUSE_LIMIT + 1 ? "pause decision after the limit" : "pause overlap",
+                          $sformatf("link 2: a decision %0d cycles after one with no answer, answered 6 cycles later: first ordinary pick %0d cycles after that answer, %0d expected",
+                                    seconds_after[i], resume, answer_gap));
+                    note("decision just after the limit");
                     wait_cycles(150);
                 end
             end
 
             // An expedited cell between its pick and its start stops the ordinary picks as a pause does,
-            // alone, as one of two, and after the 96 cycles of a pause have run out. They resume once it
-            // has started, within a few cycles of the time a start that frees link room takes.
+            // alone and as one of two. They resume once it has started, within a few cycles of the time
+            // a start that frees link room takes.
             begin
                 automatic integer e = queue_of(2, 1, 5), f = queue_of(2, 3, 1);
-                automatic integer expedited_pick, started, first, arrival, slowest = 0;
+                automatic integer expedited_pick, started, first, arrival, slowest = 0, resume;
                 expedite_stop[2] = 1;
                 request_expedited(e, 1, 2);
                 wait_picked(e, "pause expedited", "an ordinary queue of its link busy");
@@ -1825,56 +2022,87 @@ module tb_scheduler_spec;
                       $sformatf("link 2: first ordinary pick %0d cycles after the second expedited cell started", first - started));
                 if (first - started > slowest) slowest = first - started;
 
-                arrival = cycle + 2;
+                // An expedited answer holds the pause until the link's expedited pick, 60 cycles later
+                // here, and its cell then holds it until it starts, long after the limit.
+                next_stopped(q, 0, arrival);
                 pulse_at(2, arrival);
-                wait_cycles(4);
-                request_expedited(e, 1, 2);
+                answer_at(2, arrival + 6, 1);
+                wait_until(arrival + 6);
+                request_expedited(e, 1, 60);
                 wait_picked(e, "pause expedited", "its link paused");
-                wait_until(arrival + pause_resume + 100);
+                check(ordinary_picks_between(2, arrival + LEFTOVER_CYCLES + 1, cycle) == 0, "pause expedited answer",
+                      $sformatf("link 2: %0d ordinary picks between an expedited answer and the link's expedited pick %0d cycles after the decision",
+                                ordinary_picks_between(2, arrival + LEFTOVER_CYCLES + 1, cycle), last_pick[e] - arrival));
+                wait_until(arrival + 2 * PAUSE_LIMIT);
                 check(ordinary_picks_between(2, arrival + LEFTOVER_CYCLES + 1, cycle) == 0, "pause in flight",
-                      "link 2: ordinary picks after the 96 cycles of a pause with an expedited cell waiting to start");
+                      "link 2: ordinary picks after the limit with the expedited cell of an expedited answer waiting to start");
                 note("pause held by an expedited cell in flight");
                 release_expedited(2, started);
                 wait_cycles(60);
                 first = first_ordinary_pick(2, started);
                 check(first > started && first - started <= room_high + LATENCY, "pause in flight resume",
-                      $sformatf("link 2: first ordinary pick %0d cycles after its expedited cell started, after a pause", first - started));
+                      $sformatf("link 2: first ordinary pick %0d cycles after its expedited cell started, after an expedited answer", first - started));
                 if (first - started > slowest) slowest = first - started;
                 expedite_stop[2] = 0;
                 $display("pause for expedited cells in flight: ordinary picks resumed at most %0d cycles after the last one started", slowest);
+                wait_cycles(150);
+
+                // An expedited answer with no pick restarts the limit
+                next_stopped(q, 0, arrival);
+                pulse_at(2, arrival);
+                answer_at(2, arrival + 100, 1);
+                wait_until(arrival + 100 + PAUSE_LIMIT + 60);
+                resume = first_ordinary_pick(2, arrival) - arrival;
+                check(resume == 100 + limit_resume, "pause limit",
+                      $sformatf("link 2: expedited answer 100 cycles after the decision and no pick: first ordinary pick %0d cycles after the decision, %0d expected",
+                                resume, 100 + limit_resume));
+                wait_cycles(150);
             end
 
-            // Link 1 keeps picking while link 2 is paused, and link 2's expedited cells are picked. Then
-            // pulses on links 0 and 2 in one cycle pause both.
+            // Answers on the other links leave link 2 paused to its limit, and link 1 keeps its rate
+            // meanwhile. Link 2's expedited cells are picked in its pause.
             begin
                 automatic integer other = queue_of(1, 0, 3), e = queue_of(2, 2, 6), third = queue_of(0, 1, 2);
-                automatic integer arrival, earlier, during;
+                automatic integer arrival, earlier, during, resume;
                 cells[other] = 100000;
                 wait_cycles(300);
-                arrival = cycle + 2;
+                next_stopped(q, 0, arrival);
                 pulse_at(2, arrival);
-                wait_cycles(4);
+                answer_at(0, arrival + 10, 0);
+                answer_at(1, arrival + 20, 0);
+                answer_at(3, arrival + 30, 0);
+                wait_until(arrival + 4);
                 request_expedited(e, 2, 2);
                 wait_picked(e, "pause expedited", "its link paused");
-                check(last_pick[e] - arrival < PAUSE, "coverage", "link 2: the expedited cell was not picked inside the pause");
-                wait_until(arrival + pause_resume + 60);
-                earlier = ordinary_picks_between(1, arrival - PAUSE, arrival - 1);
-                during = ordinary_picks_between(1, arrival, arrival + PAUSE - 1);
-                check(during >= earlier - 1 && during >= 3, "pause other links",
-                      $sformatf("link 1: %0d ordinary picks in the 96 cycles of link 2's pause, %0d in the 96 before", during, earlier));
-                $display("pause beside a busy link: link 1 made %0d ordinary picks in the 96 cycles of link 2's pause, %0d in the 96 before", during, earlier);
+                check(last_pick[e] - arrival < PAUSE_LIMIT, "coverage", "link 2: the expedited cell was not picked inside the pause");
+                wait_until(arrival + PAUSE_LIMIT + 60);
+                resume = first_ordinary_pick(2, arrival + LEFTOVER_CYCLES) - arrival;
+                check(resume == limit_resume, "pause other links",
+                      $sformatf("link 2: answers on links 0, 1 and 3 only, first ordinary pick %0d cycles after its decision, %0d with no answer", resume, limit_resume));
+                earlier = ordinary_picks_between(1, arrival - PAUSE_LIMIT, arrival - 1);
+                during = ordinary_picks_between(1, arrival, arrival + PAUSE_LIMIT - 1);
+                check(during >= earlier - 1 && during >= 7, "pause other links",
+                      $sformatf("link 1: %0d ordinary picks in the %0d cycles of link 2's pause, %0d in the %0d before", during, PAUSE_LIMIT, earlier, PAUSE_LIMIT));
+                $display("pause beside a busy link: link 1 made %0d ordinary picks in the %0d cycles of link 2's pause, %0d in the %0d before",
+                         during, PAUSE_LIMIT, earlier, PAUSE_LIMIT);
                 stop_queue(other);
+
+                // decisions on links 0 and 2 in one cycle, only link 0's answered
                 cells[third] = 100000;
                 wait_cycles(300);
-                arrival = cycle + 2;
+                next_stopped(q, 0, arrival);
                 pulse_at(2, arrival);
                 pulse_at(0, arrival);
-                wait_until(arrival + pause_resume + 40);
-                for (integer n = 0; n < 4; n += 2) begin
-                    automatic integer resume = first_ordinary_pick(n, arrival + LEFTOVER_CYCLES);
-                    check(resume >= arrival + pause_resume && resume <= arrival + pause_resume + CANDIDATE_WAIT + 1, "pause",
-                          $sformatf("link %0d: pulses on links 0 and 2 in one cycle, ordinary picks resumed %0d cycles after them", n, resume - arrival));
-                end
+                answer_at(0, arrival + 40, 0);
+                wait_until(arrival + PAUSE_LIMIT + 60);
+                resume = first_ordinary_pick(0, arrival + 40) - arrival;
+                check(resume == 40 + answer_gap, "pause other links",
+                      $sformatf("link 0: decisions on links 0 and 2 in one cycle, link 0's answered 40 cycles later: its first ordinary pick at %0d, %0d expected",
+                                resume, 40 + answer_gap));
+                resume = first_ordinary_pick(2, arrival) - arrival;
+                check(resume == limit_resume, "pause other links",
+                      $sformatf("link 2: decisions on links 0 and 2 in one cycle, link 0's answered: link 2's first ordinary pick at %0d, %0d with no answer",
+                                resume, limit_resume));
                 stop_queue(third);
             end
             stop_queue(q);
@@ -1928,14 +2156,16 @@ module tb_scheduler_spec;
             note("runs of fanout-one copies");
         end
 
-        // Random traffic with pauses: a pulse comes with every fanout-one copy, and random pulses stand
-        // for fanout-one copies that are not expedited and for single copies that waited in the splitter
+        // Random traffic with pauses: every expedited copy comes with its decision and expedited answer,
+        // and random decisions stand for fanout-one copies that are ordinary or refused, some answered
+        // after the limit and a few never
         begin
             random_cells = 1;
             pick_ready_mode = 1;
             random_pulses = 1;
             pulse_with_expedited = 1;
             fanout_one_percent = 30;
+            never_percent = 3;
             for (integer t = 0; t < random_cycles / 2; t += 500) begin
                 for (integer q = 0; q < 128; q++) if ($urandom_range(3, 0) == 0) window[q] = $urandom_range(8, 0);
                 pulse_per_mille = $urandom_range(12, 0);
@@ -1950,14 +2180,15 @@ module tb_scheduler_spec;
             random_cells = 0;
             random_pulses = 0;
             pulse_with_expedited = 0;
+            never_percent = 0;
             pick_ready_mode = 0;
             open_credit(2000);
             wait_drain(40000, "random traffic with pauses");
             note("random traffic with pauses");
         end
 
-        // Runs of fanout-one copies with their pulses: the links are paused most of the time, and the
-        // ordinary cells among the runs must still get out
+        // Runs of fanout-one copies with their decisions and answers: the links are paused most of the
+        // time, and the ordinary cells among the runs must still get out
         begin
             pick_ready_mode = 1;
             open_credit(64);
@@ -1967,8 +2198,7 @@ module tb_scheduler_spec;
                 if ($urandom_range(5, 0) == 0) begin
                     automatic integer q = $urandom_range(127, 0);
                     if (cells[q] == 0 && !loading(q) && queue_credit_ok[q] && $urandom_range(9, 0) < 8) begin
-                        request_expedited(q, $urandom_range(3, 1), $urandom_range(24, 1));
-                        pulse_at(link_of(q), cycle + 1);
+                        if (decisions_open(link_of(q)) < PENDING_MAX) expedited_decision(q, $urandom_range(3, 1));
                     end else if (!loading(q) && cells[q] < 6)
                         cells[q] += $urandom_range(2, 1);
                 end
@@ -2001,6 +2231,8 @@ module tb_scheduler_spec;
                 "message just after a new hold", "candidate left at the start of a hold", "credit-link loss",
                 "ordinary candidate left at a pulse", "ordinary pick just after a pause", "pulse during a pause",
                 "pulses on two links in one cycle", "expedited pick during a pause", "pause held by an expedited cell in flight",
+                "answer ended a pause", "answer with no decision open", "expedited answer", "pause ended by the limit",
+                "decisions overlapping", "decision just after the limit",
                 "random traffic with pauses", "runs of fanout-one copies with pauses"};
             foreach (required[i]) check(note_count.exists(required[i]), "coverage", $sformatf("never reached: %s", required[i]));
         end
