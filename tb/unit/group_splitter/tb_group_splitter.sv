@@ -95,6 +95,7 @@ module tb_group_splitter;
     logic [12:0] log_enqueue_descriptor [$];
     logic [6:0]  log_enqueue_queue [$];
     integer      log_enqueue_cycle [$];
+    logic        log_enqueue_fanout_one [$];
     logic [12:0] log_count_descriptor [$];
     logic        log_count_operation [$];
     logic [5:0]  log_count_value [$];
@@ -107,6 +108,7 @@ module tb_group_splitter;
             log_enqueue_descriptor.push_back(enqueue_descriptor);
             log_enqueue_queue.push_back(enqueue_queue);
             log_enqueue_cycle.push_back(cycle);
+            log_enqueue_fanout_one.push_back(enqueue_fanout_one);
         end
         if (count_valid && count_ready) begin
             log_count_descriptor.push_back(count_index);
@@ -143,6 +145,7 @@ module tb_group_splitter;
         log_enqueue_descriptor = {};
         log_enqueue_queue = {};
         log_enqueue_cycle = {};
+        log_enqueue_fanout_one = {};
         log_count_descriptor = {};
         log_count_operation = {};
         log_count_value = {};
@@ -208,69 +211,59 @@ module tb_group_splitter;
     endfunction
 
     // The pulses of a case against its fanout-one packets. A packet that passes pulses its destination's
-    // link 6 cycles after its commit was taken, and a single copy that waited pulses it in the cycle of
-    // its enqueue or one of the two after. The documents leave open whether a passing copy's own enqueue
-    // pulses too, so we allow that and count it, and a passing copy that waits for the issue stage may
-    // hold its pulse until its enqueue. Every other pulse fails.
-    integer passer_enqueue_pulses = 0, waited_latency_low = 99, waited_latency_high = 0;
+    // link once, 1 to 6 cycles after its commit was taken. Passers committed closer together than frames
+    // can end may wait for the issue stage, and then pulse at the latest in the cycle of their enqueue.
+    // A single copy that waited is an ordinary copy: no pulse, and enqueued without the fanout-one flag,
+    // which every passer carries. Every other pulse fails.
+    integer pulse_latency_low = 99, pulse_latency_high = 0;
     task automatic expect_pulses(input string name, input logic [12:0] descriptors[$], input integer destinations[$],
-                                 input logic waited[$]);
+                                 input logic waited[$], input logic frame_spaced = 1);
         string seen = "", wanted = "";
-        logic  decided = 1, enqueued = 1, others = 0;
+        logic  decided = 1, flags = 1, others = 0;
+        logic  used [$];
+        foreach (log_pulse_cycle[pulse]) used.push_back(0);
         foreach (descriptors[index]) begin
-            integer commit_at, enqueue_at;
+            integer commit_at, enqueue_at, enqueue_index, latest;
             logic [3:0] link_bit;
             logic found;
             commit_at = commit_cycle(descriptors[index]);
+            enqueue_index = first_enqueue(descriptors[index]);
             enqueue_at = enqueue_cycle(descriptors[index]);
             link_bit = 4'(1 << (destinations[index] % 4));
             wanted = {wanted, $sformatf(" %0d:%b%s", descriptors[index], link_bit, waited[index] ? " waited" : "")};
-            found = 0;
-            foreach (log_pulse_cycle[pulse])
-                if (log_pulse_bits[pulse] == link_bit && (waited[index]
-                        ? log_pulse_cycle[pulse] >= enqueue_at && log_pulse_cycle[pulse] <= enqueue_at + 2
-                        : log_pulse_cycle[pulse] == commit_at + 6)) begin
-                    found = 1;
-                    if (waited[index] && log_pulse_cycle[pulse] - enqueue_at < waited_latency_low)
-                        waited_latency_low = log_pulse_cycle[pulse] - enqueue_at;
-                    if (waited[index] && log_pulse_cycle[pulse] - enqueue_at > waited_latency_high)
-                        waited_latency_high = log_pulse_cycle[pulse] - enqueue_at;
-                end
-            if (waited[index]) enqueued = enqueued && found;
-            else decided = decided && found;
+            if (enqueue_index < 0 || log_enqueue_fanout_one[enqueue_index] !== !waited[index])
+                flags = 0;
+            if (!waited[index]) begin
+                latest = frame_spaced ? commit_at + 6 : enqueue_at;
+                found = 0;
+                foreach (log_pulse_cycle[pulse])
+                    if (!found && !used[pulse] && log_pulse_bits[pulse] == link_bit
+                            && log_pulse_cycle[pulse] > commit_at && log_pulse_cycle[pulse] <= latest) begin
+                        found = 1;
+                        used[pulse] = 1;
+                        if (frame_spaced && log_pulse_cycle[pulse] - commit_at < pulse_latency_low)
+                            pulse_latency_low = log_pulse_cycle[pulse] - commit_at;
+                        if (frame_spaced && log_pulse_cycle[pulse] - commit_at > pulse_latency_high)
+                            pulse_latency_high = log_pulse_cycle[pulse] - commit_at;
+                    end
+                decided = decided && found;
+            end
         end
         foreach (log_pulse_cycle[pulse]) begin
-            logic explained;
-            integer at;
-            explained = 0;
-            at = log_pulse_cycle[pulse];
-            foreach (descriptors[index]) begin
-                integer commit_at, enqueue_at;
-                commit_at = commit_cycle(descriptors[index]);
-                enqueue_at = enqueue_cycle(descriptors[index]);
-                if (log_pulse_bits[pulse] == 4'(1 << (destinations[index] % 4))) begin
-                    if (at >= enqueue_at && at <= enqueue_at + 2) begin
-                        if (!waited[index] && !explained) passer_enqueue_pulses++;
-                        explained = 1;
-                    end
-                    if (!waited[index] && (at == commit_at + 6 || (enqueue_at > commit_at + 7 && at > commit_at + 6 && at < enqueue_at)))
-                        explained = 1;
-                end
-            end
-            others = others || !explained;
-            seen = {seen, $sformatf(" %b at %0d", log_pulse_bits[pulse], at)};
+            others = others || !used[pulse];
+            seen = {seen, $sformatf(" %b at %0d", log_pulse_bits[pulse], log_pulse_cycle[pulse])};
         end
-        if (!decided || !enqueued || others) begin
+        if (!decided || !flags || others) begin
             foreach (log_commit_descriptor[index])
                 seen = {seen, $sformatf(", commit %0d at %0d", log_commit_descriptor[index], log_commit_cycle[index])};
             foreach (descriptors[index])
                 seen = {seen, $sformatf(", enqueue %0d at %0d", descriptors[index], enqueue_cycle(descriptors[index]))};
         end
         if (descriptors.size() != 0) begin
-            check($sformatf("%s: pulse 6 cycles after each passing packet's commit (pulses%s; expected%s)", name, seen, wanted),
-                  decided);
-            check($sformatf("%s: pulse at the enqueue of each copy that waited (pulses%s; expected%s)", name, seen, wanted),
-                  enqueued);
+            check($sformatf("%s: one pulse on each passing packet's link %0s (pulses%s; expected%s)", name,
+                            frame_spaced ? "within 6 cycles of its commit" : "by its enqueue", seen, wanted), decided);
+            check($sformatf("%s: fanout-one flag on each passer's enqueue, none on a copy that waited (pulses%s; expected%s)",
+                            name, seen, wanted), flags);
         end
         check($sformatf("%s: no other pulse (pulses%s; expected%s)", name, seen, wanted), !others);
     endtask
@@ -725,7 +718,7 @@ module tb_group_splitter;
             check("back-to-back passers: a SUBTRACT for each refused one, the big packet's own",
                   ok && counts_of(13'd80) == $sformatf(" i32 s%0d", refused_count));
             expect_pulses("back-to-back passers", '{13'd81, 13'd82, 13'd83, 13'd84}, '{8, 0, 4, 5},
-                          '{1'b0, 1'b0, 1'b0, 1'b0});
+                          '{1'b0, 1'b0, 1'b0, 1'b0}, 1'b0);
         end
 
 
@@ -816,8 +809,8 @@ module tb_group_splitter;
                 expect_pulses(silent_names[index], '{}, '{}, '{});
             end
             check("no pulse in reset", pulses_in_reset == 0);
-            $display("fanout_one_link: a copy that waited pulses %0d to %0d cycles after its enqueue; %0d passing copies also pulsed at their enqueue",
-                     waited_latency_low, waited_latency_high, passer_enqueue_pulses);
+            $display("fanout_one_link: a passing packet pulses its link %0d to %0d cycles after its commit",
+                     pulse_latency_low, pulse_latency_high);
         end
 
         $display("group_splitter: %0d passed, %0d failed", passed, failed);
