@@ -26,6 +26,7 @@ module tb_queue_manager_spec;
     reg  [12:0]  enqueue_descriptor = 0;
     reg          enqueue_fanout_one = 0;
     wire         enqueue_done, enqueue_accepted;
+    wire [3:0]   fanout_one_answered, fanout_one_expedited;
     reg  [15:0]  queue_reserve = 32;
     reg  [15:0]  queue_limit = 4096;
     wire [127:0] queue_ready, queue_expedite;
@@ -79,6 +80,7 @@ module tb_queue_manager_spec;
         .enqueue_valid(enqueue_valid), .enqueue_ready(enqueue_ready), .enqueue_queue(enqueue_queue),
         .enqueue_descriptor(enqueue_descriptor), .enqueue_fanout_one(enqueue_fanout_one),
         .enqueue_done(enqueue_done), .enqueue_accepted(enqueue_accepted),
+        .fanout_one_answered(fanout_one_answered), .fanout_one_expedited(fanout_one_expedited),
         .queue_reserve(queue_reserve), .queue_limit(queue_limit),
         .drop_threshold(drop_thresholds), .threshold_drop_event(threshold_drop_onehot),
         .queue_ready(queue_ready), .queue_expedite(queue_expedite),
@@ -153,6 +155,7 @@ module tb_queue_manager_spec;
     integer copy_fanout_one[MAX_COPIES];
     integer copy_expedite[MAX_COPIES];   // 0 no, 1 yes, 2 either
     integer copy_accept_cycle[MAX_COPIES];
+    bit     copy_answered_expedited[MAX_COPIES];
     integer next_copy = 0;
 
     integer queue_list[128][$];          // copies with cells still to pick, oldest first
@@ -394,8 +397,35 @@ module tb_queue_manager_spec;
                     copy_in_list[id] = 0;
                     release_reference(copy_desc[id]);
                 end
+
+                // The answer that ends a link pause: every fanout-one copy is answered on its link with
+                // its admission, and marked expedited there only if it was accepted as expedited. Where
+                // the marking could go either way, the first cell's pick shows which it was.
+                begin
+                    automatic logic [3:0] link_bit = 4'(1 << ((q >> 2) & 3));
+                    check(fanout_one_answered == (copy_fanout_one[id] ? link_bit : 4'd0), "fanout-one answer",
+                          $sformatf("queue %0d copy %0d (fanout one %0d): fanout_one_answered %b with its admission",
+                                    q, id, copy_fanout_one[id], fanout_one_answered));
+                    if (!enqueue_accepted || !copy_fanout_one[id] || copy_expedite[id] == 0)
+                        check(fanout_one_expedited == 0, "fanout-one answer",
+                              $sformatf("queue %0d copy %0d (fanout one %0d, accepted %0d, expedite %0d): fanout_one_expedited %b",
+                                        q, id, copy_fanout_one[id], enqueue_accepted, copy_expedite[id], fanout_one_expedited));
+                    else if (copy_expedite[id] == 1)
+                        check(fanout_one_expedited == link_bit, "fanout-one answer",
+                              $sformatf("queue %0d copy %0d accepted as expedited: fanout_one_expedited %b", q, id, fanout_one_expedited));
+                    else begin
+                        check(fanout_one_expedited == 0 || fanout_one_expedited == link_bit, "fanout-one answer",
+                              $sformatf("queue %0d copy %0d: fanout_one_expedited %b", q, id, fanout_one_expedited));
+                        copy_answered_expedited[id] = fanout_one_expedited != 0;
+                    end
+                    if (copy_fanout_one[id])
+                        note(!enqueue_accepted ? "fanout-one answer, refused" :
+                             fanout_one_expedited != 0 ? "fanout-one answer, expedited" : "fanout-one answer, ordinary");
+                end
             end
-        end
+        end else if (!reset)
+            check(fanout_one_answered == 0 && fanout_one_expedited == 0, "fanout-one answer",
+                  $sformatf("fanout_one_answered %b and fanout_one_expedited %b without an admission", fanout_one_answered, fanout_one_expedited));
     end
 
     // Descriptor body reads, answered in order after 1 to 8 cycles
@@ -464,7 +494,16 @@ module tb_queue_manager_spec;
                     mask[1:0] = 0;
                     check(copy_state[id] != 2, "pick", $sformatf("queue %0d picked a refused copy", q));
                     if (copy_next_cell[id] == 0) begin
-                        if (copy_expedite[id] == 2) begin mask[67] = 0; expedite = queue_expedite[q]; end
+                        if (copy_expedite[id] == 2) begin
+                            mask[67] = 0;
+                            expedite = queue_expedite[q];
+                            if (copy_state[id] == 1 && copy_fanout_one[id]) begin
+                                check(queue_expedite[q] == copy_answered_expedited[id], "fanout-one answer",
+                                      $sformatf("queue %0d first cell: queue_expedite %0d, fanout_one_expedited was %0d at its admission",
+                                                q, queue_expedite[q], copy_answered_expedited[id]));
+                                note("fanout-one answer judged at the first pick");
+                            end
+                        end
                         else begin
                             expedite = copy_expedite[id];
                             check(queue_expedite[q] == copy_expedite[id], "expedite",
@@ -914,6 +953,17 @@ module tb_queue_manager_spec;
             note("queue limit below the reserve");
             drain_queue(44, 2000);
             wait_idle(4000, "limit below reserve");
+
+            // no reserve and a limit of 0 refuse even a fanout-one copy into an empty queue with credit
+            queue_reserve = 0;
+            queue_limit = 0;
+            begin
+                automatic integer id = one_copy(45, 60, 1);
+                wait_enqueues(600, "limit 0");
+                check(copy_state[id] == 2, "admission", "limit 0, reserve 0: a copy was accepted");
+                note("fanout one into an empty queue refused");
+            end
+            wait_idle(4000, "limit 0");
             queue_reserve = saved_reserve;
             queue_limit = 4096;
             check_quiet("limit");
@@ -1171,6 +1221,8 @@ module tb_queue_manager_spec;
                 "pick waiting at a load result", "pick waiting at a link result", "pick right after a wake-up",
                 "pick held off by pick_ready", "expedite marked", "expedited read",
                 "fanout one without credit, not expedited", "fanout one with a cell in flight, expedited",
+                "fanout-one answer, expedited", "fanout-one answer, ordinary", "fanout-one answer judged at the first pick",
+                "fanout one into an empty queue refused",
                 "fanout one into a busy queue, not expedited", "refused by admission", "queue limit reached",
                 "queue limit below the reserve", "steady turnover near a full pool", "whole pool taken by one queue",
                 "shared part spread over many queues", "shared entries released by many queues",
