@@ -1,95 +1,136 @@
 # Unit tests of the link pause
 
 The link pause (specification, Runs of fanout-one packets; interface document, Fanout-one decision and an
-ordinary pick of its link) came with the scheduler's link_fanout_one input and the group splitter's
-fanout_one_link output, and neither unit test drove them. The scheduler's test from the documents and the
-group splitter's test now do (3d32cde, 4c7ee57, 06384fc and f9dec75, on the RTL of 32045e7). Both pass, the scheduler's
-with its one listed miss on three seeds.
+ordinary pick of its link) now ends at the queue manager's answer rather than after a fixed count. The
+group splitter pulses fanout_one_link at the decision to pass a fanout-one packet, the queue manager
+answers every fanout-one copy on fanout_one_answered and marks an expedited one on fanout_one_expedited, and
+the scheduler takes all three per link. The unit tests had been written for the earlier pause of 96 cycles
+after every pulse, with a second pulse at the enqueue of a single copy that waited. They were reworked on
+this branch: the scheduler's test from the documents (f8e8b5f), the group splitter's test (bace191) and the
+queue manager's test from the documents (94d6e37). The RTL is that of 5e45c10 throughout.
 
-## What the scheduler test can see
+## Scheduler
 
-We count a pause from the cycle in which link_fanout_one is high, the one that ends at the edge where the
-unit samples it. The documents define the pause by candidate loads, which the ports do not show, and give
-no time from a load to the port. The test finds that time from the pulse itself. A pulse on link 2 is
-scanned over every phase of the link's slot on an otherwise idle engine with no credit messages, so the
-link picks on a fixed grid. Picks due up to 2 cycles after the pulse still left, and from 3 cycles on they
-were stopped, so a load in the first cycle after the 96 reaches the port 99 cycles after the pulse at the
-earliest. The spec's table allows up to 4 cycles more before a link can load a new candidate. The first
-pick after the pause must therefore come 99 to 103 cycles after the pulse, and at the same figure at every
-phase.
+The test keeps a model of the pause per link as the documents define it. Decisions and answers are
+counted, an expedited answer is held until the link's next expedited pick, and the counts are dropped 192
+cycles after the last decision or expedited answer. Every ordinary pick is checked against the model: the
+link may not have loaded it while paused, and only candidates loaded before a pause began (up to 3, within
+9 cycles with the port moving) may still leave. A link that the model leaves unpaused, with room and an
+eligible ordinary queue, must pick within 48 ready cycles. The random phases send every expedited copy
+with its decision and an expedited answer 6 to 30 cycles later, and random decisions that are answered
+within 60 cycles, after 200 to 300 cycles (10%) or never (3%), with link resets, hold_all and core resets.
 
-| Check | What it requires | Figure on 32045e7 |
+The ports show neither when a load happens nor whether the answer's own cycle is still paused, so the
+directed cases measure both on link 2, which one queue keeps busy while the other links are idle and no
+credit message arrives. A decision stops the pick due 3 cycles after it and later, at every phase of the
+slot. The first ordinary pick comes 6 cycles after an answer, whether the answer comes 6, 12, 40, 100, 150
+or 191 cycles after the decision. We read the limit as an answer in the 192nd cycle after the last decision
+or expedited answer, because the interface document drops the counts at that cycle, so the first pick
+after a decision with no answer must come exactly 192 + 6 = 198 cycles after it. It does, at all 27 phases,
+and an answer 192 or 193 cycles after the decision changes nothing.
+
+| Check | What it requires | Figure on f8e8b5f |
 |---|---|---|
-| pause | no ordinary pick of a paused link but up to 3 candidates loaded before the pulse, within 9 cycles of the port moving; checked at every pick, random phases included | up to 1 such pick |
-| pause length | first ordinary pick after the pause 99 to 103 cycles after the pulse | 102 at all 27 phases, every seed |
-| pause resume | one figure at every phase | 102 |
-| pause restart | a second pulse 1, 50, 95 or 96 cycles after the first gives the same figure from the second | 102 |
-| pause in flight | no ordinary pick while an expedited cell of the link waits to start (alone, one of two, after the 96 cycles), checked at every pick | none |
-| pause in flight resume | first ordinary pick within 13 cycles of that cell's start (a start that frees room takes 9) | 9 |
-| pause other links | link 1 keeps its rate during link 2's pause | 4 picks in its 96 cycles, 4 in the 96 before |
-| pause expedited | link 2's expedited cell is picked during the pause | picked |
-| pause liveness | a link with room, an eligible ordinary queue and neither a pause nor an expedited cell in flight picks within 48 ready cycles | never failed |
+| pause | no ordinary pick loaded while the model is paused, but the candidates left at its start; at every pick | up to 1 such pick |
+| pause answer | first ordinary pick a fixed time after an answer, 3 to 8 cycles | 6 at every offset |
+| pause limit | no answer: first pick 192 cycles plus that time after the decision; answers at 192 and 193 change nothing; an expedited answer with no pick restarts the limit | 198, and 298 after an expedited answer at 100 |
+| pause resume | the limit's figure at every phase | 198 at all 27 |
+| pause restart | a second decision 1, 100, 191 or 192 cycles after the first restarts the limit | 198 after the second |
+| pause overlap | two decisions and one answer keep the pause; a decision and an answer in one cycle; three decisions answered at 36, 66 and 120; a late answer with nothing open is ignored; a decision 194 cycles after an unanswered one ends at its own answer | as required |
+| pause decision after the limit | as above, 193 cycles after: the first cycle after the limit | fails, listed (below) |
+| pause expedited answer | no ordinary pick from an expedited answer to the link's expedited pick 60 cycles later | none |
+| pause in flight | no ordinary pick while an expedited cell of the link waits to start, also 384 cycles after an expedited answer | none |
+| pause in flight resume | first ordinary pick within 13 cycles of that cell's start | 9 |
+| pause other links | answers on links 0, 1 and 3 leave link 2 to its limit; link 1 keeps its rate; of decisions on links 0 and 2 in one cycle only link 0's answer ends link 0's pause | 198; 8 or 9 picks against 9 or 8 before; 40 + 6 |
+| pause expedited | link 2's expedited cells are picked in its pause | picked |
+| pause liveness | a link the model leaves unpaused picks within 48 ready cycles | never failed |
 
-The random phases send a pulse with every fanout-one copy and random ones (0 to 12 per thousand cycles and
-link), with link resets, hold_all and core resets, and then runs of fanout-one copies that keep the links
-paused most of the time. Every copy drains.
+The whole test passes on three seeds with its two listed misses (7,250,019 checks, the same figures on every
+seed).
 
-The existing case of an ordinary cell behind a run listed its two ordinary cells while the run went on. The
-in-flight rule forbids that, and the case failed on 32045e7 (the two cells were never picked). It now lists
-them before the run and holds them until the run's cells are ready at every choice, and its checks are
-unchanged.
+## Group splitter
 
-## What the splitter test can see
+Each passing fanout-one packet must pulse its destination's link exactly once, 1 to 6 cycles after its
+commit was taken. The interface document gives 6 cycles from the commit to the pause, and a pulse sooner
+only starts the pause sooner. Passers committed closer together than frames can end may wait for the issue
+stage, and there the pulse must come by the passer's enqueue (the back-to-back case, whose third passer
+pulses 9 cycles after its commit). A single copy that waited behind the packet being split or behind a
+waiting packet must give no pulse and be enqueued with enqueue_fanout_one low, and every passer with it
+high. Packets of fanout two, 16 and 32, unprogrammed and cleared groups, a double-bit error and packets
+refused whole give no pulse. All 108 checks pass, and every passer pulsed its link 6 cycles after its commit.
 
-A passing packet pulses its destination's link 6 cycles after its commit was taken (20 passers, all four
-links, behind a split packet, a fanout-zero, a waiting and a refused packet). A single copy that waited
-pulses its link the cycle after its enqueue (2 copies). A packet of fanout two, 16 or 32, an unprogrammed or
-cleared group, a double-bit error and a packet refused whole give no pulse. A passer's own enqueue also
-pulses its link the cycle after (20 of 20), which the documents leave open, so the test allows it. The test
-has 108 checks.
+## Queue manager
+
+Every admission of a fanout-one copy must answer on the queue's link in the cycle of enqueue_done, and no
+other admission or cycle may pulse fanout_one_answered or fanout_one_expedited. fanout_one_expedited must be
+low for a refused copy, a copy without the fanout-one flag and one admitted as ordinary, and high for one
+admitted as expedited. Where the model cannot tell the marking (a credit change or a departure a few cycles
+before the admission), the first cell's pick shows it and the answer is judged then. A new case refuses a
+fanout-one copy into an empty queue with credit, with a reserve and a limit of 0. All four builds pass
+(2,950,926 checks), with 1,623 to 1,790 ordinary, 348 to 414 expedited and 2,681 to 2,950 refused answers
+per run, and 260 to 282 answers judged at the first pick.
 
 ## Planted faults
 
-Each fault was planted in a scratch copy of the tree and the unit's run.sh run on it.
+Each fault was planted in a scratch copy of the RTL and the unit's run.sh run on it. Every one failed at
+least one check, on every seed of the scheduler's test.
 
 | Fault | Checks that failed |
 |---|---|
-| pause count 92 | pause, pause length, pause restart |
-| pause count 100 | pause length, pause |
-| pause count 95, and 97 | none (below) |
-| in-flight term dropped | pause in flight, pause in flight resume |
-| in-flight term only with two cells in flight | pause in flight, pause in flight resume |
-| an expedited cell in flight restarts the count | pause in flight resume, pause liveness, links |
-| pulse of link 3 − l pauses link l | pause, pause length, pause resume, pause restart, pause other links, pause liveness |
-| no restart while pausing | pause, pause restart |
-| pause never ends | pause liveness, pause, time-out |
-| count holds in the 1 µs tick | pause resume, pause restart, pause length, pause |
-| pause stops expedited loads too | pause expedited, and the expedite checks |
-| splitter: decision pulses link xor 1 | decision pulse, no other pulse |
-| splitter: every decided packet pulses | no other pulse |
-| splitter: no pulse at a waited copy's enqueue | pulse at the enqueue of a copy that waited |
-| splitter: decision pulse a cycle late | decision pulse |
-| splitter: M047 of the planted-fault table | refusals of a packet ending while the count port is stopped (new case) |
+| answer ignored | pause, pause answer, pause limit, pause liveness, pause other links, pause overlap |
+| answer taken from link 3 − l, or from link l xor 1 | pause, pause answer, pause limit, pause liveness, pause other links, pause overlap |
+| expedited answer not counted | pause, pause expedited answer, pause in flight, pause limit |
+| limit 191 | pause limit |
+| limit 193 | pause limit, pause overlap, pause liveness |
+| limit never runs out | pause, pause liveness, time-out |
+| expedited answer does not restart the limit | pause, pause limit |
+| in-flight term dropped | pause, pause in flight, pause in flight resume |
+| decision taken from link 3 − l | pause, pause answer, pause limit, pause resume, pause restart, pause overlap, pause other links, pause liveness |
+| decisions not counted, only flagged | pause, pause overlap |
+| a decision and an answer in one cycle count only the decision | pause overlap, pause liveness |
+| an expedited pick does not take the expedited answer | pause, pause liveness |
+| the pause stops expedited loads too | pause expedited, pause other links, and the expedite checks |
+| splitter: pulse at every fanout-one enqueue as well | no other pulse |
+| splitter: pulse at a waited copy's enqueue | no other pulse |
+| splitter: waited copy enqueued with the fanout-one flag | fanout-one flag |
+| splitter: decision pulses link xor 1 | one pulse on each passer's link, no other pulse |
+| splitter: pulse for every decision, or for packets sent to wait | no other pulse |
+| splitter: pulse from the issue stage, a cycle late | one pulse on each passer's link, no other pulse |
+| splitter: passers enqueued without the flag | fanout-one flag, enqueues in destination order |
+| queue manager: answer for every copy, never, or on the class bits | fanout-one answer |
+| queue manager: expedited also when refused | fanout-one answer (only in the new case of limit 0) |
+| queue manager: expedited for every admitted fanout-one copy, for a copy without the flag, or never | fanout-one answer |
+
+`make unit` on 6665199 passes all 20 unit testbenches with their listed misses, and the reference model's
+244 tests pass.
 
 ## Findings
 
-The scheduler stops a link's ordinary loads for 97 cycles, not 96. The pulse stops the load in its own
-cycle C, and `pausing` then stays high from C + 1 to C + 96, because it clears only in the cycle after the
-count has reached zero. The ports show this only against another latency: a queue that turns ready on an
-idle link is picked 5 cycles after the unit first samples queue_ready, and the first pick after a pause
-comes 102 cycles after the pulse, where room back in cycle C + 96 would give 101. With PAUSE_CYCLES at 95,
-which loads the count with 94, the loads stop for exactly 96 cycles and the pick comes after 101. The test
-does not fail on the unit as it is, because the documents do not say that room and readiness reach the
-choice alike.
+A decision in the first cycle after the limit has dropped an unanswered decision adds to the stale count,
+so its own answer does not end the pause and the link waits for the next limit (198 cycles instead of 6).
+The scheduler's pause_count is zero from the first cycle after the limit's pause, and the counts are
+cleared only in a cycle in which pause_count is zero and no decision arrives, so a decision in exactly that
+cycle keeps them. The documents drop the counts 192 cycles after the last decision, before this decision
+arrives. The check stays in as a known miss of the scheduler's test. A decision one cycle later is ended by
+its own answer.
 
-The splitter pulses at every fanout-one enqueue, not only at that of a copy that waited, so a passer's pause
-runs 98 cycles from its decision. A passer that waits for the issue stage, which the documents rule out at
-real frame spacing, holds its decision pulse high until its enqueue (4 cycles in the back-to-back case).
+The unit holds the expedited answers of a link as a count that the link's next expedited pick takes,
+whichever queue it picks. The specification holds the pause until the copy's own cell has started. The two
+agree while every expedited head was announced by an answer within the limit; an expedited head whose answer
+the limit dropped can take a later copy's answer and end its pause before that copy is picked. An expedited
+answer that arrives when no pause runs (its decision left to the limit) counts nothing, so the link is not
+paused until that copy's pick. The documents leave such a late answer open, and the test's model ignores it
+too.
+
+The decision count is three bits, so an eighth open decision on one link wraps it to zero. The documents
+give no bound. At frame spacing with answers within the 56 cycles seen in full_rate, at most three are open,
+and the random traffic keeps six or fewer.
 
 ## Not checked
 
-A pause count of 95 or 97 passes every check: the first pick after the pause moves to 101 or 103 cycles,
-inside the window the documents allow. Holding it to the cycle needs a documented figure for the first
-ordinary pick after a pause on an idle link. Whether the pulse stops the load in its own cycle or later
-cannot be told from the ports either, only the sum with the load's time to the port. A pause across a core
-reset and a pulse during reset are not specified and not driven.
+The number of cycles in which a pause stops loads cannot be told from the ports, only its sum with the time
+from a load to the port, which is why the limit is checked against the answer and not as a count of its own.
+Whether the answer's own cycle is still paused is therefore not checked either. A late expedited answer, an
+expedited pick of another queue taking a copy's answer, and more than six open decisions are not driven. The
+three units are checked alone; the 6 cycles from a decision to its answer on an idle engine are a top-level
+figure (fanout_one_latency) and were not rerun here.

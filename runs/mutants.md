@@ -213,34 +213,37 @@ passed the same table.
 ## Rows from the units changed for the link pause
 
 The pause changed the scheduler and the group splitter. The whole table was first run unchanged on 32045e7
-(`run --jobs 4`) to look for rows whose lines the change removed. None was gone: 21 rows reported their line
-moved, the scheduler's M027, M038 and M042 among them, and every live row was caught (40 rows, 35 caught and 3
-by time-out, two equivalent, 697 s). One row was then drawn from each unit, `draw --seed 31231 --files
-rtl/core/scheduler.v` and `draw --seed 31232 --files rtl/core/group_splitter.v`, as M046 and M047. Neither
-falls on the pause's lines.
+(`run --jobs 4`) to look for rows whose lines the change removed. None was gone, and every live row was
+caught (40 rows, 35 caught and 3 by time-out, two equivalent, 697 s). One row was then drawn from each unit,
+`draw --seed 31231 --files rtl/core/scheduler.v` and `draw --seed 31232 --files rtl/core/group_splitter.v`, as
+M046 and M047.
 
-The run on 7bae6ad caught M046 (the presented pick's queue and sequence loaded when no pick moves up) in the
-scheduler's test in 62 s, and missed M047:
+M046 (the presented pick's queue and sequence loaded when no pick moves up) was caught by the scheduler's
+test at once. M047 was missed at first. It sends the main state to idle instead of to the wait for its
+SUBTRACT, and a packet waiting behind then overwrites the SUBTRACT with its own INIT, unless the count port
+takes the SUBTRACT in the cycle it is set. In every case of the splitter's test the port was free at that
+point, so the fault never showed, but it is not equivalent: the descriptor of a packet with refused copies
+is never freed. The test now stops the count port for 150 cycles with a fanout-zero packet's INIT held in it
+while a fanout-32 packet with 10 refused copies ends and a fanout-16 packet waits (5c043d7), and M047 fails
+it.
+
+The pause was then reworked to end at the queue manager's answer, and the queue manager gained the
+fanout_one_answered and fanout_one_expedited outputs. On this branch no row's line is gone: M046 moved to
+scheduler.v:758 and M047 to group_splitter.v:530, and no scheduler row sits on the pause's lines. One row was
+drawn from the queue manager (`draw --seed 31233 --files rtl/core/queue_manager.v`) as M048. It landed on
+line 1033, outside the new outputs, so it keeps the queue manager's own test as its check. It inverts the
+clear of the dequeue side's event_waiting, so the wake-ups stop and the test's drain never ends. The whole
+table was run on 6665199 with `run --jobs 5`:
 
 ```
-M047 rtl/core/group_splitter.v:537 nba_zero [unit:group_splitter]: MISSED in 30 s
-mutants: 42 rows, 1 MISSED, 36 caught, 3 caught (time-out); 716 s with 4 jobs
-```
-
-M047 sends the main state to idle instead of to the wait for its SUBTRACT. A packet waiting behind then
-overwrites the SUBTRACT with its own INIT, unless the count port takes the SUBTRACT in the cycle it is set.
-In every case of the splitter's test the port was free at that point, so the fault never showed, but it is
-not equivalent: the descriptor of a packet with refused copies is never freed. The test now stops the count
-port for 150 cycles with a fanout-zero packet's INIT held in it while a fanout-32 packet with 10 refused
-copies ends and a fanout-16 packet waits (06384fc). The whole table was run again on 06384fc:
-
-```
-M046 rtl/core/scheduler.v:738 if_invert [unit:scheduler]: caught by tb/unit/scheduler/run.sh in 79 s
-M047 rtl/core/group_splitter.v:537 nba_zero [unit:group_splitter]: caught by tb/unit/group_splitter/run.sh in 39 s
-mutants: 42 rows, 37 caught, 3 caught (time-out); 743 s with 4 jobs
+M046 rtl/core/scheduler.v:738 if_invert [unit:scheduler]: caught by tb/unit/scheduler/run.sh in 74 s (line moved from 738 to 758)
+M047 rtl/core/group_splitter.v:537 nba_zero [unit:group_splitter]: caught by tb/unit/group_splitter/run.sh in 41 s (line moved from 537 to 530)
+M048 rtl/core/queue_manager.v:1033 if_invert [unit:queue_manager]: caught (time-out) by tb/unit/queue_manager/run.sh in 301 s
+mutants: 43 rows, 37 caught, 4 caught (time-out); 862 s with 5 jobs
 mutants: every live row is caught
 ```
 
-The rows map scheduler.v to the older scheduler test, which ties link_fanout_one low, so a later row drawn on
-the pause's lines would go unchecked by the test written from the documents. The faults planted by hand in
-the pause itself are in runs/link-pause-tests.md.
+The table maps scheduler.v and queue_manager.v to the older tests, which do not drive the pause inputs or
+read the answer outputs. A row drawn later on those lines needs its check set by hand to
+unit:scheduler_spec or unit:queue_manager_spec, the tests that cover them. The faults planted by hand in the
+pause, the splitter's pulse and the queue manager's answer are in runs/link-pause-tests.md.
