@@ -52,6 +52,11 @@ module tb_group_splitter;
     integer refuse_every = 0;
     integer enqueue_seen = 0;
 
+    // count port, stopped while count_stall is set
+    logic count_stall = 0;
+    always @(posedge clock)
+        count_ready <= !count_stall;
+
     // queue manager model: answers every enqueue answer_delay cycles later (3 unless a case sets it),
     // refusing every n-th
     integer     answer_delay = 3;
@@ -90,6 +95,7 @@ module tb_group_splitter;
     logic [12:0] log_enqueue_descriptor [$];
     logic [6:0]  log_enqueue_queue [$];
     integer      log_enqueue_cycle [$];
+    logic        log_enqueue_fanout_one [$];
     logic [12:0] log_count_descriptor [$];
     logic        log_count_operation [$];
     logic [5:0]  log_count_value [$];
@@ -102,6 +108,7 @@ module tb_group_splitter;
             log_enqueue_descriptor.push_back(enqueue_descriptor);
             log_enqueue_queue.push_back(enqueue_queue);
             log_enqueue_cycle.push_back(cycle);
+            log_enqueue_fanout_one.push_back(enqueue_fanout_one);
         end
         if (count_valid && count_ready) begin
             log_count_descriptor.push_back(count_index);
@@ -111,10 +118,34 @@ module tb_group_splitter;
         end
     end
 
+    // commits taken and the pulses of fanout_one_link, by the cycle in which they were sampled
+    logic [12:0] log_commit_descriptor [$];
+    integer      log_commit_cycle [$];
+    logic [3:0]  log_pulse_bits [$];
+    integer      log_pulse_cycle [$];
+    integer      pulses_in_reset = 0;
+    always @(posedge clock) begin
+        if (commit_valid && commit_ready) begin
+            log_commit_descriptor.push_back(commit_descriptor);
+            log_commit_cycle.push_back(cycle);
+        end
+        if (fanout_one_link != 0) begin
+            log_pulse_bits.push_back(fanout_one_link);
+            log_pulse_cycle.push_back(cycle);
+        end
+        if (reset && fanout_one_link != 0)
+            pulses_in_reset++;
+    end
+
     task automatic clear_log;
+        log_commit_descriptor = {};
+        log_commit_cycle = {};
+        log_pulse_bits = {};
+        log_pulse_cycle = {};
         log_enqueue_descriptor = {};
         log_enqueue_queue = {};
         log_enqueue_cycle = {};
+        log_enqueue_fanout_one = {};
         log_count_descriptor = {};
         log_count_operation = {};
         log_count_value = {};
@@ -165,6 +196,77 @@ module tb_group_splitter;
                 return index;
         return -1;
     endfunction
+
+    function automatic integer commit_cycle(input [12:0] descriptor);
+        foreach (log_commit_descriptor[index])
+            if (log_commit_descriptor[index] == descriptor)
+                return log_commit_cycle[index];
+        return -1000;
+    endfunction
+
+    function automatic integer enqueue_cycle(input [12:0] descriptor);
+        integer index;
+        index = first_enqueue(descriptor);
+        return index < 0 ? -1000 : log_enqueue_cycle[index];
+    endfunction
+
+    // The pulses of a case against its fanout-one packets. A packet that passes pulses its destination's
+    // link once, 1 to 6 cycles after its commit was taken. Passers committed closer together than frames
+    // can end may wait for the issue stage, and then pulse at the latest in the cycle of their enqueue.
+    // A single copy that waited is an ordinary copy: no pulse, and enqueued without the fanout-one flag,
+    // which every passer carries. Every other pulse fails.
+    integer pulse_latency_low = 99, pulse_latency_high = 0;
+    task automatic expect_pulses(input string name, input logic [12:0] descriptors[$], input integer destinations[$],
+                                 input logic waited[$], input logic frame_spaced = 1);
+        string seen = "", wanted = "";
+        logic  decided = 1, flags = 1, others = 0;
+        logic  used [$];
+        foreach (log_pulse_cycle[pulse]) used.push_back(0);
+        foreach (descriptors[index]) begin
+            integer commit_at, enqueue_at, enqueue_index, latest;
+            logic [3:0] link_bit;
+            logic found;
+            commit_at = commit_cycle(descriptors[index]);
+            enqueue_index = first_enqueue(descriptors[index]);
+            enqueue_at = enqueue_cycle(descriptors[index]);
+            link_bit = 4'(1 << (destinations[index] % 4));
+            wanted = {wanted, $sformatf(" %0d:%b%s", descriptors[index], link_bit, waited[index] ? " waited" : "")};
+            if (enqueue_index < 0 || log_enqueue_fanout_one[enqueue_index] !== !waited[index])
+                flags = 0;
+            if (!waited[index]) begin
+                latest = frame_spaced ? commit_at + 6 : enqueue_at;
+                found = 0;
+                foreach (log_pulse_cycle[pulse])
+                    if (!found && !used[pulse] && log_pulse_bits[pulse] == link_bit
+                            && log_pulse_cycle[pulse] > commit_at && log_pulse_cycle[pulse] <= latest) begin
+                        found = 1;
+                        used[pulse] = 1;
+                        if (frame_spaced && log_pulse_cycle[pulse] - commit_at < pulse_latency_low)
+                            pulse_latency_low = log_pulse_cycle[pulse] - commit_at;
+                        if (frame_spaced && log_pulse_cycle[pulse] - commit_at > pulse_latency_high)
+                            pulse_latency_high = log_pulse_cycle[pulse] - commit_at;
+                    end
+                decided = decided && found;
+            end
+        end
+        foreach (log_pulse_cycle[pulse]) begin
+            others = others || !used[pulse];
+            seen = {seen, $sformatf(" %b at %0d", log_pulse_bits[pulse], log_pulse_cycle[pulse])};
+        end
+        if (!decided || !flags || others) begin
+            foreach (log_commit_descriptor[index])
+                seen = {seen, $sformatf(", commit %0d at %0d", log_commit_descriptor[index], log_commit_cycle[index])};
+            foreach (descriptors[index])
+                seen = {seen, $sformatf(", enqueue %0d at %0d", descriptors[index], enqueue_cycle(descriptors[index]))};
+        end
+        if (descriptors.size() != 0) begin
+            check($sformatf("%s: one pulse on each passing packet's link %0s (pulses%s; expected%s)", name,
+                            frame_spaced ? "within 6 cycles of its commit" : "by its enqueue", seen, wanted), decided);
+            check($sformatf("%s: fanout-one flag on each passer's enqueue, none on a copy that waited (pulses%s; expected%s)",
+                            name, seen, wanted), flags);
+        end
+        check($sformatf("%s: no other pulse (pulses%s; expected%s)", name, seen, wanted), !others);
+    endtask
 
     // count requests of one descriptor: "i<value>" or "s<value>", in order
     function automatic string counts_of(input [12:0] descriptor);
@@ -402,6 +504,7 @@ module tb_group_splitter;
             repeat (40) @(posedge clock);
             alone = log_enqueue_cycle[0] - accepted;
             check($sformatf("fanout one alone: enqueued %0d cycles after its commit", alone), alone <= 10);
+            expect_pulses("fanout one alone", '{13'd30}, '{8}, '{1'b0});
             clear_log();
             commit_now(13'd31, 12'd3, 2'd1, first);
             commit_now(13'd32, 12'd8, 2'd2, accepted);
@@ -429,6 +532,7 @@ module tb_group_splitter;
                         quiet = 0;
                 check("the packet being split pauses from the passer's INIT to its enqueue", quiet);
             end
+            expect_pulses("fanout one passing a fanout-32 packet", '{13'd32}, '{8}, '{1'b0});
 
             // same class: the passer's queue (destination 8) must come after the big packet's copy there
             clear_log();
@@ -440,6 +544,7 @@ module tb_group_splitter;
                   second > 8 && log_enqueue_queue[8] == {5'd8, 2'd1} && log_enqueue_descriptor[8] == 13'd33);
             check("same-class order, counts", counts_of(13'd33) == " i32" && counts_of(13'd34) == " i1"
                   && enqueues_of(13'd33) == expected_enqueues(32'hFFFF_FFFF, 2'd1));
+            expect_pulses("fanout one waiting behind the packet being split", '{13'd34}, '{8}, '{1'b1});
 
             // a destination the big packet has already passed: straight through
             clear_log();
@@ -450,6 +555,7 @@ module tb_group_splitter;
             check("a queue already served does not hold the passer back",
                   first_enqueue(13'd36) < log_enqueue_descriptor.size() - 1
                   && log_enqueue_cycle[first_enqueue(13'd36)] - accepted <= alone);
+            expect_pulses("fanout one to a queue already served", '{13'd36}, '{0}, '{1'b0});
         end
 
         // backlog: one packet splitting, every place taken, the next refused whole and counted
@@ -495,6 +601,7 @@ module tb_group_splitter;
                   counts_of(13'd43) == " i1" && first_enqueue(13'd43) >= 0
                   && first_enqueue(13'd43) < first_enqueue(13'd41));
             check("no fanout-zero event for a backlog refusal", zero_events == zero_before);
+            expect_pulses("backlog", '{13'd43}, '{8}, '{1'b0});
             foreach (log_count_descriptor[index])
                 if (log_count_descriptor[index] == 13'd41 && !log_count_operation[index])
                     $display("fanout 32 with none refused: %0d cycles from its INIT to the next packet's",
@@ -523,6 +630,7 @@ module tb_group_splitter;
                       counts_of(13'd51) == ((passer_index + 1) % 4 == 0 ? " i1 s1" : " i1")
                       && counts_of(13'd50) == $sformatf(" i32 s%0d", refused_big));
             end
+            expect_pulses("passer refused by the queue manager", '{13'd51}, '{8}, '{1'b0});
         end
 
 
@@ -540,6 +648,7 @@ module tb_group_splitter;
             wait_pass = 0;
             repeat (60) @(posedge clock);
             wait_pass = log_enqueue_cycle[first_enqueue(13'd62)] - offered;
+            expect_pulses("passer right behind a passer", '{13'd61, 13'd62}, '{0, 8}, '{1'b0, 1'b0});
             clear_log();
             commit_now(13'd63, 12'd3, 2'd0, accepted);
             repeat (3) @(posedge clock);
@@ -547,6 +656,7 @@ module tb_group_splitter;
             commit_now(13'd65, 12'd8, 2'd2, accepted);
             repeat (60) @(posedge clock);
             wait_zero = log_enqueue_cycle[first_enqueue(13'd65)] - offered;
+            expect_pulses("passer right behind a fanout-zero packet", '{13'd65}, '{8}, '{1'b0});
             clear_log();
             commit_now(13'd66, 12'd3, 2'd0, accepted);
             repeat (3) @(posedge clock);
@@ -554,6 +664,7 @@ module tb_group_splitter;
             commit_now(13'd68, 12'd8, 2'd2, accepted);
             repeat (60) @(posedge clock);
             wait_next = log_enqueue_cycle[first_enqueue(13'd68)] - offered;
+            expect_pulses("passer right behind a packet sent to wait", '{13'd68}, '{8}, '{1'b0});
             clear_log();
             enqueue_ready = 0;
             commit_now(13'd69, 12'd3, 2'd0, accepted);
@@ -569,6 +680,7 @@ module tb_group_splitter;
             commit_now(13'd72, 12'd8, 2'd2, accepted);
             repeat (200 + 40 * WAITING) @(posedge clock);
             wait_refuse = log_enqueue_cycle[first_enqueue(13'd72)] - offered;
+            expect_pulses("passer right behind a refused packet", '{13'd72}, '{8}, '{1'b0});
             $display("fanout one offered behind a passer %0d, a fanout-zero packet %0d, a packet sent to wait %0d, a refused packet %0d cycles",
                      wait_pass, wait_zero, wait_next, wait_refuse);
             check("a passing copy offered right behind another packet waits at most 16 cycles",
@@ -605,6 +717,8 @@ module tb_group_splitter;
                     refused_count++;
             check("back-to-back passers: a SUBTRACT for each refused one, the big packet's own",
                   ok && counts_of(13'd80) == $sformatf(" i32 s%0d", refused_count));
+            expect_pulses("back-to-back passers", '{13'd81, 13'd82, 13'd83, 13'd84}, '{8, 0, 4, 5},
+                          '{1'b0, 1'b0, 1'b0, 1'b0}, 1'b0);
         end
 
 
@@ -624,6 +738,79 @@ module tb_group_splitter;
             check("a copy for a queue a waiting packet holds goes behind that packet's copy",
                   ahead >= 0 && behind > ahead && counts_of(13'd92) == " i1"
                   && enqueues_of(13'd91) == expected_enqueues(32'hFFFF_FFFF, 2'd1));
+            expect_pulses("fanout one waiting behind a waiting packet", '{13'd92}, '{8}, '{1'b1});
+        end
+
+        // Refused copies of a packet being split while the count port takes no request (the descriptor
+        // manager's free queue full) and holds a fanout-zero packet's INIT: the packet's SUBTRACT waits
+        // as well and goes ahead of the INIT of the packet waiting behind it
+        begin
+            integer accepted, refused_first, refused_second, subtract_at, init_at;
+            clear_log();
+            refuse_every = 3;
+            enqueue_seen = 0;
+            commit_now(13'd94, 12'd3, 2'd0, accepted);
+            commit_now(13'd95, 12'd4, 2'd1, accepted);
+            repeat (4) @(posedge clock);
+            @(negedge clock);
+            count_stall = 1;
+            commit_now(13'd96, 12'd77, 2'd2, accepted);
+            repeat (150) @(posedge clock);
+            @(negedge clock);
+            count_stall = 0;
+            repeat (300) @(posedge clock);
+            refuse_every = 0;
+            refused_first = 0;
+            refused_second = 0;
+            foreach (log_enqueue_descriptor[index])
+                if ((index + 1) % 3 == 0) begin
+                    if (log_enqueue_descriptor[index] == 13'd94) refused_first++;
+                    if (log_enqueue_descriptor[index] == 13'd95) refused_second++;
+                end
+            subtract_at = -1;
+            init_at = -1;
+            foreach (log_count_descriptor[index]) begin
+                if (log_count_descriptor[index] == 13'd94 && log_count_operation[index]) subtract_at = index;
+                if (log_count_descriptor[index] == 13'd95 && !log_count_operation[index]) init_at = index;
+            end
+            check($sformatf("refusals of a packet ending while the count port is stopped: counts%s,%s,%s",
+                            counts_of(13'd94), counts_of(13'd95), counts_of(13'd96)),
+                  counts_of(13'd94) == $sformatf(" i32 s%0d", refused_first)
+                  && counts_of(13'd95) == $sformatf(" i16 s%0d", refused_second)
+                  && counts_of(13'd96) == " i0" && subtract_at >= 0 && subtract_at < init_at
+                  && enqueues_of(13'd94) == expected_enqueues(32'hFFFF_FFFF, 2'd0)
+                  && enqueues_of(13'd95) == expected_enqueues(32'h5555_AAAA, 2'd1));
+            expect_pulses("refusals of a packet ending while the count port is stopped", '{}, '{}, '{});
+        end
+
+        // A pulse on every link, and none for a packet of fanout two, 16 or 32, an unprogrammed or
+        // cleared group or an entry with a double-bit error
+        begin
+            integer accepted;
+            integer destinations[$] = '{0, 5, 14, 31, 19, 8};
+            logic [11:0] silent[$] = '{12'd30, 12'd3, 12'd4, 12'd77, 12'd2, 12'd6};
+            string silent_names[$] = '{"fanout two", "fanout 32", "fanout 16", "unprogrammed group", "cleared group",
+                                       "double-bit error"};
+            write_group(12'd30, 32'h0000_0208);
+            foreach (destinations[index])
+                write_group(12'd40 + 12'(index), 32'd1 << destinations[index]);
+            repeat (10) @(posedge clock);
+            foreach (destinations[index]) begin
+                clear_log();
+                commit_now(13'd200 + 13'(index), 12'd40 + 12'(index), 2'(index % 4), accepted);
+                repeat (40) @(posedge clock);
+                expect_pulses($sformatf("fanout one to destination %0d", destinations[index]),
+                              '{13'd200 + 13'(index)}, '{destinations[index]}, '{1'b0});
+            end
+            foreach (silent[index]) begin
+                clear_log();
+                commit_now(13'd210 + 13'(index), silent[index], 2'(index % 4), accepted);
+                repeat (80) @(posedge clock);
+                expect_pulses(silent_names[index], '{}, '{}, '{});
+            end
+            check("no pulse in reset", pulses_in_reset == 0);
+            $display("fanout_one_link: a passing packet pulses its link %0d to %0d cycles after its commit",
+                     pulse_latency_low, pulse_latency_high);
         end
 
         $display("group_splitter: %0d passed, %0d failed", passed, failed);

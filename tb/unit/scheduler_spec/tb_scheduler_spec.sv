@@ -40,6 +40,22 @@ module tb_scheduler_spec;
     // cycles for any hold, and for hold_all, which they do not describe at all.
     localparam HOLD_LATENCY = 8;
 
+    // Link pause. A decision on link_fanout_one stops the link's ordinary loads from its own cycle. An
+    // answer on link_fanout_one_answered ends the pause of one decision, and an answer that is also on
+    // link_fanout_one_expedited hands it to the link's next expedited pick, whose cell then holds it until
+    // it starts. PAUSE_LIMIT cycles after the link's last decision or expedited answer the counts are
+    // dropped, which we take to end the pause exactly as an answer in that cycle would. The documents give
+    // no time from a load to the port, and leave open whether the answer's own cycle is still paused, so
+    // the directed case measures both from the pulse and the answer themselves. A candidate loaded before
+    // the decision is still committed: the pick offered, the one behind it and the link's candidate, which
+    // leave within 9 cycles in which the port moves. Up to 4 cycles may pass after a pause before the link
+    // can load a new candidate.
+    localparam PAUSE_LIMIT     = 192;
+    localparam LEFTOVER_PICKS  = 3;
+    localparam LEFTOVER_CYCLES = 9;
+    localparam CANDIDATE_WAIT  = 4;
+    localparam PENDING_MAX     = 6;
+
     reg clock = 0;
     always #5 clock = ~clock;
     integer cycle = 0;
@@ -58,6 +74,7 @@ module tb_scheduler_spec;
     reg  [11:0]  credit_grant = 0, credit_received = 0;
     reg          credit_link_up = 1;
     reg  [3:0]   link_up = 4'hf;
+    reg  [3:0]   link_fanout_one = 0, link_fanout_one_answered = 0, link_fanout_one_expedited = 0;
     reg  [7:0]   ordinary_started[4], expedite_started[4];
     reg  [3:0]   weight_class1 = 4, weight_class2 = 2, weight_class3 = 1;
     reg          hold_all = 0;
@@ -78,7 +95,8 @@ module tb_scheduler_spec;
         .credit_valid(credit_valid), .credit_queue(credit_queue), .credit_grant(credit_grant),
         .credit_received(credit_received), .credit_link_up(credit_link_up), .link_up(link_up),
         .link_ordinary_started(link_ordinary_started), .link_expedite_started(link_expedite_started),
-        .link_fanout_one(4'd0),
+        .link_fanout_one(link_fanout_one), .link_fanout_one_answered(link_fanout_one_answered),
+        .link_fanout_one_expedited(link_fanout_one_expedited),
         .weight_class1(weight_class1), .weight_class2(weight_class2), .weight_class3(weight_class3),
         .hold_all(hold_all),
         .queue_credit_ok(queue_credit_ok), .queue_clear(queue_clear),
@@ -200,6 +218,28 @@ module tb_scheduler_spec;
     integer longest_hold_to_pick = 0;
     integer stalled_cycles = 0, stall_base[128];
 
+    // Pauses as the documents define them, per link: decisions not yet answered, expedited answers not
+    // yet followed by an expedited pick, and the cycle of the last decision or expedited answer. Each
+    // cycle keeps whether the link was paused after that cycle's inputs, where the pause it belonged to
+    // began, and the ordinary picks that left as candidates loaded before it. A pulse in the first
+    // cycle after the limit with counts still held is judged by its directed case only.
+    integer pending[4], coming[4], restart[4];
+    bit     expedited_pick_now[4];
+    bit     paused_at[4][256];
+    integer episode_at[4][256], episode_active[4][256], episode_leftovers[4][256];
+    integer pause_ended[4];
+    integer stale_until[4], dropped_at[4];
+    integer pause_boundary = 1;
+    integer pulse_due[$], pulse_due_link[$];
+    integer answer_due[$], answer_due_link[$];
+    bit     answer_due_expedited[$];
+    integer ordinary_pick_cycles[4][$];
+    integer expedite_pick_active[int];
+    integer last_ordinary_start[4];
+    integer able_for[4];
+    bit     random_pulses = 0, pulse_with_expedited = 0;
+    integer pulse_per_mille = 4, late_percent = 10, never_percent = 0;
+
     // Counters against the event outputs
     integer picks_on_link[4], events_on_link[4], resync_events = 0;
 
@@ -275,6 +315,9 @@ module tb_scheduler_spec;
             if (ordinary_waiting[q] != 0) note("expedited pick behind its own ordinary cell");
             take_barrier(q);
             if (slot_queue[n].size() == EXPEDITE_PLACES - 1) note("three expedited cells in flight");
+            expedite_pick_active[pick_serial] = active_cycles;
+            if (pending[n] != 0 || coming[n] != 0) note("expedited pick during a pause");
+            expedited_pick_now[n] = 1;
             note("expedited pick");
 
             // The oldest head goes first whenever it can be picked. An entry older than its queue's
@@ -338,6 +381,34 @@ module tb_scheduler_spec;
             check(expedite_waiting[q] == 0, "expedite order",
                   $sformatf("queue %0d: ordinary cell picked before its expedited first cell started", q));
             if (fifo_queue[n].size() == ROOM - 1) note("link room filled");
+
+            // Link pause: a pick that the link loaded while paused is one whose load came no later than
+            // pause_boundary cycles before the port. Only candidates loaded before the pause began may
+            // still leave.
+            ordinary_pick_cycles[n].push_back(cycle);
+            if (ordinary_pick_cycles[n].size() > 256) void'(ordinary_pick_cycles[n].pop_front());
+            able_for[n] = 0;
+            begin
+                automatic integer loaded = (cycle - pause_boundary) % 256;
+                if (cycle - pause_boundary > reset_release && paused_at[n][loaded]) begin
+                    automatic integer began = episode_at[n][loaded] % 256;
+                    episode_leftovers[n][began]++;
+                    check(active_cycles - episode_active[n][began] <= LEFTOVER_CYCLES && episode_leftovers[n][began] <= LEFTOVER_PICKS, "pause",
+                          $sformatf("link %0d: ordinary pick of queue %0d %0d cycles after a pause began at %0d (%0d with the port moving, pick %0d since; %0d decisions and %0d expedited answers open)",
+                                    n, q, cycle - episode_at[n][loaded], episode_at[n][loaded], active_cycles - episode_active[n][began],
+                                    episode_leftovers[n][began], pending[n], coming[n]));
+                    note("ordinary candidate left at a pulse");
+                end else if (cycle - pause_ended[n] < 20)
+                    note("ordinary pick just after a pause");
+            end
+            begin
+                automatic integer in_flight = -1;
+                foreach (slot_serial[n][i])
+                    if (slot_pick[n][i] > reset_release && active_cycles - expedite_pick_active[slot_serial[n][i]] > LEFTOVER_CYCLES)
+                        in_flight = slot_queue[n][i];
+                check(in_flight < 0, "pause in flight",
+                      $sformatf("link %0d: ordinary pick of queue %0d while an expedited cell of queue %0d waits to start", n, q, in_flight));
+            end
         end
 
         // priorities on the link, judged against queues passed over for a whole window
@@ -515,6 +586,54 @@ module tb_scheduler_spec;
         // pick
         if (!reset && pick_valid && pick_ready) take_pick(pick_queue, pick_sequence, queue_expedite[pick_queue]);
 
+        // Pause model after this edge's decisions, answers and expedited picks. The limit drops the
+        // counts before this edge's inputs count, and an expedited pick takes an expedited answer of an
+        // earlier cycle. An expedited answer after the limit, with nothing left to pause, is taken as
+        // late and starts no pause, which the documents leave open.
+        if (!reset && $countones(link_fanout_one) > 1) note("pulses on two links in one cycle");
+        for (integer n = 0; n < 4; n++) begin
+            automatic bit was_paused = paused_at[n][(cycle + 255) % 256], now_paused;
+            if (reset) begin
+                pending[n] = 0;
+                coming[n] = 0;
+            end else begin
+                if (cycle - restart[n] >= PAUSE_LIMIT && pending[n] + coming[n] != 0) begin
+                    note("pause ended by the limit");
+                    pending[n] = 0;
+                    coming[n] = 0;
+                    dropped_at[n] = cycle;
+                end
+                if (expedited_pick_now[n] && coming[n] != 0) coming[n]--;
+                if (link_fanout_one_answered[n]) begin
+                    if (pending[n] != 0) pending[n]--;
+                    else note("answer with no decision open");
+                end
+                if (link_fanout_one_expedited[n]) begin
+                    if (cycle - restart[n] < PAUSE_LIMIT) begin
+                        coming[n]++;
+                        restart[n] = cycle;
+                        note("expedited answer");
+                    end else note("expedited answer after the limit");
+                end
+                if (link_fanout_one[n]) begin
+                    if (was_paused) note("pulse during a pause");
+                    if (pending[n] != 0) note("decisions overlapping");
+                    if (dropped_at[n] == cycle - 1) stale_until[n] = cycle + PAUSE_LIMIT + 2;
+                    pending[n]++;
+                    restart[n] = cycle;
+                end
+            end
+            expedited_pick_now[n] = 0;
+            now_paused = pending[n] != 0 || coming[n] != 0;
+            paused_at[n][cycle % 256] = now_paused;
+            if (now_paused && !was_paused) begin
+                episode_at[n][cycle % 256] = cycle;
+                episode_active[n][cycle % 256] = active_cycles;
+                episode_leftovers[n][cycle % 256] = 0;
+            end else episode_at[n][cycle % 256] = episode_at[n][(cycle + 255) % 256];
+            if (was_paused && !now_paused) pause_ended[n] = cycle;
+        end
+
         // event outputs
         for (integer n = 0; n < 4; n++) events_on_link[n] += event_pick[n];
         resync_events += event_resync;
@@ -595,6 +714,7 @@ module tb_scheduler_spec;
                     automatic integer q = fifo_queue[n][offered];
                     if (offered != 0) note("barrier cell sent out of ring order");
                     fifo_sent[n][offered] = 1;
+                    last_ordinary_start[n] = cycle;
                     start_cell(n, q, fifo_serial[n][offered], 0);
                     wire_queue[n] = q;
                 end
@@ -689,6 +809,27 @@ module tb_scheduler_spec;
                 release_received[q].delete();
                 release_grant[q].delete();
             end
+        end
+
+        // A link with room, an ordinary queue it can pick, no expedited head and neither a pause nor an
+        // expedited cell in flight picks an ordinary cell within a window of cycles with the port ready.
+        // The pause counts as over from the cycle after its answer or limit.
+        for (integer n = 0; n < 4; n++) begin
+            automatic bit able = !reset && !hold_all && credit_link_up && link_up[n] && fifo_queue[n].size() < ROOM &&
+                                 slot_queue[n].size() == 0 && !paused_at[n][cycle % 256] &&
+                                 !paused_at[n][(cycle + 255) % 256] && cycle >= stale_until[n];
+            automatic bit ordinary_ready = 0;
+            for (integer k = 0; k < 8; k++)
+                for (integer c = 0; c < 4; c++) begin
+                    automatic integer q = queue_of(n, c, k);
+                    if (expedite_flag[q] || loading(q)) able = 0;
+                    else if (eligible_since[q] <= cycle - LATENCY) ordinary_ready = 1;
+                end
+            if (!able || !ordinary_ready) able_for[n] = 0;
+            else if (pick_ready) able_for[n]++;
+            if (able_for[n] == WINDOW)
+                check(0, "pause liveness", $sformatf("link %0d: no ordinary pick in %0d cycles with an ordinary queue eligible, room, no pause since cycle %0d and no expedited cell in flight",
+                                                     n, WINDOW, pause_ended[n]));
         end
 
         // State outputs, judged when nothing has touched the queue for a few cycles. The unit may count
@@ -794,14 +935,48 @@ module tb_scheduler_spec;
         if (random_cells && !reset && $urandom_range(3, 0) == 0) begin
             automatic integer q = active_queues[$urandom_range(active_queues.size() - 1, 0)];
             if (cells[q] < 40 && !loading(q)) begin
-                if (cells[q] == 0 && $urandom_range(99, 0) < fanout_one_percent && queue_credit_ok[q])
-                    request_expedited(q, $urandom_range(cells_max, 1), $urandom_range(24, 1));
-                else cells[q] += $urandom_range(cells_max, 1);
+                if (cells[q] == 0 && $urandom_range(99, 0) < fanout_one_percent && queue_credit_ok[q]) begin
+                    if (!pulse_with_expedited) request_expedited(q, $urandom_range(cells_max, 1), $urandom_range(24, 1));
+                    else if (decisions_open(link_of(q)) < PENDING_MAX) expedited_decision(q, $urandom_range(cells_max, 1));
+                end else cells[q] += $urandom_range(cells_max, 1);
             end
         end
         for (integer q = 0; q < 128; q++) begin
             queue_ready[q] <= cells[q] > 0;
             queue_expedite[q] <= expedite_flag[q];
+        end
+
+        // decisions and answers for the next edge: those due then, and random decisions, most answered
+        // within 60 cycles, some after the limit and a few never
+        begin
+            automatic logic [3:0] bits = 0, answered = 0, expedited = 0;
+            for (integer i = pulse_due.size() - 1; i >= 0; i--)
+                if (pulse_due[i] <= cycle + 1 || reset) begin
+                    if (pulse_due[i] == cycle + 1) bits[pulse_due_link[i]] = 1;
+                    pulse_due.delete(i);
+                    pulse_due_link.delete(i);
+                end
+            for (integer i = answer_due.size() - 1; i >= 0; i--)
+                if (answer_due[i] <= cycle + 1 || reset) begin
+                    if (answer_due[i] == cycle + 1) begin
+                        answered[answer_due_link[i]] = 1;
+                        if (answer_due_expedited[i]) expedited[answer_due_link[i]] = 1;
+                    end
+                    answer_due.delete(i);
+                    answer_due_link.delete(i);
+                    answer_due_expedited.delete(i);
+                end
+            if (random_pulses)
+                for (integer n = 0; n < 4; n++)
+                    if ($urandom_range(999, 0) < pulse_per_mille && !bits[n] && decisions_open(n) < PENDING_MAX) begin
+                        automatic integer chance = $urandom_range(99, 0);
+                        bits[n] = 1;
+                        if (chance >= late_percent + never_percent) answer_at(n, cycle + 1 + $urandom_range(60, 6), 0);
+                        else if (chance >= never_percent) answer_at(n, cycle + 1 + $urandom_range(300, 200), 0);
+                    end
+            link_fanout_one <= reset ? 4'd0 : bits;
+            link_fanout_one_answered <= reset ? 4'd0 : answered;
+            link_fanout_one_expedited <= reset ? 4'd0 : expedited;
         end
 
         pick_ready <= (pick_ready_mode == 0) ? 1 : (pick_ready_mode == 2) ? 0 : ($urandom_range(4, 0) != 0);
@@ -975,6 +1150,74 @@ module tb_scheduler_spec;
         return 16 * k + 4 * n + class_number;
     endfunction
 
+    // A pulse on link n that the unit takes at the edge ending cycle `when`
+    function automatic void pulse_at(input integer n, input integer when);
+        pulse_due.push_back(when);
+        pulse_due_link.push_back(n);
+    endfunction
+
+    // An answer on link n that the unit takes at the edge ending cycle `when`
+    function automatic void answer_at(input integer n, input integer when, input bit expedited);
+        answer_due.push_back(when);
+        answer_due_link.push_back(n);
+        answer_due_expedited.push_back(expedited);
+    endfunction
+
+    function automatic integer decisions_open(input integer n);
+        automatic integer count = pending[n];
+        foreach (pulse_due_link[i]) if (pulse_due_link[i] == n) count++;
+        return count;
+    endfunction
+
+    // A fanout-one copy as the engine passes it: the decision next cycle, the expedited answer 6 to 30
+    // cycles later, and the copy loaded as an expedited head after that
+    task automatic expedited_decision(input integer q, input integer count);
+        automatic integer answer = $urandom_range(30, 6);
+        pulse_at(link_of(q), cycle + 1);
+        answer_at(link_of(q), cycle + 1 + answer, 1);
+        request_expedited(q, count, answer + $urandom_range(24, 1));
+    endtask
+
+    function automatic integer ordinary_picks_between(input integer n, input integer first, input integer last);
+        automatic integer count = 0;
+        foreach (ordinary_pick_cycles[n][i])
+            if (ordinary_pick_cycles[n][i] >= first && ordinary_pick_cycles[n][i] <= last) count++;
+        return count;
+    endfunction
+
+    function automatic integer first_ordinary_pick(input integer n, input integer after);
+        foreach (ordinary_pick_cycles[n][i]) if (ordinary_pick_cycles[n][i] > after) return ordinary_pick_cycles[n][i];
+        return -1;
+    endfunction
+
+    function automatic integer last_ordinary_pick(input integer n, input integer limit);
+        automatic integer found = -1;
+        foreach (ordinary_pick_cycles[n][i]) if (ordinary_pick_cycles[n][i] < limit) found = ordinary_pick_cycles[n][i];
+        return found;
+    endfunction
+
+    task automatic wait_until(input integer when);
+        while (cycle <= when) @(negedge clock);
+    endtask
+
+    // Waits for the next pick of q on an otherwise idle link, and gives the cycle at which a decision
+    // stops the pick due after it, lead cycles early
+    task automatic next_stopped(input integer q, input integer lead, output integer arrival);
+        automatic integer sent_then = sent[q];
+        while (sent[q] == sent_then) @(negedge clock);
+        arrival = last_pick[q] + SLOT - pause_boundary - lead;
+    endtask
+
+    // Let one expedited cell of link n start, then hold the link's expedited cells again
+    task automatic release_expedited(input integer n, output integer started);
+        automatic integer count = expedite_count[n], waited = 0;
+        expedite_stop[n] = 0;
+        while (expedite_count[n] == count && waited < 200) begin @(negedge clock); waited++; end
+        expedite_stop[n] = 1;
+        started = cycle - 1;
+        check(waited < 200, "liveness", $sformatf("link %0d: no expedited cell started once released", n));
+    endtask
+
     // Main sequence
     integer seed = 1;
     integer random_cycles = 40000;
@@ -996,6 +1239,9 @@ module tb_scheduler_spec;
             next_slot[n] = $urandom_range(SLOT - 1, 0); wire_queue[n] = -1; wire_lost[n] = 0;
             last_change[n] = 0; drained_at[n] = -1; link_down_request[n] = 0; link_up_before[n] = 1;
             picks_on_link[n] = 0; events_on_link[n] = 0;
+            pending[n] = 0; coming[n] = 0; restart[n] = -100000; expedited_pick_now[n] = 0; pause_ended[n] = -1000;
+            stale_until[n] = -1; dropped_at[n] = -1000; last_ordinary_start[n] = -1000; able_for[n] = 0;
+            for (integer i = 0; i < 256; i++) begin paused_at[n][i] = 0; episode_at[n][i] = 0; episode_active[n][i] = 0; episode_leftovers[n][i] = 0; end
             place_free_since[n] = 0; start_budget[n] = -1; ordinary_stop[n] = 0; expedite_stop[n] = 0; start_log_on[n] = 0;
             for (integer e = 0; e < 4; e++) begin entry_serial[n][e] = -1; entry_value[n][e] = 0; entry_wrong[n][e] = 0; end
             for (integer i = 0; i < 256; i++) ring_queue[n][i] = -1;
@@ -1532,13 +1778,18 @@ module tb_scheduler_spec;
             automatic integer load_cycle = -1, pick_cycle = -1, previous_start = -1, copy_start = -1, other_start = -1;
             clear_start_log(1);
             start_log_on[1] = 1;
+
+            // The link picks no ordinary cell while one of its expedited cells is in flight, so the two
+            // cells are listed before the run and held until its expedited cells are ready at every choice
+            ordinary_stop[1] = 1;
+            list_cells(other, 1);
+            list_cells(previous, 1);
             for (integer i = 0; i < 60; i++) begin
                 for (integer j = 0; j < 2; j++) begin
                     automatic integer q = run[(2 * i + j) % run.size()];
                     if (cells[q] == 0 && !loading(q) && queue_credit_ok[q]) request_expedited(q, 1, 2);
                 end
-                if (i == 10) cells[other] = 1;
-                if (i == 12) cells[previous] = 1;
+                if (i == 3) ordinary_stop[1] = 0;
                 if (i == 24) begin
                     check(ordinary_waiting[previous] == 1 && ordinary_waiting[other] == 1, "coverage",
                           "the two ordinary cells were not waiting behind the run");
@@ -1568,6 +1819,295 @@ module tb_scheduler_spec;
                   $sformatf("link 1: the expedited copy behind the ordinary cell was picked %0d cycles after its load", pick_cycle - load_cycle));
             start_log_on[1] = 0;
             note("ordinary cell behind a run");
+        end
+
+        // Link pause: decisions on link 2 while one queue keeps it busy. The other links are idle and no
+        // credit message arrives, so the link picks on a fixed grid, one pick at each start. First a
+        // decision with no answer at every phase of the slot: the pick due next shows how far ahead of
+        // the port a decision stops a load, and the first pick after the limit gives the limit's figure.
+        wait_drain(4000, "before the pause cases");
+        open_credit(2000);
+        wait_cycles(2000);
+        messages_on = 0;
+        begin
+            automatic integer q = queue_of(2, 0, 3);
+            automatic integer passed_latest = -1000, stopped_first = 1000, limit_low = 1 << 30, limit_high = 0;
+            automatic integer leftover_most = 0, room_low = 1 << 30, room_high = 0, boundary, limit_resume;
+            automatic integer answer_gap = -1, gap_low = 1 << 30, gap_high = 0;
+            automatic integer trial_resume[$];
+            cells[q] = 100000;
+            wait_cycles(300);
+            for (integer phase = 0; phase < SLOT + 4; phase++) begin
+                automatic integer sent_then = sent[q], arrival, due, resume, leftovers;
+                while (sent[q] == sent_then) @(negedge clock);
+                if (last_pick[q] - last_ordinary_start[2] < room_low) room_low = last_pick[q] - last_ordinary_start[2];
+                if (last_pick[q] - last_ordinary_start[2] > room_high) room_high = last_pick[q] - last_ordinary_start[2];
+                arrival = last_pick[q] + 2 + phase;
+                due = last_pick[q] + SLOT;
+                pulse_at(2, arrival);
+                wait_until(arrival + PAUSE_LIMIT + 60);
+                resume = first_ordinary_pick(2, arrival + LEFTOVER_CYCLES);
+                leftovers = ordinary_picks_between(2, arrival, arrival + LEFTOVER_CYCLES);
+                check(resume > 0, "pause", $sformatf("link 2: no ordinary pick after a decision at %0d", arrival));
+                check(leftovers <= LEFTOVER_PICKS && last_ordinary_pick(2, resume) - arrival <= LEFTOVER_CYCLES, "pause",
+                      $sformatf("link 2: %0d ordinary picks after a decision, the last %0d cycles after it", leftovers, last_ordinary_pick(2, resume) - arrival));
+                if (due >= arrival) begin
+                    if (ordinary_picks_between(2, due, due) != 0) begin
+                        if (due - arrival > passed_latest) passed_latest = due - arrival;
+                    end else if (due - arrival < stopped_first) stopped_first = due - arrival;
+                end
+                trial_resume.push_back(resume - arrival);
+                if (leftovers > leftover_most) leftover_most = leftovers;
+                wait_cycles(150);
+            end
+
+            // the load boundary, then the limit at every phase against it
+            boundary = stopped_first;
+            check(stopped_first == passed_latest + 1 && boundary >= 1, "pause",
+                  $sformatf("link 2: picks due up to %0d cycles after a decision left, and from %0d cycles on were stopped", passed_latest, stopped_first));
+            foreach (trial_resume[i]) begin
+                check(trial_resume[i] >= PAUSE_LIMIT + boundary && trial_resume[i] <= PAUSE_LIMIT + boundary + 1 + CANDIDATE_WAIT, "pause limit",
+                      $sformatf("link 2: first ordinary pick %0d cycles after a decision with no answer, %0d to %0d expected (a decision stops picks due %0d cycles after it)",
+                                trial_resume[i], PAUSE_LIMIT + boundary, PAUSE_LIMIT + boundary + 1 + CANDIDATE_WAIT, boundary));
+                if (trial_resume[i] < limit_low) limit_low = trial_resume[i];
+                if (trial_resume[i] > limit_high) limit_high = trial_resume[i];
+            end
+            check(limit_low == limit_high, "pause resume",
+                  $sformatf("link 2: first ordinary pick %0d to %0d cycles after a decision with no answer, depending on its phase", limit_low, limit_high));
+            limit_resume = limit_high;
+            if (boundary >= 1) pause_boundary = boundary;
+
+            // An answer ends the pause. The decision comes just in time to stop the pick due next, and the
+            // first pick after the answer must come a fixed time after it, whenever it comes. An answer
+            // 192 cycles after the decision or later leaves the pause to the limit, which ends it exactly
+            // where an answer in its 192nd cycle would.
+            begin
+                automatic integer offsets[$] = '{6, 6, 6, 6, 6, 12, 12, 40, 100, 150, 191, 192, 193};
+                automatic integer leads[$]   = '{0, 1, 2, 3, 4, 0, 3, 0, 0, 5, 0, 0, 0};
+                foreach (offsets[i]) begin
+                    automatic integer arrival, resume;
+                    next_stopped(q, leads[i], arrival);
+                    pulse_at(2, arrival);
+                    answer_at(2, arrival + offsets[i], 0);
+                    wait_until(arrival + (offsets[i] > PAUSE_LIMIT ? offsets[i] : PAUSE_LIMIT) + 60);
+                    resume = first_ordinary_pick(2, arrival) - arrival;
+                    if (offsets[i] < PAUSE_LIMIT) begin
+                        if (answer_gap < 0) answer_gap = resume - offsets[i];
+                        check(resume - offsets[i] == answer_gap, "pause answer",
+                              $sformatf("link 2: answer %0d cycles after the decision, first ordinary pick %0d cycles after the answer, %0d after the first answer",
+                                        offsets[i], resume - offsets[i], answer_gap));
+                        if (resume - offsets[i] < gap_low) gap_low = resume - offsets[i];
+                        if (resume - offsets[i] > gap_high) gap_high = resume - offsets[i];
+                        note("answer ended a pause");
+                    end else
+                        check(resume == limit_resume, "pause limit",
+                              $sformatf("link 2: answer %0d cycles after the decision, first ordinary pick %0d cycles after the decision, %0d with no answer",
+                                        offsets[i], resume, limit_resume));
+                    wait_cycles(150);
+                end
+                check(answer_gap >= boundary && answer_gap <= boundary + 1 + CANDIDATE_WAIT, "pause answer",
+                      $sformatf("link 2: first ordinary pick %0d cycles after an answer, %0d to %0d expected", answer_gap, boundary, boundary + 1 + CANDIDATE_WAIT));
+                check(limit_resume == PAUSE_LIMIT + answer_gap, "pause limit",
+                      $sformatf("link 2: with no answer the first ordinary pick came %0d cycles after the decision, an answer %0d cycles after it gives %0d",
+                                limit_resume, PAUSE_LIMIT, PAUSE_LIMIT + answer_gap));
+            end
+            $display("pause on an idle link: a decision stops picks due %0d cycles after it or later, up to %0d picks left; the first pick %0d to %0d cycles after an answer, %0d to %0d cycles after a decision with no answer; picks %0d to %0d cycles after a start that frees room",
+                     boundary, leftover_most, gap_low, gap_high, limit_low, limit_high, room_low, room_high);
+
+            // Decisions and answers of one link are counted. A second decision restarts the limit, in the
+            // first and last cycles of the pause, and one after the limit is ended by its own answer.
+            begin
+                automatic integer seconds[$] = '{3, 3, 20, 1, 100, 191, 192};
+                automatic integer answers[$] = '{10, 10, 20, -1, -1, -1, -1}, lasts[$] = '{-1, 40, 50, -1, -1, -1, -1};
+                foreach (seconds[i]) begin
+                    automatic integer arrival, resume, expected;
+                    next_stopped(q, 0, arrival);
+                    pulse_at(2, arrival);
+                    pulse_at(2, arrival + seconds[i]);
+                    if (answers[i] >= 0) answer_at(2, arrival + answers[i], 0);
+                    if (lasts[i] >= 0) answer_at(2, arrival + lasts[i], 0);
+                    expected = lasts[i] >= 0 ? lasts[i] + answer_gap : seconds[i] + limit_resume;
+                    wait_until(arrival + seconds[i] + PAUSE_LIMIT + 60);
+                    resume = first_ordinary_pick(2, arrival) - arrival;
+                    check(resume == expected, answers[i] < 0 ? "pause restart" : "pause overlap",
+                          $sformatf("link 2: decisions at 0 and %0d, answers at %0d and %0d: first ordinary pick at %0d, %0d expected",
+                                    seconds[i], answers[i], lasts[i], resume, expected));
+                    wait_cycles(150);
+                end
+            end
+            begin
+                automatic integer arrival, resume;
+                next_stopped(q, 0, arrival);
+                pulse_at(2, arrival);
+                pulse_at(2, arrival + 30);
+                pulse_at(2, arrival + 60);
+                answer_at(2, arrival + 36, 0);
+                answer_at(2, arrival + 66, 0);
+                answer_at(2, arrival + 120, 0);
+                wait_until(arrival + PAUSE_LIMIT + 60);
+                resume = first_ordinary_pick(2, arrival) - arrival;
+                check(resume == 120 + answer_gap, "pause overlap",
+                      $sformatf("link 2: three decisions answered 6 to 60 cycles later, the last answer at 120: first ordinary pick at %0d, %0d expected",
+                                resume, 120 + answer_gap));
+                wait_cycles(150);
+
+                // an answer after the limit with nothing open, then a new decision and its answer
+                next_stopped(q, 0, arrival);
+                pulse_at(2, arrival);
+                answer_at(2, arrival + PAUSE_LIMIT + 20, 0);
+                wait_until(arrival + PAUSE_LIMIT + 40);
+                next_stopped(q, 0, arrival);
+                pulse_at(2, arrival);
+                answer_at(2, arrival + 12, 0);
+                wait_until(arrival + PAUSE_LIMIT + 60);
+                resume = first_ordinary_pick(2, arrival) - arrival;
+                check(resume == 12 + answer_gap, "pause overlap",
+                      $sformatf("link 2: a decision after a late answer, answered 12 cycles later: first ordinary pick at %0d, %0d expected",
+                                resume, 12 + answer_gap));
+                wait_cycles(150);
+            end
+            begin
+                automatic integer seconds_after[$] = '{PAUSE_LIMIT + 1, PAUSE_LIMIT + 2};
+                foreach (seconds_after[i]) begin
+                    automatic integer arrival, answer, resume;
+                    next_stopped(q, 0, arrival);
+                    pulse_at(2, arrival);
+                    pulse_at(2, arrival + seconds_after[i]);
+                    answer = arrival + seconds_after[i] + 6;
+                    answer_at(2, answer, 0);
+                    wait_until(answer + PAUSE_LIMIT + 60);
+                    resume = first_ordinary_pick(2, answer) - answer;
+                    check(resume == answer_gap, seconds_after[i] == PAUSE_LIMIT + 1 ? "pause decision after the limit" : "pause overlap",
+                          $sformatf("link 2: a decision %0d cycles after one with no answer, answered 6 cycles later: first ordinary pick %0d cycles after that answer, %0d expected",
+                                    seconds_after[i], resume, answer_gap));
+                    note("decision just after the limit");
+                    wait_cycles(150);
+                end
+            end
+
+            // An expedited cell between its pick and its start stops the ordinary picks as a pause does,
+            // alone and as one of two. They resume once it has started, within a few cycles of the time
+            // a start that frees link room takes.
+            begin
+                automatic integer e = queue_of(2, 1, 5), f = queue_of(2, 3, 1);
+                automatic integer expedited_pick, started, first, arrival, slowest = 0, resume;
+                expedite_stop[2] = 1;
+                request_expedited(e, 1, 2);
+                wait_picked(e, "pause expedited", "an ordinary queue of its link busy");
+                expedited_pick = last_pick[e];
+                wait_cycles(200);
+                check(ordinary_picks_between(2, expedited_pick + LEFTOVER_CYCLES + 1, cycle) == 0, "pause in flight",
+                      "link 2: ordinary picks while its only expedited cell waited to start");
+                release_expedited(2, started);
+                wait_cycles(60);
+                first = first_ordinary_pick(2, started);
+                check(first > started && first - started <= room_high + LATENCY, "pause in flight resume",
+                      $sformatf("link 2: first ordinary pick %0d cycles after its expedited cell started, a start that frees room takes %0d", first - started, room_high));
+                if (first - started > slowest) slowest = first - started;
+
+                request_expedited(e, 1, 2);
+                wait_picked(e, "pause expedited", "an ordinary queue of its link busy");
+                request_expedited(f, 1, 2);
+                wait_picked(f, "pause expedited", "an ordinary queue of its link busy");
+                expedited_pick = last_pick[e];
+                wait_cycles(100);
+                release_expedited(2, started);
+                wait_cycles(150);
+                check(ordinary_picks_between(2, expedited_pick + LEFTOVER_CYCLES + 1, cycle) == 0, "pause in flight",
+                      "link 2: ordinary picks with one of its two expedited cells started");
+                release_expedited(2, started);
+                wait_cycles(60);
+                first = first_ordinary_pick(2, started);
+                check(first > started && first - started <= room_high + LATENCY, "pause in flight resume",
+                      $sformatf("link 2: first ordinary pick %0d cycles after the second expedited cell started", first - started));
+                if (first - started > slowest) slowest = first - started;
+
+                // An expedited answer holds the pause until the link's expedited pick, 60 cycles later
+                // here, and its cell then holds it until it starts, long after the limit.
+                next_stopped(q, 0, arrival);
+                pulse_at(2, arrival);
+                answer_at(2, arrival + 6, 1);
+                wait_until(arrival + 6);
+                request_expedited(e, 1, 60);
+                wait_picked(e, "pause expedited", "its link paused");
+                check(ordinary_picks_between(2, arrival + LEFTOVER_CYCLES + 1, cycle) == 0, "pause expedited answer",
+                      $sformatf("link 2: %0d ordinary picks between an expedited answer and the link's expedited pick %0d cycles after the decision",
+                                ordinary_picks_between(2, arrival + LEFTOVER_CYCLES + 1, cycle), last_pick[e] - arrival));
+                wait_until(arrival + 2 * PAUSE_LIMIT);
+                check(ordinary_picks_between(2, arrival + LEFTOVER_CYCLES + 1, cycle) == 0, "pause in flight",
+                      "link 2: ordinary picks after the limit with the expedited cell of an expedited answer waiting to start");
+                note("pause held by an expedited cell in flight");
+                release_expedited(2, started);
+                wait_cycles(60);
+                first = first_ordinary_pick(2, started);
+                check(first > started && first - started <= room_high + LATENCY, "pause in flight resume",
+                      $sformatf("link 2: first ordinary pick %0d cycles after its expedited cell started, after an expedited answer", first - started));
+                if (first - started > slowest) slowest = first - started;
+                expedite_stop[2] = 0;
+                $display("pause for expedited cells in flight: ordinary picks resumed at most %0d cycles after the last one started", slowest);
+                wait_cycles(150);
+
+                // An expedited answer with no pick restarts the limit
+                next_stopped(q, 0, arrival);
+                pulse_at(2, arrival);
+                answer_at(2, arrival + 100, 1);
+                wait_until(arrival + 100 + PAUSE_LIMIT + 60);
+                resume = first_ordinary_pick(2, arrival) - arrival;
+                check(resume == 100 + limit_resume, "pause limit",
+                      $sformatf("link 2: expedited answer 100 cycles after the decision and no pick: first ordinary pick %0d cycles after the decision, %0d expected",
+                                resume, 100 + limit_resume));
+                wait_cycles(150);
+            end
+
+            // Answers on the other links leave link 2 paused to its limit, and link 1 keeps its rate
+            // meanwhile. Link 2's expedited cells are picked in its pause.
+            begin
+                automatic integer other = queue_of(1, 0, 3), e = queue_of(2, 2, 6), third = queue_of(0, 1, 2);
+                automatic integer arrival, earlier, during, resume;
+                cells[other] = 100000;
+                wait_cycles(300);
+                next_stopped(q, 0, arrival);
+                pulse_at(2, arrival);
+                answer_at(0, arrival + 10, 0);
+                answer_at(1, arrival + 20, 0);
+                answer_at(3, arrival + 30, 0);
+                wait_until(arrival + 4);
+                request_expedited(e, 2, 2);
+                wait_picked(e, "pause expedited", "its link paused");
+                check(last_pick[e] - arrival < PAUSE_LIMIT, "coverage", "link 2: the expedited cell was not picked inside the pause");
+                wait_until(arrival + PAUSE_LIMIT + 60);
+                resume = first_ordinary_pick(2, arrival + LEFTOVER_CYCLES) - arrival;
+                check(resume == limit_resume, "pause other links",
+                      $sformatf("link 2: answers on links 0, 1 and 3 only, first ordinary pick %0d cycles after its decision, %0d with no answer", resume, limit_resume));
+                earlier = ordinary_picks_between(1, arrival - PAUSE_LIMIT, arrival - 1);
+                during = ordinary_picks_between(1, arrival, arrival + PAUSE_LIMIT - 1);
+                check(during >= earlier - 1 && during >= 7, "pause other links",
+                      $sformatf("link 1: %0d ordinary picks in the %0d cycles of link 2's pause, %0d in the %0d before", during, PAUSE_LIMIT, earlier, PAUSE_LIMIT));
+                $display("pause beside a busy link: link 1 made %0d ordinary picks in the %0d cycles of link 2's pause, %0d in the %0d before",
+                         during, PAUSE_LIMIT, earlier, PAUSE_LIMIT);
+                stop_queue(other);
+
+                // decisions on links 0 and 2 in one cycle, only link 0's answered
+                cells[third] = 100000;
+                wait_cycles(300);
+                next_stopped(q, 0, arrival);
+                pulse_at(2, arrival);
+                pulse_at(0, arrival);
+                answer_at(0, arrival + 40, 0);
+                wait_until(arrival + PAUSE_LIMIT + 60);
+                resume = first_ordinary_pick(0, arrival + 40) - arrival;
+                check(resume == 40 + answer_gap, "pause other links",
+                      $sformatf("link 0: decisions on links 0 and 2 in one cycle, link 0's answered 40 cycles later: its first ordinary pick at %0d, %0d expected",
+                                resume, 40 + answer_gap));
+                resume = first_ordinary_pick(2, arrival) - arrival;
+                check(resume == limit_resume, "pause other links",
+                      $sformatf("link 2: decisions on links 0 and 2 in one cycle, link 0's answered: link 2's first ordinary pick at %0d, %0d with no answer",
+                                resume, limit_resume));
+                stop_queue(third);
+            end
+            stop_queue(q);
+            messages_on = 1;
+            wait_drain(4000, "after the pause cases");
         end
 
         // Random traffic with disruptions
@@ -1616,6 +2156,60 @@ module tb_scheduler_spec;
             note("runs of fanout-one copies");
         end
 
+        // Random traffic with pauses: every expedited copy comes with its decision and expedited answer,
+        // and random decisions stand for fanout-one copies that are ordinary or refused, some answered
+        // after the limit and a few never
+        begin
+            random_cells = 1;
+            pick_ready_mode = 1;
+            random_pulses = 1;
+            pulse_with_expedited = 1;
+            fanout_one_percent = 30;
+            never_percent = 3;
+            for (integer t = 0; t < random_cycles / 2; t += 500) begin
+                for (integer q = 0; q < 128; q++) if ($urandom_range(3, 0) == 0) window[q] = $urandom_range(8, 0);
+                pulse_per_mille = $urandom_range(12, 0);
+                case ($urandom_range(19, 0))
+                    0: begin automatic integer n = $urandom_range(3, 0); link_down_request[n] = 1; wait_cycles($urandom_range(400, 20)); link_down_request[n] = 0; end
+                    1: begin hold_all_request = 1; wait_cycles($urandom_range(200, 10)); hold_all_request = 0; end
+                    2: begin reset = 1; wait_cycles(5); reset = 0; end
+                    default: ;
+                endcase
+                wait_cycles(500);
+            end
+            random_cells = 0;
+            random_pulses = 0;
+            pulse_with_expedited = 0;
+            never_percent = 0;
+            pick_ready_mode = 0;
+            open_credit(2000);
+            wait_drain(40000, "random traffic with pauses");
+            note("random traffic with pauses");
+        end
+
+        // Runs of fanout-one copies with their decisions and answers: the links are paused most of the
+        // time, and the ordinary cells among the runs must still get out
+        begin
+            pick_ready_mode = 1;
+            open_credit(64);
+            random_pulses = 1;
+            pulse_per_mille = 2;
+            for (integer t = 0; t < random_cycles / 2; t++) begin
+                if ($urandom_range(5, 0) == 0) begin
+                    automatic integer q = $urandom_range(127, 0);
+                    if (cells[q] == 0 && !loading(q) && queue_credit_ok[q] && $urandom_range(9, 0) < 8) begin
+                        if (decisions_open(link_of(q)) < PENDING_MAX) expedited_decision(q, $urandom_range(3, 1));
+                    end else if (!loading(q) && cells[q] < 6)
+                        cells[q] += $urandom_range(2, 1);
+                end
+                @(negedge clock);
+            end
+            random_pulses = 0;
+            pick_ready_mode = 0;
+            wait_drain(20000, "runs of fanout-one copies with pauses");
+            note("runs of fanout-one copies with pauses");
+        end
+
         for (integer n = 0; n < 4; n++)
             check(events_on_link[n] == picks_on_link[n], "events",
                   $sformatf("link %0d: %0d pick events for %0d picks", n, events_on_link[n], picks_on_link[n]));
@@ -1634,7 +2228,12 @@ module tb_scheduler_spec;
                 "ordinary cell behind a run", "runs of fanout-one copies", "weighted round robin measured", "hold_all",
                 "core reset with cells in flight", "credit edges", "expedited head waits for credit", "message and pick of one queue in one cycle",
                 "starvation resynchronization", "queue clear with one cell in flight", "link reset with cells in flight", "hold and release in one cycle",
-                "message just after a new hold", "candidate left at the start of a hold", "credit-link loss"};
+                "message just after a new hold", "candidate left at the start of a hold", "credit-link loss",
+                "ordinary candidate left at a pulse", "ordinary pick just after a pause", "pulse during a pause",
+                "pulses on two links in one cycle", "expedited pick during a pause", "pause held by an expedited cell in flight",
+                "answer ended a pause", "answer with no decision open", "expedited answer", "pause ended by the limit",
+                "decisions overlapping", "decision just after the limit",
+                "random traffic with pauses", "runs of fanout-one copies with pauses"};
             foreach (required[i]) check(note_count.exists(required[i]), "coverage", $sformatf("never reached: %s", required[i]));
         end
 
