@@ -547,8 +547,10 @@ module scheduler #(
             reg  [2:0] awaiting;
             reg  [2:0] coming;
             wire       expedite_pick = fresh && expedite;
-            wire       paused = expedite_count != 2'd0 ||
-                                (pause_count != 8'd0 && (awaiting != 3'd0 || coming != 3'd0));
+            wire       expired       = pause_count == 8'd0;
+            wire [2:0] awaiting_kept = expired ? 3'd0 : awaiting;
+            wire [2:0] coming_kept   = expired ? 3'd0 : coming;
+            wire       paused = expedite_count != 2'd0 || awaiting_kept != 3'd0 || coming_kept != 3'd0;
 
             always @(posedge clock)
                 if (reset) begin
@@ -558,18 +560,14 @@ module scheduler #(
                 end else begin
                     if (link_fanout_one[l] || link_fanout_one_expedited[l])
                         pause_count <= PAUSE_CYCLES;
-                    else if (pause_count != 8'd0)
+                    else if (!expired)
                         pause_count <= pause_count - 8'd1;
 
-                    if (pause_count == 8'd0 && !link_fanout_one[l]) begin
-                        awaiting <= 3'd0;
-                        coming   <= 3'd0;
-                    end else begin
-                        awaiting <= awaiting + {2'd0, link_fanout_one[l]} -
-                                    {2'd0, link_fanout_one_answered[l] && awaiting != 3'd0};
-                        coming   <= coming + {2'd0, link_fanout_one_expedited[l]} -
-                                    {2'd0, expedite_pick && coming != 3'd0};
-                    end
+                    // counts left when the limit runs out are dropped, and a new decision starts afresh
+                    awaiting <= awaiting_kept + {2'd0, link_fanout_one[l]} -
+                                {2'd0, link_fanout_one_answered[l] && awaiting_kept != 3'd0};
+                    coming   <= coming_kept + {2'd0, link_fanout_one_expedited[l]} -
+                                {2'd0, expedite_pick && coming_kept != 3'd0};
                 end
 
             assign ordinary_paused       = paused || link_fanout_one[l];

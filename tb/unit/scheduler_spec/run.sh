@@ -9,7 +9,6 @@ mkdir -p "$out"
 
 # Checks where the unit and our reading of the documents disagree, each with its reason
 declare -A known_misses=(
-  ["pause decision after the limit"]="a decision in the first cycle after the limit has dropped the counts of a decision left unanswered adds to that stale count, so its own answer does not end the pause and the link waits for the next limit; the documents drop the counts 192 cycles after the last decision, before it arrives (every seed, in its directed case)"
   ["expedite stale entry"]="an entry left in the FIFO of expedited heads by a head picked behind a blocked front counts again once its queue is loaded again, so that queue is picked ahead of heads loaded before its new head; the specification states this exception, and the check holds the strict load order (every seed, in its directed case)"
 )
 

@@ -203,10 +203,7 @@ documents and the copy-lifecycle model, not the RTL.
    have been seen to fail on a planted fault. The SRAM controller test keeps one listed miss: the request
    queues' ready flags are registers that the SRAM reset clears at its first edge, so a request presented in
    the cycle the reset asserts is taken while the domain is in reset. The scheduler test keeps the listed miss
-   of known issue 21 and one of the link pause: a decision in the first cycle after the pause limit has
-   dropped an unanswered decision adds to that stale count, so its own answer does not end the pause and the
-   link waits for the next limit (runs/link-pause-tests.md). The units' own ports are not described in
-   doc/interface.rst.
+   of known issue 21. The units' own ports are not described in doc/interface.rst.
 9. **Crossing check limits.** The status levels are now registered in their own domain before they cross, and
    the check fails a synchronizer fed through logic, on the synthesized netlist in CI and on every routed seed.
    It looks only at a first flop's data input, not its clock enable or reset, and finds flops by cell name. The

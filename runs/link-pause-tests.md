@@ -37,7 +37,7 @@ and an answer 192 or 193 cycles after the decision changes nothing.
 | pause resume | the limit's figure at every phase | 198 at all 27 |
 | pause restart | a second decision 1, 100, 191 or 192 cycles after the first restarts the limit | 198 after the second |
 | pause overlap | two decisions and one answer keep the pause; a decision and an answer in one cycle; three decisions answered at 36, 66 and 120; a late answer with nothing open is ignored; a decision 194 cycles after an unanswered one ends at its own answer | as required |
-| pause decision after the limit | as above, 193 cycles after: the first cycle after the limit | fails, listed (below) |
+| pause decision after the limit | as above, 193 cycles after: the first cycle after the limit | failed on f8e8b5f (below); passes after the scheduler's fix |
 | pause expedited answer | no ordinary pick from an expedited answer to the link's expedited pick 60 cycles later | none |
 | pause in flight | no ordinary pick while an expedited cell of the link waits to start, also 384 cycles after an expedited answer | none |
 | pause in flight resume | first ordinary pick within 13 cycles of that cell's start | 9 |
@@ -111,16 +111,18 @@ so its own answer does not end the pause and the link waits for the next limit (
 The scheduler's pause_count is zero from the first cycle after the limit's pause, and the counts are
 cleared only in a cycle in which pause_count is zero and no decision arrives, so a decision in exactly that
 cycle keeps them. The documents drop the counts 192 cycles after the last decision, before this decision
-arrives. The check stays in as a known miss of the scheduler's test. A decision one cycle later is ended by
-its own answer.
+arrives. A decision one cycle later is ended by its own answer. The scheduler now drops the counts in every
+cycle in which the limit has run out, before it adds a new decision or expedited answer, so the check passes
+and was taken off the test's list of known misses; the whole test then passes on three seeds with only the
+listed miss of the expedited heads' order (7,596,858 checks).
 
 The unit holds the expedited answers of a link as a count that the link's next expedited pick takes,
 whichever queue it picks. The specification holds the pause until the copy's own cell has started. The two
 agree while every expedited head was announced by an answer within the limit; an expedited head whose answer
 the limit dropped can take a later copy's answer and end its pause before that copy is picked. An expedited
-answer that arrives when no pause runs (its decision left to the limit) counts nothing, so the link is not
-paused until that copy's pick. The documents leave such a late answer open, and the test's model ignores it
-too.
+answer that arrived when no pause ran (its decision left to the limit) counted nothing before that fix; it
+now starts a pause that holds until the link's next expedited pick. The documents leave such a late answer
+open, and the test's model ignores it.
 
 The decision count is three bits, so an eighth open decision on one link wraps it to zero. The documents
 give no bound. At frame spacing with answers within the 56 cycles seen in full_rate, at most three are open,
