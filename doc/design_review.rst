@@ -621,8 +621,9 @@ was final.
        96-cycle pause restarted every 25 cycles never lets the link pick them while the stream lasts. The
        same happens to the second cells of 100-byte packets.
      - high
-     - The pause ends at the queue manager's answer for a copy that is ordinary or refused, 6 to 12 cycles
-       after the decision, and holds to the cell's start only for an expedited copy.
+     - The pause ends at the queue manager's answer for a copy that is ordinary or refused, 6 cycles after
+       the decision on an idle engine and up to 56 in full_rate, and holds to the cell's start only for an
+       expedited copy.
      - cases fanout_one_stream and fanout_one_stream_round_robin (both fail on the 96-cycle pause). The
        second still fails: the pauses of expedited copies overlap when two-cell packets come round robin over
        a link, so their second cells wait for the stream (README known issue 31, a listed miss).
@@ -661,6 +662,13 @@ was final.
 
 Status
 ------
+
+On commit 56ec6f0, the release run (runs/release-1.5.md) ran the tests named in rows Z1 to Z7 from a clean
+checkout: the cases fanout_one_barrier_cells, fanout_one_stream, fanout_one_stream_round_robin (a listed miss,
+README known issue 31) and fanout_one_run with every other case and the testbench's pause monitor, the unit
+tests of the scheduler, the group splitter and the queue manager written from the documents, and every
+full-length run with the place and route on four seeds. Row Z4's mix of 61-byte and fanout-one packets was
+not run.
 
 On commit 3157c01, the release run (runs/release-1.4.md) ran the tests named in rows Y1 to Y9 from a clean
 checkout: the case fanout_one_ordinary_ahead with every other case, the unit tests of the scheduler, the cell
