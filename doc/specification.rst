@@ -867,9 +867,9 @@ The ordinary cells listed when a pause begins go in the slots that the run leave
 A copy of a larger fanout enqueued during the pause is picked after it, so a fanout-one copy into the same
 queue that follows it finds the queue not empty and is ordinary. It then waits for the run behind that copy,
 as the budget allows (Expedited first cells). A fanout-one packet whose copy is ordinary pauses the link
-only until the queue manager's answer, 6 core cycles later on an idle engine (fanout_one_latency) and at
-most 12 with the waits on the count port and the request FIFO. A stream of such packets into one queue
-therefore still leaves the link most cycles to pick its cells.
+only until the queue manager's answer, 6 core cycles later on an idle engine (fanout_one_latency) and up to
+56 in full_rate (commit 858c031). A stream of such packets into one queue therefore still leaves the link
+most cycles to pick its cells (fanout_one_stream).
 
 The bound follows by counting choices. Let a pause stop ordinary picks from cycle S, without a break until
 the cell of run packet i is chosen at c(i), and let f be the first packet of the run decided in that pause.
