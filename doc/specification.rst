@@ -894,7 +894,7 @@ to the pick, 82 cycles from the decision in all. In full_rate on commit 858c031 
 cycles and the pick up to 84, so the table misses a wait before the answer, and the limit is set at more
 than twice the largest wait seen. The top-level testbench checks at every expedited pick of every case and
 full-length run that the link has been paused without a break since the copy's decision, unless the link was
-down, not settled or held, or the queue held, in that time.
+down, not settled or held, or the queue held or without a credit in hand, in that time.
 
 The derivation leaves out these things:
 

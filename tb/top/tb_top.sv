@@ -124,8 +124,8 @@ module tb_top;
   // A link pauses its ordinary picks from a passing fanout-one copy's decision in the splitter until the
   // copy is answered as ordinary or, if expedited, until its cell starts, and the latency bound of a run
   // rests on that pause holding without a gap. Every expedited pick must find its link paused without a
-  // break since its copy's decision, unless its link was down, unsettled or held, or its queue held, in
-  // that time, which the budget does not cover. Decisions of one link reach its enqueues and answers in
+  // break since its copy's decision, unless its link was down, unsettled or held, or its queue held or
+  // without a credit in hand, in that time, which the budget does not cover. Decisions of one link reach its enqueues and answers in
   // order. The waits seen go to the console.
 `ifndef NETLIST
   localparam int PENDING = 64;
@@ -167,7 +167,7 @@ module tb_top;
   always @(posedge u_dut.core.clock) begin
     core_cycle++;
     for (int queue = 0; queue < 128; queue++)
-      if (!u_dut.core.picker.queue_normal[queue])
+      if (!u_dut.core.picker.queue_normal[queue] || !u_dut.core.picker.credit_ok[queue])
         queue_disturbed[queue] = core_cycle;
     for (int link = 0; link < 4; link++) begin
       if (u_dut.core.reset) begin
@@ -226,7 +226,7 @@ module tb_top;
     if (longest_decision_to_answer == 0)
       $display("pause monitor: no fanout-one decision answered");
     else
-      $display("pause monitor: decision to answer %0d to %0d core cycles, longest decision to expedited pick %0d, %0d picks checked, %0d left out for a link or queue not usable",
+      $display("pause monitor: decision to answer %0d to %0d core cycles, longest decision to expedited pick %0d, %0d picks checked, %0d left out for a link or queue not usable or a credit withdrawn",
                shortest_decision_to_answer, longest_decision_to_answer, longest_decision_to_pick,
                picks_checked, picks_disturbed);
 `endif
