@@ -52,37 +52,37 @@ changes (`flow/stage.sh` keeps a hash), not their dates.
 
 ## Status
 
-Release 1.4 is commit 3157c01. Every figure below comes from its release run (`runs/release-1.4.md`), made
-from a clean checkout of that commit with build/ empty, unless the row names another run. Release 1.4 gives
-expedited first cells a barrier in place of the wait at the pick and the link-wide request for ordinary cells
-first (`runs/expedite-barriers.md`), on the pinout of release 1.1. The commits after 3157c01 change records,
-documents and the copy-lifecycle model, not the RTL.
+Release 1.5 is commit 1de9f14. Every figure below comes from its release run (`runs/release-1.5.md`), made
+from a clean checkout of that commit with build/ empty, unless the row names another run. Release 1.5 pauses a
+link's ordinary picks for its fanout-one packets, which bounds runs of them whatever barrier cells go ahead
+(`runs/link-pause.md`), on the pinout of release 1.1. The commits after 1de9f14 change records and documents,
+not the RTL or the tests.
 
 | Item | Target | Result | Met | Commit, run |
 |---|---|---|---|---|
-| CI (`make test`) | green in about 20 min | 10 checks pass as the first stage of the release run; `.ci/run` on a clean clone of f9fbb62 with an empty HOME passes in 11 min 42 s | yes | 3157c01, release run; f9fbb62, local CI (`runs/ci-local.md`) |
-| Top-level cases at the pins against the reference model | all pass | 29 of 29 short cases, among them fanout_one_ordinary_ahead, which fails on the RTL of release 1.3 (10 of 583 judged latencies above 2 us), fanout_one_run, which fails on the RTL of release 1.2, drop_thresholds, which fails on the RTL without thresholds, and link_reset_cut, flush_link_down, latency_after_last_pick, sram_reset_injection and group_readback_errors, which fail on the 1.0 RTL; no known misses | yes | 3157c01, release run |
-| Line coverage of the RTL by the top-level cases | 90% | 3,465 of 3,674 lines, 94.3% | yes | 3157c01, release run |
-| Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes | yes | 3157c01, release run |
-| Smoke test on the synthesized netlist | `smoke` and every short case the netlist can run | ECP5 model self-test, the splitter's netlist unit test and all 27 short cases that the netlist can run pass; queue_flush and group_readback_errors are left out because they arm an on-chip ECC injection, whose check needs the testbench's monitor | yes | 3157c01, release run |
-| Whole-design synthesis and packing | packs | 41,992 of 83,640 LUT4 cells, 21,383 FF, 163 of 208 EBR, 142 I/O | yes | 3157c01, release run |
-| Full place and route, committed seed and three others | every clock met on the committed seed and at least one other, all four reported | every clock met on seeds 1 and 2; seed 3 misses the SRAM clock (136.46 MHz) and seed 4 the ingress clock (98.31 MHz, known issue 3); core clock 98.01, 99.77, 95.31 and 91.97 MHz against 90; fabric clocks at least 144.80 MHz on seeds 1 and 2 against 125; no hold violation reported | yes, hold aside (next row) | 3157c01, release run |
+| CI (`make test`) | green in about 20 min | 10 checks pass as the first stage of the release run, in 28 min there beside nothing else; `.ci/run` on a clean clone with an empty HOME: see `runs/ci-local.md` | yes, slower than the aim (known issue 3) | 1de9f14, release run |
+| Top-level cases at the pins against the reference model | all pass | 31 of 32 short cases pass and fanout_one_stream_round_robin is a listed miss (known issue 31); among those that pass are fanout_one_barrier_cells, which fails on the RTL of release 1.4 (12 of 655 judged latencies above 2 us), fanout_one_stream and fanout_one_run, whose probes behind copies enqueued during a run fail on the RTL without the link pause, fanout_one_ordinary_ahead, which fails on the RTL of release 1.3, drop_thresholds, which fails on the RTL without thresholds, and link_reset_cut, flush_link_down, latency_after_last_pick, sram_reset_injection and group_readback_errors, which fail on the 1.0 RTL | no, one listed miss | 1de9f14, release run |
+| Line coverage of the RTL by the top-level cases | 90% | 3,488 of 3,700 lines, 94.3% | yes | 1de9f14, release run |
+| Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes | yes | 1de9f14, release run |
+| Smoke test on the synthesized netlist | `smoke` and every short case the netlist can run | ECP5 model self-test, the splitter's netlist unit test (108 of 108) and 29 of the 30 short cases that the netlist can run pass, and fanout_one_stream_round_robin fails as on the RTL (known issue 31); queue_flush and group_readback_errors are left out because they arm an on-chip ECC injection, whose check needs the testbench's monitor | yes, but for that listed miss | 1de9f14, release run |
+| Whole-design synthesis and packing | packs | 41,682 of 83,640 LUT4 cells, 21,694 FF, 163 of 208 EBR, 142 I/O | yes | 1de9f14, release run |
+| Full place and route, committed seed and three others | every clock met on the committed seed and at least one other, all four reported | every clock met on seeds 1, 2 and 4; seed 3 misses the core clock (89.77 MHz) and the ingress clock (84.65 MHz, known issue 3); core clock 93.54, 102.65, 89.77 and 96.99 MHz against 90; fabric clocks at least 137.55 MHz on the passing seeds against 125; no hold violation reported | yes, hold aside (next row) | 1de9f14, release run |
 | Hold | no violation | nextpnr checks hold on every routed run and fails on a violation; none reported. Its model gives no clock skew inside a clock and no hold at the I/O registers, so this does not show hold is met | no, not shown | `runs/hold-analysis.md` |
-| Clock-domain crossings | every crossing listed, synchronized and bounded in the routed delays | every bounded row met on all four seeds, the new expedite barriers and SRAM flush flag among them; the reset check of the netlist finds no kept register stepped by an asynchronously asserted reset (it failed on the 1.0 RTL with 92 problems) | yes | 3157c01, release run; `runs/reset-check.md` |
-| I/O cells and pins on the routed design | every port on its pin with its standard, every interface register in its I/O cell as the budgets assume | 142 port bits and 133 I/O logic cells as planned on all four seeds | yes | 3157c01, release run |
-| Bitstream | packs | ecppack on all four seeds | yes | 3157c01, release run |
-| Every unit alone, a third above its clock | 120 / 200 / 167 / 133 / 67 MHz | every unit meets its target on at least one seed; the scheduler on two of three (118.33, 122.37 and 123.38 MHz), the SRAM controller on two (198.89, 213.86 and 223.86 MHz), the ingress receiver on one (131.84, 133.21 and 127.89 MHz), the other eleven on all three | yes on at least one seed each, partly on all three (known issue 3) | 3157c01, release run |
+| Clock-domain crossings | every crossing listed, synchronized and bounded in the routed delays | all 47 bounded rows met on all four seeds (the nine reset and start-up rows carry no bound); the reset check of the netlist finds no kept register stepped by an asynchronously asserted reset (it failed on the 1.0 RTL with 92 problems); the link pause adds no crossing | yes | 1de9f14, release run; `runs/reset-check.md` |
+| I/O cells and pins on the routed design | every port on its pin with its standard, every interface register in its I/O cell as the budgets assume | 142 port bits and 133 I/O logic cells as planned on all four seeds | yes | 1de9f14, release run |
+| Bitstream | packs | ecppack on all four seeds | yes | 1de9f14, release run |
+| Every unit alone, a third above its clock | 120 / 200 / 167 / 133 / 67 MHz | every unit meets its target on at least one seed; the group splitter on two of three (126.17, 121.80 and 119.27 MHz), the ingress receiver on one (131.84, 133.21 and 127.89 MHz), the other twelve on all three, the scheduler at 124.07 to 126.12 MHz and the SRAM controller at 219.44 to 244.50 MHz | yes on at least one seed each, partly on all three (known issue 3) | 1de9f14, release run |
 | Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | PASS against the reference model: 308,423 copies, each once and in order; loss none (DROP_BACKLOG and COPIES_REFUSED 0); links 72.5, 74.0, 72.9 and 74.2% over the steady window, SRAM efficiency 94.4% | yes | 3157c01, release run |
 | Small packets, fanout three (R5, R9) | the rate table's rows | full_length_56, _57, _60, _61, _64 and _1500 pass against the reference model; 57 and 60 bytes are not sustained, as the rate table says, and their refusals are counted | yes | 3157c01, release run |
-| Fanout-one latency under load (R4), from the packet's last byte | 2 us | full_latency: 1,267 bounded probes, median 1,214 ns, 99th percentile 1,408 ns, largest 1,486 ns; full_latency_backlog: 1,109 probes, largest 1,434 ns; full_latency_burst largest 1,288 ns; latency_after_last_pick (previous cell still waiting) 1,042 to 1,296 ns; fanout_one_run, runs into empty queues of one link, 327 judged lines 1,032 to 1,415 ns; fanout_one_ordinary_ahead, runs with copies whose previous ordinary cell waits among about 240 ordinary cells, 583 judged lines 1,036 to 1,580 ns; derived worst case 1.96 us, also for runs. Barrier cells sent into a run are derived to meet 2 us only two at a time and on an idle engine (known issue 7) | yes, but for that derived case | 3157c01, release run |
+| Fanout-one latency under load (R4), from the packet's last byte | 2 us | FULLLAT; fanout_one_barrier_cells, runs with up to four barrier cells close together on links kept at about 240 ordinary cells, 619 judged lines 1,044 to 1,335 ns; fanout_one_ordinary_ahead 550 judged lines 1,036 to 1,347 ns; fanout_one_run 311 judged lines 1,032 to 1,365 ns; latency_after_last_pick 1,042 to 1,296 ns; derived worst case 1.96 us for a single packet and every packet of a run, whatever barrier cells go ahead of it (known issue 7) | yes | 1de9f14, release run |
 | Credit starvation, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | full_starvation and the three exhaustion runs pass against the reference model | yes | 3157c01, release run |
 | Errors under load: full_errors and full_errors_free | singles corrected, doubles cost at most their page, descriptor, copy or the rest of one chain, counts match | both pass against the model's prediction from the logged writes, as does full_lost_pages | yes, within known issues 6 and 11 | 3157c01, release run |
 | Resume after clock loss, slips and domain resets | resume within 100 us, no device reset | clock_loss, credit_retrain, resets, link_reset_cut, flush_link_down and the three slip cases pass against the model; worst case after a slip 92.3 us by arithmetic (known issue 4) | yes | 3157c01, release run; `runs/ingress-slip.md` |
 | Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | eye_skew and every CI case pass the eye monitor | yes | 3157c01, release run (pass); figures 88c8f75, `runs/eye-training.md` |
-| Unit tests written from the documents | every unit the documents changed | the seven testbenches written from the documents pass among the 20 unit testbenches; the scheduler tests and the cell buffer and transmitter test were rewritten from the documents for the barrier; the flush test keeps two listed misses of one cause, the SRAM controller test one and the scheduler test one (known issues 8 and 21) | partly | 3157c01, release run |
+| Unit tests written from the documents | every unit the documents changed | the seven testbenches written from the documents pass among the 20 unit testbenches; the scheduler test from the documents, the group splitter test and the queue manager test from the documents check the link pause and were each seen to fail on planted faults; the flush test keeps two listed misses of one cause, the SRAM controller test one and the scheduler test one (known issues 8 and 21) | partly | 1de9f14, release run; `runs/link-pause-tests.md` |
 | Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | 3157c01, release run |
-| Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass, with the expedite barriers and the core reset's flush rule: ten copy-lifecycle runs (among them the flush, the link-reset cut, two runs where the expedite places fill and one with a barrier of two cells of one queue) and two reference-count runs; eight bug variants caught, five of them for the expedite order and barriers; the longest run 154 s | yes | f9fbb62 (the model files of the final tree), `runs/model-copy-lifecycle.md`; the release run of 3157c01 passed the earlier model |
-| Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 40 rows: 38 live rows caught (3 by time-out), two marked equivalent, with rows in the constraints and the flow and rows M040 to M045 drawn in the cell buffer, scheduler, fabric transmitter, SRAM controller and queue manager for the barrier | yes | 3157c01, release run; `runs/mutants.md` |
+| Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass, with the expedite barriers and the core reset's flush rule: ten copy-lifecycle runs (among them the flush, the link-reset cut, two runs where the expedite places fill and one with a barrier of two cells of one queue) and two reference-count runs; eight bug variants caught, five of them for the expedite order and barriers; the longest run 199 s. The model has no link pause; its links pick ordinary cells at any time, which covers every order the pause allows (specification, Expedited first cells) | yes | 1de9f14, release run; `runs/model-copy-lifecycle.md` |
+| Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 43 rows: 41 live rows caught (4 by time-out), two marked equivalent, with rows in the constraints and the flow and rows M046 to M048 drawn in the scheduler, group splitter and queue manager for the link pause | yes | 1de9f14, release run; `runs/mutants.md` |
 | External interface timing | a budget for every interface, assumed figures marked | budgets for the SRAM, ingress, credit, fabric, SPI, oscillator and reset in doc/clocks.rst; not checked by a tool (known issue 2) | partly | `runs/io-check.md`, `runs/spi-read-timing.md` |
 | Per-queue drop thresholds by class (the requirements' later change) | built, image closed again on the same pinout | DROP_THRESHOLD_0 to _3 and THRESHOLD_DROPS_0 to _3; drop_thresholds passes at the pins; the core register block grew by 12.3% against the estimate of under a tenth (known issue 27) | yes | 3157c01, release run; `runs/drop-thresholds.md` |
 
@@ -101,25 +101,26 @@ documents and the copy-lifecycle model, not the RTL.
    the behavioural model. The LVDS receivers on the true pins of C/D pairs are allowed by the Trellis database
    with the x2 gearing and edge clocks, but no Lattice document found gives their performance at 400 Mb/s. The
    oscillator's jitter limit and the credit link's DELAYG-to-clock mismatch (1.19 ns of room) are not measured.
-   spi_miso and host_interrupt_n leave from fabric flip-flops, which reach the pad 4.84 to 5.95 ns and 5.07
-   to 6.87 ns after the clock edge on the four seeds of release 1.4 (nextpnr's arrival times, which include
-   the clock to output). With the assumed 2.0 ns output buffer MISO then leaves the pin up to about 7.95 ns
-   after its edge (seed 4, its flip-flop at X 83, 121 tiles away), the top of the 2 to 8 ns that the SPI read
-   budget allows, and 7.04 ns on seed 1. The 24.5 ns of setup margin of that budget would cover more, which
-   was not rechecked for this run. The SRAM data pins have no pull and float in idle and turnaround cycles, and a glitch on
+   spi_miso and host_interrupt_n leave from fabric flip-flops, which reach the pad 4.05 to 5.18 ns and 4.03
+   to 6.11 ns after the clock edge on the four seeds of release 1.5 (nextpnr's arrival times, which include
+   the clock to output). With the assumed 2.0 ns output buffer MISO then leaves the pin up to about 7.2 ns
+   after its edge (seed 2, its flip-flop at X 45, 91 tiles away), inside the 2 to 8 ns that the SPI read
+   budget allows, and 6.6 ns on seed 1. Release 1.4 had reached about 7.95 ns on one seed, so the margin
+   depends on where the placer puts that flip-flop. The SRAM data pins have no pull and float in idle and turnaround cycles, and a glitch on
    board_reset_n resets the whole engine, so the board must filter it.
-3. **Timing margins.** On the release 1.4 run every clock is met on seeds 1 and 2, and seeds 3 and 4 each miss
-   one clock: the SRAM clock on seed 3 (136.46 MHz against 150, its worst path into the SRAM controller's
-   ordinary room, 5.67 ns of it routing) and the ingress clock on seed 4 (98.31 MHz against 100, into the
-   training state, 7.98 ns of routing). Neither unit changed for this release beyond one toggle in the SRAM
-   controller, so we take both for placement. The thinnest margin on a passing seed is the core clock on
-   seed 1, 8.9% (98.01 MHz, its worst path into the queue manager's flush quiet flag). The fabric clocks
-   now have 15.8% at least on seeds 1 and 2, down from 21.8% at release 1.3, their worst paths in the cell
-   buffer's sent flags and ring position. Out of context the scheduler makes 118.33, 122.37 and 123.38 MHz against
-   120, the SRAM controller misses 200 MHz on seed 1 (198.89 MHz), the ingress receiver meets 133 MHz on one
-   seed of three, and the group splitter meets 120 MHz on all three seeds with at most 5.8% margin. On the
-   failing seeds the margins are thin too: the left fabric clock has 8.3% on seed 4 (135.37 MHz), the core
-   clock 2.2% there (91.97 MHz) and the credit clock 1.5% (101.46 MHz).
+3. **Timing margins.** On the release 1.5 run every clock is met on seeds 1, 2 and 4, and seed 3 misses two:
+   the core clock (89.77 MHz against 90, its worst path from the completion FIFO through the descriptor
+   count arbitration into the group splitter, 8.94 ns of it routing) and the ingress clock (84.65 MHz against
+   100, into the training state, 9.62 ns of routing). The ingress receiver did not change, and the splitter
+   only gained its decision pulse, so we take both for placement. The thinnest margin on a passing seed is
+   the core clock on seed 1, 3.9% (93.54 MHz, the same path, 8.68 ns of routing); release 1.4 had 8.9% there.
+   The fabric clocks have 10.0% at least on the passing seeds (137.55 MHz, left, seed 4), their worst paths
+   in the cell buffer's ordinary start, ring position and sent flags. An earlier place and route of the
+   change (cd15ef7) missed the SRAM clock on seed 1 (137.84 MHz) in the SRAM controller's room flags, which
+   now compare both outcomes ahead (runs/link-pause.md). Out of context the scheduler makes 124.07 to 126.12 MHz
+   and the SRAM controller 219.44 to 244.50 MHz on all three seeds, the group splitter meets 120 MHz on two
+   seeds of three (119.27 MHz on seed 3) and the ingress receiver 133 MHz on one. `make test` took 28 min as
+   the release run's first stage, above the 20 min aim, 11 min of it the 43 planted-fault rows.
 4. **Slip recovery limits.** The receiver follows slips that leave the lanes within 20 bits of each other; larger
    slips and eye drift without a slip still need the packet processor to retrain. A payload that carries a
    whole valid frame with its delimiter and CRC can be delivered as a packet if the search meets it while
@@ -318,15 +319,18 @@ documents and the copy-lifecycle model, not the RTL.
     is acknowledged unused and its arm bit clears. One that reaches the SRAM domain in its last few cycles
     before the reset is released may still land on the first write after it (interfaces document, Where
     requests meet).
-29. **Floorplan figures.** doc/floorplan.rst and runs/placement.png come from seed 1 of the release 1.4 run,
-    with seeds 2 to 4 where they differ. The interface-path delays that `scripts/interface_paths.py` reports
-    are nextpnr's arrival times, which include the launching flip-flop's clock to output, although the
-    script's own description calls them net delays. The fabric link words now reach their output pins in up
-    to 6.38 ns of the 8 ns word clock (seed 3, where link 2's buffer was placed 130 tiles from its pins).
+29. **Floorplan figures.** doc/floorplan.rst and runs/placement.png come from seed 1 of the place and route of
+    56ec6f0, whose RTL is that of release 1.5 and whose four seeds gave the same clock figures as the release
+    run, with seeds 2 to 4 where they differ. Some per-cell figures in it come from scripts run over that
+    run's placed design that are not kept in the tree. The interface-path delays that
+    `scripts/interface_paths.py` reports are nextpnr's arrival times, which include the launching flip-flop's
+    clock to output, although the script's own description calls them net delays. The fabric link words
+    reach their output pins in up to 6.01 ns of the 8 ns word clock (seed 4, link 2); they have no second
+    register stage near their pins.
 30. **Latency measurements.** The top-level testbench times every measured frame, up to 128 at once, to the
     first cell of its own copy, found by its queue and its first 56 payload bytes, and the checker fails a
     judged measurement whose line is missing, open, in another queue or at another sequence number than the
-    copies ahead leave it. The figures of the release 1.3 and 1.4 runs come from this testbench. A probe behind a copy
+    copies ahead leave it. The figures of the release 1.3, 1.4 and 1.5 runs come from this testbench. A probe behind a copy
     of a larger fanout is bounded once each word of that packet shows as many reads as it has copies, so a
     word read twice for one copy would let a probe be judged before its queue was empty.
 31. **Fanout-one streams of two-cell packets.** A link stops picking ordinary cells from a fanout-one packet's
