@@ -27,7 +27,7 @@ library only); `make model` also needs rumur (`apt-get install rumur`). Results 
 | `make pnr-seeds` | synthesis, then place and route on seeds 1 to 4 side by side, ecppack, per-clock summary, hold, crossing, kept-state reset and I/O cell checks, per-unit utilization and placement, the routed delays of the interface paths and a placement picture in `build/pnr/seedN/` (outside CI) | about 13 min |
 | `make pnr SEED=N` | the same on one seed | |
 | `make ooc` | every unit alone, out of context, about a third above its clock, three seeds each (outside CI) | |
-| `make release` | every full-size result from a clean checkout: `test`, then `pnr-seeds`, `full`, `netlist-smoke`, `model` and `ooc` side by side | 48 min (release run of 3157c01) |
+| `make release` | every full-size result from a clean checkout: `test`, then `pnr-seeds`, `full`, `netlist-smoke`, `model` and `ooc` side by side | 67 min (release run of 1de9f14) |
 
 `.ci/run` installs what is missing and runs `make test`. A stage reruns when the content of its inputs
 changes (`flow/stage.sh` keeps a hash), not their dates.
@@ -72,19 +72,19 @@ not the RTL or the tests.
 | I/O cells and pins on the routed design | every port on its pin with its standard, every interface register in its I/O cell as the budgets assume | 142 port bits and 133 I/O logic cells as planned on all four seeds | yes | 1de9f14, release run |
 | Bitstream | packs | ecppack on all four seeds | yes | 1de9f14, release run |
 | Every unit alone, a third above its clock | 120 / 200 / 167 / 133 / 67 MHz | every unit meets its target on at least one seed; the group splitter on two of three (126.17, 121.80 and 119.27 MHz), the ingress receiver on one (131.84, 133.21 and 127.89 MHz), the other twelve on all three, the scheduler at 124.07 to 126.12 MHz and the SRAM controller at 219.44 to 244.50 MHz | yes on at least one seed each, partly on all three (known issue 3) | 1de9f14, release run |
-| Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | PASS against the reference model: 308,423 copies, each once and in order; loss none (DROP_BACKLOG and COPIES_REFUSED 0); links 72.5, 74.0, 72.9 and 74.2% over the steady window, SRAM efficiency 94.4% | yes | 3157c01, release run |
-| Small packets, fanout three (R5, R9) | the rate table's rows | full_length_56, _57, _60, _61, _64 and _1500 pass against the reference model; 57 and 60 bytes are not sustained, as the rate table says, and their refusals are counted | yes | 3157c01, release run |
-| Fanout-one latency under load (R4), from the packet's last byte | 2 us | FULLLAT; fanout_one_barrier_cells, runs with up to four barrier cells close together on links kept at about 240 ordinary cells, 619 judged lines 1,044 to 1,335 ns; fanout_one_ordinary_ahead 550 judged lines 1,036 to 1,347 ns; fanout_one_run 311 judged lines 1,032 to 1,365 ns; latency_after_last_pick 1,042 to 1,296 ns; derived worst case 1.96 us for a single packet and every packet of a run, whatever barrier cells go ahead of it (known issue 7) | yes | 1de9f14, release run |
-| Credit starvation, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | full_starvation and the three exhaustion runs pass against the reference model | yes | 3157c01, release run |
-| Errors under load: full_errors and full_errors_free | singles corrected, doubles cost at most their page, descriptor, copy or the rest of one chain, counts match | both pass against the model's prediction from the logged writes, as does full_lost_pages | yes, within known issues 6 and 11 | 3157c01, release run |
-| Resume after clock loss, slips and domain resets | resume within 100 us, no device reset | clock_loss, credit_retrain, resets, link_reset_cut, flush_link_down and the three slip cases pass against the model; worst case after a slip 92.3 us by arithmetic (known issue 4) | yes | 3157c01, release run; `runs/ingress-slip.md` |
-| Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | eye_skew and every CI case pass the eye monitor | yes | 3157c01, release run (pass); figures 88c8f75, `runs/eye-training.md` |
+| Rate at a mean fanout of three, 1.6 Gb/s, 60 ms (full_rate) | no drop, invariants, SRAM efficiency at least 70% | PASS against the reference model: 308,423 copies, each once and in order; loss none (DROP_BACKLOG and COPIES_REFUSED 0); links 72.5, 74.0, 72.9 and 74.2% over the steady window, SRAM efficiency 94.4%, the same figures as release 1.4 with the link pause | yes | 1de9f14, release run |
+| Small packets, fanout three (R5, R9) | the rate table's rows | full_length_56, _57, _60, _61, _64 and _1500 pass against the reference model; 57 and 60 bytes are not sustained, as the rate table says, and their refusals are counted | yes | 1de9f14, release run |
+| Fanout-one latency under load (R4), from the packet's last byte | 2 us | full_latency: 1,268 bounded probes, median 1,212 ns, 99th percentile 1,420 ns, largest 1,478 ns; full_latency_backlog: 1,109 probes, largest 1,370 ns; full_latency_burst largest 1,288 ns; fanout_one_barrier_cells, runs with up to four barrier cells close together on links kept at about 240 ordinary cells, 619 judged lines 1,044 to 1,335 ns; fanout_one_ordinary_ahead 550 judged lines 1,036 to 1,347 ns; fanout_one_run 311 judged lines 1,032 to 1,365 ns; latency_after_last_pick 1,042 to 1,296 ns; derived worst case 1.96 us for a single packet and every packet of a run, whatever barrier cells go ahead of it (known issue 7) | yes | 1de9f14, release run |
+| Credit starvation, exhaustion of descriptors, pool entries and pages | drop and count as specified, recover to idle counts | full_starvation and the three exhaustion runs pass against the reference model | yes | 1de9f14, release run |
+| Errors under load: full_errors and full_errors_free | singles corrected, doubles cost at most their page, descriptor, copy or the rest of one chain, counts match | both pass against the model's prediction from the logged writes, as does full_lost_pages | yes, within known issues 6 and 11 | 1de9f14, release run |
+| Resume after clock loss, slips and domain resets | resume within 100 us, no device reset | clock_loss, credit_retrain, resets, link_reset_cut, flush_link_down and the three slip cases pass against the model; worst case after a slip 92.3 us by arithmetic (known issue 4) | yes | 1de9f14, release run; `runs/ingress-slip.md` |
+| Eye training under skew, jitter and duty-cycle distortion | every lane at least 0.42 ns from an edge | eye_skew and every CI case pass the eye monitor | yes | 1de9f14, release run (pass); figures 88c8f75, `runs/eye-training.md` |
 | Unit tests written from the documents | every unit the documents changed | the seven testbenches written from the documents pass among the 20 unit testbenches; the scheduler test from the documents, the group splitter test and the queue manager test from the documents check the link pause and were each seen to fail on planted faults; the flush test keeps two listed misses of one cause, the SRAM controller test one and the scheduler test one (known issues 8 and 21) | partly | 1de9f14, release run; `runs/link-pause-tests.md` |
-| Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | 3157c01, release run |
+| Pin and bank plan, frozen, with its check | every port placed, LVDS rules, VCCIO per bank | check passes, nine bad constraint files fail | yes | 1de9f14, release run |
 | Protocol models (`make model`) | both pass, bug variants caught, each under 5 min | pass, with the expedite barriers and the core reset's flush rule: ten copy-lifecycle runs (among them the flush, the link-reset cut, two runs where the expedite places fill and one with a barrier of two cells of one queue) and two reference-count runs; eight bug variants caught, five of them for the expedite order and barriers; the longest run 199 s. The model has no link pause; its links pick ordinary cells at any time, which covers every order the pause allows (specification, Expedited first cells) | yes | 1de9f14, release run; `runs/model-copy-lifecycle.md` |
 | Planted faults caught by CI | at least 3, one in constraints or flow, one from every changed unit | 43 rows: 41 live rows caught (4 by time-out), two marked equivalent, with rows in the constraints and the flow and rows M046 to M048 drawn in the scheduler, group splitter and queue manager for the link pause | yes | 1de9f14, release run; `runs/mutants.md` |
 | External interface timing | a budget for every interface, assumed figures marked | budgets for the SRAM, ingress, credit, fabric, SPI, oscillator and reset in doc/clocks.rst; not checked by a tool (known issue 2) | partly | `runs/io-check.md`, `runs/spi-read-timing.md` |
-| Per-queue drop thresholds by class (the requirements' later change) | built, image closed again on the same pinout | DROP_THRESHOLD_0 to _3 and THRESHOLD_DROPS_0 to _3; drop_thresholds passes at the pins; the core register block grew by 12.3% against the estimate of under a tenth (known issue 27) | yes | 3157c01, release run; `runs/drop-thresholds.md` |
+| Per-queue drop thresholds by class (the requirements' later change) | built, image closed again on the same pinout | DROP_THRESHOLD_0 to _3 and THRESHOLD_DROPS_0 to _3; drop_thresholds passes at the pins; the core register block grew by 12.3% against the estimate of under a tenth (known issue 27) | yes | 1de9f14, release run; `runs/drop-thresholds.md` |
 
 ## Known issues
 

@@ -67,6 +67,18 @@ queue manager's answer, where the specification's table of waits allows 6, and 8
 limit after which a pause ends without its answer or pick was 96 cycles; it is now 192. The cause of the
 56-cycle wait is not traced (README, known issue 7).
 
+Place and route of cd15ef7 met every clock on seeds 2 to 4 and missed the SRAM clock on seed 1 (137.84 MHz),
+its worst path from the SRAM controller's cell count through the ordinary select into the room flags. The
+room flags now compare both outcomes ahead and the select only picks one (8120538). That run met every clock
+on all four seeds, and the SRAM controller alone made 244.50, 237.87 and 219.44 MHz against 200 (198.89,
+213.86 and 223.86 MHz at release 1.4). The release run of 1de9f14 met every clock on seeds 1, 2 and 4 and
+missed the core and ingress clocks on seed 3 (runs/release-1.5.md).
+
+The first release run, of 56ec6f0, failed in full_errors on the pause monitor. That case withdraws every
+queue's credit for 30 us at a time, and an expedited copy enqueued just before was picked 4,170 cycles after
+its decision, once its credit was back. The budget does not apply to a copy without a credit in hand, and
+the monitor now leaves such picks out as it does picks on a held queue or a link that is down.
+
 ## Not checked
 
 No case drives a run whose first packet took the full splitter and queue manager waits with barrier cells
