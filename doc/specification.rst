@@ -904,9 +904,9 @@ The derivation leaves out these things:
   until it is.
 * The 0.44 µs and 0.34 µs steps come from earlier measurements, not from a count of cycles.
 * The wait before the queue manager's answer that full_rate showed (up to 56 core cycles where the table of
-  waits gives 6) is not traced, so R, which both the single packet's bound and the second case of the count
-  use, rests on the table's total. In that run the expedited pick still came within the table's 82 cycles
-  of the decision (84 seen against 82 derived, with 34 of them measured on an idle engine).
+  waits gives 6) is not traced. R, which the single packet's bound and the second case of the count use,
+  rests on the table. In that run the expedited pick came up to 84 cycles after the decision, 2 more than
+  the table's 82, which would take the single packet's worst case from 1.96 to 1.98 µs if both met.
 
 SRAM controller
 ---------------

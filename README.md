@@ -164,9 +164,11 @@ not the RTL or the tests.
    for every packet of a run, whatever barrier cells go ahead of it (1.93 us by counting choices from the
    decision). The derivation rests on the splitter, queue manager and scheduler waits of its table, on the
    reads of listed ordinary cells arriving before their slots, which is not derived, and on the 0.44 and
-   0.34 us steps, which come from earlier measurements. In full_rate on 858c031 a fanout-one copy waited up
-   to 56 core cycles from the splitter's decision to the queue manager's answer, where the table allows 6;
-   its pick still came within the table's total of 84 cycles, and the cause of that wait is not traced. On
+   0.34 us steps, which come from earlier measurements. In full_rate (858c031 and the release run) a
+   fanout-one copy waited up to 56 core cycles from the splitter's decision to the queue manager's answer,
+   where the table allows 6, and its expedited pick came up to 84 cycles after the decision, 2 more than the
+   table's total of 82; the cause of that wait is not traced, and if it met the table's other worst cases the
+   single packet's 1.96 us would become 1.98 us. On
    the RTL of release 1.4 the case fanout_one_barrier_cells had 12 of 655 judged latencies above 2 us (up to
    2,094 ns, case e69209c on 7b2c9c3); with the pause none are (the status table gives the figures).
    The pause has two costs. A copy of a larger fanout enqueued during a run is picked only after the run, so
