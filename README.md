@@ -61,7 +61,7 @@ not the RTL or the tests.
 | Item | Target | Result | Met | Commit, run |
 |---|---|---|---|---|
 | CI (`make test`) | green in about 20 min | 10 checks pass as the first stage of the release run, in 28 min there beside nothing else; `.ci/run` on a clean clone with an empty HOME: see `runs/ci-local.md` | yes, slower than the aim (known issue 3) | 1de9f14, release run |
-| Top-level cases at the pins against the reference model | all pass | 31 of 32 short cases pass and fanout_one_stream_round_robin is a listed miss (known issue 31); among those that pass are fanout_one_barrier_cells, which fails on the RTL of release 1.4 (12 of 655 judged latencies above 2 us), fanout_one_stream and fanout_one_run, whose probes behind copies enqueued during a run fail on the RTL without the link pause, fanout_one_ordinary_ahead, which fails on the RTL of release 1.3, drop_thresholds, which fails on the RTL without thresholds, and link_reset_cut, flush_link_down, latency_after_last_pick, sram_reset_injection and group_readback_errors, which fail on the 1.0 RTL | no, one listed miss | 1de9f14, release run |
+| Top-level cases at the pins against the reference model | all pass | 31 of 32 short cases pass and fanout_one_stream_round_robin is a listed miss (known issue 31); among those that pass are fanout_one_barrier_cells, which fails on the RTL of release 1.4 (12 of 655 judged latencies above 2 us), fanout_one_run, whose probes behind copies enqueued during a run fail on that RTL (16 of 17), fanout_one_stream, which fails on a first form of the pause (5b8ae20), fanout_one_ordinary_ahead, which fails on the RTL of release 1.3, drop_thresholds, which fails on the RTL without thresholds, and link_reset_cut, flush_link_down, latency_after_last_pick, sram_reset_injection and group_readback_errors, which fail on the 1.0 RTL | no, one listed miss | 1de9f14, release run |
 | Line coverage of the RTL by the top-level cases | 90% | 3,488 of 3,700 lines, 94.3% | yes | 1de9f14, release run |
 | Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes | yes | 1de9f14, release run |
 | Smoke test on the synthesized netlist | `smoke` and every short case the netlist can run | ECP5 model self-test, the splitter's netlist unit test (108 of 108) and 29 of the 30 short cases that the netlist can run pass, and fanout_one_stream_round_robin fails as on the RTL (known issue 31); queue_flush and group_readback_errors are left out because they arm an on-chip ECC injection, whose check needs the testbench's monitor | yes, but for that listed miss | 1de9f14, release run |
