@@ -150,3 +150,9 @@ the floorplan of its run), with an empty HOME and `make model` running beside it
 11 min 42 s (unit 102 s, pins 33 s, mutants 375 s with 40 rows, 35 live rows caught and 3 by time-out, two
 marked equivalent, sim 178 s with 29 of 29 cases, coverage 3,465 of 3,674 lines, 94.3%). The commits after it
 change records only.
+
+Release 1.5. On a clean clone of cff2498 (the release commit 1de9f14 with its records and the floorplan of
+its run), with an empty HOME and nothing else running: `10 passed, 0 failed` in 20 min 5 s (unit 161 s, pins
+44 s, mutants 681 s with 43 rows, 37 live rows caught and 4 by time-out, two marked equivalent, sim 297 s with
+31 of 32 cases and fanout_one_stream_round_robin a listed miss, coverage 3,488 of 3,700 lines, 94.3%). The
+commits after it change records and documents only.

@@ -80,5 +80,5 @@ answer and at most 84 from decision to expedited pick, both in full_rate, agains
   one other) is met by seeds 1, 2 and 4. The core clock's margin on seed 1 fell to 3.9% (8.9% in release 1.4).
 - fanout_one_stream_round_robin stays a listed miss: the second cells of two-cell fanout-one copies wait for a
   stream of them (README, known issue 31).
-- `make test` took 28 min, above the 20 min aim.
+- `make test` took 28 min as the release's first stage; alone, on a clean clone, it took 20 min 5 s (runs/ci-local.md).
 - Hold is not shown beyond nextpnr's model (README, known issue 1).
