@@ -309,7 +309,9 @@ not the RTL or the tests.
     testbenches were written by the writers of their units. The three new testbenches written from the
     documents repeat each other's reporting block and run script, which could be shared. The cell buffer and transmitter
     testbench's directed barrier and flush tests repeat one set-up pattern (picks, writes, a wait) with other
-    values, and the copy-lifecycle model repeats some rules for each kind of cell; `duplicates` lists them.
+    values, and the copy-lifecycle model repeats some rules for each kind of cell. The scheduler test's
+    directed pause cases repeat one block (decision, answer, wait, first pick) with other offsets, and the
+    group splitter test repeats its packet set-up for the new pulse checks; `duplicates` lists them.
 27. **Drop thresholds by class.** The requirements' later change is built (DROP_THRESHOLD_0 to _3 and
     THRESHOLD_DROPS_0 to _3, runs/drop-thresholds.md). The core register block grew by 12.3% in LUT4 slots
     with it, more than the tenth that the requirements estimate, and the queue manager by 2.8%. No case writes
