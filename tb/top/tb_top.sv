@@ -125,8 +125,9 @@ module tb_top;
   // copy is answered as ordinary or, if expedited, until its cell starts, and the latency bound of a run
   // rests on that pause holding without a gap. Every expedited pick must find its link paused without a
   // break since its copy's decision, unless its link was down, unsettled or held, or its queue held or
-  // without a credit in hand, in that time, which the budget does not cover. Decisions of one link reach its enqueues and answers in
-  // order. The waits seen go to the console.
+  // without a credit in hand, in that time, which the budget does not cover. Decisions of one link reach
+  // its enqueues and its answers in order, so one ring of decision times per link serves both, each with
+  // a read pointer of its own. The waits seen go to the console.
 `ifndef NETLIST
   localparam int PENDING = 64;
   longint pause_since[4];
@@ -134,8 +135,7 @@ module tb_top;
   longint queue_disturbed[128];
   longint decided_at[128];
   longint decision_time[4][PENDING];
-  longint answer_time[4][PENDING];
-  int     decision_read[4], decision_write[4], answer_read[4], answer_write[4];
+  int     decision_write[4], decision_read[4], answer_read[4];
   longint core_cycle = 0;
   longint shortest_decision_to_answer = 1000, longest_decision_to_answer = 0;
   longint longest_decision_to_pick = 0;
@@ -149,10 +149,9 @@ module tb_top;
     for (int link = 0; link < 4; link++) begin
       pause_since[link] = -1;
       link_disturbed[link] = 0;
-      decision_read[link] = 0;
       decision_write[link] = 0;
+      decision_read[link] = 0;
       answer_read[link] = 0;
-      answer_write[link] = 0;
     end
 
   for (genvar link = 0; link < 4; link++) begin : pause_link
@@ -172,21 +171,23 @@ module tb_top;
     for (int link = 0; link < 4; link++) begin
       if (u_dut.core.reset) begin
         decision_read[link] = decision_write[link];
-        answer_read[link] = answer_write[link];
+        answer_read[link] = decision_write[link];
       end
       if (!link_usable[link] || u_dut.core.reset)
         link_disturbed[link] = core_cycle;
-      if (u_dut.core.fanout_one_answered[link] && answer_read[link] != answer_write[link]) begin
-        monitor_wait = core_cycle - answer_time[link][answer_read[link] % PENDING];
+      if (u_dut.core.fanout_one_answered[link] && answer_read[link] != decision_write[link]) begin
+        monitor_wait = core_cycle - decision_time[link][answer_read[link] % PENDING];
         answer_read[link]++;
         if (monitor_wait < shortest_decision_to_answer) shortest_decision_to_answer = monitor_wait;
         if (monitor_wait > longest_decision_to_answer) longest_decision_to_answer = monitor_wait;
       end
       if (u_dut.core.fanout_one_link[link]) begin
+        if (decision_write[link] - decision_read[link] >= PENDING ||
+            decision_write[link] - answer_read[link] >= PENDING)
+          report_tb_error($sformatf("pause monitor: more than %0d decisions of link %0d open at %0d ns",
+                                    PENDING, link, longint'($realtime)));
         decision_time[link][decision_write[link] % PENDING] = core_cycle;
         decision_write[link]++;
-        answer_time[link][answer_write[link] % PENDING] = core_cycle;
-        answer_write[link]++;
       end
     end
     if (u_dut.core.splitter.enqueue_valid && u_dut.core.splitter.enqueue_ready &&
