@@ -56,11 +56,12 @@ Release 1.5 is commit 1de9f14. Every figure below comes from its release run (`r
 from a clean checkout of that commit with build/ empty, unless the row names another run. Release 1.5 pauses a
 link's ordinary picks for its fanout-one packets, which bounds runs of them whatever barrier cells go ahead
 (`runs/link-pause.md`), on the pinout of release 1.1. The commits after 1de9f14 change records and documents,
-not the RTL or the tests.
+and 92ad0bd the testbench's pause monitor (one ring of decision times per link, and an error where more than
+64 decisions of a link are open); none changes the RTL.
 
 | Item | Target | Result | Met | Commit, run |
 |---|---|---|---|---|
-| CI (`make test`) | green in about 20 min | 10 checks pass as the first stage of the release run; `.ci/run` on a clean clone of cff2498 with an empty HOME passes in 20 min 5 s, 11 min of it the 43 planted-fault rows | yes | 1de9f14, release run; cff2498, local CI (`runs/ci-local.md`) |
+| CI (`make test`) | green in about 20 min | 10 checks pass as the first stage of the release run; `.ci/run` on a clean clone with an empty HOME passes in 20 min 5 s on cff2498 and 20 min 20 s on 92ad0bd, 11 min of it the 43 planted-fault rows | yes | 1de9f14, release run; cff2498 and 92ad0bd, local CI (`runs/ci-local.md`) |
 | Top-level cases at the pins against the reference model | all pass | 31 of 32 short cases pass and fanout_one_stream_round_robin is a listed miss (known issue 31); among those that pass are fanout_one_barrier_cells, which fails on the RTL of release 1.4 (12 of 655 judged latencies above 2 us), fanout_one_run, whose probes behind copies enqueued during a run fail on that RTL (16 of 17), fanout_one_stream, which fails on a first form of the pause (5b8ae20), fanout_one_ordinary_ahead, which fails on the RTL of release 1.3, drop_thresholds, which fails on the RTL without thresholds, and link_reset_cut, flush_link_down, latency_after_last_pick, sram_reset_injection and group_readback_errors, which fail on the 1.0 RTL | no, one listed miss | 1de9f14, release run |
 | Line coverage of the RTL by the top-level cases | 90% | 3,488 of 3,700 lines, 94.3% | yes | 1de9f14, release run |
 | Four-state run after reset (Icarus), no unknown control output | pass | `four_state` passes | yes | 1de9f14, release run |

@@ -156,3 +156,9 @@ its run), with an empty HOME and nothing else running: `10 passed, 0 failed` in 
 44 s, mutants 681 s with 43 rows, 37 live rows caught and 4 by time-out, two marked equivalent, sim 297 s with
 31 of 32 cases and fanout_one_stream_round_robin a listed miss, coverage 3,488 of 3,700 lines, 94.3%). The
 commits after it change records and documents only.
+
+On a clean clone of 92ad0bd, which simplifies the testbench's pause monitor and makes more than 64 open
+decisions on a link an error, the same command with an empty HOME and nothing else running: `10 passed, 0
+failed` in 20 min 20 s (unit 159 s, pins 55 s, mutants 676 s, sim 302 s with 31 of 32 cases and
+fanout_one_stream_round_robin a listed miss, coverage 94.3%). The new error was seen to fire once, in
+fanout_one_barrier_cells with the queue manager's answers tied low. The commits after it change records only.
